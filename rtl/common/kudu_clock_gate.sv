@@ -1,0 +1,22 @@
+// ============================================================================
+// kudu_clock_gate.sv   latch-based clock gate with test enable
+// ============================================================================
+
+module kudu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!clk) begin
+      enable_latched = enable | test_enable;
+    end
+  end
+
+  assign gated_clk = clk & enable_latched;
+
+endmodule

@@ -1,0 +1,14 @@
+// ============================================================================
+// kudu_clock_mux.sv   static clock select for test bypass
+// ============================================================================
+
+module kudu_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  assign clk_out = select_test ? clk_test : clk_func;
+
+endmodule
