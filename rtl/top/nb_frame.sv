@@ -1,0 +1,297 @@
+// ============================================================================
+// nb_frame.sv   NB frame choice, building and sequence numbers
+// ============================================================================
+
+module nb_frame
+  import kudu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear,
+
+  input  logic         tx_space,
+
+  // read returns
+  input  logic         rd_valid,
+  input  logic [191:0] rd_data,
+  input  logic [1:0]   rd_count,
+  input  logic [5:0]   rd_tag,
+  input  logic         rd_last,
+  input  logic         rd_poison,
+  output logic         rd_take,
+
+  // control frame contents
+  input  logic [47:0]  credit_count,
+  input  logic [11:0]  lane_map,
+  input  logic [19:0]  failed_mask,
+  input  logic         link_down,
+
+  // retry store
+  input  logic [7:0]   next_seq,
+  input  logic         replay_valid,
+  input  logic         replay_first,
+  input  logic [FRAME_BITS-1:0] replay_frame,
+  input  logic         replay_busy,
+  input  logic         replay_start,
+  input  logic         store_full,
+  output logic         replay_take,
+  output logic         allocate,
+  output logic         write_valid,
+  output logic [255:0] write_frame,
+
+  // select register
+  output logic         sel_valid,
+  output logic         sel_align,
+  output logic         sel_first,
+  output logic [255:0] sel_frame
+);
+
+  localparam int CONTROL_BITS = 81;
+
+  localparam logic [31:0] RDATA_TYPE_CRC   = crc32_frame(224'(TYPE_RDATA));
+  localparam logic [31:0] CONTROL_TYPE_CRC = crc32_frame(224'(TYPE_CONTROL));
+
+  logic         b1_valid;
+  logic [201:0] b1_payload;
+  logic         b2_valid;
+  logic [201:0] b2_payload;
+  logic [31:0]  b2_crc;
+  logic [31:0]  b1_crc;
+  logic         b1_free;
+  logic         b2_free;
+  logic [201:0] read_payload;
+  logic [223:0] read_frame;
+
+  logic [CONTROL_BITS-1:0] c1_state;
+  logic [CONTROL_BITS-1:0] c2_state;
+  logic [31:0]             c1_crc;
+  logic [31:0]             c2_crc;
+  logic [CONTROL_BITS-1:0] sent_state;
+  logic [5:0]              since_control;
+  logic [5:0]              since_after;
+  logic                    control_due;
+  logic                    state_change;
+  logic                    credit_change;
+
+  logic [9:0]   frame_count;
+  logic         align_due;
+  logic         send;
+  logic         pick_align;
+  logic         pick_replay;
+  logic         pick_control;
+  logic         pick_read;
+  logic         sel_store;
+
+  logic [223:0] base_frame;
+  logic [31:0]  base_crc;
+  logic [31:0]  seq_crc;
+  logic [255:0] new_frame;
+
+  // control frame layout in p[80:0]
+  function automatic logic [223:0] control_frame(input logic [CONTROL_BITS-1:0] state);
+    control_frame = '0;
+    control_frame[2:0] = TYPE_CONTROL;
+    control_frame[PAYLOAD_LSB +: CONTROL_BITS] = state;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Frame choice
+  // ------------------------------------------------------------------------
+  assign send = tx_space & ~clear;
+
+  // No new frame in the cycle a replay starts. Its write would land one cycle
+  // later and overwrite the replay data that a bank holds on its output.
+  assign pick_align   = send & align_due;
+  assign pick_replay  = send & ~align_due & replay_valid;
+  assign pick_control = send & ~align_due & ~replay_valid & control_due;
+  assign pick_read    = send & ~align_due & ~replay_busy & ~replay_start & ~control_due & b2_valid & ~store_full;
+
+  assign replay_take = pick_replay;
+  assign allocate    = pick_read;
+
+  // ------------------------------------------------------------------------
+  // Read-data frame build
+  // ------------------------------------------------------------------------
+  assign b2_free = ~b2_valid | pick_read;
+  assign b1_free = ~b1_valid | b2_free;
+  assign rd_take = rd_valid & b1_free & ~clear;
+
+  assign read_payload = {rd_last, rd_poison, rd_count, rd_tag, rd_data};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      b1_valid <= 1'b0;
+    end else if (b1_free) begin
+      b1_valid <= rd_take;
+    end
+  end
+
+  // load on space alone, so that the late rd_valid drives only the valid bit
+  always_ff @(posedge clk) begin
+    if (b1_free) begin
+      b1_payload <= read_payload;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      b2_valid <= 1'b0;
+    end else if (b2_free) begin
+      b2_valid <= b1_valid;
+    end
+  end
+
+  // full CRC of the frame with seq, ack and retry count zero
+  link_crc #(
+    .WIDTH  (PAYLOAD_BITS),
+    .OFFSET (PAYLOAD_LSB)
+  ) u_read_crc (
+    .data (b1_payload),
+    .crc  (b1_crc)
+  );
+
+  always_ff @(posedge clk) begin
+    if (b2_free && b1_valid) begin
+      b2_payload <= b1_payload;
+      b2_crc     <= b1_crc ^ RDATA_TYPE_CRC;
+    end
+  end
+
+  always_comb begin
+    read_frame = '0;
+    read_frame[TYPE_LSB +: 3] = TYPE_RDATA;
+    read_frame[PAYLOAD_LSB +: PAYLOAD_BITS] = b2_payload;
+  end
+
+  // ------------------------------------------------------------------------
+  // Control frame build
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      c1_state <= '0;
+      c2_state <= '0;
+      c2_crc   <= '0;
+    end else begin
+      c1_state <= {link_down, credit_count, failed_mask, lane_map};
+      c2_state <= c1_state;
+      c2_crc   <= c1_crc ^ CONTROL_TYPE_CRC;
+    end
+  end
+
+  link_crc #(
+    .WIDTH  (CONTROL_BITS),
+    .OFFSET (PAYLOAD_LSB)
+  ) u_control_crc (
+    .data (c1_state),
+    .crc  (c1_crc)
+  );
+
+  assign state_change  = {c2_state[80], c2_state[31:0]} != {sent_state[80], sent_state[31:0]};
+  assign credit_change = c2_state[79:32] != sent_state[79:32];
+
+  // The due flag looks at the count after this cycle, so a control frame can
+  // leave in the next slot. The 32-frame limit is set at 30, because an
+  // alignment frame can take that slot first. The flag is cleared in the
+  // cycle a control frame leaves, because its compare still saw the old sent
+  // state.
+  assign since_after = (send && since_control != 6'd63) ? since_control + 6'd1 : since_control;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      control_due <= 1'b0;
+    end else if (pick_control) begin
+      control_due <= 1'b0;
+    end else begin
+      control_due <= (since_after >= 6'd30) | state_change | (credit_change & (since_after >= 6'd7));
+    end
+  end
+
+  // the first control frame follows the first alignment frame
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      since_control <= 6'd30;
+      sent_state    <= '0;
+    end else if (pick_control) begin
+      since_control <= '0;
+      sent_state    <= c2_state;
+    end else begin
+      since_control <= since_after;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Alignment cadence
+  // ------------------------------------------------------------------------
+  // due flag kept in a flop, so that the frame choice starts from registers
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      frame_count <= '0;
+      align_due   <= 1'b1;
+    end else if (send) begin
+      frame_count <= frame_count + 10'd1;
+      align_due   <= frame_count == 10'(ALIGN_INTERVAL - 1);
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // New frame with its sequence number
+  // ------------------------------------------------------------------------
+  always_comb begin
+    if (pick_control) begin
+      base_frame = control_frame(c2_state);
+      base_crc   = c2_crc;
+    end else if (pick_read) begin
+      base_frame = read_frame;
+      base_crc   = b2_crc;
+    end else begin
+      base_frame = '0;
+      base_frame[TYPE_LSB +: 3] = TYPE_IDLE;
+      base_crc   = '0;
+    end
+  end
+
+  link_crc #(
+    .WIDTH  (8),
+    .OFFSET (SEQ_LSB)
+  ) u_seq_crc (
+    .data (next_seq),
+    .crc  (seq_crc)
+  );
+
+  always_comb begin
+    new_frame = {base_crc ^ seq_crc, base_frame};
+    new_frame[SEQ_LSB +: 8] = next_seq;
+  end
+
+  // ------------------------------------------------------------------------
+  // Select register
+  // ------------------------------------------------------------------------
+  assign sel_store = pick_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      sel_valid <= 1'b0;
+      sel_align <= 1'b0;
+      sel_first <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      sel_valid <= send;
+      sel_align <= pick_align;
+      sel_first <= pick_replay & replay_first;
+      write_valid <= sel_store;
+    end
+  end
+
+  // An alignment frame carries the idle frame, which the quad replaces by
+  // markers.
+  always_ff @(posedge clk) begin
+    if (pick_replay) begin
+      sel_frame <= replay_frame;
+    end else begin
+      sel_frame <= new_frame;
+    end
+  end
+
+  assign write_frame = sel_frame;
+
+endmodule
