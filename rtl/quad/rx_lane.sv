@@ -1,0 +1,533 @@
+// ============================================================================
+// rx_lane.sv   receive lane, block lock and elastic buffer
+// ============================================================================
+
+module rx_lane
+  import kudu_quad_pkg::*;
+#(
+  parameter int         ELASTIC_DEPTH = 12,
+  parameter logic [1:0] LANE          = 2'd0,
+  parameter logic       SPARE         = 1'b0
+) (
+  input  logic        rx_clk,
+  input  logic        rx_rst_n,
+  input  logic [31:0] rx_data,
+
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        test_enable,
+  input  logic [1:0]  quad_id,
+
+  input  logic        gathered,
+  input  logic        deskew_hold,
+  input  logic        release_row,
+  input  logic        marker_row,
+  input  logic        lane_disable,
+  input  logic [15:0] key,
+  input  logic        relock_request,
+
+  output logic [15:0] head_slice,
+  output logic        head_marker,
+  output logic        member,
+  output logic        gave_up,
+  output logic        marker_held,
+  output logic        ready,
+  output logic        marker,
+  output logic        failed,
+  output logic        locked,
+  output logic        in_reset,
+  output logic        marker_failed,
+  output logic        stall_failed,
+  output logic        marker_error,
+  output logic        lock_loss,
+  output logic        overflow
+);
+
+  localparam int         ADDRESS_BITS = $clog2(ELASTIC_DEPTH);
+  localparam int         READY_WORDS  = (READY_LEVEL + 1) / 2;
+  localparam logic [4:0] FIRST        = pointer_first(ELASTIC_DEPTH);
+
+  localparam logic [1:0] HUNT    = 2'd0;
+  localparam logic [1:0] CONFIRM = 2'd1;
+  localparam logic [1:0] LOCK    = 2'd2;
+  localparam logic [1:0] SKIP    = 2'd3;
+
+  // crossing registers
+  logic [READY_WORDS-1:0][4:0] read_gray;
+  logic [4:0]                  write_gray;
+
+  // ==========================================================================
+  // Receive clock domain
+  // ==========================================================================
+
+  // reset and core status
+  logic rx_reset_n;
+  logic core_running;
+  logic rx_active;
+
+  kudu_reset_sync u_rx_reset_sync (
+    .clk       (rx_clk),
+    .rst_n_in  (rx_rst_n),
+    .rst_n_out (rx_reset_n)
+  );
+
+  // Status synchronizers are not reset by their own domain, so each side sees
+  // the other side's true state in the first cycle after its own reset.
+  kudu_sync u_core_running_sync (
+    .clk   (rx_clk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_running)
+  );
+
+  assign rx_active = rx_reset_n & core_running;
+
+  // input register and window
+  logic [31:0] word_new;
+  logic [31:0] word_mid;
+  logic [31:0] word_old;
+  logic [63:0] window_new;
+  logic [63:0] window_old;
+  logic [31:0] hit;
+  logic [31:0] hit_q;
+
+  always_ff @(posedge rx_clk) begin
+    word_new <= rx_data;
+    word_mid <= word_new;
+    word_old <= word_mid;
+    hit_q    <= hit;
+  end
+
+  assign window_new = {word_new, word_mid};
+  assign window_old = {word_mid, word_old};
+
+  // marker hunt at all 32 offsets
+  always_comb begin
+    for (int s = 0; s < 32; s++) begin
+      hit[s] = marker_match(window_new[s + 6 +: 10], window_new[s +: 5], window_new[s + 16 +: 16], SPARE, quad_id, LANE);
+    end
+  end
+
+  logic [4:0] first_hit;
+
+  always_comb begin
+    first_hit = 5'd0;
+    for (int s = 31; s >= 0; s--) begin
+      if (hit_q[s]) begin
+        first_hit = 5'(s);
+      end
+    end
+  end
+
+  // relock request from the core side
+  logic relock_rx;
+  logic relock_seen;
+  logic relock;
+
+  always_ff @(posedge rx_clk) begin
+    relock_seen <= relock_rx;
+  end
+
+  // The core side clears its toggle in its own reset, one cycle after this
+  // side sees the core go down, so edges are taken only while the core runs.
+  assign relock = (relock_seen ^ relock_rx) & core_running;
+
+  // block lock
+  // The offset is taken from the first hit in time and confirmed at the same
+  // offset 512 words later. Constant traffic repeats every alignment
+  // interval, so a marker-like pattern in it passes that test. When the core
+  // side finds the lane out of step with the others of its quad, it asks for
+  // a relock. The aligner then lets the interval run up to the word it was
+  // locked on and takes the next hit after it, so that it steps through the
+  // candidates in order and reaches the true marker.
+  logic [1:0] align_state;
+  logic [4:0] hunt_offset;
+  logic [4:0] lock_offset;
+  logic [8:0] word_count;
+  logic       marker_missed;
+  logic       lock_held;
+  logic       aligned;
+
+  // After a lock loss the lane keeps writing at the old offset while it hunts,
+  // so the core side sees marker errors rather than a silent lane.
+  always_ff @(posedge rx_clk) begin
+    if (!rx_reset_n) begin
+      align_state   <= HUNT;
+      hunt_offset   <= 5'd0;
+      lock_offset   <= 5'd0;
+      word_count    <= 9'd0;
+      marker_missed <= 1'b0;
+      lock_held     <= 1'b0;
+      aligned       <= 1'b0;
+    end else if (relock && align_state == LOCK) begin
+      align_state <= SKIP;
+      lock_held   <= 1'b0;
+      word_count  <= word_count + 9'd1;
+    end else begin
+      word_count <= word_count + 9'd1;
+      case (align_state)
+        HUNT: begin
+          if (|hit_q) begin
+            align_state <= CONFIRM;
+            hunt_offset <= first_hit;
+            word_count  <= 9'd1;
+          end
+        end
+        SKIP: begin
+          if (word_count == 9'd0) begin
+            align_state <= HUNT;
+          end
+        end
+        CONFIRM: begin
+          if (word_count == 9'd0) begin
+            if (hit_q[hunt_offset]) begin
+              align_state   <= LOCK;
+              lock_offset   <= hunt_offset;
+              marker_missed <= 1'b0;
+              lock_held     <= 1'b1;
+              aligned       <= 1'b1;
+            end else begin
+              align_state <= HUNT;
+            end
+          end
+        end
+        default: begin
+          if (word_count == 9'd0) begin
+            if (hit_q[lock_offset]) begin
+              marker_missed <= 1'b0;
+            end else if (marker_missed) begin
+              align_state <= HUNT;
+              lock_held   <= 1'b0;
+            end else begin
+              marker_missed <= 1'b1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // aligned word select
+  // While a new offset is confirmed the words are already taken at it, and
+  // the marker that confirms it is the first word written after a reset.
+  logic [4:0]  select_offset;
+  logic        confirmed;
+  logic [31:0] aligned_word;
+  logic        aligned_marker;
+
+  assign select_offset  = align_state == CONFIRM ? hunt_offset : lock_offset;
+  assign confirmed      = align_state == CONFIRM && word_count == 9'd0 && hit_q[hunt_offset];
+  assign aligned_word   = window_old[{1'b0, select_offset} +: 32];
+  assign aligned_marker = hit_q[select_offset];
+
+  // elastic buffer write side
+  // The writer does not wait for the read pointer to come back. A word is
+  // lost only when the words truly held exceed the depth, so the depth
+  // covers no read pointer latency. Writes stop only one step short of a
+  // full lap of the pointers, which keeps both pointers meaningful.
+  logic [4:0]              lap_pointer;
+  logic [4:0]              lap_gray;
+  logic [ADDRESS_BITS-1:0] write_address;
+  logic [4:0]              read_gray_rx;
+  logic                    lapped;
+  logic                    write_word;
+
+  assign lapped     = read_gray_rx == lap_gray;
+  assign write_word = rx_active & (aligned | confirmed) & ~lapped;
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_active) begin
+      write_gray    <= gray_of(FIRST);
+      lap_pointer   <= pointer_offset(1, ELASTIC_DEPTH);
+      lap_gray      <= gray_of(pointer_offset(1, ELASTIC_DEPTH));
+      write_address <= '0;
+    end else if (write_word) begin
+      write_gray    <= lap_gray;
+      lap_pointer   <= pointer_next(lap_pointer, ELASTIC_DEPTH);
+      lap_gray      <= gray_of(pointer_next(lap_pointer, ELASTIC_DEPTH));
+      if (write_address == ADDRESS_BITS'(ELASTIC_DEPTH - 1)) begin
+        write_address <= '0;
+      end else begin
+        write_address <= write_address + 1'b1;
+      end
+    end
+  end
+
+  // elastic buffer words
+  logic [32:0] storage [ELASTIC_DEPTH];
+
+  for (genvar i = 0; i < ELASTIC_DEPTH; i++) begin : g_word
+    logic        word_clk;
+    logic [32:0] word_q;
+
+    kudu_clock_gate u_word_gate (
+      .clk         (rx_clk),
+      .enable      (write_word && write_address == ADDRESS_BITS'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_q <= {aligned_marker, aligned_word};
+    end
+
+    assign storage[i] = word_q;
+  end
+
+  // ==========================================================================
+  // Core clock domain
+  // ==========================================================================
+
+  // synchronizers from the receive side
+  logic       rx_running;
+  logic       aligned_core;
+  logic       locked_core;
+  logic [4:0] write_gray_core;
+
+  kudu_sync u_rx_running_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (rx_reset_n),
+    .q     (rx_running)
+  );
+
+  kudu_sync u_aligned_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (aligned),
+    .q     (aligned_core)
+  );
+
+  kudu_sync u_locked_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (lock_held),
+    .q     (locked_core)
+  );
+
+  for (genvar b = 0; b < 5; b++) begin : g_write_gray_sync
+    kudu_sync u_sync (
+      .clk   (core_clk),
+      .rst_n (1'b1),
+      .d     (write_gray[b]),
+      .q     (write_gray_core[b])
+    );
+  end
+
+  logic lane_active;
+
+  assign lane_active = core_rst_n & rx_running;
+
+  // read pointers
+  // read_gray[j] holds the Gray code of the head pointer plus j, so the words
+  // held are found by comparing the synchronized write code directly. Ready
+  // needs READY_WORDS words, which with a half taken is READY_LEVEL slices.
+  logic [4:0]              read_pointer;
+  logic [4:0]              read_ahead;
+  logic [ADDRESS_BITS-1:0] read_address;
+  logic                    read_half;
+  logic [READY_WORDS:1]    words_held;
+
+  assign words_held[1] = write_gray_core != read_gray[0];
+
+  for (genvar j = 2; j <= READY_WORDS; j++) begin : g_words_held
+    assign words_held[j] = words_held[j-1] & (write_gray_core != read_gray[j-1]);
+  end
+
+  // head of the buffer
+  logic [32:0] head_word;
+  logic [15:0] head_raw;
+  logic        head_is_marker;
+
+  assign head_word      = storage[read_address];
+  assign head_raw       = read_half ? head_word[31:16] : head_word[15:0];
+  assign head_is_marker = head_word[32] & ~read_half & words_held[1];
+  assign head_slice     = marker_row ? head_raw : head_raw ^ key;
+
+  // discard, hold and release
+  logic hunting;
+  logic running;
+  logic overrun;
+  logic discard_word;
+  logic take_half;
+  logic advance;
+
+  assign member       = gathered & ~lane_disable;
+  assign head_marker  = head_is_marker & member;
+  assign hunting      = member & deskew_hold;
+  assign running      = member & ~deskew_hold;
+  assign discard_word = words_held[1] & (~member | (hunting & (read_half | ~head_word[32] | overrun)));
+  assign take_half    = running & release_row & words_held[1];
+  assign gave_up      = hunting & marker_held & ~head_is_marker;
+  assign advance      = discard_word | (take_half & read_half);
+
+  always_ff @(posedge core_clk) begin
+    if (!lane_active) begin
+      for (int j = 0; j < READY_WORDS; j++) begin
+        read_gray[j] <= gray_of(pointer_offset(j, ELASTIC_DEPTH));
+      end
+      read_pointer <= FIRST;
+      read_ahead   <= pointer_offset(READY_WORDS, ELASTIC_DEPTH);
+      read_address <= '0;
+      read_half    <= 1'b0;
+    end else begin
+      if (advance) begin
+        for (int j = 0; j < READY_WORDS - 1; j++) begin
+          read_gray[j] <= read_gray[j+1];
+        end
+        read_gray[READY_WORDS-1] <= gray_of(read_ahead);
+        read_pointer <= pointer_next(read_pointer, ELASTIC_DEPTH);
+        read_ahead   <= pointer_next(read_ahead, ELASTIC_DEPTH);
+        if (read_address == ADDRESS_BITS'(ELASTIC_DEPTH - 1)) begin
+          read_address <= '0;
+        end else begin
+          read_address <= read_address + 1'b1;
+        end
+      end
+      if (advance) begin
+        read_half <= 1'b0;
+      end else if (take_half) begin
+        read_half <= 1'b1;
+      end
+    end
+  end
+
+  // read pointer to the receive side
+  for (genvar b = 0; b < 5; b++) begin : g_read_gray_sync
+    kudu_sync u_sync (
+      .clk   (rx_clk),
+      .rst_n (1'b1),
+      .d     (read_gray[0][b]),
+      .q     (read_gray_rx[b])
+    );
+  end
+
+  // fill against the depth
+  // A fill above the depth means words were overwritten before they were
+  // read, and counts as an overflow. A lane that holds its marker then gives
+  // it up and hunts for the next one, so that a lane waiting for a late lane
+  // never keeps offering a marker whose following words are lost.
+  logic [4:0] write_binary;
+  logic [4:0] fill_words;
+  logic       overrun_seen;
+
+  always_ff @(posedge core_clk) begin
+    write_binary <= binary_of(write_gray_core);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!lane_active) begin
+      fill_words   <= 5'd0;
+      overrun      <= 1'b0;
+      overrun_seen <= 1'b0;
+    end else begin
+      fill_words   <= pointer_distance(write_binary, read_pointer, ELASTIC_DEPTH);
+      overrun      <= fill_words > 5'(ELASTIC_DEPTH);
+      overrun_seen <= overrun;
+    end
+  end
+
+  // loss of a held marker
+  // During the hold the head only leaves a marker when the lane gives it up
+  // or the marker is overwritten.
+  always_ff @(posedge core_clk) begin
+    if (!lane_active) begin
+      marker_held <= 1'b0;
+    end else begin
+      marker_held <= hunting & head_is_marker;
+    end
+  end
+
+  // relock request to the receive side
+  logic relock_toggle;
+
+  always_ff @(posedge core_clk) begin
+    if (!lane_active) begin
+      relock_toggle <= 1'b0;
+    end else if (relock_request) begin
+      relock_toggle <= ~relock_toggle;
+    end
+  end
+
+  kudu_sync u_relock_sync (
+    .clk   (rx_clk),
+    .rst_n (1'b1),
+    .d     (relock_toggle),
+    .q     (relock_rx)
+  );
+
+  // marker check at the alignment row
+  logic marker_check;
+  logic marker_bad;
+  logic marker_missed_core;
+
+  assign marker_check = running & release_row & marker_row;
+  assign marker_bad   = marker_check & ~head_is_marker;
+
+  // write pointer stall
+  logic [4:0] write_gray_seen;
+  logic [5:0] stall_count;
+  logic       write_moved;
+  logic       starving;
+
+  assign write_moved = write_gray_core != write_gray_seen;
+  assign starving    = member & aligned_core & ~words_held[READY_WORDS] & ~write_moved;
+
+  always_ff @(posedge core_clk) begin
+    write_gray_seen <= write_gray_core;
+  end
+
+  // lane health
+  always_ff @(posedge core_clk) begin
+    if (!lane_active || lane_disable) begin
+      marker_missed_core <= 1'b0;
+      marker_failed      <= 1'b0;
+      stall_count        <= 6'd0;
+      stall_failed       <= 1'b0;
+    end else begin
+      if (marker_check) begin
+        marker_missed_core <= marker_bad;
+      end
+      if (marker_bad && marker_missed_core) begin
+        marker_failed <= 1'b1;
+      end
+      if (!starving) begin
+        stall_count <= 6'd0;
+      end else if (stall_count == 6'(STALL_LIMIT - 1)) begin
+        stall_failed <= 1'b1;
+      end else begin
+        stall_count <= stall_count + 6'd1;
+      end
+    end
+  end
+
+  // status and events
+  logic locked_seen;
+
+  always_ff @(posedge core_clk) begin
+    locked_seen <= locked_core;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ready        <= 1'b0;
+      marker       <= 1'b0;
+      failed       <= 1'b0;
+      locked       <= 1'b0;
+      in_reset     <= 1'b0;
+      marker_error <= 1'b0;
+      lock_loss    <= 1'b0;
+      overflow     <= 1'b0;
+    end else begin
+      ready        <= lane_active & words_held[READY_WORDS];
+      marker       <= lane_active & head_marker;
+      failed       <= lane_disable | ~rx_running | marker_failed | stall_failed;
+      locked       <= lane_active & locked_core;
+      in_reset     <= ~rx_running;
+      marker_error <= lane_active & marker_bad;
+      lock_loss    <= lane_active & locked_seen & ~locked_core;
+      overflow     <= lane_active & running & overrun & ~overrun_seen;
+    end
+  end
+
+endmodule
