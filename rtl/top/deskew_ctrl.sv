@@ -17,14 +17,22 @@ module deskew_ctrl (
   output logic [3:0][4:0]  gather,
   output logic [3:0]       release_row,
 
-  output logic             locked
+  output logic             deskewed
 );
+
+  // Status from the quads lags the hold by the quad port flop, the lane
+  // status flop and the top receive register, so the first decision after a
+  // new hunt starts waits that long.
+  localparam logic [1:0] SETTLE = 2'd3;
 
   logic [19:0] gather_lanes;
   logic [19:0] active;
+  logic        regather;
   logic        any_active;
   logic        all_ready;
   logic        all_marker;
+  logic        locked;
+  logic [1:0]  settle;
   logic        start;
 
   // ------------------------------------------------------------------------
@@ -37,7 +45,12 @@ module deskew_ctrl (
   assign any_active   = |active;
   assign all_ready    = &(lane_ready | ~active);
   assign all_marker   = &(lane_marker | ~active);
-  assign start        = ~locked & any_active & all_ready & all_marker;
+  assign start        = ~locked & (settle == 2'd0) & any_active & all_ready & all_marker;
+
+  // A lane that leaves or rejoins the gather starts a new hunt. Without it
+  // the rows stop while a failing lane is found out, and the remaining lanes
+  // overrun their elastic buffers.
+  assign regather = gather_lanes != ~lane_failed;
 
   // ------------------------------------------------------------------------
   // Hunt, then release
@@ -45,13 +58,23 @@ module deskew_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       locked      <= 1'b0;
+      deskewed    <= 1'b0;
+      settle      <= SETTLE;
       deskew_hold <= '1;
       release_row <= '0;
       gather      <= '0;
     end else begin
       gather <= ~lane_failed;
-      if (start) begin
+      if (regather) begin
+        locked      <= 1'b0;
+        settle      <= SETTLE;
+        deskew_hold <= '1;
+        release_row <= '0;
+      end else if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+      end else if (start) begin
         locked      <= 1'b1;
+        deskewed    <= 1'b1;
         deskew_hold <= '0;
         release_row <= '1;
       end else if (locked) begin

@@ -81,6 +81,7 @@ module kudu_link (
   logic              tx_space;
 
   // SB check
+  logic [7:0]        early_ack;
   logic              ack_valid;
   logic [7:0]        ack;
   logic              replay_request;
@@ -90,7 +91,7 @@ module kudu_link (
   logic              control_valid;
   logic [19:0]       control_failed;
   logic              control_link_down;
-  logic              locked;
+  logic              deskewed;
 
   // link state
   logic              sb_drop;
@@ -177,7 +178,7 @@ module kudu_link (
     .deskew_hold (quad_rx_deskew_hold),
     .gather      (quad_rx_gather),
     .release_row (quad_rx_release),
-    .locked      (locked)
+    .deskewed    (deskewed)
   );
 
   // ------------------------------------------------------------------------
@@ -192,6 +193,7 @@ module kudu_link (
     .rx_slice             (rx_sb_slice),
     .drop                 (sb_drop),
     .cfg_replay_timeout   (cfg_replay_timeout),
+    .early_ack            (early_ack),
     .ack_valid            (ack_valid),
     .ack                  (ack),
     .replay_request       (replay_request),
@@ -219,7 +221,7 @@ module kudu_link (
     .sb_failed         (rx_lane_failed),
     .rx_spare_map      (rx_spare_map),
     .rx_notice         (rx_notice),
-    .locked            (locked),
+    .deskewed          (deskewed),
     .good_frame        (ack_valid),
     .align_row         (align_row),
     .control_valid     (control_valid),
@@ -247,6 +249,7 @@ module kudu_link (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .clear          (clear),
+    .early_ack      (early_ack),
     .ack_valid      (ack_valid),
     .ack            (ack),
     .replay_request (replay_request),

@@ -13,7 +13,7 @@ module link_state (
   input  logic [3:0][4:0]  rx_notice,
 
   // from sb_frame and deskew_ctrl
-  input  logic             locked,
+  input  logic             deskewed,
   input  logic             good_frame,
   input  logic             align_row,
   input  logic             control_valid,
@@ -82,7 +82,7 @@ module link_state (
   // ------------------------------------------------------------------------
   // Lanes that report failed before the first deskew (PHY still in reset)
   // only stay out of the gather until then.
-  assign sb_seen = sb_failed & {20{locked}};
+  assign sb_seen = sb_failed & {20{deskewed}};
 
   // SB frames stay dropped from the failure until the spare marker shows the
   // lane steered. The host then rolls back to the last ack.
@@ -185,7 +185,7 @@ module link_state (
       end
       link_down     <= down_next;
       evt_link_down <= down_next & ~link_down;
-      link_up       <= locked & seen_good & ~down_next;
+      link_up       <= deskewed & seen_good & ~down_next;
       sb_drop       <= (|sb_uncovered_any) | down_next;
     end
   end

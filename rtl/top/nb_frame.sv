@@ -70,6 +70,9 @@ module nb_frame
   logic [5:0]              since_control;
   logic [5:0]              since_after;
   logic                    control_due;
+  logic                    control_bound;
+  logic                    control_urgent;
+  logic                    control_first;
   logic                    state_change;
   logic                    credit_change;
 
@@ -99,11 +102,17 @@ module nb_frame
   // ------------------------------------------------------------------------
   assign send = tx_space & ~clear;
 
+  // A control frame at the 32-frame bound outranks replay data, except the
+  // first frame of a replay, which it lets pass once so that it adds no stall
+  // to the nack-to-replay loop. At the urgent count it outranks every replay
+  // frame.
+  assign control_first = control_urgent | (control_bound & ~replay_first);
+
   // No new frame in the cycle a replay starts. Its write would land one cycle
   // later and overwrite the replay data that a bank holds on its output.
   assign pick_align   = send & align_due;
-  assign pick_replay  = send & ~align_due & replay_valid;
-  assign pick_control = send & ~align_due & ~replay_valid & control_due;
+  assign pick_replay  = send & ~align_due & replay_valid & ~control_first;
+  assign pick_control = send & ~align_due & control_due & (~replay_valid | control_first);
   assign pick_read    = send & ~align_due & ~replay_busy & ~replay_start & ~control_due & b2_valid & ~store_full;
 
   assign replay_take = pick_replay;
@@ -189,27 +198,35 @@ module nb_frame
   assign state_change  = {c2_state[80], c2_state[31:0]} != {sent_state[80], sent_state[31:0]};
   assign credit_change = c2_state[79:32] != sent_state[79:32];
 
-  // The due flag looks at the count after this cycle, so a control frame can
-  // leave in the next slot. The 32-frame limit is set at 30, because an
-  // alignment frame can take that slot first. The flag is cleared in the
-  // cycle a control frame leaves, because its compare still saw the old sent
-  // state.
+  // The due flags look at the count after this cycle, so a control frame can
+  // leave in the next slot. The bound is set at 28, because an alignment
+  // frame and the first frame of a replay can each take one slot first, and
+  // at 30 the control frame yields to the alignment frame alone. At most 31
+  // other frames then lie between two control frames. The flags are cleared
+  // in the cycle a control frame leaves, because their compare still saw the
+  // old count and sent state.
   assign since_after = (send && since_control != 6'd63) ? since_control + 6'd1 : since_control;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      control_due <= 1'b0;
+      control_due    <= 1'b0;
+      control_bound  <= 1'b0;
+      control_urgent <= 1'b0;
     end else if (pick_control) begin
-      control_due <= 1'b0;
+      control_due    <= 1'b0;
+      control_bound  <= 1'b0;
+      control_urgent <= 1'b0;
     end else begin
-      control_due <= (since_after >= 6'd30) | state_change | (credit_change & (since_after >= 6'd7));
+      control_due    <= (since_after >= 6'd28) | state_change | (credit_change & (since_after >= 6'd7));
+      control_bound  <= since_after >= 6'd28;
+      control_urgent <= since_after >= 6'd30;
     end
   end
 
   // the first control frame follows the first alignment frame
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      since_control <= 6'd30;
+      since_control <= 6'd28;
       sent_state    <= '0;
     end else if (pick_control) begin
       since_control <= '0;

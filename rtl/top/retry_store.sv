@@ -8,6 +8,7 @@ module retry_store (
   input  logic         clear,
 
   // peer acknowledgment and replay start, cycle 3
+  input  logic [7:0]   early_ack,
   input  logic         ack_valid,
   input  logic [7:0]   ack,
   input  logic         replay_request,
@@ -42,6 +43,14 @@ module retry_store (
   logic [7:0]   ack_distance;
   logic [7:0]   held_count;
   logic         ack_in_window;
+  logic         oldest_moves;
+  logic [7:0]   next_after;
+  logic [1:0][1:0] early_in_window;
+  logic [1:0][1:0] early_in_window_q;
+  logic         oldest_moved;
+  logic         next_moved;
+  logic         request_in_window;
+  logic         request;
 
   logic         start;
   logic [7:0]   start_point;
@@ -64,16 +73,43 @@ module retry_store (
   assign ack_distance  = ack - oldest;
   assign held_count    = next_seq - oldest;
   assign ack_in_window = ack_distance <= held_count;
+  assign oldest_moves  = ack_valid & ack_in_window;
+
+  // A retry request must start from an ack inside the window, and that check
+  // does not fit in cycle 3 beside the bank read. The ack of the next frame
+  // is therefore checked one cycle early against both values that oldest and
+  // next can take, and cycle 3 only picks the flag that came true.
+  assign next_after = next_seq + 8'd1;
+
+  always_comb begin
+    early_in_window[0][0] = 8'(early_ack - oldest) <= 8'(next_seq - oldest);
+    early_in_window[0][1] = 8'(early_ack - oldest) <= 8'(next_after - oldest);
+    early_in_window[1][0] = 8'(early_ack - ack) <= 8'(next_seq - ack);
+    early_in_window[1][1] = 8'(early_ack - ack) <= 8'(next_after - ack);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      early_in_window_q <= '0;
+      oldest_moved      <= 1'b0;
+      next_moved        <= 1'b0;
+    end else begin
+      early_in_window_q <= early_in_window;
+      oldest_moved      <= oldest_moves;
+      next_moved        <= allocate;
+    end
+  end
+
+  assign request_in_window = early_in_window_q[oldest_moved][next_moved];
 
   // ------------------------------------------------------------------------
   // Replay read choice
   // ------------------------------------------------------------------------
-  // A retry request starts from the peer's ack without a window check, so that
-  // the bank read leaves in the same cycle. The peer's ack never leaves the
-  // window in a working link.
-  assign start        = replay_request | rollback;
+  // A request with its ack outside the window is a peer error and is ignored.
+  assign request      = replay_request & request_in_window;
+  assign start        = request | rollback;
   assign replay_start = start;
-  assign start_point  = replay_request ? ack : oldest;
+  assign start_point  = request ? ack : oldest;
   assign start_empty  = start_point == next_seq;
 
   assign pending     = read_pointer != next_seq;
@@ -88,7 +124,7 @@ module retry_store (
   assign issue      = want_read & ~conflict;
 
   assign replay_begin  = start & ~start_empty;
-  assign request_begin = replay_request & ~start_empty;
+  assign request_begin = request & ~start_empty;
 
   // ------------------------------------------------------------------------
   // Bank ports
@@ -125,7 +161,7 @@ module retry_store (
       oldest   <= '0;
       next_seq <= '0;
     end else begin
-      if (ack_valid && ack_in_window) begin
+      if (oldest_moves) begin
         oldest <= ack;
       end
       if (allocate) begin

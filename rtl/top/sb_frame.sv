@@ -17,7 +17,8 @@ module sb_frame
   input  logic              drop,
   input  logic [11:0]       cfg_replay_timeout,
 
-  // peer acknowledgment, cycle 3
+  // peer acknowledgment, cycle 2 as received and cycle 3
+  output logic [7:0]        early_ack,
   output logic              ack_valid,
   output logic [7:0]        ack,
   output logic              replay_request,
@@ -74,7 +75,8 @@ module sb_frame
   // ------------------------------------------------------------------------
   // Assembly and CRC check
   // ------------------------------------------------------------------------
-  assign rx_frame = rx_slice;
+  assign rx_frame  = rx_slice;
+  assign early_ack = rx_frame[ACK_LSB +: 8];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
