@@ -1,0 +1,1212 @@
+=====================================
+Kudu-LLR Link Layer Specification
+=====================================
+
+==========
+1. Design
+==========
+
+Kudu-LLR is the link layer of a server memory buffer. It terminates one host
+link of sixteen 16 Gb/s lanes in each direction, with one spare lane in each
+group of four, and connects it to two DDR5 controllers (mc0 and mc1).
+Southbound (SB, host to buffer) frames carry commands and write data.
+Northbound (NB, buffer to host) frames carry read data, with poison set where
+a controller flags an uncorrectable ECC error. Every NB frame that carries
+payload is held in a retry store until the host acknowledges it, and is sent
+again when the host requests a retry.
+
+The block is built in ASAP7 as two levels. The lane-quad partition
+``kudu_quad`` is hardened once and placed four times (``u_quad_0`` to
+``u_quad_3``). Each quad serves four lanes and a spare in both directions. On
+receive it takes 32-bit words on each lane's recovered clock, moves them
+through an elastic buffer into the core clock, and does block lock,
+descrambling, deskew hold and spare steering. On transmit it steers, scrambles
+and feeds gearbox FIFOs onto its PHY transmit clock. The top level
+``kudu_llr`` holds frame assembly, the CRC, sequence and retry logic, the read
+tracker, the register block and the six SRAMs.
+
+Sixteen lanes at 16 Gb/s carry 256 Gb/s, which is one 256-bit frame per ns.
+At the 1.0625 GHz core clock that is 16 frames in 17 core cycles, so every
+core-side unit accepts one frame in every cycle and the spare cycle in 17
+absorbs stalls, clock offset and deskew.
+
+==================
+2. Frame Format
+==================
+
+2.1 Lanes and words
+-------------------
+
+A frame has 256 bits, and bit 0 is the least significant. Logical lane j
+(0 to 15) carries frame bits 16j+15 to 16j, so quad q carries bits 64q+63 to
+64q. One 32-bit lane word holds the slices of two consecutive frames, the
+earlier frame in bits 15:0. The wire sends bit 0 of a word first. Lane L of
+the block (0 to 19) is local lane k of quad Q with L = 5Q + k, and k = 4 is
+the spare.
+
+2.2 Fields
+----------
+
+Every frame except the alignment frame has the fields below.
+
+=========  ========  ===========================================================
+Field      Bits      Content
+=========  ========  ===========================================================
+type       2:0       0 idle, 1 control, 2 command, 3 write data, 4 read data,
+                     5 to 7 reserved
+seq        10:3      Sequence number of a sequenced frame
+ack        18:11     Next sequence number that the sender expects to receive
+retry      21:19     Retry request count, 3 bits, wraps
+payload    223:22    p[201:0], by type
+crc        255:224   CRC-32 over bits 223:0 (section 2.7)
+=========  ========  ===========================================================
+
+Command and write data frames (SB) and read data frames (NB) are sequenced.
+Idle and control frames are not sequenced. Their seq field carries the
+sender's next sequence number and is not checked. An SB frame of type 4 to 7
+(read data or reserved) with a good CRC is dropped and counted as a sequence
+error.
+
+2.3 Command and write data payloads
+-----------------------------------
+
+A command frame carries up to three 64-bit commands, command c in
+p[64c+63:64c], laid out as follows. Bits p[201:192] are zero.
+
+===========  =============================================================
+Bits         Content
+===========  =============================================================
+0            valid
+1            channel (0 for mc0, 1 for mc1)
+2            write (1) or read (0)
+8:3          host tag, returned with the read data (reads only)
+9            reserved, zero
+43:10        address bits 39:6 (64-byte line of 8 beats of 64 bits)
+63:44        reserved, zero
+===========  =============================================================
+
+A write data frame carries up to three beats of one write, laid out as
+follows. The data of a write follow its command on the same channel, and each
+channel's writes arrive in command order.
+
+===========  =============================================================
+Bits         Content
+===========  =============================================================
+63:0         first beat
+127:64       second beat
+191:128      third beat
+193:192      beat count (1 to 3)
+194          channel
+195          last, the frame ends the write
+201:196      zero
+===========  =============================================================
+
+2.4 Read data payload
+---------------------
+
+A read data frame carries up to three beats of one read. An 8-beat read goes
+out as three frames of 3, 3 and 2 beats. The payload is laid out as follows.
+
+===========  =============================================================
+Bits         Content
+===========  =============================================================
+191:0        beats, first beat in bits 63:0
+197:192      host tag of the read
+199:198      beat count (1 to 3)
+200          poison, a beat of this frame carried the uncorrectable flag
+201          last, the frame ends the read
+===========  =============================================================
+
+2.5 Control payload
+-------------------
+
+Control frames go both ways and carry link state. They are unsequenced and
+are sent again until the peer's own frames show the state taken, so a lost
+control frame costs only time. The payload is laid out as follows. Bits that
+are not listed are zero.
+
+===========  =============================================================
+Bits         Content
+===========  =============================================================
+11:0         Transmit lane map, 3 bits per quad q at p[3q+2:3q], holding
+             {carry, lane[1:0]}. When carry is 1 the spare of quad q carries
+             local lane ``lane``.
+31:12        Failed-lane mask of the sender's receive direction. Bit 5q+k is
+             physical lane k of quad q, k = 4 the spare.
+39:32        Returned command credits of mc0 (cumulative)
+47:40        Returned command credits of mc1
+55:48        Returned write credits of mc0
+63:56        Returned write credits of mc1
+71:64        Returned read credits of mc0
+79:72        Returned read credits of mc1
+80           Link down
+===========  =============================================================
+
+Credit counts are sent by the block only. The host sends zero in p[79:32].
+
+2.6 Alignment frame, markers and scrambler
+------------------------------------------
+
+Each direction sends an alignment frame as its first frame after reset and
+then as every 1,024th frame, so 1,023 other frames lie between two of them.
+Because 1,024 is even, the alignment frame always sits in the low half of a
+lane word. Its slice on every lane, the spare included, is the unscrambled
+marker below. It has no type, sequence number, acknowledgment or CRC, and the
+receiver recognizes it by its markers before any CRC or sequence check.
+
+===========  =============================================================
+Marker bits  Content
+===========  =============================================================
+15:6         sync pattern 10'h2CB
+5            notice
+4            carry
+3:0          lane
+===========  =============================================================
+
+A data lane k of quad q sends carry = 1 and lane = 4q+k. A spare that carries
+local lane k sends carry = 1 and lane = 4q+k, and an idle spare sends
+carry = 0 and lane = 4q. The notice bit on the marker of physical lane (q, k)
+is 1 when the sender's receiver has failed physical lane (q, k) of the
+opposite direction. A failure notice therefore reaches the peer even when a
+bad lane in the other direction corrupts every control frame.
+
+Every lane has its own additive scrambler, a PRBS23 generator with polynomial
+x^23 + x^18 + 1. The state is 23 bits. Each step forms the output bit
+s[22] XOR s[17] and shifts it into s[0]. Key bit i of a 16-bit slice is the
+i-th output, and every slice other than a marker is XORed with its key and
+advances the state by 16 steps. The state is reseeded to 23'h7FFFFF after
+every alignment frame, and the seed is the same on every lane. A spare that
+carries lane k therefore sends exactly the slice stream of lane k. The first
+three keys after a reseed are 16'h0000, 16'h007C and 16'h3FF0. An idle spare
+sends markers and scrambled zero slices, so it stays deskewed and can take
+over a lane at any alignment frame.
+
+2.7 CRC-32
+----------
+
+The CRC uses the polynomial 32'h04C11DB7 with a zero start value, no bit
+reflection and no final inversion. Frame bit 223 enters first and bit 0 last,
+and the remainder is placed in bits 255:224 with its most significant bit at
+bit 255. Because the start value is zero the CRC is linear, so the CRC of a
+frame equals the XOR of the CRCs of any split of its bits into two frames.
+The checks below fix the definition.
+
+==============================================================  ============
+Bits 223:0                                                      CRC
+==============================================================  ============
+all zero                                                        32'h00000000
+only bit 0 set                                                  32'h04C11DB7
+all ones                                                        32'h2F2AC900
+type 2, seq 5, ack 8'h21, retry 1, payload zero (24'h09082A)    32'h32FCEBDB
+==============================================================  ============
+
+The block computes the CRC of each new NB frame when the frame is built, with
+ack and retry zero, and stores it with the frame. At transmission only the
+CRC of the ack and retry fields (bits 21:11) is XORed in, so a replayed frame
+needs no full CRC pass.
+
+===============
+3. Link Rules
+===============
+
+3.1 Sequence numbers and acknowledgment
+---------------------------------------
+
+Retry is go-back-N on 8-bit sequence numbers, with at most 255 frames
+outstanding in each direction. Each sequenced frame takes the next number,
+modulo 256. The ack field of every frame holds the next sequence number that
+its sender expects to receive. The receiver reads ack and retry from every
+non-alignment frame with a good CRC, sequenced or not, in order or not.
+
+At the transmitter an acknowledgment frees every retry entry before the
+acknowledged number. The compare is a wraparound compare of the ack against
+the oldest and next pointers. An ack a is taken when (a - oldest) mod 256 is
+at most (next - oldest) mod 256, and oldest then becomes a. Any other ack is
+stale and frees nothing. The compare and the pointer update take one core
+cycle. A retry request starts a replay only when its ack passes the same
+test. So that the bank read still leaves in cycle 3, the ack of the frame in
+cycle 2 is compared one cycle early against both values that oldest and next
+can take in cycle 3, and cycle 3 selects one registered result. A request
+outside the window is ignored, its retry count is still taken, and it is not
+counted as a replay.
+
+3.2 Retry requests and replay
+-----------------------------
+
+A receiver drops a frame with a bad CRC, or a sequenced frame numbered ahead
+of the expected one, and then increments its retry request count once for
+that error and enters the requesting state. While it is requesting, further
+errors do not increment the count. It increments the count again only if the
+expected frame has not arrived within the replay timeout (REPLAY_TIMEOUT,
+default 512 core cycles, a value of 0 acting as 1), and the timer restarts at
+each increment. A frame is ahead when (seq - expected) mod 256 is 1 to 127,
+and behind when it is 128 to 255. A frame behind the expected one is dropped
+silently. The expected frame is accepted and ends the requesting state. A
+receiver drops a sequenced frame with a good CRC silently only when it is
+behind, or while the receiver waits for a lane to move to the spare.
+
+While the block drops SB frames for a lane rollback (section 3.6) or with the
+link down, it accepts no sequenced frame, raises no retry request and holds
+the timeout. It still counts CRC errors and still takes acks, retry counts
+and control frames from frames with a good CRC, so link state keeps flowing.
+
+A transmitter keeps the last retry count that it has read from its peer. When
+a good frame shows a different count, the transmitter replays from that
+frame's ack number, sending every stored frame from there up to the newest
+one again in order. A request that is repeated in many frames therefore
+starts one replay. A new request (a changed count) during a replay drops the
+replay data already read and restarts the replay from the new ack number. A
+request whose ack equals the next sequence number starts no replay, because
+the peer already holds every frame sent. The block sends no new sequenced
+frame in the cycle a replay starts or while it is busy, and goes on with new
+frames after it. The only retry store write that a replay can meet is
+therefore the one of the frame chosen in the cycle before the start.
+
+The timeout must exceed the round trip of section 7.7, so that the replay
+of a first request has time to arrive before the receiver asks again. The
+default of 512 cycles is 482 ns.
+
+3.3 Credits
+-----------
+
+The host sends commands and write data only against credits that the block
+returns, so SB frames never back up inside the block. The credits of each
+channel are listed below.
+
+=============  =======  ==================================================
+Credit         Count    Returned when
+=============  =======  ==================================================
+command        8        the command leaves its command buffer entry
+                        (CMD_DEPTH = 8) for the controller port stage
+write          4        the last beat of the write leaves the write data
+                        buffer (32 beats) for the controller port stage
+read           32       the last frame of the read is taken into an NB
+                        frame
+=============  =======  ==================================================
+
+A read uses one command and one read credit, and a write uses one command and
+one write credit. The block sends each count as a cumulative 8-bit number of
+returned credits in its control frames. The counts start at zero, and the
+host starts with the full counts at link-up. Because at most 32 credits of a
+kind are outstanding, the 8-bit counts wrap without ambiguity.
+
+A control frame falls due for one of the reasons below, and each reason
+gives it a rank in the frame choice of section 3.4.
+
+* Bound. 28 frames have gone out since the last control frame. The control
+  frame goes ahead of replayed frames except the first frame of a replay.
+* Urgent. 30 frames have gone out since the last one. The control frame
+  goes ahead of every replayed frame.
+* State. The lane map, the failed-lane mask or the link down bit differ from
+  the last control frame sent.
+* Credits. Only credits differ, and at least 7 frames have gone out since the
+  last control frame.
+
+A control frame at the bound yields once to an alignment frame and once to
+the first frame of a replay, so at most 31 other frames lie between two
+control frames, during a long replay too. In ordinary traffic a control frame
+goes every 29 frames, and at least 7 frames apart when only credits change.
+The first control frame follows the first alignment frame.
+
+3.4 NB frame choice
+-------------------
+
+The block chooses one NB frame in each cycle in which every quad reports
+tx_space and the link is enabled. The first rule that matches, in the order
+below, gives the frame.
+
+1. Alignment frame, when due (first frame after reset or link enable, then
+   every 1,024th frame).
+2. Control frame, when urgent, or at the bound while the replay data ready is
+   not the first frame of a replay.
+3. Replayed frame, when the replay has its data ready.
+4. While a replay is busy without data ready, a control frame if one is due,
+   else an idle frame.
+5. Control frame, when due for its state or its credits.
+6. Read data frame, when one is built, the retry store is not full, no replay
+   is busy and none starts in that cycle. It takes the next sequence number
+   and is written into the retry store in the following cycle.
+7. Idle frame.
+
+3.5 Block lock and deskew
+-------------------------
+
+Each receive lane registers its PHY word and searches a 64-bit window of two
+words for the marker at all 32 bit offsets. A data lane matches the sync
+pattern with carry 1 and its own lane number. The spare matches the sync
+pattern and the quad bits of the lane field only, since it may carry any lane
+of its quad, and a spare marker with carry 0 must be followed by a zero
+slice, because an idle spare sends zero data and the first key after a reseed
+is 16'h0000. The lane takes the first match in time and locks when the marker
+is found again at that offset 512 words later, one alignment interval on. A locked lane checks its offset every 512 words and hunts again
+after two misses in a row, counting a lock loss. While it hunts after a
+loss it keeps writing at the old offset, so the core side sees marker errors
+rather than a silent lane. The elastic buffer takes words from the first lock
+on, and the core side reads them as 16-bit slices. Each buffer word carries a
+marker flag from the aligner's match at the locked offset, so the core side
+reads the flag instead of comparing slices.
+
+With constant traffic (idle frames, or zero data on an idle spare) the
+reseeded keystream repeats in every interval and holds patterns that match a
+marker, up to 11 false candidates per interval over the 16 data lanes. A hunt
+that starts in mid-stream can lock on one of them. When a lane gives up its
+held marker during the deskew hunt, the quad tells the lanes that disagree
+with the majority of its gathered lanes to relock, and then ignores further
+give-ups for 63 cycles. A lane is relocked only when it disagrees at two
+decisions in a row of one hunt, because a marker-like word in scrambled data
+(2^-15 per lane word) makes a true lane hold and give up once, while a false
+lock repeats in every interval. A relocking aligner lets the interval run to the word
+it was locked on and takes the next match after it, so it steps through the
+candidates of an interval in order. This needs a majority of good lanes in
+the quad. Two false locks in one quad at once, or a false lock in a quad with
+two lanes out, are not resolved, and each false candidate costs one to a few
+alignment intervals. Bring-up from reset is not affected, because the transmitter starts
+with zero slices and then the alignment frame.
+
+Deskew makes the 20 lanes release one slice each, in lockstep, from the same
+frame. While the deskew hold is on, every lane in the gather discards slices
+until its head slice is a marker, then holds it and reports it. When every
+gathered lane holds a marker and reports enough fill, the hold is dropped and
+rows are released. A lane that holds its marker while its buffer overruns
+gives the marker up and hunts for the next one, so a lane never offers a
+marker whose following words are lost. The first row released is the
+alignment row. In steady state a row is released only in a cycle when every
+gathered lane reports ready. The spare's marker also gives the SB steering
+(section 3.6). Each quad counts released rows modulo 1,024, row 0 being the
+alignment row, and checks the marker of every gathered lane there.
+
+A lane that leaves or rejoins the gather starts a new hunt. The hold is
+raised at once, rows stop, and the first decision after the new hunt waits 3
+cycles for the lane status to settle. Without the new hunt the rows would stop
+while a failing lane is found out, and the other lanes would overrun. The new
+hunt ends at the next alignment row that every gathered lane holds, so SB
+frames are lost for up to one alignment interval and are then recovered by
+the retry rules. The link stays up during a new hunt.
+
+Once rows have been released after the core reset, a lane that has not
+locked since its receive reset counts as failed. It rejoins the gather, with
+a new hunt, only when it can take part, and a lane that never locks stays
+out. At bring-up the rule is off, so the first hunt waits for every lane.
+
+The lanes of one direction carry the same frequency, because the host drives
+every SB lane from one reference and every NB transmit clock comes from the
+buffer's reference. Lanes therefore never drift apart, and the elastic buffer
+covers only skew and synchronization.
+
+3.6 Lane sparing and rollback
+-----------------------------
+
+Lane sparing follows the scheme of one spare per group of four, with rollback
+to the last confirmed point, described in "An FPGA-based Fault Tolerance
+Hypercube Multiprocessor DSP System", sections 2 and 3. There a cluster of
+four processors has one spare, which takes the address of a failed node. A
+node fails when its heartbeat message misses its interval, and after the
+reconfiguration every node returns to the point of the last heartbeat and
+resumes. In this block the quad is the cluster, the alignment marker is the
+heartbeat, the spare's marker names the lane that it carries, and the last
+acknowledged frame is the confirmed point. Unlike the cited scheme, a lane
+fails only after two missed markers, so that one bit error never fails a
+lane, and there is no second stage of spares. A second data lane failure in a
+quad takes the link down.
+
+SB sparing runs as follows when a data lane of quad q fails.
+
+1. The block drops every SB frame from then on and sets the notice, both in
+   the failed-lane mask of its control frames and in the notice bit of the NB
+   marker of that physical lane.
+2. The host moves the lane to the spare of quad q and shows it in the
+   transmit lane map of its control frames and in the spare's marker.
+3. At the alignment frame where the spare's marker names the lane, the block
+   steers the spare in place of the lane and accepts frames again.
+4. The host rolls back to the block's last ack and sends from there. The
+   normal sequence rules then apply.
+
+NB sparing is reported by the host, in the failed-lane mask of its control
+frames or in the notice bits of its SB markers. A marker notice counts when it
+is seen on two SB alignment rows in a row, on a lane that has not failed.
+The block moves the lane to its quad's spare at the next NB alignment frame,
+where the spare's marker names the lane, and then replays from the oldest
+unacknowledged frame. That alignment frame already carries the new spare
+marker, and the failed lane goes on sending its own slice stream. A rollback and a retry request in the same cycle start
+one replay, from the request's ack number.
+
+SB steering follows the spare's marker and not the host's lane map, because
+the marker shows the alignment frame at which the host's steering is in
+force.
+
+3.7 Lane failure rules
+----------------------
+
+A receive lane has failed when any of the following holds:
+
+* its marker is missing or wrong at two alignment rows in a row,
+* its PHY holds it in reset (rx_rst_n low),
+* its synchronized write pointer has not moved for STALL_LIMIT (64) core
+  cycles while the lane is in the gather, has locked and holds fewer than 3
+  words, which covers a stopped recovered clock,
+* it is disabled in LANE_DISABLE,
+* it has not locked since its receive reset, once rows have been released
+  after the core reset.
+
+A failed lane leaves the deskew gather at once and starts a new deskew hunt
+(section 3.5). A lane whose failure ends (its receive reset ends or its
+disable bit is cleared) rejoins the gather with another new hunt. A lane
+whose recovered clock stops holds up the rows until the stall rule fails it,
+STALL_LIMIT cycles later, and the other lanes' buffers overrun during that
+wait. Their lost words do not matter, because the new hunt that follows the
+failure discards up to the next marker, and the SB frames of that time are
+recovered by the retry rules.
+
+The outcome of a failure depends on the lane, as listed below.
+
+==============================  ==============================================
+Failed lane                     Outcome
+==============================  ==============================================
+SB data lane, spare idle        SB sparing of section 3.6
+SB idle spare                   Quad marked as having no spare, notice,
+                                no rollback, SB traffic continues
+SB data lane, no working spare  Link down, interrupt
+SB spare carrying a lane        Link down, interrupt
+NB lane reported by the host    NB sparing of section 3.6, or link down when
+                                the quad has no working spare
+==============================  ==============================================
+
+Link down stops sequenced traffic in both directions. The block keeps sending
+alignment frames and control frames with the link down bit set. Link down is
+held until software clears LINK_ENABLE, and the link comes up again after
+LINK_ENABLE is set. A link that is disabled holds every link unit in its reset
+state and sends nothing, but keeps its counters.
+
+The link is up when deskew is done and a good SB frame has been seen, and the
+link is not down.
+
+3.8 Notices
+-----------
+
+A notice is carried in two places. The failed-lane mask of each control frame
+holds the sender's whole receive-side state, and the notice bit of each
+marker repeats the bit of that physical lane. The control frame is the usual
+path. The marker path covers simultaneous failures in both directions, when a
+bad SB lane corrupts the host's control frames and a bad NB lane corrupts the
+block's at the same time. A notice stays set as long as the lane stays
+failed.
+
+==========
+4. Units
+==========
+
+The design contains the units below. Each is one or more modules.
+
+=============  =====  ====================  ==================================
+Unit           Level  Clock                 Function
+=============  =====  ====================  ==================================
+rx_lane (x5)   quad   rx_clk_k, core_clk    Input register, block aligner,
+                                            elastic buffer, Gray pointers
+                                            both ways, descrambler, marker
+                                            check, lane health
+rx_steer       quad   core_clk              Lockstep release, spare steering
+                                            5 to 4, 64-bit SB slice
+tx_lane (x5)   quad   core_clk, tx_clk      Scrambler, 16 to 32-bit gearbox,
+                                            gearbox FIFO, output register
+tx_steer       quad   core_clk              NB slice intake, spare steering
+                                            4 to 5, space report
+quad_ctrl      quad   core_clk              Lane status, counters,
+                                            configuration
+clock_reset    top    all                   Register clock divider with test
+                                            bypass, reset synchronizers,
+                                            core reset pipeline to the quads
+csr            top    reg_clk               AXI4-Lite slave, registers,
+                                            interrupt, reg_phase
+deskew_ctrl    top    core_clk              Gather of 20 lanes, release of
+                                            rows to all quads in one cycle
+sb_frame       top    core_clk              Frame assembly, alignment
+                                            detection, CRC and sequence
+                                            checks, ack and retry extraction,
+                                            link state from control frames
+sb_decode      top    core_clk              Commands and write data to mc0 and
+                                            mc1, command and write buffers,
+                                            credits
+read_tracker   top    core_clk              64 flop entries, at most 32 per
+                                            channel, host tag, order of return
+read_buffer    top    core_clk              Bypass flop queue and one 256x64
+(x2)                                        SRAM per channel
+nb_frame       top    core_clk              Frame choice, sequence numbers,
+                                            CRC of each new frame
+retry_store    top    core_clk              Four 64x256 banks by seq[1:0],
+                                            oldest, next and replay pointers
+nb_crc         top    core_clk              Ack insertion and CRC completion
+link_state     top    core_clk              Sparing decisions, notices, link
+                                            up and down, lane failure count
+replay_meter   top    core_clk              Nack-to-replay loop measurement
+                                            for REPLAY_LOOP_MAX
+=============  =====  ====================  ==================================
+
+The CRC trees of sb_frame, nb_frame and nb_crc are built as a matrix, each
+CRC bit the XOR of the field bits whose single-bit CRC sets it, which gives a
+balanced tree instead of the 70-gate chain of a bit-serial loop. Module
+``kudu_link`` groups deskew_ctrl, sb_frame, nb_frame, retry_store, nb_crc,
+link_state and replay_meter with the retry banks, and the top ``kudu_llr`` joins it to the other
+top units and the four quads.
+
+=============
+5. Pipeline
+=============
+
+5.1 Boundaries
+--------------
+
+Every signal between a quad and the top is registered on both sides. The SB
+slices of all four quads reach the assembly register in the same cycle, and
+deskew release and NB slices reach all four quads in the same cycle. The
+assembly, CRC and retry logic sit in the middle of the strip, so no crossing
+is longer than about 300 um.
+
+5.2 Nack-to-replay loop
+-----------------------
+
+The loop runs from the deskew output of the SB frame that changes the retry
+count to the gearbox write of the first replayed NB frame. Its base path is
+the nine cycles below, counted from 0 to 8.
+
+=======  ==============================================================
+Cycle    Stage
+=======  ==============================================================
+0        Deskew output register in the quad
+1        Top receive register
+2        Frame assembly and CRC check
+3        Retry request decode, replay pointer set, bank read issued
+4        Retry store read data, frame select
+5        Ack insertion and CRC completion
+6        Top send register
+7        Quad receive register, scrambler
+8        Gearbox and FIFO write
+=======  ==============================================================
+
+Three stalls can meet a replay, and each adds one cycle. They are listed
+below with the worst case.
+
+===========================  ======  =========================================
+Stall                        Cycles  Cause
+===========================  ======  =========================================
+Bank conflict                +1      A new frame still in the write pipeline
+                                     is written to the bank that the replay
+                                     reads first, and the read waits
+Gearbox pacing               +1      The transmit side has no slot in that
+                                     cycle (one cycle in 17) and tx_space is
+                                     low
+Alignment frame due          +1      The alignment frame takes the slot
+Worst case                   12      All three in one loop
+===========================  ======  =========================================
+
+Only the alignment frame goes ahead of the first replayed frame. A control
+frame never takes its slot, and one that falls due before the replay data are
+ready goes in the start or conflict slot, which carry no new frame anyway.
+
+Each quad can drop tx_space only in the first cycle of every PACE_SLOTS = 3
+cycles, and there it also needs room for the frames of the two cycles after
+it. The slot counter is reset by the core reset, so the four quads share its
+phase, and the top never sees two low cycles closer than 3 cycles apart. A
+full FIFO therefore costs the first replayed frame at most one cycle, even
+with an alignment frame beside it, and the worst case is 12 cycles. The bound
+rests on every quad leaving the core reset on the same edge. A second retry
+count change while a replay waits restarts the measurement.
+
+The register REPLAY_LOOP_MAX holds the largest loop measured since reset,
+counted inclusively from cycle 0 to cycle 8 (9 for the base path) and
+saturating at 255. Only a replay started by a retry count change is measured.
+
+5.3 Receive and transmit latency
+--------------------------------
+
+The SB path from the PHY word to stage 0 passes the input register, two
+more word registers of the aligner, the elastic buffer, and the descrambler
+and steering, which load the stage 0 register directly. An rx_release at the
+quad port in cycle n gives sb_valid in cycle n+2. The time spent in the
+elastic buffer depends on the fill that deskew leaves in each lane. On the NB
+side an nb_valid at the quad port in cycle n is written into the gearbox FIFO
+at the end of cycle n+2. The FIFO holds about 12 frames in steady state ahead
+of the output register.
+
+=============
+6. Memories
+=============
+
+The six SRAMs are ASAP7 fakeram macros behind wrapper modules. Each has one
+read-write port, and read data are registered at the clock edge. A write
+cycle returns the old word. The project's own model of both macros replaces
+the kit's (the kit's 256x64 model ORs a write into the old word).
+
+================  ================  =====  =================================
+Memory            Macro             Count  Use
+================  ================  =====  =================================
+Retry store       fakeram7_64x256   4      Frame seq in bank seq[1:0],
+                                           row seq[7:2]
+Read buffer       fakeram_256x64    2      Read beats returned during a
+                                           replay or a stall, and those
+                                           behind them
+================  ================  =====  =================================
+
+A retry bank takes one write per new frame and one read per replayed frame.
+Four consecutive frames fall in four banks, so the one-cycle read of a replay
+and the writes of new frames meet only at the first replayed frame.
+
+In ordinary traffic each channel's read returns pass through a flop queue
+into NB frames, and the read buffer is idle. The queue has three frame slots
+of three beats, and beats 0 to 2, 3 to 5 and 6 to 7 of a read fill one slot
+each, so the head frame is read without rotation. The slots rely on reads of
+8 beats. When the
+queue cannot drain (during a replay, with a full retry store or while the
+link is not up) the returns go to the channel's read buffer, and later returns of that channel
+follow them, so each channel's reads go north in issue order. While a buffer
+holds beats no new read is issued to its channel, so its returns end and the
+buffer drains by reads alone at one beat per cycle. At most 32 reads of 8
+beats are in flight per channel, so the 256-beat buffer never overflows. A
+read data frame is offered when all of its beats are in the queue, and the
+two channels take turns when both offer one. Its poison bit is the OR of the
+uncorrectable flags of its beats. Without arbitration wait, a read data frame
+is offered 4 cycles after its last beat is at the controller pins, and a
+beat that passes through the read buffer leaves at least 2 cycles later than
+an ordinary one.
+
+The Liberty views of both macros are typical only (clock to output 218 ps,
+setup 50 ps at 1.0 V and 25 C). Timing that rests on them carries a 10%
+derate and is an estimate. The retry paths around the banks were estimated
+at SS from the link units' netlist before placement, with the results below,
+all of them estimates.
+
+=====================================================  ==========  ==========
+Path                                                   Arrival     Slack
+=====================================================  ==========  ==========
+Retry request (CRC check register) to bank ce_in       749 ps      114 ps
+Frame choice into the select register                  752 ps      135 ps
+CRC tree and compare into the CRC check register       652 ps      233 ps
+Bank rd_out to the select register                     560 ps      321 ps
+=====================================================  ==========  ==========
+
+======================
+7. Sizes and Margins
+======================
+
+7.1 Line rate
+-------------
+
+A lane word takes 2 ns and holds two frame slices, so a frame takes 1 ns,
+1.0625 core cycles. With every lane clock at 1.9994 ns (500 MHz + 300 ppm) a
+frame takes 0.9997 ns, 1.0622 core cycles. Every core-side stage accepts a
+frame per cycle, so each direction has one free cycle in 17.
+
+7.2 Elastic buffer depth and skew tolerance
+-------------------------------------------
+
+ELASTIC_DEPTH is the depth of each receive lane's elastic buffer in 32-bit
+words. It may be 6 to 12 words, and the design uses 12. Part of the
+depth is taken by synchronization and the release loop, and the rest holds
+lane-to-lane skew at 2 ns per word. The latest lane sets the release of rows,
+and every earlier lane holds its skew on top of the latest lane's fill.
+
+The words taken by the loop are listed below.
+
+=====================================================  ===========
+Item                                                   Words
+=====================================================  ===========
+Ready level (3 whole words, the head possibly half     3
+read, at least READY_LEVEL = 5 slices)
+Arrivals during the release loop (quad ready flop,     1.9
+top flop, release flop, quad release flop, 3.8 ns)
+Write pointer Gray register and two core flops         up to 1.4
+(2.8 ns)
+=====================================================  ===========
+
+The write side does not wait for the read pointer to come back. It writes
+every word and stops only one step short of a full lap of the pointers, so
+the read pointer's crossing takes no depth. A word is lost only when the
+words truly held exceed the depth, which the core side detects from its own
+fill count as an elastic buffer overflow.
+
+The peaks of the three items do not all meet. A cycle-by-cycle count of the
+loop, with the core clock and the lane clocks at their periods over all
+phases, gives 5.9 words, so the skew tolerance is about
+(ELASTIC_DEPTH - 6) x 2 ns less any part of a word by which the lanes' bit
+offsets differ. The limit falls at the end of the deskew hunt, where the
+earliest lane holds the latest lane's ready level, the words that arrive
+before the first release, and the skew. The count and the RTL simulation of
+one quad, with one lane delayed against the others, give the figures below.
+
+=============  ===============  ========================  ======================
+ELASTIC_DEPTH  Cycle count      Simulation, equal bit     Simulation, random bit
+                                offsets and phases        offsets and phases
+=============  ===============  ========================  ======================
+8              4.25 ns          4 ns                      none
+10             8.5 ns           9 ns                      4 ns
+12             12.25 ns         11 ns                     8 ns
+=============  ===============  ========================  ======================
+
+The design uses 12 words, and the specification's skew tolerance is 8 ns
+(4 words) between any two lanes, the figure that held for every bit offset
+and phase. A lane later than the tolerance makes an earlier lane overrun while
+it holds its marker during the deskew hunt. That lane then gives the marker up
+and hunts for the next one, so deskew does not complete and the link does not
+come up.
+
+7.3 Gearbox FIFO depth
+----------------------
+
+The top sends a frame only when tx_space is 1 in every quad, and each frame
+writes one slice into every lane's gearbox FIFO. The transmit side starts
+reading when every FIFO of the quad holds PRIME_WORDS = 1 word, while the top
+still sends, and then reads one word per tx_clk cycle, 0.5 words per ns. A FIFO can deliver at most
+GEARBOX_DEPTH words per space loop, the time from a word's read until the
+word that replaces it can be read. The loop is listed below.
+
+=================================================  ==============
+Step                                               Time
+=================================================  ==============
+Read pointer into the core, Gray register and two  up to 2.8 ns
+flops with phase
+Binary conversion and free space registers         2 cycles
+tx_space register in the quad                      1 cycle
+Top receive register                               1 cycle
+Select, CRC completion, send register, quad        6 cycles
+receive, gearbox register, FIFO write
+Write pointer into tx_clk, two flops with phase,   up to 6 ns
+and the read edge
+Total                                              about 18.2 ns
+=================================================  ==============
+
+The FIFO must therefore hold at least 0.50 x 18.2 = 9.1 words. A depth other
+than a power of two needs a Gray sequence of even length, so GEARBOX_DEPTH is
+10 words. The pointers step through the 5-bit reflected Gray codes of the
+values 6 to 25, which wrap from 25 (10101) to 6 (00101) with one bit change.
+At 10 words the FIFO sustains 0.55 words per ns, 10% above the need.
+
+tx_space is a grant. The quad counts the frames owed to the FIFO, those
+granted in the last 7 cycles and not yet written, and grants one more only
+when every lane's frame count plus the frames owed plus one fits in the 20
+frames of the FIFO. At most TX_SPACE_LEVEL = 8 frames are thus owed, a
+granted frame always fits, and a steady stream keeps the FIFO about 8 frames
+from full instead of stopping the top for a whole loop. tx_space can drop
+only in the first cycle of every 3 (section 5.2). The grant assumes that the
+top decides from its own flop of tx_space and that nb_valid reaches the
+quad's port 2 cycles after the decision.
+
+A lane that finds its FIFO empty after the start holds the reads of its quad
+for that cycle only, and the underflow is counted and held in a status bit.
+A quad that ran empty is then at most about one word ahead of the others, so
+the quads do not drift apart. A start at half the depth, or a new prefill
+after each underflow, made the four quads run empty in turn for good with
+some transmit clock phases, because the fullest quad set the top's rate.
+
+7.4 Credit counts and the credit loop
+-------------------------------------
+
+Command credits equal CMD_DEPTH, 8 per channel. Read credits are 32 per
+channel, one per tracker entry that the channel may hold, so that at most 256
+beats of a channel are in flight, which is the size of its read buffer. Write
+credits are 4 per channel, one per 8-beat write that the 32-beat write data
+buffer holds.
+
+A credit is used again only after a credit loop, from its return in the block
+through a control frame to the host and back in the SB frames that use it.
+The loop of a command credit with a host that answers at once is listed
+below.
+
+=================================================  ==============
+Step                                               Core cycles
+=================================================  ==============
+Credit counter and control frame registers         3
+Wait for the control frame (at least 7 frames      about 4
+since the last one)
+Select to gearbox write                            5
+Gearbox FIFO, 12 frames held, and output register  14
+Host receive and send (frames queued ahead)        about 9
+SB input, aligner, elastic buffer, deskew          about 13
+Stages 0 to 3, decode, command buffer to port      6
+Total                                              about 55
+=================================================  ==============
+
+A write credit returns only when the write's eighth beat leaves the buffer,
+one beat per cycle behind the beats ahead of it, so its loop is about 8
+cycles longer, about 63 cycles. A read credit returns when the read's last
+frame is taken into an NB frame, after the controller's latency and the 24
+cycles that a read needs at one beat per cycle.
+
+7.5 Write data buffer
+---------------------
+
+The write data buffer holds 32 beats per channel in flops, four writes of 8
+beats. Write beats are written as they arrive and leave at up to one beat per
+cycle, so SB write data never wait on the controller and never back up into
+the link. A channel moves at most 32 beats per write credit loop, 0.51 beats
+per cycle at 63 cycles. Carrying a full beat per cycle would need a buffer of
+one loop, about 64 beats per channel.
+
+7.6 Read and write beats per cycle
+----------------------------------
+
+The rates that bound the payload are listed below for the sustained workload
+of the testbench, in which half the commands are reads and half writes, each
+of 8 beats and spread over both channels.
+
+==================================================  ==========================
+Bound                                               Beats per core cycle
+==================================================  ==========================
+SB link, one read and one write in 3.67 frames,     1.99 read and 1.99 write
+one frame in 1.0622 cycles, less alignment and
+host control frames (1 in 32)
+NB link, a read in 3 frames, less alignment and     2.19 read
+control frames (1 in 8)
+Controllers, one read beat and one write beat per   2.0 read and 2.0 write
+cycle on each channel
+Command credits, 16 commands per 55-cycle loop      1.16 read and 1.16 write
+Write credits, 8 writes per 63-cycle loop           1.02 write
+Read credits, 64 reads per loop of over 100 cycles  more than 2.0 read
+==================================================  ==========================
+
+The link and the controllers would carry about 2.0 beats per cycle each way,
+but the command and write credits bound the workload at about half of that.
+The goals below are the project's own, 90% of the tighter bound.
+
+===========================  ============
+Figure                       Goal
+===========================  ============
+nb_read_beats_per_cycle      at least 1.0
+sb_write_beats_per_cycle     at least 0.9
+===========================  ============
+
+7.7 Retry depth against the host round trip
+-------------------------------------------
+
+The retry store holds 255 outstanding frames, 255 ns of NB traffic at line
+rate. An entry stays from its write (the cycle after its selection) until the
+ack that frees it reaches stage 3 of the SB path. The block's own share of
+that time is listed below.
+
+=================================================  ==============
+Step                                               Time
+=================================================  ==============
+Stages 5 to 8                                      4 cycles, 3.8 ns
+Gearbox FIFO, about 12 frames held                 12 ns
+Output register                                    2 ns
+Input register, aligner window and match register  6 ns
+Elastic buffer of the latest lane                  up to 10 ns
+Deskew release and stages 0 to 3                   5 cycles, 4.7 ns
+Total                                              about 39 ns
+=================================================  ==============
+
+The host's share (both PHYs, the channel and the host's own link layer,
+including the wait for an SB frame to carry the ack) must stay under
+255 - 39 = 216 ns for the NB link to run at line rate. A longer round trip
+only slows NB traffic, since a full store holds back new read data frames
+and the read returns then wait in the read buffers.
+
+7.8 Nack-to-replay loop
+-----------------------
+
+The loop of section 5.2 is 9 cycles in the base path and 12 in the worst
+case, 11.3 ns. It adds to the host's recovery time and not to the retry depth,
+because replayed frames come from entries that are still held.
+
+============
+8. Clocks
+============
+
+The clocks are fixed by name, and the modes are ``func`` and ``shift``.
+
+=============  ====================================  ============  ======
+Clock          Source                                Period        Mode
+=============  ====================================  ============  ======
+core_clk       Port, from the chip PLL               0.941176 ns   func
+reg_clk        Divide-by-two flop on core_clk,       1.882352 ns   func
+               then a clock mux with test bypass
+rx_clk_0..19   Ports, recovered lane clocks          1.9994 ns     func
+tx_clk_0..3    Ports, PHY transmit clock per quad    1.9994 ns     func
+scan_clk       Tester clock on every clock port      10 ns         shift
+=============  ====================================  ============  ======
+
+Receive clocks are asynchronous to each other and to the core. Transmit
+clocks are asynchronous to the core and to each other. reg_clk is synchronous
+to core_clk. Its divider is reset from the retimed core reset, so its phase
+is defined, and the block shows the phase on reg_phase, a core_clk output
+that is high in the core cycle ending at a rising edge of reg_clk.
+
+Every crossing between asynchronous clocks is a Gray pointer pair of a FIFO,
+or a single bit through the synchronizer wrapper. There are 80 Gray buses,
+two per lane in each direction. Each has a bit-to-bit spread of at most
+200 ps and at most 700 ps to its first synchronizer flop.
+
+============
+9. Resets
+============
+
+9.1 Reset domains
+-----------------
+
+All resets are active low, asserted asynchronously and released through a
+reset synchronizer in their own domain. The synchronizer clears its two
+flops at once and retimes the result through two plain flops, so the
+assertion also reaches the logic on a clean clock edge. Its output asserts
+2 clock edges after the input falls and releases 4 edges after the input
+rises, so any assertion lasts at least 2 cycles inside.
+
+The core reset is synchronized once at the top and reaches the top logic
+through CORE_RESET_PIPE = 2 flops and every quad through 2 flops of its own,
+so the quad's core_rst_n port is a synchronous reset. The quad takes it
+through one more port flop. The receive and transmit resets enter the quad
+raw and are synchronized there. Every flop other than those of the reset
+synchronizers has a synchronous reset or is qualified by a valid bit that
+has one.
+
+9.2 FIFO sides in reset
+-----------------------
+
+Each side of an elastic buffer or gearbox FIFO learns that the other side is
+in reset through a synchronized reset-status bit. These synchronizers are not
+reset by their own domain, so each side sees the other side's true state in
+the first cycle after its own reset. A side holds its pointer at its start
+value while it is in reset or sees the other side in reset, so both sides
+restart from an empty FIFO. The core side of a lane whose receive side is in
+reset reports the lane failed, and a quad whose transmit side is in reset
+reports no tx_space.
+
+A reset is long enough when the other side has seen it, has set its pointer
+to the start value, and that value has crossed back before the reset ends.
+For the core reset this takes up to 3 rx_clk or tx_clk cycles (status
+synchronizer and pointer register, 6 ns) and 2 core cycles plus one of phase
+(2.8 ns), 9 core cycles in all. For a receive or transmit reset it takes up to
+3 core cycles (2.8 ns), one core cycle for the pointer and 2 lane cycles for
+the way back, 7.8 ns or 4 lane cycles.
+
+9.3 Effect of each reset alone
+------------------------------
+
+The table gives what each reset does when it is asserted alone, and its
+minimum length at the port with its own clock running. The length covers the
+synchronizer, the pipeline behind it and the FIFO handshakes of section 9.2.
+
+===========  =============================================  ===============
+Reset        Effect alone                                   Minimum length
+===========  =============================================  ===============
+core_rst_n   Whole core domain, the quads' core sides,      8 core_clk
+             retry store pointers, tracker, command and     cycles
+             write buffers, counters. The register clock
+             divider is held, so reg_clk stops, and the
+             AXI ready outputs drop at the last reg_clk
+             edge before it stops. Every lane FIFO is held
+             empty. The link restarts with a new deskew
+             when the reset ends, if LINK_ENABLE is set.
+reg_rst_n    Registers return to their reset values, so     2 reg_clk
+             LINK_ENABLE is 0 and the link units are held   cycles
+             in reset. The AXI ready outputs are low and
+             reg_irq is low.
+rx_rst_n_L   Lane L's receive side. Its elastic buffer is   4 rx_clk_L
+             held empty, block lock restarts, and the lane  cycles
+             counts as failed (section 3.7) while the
+             reset lasts.
+tx_rst_n_Q   Quad Q's transmit side. Its five gearbox       4 tx_clk_Q
+             FIFOs are held empty and its tx_data are       cycles
+             zero. tx_space is low, so NB frames stop in
+             every quad. After the reset the quad takes
+             slices again from the next alignment frame.
+             Its lanes are out of step with the other
+             quads until the host deskews again, and the
+             frames of that time reach the host damaged
+             and are replayed.
+===========  =============================================  ===============
+
+Each minimum covers the handshake time of section 9.2 once the synchronizer
+has passed the assertion on. The core reset needs 9 core cycles inside, and
+the synchronizer stretches an assertion by at least one cycle, so 8 suffice at
+the port. A lane reset takes 2 lane cycles to reach the logic and needs 4 lane
+cycles inside, and 4 at the port cover both with one cycle to spare. The register reset needs only its own synchronizer and one
+edge for the registers. A register reset asserted while reg_clk is stopped
+by the core reset clears the synchronizer at once and takes effect at the
+first edges of the restarted clock, before the AXI ready outputs rise, which
+happens 2 reg_clk edges after the core reset ends.
+
+No port accepts a transfer while the logic behind it is in reset. The AXI
+ready outputs are low during reg_rst_n and during core_rst_n. The controller
+valid outputs are low during core_rst_n, and read returns during core_rst_n
+are dropped.
+
+==========
+10. Modes
+==========
+
+In ``func`` every clock runs at its period. In ``shift`` the tester drives
+every clock port with scan_clk, scan_en and test_mode are 1, and the register
+clock mux selects core_clk instead of the divider. Every clock gate passes the
+clock while its test enable (scan_en or test_mode) is 1. There are 20 scan
+chains. Chains 4Q to 4Q+3 run through quad Q and chains 16 to 19 through the
+top's own logic. A chain stays within one clock tree or has a lockup latch
+where it changes tree, and never ends on the first stage of a synchronizer.
+
+================
+11. Floorplan
+================
+
+The die is a strip about six times as long as it is high, with the SerDes
+quads on the south edge and the DDR5 controllers on the north. The four quads
+are placed in a row along the south edge, west to east in quad order, each
+under its PHY quad with its lane pins on the south edge. Within a quad the
+lanes run west to east as 0, 1, spare, 2, 3, so the spare is at most two lane
+pitches from any lane that it replaces. Channels between quads are at most
+12 um.
+
+Each quad has its pins on M5. The south edge holds five lane slots, west to
+east lanes 0, 1, spare, 2 and 3, each with the lane's receive clock, reset
+and data and its transmit data, and the transmit clock and reset sit in the
+spare's slot. On the north edge the SB and NB slices of logical lane j sit
+above the slot of physical lane j, and the control, configuration, status and
+scan pins sit above the spare's slot. The top's lane pins lie straight below
+the quad pins that they feed.
+
+The top's own logic fills the band north of the quads. Core clock, AXI4-Lite,
+resets and test ports enter at the west end, where the register block and the
+clock divider sit. The frame, CRC and retry logic and the four retry banks
+lie in the middle of the band. The banks are placed as two pairs with an
+80 um gap at the middle of the strip and 15 um between the banks of a pair,
+banks 0 and 1 to the west (mirrored, pins east) and banks 2 and 3 to the east
+(pins west), centred in the height of the band. Each read buffer sits against
+the north edge 40 um beyond the outer bank, mc0 to the west (mirrored, pins
+east) and mc1 to the east (pins west), and its controller's pins spread over
+160 um of the north edge centred on it.
+
+The first estimate was about 0.15 um2 per placed cell with scan, so that a
+quad of 24,000 cells needs about 6,200 um2 at 58% utilization. The first
+placement of the quad has 23,196 cells in 3,677 um2 at 58% utilization, and
+its outline at an aspect ratio of 0.28 is 155.0 x 44.9 um. The four quads,
+placed unrotated with 6.09 um channels between them, and a 62 um band above
+them make the strip 644.2 x 106.9 um. The band holds the four retry banks
+(33.25 x 46.8 um each) and the two read buffers (16.72 x 42.0 um each). The
+top's own logic is 36,936 cells at synthesis and 39,808 placed, well above
+the first estimate of 16,000, mostly in the write data buffers.
+
+Quads route signals up to M5 and the top up to M7. M8 and M9 carry only
+power. Each quad has M1 and M2 rails with M5 straps (0.12 um wide, 5.4 um
+pitch) and M6 straps (0.288 um, 5.4 um) and its supply pins on M6, with no
+ring. The top adds M7 straps (0.544 um, 10.8 um) and M8 and M9 straps
+(1.6 um, 21.6 um), joins the quads' grids from M6 to M7, and has its supply
+pins on M9. Static IR drop is at most 3% per rail, shared as 1% in each quad
+and 2% at the top.
+
+===============
+12. Clocking
+===============
+
+The core clock enters at the west end and runs on a top-level trunk to taps at
+each quad's core_clk pin and at the top's register groups. Insertion delay is
+at most 600 ps and skew at most 100 ps across both levels, to balance with
+the controllers. Lane and transmit clocks enter at their lane's pins and stay
+within 350 ps of insertion and 80 ps of skew. Setup uncertainty is 28 ps on
+core_clk and reg_clk and 60 ps on lane clocks, and hold uncertainty is 8 ps.
+The targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold is also met at FF.
+
+reg_clk is a generated clock, core_clk divided by 2, defined at the output of
+the register clock mux. The kit has no clock mux cell, so the mux is an AO22
+cell with an inverter on its static select. Clock gates map to the kit's
+integrated clock gate ICGx1, with the test enable on its SE pin. Paths between
+core_clk and reg_clk are single core-period paths, so the clock tree balances
+reg_clk sinks with core_clk sinks.
+
+Every crossing between asynchronous clocks in a quad is bounded by a maximum
+delay of 700 ps without clock latency, in both directions, with hold
+exceptions. This bounds the Gray pointer bits and the FIFO word paths. The
+top has no logic in a lane clock domain, so it has no crossing exceptions.
+Between quad and top the budget of a core-domain quad port gives 640 ps to the
+top (its flop and up to 300 um of strip wire) and 301 ps to the quad.
+
+=====================
+13. Protocol Models
+=====================
+
+13.1 Models and results
+-----------------------
+
+The link protocol and the retry pipeline are model-checked in Murphi, each at
+the smallest size at which requests collide. A message that a state does not
+expect is an error.
+
+The message model covers both directions with sequence numbers modulo 4 and
+at most 3 frames outstanding (the ratio of 255 to 256), an ahead and behind
+split at half the number space, retry request counts modulo 4, two SB credits
+with cumulative counts, two frames in flight per direction, and one data lane
+with a spare per direction. Payloads are a value modulo 8 that only the
+checks read. It checks that an entry is freed only after its frame was
+delivered, that the store holds exactly the outstanding frames, that every
+frame is delivered once and in order, that SB credits are conserved and never
+exceed their limit, that no unexpected message arrives (an ack outside the
+window, a withdrawn notice, steering onto a failed spare and the like), and
+that from every reachable state the link can still drain.
+
+The pipeline model runs one rule per core cycle with the tables of section
+5.2, sequence numbers modulo 8 in four banks of two rows, at most 7 frames
+outstanding and a retry count modulo 2. It checks that a replay reads a frame
+only after its write and takes the right frame, that the store never
+overruns, that the host takes the right frames in order and can always reach
+the newest one, and that the nack-to-replay loop is at most 12 cycles.
+
+The full message model, with data, frame errors and lane faults in both
+directions at once, passed 20 million states without finishing in five
+minutes. It is therefore checked in six configurations, listed below with
+the pipeline model. Each check was also seen to fail on purpose, with the loop
+limit set to 11 or 8 and without the bank conflict rule.
+
+===============  ================  ======  ======  ==========  ======  ======
+Configuration    Data              Frame   Lane    States      Time    Result
+                                   errors  faults
+===============  ================  ======  ======  ==========  ======  ======
+retry_nb         NB                2       0       238,439     7 s     pass
+retry_sb         SB with credits   2       0       351,624     11 s    pass
+retry_both       both              1       0       1,605,644   55 s    pass
+lanes_nb         NB                0       2       235,744     6 s     pass
+lanes_sb         SB with credits   0       2       251,582     6 s     pass
+lanes_errors     NB                1       1       619,810     18 s    pass
+retry_pipeline   NB pipeline       any     none    32,064      34 s    pass
+===============  ================  ======  ======  ==========  ======  ======
+
+13.2 What the models leave out
+------------------------------
+
+The message model takes the replay timeout as a free event while requesting.
+Alignment frames are sent at the transmitter's choice and are never lost or
+corrupted. A lane failure is seen at once at an alignment row, so the CRC
+errors before the second missed marker are left to the frame error
+configurations. Link down is seen by both sides at once, and a restart
+returns to the start state. Credits cover only SB, one per new frame. Lane
+faults and frame errors in both directions together are not checked in one
+run. An ack that overtakes a replay moves the model's replay pointer up to
+the oldest entry, while the design keeps reading the freed entries, which the
+pipeline model shows to be safe.
+
+The pipeline model lets the host see each frame in the cycle it is selected
+and corrupt any frame or time out in any cycle. Control frames fall due at
+will. tx_space low and a due alignment frame are free, except that each may
+stall the select once while a loop is measured. Lane rollback and the read
+path are not modelled.
+
+13.3 Findings
+-------------
+
+The findings below were decided by the models. Each one that concerns the
+design is a case of the testbench.
+
+1. The select must not take a new frame in the cycle that a replay starts.
+   Otherwise, when the start point is next - 4k, the new frame is written one
+   cycle later into the bank whose output holds the replay's first frame, a
+   write cycle reloads that output with the old row, and if the select waits
+   in that cycle (tx_space low or an alignment frame due) the replay sends
+   the old frame. The rule of section 3.4 removes the case. The nack run
+   sweeps nacks around the alignment frame to cover it.
+2. The worst nack-to-replay loop is exactly 12 cycles, a bank conflict
+   followed by tx_space low and a due alignment frame. The nack run checks
+   that REPLAY_LOOP_MAX never exceeds 12.
+3. Simultaneous SB and NB lane failures need the marker notice bits. Without
+   them each receiver drops the control frames that carry the other side's
+   notice, neither side moves its lane to the spare, and the link can never
+   drain. The NB lane run fails an SB and an NB lane in one interval.
+4. If frames could be lost without a trace, a frame arriving two ahead would
+   count as behind and be dropped silently, and no replay would ever be
+   requested. At full size this needs 128 sequenced frames lost in a row
+   with no CRC error, which the link never does, because of the rule of
+   section 3.2 on silent drops, and rollback covers the drops during a lane
+   move.
