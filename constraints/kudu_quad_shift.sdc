@@ -1,0 +1,80 @@
+# ============================================================================
+# kudu_quad_shift.sdc   lane-quad constraints, scan shift mode
+# ============================================================================
+
+# Units are ps and fF.
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Shift mode: the tester holds both controls high, so every clock gate passes
+# its clock and every scan flop takes its scan input.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode holds scan_en high for the whole pattern load.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# The tester drives one clock into every clock port.
+set scan_period 10000
+set clock_ports [get_ports {core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 tx_clk}]
+
+create_clock -name scan_clk -period $scan_period $clock_ports
+
+set_clock_uncertainty -setup 60 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8  [get_clocks scan_clk]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Scan chains and other ports (scan_clk)
+# ----------------------------------------------------------------------------
+
+# The tester takes 65% of the period outside the block on every port.
+set tester_share [expr {0.65 * $scan_period}]
+
+set resets [get_ports {rx_rst_n_* tx_rst_n}]
+
+set held {scan_en test_mode}
+foreach port $resets {
+  lappend held [get_name $port]
+}
+
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni $held} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs [all_outputs]
+
+set outside [at_mean_arrival scan_clk]
+set_input_delay  {*}$outside -max $tester_share $data_inputs
+set_input_delay  {*}$outside -min 0             $data_inputs
+set_output_delay {*}$outside -max $tester_share $data_outputs
+set_output_delay {*}$outside -min 0             $data_outputs
+
+# Lane resets enter raw and meet their synchronizers in the lane.
+# Asynchronous reset assertion, bounded to the first synchronizer stage.
+set_max_delay 700 -ignore_clock_latency -from $resets
+# Asynchronous, so no hold relation exists.
+set_false_path -hold -from $resets

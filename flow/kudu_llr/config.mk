@@ -1,0 +1,131 @@
+# ============================================================================
+# config.mk   ORFS settings of the Kudu-LLR top level
+# ============================================================================
+
+KUDU_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+KUDU_FLOW_DIR := $(KUDU_ROOT)/flow
+KUDU_LIB_DIR  := $(KUDU_ROOT)/build/flow/lib
+KUDU_QUAD_DIR := $(KUDU_ROOT)/build/flow/kudu_quad/abstract
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = kudu_llr
+export DESIGN_NICKNAME = kudu_llr
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+# The quad is a hardened block here, read as a port stub written from its
+# Liberty view. The slang front end gives a black-boxed copy of the quad's
+# RTL the quad's genvars as parameters, which the Liberty cell lacks.
+export VERILOG_FILES = $(KUDU_ROOT)/rtl/common/kudu_pkg.sv \
+                       $(filter-out $(KUDU_ROOT)/rtl/common/kudu_pkg.sv,$(wildcard $(KUDU_ROOT)/rtl/common/*.sv)) \
+                       $(wildcard $(KUDU_ROOT)/rtl/models/*.sv) \
+                       $(wildcard $(KUDU_ROOT)/rtl/top/*.sv) \
+                       $(KUDU_QUAD_DIR)/kudu_quad_stub.v
+
+export SDC_FILE = $(KUDU_ROOT)/constraints/kudu_llr_func.sdc
+
+# The functional SDC leaves scan_en free when it sees this.
+export KUDU_FLOW = 1
+
+# ----------------------------------------------------------------------------
+# Macros and corners
+# ----------------------------------------------------------------------------
+
+# fakeram views are run-time copies without power groups (flow-libs), the
+# quad views come from its placed database (quad-abstract).
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+                         $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+                         $(KUDU_QUAD_DIR)/kudu_quad.lef
+export ADDITIONAL_LIBS = $(KUDU_LIB_DIR)/fakeram7_64x256_slow.lib \
+                         $(KUDU_LIB_DIR)/fakeram_256x64_slow.lib \
+                         $(KUDU_QUAD_DIR)/kudu_quad_slow.lib
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(KUDU_LIB_DIR)/fakeram7_64x256_fast.lib \
+                        $(KUDU_LIB_DIR)/fakeram_256x64_fast.lib \
+                        $(KUDU_QUAD_DIR)/kudu_quad_fast.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_BLACKBOXES       = kudu_clock_gate kudu_clock_mux kudu_quad
+export SYNTH_CANONICALIZE_TCL = $(KUDU_FLOW_DIR)/common/synth_cells.tcl
+export SYNTH_SCRIPT           = $(KUDU_FLOW_DIR)/common/synth.tcl
+
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The strip is as long as the quad row (four quads and three 6 um channels)
+# with 3 um at each end, and as high as a quad and a band of 62 um above it
+# for the retry banks (46.8 um) and the read buffers (42 um). The quad's size
+# is read from its abstract.
+QUAD_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(KUDU_QUAD_DIR)/kudu_quad.lef 2>/dev/null)
+STRIP     := $(shell echo $(QUAD_SIZE) | awk '{printf "%.3f %.3f", 4 * $$1 + 3 * 6 + 6, $$2 + 62}')
+STRIP_W   := $(word 1,$(STRIP))
+STRIP_H   := $(word 2,$(STRIP))
+
+export DIE_AREA  = 0 0 $(STRIP_W) $(STRIP_H)
+export CORE_AREA = 1.0 1.08 $(shell echo $(STRIP) | awk '{printf "%.3f %.3f", $$1 - 1, $$2 - 1}')
+
+export PRE_FLOORPLAN_TCL   = $(KUDU_FLOW_DIR)/common/scan_swap.tcl
+
+# Macros and every pin are placed by script, which also makes the flow skip
+# its own pin placer. The macros are fixed before the macro placer runs.
+export FOOTPRINT_TCL       = $(KUDU_FLOW_DIR)/kudu_llr/floorplan.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+
+# Setup repair waits for placement, as in the quad.
+export REMOVE_ABC_BUFFERS  = 1
+
+export PDN_TCL = $(KUDU_FLOW_DIR)/kudu_llr/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export POST_DETAIL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the tree: the SDC is read again after it is built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(KUDU_FLOW_DIR)/common/post_cts.tcl
+export KUDU_SDC               = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# M8 and M9 carry only the grid, and the platform gives them no resistance.
+export PRE_FINAL_REPORT_TCL = $(KUDU_FLOW_DIR)/kudu_llr/layer_rc.tcl

@@ -1,0 +1,120 @@
+# ============================================================================
+# config.mk   ORFS settings of the lane-quad partition
+# ============================================================================
+
+KUDU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+KUDU_FLOW_DIR := $(KUDU_ROOT)/flow
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = kudu_quad
+export DESIGN_NICKNAME = kudu_quad
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES = $(KUDU_ROOT)/rtl/common/kudu_pkg.sv \
+                       $(KUDU_ROOT)/rtl/quad/kudu_quad_pkg.sv \
+                       $(KUDU_ROOT)/rtl/common/kudu_sync.sv \
+                       $(KUDU_ROOT)/rtl/common/kudu_reset_sync.sv \
+                       $(KUDU_ROOT)/rtl/common/kudu_clock_gate.sv \
+                       $(KUDU_ROOT)/rtl/quad/rx_lane.sv \
+                       $(KUDU_ROOT)/rtl/quad/rx_steer.sv \
+                       $(KUDU_ROOT)/rtl/quad/tx_lane.sv \
+                       $(KUDU_ROOT)/rtl/quad/tx_steer.sv \
+                       $(KUDU_ROOT)/rtl/quad/quad_ctrl.sv \
+                       $(KUDU_ROOT)/rtl/quad/kudu_quad.sv
+
+export SDC_FILE = $(KUDU_ROOT)/constraints/kudu_quad_func.sdc
+
+# The functional SDC leaves scan_en free when it sees this.
+export KUDU_FLOW = 1
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# The typical view serves only the quad's abstract for sign-off.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_BLACKBOXES       = kudu_clock_gate kudu_clock_mux
+export SYNTH_CANONICALIZE_TCL = $(KUDU_FLOW_DIR)/common/synth_cells.tcl
+export SYNTH_SCRIPT           = $(KUDU_FLOW_DIR)/common/synth.tcl
+
+export ELASTIC_DEPTH      ?= 10
+export VERILOG_TOP_PARAMS  = ELASTIC_DEPTH $(ELASTIC_DEPTH)
+
+# The stock adder map (FAx1, HAxp5) and the early ABC pass give slow logic
+# at this clock on ASAP7.
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline follows the scanned cell area: 58% utilization at a height to
+# width ratio of 42 to 150.
+export CORE_UTILIZATION  = 58
+export CORE_ASPECT_RATIO = 0.28
+export CORE_MARGIN       = 1.0
+
+export PRE_FLOORPLAN_TCL = $(KUDU_FLOW_DIR)/common/scan_swap.tcl
+
+# Setup repair waits for placement (place_repair.tcl): at the floorplan the
+# unbuffered scan enable holds every scan flop 23 ns late, and the repair
+# there spent minutes on paths that no sizing can mend.
+export REMOVE_ABC_BUFFERS = 1
+
+# Every pin is placed by script, which also makes the flow skip its own pin
+# placer.
+export FOOTPRINT_TCL = $(KUDU_FLOW_DIR)/kudu_quad/pins.tcl
+
+export PDN_TCL = $(KUDU_FLOW_DIR)/kudu_quad/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.66
+
+export POST_DETAIL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the tree: the SDC is read again after it is built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(KUDU_FLOW_DIR)/common/post_cts.tcl
+export KUDU_SDC               = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0

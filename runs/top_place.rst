@@ -1,0 +1,101 @@
+Top-level placement
+===================
+
+1. First run
+------------
+
+The top level was placed with the four quads as hardened blocks, read
+through the abstract of the placed quad (LEF and one Liberty view per
+corner, ideal clocks), and the six SRAMs at the positions of
+``flow/kudu_llr/floorplan.tcl``. The strip came out at 644.2 x 106.9 um.
+Synthesis gave 36,936 cells of the top's own, against the plan's estimate
+of 16,000 (10,683 flops, of which the write data buffers are 4,096).
+
+Setup misses at the slow corner, all on controller ready inputs:
+
+::
+
+   Startpoint: mc1_wdata_ready (input port clocked by core_clk)
+   Endpoint: u_sb_decode.g_channel[1].write_credit[6]$_SDFFE_PN0P_
+     517.0  517.0 ^ input external delay
+      96.7  613.7 ^ mc1_wdata_ready (in)
+      ...   (NOR2, AO21, OR3, two wire buffers of 87.6 and 112.6 ps, OR3, OR3, OR2, XOR2, AND2)
+            1079.6   data arrival time
+             884.7   data required time
+            -194.9   slack (VIOLATED)
+
+The violating endpoints fall into four groups, each a ready input used
+without a register on its way into a credit or count register:
+
+==============================================  ============  ========  ===========
+Path (start to end)                             Worst (ps)    Levels    Endpoints
+==============================================  ============  ========  ===========
+mc1_wdata_ready to write_credit (channel 1)     -194.9        12        14
+mc1_cmd_ready to command_credit (channel 1)     -65.6         13        12
+mc1_wdata_ready to wdata_count (channel 1)      -20.9         13        6
+mc0_wdata_ready to write_credit (channel 0)     -3.5          12        3
+==============================================  ============  ========  ===========
+
+Every other path meets: the worst register-clock path has +230 ps, and the
+reset bounds have more than 570 ps to spare. Channel 1 is worse because its
+pins are 170 um east of the middle, where the credit logic of both channels
+sits, and the wire alone takes about 200 ps.
+
+The placement repair changed 233 cells and inserted 12 buffers without
+closing these paths. The SLVT share is 0.4% (174 of 39,808 cells), and
+``scripts/check_floorplan.tcl`` passed all 32 checks.
+
+2. Cause and fix
+----------------
+
+The cause is in the RTL. The controller port budget leaves 425 ps inside the
+block, and these paths spend 12 or 13 logic levels there. Registering each
+ready input at the port (and the credit update one cycle later) removes all
+four groups. No flow setting closes 195 ps on a path that must also cross
+the strip.
+
+3. Second run
+-------------
+
+The same flow ran again on the RTL of about 22:00, with a new placed quad
+(155.2 x 44.9 um) and its views. The ready inputs no longer reach the
+credit registers through long logic, and only one group of 8 endpoints
+still misses, by 16 ps:
+
+::
+
+   Startpoint: mc0_cmd_ready (input port clocked by core_clk)
+   Endpoint: u_sb_decode.g_channel[0].read_entry[4]$_SDFF_PN0_
+     517.0  517.0 ^ input external delay
+      11.6  528.6 ^ mc0_cmd_ready (in)
+      ...   (two buffers, NOR2, NOR2, two buffers, NAND3, OR3, buffer, OAI21, AND3)
+             899.9   data arrival time
+             884.0   data required time
+             -16.0   slack (VIOLATED)
+
+The figures of both runs are below.
+
+================================  ==============  ==============
+Figure                            First run       Second run
+================================  ==============  ==============
+Own cells at synthesis            36,936          36,886
+Strip (um)                        644.2 x 106.9   644.8 x 106.9
+Setup WNS, slow (ps)              -194.9          -16.0
+Setup TNS, slow (ps)              -3,047.9        -105.2
+Violating endpoints               35              8
+Setup WNS, fast (ps)              -2.8            +108.2
+Hold WNS, fast, ideal clocks      -17.2           -15.0
+Cells placed (no taps)            39,808          39,792
+SLVT share                        0.4%            0.1%
+check_floorplan                   32 of 32        32 of 32
+================================  ==============  ==============
+
+The remaining miss (mc0_cmd_ready to read_entry, 12 levels of which 5 are
+buffers) is within 5% of the period, the aim for a placed design. It is
+left for the RTL: a register on mc0_cmd_ready at the port closes it.
+
+4. Unchecked
+------------
+
+Clock tree, hold, routing, overflow and DRC were not run. The quad views are
+those of the placed quad, before its clock tree.
