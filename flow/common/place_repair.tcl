@@ -10,6 +10,7 @@ repair_timing_helper -setup
 
 detailed_placement
 optimize_mirroring
+global_connect
 utl::info FLW 112 "Placement violations after repair [check_placement -verbose]."
 
 estimate_parasitics -placement

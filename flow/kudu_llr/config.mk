@@ -99,6 +99,9 @@ export PDN_TCL = $(KUDU_FLOW_DIR)/kudu_llr/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
+# Cells that placement and repair add get their supplies at once.
+export POST_GLOBAL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/connect_supplies.tcl
+export POST_RESIZE_TCL       = $(KUDU_FLOW_DIR)/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/place_repair.tcl
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 module kudu_quad
   import kudu_quad_pkg::*;
 #(
-  parameter int ELASTIC_DEPTH = 12
+  parameter int ELASTIC_DEPTH = 10
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -95,6 +95,7 @@ module kudu_quad
   logic [4:0]       gathered;
   logic             deskew_hold;
   logic             marker_row;
+  logic             rows_started;
   logic [15:0]      rx_key;
   logic [4:0][15:0] head_slice;
   logic [4:0]       head_marker;
@@ -127,6 +128,7 @@ module kudu_quad
       .deskew_hold    (deskew_hold),
       .release_row    (release_row),
       .marker_row     (marker_row),
+      .rows_started   (rows_started),
       .lane_disable   (lane_disable[k]),
       .key            (rx_key),
       .relock_request (relock[k]),
@@ -158,6 +160,7 @@ module kudu_quad
     .gathered       (gathered),
     .deskew_hold    (deskew_hold),
     .marker_row     (marker_row),
+    .rows_started   (rows_started),
     .key            (rx_key),
     .head_slice     (head_slice),
     .head_marker    (head_marker),
@@ -192,6 +195,7 @@ module kudu_quad
   logic             read_word;
   logic [4:0]       lane_primed;
   logic [4:0]       lane_empty;
+  logic [4:0]       lane_tx_active;
   logic [4:0][31:0] tx_data_lane;
 
   tx_steer u_tx_steer (
@@ -220,7 +224,8 @@ module kudu_quad
     .transmitting    (transmitting),
     .read_word       (read_word),
     .lane_primed     (lane_primed),
-    .lane_empty      (lane_empty)
+    .lane_empty      (lane_empty),
+    .lane_tx_active  (lane_tx_active)
   );
 
   for (genvar k = 0; k < 5; k++) begin : g_tx_lane
@@ -244,6 +249,7 @@ module kudu_quad
       .read_word     (read_word),
       .primed        (lane_primed[k]),
       .empty         (lane_empty[k]),
+      .active        (lane_tx_active[k]),
       .tx_data       (tx_data_lane[k])
     );
   end

@@ -5,7 +5,7 @@
 module rx_lane
   import kudu_quad_pkg::*;
 #(
-  parameter int         ELASTIC_DEPTH = 12,
+  parameter int         ELASTIC_DEPTH = 10,
   parameter logic [1:0] LANE          = 2'd0,
   parameter logic       SPARE         = 1'b0
 ) (
@@ -22,6 +22,7 @@ module rx_lane
   input  logic        deskew_hold,
   input  logic        release_row,
   input  logic        marker_row,
+  input  logic        rows_started,
   input  logic        lane_disable,
   input  logic [15:0] key,
   input  logic        relock_request,
@@ -358,7 +359,7 @@ module rx_lane
   assign running      = member & ~deskew_hold;
   assign discard_word = words_held[1] & (~member | (hunting & (read_half | ~head_word[32] | overrun)));
   assign take_half    = running & release_row & words_held[1];
-  assign gave_up      = hunting & marker_held & ~head_is_marker;
+  assign gave_up      = hunting & marker_held & (discard_word | ~head_is_marker);
   assign advance      = discard_word | (take_half & read_half);
 
   always_ff @(posedge core_clk) begin
@@ -429,12 +430,14 @@ module rx_lane
 
   // loss of a held marker
   // During the hold the head only leaves a marker when the lane gives it up
-  // or the marker is overwritten.
+  // or the marker is overwritten. A marker that passes the head while an
+  // overrun is drained (after a stall of the rows) was never held, and counts
+  // as no give-up, because the relock would take it for a lane out of step.
   always_ff @(posedge core_clk) begin
     if (!lane_active) begin
       marker_held <= 1'b0;
     end else begin
-      marker_held <= hunting & head_is_marker;
+      marker_held <= hunting & head_is_marker & ~discard_word;
     end
   end
 
@@ -477,7 +480,29 @@ module rx_lane
     write_gray_seen <= write_gray_core;
   end
 
+  // relock asked by the core side, until the aligner locks again
+  logic locked_seen;
+  logic relock_pending;
+  logic locked_back;
+
+  assign locked_back = locked_core & ~locked_seen;
+
+  always_ff @(posedge core_clk) begin
+    locked_seen <= locked_core;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!lane_active || locked_back) begin
+      relock_pending <= 1'b0;
+    end else if (relock_request) begin
+      relock_pending <= 1'b1;
+    end
+  end
+
   // lane health
+  // A lock lost to two missed markers (not to a relock) is the marker rule
+  // seen by the aligner, and sticks like it, so that a lane that keeps
+  // locking on a false pattern does not rejoin the gather again and again.
   always_ff @(posedge core_clk) begin
     if (!lane_active || lane_disable) begin
       marker_missed_core <= 1'b0;
@@ -491,6 +516,9 @@ module rx_lane
       if (marker_bad && marker_missed_core) begin
         marker_failed <= 1'b1;
       end
+      if (rows_started && locked_seen && !locked_core && !relock_pending) begin
+        marker_failed <= 1'b1;
+      end
       if (!starving) begin
         stall_count <= 6'd0;
       end else if (stall_count == 6'(STALL_LIMIT - 1)) begin
@@ -502,11 +530,11 @@ module rx_lane
   end
 
   // status and events
-  logic locked_seen;
-
-  always_ff @(posedge core_clk) begin
-    locked_seen <= locked_core;
-  end
+  // Once rows run, a lane whose aligner is not locked counts as failed. A
+  // deskew hunt only ends when every gathered lane shows its marker, so a
+  // lane without markers would hold every hunt up, and no row would ever
+  // check it. After a receive reset or a relock the lane rejoins the gather,
+  // and the top starts a new hunt, once it has locked.
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -521,7 +549,7 @@ module rx_lane
     end else begin
       ready        <= lane_active & words_held[READY_WORDS];
       marker       <= lane_active & head_marker;
-      failed       <= lane_disable | ~rx_running | marker_failed | stall_failed;
+      failed       <= lane_disable | ~rx_running | marker_failed | stall_failed | (rows_started & ~locked_core);
       locked       <= lane_active & locked_core;
       in_reset     <= ~rx_running;
       marker_error <= lane_active & marker_bad;

@@ -16,6 +16,7 @@ module rx_steer
   output logic [4:0]       gathered,
   output logic             deskew_hold,
   output logic             marker_row,
+  output logic             rows_started,
   output logic [15:0]      key,
 
   input  logic [4:0][15:0] head_slice,
@@ -48,15 +49,19 @@ module rx_steer
   // relock of a lane out of step
   // A lane gives up its held marker when its buffer overruns. At the first
   // give-up the lanes that disagree with the majority of the quad's gathered
-  // lanes are asked to relock: those without a marker when most hold one,
-  // or else those holding one. The lanes of one alignment row give up within
-  // the skew of each other, so later give-ups are ignored for RELOCK_QUIET
-  // cycles.
+  // lanes are odd: those without a marker when most hold one, or else those
+  // holding one. The lanes of one alignment row give up within the skew of
+  // each other, so later give-ups are ignored for RELOCK_QUIET cycles.
+  // A marker-like word in scrambled data also makes one lane hold and give
+  // up, once, so a lane is relocked only when it is odd at two decisions in a
+  // row of the same hunt. A false lock repeats every interval and meets that.
   localparam int RELOCK_QUIET = 63;
 
   logic [2:0] members;
   logic [2:0] holders;
   logic       majority;
+  logic [4:0] odd;
+  logic [4:0] suspect;
   logic [5:0] quiet_count;
   logic       decide;
 
@@ -70,13 +75,16 @@ module rx_steer
   end
 
   assign majority = {holders, 1'b0} > {1'b0, members};
+  assign odd      = majority ? member & ~marker_held : marker_held;
   assign decide   = deskew_hold & (|gave_up) & (quiet_count == 6'd0);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !deskew_hold) begin
       quiet_count <= 6'd0;
+      suspect     <= 5'd0;
     end else if (decide) begin
       quiet_count <= 6'(RELOCK_QUIET);
+      suspect     <= odd;
     end else if (quiet_count != 6'd0) begin
       quiet_count <= quiet_count - 6'd1;
     end
@@ -85,10 +93,8 @@ module rx_steer
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !decide) begin
       relock <= 5'd0;
-    end else if (majority) begin
-      relock <= member & ~marker_held;
     end else begin
-      relock <= marker_held;
+      relock <= odd & suspect;
     end
   end
 
@@ -100,6 +106,15 @@ module rx_steer
   logic        take_row;
 
   assign take_row = release_row & ~deskew_hold;
+
+  // first row released since the core reset
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rows_started <= 1'b0;
+    end else if (take_row) begin
+      rows_started <= 1'b1;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || deskew_hold) begin
@@ -135,7 +150,7 @@ module rx_steer
   logic [4:0] notice_bits;
 
   for (genvar k = 0; k < 5; k++) begin : g_notice
-    assign notice_bits[k] = head_slice[k][10];
+    assign notice_bits[k] = head_slice[k][5];
   end
 
   always_ff @(posedge core_clk) begin

@@ -26,6 +26,7 @@ module tx_lane
   input  logic        read_word,
   output logic        primed,
   output logic        empty,
+  output logic        active,
   output logic [31:0] tx_data
 );
 
@@ -215,6 +216,7 @@ module tx_lane
   end
 
   assign tx_active = tx_reset_n & core_running;
+  assign active    = tx_active;
 
   // FIFO read side
   logic [4:0]              read_pointer;
@@ -242,12 +244,15 @@ module tx_lane
     end
   end
 
-  // prefill to half depth
+  // prefill
+  // Reading starts at PRIME_WORDS rather than half the depth, so that it
+  // starts while the top still sends. A later start finds the FIFO full and
+  // the top stopped, and the whole space loop then drains the FIFO.
   always_ff @(posedge tx_clk) begin
     if (!tx_active) begin
       primed <= 1'b0;
     end else begin
-      primed <= pointer_distance(binary_of(write_gray_tx), read_pointer, DEPTH) >= 5'(DEPTH / 2);
+      primed <= pointer_distance(binary_of(write_gray_tx), read_pointer, DEPTH) >= 5'(PRIME_WORDS);
     end
   end
 

@@ -34,7 +34,8 @@ module tx_steer
   output logic             transmitting,
   output logic             read_word,
   input  logic [4:0]       lane_primed,
-  input  logic [4:0]       lane_empty
+  input  logic [4:0]       lane_empty,
+  input  logic [4:0]       lane_tx_active
 );
 
   // ==========================================================================
@@ -159,23 +160,55 @@ module tx_steer
   localparam int SPACE_LOOP  = TX_SPACE_LEVEL - 2;
   localparam int LAST_FRAME  = 2 * GEARBOX_DEPTH - 1;
 
+  // The top sends only when all four quads grant, and a quad counts as owed
+  // the frames that another quad held back, so the quads' low cycles would
+  // fall one or two cycles apart. A quad therefore drops tx_space only in the
+  // first cycle of every PACE_SLOTS, with room for the frames of the other
+  // slots. All quads leave core reset on the same edge, so the slots line up
+  // and the top never sees two low cycles closer than PACE_SLOTS. The limit
+  // without room is kept as a guard for a stopped transmit side.
+  localparam int PACE_SLOTS = 3;
+
   logic [SPACE_LOOP-1:0] space_history;
   logic [3:0]            frames_owed;
   logic [3:0]            owed_next;
   logic [5:0]            limit_idle;
   logic [5:0]            limit_busy;
   logic [5:0]            limit;
+  logic [5:0]            room_idle;
+  logic [5:0]            room_busy;
+  logic [5:0]            room;
   logic [4:0]            lane_fits;
+  logic [4:0]            lane_room;
+  logic [1:0]            pace_slot;
+  logic                  pace_low;
 
   assign limit = tx_space ? limit_busy : limit_idle;
+  assign room  = tx_space ? room_busy : room_idle;
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
       lane_fits[k] = lane_used[k] <= limit;
+      lane_room[k] = lane_used[k] <= room;
     end
   end
 
   assign owed_next = frames_owed + {3'd0, tx_space} - {3'd0, space_history[SPACE_LOOP-1]};
+
+  // pacing slots
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pace_slot <= 2'd0;
+      pace_low  <= 1'b0;
+    end else begin
+      pace_low <= pace_slot == 2'd0;
+      if (pace_slot == 2'(PACE_SLOTS - 1)) begin
+        pace_slot <= 2'd0;
+      end else begin
+        pace_slot <= pace_slot + 2'd1;
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!tx_ready) begin
@@ -184,12 +217,16 @@ module tx_steer
       frames_owed   <= 4'd0;
       limit_idle    <= 6'(LAST_FRAME);
       limit_busy    <= 6'(LAST_FRAME - 1);
+      room_idle     <= 6'(LAST_FRAME - PACE_SLOTS + 1);
+      room_busy     <= 6'(LAST_FRAME - PACE_SLOTS);
     end else begin
-      tx_space      <= &lane_fits;
+      tx_space      <= (&lane_fits) & (~pace_low | (&lane_room));
       space_history <= {space_history[SPACE_LOOP-2:0], tx_space};
       frames_owed   <= owed_next;
       limit_idle    <= 6'(LAST_FRAME) - {2'd0, owed_next};
       limit_busy    <= 6'(LAST_FRAME - 1) - {2'd0, owed_next};
+      room_idle     <= 6'(LAST_FRAME - PACE_SLOTS + 1) - {2'd0, owed_next};
+      room_busy     <= 6'(LAST_FRAME - PACE_SLOTS) - {2'd0, owed_next};
     end
   end
 
@@ -206,12 +243,15 @@ module tx_steer
   // common read start
   // All five lanes start together and read only when none is empty, so their
   // words leave in the same tx_clk cycle and the transmitter adds no skew.
+  // An empty lane only holds the reads back for that cycle. A new prefill
+  // would put this quad words ahead of the other three, which share the top's
+  // frames, and the top would then run their FIFOs empty in turn.
   always_ff @(posedge tx_clk) begin
     if (!tx_reset_n) begin
       transmitting <= 1'b0;
     end else if (!transmitting) begin
       transmitting <= &lane_primed;
-    end else if (|lane_empty) begin
+    end else if (!(&lane_tx_active)) begin
       transmitting <= 1'b0;
     end
   end
