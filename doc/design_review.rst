@@ -78,8 +78,8 @@ to 14 are from the first review and cases 15 to 19 from the second.
      - GEARBOX_DEPTH is 10 words, derived from the space loop. Reading
        starts at one word, and an empty lane holds the reads for one cycle
        only, so the four quads do not drift apart.
-     - ``+test=workload``, ``+test=skew`` (lane clocks 300 ppm apart both
-       ways, no damaged NB frame)
+     - ``+test=workload``, ``+test=skew`` (receive and transmit clocks
+       300 ppm apart both ways, no damaged NB frame)
    * - 7
      - Every lane slice of the alignment frame is a marker, yet the frame was
        to carry an ack and a CRC. Each alignment frame failed its CRC and set
@@ -110,7 +110,9 @@ to 14 are from the first review and cases 15 to 19 from the second.
      - High
      - A 9-cycle base path, with the CRC stored with each frame and completed
        by the ack's share, leaves three cycles for the stalls. Each quad
-       drops tx_space only once in 3 cycles, so that stall lasts one cycle.
+       drops tx_space only in the first of every 3 cycles, on slots that all
+       quads count from the same core reset edge, so that stall lasts one
+       cycle.
        The nack run places nacks on each stall and prints the largest loop.
      - Retry pipeline model, ``+test=nack``
    * - 11
@@ -146,8 +148,8 @@ to 14 are from the first review and cases 15 to 19 from the second.
        cross the bad NB lane and the host's cross the bad SB lane, so neither
        side learns of the other's failure.
      - High
-     - The notice also rides in the notice bit of every marker, which needs no
-       CRC and reaches the peer on the good lanes.
+     - The notice also rides in the notice bit of every marker (marker bit
+       5), which needs no CRC and reaches the peer on the good lanes.
      - Message model (lane configurations, fails without the marker
        notices), ``+test=nb_lanes`` (SB and NB lane failures in one
        interval)
@@ -173,7 +175,7 @@ to 14 are from the first review and cases 15 to 19 from the second.
        forever.
      - High
      - A lane whose synchronized write pointer has not moved for 64 core
-       cycles has failed, and a lane that leaves the gather starts a new
+       cycles has failed. Any change in the set of failed lanes starts a new
        deskew hunt, so the other lanes, which overrun meanwhile, realign.
      - ``+test=nb_lanes`` (recovered clock stops, reset high)
    * - 19

@@ -145,7 +145,7 @@ on core_clk in ``func`` and are timed against scan_clk in ``shift``.
 
 The block is a strip about six times as long as it is high, placed between
 the SerDes row on the south edge and the DDR5 controllers on the north. The
-current floorplan is 644 x 107 um, four quads of 155.0 x 44.9 um along the
+current floorplan is 644 x 107 um, four quads of 155.1 x 44.9 um along the
 south edge under a 62 um band of top logic and SRAMs. The final outline is
 the one in the hand-off LEF. The pins are placed on the sides below.
 
@@ -159,15 +159,15 @@ West        core_clk, core_rst_n, reg_rst_n, reg_phase, reg_irq, axi_*,
             scan_en, test_mode, scan_in, scan_out
 ==========  =========================================================
 
-The quads sit along the south edge in quad order from west to east, and quad
-Q must lie under PHY quad Q. Within a quad the lane pins run west to east as
-0, 1, spare, 2, 3, and each lane's receive clock, reset and data and its
-transmit data are grouped in the lane's slot. Each controller's pins spread
-over 160 um of the north edge, centred on its read buffer, mc0 west and mc1
-east of the middle. Pins on the north and south edges are on M5, pins on the
-west edge on M4, and the supply pins on M9. The block routes up to M7. M8 and M9 carry its power grid,
-and the chip feeds the grid from M9. The block takes 2% of the 3% static IR
-drop per rail at its M9 feed points, and each quad 1% inside.
+The quads sit along the south edge in quad order from west to east, and quad Q
+must lie under PHY quad Q. Within a quad the lane pins run west to east as 0,
+1, spare, 2, 3, and each lane's receive clock, reset and data and its transmit
+data are grouped in the lane's slot. Each controller's pins spread over 160 um
+of the north edge, centred on its read buffer, mc0 west and mc1 east of the
+middle. Pins on the north and south edges are on M5, pins on the west edge on
+M4, and the supply pins on M9. The block routes up to M7. M8 and M9 carry its
+power grid, and the chip feeds the grid from M9. The block takes 2% of the 3%
+static IR drop per rail at its M9 feed points, and each quad 1% inside.
 
 =========================
 7. Scan Ports and Modes
@@ -205,7 +205,32 @@ Gray skew report    Bit-to-bit spread and delay to the first synchronizer
 ==================  ==========================================================
 
 The SRAM views in the kit are typical only, so the Liberty timing of paths
-through the macros is an estimate. In this version the flow reaches
-placement at both levels. Scan stitching, the clock tree, routing and the
-views from a routed database are not built yet, and the quad's timing views
-used at the top come from its placed database with ideal clocks.
+through the macros is an estimate.
+
+In this version both levels are placed and nothing is routed. Scan
+stitching, the clock tree, routing and the views from a routed database are
+not built yet, and the quad's timing views used at the top come from its
+placed database with ideal clocks. The placed levels give the figures below,
+with placement parasitics and ideal clocks, setup at the slow corner and hold
+at the fast corner. Hold figures before the clock tree are not meaningful.
+
+==========  ==============  ============  ==========  =========  ========
+Level       Outline (um)    Cells placed  Cell area   Setup WNS  Hold WNS
+                            (no taps)     (um2)       (ps)       (ps)
+==========  ==============  ============  ==========  =========  ========
+kudu_quad   155.1 x 44.9    23,591        3,746.9     +105.1     -0.4
+kudu_llr    644.4 x 106.9   40,244        7,103.1     +2.8       -11.0
+==========  ==============  ============  ==========  =========  ========
+
+The top's figures cover its own cells, with the quads read through their
+placed views. Its worst setup paths run from the controller ready inputs of
+channel 1 into the command buffer and credit logic of that channel, whose
+pins lie about 170 um east of it. They have the least margin in the block.
+
+The placed quad predates the last change to its receive lanes (the lock and
+marker give-up rules of the deskew hunt), so the quad, and the top with the
+quad's new views, must be built again from the final RTL. A
+clock tree trial of the quad left hold violations of up to 172 ps at the fast
+corner on the receive data inputs, where the PHY gives 0 ps of hold at the
+pin against about 170 ps of lane clock insertion, and hold at those inputs is
+still open.

@@ -139,14 +139,13 @@ write data in the order of that channel's write commands, 8 beats per write
 with last on the eighth. Write data are presented as they arrive and do not
 wait for their command, so a beat can reach the controller before, with or
 after its write command. Commands of a channel are presented in the order of
-arrival, reads and writes alike. The controller must return each channel's reads in
-the order of issue, with the 8 beats of a read in consecutive cycles, tag
-equal to the command's tag, and last on the eighth beat. A return whose tag
-or last flag does not match that order is counted as a read data error and
+arrival, reads and writes alike. The controller must return each channel's
+reads in the order of issue, with the 8 beats of a read in consecutive cycles,
+tag equal to the command's tag, and last on the eighth beat. A return whose
+tag or last flag does not match that order is counted as a read data error and
 sets RDATA_ERROR in INT_STATUS. It is not repaired, and since the read queue
-holds whole frames of 8-beat reads, the frames of that channel are out of
-step from then on. A beat with uerr
-set poisons the NB frame that carries it.
+holds whole frames of 8-beat reads, the frames of that channel are out of step
+from then on. A beat with uerr set poisons the NB frame that carries it.
 
 The block holds a read command back while the channel's read buffer holds
 beats or its tracker has no free entry, and the commands behind it wait. A
@@ -220,8 +219,10 @@ sb_slice           out  64     core_clk  Steered, descrambled row, logical
                                          lane j of the quad at bits 16j+15:16j
 rx_spare_map       out  3      core_clk  {carry, lane[1:0]} from the spare's
                                          last marker, the SB steering in force
-rx_notice          out  5      core_clk  Notice bits of the five markers at
-                                         the last alignment row
+rx_notice          out  5      core_clk  Notice bits (marker bit 5) of the
+                                         five markers at the last alignment
+                                         row, 0 for a lane without a valid
+                                         marker
 nb_valid           in   1      core_clk  One NB frame slice on nb_slice
 nb_align           in   1      core_clk  Send markers in place of the slice
 nb_slice           in   64     core_clk  NB slice, logical lane j at bits
@@ -250,21 +251,27 @@ scan_out           out  4      scan_clk  Scan chain outputs
 
 While rx_deskew_hold is 1 every gathered lane discards head slices until its
 head is a marker, then holds it and raises rx_lane_marker. A lane that holds
-its marker while its buffer overruns (more words written than the depth)
-gives the marker up and hunts for the next one. When every gathered lane shows marker and ready,
-the top drops rx_deskew_hold and releases rows. Each rx_release pops one slice
-from every gathered lane. The first row released is the alignment row. In
-steady state the top releases a row only in a cycle when every gathered lane
-that has not failed reports ready. The quad counts released rows modulo 1,024
-and raises sb_align on row 0.
+its marker while its buffer overruns (more words written than the depth) gives
+the marker up and hunts for the next one. When every gathered lane shows
+marker and ready, the top drops rx_deskew_hold and releases rows. Each
+rx_release pops one slice from every gathered lane. The first row released is
+the alignment row. In steady state the top releases a row only in a cycle when
+every gathered lane that has not failed reports ready. The quad counts
+released rows modulo 1,024 and raises sb_align on row 0.
 
-An rx_release reaches the quad's port flop one cycle after the top's flop,
-and the row appears on sb_valid one cycle later. The release loop from the
-quad's ready flop through the top receive flop and the top's release flop to
-the quad's release flop holds four registers, so up to four releases are in
-flight that the ready flag has not seen. READY_LEVEL (5 slices) covers them
-and the release that the flag decides. ELASTIC_DEPTH is a parameter of kudu_quad, 12 by
-default.
+An rx_release reaches the quad's port flop one cycle after the top's flop, and
+the row appears on sb_valid one cycle later. The release loop from the quad's
+ready flop through the top receive flop and the top's release flop to the
+quad's release flop holds four registers, so up to four releases are in flight
+that the ready flag has not seen. READY_LEVEL (5 slices) covers them and the
+release that the flag decides. ELASTIC_DEPTH is a parameter of kudu_quad, 10
+by default, and the top instantiates the quads without an override.
+
+The top starts a new deskew hunt, raising rx_deskew_hold and taking the new
+set into rx_gather in the same cycle, whenever the set of lanes that do not
+report rx_lane_failed changes. Once rows have been released after the core
+reset, rx_lane_failed also covers a lane whose aligner is not locked, so a
+lane without markers never holds a hunt.
 
 3.3 Transmit handshake
 ----------------------
@@ -276,20 +283,28 @@ gearbox register at the end of n+1, and written into the FIFO at the end of
 n+2. tx_space is a grant. The quad counts the frames granted in the last 7
 cycles as owed and grants one more only when it fits beside them, which
 assumes that the top decides from its own flop of tx_space and shows
-nb_valid at the quad port 2 cycles after the decision. After any reset the
-quad waits for an alignment frame (nb_align) before it takes slices, so every
-alignment frame lands in the low half of a lane word. nb_align makes every
-lane send its marker, with the notice bit from nb_notice and carry and lane
-from the lane position and the spare map, and reseeds the scrambler. A spare
-map on nb_spare_map takes effect at the next alignment frame, whose spare
-marker already shows it. The five lanes of a quad start reading together
-when every FIFO holds PRIME_WORDS = 1 word, and then read one word each in
-every tx_clk cycle in which no FIFO is empty, so the transmitter adds no skew
-between them. An empty FIFO holds the reads of all five for that cycle only,
-counts an underflow on the empty lanes and sets their underflow status bits.
+nb_valid at the quad port 2 cycles after the decision.
+
 tx_space can be low only in the first cycle of every PACE_SLOTS = 3 cycles,
 counted from the core reset, and there it also needs room for the frames of
-the two cycles after it.
+the two cycles after it. The four quads leave the core reset on the same
+edge, so their slots coincide and the top never sees two low cycles closer
+than 3 cycles apart. The one exception is a quad whose transmit side is in
+reset, which holds tx_space low throughout.
+
+After any reset the quad waits for an alignment frame (nb_align) before it
+takes slices, so every alignment frame lands in the low half of a lane word.
+nb_align makes every lane send its marker, with the notice bit from
+nb_notice and carry and lane from the lane position and the spare map, and
+reseeds the scrambler. A spare map on nb_spare_map takes effect at the next
+alignment frame, whose spare marker already shows it.
+
+The five lanes of a quad start reading together when every FIFO holds
+PRIME_WORDS = 1 word, and then read one word each in every tx_clk cycle in
+which no FIFO is empty, so the transmitter adds no skew between them. An
+empty FIFO holds the reads of all five for that cycle only, counts an
+underflow on the empty lanes and sets their underflow status bits, and every
+lane of the quad sends a zero word in that cycle.
 
 =============
 4. Registers

@@ -338,8 +338,9 @@ pattern and the quad bits of the lane field only, since it may carry any lane
 of its quad, and a spare marker with carry 0 must be followed by a zero
 slice, because an idle spare sends zero data and the first key after a reseed
 is 16'h0000. The lane takes the first match in time and locks when the marker
-is found again at that offset 512 words later, one alignment interval on. A locked lane checks its offset every 512 words and hunts again
-after two misses in a row, counting a lock loss. While it hunts after a
+is found again at that offset 512 words later, one alignment interval on.
+A locked lane checks its offset every 512 words and hunts again after two
+misses in a row, counting a lock loss. While it hunts after a
 loss it keeps writing at the old offset, so the core side sees marker errors
 rather than a silent lane. The elastic buffer takes words from the first lock
 on, and the core side reads them as 16-bit slices. Each buffer word carries a
@@ -355,13 +356,13 @@ with the majority of its gathered lanes to relock, and then ignores further
 give-ups for 63 cycles. A lane is relocked only when it disagrees at two
 decisions in a row of one hunt, because a marker-like word in scrambled data
 (2^-15 per lane word) makes a true lane hold and give up once, while a false
-lock repeats in every interval. A relocking aligner lets the interval run to the word
-it was locked on and takes the next match after it, so it steps through the
-candidates of an interval in order. This needs a majority of good lanes in
-the quad. Two false locks in one quad at once, or a false lock in a quad with
-two lanes out, are not resolved, and each false candidate costs one to a few
-alignment intervals. Bring-up from reset is not affected, because the transmitter starts
-with zero slices and then the alignment frame.
+lock repeats in every interval. A relocking aligner lets the interval run to
+the word it was locked on and takes the next match after it, so it steps
+through the candidates of an interval in order. This needs a majority of good
+lanes in the quad. Two false locks in one quad at once, or a false lock in a
+quad with two lanes out, are not resolved, and each false candidate costs one
+to a few alignment intervals. Bring-up from reset is not affected, because
+the transmitter starts with zero slices and then the alignment frame.
 
 Deskew makes the 20 lanes release one slice each, in lockstep, from the same
 frame. While the deskew hold is on, every lane in the gather discards slices
@@ -375,18 +376,26 @@ gathered lane reports ready. The spare's marker also gives the SB steering
 (section 3.6). Each quad counts released rows modulo 1,024, row 0 being the
 alignment row, and checks the marker of every gathered lane there.
 
-A lane that leaves or rejoins the gather starts a new hunt. The hold is
-raised at once, rows stop, and the first decision after the new hunt waits 3
-cycles for the lane status to settle. Without the new hunt the rows would stop
-while a failing lane is found out, and the other lanes would overrun. The new
-hunt ends at the next alignment row that every gathered lane holds, so SB
+The top starts a new hunt in any cycle in which the set of lanes that have
+not failed differs from the gather, so a lane that leaves or rejoins the
+gather restarts deskew. The gather takes the new set, the hold is raised at
+once, rows stop, and the first decision of the new hunt waits 3 cycles for
+the lane status to settle. Without the new hunt the rows would stop while a
+failing lane is found out, and the other lanes would overrun. The new hunt
+ends at the next alignment row that every gathered lane holds, so SB
 frames are lost for up to one alignment interval and are then recovered by
 the retry rules. The link stays up during a new hunt.
 
-Once rows have been released after the core reset, a lane that has not
-locked since its receive reset counts as failed. It rejoins the gather, with
-a new hunt, only when it can take part, and a lane that never locks stays
-out. At bring-up the rule is off, so the first hunt waits for every lane.
+Once rows have been released after the core reset, a lane whose aligner is
+not locked counts as failed, both after its receive reset and during a
+relock. It rejoins the gather, with a new hunt, once it has locked, and a
+lane that never locks stays out. Without this rule a gathered lane without
+markers would hold the hunt for ever, because a hunt ends only when every
+gathered lane shows its marker. A lane that loses its lock by two missed
+markers, and not by a relock, is also failed by the marker rule of section
+3.7 and stays out. At bring-up the rule is off, so the first hunt waits for
+every lane. It stays on when the link is disabled and enabled again, until
+the next core reset.
 
 The lanes of one direction carry the same frequency, because the host drives
 every SB lane from one reference and every NB transmit clock comes from the
@@ -423,12 +432,13 @@ SB sparing runs as follows when a data lane of quad q fails.
 
 NB sparing is reported by the host, in the failed-lane mask of its control
 frames or in the notice bits of its SB markers. A marker notice counts when it
-is seen on two SB alignment rows in a row, on a lane that has not failed.
-The block moves the lane to its quad's spare at the next NB alignment frame,
-where the spare's marker names the lane, and then replays from the oldest
+is seen on two SB alignment rows in a row, on a lane that has not failed. The
+block moves the lane to its quad's spare at the next NB alignment frame, where
+the spare's marker names the lane, and then replays from the oldest
 unacknowledged frame. That alignment frame already carries the new spare
-marker, and the failed lane goes on sending its own slice stream. A rollback and a retry request in the same cycle start
-one replay, from the request's ack number.
+marker, and the failed lane goes on sending its own slice stream. A rollback
+and a retry request in the same cycle start one replay, from the request's ack
+number.
 
 SB steering follows the spare's marker and not the host's lane map, because
 the marker shows the alignment frame at which the host's steering is in
@@ -445,17 +455,17 @@ A receive lane has failed when any of the following holds:
   cycles while the lane is in the gather, has locked and holds fewer than 3
   words, which covers a stopped recovered clock,
 * it is disabled in LANE_DISABLE,
-* it has not locked since its receive reset, once rows have been released
-  after the core reset.
+* its aligner is not locked, once rows have been released after the core
+  reset (section 3.5).
 
 A failed lane leaves the deskew gather at once and starts a new deskew hunt
-(section 3.5). A lane whose failure ends (its receive reset ends or its
-disable bit is cleared) rejoins the gather with another new hunt. A lane
-whose recovered clock stops holds up the rows until the stall rule fails it,
-STALL_LIMIT cycles later, and the other lanes' buffers overrun during that
-wait. Their lost words do not matter, because the new hunt that follows the
-failure discards up to the next marker, and the SB frames of that time are
-recovered by the retry rules.
+(section 3.5). A lane whose failure ends (its receive reset has ended and it
+has locked, or its disable bit is cleared) rejoins the gather with another new
+hunt. A lane whose recovered clock stops holds up the rows until the stall
+rule fails it, STALL_LIMIT cycles later, and the other lanes' buffers overrun
+during that wait. Their lost words do not matter, because the new hunt that
+follows the failure discards up to the next marker, and the SB frames of that
+time are recovered by the retry rules.
 
 The outcome of a failure depends on the lane, as listed below.
 
@@ -485,7 +495,9 @@ link is not down.
 
 A notice is carried in two places. The failed-lane mask of each control frame
 holds the sender's whole receive-side state, and the notice bit of each
-marker repeats the bit of that physical lane. The control frame is the usual
+marker (marker bit 5, between the sync pattern and the carry bit) repeats the
+bit of that physical lane. The receiver takes the notices of every lane with
+a valid marker at each alignment row. The control frame is the usual
 path. The marker path covers simultaneous failures in both directions, when a
 bad SB lane corrupts the host's control frames and a bad NB lane corrupts the
 block's at the same time. A notice stays set as long as the lane stays
@@ -545,8 +557,8 @@ The CRC trees of sb_frame, nb_frame and nb_crc are built as a matrix, each
 CRC bit the XOR of the field bits whose single-bit CRC sets it, which gives a
 balanced tree instead of the 70-gate chain of a bit-serial loop. Module
 ``kudu_link`` groups deskew_ctrl, sb_frame, nb_frame, retry_store, nb_crc,
-link_state and replay_meter with the retry banks, and the top ``kudu_llr`` joins it to the other
-top units and the four quads.
+link_state and replay_meter with the retry banks, and the top ``kudu_llr``
+joins it to the other top units and the four quads.
 
 =============
 5. Pipeline
@@ -591,25 +603,36 @@ Stall                        Cycles  Cause
 Bank conflict                +1      A new frame still in the write pipeline
                                      is written to the bank that the replay
                                      reads first, and the read waits
-Gearbox pacing               +1      The transmit side has no slot in that
-                                     cycle (one cycle in 17) and tx_space is
-                                     low
+tx_space low                 +1      A quad has no room for the frame at a
+                                     pacing slot, and its next low cycle is
+                                     at least 3 cycles later
 Alignment frame due          +1      The alignment frame takes the slot
 Worst case                   12      All three in one loop
 ===========================  ======  =========================================
 
-Only the alignment frame goes ahead of the first replayed frame. A control
-frame never takes its slot, and one that falls due before the replay data are
-ready goes in the start or conflict slot, which carry no new frame anyway.
+Apart from the alignment frame, only an urgent control frame (section 3.3)
+goes ahead of the first replayed frame. A control frame at the bound yields
+to a first replayed frame once, so it becomes urgent in that slot only when a
+replay restarted within two frames of an earlier first frame, and such a
+restart also restarts the measurement. A control frame that falls due before
+the replay data are ready goes in the start or conflict slot, which carry no
+new frame anyway.
 
 Each quad can drop tx_space only in the first cycle of every PACE_SLOTS = 3
 cycles, and there it also needs room for the frames of the two cycles after
 it. The slot counter is reset by the core reset, so the four quads share its
 phase, and the top never sees two low cycles closer than 3 cycles apart. A
 full FIFO therefore costs the first replayed frame at most one cycle, even
-with an alignment frame beside it, and the worst case is 12 cycles. The bound
-rests on every quad leaving the core reset on the same edge. A second retry
-count change while a replay waits restarts the measurement.
+with an alignment frame beside it, and the worst case is 12 cycles. Without
+the shared slots the low cycles of different quads can fall one cycle apart,
+and a bank conflict, two low cycles and an alignment frame then give 13.
+
+The bound rests on every quad leaving the core reset on the same edge. The
+top sends the core reset to every quad through reset pipelines of equal depth
+(section 9.1), and a quad has no core reset of its own, so this holds in the
+block. A transmit reset holds tx_space low for its whole length, and a loop
+that meets it is longer. A second retry count change while a replay waits
+restarts the measurement.
 
 The register REPLAY_LOOP_MAX holds the largest loop measured since reset,
 counted inclusively from cycle 0 to cycle 8 (9 for the base path) and
@@ -624,8 +647,9 @@ and steering, which load the stage 0 register directly. An rx_release at the
 quad port in cycle n gives sb_valid in cycle n+2. The time spent in the
 elastic buffer depends on the fill that deskew leaves in each lane. On the NB
 side an nb_valid at the quad port in cycle n is written into the gearbox FIFO
-at the end of cycle n+2. The FIFO holds about 12 frames in steady state ahead
-of the output register.
+at the end of cycle n+2. In steady state the FIFO holds about 10 to 12
+frames ahead of the output register, the lower figure where the pacing room of
+section 5.2 is taken. The delays of sections 7.4 and 7.7 use 12.
 
 =============
 6. Memories
@@ -650,23 +674,22 @@ A retry bank takes one write per new frame and one read per replayed frame.
 Four consecutive frames fall in four banks, so the one-cycle read of a replay
 and the writes of new frames meet only at the first replayed frame.
 
-In ordinary traffic each channel's read returns pass through a flop queue
-into NB frames, and the read buffer is idle. The queue has three frame slots
-of three beats, and beats 0 to 2, 3 to 5 and 6 to 7 of a read fill one slot
-each, so the head frame is read without rotation. The slots rely on reads of
-8 beats. When the
-queue cannot drain (during a replay, with a full retry store or while the
-link is not up) the returns go to the channel's read buffer, and later returns of that channel
-follow them, so each channel's reads go north in issue order. While a buffer
-holds beats no new read is issued to its channel, so its returns end and the
-buffer drains by reads alone at one beat per cycle. At most 32 reads of 8
-beats are in flight per channel, so the 256-beat buffer never overflows. A
-read data frame is offered when all of its beats are in the queue, and the
-two channels take turns when both offer one. Its poison bit is the OR of the
-uncorrectable flags of its beats. Without arbitration wait, a read data frame
-is offered 4 cycles after its last beat is at the controller pins, and a
-beat that passes through the read buffer leaves at least 2 cycles later than
-an ordinary one.
+In ordinary traffic each channel's read returns pass through a flop queue into
+NB frames, and the read buffer is idle. The queue has three frame slots of
+three beats, and beats 0 to 2, 3 to 5 and 6 to 7 of a read fill one slot each,
+so the head frame is read without rotation. The slots rely on reads of 8
+beats. When the queue cannot drain (during a replay, with a full retry store
+or while the link is not up) the returns go to the channel's read buffer, and
+later returns of that channel follow them, so each channel's reads go north in
+issue order. While a buffer holds beats no new read is issued to its channel,
+so its returns end and the buffer drains by reads alone at one beat per cycle.
+At most 32 reads of 8 beats are in flight per channel, so the 256-beat buffer
+never overflows. A read data frame is offered when all of its beats are in the
+queue, and the two channels take turns when both offer one. Its poison bit is
+the OR of the uncorrectable flags of its beats. Without arbitration wait, a
+read data frame is offered 4 cycles after its last beat is at the controller
+pins, and a beat that passes through the read buffer leaves at least 2 cycles
+later than an ordinary one.
 
 The Liberty views of both macros are typical only (clock to output 218 ps,
 setup 50 ps at 1.0 V and 25 C). Timing that rests on them carries a 10%
@@ -699,12 +722,25 @@ frame per cycle, so each direction has one free cycle in 17.
 -------------------------------------------
 
 ELASTIC_DEPTH is the depth of each receive lane's elastic buffer in 32-bit
-words. It may be 6 to 12 words, and the design uses 12. Part of the
-depth is taken by synchronization and the release loop, and the rest holds
-lane-to-lane skew at 2 ns per word. The latest lane sets the release of rows,
-and every earlier lane holds its skew on top of the latest lane's fill.
+words. It may be 6 to 12 words, and the design uses 10. The depth was chosen
+at the first synthesis of the quad, as the one whose cell count came nearest
+to the estimate of 24,000 cells per quad. The counts, taken before the scan
+flops are swapped in, are listed below. Every two words of depth add 340 flops
+in the five lanes.
 
-The words taken by the loop are listed below.
+=============  ========  =======  ==========
+ELASTIC_DEPTH  Cells     Flops    Area (um2)
+=============  ========  =======  ==========
+6              22,223    5,006    3,055
+8              23,181    5,336    3,204
+**10**         24,560    5,676    3,408
+12             25,361    6,006    3,537
+=============  ========  =======  ==========
+
+Part of the depth is taken by synchronization and the release loop, and the
+rest holds lane-to-lane skew at 2 ns per word. The latest lane sets the
+release of rows, and every earlier lane holds its skew on top of the latest
+lane's fill. The words taken by the loop are listed below.
 
 =====================================================  ===========
 Item                                                   Words
@@ -725,26 +761,39 @@ fill count as an elastic buffer overflow.
 
 The peaks of the three items do not all meet. A cycle-by-cycle count of the
 loop, with the core clock and the lane clocks at their periods over all
-phases, gives 5.9 words, so the skew tolerance is about
-(ELASTIC_DEPTH - 6) x 2 ns less any part of a word by which the lanes' bit
-offsets differ. The limit falls at the end of the deskew hunt, where the
-earliest lane holds the latest lane's ready level, the words that arrive
-before the first release, and the skew. The count and the RTL simulation of
-one quad, with one lane delayed against the others, give the figures below.
+phases, gives 5.9 words. With equal bit offsets and clock phases on every
+lane the skew tolerance is therefore about (ELASTIC_DEPTH - 6) x 2 ns, and
+the count gives 8.5 ns at 10 words. Lanes also differ in bit offset and
+clock phase. A lane whose marker starts late in its PHY word, or whose clock
+samples late, shows its words up to about one word later, and that comes out
+of the same depth. About 6.5 ns is then left for delay between lanes, which
+is 6 ns in whole words. The limit falls at the end of the deskew hunt, where
+the earliest lane holds the latest lane's ready level, the words that arrive
+before the first release, and the skew.
 
-=============  ===============  ========================  ======================
-ELASTIC_DEPTH  Cycle count      Simulation, equal bit     Simulation, random bit
-                                offsets and phases        offsets and phases
-=============  ===============  ========================  ======================
-8              4.25 ns          4 ns                      none
-10             8.5 ns           9 ns                      4 ns
-12             12.25 ns         11 ns                     8 ns
-=============  ===============  ========================  ======================
+The RTL simulation of one quad, with one lane delayed against the others,
+gives the figures below. The random runs set a random bit offset (0 to 31)
+and clock phase on every lane, and each was repeated with six seeds.
 
-The design uses 12 words, and the specification's skew tolerance is 8 ns
-(4 words) between any two lanes, the figure that held for every bit offset
-and phase. A lane later than the tolerance makes an earlier lane overrun while
-it holds its marker during the deskew hunt. That lane then gives the marker up
+=============  ===========  ================  ============================
+ELASTIC_DEPTH  Cycle count  Equal offsets     Random offsets and phases,
+                            and phases        every seed passes up to
+=============  ===========  ================  ============================
+8              4.25 ns      4 ns              none
+10             8.5 ns       9 ns              4 ns (6 ns fails one seed)
+12             12.25 ns     11 ns             8 ns (10 ns fails one seed)
+=============  ===========  ================  ============================
+
+The specification's skew tolerance is 4 ns (2 words) between any two lanes, in
+addition to any bit offset and clock phase of each lane. It is the measured
+figure, one word inside the derived 6 ns, and the testbench tests against it.
+Its skew run delays one lane by 2 words at bit offset 0 and every other lane
+by 0 or 1 word at a random bit offset, with the receive clocks 300 ppm fast
+and the transmit clocks 300 ppm slow, and expects traffic without loss. It
+then delays that lane by 5 words and expects the link to stay down.
+
+A lane later than the tolerance can make an earlier lane overrun while it
+holds its marker during the deskew hunt. That lane then gives the marker up
 and hunts for the next one, so deskew does not complete and the link does not
 come up.
 
@@ -754,9 +803,10 @@ come up.
 The top sends a frame only when tx_space is 1 in every quad, and each frame
 writes one slice into every lane's gearbox FIFO. The transmit side starts
 reading when every FIFO of the quad holds PRIME_WORDS = 1 word, while the top
-still sends, and then reads one word per tx_clk cycle, 0.5 words per ns. A FIFO can deliver at most
-GEARBOX_DEPTH words per space loop, the time from a word's read until the
-word that replaces it can be read. The loop is listed below.
+still sends, and then reads one word per tx_clk cycle, 0.5 words per ns. A
+FIFO can deliver at most GEARBOX_DEPTH words per space loop, the time from a
+word's read until the word that replaces it can be read. The loop is listed
+below.
 
 =================================================  ==============
 Step                                               Time
@@ -777,24 +827,39 @@ The FIFO must therefore hold at least 0.50 x 18.2 = 9.1 words. A depth other
 than a power of two needs a Gray sequence of even length, so GEARBOX_DEPTH is
 10 words. The pointers step through the 5-bit reflected Gray codes of the
 values 6 to 25, which wrap from 25 (10101) to 6 (00101) with one bit change.
-At 10 words the FIFO sustains 0.55 words per ns, 10% above the need.
+At 10 words the FIFO sustains 0.55 words per ns, 10% above the need, before
+the pacing below is counted.
 
 tx_space is a grant. The quad counts the frames owed to the FIFO, those
 granted in the last 7 cycles and not yet written, and grants one more only
 when every lane's frame count plus the frames owed plus one fits in the 20
 frames of the FIFO. At most TX_SPACE_LEVEL = 8 frames are thus owed, a
 granted frame always fits, and a steady stream keeps the FIFO about 8 frames
-from full instead of stopping the top for a whole loop. tx_space can drop
-only in the first cycle of every 3 (section 5.2). The grant assumes that the
-top decides from its own flop of tx_space and that nb_valid reaches the
-quad's port 2 cycles after the decision.
+from full instead of stopping the top for a whole loop. The grant assumes
+that the top decides from its own flop of tx_space and that nb_valid reaches
+the quad's port 2 cycles after the decision.
 
-A lane that finds its FIFO empty after the start holds the reads of its quad
-for that cycle only, and the underflow is counted and held in a status bit.
-A quad that ran empty is then at most about one word ahead of the others, so
-the quads do not drift apart. A start at half the depth, or a new prefill
-after each underflow, made the four quads run empty in turn for good with
-some transmit clock phases, because the fullest quad set the top's rate.
+tx_space can drop only in the first cycle of every 3 (section 5.2), and there
+the grant also needs room for the two frames of the other slots. This keeps
+the FIFO about one word lower, and that word comes out of the loop above. At
+the worst phase of every step 9 words then serve 18.2 ns, 0.49 words per ns,
+so the depth has no margin left at that corner, while typical phases give a
+shorter loop. The four-quad simulation, over ten sets of transmit clock
+phases, saw no underflow, and its emptiest FIFO held 1 word at the transmit
+side. An eleventh word, with a Gray sequence of 22 values, would restore the
+margin.
+
+A lane that finds its FIFO empty after the start holds the reads of all five
+lanes of its quad for that cycle only, and the quad goes on transmitting. The
+lanes send a zero word in that cycle, so the quad's lanes fall one word behind
+the other quads, and the host sees damaged frames until it deskews again, as
+after a transmit reset (section 9.3). An underflow is therefore an error, and
+it is counted per lane and held in a status bit until the core reset. The
+FIFO of a quad that ran empty then holds at most about one word more than
+those of the other quads, so the fills do not drift apart. A start at half
+the depth, or a new prefill after each underflow, would let the four quads
+run empty in turn for good with some transmit clock phases, because the
+fullest quad sets the top's rate.
 
 7.4 Credit counts and the credit loop
 -------------------------------------
@@ -844,8 +909,9 @@ one loop, about 64 beats per channel.
 ----------------------------------
 
 The rates that bound the payload are listed below for the sustained workload
-of the testbench, in which half the commands are reads and half writes, each
-of 8 beats and spread over both channels.
+of the testbench. Its host picks a read or a write at even odds for each
+command, with the channels in turn, and sends the other kind when it holds no
+credit for the first. Every access is 8 beats.
 
 ==================================================  ==========================
 Bound                                               Beats per core cycle
@@ -857,14 +923,18 @@ NB link, a read in 3 frames, less alignment and     2.19 read
 control frames (1 in 8)
 Controllers, one read beat and one write beat per   2.0 read and 2.0 write
 cycle on each channel
-Command credits, 16 commands per 55-cycle loop      1.16 read and 1.16 write
+Command credits, 16 commands per 55-cycle loop      2.33 read and write
+                                                    together
 Write credits, 8 writes per 63-cycle loop           1.02 write
 Read credits, 64 reads per loop of over 100 cycles  more than 2.0 read
 ==================================================  ==========================
 
 The link and the controllers would carry about 2.0 beats per cycle each way,
-but the command and write credits bound the workload at about half of that.
-The goals below are the project's own, 90% of the tighter bound.
+but the credits bound the workload well below that. The write credits bind
+first, so writes run at about 1.0 beat per cycle, and reads take the rest of
+the command credits, about 1.3. The goals below are the project's own. The
+write goal is 90% of the write credit bound, and the read goal lies below the
+share that the command credits leave to reads.
 
 ===========================  ============
 Figure                       Goal
@@ -1017,11 +1087,12 @@ Each minimum covers the handshake time of section 9.2 once the synchronizer
 has passed the assertion on. The core reset needs 9 core cycles inside, and
 the synchronizer stretches an assertion by at least one cycle, so 8 suffice at
 the port. A lane reset takes 2 lane cycles to reach the logic and needs 4 lane
-cycles inside, and 4 at the port cover both with one cycle to spare. The register reset needs only its own synchronizer and one
-edge for the registers. A register reset asserted while reg_clk is stopped
-by the core reset clears the synchronizer at once and takes effect at the
-first edges of the restarted clock, before the AXI ready outputs rise, which
-happens 2 reg_clk edges after the core reset ends.
+cycles inside, and 4 at the port cover both with one cycle to spare. The
+register reset needs only its own synchronizer and one edge for the registers.
+A register reset asserted while reg_clk is stopped by the core reset clears
+the synchronizer at once and takes effect at the first edges of the restarted
+clock, before the AXI ready outputs rise, which happens 2 reg_clk edges after
+the core reset ends.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI
 ready outputs are low during reg_rst_n and during core_rst_n. The controller
@@ -1072,14 +1143,16 @@ east) and mc1 to the east (pins west), and its controller's pins spread over
 160 um of the north edge centred on it.
 
 The first estimate was about 0.15 um2 per placed cell with scan, so that a
-quad of 24,000 cells needs about 6,200 um2 at 58% utilization. The first
-placement of the quad has 23,196 cells in 3,677 um2 at 58% utilization, and
-its outline at an aspect ratio of 0.28 is 155.0 x 44.9 um. The four quads,
-placed unrotated with 6.09 um channels between them, and a 62 um band above
-them make the strip 644.2 x 106.9 um. The band holds the four retry banks
-(33.25 x 46.8 um each) and the two read buffers (16.72 x 42.0 um each). The
-top's own logic is 36,936 cells at synthesis and 39,808 placed, well above
-the first estimate of 16,000, mostly in the write data buffers.
+quad of 24,000 cells needs about 6,200 um2 at 58% utilization. The placed
+quad at ELASTIC_DEPTH 10 has 23,591 cells in 3,747 um2 at 57.7%
+utilization, and its outline at an aspect ratio of 0.28 is 155.1 x 44.9 um.
+The four quads, placed unrotated with 6.09 um channels between them, and a
+62 um band above them make the strip 644.4 x 106.9 um. The band holds the
+four retry banks (33.25 x 46.8 um each) and the two read buffers
+(16.72 x 42.0 um each). The top's own logic is 36,876 cells at synthesis and
+40,244 placed, well above the first estimate of 16,000, mostly in the write
+data buffers. The timing of both placed levels is given in the Kudu-LLR
+Integration Notes, section 8.
 
 Quads route signals up to M5 and the top up to M7. M8 and M9 carry only
 power. Each quad has M1 and M2 rails with M5 straps (0.12 um wide, 5.4 um
@@ -1181,7 +1254,8 @@ pipeline model shows to be safe.
 The pipeline model lets the host see each frame in the cycle it is selected
 and corrupt any frame or time out in any cycle. Control frames fall due at
 will. tx_space low and a due alignment frame are free, except that each may
-stall the select once while a loop is measured. Lane rollback and the read
+stall the select once while a loop is measured, which for tx_space the pacing
+slots of section 5.2 ensure. Lane rollback and the read
 path are not modelled.
 
 13.3 Findings

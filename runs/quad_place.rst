@@ -51,7 +51,9 @@ quad-top outputs (``tx_space`` 166.8 ps of its 273 ps) and the worst crossing
 is a Gray pointer into ``read_ahead`` at 530.8 ps of its 700 ps bound.
 ``scripts/check_floorplan.tcl`` passed all 13 checks on the placed database.
 A second run on the RTL of about 22:00 gave +107.2 ps, 23,755 cells, 57.9%
-utilization and a die of 155.2 x 44.9 um.
+utilization and a die of 155.2 x 44.9 um, and a third on the RTL of about
+22:20 (scan inputs on each flop's own QN) gave +105.1 ps, 23,591 cells,
+57.7% and 155.1 x 44.9 um.
 
 4. Unchecked
 ------------

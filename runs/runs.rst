@@ -9,21 +9,25 @@ corner for setup and at the fast corner for hold, from
 ``flow/common/report_place.tcl`` on the placed database with placement
 parasitics and ideal clocks, so hold figures are not yet meaningful. No run
 has reached routing, so overflow and DRC counts do not exist yet. Area is the
-standard-cell area without taps and macros. The runs marked (2) were built
-from the RTL of about 22:00, the others from earlier RTL.
+standard-cell area without taps and macros. The RTL changed between runs:
+the runs marked (2) and (3) used later RTL than the first ones, and (3) also
+the scan inputs tied to each flop's own QN. The clock tree trial reports its
+worst hold slack when repair stalled.
 
-===============  =====  ==================  =========  =========  =========  ========  =======  ===========
-Run              Level  Stage reached       WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC      Area (um2)
-===============  =====  ==================  =========  =========  =========  ========  =======  ===========
-elastic_depth    quad   synthesis (x4)      not timed  not timed  n/a        n/a       n/a      2,967-3,537
-synth_vt         quad   synthesis           not timed  not timed  n/a        n/a       n/a      3,119
-quad_place (fp)  quad   floorplan, stopped  -23,108    -1.2e8     n/a        n/a       n/a      3,723
-quad_place       quad   placement           +106.4     0          +0.7       not run   not run  3,676.5
-top_place        top    placement           -194.9     -3,047.9   -17.2      not run   not run  7,006.6
-quad_place (2)   quad   placement           +107.2     0          +0.7       not run   not run  3,758.1
-top_place (2)    top    placement           -16.0      -105.2     -15.0      not run   not run  7,016.0
-quad_cts_trial   quad   clock tree, stopped 0 violations  n/a        -172.4     not run   not run  n/a
-===============  =====  ==================  =========  =========  =========  ========  =======  ===========
+===============  =====  ===================  ============  =========  =========  ========  =======  ===========
+Run              Level  Stage reached        WNS (ps)      TNS (ps)   Hold (ps)  Overflow  DRC      Area (um2)
+===============  =====  ===================  ============  =========  =========  ========  =======  ===========
+elastic_depth    quad   synthesis (x4)       not timed     not timed  n/a        n/a       n/a      2,967-3,537
+synth_vt         quad   synthesis            not timed     not timed  n/a        n/a       n/a      3,119
+quad_place (fp)  quad   floorplan, stopped   -23,108       -1.2e8     n/a        n/a       n/a      3,723
+quad_place       quad   placement            +106.4        0          +0.7       not run   not run  3,676.5
+top_place        top    placement            -194.9        -3,047.9   -17.2      not run   not run  7,006.6
+quad_place (2)   quad   placement            +107.2        0          +0.7       not run   not run  3,758.1
+top_place (2)    top    placement            -16.0         -105.2     -15.0      not run   not run  7,016.0
+quad_cts_trial   quad   clock tree, stopped  no violation  n/a        -172.4     not run   not run  n/a
+quad_place (3)   quad   placement            +105.1        0          -0.4       not run   not run  3,746.9
+top_place (3)    top    placement            +2.8          0          -11.0      not run   not run  7,103.1
+===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 2. Records
 ----------

@@ -57,10 +57,10 @@ the strip.
 3. Second run
 -------------
 
-The same flow ran again on the RTL of about 22:00, with a new placed quad
-(155.2 x 44.9 um) and its views. The ready inputs no longer reach the
-credit registers through long logic, and only one group of 8 endpoints
-still misses, by 16 ps:
+The same flow ran again on the top RTL with the reworked ``sb_decode``, and
+with the views of a quad placed from later quad RTL (155.2 x 44.9 um). The
+ready inputs no longer reach the credit registers through long logic, and
+only one group of 8 endpoints still misses, by 16 ps:
 
 ::
 
@@ -73,26 +73,30 @@ still misses, by 16 ps:
              884.0   data required time
              -16.0   slack (VIOLATED)
 
-The figures of both runs are below.
+A third run used the same top RTL with the views of the quad placed once
+more (quad RTL of about 22:20, scan inputs on the flop's own QN, see
+``quad_cts_trial.rst``), with the top's scan flops swapped the same way.
+Setup then met at the slow corner. The figures of the three runs are below.
 
-================================  ==============  ==============
-Figure                            First run       Second run
-================================  ==============  ==============
-Own cells at synthesis            36,936          36,886
-Strip (um)                        644.2 x 106.9   644.8 x 106.9
-Setup WNS, slow (ps)              -194.9          -16.0
-Setup TNS, slow (ps)              -3,047.9        -105.2
-Violating endpoints               35              8
-Setup WNS, fast (ps)              -2.8            +108.2
-Hold WNS, fast, ideal clocks      -17.2           -15.0
-Cells placed (no taps)            39,808          39,792
-SLVT share                        0.4%            0.1%
-check_floorplan                   32 of 32        32 of 32
-================================  ==============  ==============
+================================  ==============  ==============  ==============
+Figure                            First run       Second run      Third run
+================================  ==============  ==============  ==============
+Own cells at synthesis            36,936          36,886          36,876
+Strip (um)                        644.2 x 106.9   644.8 x 106.9   644.4 x 106.9
+Setup WNS, slow (ps)              -194.9          -16.0           +2.8
+Setup TNS, slow (ps)              -3,047.9        -105.2          0
+Violating endpoints               35              8               0
+Setup WNS, fast (ps)              -2.8            +108.2          +138.2
+Hold WNS, fast, ideal clocks      -17.2           -15.0           -11.0
+Cells placed (no taps)            39,808          39,792          40,244
+SLVT share                        0.4%            0.1%            0.0%
+check_floorplan                   32 of 32        32 of 32        32 of 32
+================================  ==============  ==============  ==============
 
-The remaining miss (mc0_cmd_ready to read_entry, 12 levels of which 5 are
-buffers) is within 5% of the period, the aim for a placed design. It is
-left for the RTL: a register on mc0_cmd_ready at the port closes it.
+The worst paths of the third run still end in ``sb_decode`` channel 1
+(``command_room`` +2.8 ps, ``write_freed`` +7.2 ps, ``read_entry`` +8.7 ps).
+With 3 ps of margin before the clock tree and routing, a register on the
+controller ready inputs at the port is still advised.
 
 4. Unchecked
 ------------
