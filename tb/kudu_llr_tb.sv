@@ -1,0 +1,1500 @@
+// ============================================================================
+// kudu_llr_tb.sv   self-checking top-level testbench of kudu_llr
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module kudu_llr_tb;
+
+  import kudu_pkg::*;
+  import kudu_tb_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  localparam logic [11:0] CSR_ID              = 12'h000;
+  localparam logic [11:0] CSR_SCRATCH         = 12'h008;
+  localparam logic [11:0] CSR_LINK_CONTROL    = 12'h010;
+  localparam logic [11:0] CSR_REPLAY_TIMEOUT  = 12'h014;
+  localparam logic [11:0] CSR_LANE_DISABLE    = 12'h018;
+  localparam logic [11:0] CSR_LINK_STATUS     = 12'h020;
+  localparam logic [11:0] CSR_SB_LANE_FAILED  = 12'h024;
+  localparam logic [11:0] CSR_NB_LANE_FAILED  = 12'h028;
+  localparam logic [11:0] CSR_SPARE_MAP       = 12'h02C;
+  localparam logic [11:0] CSR_REPLAY_LOOP_MAX = 12'h030;
+  localparam logic [11:0] CSR_SB_CRC_ERRORS   = 12'h040;
+  localparam logic [11:0] CSR_SB_SEQ_ERRORS   = 12'h044;
+  localparam logic [11:0] CSR_SB_RETRY_REQ    = 12'h048;
+  localparam logic [11:0] CSR_NB_REPLAYS      = 12'h04C;
+  localparam logic [11:0] CSR_LANE_FAILS      = 12'h050;
+  localparam logic [11:0] CSR_CREDIT_COUNT0   = 12'h060;
+  localparam logic [11:0] CSR_CREDIT_COUNT1   = 12'h064;
+  localparam logic [11:0] CSR_IRQ_STATUS      = 12'h070;
+  localparam logic [11:0] CSR_IRQ_ENABLE      = 12'h074;
+  localparam logic [11:0] CSR_QUAD_STATUS     = 12'h100;
+
+  localparam int IRQ_LINK_DOWN      = 0;
+  localparam int IRQ_LANE_FAIL      = 1;
+  localparam int IRQ_CMD_OVERFLOW   = 2;
+  localparam int IRQ_WDATA_OVERFLOW = 3;
+  localparam int IRQ_RDATA_ERROR    = 4;
+
+  // ELASTIC_DEPTH 8 less 4 words for synchronization and the release loop
+  localparam int SKEW_WORDS = 4;
+
+  localparam int LINK_UP_BIT   = 0;
+  localparam int LINK_DOWN_BIT = 1;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+  string   test_name;
+  int      seed;
+  realtime core_period;
+  realtime rx_period;
+  realtime tx_period;
+  realtime watchdog_ns;
+  int      errors;
+  int      notes;
+  bit      verbose;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("%0.1f ns  BENCH ERROR %s", $realtime, text);
+    end
+  endfunction
+
+  function automatic void note(input string text);
+    notes++;
+    if (verbose || notes <= 200) begin
+      $display("%0.1f ns  %s", $realtime, text);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  logic        core_clk;
+  logic        frame_clk;
+  logic [19:0] rx_clk;
+  logic [3:0]  tx_clk;
+  bit          rx_run    [20];
+  bit          clocks_go;
+
+  // Edges are placed at absolute times so that the ps rounding never drifts.
+  initial begin : core_clock
+    realtime next;
+    core_clk = 0;
+    wait (clocks_go);
+    next = $realtime;
+    forever begin
+      next += core_period / 2.0;
+      #(next - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  assign frame_clk = rx_group_clk[0];
+
+  logic [3:0]  rx_group_clk;
+  int          rx_group [20];
+  realtime     rx_group_phase [4];
+
+  for (genvar g = 0; g < 4; g++) begin : g_rx_clock
+    initial begin
+      realtime next;
+      rx_group_clk[g] = 0;
+      wait (clocks_go);
+      next = $realtime + rx_group_phase[g];
+      forever begin
+        #(next - $realtime);
+        rx_group_clk[g] = ~rx_group_clk[g];
+        next += rx_period / 2.0;
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_rx_lane_clock
+    assign rx_clk[l] = rx_run[l] && rx_group_clk[rx_group[l]];
+  end
+
+  logic [3:0]  tx_group_clk;
+  int          tx_group [4];
+  realtime     tx_group_phase [4];
+
+  for (genvar g = 0; g < 4; g++) begin : g_tx_clock
+    initial begin
+      realtime next;
+      tx_group_clk[g] = 0;
+      wait (clocks_go);
+      next = $realtime + tx_group_phase[g];
+      forever begin
+        #(next - $realtime);
+        tx_group_clk[g] = ~tx_group_clk[g];
+        next += tx_period / 2.0;
+      end
+    end
+  end
+
+  for (genvar q = 0; q < QUADS; q++) begin : g_tx_quad_clock
+    assign tx_clk[q] = tx_group_clk[tx_group[q]];
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  logic        core_rst_n;
+  logic        reg_rst_n;
+  logic [19:0] rx_rst_n;
+  logic [3:0]  tx_rst_n;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+  logic [31:0] rx_data [20];
+  logic [31:0] tx_data [20];
+  logic        reg_irq;
+  logic        reg_phase;
+
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [11:0] axi_awaddr;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [1:0]  axi_bresp;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [11:0] axi_araddr;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+
+  logic        mc_cmd_valid   [2];
+  logic        mc_cmd_ready   [2];
+  logic        mc_cmd_write   [2];
+  logic [33:0] mc_cmd_addr    [2];
+  logic [4:0]  mc_cmd_tag     [2];
+  logic        mc_wdata_valid [2];
+  logic        mc_wdata_ready [2];
+  logic [63:0] mc_wdata_data  [2];
+  logic        mc_wdata_last  [2];
+  logic        mc_rdata_valid [2];
+  logic [63:0] mc_rdata_data  [2];
+  logic [4:0]  mc_rdata_tag   [2];
+  logic        mc_rdata_last  [2];
+  logic        mc_rdata_uerr  [2];
+
+  logic [19:0] scan_out;
+
+  kudu_llr dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .reg_rst_n       (reg_rst_n),
+    .reg_irq         (reg_irq),
+    .reg_phase       (reg_phase),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awaddr      (axi_awaddr),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bresp       (axi_bresp),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .rx_clk_0        (rx_clk[0]),
+    .rx_rst_n_0      (rx_rst_n[0]),
+    .rx_data_0       (rx_data[0]),
+    .rx_clk_1        (rx_clk[1]),
+    .rx_rst_n_1      (rx_rst_n[1]),
+    .rx_data_1       (rx_data[1]),
+    .rx_clk_2        (rx_clk[2]),
+    .rx_rst_n_2      (rx_rst_n[2]),
+    .rx_data_2       (rx_data[2]),
+    .rx_clk_3        (rx_clk[3]),
+    .rx_rst_n_3      (rx_rst_n[3]),
+    .rx_data_3       (rx_data[3]),
+    .rx_clk_4        (rx_clk[4]),
+    .rx_rst_n_4      (rx_rst_n[4]),
+    .rx_data_4       (rx_data[4]),
+    .rx_clk_5        (rx_clk[5]),
+    .rx_rst_n_5      (rx_rst_n[5]),
+    .rx_data_5       (rx_data[5]),
+    .rx_clk_6        (rx_clk[6]),
+    .rx_rst_n_6      (rx_rst_n[6]),
+    .rx_data_6       (rx_data[6]),
+    .rx_clk_7        (rx_clk[7]),
+    .rx_rst_n_7      (rx_rst_n[7]),
+    .rx_data_7       (rx_data[7]),
+    .rx_clk_8        (rx_clk[8]),
+    .rx_rst_n_8      (rx_rst_n[8]),
+    .rx_data_8       (rx_data[8]),
+    .rx_clk_9        (rx_clk[9]),
+    .rx_rst_n_9      (rx_rst_n[9]),
+    .rx_data_9       (rx_data[9]),
+    .rx_clk_10       (rx_clk[10]),
+    .rx_rst_n_10     (rx_rst_n[10]),
+    .rx_data_10      (rx_data[10]),
+    .rx_clk_11       (rx_clk[11]),
+    .rx_rst_n_11     (rx_rst_n[11]),
+    .rx_data_11      (rx_data[11]),
+    .rx_clk_12       (rx_clk[12]),
+    .rx_rst_n_12     (rx_rst_n[12]),
+    .rx_data_12      (rx_data[12]),
+    .rx_clk_13       (rx_clk[13]),
+    .rx_rst_n_13     (rx_rst_n[13]),
+    .rx_data_13      (rx_data[13]),
+    .rx_clk_14       (rx_clk[14]),
+    .rx_rst_n_14     (rx_rst_n[14]),
+    .rx_data_14      (rx_data[14]),
+    .rx_clk_15       (rx_clk[15]),
+    .rx_rst_n_15     (rx_rst_n[15]),
+    .rx_data_15      (rx_data[15]),
+    .rx_clk_16       (rx_clk[16]),
+    .rx_rst_n_16     (rx_rst_n[16]),
+    .rx_data_16      (rx_data[16]),
+    .rx_clk_17       (rx_clk[17]),
+    .rx_rst_n_17     (rx_rst_n[17]),
+    .rx_data_17      (rx_data[17]),
+    .rx_clk_18       (rx_clk[18]),
+    .rx_rst_n_18     (rx_rst_n[18]),
+    .rx_data_18      (rx_data[18]),
+    .rx_clk_19       (rx_clk[19]),
+    .rx_rst_n_19     (rx_rst_n[19]),
+    .rx_data_19      (rx_data[19]),
+    .tx_clk_0        (tx_clk[0]),
+    .tx_rst_n_0      (tx_rst_n[0]),
+    .tx_clk_1        (tx_clk[1]),
+    .tx_rst_n_1      (tx_rst_n[1]),
+    .tx_clk_2        (tx_clk[2]),
+    .tx_rst_n_2      (tx_rst_n[2]),
+    .tx_clk_3        (tx_clk[3]),
+    .tx_rst_n_3      (tx_rst_n[3]),
+    .tx_data_0       (tx_data[0]),
+    .tx_data_1       (tx_data[1]),
+    .tx_data_2       (tx_data[2]),
+    .tx_data_3       (tx_data[3]),
+    .tx_data_4       (tx_data[4]),
+    .tx_data_5       (tx_data[5]),
+    .tx_data_6       (tx_data[6]),
+    .tx_data_7       (tx_data[7]),
+    .tx_data_8       (tx_data[8]),
+    .tx_data_9       (tx_data[9]),
+    .tx_data_10      (tx_data[10]),
+    .tx_data_11      (tx_data[11]),
+    .tx_data_12      (tx_data[12]),
+    .tx_data_13      (tx_data[13]),
+    .tx_data_14      (tx_data[14]),
+    .tx_data_15      (tx_data[15]),
+    .tx_data_16      (tx_data[16]),
+    .tx_data_17      (tx_data[17]),
+    .tx_data_18      (tx_data[18]),
+    .tx_data_19      (tx_data[19]),
+    .mc0_cmd_valid   (mc_cmd_valid[0]),
+    .mc0_cmd_ready   (mc_cmd_ready[0]),
+    .mc0_cmd_write   (mc_cmd_write[0]),
+    .mc0_cmd_addr    (mc_cmd_addr[0]),
+    .mc0_cmd_tag     (mc_cmd_tag[0]),
+    .mc0_wdata_valid (mc_wdata_valid[0]),
+    .mc0_wdata_ready (mc_wdata_ready[0]),
+    .mc0_wdata_data  (mc_wdata_data[0]),
+    .mc0_wdata_last  (mc_wdata_last[0]),
+    .mc0_rdata_valid (mc_rdata_valid[0]),
+    .mc0_rdata_data  (mc_rdata_data[0]),
+    .mc0_rdata_tag   (mc_rdata_tag[0]),
+    .mc0_rdata_last  (mc_rdata_last[0]),
+    .mc0_rdata_uerr  (mc_rdata_uerr[0]),
+    .mc1_cmd_valid   (mc_cmd_valid[1]),
+    .mc1_cmd_ready   (mc_cmd_ready[1]),
+    .mc1_cmd_write   (mc_cmd_write[1]),
+    .mc1_cmd_addr    (mc_cmd_addr[1]),
+    .mc1_cmd_tag     (mc_cmd_tag[1]),
+    .mc1_wdata_valid (mc_wdata_valid[1]),
+    .mc1_wdata_ready (mc_wdata_ready[1]),
+    .mc1_wdata_data  (mc_wdata_data[1]),
+    .mc1_wdata_last  (mc_wdata_last[1]),
+    .mc1_rdata_valid (mc_rdata_valid[1]),
+    .mc1_rdata_data  (mc_rdata_data[1]),
+    .mc1_rdata_tag   (mc_rdata_tag[1]),
+    .mc1_rdata_last  (mc_rdata_last[1]),
+    .mc1_rdata_uerr  (mc_rdata_uerr[1]),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (20'd0),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Host link, controllers, register master, scoreboard
+  // ==========================================================================
+  logic [7:0]  host_ack;
+  logic [2:0]  host_retry;
+  logic [19:0] host_failed;
+  logic [7:0]  peer_ack;
+  logic [2:0]  peer_retry;
+  logic [47:0] peer_credits;
+  int          peer_controls;
+  logic        peer_link_down;
+  logic [19:0] peer_failed;
+  logic        peer_up;
+
+  kudu_tb_scoreboard u_scoreboard ();
+  kudu_tb_vectors    u_vectors ();
+
+  kudu_tb_host_tx u_host_tx (
+    .frame_clk      (frame_clk),
+    .lane_clk       (rx_clk),
+    .lane_data      (rx_data),
+    .host_ack       (host_ack),
+    .host_retry     (host_retry),
+    .host_failed    (host_failed),
+    .peer_ack       (peer_ack),
+    .peer_retry     (peer_retry),
+    .peer_credits   (peer_credits),
+    .peer_controls  (peer_controls),
+    .peer_link_down (peer_link_down),
+    .peer_failed    (peer_failed),
+    .peer_up        (peer_up)
+  );
+
+  kudu_tb_host_rx u_host_rx (
+    .lane_clk       (tx_clk),
+    .lane_data      (tx_data),
+    .host_ack       (host_ack),
+    .host_retry     (host_retry),
+    .host_failed    (host_failed),
+    .peer_ack       (peer_ack),
+    .peer_retry     (peer_retry),
+    .peer_credits   (peer_credits),
+    .peer_controls  (peer_controls),
+    .peer_link_down (peer_link_down),
+    .peer_failed    (peer_failed),
+    .peer_up        (peer_up)
+  );
+
+  kudu_tb_controller #(.CHANNEL(0)) u_mc0 (
+    .clk         (core_clk),
+    .in_reset    (!core_rst_n),
+    .cmd_valid   (mc_cmd_valid[0]),
+    .cmd_ready   (mc_cmd_ready[0]),
+    .cmd_write   (mc_cmd_write[0]),
+    .cmd_addr    (mc_cmd_addr[0]),
+    .cmd_tag     (mc_cmd_tag[0]),
+    .wdata_valid (mc_wdata_valid[0]),
+    .wdata_ready (mc_wdata_ready[0]),
+    .wdata_data  (mc_wdata_data[0]),
+    .wdata_last  (mc_wdata_last[0]),
+    .rdata_valid (mc_rdata_valid[0]),
+    .rdata_data  (mc_rdata_data[0]),
+    .rdata_tag   (mc_rdata_tag[0]),
+    .rdata_last  (mc_rdata_last[0]),
+    .rdata_uerr  (mc_rdata_uerr[0])
+  );
+
+  kudu_tb_controller #(.CHANNEL(1)) u_mc1 (
+    .clk         (core_clk),
+    .in_reset    (!core_rst_n),
+    .cmd_valid   (mc_cmd_valid[1]),
+    .cmd_ready   (mc_cmd_ready[1]),
+    .cmd_write   (mc_cmd_write[1]),
+    .cmd_addr    (mc_cmd_addr[1]),
+    .cmd_tag     (mc_cmd_tag[1]),
+    .wdata_valid (mc_wdata_valid[1]),
+    .wdata_ready (mc_wdata_ready[1]),
+    .wdata_data  (mc_wdata_data[1]),
+    .wdata_last  (mc_wdata_last[1]),
+    .rdata_valid (mc_rdata_valid[1]),
+    .rdata_data  (mc_rdata_data[1]),
+    .rdata_tag   (mc_rdata_tag[1]),
+    .rdata_last  (mc_rdata_last[1]),
+    .rdata_uerr  (mc_rdata_uerr[1])
+  );
+
+  kudu_tb_axi_master u_axi (
+    .core_clk  (core_clk),
+    .reg_phase (reg_phase),
+    .in_reset  (!core_rst_n || !reg_rst_n),
+    .awvalid   (axi_awvalid),
+    .awready   (axi_awready),
+    .awaddr    (axi_awaddr),
+    .wvalid    (axi_wvalid),
+    .wready    (axi_wready),
+    .wdata     (axi_wdata),
+    .wstrb     (axi_wstrb),
+    .bvalid    (axi_bvalid),
+    .bready    (axi_bready),
+    .bresp     (axi_bresp),
+    .arvalid   (axi_arvalid),
+    .arready   (axi_arready),
+    .araddr    (axi_araddr),
+    .rvalid    (axi_rvalid),
+    .rready    (axi_rready),
+    .rdata     (axi_rdata),
+    .rresp     (axi_rresp),
+    .irq       (reg_irq)
+  );
+
+  // read beats that the controllers return while the host waits for a replay
+  longint beats_in_replay = 0;
+
+  always @(posedge core_clk) begin
+    if (u_host_rx.replay_watch) begin
+      beats_in_replay += mc_rdata_valid[0] + mc_rdata_valid[1];
+    end
+  end
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ns(input realtime time_ns);
+    #(time_ns);
+  endtask
+
+  task automatic nb_frames(input longint count);
+    longint target;
+    target = u_host_rx.frames_seen + count;
+    while (u_host_rx.frames_seen < target) begin
+      @(negedge tx_clk[0]);
+    end
+  endtask
+
+  task automatic sb_frames(input longint count);
+    longint target;
+    target = u_host_tx.frames_sent + count;
+    while (u_host_tx.frames_sent < target) begin
+      @(posedge frame_clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Case start and end
+  // ==========================================================================
+  // Lanes share phase groups, because every distinct edge time costs
+  // simulation speed. Lanes and quads are spread over the groups at random.
+  task automatic set_clocks(input realtime rx_ns, input realtime tx_ns,
+                            input int rx_groups = 2, input int tx_groups = 2);
+    rx_period = rx_ns;
+    tx_period = tx_ns;
+    for (int g = 0; g < 4; g++) begin
+      rx_group_phase[g] = ($urandom % 1000) * rx_ns / 1000.0;
+      tx_group_phase[g] = ($urandom % 1000) * tx_ns / 1000.0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      rx_group[l] = l == 0 ? 0 : $urandom % rx_groups;
+      rx_run[l]   = 1;
+    end
+    for (int q = 0; q < QUADS; q++) begin
+      tx_group[q] = $urandom % tx_groups;
+    end
+  endtask
+
+  task automatic assert_all_resets();
+    core_rst_n = 0;
+    reg_rst_n  = 0;
+    rx_rst_n   = '0;
+    tx_rst_n   = '0;
+  endtask
+
+  // Power-up order of the integration notes: the core reset first, the
+  // register reset 16 core cycles later, lane resets in any order.
+  task automatic release_resets();
+    fork
+      begin #(($urandom % 100) / 20.0); rx_rst_n = '1; end
+      begin #(($urandom % 100) / 20.0); tx_rst_n = '1; end
+      begin #(($urandom % 100) / 20.0); core_rst_n = 1; end
+    join
+    cycles(20);
+    reg_rst_n = 1;
+    cycles(12);
+  endtask
+
+  task automatic host_restart();
+    u_host_tx.restart();
+    u_host_rx.restart();
+    u_scoreboard.clear();
+    u_mc0.clear();
+    u_mc1.clear();
+  endtask
+
+  // Link-up through every reset. The host stream starts once the block is out
+  // of reset, so that its first alignment frame is not lost.
+  task automatic bring_up(input string label);
+    note($sformatf("case %s: bring-up", label));
+    assert_all_resets();
+    host_restart();
+    u_axi.checking = 0;
+    cycles(24);
+    release_resets();
+    link_start(label);
+  endtask
+
+  // Configure, enable the link and wait for link-up, with the host starting
+  // its link layer afresh.
+  task automatic link_start(input string label);
+    realtime     started;
+    logic [31:0] status;
+    host_restart();
+    u_host_rx.receiving = 1;
+    u_axi.checking      = 1;
+    csr_write(CSR_IRQ_ENABLE, 32'h1F);
+    csr_write(CSR_LINK_CONTROL, 32'h1);
+    u_host_tx.start_stream();
+    started = $realtime;
+
+    // the host sends sequenced frames once the block reports link up
+    status = '0;
+    while (!status[0] && $realtime - started < 12000.0) begin
+      csr_read(CSR_LINK_STATUS, status);
+    end
+    while (!u_host_rx.peer_up && $realtime - started < 12000.0) begin
+      @(posedge frame_clk);
+    end
+    if (!status[0] || !u_host_rx.peer_up) begin
+      dump_status(label);
+      fail($sformatf("case %s: link not up within 12 us (LINK_STATUS %h, NB words %0d, host lock %0d, control frames %0d)",
+                     label, status, u_host_rx.nonzero_words, !u_host_rx.hunting, u_host_rx.control_frames));
+      return;
+    end
+    u_host_tx.allow_sequenced = 1;
+    @(posedge frame_clk);
+    @(posedge frame_clk);
+    note($sformatf("case %s: link up after %0.1f ns", label, $realtime - started));
+  endtask
+
+  task automatic dump_status(input string label);
+    logic [31:0] value;
+    string       text;
+    text = "";
+    csr_read(CSR_LINK_CONTROL, value);   text = {text, $sformatf(" control %h", value)};
+    csr_read(CSR_LINK_STATUS, value);    text = {text, $sformatf(" status %h", value)};
+    csr_read(CSR_IRQ_STATUS, value);     text = {text, $sformatf(" irq %h", value)};
+    csr_read(CSR_SB_LANE_FAILED, value); text = {text, $sformatf(" sb_failed %h", value)};
+    csr_read(CSR_NB_LANE_FAILED, value); text = {text, $sformatf(" nb_failed %h", value)};
+    csr_read(CSR_SPARE_MAP, value);      text = {text, $sformatf(" spare %h", value)};
+    csr_read(CSR_SB_CRC_ERRORS, value);  text = {text, $sformatf(" crc %0d", value)};
+    csr_read(CSR_SB_SEQ_ERRORS, value);  text = {text, $sformatf(" seq %0d", value)};
+    for (int q = 0; q < QUADS; q++) begin
+      csr_read(CSR_QUAD_STATUS + 12'(32 * q), value);
+      text = {text, $sformatf(" q%0d:%h", q, value[15:0])};
+      csr_read(CSR_QUAD_STATUS + 12'(32 * q + 4), value);
+      text = {text, $sformatf("/%0d", value[15:0])};
+      csr_read(CSR_QUAD_STATUS + 12'(32 * q + 16), value);
+      text = {text, $sformatf("/u%0d", value[15:0])};
+    end
+    note($sformatf("%s registers:%s", label, text));
+  endtask
+
+  // Stop new traffic and wait until every command, write and read is through
+  // and both directions are acknowledged.
+  task automatic drain(input string label, input realtime limit_ns = 20000.0);
+    realtime started;
+    u_host_tx.traffic_on = 0;
+    started = $realtime;
+    while ($realtime - started < limit_ns) begin
+      if (u_scoreboard.outstanding() == 0 && u_host_tx.pending_count == 0
+          && u_host_tx.rule.oldest == u_host_tx.rule.next
+          && !u_host_tx.write_data_ready()) begin
+        break;
+      end
+      @(posedge frame_clk);
+    end
+    // the last acks of NB frames ride on the host's frames
+    nb_frames(400);
+    u_scoreboard.final_check(label);
+    if (u_host_tx.rule.oldest != u_host_tx.rule.next) begin
+      fail($sformatf("%s: %0d SB frames never acknowledged", label,
+                     8'(u_host_tx.rule.next - u_host_tx.rule.oldest)));
+    end
+  endtask
+
+  task automatic report_counts(input string label);
+    note($sformatf("%s: SB frames %0d sequenced %0d replayed %0d corrupted %0d; NB frames %0d accepted %0d crc %0d ahead %0d behind %0d timeouts %0d; reads %0d writes %0d poison %0d",
+                   label, u_host_tx.frames_sent, u_host_tx.sequenced_sent, u_host_tx.replayed_sent,
+                   u_host_tx.corrupted_sent, u_host_rx.frames_seen, u_host_rx.accepted,
+                   u_host_rx.crc_errors, u_host_rx.ahead, u_host_rx.behind, u_host_rx.timeouts,
+                   u_scoreboard.reads_done, u_scoreboard.writes_done, u_scoreboard.poison_seen));
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  task automatic csr_read(input logic [11:0] address, output logic [31:0] data);
+    u_axi.read32(address, data);
+  endtask
+
+  task automatic csr_write(input logic [11:0] address, input logic [31:0] data);
+    u_axi.write32(address, data);
+  endtask
+
+  // ==========================================================================
+  // Shared checks
+  // ==========================================================================
+  task automatic run_traffic(input int read_percent, input longint frames);
+    u_host_tx.read_percent = read_percent;
+    u_host_tx.traffic_on   = 1;
+    nb_frames(frames);
+  endtask
+
+  // Read beats per cycle over a window of NB frames, counted at the host
+  task automatic read_rate(input longint frames, output real rate);
+    longint  beats;
+    realtime started;
+    beats   = u_host_rx.read_beats;
+    started = $realtime;
+    nb_frames(frames);
+    rate = real'(u_host_rx.read_beats - beats) / (($realtime - started) / core_period);
+  endtask
+
+  task automatic expect_link_down(input string label);
+    realtime     started;
+    logic [31:0] value;
+    started = $realtime;
+    while (!(reg_irq && u_host_rx.peer_link_down) && $realtime - started < 6000.0) begin
+      @(posedge core_clk);
+    end
+    if (!reg_irq) fail($sformatf("%s: no interrupt after the link went down", label));
+    if (!u_host_rx.peer_link_down) fail($sformatf("%s: NB control frames do not show link down", label));
+    csr_read(CSR_LINK_STATUS, value);
+    if (!value[1] || value[0]) fail($sformatf("%s: LINK_STATUS %h, expected link down", label, value));
+    csr_read(CSR_IRQ_STATUS, value);
+    if (!value[IRQ_LINK_DOWN]) fail($sformatf("%s: IRQ_STATUS %h without LINK_DOWN", label, value));
+    note($sformatf("%s: link down with interrupt", label));
+  endtask
+
+  task automatic expect_no_link_down(input string label);
+    logic [31:0] value;
+    csr_read(CSR_LINK_STATUS, value);
+    if (value[1] || !value[0]) fail($sformatf("%s: LINK_STATUS %h, expected link up", label, value));
+    if (u_host_rx.peer_link_down) fail($sformatf("%s: NB control frames show link down", label));
+  endtask
+
+  task automatic clear_irq();
+    csr_write(CSR_IRQ_STATUS, 32'h1F);
+  endtask
+
+  // Wait until the host has moved every failed SB lane and the block shows
+  // the steering in force.
+  task automatic expect_sb_spare(input string label, input int lane);
+    realtime     started;
+    logic [31:0] value;
+    int          q;
+    q = lane / 5;
+    started = $realtime;
+    while ($realtime - started < 6000.0) begin
+      csr_read(CSR_SPARE_MAP, value);
+      if (value[3*q +: 3] == {1'b1, 2'(lane % 5)}) break;
+      wait_ns(200.0);
+    end
+    if (value[3*q +: 3] != {1'b1, 2'(lane % 5)}) begin
+      fail($sformatf("%s: SB spare of quad %0d not steered to lane %0d (SPARE_MAP %h)", label, q, lane % 5, value));
+    end
+    csr_read(CSR_SB_LANE_FAILED, value);
+    if (!value[lane]) fail($sformatf("%s: SB_LANE_FAILED %h without lane %0d", label, value, lane));
+  endtask
+
+  task automatic expect_nb_spare(input string label, input int lane);
+    realtime     started;
+    logic [31:0] value;
+    int          q;
+    q = lane / 5;
+    started = $realtime;
+    while (u_host_rx.rx_map[q] != {1'b1, 2'(lane % 5)} && $realtime - started < 6000.0) begin
+      wait_ns(100.0);
+    end
+    if (u_host_rx.rx_map[q] != {1'b1, 2'(lane % 5)}) begin
+      fail($sformatf("%s: NB spare of quad %0d never carried lane %0d", label, q, lane % 5));
+    end
+    csr_read(CSR_SPARE_MAP, value);
+    if (value[16 + 3*q +: 3] != {1'b1, 2'(lane % 5)}) begin
+      fail($sformatf("%s: SPARE_MAP %h does not show NB lane %0d on the spare", label, value, lane));
+    end
+    csr_read(CSR_NB_LANE_FAILED, value);
+    if (!value[lane]) fail($sformatf("%s: NB_LANE_FAILED %h without lane %0d", label, value, lane));
+  endtask
+
+  // ==========================================================================
+  // Errors both ways, replays with reads returning, poison, full retry store
+  // ==========================================================================
+  task automatic test_errors();
+    real         rate_before;
+    real         rate_after;
+    logic [31:0] crc_count;
+    logic [31:0] replays;
+    longint      buffered;
+
+    u_scoreboard.uerr_rate = 7;
+    bring_up("errors");
+    run_traffic(80, 1500);
+    read_rate(2000, rate_before);
+
+    // SB: single, back to back, and one frame corrupted on three sends
+    u_host_tx.corrupt_next = 1;
+    nb_frames(300);
+    u_host_tx.corrupt_next = 3;
+    nb_frames(300);
+    u_host_tx.corrupt_seq_value = u_host_tx.rule.next + 8'd2;
+    u_host_tx.corrupt_seq_left  = 3;
+    nb_frames(2500);
+    if (u_host_tx.corrupt_seq_left != 0) fail("errors: repeated SB error was never sent");
+
+    // NB: single, back to back, and one frame dropped on three arrivals
+    u_host_rx.drop_next = 1;
+    nb_frames(300);
+    u_host_rx.drop_next = 2;
+    nb_frames(300);
+    u_host_rx.drop_seq_value = u_host_rx.rule.expected + 8'd3;
+    u_host_rx.drop_seq_left  = 3;
+    nb_frames(2500);
+
+    // both ways in the same frames
+    u_host_tx.corrupt_next = 2;
+    u_host_rx.drop_next    = 2;
+    nb_frames(600);
+
+    read_rate(2000, rate_after);
+    note($sformatf("errors: read beats per cycle %0.3f before the errors, %0.3f after", rate_before, rate_after));
+    if (rate_after < 0.9 * rate_before) fail($sformatf("errors: read rate did not recover (%0.3f of %0.3f)", rate_after, rate_before));
+
+    // retry store full: the host holds its ack while reads keep returning
+    u_host_tx.held_ack = u_host_rx.rule.expected;
+    u_host_tx.hold_ack = 1;
+    nb_frames(1500);
+    if (8'(u_host_rx.rule.expected - u_host_tx.held_ack) != 8'(255) && u_host_rx.rule.expected != u_host_tx.held_ack + 8'd255) begin
+      fail($sformatf("errors: %0d NB frames sent against a held ack, expected 255",
+                     8'(u_host_rx.rule.expected - u_host_tx.held_ack)));
+    end
+    u_host_tx.hold_ack = 0;
+    nb_frames(1500);
+
+    // replays while reads return, then once more into a full store
+    for (int n = 0; n < 12; n++) begin
+      u_host_rx.drop_next = 1;
+      nb_frames(200 + $urandom % 64);
+    end
+
+    buffered = beats_in_replay;
+    note($sformatf("errors: %0d read beats returned while a replay was pending", buffered));
+    if (buffered <= 256) fail("errors: no more than 256 read beats met a replay, read buffer reuse not reached");
+    if (u_scoreboard.poison_seen == 0) fail("errors: no poisoned read frame seen");
+
+    drain("errors");
+    csr_read(CSR_SB_CRC_ERRORS, crc_count);
+    csr_read(CSR_NB_REPLAYS, replays);
+    note($sformatf("errors: CNT_SB_CRC_ERROR %0d for %0d corrupted frames, CNT_NB_REPLAY %0d", crc_count,
+                   u_host_tx.corrupted_sent, replays));
+    if (crc_count != u_host_tx.corrupted_sent) fail("errors: CNT_SB_CRC_ERROR differs from the corrupted frames sent");
+    if (replays == 0) fail("errors: CNT_NB_REPLAY stayed zero");
+    report_counts("errors");
+  endtask
+
+  // ==========================================================================
+  // SB lane failures
+  // ==========================================================================
+  task automatic test_sb_lanes();
+    int          lanes [4];
+    logic [31:0] value;
+
+    // one failure in each quad, each by another cause
+    bring_up("sb_lanes");
+    run_traffic(50, 1000);
+    lanes = '{0, 7, 13, 19};
+    lanes[0] = $urandom % 4;
+    lanes[1] = 5 + $urandom % 4;
+    lanes[2] = 10 + $urandom % 4;
+    lanes[3] = 15 + $urandom % 4;
+    u_host_tx.fault[lanes[0]] = 1;
+    nb_frames(300);
+    rx_rst_n[lanes[1]] = 0;
+    nb_frames(300);
+    u_host_tx.fault[lanes[2]] = 2;
+    nb_frames(300);
+    u_host_tx.fault[lanes[3]] = 3;
+    for (int q = 0; q < QUADS; q++) begin
+      expect_sb_spare("sb_lanes", lanes[q]);
+    end
+    nb_frames(2000);
+    expect_no_link_down("sb_lanes");
+    csr_read(CSR_IRQ_STATUS, value);
+    if (!value[IRQ_LANE_FAIL]) fail($sformatf("sb_lanes: IRQ_STATUS %h without LANE_FAIL", value));
+    drain("sb_lanes");
+    report_counts("sb_lanes");
+    rx_rst_n[lanes[1]] = 1;
+    for (int l = 0; l < LANES; l++) u_host_tx.fault[l] = 0;
+
+    // a second data lane in one quad
+    bring_up("second_failure");
+    run_traffic(50, 1000);
+    u_host_tx.fault[6] = 1;
+    expect_sb_spare("second_failure", 6);
+    clear_irq();
+    u_host_tx.fault[8] = 1;
+    expect_link_down("second_failure");
+    u_host_tx.fault[6] = 0;
+    u_host_tx.fault[8] = 0;
+
+    // the idle spare first, then a data lane of the same quad
+    bring_up("spare_then_lane");
+    run_traffic(50, 1000);
+    u_host_tx.fault[14] = 1;
+    nb_frames(3200);
+    csr_read(CSR_SB_LANE_FAILED, value);
+    if (!value[14]) fail($sformatf("spare_then_lane: SB_LANE_FAILED %h without the spare of quad 2", value));
+    if (!u_host_rx.peer_failed[14]) fail("spare_then_lane: no notice of the failed spare");
+    expect_no_link_down("spare_then_lane");
+    u_host_tx.fault[11] = 1;
+    expect_link_down("spare_then_lane");
+    u_host_tx.fault[14] = 0;
+    u_host_tx.fault[11] = 0;
+  endtask
+
+  // ==========================================================================
+  // NB lane failures, both ways at once, a stopped lane clock
+  // ==========================================================================
+  task automatic test_nb_lanes();
+    int lanes [4];
+
+    bring_up("nb_lanes");
+    u_host_rx.allow_errors = 1;
+    run_traffic(80, 1000);
+    for (int q = 0; q < QUADS; q++) begin
+      lanes[q] = 5 * q + $urandom % 4;
+      u_host_rx.fault[lanes[q]] = 1 + q % 3;
+      nb_frames(200);
+    end
+    for (int q = 0; q < QUADS; q++) begin
+      expect_nb_spare("nb_lanes", lanes[q]);
+    end
+    u_host_rx.allow_errors = 0;
+    nb_frames(1500);
+    expect_no_link_down("nb_lanes");
+    drain("nb_lanes");
+    report_counts("nb_lanes");
+    for (int l = 0; l < LANES; l++) u_host_rx.fault[l] = 0;
+
+    // an SB and an NB lane fail in the same interval, so that control frames
+    // are lost both ways and only the marker notices get through
+    bring_up("both_ways");
+    u_host_rx.allow_errors = 1;
+    run_traffic(80, 1000);
+    u_host_tx.fault[2]  = 1;
+    u_host_rx.fault[11] = 1;
+    expect_sb_spare("both_ways", 2);
+    expect_nb_spare("both_ways", 11);
+    u_host_rx.allow_errors = 0;
+    nb_frames(1500);
+    expect_no_link_down("both_ways");
+
+    // a recovered clock stops while its reset stays high
+    rx_run[17] = 0;
+    expect_sb_spare("clock_stop", 17);
+    nb_frames(1500);
+    expect_no_link_down("clock_stop");
+    drain("both_ways");
+    report_counts("both_ways");
+    rx_run[17] = 1;
+    u_host_tx.fault[2]  = 0;
+    u_host_rx.fault[11] = 0;
+  endtask
+
+  // ==========================================================================
+  // Skew, bit slip and clock offset
+  // ==========================================================================
+  task automatic test_skew();
+    int          worst;
+    logic [31:0] value;
+    realtime     started;
+
+    // every lane at its own bit offset, one lane late by the full tolerance
+    set_clocks(1.9994, 2.0006, 1, 2);
+    for (int l = 0; l < LANES; l++) begin
+      u_host_tx.slip[l]       = $urandom % 32;
+      u_host_tx.skew_words[l] = $urandom % 2;
+    end
+    worst = $urandom % LANES;
+    u_host_tx.skew_words[worst] = SKEW_WORDS;
+    u_host_tx.slip[worst]       = 0;
+    bring_up("skew_tolerance_plus_300ppm");
+    run_traffic(50, 4000);
+    drain("skew_tolerance_plus_300ppm");
+    report_counts("skew_tolerance_plus_300ppm");
+
+    // host clock 300 ppm slow against a fast transmit clock
+    set_clocks(2.0006, 1.9994, 2, 2);
+    for (int l = 0; l < LANES; l++) begin
+      u_host_tx.skew_words[l] = 0;
+    end
+    bring_up("minus_300ppm");
+    run_traffic(50, 4000);
+    drain("minus_300ppm");
+    report_counts("minus_300ppm");
+
+    // beyond the tolerance the lanes never deskew, and nothing gets through
+    set_clocks(1.9994, 1.9994, 1, 2);
+    u_host_tx.skew_words[worst] = SKEW_WORDS + 3;
+    assert_all_resets();
+    host_restart();
+    cycles(24);
+    release_resets();
+    u_host_rx.receiving = 1;
+    csr_write(CSR_IRQ_ENABLE, 32'h1F);
+    csr_write(CSR_LINK_CONTROL, 32'h1);
+    u_host_tx.start_stream();
+    started = $realtime;
+    wait_ns(5000.0);
+    csr_read(CSR_LINK_STATUS, value);
+    if (value[0]) fail($sformatf("skew_beyond: link up with lane %0d late by %0d words", worst, SKEW_WORDS + 3));
+    if (u_mc0.commands_taken != 0 || u_mc1.commands_taken != 0) fail("skew_beyond: commands reached a controller");
+    note($sformatf("skew_beyond: LINK_STATUS %h with lane %0d late by %0d words", value, worst, SKEW_WORDS + 3));
+    for (int l = 0; l < LANES; l++) begin
+      u_host_tx.slip[l]       = 0;
+      u_host_tx.skew_words[l] = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Controller back-pressure, held write data, one channel
+  // ==========================================================================
+  task automatic test_controller();
+    longint mc0_commands;
+    bring_up("backpressure");
+    u_mc0.cmd_ready_percent   = 60;
+    u_mc1.cmd_ready_percent   = 40;
+    u_mc0.wdata_ready_percent = 50;
+    u_mc1.wdata_ready_percent = 70;
+    run_traffic(50, 3000);
+    drain("backpressure");
+    report_counts("backpressure");
+
+    // write data held for a long time while the link runs
+    u_mc0.wdata_ready_percent = 0;
+    u_mc1.wdata_ready_percent = 0;
+    run_traffic(20, 2500);
+    u_mc0.wdata_ready_percent = 100;
+    u_mc1.wdata_ready_percent = 100;
+    u_mc0.cmd_ready_percent   = 100;
+    u_mc1.cmd_ready_percent   = 100;
+    drain("held_writes");
+    report_counts("held_writes");
+
+    // every read to mc1 with long return latency
+    mc0_commands           = u_mc0.commands_taken;
+    u_host_tx.channel_mask = 2'b10;
+    u_mc1.latency_min      = 200;
+    run_traffic(100, 4000);
+    if (u_mc1.max_in_flight != 32) fail($sformatf("one_channel: mc1 held at most %0d reads, expected 32", u_mc1.max_in_flight));
+    if (u_mc0.commands_taken != mc0_commands) fail("one_channel: mc0 got a command");
+    drain("one_channel");
+    report_counts("one_channel");
+    u_host_tx.channel_mask = 2'b11;
+    u_mc1.latency_min      = 16;
+  endtask
+
+  // ==========================================================================
+  // Register interface
+  // ==========================================================================
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [31:0] status_before;
+    logic [1:0]  response;
+    logic [1:0]  read_response;
+    logic [31:0] read_value;
+
+    bring_up("axi");
+    run_traffic(50, 300);
+
+    // write and read of one register in one reg_clk cycle: the read returns
+    // the value before the write
+    csr_write(CSR_REPLAY_TIMEOUT, 32'h155);
+    fork
+      u_axi.write(CSR_REPLAY_TIMEOUT, 32'h2AA, 4'hF, response);
+      u_axi.read(CSR_REPLAY_TIMEOUT, read_value, read_response);
+    join
+    if (read_value[11:0] != 12'h155) fail($sformatf("axi: read in the write's cycle returned %h, expected 155", read_value));
+    csr_read(CSR_REPLAY_TIMEOUT, value);
+    if (value[11:0] != 12'h2AA) fail($sformatf("axi: REPLAY_TIMEOUT %h after the write, expected 2AA", value));
+
+    // W ahead of AW by three reg_clk cycles
+    u_axi.w_lead = 3;
+    csr_write(CSR_REPLAY_TIMEOUT, 32'h1F0);
+    u_axi.w_lead = 0;
+    csr_read(CSR_REPLAY_TIMEOUT, value);
+    if (value[11:0] != 12'h1F0) fail($sformatf("axi: W before AW wrote %h", value));
+
+    // byte strobes on a RW field
+    u_axi.write(CSR_REPLAY_TIMEOUT, 32'h0000_0A55, 4'b0001, response);
+    csr_read(CSR_REPLAY_TIMEOUT, value);
+    if (value[11:0] != 12'h155) fail($sformatf("axi: strobe of byte 0 gave %h, expected 155", value));
+    csr_write(CSR_REPLAY_TIMEOUT, 32'h200);
+
+    // responses held back by bready and rready
+    u_axi.bready_delay = 5;
+    u_axi.rready_delay = 7;
+    csr_write(CSR_REPLAY_TIMEOUT, 32'h200);
+    csr_read(CSR_REPLAY_TIMEOUT, value);
+    if (value[11:0] != 12'h200) fail($sformatf("axi: read under rready back-pressure gave %h", value));
+    u_axi.bready_delay = 0;
+    u_axi.rready_delay = 0;
+
+    // unlisted address and read-only registers
+    u_axi.read(12'h0FC, value, response);
+    if (response != 2'b10) fail($sformatf("axi: read of an unlisted address answered %0d", response));
+    u_axi.write(12'h0FC, 32'h1, 4'hF, response);
+    if (response != 2'b10) fail($sformatf("axi: write of an unlisted address answered %0d", response));
+    csr_read(CSR_LINK_STATUS, status_before);
+    u_axi.write(CSR_LINK_STATUS, 32'h0, 4'hF, response);
+    if (response != 2'b00) fail($sformatf("axi: write of a read-only register answered %0d", response));
+    csr_read(CSR_LINK_STATUS, value);
+    if (value != status_before) fail("axi: write to LINK_STATUS changed it");
+
+    // register reset alone in mid-traffic: configuration back to reset
+    // values, so the link is held; an access in the first cycle after
+    reset_register_alone();
+    drain_after_reset("reg_reset");
+  endtask
+
+  task automatic reset_register_alone();
+    logic [31:0] value;
+    @(posedge core_clk);
+    #0.1;
+    reg_rst_n = 0;
+    fork
+      begin
+        cycles(2);
+        u_axi.checking = 0;
+      end
+      begin
+        // no ready output while the register side is in reset
+        repeat (16) begin
+          @(negedge core_clk);
+          if (axi_awready || axi_wready || axi_arready) begin
+            fail("reg_reset: AXI ready high during reg_rst_n");
+          end
+        end
+      end
+    join
+    @(posedge core_clk);
+    #0.1;
+    reg_rst_n = 1;
+    u_axi.checking = 1;
+    csr_read(CSR_LINK_CONTROL, value);
+    if (value[0]) fail("reg_reset: LINK_ENABLE kept through the register reset");
+    csr_read(CSR_REPLAY_TIMEOUT, value);
+    if (value[11:0] != 12'h200) fail($sformatf("reg_reset: REPLAY_TIMEOUT %h after reset", value));
+    if (reg_irq) fail("reg_reset: reg_irq high after the register reset");
+  endtask
+
+  // The link is held by the configuration reset, so the host starts again
+  task automatic drain_after_reset(input string label);
+    nb_frames(200);
+    link_start({label, "_again"});
+    run_traffic(50, 1500);
+    drain(label);
+    report_counts(label);
+  endtask
+
+
+  // ==========================================================================
+  // Each reset alone in mid-traffic
+  // ==========================================================================
+  task automatic test_resets_alone();
+    logic [31:0] value;
+    int          lane;
+    int          quad;
+
+    // core reset: the link goes down; an AXI read is issued in the first
+    // cycle after the reset ends and must complete
+    bring_up("core_reset");
+    run_traffic(50, 1500);
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 0;
+    u_axi.checking = 0;
+    cycles(16);
+    core_rst_n = 1;
+    fork
+      u_axi.read32(CSR_LINK_CONTROL, value);
+      begin
+        cycles(3);
+        u_axi.checking = 1;
+      end
+    join
+    if (!value[0]) fail("core_reset: LINK_ENABLE lost in the core reset, which leaves the registers");
+    link_start("core_reset_again");
+    run_traffic(50, 1500);
+    drain("core_reset");
+    report_counts("core_reset");
+
+    // receive reset of one lane: the lane fails and the spare takes it
+    lane = 5 * ($urandom % 4) + $urandom % 4;
+    rx_rst_n[lane] = 0;
+    repeat (8) @(posedge rx_clk[lane]);
+    #0.2;
+    rx_rst_n[lane] = 1;
+    run_traffic(50, 300);
+    expect_sb_spare("rx_reset", lane);
+    run_traffic(50, 1500);
+    expect_no_link_down("rx_reset");
+    drain("rx_reset");
+    report_counts("rx_reset");
+
+    // transmit reset of one quad: its NB lanes stop, then restart at an
+    // alignment frame and the host deskews again
+    quad = $urandom % 4;
+    u_host_rx.allow_errors = 1;
+    run_traffic(50, 500);
+    tx_rst_n[quad] = 0;
+    fork
+      begin
+        cycles(4);
+        repeat (20) begin
+          @(posedge tx_clk[quad]);
+          for (int k = 0; k <= SPARE; k++) begin
+            if (tx_data[5*quad+k] != '0) fail($sformatf("tx_reset: tx_data_%0d not zero in reset", 5*quad+k));
+          end
+        end
+      end
+    join
+    #0.2;
+    tx_rst_n[quad] = 1;
+    nb_frames(3000);
+    u_host_rx.allow_errors = 0;
+    run_traffic(50, 1500);
+    expect_no_link_down("tx_reset");
+    drain("tx_reset");
+    report_counts("tx_reset");
+  endtask
+
+  // ==========================================================================
+  // Resets at their minimum length, alone and together, swept over a transfer
+  // ==========================================================================
+  task automatic pulse_core(input realtime offset);
+    #(offset);
+    core_rst_n = 0;
+    cycles(16);
+    #0.1;
+    core_rst_n = 1;
+  endtask
+
+  task automatic pulse_reg(input realtime offset);
+    #(offset);
+    reg_rst_n = 0;
+    cycles(16);
+    #0.1;
+    reg_rst_n = 1;
+  endtask
+
+  task automatic pulse_rx(input int lane, input realtime offset);
+    #(offset);
+    rx_rst_n[lane] = 0;
+    repeat (8) @(posedge rx_clk[lane]);
+    #0.1;
+    rx_rst_n[lane] = 1;
+  endtask
+
+  task automatic pulse_tx(input int quad, input realtime offset);
+    #(offset);
+    tx_rst_n[quad] = 0;
+    repeat (8) @(posedge tx_clk[quad]);
+    #0.1;
+    tx_rst_n[quad] = 1;
+  endtask
+
+  task automatic test_resets_min();
+    logic [31:0] value;
+
+    // the first bring-up starts from whatever state the design powered up in
+    bring_up("random_start");
+    run_traffic(50, 1500);
+    drain("random_start");
+    report_counts("random_start");
+
+    // every reset at its minimum length together, in mid-traffic, with the
+    // start swept over the cycles of an AXI write crossing into the core
+    for (int step = 0; step < 4; step++) begin
+      run_traffic(50, 400);
+      fork
+        u_axi.write32(CSR_REPLAY_TIMEOUT, 32'h180 + step);
+        begin
+          u_axi.checking = 0;
+          cycles(2 * step + 1);
+          fork
+            pulse_core(0.1 * step);
+            pulse_reg(0.2);
+            for (int l = 0; l < LANES; l++) begin
+              automatic int lane = l;
+              fork
+                pulse_rx(lane, 0.05 * lane);
+              join_none
+            end
+            for (int q = 0; q < QUADS; q++) begin
+              automatic int quad = q;
+              fork
+                pulse_tx(quad, 0.3 * quad);
+              join_none
+            end
+          join
+          wait fork;
+        end
+      join
+      u_axi.checking = 1;
+      csr_read(CSR_REPLAY_TIMEOUT, value);
+      if (value[11:0] != 12'h200) fail($sformatf("min_together_%0d: REPLAY_TIMEOUT %h after reset", step, value));
+      link_start($sformatf("min_together_%0d", step));
+      run_traffic(50, 800);
+      drain($sformatf("min_together_%0d", step));
+    end
+
+    // the core reset alone at its minimum length
+    pulse_core(0.0);
+    link_start("min_core");
+    run_traffic(50, 800);
+    drain("min_core");
+
+    // the transmit reset alone at its minimum length, over each tx_clk cycle
+    // of a gearbox transfer
+    u_host_rx.allow_errors = 1;
+    for (int step = 0; step < 4; step++) begin
+      nb_frames(100 + step * 3);
+      pulse_tx(step, 0.25 * step);
+      nb_frames(2500);
+    end
+    u_host_rx.allow_errors = 0;
+    run_traffic(50, 800);
+    expect_no_link_down("min_tx");
+    drain("min_tx");
+
+    // a receive reset at its minimum length fails its lane
+    pulse_rx(3, 0.7);
+    expect_sb_spare("min_rx", 3);
+    run_traffic(50, 800);
+    drain("min_rx");
+    report_counts("min_rx");
+  endtask
+
+  // ==========================================================================
+  // Workload
+  // ==========================================================================
+  task automatic test_workload();
+    longint  window;
+    realtime sb_span;
+    realtime nb_span;
+    real     sb_cycles;
+    real     nb_cycles;
+    real     nb_beats;
+    real     sb_beats;
+    logic [7:0] last_seq;
+    bit         acked;
+
+    window = 20480;
+    bring_up("workload");
+    u_host_tx.read_percent = 50;
+    u_host_tx.traffic_on   = 1;
+    nb_frames(3000);
+
+    u_host_tx.open_window(window);
+    u_host_rx.open_window(window);
+    while (u_host_rx.frames_seen <= u_host_rx.window_last || u_host_tx.wire_index <= u_host_tx.window_last + 64) begin
+      @(posedge frame_clk);
+    end
+    last_seq = u_host_tx.window_last_seq;
+
+    sb_span   = u_host_tx.window_last_time - u_host_tx.window_first_time;
+    nb_span   = u_host_rx.window_last_time - u_host_rx.window_first_time;
+    sb_cycles = sb_span / core_period / real'(window);
+    nb_cycles = nb_span / core_period / real'(window);
+    nb_beats  = real'(u_host_rx.window_read_beats) / (nb_span / core_period);
+    sb_beats  = real'(u_host_tx.window_write_beats) / (sb_span / core_period);
+
+    // An SB window counts only with every sequenced frame in it acknowledged
+    // and no retry request from the block. The ack is awaited at once, well
+    // before the 8-bit numbers wrap.
+    acked = !u_host_tx.window_has_seq;
+    for (int slot = 0; slot < 200 && !acked; slot++) begin
+      @(posedge frame_clk);
+      acked = 8'(last_seq - u_host_tx.rule.oldest) >= 8'(u_host_tx.rule.next - u_host_tx.rule.oldest);
+    end
+    nb_frames(600);
+    if (u_host_tx.window_retry_moved) begin
+      fail("workload: the block raised a retry request in the SB window");
+    end
+    if (!u_host_tx.window_has_seq) begin
+      fail("workload: no sequenced SB frame in the window");
+    end else if (!acked) begin
+      fail($sformatf("workload: SB frame %0d of the window not acknowledged", last_seq));
+    end
+    if (u_host_rx.window_errors != 0) begin
+      fail($sformatf("workload: %0d NB frames with bad CRC in the window", u_host_rx.window_errors));
+    end
+
+    $display("FIGURE sb_cycles_per_frame %0.4f", sb_cycles);
+    $display("FIGURE nb_cycles_per_frame %0.4f", nb_cycles);
+    $display("FIGURE nb_read_beats_per_cycle %0.3f", nb_beats);
+    $display("FIGURE sb_write_beats_per_cycle %0.3f", sb_beats);
+    if (sb_cycles > 1.0625) fail("workload: sb_cycles_per_frame above 1.0625");
+    if (nb_cycles > 1.0625) fail("workload: nb_cycles_per_frame above 1.0625");
+
+    drain("workload");
+    report_counts("workload");
+  endtask
+
+  // ==========================================================================
+  // Nack-to-replay loop
+  // ==========================================================================
+  task automatic test_nack();
+    int          nacks;
+    int          loop_rows;
+    longint      row;
+    real         port_loop;
+    real         port_max;
+    real         port_min;
+    logic [31:0] loop_max;
+    int          pairs;
+    realtime     started;
+
+    bring_up("nack");
+    u_host_tx.read_percent = 100;
+    u_host_tx.traffic_on   = 1;
+    nb_frames(1500);
+
+    nacks     = 0;
+    loop_rows = 0;
+    for (int n = 0; n < 84; n++) begin
+      // After twelve nacks at random slots the loop in NB frames is known,
+      // and every third nack is then aimed so that the replay starts when the
+      // NB alignment frame falls due, at offsets swept around it.
+      if (n == 12) begin
+        port_loop = 0;
+        for (int i = 0; i < 12; i++) begin
+          port_loop += (u_host_rx.replay_arrival[i] - u_host_tx.retry_frame_time[i]) / 12.0;
+        end
+        loop_rows = int'(port_loop / (rx_period / 2.0));
+        note($sformatf("nack: loop of %0d NB frames at the ports", loop_rows));
+      end
+      if (n >= 12 && n % 3 == 0) begin
+        row = (1024 - loop_rows + (n / 3) % 21 - 10) % 1024;
+        while (u_host_rx.row_index % 1024 < row || u_host_rx.row_index % 1024 > row + 2) begin
+          @(negedge tx_clk[0]);
+        end
+      end else begin
+        nb_frames(40 + $urandom % 8);
+      end
+      u_host_rx.drop_next = 1;
+      nacks++;
+      started = $realtime;
+      while ((u_host_rx.drop_next != 0 || u_host_rx.replay_watch) && $realtime - started < 3000.0) begin
+        @(negedge tx_clk[0]);
+      end
+      if (u_host_rx.drop_next != 0 || u_host_rx.replay_watch) begin
+        fail($sformatf("nack: no replay %0d ns after nack %0d", 3000, n));
+        break;
+      end
+      nb_frames(20);
+    end
+
+    pairs    = u_host_rx.replay_arrival.size() < u_host_tx.retry_frame_time.size()
+             ? u_host_rx.replay_arrival.size() : u_host_tx.retry_frame_time.size();
+    if (pairs != nacks || u_host_tx.retry_frame_time.size() != nacks) begin
+      fail($sformatf("nack: %0d nacks, %0d retry counts sent, %0d replays seen", nacks,
+                     u_host_tx.retry_frame_time.size(), u_host_rx.replay_arrival.size()));
+    end
+    port_max = 0;
+    port_min = 1.0e9;
+    for (int i = 0; i < pairs; i++) begin
+      port_loop = (u_host_rx.replay_arrival[i] - u_host_tx.retry_frame_time[i]) / core_period;
+      if (port_loop > port_max) port_max = port_loop;
+      if (port_loop < port_min) port_min = port_loop;
+    end
+
+    csr_read(CSR_REPLAY_LOOP_MAX, loop_max);
+    $display("FIGURE replay_loop_cycles %0d", loop_max[7:0]);
+    $display("FIGURE replay_loop_port_cycles %0.1f", port_max);
+    note($sformatf("nack: port loop %0.1f to %0.1f cycles over %0d nacks", port_min, port_max, pairs));
+
+    // The register must cover the spread seen at the ports, less the
+    // quantization of frames in lane words and the clock crossings.
+    if (loop_max[7:0] < 9 || loop_max[7:0] > 12) begin
+      fail($sformatf("nack: REPLAY_LOOP_MAX %0d outside 9..12", loop_max[7:0]));
+    end
+    if (port_max - port_min > real'(loop_max[7:0]) - 9.0 + 6.0) begin
+      fail($sformatf("nack: port loop spread %0.1f cycles exceeds REPLAY_LOOP_MAX %0d less 9 by more than 6",
+                     port_max - port_min, loop_max[7:0]));
+    end
+
+    drain("nack");
+    report_counts("nack");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin
+    errors  = 0;
+    notes   = 0;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.941176;
+    void'($urandom(seed));
+    u_scoreboard.seed = seed;
+    u_host_tx.seed    = seed;
+    watchdog_ns       = 60000.0;
+    if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) ;
+
+    assert_all_resets();
+    set_clocks(1.9994, 1.9994, 2, 2);
+    clocks_go = 1;
+    $display("test %s seed %0d core period %0.6f ns", test_name, seed, core_period);
+    u_vectors.check_all();
+
+    case (test_name)
+      "workload":     test_workload();
+      "nack":         test_nack();
+      "errors":       test_errors();
+      "sb_lanes":     test_sb_lanes();
+      "nb_lanes":     test_nb_lanes();
+      "skew":         test_skew();
+      "controller":   test_controller();
+      "axi":          test_axi();
+      "resets_alone": test_resets_alone();
+      "resets_min":   test_resets_min();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+    finish_run();
+  end
+
+endmodule

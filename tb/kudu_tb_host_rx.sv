@@ -1,0 +1,530 @@
+// ============================================================================
+// kudu_tb_host_rx.sv   host link receiver from the NB lanes
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module kudu_tb_host_rx
+  import kudu_pkg::*;
+  import kudu_tb_pkg::*;
+(
+  input  logic [3:0]  lane_clk,
+  input  logic [31:0] lane_data [20],
+
+  // to the host transmitter
+  output logic [7:0]  host_ack,
+  output logic [2:0]  host_retry,
+  output logic [19:0] host_failed,
+  output logic [7:0]  peer_ack,
+  output logic [2:0]  peer_retry,
+  output logic [47:0] peer_credits,
+  output int          peer_controls,
+  output logic        peer_link_down,
+  output logic [19:0] peer_failed,
+  output logic        peer_up
+);
+
+  // ==========================================================================
+  // Settings written by the test
+  // ==========================================================================
+  bit          receiving;
+  realtime     timeout_ns        = 700.0;
+  int          drop_next         = 0;
+  int          drop_seq_left     = 0;
+  logic [7:0]  drop_seq_value;
+  int          fault [20];
+  bit          expect_link_down;
+  bit          allow_errors;
+
+  // ==========================================================================
+  // Lane capture
+  // ==========================================================================
+  // Rings rather than queues, because Verilator 5.046 mishandles arrays of
+  // queues
+  localparam int RING = 1024;
+  logic [15:0] ring       [20][RING];
+  realtime     ring_time  [20][RING];
+  int          ring_head  [20];
+  int          ring_count [20];
+  longint      nonzero_words;
+
+  function automatic void ring_push(input int l, input logic [15:0] value);
+    if (ring_count[l] == RING) begin
+      ring_head[l]  = (ring_head[l] + 1) % RING;
+      ring_count[l]--;
+    end
+    ring[l][(ring_head[l] + ring_count[l]) % RING]      = value;
+    ring_time[l][(ring_head[l] + ring_count[l]) % RING] = $realtime;
+    ring_count[l]++;
+  endfunction
+
+  function automatic void ring_drop(input int l);
+    ring_head[l]  = (ring_head[l] + 1) % RING;
+    ring_count[l]--;
+  endfunction
+
+  function automatic logic [15:0] ring_first(input int l);
+    return ring[l][ring_head[l]];
+  endfunction
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    always @(posedge lane_clk[l / 5]) begin
+      logic [31:0] word;
+      word = lane_data[l];
+      case (fault[l])
+        1:       word = '0;
+        2:       word = $urandom;
+        3:       word = word ^ 32'h0000_8000;
+        default: ;
+      endcase
+      if (receiving) begin
+        if (word != '0) begin
+          nonzero_words++;
+        end
+        ring_push(l, word[15:0]);
+        ring_push(l, word[31:16]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Receiver state
+  // ==========================================================================
+  rx_rule_t    rule;
+  bit          hunting;
+  longint      row_index;
+  logic [22:0] scrambler;
+  logic [19:0] gather;
+  logic [2:0]  rx_map      [4];
+  int          misses      [20];
+  logic [19:0] notices;
+  logic [19:0] control_failed;
+  logic [11:0] peer_map;
+  bit          control_seen;
+  realtime     request_time;
+  int          relocks;
+  bit          lock_verified;
+
+  // lane sparing of the host's receive side
+  int          waiting     [4];
+  bit          no_spare    [4];
+  bit          host_link_down;
+
+  // counts
+  longint      frames_seen;
+  longint      alignment_rows;
+  longint      crc_errors;
+  longint      dropped_injected;
+  longint      accepted;
+  longint      behind;
+  longint      ahead;
+  longint      timeouts;
+  longint      read_beats;
+  longint      poisoned_frames;
+  longint      lane_drops;
+  longint      control_frames;
+  longint      marker_errors;
+
+  // measurement window
+  longint      window_first      = -1;
+  longint      window_last       = -1;
+  realtime     window_first_time;
+  realtime     window_last_time;
+  longint      window_read_beats;
+  longint      window_errors;
+
+  // replay timing: time the first replayed frame of each request arrived
+  bit          replay_watch;
+  logic [7:0]  replay_watch_seq;
+  realtime     replay_arrival    [$];
+  logic [2:0]  last_peer_retry;
+  int          replays_seen;
+
+  assign host_ack       = rule.expected;
+  assign host_retry     = rule.count;
+  assign peer_failed    = control_failed | notices;
+
+  function automatic void restart();
+    receiving      = 0;
+    rule           = '{default: '0};
+    hunting        = 1;
+    row_index      = 0;
+    scrambler      = SCRAMBLER_SEED;
+    gather         = '1;
+    notices        = '0;
+    control_failed = '0;
+    host_failed    = '0;
+    peer_map       = '0;
+    peer_ack       = '0;
+    peer_retry     = '0;
+    peer_credits   = '0;
+    peer_link_down = 0;
+    peer_up        = 0;
+    control_seen   = 0;
+    host_link_down = 0;
+    drop_next      = 0;
+    drop_seq_left  = 0;
+    lock_verified  = 0;
+    replay_watch   = 0;
+    window_first   = -1;
+    window_last    = -1;
+    replay_arrival.delete();
+    for (int q = 0; q < QUADS; q++) begin
+      rx_map[q]   = 3'b000;
+      waiting[q]  = -1;
+      no_spare[q] = 0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      misses[l]     = 0;
+      ring_head[l]  = 0;
+      ring_count[l] = 0;
+    end
+  endfunction
+
+  initial begin
+    for (int l = 0; l < LANES; l++) begin
+      fault[l] = 0;
+    end
+    peer_controls = 0;
+    restart();
+  end
+
+  function automatic void report(input string text);
+    if (!allow_errors) begin
+      kudu_llr_tb.fail(text);
+    end else begin
+      kudu_llr_tb.note(text);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Deskew hunt
+  // ==========================================================================
+  // A lane holds a marker candidate only while it is within 48 slices of the
+  // newest one, so a data slice that looks like a marker is given up again.
+  function automatic void hunt();
+    bit all_held;
+    all_held = 1;
+    for (int l = 0; l < LANES; l++) begin
+      if (gather[l]) begin
+        while (ring_count[l] > 0 && !marker_fits(l / 5, l % 5, ring_first(l))) begin
+          ring_drop(l);
+        end
+        if (ring_count[l] > 48) begin
+          ring_drop(l);
+          all_held = 0;
+        end else if (ring_count[l] == 0) begin
+          all_held = 0;
+        end
+      end
+    end
+    if (all_held && gather != '0) begin
+      hunting       = 0;
+      row_index     = 0;
+      lock_verified = 0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Lane failure on the host's receive side
+  // ==========================================================================
+  function automatic void lane_failed(input int l);
+    int q;
+    int k;
+    q = l / 5;
+    k = l % 5;
+    if (host_failed[l]) begin
+      return;
+    end
+    host_failed[l] = 1;
+    gather[l]      = 0;
+    kudu_llr_tb.note($sformatf("host receiver failed NB lane %0d", l));
+    if (k == SPARE) begin
+      if (rx_map[q][2]) begin
+        host_link_down = 1;
+      end else begin
+        no_spare[q] = 1;
+      end
+      return;
+    end
+    if (rx_map[q][2] && rx_map[q][1:0] == 2'(k)) begin
+      return;
+    end
+    if (no_spare[q] || rx_map[q][2] || waiting[q] >= 0) begin
+      host_link_down = 1;
+      return;
+    end
+    waiting[q]     = k;
+    rule.lane_hold = 1;
+  endfunction
+
+  // ==========================================================================
+  // Rows
+  // ==========================================================================
+  function automatic void alignment_row(input logic [19:0][15:0] slices);
+    logic [15:0] value;
+    int          q;
+    int          k;
+    int          good_lanes;
+    int          missing;
+    missing    = 0;
+    notices    = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (gather[l] && !marker_fits(l / 5, l % 5, slices[l])) begin
+        missing++;
+      end
+    end
+
+    // Markers missing on several lanes at once mean the lanes moved against
+    // each other (a transmit side restarted), so the host hunts again.
+    if (missing >= 2) begin
+      report($sformatf("host receiver lost NB alignment (%0d lanes) row %0d: %h %h %h", missing, row_index, slices[0], slices[1], slices[19]));
+      hunting = 1;
+      relocks++;
+      return;
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      if (!gather[l]) begin
+        continue;
+      end
+      q     = l / 5;
+      k     = l % 5;
+      value = slices[l];
+      if (!marker_fits(q, k, value)) begin
+        misses[l]++;
+        marker_errors++;
+        if (misses[l] >= 2) begin
+          lane_failed(l);
+        end
+        continue;
+      end
+      good_lanes++;
+      misses[l] = 0;
+      notices[l] = value[5];
+      if (k == SPARE) begin
+        rx_map[q] = value[4] ? {1'b1, value[1:0]} : 3'b000;
+        if (value[4] && !host_failed[5*q + value[1:0]]) begin
+          report($sformatf("NB spare of quad %0d carries lane %0d, which the host never failed", q, value[1:0]));
+        end
+      end
+    end
+
+    // a waiting quad resumes at the alignment frame whose spare names its lane
+    for (int qq = 0; qq < QUADS; qq++) begin
+      if (waiting[qq] >= 0 && rx_map[qq] == {1'b1, 2'(waiting[qq])}) begin
+        waiting[qq] = -1;
+      end
+    end
+    rule.lane_hold = 0;
+    for (int qq = 0; qq < QUADS; qq++) begin
+      if (waiting[qq] >= 0) begin
+        rule.lane_hold = 1;
+      end
+    end
+    scrambler = SCRAMBLER_SEED;
+    alignment_rows++;
+  endfunction
+
+  function automatic void data_row(input logic [19:0][15:0] slices, output logic [255:0] frame);
+    frame     = unstripe_frame(slices, {rx_map[3], rx_map[2], rx_map[1], rx_map[0]}, scrambler);
+    scrambler = scrambler_next(scrambler);
+  endfunction
+
+  // ==========================================================================
+  // Frames
+  // ==========================================================================
+  function automatic void control_frame(input logic [201:0] payload);
+    peer_map       = payload[11:0];
+    control_failed = payload[31:12];
+    peer_credits   = payload[79:32];
+    peer_link_down = payload[80];
+    control_seen   = 1;
+    peer_controls++;
+    control_frames++;
+    if (payload[201:81] != '0) begin
+      report("NB control frame with nonzero reserved bits");
+    end
+  endfunction
+
+  function automatic void take_frame(input logic [255:0] frame, input realtime arrival);
+    logic [2:0]   kind;
+    logic [7:0]   seq;
+    bit           good;
+    bit           was_requesting;
+    int           action;
+    logic [201:0] payload;
+
+    kind    = frame_type(frame);
+    seq     = frame_seq(frame);
+    payload = frame_payload(frame);
+    good    = crc_good(frame);
+    if (!good && !lock_verified) begin
+      // a false lock shows as bad frames right after the hunt
+      hunting = 1;
+      relocks++;
+      return;
+    end
+    lock_verified = 1;
+    if (!good && !rule.lane_hold) begin
+      crc_errors++;
+      if (window_first >= 0 && frames_seen >= window_first && frames_seen <= window_last) begin
+        window_errors++;
+      end
+      report($sformatf("NB frame with bad CRC (row %0d)", row_index));
+    end
+
+    // injected nacks: the frame is treated as bad
+    if (good && is_sequenced(kind) && !rule.lane_hold) begin
+      if (drop_next > 0 && seq == rule.expected) begin
+        drop_next--;
+        good = 0;
+        dropped_injected++;
+      end else if (drop_seq_left > 0 && seq == drop_seq_value) begin
+        drop_seq_left--;
+        good = 0;
+        dropped_injected++;
+      end
+    end
+
+    if (good) begin
+      peer_ack   = frame_ack(frame);
+      peer_retry = frame_retry(frame);
+      if (kind == TYPE_CONTROL) begin
+        control_frame(payload);
+      end else if (kind != TYPE_IDLE && kind != TYPE_RDATA) begin
+        report($sformatf("NB frame of type %0d", kind));
+      end
+      if (kind == TYPE_IDLE && payload != '0) begin
+        report("NB idle frame with nonzero payload");
+      end
+      if (peer_retry != last_peer_retry) begin
+        last_peer_retry = peer_retry;
+      end
+    end
+
+    was_requesting = rule.requesting;
+    action = rx_rule_receive(rule, kind, seq, good);
+    if (!was_requesting && rule.requesting) begin
+      request_time = $realtime;
+    end
+    case (action)
+      RX_ACCEPT: begin
+        accepted++;
+        read_beats += payload[199:198];
+        if (payload[200]) begin
+          poisoned_frames++;
+        end
+        if (window_first >= 0 && frames_seen >= window_first && frames_seen <= window_last) begin
+          window_read_beats += payload[199:198];
+        end
+        kudu_llr_tb.u_scoreboard.read_frame(payload[197:192], payload[199:198],
+                                            payload[191:0], payload[200], payload[201]);
+        if (replay_watch && seq == replay_watch_seq) begin
+          replay_arrival.push_back(arrival);
+          replay_watch = 0;
+        end
+      end
+      RX_DROP_AHEAD:  ahead++;
+      RX_DROP_BEHIND: behind++;
+      RX_DROP_LANE:   lane_drops++;
+      default:        ;
+    endcase
+    if (action == RX_DROP_CRC || action == RX_DROP_AHEAD) begin
+      if (!replay_watch) begin
+        replay_watch     = 1;
+        replay_watch_seq = rule.expected;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Row release
+  // ==========================================================================
+  function automatic void release_rows();
+    logic [19:0][15:0] slices;
+    logic [255:0] frame;
+    realtime     arrival;
+    bit          ready;
+    int          reference;
+
+    forever begin
+      if (hunting) begin
+        hunt();
+        if (hunting) begin
+          return;
+        end
+      end
+      ready = gather != '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (gather[l] && ring_count[l] == 0) begin
+          ready = 0;
+        end
+      end
+      if (!ready) begin
+        return;
+      end
+      reference = -1;
+      for (int l = 0; l < LANES; l++) begin
+        slices[l] = '0;
+        if (gather[l]) begin
+          slices[l] = ring_first(l);
+          arrival   = ring_time[l][ring_head[l]];
+          ring_drop(l);
+          if (reference < 0) begin
+            reference = l;
+          end
+        end
+      end
+      if (row_index % ALIGN_INTERVAL == 0) begin
+        alignment_row(slices);
+        frames_seen++;
+      end else begin
+        data_row(slices, frame);
+        frames_seen++;
+        take_frame(frame, arrival);
+      end
+      if (frames_seen == window_first) begin
+        window_first_time = arrival;
+      end
+      if (frames_seen == window_last) begin
+        window_last_time = arrival;
+      end
+      row_index++;
+    end
+  endfunction
+
+  // lanes out of the gather are drained so they never hold anything up
+  function automatic void drain_failed();
+    for (int l = 0; l < LANES; l++) begin
+      if (!gather[l]) begin
+        ring_head[l]  = 0;
+        ring_count[l] = 0;
+      end
+    end
+  endfunction
+
+  always @(negedge lane_clk[0] or negedge lane_clk[1] or negedge lane_clk[2] or negedge lane_clk[3]) begin
+    if (receiving) begin
+      release_rows();
+      drain_failed();
+      peer_up = !hunting && control_seen && !peer_link_down;
+
+      // replay timeout of the host's receiver
+      if (rule.requesting && $realtime - request_time > timeout_ns) begin
+        if (rx_rule_timeout(rule)) begin
+          timeouts++;
+        end
+        request_time = $realtime;
+      end
+    end
+  end
+
+  function automatic void open_window(input longint frames);
+    window_first      = frames_seen + 8;
+    window_last       = window_first + frames;
+    window_read_beats = 0;
+    window_errors     = 0;
+  endfunction
+
+endmodule

@@ -1,0 +1,130 @@
+// ============================================================================
+// kudu_tb_vectors.sv   bench functions against the reference vectors
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module kudu_tb_vectors
+  import kudu_pkg::*;
+  import kudu_tb_pkg::*;
+();
+
+  int checked;
+  int failed;
+
+  function automatic void expect_equal(input string what, input logic [255:0] seen,
+                                       input logic [255:0] expected);
+    checked++;
+    if (seen !== expected) begin
+      failed++;
+      if (failed <= 5) begin
+        kudu_llr_tb.fail($sformatf("vectors: %s is %h, reference %h", what, seen, expected));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // CRC and frame packing
+  // ==========================================================================
+  task automatic check_crc();
+    logic [31:0]  single [224];
+    logic [255:0] triples [48];
+    logic [255:0] stored;
+    logic [255:0] sent;
+    $readmemh("tests/cases/crc_single_bit.hex", single);
+    for (int i = 0; i < 224; i++) begin
+      expect_equal($sformatf("CRC of bit %0d", i), 256'(crc32_frame(224'(1) << i)), 256'(single[i]));
+    end
+    $readmemh("tests/cases/frame_crc.hex", triples);
+    for (int c = 0; c < 16; c++) begin
+      stored = triples[3*c];
+      sent   = triples[3*c+2];
+      expect_equal($sformatf("stored frame %0d", c),
+                   make_frame(frame_type(stored), frame_seq(stored), 8'd0, 3'd0, frame_payload(stored)), stored);
+      expect_equal($sformatf("sent frame %0d", c),
+                   make_frame(frame_type(sent), frame_seq(sent), frame_ack(sent), frame_retry(sent),
+                              frame_payload(sent)), sent);
+      expect_equal($sformatf("ack share %0d", c), stored ^ triples[3*c+1], sent);
+    end
+  endtask
+
+  // ==========================================================================
+  // Scrambler
+  // ==========================================================================
+  task automatic check_scrambler();
+    logic [15:0] keys [1023];
+    logic [22:0] state;
+    $readmemh("tests/cases/scrambler_keys.hex", keys);
+    state = SCRAMBLER_SEED;
+    for (int n = 0; n < 1023; n++) begin
+      expect_equal($sformatf("key %0d", n), 256'(scrambler_key(state)), 256'(keys[n]));
+      state = scrambler_next(state);
+    end
+  endtask
+
+  // ==========================================================================
+  // Lane striping both ways
+  // ==========================================================================
+  // first is the stream index of the first frame; the spare map and notices
+  // take effect at the alignment frame at index 1024
+  task automatic check_lanes(input string name, input int first, input logic [3:0][2:0] late_map,
+                             input logic [19:0] late_notices);
+    logic [31:0]       words  [160];
+    logic [255:0]      frames [16];
+    logic [19:0][15:0] slices;
+    logic [19:0][15:0] row;
+    logic [3:0][2:0]   map;
+    logic [19:0]       notices;
+    logic [22:0]       state;
+    logic [255:0]      decoded;
+    int                index;
+
+    $readmemh({"tests/cases/", name, ".hex"}, words);
+    $readmemh({"tests/cases/", name, "_frames.hex"}, frames);
+    map     = '0;
+    notices = '0;
+    state   = SCRAMBLER_SEED;
+    for (int n = 1; n < first % ALIGN_INTERVAL; n++) begin
+      state = scrambler_next(state);
+    end
+
+    for (int f = 0; f < 16; f++) begin
+      index = first + f;
+      if (index % ALIGN_INTERVAL == 0) begin
+        if (index > 0) begin
+          map     = late_map;
+          notices = late_notices;
+        end
+        slices = stripe_alignment(map, notices);
+        for (int j = 0; j < 16; j++) begin
+          expect_equal($sformatf("%s marker of lane %0d", name, j),
+                       256'(slices[5*(j/4) + j%4]), 256'(frames[f][16*j +: 16]));
+        end
+        state = SCRAMBLER_SEED;
+      end else begin
+        slices  = stripe_frame(frames[f], map, state);
+        decoded = unstripe_frame(slices, map, state);
+        expect_equal($sformatf("%s frame %0d through the lanes", name, index), decoded, frames[f]);
+        state = scrambler_next(state);
+      end
+      for (int l = 0; l < LANES; l++) begin
+        row[l] = words[20*(f/2) + l][16*(f%2) +: 16];
+      end
+      expect_equal($sformatf("%s slices of frame %0d", name, index), 256'(slices), 256'(row));
+    end
+  endtask
+
+  task automatic check_all();
+    logic [3:0][2:0] spare_map;
+    checked = 0;
+    failed  = 0;
+    check_crc();
+    check_scrambler();
+    check_lanes("lane_startup", 0, '0, '0);
+    spare_map    = '0;
+    spare_map[1] = 3'b110;
+    check_lanes("lane_spare_boundary", 1016, spare_map, 20'h0_4008);
+    kudu_llr_tb.note($sformatf("vectors: %0d items checked, %0d wrong", checked, failed));
+  endtask
+
+endmodule

@@ -1,0 +1,70 @@
+#!/bin/bash
+# ============================================================================
+# run_bench.sh   build the kudu_llr testbench and run every run
+# ============================================================================
+#
+# Usage: tb/run_bench.sh [test ...]     (from anywhere; runs from the root)
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/bench
+period=0.941176
+mkdir -p "$build/logs"
+
+# Runs, one plusargs entry each
+runs=(
+  "+test=workload +seed=1"
+  "+test=nack +seed=2"
+  "+test=errors +seed=3"
+  "+test=sb_lanes +seed=4"
+  "+test=nb_lanes +seed=5"
+  "+test=skew +seed=6"
+  "+test=controller +seed=7"
+  "+test=axi +seed=8"
+  "+test=resets_alone +seed=9"
+  "+test=resets_min +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+)
+
+# Build
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-ZERODLY \
+  -Wno-MULTIDRIVEN -j 4 --timescale 1ns/1ps --top-module kudu_llr_tb -Irtl/common \
+  rtl/common/kudu_pkg.sv rtl/quad/kudu_quad_pkg.sv rtl/common/*.sv rtl/quad/*.sv rtl/top/*.sv \
+  rtl/models/*.sv tb/kudu_tb_pkg.sv tb/*.sv --Mdir "$build/obj" > "$build/logs/build.log" 2>&1
+if [ ! -x "$build/obj/Vkudu_llr_tb" ]; then
+  grep -E "%Error" "$build/logs/build.log" | head -20
+  echo "build failed"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
+# Run
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  test=$(echo "$run" | sed 's/.*+test=\([a-z_]*\).*/\1/')
+  if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$test"; then
+    continue
+  fi
+  log="$build/logs/$test.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 120 "$build/obj/Vkudu_llr_tb" $run +period_ns=$period > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
+  figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+  if [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+    verdict=PASS
+    passed=$((passed + 1))
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-4s  %-58s %6.1f s  %s\n' "$verdict" "$name" "$seconds" "$figures"
+done
+total=$(echo "$(date +%s.%N) - $total_start" | bc)
+printf 'runs took %.1f s\n' "$total"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
