@@ -16,7 +16,13 @@ all: ci
 
 # Function at both levels, the quad through placement with its gate and
 # floorplan checks, and each level's constraints judged early.
-ci: lint model-test signoff-function quad-place quad-gate quad-check early
+ci: lint model-test signoff-function
+	$(MAKE) quad-place
+	$(MAKE) quad-gate
+	$(MAKE) quad-check
+	$(MAKE) quad-abstract
+	$(MAKE) top-synth
+	$(MAKE) early
 
 # ----------------------------------------------------------------------------
 # Verification
@@ -38,8 +44,8 @@ model-test:
 	python3 model/test_kudu_ref.py
 
 signoff-function:
-	signoff run signoff/kudu_quad.toml --only lock,design,bench --out build/signoff/kudu_quad.function
-	signoff run signoff/kudu_llr.toml --only lock,design,bench --out build/signoff/kudu_llr.function
+	signoff run signoff/kudu_quad.toml --only lock,design,bench -j 8 --out build/signoff/kudu_quad.function
+	signoff run signoff/kudu_llr.toml --only lock,design,bench -j 8 --out build/signoff/kudu_llr.function
 
 -include flow/flow.mk
 
@@ -52,6 +58,6 @@ quad-gate:
 	  $(call orfs,kudu_quad) RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl \
 	  RUN_LOG_NAME_STEM=check_place run
 
-early: quad-place top-synth
+early:
 	signoff run signoff/kudu_quad.toml --early $(QUAD_RESULTS)/3_place.odb --out build/signoff/kudu_quad.early
 	signoff run signoff/kudu_llr.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/kudu_llr.early
