@@ -10,8 +10,9 @@ corner for setup and at the fast corner for hold, from
 parasitics and ideal clocks, so hold figures are not yet meaningful. No run
 has reached routing, so overflow and DRC counts do not exist yet. Area is the
 standard-cell area without taps and macros. The RTL changed between runs:
-the runs marked (2) and (3) used later RTL than the first ones, and (3) also
-the scan inputs tied to each flop's own QN. The clock tree trial reports its
+the runs marked (2) to (4) used later RTL than the first ones, (3) and (4)
+also the scan inputs tied to each flop's own QN, and (4) the supply
+connection after placement (``flow/common/connect_supplies.tcl``). The clock tree trial reports its
 worst hold slack when repair stalled.
 
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
@@ -27,6 +28,8 @@ top_place (2)    top    placement            -16.0         -105.2     -15.0     
 quad_cts_trial   quad   clock tree, stopped  no violation  n/a        -172.4     not run   not run  n/a
 quad_place (3)   quad   placement            +105.1        0          -0.4       not run   not run  3,746.9
 top_place (3)    top    placement            +2.8          0          -11.0      not run   not run  7,103.1
+quad_place (4)   quad   placement            +98.4         0          -0.4       not run   not run  3,783.6
+top_place (4)    top    placement            -6.5          -6.5       -12.4      not run   not run  7,088.1
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 2. Records

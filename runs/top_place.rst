@@ -96,7 +96,11 @@ check_floorplan                   32 of 32        32 of 32        32 of 32
 The worst paths of the third run still end in ``sb_decode`` channel 1
 (``command_room`` +2.8 ps, ``write_freed`` +7.2 ps, ``read_entry`` +8.7 ps).
 With 3 ps of margin before the clock tree and routing, a register on the
-controller ready inputs at the port is still advised.
+controller ready inputs at the port is still advised. A fourth run on the
+RTL of 23:17, with the supplies of added cells connected after placement,
+gave -6.5 ps on one endpoint (``sb_decode`` channel 1 ``read_entry[3]``),
+40,196 cells and a strip of 648.0 x 107.1 um, so this group moves by a few
+picoseconds from run to run and stays within 1% of the period.
 
 4. Unchecked
 ------------
