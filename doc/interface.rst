@@ -485,8 +485,10 @@ below.
      - The link units are held in reset while it is 0, link down and the NB
        failed lanes are cleared, and the link starts with a new deskew.
    * - AXI access during reg_rst_n or core_rst_n
-     - Not accepted. The ready outputs are low during either reset and rise
-       at the second reg_clk edge after the clock restarts. A master that
+     - Not accepted once the reset has passed its synchronizer. The ready
+       outputs fall at the second reg_clk edge after reg_rst_n falls (a
+       transfer accepted before that edge is lost), stay low during either
+       reset and rise at the second reg_clk edge after the clock restarts. A master that
        waits when the reset ends is accepted at the first edge with ready
        high.
    * - A transfer accepted at the last reg_clk edge before the core reset

@@ -1066,8 +1066,9 @@ core_rst_n   Whole core domain, the quads' core sides,      8 core_clk
              when the reset ends, if LINK_ENABLE is set.
 reg_rst_n    Registers return to their reset values, so     2 reg_clk
              LINK_ENABLE is 0 and the link units are held   cycles
-             in reset. The AXI ready outputs are low and
-             reg_irq is low.
+             in reset. The AXI ready outputs are low from
+             the second reg_clk edge after the assertion,
+             and reg_irq is low.
 rx_rst_n_L   Lane L's receive side. Its elastic buffer is   4 rx_clk_L
              held empty, block lock restarts, and the lane  cycles
              counts as failed (section 3.7) while the
@@ -1094,8 +1095,12 @@ the synchronizer at once and takes effect at the first edges of the restarted
 clock, before the AXI ready outputs rise, which happens 2 reg_clk edges after
 the core reset ends.
 
-No port accepts a transfer while the logic behind it is in reset. The AXI
-ready outputs are low during reg_rst_n and during core_rst_n. The controller
+No port accepts a transfer while the logic behind it is in reset. The reset
+synchronizer passes an assertion on after two edges of its own clock (section
+9.1), so the AXI ready outputs fall at the second reg_clk edge after reg_rst_n
+falls, and a transfer accepted before that edge is lost like a pending
+response. From then on they stay low for as long as reg_rst_n or core_rst_n
+lasts. The controller
 valid outputs are low during core_rst_n, and read returns during core_rst_n
 are dropped.
 

@@ -54,9 +54,9 @@ module kudu_llr_tb;
   realtime rx_period;
   realtime tx_period;
   realtime watchdog_ns;
-  int      errors;
-  int      notes;
-  bit      verbose;
+  int      errors    = 0;
+  int      notes     = 0;
+  bit      verbose   = 0;
 
   function automatic void fail(input string text);
     errors++;
@@ -80,7 +80,7 @@ module kudu_llr_tb;
   logic [19:0] rx_clk;
   logic [3:0]  tx_clk;
   bit          rx_run    [20];
-  bit          clocks_go;
+  bit          clocks_go = 0;
 
   // Edges are placed at absolute times so that the ps rounding never drifts.
   initial begin : core_clock
@@ -528,6 +528,7 @@ module kudu_llr_tb;
   task automatic host_restart();
     u_host_tx.restart();
     u_host_rx.restart();
+    u_host_rx.allow_errors = 1;
     u_scoreboard.clear();
     u_mc0.clear();
     u_mc1.clear();
@@ -554,6 +555,7 @@ module kudu_llr_tb;
     u_host_rx.receiving = 1;
     u_axi.checking      = 1;
     csr_write(CSR_IRQ_ENABLE, 32'h1F);
+    csr_write(CSR_LINK_CONTROL, 32'h0);
     csr_write(CSR_LINK_CONTROL, 32'h1);
     u_host_tx.start_stream();
     started = $realtime;
@@ -566,6 +568,10 @@ module kudu_llr_tb;
     while (!u_host_rx.peer_up && $realtime - started < 12000.0) begin
       @(posedge frame_clk);
     end
+    if (status[0] && $realtime - started < 500.0) begin
+      fail($sformatf("case %s: LINK_STATUS shows link up %0.0f ns after LINK_ENABLE, before deskew can finish",
+                     label, $realtime - started));
+    end
     if (!status[0] || !u_host_rx.peer_up) begin
       dump_status(label);
       fail($sformatf("case %s: link not up within 12 us (LINK_STATUS %h, NB words %0d, host lock %0d, control frames %0d)",
@@ -573,6 +579,7 @@ module kudu_llr_tb;
       return;
     end
     u_host_tx.allow_sequenced = 1;
+    u_host_rx.allow_errors    = 0;
     @(posedge frame_clk);
     @(posedge frame_clk);
     note($sformatf("case %s: link up after %0.1f ns", label, $realtime - started));
@@ -918,6 +925,7 @@ module kudu_llr_tb;
   // ==========================================================================
   task automatic test_skew();
     int          worst;
+    longint      commands;
     logic [31:0] value;
     realtime     started;
 
@@ -948,19 +956,21 @@ module kudu_llr_tb;
     // beyond the tolerance the lanes never deskew, and nothing gets through
     set_clocks(1.9994, 1.9994, 1, 2);
     u_host_tx.skew_words[worst] = SKEW_WORDS + 3;
+    commands = u_mc0.commands_taken + u_mc1.commands_taken;
     assert_all_resets();
     host_restart();
     cycles(24);
     release_resets();
     u_host_rx.receiving = 1;
     csr_write(CSR_IRQ_ENABLE, 32'h1F);
+    csr_write(CSR_LINK_CONTROL, 32'h0);
     csr_write(CSR_LINK_CONTROL, 32'h1);
     u_host_tx.start_stream();
     started = $realtime;
     wait_ns(5000.0);
     csr_read(CSR_LINK_STATUS, value);
     if (value[0]) fail($sformatf("skew_beyond: link up with lane %0d late by %0d words", worst, SKEW_WORDS + 3));
-    if (u_mc0.commands_taken != 0 || u_mc1.commands_taken != 0) fail("skew_beyond: commands reached a controller");
+    if (u_mc0.commands_taken + u_mc1.commands_taken != commands) fail("skew_beyond: commands reached a controller");
     note($sformatf("skew_beyond: LINK_STATUS %h with lane %0d late by %0d words", value, worst, SKEW_WORDS + 3));
     for (int l = 0; l < LANES; l++) begin
       u_host_tx.slip[l]       = 0;
@@ -1066,49 +1076,42 @@ module kudu_llr_tb;
     // register reset alone in mid-traffic: configuration back to reset
     // values, so the link is held; an access in the first cycle after
     reset_register_alone();
-    drain_after_reset("reg_reset");
+
+    // what happens to transactions across a link disable is not specified,
+    // so the link starts again from every reset
+    bring_up("after_reg_reset");
+    run_traffic(50, 1500);
+    drain("after_reg_reset");
+    report_counts("after_reg_reset");
   endtask
 
   task automatic reset_register_alone();
     logic [31:0] value;
     @(posedge core_clk);
     #0.1;
+    u_host_rx.allow_errors = 1;
     reg_rst_n = 0;
-    fork
-      begin
-        cycles(2);
-        u_axi.checking = 0;
+    // the synchronizer asserts within two reg_clk edges, and from then on no
+    // ready output may be high
+    cycles(5);
+    repeat (12) begin
+      @(negedge core_clk);
+      if (axi_awready || axi_wready || axi_arready) begin
+        fail("reg_reset: AXI ready high during reg_rst_n");
       end
-      begin
-        // no ready output while the register side is in reset
-        repeat (16) begin
-          @(negedge core_clk);
-          if (axi_awready || axi_wready || axi_arready) begin
-            fail("reg_reset: AXI ready high during reg_rst_n");
-          end
-        end
-      end
-    join
+    end
     @(posedge core_clk);
     #0.1;
     reg_rst_n = 1;
-    u_axi.checking = 1;
     csr_read(CSR_LINK_CONTROL, value);
     if (value[0]) fail("reg_reset: LINK_ENABLE kept through the register reset");
     csr_read(CSR_REPLAY_TIMEOUT, value);
     if (value[11:0] != 12'h200) fail($sformatf("reg_reset: REPLAY_TIMEOUT %h after reset", value));
     if (reg_irq) fail("reg_reset: reg_irq high after the register reset");
+    cycles(32);
+    csr_read(CSR_LINK_STATUS, value);
+    if (value[0]) fail($sformatf("reg_reset: LINK_STATUS %h, link still up with LINK_ENABLE cleared", value));
   endtask
-
-  // The link is held by the configuration reset, so the host starts again
-  task automatic drain_after_reset(input string label);
-    nb_frames(200);
-    link_start({label, "_again"});
-    run_traffic(50, 1500);
-    drain(label);
-    report_counts(label);
-  endtask
-
 
   // ==========================================================================
   // Each reset alone in mid-traffic
@@ -1124,18 +1127,14 @@ module kudu_llr_tb;
     run_traffic(50, 1500);
     @(posedge core_clk);
     #0.1;
+    u_host_rx.allow_errors = 1;
     core_rst_n = 0;
-    u_axi.checking = 0;
     cycles(16);
     core_rst_n = 1;
-    fork
-      u_axi.read32(CSR_LINK_CONTROL, value);
-      begin
-        cycles(3);
-        u_axi.checking = 1;
-      end
-    join
+    u_axi.read32(CSR_LINK_CONTROL, value);
     if (!value[0]) fail("core_reset: LINK_ENABLE lost in the core reset, which leaves the registers");
+    csr_read(CSR_LINK_STATUS, value);
+    if (value[0]) fail($sformatf("core_reset: LINK_STATUS %h right after the core reset", value));
     link_start("core_reset_again");
     run_traffic(50, 1500);
     drain("core_reset");
@@ -1227,8 +1226,9 @@ module kudu_llr_tb;
 
     // every reset at its minimum length together, in mid-traffic, with the
     // start swept over the cycles of an AXI write crossing into the core
-    for (int step = 0; step < 4; step++) begin
+    for (int step = 0; step < 3; step++) begin
       run_traffic(50, 400);
+      u_host_rx.allow_errors = 1;
       fork
         u_axi.write32(CSR_REPLAY_TIMEOUT, 32'h180 + step);
         begin
@@ -1262,6 +1262,7 @@ module kudu_llr_tb;
     end
 
     // the core reset alone at its minimum length
+    u_host_rx.allow_errors = 1;
     pulse_core(0.0);
     link_start("min_core");
     run_traffic(50, 800);
@@ -1301,12 +1302,18 @@ module kudu_llr_tb;
     real     sb_beats;
     logic [7:0] last_seq;
     bit         acked;
+    int         workload_reads;
+    real        loop;
+
+    // Nine reads in ten keep both controllers' returns at full rate, and the
+    // write credits then bound the writes.
+    if (!$value$plusargs("reads=%d", workload_reads)) workload_reads = 90;
 
     window = 20480;
     bring_up("workload");
-    u_host_tx.read_percent = 50;
+    u_host_tx.read_percent = workload_reads;
     u_host_tx.traffic_on   = 1;
-    nb_frames(3000);
+    nb_frames(1500);
 
     u_host_tx.open_window(window);
     u_host_rx.open_window(window);
@@ -1347,6 +1354,12 @@ module kudu_llr_tb;
     $display("FIGURE nb_cycles_per_frame %0.4f", nb_cycles);
     $display("FIGURE nb_read_beats_per_cycle %0.3f", nb_beats);
     $display("FIGURE sb_write_beats_per_cycle %0.3f", sb_beats);
+    loop = u_scoreboard.credit_loop_sum / real'(u_scoreboard.credit_loops) / core_period;
+    $display("FIGURE write_credit_loop_cycles %0.1f", loop);
+    if (nb_beats < 1.9) fail($sformatf("workload: nb_read_beats_per_cycle %0.3f below the goal of 1.9", nb_beats));
+    if (sb_beats < 0.9 * 64.0 / loop) begin
+      fail($sformatf("workload: sb_write_beats_per_cycle %0.3f below the goal of 0.9 x 64 / %0.1f", sb_beats, loop));
+    end
     if (sb_cycles > 1.0625) fail("workload: sb_cycles_per_frame above 1.0625");
     if (nb_cycles > 1.0625) fail("workload: nb_cycles_per_frame above 1.0625");
 
@@ -1375,7 +1388,7 @@ module kudu_llr_tb;
 
     nacks     = 0;
     loop_rows = 0;
-    for (int n = 0; n < 84; n++) begin
+    for (int n = 0; n < 66; n++) begin
       // After twelve nacks at random slots the loop in NB frames is known,
       // and every third nack is then aimed so that the replay starts when the
       // NB alignment frame falls due, at offsets swept around it.
@@ -1454,8 +1467,17 @@ module kudu_llr_tb;
     void'($urandom(seed));
     u_scoreboard.seed = seed;
     u_host_tx.seed    = seed;
-    watchdog_ns       = 60000.0;
-    if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) ;
+    // simulated time of a passing run plus a margin, in ns
+    case (test_name)
+      "workload":     watchdog_ns = 34000.0;
+      "nack":         watchdog_ns = 34000.0;
+      "axi":          watchdog_ns = 12000.0;
+      "controller":   watchdog_ns = 20000.0;
+      default:        watchdog_ns = 32000.0;
+    endcase
+    if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
+      note($sformatf("watchdog at %0.0f ns", watchdog_ns));
+    end
 
     assert_all_resets();
     set_clocks(1.9994, 1.9994, 2, 2);

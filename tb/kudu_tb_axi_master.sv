@@ -37,10 +37,10 @@ module kudu_tb_axi_master (
   int      w_lead        = 0;
   int      timeout_ticks = 2000;
 
-  longint  ticks;
-  longint  phase_errors;
-  longint  output_errors;
-  bit      checking;
+  longint  ticks = 0;
+  longint  phase_errors = 0;
+  longint  output_errors = 0;
+  bit      checking = 0;
 
   initial begin
     awvalid = 0;
@@ -74,20 +74,29 @@ module kudu_tb_axi_master (
   // ==========================================================================
   // Phase and output timing checks
   // ==========================================================================
-  logic        phase_before;
-  logic [71:0] outputs_before;
-  logic [71:0] outputs_after;
-  bit          phase_known;
+  logic        phase_before = 0;
+  logic [71:0] outputs_before = 0;
+  logic [71:0] outputs_after = 0;
+  bit          phase_known = 0;
 
   function automatic logic [71:0] outputs();
     return {awready, wready, bvalid, bresp, arready, rvalid, rdata, rresp, irq, 29'd0};
   endfunction
 
+  // The divider and the register side restart some cycles after a reset
+  // ends, so the checks wait 24 core cycles.
+  int holdoff = 0;
+
   always @(posedge core_clk) begin
     logic phase;
     phase          = reg_phase;
     outputs_before = outputs();
-    if (checking && !in_reset) begin
+    if (in_reset) begin
+      holdoff = 24;
+    end else if (holdoff > 0) begin
+      holdoff--;
+    end
+    if (checking && holdoff == 0) begin
       if (phase_known && phase == phase_before) begin
         phase_errors++;
         if (phase_errors <= 3) begin
@@ -101,7 +110,7 @@ module kudu_tb_axi_master (
     phase_before = phase;
     @(negedge core_clk);
     outputs_after = outputs();
-    if (checking && !in_reset && !phase && outputs_after != outputs_before) begin
+    if (checking && holdoff == 0 && !phase && outputs_after != outputs_before) begin
       output_errors++;
       if (output_errors <= 3) begin
         kudu_llr_tb.fail("AXI outputs changed at a core edge that is not a reg_clk edge");
@@ -110,10 +119,63 @@ module kudu_tb_axi_master (
   end
 
   // ==========================================================================
-  // Write
+  // Requests
   // ==========================================================================
+  // One engine per direction runs the handshakes, and the tasks that the
+  // test calls only hand over a request. A write and a read can run at once.
+  bit          write_request = 0;
+  logic [11:0] write_address = 0;
+  logic [31:0] write_value = 0;
+  logic [3:0]  write_strobe = 0;
+  logic [1:0]  write_response = 0;
+  bit          read_request = 0;
+  logic [11:0] read_address = 0;
+  logic [31:0] read_value = 0;
+  logic [1:0]  read_response = 0;
+
   task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                        output logic [1:0] response);
+    wait (!write_request);
+    write_address = address;
+    write_value   = data;
+    write_strobe  = strobe;
+    write_request = 1;
+    wait (!write_request);
+    response = write_response;
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    wait (!read_request);
+    read_address = address;
+    read_request = 1;
+    wait (!read_request);
+    data     = read_value;
+    response = read_response;
+  endtask
+
+  initial begin : write_engine
+    write_request = 0;
+    forever begin
+      wait (write_request);
+      run_write(write_address, write_value, write_strobe, write_response);
+      write_request = 0;
+    end
+  end
+
+  initial begin : read_engine
+    read_request = 0;
+    forever begin
+      wait (read_request);
+      run_read(read_address, read_value, read_response);
+      read_request = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Write
+  // ==========================================================================
+  task automatic run_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response);
     bit aw_done;
     bit w_done;
     int waited;
@@ -199,7 +261,7 @@ module kudu_tb_axi_master (
   // ==========================================================================
   // Read
   // ==========================================================================
-  task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+  task automatic run_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     int          waited;
     int          held;
     bit          seen;

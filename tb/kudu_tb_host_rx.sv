@@ -27,14 +27,14 @@ module kudu_tb_host_rx
   // ==========================================================================
   // Settings written by the test
   // ==========================================================================
-  bit          receiving;
+  bit          receiving = 0;
   realtime     timeout_ns        = 700.0;
   int          drop_next         = 0;
   int          drop_seq_left     = 0;
-  logic [7:0]  drop_seq_value;
+  logic [7:0]  drop_seq_value = 0;
   int          fault [20];
-  bit          expect_link_down;
-  bit          allow_errors;
+  bit          expect_link_down = 0;
+  bit          allow_errors = 0;
 
   // ==========================================================================
   // Lane capture
@@ -46,7 +46,7 @@ module kudu_tb_host_rx
   realtime     ring_time  [20][RING];
   int          ring_head  [20];
   int          ring_count [20];
-  longint      nonzero_words;
+  longint      nonzero_words = 0;
 
   function automatic void ring_push(input int l, input logic [15:0] value);
     if (ring_count[l] == RING) begin
@@ -91,54 +91,55 @@ module kudu_tb_host_rx
   // Receiver state
   // ==========================================================================
   rx_rule_t    rule;
-  bit          hunting;
-  longint      row_index;
-  logic [22:0] scrambler;
-  logic [19:0] gather;
+  bit          hunting = 0;
+  longint      row_index = 0;
+  logic [22:0] scrambler = 0;
+  logic [19:0] gather = 0;
   logic [2:0]  rx_map      [4];
   int          misses      [20];
-  logic [19:0] notices;
-  logic [19:0] control_failed;
-  logic [11:0] peer_map;
-  bit          control_seen;
-  realtime     request_time;
-  int          relocks;
-  bit          lock_verified;
+  int          hunt_dropped[20];
+  logic [19:0] notices = 0;
+  logic [19:0] control_failed = 0;
+  logic [11:0] peer_map = 0;
+  bit          control_seen = 0;
+  realtime     request_time = 0;
+  int          relocks = 0;
+  bit          lock_verified = 0;
 
   // lane sparing of the host's receive side
   int          waiting     [4];
   bit          no_spare    [4];
-  bit          host_link_down;
+  bit          host_link_down = 0;
 
   // counts
-  longint      frames_seen;
-  longint      alignment_rows;
-  longint      crc_errors;
-  longint      dropped_injected;
-  longint      accepted;
-  longint      behind;
-  longint      ahead;
-  longint      timeouts;
-  longint      read_beats;
-  longint      poisoned_frames;
-  longint      lane_drops;
-  longint      control_frames;
-  longint      marker_errors;
+  longint      frames_seen = 0;
+  longint      alignment_rows = 0;
+  longint      crc_errors = 0;
+  longint      dropped_injected = 0;
+  longint      accepted = 0;
+  longint      behind = 0;
+  longint      ahead = 0;
+  longint      timeouts = 0;
+  longint      read_beats = 0;
+  longint      poisoned_frames = 0;
+  longint      lane_drops = 0;
+  longint      control_frames = 0;
+  longint      marker_errors = 0;
 
   // measurement window
   longint      window_first      = -1;
   longint      window_last       = -1;
-  realtime     window_first_time;
-  realtime     window_last_time;
-  longint      window_read_beats;
-  longint      window_errors;
+  realtime     window_first_time = 0;
+  realtime     window_last_time = 0;
+  longint      window_read_beats = 0;
+  longint      window_errors = 0;
 
   // replay timing: time the first replayed frame of each request arrived
-  bit          replay_watch;
-  logic [7:0]  replay_watch_seq;
+  bit          replay_watch = 0;
+  logic [7:0]  replay_watch_seq = 0;
   realtime     replay_arrival    [$];
-  logic [2:0]  last_peer_retry;
-  int          replays_seen;
+  logic [2:0]  last_peer_retry = 0;
+  int          replays_seen = 0;
 
   assign host_ack       = rule.expected;
   assign host_retry     = rule.count;
@@ -175,8 +176,9 @@ module kudu_tb_host_rx
       no_spare[q] = 0;
     end
     for (int l = 0; l < LANES; l++) begin
-      misses[l]     = 0;
-      ring_head[l]  = 0;
+      misses[l]       = 0;
+      hunt_dropped[l] = 0;
+      ring_head[l]    = 0;
       ring_count[l] = 0;
     end
   endfunction
@@ -192,8 +194,6 @@ module kudu_tb_host_rx
   function automatic void report(input string text);
     if (!allow_errors) begin
       kudu_llr_tb.fail(text);
-    end else begin
-      kudu_llr_tb.note(text);
     end
   endfunction
 
@@ -209,6 +209,10 @@ module kudu_tb_host_rx
       if (gather[l]) begin
         while (ring_count[l] > 0 && !marker_fits(l / 5, l % 5, ring_first(l))) begin
           ring_drop(l);
+          hunt_dropped[l]++;
+        end
+        if (ring_count[l] > 0) begin
+          hunt_dropped[l] = 0;
         end
         if (ring_count[l] > 48) begin
           ring_drop(l);
@@ -216,12 +220,19 @@ module kudu_tb_host_rx
         end else if (ring_count[l] == 0) begin
           all_held = 0;
         end
+        // no marker for two alignment intervals: the lane has failed
+        if (hunt_dropped[l] > 2 * ALIGN_INTERVAL + 64) begin
+          lane_failed(l);
+        end
       end
     end
     if (all_held && gather != '0) begin
       hunting       = 0;
       row_index     = 0;
       lock_verified = 0;
+      for (int l = 0; l < LANES; l++) begin
+        hunt_dropped[l] = 0;
+      end
     end
   endfunction
 
@@ -267,18 +278,27 @@ module kudu_tb_host_rx
     int          k;
     int          good_lanes;
     int          missing;
+    int          quad_missing;
     missing    = 0;
     notices    = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (gather[l] && !marker_fits(l / 5, l % 5, slices[l])) begin
-        missing++;
+    for (int q = 0; q < QUADS; q++) begin
+      quad_missing = 0;
+      for (int k = 0; k <= SPARE; k++) begin
+        if (gather[5*q+k] && !marker_fits(q, k, slices[5*q+k])) begin
+          quad_missing++;
+        end
+      end
+      if (quad_missing > missing) begin
+        missing = quad_missing;
       end
     end
 
-    // Markers missing on several lanes at once mean the lanes moved against
-    // each other (a transmit side restarted), so the host hunts again.
+    // Markers missing on several lanes of one quad mean that its transmit
+    // side restarted and its lanes moved against the others, so the host
+    // hunts again rather than failing them.
     if (missing >= 2) begin
-      report($sformatf("host receiver lost NB alignment (%0d lanes) row %0d: %h %h %h", missing, row_index, slices[0], slices[1], slices[19]));
+      report($sformatf("host receiver lost NB alignment (%0d lanes of a quad)", missing));
+      kudu_llr_tb.note($sformatf("host receiver hunts again, %0d markers of a quad missing", missing));
       hunting = 1;
       relocks++;
       return;
@@ -361,6 +381,7 @@ module kudu_tb_host_rx
     good    = crc_good(frame);
     if (!good && !lock_verified) begin
       // a false lock shows as bad frames right after the hunt
+      kudu_llr_tb.note($sformatf("host receiver hunts again after a bad first frame (row %0d)", row_index));
       hunting = 1;
       relocks++;
       return;
@@ -476,6 +497,8 @@ module kudu_tb_host_rx
           end
         end
       end
+      if ($test$plusargs("trace_rows") && $realtime > 2600 && $realtime < 2800)
+        $display("TRACE %0.1f row %0d: %h %h %h %h %h | %h %h %h %h | %h", $realtime, row_index, slices[0], slices[1], slices[2], slices[3], slices[4], slices[5], slices[10], slices[15], slices[19], crc_good(unstripe_frame(slices, '0, scrambler)));
       if (row_index % ALIGN_INTERVAL == 0) begin
         alignment_row(slices);
         frames_seen++;

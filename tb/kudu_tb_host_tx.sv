@@ -30,16 +30,17 @@ module kudu_tb_host_tx
   // ==========================================================================
   // Settings written by the test
   // ==========================================================================
-  bit          stream_on;
-  bit          traffic_on;
+  bit          stream_on = 0;
+  bit          traffic_on = 0;
   int          read_percent      = 50;
   logic [1:0]  channel_mask      = 2'b11;
-  bit          allow_sequenced;
+  bit          allow_sequenced = 0;
+  int          prefill           = 0;
   int          corrupt_next      = 0;
   int          corrupt_seq_left  = 0;
-  logic [7:0]  corrupt_seq_value;
-  bit          hold_ack;
-  logic [7:0]  held_ack;
+  logic [7:0]  corrupt_seq_value = 0;
+  bit          hold_ack = 0;
+  logic [7:0]  held_ack = 0;
   int          reference_lane    = 0;
   int          slip       [20];
   int          skew_words [20];
@@ -57,21 +58,21 @@ module kudu_tb_host_tx
   tx_rule_t       rule;
   logic [2:0]     store_type    [256];
   logic [201:0]   store_payload [256];
-  bit             link_up;
-  longint         wire_index;
-  logic [22:0]    scrambler;
+  bit             link_up = 0;
+  longint         wire_index = 0;
+  logic [22:0]    scrambler = 0;
   logic [2:0]     map_in_force  [4];
   logic [2:0]     map_pending   [4];
-  bit             map_changed;
-  logic [19:0]    notice_sent;
-  int             since_control;
-  logic [2:0]     retry_sent;
-  bit             retry_sent_valid;
+  bit             map_changed = 0;
+  logic [19:0]    notice_sent = 0;
+  int             since_control = 0;
+  logic [2:0]     retry_sent = 0;
+  bit             retry_sent_valid = 0;
 
   // credits
   int             credit        [6];
   logic [7:0]     credit_seen   [6];
-  int             controls_seen;
+  int             controls_seen = 0;
 
   // ==========================================================================
   // Traffic
@@ -87,38 +88,38 @@ module kudu_tb_host_tx
   // Rings rather than queues, because Verilator 5.046 mishandles queues
   // that are chosen at run time
   command_t       pending        [8];
-  int             pending_head;
-  int             pending_count;
+  int             pending_head = 0;
+  int             pending_count = 0;
   int             write_serials  [2][16];
   int             write_beats    [2][16];
   int             write_head     [2];
   int             write_count    [2];
-  bit             write_channel_turn;
-  bit             channel_turn;
-  int             write_serial;
-  int             commands_made;
+  bit             write_channel_turn = 0;
+  bit             channel_turn = 0;
+  int             write_serial = 0;
+  int             commands_made = 0;
 
   // counts for the figures and the checks
-  longint         frames_sent;
-  longint         sequenced_sent;
-  longint         replayed_sent;
-  longint         corrupted_sent;
-  longint         write_beats_sent;
-  longint         reads_sent;
-  longint         writes_sent;
+  longint         frames_sent = 0;
+  longint         sequenced_sent = 0;
+  longint         replayed_sent = 0;
+  longint         corrupted_sent = 0;
+  longint         write_beats_sent = 0;
+  longint         reads_sent = 0;
+  longint         writes_sent = 0;
 
   // ==========================================================================
   // Measurement window and retry timing
   // ==========================================================================
   longint         window_first     = -1;
   longint         window_last      = -1;
-  realtime        window_first_time;
-  realtime        window_last_time;
-  longint         window_write_beats;
-  logic [7:0]     window_last_seq;
-  bit             window_has_seq;
-  logic [2:0]     window_peer_retry;
-  bit             window_retry_moved;
+  realtime        window_first_time = 0;
+  realtime        window_last_time = 0;
+  longint         window_write_beats = 0;
+  logic [7:0]     window_last_seq = 0;
+  bit             window_has_seq = 0;
+  logic [2:0]     window_peer_retry = 0;
+  bit             window_retry_moved = 0;
 
   // wire index of the first frame that carried each new retry count
   longint         retry_frame      [$];
@@ -134,7 +135,7 @@ module kudu_tb_host_tx
   logic [47:0]    ring       [20][RING];
   int             ring_head  [20];
   int             ring_count [20];
-  longint         underflows;
+  longint         underflows = 0;
 
   // ==========================================================================
   // Restart
@@ -201,13 +202,9 @@ module kudu_tb_host_tx
     return value;
   endfunction
 
-  // Start the lane streams. The first frame is the alignment frame, and a few
-  // frames are queued ahead so that no lane runs dry on its own clock phase.
   function automatic void start_stream();
     stream_on = 1;
-    for (int i = 0; i < 4; i++) begin
-      frame_slot();
-    end
+    prefill   = 4;
   endfunction
 
   initial begin
@@ -318,17 +315,18 @@ module kudu_tb_host_tx
   function automatic void make_traffic();
     bit channel;
     bit write;
+    bit made;
     int tries;
     tries = 0;
     while (pending_count < 6 && tries < 4) begin
       channel      = channel_turn;
       channel_turn = !channel_turn;
       write        = ($urandom % 100) >= read_percent;
-      if (make_command(channel, write) || make_command(channel, !write)) begin
-        tries = 0;
-      end else begin
-        tries++;
+      made = 0;
+      for (int kind = 0; kind < 2 && !made; kind++) begin
+        made = make_command(channel, kind == 0 ? write : !write);
       end
+      tries = made ? 0 : tries + 1;
     end
   endfunction
 
@@ -510,11 +508,15 @@ module kudu_tb_host_tx
     frames_sent++;
   endfunction
 
-  // frame_clk runs at the lane word rate, two frames a word
+  // frame_clk runs at the lane word rate, two frames a word. At the start
+  // of a stream a few frames are queued ahead, so that no lane runs dry on
+  // its own clock phase. The first frame is the alignment frame.
   always @(posedge frame_clk) begin
     if (stream_on) begin
-      frame_slot();
-      frame_slot();
+      for (int n = 0; n < 2 + prefill; n++) begin
+        frame_slot();
+      end
+      prefill = 0;
     end
   end
 

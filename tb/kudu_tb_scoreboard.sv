@@ -43,6 +43,18 @@ module kudu_tb_scoreboard
   bit          tag_free     [HOST_TAGS];
   int          tag_next;
 
+  // Write credit loop: from a write command of the host to the next write
+  // command that reuses its credit, after the last beat left for the
+  // controller. sent_ring holds the command times of writes in flight.
+  realtime     sent_ring    [2][64];
+  int          sent_head    [2];
+  int          sent_count   [2];
+  realtime     credit_ring  [2][64];
+  int          credit_head  [2];
+  int          credit_count [2];
+  realtime     credit_loop_sum   = 0;
+  longint      credit_loops      = 0;
+
   longint      commands_checked  = 0;
   longint      writes_done       = 0;
   longint      write_beats_done  = 0;
@@ -59,6 +71,10 @@ module kudu_tb_scoreboard
       beat_count[c]    = 0;
       order_head[c]    = 0;
       order_count[c]   = 0;
+      credit_head[c]   = 0;
+      credit_count[c]  = 0;
+      sent_head[c]     = 0;
+      sent_count[c]    = 0;
     end
     for (int t = 0; t < HOST_TAGS; t++) begin
       reads[t].valid = 0;
@@ -106,6 +122,16 @@ module kudu_tb_scoreboard
   function automatic void expect_write(input bit channel, input logic [33:0] address,
                                        input int serial);
     push_command(channel, '{write: 1'b1, address: address});
+    if (credit_count[channel] > 0) begin
+      credit_loop_sum += $realtime - credit_ring[channel][credit_head[channel]];
+      credit_loops++;
+      credit_head[channel] = (credit_head[channel] + 1) % 64;
+      credit_count[channel]--;
+    end
+    if (sent_count[channel] < 64) begin
+      sent_ring[channel][(sent_head[channel] + sent_count[channel]) % 64] = $realtime;
+      sent_count[channel]++;
+    end
     for (int b = 0; b < READ_BEATS; b++) begin
       if (beat_count[channel] == RING) begin
         kudu_llr_tb.fail("scoreboard: write beat ring full");
@@ -162,6 +188,13 @@ module kudu_tb_scoreboard
     write_beats_done++;
     if (last) begin
       writes_done++;
+      if (sent_count[channel] > 0 && credit_count[channel] < 64) begin
+        credit_ring[channel][(credit_head[channel] + credit_count[channel]) % 64] =
+          sent_ring[channel][sent_head[channel]];
+        credit_count[channel]++;
+        sent_head[channel] = (sent_head[channel] + 1) % 64;
+        sent_count[channel]--;
+      end
     end
   endfunction
 

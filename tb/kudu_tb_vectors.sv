@@ -120,10 +120,12 @@ module kudu_tb_vectors
     failed  = 0;
     check_crc();
     check_scrambler();
-    check_lanes("lane_startup", 0, '0, '0);
     spare_map    = '0;
     spare_map[1] = 3'b110;
-    check_lanes("lane_spare_boundary", 1016, spare_map, 20'h0_4008);
+    for (int c = 0; c < 2; c++) begin
+      check_lanes(c == 0 ? "lane_startup" : "lane_spare_boundary", c == 0 ? 0 : 1016,
+                  c == 0 ? '0 : spare_map, c == 0 ? '0 : 20'h0_4008);
+    end
     kudu_llr_tb.note($sformatf("vectors: %0d items checked, %0d wrong", checked, failed));
   endtask
 

@@ -18,17 +18,18 @@ and the read buffers near their controller pins.
 
 The design is **not signed off**. Both levels are synthesized and placed at
 full size; clock trees, routing, GDS and the whole `signoff run` are not done
-yet. Figures below come from commit 8a45b91, whose RTL is unchanged since
-commit 4d43f57, in the run that each row names.
+yet. Bench figures come from the commit that adds this sentence, flow figures from
+the runs named in runs/runs.rst on the same RTL (unchanged since commit
+4d43f57).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | SB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload` |
 | NB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload` |
 | Largest nack-to-replay loop | <= 12 cycles | 11 | bench `test=nack` |
-| NB read beats per cycle (own goal) | >= 1.0 | 1.635 | bench `test=workload` |
-| SB write beats per cycle (own goal) | >= 0.9 | 0.872 (missed) | bench `test=workload` |
-| Bench runs passing | 10 of 10 | 5 of 10 | `signoff run --only lock,design,bench` |
+| NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload` |
+| SB write beats per cycle (own goal) | >= 0.9 | 0.472 (missed) | bench `test=workload` |
+| Bench runs passing | 10 of 10 | 7 of 10 | `signoff run --only lock,design,bench` |
 | Quad setup slack, slow corner, placed | >= -47 ps (5% of the period) | +98.4 ps | `quad_place (4)` in runs/runs.rst |
 | Top setup slack, slow corner, placed | >= -47 ps | -6.5 ps (one endpoint) | `top_place (4)` in runs/runs.rst |
 | Quad cells at first synthesis, ELASTIC_DEPTH 10 | nearest 24,000 | 24,560 | runs/elastic_depth.rst |
@@ -49,14 +50,14 @@ Closed:
   (runs/flow_gate.rst, runs/quad_place.rst).
 
 Open (each miss also stands in `tb/pending` or `signoff/pending`):
-- Five testbench runs fail and are listed with their symptoms in
-  `signoff/pending`: NB lane failures reported by the host are not moved onto
-  the spare (`nb_lanes`), a run beyond the skew tolerance (`skew`), AXI ready
-  in the two register-clock cycles after `reg_rst_n` falls (`axi`), and NB CRC
-  errors after a transmit reset of one quad (`resets_alone`, `resets_min`).
-  The runs take 41 s together, just over the 40 s aim.
-- The SB write rate of the workload (0.872 beats per cycle) misses the
-  project's goal of 0.9.
+- Three testbench runs fail and are listed with their symptoms in
+  `signoff/pending`: the SB CRC error counter against the host's count of
+  corrupted frames (`errors`), and the receive aligners keeping their old
+  marker phase after a core reset alone, so that every lane later fails
+  (`resets_alone`, `resets_min`).
+- The SB write rate of the workload (0.472 beats per cycle) misses the
+  project's goal of 0.9: the bench measured a write credit loop of 133
+  cycles, and 4 write credits of 8 beats per channel cannot cover it.
 - Mutants and coverage do not run in CI yet, because the bench does not pass.
 - Scan chains are swapped but not stitched; no lockup latches yet.
 - No clock tree, routing, GDS or whole `signoff run` at either level. A clock
