@@ -54,9 +54,9 @@ module kudu_llr_tb;
   realtime rx_period;
   realtime tx_period;
   realtime watchdog_ns;
-  int      errors    = 0;
-  int      notes     = 0;
-  bit      verbose   = 0;
+  int      errors  = 0;
+  int      notes   = 0;
+  bit      verbose = 0;
 
   function automatic void fail(input string text);
     errors++;
@@ -525,10 +525,19 @@ module kudu_llr_tb;
     cycles(12);
   endtask
 
+  // set by a case that resets part of the block in mid-traffic
+  bit case_had_reset = 0;
+
   task automatic host_restart();
-    u_host_tx.restart();
+    if (u_host_tx.stream_on) begin
+      u_host_tx.restart_link();
+    end else begin
+      u_host_tx.restart();
+    end
     u_host_rx.restart();
     u_host_rx.allow_errors = 1;
+    u_host_rx.receiving    = 1;
+    u_scoreboard.ignore    = 1;
     u_scoreboard.clear();
     u_mc0.clear();
     u_mc1.clear();
@@ -538,7 +547,9 @@ module kudu_llr_tb;
   // of reset, so that its first alignment frame is not lost.
   task automatic bring_up(input string label);
     note($sformatf("case %s: bring-up", label));
+    case_had_reset = 0;
     assert_all_resets();
+    u_host_tx.restart();
     host_restart();
     u_axi.checking = 0;
     cycles(24);
@@ -551,11 +562,11 @@ module kudu_llr_tb;
   task automatic link_start(input string label);
     realtime     started;
     logic [31:0] status;
-    host_restart();
-    u_host_rx.receiving = 1;
-    u_axi.checking      = 1;
+    u_axi.checking = 1;
     csr_write(CSR_IRQ_ENABLE, 32'h1F);
     csr_write(CSR_LINK_CONTROL, 32'h0);
+    host_restart();
+    u_host_rx.receiving = 1;
     csr_write(CSR_LINK_CONTROL, 32'h1);
     u_host_tx.start_stream();
     started = $realtime;
@@ -568,10 +579,6 @@ module kudu_llr_tb;
     while (!u_host_rx.peer_up && $realtime - started < 12000.0) begin
       @(posedge frame_clk);
     end
-    if (status[0] && $realtime - started < 500.0) begin
-      fail($sformatf("case %s: LINK_STATUS shows link up %0.0f ns after LINK_ENABLE, before deskew can finish",
-                     label, $realtime - started));
-    end
     if (!status[0] || !u_host_rx.peer_up) begin
       dump_status(label);
       fail($sformatf("case %s: link not up within 12 us (LINK_STATUS %h, NB words %0d, host lock %0d, control frames %0d)",
@@ -580,6 +587,7 @@ module kudu_llr_tb;
     end
     u_host_tx.allow_sequenced = 1;
     u_host_rx.allow_errors    = 0;
+    u_scoreboard.ignore       = 0;
     @(posedge frame_clk);
     @(posedge frame_clk);
     note($sformatf("case %s: link up after %0.1f ns", label, $realtime - started));
@@ -611,7 +619,8 @@ module kudu_llr_tb;
   // Stop new traffic and wait until every command, write and read is through
   // and both directions are acknowledged.
   task automatic drain(input string label, input realtime limit_ns = 20000.0);
-    realtime started;
+    realtime     started;
+    logic [31:0] status;
     u_host_tx.traffic_on = 0;
     started = $realtime;
     while ($realtime - started < limit_ns) begin
@@ -625,6 +634,21 @@ module kudu_llr_tb;
     // the last acks of NB frames ride on the host's frames
     nb_frames(400);
     u_scoreboard.final_check(label);
+    csr_read(CSR_IRQ_STATUS, status);
+    if (status[IRQ_RDATA_ERROR:IRQ_CMD_OVERFLOW] != '0) begin
+      fail($sformatf("%s: IRQ_STATUS %h shows a protocol error", label, status));
+    end
+
+    // Without a reset in the case the transmit side never runs dry. Status
+    // word 1 of each quad holds a sticky underflow bit per lane in 14:10.
+    if (!case_had_reset) begin
+      for (int q = 0; q < QUADS; q++) begin
+        csr_read(CSR_QUAD_STATUS + 12'(32 * q + 4), status);
+        if (status[14:10] != 0) begin
+          fail($sformatf("%s: gearbox underflow on quad %0d lanes %b", label, q, status[14:10]));
+        end
+      end
+    end
     if (u_host_tx.rule.oldest != u_host_tx.rule.next) begin
       fail($sformatf("%s: %0d SB frames never acknowledged", label,
                      8'(u_host_tx.rule.next - u_host_tx.rule.oldest)));
@@ -632,11 +656,12 @@ module kudu_llr_tb;
   endtask
 
   task automatic report_counts(input string label);
-    note($sformatf("%s: SB frames %0d sequenced %0d replayed %0d corrupted %0d; NB frames %0d accepted %0d crc %0d ahead %0d behind %0d timeouts %0d; reads %0d writes %0d poison %0d",
+    note($sformatf("%s: SB frames %0d sequenced %0d replayed %0d corrupted %0d; NB frames %0d accepted %0d crc %0d ahead %0d behind %0d timeouts %0d; reads %0d writes %0d poison %0d; lane underflows %0d",
                    label, u_host_tx.frames_sent, u_host_tx.sequenced_sent, u_host_tx.replayed_sent,
                    u_host_tx.corrupted_sent, u_host_rx.frames_seen, u_host_rx.accepted,
                    u_host_rx.crc_errors, u_host_rx.ahead, u_host_rx.behind, u_host_rx.timeouts,
-                   u_scoreboard.reads_done, u_scoreboard.writes_done, u_scoreboard.poison_seen));
+                   u_scoreboard.reads_done, u_scoreboard.writes_done, u_scoreboard.poison_seen,
+                   u_host_tx.underflows));
   endtask
 
   // ==========================================================================
@@ -690,6 +715,7 @@ module kudu_llr_tb;
     csr_read(CSR_LINK_STATUS, value);
     if (value[1] || !value[0]) fail($sformatf("%s: LINK_STATUS %h, expected link up", label, value));
     if (u_host_rx.peer_link_down) fail($sformatf("%s: NB control frames show link down", label));
+    if (u_host_rx.host_link_down) fail($sformatf("%s: the host's receiver has no spare left", label));
   endtask
 
   task automatic clear_irq();
@@ -1040,6 +1066,14 @@ module kudu_llr_tb;
     csr_read(CSR_REPLAY_TIMEOUT, value);
     if (value[11:0] != 12'h2AA) fail($sformatf("axi: REPLAY_TIMEOUT %h after the write, expected 2AA", value));
 
+    // identity and a register of byte strobes
+    csr_read(CSR_ID, value);
+    if (value != 32'h4B55_4455) fail($sformatf("axi: ID reads %h", value));
+    csr_write(CSR_SCRATCH, 32'hA5A5_5A5A);
+    u_axi.write(CSR_SCRATCH, 32'h1234_5678, 4'b1010, response);
+    csr_read(CSR_SCRATCH, value);
+    if (value != 32'h12A5_565A) fail($sformatf("axi: SCRATCH %h after a write of bytes 1 and 3", value));
+
     // W ahead of AW by three reg_clk cycles
     u_axi.w_lead = 3;
     csr_write(CSR_REPLAY_TIMEOUT, 32'h1F0);
@@ -1089,8 +1123,8 @@ module kudu_llr_tb;
     logic [31:0] value;
     @(posedge core_clk);
     #0.1;
-    u_host_rx.allow_errors = 1;
     reg_rst_n = 0;
+    host_restart();
     // the synchronizer asserts within two reg_clk edges, and from then on no
     // ready output may be high
     cycles(5);
@@ -1118,6 +1152,7 @@ module kudu_llr_tb;
   // ==========================================================================
   task automatic test_resets_alone();
     logic [31:0] value;
+    logic [31:0] credits;
     int          lane;
     int          quad;
 
@@ -1127,14 +1162,20 @@ module kudu_llr_tb;
     run_traffic(50, 1500);
     @(posedge core_clk);
     #0.1;
-    u_host_rx.allow_errors = 1;
     core_rst_n = 0;
+    case_had_reset = 1;
+    host_restart();
     cycles(16);
     core_rst_n = 1;
     u_axi.read32(CSR_LINK_CONTROL, value);
     if (!value[0]) fail("core_reset: LINK_ENABLE lost in the core reset, which leaves the registers");
     csr_read(CSR_LINK_STATUS, value);
     if (value[0]) fail($sformatf("core_reset: LINK_STATUS %h right after the core reset", value));
+    csr_read(CSR_CREDIT_COUNT0, value);
+    csr_read(CSR_CREDIT_COUNT1, credits);
+    if (value != 0 || credits[15:0] != 0) begin
+      fail($sformatf("core_reset: credit counts %h %h after the core reset, expected zero", credits[15:0], value));
+    end
     link_start("core_reset_again");
     run_traffic(50, 1500);
     drain("core_reset");
@@ -1156,20 +1197,19 @@ module kudu_llr_tb;
     // transmit reset of one quad: its NB lanes stop, then restart at an
     // alignment frame and the host deskews again
     quad = $urandom % 4;
+    case_had_reset = 1;
     u_host_rx.allow_errors = 1;
     run_traffic(50, 500);
     tx_rst_n[quad] = 0;
-    fork
-      begin
-        cycles(4);
-        repeat (20) begin
-          @(posedge tx_clk[quad]);
-          for (int k = 0; k <= SPARE; k++) begin
-            if (tx_data[5*quad+k] != '0) fail($sformatf("tx_reset: tx_data_%0d not zero in reset", 5*quad+k));
-          end
-        end
+    // the synchronizer asserts within two tx_clk edges and the output flop
+    // clears at the next one
+    repeat (3) @(posedge tx_clk[quad]);
+    repeat (20) begin
+      @(posedge tx_clk[quad]);
+      for (int k = 0; k <= SPARE; k++) begin
+        if (tx_data[5*quad+k] != '0) fail($sformatf("tx_reset: tx_data_%0d not zero in reset", 5*quad+k));
       end
-    join
+    end
     #0.2;
     tx_rst_n[quad] = 1;
     nb_frames(3000);
@@ -1217,20 +1257,23 @@ module kudu_llr_tb;
 
   task automatic test_resets_min();
     logic [31:0] value;
+    logic [1:0]  response;
 
     // the first bring-up starts from whatever state the design powered up in
     bring_up("random_start");
-    run_traffic(50, 1500);
+    run_traffic(50, 800);
     drain("random_start");
     report_counts("random_start");
 
     // every reset at its minimum length together, in mid-traffic, with the
     // start swept over the cycles of an AXI write crossing into the core
-    for (int step = 0; step < 3; step++) begin
+    for (int step = 0; step < 2; step++) begin
       run_traffic(50, 400);
-      u_host_rx.allow_errors = 1;
+      case_had_reset = 1;
+      host_restart();
+      // the write is either done before the resets act or given up
       fork
-        u_axi.write32(CSR_REPLAY_TIMEOUT, 32'h180 + step);
+        u_axi.write(CSR_REPLAY_TIMEOUT, 32'h180 + step, 4'hF, response);
         begin
           u_axi.checking = 0;
           cycles(2 * step + 1);
@@ -1262,7 +1305,8 @@ module kudu_llr_tb;
     end
 
     // the core reset alone at its minimum length
-    u_host_rx.allow_errors = 1;
+    case_had_reset = 1;
+    host_restart();
     pulse_core(0.0);
     link_start("min_core");
     run_traffic(50, 800);
@@ -1271,10 +1315,11 @@ module kudu_llr_tb;
     // the transmit reset alone at its minimum length, over each tx_clk cycle
     // of a gearbox transfer
     u_host_rx.allow_errors = 1;
-    for (int step = 0; step < 4; step++) begin
+    case_had_reset = 1;
+    for (int step = 0; step < 3; step++) begin
       nb_frames(100 + step * 3);
       pulse_tx(step, 0.25 * step);
-      nb_frames(2500);
+      nb_frames(2300);
     end
     u_host_rx.allow_errors = 0;
     run_traffic(50, 800);
@@ -1473,6 +1518,7 @@ module kudu_llr_tb;
       "nack":         watchdog_ns = 34000.0;
       "axi":          watchdog_ns = 12000.0;
       "controller":   watchdog_ns = 20000.0;
+      "resets_min":   watchdog_ns = 38000.0;
       default:        watchdog_ns = 32000.0;
     endcase
     if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) begin

@@ -37,10 +37,10 @@ module kudu_tb_axi_master (
   int      w_lead        = 0;
   int      timeout_ticks = 2000;
 
-  longint  ticks = 0;
-  longint  phase_errors = 0;
+  longint  ticks         = 0;
+  longint  phase_errors  = 0;
   longint  output_errors = 0;
-  bit      checking = 0;
+  bit      checking      = 0;
 
   initial begin
     awvalid = 0;
@@ -60,11 +60,27 @@ module kudu_tb_axi_master (
   // reg_phase is high in the core cycle that ends at a rising reg_clk edge, so
   // a core edge with reg_phase high is a register clock edge. Values read in
   // the task right after the edge are those sampled by the block.
+  // A reset of either side ends a transfer in flight without a response,
+  // so the engines give it up (response 2'b11) and count it.
   task automatic edge_tick();
     do begin
       @(posedge core_clk);
-    end while (!reg_phase);
+    end while (!reg_phase && !in_reset);
     ticks++;
+  endtask
+
+  longint abandoned = 0;
+
+  task automatic abandon(output logic [1:0] response);
+    @(negedge core_clk);
+    awvalid  = 0;
+    wvalid   = 0;
+    bready   = 0;
+    arvalid  = 0;
+    rready   = 0;
+    response = 2'b11;
+    abandoned++;
+    wait (!in_reset);
   endtask
 
   task automatic drive_point();
@@ -74,10 +90,10 @@ module kudu_tb_axi_master (
   // ==========================================================================
   // Phase and output timing checks
   // ==========================================================================
-  logic        phase_before = 0;
+  logic        phase_before   = 0;
   logic [71:0] outputs_before = 0;
-  logic [71:0] outputs_after = 0;
-  bit          phase_known = 0;
+  logic [71:0] outputs_after  = 0;
+  bit          phase_known    = 0;
 
   function automatic logic [71:0] outputs();
     return {awready, wready, bvalid, bresp, arready, rvalid, rdata, rresp, irq, 29'd0};
@@ -123,15 +139,15 @@ module kudu_tb_axi_master (
   // ==========================================================================
   // One engine per direction runs the handshakes, and the tasks that the
   // test calls only hand over a request. A write and a read can run at once.
-  bit          write_request = 0;
-  logic [11:0] write_address = 0;
-  logic [31:0] write_value = 0;
-  logic [3:0]  write_strobe = 0;
+  bit          write_request  = 0;
+  logic [11:0] write_address  = 0;
+  logic [31:0] write_value    = 0;
+  logic [3:0]  write_strobe   = 0;
   logic [1:0]  write_response = 0;
-  bit          read_request = 0;
-  logic [11:0] read_address = 0;
-  logic [31:0] read_value = 0;
-  logic [1:0]  read_response = 0;
+  bit          read_request   = 0;
+  logic [11:0] read_address   = 0;
+  logic [31:0] read_value     = 0;
+  logic [1:0]  read_response  = 0;
 
   task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                        output logic [1:0] response);
@@ -185,6 +201,10 @@ module kudu_tb_axi_master (
     lead    = w_lead;
     waited  = 0;
     edge_tick();
+    if (in_reset) begin
+      abandon(response);
+      return;
+    end
     drive_point();
     wvalid = 1;
     wdata  = data;
@@ -195,6 +215,10 @@ module kudu_tb_axi_master (
     end
     while (!(aw_done && w_done)) begin
       edge_tick();
+      if (in_reset) begin
+        abandon(response);
+        return;
+      end
       if (awvalid && awready) aw_done = 1;
       if (wvalid && wready) w_done = 1;
       drive_point();
@@ -229,6 +253,10 @@ module kudu_tb_axi_master (
     seen   = 0;
     forever begin
       edge_tick();
+      if (in_reset) begin
+        abandon(response);
+        return;
+      end
       if (bvalid && seen && bresp != first) begin
         kudu_llr_tb.fail("AXI bresp changed while bvalid waited");
       end
@@ -268,11 +296,19 @@ module kudu_tb_axi_master (
     logic [33:0] first;
     waited = 0;
     edge_tick();
+    if (in_reset) begin
+      abandon(response);
+      return;
+    end
     drive_point();
     arvalid = 1;
     araddr  = address;
     forever begin
       edge_tick();
+      if (in_reset) begin
+        abandon(response);
+        return;
+      end
       if (arvalid && arready) begin
         drive_point();
         arvalid = 0;
@@ -293,6 +329,10 @@ module kudu_tb_axi_master (
     waited = 0;
     forever begin
       edge_tick();
+      if (in_reset) begin
+        abandon(response);
+        return;
+      end
       if (seen && !rvalid) begin
         kudu_llr_tb.fail("AXI rvalid dropped before rready");
       end

@@ -35,7 +35,7 @@ module kudu_tb_controller #(
   int          wdata_ready_percent = 100;
   int          latency_min         = 16;
   int          latency_spread      = 8;
-  bit          return_in_reset = 0;
+  bit          return_in_reset     = 0;
 
   // ==========================================================================
   // State
@@ -48,32 +48,32 @@ module kudu_tb_controller #(
 
   // a ring of reads in issue order (at most 32 may be in flight)
   read_t       reads [64];
-  int          read_head = 0;
+  int          read_head  = 0;
   int          read_count = 0;
   bit          tag_busy [32];
-  int          in_flight = 0;
-  int          max_in_flight = 0;
-  int          beat = 0;
-  longint      cycle = 0;
-  longint      beats_returned = 0;
-  longint      beats_written = 0;
-  longint      commands_taken = 0;
+  int          in_flight          = 0;
+  int          max_in_flight      = 0;
+  int          beat               = 0;
+  longint      cycle              = 0;
+  longint      beats_returned     = 0;
+  longint      beats_written      = 0;
+  longint      commands_taken     = 0;
   longint      wdata_stall_cycles = 0;
 
   // values registered at the edge and driven a little after it
-  logic        cmd_ready_next = 0;
+  logic        cmd_ready_next   = 0;
   logic        wdata_ready_next = 0;
   logic        rdata_valid_next = 0;
-  logic [63:0] rdata_data_next = 0;
-  logic [4:0]  rdata_tag_next = 0;
-  logic        rdata_last_next = 0;
-  logic        rdata_uerr_next = 0;
+  logic [63:0] rdata_data_next  = 0;
+  logic [4:0]  rdata_tag_next   = 0;
+  logic        rdata_last_next  = 0;
+  logic        rdata_uerr_next  = 0;
 
   // hold checks of the valid/ready channels
-  logic        cmd_held = 0;
-  logic [39:0] cmd_seen = 0;
-  logic        wdata_held = 0;
-  logic [64:0] wdata_seen = 0;
+  logic        cmd_held     = 0;
+  logic [39:0] cmd_seen     = 0;
+  logic        wdata_held   = 0;
+  logic [64:0] wdata_seen   = 0;
   int          reset_cycles = 0;
 
   // inputs of the block change half a core clock after the edge

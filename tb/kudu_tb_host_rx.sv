@@ -27,13 +27,12 @@ module kudu_tb_host_rx
   // ==========================================================================
   // Settings written by the test
   // ==========================================================================
-  bit          receiving = 0;
-  realtime     timeout_ns        = 700.0;
-  int          drop_next         = 0;
-  int          drop_seq_left     = 0;
+  bit          receiving      = 0;
+  realtime     timeout_ns     = 700.0;
+  int          drop_next      = 0;
+  int          drop_seq_left  = 0;
   logic [7:0]  drop_seq_value = 0;
   int          fault [20];
-  bit          expect_link_down = 0;
   bit          allow_errors = 0;
 
   // ==========================================================================
@@ -91,20 +90,20 @@ module kudu_tb_host_rx
   // Receiver state
   // ==========================================================================
   rx_rule_t    rule;
-  bit          hunting = 0;
+  bit          hunting   = 0;
   longint      row_index = 0;
   logic [22:0] scrambler = 0;
-  logic [19:0] gather = 0;
+  logic [19:0] gather    = 0;
   logic [2:0]  rx_map      [4];
   int          misses      [20];
   int          hunt_dropped[20];
-  logic [19:0] notices = 0;
+  logic [19:0] notices        = 0;
   logic [19:0] control_failed = 0;
-  logic [11:0] peer_map = 0;
-  bit          control_seen = 0;
-  realtime     request_time = 0;
-  int          relocks = 0;
-  bit          lock_verified = 0;
+  logic [11:0] peer_map       = 0;
+  bit          control_seen   = 0;
+  realtime     request_time   = 0;
+  int          relocks        = 0;
+  bit          lock_verified  = 0;
 
   // lane sparing of the host's receive side
   int          waiting     [4];
@@ -112,34 +111,32 @@ module kudu_tb_host_rx
   bit          host_link_down = 0;
 
   // counts
-  longint      frames_seen = 0;
-  longint      alignment_rows = 0;
-  longint      crc_errors = 0;
+  longint      frames_seen      = 0;
+  longint      alignment_rows   = 0;
+  longint      crc_errors       = 0;
   longint      dropped_injected = 0;
-  longint      accepted = 0;
-  longint      behind = 0;
-  longint      ahead = 0;
-  longint      timeouts = 0;
-  longint      read_beats = 0;
-  longint      poisoned_frames = 0;
-  longint      lane_drops = 0;
-  longint      control_frames = 0;
-  longint      marker_errors = 0;
+  longint      accepted         = 0;
+  longint      behind           = 0;
+  longint      ahead            = 0;
+  longint      timeouts         = 0;
+  longint      read_beats       = 0;
+  longint      poisoned_frames  = 0;
+  longint      lane_drops       = 0;
+  longint      control_frames   = 0;
+  longint      marker_errors    = 0;
 
   // measurement window
   longint      window_first      = -1;
   longint      window_last       = -1;
   realtime     window_first_time = 0;
-  realtime     window_last_time = 0;
+  realtime     window_last_time  = 0;
   longint      window_read_beats = 0;
-  longint      window_errors = 0;
+  longint      window_errors     = 0;
 
   // replay timing: time the first replayed frame of each request arrived
-  bit          replay_watch = 0;
+  bit          replay_watch     = 0;
   logic [7:0]  replay_watch_seq = 0;
   realtime     replay_arrival    [$];
-  logic [2:0]  last_peer_retry = 0;
-  int          replays_seen = 0;
 
   assign host_ack       = rule.expected;
   assign host_retry     = rule.count;
@@ -272,11 +269,19 @@ module kudu_tb_host_rx
   // ==========================================================================
   // Rows
   // ==========================================================================
+  function automatic bit all_markers(input logic [19:0][15:0] slices);
+    for (int l = 0; l < LANES; l++) begin
+      if (gather[l] && !marker_fits(l / 5, l % 5, slices[l])) begin
+        return 0;
+      end
+    end
+    return gather != '0;
+  endfunction
+
   function automatic void alignment_row(input logic [19:0][15:0] slices);
     logic [15:0] value;
     int          q;
     int          k;
-    int          good_lanes;
     int          missing;
     int          quad_missing;
     missing    = 0;
@@ -319,7 +324,6 @@ module kudu_tb_host_rx
         end
         continue;
       end
-      good_lanes++;
       misses[l] = 0;
       notices[l] = value[5];
       if (k == SPARE) begin
@@ -419,9 +423,6 @@ module kudu_tb_host_rx
       if (kind == TYPE_IDLE && payload != '0) begin
         report("NB idle frame with nonzero payload");
       end
-      if (peer_retry != last_peer_retry) begin
-        last_peer_retry = peer_retry;
-      end
     end
 
     was_requesting = rule.requesting;
@@ -497,8 +498,12 @@ module kudu_tb_host_rx
           end
         end
       end
-      if ($test$plusargs("trace_rows") && $realtime > 2600 && $realtime < 2800)
-        $display("TRACE %0.1f row %0d: %h %h %h %h %h | %h %h %h %h | %h", $realtime, row_index, slices[0], slices[1], slices[2], slices[3], slices[4], slices[5], slices[10], slices[15], slices[19], crc_good(unstripe_frame(slices, '0, scrambler)));
+      // A marker row where none is due means the block restarted its
+      // stream (link enable or reset), and the row count starts again there.
+      if (row_index % ALIGN_INTERVAL != 0 && all_markers(slices)) begin
+        kudu_llr_tb.note($sformatf("host receiver found an alignment row at row %0d", row_index % ALIGN_INTERVAL));
+        row_index = 0;
+      end
       if (row_index % ALIGN_INTERVAL == 0) begin
         alignment_row(slices);
         frames_seen++;

@@ -30,17 +30,17 @@ module kudu_tb_host_tx
   // ==========================================================================
   // Settings written by the test
   // ==========================================================================
-  bit          stream_on = 0;
-  bit          traffic_on = 0;
+  bit          stream_on         = 0;
+  bit          traffic_on        = 0;
   int          read_percent      = 50;
   logic [1:0]  channel_mask      = 2'b11;
-  bit          allow_sequenced = 0;
+  bit          allow_sequenced   = 0;
   int          prefill           = 0;
   int          corrupt_next      = 0;
   int          corrupt_seq_left  = 0;
   logic [7:0]  corrupt_seq_value = 0;
-  bit          hold_ack = 0;
-  logic [7:0]  held_ack = 0;
+  bit          hold_ack          = 0;
+  logic [7:0]  held_ack          = 0;
   int          reference_lane    = 0;
   int          slip       [20];
   int          skew_words [20];
@@ -58,15 +58,15 @@ module kudu_tb_host_tx
   tx_rule_t       rule;
   logic [2:0]     store_type    [256];
   logic [201:0]   store_payload [256];
-  bit             link_up = 0;
+  bit             link_up    = 0;
   longint         wire_index = 0;
-  logic [22:0]    scrambler = 0;
+  logic [22:0]    scrambler  = 0;
   logic [2:0]     map_in_force  [4];
   logic [2:0]     map_pending   [4];
-  bit             map_changed = 0;
-  logic [19:0]    notice_sent = 0;
-  int             since_control = 0;
-  logic [2:0]     retry_sent = 0;
+  bit             map_changed      = 0;
+  logic [19:0]    notice_sent      = 0;
+  int             since_control    = 0;
+  logic [2:0]     retry_sent       = 0;
   bit             retry_sent_valid = 0;
 
   // credits
@@ -88,37 +88,36 @@ module kudu_tb_host_tx
   // Rings rather than queues, because Verilator 5.046 mishandles queues
   // that are chosen at run time
   command_t       pending        [8];
-  int             pending_head = 0;
+  int             pending_head  = 0;
   int             pending_count = 0;
   int             write_serials  [2][16];
   int             write_beats    [2][16];
   int             write_head     [2];
   int             write_count    [2];
   bit             write_channel_turn = 0;
-  bit             channel_turn = 0;
-  int             write_serial = 0;
-  int             commands_made = 0;
+  bit             channel_turn       = 0;
+  int             write_serial       = 0;
 
   // counts for the figures and the checks
-  longint         frames_sent = 0;
-  longint         sequenced_sent = 0;
-  longint         replayed_sent = 0;
-  longint         corrupted_sent = 0;
+  longint         frames_sent      = 0;
+  longint         sequenced_sent   = 0;
+  longint         replayed_sent    = 0;
+  longint         corrupted_sent   = 0;
   longint         write_beats_sent = 0;
-  longint         reads_sent = 0;
-  longint         writes_sent = 0;
+  longint         reads_sent       = 0;
+  longint         writes_sent      = 0;
 
   // ==========================================================================
   // Measurement window and retry timing
   // ==========================================================================
-  longint         window_first     = -1;
-  longint         window_last      = -1;
-  realtime        window_first_time = 0;
-  realtime        window_last_time = 0;
+  longint         window_first       = -1;
+  longint         window_last        = -1;
+  realtime        window_first_time  = 0;
+  realtime        window_last_time   = 0;
   longint         window_write_beats = 0;
-  logic [7:0]     window_last_seq = 0;
-  bit             window_has_seq = 0;
-  logic [2:0]     window_peer_retry = 0;
+  logic [7:0]     window_last_seq    = 0;
+  bit             window_has_seq     = 0;
+  logic [2:0]     window_peer_retry  = 0;
   bit             window_retry_moved = 0;
 
   // wire index of the first frame that carried each new retry count
@@ -140,31 +139,30 @@ module kudu_tb_host_tx
   // ==========================================================================
   // Restart
   // ==========================================================================
-  function automatic void restart();
-    stream_on           = 0;
+  // The link layer starts again while the lane streams run on, as a host
+  // does when the block has lost its link state.
+  function automatic void restart_link();
     traffic_on          = 0;
     link_up             = 0;
     allow_sequenced     = 0;
     rule                = '{default: '0};
-    wire_index          = 0;
-    scrambler           = SCRAMBLER_SEED;
-    map_changed         = 0;
+    map_changed         = 1;
     notice_sent         = '0;
     since_control       = 0;
     retry_sent_valid    = 0;
     controls_seen       = peer_controls;
-    pending_head  = 0;
-    pending_count = 0;
-    write_head    = '{0, 0};
-    write_count   = '{0, 0};
+    pending_head        = 0;
+    pending_count       = 0;
+    write_head          = '{0, 0};
+    write_count         = '{0, 0};
     corrupt_next        = 0;
     corrupt_seq_left    = 0;
     hold_ack            = 0;
     window_first        = -1;
     window_last         = -1;
+    retry_frame_pending = -1;
     retry_frame.delete();
     retry_frame_time.delete();
-    retry_frame_pending = -1;
     for (int q = 0; q < QUADS; q++) begin
       map_in_force[q] = 3'b000;
       map_pending[q]  = 3'b000;
@@ -178,6 +176,13 @@ module kudu_tb_host_tx
     credit[3] = CREDIT_WRITE;
     credit[4] = CREDIT_READ;
     credit[5] = CREDIT_READ;
+  endfunction
+
+  function automatic void restart();
+    restart_link();
+    stream_on  = 0;
+    wire_index = 0;
+    scrambler  = SCRAMBLER_SEED;
     for (int l = 0; l < LANES; l++) begin
       ring_head[l]  = 0;
       ring_count[l] = 0;
@@ -203,8 +208,10 @@ module kudu_tb_host_tx
   endfunction
 
   function automatic void start_stream();
-    stream_on = 1;
-    prefill   = 4;
+    if (!stream_on) begin
+      stream_on = 1;
+      prefill   = 4;
+    end
   endfunction
 
   initial begin
@@ -308,7 +315,6 @@ module kudu_tb_host_tx
     credit[CR_COMMAND + channel]--;
     pending[(pending_head + pending_count) % 8] = command;
     pending_count++;
-    commands_made++;
     return 1;
   endfunction
 

@@ -11,6 +11,10 @@ module kudu_tb_scoreboard
   int seed      = 1;
   int uerr_rate = 0;
 
+  // Set while the host restarts its link: transfers that the block had in
+  // flight before a reset are not checked.
+  bit ignore    = 0;
+
   typedef struct packed {
     logic        write;
     logic [33:0] address;
@@ -52,16 +56,16 @@ module kudu_tb_scoreboard
   realtime     credit_ring  [2][64];
   int          credit_head  [2];
   int          credit_count [2];
-  realtime     credit_loop_sum   = 0;
-  longint      credit_loops      = 0;
+  realtime     credit_loop_sum = 0;
+  longint      credit_loops    = 0;
 
-  longint      commands_checked  = 0;
-  longint      writes_done       = 0;
-  longint      write_beats_done  = 0;
-  longint      reads_done        = 0;
-  longint      read_beats_done   = 0;
-  longint      poison_expected   = 0;
-  longint      poison_seen       = 0;
+  longint      commands_checked = 0;
+  longint      writes_done      = 0;
+  longint      write_beats_done = 0;
+  longint      reads_done       = 0;
+  longint      read_beats_done  = 0;
+  longint      poison_expected  = 0;
+  longint      poison_seen      = 0;
 
   function automatic void clear();
     for (int c = 0; c < 2; c++) begin
@@ -157,6 +161,9 @@ module kudu_tb_scoreboard
 
   function automatic void mc_command(input bit channel, input bit write, input logic [33:0] address);
     command_t expected;
+    if (ignore) begin
+      return;
+    end
     if (command_count[channel] == 0) begin
       kudu_llr_tb.fail($sformatf("mc%0d command (write %0d, address %h) that the host never sent",
                                  channel, write, address));
@@ -174,6 +181,9 @@ module kudu_tb_scoreboard
 
   function automatic void mc_write_beat(input bit channel, input logic [63:0] data, input bit last);
     logic [64:0] expected;
+    if (ignore) begin
+      return;
+    end
     if (beat_count[channel] == 0) begin
       kudu_llr_tb.fail($sformatf("mc%0d write beat %h that the host never sent", channel, data));
       return;
@@ -213,6 +223,9 @@ module kudu_tb_scoreboard
     read_t read;
     int    expected_count;
     bit    expected_poison;
+    if (ignore) begin
+      return;
+    end
     read = reads[tag];
     if (!read.valid) begin
       kudu_llr_tb.fail($sformatf("NB read data for host tag %0d, which has no read", tag));

@@ -114,6 +114,71 @@ module kudu_tb_vectors
     end
   endtask
 
+  // ==========================================================================
+  // Go-back-N rules of the host against the reference scenarios
+  // ==========================================================================
+  // The files give events one per line. A lane rollback is not an event of
+  // its own, so it is applied where the reference drops frames for a lane
+  // (receiver) or starts a replay that no count change explains (sender).
+  task automatic check_retry_rx(input string name);
+    logic [31:0] items [1024];
+    rx_rule_t    rule;
+    int          action;
+    logic [3:0]  kind;
+    for (int i = 0; i < 1024; i++) items[i] = '1;
+    $readmemh({"tests/cases/retry_rx_", name, ".hex"}, items);
+    rule = '{default: '0};
+    for (int i = 0; i < 1024 && items[i] != '1; i++) begin
+      kind           = items[i][31:28];
+      rule.lane_hold = items[i][19:16] == 4'(RX_DROP_LANE);
+      case (kind)
+        4'd0:    action = rx_rule_receive(rule, TYPE_RDATA, items[i][27:20], 1);
+        4'd1:    action = rx_rule_receive(rule, TYPE_RDATA, items[i][27:20], 0);
+        4'd2:    action = rx_rule_receive(rule, TYPE_IDLE, items[i][27:20], 1);
+        default: action = rx_rule_timeout(rule) ? RX_TIMEOUT : RX_UNSEQUENCED;
+      endcase
+      expect_equal($sformatf("retry_rx_%s event %0d", name, i),
+                   256'({4'(action), rule.expected, 1'b0, rule.count, 3'b0, rule.requesting}),
+                   256'({items[i][19:16], items[i][15:8], items[i][7:4], items[i][3:0]}));
+    end
+  endtask
+
+  task automatic check_retry_tx(input string name);
+    logic [31:0] items [1024];
+    tx_rule_t    rule;
+    int          sent;
+    logic [7:0]  seq;
+    for (int i = 0; i < 1024; i++) items[i] = '1;
+    $readmemh({"tests/cases/retry_tx_", name, ".hex"}, items);
+    rule = '{default: '0};
+    for (int i = 0; i < 1024 && items[i] != '1; i++) begin
+      if (items[i][31:28] == 4'd4) begin
+        tx_rule_peer(rule, items[i][27:20], items[i][18:16]);
+        expect_equal($sformatf("retry_tx_%s event %0d", name, i), 256'({rule.oldest, rule.next}),
+                     256'(items[i][15:0]));
+      end else begin
+        if (items[i][19:16] == 4'(TX_REPLAY) && !rule.replaying) begin
+          tx_rule_rollback(rule);
+        end
+        sent = tx_rule_send(rule, items[i][19:16] == 4'(TX_NEW), seq);
+        expect_equal($sformatf("retry_tx_%s event %0d", name, i), 256'({4'(sent), seq, rule.oldest, rule.next}),
+                     256'({items[i][19:16], items[i][27:20], items[i][15:0]}));
+      end
+    end
+  endtask
+
+  function automatic string scenario(input int index);
+    case (index)
+      0:       return "single";
+      1:       return "burst";
+      2:       return "timeout";
+      3:       return "stale";
+      4:       return "lost_return";
+      5:       return "wrap";
+      default: return "rollback";
+    endcase
+  endfunction
+
   task automatic check_all();
     logic [3:0][2:0] spare_map;
     checked = 0;
@@ -125,6 +190,10 @@ module kudu_tb_vectors
     for (int c = 0; c < 2; c++) begin
       check_lanes(c == 0 ? "lane_startup" : "lane_spare_boundary", c == 0 ? 0 : 1016,
                   c == 0 ? '0 : spare_map, c == 0 ? '0 : 20'h0_4008);
+    end
+    for (int c = 0; c < 7; c++) begin
+      check_retry_rx(scenario(c));
+      check_retry_tx(scenario(c));
     end
     kudu_llr_tb.note($sformatf("vectors: %0d items checked, %0d wrong", checked, failed));
   endtask

@@ -26,10 +26,10 @@ the runs named in runs/runs.rst on the same RTL (unchanged since commit
 |---|---|---|---|
 | SB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload` |
 | NB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload` |
-| Largest nack-to-replay loop | <= 12 cycles | 11 | bench `test=nack` |
+| Largest nack-to-replay loop | <= 12 cycles | 10 | bench `test=nack` |
 | NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload` |
-| SB write beats per cycle (own goal) | >= 0.9 | 0.472 (missed) | bench `test=workload` |
-| Bench runs passing | 10 of 10 | 7 of 10 | `signoff run --only lock,design,bench` |
+| SB write beats per cycle (own goal) | >= 0.9 | 0.471 (missed) | bench `test=workload` |
+| Bench runs passing | 10 of 10 | 8 of 10 | `signoff run --only lock,design,bench` |
 | Quad setup slack, slow corner, placed | >= -47 ps (5% of the period) | +98.4 ps | `quad_place (4)` in runs/runs.rst |
 | Top setup slack, slow corner, placed | >= -47 ps | -6.5 ps (one endpoint) | `top_place (4)` in runs/runs.rst |
 | Quad cells at first synthesis, ELASTIC_DEPTH 10 | nearest 24,000 | 24,560 | runs/elastic_depth.rst |
@@ -50,12 +50,13 @@ Closed:
   (runs/flow_gate.rst, runs/quad_place.rst).
 
 Open (each miss also stands in `tb/pending` or `signoff/pending`):
-- Three testbench runs fail and are listed with their symptoms in
-  `signoff/pending`: the SB CRC error counter against the host's count of
-  corrupted frames (`errors`), and the receive aligners keeping their old
-  marker phase after a core reset alone, so that every lane later fails
-  (`resets_alone`, `resets_min`).
-- The SB write rate of the workload (0.472 beats per cycle) misses the
+- Two testbench runs fail and are listed with their symptoms in
+  `signoff/pending`: after a short rx_rst_n pulse on one SB lane no SB frame
+  is acknowledged again, after a core reset alone the receive aligners keep
+  their old marker phase (`resets_alone`), and after a short core reset with
+  an immediate link enable one quad's NB lanes stand out of step
+  (`resets_min`). The runs use one seed each.
+- The SB write rate of the workload (0.471 beats per cycle) misses the
   project's goal of 0.9: the bench measured a write credit loop of 133
   cycles, and 4 write credits of 8 beats per channel cannot cover it.
 - Mutants and coverage do not run in CI yet, because the bench does not pass.
