@@ -151,6 +151,10 @@ module rx_lane
 
   // After a lock loss the lane keeps writing at the old offset while it hunts,
   // so the core side sees marker errors rather than a silent lane.
+  // A core reset leaves the lock alone, because a hunt in mid-stream can
+  // take a marker-like pattern of constant traffic. The host may restart its
+  // lanes in a new word phase instead, so after one missed marker the next
+  // match at the locked offset moves the check to that word.
   always_ff @(posedge rx_clk) begin
     if (!rx_reset_n) begin
       align_state   <= HUNT;
@@ -202,6 +206,9 @@ module rx_lane
             end else begin
               marker_missed <= 1'b1;
             end
+          end else if (marker_missed && hit_q[lock_offset]) begin
+            marker_missed <= 1'b0;
+            word_count    <= 9'd1;
           end
         end
       endcase

@@ -25,7 +25,14 @@ module deskew_ctrl (
   // new hunt starts waits that long.
   localparam logic [1:0] SETTLE = 2'd3;
 
+  // Rows held back this long before a lane leaves can have overrun the
+  // other lanes, so the leave then starts a new hunt. In running traffic a
+  // row is never held for more than one cycle in a row.
+  localparam logic [2:0] HOLD_LIMIT = 3'd4;
+
   logic [19:0] gather_lanes;
+  logic [19:0] failed_held;
+  logic [19:0] lanes_out;
   logic [19:0] active;
   logic        regather;
   logic        any_active;
@@ -34,6 +41,24 @@ module deskew_ctrl (
   logic        locked;
   logic [1:0]  settle;
   logic        start;
+  logic [2:0]  hold_count;
+  logic        hunt;
+
+  // ------------------------------------------------------------------------
+  // Lanes out of the gather
+  // ------------------------------------------------------------------------
+  // Once the first hunt is done, a failed lane stays out until the link is
+  // disabled. A lane that rejoined would start a new hunt, and the SB frames
+  // lost in it would go unnoticed if only idle frames followed them.
+  assign lanes_out = lane_failed | failed_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      failed_held <= '0;
+    end else if (deskewed) begin
+      failed_held <= lanes_out;
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Gather status
@@ -41,16 +66,29 @@ module deskew_ctrl (
   // A lane that fails leaves the decision at once, one cycle before its
   // gather bit drops at the quad.
   assign gather_lanes = gather;
-  assign active       = gather_lanes & ~lane_failed;
+  assign active       = gather_lanes & ~lanes_out;
   assign any_active   = |active;
   assign all_ready    = &(lane_ready | ~active);
   assign all_marker   = &(lane_marker | ~active);
   assign start        = ~locked & (settle == 2'd0) & any_active & all_ready & all_marker;
 
-  // A lane that leaves or rejoins the gather starts a new hunt. Without it
-  // the rows stop while a failing lane is found out, and the remaining lanes
-  // overrun their elastic buffers.
-  assign regather = gather_lanes != ~lane_failed;
+  // A change of the gather starts a new hunt, except when a lane leaves
+  // while rows run. The remaining lanes are still in step then, and a hunt
+  // would lose up to one alignment interval of SB frames, which the host
+  // does not replay after the failure of an idle spare. A lane whose clock
+  // stops holds the rows until the stall rule fails it, and the others
+  // overrun, so that leave is followed by a hunt. While rows run no lane
+  // can join, because failures are held from the first hunt on.
+  assign regather = gather_lanes != ~lanes_out;
+  assign hunt     = regather & (~locked | (hold_count == HOLD_LIMIT));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || !locked || all_ready) begin
+      hold_count <= 3'd0;
+    end else if (hold_count != HOLD_LIMIT) begin
+      hold_count <= hold_count + 3'd1;
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Hunt, then release
@@ -64,8 +102,8 @@ module deskew_ctrl (
       release_row <= '0;
       gather      <= '0;
     end else begin
-      gather <= ~lane_failed;
-      if (regather) begin
+      gather <= ~lanes_out;
+      if (hunt) begin
         locked      <= 1'b0;
         settle      <= SETTLE;
         deskew_hold <= '1;

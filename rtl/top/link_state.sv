@@ -39,6 +39,7 @@ module link_state (
 );
 
   logic [19:0]      sb_seen;
+  logic [19:0]      sb_held;
   logic [19:0]      notice_now;
   logic [19:0]      notice_last;
   logic [19:0]      nb_failed_new;
@@ -81,8 +82,19 @@ module link_state (
   // SB sparing
   // ------------------------------------------------------------------------
   // Lanes that report failed before the first deskew (PHY still in reset)
-  // only stay out of the gather until then.
-  assign sb_seen = sb_failed & {20{deskewed}};
+  // only stay out of the gather until then. From the first deskew on, a
+  // failure is held until the link is disabled, as in deskew_ctrl, so a lane
+  // that locks again after its receive reset stays failed while the spare
+  // carries it.
+  assign sb_seen = (sb_failed | sb_held) & {20{deskewed}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      sb_held <= '0;
+    end else begin
+      sb_held <= sb_seen;
+    end
+  end
 
   // SB frames stay dropped from the failure until the spare marker shows the
   // lane steered. The host then rolls back to the last ack.
