@@ -276,8 +276,8 @@ channel are listed below.
 =============  =======  ==================================================
 Credit         Count    Returned when
 =============  =======  ==================================================
-command        8        the command leaves its command buffer entry
-                        (CMD_DEPTH = 8) for the controller port stage
+command        10       the command leaves its command buffer entry
+                        (CMD_DEPTH = 10) for the controller port stage
 write          4        the last beat of the write leaves the write data
                         buffer (32 beats) for the controller port stage
 read           32       the last frame of the read is taken into an NB
@@ -340,9 +340,11 @@ slice, because an idle spare sends zero data and the first key after a reseed
 is 16'h0000. The lane takes the first match in time and locks when the marker
 is found again at that offset 512 words later, one alignment interval on.
 A locked lane checks its offset every 512 words and hunts again after two
-misses in a row, counting a lock loss. While it hunts after a
-loss it keeps writing at the old offset, so the core side sees marker errors
-rather than a silent lane. The elastic buffer takes words from the first lock
+misses in a row, counting a lock loss. After one miss, the next match at the
+locked offset moves the check to that word. A host that restarts its lanes
+in a new word phase, for example after a core reset of the block, therefore
+costs no lock. While a lane hunts after a loss it keeps writing at the old
+offset, so the core side sees marker errors rather than a silent lane. The elastic buffer takes words from the first lock
 on, and the core side reads them as 16-bit slices. Each buffer word carries a
 marker flag from the aligner's match at the locked offset, so the core side
 reads the flag instead of comparing slices.
@@ -376,22 +378,35 @@ gathered lane reports ready. The spare's marker also gives the SB steering
 (section 3.6). Each quad counts released rows modulo 1,024, row 0 being the
 alignment row, and checks the marker of every gathered lane there.
 
-The top starts a new hunt in any cycle in which the set of lanes that have
-not failed differs from the gather, so a lane that leaves or rejoins the
-gather restarts deskew. The gather takes the new set, the hold is raised at
-once, rows stop, and the first decision of the new hunt waits 3 cycles for
-the lane status to settle. Without the new hunt the rows would stop while a
-failing lane is found out, and the other lanes would overrun. The new hunt
-ends at the next alignment row that every gathered lane holds, so SB
-frames are lost for up to one alignment interval and are then recovered by
-the retry rules. The link stays up during a new hunt.
+The gather holds the lanes that are not out. Until the first hunt after
+LINK_ENABLE is done, a lane is out while it reports failed. From then on a
+lane that has failed stays out until LINK_ENABLE is cleared (section 3.7),
+so while rows are released the gather can only lose lanes. A lane that
+leaves while rows run is dropped from the gather, and the rows go on, since
+the other lanes are still in step. A lane that fails by a PHY reset, the
+marker rule or LANE_DISABLE never holds the rows for more than one cycle.
+A lane whose recovered clock stops holds the rows until the stall rule fails
+it, and the other lanes overrun in that time. When the rows have been held
+for HOLD_LIMIT (4) cycles in a row before a lane leaves, the top therefore
+starts a new hunt. In running traffic a row is never held for more than one
+cycle in a row, so the limit is only reached by a stalled lane. A change of
+the gather before the first hunt is done also starts a new hunt.
+
+In a new hunt the gather takes the new set, the hold is raised at once, rows
+stop, and the first decision waits 3 cycles for the lane status to settle.
+The hunt ends at the next alignment row that every gathered lane holds, so
+SB frames are lost for up to one alignment interval. After a data lane
+failure the host rolls back (section 3.6). After the failure of an idle
+spare by the stall rule, the lost frames are recovered by the retry rules
+only when a sequenced frame follows them, because idle frames carry no
+checked sequence number. The link stays up during a new hunt.
 
 Once rows have been released after the core reset, a lane whose aligner is
 not locked counts as failed, both after its receive reset and during a
-relock. It rejoins the gather, with a new hunt, once it has locked, and a
-lane that never locks stays out. Without this rule a gathered lane without
-markers would hold the hunt for ever, because a hunt ends only when every
-gathered lane shows its marker. A lane that loses its lock by two missed
+relock. Before the first hunt after LINK_ENABLE is done it joins the gather
+once it has locked, and a lane that never locks stays out. Without this rule
+a gathered lane without markers would hold the hunt for ever, because a hunt
+ends only when every gathered lane shows its marker. A lane that loses its lock by two missed
 markers, and not by a relock, is also failed by the marker rule of section
 3.7 and stays out. At bring-up the rule is off, so the first hunt waits for
 every lane. It stays on when the link is disabled and enabled again, until
@@ -458,14 +473,22 @@ A receive lane has failed when any of the following holds:
 * its aligner is not locked, once rows have been released after the core
   reset (section 3.5).
 
-A failed lane leaves the deskew gather at once and starts a new deskew hunt
-(section 3.5). A lane whose failure ends (its receive reset has ended and it
-has locked, or its disable bit is cleared) rejoins the gather with another new
-hunt. A lane whose recovered clock stops holds up the rows until the stall
-rule fails it, STALL_LIMIT cycles later, and the other lanes' buffers overrun
+A failed lane leaves the deskew gather at once, with a new deskew hunt only
+after a stall of the rows (section 3.5). A failure that ends before the
+first hunt after LINK_ENABLE is done lets the lane join that hunt. From then
+on the failure is held, in the gather, in SB_LANE_FAILED and in the notices,
+until LINK_ENABLE is cleared. This holds also when the receive reset has
+ended and the lane has locked again, or when its disable bit is cleared. A
+lane that rejoined would need a new hunt in running traffic, and the SB
+frames lost in it would go unnoticed when only idle frames followed them,
+because the host's credits would then be tied up in frames that the block
+never received.
+
+A lane whose recovered clock stops holds up the rows until the stall rule
+fails it, STALL_LIMIT cycles later, and the other lanes' buffers overrun
 during that wait. Their lost words do not matter, because the new hunt that
-follows the failure discards up to the next marker, and the SB frames of that
-time are recovered by the retry rules.
+follows the failure discards up to the next marker, and the SB frames of
+that time are recovered by the retry rules.
 
 The outcome of a failure depends on the lane, as listed below.
 
@@ -500,8 +523,8 @@ bit of that physical lane. The receiver takes the notices of every lane with
 a valid marker at each alignment row. The control frame is the usual
 path. The marker path covers simultaneous failures in both directions, when a
 bad SB lane corrupts the host's control frames and a bad NB lane corrupts the
-block's at the same time. A notice stays set as long as the lane stays
-failed.
+block's at the same time. A notice of the block stays set as long as the
+lane stays failed, which is until LINK_ENABLE is cleared (section 3.7).
 
 ==========
 4. Units
@@ -525,10 +548,12 @@ tx_steer       quad   core_clk              NB slice intake, spare steering
 quad_ctrl      quad   core_clk              Lane status, counters,
                                             configuration
 clock_reset    top    all                   Register clock divider with test
-                                            bypass, reset synchronizers,
-                                            core reset pipeline to the quads
-csr            top    reg_clk               AXI4-Lite slave, registers,
-                                            interrupt, reg_phase
+                                            bypass, reg_phase, reset
+                                            synchronizers, core reset
+                                            pipeline to the quads
+csr            top    reg_clk, core_clk     AXI4-Lite slave, registers,
+                                            interrupt, event transfer from
+                                            the core domain
 deskew_ctrl    top    core_clk              Gather of 20 lanes, release of
                                             rows to all quads in one cycle
 sb_frame       top    core_clk              Frame assembly, alignment
@@ -537,7 +562,7 @@ sb_frame       top    core_clk              Frame assembly, alignment
                                             link state from control frames
 sb_decode      top    core_clk              Commands and write data to mc0 and
                                             mc1, command and write buffers,
-                                            credits
+                                            port and skid registers, credits
 read_tracker   top    core_clk              64 flop entries, at most 32 per
                                             channel, host tag, order of return
 read_buffer    top    core_clk              Bypass flop queue and one 256x64
@@ -550,15 +575,17 @@ nb_crc         top    core_clk              Ack insertion and CRC completion
 link_state     top    core_clk              Sparing decisions, notices, link
                                             up and down, lane failure count
 replay_meter   top    core_clk              Nack-to-replay loop measurement
-                                            for REPLAY_LOOP_MAX
+                                            for REPLAY_LOOP_MAX, replay count
 =============  =====  ====================  ==================================
 
-The CRC trees of sb_frame, nb_frame and nb_crc are built as a matrix, each
-CRC bit the XOR of the field bits whose single-bit CRC sets it, which gives a
-balanced tree instead of the 70-gate chain of a bit-serial loop. Module
-``kudu_link`` groups deskew_ctrl, sb_frame, nb_frame, retry_store, nb_crc,
-link_state and replay_meter with the retry banks, and the top ``kudu_llr``
-joins it to the other top units and the four quads.
+The CRC trees of sb_frame, nb_frame and nb_crc are built as a matrix, each CRC
+bit the XOR of the field bits whose single-bit CRC sets it, which gives a
+balanced tree instead of the 70-gate chain of a bit-serial loop. Each field's
+share of the CRC is one link_crc module, and the 16-bit counters of the link
+are link_counter modules. Module ``kudu_link`` groups deskew_ctrl, sb_frame,
+nb_frame, retry_store, nb_crc, link_state and replay_meter with the retry
+banks, and the top ``kudu_llr`` joins it to the other top units and the four
+quads.
 
 =============
 5. Pipeline
@@ -864,36 +891,45 @@ fullest quad sets the top's rate.
 7.4 Credit counts and the credit loop
 -------------------------------------
 
-Command credits equal CMD_DEPTH, 8 per channel. Read credits are 32 per
+Command credits equal CMD_DEPTH, 10 per channel. Read credits are 32 per
 channel, one per tracker entry that the channel may hold, so that at most 256
 beats of a channel are in flight, which is the size of its read buffer. Write
 credits are 4 per channel, one per 8-beat write that the 32-beat write data
 buffer holds.
 
-A credit is used again only after a credit loop, from its return in the block
-through a control frame to the host and back in the SB frames that use it.
-The loop of a command credit with a host that answers at once is listed
-below.
+A credit is used again only after a credit loop, from its use by the host
+through the SB frames, the block and a control frame back to the host. The
+loop of a command credit in the sustained workload of the testbench is listed
+below, as averages over about 6,700 commands.
 
 =================================================  ==============
 Step                                               Core cycles
 =================================================  ==============
-Credit counter and control frame registers         3
-Wait for the control frame (at least 7 frames      about 4
-since the last one)
-Select to gearbox write                            5
-Gearbox FIFO, 12 frames held, and output register  14
-Host receive and send (frames queued ahead)        about 9
-SB input, aligner, elastic buffer, deskew          about 13
-Stages 0 to 3, decode, command buffer to port      6
-Total                                              about 55
+Host send, frames queued ahead of the SB lanes     6.4
+SB input, aligner, elastic buffer, deskew and      22.1
+stages 0 to 3 up to the sb_decode inputs
+Command buffer to port register, credit count      2.2
+Wait for a control frame (at least 7 frames        3.4
+since the last one when only credits change)
+Select, stages 5 to 8, gearbox FIFO and output     13.1
+register up to the host's lanes
+Host receive, decode and next use                  3.8
+Total                                              51.0
 =================================================  ==============
 
-A write credit returns only when the write's eighth beat leaves the buffer,
-one beat per cycle behind the beats ahead of it, so its loop is about 8
-cycles longer, about 63 cycles. A read credit returns when the read's last
-frame is taken into an NB frame, after the controller's latency and the 24
-cycles that a read needs at one beat per cycle.
+The block's own share is about 41 cycles, and most of it lies in the SB
+receive path and the gearbox FIFO. The credit is counted in the cycle after
+the command is pushed to the port register, and the control frame compares
+and takes the counts without a staging register, so these two steps together
+add 3 to 4 cycles beyond the wait for the control frame.
+
+A write credit returns when the write's eighth beat leaves the write data
+buffer. Its data frames follow the command by about 3 cycles, and the last
+beat waits about 6.5 cycles behind the beats ahead of it, so the write credit
+loop is about 61 cycles when the host uses every write credit at once. A read
+credit returns when the read's last frame is taken into an NB frame, after
+the controller's latency and the 24 cycles that a read needs at one beat per
+cycle, which is more than 100 cycles.
 
 7.5 Write data buffer
 ---------------------
@@ -901,17 +937,19 @@ cycles that a read needs at one beat per cycle.
 The write data buffer holds 32 beats per channel in flops, four writes of 8
 beats. Write beats are written as they arrive and leave at up to one beat per
 cycle, so SB write data never wait on the controller and never back up into
-the link. A channel moves at most 32 beats per write credit loop, 0.51 beats
-per cycle at 63 cycles. Carrying a full beat per cycle would need a buffer of
-one loop, about 64 beats per channel.
+the link. A channel moves at most 32 beats per write credit loop, 0.52 beats
+per cycle at 61 cycles, and both channels together 1.04 beats per cycle. A
+64-beat buffer would double that bound at a cost of about 4,100 flops and
+their multiplexers. It is not used, because the command credits of section 7.6
+bind before the write credits do.
 
 7.6 Read and write beats per cycle
 ----------------------------------
 
 The rates that bound the payload are listed below for the sustained workload
-of the testbench. Its host picks a read or a write at even odds for each
-command, with the channels in turn, and sends the other kind when it holds no
-credit for the first. Every access is 8 beats.
+of the testbench. Its host picks a read nine times in ten for each command,
+with the channels in turn, and sends the other kind when it holds no credit
+for the first. Every access is 8 beats.
 
 ==================================================  ==========================
 Bound                                               Beats per core cycle
@@ -923,18 +961,17 @@ NB link, a read in 3 frames, less alignment and     2.19 read
 control frames (1 in 8)
 Controllers, one read beat and one write beat per   2.0 read and 2.0 write
 cycle on each channel
-Command credits, 16 commands per 55-cycle loop      2.33 read and write
+Command credits, 20 commands per 51-cycle loop      3.14 read and write
                                                     together
-Write credits, 8 writes per 63-cycle loop           1.02 write
+Write credits, 8 writes per 61-cycle loop           1.04 write
 Read credits, 64 reads per loop of over 100 cycles  more than 2.0 read
 ==================================================  ==========================
 
-The link and the controllers would carry about 2.0 beats per cycle each way,
-but the credits bound the workload well below that. The write credits bind
-first, so writes run at about 1.0 beat per cycle, and reads take the rest of
-the command credits, about 1.3. The goals below are the project's own. The
-write goal is 90% of the write credit bound, and the read goal lies below the
-share that the command credits leave to reads.
+The reads run at the controllers' 2.0 beats per cycle, and the command
+credits leave 3.14 - 2.0 = 1.14 beats per cycle to the writes. The write
+credits therefore bind the writes at 1.04 beats per cycle. The goals below
+are the project's own. The write goal is 87% of the write credit bound, and
+the read goal lies below the controllers' rate.
 
 ===========================  ============
 Figure                       Goal
@@ -942,6 +979,11 @@ Figure                       Goal
 nb_read_beats_per_cycle      at least 1.0
 sb_write_beats_per_cycle     at least 0.9
 ===========================  ============
+
+Reads at 2.0 and writes at 0.9 beats per cycle need 0.36 commands per cycle,
+which is 18.5 command credits at the 51-cycle loop. CMD_DEPTH is therefore
+10 per channel. With 8, the writes stayed near 0.51 beats per cycle in the
+same workload.
 
 7.7 Retry depth against the host round trip
 -------------------------------------------
@@ -1051,29 +1093,34 @@ the way back, 7.8 ns or 4 lane cycles.
 
 The table gives what each reset does when it is asserted alone, and its
 minimum length at the port with its own clock running. The length covers the
-synchronizer, the pipeline behind it and the FIFO handshakes of section 9.2.
+synchronizer, the pipeline behind it and the FIFO handshakes of section 9.2
+at least twice over, and it is the length that the testbench applies.
 
 ===========  =============================================  ===============
 Reset        Effect alone                                   Minimum length
 ===========  =============================================  ===============
-core_rst_n   Whole core domain, the quads' core sides,      8 core_clk
+core_rst_n   Whole core domain, the quads' core sides,      16 core_clk
              retry store pointers, tracker, command and     cycles
              write buffers, counters. The register clock
              divider is held, so reg_clk stops, and the
              AXI ready outputs drop at the last reg_clk
              edge before it stops. Every lane FIFO is held
-             empty. The link restarts with a new deskew
-             when the reset ends, if LINK_ENABLE is set.
-reg_rst_n    Registers return to their reset values, so     2 reg_clk
+             empty. The block aligners keep their lock.
+             The link restarts with a new deskew when the
+             reset ends, if LINK_ENABLE is set, and the NB
+             lanes restart as described below.
+reg_rst_n    Registers return to their reset values, so     8 reg_clk
              LINK_ENABLE is 0 and the link units are held   cycles
              in reset. The AXI ready outputs are low from
              the second reg_clk edge after the assertion,
              and reg_irq is low.
-rx_rst_n_L   Lane L's receive side. Its elastic buffer is   4 rx_clk_L
+rx_rst_n_L   Lane L's receive side. Its elastic buffer is   8 rx_clk_L
              held empty, block lock restarts, and the lane  cycles
-             counts as failed (section 3.7) while the
-             reset lasts.
-tx_rst_n_Q   Quad Q's transmit side. Its five gearbox       4 tx_clk_Q
+             counts as failed (section 3.7). Once the link
+             has deskewed, the failure is held until
+             LINK_ENABLE is cleared, and a data lane moves
+             to the spare (section 3.6).
+tx_rst_n_Q   Quad Q's transmit side. Its five gearbox       8 tx_clk_Q
              FIFOs are held empty and its tx_data are       cycles
              zero. tx_space is low, so NB frames stop in
              every quad. After the reset the quad takes
@@ -1086,14 +1133,29 @@ tx_rst_n_Q   Quad Q's transmit side. Its five gearbox       4 tx_clk_Q
 
 Each minimum covers the handshake time of section 9.2 once the synchronizer
 has passed the assertion on. The core reset needs 9 core cycles inside, and
-the synchronizer stretches an assertion by at least one cycle, so 8 suffice at
-the port. A lane reset takes 2 lane cycles to reach the logic and needs 4 lane
-cycles inside, and 4 at the port cover both with one cycle to spare. The
-register reset needs only its own synchronizer and one edge for the registers.
+the synchronizer stretches an assertion by at least one cycle, so 8 would
+suffice at the port. A lane reset takes 2 lane cycles to reach the logic and
+needs 4 lane cycles inside, so 4 would suffice at the port. The register
+reset needs only its own synchronizer and one edge for the registers, 2
+reg_clk cycles. The table gives at least twice these figures, and shorter
+resets are not verified.
+
 A register reset asserted while reg_clk is stopped by the core reset clears
 the synchronizer at once and takes effect at the first edges of the restarted
 clock, before the AXI ready outputs rise, which happens 2 reg_clk edges after
 the core reset ends.
+
+Whenever the NB stream stops, the gearbox FIFOs run empty. This happens in
+a core reset, in a transmit reset and while LINK_ENABLE is 0. Each quad
+starts again at the first tx_clk edge at which its FIFOs hold data, and the
+transmit clocks are asynchronous, so the four quads can start up to one word
+apart from where they stood before. The first NB frame after a restart is an
+alignment frame, and the host must deskew again on it, even where no
+alignment frame is due. The quads cannot keep their word positions across a
+stop, because the restart point of each depends on its own clock phase.
+Note that the frames already in the gearbox FIFOs when LINK_ENABLE is
+cleared still leave, up to GEARBOX_DEPTH (10) words per lane or about 20 ns
+of frames.
 
 No port accepts a transfer while the logic behind it is in reset. The reset
 synchronizer passes an assertion on after two edges of its own clock (section
@@ -1120,13 +1182,15 @@ where it changes tree, and never ends on the first stage of a synchronizer.
 11. Floorplan
 ================
 
+11.1 Placement
+--------------
+
 The die is a strip about six times as long as it is high, with the SerDes
 quads on the south edge and the DDR5 controllers on the north. The four quads
 are placed in a row along the south edge, west to east in quad order, each
 under its PHY quad with its lane pins on the south edge. Within a quad the
 lanes run west to east as 0, 1, spare, 2, 3, so the spare is at most two lane
-pitches from any lane that it replaces. Channels between quads are at most
-12 um.
+pitches from any lane that it replaces.
 
 Each quad has its pins on M5. The south edge holds five lane slots, west to
 east lanes 0, 1, spare, 2 and 3, each with the lane's receive clock, reset
@@ -1147,17 +1211,53 @@ the north edge 40 um beyond the outer bank, mc0 to the west (mirrored, pins
 east) and mc1 to the east (pins west), and its controller's pins spread over
 160 um of the north edge centred on it.
 
-The first estimate was about 0.15 um2 per placed cell with scan, so that a
-quad of 24,000 cells needs about 6,200 um2 at 58% utilization. The placed
-quad at ELASTIC_DEPTH 10 has 23,591 cells in 3,747 um2 at 57.7%
-utilization, and its outline at an aspect ratio of 0.28 is 155.1 x 44.9 um.
-The four quads, placed unrotated with 6.09 um channels between them, and a
-62 um band above them make the strip 644.4 x 106.9 um. The band holds the
-four retry banks (33.25 x 46.8 um each) and the two read buffers
-(16.72 x 42.0 um each). The top's own logic is 36,876 cells at synthesis and
-40,244 placed, well above the first estimate of 16,000, mostly in the write
-data buffers. The timing of both placed levels is given in the Kudu-LLR
-Integration Notes, section 8.
+11.2 Outline
+------------
+
+The outline follows from three rules: 58% utilization in the quad, channels
+of at most 12 um between quads, and a strip about six times as long as it is
+high. The band above the quads is 62 um high. It holds the retry banks
+(33.25 x 46.8 um) centred in its height and the read buffers
+(16.72 x 42.0 um) against the north edge. The channels are 6 um, and the quad
+row has 3 um at each end. Each quad keeps a 1 um margin around its core,
+which makes its die 2.04 um wider and 2.19 um higher than the core after the
+core is snapped to rows and sites.
+
+For a quad die of width w and height h the strip is therefore 4w + 24 um long
+and h + 62 um high, and a 6:1 strip needs w = 1.5h + 87 um. The quad core
+must hold the quad's cell area A at 58%, so (w - 2.04)(h - 2.19) = A / 0.58.
+The placed quad of run quad_place (4) (RTL of 23:17, ELASTIC_DEPTH 10) has
+23,675 cells of 3,783.6 um2 and 23.4 um2 of tap cells, so A = 3,807 um2 and
+A / 0.58 = 6,564 um2. The two equations then give h = 45.2 um and
+w = 154.8 um, a core aspect ratio of 0.28, and a strip of 643.0 x 107.2 um.
+
+The flow sets the quad core from the scanned cell area after synthesis
+(3,851 um2 in the same run) at 58% and an aspect ratio of 0.28. Removing the
+synthesis buffers leaves 3,719 um2 with taps at the floorplan, and placement
+repair brings the cells to 3,807 um2, which is 57.6% of the core. The table
+below compares the derived outline with the one built in runs quad_place (4)
+and top_place (4).
+
+====================  ===================  ===================
+Item                  Derived              Built
+====================  ===================  ===================
+Quad die (um)         154.8 x 45.2         156.0 x 45.1
+Quad core area (um2)  6,564                6,609
+Quad utilization      58.0%                57.6%
+Channels (um)         6.0                  6.01
+Strip die (um)        643.0 x 107.2        648.0 x 107.1
+Strip aspect ratio    6.0                  6.05
+====================  ===================  ===================
+
+The outline that the limits hold is the built one, a quad die of
+156.0 x 45.1 um and a strip of 648.0 x 107.1 um. The top's own logic is
+40,196 placed cells in run top_place (4), well above the first estimate of
+16,000, mostly in the write data buffers. Its 7,088.1 um2 still cover only
+about a quarter of the band beside the SRAMs, so the band height is set by
+the retry banks and not by the logic.
+
+11.3 Layers and power grid
+--------------------------
 
 Quads route signals up to M5 and the top up to M7. M8 and M9 carry only
 power. Each quad has M1 and M2 rails with M5 straps (0.12 um wide, 5.4 um

@@ -51,21 +51,18 @@ module nb_frame
   localparam logic [31:0] RDATA_TYPE_CRC   = crc32_frame(224'(TYPE_RDATA));
   localparam logic [31:0] CONTROL_TYPE_CRC = crc32_frame(224'(TYPE_CONTROL));
 
-  logic         b1_valid;
-  logic [201:0] b1_payload;
-  logic         b2_valid;
-  logic [201:0] b2_payload;
-  logic [31:0]  b2_crc;
-  logic [31:0]  b1_crc;
-  logic         b1_free;
-  logic         b2_free;
+  logic         built_valid;
+  logic [201:0] built_payload;
+  logic [31:0]  built_crc;
+  logic         built_free;
   logic [201:0] read_payload;
+  logic [31:0]  read_crc;
   logic [223:0] read_frame;
 
-  logic [CONTROL_BITS-1:0] c1_state;
-  logic [CONTROL_BITS-1:0] c2_state;
-  logic [31:0]             c1_crc;
-  logic [31:0]             c2_crc;
+  logic [CONTROL_BITS-1:0] link_report;
+  logic [CONTROL_BITS-1:0] control_state;
+  logic [31:0]             report_crc;
+  logic [31:0]             control_crc;
   logic [CONTROL_BITS-1:0] sent_state;
   logic [5:0]              since_control;
   logic [5:0]              since_after;
@@ -113,7 +110,7 @@ module nb_frame
   assign pick_align   = send & align_due;
   assign pick_replay  = send & ~align_due & replay_valid & ~control_first;
   assign pick_control = send & ~align_due & control_due & (~replay_valid | control_first);
-  assign pick_read    = send & ~align_due & ~replay_busy & ~replay_start & ~control_due & b2_valid & ~store_full;
+  assign pick_read    = send & ~align_due & ~replay_busy & ~replay_start & ~control_due & built_valid & ~store_full;
 
   assign replay_take = pick_replay;
   assign allocate    = pick_read;
@@ -121,82 +118,72 @@ module nb_frame
   // ------------------------------------------------------------------------
   // Read-data frame build
   // ------------------------------------------------------------------------
-  assign b2_free = ~b2_valid | pick_read;
-  assign b1_free = ~b1_valid | b2_free;
-  assign rd_take = rd_valid & b1_free & ~clear;
+  // The tracker drives rd_* from its head register, so the frame CRC is
+  // taken straight from those pins and no staging register is needed.
+  assign built_free = ~built_valid | pick_read;
+  assign rd_take    = rd_valid & built_free & ~clear;
 
   assign read_payload = {rd_last, rd_poison, rd_count, rd_tag, rd_data};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      b1_valid <= 1'b0;
-    end else if (b1_free) begin
-      b1_valid <= rd_take;
-    end
-  end
-
-  // load on space alone, so that the late rd_valid drives only the valid bit
-  always_ff @(posedge clk) begin
-    if (b1_free) begin
-      b1_payload <= read_payload;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      b2_valid <= 1'b0;
-    end else if (b2_free) begin
-      b2_valid <= b1_valid;
-    end
-  end
 
   // full CRC of the frame with seq, ack and retry count zero
   link_crc #(
     .WIDTH  (PAYLOAD_BITS),
     .OFFSET (PAYLOAD_LSB)
   ) u_read_crc (
-    .data (b1_payload),
-    .crc  (b1_crc)
+    .data (read_payload),
+    .crc  (read_crc)
   );
 
   always_ff @(posedge clk) begin
-    if (b2_free && b1_valid) begin
-      b2_payload <= b1_payload;
-      b2_crc     <= b1_crc ^ RDATA_TYPE_CRC;
+    if (!rst_n || clear) begin
+      built_valid <= 1'b0;
+    end else if (built_free) begin
+      built_valid <= rd_take;
+    end
+  end
+
+  // load on space alone, so that rd_valid drives only the valid bit
+  always_ff @(posedge clk) begin
+    if (built_free) begin
+      built_payload <= read_payload;
+      built_crc     <= read_crc ^ RDATA_TYPE_CRC;
     end
   end
 
   always_comb begin
     read_frame = '0;
     read_frame[TYPE_LSB +: 3] = TYPE_RDATA;
-    read_frame[PAYLOAD_LSB +: PAYLOAD_BITS] = b2_payload;
+    read_frame[PAYLOAD_LSB +: PAYLOAD_BITS] = built_payload;
   end
 
   // ------------------------------------------------------------------------
   // Control frame build
   // ------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      c1_state <= '0;
-      c2_state <= '0;
-      c2_crc   <= '0;
-    end else begin
-      c1_state <= {link_down, credit_count, failed_mask, lane_map};
-      c2_state <= c1_state;
-      c2_crc   <= c1_crc ^ CONTROL_TYPE_CRC;
-    end
-  end
+  // The state and credit inputs leave registers, so they go straight into
+  // the CRC and the change compare. A credit then reaches a control frame
+  // one cycle after its count moves, which shortens every credit loop.
+  assign link_report = {link_down, credit_count, failed_mask, lane_map};
 
   link_crc #(
     .WIDTH  (CONTROL_BITS),
     .OFFSET (PAYLOAD_LSB)
   ) u_control_crc (
-    .data (c1_state),
-    .crc  (c1_crc)
+    .data (link_report),
+    .crc  (report_crc)
   );
 
-  assign state_change  = {c2_state[80], c2_state[31:0]} != {sent_state[80], sent_state[31:0]};
-  assign credit_change = c2_state[79:32] != sent_state[79:32];
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      control_state <= '0;
+      control_crc   <= '0;
+    end else begin
+      control_state <= link_report;
+      control_crc   <= report_crc ^ CONTROL_TYPE_CRC;
+    end
+  end
+
+  assign state_change  = {link_report[80], link_report[31:0]} != {sent_state[80], sent_state[31:0]};
+  assign credit_change = link_report[79:32] != sent_state[79:32];
 
   // The due flags look at the count after this cycle, so a control frame can
   // leave in the next slot. The bound is set at 28, because an alignment
@@ -230,7 +217,7 @@ module nb_frame
       sent_state    <= '0;
     end else if (pick_control) begin
       since_control <= '0;
-      sent_state    <= c2_state;
+      sent_state    <= control_state;
     end else begin
       since_control <= since_after;
     end
@@ -255,11 +242,11 @@ module nb_frame
   // ------------------------------------------------------------------------
   always_comb begin
     if (pick_control) begin
-      base_frame = control_frame(c2_state);
-      base_crc   = c2_crc;
+      base_frame = control_frame(control_state);
+      base_crc   = control_crc;
     end else if (pick_read) begin
       base_frame = read_frame;
-      base_crc   = b2_crc;
+      base_crc   = built_crc;
     end else begin
       base_frame = '0;
       base_frame[TYPE_LSB +: 3] = TYPE_IDLE;

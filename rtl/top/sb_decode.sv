@@ -41,7 +41,7 @@ module sb_decode (
   output logic             evt_wdata_overflow
 );
 
-  localparam int CMD_DEPTH   = 8;
+  localparam int CMD_DEPTH   = 10;
   localparam int WDATA_BEATS = 32;
   localparam int WDATA_ROWS  = 8;
 
@@ -183,7 +183,9 @@ module sb_decode (
     logic                 command_push;
     logic                 cmd_out_valid;
     logic [39:0]          cmd_out;
-    logic                 cmd_out_load;
+    logic                 cmd_out_open;
+    logic                 cmd_skid_valid;
+    logic [39:0]          cmd_skid;
     logic [39:0]          issue_command;
     logic [4:0]           read_entry;
 
@@ -198,15 +200,14 @@ module sb_decode (
     assign head_write = head_command[40];
 
     // A read waits while its read buffer holds beats or the tracker is full.
-    // mc_cmd_ready arrives late and only selects between precomputed values.
-    assign cmd_out_load = !cmd_out_valid | mc_cmd_ready[ch];
-    assign command_push = cmd_out_load & (command_count != 4'd0) & (head_write | !(read_hold[ch] | tracker_full[ch]));
+    // The push looks only at the skid register, never at mc_cmd_ready.
+    assign command_push = !cmd_skid_valid & (command_count != 4'd0) & (head_write | !(read_hold[ch] | tracker_full[ch]));
 
     // {write, address, controller tag}; a read's controller tag is its tracker entry
     assign issue_command = {head_write, head_command[33:0], head_write ? 5'd0 : read_entry};
 
     // Next fill and room flags for every number of accepted commands, with
-    // and without a push, so that the late push and accept only select.
+    // and without a push, so that the late accept only selects.
     logic [3:0] fill_option [4][2];
     logic [2:0] room_option [4][2];
 
@@ -255,22 +256,43 @@ module sb_decode (
     end
 
     // ----------------------------------------------------------------------
-    // Command port register
+    // Command port register and skid register
     // ----------------------------------------------------------------------
+    // mc_cmd_ready reaches only the two valid flops and the port register's
+    // clock gate. A command pushed while the port holds a refused one waits
+    // in the skid register, and the push stops until it has moved on.
     logic cmd_out_clk;
+    logic cmd_skid_clk;
+
+    assign cmd_out_open = !cmd_out_valid | mc_cmd_ready[ch];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        cmd_out_valid <= 1'b0;
-      end else if (cmd_out_load) begin
-        cmd_out_valid <= command_push;
+        cmd_out_valid  <= 1'b0;
+        cmd_skid_valid <= 1'b0;
+      end else begin
+        if (cmd_out_open) begin
+          cmd_out_valid <= cmd_skid_valid | command_push;
+        end
+        cmd_skid_valid <= (cmd_skid_valid | command_push) & !cmd_out_open;
       end
+    end
+
+    kudu_clock_gate u_cmd_skid_gate (
+      .clk         (clk),
+      .enable      (command_push),
+      .test_enable (test_enable),
+      .gated_clk   (cmd_skid_clk)
+    );
+
+    always_ff @(posedge cmd_skid_clk) begin
+      cmd_skid <= issue_command;
     end
 
     // the fields change only with a new command
     kudu_clock_gate u_cmd_out_gate (
       .clk         (clk),
-      .enable      (command_push | !rst_n),
+      .enable      ((cmd_out_open & (cmd_skid_valid | command_push)) | !rst_n),
       .test_enable (test_enable),
       .gated_clk   (cmd_out_clk)
     );
@@ -279,7 +301,7 @@ module sb_decode (
       if (!rst_n) begin
         cmd_out <= '0;
       end else begin
-        cmd_out <= issue_command;
+        cmd_out <= cmd_skid_valid ? cmd_skid : issue_command;
       end
     end
 
@@ -362,7 +384,9 @@ module sb_decode (
     logic                   wdata_push;
     logic                   wd_out_valid;
     logic [64:0]            wd_out;
-    logic                   wd_out_load;
+    logic                   wd_out_open;
+    logic                   wd_skid_valid;
+    logic [64:0]            wd_skid;
     logic [5:0]             beat_option [4][2];
     logic [2:0]             space_option [4][2];
 
@@ -375,10 +399,9 @@ module sb_decode (
       end
     end
 
-    assign wd_out_load = !wd_out_valid | mc_wdata_ready[ch];
-    assign wdata_push  = wd_out_load & (wdata_count != 6'd0);
+    assign wdata_push = !wd_skid_valid & (wdata_count != 6'd0);
 
-    // next fill and room flags, selected by the late accept and push
+    // next fill and room flags, selected by the late accept
     for (genvar a = 0; a < 4; a++) begin : g_beat_option
       for (genvar p = 0; p < 2; p++) begin : g_push
         assign beat_option[a][p]  = wdata_count + 6'(a) - 6'(p);
@@ -398,8 +421,7 @@ module sb_decode (
       end
     end
 
-    // The head position moves on mc_wdata_ready, which arrives late; a
-    // clock gate keeps that input off 32 flop multiplexers.
+    // the head position moves only with a push
     logic read_select_clk;
 
     kudu_clock_gate u_read_select_gate (
@@ -418,21 +440,40 @@ module sb_decode (
     end
 
     // ----------------------------------------------------------------------
-    // Write data port register
+    // Write data port register and skid register
     // ----------------------------------------------------------------------
+    // Built as the command port, so that mc_wdata_ready stays off the buffer.
     logic wd_out_clk;
+    logic wd_skid_clk;
+
+    assign wd_out_open = !wd_out_valid | mc_wdata_ready[ch];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        wd_out_valid <= 1'b0;
-      end else if (wd_out_load) begin
-        wd_out_valid <= wdata_push;
+        wd_out_valid  <= 1'b0;
+        wd_skid_valid <= 1'b0;
+      end else begin
+        if (wd_out_open) begin
+          wd_out_valid <= wd_skid_valid | wdata_push;
+        end
+        wd_skid_valid <= (wd_skid_valid | wdata_push) & !wd_out_open;
       end
+    end
+
+    kudu_clock_gate u_wd_skid_gate (
+      .clk         (clk),
+      .enable      (wdata_push),
+      .test_enable (test_enable),
+      .gated_clk   (wd_skid_clk)
+    );
+
+    always_ff @(posedge wd_skid_clk) begin
+      wd_skid <= head_beat;
     end
 
     kudu_clock_gate u_wd_out_gate (
       .clk         (clk),
-      .enable      (wdata_push | !rst_n),
+      .enable      ((wd_out_open & (wd_skid_valid | wdata_push)) | !rst_n),
       .test_enable (test_enable),
       .gated_clk   (wd_out_clk)
     );
@@ -441,7 +482,7 @@ module sb_decode (
       if (!rst_n) begin
         wd_out <= '0;
       end else begin
-        wd_out <= head_beat;
+        wd_out <= wd_skid_valid ? wd_skid : head_beat;
       end
     end
 
@@ -452,24 +493,22 @@ module sb_decode (
     // ----------------------------------------------------------------------
     // Credit counts
     // ----------------------------------------------------------------------
-    // Counted one cycle after the push, off the late ready path.
+    // The write credit is counted one cycle after its push, because the
+    // last flag comes out of the 32-entry read multiplexer.
     logic [7:0] command_credit;
     logic [7:0] write_credit;
     logic [7:0] read_credit;
-    logic       command_freed;
     logic       write_freed;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        command_freed  <= 1'b0;
         write_freed    <= 1'b0;
         command_credit <= '0;
         write_credit   <= '0;
         read_credit    <= '0;
       end else begin
-        command_freed  <= command_push;
         write_freed    <= wdata_push & head_beat[64];
-        command_credit <= command_credit + {7'd0, command_freed};
+        command_credit <= command_credit + {7'd0, command_push};
         write_credit   <= write_credit + {7'd0, write_freed};
         read_credit    <= read_credit + {7'd0, read_credit_return[ch]};
       end
