@@ -250,6 +250,17 @@ link down, it accepts no sequenced frame, raises no retry request and holds
 the timeout. It still counts CRC errors and still takes acks, retry counts
 and control frames from frames with a good CRC, so link state keeps flowing.
 
+The end of a drop counts as an error. Frames can be lost without a trace
+while the block drops them or while a deskew hunt runs, and when only idle
+frames follow, no frame would show the gap. The block therefore increments
+its retry request count once and enters the requesting state, unless it is
+already requesting, in which case the replay timeout covers the loss. The end of a deskew hunt in running traffic (section 3.5)
+is treated as the end of a drop of one empty row slot. The host then replays
+from the block's next expected sequence number by the rules below. When the
+host holds no unacknowledged frame the replay is empty, and the block stays
+requesting until the next sequenced frame arrives, raising the count again
+at each replay timeout.
+
 A transmitter keeps the last retry count that it has read from its peer. When
 a good frame shows a different count, the transmitter replays from that
 frame's ack number, sending every stored frame from there up to the newest
@@ -395,11 +406,12 @@ the gather before the first hunt is done also starts a new hunt.
 In a new hunt the gather takes the new set, the hold is raised at once, rows
 stop, and the first decision waits 3 cycles for the lane status to settle.
 The hunt ends at the next alignment row that every gathered lane holds, so
-SB frames are lost for up to one alignment interval. After a data lane
-failure the host rolls back (section 3.6). After the failure of an idle
-spare by the stall rule, the lost frames are recovered by the retry rules
-only when a sequenced frame follows them, because idle frames carry no
-checked sequence number. The link stays up during a new hunt.
+SB frames are lost for up to one alignment interval. When the rows resume,
+the block raises a retry request (section 3.2), and the host replays the lost
+frames. This matters after the failure of an idle spare by the stall rule,
+because no rollback follows it and idle frames carry no checked sequence
+number. After a data lane failure the host also rolls back (section 3.6).
+The link stays up during a new hunt.
 
 Once rows have been released after the core reset, a lane whose aligner is
 not locked counts as failed, both after its receive reset and during a
@@ -443,7 +455,9 @@ SB sparing runs as follows when a data lane of quad q fails.
 3. At the alignment frame where the spare's marker names the lane, the block
    steers the spare in place of the lane and accepts frames again.
 4. The host rolls back to the block's last ack and sends from there. The
-   normal sequence rules then apply.
+   normal sequence rules then apply. The end of the drop also raises a retry
+   request (section 3.2), which asks for the same frame or a later one, so
+   the host may restart its rollback at the ack of that request.
 
 NB sparing is reported by the host, in the failed-lane mask of its control
 frames or in the notice bits of its SB markers. A marker notice counts when it
@@ -479,16 +493,14 @@ first hunt after LINK_ENABLE is done lets the lane join that hunt. From then
 on the failure is held, in the gather, in SB_LANE_FAILED and in the notices,
 until LINK_ENABLE is cleared. This holds also when the receive reset has
 ended and the lane has locked again, or when its disable bit is cleared. A
-lane that rejoined would need a new hunt in running traffic, and the SB
-frames lost in it would go unnoticed when only idle frames followed them,
-because the host's credits would then be tied up in frames that the block
-never received.
+lane that rejoined would need a new hunt in running traffic, which loses up
+to one alignment interval of SB frames and costs a replay of them.
 
 A lane whose recovered clock stops holds up the rows until the stall rule
 fails it, STALL_LIMIT cycles later, and the other lanes' buffers overrun
 during that wait. Their lost words do not matter, because the new hunt that
-follows the failure discards up to the next marker, and the SB frames of
-that time are recovered by the retry rules.
+follows the failure discards up to the next marker, and the retry request
+raised at the end of the hunt recovers the SB frames of that time.
 
 The outcome of a failure depends on the lane, as listed below.
 
@@ -497,7 +509,8 @@ Failed lane                     Outcome
 ==============================  ==============================================
 SB data lane, spare idle        SB sparing of section 3.6
 SB idle spare                   Quad marked as having no spare, notice,
-                                no rollback, SB traffic continues
+                                no rollback, SB traffic continues, retry
+                                request after a stall
 SB data lane, no working spare  Link down, interrupt
 SB spare carrying a lane        Link down, interrupt
 NB lane reported by the host    NB sparing of section 3.6, or link down when

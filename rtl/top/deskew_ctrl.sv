@@ -17,6 +17,7 @@ module deskew_ctrl (
   output logic [3:0][4:0]  gather,
   output logic [3:0]       release_row,
 
+  // rows running after a completed hunt
   output logic             deskewed
 );
 
@@ -39,6 +40,7 @@ module deskew_ctrl (
   logic        all_ready;
   logic        all_marker;
   logic        locked;
+  logic        first_done;
   logic [1:0]  settle;
   logic        start;
   logic [2:0]  hold_count;
@@ -48,14 +50,14 @@ module deskew_ctrl (
   // Lanes out of the gather
   // ------------------------------------------------------------------------
   // Once the first hunt is done, a failed lane stays out until the link is
-  // disabled. A lane that rejoined would start a new hunt, and the SB frames
-  // lost in it would go unnoticed if only idle frames followed them.
+  // disabled. A lane that rejoined would start a new hunt in running
+  // traffic, which loses up to one alignment interval of SB frames.
   assign lanes_out = lane_failed | failed_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       failed_held <= '0;
-    end else if (deskewed) begin
+    end else if (first_done) begin
       failed_held <= lanes_out;
     end
   end
@@ -74,11 +76,11 @@ module deskew_ctrl (
 
   // A change of the gather starts a new hunt, except when a lane leaves
   // while rows run. The remaining lanes are still in step then, and a hunt
-  // would lose up to one alignment interval of SB frames, which the host
-  // does not replay after the failure of an idle spare. A lane whose clock
+  // would lose up to one alignment interval of SB frames. A lane whose clock
   // stops holds the rows until the stall rule fails it, and the others
-  // overrun, so that leave is followed by a hunt. While rows run no lane
-  // can join, because failures are held from the first hunt on.
+  // overrun, so that leave is followed by a hunt. sb_frame raises a retry
+  // request when its rows resume. While rows run no lane can join, because
+  // failures are held from the first hunt on.
   assign regather = gather_lanes != ~lanes_out;
   assign hunt     = regather & (~locked | (hold_count == HOLD_LIMIT));
 
@@ -96,7 +98,7 @@ module deskew_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       locked      <= 1'b0;
-      deskewed    <= 1'b0;
+      first_done  <= 1'b0;
       settle      <= SETTLE;
       deskew_hold <= '1;
       release_row <= '0;
@@ -112,7 +114,7 @@ module deskew_ctrl (
         settle <= settle - 2'd1;
       end else if (start) begin
         locked      <= 1'b1;
-        deskewed    <= 1'b1;
+        first_done  <= 1'b1;
         deskew_hold <= '0;
         release_row <= '1;
       end else if (locked) begin
@@ -120,5 +122,7 @@ module deskew_ctrl (
       end
     end
   end
+
+  assign deskewed = locked;
 
 endmodule

@@ -12,7 +12,7 @@ module link_state (
   input  logic [3:0][2:0]  rx_spare_map,
   input  logic [3:0][4:0]  rx_notice,
 
-  // from sb_frame and deskew_ctrl
+  // from sb_frame and deskew_ctrl (deskewed while rows run)
   input  logic             deskewed,
   input  logic             good_frame,
   input  logic             align_row,
@@ -52,6 +52,10 @@ module link_state (
   logic [3:0]       nb_pending;
   logic [3:0][2:0]  nb_map_active;
 
+  logic             deskew_done;
+  logic             first_deskew;
+  logic             rows_last;
+  logic             rows_back;
   logic             seen_good;
   logic             down_next;
   logic [39:0]      failed_all;
@@ -79,6 +83,22 @@ module link_state (
   endfunction
 
   // ------------------------------------------------------------------------
+  // Deskew state
+  // ------------------------------------------------------------------------
+  assign first_deskew = deskewed | deskew_done;
+  assign rows_back    = deskewed & ~rows_last & deskew_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      deskew_done <= 1'b0;
+      rows_last   <= 1'b0;
+    end else begin
+      deskew_done <= first_deskew;
+      rows_last   <= deskewed;
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // SB sparing
   // ------------------------------------------------------------------------
   // Lanes that report failed before the first deskew (PHY still in reset)
@@ -86,7 +106,7 @@ module link_state (
   // failure is held until the link is disabled, as in deskew_ctrl, so a lane
   // that locks again after its receive reset stays failed while the spare
   // carries it.
-  assign sb_seen = (sb_failed | sb_held) & {20{deskewed}};
+  assign sb_seen = (sb_failed | sb_held) & {20{first_deskew}};
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -182,6 +202,9 @@ module link_state (
   // ------------------------------------------------------------------------
   // Link up and down
   // ------------------------------------------------------------------------
+  // The end of a hunt in running traffic drops one empty row slot. sb_frame
+  // raises a retry request at the end of every drop, so the SB frames lost in
+  // the hunt are replayed even when only idle frames follow them.
   assign down_next = link_down | (|sb_down) | (|nb_down) | (control_valid & control_link_down);
 
   always_ff @(posedge clk) begin
@@ -197,8 +220,8 @@ module link_state (
       end
       link_down     <= down_next;
       evt_link_down <= down_next & ~link_down;
-      link_up       <= deskewed & seen_good & ~down_next;
-      sb_drop       <= (|sb_uncovered_any) | down_next;
+      link_up       <= first_deskew & seen_good & ~down_next;
+      sb_drop       <= (|sb_uncovered_any) | down_next | rows_back;
     end
   end
 

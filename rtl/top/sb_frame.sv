@@ -63,6 +63,8 @@ module sb_frame
   logic         in_order;
   logic         ahead;
   logic         reserved;
+  logic         drop_last;
+  logic         resume;
   logic         error;
 
   logic [2:0]   peer_retry;
@@ -137,7 +139,20 @@ module sb_frame
   assign seq_distance = frame_seq - expected;
   assign in_order     = good & sequenced & ~drop & (seq_distance == 8'd0);
   assign ahead        = good & sequenced & ~drop & (seq_distance != 8'd0) & ~seq_distance[7];
-  assign error        = (bad_crc & ~drop) | ahead;
+
+  // The end of a drop counts as an error. Frames can be lost without trace
+  // in a drop or a deskew hunt, and when only idle frames follow, no frame
+  // would show the gap and the host's credits would stay tied up.
+  assign resume = drop_last & ~drop;
+  assign error  = (bad_crc & ~drop) | ahead | resume;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      drop_last <= 1'b0;
+    end else begin
+      drop_last <= drop;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
