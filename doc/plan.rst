@@ -377,6 +377,16 @@ quad with two lanes out, are not resolved, and each false candidate costs one
 to a few alignment intervals. Bring-up from reset is not affected, because
 the transmitter starts with zero slices and then the alignment frame.
 
+An idle spare sends the bare keystream in every interval, with or without
+traffic on the data lanes, so a hunt after its receive reset in running
+traffic often meets a false candidate with carry 1 before the true idle
+marker. The spare therefore prefers a carry-0 match (the idle marker and the
+zero slice after it, which the keystream never holds): a carry-0 match is
+taken over other matches of the same word, and while a carry-1 candidate is
+being confirmed, a carry-0 match anywhere in the window replaces it and the
+confirmation starts again there. A spare that carries a lane never sees an
+idle marker and behaves as a data lane.
+
 Deskew makes the 20 lanes release one slice each, in lockstep, from the same
 frame. While the deskew hold is on, every lane in the gather discards slices
 until its head slice is a marker, then holds it and reports it. When every
@@ -495,6 +505,11 @@ until LINK_ENABLE is cleared. This holds also when the receive reset has
 ended and the lane has locked again, or when its disable bit is cleared. A
 lane that rejoined would need a new hunt in running traffic, which loses up
 to one alignment interval of SB frames and costs a replay of them.
+
+A failure by the marker or stall rule is also held in the quad itself,
+until the lane's receive reset, its LANE_DISABLE bit or the core reset, so
+clearing LINK_ENABLE alone does not end it. The write side of a lane whose
+clock stopped starts again cleanly only through the PHY's receive reset.
 
 A lane whose recovered clock stops holds up the rows until the stall rule
 fails it, STALL_LIMIT cycles later, and the other lanes' buffers overrun
@@ -1233,41 +1248,43 @@ high. The band above the quads is 62 um high. It holds the retry banks
 (33.25 x 46.8 um) centred in its height and the read buffers
 (16.72 x 42.0 um) against the north edge. The channels are 6 um, and the quad
 row has 3 um at each end. Each quad keeps a 1 um margin around its core,
-which makes its die 2.04 um wider and 2.19 um higher than the core after the
+which makes its die 2.04 um wider and 2.08 um higher than the core after the
 core is snapped to rows and sites.
 
 For a quad die of width w and height h the strip is therefore 4w + 24 um long
 and h + 62 um high, and a 6:1 strip needs w = 1.5h + 87 um. The quad core
-must hold the quad's cell area A at 58%, so (w - 2.04)(h - 2.19) = A / 0.58.
-The placed quad of run quad_place (4) (RTL of 23:17, ELASTIC_DEPTH 10) has
-23,675 cells of 3,783.6 um2 and 23.4 um2 of tap cells, so A = 3,807 um2 and
-A / 0.58 = 6,564 um2. The two equations then give h = 45.2 um and
-w = 154.8 um, a core aspect ratio of 0.28, and a strip of 643.0 x 107.2 um.
+must hold the quad's cell area A at 58%, so (w - 2.04)(h - 2.08) = A / 0.58.
+The area that counts is that of the routed quad, with its clock tree, repair
+buffers and tap cells and without fillers. The final quad build on the
+frozen RTL (commit 1f0abfa, ELASTIC_DEPTH 10) has A = 4,044 um2 after global
+routing, so A / 0.58 = 6,972 um2. The two equations then give h = 47.0 um
+and w = 157.4 um, a core aspect ratio of 0.29, and a strip of
+653.7 x 109.0 um.
 
 The flow sets the quad core from the scanned cell area after synthesis
-(3,851 um2 in the same run) at 58% and an aspect ratio of 0.28. Removing the
-synthesis buffers leaves 3,719 um2 with taps at the floorplan, and placement
-repair brings the cells to 3,807 um2, which is 57.6% of the core. The table
-below compares the derived outline with the one built in runs quad_place (4)
-and top_place (4).
+(3,832 um2 in the same build) at 58% and an aspect ratio of 0.28. The clock
+tree and the timing repair then add 5.5% to the cells, which leaves the
+routed quad at 61.3% of its core. The table below compares the derived
+outline with the one built.
 
 ====================  ===================  ===================
 Item                  Derived              Built
 ====================  ===================  ===================
-Quad die (um)         154.8 x 45.2         156.0 x 45.1
-Quad core area (um2)  6,564                6,609
-Quad utilization      58.0%                57.6%
-Channels (um)         6.0                  6.01
-Strip die (um)        643.0 x 107.2        648.0 x 107.1
-Strip aspect ratio    6.0                  6.05
+Quad die (um)         157.4 x 47.0         155.6 x 45.0
+Quad core area (um2)  6,972                6,593
+Quad utilization      58.0%                61.3%
+Channels (um)         6.0                  6.0
+Strip die (um)        653.7 x 109.0        646.5 x 107.0
+Strip aspect ratio    6.0                  6.04
 ====================  ===================  ===================
 
-The outline that the limits hold is the built one, a quad die of
-156.0 x 45.1 um and a strip of 648.0 x 107.1 um. The top's own logic is
-40,196 placed cells in run top_place (4), well above the first estimate of
-16,000, mostly in the write data buffers. Its 7,088.1 um2 still cover only
-about a quarter of the band beside the SRAMs, so the band height is set by
-the retry banks and not by the logic.
+The outline for the limits is the derived one, a quad die of
+157.4 x 47.0 um and a strip of 653.7 x 109.0 um. The flow reaches it with a
+floorplan utilization of 55% of the synthesized area and an aspect ratio of
+0.29. The top's own logic is 40,196 placed cells in run top_place (4), well
+above the first estimate of 16,000, mostly in the write data buffers. Its
+7,088.1 um2 cover only about a quarter of the band beside the SRAMs, so the
+band height is set by the retry banks and not by the logic.
 
 11.3 Layers and power grid
 --------------------------
@@ -1285,10 +1302,17 @@ and 2% at the top.
 ===============
 
 The core clock enters at the west end and runs on a top-level trunk to taps at
-each quad's core_clk pin and at the top's register groups. Insertion delay is
-at most 600 ps and skew at most 100 ps across both levels, to balance with
-the controllers. Lane and transmit clocks enter at their lane's pins and stay
-within 350 ps of insertion and 80 ps of skew. Setup uncertainty is 28 ps on
+each quad's core_clk pin and at the top's register groups. The trunk runs
+along the channel under the retry banks and splits as a binary tree, so every
+tap lies at the same trunk length (563 um). Insertion delay is at most 600 ps
+and skew at most 100 ps across both levels, to balance with the controllers.
+Lane and transmit clocks enter at their lane's pins and stay within 350 ps of
+insertion and 80 ps of skew.
+
+The 32 capture flops of each receive lane hang on a branch of their own, one
+buffer fed straight from the lane's rx_clk pin, so that they are clocked
+about 35 ps after the pin at FF. The PHY gives 0 ps of hold at the pin, and
+on the ordinary tree the capture flops missed hold by up to 172 ps. Setup uncertainty is 28 ps on
 core_clk and reg_clk and 60 ps on lane clocks, and hold uncertainty is 8 ps.
 The targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold is also met at FF.
 

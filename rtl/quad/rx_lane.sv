@@ -91,12 +91,15 @@ module rx_lane
   logic [63:0] window_old;
   logic [31:0] hit;
   logic [31:0] hit_q;
+  logic [31:0] idle_hit;
+  logic [31:0] idle_hit_q;
 
   always_ff @(posedge rx_clk) begin
     word_new <= rx_data;
     word_mid <= word_new;
     word_old <= word_mid;
-    hit_q    <= hit;
+    hit_q      <= hit;
+    idle_hit_q <= idle_hit;
   end
 
   assign window_new = {word_new, word_mid};
@@ -109,12 +112,24 @@ module rx_lane
     end
   end
 
+  // idle spare marker
+  // Only the spare can match with carry 0, and then the zero slice after the
+  // marker is checked too, so this match is never taken from the keystream.
+  assign idle_hit = hit & ~window_new[35:4];
+
+  logic        idle_found;
+  logic        hunt_idle;
+  logic [31:0] candidates;
+
+  assign idle_found = SPARE && |idle_hit_q;
+  assign candidates = idle_found ? idle_hit_q : hit_q;
+
   logic [4:0] first_hit;
 
   always_comb begin
     first_hit = 5'd0;
     for (int s = 31; s >= 0; s--) begin
-      if (hit_q[s]) begin
+      if (candidates[s]) begin
         first_hit = 5'(s);
       end
     end
@@ -155,10 +170,17 @@ module rx_lane
   // take a marker-like pattern of constant traffic. The host may restart its
   // lanes in a new word phase instead, so after one missed marker the next
   // match at the locked offset moves the check to that word.
+  //
+  // An idle spare sends the bare keystream in every interval, with or
+  // without traffic, so a hunt after its receive reset in running traffic
+  // often meets a false candidate with carry 1 first. While such a candidate
+  // is confirmed, an idle marker anywhere in the window replaces it and the
+  // confirmation starts again there.
   always_ff @(posedge rx_clk) begin
     if (!rx_reset_n) begin
       align_state   <= HUNT;
       hunt_offset   <= 5'd0;
+      hunt_idle     <= 1'b0;
       lock_offset   <= 5'd0;
       word_count    <= 9'd0;
       marker_missed <= 1'b0;
@@ -175,6 +197,7 @@ module rx_lane
           if (|hit_q) begin
             align_state <= CONFIRM;
             hunt_offset <= first_hit;
+            hunt_idle   <= idle_found;
             word_count  <= 9'd1;
           end
         end
@@ -184,7 +207,11 @@ module rx_lane
           end
         end
         CONFIRM: begin
-          if (word_count == 9'd0) begin
+          if (idle_found && !hunt_idle) begin
+            hunt_offset <= first_hit;
+            hunt_idle   <= 1'b1;
+            word_count  <= 9'd1;
+          end else if (word_count == 9'd0) begin
             if (hit_q[hunt_offset]) begin
               align_state   <= LOCK;
               lock_offset   <= hunt_offset;
