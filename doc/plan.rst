@@ -430,7 +430,9 @@ once it has locked, and a lane that never locks stays out. Without this rule
 a gathered lane without markers would hold the hunt for ever, because a hunt
 ends only when every gathered lane shows its marker. A lane that loses its lock by two missed
 markers, and not by a relock, is also failed by the marker rule of section
-3.7 and stays out. At bring-up the rule is off, so the first hunt waits for
+3.7 and stays out, but only while it is in the gather. A lane out of the
+gather after a receive reset in running traffic can lock on the keystream of
+idle frames, and losing that lock later is no fault of the lane. At bring-up the rule is off, so the first hunt waits for
 every lane. It stays on when the link is disabled and enabled again, until
 the next core reset.
 

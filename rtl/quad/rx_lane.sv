@@ -537,6 +537,9 @@ module rx_lane
   // A lock lost to two missed markers (not to a relock) is the marker rule
   // seen by the aligner, and sticks like it, so that a lane that keeps
   // locking on a false pattern does not rejoin the gather again and again.
+  // A lane out of the gather is exempt. After a receive reset in running
+  // traffic it can lock on the keystream of idle frames, and losing that
+  // lock later is no fault of the lane.
   always_ff @(posedge core_clk) begin
     if (!lane_active || lane_disable) begin
       marker_missed_core <= 1'b0;
@@ -550,7 +553,7 @@ module rx_lane
       if (marker_bad && marker_missed_core) begin
         marker_failed <= 1'b1;
       end
-      if (rows_started && locked_seen && !locked_core && !relock_pending) begin
+      if (member && rows_started && locked_seen && !locked_core && !relock_pending) begin
         marker_failed <= 1'b1;
       end
       if (!starving) begin
