@@ -2,188 +2,232 @@
 Kudu-LLR Design Review
 ===========================
 
-The architecture was reviewed before design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and reported
-only faults that they could show, each with its failing case. A second review
-of the changed architecture added five cases. Every finding and its fix are
-in the link layer specification, and each has a test or run that covers it.
+===========
+1. Review
+===========
+
+The architecture was reviewed before design work by reviewers who had only
+the requirements and the plan. They worked concrete cases through it and
+reported only faults that they could show, each with its failing case. Cases
+1 to 14 come from that review and cases 15 to 19 from a second review of the
+changed architecture. Every fix is part of the Kudu-LLR Link Layer
+Specification.
+
+A bench run is named by its test plusarg (``+test=NAME``). A model run is one
+of the Murphi configurations of the Link Layer Specification, section 13.1,
+and a flow run is named as in the Flow Runs table, section 1. A row whose run
+fails or does not exist yet is a listed miss, and section 3 gives the reason.
 
 =============
-1. Findings
+2. Findings
 =============
 
-The table lists each failing case, its severity, the fix or the reason for
-none, and the bench run (``+test=NAME``) or flow run that covers it. Cases 1
-to 14 are from the first review and cases 15 to 19 from the second.
+The findings are listed below with the run that covers each one and the
+result of that run on the current design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 34 20
+   :widths: 4 30 7 30 19 10
 
    * - No.
      - Failing case
      - Severity
      - Fix or reason for none
      - Covered by
+     - Result
    * - 1
-     - NB frame 40 is corrupted and the host nacks it in every SB frame for a
-       round trip. Each nack rewound the replay, so duplicates set off new
-       nacks and the link settled near 1/R of line rate.
+     - NB frame 40 is corrupted and the host nacks it in every SB frame for
+       a round trip of R frames. Each nack rewinds the replay, and the link
+       settles near 1/R of line rate.
      - High
      - The ack field carries the next expected number and a retry request
-       count that rises once per error and again only after the replay
-       timeout. Frames behind the expected one are dropped silently, and a
-       replay starts only when the count changes.
-     - Message model (retry configurations), ``+test=errors``
+       count. The count changes once per error and again only after the
+       replay timeout, and a replay starts only when it changes.
+     - retry_nb, retry_sb, retry_both, ``+test=errors``
+     - Pass
    * - 2
-     - An SB lane fails under load while the retry store holds 255 frames. A
-       sequenced notice found no entry, so the host never learned of the
-       failure and every SB frame was dropped.
+     - An SB lane fails while the retry store holds 255 frames. A sequenced
+       notice finds no entry, and every SB frame is dropped from then on.
      - High
-     - Notices, the lane map and credits are link state in unsequenced control
+     - Notices, the lane map and credits travel unsequenced in control
        frames, repeated until the peer shows them taken.
-     - Message model (lane configurations), ``+test=sb_lanes``
+     - lanes_nb, lanes_sb, lanes_errors, ``+test=sb_lanes``
+     - Pass
    * - 3
-     - The idle spare of quad 1 misses two markers. The block waited for the
-       host to move a lane onto that spare, which cannot happen, and SB
-       traffic stopped with no interrupt.
+     - The idle spare of quad 1 misses two markers. The block waits for the
+       host to move a lane onto that spare, and SB traffic stops with no
+       interrupt.
      - High
-     - A failed idle spare only marks its quad as having no spare, with a
-       notice and no rollback, and leaves the gather. A later data lane
-       failure there takes the link down with the interrupt.
-     - ``+test=sb_lanes`` (spare, then a data lane of the same quad)
+     - A failed idle spare marks its quad as having no spare, with a notice
+       and no rollback. A later data lane failure there takes the link down
+       with the interrupt.
+     - ``+test=sb_lanes``
+     - Pass
    * - 4
      - After a replay leaves beats in a read buffer, every later beat needs a
-       write and a read on its single port, so the channel ran at 0.5 beat
-       per cycle for as long as reads lasted.
+       write and a read on its single port, and the channel runs at 0.5 beat
+       per cycle for as long as reads last.
      - High
      - Returns pass a flop queue in ordinary traffic. While a buffer holds
-       beats no new read is issued to its channel, so the buffer drains by
-       reads alone and issue order is kept.
-     - ``+test=errors`` (read rate before and after the replays)
+       beats no new read goes to its channel, so the buffer drains by reads
+       alone.
+     - ``+test=errors``
+     - Pass
    * - 5
-     - After scan shift or a separate reset the register clock divider's
-       phase was arbitrary, and an AXI4-Lite master in the opposite phase was
-       left 93 ps of its 1,035 ps.
+     - After scan shift or a separate reset the register clock divider has
+       an arbitrary phase, and an AXI4-Lite master in the opposite phase
+       keeps 93 ps of its 1,035 ps.
      - Medium
-     - The divider is reset from the core reset and reg_phase gives its phase
-       at the boundary.
-     - Four-state reset simulation, ``+test=axi`` (master clocked from
-       reg_phase), sign-off timing of the AXI ports
+     - The core reset resets the divider, and reg_phase shows its phase at
+       the boundary.
+     - Four-state reset simulation, ``+test=axi``, sign-off timing of the
+       AXI ports
+     - Miss
    * - 6
-     - With a 6 or 8-word gearbox FIFO and a 15 to 18-cycle space loop the
-       FIFO delivered 0.35 to 0.56 words per ns against 0.50, ran empty and
-       corrupted frames.
+     - A gearbox FIFO of 6 or 8 words against a space loop of 15 to 18
+       cycles delivers 0.35 to 0.56 words per ns where 0.50 are needed, and
+       runs empty.
      - High
      - GEARBOX_DEPTH is 10 words, derived from the space loop. Reading
        starts at one word, and an empty lane holds the reads for one cycle
-       only, so the four quads do not drift apart.
-     - ``+test=workload``, ``+test=skew`` (receive and transmit clocks
-       300 ppm apart both ways, no damaged NB frame)
+       only.
+     - ``+test=workload``, ``+test=skew``
+     - Pass
    * - 7
-     - Every lane slice of the alignment frame is a marker, yet the frame was
-       to carry an ack and a CRC. Each alignment frame failed its CRC and set
-       off a replay.
+     - Every slice of the alignment frame is a marker, so it cannot carry an
+       ack and a CRC. Every alignment frame fails its CRC and sets off a
+       replay.
      - Medium
-     - The alignment frame is all marker, with no type, sequence number, ack
-       or CRC, and is recognized by its markers before the CRC check.
-     - ``+test=workload`` (no retry request over many alignment intervals)
+     - The alignment frame has no type, sequence number, ack or CRC, and is
+       recognized by its markers before the CRC check.
+     - ``+test=workload``
+     - Pass
    * - 8
-     - Pooled read credits let the host send 40 reads to mc0, so a replay
-       could need 320 beats in a 256-beat read buffer.
+     - Pooled read credits let the host send 40 reads to mc0, and a replay
+       then needs 320 beats in a 256-beat buffer.
      - Medium
      - 32 read credits per channel.
-     - ``+test=controller`` (every read to mc1, 32 in flight)
+     - ``+test=controller``
+     - Pass
    * - 9
-     - Counting payload frames gave 1.0632 cycles per frame for an ideal
-       design, NB payload was bound by the controllers, and counting first
-       frame in to last frame out added the latency.
+     - Counting payload frames gives 1.0632 cycles per frame for an ideal
+       design, NB payload is bound by the controllers, and counting from
+       first frame in to last frame out adds the latency.
      - High
-     - Both figures count every link frame over a window of at least 20,000
-       frames at the ports, and an SB window counts only with every sequenced
-       frame acknowledged and no retry request. Read and write beats per cycle
-       are printed against goals of their own.
+     - Both rates count every link frame over a window of at least 20,000
+       frames at the ports. Read and write beats per cycle are printed
+       against goals of their own.
      - ``+test=workload``
+     - Pass
    * - 10
-     - The 12-stage loop plus a bank conflict, a gearbox pacing slot and a due
-       alignment frame gave 14 cycles, and a single sample would not catch it.
+     - The 12-stage loop plus a bank conflict, a pacing slot and a due
+       alignment frame gives 14 cycles, and a single sample would not catch
+       it.
      - High
-     - A 9-cycle base path, with the CRC stored with each frame and completed
-       by the ack's share, leaves three cycles for the stalls. Each quad
-       drops tx_space only in the first of every 3 cycles, on slots that all
-       quads count from the same core reset edge, so that stall lasts one
-       cycle.
-       The nack run places nacks on each stall and prints the largest loop.
-     - Retry pipeline model, ``+test=nack``
+     - A 9-cycle base path leaves three cycles for the three stalls, and
+       tx_space can drop only in the first of every 3 cycles. The nack run
+       places nacks on each stall.
+     - retry_pipeline, ``+test=nack``
+     - Pass
    * - 11
-     - Signoff adds the stated macro power to the fakeram Liberty power, so
-       the SRAMs were counted twice.
+     - Sign-off adds the stated macro power to the Liberty power of the SRAM
+       models, so the SRAMs are counted twice.
      - Medium
-     - Run-time Liberty copies of the macros without power groups. The stated
-       figures are the whole count.
-     - Sign-off power and IR drop checks of the top
+     - The flow uses Liberty copies of the macros without power groups, and
+       the stated figures are the whole count.
+     - Sign-off power and IR drop of the top
+     - Miss
    * - 12
-     - A cell ceiling of 48,000 would pass a quad of 72,000 cells that breaks
+     - A cell ceiling of 48,000 passes a quad of 72,000 cells that breaks
        the strip.
      - Medium
-     - No change. The ceiling only guards against a runaway synthesis. The
-       size is held by the ELASTIC_DEPTH rule, utilization and channel
-       checks, and the outline goal.
-     - Run record of the elastic depth at first synthesis (cells at each
-       depth), floorplan check of utilization and channels
+     - No change, because the ceiling only guards against a runaway
+       synthesis. The ELASTIC_DEPTH rule, the utilization and channel checks
+       and the outline hold the size.
+     - elastic_depth, floorplan checks of quad_place and top_place,
+       ``make own-area`` on the routed quad
+     - Miss
    * - 13
-     - A quad SDC bounding Gray bits at 2 ns, or a quad grid with M7 straps,
-       would have passed the quad limits.
+     - A quad SDC bounding the Gray bits at 2 ns, or a quad grid with M7
+       straps, passes the quad limits.
      - Medium
      - max_delay_ns = 0.7 and top_supply_layer = M6 in the quad limits.
-     - Sign-off SDC and routing checks of the quad
+     - Sign-off sdc and routing checks of the quad
+     - Miss
    * - 14
      - The kit's 256x64 model ORs a write into the old word, so simulation
-       corrupts beats once the read buffer reuses rows.
+       corrupts beats once a read buffer reuses rows.
      - Medium
      - The project has its own model of both macros.
-     - ``+test=errors`` (more than 256 buffered beats meet a replay)
+     - ``+test=errors``
+     - Pass
    * - 15
-     - An SB lane and an NB lane fail at once. The block's control frames
-       cross the bad NB lane and the host's cross the bad SB lane, so neither
-       side learns of the other's failure.
+     - An SB lane and an NB lane fail at once. The control frames of each
+       side cross the other side's bad lane, so neither side learns of the
+       failure.
      - High
-     - The notice also rides in the notice bit of every marker (marker bit
-       5), which needs no CRC and reaches the peer on the good lanes.
-     - Message model (lane configurations, fails without the marker
-       notices), ``+test=nb_lanes`` (SB and NB lane failures in one
-       interval)
+     - The notice also rides in bit 5 of every marker, which needs no CRC.
+     - lanes_nb, lanes_sb, ``+test=nb_lanes``
+     - Pass
    * - 16
-     - With the retry store full outside a replay, read returns had nowhere to
-       go, because the controllers have no ready, and beats were lost.
+     - With the retry store full outside a replay, read returns have nowhere
+       to go, because the controllers have no ready, and beats are lost.
      - High
-     - Returns go to the read buffer whenever the flop queue cannot drain
-       (replay, full store, link stall). No new read goes to a channel while
-       its buffer holds beats.
-     - ``+test=errors`` (host holds its ack while reads return)
+     - Returns go to the read buffer whenever the flop queue cannot drain.
+       No new read goes to a channel while its buffer holds beats.
+     - ``+test=errors``
+     - Pass
    * - 17
-     - Write data had no storage or credit of their own, so a controller that
-       held wdata ready low backed SB frames up into a link without
+     - Write data have no storage or credit of their own, so a controller
+       that holds wdata ready low backs SB frames up into a link without
        back-pressure.
      - High
-     - A 32-beat write data buffer per channel and 4 write credits, one per
-       8-beat write.
-     - ``+test=controller`` (write data ready held low)
+     - Each channel has a 32-beat write data buffer and 4 write credits of
+       one 8-beat write each.
+     - ``+test=controller``
+     - Pass
    * - 18
      - A lane whose recovered clock stops writes nothing more. Its marker is
-       never checked because no row is released, and deskew waits for it
-       forever.
+       never checked, and deskew waits for it for ever.
      - High
      - A lane whose synchronized write pointer has not moved for 64 core
-       cycles has failed. Any change in the set of failed lanes starts a new
-       deskew hunt, so the other lanes, which overrun meanwhile, realign.
-     - ``+test=nb_lanes`` (recovered clock stops, reset high)
+       cycles has failed, and a change of the failed set starts a new deskew
+       hunt.
+     - ``+test=nb_lanes``
+     - Pass
    * - 19
-     - An asynchronous reset assertion reached synchronous-reset flops and the
-       register clock divider at any point in the cycle, so reg_clk could
+     - An asynchronous reset assertion reaches the synchronous-reset flops
+       and the register clock divider anywhere in the cycle, and reg_clk can
        glitch.
      - Medium
-     - The reset synchronizer retimes the assertion through two flops, and the
-       divider is reset from the retimed signal.
+     - The reset synchronizer retimes the assertion through two flops, and
+       the divider is reset from the retimed signal.
      - Four-state reset simulation, ``+test=resets_alone``,
        ``+test=resets_min``
+     - Miss
+
+==================
+3. Listed Misses
+==================
+
+The rows marked as a miss are listed below with the state of each named run.
+
+====  =========================================================================
+No.   State of the runs
+====  =========================================================================
+5     ``+test=axi`` passes. The four-state reset simulation
+      (``make own-reset-sim``) fails, because the AXI outputs and reg_irq
+      are unknown for up to 10 core cycles after the resets end. The AXI
+      ports have not been timed at sign-off, because the top is not routed.
+11    Not run. Power and IR drop need the routed top.
+12    The runs named pass at placement. On the routed quad ``make own-area``
+      fails, with 61.3% utilization against 55.1% to 60.9%, because the
+      clock tree and repair add 5.5% to the cells after the floorplan.
+13    The sdc check of the quad passes in the early sign-off run. The routing
+      check needs the routed quad and has not run.
+19    ``+test=resets_min`` passes. ``+test=resets_alone`` fails at the
+      spare_restart step. After a receive reset in running traffic an idle
+      spare can lock on a marker-like pattern of its keystream, and it still
+      shows failed after LINK_ENABLE is cleared and set again. The four-state
+      reset simulation fails as in row 5.
+====  =========================================================================

@@ -10,26 +10,25 @@ Kudu-LLR (top module ``kudu_llr``) is the link layer between one 16-lane host
 link with four spare lanes and two DDR5 controllers. It is delivered as one
 hardened top level that contains four placed copies of the hardened lane-quad
 partition ``kudu_quad`` (``u_quad_0`` to ``u_quad_3``) and six SRAM macros.
-The chip sees only the ports of ``kudu_llr``. The port list, the registers and
-every ordering rule are given in the interface specification, and the frame
-format and link rules in the link layer specification.
+The chip sees only the ports of ``kudu_llr``. The ports, the registers and
+every ordering rule are given in the Kudu-LLR Interface Specification, and
+the frame format and link rules in the Kudu-LLR Link Layer Specification.
 
 ============
 2. Clocks
 ============
 
-The block takes the clocks below from the chip. Only core_clk, the lane
-clocks and the transmit clocks are driven from outside in ``func``. reg_clk
-is made inside the block.
+The block takes the clocks below at its ports. reg_clk is made inside the
+block and has no port. The periods include +300 ppm.
 
 =============  =============================  ============  ====================
-Clock          Chip source                    Period        Relation
+Clock          Source at the chip             Period        Relation
 =============  =============================  ============  ====================
 core_clk       Chip PLL                       0.941176 ns   Same clock as the
-                                                            DDR5 controllers'
-                                                            channel clock
-reg_clk        Inside the block, core_clk     1.882352 ns   Synchronous to
-               divided by 2                                 core_clk
+                                                            controllers' channel
+                                                            clock
+reg_clk        core_clk divided by 2 inside   1.882352 ns   Synchronous to
+               the block                                    core_clk
 rx_clk_L       Recovered clock of PHY         1.9994 ns     Asynchronous to
                receive lane L                               every other clock
 tx_clk_Q       Transmit clock of PHY quad Q   1.9994 ns     Asynchronous to
@@ -38,116 +37,121 @@ tx_clk_Q       Transmit clock of PHY quad Q   1.9994 ns     Asynchronous to
 scan_clk       Tester, on every clock port    10 ns         ``shift`` only
 =============  =============================  ============  ====================
 
-All receive clocks carry the host's frequency and all transmit clocks the
-buffer's reference, so the PHY must not run a lane from another reference.
-The periods above include +300 ppm. The core clock tree of the block has an
-insertion delay of at most 600 ps and a skew of at most 100 ps across both
-levels, so that it balances with the controllers. The chip clock tree should
-meet the block's core_clk pin with the controllers' insertion less the
-block's.
+The core clock tree of the block is built for an insertion delay of at most
+600 ps and a skew of at most 100 ps over both levels, so that it balances with
+the controllers. The chip clock tree should reach the block's core_clk pin
+with the controllers' insertion delay less the block's. The lane and transmit
+clocks enter at the south edge and run straight into their quads, with a
+target of at most 350 ps of insertion and 80 ps of skew.
 
-=======================
-3. Resets and Order
-=======================
+===========
+3. Resets
+===========
 
 Every reset is active low and may be asserted at any time, with or without
-its clock. Each is released inside the block through a synchronizer in its
-own domain, so the chip need not time the release. The minimum lengths below
-hold with the domain's clock running and are derived in the link layer
-specification.
+its clock. The block synchronizes each release in its own domain, so the chip
+need not time the release. The path from each reset port to the first stage
+of its synchronizer is bounded at 700 ps inside the block. The minimum
+lengths below hold with the domain's clock running, and the Link Layer
+Specification, section 9, derives them.
 
 =============  ==========================  =====================
 Reset          Domain                      Minimum length
 =============  ==========================  =====================
-core_rst_n     core_clk, register divider  8 core_clk cycles
-reg_rst_n      reg_clk (AXI4-Lite side)    2 reg_clk cycles
-rx_rst_n_L     lane L receive side         4 rx_clk_L cycles
-tx_rst_n_Q     quad Q transmit side        4 tx_clk_Q cycles
+core_rst_n     core_clk, register divider  16 core_clk cycles
+reg_rst_n      reg_clk (AXI4-Lite side)    8 reg_clk cycles
+rx_rst_n_L     lane L receive side         8 rx_clk_L cycles
+tx_rst_n_Q     quad Q transmit side        8 tx_clk_Q cycles
 =============  ==========================  =====================
 
 The register clock divider is held by the core reset, so reg_clk stops while
 core_rst_n is asserted. A reg_rst_n asserted during that time clears its
-synchronizer at once and acts at the first edges of the restarted clock,
-before the AXI ready outputs rise 2 reg_clk cycles after the core reset
-ends. The order at power up is therefore free, and the following is enough.
+synchronizer at once and acts at the second edge of the restarted clock. The
+AXI ready outputs are already high after the first edge, so a transfer taken
+at the second edge is lost. The retiming flops of the register reset
+synchronizer have no reset, so at power-up the AXI outputs and reg_irq are
+undefined until the third reg_clk edge after the core reset ends, and the
+chip must ignore them until then. Apart from that the order at power up is free, and the following
+sequence is enough.
 
 1. Assert every reset, and start core_clk and the PHY clocks.
-2. Release core_rst_n and reg_rst_n after at least 8 core_clk cycles, in
+2. Release core_rst_n and reg_rst_n after at least 16 core_clk cycles, in
    either order.
 3. Release each rx_rst_n_L and tx_rst_n_Q when the PHY has its clock stable.
    The order among them and against the core reset is free.
-4. Program the registers and set LINK_ENABLE. The link comes up when deskew
-   is done and the first good SB frame has arrived.
+4. Once the AXI ready outputs are high, program the registers and set
+   LINK_ENABLE. The link comes up when deskew is done and the first good SB
+   frame has arrived.
 
-Each reset may later be asserted alone, with the effects given in the link
-layer specification. A register reset clears LINK_ENABLE and so stops the
-link. A core reset clears the whole link state, and the link restarts with a
-new deskew if LINK_ENABLE is still set, so the host must restart its link as
-well. A transmit reset of one quad stops NB frames until it ends and damages
-the frames that the quad sends before the next alignment frame, which the
-host then has replayed. A receive lane in reset counts as failed, and the
-lane sparing rules apply. When its reset ends the lane rejoins the link
-through a new deskew hunt. No port accepts a transfer while the logic behind
-it is in reset.
+Each reset may later be asserted alone. A register reset clears LINK_ENABLE
+and so stops the link. A core reset clears the whole link state, and the
+link restarts with a new deskew if LINK_ENABLE is still set, so the host must
+restart its link as well. A transmit reset of one quad stops NB frames until
+it ends. After every stop of the NB stream the first NB frame is an
+alignment frame, and the host must deskew again on it. A receive lane in
+reset counts as failed, the lane sparing rules apply, and once the link has
+deskewed the failure is held until LINK_ENABLE is cleared. Apart from the
+register reset during a core reset described above, no port accepts a
+transfer while the logic behind it is in reset.
 
 In a four-state chip simulation reg_rst_n must fall from 1 or X to 0, and not
-only start at 0, because reg_clk is stopped during the core reset and the
-register reset synchronizer is then cleared by its asynchronous edge alone.
-The hardware responds to the level and needs no edge.
+only start at 0. reg_clk is stopped during the core reset, so the register
+reset synchronizer is then cleared by its asynchronous edge alone. The
+hardware responds to the level and needs no edge.
 
-===================
-4. Use of reg_phase
-===================
+=========================
+4. Register Clock Phase
+=========================
 
-reg_clk is core_clk divided by two inside the block, and its phase is fixed by
-the core reset. The AXI4-Lite master must run on a core/2 clock of the same
-phase, because the budget of 1,035 ps inside the block leaves 848 ps outside
-and a master in the opposite phase would lose a core period. reg_phase is a
+The AXI4-Lite master must run on a core/2 clock of the same phase as reg_clk.
+Its share of the reg_clk period is 848 ps (section 5), and a master in the
+opposite phase would lose a whole core period of 941 ps. reg_phase is a
 core_clk output that is high in the core cycle ending at a rising edge of
 reg_clk. A master divider built as one core_clk flop that loads reg_phase
 rises at the same core edge as reg_clk. The flop should sit near the block's
 west edge, and the master's clock is then timed as a generated clock of
-core_clk with the same edges as reg_clk. reg_phase has the default budget of
-65% of the core period outside the block. It is 0 while the core reset holds
-the divider, and it has no meaning in ``shift``, where reg_clk is core_clk.
+core_clk with the same edges as reg_clk. reg_phase is 0 while the core reset
+holds the divider, and it has no meaning in ``shift``, where reg_clk is
+core_clk.
 
-======================
+=======================
 5. Port Timing Budgets
-======================
+=======================
 
-The budgets below give the share of the period outside the block. Input and
-output delays are set against the port's clock, except the PHY lanes, whose
-delays are set against the clock pin of the lane. Every input is driven by
+The chip must meet the budgets below, which are the sign-off limits of the
+top level. Each gives the share of the period outside the block, with a
+minimum delay of 0 outside. Delays are set against the port's clock, and the
+PHY lanes against the clock pin of their lane. Every input is driven by
 BUFx2_ASAP7_75t_R and every output drives 5 fF.
 
-==========================  =========  ===========  =================  ==========
-Ports                       Clock      Period       Outside the block  Inside
-==========================  =========  ===========  =================  ==========
-rx_data_L                   rx_clk_L   1.9994 ns    1.300 ns           0.700 ns
-tx_data_L                   tx_clk_Q   1.9994 ns    1.300 ns           0.700 ns
-mcC_* (both directions)     core_clk   0.941 ns     0.517 ns           0.425 ns
-axi_*, reg_irq              reg_clk    1.882 ns     0.848 ns           1.035 ns
-reg_phase and other ports   core_clk   0.941 ns     65%                35%
-==========================  =========  ===========  =================  ==========
+==========================  =========  ===========  ==========  ==========
+Ports                       Clock      Period       Outside     Inside
+==========================  =========  ===========  ==========  ==========
+rx_data_L                   rx_clk_L   1.9994 ns    1.300 ns    0.700 ns
+tx_data_L                   tx_clk_Q   1.9994 ns    1.300 ns    0.700 ns
+mcC_* (both directions)     core_clk   0.941 ns     0.517 ns    0.425 ns
+axi_*, reg_irq              reg_clk    1.882 ns     0.848 ns    1.035 ns
+reg_phase and other ports   core_clk   0.941 ns     65%         35%
+==========================  =========  ===========  ==========  ==========
 
-Data inputs are registered at the port and data outputs come from flops.
-Two kinds of port differ. mcC_cmd_ready and mcC_wdata_ready go straight to
-the register enables behind the controller ports, which is the tightest path
-inside the 425 ps share, and the AXI ready outputs are the AND of two
-flops. Reset inputs are asynchronous to the block. They are bounded by a
-maximum delay of 700 ps from the port to their synchronizers and are not
-otherwise timed against a clock. The scan ports carry the default 65% budget
-on core_clk in ``func`` and are timed against scan_clk in ``shift``.
+Data inputs are registered at the port and data outputs come from flops, with
+two exceptions. mcC_cmd_ready and mcC_wdata_ready reach the valid flops of
+the port and skid registers and the clock gate of the port register through
+two or three gates. The AXI ready outputs are the AND of two flops. The reset
+ports carry no budget against a clock (section 3).
 
-======================
-6. Floorplan Placement
-======================
+=========================
+6. Floorplan and Pins
+=========================
 
 The block is a strip about six times as long as it is high, placed between
-the SerDes row on the south edge and the DDR5 controllers on the north. The
-current floorplan is 644 x 107 um, four quads of 155.1 x 44.9 um along the
-south edge under a 62 um band of top logic and SRAMs. The final outline is
-the one in the hand-off LEF. The pins are placed on the sides below.
+the SerDes row on the south edge and the DDR5 controllers on the north. Four
+quads stand along the south edge under a 62 um band of top logic and SRAMs.
+The outline derived for the limits is 653.7 x 109.0 um with quads of
+157.4 x 47.0 um (Link Layer Specification, section 11.2). The current build
+is 646.5 x 107.0 um with quads of 155.6 x 45.0 um, and the hand-off LEF holds
+the outline of the delivered database. The pins are placed on the edges
+below.
 
 ==========  =========================================================
 Edge        Pins
@@ -159,78 +163,119 @@ West        core_clk, core_rst_n, reg_rst_n, reg_phase, reg_irq, axi_*,
             scan_en, test_mode, scan_in, scan_out
 ==========  =========================================================
 
-The quads sit along the south edge in quad order from west to east, and quad Q
-must lie under PHY quad Q. Within a quad the lane pins run west to east as 0,
-1, spare, 2, 3, and each lane's receive clock, reset and data and its transmit
-data are grouped in the lane's slot. Each controller's pins spread over 160 um
-of the north edge, centred on its read buffer, mc0 west and mc1 east of the
-middle. Pins on the north and south edges are on M5, pins on the west edge on
-M4, and the supply pins on M9. The block routes up to M7. M8 and M9 carry its
-power grid, and the chip feeds the grid from M9. The block takes 2% of the 3%
-static IR drop per rail at its M9 feed points, and each quad 1% inside.
+Quad Q must lie under PHY quad Q, in quad order from west to east. Within a
+quad the lane pins run west to east as 0, 1, spare, 2, 3, and each lane's
+receive clock, reset and data and its transmit data are grouped in the lane's
+slot. Each controller's pins spread over 160 um of the north edge, centred on
+its read buffer. Pins on the north and south edges are on M5, pins on the
+west edge on M4, and the supply pins on M9. The block routes up to M7. M8
+and M9 carry its power grid, and the chip feeds the grid from M9. The block
+takes 2% of the 3% static IR drop per rail at its M9 feed points, and each
+quad 1% inside.
 
 =========================
 7. Scan Ports and Modes
 =========================
 
-The block has two modes. In ``func`` all clocks run. In ``shift`` the tester
-drives every clock port with scan_clk (10 ns), scan_en and test_mode are 1,
-and the register clock divider is bypassed so that reg_clk is core_clk.
+The block has two modes. In ``func`` all clocks run, and scan_en and test_mode
+must be 0. In ``shift`` the tester drives every clock port with scan_clk,
+scan_en and test_mode are 1, the resets are held steady, and the register
+clock divider is bypassed so that reg_clk is core_clk. Every clock gate passes
+the clock while scan_en or test_mode is 1.
 
 The block has 20 scan chains, with scan_in[i] and scan_out[i] for chain i.
 Chains 4Q to 4Q+3 run through quad Q and chains 16 to 19 through the top
-level. A chain changes clock tree only through a lockup latch. In the RTL
-scan_out is tied low, and the netlist of the hand-off has the chains
-stitched. test_mode must be 0 in ``func``. scan_en must be 0 in ``func``.
+level. A chain changes clock tree only through a lockup latch and never ends
+on the first stage of a synchronizer. In the RTL scan_out is low, and the
+hand-off netlist has the chains stitched. In ``func`` the scan ports carry
+the default budget of 65% of the core period. In ``shift`` every data port
+has 65% of the scan_clk period outside.
 
 ==================
 8. Hand-off Views
 ==================
 
-The block is handed over as the views below, built by ``make`` from the
-repository. Every view comes from the same routed database.
+Each level is handed over as the views below, collected by ``make
+top-handoff`` into ``build/handoff/kudu_llr/`` and by ``make quad-handoff``
+into ``build/handoff/kudu_quad/``. The views of a level come from one routed
+database. CORNER stands for slow, typical or fast.
 
-==================  ==========================================================
-View                Content
-==================  ==========================================================
-GDS                 Layout of kudu_llr with the quads and macros merged
-LEF                 Abstract with the outline, pins and routing blockages up
-                    to M7, power pins on M9
-Liberty             Timing model of kudu_llr at the SS and FF corners
-Netlist             Verilog netlist with scan stitched
-SPEF                Parasitics of the top level and of each quad
-SDC                 Constraints for ``func`` and ``shift``
-Gray skew report    Bit-to-bit spread and delay to the first synchronizer
-                    flop of each of the 80 Gray buses
-==================  ==========================================================
+==================  ==============================  ==========================
+View                Top level                       Quad
+==================  ==============================  ==========================
+GDS                 6_final.gds, with the quads     kudu_quad.gds
+                    and macros merged
+LEF                 kudu_llr.lef, supply pins on    kudu_quad.lef, supply
+                    M9                              pins on M6
+Liberty             kudu_llr_CORNER.lib             kudu_quad_CORNER.lib
+Netlist             6_final.v                       kudu_quad.v
+SPEF                6_final.spef                    kudu_quad.spef
+SDC                 kudu_llr_func.sdc,              kudu_quad_func.sdc,
+                    kudu_llr_shift.sdc              kudu_quad_shift.sdc
+Scan chains         not collected yet               scan_chains.txt
+Gray skew report    gray_skew_CORNER.txt in         covered by the top's
+                    ``build/own_checks/``           report
+==================  ==============================  ==========================
 
-The SRAM views in the kit are typical only, so the Liberty timing of paths
-through the macros is an estimate.
+The netlists have the scan chains stitched. The scan chain list gives every
+chain in shift order, with its flops, its lockup latches and the inversions
+from scan_in to each element.
 
-In this version both levels are placed and nothing is routed. Scan
-stitching, the clock tree, routing and the views from a routed database are
-not built yet, and the quad's timing views used at the top come from its
-placed database with ideal clocks. The placed levels give the figures below,
-with placement parasitics and ideal clocks, setup at the slow corner and hold
-at the fast corner. Hold figures before the clock tree are not meaningful.
+The SRAM views in the kit are typical only, so the timing of paths through
+the macros is an estimate, and the constraints give those cells a derate of
+10% in place of 5%. The Liberty views of a level are written without a
+driving cell on the clock ports, so that every clock arc starts at the pin.
+
+======================
+9. Gray Skew Report
+======================
+
+Every crossing between clock domains is either an elastic buffer or gearbox
+FIFO, whose words are read under the control of Gray pointers, or a single
+status bit through a synchronizer wrapper. Each lane has four pointer buses,
+the elastic buffer's write pointer into the core and read pointer back, and
+the gearbox FIFO's write pointer into the transmit side and read pointer back,
+which gives 80 buses. ``make own-gray-skew`` writes the report for the slow
+and fast corners (``build/own_checks/gray_skew_slow.txt`` and
+``gray_skew_fast.txt``) from the flat routed design, and fails when a bus
+is over either limit below.
+
+================================================  ==========
+Figure                                            Limit
+================================================  ==========
+Spread over the bits of the bus of the arrival    200 ps
+at the first synchronizer flop, taken against
+its capture clock with both clock trees counted
+Delay from the launching flop to the first        700 ps
+synchronizer flop, clock latency excluded
+================================================  ==========
+
+In the layout each crossing also carries a maximum delay of 700 ps in both
+directions without clock latency, with hold exceptions, so the timing checks
+bound the delay of every bus, and the report adds the spread.
+
+=======================
+10. State of Delivery
+=======================
+
+The quad has been routed on the frozen RTL (commit 1f0abfa), and its views
+from that database are the ones the top reads. The top is being built again
+on those views, and the figures below for it are those of its last placed
+run, top_place (4), with ideal clocks. Setup is given at the slow corner and
+hold at the fast corner.
 
 ==========  ==============  ============  ==========  =========  ========
-Level       Outline (um)    Cells placed  Cell area   Setup WNS  Hold WNS
-                            (no taps)     (um2)       (ps)       (ps)
+Level       Outline (um)    Cells         Cell area   Setup WNS  Hold WNS
+                                          (um2)       (ps)       (ps)
 ==========  ==============  ============  ==========  =========  ========
-kudu_quad   155.1 x 44.9    23,591        3,746.9     +105.1     -0.4
-kudu_llr    644.4 x 106.9   40,244        7,103.1     +2.8       -11.0
+kudu_quad   155.6 x 45.0    25,402        4,019.6     +16.6      +8.9
+kudu_llr    648.0 x 107.1   40,196        7,088.1     -6.5       -12.4
 ==========  ==============  ============  ==========  =========  ========
 
-The top's figures cover its own cells, with the quads read through their
-placed views. Its worst setup paths run from the controller ready inputs of
-channel 1 into the command buffer and credit logic of that channel, whose
-pins lie about 170 um east of it. They have the least margin in the block.
-
-The placed quad predates the last change to its receive lanes (the lock and
-marker give-up rules of the deskew hunt), so the quad, and the top with the
-quad's new views, must be built again from the final RTL. A
-clock tree trial of the quad left hold violations of up to 172 ps at the fast
-corner on the receive data inputs, where the PHY gives 0 ps of hold at the
-pin against about 170 ps of lane clock insertion, and hold at those inputs is
-still open.
+The routed quad holds its cells at 61.3% of its core, above the 58% target,
+and its outline is therefore smaller than the one derived in the Link Layer
+Specification, section 11.2. The top's one failing endpoint in top_place (4)
+lay behind the controller ready inputs of channel 1, which now reach only
+the valid flops of the port and skid registers. The top's own views, the
+routed top, the sign-off runs and the Gray skew report of the routed design
+are not yet available, so the hand-off set of section 8 is not complete.

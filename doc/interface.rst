@@ -267,11 +267,17 @@ that the ready flag has not seen. READY_LEVEL (5 slices) covers them and the
 release that the flag decides. ELASTIC_DEPTH is a parameter of kudu_quad, 10
 by default, and the top instantiates the quads without an override.
 
-The top starts a new deskew hunt, raising rx_deskew_hold and taking the new
-set into rx_gather in the same cycle, whenever the set of lanes that do not
-report rx_lane_failed changes. Once rows have been released after the core
-reset, rx_lane_failed also covers a lane whose aligner is not locked, so a
-lane without markers never holds a hunt.
+The top takes into rx_gather the lanes that are not out. Until the first hunt
+after LINK_ENABLE is done, a lane is out while it reports rx_lane_failed, and
+any change of that set starts a new deskew hunt, with rx_deskew_hold raised
+and the new set taken into rx_gather in the same cycle. From then on a lane
+that has reported rx_lane_failed stays out until LINK_ENABLE is cleared, so
+the gather can only lose lanes. A lane that leaves while rows are released is
+dropped, and the rows go on. The top starts a new hunt on such a leave only
+when the rows were held for HOLD_LIMIT (4) cycles in a row before it, which
+only a lane with a stopped clock causes. Once rows have been released after
+the core reset, rx_lane_failed also covers a lane whose aligner is not locked,
+so a lane without markers never holds a hunt.
 
 3.3 Transmit handshake
 ----------------------
@@ -367,7 +373,9 @@ LINK_CTRL             0       LINK_ENABLE     0        1 runs the link. 0 holds 
 REPLAY_TIMEOUT        11:0    TIMEOUT         0x200    Core cycles before a repeated retry
                                                        request, 0 acting as 1
 LANE_DISABLE          19:0    DISABLE         0        Bit L forces lane L out of the
-                                                       gather and marks it failed
+                                                       gather and marks it failed. After
+                                                       the first deskew a cleared bit
+                                                       acts at the next link enable
 LINK_STATUS           0       LINK_UP         0        Deskew done, a good SB frame seen,
                                                        link not down
 LINK_STATUS           1       LINK_DOWN       0        Link down, held until LINK_ENABLE
@@ -375,8 +383,10 @@ LINK_STATUS           1       LINK_DOWN       0        Link down, held until LIN
 LINK_STATUS           3:2     READ_HOLD       0        Bit C set while channel C's read
                                                        buffer holds beats and new reads
                                                        of that channel wait
-SB_LANE_FAILED        19:0    FAILED          0        Bit L set while SB lane L is failed
-                                                       (after the first deskew)
+SB_LANE_FAILED        19:0    FAILED          0        Bit L set once SB lane L fails after
+                                                       the first deskew, held until the
+                                                       link is disabled, and longer for
+                                                       a marker or stall failure (5.2)
 NB_LANE_FAILED        19:0    FAILED          0        Bit L set once the host reports NB
                                                        lane L, held until the link is
                                                        disabled
@@ -464,7 +474,7 @@ below.
    * - A new read while a read is pending
      - arready stays low while a read is held or rvalid is high. Read data
        are taken at the edge that raises rvalid, one reg_clk cycle after the
-       address handshake and five for QUAD_STAT.
+       address handshake and five for QUAD_STATUS.
    * - Hardware sets an INT_STATUS bit in the cycle that software clears it
      - The bit stays set. No event is lost.
    * - An event pulse of one core cycle
@@ -478,19 +488,28 @@ below.
      - The read waits 4 reg_clk cycles after it selects its own word, so it
        never returns the word of the previous read.
    * - LANE_DISABLE changes while the link runs
-     - The lane leaves the gather and counts as failed, with the outcome of a
-       lane failure. Clearing the bit lets the lane back into the gather. Both
-       start a new deskew hunt.
+     - A set bit takes the lane out of the gather without a new hunt, with
+       the outcome of a lane failure. Once the link has deskewed, clearing
+       the bit takes effect only at the next link enable.
    * - LINK_ENABLE is cleared and set again
-     - The link units are held in reset while it is 0, link down and the NB
-       failed lanes are cleared, and the link starts with a new deskew.
+     - The link units are held in reset while it is 0. Link down and the
+       failed lanes of both directions are cleared, and the link starts with
+       a new deskew. NB frames already in the gearbox FIFOs still leave, and
+       the first NB frame after the restart is an alignment frame, on which
+       the host must deskew again.
    * - AXI access during reg_rst_n or core_rst_n
      - Not accepted once the reset has passed its synchronizer. The ready
-       outputs fall at the second reg_clk edge after reg_rst_n falls (a
-       transfer accepted before that edge is lost), stay low during either
-       reset and rise at the second reg_clk edge after the clock restarts. A master that
-       waits when the reset ends is accepted at the first edge with ready
-       high.
+       outputs fall at the second reg_clk edge after reg_rst_n falls, and a
+       transfer accepted up to that edge is lost. They rise again at the
+       seventh reg_clk edge after reg_rst_n rises. A core reset drops them at
+       the first reg_clk edge after its synchronizer has passed it on, and
+       reg_clk then stops. When the clock restarts they are high after its
+       first edge, low after the second and high again from the third, and
+       a transfer taken at the second edge completes normally. A reg_rst_n
+       that falls while reg_clk is stopped acts at the second edge of the
+       restarted clock, so a transfer taken at that edge is lost. A master
+       that waits when the reset ends is accepted at the first edge with
+       ready high.
    * - A transfer accepted at the last reg_clk edge before the core reset
        stops the clock
      - It completes after the core reset ends.
@@ -559,16 +578,29 @@ alignment interval is listed below.
        notice bits even when control frames of both directions are lost.
    * - A receive lane fails by the marker or stall rule and its data
        return
-     - The failure stands until a reset of that lane, a disable of the lane,
-       or the core reset.
+     - The quad holds the failure until a reset of that lane, a disable of
+       the lane, or the core reset, so it still stands after LINK_ENABLE is
+       cleared and set again. Once the link has deskewed, the top also holds
+       it until LINK_ENABLE is cleared.
    * - A receive lane leaves its receive reset while the link runs
-     - The lane stays failed until it has locked again, then rejoins the
-       gather, which starts a new deskew hunt. The hunt ends at the first
-       alignment row that every gathered lane holds, and the SB frames of
-       that time are recovered by the retry rules. The link stays up.
-   * - A lane leaves the gather (fails or is disabled) while the link runs
-     - A new deskew hunt starts at once, so rows never wait on the lost lane.
-   * - Two lanes leave or rejoin the gather in consecutive cycles
+     - The lane stays failed and out of the gather until LINK_ENABLE is
+       cleared, and SB_LANE_FAILED keeps its bit. A data lane stays on the
+       spare. The link stays up.
+   * - A lane leaves the gather (fails or is disabled) while rows are
+       released
+     - The lane is dropped and the rows go on without a new hunt. Only a
+       lane whose clock stopped, after the rows were held for 4 cycles,
+       starts a new hunt, which ends at the next alignment row that every
+       gathered lane holds. When the rows resume the block raises a retry
+       request, and the host replays the SB frames lost in the hunt.
+   * - The spare takes over a failed SB data lane
+     - The block drops SB frames until the spare carries the lane. The end of
+       the drop
+       raises a retry request as well as the host's rollback, and the
+       request asks for the same frame or a later one, so the host may
+       restart its rollback at that ack.
+   * - The gather changes in consecutive cycles before the first hunt after
+       LINK_ENABLE is done
      - Each change restarts the hunt, and the hunt ends only when the gather
        has stood still.
    * - A read return meets a replay start
