@@ -65,7 +65,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fa
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views leave the driver out, because write_timing_model would
+# count it into every arc.
+if {![info exists ::env(KUDU_ABSTRACT)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -126,6 +130,22 @@ set_input_delay  {*}$outside -min 0   $register_inputs
 set_output_delay {*}$outside -max 848 $register_outputs
 set_output_delay {*}$outside -min 0   $register_outputs
 
+# The register reset hold (core_clk) gates every AXI control output. It rises
+# only at a core edge between register edges, while each gated output flop
+# still holds the zero that the register reset gave it at the register edge
+# before, so its rise never reaches a port. Its fall is a reset assertion,
+# like that of the reset ports.
+set_false_path -from [get_cells -hierarchical *reg_hold_n*] -to $register_outputs
+
+# In the flow both corners share one session, where reg_clk takes the slow
+# corner's latency up to its divider at the fast corner too. Hold between
+# core_clk and reg_clk is therefore left to sign-off, which times one corner
+# at a time.
+if {[info exists ::env(KUDU_FLOW)]} {
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+}
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
@@ -137,10 +157,6 @@ set_max_delay 700 -ignore_clock_latency -from $resets
 # Asynchronous, so no hold relation exists.
 set_false_path -hold -from $resets
 
-# In the flow scan_en is left free and timed as a core input at the port.
-if {[info exists ::env(KUDU_FLOW)]} {
-  set_input_delay -clock core_clk 0 [get_ports scan_en]
-}
 
 # ----------------------------------------------------------------------------
 # Scan ports (core_clk)
@@ -153,3 +169,19 @@ set_input_delay  {*}$outside -max 612 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$outside -max 612 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]
+
+# Scan ports carry data only in shift, where the shift constraints time them
+# at the tester's period. Chains 0 to 15 run from the west edge straight to
+# their quads, up to 600 um away, so in func the ports keep their hold check
+# and drop the setup check.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]
+
+# In the flow scan_en is left free and timed as a core input at the mean
+# clock arrival, so that hold repair sees the shift paths into the scan flops.
+if {[info exists ::env(KUDU_FLOW)]} {
+  set_input_delay {*}$outside 0 [get_ports scan_en]
+  # The tester settles scan_en long before any capture, and sign-off holds
+  # it by case analysis, so its own setup paths are left to hold repair.
+  set_false_path -setup -from [get_ports scan_en]
+}

@@ -497,19 +497,27 @@ below.
        a new deskew. NB frames already in the gearbox FIFOs still leave, and
        the first NB frame after the restart is an alignment frame, on which
        the host must deskew again.
-   * - AXI access during reg_rst_n or core_rst_n
-     - Not accepted once the reset has passed its synchronizer. The ready
-       outputs fall at the second reg_clk edge after reg_rst_n falls, and a
-       transfer accepted up to that edge is lost. They rise again at the
-       seventh reg_clk edge after reg_rst_n rises. A core reset drops them at
-       the first reg_clk edge after its synchronizer has passed it on, and
-       reg_clk then stops. When the clock restarts they are high after its
-       first edge, low after the second and high again from the third, and
-       a transfer taken at the second edge completes normally. A reg_rst_n
-       that falls while reg_clk is stopped acts at the second edge of the
-       restarted clock, so a transfer taken at that edge is lost. A master
-       that waits when the reset ends is accepted at the first edge with
-       ready high.
+   * - AXI access during reg_rst_n
+     - The ready and valid outputs and reg_irq are low from the third
+       core_clk edge after reg_rst_n falls. A transfer accepted at one of the
+       first two reg_clk edges after the fall is lost. The ready outputs rise
+       at the seventh reg_clk edge after reg_rst_n rises, so the first
+       transfer is accepted at the eighth.
+   * - AXI access during core_rst_n
+     - The ready outputs fall at the first reg_clk edge after the core reset
+       has passed its synchronizer, and reg_clk then stops. They rise at the
+       third edge of the restarted clock, so the first transfer is accepted
+       at the fourth. A pending response stays valid across the stop.
+   * - reg_rst_n asserted while reg_clk is stopped by core_rst_n
+     - The register reset is applied through core_clk before reg_clk
+       restarts, so no transfer is accepted while the registers are in
+       reset. The ready outputs rise at the seventh restarted edge, and a
+       write held from the restart is accepted at the eighth and completes.
+   * - Power-up with both resets asserted
+     - The ready and valid outputs and reg_irq are low from the third
+       core_clk edge of the reset, before reg_clk has run. axi_bresp,
+       axi_rresp and axi_rdata are unknown until the first reg_clk edge after
+       the core reset ends, and zero from then on.
    * - A transfer accepted at the last reg_clk edge before the core reset
        stops the clock
      - It completes after the core reset ends.

@@ -1098,6 +1098,19 @@ raw and are synchronized there. Every flop other than those of the reset
 synchronizers has a synchronous reset or is qualified by a valid bit that
 has one.
 
+The register reset has a second synchronizer on core_clk, because reg_clk is
+stopped during a core reset. It holds the register reset of the csr low
+until two reg_clk edges have passed after its own release, and lets it go at
+the core_clk edge between two reg_clk edges. The csr sees the AND of this
+hold and the reg_clk synchronizer, so a register reset reaches the registers
+even when it starts and ends while reg_clk is stopped, and it is already
+asserted before reg_clk first runs after power-up.
+
+The hold also reaches the AXI outputs through their reset gates. Its rise
+never reaches a port, because the output flops are held at zero by the same
+reset until after it, and its fall is a reset assertion. The path from the
+hold flop to the AXI outputs is therefore not timed.
+
 9.2 FIFO sides in reset
 -----------------------
 
@@ -1141,9 +1154,9 @@ core_rst_n   Whole core domain, the quads' core sides,      16 core_clk
              lanes restart as described below.
 reg_rst_n    Registers return to their reset values, so     8 reg_clk
              LINK_ENABLE is 0 and the link units are held   cycles
-             in reset. The AXI ready outputs are low from
-             the second reg_clk edge after the assertion,
-             and reg_irq is low.
+             in reset. The AXI ready and valid outputs
+             and reg_irq are low from the third core_clk
+             edge after the assertion.
 rx_rst_n_L   Lane L's receive side. Its elastic buffer is   8 rx_clk_L
              held empty, block lock restarts, and the lane  cycles
              counts as failed (section 3.7). Once the link
@@ -1170,10 +1183,11 @@ reset needs only its own synchronizer and one edge for the registers, 2
 reg_clk cycles. The table gives at least twice these figures, and shorter
 resets are not verified.
 
-A register reset asserted while reg_clk is stopped by the core reset clears
-the synchronizer at once and takes effect at the first edges of the restarted
-clock, before the AXI ready outputs rise, which happens 2 reg_clk edges after
-the core reset ends.
+After a core reset the AXI ready outputs rise at the third edge of the
+restarted reg_clk, so the first transfer is accepted at the fourth edge. A
+register reset asserted while reg_clk is stopped acts through its core_clk
+synchronizer before the clock restarts. The registers are then reset at the
+first restarted edge, and the ready outputs rise at the seventh.
 
 Whenever the NB stream stops, the gearbox FIFOs run empty. This happens in
 a core reset, in a transmit reset and while LINK_ENABLE is 0. Each quad
@@ -1187,14 +1201,20 @@ Note that the frames already in the gearbox FIFOs when LINK_ENABLE is
 cleared still leave, up to GEARBOX_DEPTH (10) words per lane or about 20 ns
 of frames.
 
-No port accepts a transfer while the logic behind it is in reset. The reset
-synchronizer passes an assertion on after two edges of its own clock (section
-9.1), so the AXI ready outputs fall at the second reg_clk edge after reg_rst_n
-falls, and a transfer accepted before that edge is lost like a pending
-response. From then on they stay low for as long as reg_rst_n or core_rst_n
-lasts. The controller
-valid outputs are low during core_rst_n, and read returns during core_rst_n
-are dropped.
+No port accepts a transfer while the logic behind it is in reset. Every AXI
+ready and valid output and reg_irq is gated by the register reset of the csr,
+which falls at the third core_clk edge after reg_rst_n falls (section 9.1).
+A transfer accepted at one of the first two reg_clk edges after the fall is
+lost like a pending response. The ready outputs stay low for as long as
+reg_rst_n or core_rst_n lasts, and rise at the seventh reg_clk edge after
+reg_rst_n rises. The core reset drops them at the last reg_clk edge before the
+clock stops. The controller valid outputs are low during core_rst_n, and read
+returns during core_rst_n are dropped.
+
+At power-up, with both resets asserted from an unknown state, the AXI ready
+and valid outputs and reg_irq are low from the third core_clk edge of the
+reset, although reg_clk has not run. The data outputs (axi_bresp, axi_rresp,
+axi_rdata) are zero from the first reg_clk edge after the core reset ends.
 
 ==========
 10. Modes

@@ -77,10 +77,44 @@ module clock_reset (
   // ------------------------------------------------------------------------
   // Register reset
   // ------------------------------------------------------------------------
+  logic       reg_clock_rst_n;
+  logic       reg_core_rst_n;
+  logic [1:0] reg_edge_count;
+  logic       reg_hold_n;
+
   kudu_reset_sync u_reg_reset_sync (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
-    .rst_n_out (reg_sync_rst_n)
+    .rst_n_out (reg_clock_rst_n)
   );
+
+  // reg_clk is stopped during a core reset, so the register reset is also
+  // synchronized on core_clk. Without this, a register reset asserted during
+  // the stop would reach the csr only at the second restarted edge, and at
+  // power-up the csr outputs would be unknown until then.
+  kudu_reset_sync u_reg_core_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (reg_rst_n),
+    .rst_n_out (reg_core_rst_n)
+  );
+
+  // Hold until two register edges have passed, then release at a core edge
+  // between register edges. By then the reg_clk synchronizer is low, and the
+  // csr outputs are held at zero, so the rise never reaches a port.
+  always_ff @(posedge core_clk) begin
+    if (!reg_core_rst_n) begin
+      reg_edge_count <= '0;
+      reg_hold_n     <= 1'b0;
+    end else begin
+      if (reg_phase & (reg_edge_count != 2'd2)) begin
+        reg_edge_count <= reg_edge_count + 2'd1;
+      end
+      if (!reg_phase & (reg_edge_count == 2'd2)) begin
+        reg_hold_n <= 1'b1;
+      end
+    end
+  end
+
+  assign reg_sync_rst_n = reg_clock_rst_n & reg_hold_n;
 
 endmodule

@@ -132,17 +132,17 @@ module csr (
   // ------------------------------------------------------------------------
   // Transfer enable
   // ------------------------------------------------------------------------
-  // Ready outputs drop at the first register edge after the synchronized
-  // core reset asserts, and rise two register edges after it releases, so a
-  // register reset held over a stopped register clock lands first.
+  // Only one register edge falls between the synchronized core reset and the
+  // stop of reg_clk, so core_seen is cleared as a whole at that edge. Accept
+  // then needs two register edges after the restart.
   logic [1:0] core_seen;
   logic       accept;
 
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
+    if (!reg_rst_n | !core_sync_rst_n) begin
       core_seen <= '0;
     end else begin
-      core_seen <= {core_seen[0], core_sync_rst_n};
+      core_seen <= {core_seen[0], 1'b1};
     end
   end
 
@@ -153,6 +153,7 @@ module csr (
   // ------------------------------------------------------------------------
   logic        awready_reg;
   logic        wready_reg;
+  logic        bvalid_reg;
   logic        aw_held;
   logic        w_held;
   logic [9:0]  aw_word;
@@ -165,12 +166,14 @@ module csr (
   logic        w_held_next;
   logic [31:0] write_mask;
 
+  // Every control output is gated by the register reset, which is already
+  // known during a power-up reset, before reg_clk has run.
   assign axi_awready = awready_reg & reg_rst_n;
   assign axi_wready  = wready_reg & reg_rst_n;
 
   assign aw_fire    = axi_awvalid & axi_awready;
   assign w_fire     = axi_wvalid & axi_wready;
-  assign write_fire = aw_held & w_held & !axi_bvalid;
+  assign write_fire = aw_held & w_held & !bvalid_reg;
 
   assign aw_held_next = aw_fire | (aw_held & !write_fire);
   assign w_held_next  = w_fire | (w_held & !write_fire);
@@ -217,6 +220,7 @@ module csr (
   logic [EVENTS-1:0] int_enable;
   logic [EVENTS-1:0] int_clear;
   logic              write_mapped;
+  logic              irq_reg;
 
   function automatic logic [31:0] merge(input logic [31:0] old_value, input logic [31:0] new_value, input logic [31:0] mask);
     merge = (old_value & ~mask) | (new_value & mask);
@@ -258,12 +262,14 @@ module csr (
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       int_status <= '0;
-      reg_irq    <= 1'b0;
+      irq_reg    <= 1'b0;
     end else begin
       int_status <= (int_status & ~int_clear) | event_handoff;
-      reg_irq    <= |(int_status & int_enable);
+      irq_reg    <= |(int_status & int_enable);
     end
   end
+
+  assign reg_irq = irq_reg & reg_rst_n;
 
   // Writes to read-only registers are ignored with OKAY, unmapped addresses
   // answer SLVERR.
@@ -287,20 +293,23 @@ module csr (
   // ------------------------------------------------------------------------
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      axi_bvalid <= 1'b0;
+      bvalid_reg <= 1'b0;
       axi_bresp  <= RESP_OKAY;
     end else if (write_fire) begin
-      axi_bvalid <= 1'b1;
+      bvalid_reg <= 1'b1;
       axi_bresp  <= write_mapped ? RESP_OKAY : RESP_SLVERR;
     end else if (axi_bready) begin
-      axi_bvalid <= 1'b0;
+      bvalid_reg <= 1'b0;
     end
   end
+
+  assign axi_bvalid = bvalid_reg & reg_rst_n;
 
   // ------------------------------------------------------------------------
   // Read channel
   // ------------------------------------------------------------------------
   logic        arready_reg;
+  logic        rvalid_reg;
   logic        ar_held;
   logic [9:0]  ar_word;
   logic [3:0]  stat_wait;
@@ -314,10 +323,10 @@ module csr (
   assign axi_arready = arready_reg & reg_rst_n;
 
   assign ar_fire   = axi_arvalid & axi_arready;
-  assign read_fire = ar_held & !axi_rvalid & (stat_wait == 4'd0);
+  assign read_fire = ar_held & !rvalid_reg & (stat_wait == 4'd0);
 
   assign ar_held_next = ar_fire | (ar_held & !read_fire);
-  assign rvalid_next  = read_fire | (axi_rvalid & !axi_rready);
+  assign rvalid_next  = read_fire | (rvalid_reg & !axi_rready);
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -381,16 +390,18 @@ module csr (
   // ------------------------------------------------------------------------
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      axi_rvalid <= 1'b0;
+      rvalid_reg <= 1'b0;
       axi_rdata  <= '0;
       axi_rresp  <= RESP_OKAY;
     end else begin
-      axi_rvalid <= rvalid_next;
+      rvalid_reg <= rvalid_next;
       if (read_fire) begin
         axi_rdata <= read_value;
         axi_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
       end
     end
   end
+
+  assign axi_rvalid = rvalid_reg & reg_rst_n;
 
 endmodule
