@@ -13,6 +13,7 @@ module kudu_llr_tb;
   // Register map
   // ==========================================================================
   localparam logic [11:0] CSR_ID              = 12'h000;
+  localparam logic [11:0] CSR_VERSION         = 12'h004;
   localparam logic [11:0] CSR_SCRATCH         = 12'h008;
   localparam logic [11:0] CSR_LINK_CONTROL    = 12'h010;
   localparam logic [11:0] CSR_REPLAY_TIMEOUT  = 12'h014;
@@ -39,8 +40,8 @@ module kudu_llr_tb;
   localparam int IRQ_WDATA_OVERFLOW = 3;
   localparam int IRQ_RDATA_ERROR    = 4;
 
-  // ELASTIC_DEPTH 8 less 4 words for synchronization and the release loop
-  localparam int SKEW_WORDS = 4;
+  // skew tolerance of the specification, 4 ns, on top of any bit offset
+  localparam int SKEW_WORDS = 2;
 
   localparam int LINK_UP_BIT   = 0;
   localparam int LINK_DOWN_BIT = 1;
@@ -525,8 +526,10 @@ module kudu_llr_tb;
     cycles(12);
   endtask
 
-  // set by a case that resets part of the block in mid-traffic
+  // set by a case that resets part of the block in mid-traffic, or that
+  // fails or disables a lane
   bit case_had_reset = 0;
+  bit case_had_fault = 0;
 
   task automatic host_restart();
     if (u_host_tx.stream_on) begin
@@ -545,9 +548,19 @@ module kudu_llr_tb;
 
   // Link-up through every reset. The host stream starts once the block is out
   // of reset, so that its first alignment frame is not lost.
+  // Every bring-up puts the SB lanes at new bit offsets in their PHY words,
+  // unless the case has set its own.
+  bit keep_offsets = 0;
+
   task automatic bring_up(input string label);
     note($sformatf("case %s: bring-up", label));
     case_had_reset = 0;
+    case_had_fault = 0;
+    if (!keep_offsets) begin
+      for (int l = 0; l < LANES; l++) begin
+        u_host_tx.slip[l] = $urandom % 32;
+      end
+    end
     assert_all_resets();
     u_host_tx.restart();
     host_restart();
@@ -555,6 +568,17 @@ module kudu_llr_tb;
     cycles(24);
     release_resets();
     link_start(label);
+
+    // the lane event counters start from the core reset, and clean lanes
+    // count nothing on the way up
+    for (int q = 0; q < QUADS; q++) begin
+      for (int k = 0; k <= SPARE; k++) begin
+        if (quad_word_base[q][3+k] != '0) begin
+          fail($sformatf("case %s: lane %0d of quad %0d counted events %h before traffic", label, k, q,
+                         quad_word_base[q][3+k]));
+        end
+      end
+    end
   endtask
 
   // Configure, enable the link and wait for link-up, with the host starting
@@ -565,6 +589,10 @@ module kudu_llr_tb;
     u_axi.checking = 1;
     csr_write(CSR_IRQ_ENABLE, 32'h1F);
     csr_write(CSR_LINK_CONTROL, 32'h0);
+
+    // Frames already in the gearbox FIFOs still leave for up to 20 ns after
+    // the disable, so the host starts afresh only once they are out.
+    cycles(110);
     host_restart();
     u_host_rx.receiving = 1;
     csr_write(CSR_LINK_CONTROL, 32'h1);
@@ -590,6 +618,7 @@ module kudu_llr_tb;
     u_scoreboard.ignore       = 0;
     @(posedge frame_clk);
     @(posedge frame_clk);
+    mark_quad_counters();
     note($sformatf("case %s: link up after %0.1f ns", label, $realtime - started));
   endtask
 
@@ -616,6 +645,134 @@ module kudu_llr_tb;
     note($sformatf("%s registers:%s", label, text));
   endtask
 
+  // ==========================================================================
+  // Quad status words
+  // ==========================================================================
+  // Word S of quad Q is at QUAD_STATUS + 32Q + 4S. Words 3 to 7 hold four
+  // wrapping 4-bit event counters of lane S-3, so cases compare differences.
+  logic [15:0] quad_word      [4][8];
+  logic [15:0] quad_word_base [4][8];
+
+  task automatic read_quad_status();
+    logic [31:0] value;
+    for (int q = 0; q < QUADS; q++) begin
+      for (int w = 0; w < 8; w++) begin
+        csr_read(CSR_QUAD_STATUS + 12'(32 * q + 4 * w), value);
+        quad_word[q][w] = value[15:0];
+      end
+    end
+  endtask
+
+  task automatic mark_quad_counters();
+    read_quad_status();
+    quad_word_base = quad_word;
+  endtask
+
+  // events of one kind on lane (q, k) since the mark: 0 marker errors,
+  // 1 lock losses, 2 overflows, 3 underflows
+  function automatic int lane_events(input int q, input int k, input int kind);
+    return int'(4'(quad_word[q][3+k][4*kind +: 4] - quad_word_base[q][3+k][4*kind +: 4]));
+  endfunction
+
+  // Status words against the link registers. Lanes that never failed must
+  // show no marker error or lock loss, and without any failure or reset in
+  // the case no elastic overflow or gearbox underflow either.
+  task automatic check_quad_status(input string label);
+    logic [31:0] sb_failed;
+    logic [31:0] nb_failed;
+    logic [31:0] spare_map;
+    logic [4:0]  lanes_failed;
+    bit          quiet;
+    csr_read(CSR_SB_LANE_FAILED, sb_failed);
+    csr_read(CSR_NB_LANE_FAILED, nb_failed);
+    csr_read(CSR_SPARE_MAP, spare_map);
+    read_quad_status();
+    quiet = sb_failed == 0 && nb_failed == 0 && !case_had_reset;
+    for (int q = 0; q < QUADS; q++) begin
+      lanes_failed = sb_failed[5*q +: 5];
+      // the quad reports its lanes as they are, the top holds a failure
+      if ((quad_word[q][0][4:0] & ~lanes_failed) != '0) begin
+        fail($sformatf("%s: quad %0d status word 0 %h, failed lanes missing from SB_LANE_FAILED %h",
+                       label, q, quad_word[q][0], sb_failed));
+      end
+      if (quad_word[q][0][15:10] != {~tx_rst_n[q], ~rx_rst_n[5*q +: 5]}) begin
+        fail($sformatf("%s: quad %0d status word 0 %h, lanes or transmit side in reset differ from the ports",
+                       label, q, quad_word[q][0]));
+      end
+      if ((quad_word[q][0][9:5] | lanes_failed | ~rx_rst_n[5*q +: 5]) != 5'h1F) begin
+        fail($sformatf("%s: quad %0d status word 0 %h, a working lane without block lock", label, q,
+                       quad_word[q][0]));
+      end
+      if (quad_word[q][2][7:6] != 2'(q)) begin
+        fail($sformatf("%s: quad %0d status word 2 %h gives quad_id %0d", label, q, quad_word[q][2],
+                       quad_word[q][2][7:6]));
+      end
+      if (quad_word[q][2][2:0] != spare_map[3*q +: 3] || quad_word[q][2][5:3] != spare_map[16 + 3*q +: 3]) begin
+        fail($sformatf("%s: quad %0d status word 2 %h, spare maps differ from SPARE_MAP %h", label, q,
+                       quad_word[q][2], spare_map));
+      end
+      if (quad_word[q][2][12:8] != ~lanes_failed) begin
+        fail($sformatf("%s: quad %0d status word 2 %h, gather differs from the working lanes", label, q,
+                       quad_word[q][2]));
+      end
+      if (quiet && quad_word[q][1] != '0) begin
+        fail($sformatf("%s: quad %0d status word 1 %h in a case without failures", label, q, quad_word[q][1]));
+      end
+      for (int k = 0; k <= SPARE; k++) begin
+        if (!lanes_failed[k] && !case_had_reset && (lane_events(q, k, 0) != 0 || lane_events(q, k, 1) != 0)) begin
+          fail($sformatf("%s: lane %0d of quad %0d counted %0d marker errors and %0d lock losses", label, k, q,
+                         lane_events(q, k, 0), lane_events(q, k, 1)));
+        end
+        if (quiet && (lane_events(q, k, 2) != 0 || lane_events(q, k, 3) != 0)) begin
+          fail($sformatf("%s: lane %0d of quad %0d counted %0d overflows and %0d underflows", label, k, q,
+                         lane_events(q, k, 2), lane_events(q, k, 3)));
+        end
+      end
+    end
+  endtask
+
+  // The link counters run from the core reset and the host's counts from the
+  // last link start, which always follows a core reset here. They are
+  // compared only when no lane failed and nothing was reset in the case,
+  // because lane failures drop frames that the host cannot predict.
+  task automatic check_link_counters(input string label);
+    logic [31:0] sb_failed;
+    logic [31:0] nb_failed;
+    logic [31:0] crc_count;
+    logic [31:0] seq_count;
+    logic [31:0] retry_count;
+    logic [31:0] replay_count;
+    logic [31:0] lane_count;
+    csr_read(CSR_SB_LANE_FAILED, sb_failed);
+    csr_read(CSR_NB_LANE_FAILED, nb_failed);
+    if (sb_failed != 0 || nb_failed != 0 || case_had_reset) begin
+      return;
+    end
+    csr_read(CSR_SB_CRC_ERRORS, crc_count);
+    csr_read(CSR_SB_SEQ_ERRORS, seq_count);
+    csr_read(CSR_SB_RETRY_REQ, retry_count);
+    csr_read(CSR_NB_REPLAYS, replay_count);
+    csr_read(CSR_LANE_FAILS, lane_count);
+    if (crc_count != 32'(u_host_tx.corrupted_sent)) begin
+      fail($sformatf("%s: CNT_SB_CRC_ERROR %0d for %0d corrupted frames", label, crc_count, u_host_tx.corrupted_sent));
+    end
+    if (seq_count != 32'(u_host_tx.predicted_ahead)) begin
+      fail($sformatf("%s: CNT_SB_SEQ_ERROR %0d, expected %0d (frames ahead and reserved types)", label, seq_count,
+                     u_host_tx.predicted_ahead));
+    end
+    if (retry_count != 32'(u_host_rx.peer_requests)) begin
+      fail($sformatf("%s: CNT_SB_RETRY_REQUEST %0d, the NB frames raised the retry count %0d times", label,
+                     retry_count, u_host_rx.peer_requests));
+    end
+    if (replay_count != 32'(u_host_rx.requests_made)) begin
+      fail($sformatf("%s: CNT_NB_REPLAY %0d for %0d retry requests of the host", label, replay_count,
+                     u_host_rx.requests_made));
+    end
+    if (lane_count != 0) begin
+      fail($sformatf("%s: CNT_LANE_FAIL %0d without a failed lane", label, lane_count));
+    end
+  endtask
+
   // Stop new traffic and wait until every command, write and read is through
   // and both directions are acknowledged.
   task automatic drain(input string label, input realtime limit_ns = 20000.0);
@@ -634,6 +791,16 @@ module kudu_llr_tb;
     // the last acks of NB frames ride on the host's frames
     nb_frames(400);
     u_scoreboard.final_check(label);
+
+    // with nothing in flight every credit is back with the host
+    if (u_host_tx.link_up) begin
+      for (int i = 0; i < 6; i++) begin
+        if (u_host_tx.credit[i] != u_host_tx.full_credit(i)) begin
+          fail($sformatf("%s: host holds %0d of %0d credits of kind %0d after the drain", label,
+                         u_host_tx.credit[i], u_host_tx.full_credit(i), i));
+        end
+      end
+    end
     csr_read(CSR_IRQ_STATUS, status);
     if (status[IRQ_RDATA_ERROR:IRQ_CMD_OVERFLOW] != '0) begin
       fail($sformatf("%s: IRQ_STATUS %h shows a protocol error", label, status));
@@ -652,6 +819,18 @@ module kudu_llr_tb;
     if (u_host_tx.rule.oldest != u_host_tx.rule.next) begin
       fail($sformatf("%s: %0d SB frames never acknowledged", label,
                      8'(u_host_tx.rule.next - u_host_tx.rule.oldest)));
+    end
+    check_quad_status(label);
+    check_link_counters(label);
+
+    // no lane may fail in a case that disturbed none
+    if (!case_had_fault && !case_had_reset) begin
+      csr_read(CSR_SB_LANE_FAILED, status);
+      if (status != 0) fail($sformatf("%s: SB_LANE_FAILED %h without a lane fault", label, status));
+      csr_read(CSR_NB_LANE_FAILED, status);
+      if (status != 0) fail($sformatf("%s: NB_LANE_FAILED %h without a lane fault", label, status));
+      csr_read(CSR_SPARE_MAP, status);
+      if (status != 0) fail($sformatf("%s: SPARE_MAP %h without a lane fault", label, status));
     end
   endtask
 
@@ -771,6 +950,8 @@ module kudu_llr_tb;
     logic [31:0] crc_count;
     logic [31:0] replays;
     longint      buffered;
+    longint      behind;
+    longint      ahead;
 
     u_scoreboard.uerr_rate = 7;
     bring_up("errors");
@@ -801,6 +982,11 @@ module kudu_llr_tb;
     u_host_rx.drop_next    = 2;
     nb_frames(600);
 
+    // reserved types with a good CRC are dropped and counted
+    u_host_tx.reserved_next = 4;
+    nb_frames(300);
+    if (u_host_tx.reserved_sent != 4) fail($sformatf("errors: %0d reserved frames sent, expected 4", u_host_tx.reserved_sent));
+
     read_rate(2000, rate_after);
     note($sformatf("errors: read beats per cycle %0.3f before the errors, %0.3f after", rate_before, rate_after));
     if (rate_after < 0.9 * rate_before) fail($sformatf("errors: read rate did not recover (%0.3f of %0.3f)", rate_after, rate_before));
@@ -828,6 +1014,16 @@ module kudu_llr_tb;
     if (u_scoreboard.poison_seen == 0) fail("errors: no poisoned read frame seen");
 
     drain("errors");
+
+    // a retry request with every NB frame acknowledged replays nothing
+    behind = u_host_rx.behind;
+    ahead  = u_host_rx.ahead;
+    u_host_tx.retry_bump = 1;
+    nb_frames(500);
+    if (u_host_rx.behind != behind || u_host_rx.ahead != ahead) begin
+      fail($sformatf("errors: a retry request with nothing outstanding gave %0d stale frames",
+                     u_host_rx.behind - behind));
+    end
     csr_read(CSR_SB_CRC_ERRORS, crc_count);
     csr_read(CSR_NB_REPLAYS, replays);
     note($sformatf("errors: CNT_SB_CRC_ERROR %0d for %0d corrupted frames, CNT_NB_REPLAY %0d", crc_count,
@@ -850,13 +1046,27 @@ module kudu_llr_tb;
     lanes = '{0, 7, 13, 19};
     lanes[0] = $urandom % 4;
     lanes[1] = 5 + $urandom % 4;
-    lanes[2] = 10 + $urandom % 4;
+    lanes[2] = 10;
     lanes[3] = 15 + $urandom % 4;
+    // The first failure meets a full retry store, so that its notice can
+    // travel only unsequenced.
+    u_host_tx.held_ack = u_host_rx.rule.expected;
+    u_host_tx.hold_ack = 1;
+    run_traffic(90, 1500);
+    if (8'(u_host_rx.rule.expected - u_host_tx.held_ack) != 8'(255)) begin
+      fail($sformatf("sb_lanes: %0d NB frames outstanding before the lane failure, expected 255",
+                     8'(u_host_rx.rule.expected - u_host_tx.held_ack)));
+    end
+    case_had_fault = 1;
     u_host_tx.fault[lanes[0]] = 1;
-    nb_frames(300);
+    expect_sb_spare("sb_lanes", lanes[0]);
+    u_host_tx.hold_ack = 0;
+    run_traffic(50, 300);
     rx_rst_n[lanes[1]] = 0;
     nb_frames(300);
-    u_host_tx.fault[lanes[2]] = 2;
+    // one word more on a lane keeps its block lock, but its markers then
+    // miss the alignment rows
+    u_host_tx.skew_words[lanes[2]] = 1;
     nb_frames(300);
     u_host_tx.fault[lanes[3]] = 3;
     for (int q = 0; q < QUADS; q++) begin
@@ -864,31 +1074,58 @@ module kudu_llr_tb;
     end
     nb_frames(2000);
     expect_no_link_down("sb_lanes");
+    csr_read(CSR_LANE_FAILS, value);
+    // failures found at one alignment row can share a cycle, and the count
+    // is of cycles
+    if (value < 2 || value > 4) fail($sformatf("sb_lanes: CNT_LANE_FAIL %0d after four lane failures", value));
+    read_quad_status();
+    if (!quad_word[1][0][10 + lanes[1] % 5]) begin
+      fail($sformatf("sb_lanes: quad 1 status word 0 %h does not show lane %0d in reset", quad_word[1][0], lanes[1] % 5));
+    end
+    if (quad_word[2][1][4:0] != 5'h01 || !quad_word[2][0][5]) begin
+      fail($sformatf("sb_lanes: quad 2 status words 0 %h and 1 %h, expected lane 0 locked and failed by the marker rule",
+                     quad_word[2][0], quad_word[2][1]));
+    end
+
     csr_read(CSR_IRQ_STATUS, value);
     if (!value[IRQ_LANE_FAIL]) fail($sformatf("sb_lanes: IRQ_STATUS %h without LANE_FAIL", value));
     drain("sb_lanes");
     report_counts("sb_lanes");
     rx_rst_n[lanes[1]] = 1;
+    u_host_tx.skew_words[lanes[2]] = 0;
     for (int l = 0; l < LANES; l++) u_host_tx.fault[l] = 0;
 
     // a second data lane in one quad
     bring_up("second_failure");
     run_traffic(50, 1000);
+    case_had_fault = 1;
     u_host_tx.fault[6] = 1;
     expect_sb_spare("second_failure", 6);
     clear_irq();
-    u_host_tx.fault[8] = 1;
+    u_host_tx.skew_words[8] = 1;
     expect_link_down("second_failure");
-    u_host_tx.fault[6] = 0;
-    u_host_tx.fault[8] = 0;
+    read_quad_status();
+    if (quad_word[1][1][4:0] != 5'h0A || !quad_word[1][0][5 + 3]) begin
+      fail($sformatf("second_failure: quad 1 status words 0 %h and 1 %h, expected lanes 1 and 3 failed by the marker rule, lane 3 locked",
+                     quad_word[1][0], quad_word[1][1]));
+    end
+    u_host_tx.fault[6]      = 0;
+    u_host_tx.skew_words[8] = 0;
 
-    // the idle spare first, then a data lane of the same quad
+    // the idle spare first, by a wrong lane number in its markers, then a
+    // data lane of the same quad
     bring_up("spare_then_lane");
     run_traffic(50, 1000);
-    u_host_tx.fault[14] = 1;
+    case_had_fault = 1;
+    u_host_tx.fault[14] = 4;
     nb_frames(3200);
     csr_read(CSR_SB_LANE_FAILED, value);
     if (!value[14]) fail($sformatf("spare_then_lane: SB_LANE_FAILED %h without the spare of quad 2", value));
+    read_quad_status();
+    if (quad_word[2][1][4:0] != 5'h10 || lane_events(2, 4, 0) == 0) begin
+      fail($sformatf("spare_then_lane: quad 2 status word 1 %h with %0d marker errors, expected the marker rule on the spare",
+                     quad_word[2][1], lane_events(2, 4, 0)));
+    end
     if (!u_host_rx.peer_failed[14]) fail("spare_then_lane: no notice of the failed spare");
     expect_no_link_down("spare_then_lane");
     u_host_tx.fault[11] = 1;
@@ -900,12 +1137,39 @@ module kudu_llr_tb;
   // ==========================================================================
   // NB lane failures, both ways at once, a stopped lane clock
   // ==========================================================================
+  // The stall rule needs STALL_LIMIT (64) core cycles without a write.
+  // Reads complete within a few register cycles of their sample, so none
+  // that ends before 60 cycles may show the lane failed, and the lane must
+  // show failed within 160.
+  task automatic stop_lane_clock(input string label, input int lane);
+    realtime     stopped;
+    logic [31:0] value;
+    rx_run[lane] = 0;
+    stopped = $realtime;
+    value   = '0;
+    while (!value[lane] && $realtime - stopped < 160.0 * core_period) begin
+      csr_read(CSR_SB_LANE_FAILED, value);
+      if (value[lane] && $realtime - stopped < 60.0 * core_period) begin
+        fail($sformatf("%s: lane %0d failed %0.0f core cycles after its clock stopped", label, lane,
+                       ($realtime - stopped) / core_period));
+      end
+    end
+    if (!value[lane]) fail($sformatf("%s: lane %0d not failed 160 core cycles after its clock stopped", label, lane));
+    read_quad_status();
+    if (!quad_word[lane / 5][1][5 + lane % 5]) begin
+      fail($sformatf("%s: quad %0d status word 1 %h without the stall rule on lane %0d", label, lane / 5,
+                     quad_word[lane / 5][1], lane % 5));
+    end
+  endtask
+
   task automatic test_nb_lanes();
-    int lanes [4];
+    int          lanes [4];
+    logic [31:0] value;
 
     bring_up("nb_lanes");
     u_host_rx.allow_errors = 1;
     run_traffic(80, 1000);
+    case_had_fault = 1;
     for (int q = 0; q < QUADS; q++) begin
       lanes[q] = 5 * q + $urandom % 4;
       u_host_rx.fault[lanes[q]] = 1 + q % 3;
@@ -915,17 +1179,31 @@ module kudu_llr_tb;
       expect_nb_spare("nb_lanes", lanes[q]);
     end
     u_host_rx.allow_errors = 0;
+
+    // SB clocks stop at the other lane positions, the spare of quad 1 among
+    // them, which leaves that quad without a spare
+    stop_lane_clock("clock_stop", 3);
+    stop_lane_clock("clock_stop", 9);
+    stop_lane_clock("clock_stop", 10);
+    stop_lane_clock("clock_stop", 16);
+    expect_sb_spare("clock_stop", 3);
+    expect_sb_spare("clock_stop", 10);
+    expect_sb_spare("clock_stop", 16);
     nb_frames(1500);
     expect_no_link_down("nb_lanes");
     drain("nb_lanes");
     report_counts("nb_lanes");
-    for (int l = 0; l < LANES; l++) u_host_rx.fault[l] = 0;
+    for (int l = 0; l < LANES; l++) begin
+      u_host_rx.fault[l] = 0;
+      rx_run[l]          = 1;
+    end
 
     // an SB and an NB lane fail in the same interval, so that control frames
     // are lost both ways and only the marker notices get through
     bring_up("both_ways");
     u_host_rx.allow_errors = 1;
     run_traffic(80, 1000);
+    case_had_fault = 1;
     u_host_tx.fault[2]  = 1;
     u_host_rx.fault[11] = 1;
     expect_sb_spare("both_ways", 2);
@@ -935,8 +1213,9 @@ module kudu_llr_tb;
     expect_no_link_down("both_ways");
 
     // a recovered clock stops while its reset stays high
-    rx_run[17] = 0;
+    stop_lane_clock("clock_stop", 17);
     expect_sb_spare("clock_stop", 17);
+
     nb_frames(1500);
     expect_no_link_down("clock_stop");
     drain("both_ways");
@@ -955,15 +1234,22 @@ module kudu_llr_tb;
     logic [31:0] value;
     realtime     started;
 
-    // every lane at its own bit offset, one lane late by the full tolerance
+    // Every lane at its own bit offset, and in each quad one lane late by
+    // the full tolerance, so that each lane position of the quad once holds
+    // the release back (the spare in quad 0 and quad 2).
     set_clocks(1.9994, 2.0006, 1, 2);
+    keep_offsets = 1;
     for (int l = 0; l < LANES; l++) begin
       u_host_tx.slip[l]       = $urandom % 32;
       u_host_tx.skew_words[l] = $urandom % 2;
     end
     worst = $urandom % LANES;
-    u_host_tx.skew_words[worst] = SKEW_WORDS;
-    u_host_tx.slip[worst]       = 0;
+    for (int q = 0; q < QUADS; q++) begin
+      u_host_tx.skew_words[5*q + q] = SKEW_WORDS;
+      u_host_tx.slip[5*q + q]       = 0;
+    end
+    u_host_tx.skew_words[SPARE] = SKEW_WORDS;
+    u_host_tx.slip[SPARE]       = 0;
     bring_up("skew_tolerance_plus_300ppm");
     run_traffic(50, 4000);
     drain("skew_tolerance_plus_300ppm");
@@ -974,6 +1260,10 @@ module kudu_llr_tb;
     for (int l = 0; l < LANES; l++) begin
       u_host_tx.skew_words[l] = 0;
     end
+    for (int q = 0; q < QUADS; q++) begin
+      u_host_tx.skew_words[5*q + (q + 1) % 5] = SKEW_WORDS;
+    end
+    u_host_tx.skew_words[5*2 + SPARE] = SKEW_WORDS;
     bring_up("minus_300ppm");
     run_traffic(50, 4000);
     drain("minus_300ppm");
@@ -981,6 +1271,9 @@ module kudu_llr_tb;
 
     // beyond the tolerance the lanes never deskew, and nothing gets through
     set_clocks(1.9994, 1.9994, 1, 2);
+    for (int l = 0; l < LANES; l++) begin
+      u_host_tx.skew_words[l] = 0;
+    end
     u_host_tx.skew_words[worst] = SKEW_WORDS + 3;
     commands = u_mc0.commands_taken + u_mc1.commands_taken;
     assert_all_resets();
@@ -1002,6 +1295,7 @@ module kudu_llr_tb;
       u_host_tx.slip[l]       = 0;
       u_host_tx.skew_words[l] = 0;
     end
+    keep_offsets = 0;
   endtask
 
   // ==========================================================================
@@ -1107,6 +1401,48 @@ module kudu_llr_tb;
     csr_read(CSR_LINK_STATUS, value);
     if (value != status_before) fail("axi: write to LINK_STATUS changed it");
 
+    // identity, enables, and the bit-0 fields that only strobe 0 writes
+    csr_read(CSR_VERSION, value);
+    if (value != 32'h0001_0000) fail($sformatf("axi: VERSION reads %h", value));
+    csr_read(CSR_IRQ_ENABLE, value);
+    if (value != 32'h1F) fail($sformatf("axi: IRQ_ENABLE reads %h after a write of 1F", value));
+    u_axi.write(CSR_IRQ_ENABLE, 32'h0, 4'b1110, response);
+    u_axi.write(CSR_LINK_CONTROL, 32'h0, 4'b1110, response);
+    csr_read(CSR_IRQ_ENABLE, value);
+    if (value != 32'h1F) fail($sformatf("axi: IRQ_ENABLE %h after a write without strobe 0", value));
+    csr_read(CSR_LINK_CONTROL, value);
+    if (value != 32'h1) fail($sformatf("axi: LINK_CONTROL %h after a write without strobe 0", value));
+
+    // credit counts once traffic has stopped, against the NB control frames
+    drain("axi_registers");
+    nb_frames(100);
+    csr_read(CSR_CREDIT_COUNT0, value);
+    if (value != u_host_rx.peer_credits[31:0]) begin
+      fail($sformatf("axi: CREDIT_COUNT0 %h, NB control frames carry %h", value, u_host_rx.peer_credits[31:0]));
+    end
+    csr_read(CSR_CREDIT_COUNT1, value);
+    if (value != {16'd0, u_host_rx.peer_credits[47:32]}) begin
+      fail($sformatf("axi: CREDIT_COUNT1 %h, NB control frames carry %h", value, u_host_rx.peer_credits[47:32]));
+    end
+
+    // lanes forced out: the idle spare of quad 1, then lane 1 of quad 3
+    // through a write of byte 2 alone
+    run_traffic(50, 200);
+    case_had_fault = 1;
+    csr_write(CSR_LANE_DISABLE, 32'h0000_0200);
+    nb_frames(300);
+    csr_read(CSR_SB_LANE_FAILED, value);
+    if (value != 32'h0000_0200) fail($sformatf("lane_disable: SB_LANE_FAILED %h with the spare of quad 1 disabled", value));
+    u_axi.write(CSR_LANE_DISABLE, 32'h0001_0000, 4'b0100, response);
+    csr_read(CSR_LANE_DISABLE, value);
+    if (value != 32'h0001_0200) fail($sformatf("lane_disable: LANE_DISABLE %h after a write of byte 2", value));
+    expect_sb_spare("lane_disable", 16);
+    if (!u_host_rx.peer_failed[9]) fail("lane_disable: no notice of the disabled spare of quad 1");
+    run_traffic(50, 800);
+    expect_no_link_down("lane_disable");
+    drain("lane_disable");
+    report_counts("lane_disable");
+
     // register reset alone in mid-traffic: configuration back to reset
     // values, so the link is held; an access in the first cycle after
     reset_register_alone();
@@ -1141,6 +1477,10 @@ module kudu_llr_tb;
     if (value[0]) fail("reg_reset: LINK_ENABLE kept through the register reset");
     csr_read(CSR_REPLAY_TIMEOUT, value);
     if (value[11:0] != 12'h200) fail($sformatf("reg_reset: REPLAY_TIMEOUT %h after reset", value));
+    csr_read(CSR_LANE_DISABLE, value);
+    if (value != 0) fail($sformatf("reg_reset: LANE_DISABLE %h after reset", value));
+    csr_read(CSR_IRQ_ENABLE, value);
+    if (value != 0) fail($sformatf("reg_reset: IRQ_ENABLE %h after reset", value));
     if (reg_irq) fail("reg_reset: reg_irq high after the register reset");
     cycles(32);
     csr_read(CSR_LINK_STATUS, value);
@@ -1150,11 +1490,44 @@ module kudu_llr_tb;
   // ==========================================================================
   // Each reset alone in mid-traffic
   // ==========================================================================
+  // idle spare failed: no steering, notice, one failure counted, link up
+  task automatic expect_spare_failed(input string label, input int lane, input logic [31:0] fails_before);
+    logic [31:0] value;
+    csr_read(CSR_SB_LANE_FAILED, value);
+    if (!value[lane]) fail($sformatf("%s: SB_LANE_FAILED %h without spare lane %0d", label, value, lane));
+    csr_read(CSR_SPARE_MAP, value);
+    if (value[3*(lane/5) +: 3] != '0) fail($sformatf("%s: SPARE_MAP %h steers the failed spare of quad %0d", label, value, lane / 5));
+    csr_read(CSR_LANE_FAILS, value);
+    if (value != fails_before + 1) fail($sformatf("%s: CNT_LANE_FAIL went from %0d to %0d for one failed spare", label, fails_before, value));
+    csr_read(CSR_IRQ_STATUS, value);
+    if (!value[IRQ_LANE_FAIL]) fail($sformatf("%s: IRQ_STATUS %h without LANE_FAIL", label, value));
+    if (!u_host_rx.peer_failed[lane]) fail($sformatf("%s: no notice of failed spare lane %0d at the host", label, lane));
+    expect_no_link_down(label);
+  endtask
+
+  // The host's ring of a lane whose clock stops fills up, and the lane
+  // would come back a whole ring late. Restart it with the ring place and
+  // clock group of lane 0, on a falling edge so that no ring moves, which
+  // drops the words of the stop as a PHY does.
+  task automatic restart_lane_clock(input int lane);
+    @(negedge rx_group_clk[0]);
+    rx_group[lane]             = 0;
+    u_host_tx.ring_head[lane]  = u_host_tx.ring_head[0];
+    u_host_tx.ring_count[lane] = u_host_tx.ring_count[0];
+    rx_run[lane]               = 1;
+  endtask
+
   task automatic test_resets_alone();
     logic [31:0] value;
     logic [31:0] credits;
     int          lane;
     int          quad;
+    int          spare_lane;
+    int          clock_lane;
+    logic [31:0] fails;
+    logic [31:0] retries;
+    longint      replayed;
+    realtime     stopped;
 
     // core reset: the link goes down; an AXI read is issued in the first
     // cycle after the reset ends and must complete
@@ -1193,6 +1566,65 @@ module kudu_llr_tb;
     expect_no_link_down("rx_reset");
     drain("rx_reset");
     report_counts("rx_reset");
+
+    // receive reset of the idle spare of the next quad
+    // The spare leaves the gather without a new hunt, so no SB frame may be
+    // lost and nothing is replayed.
+    spare_lane = 5 * ((lane / 5 + 1) % 4) + SPARE;
+    run_traffic(50, 300);
+    clear_irq();
+    csr_read(CSR_LANE_FAILS, fails);
+    csr_read(CSR_SB_RETRY_REQ, retries);
+    replayed = u_host_tx.replayed_sent;
+    rx_rst_n[spare_lane] = 0;
+    repeat (8) @(posedge rx_clk[spare_lane]);
+    #0.2;
+    rx_rst_n[spare_lane] = 1;
+    run_traffic(50, 1500);
+    expect_spare_failed("spare_reset", spare_lane, fails);
+    drain("spare_reset", 8000.0);
+    csr_read(CSR_SB_RETRY_REQ, value);
+    if (value != retries || u_host_tx.replayed_sent != replayed) begin
+      fail($sformatf("spare_reset: %0d retry requests and %0d replayed SB frames for an idle spare", value - retries,
+                     u_host_tx.replayed_sent - replayed));
+    end
+    report_counts("spare_reset");
+
+    // recovered clock of the idle spare of a third quad stopped for about
+    // 200 core cycles
+    // The stall rule fails the spare, and the new hunt that follows loses SB
+    // frames, which the retry rules must bring back.
+    clock_lane = 5 * ((lane / 5 + 2) % 4) + SPARE;
+    run_traffic(50, 300);
+    clear_irq();
+    csr_read(CSR_LANE_FAILS, fails);
+    stopped = $realtime;
+    stop_lane_clock("spare_clock", clock_lane);
+    while ($realtime - stopped < 200.0 * core_period) begin
+      @(posedge core_clk);
+    end
+    restart_lane_clock(clock_lane);
+    run_traffic(50, 1500);
+    expect_spare_failed("spare_clock", clock_lane, fails);
+    drain("spare_clock", 8000.0);
+    report_counts("spare_clock");
+
+    // both failures stand until the link is disabled and enabled again
+    csr_read(CSR_SB_LANE_FAILED, value);
+    if (!value[spare_lane] || !value[clock_lane]) begin
+      fail($sformatf("spare_clock: SB_LANE_FAILED %h lost spare lane %0d or %0d with the link enabled", value, spare_lane,
+                     clock_lane));
+    end
+    u_host_rx.allow_errors = 1;
+    link_start("spare_restart");
+    csr_read(CSR_SB_LANE_FAILED, value);
+    read_quad_status();
+    // the stall failure stands in the quad until the lane's receive reset
+    if (value != (32'd1 << clock_lane)) begin
+      fail($sformatf("spare_restart: SB_LANE_FAILED %h after the link was enabled again (status words 0 and 1: quad %0d %h %h, quad %0d %h %h)",
+                     value, spare_lane / 5, quad_word[spare_lane / 5][0], quad_word[spare_lane / 5][1], clock_lane / 5,
+                     quad_word[clock_lane / 5][0], quad_word[clock_lane / 5][1]));
+    end
 
     // transmit reset of one quad: its NB lanes stop, then restart at an
     // alignment frame and the host deskews again
@@ -1516,9 +1948,11 @@ module kudu_llr_tb;
     case (test_name)
       "workload":     watchdog_ns = 34000.0;
       "nack":         watchdog_ns = 34000.0;
-      "axi":          watchdog_ns = 12000.0;
+      "axi":          watchdog_ns = 20000.0;
       "controller":   watchdog_ns = 20000.0;
       "resets_min":   watchdog_ns = 38000.0;
+      "sb_lanes":     watchdog_ns = 42000.0;
+      "resets_alone": watchdog_ns = 42000.0;
       default:        watchdog_ns = 32000.0;
     endcase
     if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) begin

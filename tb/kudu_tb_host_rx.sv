@@ -43,17 +43,19 @@ module kudu_tb_host_rx
   localparam int RING = 1024;
   logic [15:0] ring       [20][RING];
   realtime     ring_time  [20][RING];
+  bit          ring_high  [20][RING];
   int          ring_head  [20];
   int          ring_count [20];
   longint      nonzero_words = 0;
 
-  function automatic void ring_push(input int l, input logic [15:0] value);
+  function automatic void ring_push(input int l, input logic [15:0] value, input bit high);
     if (ring_count[l] == RING) begin
       ring_head[l]  = (ring_head[l] + 1) % RING;
       ring_count[l]--;
     end
     ring[l][(ring_head[l] + ring_count[l]) % RING]      = value;
     ring_time[l][(ring_head[l] + ring_count[l]) % RING] = $realtime;
+    ring_high[l][(ring_head[l] + ring_count[l]) % RING] = high;
     ring_count[l]++;
   endfunction
 
@@ -80,8 +82,8 @@ module kudu_tb_host_rx
         if (word != '0) begin
           nonzero_words++;
         end
-        ring_push(l, word[15:0]);
-        ring_push(l, word[31:16]);
+        ring_push(l, word[15:0], 1'b0);
+        ring_push(l, word[31:16], 1'b1);
       end
     end
   end
@@ -124,6 +126,8 @@ module kudu_tb_host_rx
   longint      lane_drops       = 0;
   longint      control_frames   = 0;
   longint      marker_errors    = 0;
+  longint      requests_made    = 0;
+  longint      peer_requests    = 0;
 
   // measurement window
   longint      window_first      = -1;
@@ -164,6 +168,8 @@ module kudu_tb_host_rx
     drop_seq_left  = 0;
     lock_verified  = 0;
     replay_watch   = 0;
+    requests_made  = 0;
+    peer_requests  = 0;
     window_first   = -1;
     window_last    = -1;
     replay_arrival.delete();
@@ -278,8 +284,14 @@ module kudu_tb_host_rx
     return gather != '0;
   endfunction
 
+  // capture time and word half of each lane's slice in the row being released
+  realtime     slice_time [20];
+  bit          slice_high [20];
+
   function automatic void alignment_row(input logic [19:0][15:0] slices);
     logic [15:0] value;
+    realtime     quad_time;
+    bit          quad_timed;
     int          q;
     int          k;
     int          missing;
@@ -307,6 +319,31 @@ module kudu_tb_host_rx
       hunting = 1;
       relocks++;
       return;
+    end
+
+    // An alignment frame always sits in the low half of a lane word, also
+    // right after a reset, so this is checked even while errors are allowed.
+    for (int l = 0; l < LANES; l++) begin
+      if (gather[l] && marker_fits(l / 5, l % 5, slices[l]) && slice_high[l]) begin
+        kudu_llr_tb.fail($sformatf("NB marker of lane %0d in the high half of its word", l));
+      end
+    end
+
+    // the five lanes of a quad leave the transmitter in the same tx_clk
+    // cycle, so their markers arrive in one word
+    for (int qq = 0; qq < QUADS; qq++) begin
+      quad_timed = 0;
+      for (int kk = 0; kk <= SPARE; kk++) begin
+        if (gather[5*qq+kk] && marker_fits(qq, kk, slices[5*qq+kk])) begin
+          if (!quad_timed) begin
+            quad_time  = slice_time[5*qq+kk];
+            quad_timed = 1;
+          end else if (slice_time[5*qq+kk] != quad_time) begin
+            report($sformatf("NB lane %0d of quad %0d arrived %0.3f ns apart from the others of its quad",
+                             kk, qq, slice_time[5*qq+kk] - quad_time));
+          end
+        end
+      end
     end
 
     for (int l = 0; l < LANES; l++) begin
@@ -376,6 +413,7 @@ module kudu_tb_host_rx
     logic [7:0]   seq;
     bit           good;
     bit           was_requesting;
+    logic [2:0]   count_before;
     int           action;
     logic [201:0] payload;
 
@@ -413,6 +451,7 @@ module kudu_tb_host_rx
     end
 
     if (good) begin
+      peer_requests += 3'(frame_retry(frame) - peer_retry);
       peer_ack   = frame_ack(frame);
       peer_retry = frame_retry(frame);
       if (kind == TYPE_CONTROL) begin
@@ -426,7 +465,9 @@ module kudu_tb_host_rx
     end
 
     was_requesting = rule.requesting;
+    count_before   = rule.count;
     action = rx_rule_receive(rule, kind, seq, good);
+    requests_made += 3'(rule.count - count_before);
     if (!was_requesting && rule.requesting) begin
       request_time = $realtime;
     end
@@ -490,8 +531,10 @@ module kudu_tb_host_rx
       for (int l = 0; l < LANES; l++) begin
         slices[l] = '0;
         if (gather[l]) begin
-          slices[l] = ring_first(l);
-          arrival   = ring_time[l][ring_head[l]];
+          slices[l]     = ring_first(l);
+          slice_time[l] = ring_time[l][ring_head[l]];
+          slice_high[l] = ring_high[l][ring_head[l]];
+          arrival       = ring_time[l][ring_head[l]];
           ring_drop(l);
           if (reference < 0) begin
             reference = l;
@@ -542,6 +585,7 @@ module kudu_tb_host_rx
       if (rule.requesting && $realtime - request_time > timeout_ns) begin
         if (rx_rule_timeout(rule)) begin
           timeouts++;
+          requests_made++;
         end
         request_time = $realtime;
       end

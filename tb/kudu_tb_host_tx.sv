@@ -41,6 +41,8 @@ module kudu_tb_host_tx
   logic [7:0]  corrupt_seq_value = 0;
   bit          hold_ack          = 0;
   logic [7:0]  held_ack          = 0;
+  int          reserved_next     = 0;
+  int          retry_bump        = 0;
   int          reference_lane    = 0;
   int          slip       [20];
   int          skew_words [20];
@@ -51,6 +53,7 @@ module kudu_tb_host_tx
   localparam int FAULT_ZERO    = 1;
   localparam int FAULT_RANDOM  = 2;
   localparam int FAULT_MARKERS = 3;
+  localparam int FAULT_LANE_ID = 4;
 
   // ==========================================================================
   // Link state
@@ -97,6 +100,12 @@ module kudu_tb_host_tx
   bit             write_channel_turn = 0;
   bit             channel_turn       = 0;
   int             write_serial       = 0;
+
+  // The block's receiver as the host predicts it from what it sent. It
+  // holds only while no SB lane failure drops frames.
+  rx_rule_t       block_rule;
+  longint         predicted_ahead    = 0;
+  longint         reserved_sent      = 0;
 
   // counts for the figures and the checks
   longint         frames_sent      = 0;
@@ -158,6 +167,11 @@ module kudu_tb_host_tx
     corrupt_next        = 0;
     corrupt_seq_left    = 0;
     hold_ack            = 0;
+    reserved_next       = 0;
+    retry_bump          = 0;
+    block_rule          = '{default: '0};
+    predicted_ahead     = 0;
+    reserved_sent       = 0;
     window_first        = -1;
     window_last         = -1;
     retry_frame_pending = -1;
@@ -265,6 +279,10 @@ module kudu_tb_host_tx
     if (peer_link_down) begin
       link_up = 0;
     end
+  endfunction
+
+  function automatic int full_credit(input int kind);
+    return kind < CR_WRITE ? CREDIT_COMMAND : kind < CR_READ ? CREDIT_WRITE : CREDIT_READ;
   endfunction
 
   function automatic void check_credit_bound();
@@ -467,12 +485,18 @@ module kudu_tb_host_tx
           store_payload[seq] = payload;
           sequenced_sent++;
           write_beats_sent += beats;
+        end else if (reserved_next > 0) begin
+          // types 4 to 7 are not sent southbound and must be dropped
+          kind    = 3'(4 + reserved_next % 4);
+          payload = {6'd0, {3{64'hDEAD_BEEF_0BAD_F00D}}};
+          reserved_next--;
+          reserved_sent++;
         end else begin
           kind    = TYPE_IDLE;
           payload = '0;
         end
       end
-      frame = make_frame(kind, seq, ack, host_retry, payload);
+      frame = make_frame(kind, seq, ack, host_retry + 3'(retry_bump), payload);
 
       // error injection after the CRC
       if (corrupt_next > 0) begin
@@ -486,12 +510,21 @@ module kudu_tb_host_tx
       end
 
       // first frame that carries a new retry count
-      if (!retry_sent_valid || host_retry != retry_sent) begin
+      if (!retry_sent_valid || frame_retry(frame) != retry_sent) begin
         if (retry_sent_valid) begin
           retry_frame_pending = wire_index;
         end
-        retry_sent       = host_retry;
+        retry_sent       = frame_retry(frame);
         retry_sent_valid = 1;
+      end
+
+      // the block's receiver: bad CRC, ahead of expected, reserved type
+      if (link_up && crc_good(frame)) begin
+        if (kind >= 3'd4) begin
+          predicted_ahead++;
+        end else if (rx_rule_receive(block_rule, kind, seq, 1'b1) == RX_DROP_AHEAD) begin
+          predicted_ahead++;
+        end
       end
 
       // window figures
@@ -584,7 +617,14 @@ module kudu_tb_host_tx
       end else begin
         low  = ring_pop(l);
         high = ring_pop(l);
+        if (fault[l] == FAULT_LANE_ID && low[47:16] % ALIGN_INTERVAL == 0) begin
+          low[0] = ~low[0];
+        end
         word = {high[15:0], low[15:0]};
+        // ahead of the bit slip, so that the flip stays on the sync field
+        if (fault[l] == FAULT_MARKERS) begin
+          word[15] = ~word[15];
+        end
         if (l == reference_lane) begin
           frame_on_wire(longint'(low[47:16]));
           frame_on_wire(longint'(high[47:16]));
@@ -608,7 +648,6 @@ module kudu_tb_host_tx
       case (fault[l])
         FAULT_ZERO:    shifted = '0;
         FAULT_RANDOM:  shifted = $urandom;
-        FAULT_MARKERS: shifted = shifted ^ 32'h0000_8000;
         default:       ;
       endcase
 

@@ -8,27 +8,22 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
+threads=${BENCH_THREADS:-4}
 period=0.941176
 mkdir -p "$build/logs"
 
-# Runs, one plusargs entry each
-runs=(
-  "+test=workload +seed=1"
-  "+test=nack +seed=2"
-  "+test=errors +seed=3"
-  "+test=sb_lanes +seed=4"
-  "+test=nb_lanes +seed=5"
-  "+test=skew +seed=6"
-  "+test=controller +seed=7"
-  "+test=axi +seed=8"
-  "+test=resets_alone +seed=9"
-  "+test=resets_min +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
-)
+# Runs, one plusargs entry per line of tb/runs.txt
+runs=()
+while IFS= read -r line; do
+  line=${line%%#*}
+  line=$(echo "$line" | xargs)
+  [ -n "$line" ] && runs+=("$line")
+done < tb/runs.txt
 
 # Build
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-ZERODLY \
-  -Wno-MULTIDRIVEN -j 4 --timescale 1ns/1ps --top-module kudu_llr_tb -Irtl/common \
+  -Wno-MULTIDRIVEN -j "$threads" --timescale 1ns/1ps --top-module kudu_llr_tb -Irtl/common \
   rtl/common/kudu_pkg.sv rtl/quad/kudu_quad_pkg.sv rtl/common/*.sv rtl/quad/*.sv rtl/top/*.sv \
   rtl/models/*.sv tb/kudu_tb_pkg.sv tb/*.sv --Mdir "$build/obj" > "$build/logs/build.log" 2>&1
 if [ ! -x "$build/obj/Vkudu_llr_tb" ]; then
@@ -48,7 +43,7 @@ for run in "${runs[@]}"; do
   if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$test"; then
     continue
   fi
-  log="$build/logs/$test.log"
+  log="$build/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   timeout 120 "$build/obj/Vkudu_llr_tb" $run +period_ns=$period > "$log" 2>&1
