@@ -1116,22 +1116,26 @@ module kudu_llr_tb;
     // data lane of the same quad
     bring_up("spare_then_lane");
     run_traffic(50, 1000);
+    // every idle spare at once
     case_had_fault = 1;
-    u_host_tx.fault[14] = 4;
+    for (int q = 0; q < QUADS; q++) begin
+      u_host_tx.fault[5*q + SPARE] = 4;
+    end
     nb_frames(3200);
     csr_read(CSR_SB_LANE_FAILED, value);
-    if (!value[14]) fail($sformatf("spare_then_lane: SB_LANE_FAILED %h without the spare of quad 2", value));
+    if (value != 32'h0008_4210) fail($sformatf("spare_then_lane: SB_LANE_FAILED %h, expected the four spares", value));
     read_quad_status();
-    if (quad_word[2][1][4:0] != 5'h10 || lane_events(2, 4, 0) == 0) begin
-      fail($sformatf("spare_then_lane: quad 2 status word 1 %h with %0d marker errors, expected the marker rule on the spare",
-                     quad_word[2][1], lane_events(2, 4, 0)));
+    for (int q = 0; q < QUADS; q++) begin
+      if (quad_word[q][1][4:0] != 5'h10 || lane_events(q, 4, 0) == 0) begin
+        fail($sformatf("spare_then_lane: quad %0d status word 1 %h with %0d marker errors, expected the marker rule on the spare",
+                       q, quad_word[q][1], lane_events(q, 4, 0)));
+      end
+      if (!u_host_rx.peer_failed[5*q + SPARE]) fail($sformatf("spare_then_lane: no notice of the failed spare of quad %0d", q));
     end
-    if (!u_host_rx.peer_failed[14]) fail("spare_then_lane: no notice of the failed spare");
     expect_no_link_down("spare_then_lane");
     u_host_tx.fault[11] = 1;
     expect_link_down("spare_then_lane");
-    u_host_tx.fault[14] = 0;
-    u_host_tx.fault[11] = 0;
+    for (int l = 0; l < LANES; l++) u_host_tx.fault[l] = 0;
   endtask
 
   // ==========================================================================
@@ -1198,16 +1202,22 @@ module kudu_llr_tb;
       rx_run[l]          = 1;
     end
 
-    // an SB and an NB lane fail in the same interval, so that control frames
-    // are lost both ways and only the marker notices get through
+    // An SB and an NB lane fail in the same interval, so that control frames
+    // are lost both ways and only the marker notices get through. The host
+    // leaves its failed-lane mask out of its control frames here, so that
+    // the NB failures of quads 2 and 3 reach the block by markers alone.
     bring_up("both_ways");
     u_host_rx.allow_errors = 1;
     run_traffic(80, 1000);
     case_had_fault = 1;
+    u_host_tx.mask_in_control = 0;
     u_host_tx.fault[2]  = 1;
     u_host_rx.fault[11] = 1;
+    u_host_rx.fault[18] = 1;
     expect_sb_spare("both_ways", 2);
     expect_nb_spare("both_ways", 11);
+    expect_nb_spare("both_ways", 18);
+    u_host_tx.mask_in_control = 1;
     u_host_rx.allow_errors = 0;
     nb_frames(1500);
     expect_no_link_down("both_ways");
@@ -1223,12 +1233,14 @@ module kudu_llr_tb;
     rx_run[17] = 1;
     u_host_tx.fault[2]  = 0;
     u_host_rx.fault[11] = 0;
+    u_host_rx.fault[18] = 0;
   endtask
 
   // ==========================================================================
   // Skew, bit slip and clock offset
   // ==========================================================================
   task automatic test_skew();
+    int          false_lanes [3];
     int          worst;
     longint      commands;
     logic [31:0] value;
@@ -1296,6 +1308,47 @@ module kudu_llr_tb;
       u_host_tx.skew_words[l] = 0;
     end
     keep_offsets = 0;
+
+    // False lock: three lanes in three quads leave receive reset in mid
+    // interval and lock on a marker that the host puts at row 300 of every
+    // interval, at another bit offset. The hunt at the next link enable
+    // relocks them. A lane still relocking when the hunt ends counts as
+    // failed and is spared, so the link must come up either way.
+    bring_up("false_lock");
+    run_traffic(50, 500);
+    drain("false_lock_before");
+    case_had_reset = 1;
+    u_host_rx.allow_errors = 1;
+    csr_write(CSR_LINK_CONTROL, 32'h0);
+    cycles(110);
+    host_restart();
+    false_lanes = '{0, 6, 12};
+    foreach (false_lanes[i]) begin
+      u_host_tx.fake_row[false_lanes[i]] = 300;
+    end
+    while (u_host_tx.wire_index % 1024 < 150 || u_host_tx.wire_index % 1024 > 200) begin
+      @(posedge frame_clk);
+    end
+    foreach (false_lanes[i]) begin
+      rx_rst_n[false_lanes[i]] = 0;
+    end
+    cycles(20);
+    foreach (false_lanes[i]) begin
+      rx_rst_n[false_lanes[i]] = 1;
+    end
+    sb_frames(2 * 1024 + 200);
+    link_start("false_lock");
+    foreach (false_lanes[i]) begin
+      u_host_tx.fake_row[false_lanes[i]] = -1;
+    end
+    csr_read(CSR_SB_LANE_FAILED, value);
+    if ((value & ~32'h0000_1041) != 0) fail($sformatf("false_lock: SB_LANE_FAILED %h after the relock", value));
+    foreach (false_lanes[i]) begin
+      if (value[false_lanes[i]]) expect_sb_spare("false_lock", false_lanes[i]);
+    end
+    run_traffic(50, 1000);
+    drain("false_lock");
+    report_counts("false_lock");
   endtask
 
   // ==========================================================================
@@ -1952,6 +2005,7 @@ module kudu_llr_tb;
       "controller":   watchdog_ns = 20000.0;
       "resets_min":   watchdog_ns = 38000.0;
       "sb_lanes":     watchdog_ns = 42000.0;
+      "skew":         watchdog_ns = 42000.0;
       "resets_alone": watchdog_ns = 42000.0;
       default:        watchdog_ns = 32000.0;
     endcase

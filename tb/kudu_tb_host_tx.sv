@@ -42,11 +42,13 @@ module kudu_tb_host_tx
   bit          hold_ack          = 0;
   logic [7:0]  held_ack          = 0;
   int          reserved_next     = 0;
+  bit          mask_in_control   = 1;
   int          retry_bump        = 0;
   int          reference_lane    = 0;
   int          slip       [20];
   int          skew_words [20];
   int          fault      [20];
+  int          fake_row   [20];
   int          seed              = 1;
 
   localparam int FAULT_NONE    = 0;
@@ -233,6 +235,7 @@ module kudu_tb_host_tx
       slip[l]       = 0;
       skew_words[l] = 0;
       fault[l]      = FAULT_NONE;
+      fake_row[l]   = -1;
     end
     restart();
   end
@@ -413,7 +416,7 @@ module kudu_tb_host_tx
     for (int q = 0; q < QUADS; q++) begin
       payload[3*q +: 3] = map_in_force[q];
     end
-    payload[31:12] = host_failed;
+    payload[31:12] = mask_in_control ? host_failed : '0;
     return payload;
   endfunction
 
@@ -621,6 +624,12 @@ module kudu_tb_host_tx
           low[0] = ~low[0];
         end
         word = {high[15:0], low[15:0]};
+        // A marker of this lane, 8 bits off the slice boundary, at one data
+        // row of every interval. A hunting aligner can lock on it, and then
+        // never flags the true markers at their own offset.
+        if (fake_row[l] >= 0 && low[47:16] % ALIGN_INTERVAL == fake_row[l]) begin
+          word[8 +: 16] = marker(1'b0, 1'b1, 4'(4 * (l / 5) + l % 5));
+        end
         // ahead of the bit slip, so that the flip stays on the sync field
         if (fault[l] == FAULT_MARKERS) begin
           word[15] = ~word[15];
