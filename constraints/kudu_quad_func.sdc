@@ -111,9 +111,12 @@ set_max_delay 700 -ignore_clock_latency -from [get_ports quad_id*]
 set_false_path -hold -from [get_ports quad_id*]
 
 # In the flow scan_en is left free and timed as a core input at the port,
-# and the crossing bounds below cover its paths into the lane clocks.
+# so that hold repair sees the shift paths into the scan flops.
 if {[info exists ::env(KUDU_FLOW)]} {
-  set_input_delay -clock core_clk 0 [get_ports scan_en]
+  set_input_delay {*}$outside 0 [get_ports scan_en]
+  # The tester settles scan_en long before any capture, and sign-off holds
+  # it by case analysis, so its own setup paths are left to hold repair.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
@@ -128,10 +131,18 @@ foreach clock $lane_clocks {
   set_max_delay 700 -ignore_clock_latency -from [get_clocks $clock] -to [get_clocks core_clk]
   # Asynchronous crossing out of the core clock, bounded.
   set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $clock]
-  # Asynchronous clocks have no hold relation.
-  set_false_path -hold -from [get_clocks $clock] -to [get_clocks core_clk]
-  # Asynchronous clocks have no hold relation.
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $clock]
+  if {[info exists ::env(KUDU_FLOW)]} {
+    # In scan mode every clock port carries the tester clock, and the
+    # crossings meet hold on one edge. The flow repairs that here.
+    set_min_delay 0 -from [get_clocks $clock] -to [get_clocks core_clk]
+    # Same edge in scan mode, repaired here.
+    set_min_delay 0 -from [get_clocks core_clk] -to [get_clocks $clock]
+  } else {
+    # Asynchronous clocks have no hold relation.
+    set_false_path -hold -from [get_clocks $clock] -to [get_clocks core_clk]
+    # Asynchronous clocks have no hold relation.
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $clock]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -202,6 +202,126 @@ foreach inst $macros {
 judge [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] "scan flops" \
   "$scan_flops SDFH, [llength $plain_flops] plain flops left [lrange $plain_flops 0 2]"
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each chain is traced back from its scan_out bit to the scan_in bit of the
+# same index, through port and hold buffers, lockup latches and the chains of
+# hardened blocks.
+
+# net at the root of the tree that clocks a net, through gates and buffers
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      ICG*       { set net [[$inst findITerm CLK] getNet] }
+      BUF* - HB* { set net [[$inst findITerm A] getNet] }
+      default    { return [$net getName] }
+    }
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc first_stage {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  return [expr {[string match {*sync*.stage\[0\]*} $name] || [string match {*sync_stage\[0\]*} $name]}]
+}
+
+set chained [dict create]
+set chain_faults {}
+set chain_lengths {}
+foreach term [terms_like scan_out*] {
+  if {![regexp {\[([0-9]+)\]$} [$term getName] -> index]} {
+    continue
+  }
+  set net [$term getNet]
+  set length 0
+  set previous_root ""
+  set last_flop ""
+  set feeds_latch 0
+  set reached ""
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] && $net ne [$term getNet]} {
+      set reached [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      set reached "an undriven net"
+      break
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    switch -glob [$master getName] {
+      SDFH* {
+        if {$feeds_latch && [first_stage $inst]} {
+          lappend chain_faults "chain $index has the synchronizer stage [$inst getName] ahead of a lockup latch"
+        }
+        set feeds_latch 0
+        set root [clock_root [[$inst findITerm CLK] getNet]]
+        if {$previous_root ne "" && $root ne $previous_root} {
+          lappend chain_faults "chain $index joins $root to $previous_root without a lockup latch"
+        }
+        if {$last_flop eq ""} {
+          set last_flop $inst
+        }
+        if {[dict exists $chained [$inst getName]]} {
+          lappend chain_faults "[$inst getName] twice"
+          break
+        }
+        dict set chained [$inst getName] $index
+        set previous_root $root
+        incr length
+        set net [[$inst findITerm SI] getNet]
+      }
+      DLL* {
+        set feeds_latch 1
+        set previous_root ""
+        set net [[$inst findITerm D] getNet]
+      }
+      BUF* - HB* {
+        set net [[$inst findITerm A] getNet]
+      }
+      default {
+        if {[$master isBlock]} {
+          set previous_root ""
+          set net [[$inst findITerm "scan_in\[[regsub {.*\[([0-9]+)\]$} [[$driver getMTerm] getName] {\1}]\]"] getNet]
+        } else {
+          set reached [$master getName]
+          break
+        }
+      }
+    }
+  }
+  if {$reached ne "scan_in\[$index\]"} {
+    lappend chain_faults "chain $index ends at $reached"
+  }
+  if {$last_flop ne "" && [first_stage $last_flop]} {
+    lappend chain_faults "chain $index ends on the synchronizer stage [$last_flop getName]"
+  }
+  lappend chain_lengths $length
+}
+set unchained [expr {$scan_flops - [dict size $chained]}]
+if {$unchained} {
+  lappend chain_faults "$unchained scan flops on no chain"
+}
+judge [expr {[llength $chain_lengths] > 0 && [llength $chain_faults] == 0}] "scan chains" \
+  "[llength $chain_lengths] chains of $chain_lengths flops [lrange $chain_faults 0 2]"
+
 set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
 judge [expr {$slvt_share <= 25.0}] "SLVT share" [format "%.1f%% of %d cells (limit 25%%)" $slvt_share $cells]
 

@@ -1,11 +1,12 @@
 # ============================================================================
-# abstract.tcl   LEF and one corner's Liberty of a placed block
+# abstract.tcl   LEF and one corner's Liberty of a block
 # ============================================================================
 
 # One session for each corner (CORNERS holds one name): with several corners
 # loaded, the fast view would get the slow clock-to-output.
 set view_corner $::env(CORNERS)
-set output_dir $::env(KUDU_ABSTRACT_DIR)
+set view_stage  $::env(KUDU_VIEW_STAGE)
+set output_dir  $::env(KUDU_ABSTRACT_DIR)
 file mkdir $output_dir
 
 # The views take the sign-off SDC of the functional mode without the port
@@ -17,13 +18,21 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(KUDU_ABSTRACT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_db $::env(RESULTS_DIR)/$view_stage.odb
 
-# Placement has ideal clocks; the source latency stays out of the model.
-set_clock_latency -source 0 [all_clocks]
+if {$view_stage eq "6_final"} {
+  # routed block: built tree, extracted wires
+  set ::clock_tree_built 1
+  read_sdc $::env(KUDU_ABSTRACT_SDC)
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  # Placement has ideal clocks; the source latency stays out of the model.
+  read_sdc $::env(KUDU_ABSTRACT_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner \
   $output_dir/$::env(DESIGN_NAME)_$view_corner.lib

@@ -91,8 +91,9 @@ export PDN_TCL = $(KUDU_FLOW_DIR)/kudu_quad/pdn.tcl
 
 export PLACE_DENSITY = 0.66
 
-# Cells that placement and repair add get their supplies at once.
-export POST_GLOBAL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/connect_supplies.tcl
+# Chains are stitched once the flops have their places. Cells that placement
+# and repair add get their supplies at once.
+export POST_GLOBAL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(KUDU_FLOW_DIR)/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/place_repair.tcl
 
@@ -100,9 +101,19 @@ export POST_DETAIL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/place_repair.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Port budgets follow the tree: the SDC is read again after it is built.
+# Clock wires are estimated on M5 (clock_tree.tcl). Clusters of up to 16
+# flops within 20 um on buffers up to x12f gave 15 to 20 ps less insertion
+# than the stock settings. No dummy loads are added for balance.
+export PRE_CTS_TCL = $(KUDU_FLOW_DIR)/kudu_quad/clock_tree.tcl
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                     -sink_clustering_size 16 -sink_clustering_max_diameter 20
+
+# Port budgets follow the tree: the SDC is read again after it is built. The
+# receive capture flops get their own branch first (lane_capture.tcl), then
+# the chains are laid again by leaf and the timing is repaired.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(KUDU_FLOW_DIR)/common/post_cts.tcl
+export POST_CTS_TCL           = $(KUDU_FLOW_DIR)/kudu_quad/lane_capture.tcl
 export KUDU_SDC               = $(SDC_FILE)
 
 # ----------------------------------------------------------------------------
@@ -121,3 +132,16 @@ export IO_PLACER_V           = M5
 
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(KUDU_FLOW_DIR)/kudu_quad/global_route.tcl
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# Slack at each corner on its own reading of the extracted wires
+export POST_FINAL_REPORT_TCL = $(KUDU_FLOW_DIR)/common/final_timing.tcl
