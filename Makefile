@@ -43,9 +43,13 @@ model:
 model-test:
 	python3 model/test_kudu_ref.py
 
+# Mutants need every run to pass at both levels, and coverage joins at RTL
+# freeze: make signoff-function FUNCTION_CHECKS=lock,design,bench,mutants,coverage
+FUNCTION_CHECKS ?= lock,design,bench
+
 signoff-function:
-	signoff run signoff/kudu_quad.toml --only lock,design,bench -j 8 --out build/signoff/kudu_quad.function
-	signoff run signoff/kudu_llr.toml --only lock,design,bench -j 8 --out build/signoff/kudu_llr.function
+	signoff run signoff/kudu_quad.toml --only $(FUNCTION_CHECKS) -j 8 --out build/signoff/kudu_quad.function
+	signoff run signoff/kudu_llr.toml --only $(FUNCTION_CHECKS) -j 8 --out build/signoff/kudu_llr.function
 
 -include flow/flow.mk
 
@@ -61,3 +65,103 @@ quad-gate:
 early:
 	signoff run signoff/kudu_quad.toml --early $(QUAD_RESULTS)/3_place.odb --out build/signoff/kudu_quad.early
 	signoff run signoff/kudu_llr.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/kudu_llr.early
+
+# ----------------------------------------------------------------------------
+# Own sign-off checks
+# ----------------------------------------------------------------------------
+
+.PHONY: own-checks own-flat-timing own-clock-tree own-gray-skew own-area own-scan-shift own-reset-sim
+
+OWN_OUT     := $(CURDIR)/build/own_checks
+OWN_SIGNOFF := $(CURDIR)/build/signoff
+OWN_FLOW    := $(CURDIR)/build/flow
+OWN_CHECKS  := own-flat-timing own-clock-tree own-gray-skew own-area own-scan-shift own-reset-sim
+
+# Each level's layout as sign-off exports it after a whole run, otherwise the
+# flow's final views. CORNER in a parasitics path becomes slow or fast.
+own_view = $(if $(wildcard $(OWN_SIGNOFF)/$(1)/$(2)),$(OWN_SIGNOFF)/$(1)/$(3),$(OWN_FLOW)/$(1)/results/asap7/$(1)/base/$(4))
+
+OWN_TOP_NETLIST  ?= $(call own_view,kudu_llr,layout/final.v,layout/final.v,6_final.v)
+OWN_QUAD_NETLIST ?= $(call own_view,kudu_quad,layout/final.v,layout/final.v,6_final.v)
+OWN_TOP_SPEF     ?= $(call own_view,kudu_llr,parasitics/slow.spef,parasitics/CORNER.spef,6_final.spef)
+OWN_QUAD_SPEF    ?= $(call own_view,kudu_quad,parasitics/slow.spef,parasitics/CORNER.spef,6_final.spef)
+OWN_TOP_DB       ?= $(call own_view,kudu_llr,layout/final.odb,layout/final.odb,6_final.odb)
+OWN_QUAD_DB      ?= $(call own_view,kudu_quad,layout/final.odb,layout/final.odb,6_final.odb)
+OWN_TOP_CHAINS   ?= $(OWN_FLOW)/kudu_llr/results/asap7/kudu_llr/base/scan_chains.txt
+OWN_QUAD_CHAINS  ?= $(OWN_FLOW)/kudu_quad/results/asap7/kudu_quad/base/scan_chains.txt
+
+export FLOW_HOME
+own_env = KUDU_OWN_OUT=$(OWN_OUT) \
+          KUDU_TOP_NETLIST=$(OWN_TOP_NETLIST) KUDU_QUAD_NETLIST=$(OWN_QUAD_NETLIST) \
+          KUDU_TOP_SPEF=$(OWN_TOP_SPEF) KUDU_QUAD_SPEF=$(OWN_QUAD_SPEF) \
+          KUDU_TOP_CHAINS=$(OWN_TOP_CHAINS) KUDU_QUAD_CHAINS=$(OWN_QUAD_CHAINS)
+
+# Flat sessions, one for each corner: $(call own_sta,SCRIPT)
+own_sta = status=0; \
+          for corner in slow fast; do \
+            $(own_env) KUDU_CORNER=$$corner \
+              sta -no_init -no_splash -threads 2 -exit scripts/$(1) > $(OWN_OUT)/$(basename $(1))_$$corner.log 2>&1; \
+            result=$$?; grep "^own_" $(OWN_OUT)/$(basename $(1))_$$corner.log; \
+            [ $$result -eq 0 ] || status=1; \
+          done; \
+          exit $$status
+
+# Every check runs, and the target fails if one of them failed.
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+own-flat-timing:
+	@mkdir -p $(OWN_OUT)
+	@$(call own_sta,own_flat_timing.tcl)
+
+own-clock-tree:
+	@mkdir -p $(OWN_OUT)
+	@$(call own_sta,own_clock_tree.tcl)
+
+own-gray-skew:
+	@mkdir -p $(OWN_OUT)
+	@$(call own_sta,own_gray_skew.tcl)
+
+own-area:
+	@mkdir -p $(OWN_OUT)
+	@status=0; \
+	for level in quad top; do \
+	  db=$(OWN_QUAD_DB); [ $$level = quad ] || db=$(OWN_TOP_DB); \
+	  KUDU_DB=$$db openroad -no_splash -threads 2 -exit scripts/own_area.tcl > $(OWN_OUT)/own_area_$$level.log 2>&1; \
+	  result=$$?; grep "^own_" $(OWN_OUT)/own_area_$$level.log; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+own-scan-shift:
+	@mkdir -p $(OWN_OUT)
+	@$(own_env) tclsh scripts/own_scan_shift.tcl > $(OWN_OUT)/own_scan_shift.log 2>&1; \
+	result=$$?; grep "^own_\|^kudu_scan_tb: chain" $(OWN_OUT)/own_scan_shift.log; exit $$result
+
+own-reset-sim:
+	@mkdir -p $(OWN_OUT)
+	@$(own_env) tclsh scripts/own_reset_sim.tcl > $(OWN_OUT)/own_reset_sim.log 2>&1; \
+	result=$$?; grep "^own_\|^kudu_reset_tb" $(OWN_OUT)/own_reset_sim.log; exit $$result
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from synthesis to GDS, its views and hand-off set, the sign-off
+# command on the quad and then the top, and the project's own checks. Each
+# step runs even when an earlier verdict failed, so one pass shows every miss;
+# the target fails if any of them did.
+.PHONY: signoff
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory flow-libs quad-final quad-views quad-handoff || exit 1; \
+	signoff run signoff/kudu_quad.toml --out build/signoff/kudu_quad || status=1; \
+	$(MAKE) --no-print-directory top-final top-handoff || exit 1; \
+	signoff run signoff/kudu_llr.toml --out build/signoff/kudu_llr || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
