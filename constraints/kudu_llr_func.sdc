@@ -130,12 +130,14 @@ set_input_delay  {*}$outside -min 0   $register_inputs
 set_output_delay {*}$outside -max 848 $register_outputs
 set_output_delay {*}$outside -min 0   $register_outputs
 
-# The register reset hold (core_clk) gates every AXI control output. It rises
-# only at a core edge between register edges, while each gated output flop
-# still holds the zero that the register reset gave it at the register edge
-# before, so its rise never reaches a port. Its fall is a reset assertion,
-# like that of the reset ports.
-set_false_path -from [get_cells -hierarchical *reg_hold_n*] -to $register_outputs
+# The register reset hold flop is the only core_clk register with a path to
+# these ports: it gates every AXI control output. It rises only at a core
+# edge between register edges, while each gated output flop still holds the
+# zero that the register reset gave it at the register edge before, so its
+# rise never reaches a port. Its fall is a reset assertion, like that of the
+# reset ports. The exception names the clock, because the flop itself is
+# replaced by its scan twin after the SDC is read.
+set_false_path -from [get_clocks core_clk] -to $register_outputs
 
 # In the flow both corners share one session, where reg_clk takes the slow
 # corner's latency up to its divider at the fast corner too. Hold between

@@ -26,7 +26,8 @@ QUAD_ABSTRACT := $(KUDU_BUILD)/kudu_quad/abstract
 TOP_RESULTS   := $(KUDU_BUILD)/kudu_llr/results/asap7/kudu_llr/base
 
 .PHONY: flow-libs quad-synth quad-floorplan quad-place quad-cts quad-abstract quad-depths \
-        quad-report quad-check quad-image top-synth top-floorplan top-place top-report top-check top-image flow-clean
+        quad-report quad-check quad-image top-synth top-floorplan top-place top-report top-check top-image \
+        top-cts top-route top-final top-handoff top-final-image flow-clean
 
 # ----------------------------------------------------------------------------
 # Macro views
@@ -51,22 +52,71 @@ quad-place:
 quad-cts:
 	$(call orfs,kudu_quad) cts
 
+.PHONY: quad-route quad-final quad-views quad-handoff quad-image-final
+
+quad-route:
+	$(call orfs,kudu_quad) route
+
+# Fill, extraction, final report and GDS (6_final.odb, .gds, .v, .spef)
+quad-final:
+	$(call orfs,kudu_quad) finish
+
 # First synthesis at each elastic depth, each in a variant of its own.
 quad-depths:
 	for depth in 6 8 10 12; do \
 	  $(call orfs,kudu_quad) FLOW_VARIANT=depth$$depth ELASTIC_DEPTH=$$depth synth || exit 1; \
 	done
 
-# Timing views of the placed quad, one session for each corner. Run after
-# quad-place; the quad is not rebuilt from here.
+# Views of the quad for the top, one session for each corner: LEF, Liberty
+# and stub, and from the routed quad also netlist and SPEF. They are written
+# to a folder of their own and published by swapping the abstract link, so
+# the top never reads half a set. quad-abstract takes the placed quad (CI),
+# quad-views the routed one. Neither rebuilds the quad.
+QUAD_VIEW_STAGE ?= 3_place
+QUAD_VIEW_STORE := $(KUDU_BUILD)/kudu_quad/views
+QUAD_VIEWS_LOG  ?= $(QUAD_VIEW_STORE)/published.log
+
 quad-abstract:
+	set -e; \
+	stamp=$$(date -u +%Y%m%d_%H%M%S)_$(QUAD_VIEW_STAGE); \
+	folder=$(QUAD_VIEW_STORE)/$$stamp; \
+	mkdir -p $$folder; \
 	for corner in slow typical fast; do \
-	  KUDU_ABSTRACT_DIR=$(QUAD_ABSTRACT) KUDU_ABSTRACT_SDC=$(KUDU_ROOT)/constraints/kudu_quad_func.sdc \
+	  KUDU_ABSTRACT_DIR=$$folder KUDU_VIEW_STAGE=$(QUAD_VIEW_STAGE) \
+	  KUDU_ABSTRACT_SDC=$(KUDU_ROOT)/constraints/kudu_quad_func.sdc \
 	    $(call orfs,kudu_quad) CORNERS=$$corner RUN_SCRIPT=$(KUDU_FLOW_DIR)/common/abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
-	done
-	yosys -q -p "read_liberty -lib $(QUAD_ABSTRACT)/kudu_quad_slow.lib; \
-	  write_verilog -blackboxes $(QUAD_ABSTRACT)/kudu_quad_stub.v"
+	    RUN_LOG_NAME_STEM=abstract_$$corner run; \
+	done; \
+	yosys -q -p "read_liberty -lib $$folder/kudu_quad_slow.lib; \
+	  write_verilog -blackboxes $$folder/kudu_quad_stub.v"; \
+	if [ $(QUAD_VIEW_STAGE) = 6_final ]; then \
+	  cp $(QUAD_RESULTS)/6_final.v $$folder/kudu_quad.v; \
+	  cp $(QUAD_RESULTS)/6_final.spef $$folder/kudu_quad.spef; \
+	fi; \
+	if [ -d $(QUAD_ABSTRACT) ] && [ ! -L $(QUAD_ABSTRACT) ]; then \
+	  mv $(QUAD_ABSTRACT) $(QUAD_VIEW_STORE)/earlier; \
+	fi; \
+	ln -sfn views/$$stamp $(QUAD_ABSTRACT).next; \
+	mv -T $(QUAD_ABSTRACT).next $(QUAD_ABSTRACT); \
+	rtl=$$(git -C $(KUDU_ROOT) status --porcelain -- rtl | wc -l); \
+	echo "$$(date -u +%FT%TZ) $(QUAD_VIEW_STAGE) views/$$stamp commit $$(git -C $(KUDU_ROOT) rev-parse --short HEAD)," \
+	  "$$rtl uncommitted RTL files, synthesized $$(date -u -r $(QUAD_RESULTS)/1_2_yosys.v +%FT%TZ)" \
+	  >> $(QUAD_VIEWS_LOG)
+
+quad-views:
+	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) quad-abstract QUAD_VIEW_STAGE=6_final
+
+# Hand-off set of the routed quad
+QUAD_HANDOFF := $(KUDU_ROOT)/build/handoff/kudu_quad
+
+quad-handoff:
+	rm -rf $(QUAD_HANDOFF) && mkdir -p $(QUAD_HANDOFF)
+	cp $(QUAD_RESULTS)/6_final.gds $(QUAD_HANDOFF)/kudu_quad.gds
+	cp $(QUAD_ABSTRACT)/kudu_quad.lef $(QUAD_ABSTRACT)/kudu_quad_slow.lib \
+	   $(QUAD_ABSTRACT)/kudu_quad_typical.lib $(QUAD_ABSTRACT)/kudu_quad_fast.lib \
+	   $(QUAD_ABSTRACT)/kudu_quad.v $(QUAD_ABSTRACT)/kudu_quad.spef $(QUAD_HANDOFF)/
+	cp $(KUDU_ROOT)/constraints/kudu_quad_func.sdc $(KUDU_ROOT)/constraints/kudu_quad_shift.sdc $(QUAD_HANDOFF)/
+	cp $(QUAD_RESULTS)/scan_chains.txt $(QUAD_HANDOFF)/
 
 quad-report:
 	$(call orfs,kudu_quad) RUN_SCRIPT=$(KUDU_FLOW_DIR)/common/report_place.tcl \
@@ -84,6 +134,12 @@ layout_image = KUDU_IMAGE_DB=$(2)/3_place.odb KUDU_IMAGE_BOXES=$(KUDU_BUILD)/$(1
 
 quad-image:
 	$(call layout_image,kudu_quad,$(QUAD_RESULTS))
+
+quad-image-final:
+	KUDU_IMAGE_DB=$(QUAD_RESULTS)/6_final.odb KUDU_IMAGE_BOXES=$(KUDU_BUILD)/kudu_quad/final.boxes \
+	  openroad -no_splash -exit $(KUDU_FLOW_DIR)/common/layout_image.tcl
+	python3 $(KUDU_FLOW_DIR)/common/layout_image.py $(KUDU_BUILD)/kudu_quad/final.boxes \
+	  $(KUDU_ROOT)/runs/img/kudu_quad_final.png 1200
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -114,6 +170,46 @@ top-image:
 top-check:
 	$(call orfs,kudu_llr) RUN_SCRIPT=$(KUDU_ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan run
+
+top-cts: flow-libs $(QUAD_VIEWS)
+	$(call orfs,kudu_llr) cts
+
+# Global routing runs from the top's own script (see its header), then the
+# stock detailed routing and fill. Detailed routing stops after ten rounds:
+# with the band's overflow each later round takes minutes, and the run
+# record lists the violations that remain.
+top-route: top-cts
+	$(call orfs,kudu_llr) RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/global_route.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt run
+	$(call orfs,kudu_llr) DETAILED_ROUTE_END_ITERATION=10 \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report with extraction, then the GDS with the routed quads merged in.
+top-final: top-route $(QUAD_RESULTS)/6_final.gds
+	$(call orfs,kudu_llr) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(QUAD_RESULTS)/6_final.gds:
+	@echo "flow: $@ is missing; route the quad first" && exit 1
+
+# Hand-off views of the routed top: GDS, LEF, Liberty for each corner (one
+# session each), netlist, SPEF and both SDCs.
+TOP_HANDOFF := $(KUDU_ROOT)/build/handoff/kudu_llr
+
+top-handoff:
+	mkdir -p $(TOP_HANDOFF)
+	for corner in slow typical fast; do \
+	  KUDU_HANDOFF_DIR=$(TOP_HANDOFF) KUDU_HANDOFF_SDC=$(KUDU_ROOT)/constraints/kudu_llr_func.sdc \
+	    $(call orfs,kudu_llr) CORNERS=$$corner RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/handoff.tcl \
+	    RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/
+	cp $(KUDU_ROOT)/constraints/kudu_llr_func.sdc $(KUDU_ROOT)/constraints/kudu_llr_shift.sdc $(TOP_HANDOFF)/
+
+top-final-image:
+	KUDU_IMAGE_DB=$(TOP_RESULTS)/6_final.odb KUDU_IMAGE_BOXES=$(KUDU_BUILD)/kudu_llr/final.boxes \
+	  openroad -no_splash -exit $(KUDU_FLOW_DIR)/common/layout_image.tcl && \
+	python3 $(KUDU_FLOW_DIR)/common/layout_image.py $(KUDU_BUILD)/kudu_llr/final.boxes \
+	  $(KUDU_ROOT)/runs/img/kudu_llr_final.png 1200
 
 flow-clean:
 	rm -rf $(KUDU_BUILD)

@@ -99,8 +99,11 @@ export PDN_TCL = $(KUDU_FLOW_DIR)/kudu_llr/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
+# Chains 16 to 19 of the top's own flops are stitched once the flops are
+# placed (the stitch also connects the supplies of the cells it adds). The
+# quads' chains pass through the ports as the RTL connects them.
+export POST_GLOBAL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/scan_stitch.tcl
 # Cells that placement and repair add get their supplies at once.
-export POST_GLOBAL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/connect_supplies.tcl
 export POST_RESIZE_TCL       = $(KUDU_FLOW_DIR)/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/place_repair.tcl
 
@@ -108,14 +111,27 @@ export POST_DETAIL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/place_repair.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The trunk to the quads and the register taps is built by script, the tree
+# builder works below the taps, and the branches are levelled afterwards
+# against the quads' own tree from their slow view.
+export PRE_CTS_TCL            = $(KUDU_FLOW_DIR)/kudu_llr/clock_trunk.tcl
+export POST_CTS_TCL           = $(KUDU_FLOW_DIR)/kudu_llr/post_cts.tcl
+export KUDU_QUAD_SLOW_LIB     = $(KUDU_QUAD_DIR)/kudu_quad_slow.lib
+
 # Port budgets follow the tree: the SDC is read again after it is built.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(KUDU_FLOW_DIR)/common/post_cts.tcl
 export KUDU_SDC               = $(SDC_FILE)
 
 # ----------------------------------------------------------------------------
-# Routing layers
+# Routing
 # ----------------------------------------------------------------------------
+
+# The retry banks stand across the band like walls, and everything that runs
+# along the strip crosses them on M6 or in the channels above and below. The
+# upper layers keep more of their tracks (pre_global_route.tcl), and global
+# routing runs from flow/kudu_llr/global_route.tcl, which leaves its overflow
+# to the detailed router.
+export PRE_GLOBAL_ROUTE_TCL = $(KUDU_FLOW_DIR)/kudu_llr/pre_global_route.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
@@ -130,5 +146,17 @@ export IO_PLACER_V           = M5
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
+# The stage report of the clock tree step ran for more than five minutes
+# without ending, so the stage reports are left out.
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Final report and GDS
+# ----------------------------------------------------------------------------
+
 # M8 and M9 carry only the grid, and the platform gives them no resistance.
-export PRE_FINAL_REPORT_TCL = $(KUDU_FLOW_DIR)/kudu_llr/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL  = $(KUDU_FLOW_DIR)/kudu_llr/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(KUDU_FLOW_DIR)/common/final_timing.tcl
+
+# The routed quad's layout goes into the top's GDS. The fakerams have none.
+export ADDITIONAL_GDS = $(KUDU_ROOT)/build/flow/kudu_quad/results/asap7/kudu_quad/base/6_final.gds

@@ -58,9 +58,15 @@ set middle [expr {($core_x_low + $core_x_high) / 2}]
 # ----------------------------------------------------------------------------
 
 # Quads stand on a 0.432 um grid (sites and M5 tracks alike), so their pins
-# fall on the top's tracks.
+# fall on the top's tracks. They stand nine rows (2.43 um) above the core
+# edge: with the 1 um row halo around macros, five rows stay under each quad
+# for the buffers of its lane ports, right above the port pins. Without them
+# the buffers went to the channels and the slivers at the strip ends, and
+# every lane net crossed the quad twice on M6 and M7 (global routing
+# overflow of some 30,000 over the quads).
 set quad_channel 6.0
 set quad_grid    0.432
+set quad_lift    [expr {9 * 0.27}]
 
 set quads {}
 for {set index 0} {$index < 4} {incr index} {
@@ -73,10 +79,10 @@ set quad_height [um [$quad_master getHeight]]
 set row_width [expr {4 * $quad_width + 3 * $quad_channel}]
 set x [on_grid [expr {$middle - $row_width / 2}] $quad_grid]
 foreach inst $quads {
-  place_fixed $inst $x $core_y_low R0
+  place_fixed $inst $x [expr {$core_y_low + $quad_lift}] R0
   set x [on_grid [expr {$x + $quad_width + $quad_channel + $quad_grid - 0.001}] $quad_grid]
 }
-set band_low [expr {$core_y_low + $quad_height}]
+set band_low [expr {$core_y_low + $quad_lift + $quad_height}]
 
 # ----------------------------------------------------------------------------
 # Retry banks
@@ -84,8 +90,10 @@ set band_low [expr {$core_y_low + $quad_height}]
 
 # Banks 0 and 1 lie west of the frame logic and face east (MY), banks 2 and 3
 # lie east and face west (R0). The fakeram pins are on one side edge, so each
-# bank then faces the logic.
-set bank_gap    15.0
+# bank then faces the logic. The outer bank of a pair opens into the gap to
+# the inner one, which must carry its 512 data pins: 15 um overflowed in
+# global routing, so the gap is 40 um.
+set bank_gap    40.0
 set centre_gap  80.0
 set banks [macros_of fakeram7_64x256]
 set bank_width  [um [[[lindex $banks 0] getMaster] getWidth]]

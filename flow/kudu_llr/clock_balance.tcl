@@ -1,0 +1,273 @@
+# ============================================================================
+# clock_balance.tcl   SRAM clocks and branch delays after the tree
+# ============================================================================
+
+# Runs in the clock tree step after the builder, with the names that
+# clock_trunk.tcl left in kudu_clock.
+
+global kudu_clock kudu_leaf
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# latest rising arrival at a pin, in ps
+proc clock_arrival {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# leaf drivers below a net: each cell that clocks registers or SRAMs
+# directly, with its branch and the mean arrival at those pins
+proc clock_leaves {net branch} {
+  global kudu_leaf
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    set total 0.0
+    set pins 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+      if {[regexp {^(BUF|ICG)} $master]} {
+        set next [[$inst findITerm $output] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
+        set total [expr {$total + [clock_arrival [$inst getName]/[[$iterm getMTerm] getName]]}]
+        incr pins
+      }
+    }
+    if {$pins} {
+      set driver [$current getFirstOutput]
+      set kudu_leaf([[$driver getInst] getName]) [list $branch [expr {$total / $pins}]]
+    }
+  }
+}
+
+# delay stages in front of the clock input of a cell
+proc clock_delay {inst_name count} {
+  set block [ord::get_db_block]
+  set inst  [$block findInst $inst_name]
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  if {$input eq "NULL"} {
+    return
+  }
+  set box [$inst getBBox]
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set from [$input getNet]
+    set name ${inst_name}_delay_[$from getId]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $from
+    [$cell findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin hangs on the leaf net of the register tree whose driver
+# is nearest to it, so the macro is clocked with the registers around it.
+set leaf_drivers {}
+foreach net $kudu_clock(taps) {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        set registers 0
+        foreach load [$next getITerms] {
+          if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+            incr registers
+          }
+        }
+        if {$registers} {
+          lappend leaf_drivers $inst
+        }
+        lappend nets $next
+      }
+    }
+  }
+}
+
+foreach entry $kudu_clock(sram_pins) {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set pin_box [$iterm getBBox]
+  set best ""
+  set best_distance 1e18
+  foreach driver $leaf_drivers {
+    set box [$driver getBBox]
+    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  $iterm connect [[$best findITerm Y] getNet]
+  utl::info FLW 121 [format "clock_balance: %s clock on %s, %.1f um away" \
+    $inst_name [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Branch arrivals
+# ----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The quad's own tree, from its clock pin to its latest register, comes from
+# the slow view of the quad. A view written before the quad's tree was built
+# has no such figure, and KUDU_QUAD_TREE_PS then gives the one measured on
+# the quad's own tree.
+set handle [open $::env(KUDU_QUAD_SLOW_LIB) r]
+set view [read $handle]
+close $handle
+if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
+      $view -> quad_tree]} {
+  error "clock_balance: no max_clock_tree_path on core_clk in $::env(KUDU_QUAD_SLOW_LIB)"
+}
+if {[info exists ::env(KUDU_QUAD_TREE_PS)] && $::env(KUDU_QUAD_TREE_PS) ne ""} {
+  set quad_tree $::env(KUDU_QUAD_TREE_PS)
+}
+utl::info FLW 129 "clock_balance: quad tree latency $quad_tree ps"
+
+# Branches are the trunk's end drivers: taps, gate taps and quad pins. The
+# register clock's leaves form a branch of their own. Each leaf driver is one
+# group of registers.
+proc clock_survey {quad_tree} {
+  global kudu_leaf kudu_clock
+  array unset kudu_leaf
+  report_wns > /dev/null
+  foreach net $kudu_clock(taps) {
+    clock_leaves $net [[[$net getFirstOutput] getInst] getName]
+  }
+  set register_clock [[[[ord::get_db_block] findInst u_clock_reset.u_reg_clock_mux.u_mux] findITerm Y] getNet]
+  clock_leaves $register_clock core_clock_divider
+  foreach quad {0 1 2 3} {
+    set kudu_leaf(core_clock_quad$quad) [list core_clock_quad$quad \
+      [expr {[clock_arrival u_quad_$quad/core_clk] + $quad_tree}]]
+  }
+}
+
+# earliest and latest register group, quads included
+proc clock_spread {} {
+  global kudu_leaf
+  set early 1e9
+  set late 0.0
+  foreach {leaf entry} [array get kudu_leaf] {
+    set early [expr {min($early, [lindex $entry 1])}]
+    set late  [expr {max($late, [lindex $entry 1])}]
+  }
+  return [list $early $late]
+}
+
+# The latest register group, in the top or in a quad, sets the target, so
+# the skew counts the quads' registers too. The register clock's groups are
+# levelled to the same target, since core_clk and reg_clk paths are single
+# core periods.
+clock_survey $quad_tree
+lassign [clock_spread] early target
+foreach quad {0 1 2 3} {
+  utl::info FLW 126 [format "clock_balance: quad %d registers at %.1f ps" $quad \
+    [lindex $kudu_leaf(core_clock_quad$quad) 1]]
+}
+utl::info FLW 122 [format "clock_balance: %d register groups from %.1f to %.1f ps" \
+  [array size kudu_leaf] $early $target]
+
+# ----------------------------------------------------------------------------
+# Delay stages
+# ----------------------------------------------------------------------------
+
+# First each branch moves as a whole until its latest group comes within
+# 40 ps of the latest group of all, then every group is brought up on its
+# own. A stage adds more than its own cell delay on a long chain, so each
+# branch is measured after its first stages and topped up, and the groups use
+# the mean of those. The 40 ps cover the wire that legalisation adds to a long
+# chain, which no later pass could take back.
+proc clock_branch_late {branch} {
+  global kudu_leaf
+  set late 0.0
+  foreach {leaf entry} [array get kudu_leaf] {
+    if {[lindex $entry 0] eq $branch} {
+      set late [expr {max($late, [lindex $entry 1])}]
+    }
+  }
+  return $late
+}
+
+set branches {}
+foreach {leaf entry} [array get kudu_leaf] {
+  lappend branches [lindex $entry 0]
+}
+set stage_delay 16.0
+set measured {}
+foreach branch [lsort -unique $branches] {
+  set before [clock_branch_late $branch]
+  set count [expr {int(($target - 40.0 - $before) / $stage_delay)}]
+  if {$count < 1} {
+    continue
+  }
+  clock_delay $branch $count
+  estimate_parasitics -placement
+  clock_survey $quad_tree
+  set after [clock_branch_late $branch]
+  set step [expr {($after - $before) / $count}]
+  lappend measured $step
+  set more [expr {int(($target - 40.0 - $after) / $step)}]
+  if {$more > 0} {
+    clock_delay $branch $more
+  }
+  utl::info FLW 123 [format "clock_balance: %-20s %3d stages of %.1f ps" $branch [expr {$count + max($more, 0)}] $step]
+}
+if {[llength $measured]} {
+  set stage_delay [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
+}
+
+# The stages of a chain are stacked at first and spread by legalisation,
+# which adds wire, so every pass measures a legal placement.
+foreach pass {1 2} {
+  detailed_placement
+  estimate_parasitics -placement
+  clock_survey $quad_tree
+  set added 0
+  foreach {leaf entry} [array get kudu_leaf] {
+    set count [expr {int(($target - [lindex $entry 1]) / $stage_delay + 0.5 * ($pass - 1))}]
+    if {$count > 0} {
+      clock_delay $leaf $count
+      incr added $count
+    }
+  }
+  utl::info FLW 124 "clock_balance: pass $pass, $added stages in front of leaf groups"
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+clock_survey $quad_tree
+lassign [clock_spread] early late
+utl::info FLW 125 [format "clock_balance: %d register groups from %.1f to %.1f ps" \
+  [array size kudu_leaf] $early $late]
+foreach quad {0 1 2 3} {
+  utl::info FLW 126 [format "clock_balance: quad %d registers at %.1f ps" $quad \
+    [lindex $kudu_leaf(core_clock_quad$quad) 1]]
+}

@@ -1,0 +1,68 @@
+Own sign-off checks
+===================
+
+1. Checks
+---------
+
+The project's own checks run under ``make own-checks`` and read each
+level's final netlist, SPEF and database, from the sign-off output when a
+whole run has written it and from the flow's results otherwise. Each prints
+one verdict line beginning with ``own_`` and exits non-zero on a miss, a
+missing input or an unparsed report.
+
+=================  ========================================================
+Target             Check
+=================  ========================================================
+own-flat-timing    Setup and hold of both levels read flat in OpenSTA, the
+                   four quads linked with their own SPEF, slow and fast
+                   corners in sessions of their own
+own-clock-tree     Insertion and skew of core_clk over every register of
+                   both levels, and of every rx_clk and tx_clk
+own-gray-skew      Spread and delay to the first synchronizer flop of the
+                   80 Gray pointer buses, written as a table for hand-off
+own-area           SLVT share of each level, quad utilization, channels
+                   between the quads
+own-scan-shift     A pattern shifted through every chain of
+                   scan_chains.txt on the final netlists (Icarus)
+own-reset-sim      Four-state netlist simulation in which no control output
+                   of kudu_llr may be unknown after reset (Icarus)
+=================  ========================================================
+
+No SDC sets ``set_max_transition -clock_path``, so no clock-pin slew script
+is needed.
+
+2. Failing demonstrations
+-------------------------
+
+Each check was run once on a doctored copy of a development database under
+``build/own_checks/demo`` and failed as below.
+
+================  ===================================  ==========================================================
+Check             Bad input                            Result
+================  ===================================  ==========================================================
+own-area          a third of the quad's cells moved    ``FAIL SLVT 33.25% of 23692 cells (at most 25%)``
+                  to SLVT
+own-area          u_quad_1 moved 8 um east             ``channels 14.01 -1.99 6.01 um (at most 12)``
+own-flat-timing   missing SPEF                         ``FAIL missing input .../missing.spef``
+own-flat-timing   quad SPEF without one Gray net       ``FAIL 4 loaded drivers without parasitics``
+own-gray-skew     2,000 kohm on one write_gray bit     ``FAIL 80 buses, worst delay 860.2 ps (limit 700),
+                                                       worst spread 769.7 ps (limit 200)``
+own-scan-shift    chain list one flop short            ``FAIL 8 of 20 chains wrong``
+own-reset-sim     mc0_cmd_valid cut off its driver     ``FAIL 7 control outputs unknown``
+own-clock-tree    top taken before the SRAM clock      ``FAIL core_clk: 6 of 21742 pins without its clock``
+                  pins are hung on the tree
+================  ===================================  ==========================================================
+
+3. Development results
+----------------------
+
+Before the final build the checks ran on a routed quad of the RTL of 01:50
+and a top after its clock tree, with SPEF estimated from placement. They are
+listed only to show the checks working. The Gray buses passed at both
+corners (worst delay 211.4 ps, worst spread 113.8 ps), the scan shift passed
+on 20 chains of 512 bits, and the top's SLVT share was 0.03%. The flat
+timing, clock tree, quad utilization (61.3%) and reset simulation failed.
+The reset simulation found AXI readies, valids and reg_irq unknown for 8 to
+10 core cycles after reset, which led to the register reset change of the
+RTL (AXI port closed until the register logic is out of reset on both
+clocks). The figures of the final build are in ``runs.rst``.

@@ -1,0 +1,112 @@
+Top-level global routing
+========================
+
+1. First global route
+---------------------
+
+The first global route of the top ran on the floorplan of run top_place (4),
+on the clock tree of ``runs/top_cts.rst``. FastRoute did not converge: after
+ten rounds its congestion report still listed more than 20,000 gcells (the
+report stops there) with about 51,700 of overflow, and the rounds went on
+at about a minute each.
+
+::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   violation type: Horizontal congestion
+     srcs: net:rx_data_16[22] net:rx_data_16[16] net:rx_data_15[30] net:net473
+     comment: capacity:0 usage:4 overflow:4
+     bbox = (503.8800, 5.7000) - (504.4500, 6.2700) on Layer -
+
+About 30,300 of the overflow lay over the quads, where only M6 and M7 are
+free. The lane ports sit under the quads, where the strip has no rows, so
+the placer put all 1,304 lane port buffers into the 6 um channels and the
+slivers at the strip ends, and every lane net crossed its quad twice. The
+rest lay at x = 240 to 280 um and 360 to 400 um, where the outer retry
+banks open their 512 data pins into a 15 um gap to the inner bank.
+
+2. Cause and fix
+----------------
+
+The quads now stand nine rows (2.43 um) above the core edge. With the 1 um
+row halo around macros, five rows remain under each quad, and the placer put
+all 1,304 lane port buffers there, right above their pins. The bank pairs
+are 40 um apart instead of 15 um. The check of the floorplan that holds the
+quads within 1 um of the core edge fails on purpose with this layout.
+
+3. Second global route
+----------------------
+
+On the frozen RTL, with the routed quad's views and the new floorplan, the
+overflow over the quads fell to about 10,000 and the band's hot spots moved
+onto the inner banks: the retry banks stand across the band like walls, and
+all traffic along the strip crosses them on M6 or in the 5 um channels above
+and below. Reserving 10% instead of 25% of M4 to M7 cut the overflow after
+five rounds from 32,621 to 26,229. The flow then leaves the rest to the
+detailed router.
+
+==================================  ==============  ==============
+Figure                              First route     Second route
+==================================  ==============  ==============
+Overflow after five rounds          45,940 (cap)    26,229
+Overflow at the end                 not reached     36,021
+Overflow over the quads             30,300          about 10,000
+==================================  ==============  ==============
+
+The final report of the second route shows the cause. M7 carries 1.6% of its
+tracks and M5 16%, while the horizontal layers M2, M4 and M6 carry nearly all
+of the overflow (4,634, 14,082 and 15,809). In a strip six times as long as
+it is high, nearly every top-level net runs east and west.
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              880815        325572           36.96%             5 /  1 / 4634
+   M4             1011050        393254           38.90%             5 /  1 / 14082
+   M6              864173        353331           40.89%             6 /  0 / 15809
+   M7              878249         14009            1.60%             1 /  1 / 55
+   Total          5854404       1586089           27.09%            20 / 10 / 36021
+
+4. Global routing step of the flow
+----------------------------------
+
+The stock step passes -allow_congestion to its first route only. After its
+repair it routes again incrementally, and that route stopped on the same
+overflow:
+
+::
+
+   [WARNING GRT-0115] Global routing finished with congestion.
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The top therefore routes from ``flow/kudu_llr/global_route.tcl``: one route
+of three rounds, no repair at global route, and the stock names for the
+detailed router. Three rounds left an overflow of 53,199, against 36,021
+after ten. At the end of this route the flow's timing showed a setup slack of
+-643.4 ps (the lockup latch paths into the register clock's first scan flops,
+seen only with scan_en free) and a hold slack of -155.4 ps.
+
+5. Detailed routing
+-------------------
+
+Detailed routing started on that route, limited to ten rounds. Pin access
+took 4 minutes. The first round reached 20% after 7 minutes, and the router
+reported pins of the inner retry bank that it could not reach:
+
+::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net
+     u_link.u_retry_store.g_bank\[1\].u_bank.read_data\[213\] in worker of routeBox
+     ( 279300 63840 ) ( 283290 67830 ).
+
+The run was stopped before its first round ended, so no routed database,
+final report, GDS or sign-off run exists for the top.
+
+6. Open
+-------
+
+A floorplan without walls across the band would be the next step: banks
+turned by 90 degrees against the north edge with their pins facing a channel
+of 26 um below them, or the banks outside the middle third, which the
+floorplan check does not allow today. Neither was tried.
