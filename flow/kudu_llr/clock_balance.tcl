@@ -64,7 +64,7 @@ proc clock_delay {inst_name count} {
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
     $cell setLocation [$box xMin] [$box yMin]
     $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$cell findITerm A] connect $from
     [$cell findITerm Y] connect $net

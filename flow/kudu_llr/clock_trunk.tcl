@@ -32,7 +32,8 @@ proc clock_buffer {name master from x y} {
   $inst setLocation [clock_dbu $x] [clock_dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $from
-  set net [odb::dbNet_create $block $name]
+  # a net named as its driver stops Yosys reading the netlist
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
