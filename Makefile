@@ -43,13 +43,20 @@ model:
 model-test:
 	python3 model/test_kudu_ref.py
 
-# Mutants need every run to pass at both levels, and coverage joins at RTL
-# freeze: make signoff-function FUNCTION_CHECKS=lock,design,bench,mutants,coverage
-FUNCTION_CHECKS ?= lock,design,bench
+# Mutants and coverage run at both levels since the RTL freeze. The two
+# levels run side by side, each on half the machine.
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+FUNCTION_JOBS   ?= 7
 
 signoff-function:
-	signoff run signoff/kudu_quad.toml --only $(FUNCTION_CHECKS) -j 8 --out build/signoff/kudu_quad.function
-	signoff run signoff/kudu_llr.toml --only $(FUNCTION_CHECKS) -j 8 --out build/signoff/kudu_llr.function
+	@mkdir -p build/signoff; \
+	signoff run signoff/kudu_quad.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) \
+	  --out build/signoff/kudu_quad.function > build/kudu_quad.function.log 2>&1 & quad=$$!; \
+	signoff run signoff/kudu_llr.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) \
+	  --out build/signoff/kudu_llr.function > build/kudu_llr.function.log 2>&1 & top=$$!; \
+	wait $$quad; quad_status=$$?; wait $$top; top_status=$$?; \
+	cat build/kudu_quad.function.log build/kudu_llr.function.log; \
+	[ $$quad_status -eq 0 ] && [ $$top_status -eq 0 ]
 
 -include flow/flow.mk
 
