@@ -30,7 +30,22 @@ quad_place (3)   quad   placement            +105.1        0          -0.4      
 top_place (3)    top    placement            +2.8          0          -11.0      not run   not run  7,103.1
 quad_place (4)   quad   placement            +98.4         0          -0.4       not run   not run  3,783.6
 top_place (4)    top    placement            -6.5          -6.5       -12.4      not run   not run  7,088.1
+quad_clock_tree  quad   clock tree           +8.0          0          +10.0      n/a       n/a      n/a
+quad_route       quad   GDS (RTL of 01:50)   +16.6         0          +8.9       0         0        4,019.6
+quad_route (2)   quad   GDS (b031ba0)        +32.5         0          +8.5       0         0        4,006.7
+quad_final       quad   see section 3        see 3         see 3      see 3      0         see 3    see 3
+top_cts          top    clock tree           -315.9        n/a        -3.9       n/a       n/a      n/a
+top_route        top    global route         -643.4        n/a        -155.4     53,199    not run  n/a
+top_final        top    clock tree (6cd1b9b) -259.6        n/a        -2.8       not run   not run  n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
+
+From ``quad_clock_tree`` on, slack is the flow's own report after the clock
+tree, with propagated clocks, or after global or detailed routing. The top's
+negative setup after its tree lies on lockup-latch paths that exist only in
+the flow, where scan_en is left free so that shift paths get hold repair
+(``top_cts.rst``). ``top_route`` is global routing without repair on the RTL
+of 1f0abfa. ``top_final`` is the top on the final RTL with the final quad's
+clock-tree views, stopped in global routing because of the same congestion.
 
 2. Records
 ----------
@@ -39,7 +54,13 @@ The runs that decided something have a record of their own:
 ``elastic_depth.rst`` (depth 10), ``synth_vt.rst`` (SLVT kept out of
 mapping), ``quad_place.rst`` (setup repair moved from the floorplan to
 placement), ``top_place.rst`` (controller ready inputs) and
-``quad_cts_trial.rst`` (hold on the receive inputs after the clock tree).
+``quad_cts_trial.rst`` (hold on the receive inputs after the clock tree),
+``quad_clock_tree.rst`` (capture branch at the lane pins, scan chains laid
+along the tree), ``quad_route.rst`` (routing to GDS), ``quad_signoff.rst``
+(the first whole sign-off run of the quad), ``top_cts.rst`` (core clock
+trunk and levelling across the levels), ``top_route.rst`` (global routing
+congestion of the top) and ``own_checks.rst`` (the project's own checks and
+their failing demonstrations).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png`` (flops blue, logic green, buffers pink, clock

@@ -1039,6 +1039,7 @@ module kudu_llr_tb;
   task automatic test_sb_lanes();
     int          lanes [4];
     logic [31:0] value;
+    realtime     started;
 
     // one failure in each quad, each by another cause
     bring_up("sb_lanes");
@@ -1094,6 +1095,27 @@ module kudu_llr_tb;
     rx_rst_n[lanes[1]] = 1;
     u_host_tx.skew_words[lanes[2]] = 0;
     for (int l = 0; l < LANES; l++) u_host_tx.fault[l] = 0;
+
+    // receive reset of the spare of quad 0 while it carries a lane
+    // No working spare is left in the quad, so the link goes down. The spare
+    // hunts on the carried lane's markers, which have carry 1, and must lock
+    // again within two intervals and the confirmation.
+    clear_irq();
+    rx_rst_n[SPARE] = 0;
+    repeat (8) @(posedge rx_clk[SPARE]);
+    #0.2;
+    rx_rst_n[SPARE] = 1;
+    expect_link_down("carried_spare_reset");
+    started = $realtime;
+    do begin
+      read_quad_status();
+    end while (!quad_word[0][0][5 + SPARE] && $realtime - started < 4000.0);
+    if (!quad_word[0][0][5 + SPARE]) begin
+      fail($sformatf("carried_spare_reset: spare of quad 0 without block lock 4 us after its receive reset (status word 0 %h)",
+                     quad_word[0][0]));
+    end else begin
+      note($sformatf("carried_spare_reset: spare locked %0.1f ns after the link went down", $realtime - started));
+    end
 
     // a second data lane in one quad
     bring_up("second_failure");
@@ -1348,6 +1370,26 @@ module kudu_llr_tb;
     end
     run_traffic(50, 1000);
     drain("false_lock");
+
+    // A lane whose relock outlasted the hunt loses its false lock once the
+    // host drops the false marker, and then hunts on the true one. Two
+    // missed checks, a hunt and its confirmation take up to about five
+    // intervals of 1 us, so the lanes get 8 us to show block lock again.
+    started = $realtime;
+    do begin
+      read_quad_status();
+      value = '0;
+      foreach (false_lanes[i]) begin
+        value[false_lanes[i]] = !quad_word[false_lanes[i] / 5][0][5 + false_lanes[i] % 5];
+      end
+    end while (value != '0 && $realtime - started < 8000.0);
+    foreach (false_lanes[i]) begin
+      if (value[false_lanes[i]]) begin
+        fail($sformatf("false_lock: lane %0d without block lock 8 us after the relock (quad %0d status word 0 %h)",
+                       false_lanes[i], false_lanes[i] / 5, quad_word[false_lanes[i] / 5][0]));
+      end
+    end
+    if (value == '0) note($sformatf("false_lock: lanes locked again after %0.1f ns", $realtime - started));
     report_counts("false_lock");
   endtask
 
@@ -1581,6 +1623,9 @@ module kudu_llr_tb;
     logic [31:0] retries;
     longint      replayed;
     realtime     stopped;
+    int          silent_from;
+    bit          others_silent;
+    logic [31:0] first_word;
 
     // core reset: the link goes down; an AXI read is issued in the first
     // cycle after the reset ends and must complete
@@ -1679,9 +1724,11 @@ module kudu_llr_tb;
                      quad_word[clock_lane / 5][0], quad_word[clock_lane / 5][1]));
     end
 
-    // transmit reset of one quad: its NB lanes stop, then restart at an
+    // transmit reset of quad 0: its NB lanes stop, then restart at an
     // alignment frame and the host deskews again
-    quad = $urandom % 4;
+    // Its tx_space drop stops the NB stream, so the gearbox FIFOs of the other
+    // quads run dry and send zero words well before the reset ends.
+    quad = 0;
     case_had_reset = 1;
     u_host_rx.allow_errors = 1;
     run_traffic(50, 500);
@@ -1689,14 +1736,41 @@ module kudu_llr_tb;
     // the synchronizer asserts within two tx_clk edges and the output flop
     // clears at the next one
     repeat (3) @(posedge tx_clk[quad]);
-    repeat (20) begin
+    silent_from = -1;
+    for (int cycle = 0; cycle < 20; cycle++) begin
       @(posedge tx_clk[quad]);
       for (int k = 0; k <= SPARE; k++) begin
         if (tx_data[5*quad+k] != '0) fail($sformatf("tx_reset: tx_data_%0d not zero in reset", 5*quad+k));
       end
+      others_silent = 1;
+      for (int l = 0; l < LANES; l++) begin
+        if (l / 5 != quad && tx_data[l] != '0) others_silent = 0;
+      end
+      if (!others_silent) begin
+        silent_from = -1;
+      end else if (silent_from < 0) begin
+        silent_from = cycle;
+      end
+    end
+    if (silent_from < 0 || silent_from > 12) begin
+      fail($sformatf("tx_reset: the other quads still send NB words %0d tx_clk cycles into the transmit reset of quad %0d",
+                     silent_from < 0 ? 23 : silent_from + 3, quad));
     end
     #0.2;
     tx_rst_n[quad] = 1;
+
+    // The quad drops slices until the next alignment frame, so the first word
+    // that its lanes send after the reset starts with a marker.
+    stopped = $realtime;
+    first_word = '0;
+    while (first_word == '0 && $realtime - stopped < 3000.0) begin
+      @(posedge tx_clk[quad]);
+      first_word = tx_data[5*quad];
+    end
+    if (first_word[15:6] != 10'h2CB) begin
+      fail($sformatf("tx_reset: first word %h of tx_data_%0d after the transmit reset holds no marker in its low half",
+                     first_word, 5*quad));
+    end
     nb_frames(3000);
     u_host_rx.allow_errors = 0;
     run_traffic(50, 1500);
