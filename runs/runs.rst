@@ -33,7 +33,7 @@ top_place (4)    top    placement            -6.5          -6.5       -12.4     
 quad_clock_tree  quad   clock tree           +8.0          0          +10.0      n/a       n/a      n/a
 quad_route       quad   GDS (RTL of 01:50)   +16.6         0          +8.9       0         0        4,019.6
 quad_route (2)   quad   GDS (b031ba0)        +32.5         0          +8.5       0         0        4,006.7
-quad_final       quad   see section 3        see 3         see 3      see 3      0         see 3    see 3
+quad_final       quad   GDS (95080bd)        +46.2         0          +8.8       0         0        4,013.4
 top_cts          top    clock tree           -315.9        n/a        -3.9       n/a       n/a      n/a
 top_route        top    global route         -643.4        n/a        -155.4     53,199    not run  n/a
 top_final        top    clock tree (6cd1b9b) -259.6        n/a        -2.8       not run   not run  n/a
@@ -65,3 +65,18 @@ their failing demonstrations).
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png`` (flops blue, logic green, buffers pink, clock
 gates red, SRAMs tan, quads grey-blue).
+
+3. Final quad
+-------------
+
+``quad_final`` is the quad on the frozen RTL (its RTL has not changed since
+95080bd), built from synthesis to placement in one run and from the clock
+tree to GDS in a second run on the clock tree and hold settings of
+``quad_signoff.rst``. Its figures above are sign-off's (``signoff run
+signoff/kudu_quad.toml``): setup at SS in func, hold at FF in func. In shift
+mode hold misses by 67.1 ps at SS on 66 endpoints (listed in
+signoff/pending). Sign-off passed DRC (0), LVS, IR drop (0.26%), routing (no
+router violation), crossings, clocks, gate-level simulation and
+equivalence; power in the workload is 9.12 mW and the routed utilization is
+61.1%.
+
