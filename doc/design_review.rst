@@ -153,7 +153,7 @@ result of that run on the current design.
      - Medium
      - max_delay_ns = 0.7 and top_supply_layer = M6 in the quad limits.
      - Sign-off sdc and routing checks of the quad
-     - Miss
+     - Pass
    * - 14
      - The kit's 256x64 model ORs a write into the old word, so simulation
        corrupts beats once a read buffer reuses rows.
@@ -204,7 +204,7 @@ result of that run on the current design.
        the divider is reset from the retimed signal.
      - Four-state reset simulation, ``+test=resets_alone``,
        ``+test=resets_min``
-     - Miss
+     - Pass
 
 ==================
 3. Listed Misses
@@ -215,19 +215,14 @@ The rows marked as a miss are listed below with the state of each named run.
 ====  =========================================================================
 No.   State of the runs
 ====  =========================================================================
-5     ``+test=axi`` passes. The four-state reset simulation
-      (``make own-reset-sim``) fails, because the AXI outputs and reg_irq
-      are unknown for up to 10 core cycles after the resets end. The AXI
-      ports have not been timed at sign-off, because the top is not routed.
-11    Not run. Power and IR drop need the routed top.
-12    The runs named pass at placement. On the routed quad ``make own-area``
-      fails, with 61.3% utilization against 55.1% to 60.9%, because the
-      clock tree and repair add 5.5% to the cells after the floorplan.
-13    The sdc check of the quad passes in the early sign-off run. The routing
-      check needs the routed quad and has not run.
-19    ``+test=resets_min`` passes. ``+test=resets_alone`` fails at the
-      spare_restart step. After a receive reset in running traffic an idle
-      spare can lock on a marker-like pattern of its keystream, and it still
-      shows failed after LINK_ENABLE is cleared and set again. The four-state
-      reset simulation fails as in row 5.
+5     ``+test=axi`` passes, and the four-state reset simulation passes on the
+      synthesized top netlist since the register reset change (6cd1b9b). The
+      AXI ports have not been timed at sign-off, because the top is not
+      routed.
+11    The quad's power and IR drop checks pass (9.12 mW, 0.26%). Those of the
+      top need the routed top and have not run.
+12    The runs named pass at placement. The routed quad is at 61.1%
+      utilization against the 58% target, because the clock tree and repair
+      add cells after the floorplan; the outline derived in plan 11.2 is not
+      yet built.
 ====  =========================================================================

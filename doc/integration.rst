@@ -65,14 +65,14 @@ tx_rst_n_Q     quad Q transmit side        8 tx_clk_Q cycles
 =============  ==========================  =====================
 
 The register clock divider is held by the core reset, so reg_clk stops while
-core_rst_n is asserted. A reg_rst_n asserted during that time clears its
-synchronizer at once and acts at the second edge of the restarted clock. The
-AXI ready outputs are already high after the first edge, so a transfer taken
-at the second edge is lost. The retiming flops of the register reset
-synchronizer have no reset, so at power-up the AXI outputs and reg_irq are
-undefined until the third reg_clk edge after the core reset ends, and the
-chip must ignore them until then. Apart from that the order at power up is free, and the following
-sequence is enough.
+core_rst_n is asserted. The register reset is also synchronized on core_clk,
+so a reg_rst_n asserted during that time reaches the csr before reg_clk
+restarts, and the AXI ready outputs stay low until the register logic is out
+of reset on both clocks. At power-up the AXI ready and valid outputs and
+reg_irq are low from the third core_clk edge of the reset, and the AXI data
+outputs are zero from the first reg_clk edge after the core reset ends. The
+Link Layer Specification, section 9.3, gives the exact edges. Apart from
+that the order at power up is free, and the following sequence is enough.
 
 1. Assert every reset, and start core_clk and the PHY clocks.
 2. Release core_rst_n and reg_rst_n after at least 16 core_clk cycles, in
@@ -137,7 +137,7 @@ reg_phase and other ports   core_clk   0.941 ns     65%         35%
 Data inputs are registered at the port and data outputs come from flops, with
 two exceptions. mcC_cmd_ready and mcC_wdata_ready reach the valid flops of
 the port and skid registers and the clock gate of the port register through
-two or three gates. The AXI ready outputs are the AND of two flops. The reset
+two or three gates. The AXI ready and valid outputs and reg_irq are the AND of their flop and the register reset. The reset
 ports carry no budget against a clock (section 3).
 
 =========================
