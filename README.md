@@ -50,7 +50,7 @@ a reason from a report, a review or a failing test, written in its commit.
 | SLVT share | <= 25% per level | 0.03% quad, 0.03% top | `make own-area` (development data) |
 | Quad cells at first synthesis, ELASTIC_DEPTH 10 | nearest 24,000 | 24,560 | runs/elastic_depth.rst |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 24 min 24 s (missed) | `.ci/run` on a clean clone |
+| CI time | about 20 minutes | 20 min 22 s | `.ci/run` on a clean clone of d87c6a2 |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/), with
@@ -101,8 +101,6 @@ Open (each sign-off miss also stands in `signoff/pending`):
   so far.
 - Synthesis merges the top's last core reset flop with quad 0's, so quad 0
   has no reset end flop of its own.
-- CI takes about 24 minutes against the 20-minute aim; mutants are most of
-  it.
 
 ## Tools
 
