@@ -1254,9 +1254,10 @@ The top's own logic fills the band north of the quads. Core clock, AXI4-Lite,
 resets and test ports enter at the west end, where the register block and the
 clock divider sit. The frame, CRC and retry logic and the four retry banks
 lie in the middle of the band. The banks are placed as two pairs with an
-80 um gap at the middle of the strip and 15 um between the banks of a pair,
+80 um gap at the middle of the strip and 40 um between the banks of a pair,
 banks 0 and 1 to the west (mirrored, pins east) and banks 2 and 3 to the east
-(pins west), centred in the height of the band. Each read buffer sits against
+(pins west), against the north edge. Traffic along the strip passes below
+them in one channel and over them on M6. Each read buffer sits against
 the north edge 40 um beyond the outer bank, mc0 to the west (mirrored, pins
 east) and mc1 to the east (pins west), and its controller's pins spread over
 160 um of the north edge centred on it.
@@ -1264,49 +1265,51 @@ east) and mc1 to the east (pins west), and its controller's pins spread over
 11.2 Outline
 ------------
 
-The outline follows from three rules: 58% utilization in the quad, channels
-of at most 12 um between quads, and a strip about six times as long as it is
-high. The band above the quads is 62 um high. It holds the retry banks
-(33.25 x 46.8 um) centred in its height and the read buffers
-(16.72 x 42.0 um) against the north edge. The channels are 6 um, and the quad
-row has 3 um at each end. Each quad keeps a 1 um margin around its core,
-which makes its die 2.04 um wider and 2.08 um higher than the core after the
-core is snapped to rows and sites.
+The outline follows from four rules: 58% utilization in the quad, channels
+of at most 12 um between quads, a band above the quads that global routing
+can cross, and a strip about six times as long as it is high. The band is
+78 um high. With 62 um, global routing of the top overflowed by 36,021 across
+the retry banks (33.25 x 46.8 um), and 70 or 74 um still left about 4,000
+(run top_route, section 6). The channels are 6 um, and the quad row has 3 um
+at each end. Each quad keeps a 1 um margin around its core, which makes its
+die 2.04 um wider and 2.08 um higher than the core after the core is snapped
+to rows and sites.
 
 For a quad die of width w and height h the strip is therefore 4w + 24 um long
-and h + 62 um high, and a 6:1 strip needs w = 1.5h + 87 um. The quad core
+and h + 78 um high, and a 6:1 strip needs w = 1.5h + 111 um. The quad core
 must hold the quad's cell area A at 58%, so (w - 2.04)(h - 2.08) = A / 0.58.
 The area that counts is that of the routed quad, with its clock tree, repair
-buffers and tap cells and without fillers. The final quad build on the
-frozen RTL (commit 1f0abfa, ELASTIC_DEPTH 10) has A = 4,044 um2 after global
-routing, so A / 0.58 = 6,972 um2. The two equations then give h = 47.0 um
-and w = 157.4 um, a core aspect ratio of 0.29, and a strip of
-653.7 x 109.0 um.
+buffers and tap cells and without fillers. The quad build on the frozen RTL
+(commit 1f0abfa, ELASTIC_DEPTH 10) has A = 4,044 um2 after global routing,
+so A / 0.58 = 6,972 um2. The two equations then give h = 42.5 um and
+w = 174.7 um, a core aspect ratio of 0.23, and a strip of 722.8 x 120.5 um.
 
-The flow sets the quad core from the scanned cell area after synthesis
-(3,832 um2 in the same build) at 58% and an aspect ratio of 0.28. The clock
-tree and the timing repair then add 5.5% to the cells, which leaves the
-routed quad at 61.3% of its core. The table below compares the derived
-outline with the one built.
+The flow sets the quad core from the scanned cell area after synthesis at
+58% and an aspect ratio of 0.28. The clock tree and the timing repair then
+add 5.5% to the cells, which leaves the routed quad at 61% of its core. The
+quad was built before the band grew, so the built strip is shorter and
+relatively taller than the derived one. The table below compares them.
 
 ====================  ===================  ===================
 Item                  Derived              Built
 ====================  ===================  ===================
-Quad die (um)         157.4 x 47.0         155.6 x 45.0
+Quad die (um)         174.7 x 42.5         155.9 x 45.1
 Quad core area (um2)  6,972                6,593
-Quad utilization      58.0%                61.3%
-Channels (um)         6.0                  6.0
-Strip die (um)        653.7 x 109.0        646.5 x 107.0
-Strip aspect ratio    6.0                  6.04
+Quad utilization      58.0%                61.1%
+Channels (um)         6.0                  6.05
+Band (um)             78.0                 78.0
+Strip die (um)        722.8 x 120.5        647.8 x 123.1
+Strip aspect ratio    6.0                  5.26
 ====================  ===================  ===================
 
 The outline for the limits is the derived one, a quad die of
-157.4 x 47.0 um and a strip of 653.7 x 109.0 um. The flow reaches it with a
-floorplan utilization of 55% of the synthesized area and an aspect ratio of
-0.29. The top's own logic is 40,196 placed cells in run top_place (4), well
-above the first estimate of 16,000, mostly in the write data buffers. Its
-7,088.1 um2 cover only about a quarter of the band beside the SRAMs, so the
-band height is set by the retry banks and not by the logic.
+174.7 x 42.5 um and a strip of 722.8 x 120.5 um. The flow reaches it with a
+quad floorplan utilization of 55% of the synthesized area and an aspect
+ratio of 0.23, which has not been built yet. The top's own logic is about
+40,800 placed cells, well above the first estimate of 16,000, mostly in the
+write data buffers. It covers only about a quarter of the band beside the
+SRAMs, so the band height is set by the traffic across the retry banks and
+not by the logic.
 
 11.3 Layers and power grid
 --------------------------

@@ -27,7 +27,7 @@ TOP_RESULTS   := $(KUDU_BUILD)/kudu_llr/results/asap7/kudu_llr/base
 
 .PHONY: flow-libs quad-synth quad-floorplan quad-place quad-cts quad-abstract quad-depths \
         quad-report quad-check quad-image top-synth top-floorplan top-place top-report top-check top-image \
-        top-cts top-route top-final top-handoff top-final-image flow-clean
+        top-cts top-judge top-route top-final top-handoff top-final-image flow-clean
 
 # ----------------------------------------------------------------------------
 # Macro views
@@ -167,6 +167,11 @@ top-report:
 top-image:
 	$(call layout_image,kudu_llr,$(TOP_RESULTS))
 
+# Trial global route of the placed top (runs/top_route.rst)
+top-judge:
+	$(call orfs,kudu_llr) RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/judge_route.tcl \
+	  RUN_LOG_NAME_STEM=judge_route run
+
 top-check:
 	$(call orfs,kudu_llr) RUN_SCRIPT=$(KUDU_ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan run
@@ -174,15 +179,10 @@ top-check:
 top-cts: flow-libs $(QUAD_VIEWS)
 	$(call orfs,kudu_llr) cts
 
-# Global routing runs from the top's own script (see its header), then the
-# stock detailed routing and fill. Detailed routing stops after ten rounds:
-# with the band's overflow each later round takes minutes, and the run
-# record lists the violations that remain.
+# Stock global routing with repair and antenna repair, detailed routing and
+# fill.
 top-route: top-cts
-	$(call orfs,kudu_llr) RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/global_route.tcl \
-	  RUN_LOG_NAME_STEM=5_1_grt run
-	$(call orfs,kudu_llr) DETAILED_ROUTE_END_ITERATION=10 \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,kudu_llr) route
 
 # Final report with extraction, then the GDS with the routed quads merged in.
 top-final: top-route $(QUAD_RESULTS)/6_final.gds

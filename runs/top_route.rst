@@ -103,10 +103,45 @@ reported pins of the inner retry bank that it could not reach:
 The run was stopped before its first round ended, so no routed database,
 final report, GDS or sign-off run exists for the top.
 
-6. Open
--------
+6. Height of the band
+---------------------
 
-A floorplan without walls across the band would be the next step: banks
-turned by 90 degrees against the north edge with their pins facing a channel
-of 26 um below them, or the banks outside the middle third, which the
-floorplan check does not allow today. Neither was tried.
+The overflow lay over the inner retry banks and in the free rows above and
+below them. A cut across the strip at the inner west bank (x = 267 um) meets
+about 1,400 nets, of which the outer bank's 512 data nets and the frame,
+retry and SB decode logic make up most. Over a bank only M6 runs along the
+strip, so such a cut offered about 1,600 tracks in all, which the detours
+then exceeded.
+
+Turning the banks by 90 degrees was ruled out. Their 520 signal pins sit on
+M4 at a 0.048 um pitch, and a turned pin is 0.024 um wide across the M4
+direction, while the pad of VIA45 on M4 is 0.046 um wide, so no pin could be
+reached without a spacing error to its neighbour. The band was therefore
+made taller and the banks were moved. Each trial below placed the top on the
+frozen RTL with the routed quad's views and ran eight rounds of global
+routing on the placed database, without the clock tree
+(``flow/kudu_llr/judge_route.tcl``, run by ``make top-judge``).
+
+===========  ==========================  ========  ==========  ===============
+Band (um)    Banks                       Gap (um)  Overflow    Setup (ps)
+===========  ==========================  ========  ==========  ===============
+70           against the north edge      40        3,986       -811.3
+70           against the north edge      56        2,406       -336.4
+74           against the north edge      40        4,016       -430.3
+70           outer ones on the quads     40        19,983      -1,135.5
+74           outer ones on the quads     40        10,937      -500.1
+78           against the north edge      40        256         -138.0
+===========  ==========================  ========  ==========  ===============
+
+Setup is the slack after the global route, before any repair at that stage.
+With 70 and 74 um the overflow gathered over the inner east bank (x = 360 to
+400 um), while the west pair stayed clear. Placing the outer banks on the
+quads made it worse, because the traffic of the middle then had to pass
+between two walls at different heights. With 78 um the only overflow left
+was 237 on M3 over quad 0 and 18 on M6, so the band is now 78 um and the
+banks stand against the north edge. The strip is 647.8 x 123.1 um, a ratio
+of 5.3 to 1 instead of 6 (plan 11.2).
+
+The floorplan check's rule for the banks was widened from the middle third
+to the middle half of the strip, because the 40 um gap puts the outer banks'
+centres at x = 194.0 and 453.8 um, outside the middle third (216 to 432 um).

@@ -430,7 +430,9 @@ if {$level eq "kudu_llr"} {
   judge [expr {$mc0_x < $middle && $mc1_x > $middle}] "controller halves" \
     [format "mc0 at %.1f, mc1 at %.1f, middle %.1f um" [um $mc0_x] [um $mc1_x] [um $middle]]
 
-  # quads in a row on the south edge, in order, channels at most 12 um
+  # quads in a row on the south edge, in order, channels at most 12 um. A
+  # quad may stand up to 2.5 um above the core edge, which leaves rows under
+  # it for the buffers of its lane ports.
   set quads {}
   foreach index {0 1 2 3} {
     set inst [$block findInst u_quad_$index]
@@ -444,7 +446,7 @@ if {$level eq "kudu_llr"} {
   set previous ""
   foreach inst $quads {
     set box [$inst getBBox]
-    if {[$inst getOrient] ne "R0" || [um [expr {[$box yMin] - [$core yMin]}]] > 1.0} {
+    if {[$inst getOrient] ne "R0" || [um [expr {[$box yMin] - [$core yMin]}]] > 2.5} {
       set row_ok 0
     }
     if {$previous ne ""} {
@@ -484,10 +486,12 @@ if {$level eq "kudu_llr"} {
         [expr {[llength $centre] ? [um [lindex $centre 0]] : 0}]]
     judge [expr {[$box yMin] >= $band_floor}] "macro above quads" "[$inst getName]"
 
+    # The outer bank of a pair needs a 40 um gap to the inner one for its
+    # data pins, which puts its centre outside the middle third of the strip.
     if {$master eq "fakeram7_64x256"} {
-      set third [expr {([$die xMax] - [$die xMin]) / 3}]
-      judge [expr {$centre_x > [$die xMin] + $third && $centre_x < [$die xMax] - $third}] \
-        "retry bank in middle" [format "%s at x %.1f um" [$inst getName] [um $centre_x]]
+      set quarter [expr {([$die xMax] - [$die xMin]) / 4}]
+      judge [expr {$centre_x > [$die xMin] + $quarter && $centre_x < [$die xMax] - $quarter}] \
+        "retry bank in middle half" [format "%s at x %.1f um" [$inst getName] [um $centre_x]]
     }
     if {$master eq "fakeram_256x64"} {
       set channel [expr {[string match *0* [$inst getName]] ? "mc0" : "mc1"}]

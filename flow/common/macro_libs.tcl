@@ -54,10 +54,22 @@ foreach macro $macros {
     exit 1
   }
 
+  # A copy that is already current keeps its date, because the flow
+  # rebuilds every stage from synthesis when a Liberty file is newer.
+  set text [join $kept "\n"]
   foreach corner $corners {
     set target [file join $output_dir ${macro}_$corner.lib]
+    if {[file exists $target]} {
+      set handle [open $target r]
+      set current [read $handle]
+      close $handle
+      if {$current eq $text} {
+        puts "macro_libs: $target is current"
+        continue
+      }
+    }
     set handle [open $target w]
-    puts -nonewline $handle [join $kept "\n"]
+    puts -nonewline $handle $text
     close $handle
     puts "macro_libs: $target ($dropped groups and attributes dropped)"
   }

@@ -286,6 +286,18 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Trunk wires
+# ----------------------------------------------------------------------------
+
+# The trunk's stages are as long as its buffers allow, so wire resistance
+# sets their delay. Double width halves it, and double spacing keeps the
+# coupling of the leaf nets away from the trunk.
+create_ndr -name kudu_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+foreach net $kudu_clock(trunk) {
+  assign_ndr -ndr kudu_trunk -net [$net getName]
+}
+
+# ----------------------------------------------------------------------------
 # Tree builder below the taps
 # ----------------------------------------------------------------------------
 

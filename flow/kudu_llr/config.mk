@@ -69,11 +69,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 # ----------------------------------------------------------------------------
 
 # The strip is as long as the quad row (four quads and three 6 um channels)
-# with 3 um at each end, and as high as a quad and a band of 62 um above it
-# for the retry banks (46.8 um) and the read buffers (42 um). The quad's size
-# is read from its abstract.
+# with 3 um at each end, and as high as a quad and a band above it for the
+# retry banks (46.8 um) and the read buffers (42 um). A band of 62 um left
+# global routing with 36,021 of overflow across the retry banks, 70 and 74 um
+# about 4,000, and 78 um 256 (runs/top_route.rst). The quad's size is read
+# from its abstract.
 QUAD_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(KUDU_QUAD_DIR)/kudu_quad.lef 2>/dev/null)
-STRIP     := $(shell echo $(QUAD_SIZE) | awk '{printf "%.3f %.3f", 4 * $$1 + 3 * 6 + 6, $$2 + 62}')
+KUDU_BAND ?= 78
+STRIP     := $(shell echo $(QUAD_SIZE) | awk '{printf "%.3f %.3f", 4 * $$1 + 3 * 6 + 6, $$2 + $(KUDU_BAND)}')
 STRIP_W   := $(word 1,$(STRIP))
 STRIP_H   := $(word 2,$(STRIP))
 
@@ -126,11 +129,8 @@ export KUDU_SDC               = $(SDC_FILE)
 # Routing
 # ----------------------------------------------------------------------------
 
-# The retry banks stand across the band like walls, and everything that runs
-# along the strip crosses them on M6 or in the channels above and below. The
-# upper layers keep more of their tracks (pre_global_route.tcl), and global
-# routing runs from flow/kudu_llr/global_route.tcl, which leaves its overflow
-# to the detailed router.
+# Over the retry banks only M5 to M7 are free, and the outer banks' data
+# cross there, so the upper layers keep more of their tracks.
 export PRE_GLOBAL_ROUTE_TCL = $(KUDU_FLOW_DIR)/kudu_llr/pre_global_route.tcl
 
 export MIN_ROUTING_LAYER     = M2

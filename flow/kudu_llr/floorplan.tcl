@@ -92,13 +92,14 @@ set band_low [expr {$core_y_low + $quad_lift + $quad_height}]
 # lie east and face west (R0). The fakeram pins are on one side edge, so each
 # bank then faces the logic. The outer bank of a pair opens into the gap to
 # the inner one, which must carry its 512 data pins: 15 um overflowed in
-# global routing, so the gap is 40 um.
+# global routing, so the gap is 40 um. The banks stand flush with the north
+# edge, so that the traffic along the strip passes below them in one channel.
 set bank_gap    40.0
 set centre_gap  80.0
 set banks [macros_of fakeram7_64x256]
 set bank_width  [um [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
-set bank_y [on_grid [expr {$band_low + ($core_y_high - $band_low - $bank_height) / 2}] 0.27]
+set bank_y [on_grid [expr {$core_y_high - $bank_height}] 0.27]
 
 set west_edge [expr {$middle - $centre_gap / 2}]
 set east_edge [expr {$middle + $centre_gap / 2}]
