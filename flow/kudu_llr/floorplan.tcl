@@ -42,6 +42,28 @@ proc macros_of {master_name} {
   return $ordered
 }
 
+# y (um) lowered until the macro's first signal pin lies on an M4 track.
+# The SRAM pins sit on M4 at the track pitch, and pins off the tracks gave
+# the detailed router no access (DRT-0419, then DRT-0255).
+proc on_pin_track {inst y} {
+  global block dbu
+  set centre ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+  set first [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first}]
+  set low [expr {round($y * $dbu)}]
+  set off [expr {($low + $centre - $first) % $pitch}]
+  return [expr {double($low - $off) / $dbu}]
+}
+
 proc place_fixed {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
@@ -110,7 +132,7 @@ set bank_x [list \
   [expr {$east_edge + $bank_width + $bank_gap}]]
 
 foreach inst $banks x $bank_x orient {MY MY R0 R0} {
-  place_fixed $inst [on_grid $x 0.054] $bank_y $orient
+  place_fixed $inst [on_grid $x 0.054] [on_pin_track $inst $bank_y] $orient
 }
 
 # ----------------------------------------------------------------------------
@@ -129,7 +151,7 @@ set buffer_x [list \
   [expr {[lindex $bank_x 0] - $buffer_reach - $buffer_width}] \
   [expr {[lindex $bank_x 3] + $bank_width + $buffer_reach}]]
 foreach inst $buffers x $buffer_x orient {MY R0} {
-  place_fixed $inst [on_grid $x 0.054] $buffer_y $orient
+  place_fixed $inst [on_grid $x 0.054] [on_pin_track $inst $buffer_y] $orient
 }
 
 # ----------------------------------------------------------------------------
