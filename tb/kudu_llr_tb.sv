@@ -952,6 +952,9 @@ module kudu_llr_tb;
     longint      buffered;
     longint      behind;
     longint      ahead;
+    longint      align_frame;
+    int          spoiled;
+    logic [31:0] value;
 
     u_scoreboard.uerr_rate = 7;
     bring_up("errors");
@@ -1031,6 +1034,41 @@ module kudu_llr_tb;
     if (crc_count != u_host_tx.corrupted_sent) fail("errors: CNT_SB_CRC_ERROR differs from the corrupted frames sent");
     if (replays == 0) fail("errors: CNT_NB_REPLAY stayed zero");
     report_counts("errors");
+
+    // One bad marker at an alignment row where the rows wait
+    // Lane 17 sends a wrong sync pattern in the alignment frame of every
+    // other interval. Lane 15, the last lane to deliver its slices in this
+    // run, misses one clock edge four frames after that alignment frame, and
+    // the rows wait while the alignment row is at the head of the buffers.
+    // A single bad marker must neither fail the lane nor count twice.
+    run_traffic(50, 300);
+    mark_quad_counters();
+    spoiled = 0;
+    for (int n = 0; n < 2; n++) begin
+      align_frame = (u_host_tx.wire_index / ALIGN_INTERVAL + 2) * ALIGN_INTERVAL;
+      u_host_tx.spoil_frame[17] = align_frame;
+      while (u_host_tx.lane_frame[15] != align_frame + 4) begin
+        @(posedge rx_clk[15]);
+      end
+      @(negedge rx_clk[15]);
+      rx_run[15] = 0;
+      @(negedge rx_group_clk[rx_group[15]]);
+      rx_run[15] = 1;
+      spoiled++;
+      sb_frames(64);
+    end
+    u_host_tx.spoil_frame[17] = -1;
+    run_traffic(50, 1100);
+    read_quad_status();
+    csr_read(CSR_SB_LANE_FAILED, value);
+    if (value != 0) fail($sformatf("held_marker_row: SB_LANE_FAILED %h after single marker errors on lane 17", value));
+    if (lane_events(3, 2, 0) != spoiled || lane_events(3, 2, 1) != 0) begin
+      fail($sformatf("held_marker_row: lane 2 of quad 3 counted %0d marker errors and %0d lock losses for %0d bad markers",
+                     lane_events(3, 2, 0), lane_events(3, 2, 1), spoiled));
+    end
+    expect_no_link_down("held_marker_row");
+    mark_quad_counters();
+    drain("held_marker_row");
   endtask
 
   // ==========================================================================
@@ -1121,22 +1159,30 @@ module kudu_llr_tb;
     bring_up("second_failure");
     run_traffic(50, 1000);
     case_had_fault = 1;
-    u_host_tx.fault[6] = 1;
-    expect_sb_spare("second_failure", 6);
+    u_host_tx.fault[8] = 1;
+    expect_sb_spare("second_failure", 8);
     clear_irq();
-    u_host_tx.skew_words[8] = 1;
+    u_host_tx.skew_words[6] = 1;
     expect_link_down("second_failure");
     read_quad_status();
-    if (quad_word[1][1][4:0] != 5'h0A || !quad_word[1][0][5 + 3]) begin
-      fail($sformatf("second_failure: quad 1 status words 0 %h and 1 %h, expected lanes 1 and 3 failed by the marker rule, lane 3 locked",
+    if (quad_word[1][1][4:0] != 5'h0A || !quad_word[1][0][5 + 1]) begin
+      fail($sformatf("second_failure: quad 1 status words 0 %h and 1 %h, expected lanes 1 and 3 failed by the marker rule, lane 1 locked",
                      quad_word[1][0], quad_word[1][1]));
     end
-    u_host_tx.fault[6]      = 0;
-    u_host_tx.skew_words[8] = 0;
+    u_host_tx.fault[8]      = 0;
+    u_host_tx.skew_words[6] = 0;
 
     // the idle spare first, by a wrong lane number in its markers, then a
     // data lane of the same quad
+    // The spare of quad 0 takes bit offset 26, where its lane field ends one
+    // PHY word and its sync pattern starts the next.
+    for (int l = 0; l < LANES; l++) begin
+      u_host_tx.slip[l] = $urandom % 32;
+    end
+    u_host_tx.slip[SPARE] = 6;
+    keep_offsets = 1;
     bring_up("spare_then_lane");
+    keep_offsets = 0;
     run_traffic(50, 1000);
     // every idle spare at once
     case_had_fault = 1;
@@ -1263,6 +1309,7 @@ module kudu_llr_tb;
   // ==========================================================================
   task automatic test_skew();
     int          false_lanes [3];
+    logic [7:0]  lock_losses;
     int          worst;
     longint      commands;
     logic [31:0] value;
@@ -1339,6 +1386,31 @@ module kudu_llr_tb;
     bring_up("false_lock");
     run_traffic(50, 500);
     drain("false_lock_before");
+
+    // Marker-like words on true lanes during a hunt
+    // Lanes 0 and 1 carry a copy of their own marker in one data frame, which
+    // the hunt at the next link enable meets before the alignment frame. The
+    // two lanes hold it, give it up once when their buffers overrun, and must
+    // then deskew on the true marker without a relock.
+    while (u_host_tx.wire_index % ALIGN_INTERVAL < 100 || u_host_tx.wire_index % ALIGN_INTERVAL > 140) begin
+      @(posedge frame_clk);
+    end
+    for (int l = 0; l < 2; l++) begin
+      u_host_tx.copy_frame[l] = u_host_tx.wire_index - u_host_tx.wire_index % ALIGN_INTERVAL + 700;
+    end
+    u_host_rx.allow_errors = 1;
+    read_quad_status();
+    lock_losses = {quad_word[0][4][7:4], quad_word[0][3][7:4]};
+    link_start("single_give_up");
+    read_quad_status();
+    csr_read(CSR_SB_LANE_FAILED, value);
+    if (value != 0 || {quad_word[0][4][7:4], quad_word[0][3][7:4]} != lock_losses) begin
+      fail($sformatf("single_give_up: SB_LANE_FAILED %h, lock loss counts of lanes 1 and 0 went from %h to %h",
+                     value, lock_losses, {quad_word[0][4][7:4], quad_word[0][3][7:4]}));
+    end
+    for (int l = 0; l < 2; l++) begin
+      u_host_tx.copy_frame[l] = -1;
+    end
     case_had_reset = 1;
     u_host_rx.allow_errors = 1;
     csr_write(CSR_LINK_CONTROL, 32'h0);
@@ -2075,6 +2147,7 @@ module kudu_llr_tb;
     case (test_name)
       "workload":     watchdog_ns = 34000.0;
       "nack":         watchdog_ns = 34000.0;
+      "errors":       watchdog_ns = 38000.0;
       "axi":          watchdog_ns = 20000.0;
       "controller":   watchdog_ns = 20000.0;
       "resets_min":   watchdog_ns = 38000.0;

@@ -45,10 +45,12 @@ module kudu_tb_host_tx
   bit          mask_in_control   = 1;
   int          retry_bump        = 0;
   int          reference_lane    = 0;
-  int          slip       [20];
-  int          skew_words [20];
-  int          fault      [20];
-  int          fake_row   [20];
+  int          slip        [20];
+  int          skew_words  [20];
+  int          fault       [20];
+  int          fake_row    [20];
+  longint      copy_frame  [20];
+  longint      spoil_frame [20];
   int          seed              = 1;
 
   localparam int FAULT_NONE    = 0;
@@ -147,6 +149,9 @@ module kudu_tb_host_tx
   int             ring_count [20];
   longint         underflows = 0;
 
+  // frame of the low slice last sent on each lane
+  longint         lane_frame [20];
+
   // ==========================================================================
   // Restart
   // ==========================================================================
@@ -232,10 +237,13 @@ module kudu_tb_host_tx
 
   initial begin
     for (int l = 0; l < LANES; l++) begin
-      slip[l]       = 0;
-      skew_words[l] = 0;
-      fault[l]      = FAULT_NONE;
-      fake_row[l]   = -1;
+      slip[l]        = 0;
+      skew_words[l]  = 0;
+      fault[l]       = FAULT_NONE;
+      fake_row[l]    = -1;
+      copy_frame[l]  = -1;
+      spoil_frame[l] = -1;
+      lane_frame[l]  = -1;
     end
     restart();
   end
@@ -620,6 +628,7 @@ module kudu_tb_host_tx
       end else begin
         low  = ring_pop(l);
         high = ring_pop(l);
+        lane_frame[l] = longint'(low[47:16]);
         if (fault[l] == FAULT_LANE_ID && low[47:16] % ALIGN_INTERVAL == 0) begin
           low[0] = ~low[0];
         end
@@ -629,6 +638,14 @@ module kudu_tb_host_tx
         // never flags the true markers at their own offset.
         if (fake_row[l] >= 0 && low[47:16] % ALIGN_INTERVAL == fake_row[l]) begin
           word[8 +: 16] = marker(1'b0, 1'b1, 4'(4 * (l / 5) + l % 5));
+        end
+        // one data frame with a copy of the lane's marker in its own place,
+        // and one alignment frame with a wrong sync pattern
+        if (longint'(low[47:16]) == copy_frame[l]) begin
+          word[15:0] = marker(1'b0, 1'b1, 4'(4 * (l / 5) + l % 5));
+        end
+        if (longint'(low[47:16]) == spoil_frame[l]) begin
+          word[15] = ~word[15];
         end
         // ahead of the bit slip, so that the flip stays on the sync field
         if (fault[l] == FAULT_MARKERS) begin
