@@ -145,3 +145,31 @@ of 5.3 to 1 instead of 6 (plan 11.2).
 The floorplan check's rule for the banks was widened from the middle third
 to the middle half of the strip, because the 40 um gap puts the outer banks'
 centres at x = 194.0 and 453.8 um, outside the middle third (216 to 432 um).
+
+7. Detailed routing of the 78 um band
+-------------------------------------
+
+The first run on the new floorplan routed globally with no overflow after
+the clock tree and its repair, and stopped in the first round of detailed
+routing at bank 0:
+
+::
+
+   [WARNING DRT-0419] No routing tracks pass through the center of Term
+     u_link.u_retry_store.g_bank\[0\].u_bank.u_macro/rd_out[0]
+   [ERROR DRT-0255] Maze Route cannot find path of net
+     u_link.u_retry_store.g_bank\[0\].u_bank.read_data\[0\] in worker of routeBox
+     ( 207480 71820 ) ( 211470 75810 ).
+
+The banks stood at y = 75.060 um, which put every pin centre 36 nm off the
+M4 tracks (y = 0.012 + 0.048k um). The read buffers happened to sit on the
+grid. The floorplan now lowers each SRAM until its first signal pin lies on
+an M4 track (banks at y = 75.024 um). The DRT-0255 of the earlier band at
+bank 1 (section 5) had the same cause.
+
+The second run reached 29,958 violations after the first round, 6,872 after
+the second and 76 after the fifth, where it stalled. Of the 92 in the report
+of the fifth round, 72 were RECTONLY errors on M4 and M5 at the turns of the
+core clock trunk, whose double-width rule makes an L-shaped outline at each
+bend, and most of the rest were spacing errors between the trunk and the
+supply straps. The trunk keeps double spacing and normal width now.

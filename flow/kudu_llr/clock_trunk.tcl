@@ -289,10 +289,10 @@ foreach inst [$block getInsts] {
 # Trunk wires
 # ----------------------------------------------------------------------------
 
-# The trunk's stages are as long as its buffers allow, so wire resistance
-# sets their delay. Double width halves it, and double spacing keeps the
-# coupling of the leaf nets away from the trunk.
-create_ndr -name kudu_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+# Double spacing keeps the coupling of the leaf nets away from the trunk.
+# Double width broke RECTONLY on M4 and M5 at every turn of the trunk (72 of
+# the 76 violations left after five rounds of detailed routing).
+create_ndr -name kudu_trunk -spacing {M2:M7 *2}
 foreach net $kudu_clock(trunk) {
   assign_ndr -ndr kudu_trunk -net [$net getName]
 }
