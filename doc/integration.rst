@@ -146,12 +146,12 @@ ports carry no budget against a clock (section 3).
 
 The block is a strip about six times as long as it is high, placed between
 the SerDes row on the south edge and the DDR5 controllers on the north. Four
-quads stand along the south edge under a 62 um band of top logic and SRAMs.
-The outline derived for the limits is 653.7 x 109.0 um with quads of
-157.4 x 47.0 um (Link Layer Specification, section 11.2). The current build
-is 646.5 x 107.0 um with quads of 155.6 x 45.0 um, and the hand-off LEF holds
-the outline of the delivered database. The pins are placed on the edges
-below.
+quads stand along the south edge under a 78 um band of top logic and SRAMs.
+The outline derived for the limits is 722.8 x 120.5 um with quads of
+174.7 x 42.5 um (Link Layer Specification, section 11.2). The current build
+is 647.8 x 123.1 um (5.3 to 1) with quads of 155.9 x 45.1 um, and the
+hand-off LEF holds the outline of the delivered database. The pins are
+placed on the edges below.
 
 ==========  =========================================================
 Edge        Pins

@@ -73,6 +73,8 @@ quad-depths:
 # the top never reads half a set. quad-abstract takes the placed quad (CI),
 # quad-views the routed one. Neither rebuilds the quad.
 QUAD_VIEW_STAGE ?= 3_place
+QUAD_VIEW_VARIANT ?= base
+QUAD_VIEW_RESULTS := $(KUDU_BUILD)/kudu_quad/results/asap7/kudu_quad/$(QUAD_VIEW_VARIANT)
 QUAD_VIEW_STORE := $(KUDU_BUILD)/kudu_quad/views
 QUAD_VIEWS_LOG  ?= $(QUAD_VIEW_STORE)/published.log
 
@@ -84,14 +86,14 @@ quad-abstract:
 	for corner in slow typical fast; do \
 	  KUDU_ABSTRACT_DIR=$$folder KUDU_VIEW_STAGE=$(QUAD_VIEW_STAGE) \
 	  KUDU_ABSTRACT_SDC=$(KUDU_ROOT)/constraints/kudu_quad_func.sdc \
-	    $(call orfs,kudu_quad) CORNERS=$$corner RUN_SCRIPT=$(KUDU_FLOW_DIR)/common/abstract.tcl \
+	    $(call orfs,kudu_quad) FLOW_VARIANT=$(QUAD_VIEW_VARIANT) CORNERS=$$corner RUN_SCRIPT=$(KUDU_FLOW_DIR)/common/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner run; \
 	done; \
 	yosys -q -p "read_liberty -lib $$folder/kudu_quad_slow.lib; \
 	  write_verilog -blackboxes $$folder/kudu_quad_stub.v"; \
 	if [ $(QUAD_VIEW_STAGE) = 6_final ]; then \
-	  cp $(QUAD_RESULTS)/6_final.v $$folder/kudu_quad.v; \
-	  cp $(QUAD_RESULTS)/6_final.spef $$folder/kudu_quad.spef; \
+	  cp $(QUAD_VIEW_RESULTS)/6_final.v $$folder/kudu_quad.v; \
+	  cp $(QUAD_VIEW_RESULTS)/6_final.spef $$folder/kudu_quad.spef; \
 	fi; \
 	if [ -d $(QUAD_ABSTRACT) ] && [ ! -L $(QUAD_ABSTRACT) ]; then \
 	  mv $(QUAD_ABSTRACT) $(QUAD_VIEW_STORE)/earlier; \
@@ -117,6 +119,20 @@ quad-handoff:
 	   $(QUAD_ABSTRACT)/kudu_quad.v $(QUAD_ABSTRACT)/kudu_quad.spef $(QUAD_HANDOFF)/
 	cp $(KUDU_ROOT)/constraints/kudu_quad_func.sdc $(KUDU_ROOT)/constraints/kudu_quad_shift.sdc $(QUAD_HANDOFF)/
 	cp $(QUAD_RESULTS)/scan_chains.txt $(QUAD_HANDOFF)/
+
+# Shift-mode hold ECO on the routed quad, in the variant eco: delay cells
+# ahead of the endpoints that miss hold in the shift mode, then the flow's
+# own final report and GDS from the patched database. The base variant is only read.
+# A run whose detailed route meets a pin without access point lists that
+# net and stops, so a second run is made at once.
+quad_eco_run = KUDU_ECO_BASE=$(QUAD_RESULTS) KUDU_SHIFT_SDC=$(KUDU_ROOT)/constraints/kudu_quad_shift.sdc \
+                 $(call orfs,kudu_quad) FLOW_VARIANT=eco RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_quad/eco_hold.tcl \
+                 RUN_LOG_NAME_STEM=6_0_eco run
+
+.PHONY: quad-eco
+quad-eco: $(QUAD_RESULTS)/6_final.gds
+	$(quad_eco_run) || $(quad_eco_run)
+	$(call orfs,kudu_quad) FLOW_VARIANT=eco do-6_report do-gds
 
 quad-report:
 	$(call orfs,kudu_quad) RUN_SCRIPT=$(KUDU_FLOW_DIR)/common/report_place.tcl \
