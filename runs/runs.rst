@@ -37,6 +37,11 @@ quad_final       quad   GDS (95080bd)        +46.2         0          +8.8      
 top_cts          top    clock tree           -315.9        n/a        -3.9       n/a       n/a      n/a
 top_route        top    global route         -643.4        n/a        -155.4     53,199    not run  n/a
 top_final        top    clock tree (6cd1b9b) -259.6        n/a        -2.8       not run   not run  n/a
+top_judge        top    global route trials  -138.0        n/a        n/a        256       n/a      n/a
+top_route (2)    top    detailed, stopped    -106.6        n/a        +10.0      0         stopped  n/a
+top_route (3)    top    detailed, stopped    not read      n/a        n/a        0         76       n/a
+top_route (4)    top    GDS                  -213.9        -2,735.7   -7.0       0         0        7,848.0
+quad_eco         quad   GDS, variant eco     see record    n/a        -0.5       0         0        n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -46,6 +51,17 @@ the flow, where scan_en is left free so that shift paths get hold repair
 (``top_cts.rst``). ``top_route`` is global routing without repair on the RTL
 of 1f0abfa. ``top_final`` is the top on the final RTL with the final quad's
 clock-tree views, stopped in global routing because of the same congestion.
+``top_judge`` is the best of six trial global routes on the placed top with
+other band heights and bank positions (78 um band, banks against the north
+edge), without the clock tree. ``top_route (2)`` to ``(4)`` are the top on
+that floorplan: (2) stopped in detailed routing at SRAM pins off the M4
+tracks, (3) stalled at 76 violations on the trunk's double-width rule, and
+(4) routed clean. Its slack is the flow's final report with scan_en free,
+where the worst setup paths are scan paths into the register clock's flops
+that exist only in the flow; sign-off's figures are in ``top_signoff.rst``.
+``quad_eco`` is the first complete run of the shift-mode hold ECO, whose
+hold figure is sign-off's shift mode at FF; it lost the router's patch
+wires (``quad_eco.rst``).
 
 2. Records
 ----------
@@ -59,12 +75,17 @@ placement), ``top_place.rst`` (controller ready inputs) and
 along the tree), ``quad_route.rst`` (routing to GDS), ``quad_signoff.rst``
 (the first whole sign-off run of the quad), ``top_cts.rst`` (core clock
 trunk and levelling across the levels), ``top_route.rst`` (global routing
-congestion of the top) and ``own_checks.rst`` (the project's own checks and
-their failing demonstrations).
+congestion, band height, SRAM pin tracks and detailed routing of the top),
+``quad_eco.rst`` (shift-mode hold ECO), ``mutants.rst`` (mutant survivors),
+``top_signoff.rst`` (whole sign-off run of the routed top) and
+``own_checks.rst`` (the project's own checks and their failing
+demonstrations).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
-``img/kudu_llr_place.png`` (flops blue, logic green, buffers pink, clock
-gates red, SRAMs tan, quads grey-blue).
+``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``
+and ``img/kudu_llr_final.png`` (flops blue, logic green, buffers pink, clock
+gates red, SRAMs tan, quads grey-blue). In the routed pictures the filler
+cells are green as well.
 
 3. Final quad
 -------------

@@ -173,3 +173,41 @@ of the fifth round, 72 were RECTONLY errors on M4 and M5 at the turns of the
 core clock trunk, whose double-width rule makes an L-shaped outline at each
 bend, and most of the rest were spacing errors between the trunk and the
 supply straps. The trunk keeps double spacing and normal width now.
+
+The third run, with double spacing only on the trunk, routed clean. Global
+routing after the clock tree and its repair had no overflow (15 minutes,
+584 hold buffers), and detailed routing reached 0 violations in its seventh
+round (29,148, 6,207, 470, 67, 13, 13, 0), in 58 minutes on 10 threads with
+a peak of 30 GB. Fill, extraction, the final report and the GDS with the
+routed quads merged followed.
+
+8. Result
+---------
+
+The table gives the flow's final report of the routed top (run
+``top_route (4)``). It times the flow's constraints, in which scan_en is
+left free, so its worst setup paths at the slow corner are the scan paths
+into the register clock's first flops (``u_csr.*/SI``), which sign-off's
+func mode does not have.
+
+==========================================  ====================================
+Figure                                      Value
+==========================================  ====================================
+Global routing overflow                     0
+Detailed routing violations                 0
+Setup WNS, slow (flow, scan_en free)        -213.9 ps (u_csr scan inputs)
+Worst func setup endpoints, slow            -63.4 ps (channel 1 write-data clock
+                                            gate enable), -59.8 ps
+                                            (nb_frame.sel_frame), -37.5 ps
+                                            (channel 0 cmd_out)
+Hold WNS, fast                              -7.0 ps (read buffer 0 wd_in)
+Cells, standard-cell area, SLVT             45,917, 7,848.0 um2, 0.8%
+Core clock latency, slow (flow report)      97.7 to 798.2 ps over every pin
+==========================================  ====================================
+
+The enable of a clock gate fed from a controller ready input arrives from
+a port whose delay counts from the mean register clock, while the gate's
+own clock arrives earlier by the depth of the branch below it, about 130 to
+275 ps. A trial of the levelling that moves the stages common to a gate's
+groups in front of the gate (432 fewer delay cells) did not change this
+path (-94.7 ps against -92.3 ps at the clock tree), so it was not kept.

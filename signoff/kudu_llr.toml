@@ -58,6 +58,16 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
 [[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "The block answers OKAY (0) or SLVERR (2) only (interface, register port), so bit 0 of each response is tied low."
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "Every register is 32 bits wide and word aligned, so the two byte-address bits select nothing."
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the core clock tree to the register clock tree"

@@ -8,21 +8,20 @@ controller channels. It is built in ASAP7 at a 1.0625 GHz core clock as one
 lane-quad partition (`kudu_quad`, placed four times) and a top level
 (`kudu_llr`), on OpenROAD-flow-scripts with the project's own hook scripts.
 
-![Placed top level](runs/img/kudu_llr_place.png)
+![Routed top level](runs/img/kudu_llr_final.png)
 
-The picture is the placed top level (run `top_place (4)`): the four quads
-along the south edge, the retry banks in the middle of the band above them
-and the read buffers near their controller pins. The routed quad is in
-`runs/img/kudu_quad_final.png`.
+The picture is the routed top level (run `top_route (4)`): the four quads
+along the south edge, the retry banks against the north edge of the band in
+its middle and the read buffers beside their controller pins, with filler
+cells in green. The routed quad is in `runs/img/kudu_quad_final.png`.
 
 ## Status
 
-The design is **not signed off**. The quad is routed to GDS and has been
-through a whole `signoff run`; the top level has its clock tree but does not
-route yet (global routing overflows), so it has no GDS and no whole sign-off
-run. Bench and function figures come from commit aeb81a1, flow figures from
-the runs named in runs/runs.rst, on the frozen RTL unless the run says
-otherwise.
+The design is **not signed off**. Both levels are routed to GDS. The quad has
+been through a whole `signoff run` and fails only hold in shift mode; the
+top's whole `signoff run` on the routed top is recorded in
+runs/top_signoff.rst. Bench and function figures come from commit 97c5f12,
+flow figures from the runs named in runs/runs.rst, on the frozen RTL.
 
 **RTL freeze** is declared at commit 6cd1b9b. The RTL first froze at
 1f0abfa; three changes followed, each for a failing bench run or the reset
@@ -37,56 +36,59 @@ a reason from a report, a review or a failing test, written in its commit.
 | Largest nack-to-replay loop | <= 12 cycles | 11 | bench `test=nack,seed=2` |
 | NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1` |
 | SB write beats per cycle (own goal) | >= 0.9 | 1.032 | bench `test=workload,seed=1` |
-| Bench runs passing | 10 of 10 | 10 of 10 | `make signoff-function` |
+| Bench runs passing | 10 of 10 | 10 of 10 (30.8 s) | `make signoff-function` |
 | Coverage, lines and branches | >= 90% | quad 99.2% / 98.4%, top 99.5% / 99.2% | `make signoff-function` |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 24 / passes, top 23 / passes (missed) | `make signoff-function` |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 27 / 17, top 27 / 15 | `make signoff-function` |
 | Quad setup slack, slow corner, placed | >= -47 ps (5% of the period) | +77.4 ps | `quad_final` |
-| Top setup slack, slow corner, placed | >= -47 ps | +2.7 ps | `top_final` |
 | Quad after routing | no overflow, timing met | 0 overflow, 0 router violations, setup +46.2 ps at SS, hold +8.8 ps at FF (func); shift hold -67.1 ps | `quad_final` |
-| Quad whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, IR 0.26%, crossings, clocks, gate-level, equivalence among them); slack fails on shift-mode hold | `signoff run signoff/kudu_quad.toml` |
-| Top global routing | no overflow | 53,199 (not routed) | `top_route` |
-| Core clock across levels | insertion <= 600 ps, skew <= 100 ps | about 804 ps, about 39 ps (placement parasitics) | `top_cts` |
+| Quad whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: every check passes (DRC, LVS, IR 0.26%, crossings, clocks, gate-level, equivalence among them) except slack, which fails on shift-mode hold | `signoff run signoff/kudu_quad.toml` |
+| Top global routing | no overflow | 0 after the clock tree and repair (78 um band) | `top_route (4)` |
+| Top detailed routing | no violations | 0 after seven rounds (58 min on 10 threads) | `top_route (4)` |
+| Top whole sign-off | SIGNOFF PASS | see runs/top_signoff.rst | `signoff run signoff/kudu_llr.toml` |
+| Core clock across levels | insertion <= 600 ps, skew <= 100 ps | 686 to 713 ps, skew 26 ps (levelled groups, placement parasitics) | `top_route (4)`, clock tree step |
+| Strip outline | about 6 : 1 | 647.8 x 123.1 um, 5.3 : 1 (derived 722.8 x 120.5 um not built) | plan 11.2 |
 | Quad utilization | 58% | 58% placed, 61.1% routed | `quad_final`, `make own-area` |
-| SLVT share | <= 25% per level | 0.03% quad, 0.03% top | `make own-area` (development data) |
+| SLVT share | <= 25% per level | 0.03% quad, 0.8% top | `make own-area`, top final report |
 | Quad cells at first synthesis, ELASTIC_DEPTH 10 | nearest 24,000 | 24,560 | runs/elastic_depth.rst |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 20 min 22 s | `.ci/run` on a clean clone of d87c6a2 |
+| CI time | about 20 minutes | 26 min 34 s with the machine loaded by two routing runs | `.ci/run` on a clean clone of f89516d |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/), with
-  the quad and strip outlines derived from the measured cell area (plan 11.2).
+  the quad and strip outlines derived from the measured cell area and the
+  routed band height (plan 11.2).
 - Reference model with its vectors and the two protocol models (model/).
 - Full RTL of every unit at full size, lint clean; RTL freeze declared above.
 - Testbench of ten runs from the specification, all passing, with mutants and
-  coverage at both levels in CI.
-- Constraints by mode (func, shift) for both levels; the flow of both levels
-  through the clock tree, with scan chains stitched by the project's script
-  (lockup latches between trees, none ending on a synchronizer's first
-  stage), a designed core clock trunk balanced across the levels, and the
-  quad routed to GDS with its views written one corner per session.
+  coverage at both levels in CI; both levels meet their mutant bars.
+- Constraints by mode (func, shift) for both levels; scan chains stitched by
+  the project's script (lockup latches between trees, none ending on a
+  synchronizer's first stage); a designed core clock trunk balanced across
+  the levels; both levels routed to GDS, the quad with its views written one
+  corner per session.
 - The project's own checks (flat timing, clock trees across levels, Gray bus
   skew, SLVT share and utilization, scan shift and four-state reset
   simulations), each seen failing on a bad input (runs/own_checks.rst), and
   `make signoff`, which runs the whole chain.
 
 Open (each sign-off miss also stands in `signoff/pending`):
-- The top level does not route: global routing ends with 53,199 overflow,
-  nearly all on M2, M4 and M6, because the retry banks stand across the band
-  and the lane nets cross the quads (runs/top_route.rst). Without a routed
-  top there is no top GDS, no whole sign-off run of the top, no top hand-off
-  set, and the own checks that need both final levels (flat timing, clock
-  trees across levels, scan shift, reset simulation on the final netlists)
-  have not run on final databases.
-- The core clock's insertion across the levels is about 804 ps against the
-  600 ps target (trunk 376 ps, quad tree about 240 ps); skew is about 39 ps.
-- The quad misses hold in shift mode by 67.1 ps at SS on the transmit Gray
-  pointers into the core-side synchronizers. The flow repairs hold in func
-  only; a shift-mode hold ECO on the routed quad is the next step.
-- The quad's routed utilization is 61.1% against the 58% target; the outline
-  derived in doc/plan.rst (11.2), 157.4 x 47.0 um, is not yet built.
-- Mutants at the top: 23 of 30 caught against a bar of 26. The quad meets its
-  bars (26 of 30 and 16 of 20). Survivors that remain are listed in
-  signoff/pending.
+- The quad misses hold in shift mode by 67.1 ps at SS (149 endpoints at one
+  corner or more), because the flow carried hold false paths between the core
+  and lane clocks from its synthesis SDC. The scripted ECO stage
+  (`make quad-eco`, runs/quad_eco.rst) closes it in timing but its first
+  complete run lost the router's patch wires and is not used for sign-off.
+- The core clock's insertion across the levels is about 700 ps against the
+  600 ps target (trunk about 380 ps, quad tree about 235 ps); skew is within
+  the 100 ps.
+- The strip is 5.3 : 1, not about 6 : 1: the band had to grow from 62 to
+  78 um before global routing cleared (runs/top_route.rst), and the quad was
+  not rebuilt at the outline derived for that band (174.7 x 42.5 um).
+- The quad's routed utilization is 61.1% against the 58% target.
+- Mutant survivors that no short run reaches (a transmit write in the first
+  cycle after a reset, a 16-bit saturation constant, the test-mode clock
+  mux) and five control survivors are listed in runs/mutants.rst. One new
+  check (held marker row) reaches its mutant only because of the draw of
+  seed 3, and nothing flags it if that draw changes.
 - The lane clock skew counted over every register stays above 80 ps by
   design, because the 32 capture flops of each lane sit on a short branch at
   the lane pins to meet the PHY's 0 ps hold. Sign-off's clock and port skew
