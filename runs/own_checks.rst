@@ -65,4 +65,39 @@ timing, clock tree, quad utilization (61.3%) and reset simulation failed.
 The reset simulation found AXI readies, valids and reg_irq unknown for 8 to
 10 core cycles after reset, which led to the register reset change of the
 RTL (AXI port closed until the register logic is out of reset on both
-clocks). The figures of the final build are in ``runs.rst``.
+clocks).
+
+4. Final databases
+------------------
+
+``make own-checks`` ran on the routed top of run ``top_route (4)`` and the
+routed quad of run ``quad_final``, with the netlists that the top's whole
+sign-off run exported and the flow's SPEF of each level. The verdict lines
+follow.
+
+::
+
+   own_flat_timing slow: FAIL setup WNS -303.7 ps TNS -2463.0 ps (181 endpoints),
+                         hold WNS -192.7 ps TNS -2269.7 ps (21 endpoints)
+   own_flat_timing fast: FAIL setup WNS 18.4 ps TNS 0.0 ps (0 endpoints),
+                         hold WNS -199.2 ps TNS -5601.2 ps (62 endpoints)
+   own_clock_tree slow: core_clk 21882 pins, insertion 798.2 ps, skew 685.3 ps
+   own_clock_tree fast: core_clk 21882 pins, insertion 573.7 ps, skew 500.8 ps
+   own_gray_skew slow: PASS 80 buses, worst delay 193.9 ps (limit 700), worst spread 102.8 ps (limit 200)
+   own_gray_skew fast: PASS 80 buses, worst delay 103.7 ps (limit 700), worst spread 58.2 ps (limit 200)
+   own_area kudu_quad: FAIL SLVT 0.00% of 25536 cells (at most 25%), utilization 61.10% of 6606.9 um2
+   own_area kudu_llr: PASS SLVT 0.82% of 45936 cells (at most 25%), 4 quads in a row,
+                      channels 6.05 6.05 6.05 um (at most 12)
+   own_scan_shift: PASS 20 chains shifted 512 bits each, longest 2729 flops, 33723 flops in all
+   own_reset_sim: PASS 11 control outputs and 20 transmit lanes known from core cycle 64 to 664
+
+The flat setup miss is the unbuffered 300 um net from the top's
+``quad_nb_slice`` register to quad 0, which ends on the quad's input hold
+buffer (runs/top_signoff.rst, section 3). The core clock's skew of 685 ps
+counts the register clock divider, which sits on an early branch of its own
+by design at 97.7 ps; the receive lane clocks exceed 80 ps of skew because
+of their capture branch, as before. The first flat run read the top's
+constraints without the flag that makes port budgets count from the mean
+clock arrival (-628 ps on every port); ``own_flat_read.tcl`` now sets it.
+The reset simulation ran on the netlists only, because Icarus does not take
+the RTL's packed array parameters.

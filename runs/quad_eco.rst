@@ -149,8 +149,29 @@ the detailed router's patch wires, so every minimum-area patch was missing.
 The eight missing M2 shapes are short paths that the GDS conversion joined
 (``Joining path ... because of short-edged begin or end segments``). The
 script now writes the stage before extracting, and endpoints fed from an
-input port get 10 ps of margin instead of 5 ps. A second complete run with
-both changes was started; its result is not part of this record.
+input port get 10 ps of margin instead of 5 ps.
+
+5. Second complete run
+----------------------
+
+With both changes (211 cells) the route reached 0 violations again, and a
+whole sign-off run on a copy of the quad's configuration whose files name
+the variant ``eco`` passed every check but one:
+
+::
+
+   PASS  lvs, routing, drc, crossings, equiv, rtl, gatesim, electrical, clocks,
+         power, ir, coverage, bench and the rest
+   FAIL  slack  fail hold/shift/FF: -0.000535 ns (at least 0), nb_slice[51] to
+                u_tx_steer.slice_q[51]$_DFF_P_/D; 1 of 11523 endpoints miss
+
+That endpoint passed in the ECO's own session by a fraction of a
+picosecond and was not a target. Sign-off reads a copy of the sequential
+Liberty in which the clock gates pass a clock with the enable held, which
+moves the scan clock's mean arrival, and so the input delay of every port,
+a little. Port-fed endpoints within 5 ps are now targets as well (162
+endpoints, 224 cells). A third run with that change was started; its result
+is not part of this record.
 
 5. Unchecked
 ------------

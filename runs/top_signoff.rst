@@ -6,15 +6,16 @@ Top-level sign-off
 
 The sign-off command ran whole on the routed top of run ``top_route (4)``
 (``signoff run signoff/kudu_llr.toml -j 8``), with the base quad's views and
-GDS. Its first pass started while the quad's own sign-off run was being
-written again, so power and IR drop stopped on the quad's missing report
-and were run again on their own once that report existed
-(``--only power,ir,levels``).
+GDS. The run started while the quad's own sign-off run was being written
+again, so power and IR drop stopped on the quad's missing report. They ran
+again on their own once that report existed (``--only power,ir,levels``),
+and structure ran again after the two allowances below were written.
 
 2. Result
 ---------
 
-The items that had finished when this record was written are below.
+Every check that ran whole is below. Power is 87.42 mW with each quad at
+the 9.12 mW of its own run.
 
 ===========  =======  ==============================================================
 Check        Verdict  Note
@@ -23,19 +24,82 @@ lock         pass
 design       pass
 placement    pass
 size         pass     cells inside kudu_quad are not counted
-structure    fail     two constant outputs and four unread inputs not yet listed
-                      (axi_bresp[0], axi_rresp[0], axi_araddr[1:0],
-                      axi_awaddr[1:0]); listed with their reasons since
+structure    pass     after AXI response bit 0 and byte-address bits 1:0 were listed
+                      as constant and unread with their reasons (failed before)
 crossings    pass
 bench        pass
 equiv        pass
 coverage     pass
+mutants      pass     27 of 30, control 15 of 20
 grid         pass
+parasitics   pass
 corners      pass
 lvs          pass
 routing      pass
 macros       pass
-power, ir    error    the quad's report was missing during this pass (see above)
+gatesim      pass
+exceptions   pass
+constrained  pass
+sdc          pass
+drc          pass
+power        pass     87.42 mW (second pass)
+electrical   fail     136 pins over the slew limit at SS
+slack        fail     setup, hold and shift-mode port misses, table below
+clocks       fail     46 clock pins over 60 ps of slew at TT
+ir           fail     VSS 8.42%, VDD 5.64% against 2% (second pass)
+levels       open     the quad's own run is OPEN on its shift-mode hold
 ===========  =======  ==============================================================
 
-The remaining items (slack, DRC and the rest) were still running.
+The misses are these.
+
+===============================  ===========  ==============================================
+Item                             Worst        Cause
+===============================  ===========  ==============================================
+setup/func/SS                    -69.2 ps     mc1_wdata_ready to the enable of channel 1's
+                                 (224 ends)   write-data clock gate. The port's budget counts
+                                              from the mean register clock, and the gate's
+                                              clock is earlier by the branch below it.
+setup/func/TT                    -13.5 ps     a lockup latch into a register-clock scan input
+hold/func/SS, TT, FF             -199.2 ps    lockup latches into scan inputs of the core
+                                 (21 to 62)   tree (scan_lockup_17_1 to deskew_ctrl), which
+                                              the flow timed with scan_en free
+hold/shift/SS, TT, FF            -85.0 ps     axi_wvalid into u_csr.w_data, a port path
+                                 (77 to 93)   timed against the scan clock's mean arrival
+output_hold/shift/SS, TT, FF     -396.8 ps    tx_data ports in shift mode, judged by the
+                                 (640 ends)   general port rule against the mean arrival over
+                                              every tree, while the quads launch them from
+                                              the short transmit trees
+electrical slew                  1.45 ns      test_mode, which port buffering skips because
+                                              it is under case analysis, and high-fanout nets
+                                              of read buffer 1 (about 0.46 ns)
+clocks slew                      213.5 ps     46 clock pins, the lockup latches among them
+ir drop                          8.42 %       VSS at the middle of the band (257, 74 um); the
+                                              bump rows at y = 28.68 and 71.88 um date from
+                                              the 107 um strip and leave the grown band
+                                              fed from one side
+===============================  ===========  ==============================================
+
+3. Flat timing
+--------------
+
+The project's flat timing of both levels (``make own-flat-timing``) found a
+miss that the quad's Liberty view hides. The net from the top's
+``u_link.quad_nb_slice[17]`` to quad 0, about 300 um long, is driven by an
+INVx4 without repeaters and ends on the quad's own hold buffer at its input
+pin. Flat, that path misses by 303.7 ps at the slow corner (181 endpoints
+miss, TNS -2,463 ps); at the fast corner setup passes and hold misses by
+199.2 ps on the same lockup-latch paths as above. The script first read the
+top's constraints without the flag that makes port budgets count from the
+mean clock arrival, which gave -628 ps on every port. It now sets the flag,
+as the sign-off command does.
+
+4. Next steps
+-------------
+
+The changes that these misses call for, none of which was run here:
+buffer test_mode by insert_buffer after the floorplan, give the quad's core
+pins a maximum transition so that repair buffers the long top-to-quad nets,
+keep the clock gates fed by controller ready inputs at the mean clock (or
+register those enables), judge the lane ports against their clock pin in
+shift mode as in func, place the supply bumps for the 123 um strip, and
+route the quad's shift-mode hold ECO into the signed-off quad.

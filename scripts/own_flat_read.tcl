@@ -100,6 +100,9 @@ if {[catch {
     read_spef -path u_quad_$quad [dict get $inputs KUDU_QUAD_SPEF]
   }
 
+  # Port budgets count from the mean clock arrival only once the design has
+  # its tree; without this flag every port is timed against the ideal edge.
+  set ::clock_tree_built 1
   read_sdc [file join $root constraints kudu_llr_func.sdc]
   set_propagated_clock [all_clocks]
 } message]} {

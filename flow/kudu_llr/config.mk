@@ -50,6 +50,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(KUDU_LIB_DIR)/fakeram7_64x256_fast.lib \
                         $(KUDU_LIB_DIR)/fakeram_256x64_fast.lib \
                         $(KUDU_QUAD_DIR)/kudu_quad_fast.lib
+# The typical corner serves only the hand-off views.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
+                           $(KUDU_LIB_DIR)/fakeram7_64x256_typical.lib \
+                           $(KUDU_LIB_DIR)/fakeram_256x64_typical.lib \
+                           $(KUDU_QUAD_DIR)/kudu_quad_typical.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis

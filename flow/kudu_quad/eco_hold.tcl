@@ -57,6 +57,18 @@ foreach corner $corners {
     lappend targets [get_full_name [$end pin]]
   }
 }
+# Sign-off's copy of the sequential Liberty moves the scan clock's mean
+# arrival a little, which shifts every port-fed endpoint against this
+# session (one passed here at +0.5 ps and failed sign-off by 0.5 ps). Port-fed
+# endpoints within 5 ps are therefore treated as misses too.
+foreach corner $corners {
+  foreach end [find_timing_paths -scenes $corner -path_delay min \
+                 -group_path_count 100000 -endpoint_path_count 1 -slack_max 5] {
+    if {[[get_property $end startpoint] is_top_level_port]} {
+      lappend targets [get_full_name [$end pin]]
+    }
+  }
+}
 set targets [lsort -unique $targets]
 puts "eco_hold: [llength $targets] endpoints miss hold in shift mode"
 

@@ -17,10 +17,11 @@ cells in green. The routed quad is in `runs/img/kudu_quad_final.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS. The quad has
-been through a whole `signoff run` and fails only hold in shift mode; the
-top's whole `signoff run` on the routed top is recorded in
-runs/top_signoff.rst. Bench and function figures come from commit 97c5f12,
+The design is **not signed off**. Both levels are routed to GDS and have been
+through a whole `signoff run`. The quad fails only hold in shift mode. The
+top passes DRC, LVS, routing, crossings, equivalence, gate-level simulation,
+coverage and mutants, and fails slack, slew, clock slew, IR drop, the RTL
+comparison and the levels check (runs/top_signoff.rst). Bench and function figures come from commit 97c5f12,
 flow figures from the runs named in runs/runs.rst, on the frozen RTL.
 
 **RTL freeze** is declared at commit 6cd1b9b. The RTL first froze at
@@ -44,8 +45,10 @@ a reason from a report, a review or a failing test, written in its commit.
 | Quad whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: every check passes (DRC, LVS, IR 0.26%, crossings, clocks, gate-level, equivalence among them) except slack, which fails on shift-mode hold | `signoff run signoff/kudu_quad.toml` |
 | Top global routing | no overflow | 0 after the clock tree and repair (78 um band) | `top_route (4)` |
 | Top detailed routing | no violations | 0 after seven rounds (58 min on 10 threads) | `top_route (4)` |
-| Top whole sign-off | SIGNOFF PASS | see runs/top_signoff.rst | `signoff run signoff/kudu_llr.toml` |
-| Core clock across levels | insertion <= 600 ps, skew <= 100 ps | 686 to 713 ps, skew 26 ps (levelled groups, placement parasitics) | `top_route (4)`, clock tree step |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup -69.2 ps (func, SS), hold -199.2 ps (func), shift port hold, 136 slew misses, IR 8.42%, rtl, levels; 22 checks pass | `signoff run signoff/kudu_llr.toml` |
+| Flat timing of both levels | met | setup -303.7 ps at SS, hold -199.2 ps | `make own-flat-timing` |
+| Scan shift, reset simulation, Gray buses on final netlists | pass | pass (20 chains; 11 control outputs known; worst Gray delay 193.9 ps, spread 102.8 ps) | `make own-checks` |
+| Core clock across levels | insertion <= 600 ps, skew <= 100 ps | 798.2 ps at SS; skew 685.3 ps counting the register clock divider's early branch, 26 ps over the levelled groups at the tree step | `make own-clock-tree` |
 | Strip outline | about 6 : 1 | 647.8 x 123.1 um, 5.3 : 1 (derived 722.8 x 120.5 um not built) | plan 11.2 |
 | Quad utilization | 58% | 58% placed, 61.1% routed | `quad_final`, `make own-area` |
 | SLVT share | <= 25% per level | 0.03% quad, 0.8% top | `make own-area`, top final report |
@@ -77,9 +80,17 @@ Open (each sign-off miss also stands in `signoff/pending`):
   and lane clocks from its synthesis SDC. The scripted ECO stage
   (`make quad-eco`, runs/quad_eco.rst) closes it in timing but its first
   complete run lost the router's patch wires and is not used for sign-off.
-- The core clock's insertion across the levels is about 700 ps against the
-  600 ps target (trunk about 380 ps, quad tree about 235 ps); skew is within
-  the 100 ps.
+- The top's sign-off misses (runs/top_signoff.rst): setup on the enable of
+  a clock gate fed by a controller ready input (-69.2 ps), hold on lockup
+  latches into scan inputs (-199.2 ps), port hold in shift mode on the lane
+  outputs and the AXI inputs, slew on test_mode (never buffered, since it is
+  under case analysis) and high-fanout nets, IR drop of 8.42% with supply
+  bumps placed for the shorter strip, and the RTL comparison (8,877 of
+  10,710 registers reported as different while equivalence passes; cause
+  not found). Flat timing adds an unbuffered 300 um net into quad 0
+  (-303.7 ps). No top hand-off set exists yet.
+- The core clock's insertion across the levels is 798 ps at SS against the
+  600 ps target (trunk about 380 ps, quad tree about 235 ps).
 - The strip is 5.3 : 1, not about 6 : 1: the band had to grow from 62 to
   78 um before global routing cleared (runs/top_route.rst), and the quad was
   not rebuilt at the outline derived for that band (174.7 x 42.5 um).
