@@ -6,16 +6,28 @@ Top-level sign-off
 
 The sign-off command ran whole on the routed top of run ``top_route (4)``
 (``signoff run signoff/kudu_llr.toml -j 8``), with the base quad's views and
-GDS. The run started while the quad's own sign-off run was being written
-again, so power and IR drop stopped on the quad's missing report. They ran
-again on their own once that report existed (``--only power,ir,levels``),
-and structure ran again after the two allowances below were written.
+GDS. That first run started while the quad's own sign-off run was being
+written again, so power and IR drop stopped on the quad's missing report,
+and structure failed on two unlisted allowances. A second whole run with
+``--record`` followed once both were settled, and its figures are in
+``runs/signoff.csv``:
+
+::
+
+   SIGNOFF FAIL kudu_llr (not signed off): 23 passed; failed: rtl; open: ir, slack,
+     clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The pending rows of the RTL comparison were written during the second run,
+which had read the list at its start, so rtl shows as failed rather than
+open. Its points file lists 7,684 registers that differ, 1,193 unmatched and
+123 undecided, and 53 differing and 14 unmatched quad inputs. Equivalence
+against the synthesized netlist passes on the same layout.
 
 2. Result
 ---------
 
-Every check that ran whole is below. Power is 87.42 mW with each quad at
-the 9.12 mW of its own run.
+Every check is below, from the two runs. Power is 87.42 mW with each quad
+at the 9.12 mW of its own run.
 
 ===========  =======  ==============================================================
 Check        Verdict  Note
@@ -42,11 +54,13 @@ exceptions   pass
 constrained  pass
 sdc          pass
 drc          pass
-power        pass     87.42 mW (second pass)
+power        pass     87.42 mW
+goals        pass
 electrical   fail     136 pins over the slew limit at SS
 slack        fail     setup, hold and shift-mode port misses, table below
 clocks       fail     46 clock pins over 60 ps of slew at TT
-ir           fail     VSS 8.42%, VDD 5.64% against 2% (second pass)
+ir           fail     VSS 8.42%, VDD 5.64% against 2%
+rtl          fail     registers and quad inputs reported as different, cause not found
 levels       open     the quad's own run is OPEN on its shift-mode hold
 ===========  =======  ==============================================================
 

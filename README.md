@@ -45,7 +45,7 @@ a reason from a report, a review or a failing test, written in its commit.
 | Quad whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: every check passes (DRC, LVS, IR 0.26%, crossings, clocks, gate-level, equivalence among them) except slack, which fails on shift-mode hold | `signoff run signoff/kudu_quad.toml` |
 | Top global routing | no overflow | 0 after the clock tree and repair (78 um band) | `top_route (4)` |
 | Top detailed routing | no violations | 0 after seven rounds (58 min on 10 threads) | `top_route (4)` |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup -69.2 ps (func, SS), hold -199.2 ps (func), shift port hold, 136 slew misses, IR 8.42%, rtl, levels; 22 checks pass | `signoff run signoff/kudu_llr.toml` |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup -69.2 ps (func, SS), hold -199.2 ps (func), shift port hold, 136 slew misses, IR 8.42%, rtl, levels; 23 checks pass | `signoff run signoff/kudu_llr.toml` |
 | Flat timing of both levels | met | setup -303.7 ps at SS, hold -199.2 ps | `make own-flat-timing` |
 | Scan shift, reset simulation, Gray buses on final netlists | pass | pass (20 chains; 11 control outputs known; worst Gray delay 193.9 ps, spread 102.8 ps) | `make own-checks` |
 | Core clock across levels | insertion <= 600 ps, skew <= 100 ps | 798.2 ps at SS; skew 685.3 ps counting the register clock divider's early branch, 26 ps over the levelled groups at the tree step | `make own-clock-tree` |
