@@ -166,7 +166,7 @@ own-reset-sim:
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory flow-libs quad-final quad-views quad-handoff || exit 1; \
+	$(MAKE) --no-print-directory flow-libs quad-final quad-eco quad-views quad-handoff || exit 1; \
 	signoff run signoff/kudu_quad.toml --out build/signoff/kudu_quad || status=1; \
 	$(MAKE) --no-print-directory top-final top-handoff || exit 1; \
 	signoff run signoff/kudu_llr.toml --out build/signoff/kudu_llr || status=1; \

@@ -22,6 +22,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 QUAD_RESULTS  := $(KUDU_BUILD)/kudu_quad/results/asap7/kudu_quad/base
+# The signed-off quad is the routed one with its shift-mode hold ECO.
+QUAD_ECO      := $(KUDU_BUILD)/kudu_quad/results/asap7/kudu_quad/eco
 QUAD_ABSTRACT := $(KUDU_BUILD)/kudu_quad/abstract
 TOP_RESULTS   := $(KUDU_BUILD)/kudu_llr/results/asap7/kudu_llr/base
 
@@ -106,14 +108,14 @@ quad-abstract:
 	  >> $(QUAD_VIEWS_LOG)
 
 quad-views:
-	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) quad-abstract QUAD_VIEW_STAGE=6_final
+	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) quad-abstract QUAD_VIEW_STAGE=6_final QUAD_VIEW_VARIANT=eco
 
 # Hand-off set of the routed quad
 QUAD_HANDOFF := $(KUDU_ROOT)/build/handoff/kudu_quad
 
 quad-handoff:
 	rm -rf $(QUAD_HANDOFF) && mkdir -p $(QUAD_HANDOFF)
-	cp $(QUAD_RESULTS)/6_final.gds $(QUAD_HANDOFF)/kudu_quad.gds
+	cp $(QUAD_ECO)/6_final.gds $(QUAD_HANDOFF)/kudu_quad.gds
 	cp $(QUAD_ABSTRACT)/kudu_quad.lef $(QUAD_ABSTRACT)/kudu_quad_slow.lib \
 	   $(QUAD_ABSTRACT)/kudu_quad_typical.lib $(QUAD_ABSTRACT)/kudu_quad_fast.lib \
 	   $(QUAD_ABSTRACT)/kudu_quad.v $(QUAD_ABSTRACT)/kudu_quad.spef $(QUAD_HANDOFF)/
@@ -201,11 +203,11 @@ top-route: top-cts
 	$(call orfs,kudu_llr) route
 
 # Final report with extraction, then the GDS with the routed quads merged in.
-top-final: top-route $(QUAD_RESULTS)/6_final.gds
+top-final: top-route $(QUAD_ECO)/6_final.gds
 	$(call orfs,kudu_llr) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-$(QUAD_RESULTS)/6_final.gds:
-	@echo "flow: $@ is missing; route the quad first" && exit 1
+$(QUAD_RESULTS)/6_final.gds $(QUAD_ECO)/6_final.gds:
+	@echo "flow: $@ is missing; route the quad and run its ECO first" && exit 1
 
 # Hand-off views of the routed top: GDS, LEF, Liberty for each corner (one
 # session each), netlist, SPEF and both SDCs.

@@ -170,24 +170,42 @@ picosecond and was not a target. Sign-off reads a copy of the sequential
 Liberty in which the clock gates pass a clock with the enable held, which
 moves the scan clock's mean arrival, and so the input delay of every port,
 a little. Port-fed endpoints within 5 ps are now targets as well (162
-endpoints, 224 cells). A third run with that change was started; its result
-is not part of this record.
+endpoints, 224 cells).
 
-5. Unchecked
-------------
+6. Third complete run
+---------------------
 
-The current version's detailed route, final report, GDS and the sign-off
-checks had not finished when this record was written, so no
-figure after routing exists yet. The checks are run on a copy of
-``signoff/kudu_quad.toml`` whose ``[files]`` name the variant ``eco``:
+The third run placed 224 delay cells (162 endpoints), routed to 0
+violations, and passed the quad's whole sign-off run, now on the variant
+``eco`` (``signoff/kudu_quad.toml``, recorded in ``runs/signoff.csv``):
 
 ::
 
-   make -f flow/flow.mk quad-eco FLOW_THREADS=4
-   signoff run COPY.toml --only slack,drc,lvs,routing,antenna,crossings -j 4 --out build/signoff/quad_eco.check
- Detailed routing of the ECO took longer
-than planned, each pass over the whole quad taking 7 to 14 minutes on 4
-threads. The spread of the Gray buses (own check) was not measured after
-the ECO. Every bit of the 10 pointer buses that crossed into the core tree
-received cells, so their spread should change little, and their delay
-stays far below 700 ps.
+   SIGNOFF PASS kudu_quad: 26 passed; not applicable: frozen, macros, antenna,
+     rebuilt, levels, goals, faults, record
+
+=========================  ====================  ====================
+Figure                     Routed quad           ECO, third run
+=========================  ====================  ====================
+Setup, func, SS (ps)       +46.2                 +6.8
+Hold, func, FF (ps)        +8.8                  +8.6
+Hold, shift, SS (ps)       -67.1                 +25.6
+Hold, shift, FF (ps)       -46.2                 +4.2
+Cell area (um2)            4,013.4               4,032.8
+Power (mW)                 9.12                  9.14
+IR drop                    0.26%                 0.26%
+=========================  ====================  ====================
+
+The functional setup margin fell to 6.8 ps at the slow corner, on the port
+endpoints that received delay cells.
+
+7. Unchecked
+------------
+
+Each detailed route of the ECO passes over the whole quad, 7 to 14 minutes
+a pass on 4 or 5 threads, about 40 minutes in all. The own checks (flat
+timing, Gray bus spread) ran on the routed quad before the ECO, not on the
+variant ``eco``. Every bit of the 10 pointer buses that crossed into the core
+tree received cells, so their spread should change little, and their delay
+stays far below 700 ps. The top's sign-off runs used the quad before the
+ECO, and the top has not been merged with the ECO quad and run again.

@@ -41,7 +41,7 @@ top_judge        top    global route trials  -138.0        n/a        n/a       
 top_route (2)    top    detailed, stopped    -106.6        n/a        +10.0      0         stopped  n/a
 top_route (3)    top    detailed, stopped    not read      n/a        n/a        0         76       n/a
 top_route (4)    top    GDS                  -213.9        -2,735.7   -7.0       0         0        7,848.0
-quad_eco         quad   GDS, variant eco     see record    n/a        -0.5       0         0        n/a
+quad_eco         quad   GDS, variant eco     +6.8          0          +4.2       0         0        4,032.8
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -59,9 +59,9 @@ tracks, (3) stalled at 76 violations on the trunk's double-width rule, and
 (4) routed clean. Its slack is the flow's final report with scan_en free,
 where the worst setup paths are scan paths into the register clock's flops
 that exist only in the flow; sign-off's figures are in ``top_signoff.rst``.
-``quad_eco`` is the first complete run of the shift-mode hold ECO, whose
-hold figure is sign-off's shift mode at FF; it lost the router's patch
-wires (``quad_eco.rst``).
+``quad_eco`` is the third complete run of the shift-mode hold ECO, with
+sign-off's figures (setup at SS in func, hold at FF in shift); it passed the
+quad's whole sign-off run (``quad_eco.rst``).
 
 2. Records
 ----------
@@ -95,8 +95,8 @@ cells are green as well.
 tree to GDS in a second run on the clock tree and hold settings of
 ``quad_signoff.rst``. Its figures above are sign-off's (``signoff run
 signoff/kudu_quad.toml``): setup at SS in func, hold at FF in func. In shift
-mode hold misses by 67.1 ps at SS on 66 endpoints (listed in
-signoff/pending). Sign-off passed DRC (0), LVS, IR drop (0.26%), routing (no
+mode hold missed by 67.1 ps at SS on 66 endpoints, which the ECO of
+``quad_eco`` closed. Sign-off passed DRC (0), LVS, IR drop (0.26%), routing (no
 router violation), crossings, clocks, gate-level simulation and
 equivalence; power in the workload is 9.12 mW and the routed utilization is
 61.1%.

@@ -26,16 +26,16 @@ kudu_quad,bench_replay_loop_port_cycles,37.9
 kudu_quad,bench_sb_cycles_per_frame,1.0622
 kudu_quad,bench_sb_write_beats_per_cycle,1.032
 kudu_quad,bench_write_credit_loop_cycles,62.2
-kudu_quad,cell_area_um2,4013.36
+kudu_quad,cell_area_um2,4032.78
 kudu_quad,core_area_um2,6606.93
 kudu_quad,die_area_um2,7033.9
 kudu_quad,excepted_endpoints,1830
 kudu_quad,exceptions,14
-kudu_quad,hold_slack_ns,-0.067112
+kudu_quad,hold_slack_ns,0.004152
 kudu_quad,max_delays_ns,0.7
 kudu_quad,period_ns,0.941176
-kudu_quad,power_mw,9.12004
-kudu_quad,setup_slack_ns,0.046178
+kudu_quad,power_mw,9.13635
+kudu_quad,setup_slack_ns,0.006816
 kudu_quad,synth_cells,24788
 kudu_quad,timed_endpoints,23610
-kudu_quad,wire_length_um,123779
+kudu_quad,wire_length_um,124000

@@ -107,7 +107,16 @@ top's constraints without the flag that makes port budgets count from the
 mean clock arrival, which gave -628 ps on every port. It now sets the flag,
 as the sign-off command does.
 
-4. Next steps
+4. Quad
+-------
+
+Both top runs used the routed quad before its shift-mode hold ECO, whose
+own run was OPEN, so levels stayed open. The ECO quad has since passed its
+whole sign-off run, and the configuration (the top's GDS merge and its
+quad entry) now names it, but the top has not been merged with it and run
+again.
+
+5. Next steps
 -------------
 
 The changes that these misses call for, none of which was run here:
@@ -116,4 +125,4 @@ pins a maximum transition so that repair buffers the long top-to-quad nets,
 keep the clock gates fed by controller ready inputs at the mean clock (or
 register those enables), judge the lane ports against their clock pin in
 shift mode as in func, place the supply bumps for the 123 um strip, and
-route the quad's shift-mode hold ECO into the signed-off quad.
+merge the signed-off ECO quad into the top and run it again.

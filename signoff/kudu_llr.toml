@@ -43,7 +43,7 @@ model = ["rtl/models/fakeram_256x64.sv"]
 [[macro]]
 name   = "kudu_quad"
 lef    = "build/flow/kudu_quad/abstract/kudu_quad.lef"
-gds    = "build/flow/kudu_quad/results/asap7/kudu_quad/base/6_final.gds"
+gds    = "build/flow/kudu_quad/results/asap7/kudu_quad/eco/6_final.gds"
 lib    = { slow = "build/flow/kudu_quad/abstract/kudu_quad_slow.lib", typical = "build/flow/kudu_quad/abstract/kudu_quad_typical.lib", fast = "build/flow/kudu_quad/abstract/kudu_quad_fast.lib" }
 report = "build/signoff/kudu_quad/report.json"
 

@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/flow/kudu_quad/results/asap7/kudu_quad/base/1_2_yosys.v"
-odb   = "build/flow/kudu_quad/results/asap7/kudu_quad/base/6_final.odb"
-gds   = "build/flow/kudu_quad/results/asap7/kudu_quad/base/6_final.gds"
+odb   = "build/flow/kudu_quad/results/asap7/kudu_quad/eco/6_final.odb"
+gds   = "build/flow/kudu_quad/results/asap7/kudu_quad/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

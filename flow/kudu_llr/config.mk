@@ -163,5 +163,6 @@ export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL  = $(KUDU_FLOW_DIR)/kudu_llr/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(KUDU_FLOW_DIR)/common/final_timing.tcl
 
-# The routed quad's layout goes into the top's GDS. The fakerams have none.
-export ADDITIONAL_GDS = $(KUDU_ROOT)/build/flow/kudu_quad/results/asap7/kudu_quad/base/6_final.gds
+# The signed-off quad (routed, with its hold ECO) goes into the top's GDS.
+# The fakerams have none.
+export ADDITIONAL_GDS = $(KUDU_ROOT)/build/flow/kudu_quad/results/asap7/kudu_quad/eco/6_final.gds

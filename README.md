@@ -18,8 +18,9 @@ cells in green. The routed quad is in `runs/img/kudu_quad_final.png`.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS and have been
-through a whole `signoff run`. The quad fails only hold in shift mode. The
-top passes DRC, LVS, routing, crossings, equivalence, gate-level simulation,
+through a whole `signoff run`. **The quad partition is signed off**
+(SIGNOFF PASS on the routed quad with its shift-mode hold ECO). The top,
+whose runs used the quad before that ECO, passes DRC, LVS, routing, crossings, equivalence, gate-level simulation,
 coverage and mutants, and fails slack, slew, clock slew, IR drop, the RTL
 comparison and the levels check (runs/top_signoff.rst). Bench and function figures come from commit 97c5f12,
 flow figures from the runs named in runs/runs.rst, on the frozen RTL.
@@ -41,8 +42,8 @@ a reason from a report, a review or a failing test, written in its commit.
 | Coverage, lines and branches | >= 90% | quad 99.2% / 98.4%, top 99.5% / 99.2% | `make signoff-function` |
 | Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 27 / 17, top 27 / 15 | `make signoff-function` |
 | Quad setup slack, slow corner, placed | >= -47 ps (5% of the period) | +77.4 ps | `quad_final` |
-| Quad after routing | no overflow, timing met | 0 overflow, 0 router violations, setup +46.2 ps at SS, hold +8.8 ps at FF (func); shift hold -67.1 ps | `quad_final` |
-| Quad whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: every check passes (DRC, LVS, IR 0.26%, crossings, clocks, gate-level, equivalence among them) except slack, which fails on shift-mode hold | `signoff run signoff/kudu_quad.toml` |
+| Quad after routing | no overflow, timing met | 0 overflow, 0 router violations; before the ECO shift hold -67.1 ps, after it every mode and corner met | `quad_final`, `quad_eco` |
+| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks, setup +6.8 ps at SS, hold +4.2 ps (shift, FF), IR 0.26%, 9.14 mW | `signoff run signoff/kudu_quad.toml` (variant eco, runs/quad_eco.rst) |
 | Top global routing | no overflow | 0 after the clock tree and repair (78 um band) | `top_route (4)` |
 | Top detailed routing | no violations | 0 after seven rounds (58 min on 10 threads) | `top_route (4)` |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup -69.2 ps (func, SS), hold -199.2 ps (func), shift port hold, 136 slew misses, IR 8.42%, rtl, levels; 23 checks pass | `signoff run signoff/kudu_llr.toml` |
@@ -64,6 +65,8 @@ Closed:
 - Full RTL of every unit at full size, lint clean; RTL freeze declared above.
 - Testbench of ten runs from the specification, all passing, with mutants and
   coverage at both levels in CI; both levels meet their mutant bars.
+- The quad partition: SIGNOFF PASS in every mode and corner, with a
+  scripted shift-mode hold ECO on its routed database (`make quad-eco`).
 - Constraints by mode (func, shift) for both levels; scan chains stitched by
   the project's script (lockup latches between trees, none ending on a
   synchronizer's first stage); a designed core clock trunk balanced across
@@ -75,11 +78,9 @@ Closed:
   `make signoff`, which runs the whole chain.
 
 Open (each sign-off miss also stands in `signoff/pending`):
-- The quad misses hold in shift mode by 67.1 ps at SS (149 endpoints at one
-  corner or more), because the flow carried hold false paths between the core
-  and lane clocks from its synthesis SDC. The scripted ECO stage
-  (`make quad-eco`, runs/quad_eco.rst) closes it in timing but its first
-  complete run lost the router's patch wires and is not used for sign-off.
+- The top's sign-off runs used the quad before its shift-mode hold ECO;
+  the configuration now names the ECO quad, but the top has not been merged
+  with it and run again, so its levels check stays open.
 - The top's sign-off misses (runs/top_signoff.rst): setup on the enable of
   a clock gate fed by a controller ready input (-69.2 ps), hold on lockup
   latches into scan inputs (-199.2 ps), port hold in shift mode on the lane
@@ -88,7 +89,7 @@ Open (each sign-off miss also stands in `signoff/pending`):
   bumps placed for the shorter strip, and the RTL comparison (8,877 of
   10,710 registers reported as different while equivalence passes; cause
   not found). Flat timing adds an unbuffered 300 um net into quad 0
-  (-303.7 ps). No top hand-off set exists yet.
+  (-303.7 ps).
 - The core clock's insertion across the levels is 798 ps at SS against the
   600 ps target (trunk about 380 ps, quad tree about 235 ps).
 - The strip is 5.3 : 1, not about 6 : 1: the band had to grow from 62 to
