@@ -20,10 +20,13 @@ cells in green. The routed quad is in `runs/img/kudu_quad_final.png`.
 The design is **not signed off**. Both levels are routed to GDS and have been
 through a whole `signoff run`. **The quad partition is signed off**
 (SIGNOFF PASS on the routed quad with its shift-mode hold ECO). The top,
-whose runs used the quad before that ECO, passes DRC, LVS, routing, crossings, equivalence, gate-level simulation,
-coverage and mutants, and fails slack, slew, clock slew, IR drop, the RTL
-comparison and the levels check (runs/top_signoff.rst). Bench and function figures come from commit 97c5f12,
-flow figures from the runs named in runs/runs.rst, on the frozen RTL.
+whose runs used the quad before that ECO, passes DRC, LVS, routing,
+crossings, equivalence, gate-level simulation, coverage and mutants, and
+fails slack, slew, clock slew, IR drop, the RTL comparison and the levels
+check (runs/top_signoff.rst). Bench and function figures come from commit
+97c5f12, sign-off figures from runs/signoff.csv (quad recorded in efb3746, top in
+7f680aa), and flow figures from the runs named in runs/runs.rst, all on the
+frozen RTL.
 
 **RTL freeze** is declared at commit 6cd1b9b. The RTL first froze at
 1f0abfa; three changes followed, each for a failing bench run or the reset
@@ -52,7 +55,7 @@ a reason from a report, a review or a failing test, written in its commit.
 | Core clock across levels | insertion <= 600 ps, skew <= 100 ps | 798.2 ps at SS; skew 685.3 ps counting the register clock divider's early branch, 26 ps over the levelled groups at the tree step | `make own-clock-tree` |
 | Strip outline | about 6 : 1 | 647.8 x 123.1 um, 5.3 : 1 (derived 722.8 x 120.5 um not built) | plan 11.2 |
 | Quad utilization | 58% | 58% placed, 61.1% routed | `quad_final`, `make own-area` |
-| SLVT share | <= 25% per level | 0.03% quad, 0.8% top | `make own-area`, top final report |
+| SLVT share | <= 25% per level | 0.00% quad, 0.82% top | `make own-area` |
 | Quad cells at first synthesis, ELASTIC_DEPTH 10 | nearest 24,000 | 24,560 | runs/elastic_depth.rst |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
 | CI time | about 20 minutes | 26 min 34 s with the machine loaded by two routing runs | `.ci/run` on a clean clone of f89516d |
