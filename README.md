@@ -58,7 +58,7 @@ a reason from a report, a review or a failing test, written in its commit.
 | SLVT share | <= 25% per level | 0.00% quad, 0.82% top | `make own-area` |
 | Quad cells at first synthesis, ELASTIC_DEPTH 10 | nearest 24,000 | 24,560 | runs/elastic_depth.rst |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 26 min 34 s with the machine loaded by two routing runs | `.ci/run` on a clean clone of f89516d |
+| CI time | about 20 minutes | 18 min 32 s, exit 0 | `.ci/run` on a clean clone of efb3746 |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/), with
