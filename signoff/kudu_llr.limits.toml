@@ -71,6 +71,15 @@ modes     = ["func"]
 output_ns = [0.0, 1.3]
 against   = "pin"
 
+# In shift the tester clock enters at the lane clock pins too, so the PHY
+# ports keep pin timing and take the tester's share of the scan period
+[[timing.port]]
+name       = ["rx_data_*", "tx_data_*"]
+modes      = ["shift"]
+input_pct  = [0, 65]
+output_pct = [0, 65]
+against    = "pin"
+
 # Controller channels: 425 ps inside the block
 [[timing.port]]
 name      = ["mc0_*", "mc1_*"]
@@ -109,3 +118,9 @@ max    = 1.0625
 [[goal]]
 figure = "bench_replay_loop_cycles"
 max    = 12
+
+# Outline: four quads at 58% utilization in a row with channels of at most
+# 12 um, under the band that the top's routing needs
+[[goal]]
+figure = "die_area_um2"
+max    = 88000

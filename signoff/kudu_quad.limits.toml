@@ -46,3 +46,13 @@ uncertainty_ns = [0.008, 0.060]
 name           = "*"
 period_ns      = 0.941176
 uncertainty_ns = [0.008, 0.060]
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Outline at 58% utilization of the routed quad's cells (57% to 59%)
+[[goal]]
+figure = "die_area_um2"
+min    = 7300
+max    = 7550
