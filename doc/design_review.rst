@@ -88,9 +88,10 @@ result of that run on the current design.
        cycles delivers 0.35 to 0.56 words per ns where 0.50 are needed, and
        runs empty.
      - High
-     - GEARBOX_DEPTH is 10 words, derived from the space loop. Reading
-       starts at one word, and an empty lane holds the reads for one cycle
-       only.
+     - GEARBOX_DEPTH is 11 words, derived from the space loop with one
+       word lost to the pacing at the worst phase (10 words ran empty
+       with seed 13). Reading starts at one word, and an empty lane holds
+       the reads for one cycle only.
      - ``+test=workload``, ``+test=skew``
      - Pass
    * - 7

@@ -880,16 +880,17 @@ and the read edge
 Total                                              about 18.2 ns
 =================================================  ==============
 
-The FIFO must therefore hold at least 0.50 x 18.2 = 9.1 words. A depth other
-than a power of two needs a Gray sequence of even length, so GEARBOX_DEPTH is
-10 words. The pointers step through the 5-bit reflected Gray codes of the
-values 6 to 25, which wrap from 25 (10101) to 6 (00101) with one bit change.
-At 10 words the FIFO sustains 0.55 words per ns, 10% above the need, before
-the pacing below is counted.
+The FIFO must therefore hold at least 0.50 x 18.2 = 9.1 words, and the pacing
+below costs one more word at the worst phase, so GEARBOX_DEPTH is 11 words. A
+depth other than a power of two needs a Gray sequence of even length. The
+pointers step through the 5-bit reflected Gray codes of the values 5 to 26,
+which wrap from 26 (10111) to 5 (00111) with one bit change. At 11 words the
+FIFO sustains 0.60 words per ns, 21% above the need, before the pacing is
+counted.
 
 tx_space is a grant. The quad counts the frames owed to the FIFO, those
 granted in the last 7 cycles and not yet written, and grants one more only
-when every lane's frame count plus the frames owed plus one fits in the 20
+when every lane's frame count plus the frames owed plus one fits in the 22
 frames of the FIFO. At most TX_SPACE_LEVEL = 8 frames are thus owed, a
 granted frame always fits, and a steady stream keeps the FIFO about 8 frames
 from full instead of stopping the top for a whole loop. The grant assumes
@@ -899,12 +900,12 @@ the quad's port 2 cycles after the decision.
 tx_space can drop only in the first cycle of every 3 (section 5.2), and there
 the grant also needs room for the two frames of the other slots. This keeps
 the FIFO about one word lower, and that word comes out of the loop above. At
-the worst phase of every step 9 words then serve 18.2 ns, 0.49 words per ns,
-so the depth has no margin left at that corner, while typical phases give a
-shorter loop. The four-quad simulation, over ten sets of transmit clock
-phases, saw no underflow, and its emptiest FIFO held 1 word at the transmit
-side. An eleventh word, with a Gray sequence of 22 values, would restore the
-margin.
+the worst phase of every step 10 words then serve 18.2 ns, 0.55 words per ns,
+10% above the need. With a depth of 10 words only 9 were left at that
+phase (0.49 words per ns), and the testbench runs resets_alone and
+resets_min with seed 13 saw one underflow on lane 0 of quad 0 at link-up.
+The grant counts in frames, so TX_SPACE_LEVEL stays at 8 and the FIFO holds
+22 frames.
 
 A lane that finds its FIFO empty after the start holds the reads of all five
 lanes of its quad for that cycle only, and the quad goes on transmitting. The
@@ -1198,7 +1199,7 @@ alignment frame, and the host must deskew again on it, even where no
 alignment frame is due. The quads cannot keep their word positions across a
 stop, because the restart point of each depends on its own clock phase.
 Note that the frames already in the gearbox FIFOs when LINK_ENABLE is
-cleared still leave, up to GEARBOX_DEPTH (10) words per lane or about 20 ns
+cleared still leave, up to GEARBOX_DEPTH (11) words per lane or about 22 ns
 of frames.
 
 No port accepts a transfer while the logic behind it is in reset. Every AXI

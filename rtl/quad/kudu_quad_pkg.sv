@@ -7,7 +7,7 @@ package kudu_quad_pkg;
   // ------------------------------------------------------------------------
   // Sizes and levels
   // ------------------------------------------------------------------------
-  localparam int GEARBOX_DEPTH  = 10;
+  localparam int GEARBOX_DEPTH  = 11;
   localparam int PRIME_WORDS    = 1;
   localparam int READY_LEVEL    = 5;
   localparam int TX_SPACE_LEVEL = 8;
@@ -19,7 +19,7 @@ package kudu_quad_pkg;
   // A FIFO of depth words steps its pointers through the 2 x depth values
   // centred on 16. The first and the last of these values mirror each other
   // in the reflected Gray code, so the wrap changes one bit like every other
-  // step (for a depth of 10 the values run from 6 to 25).
+  // step (for a depth of 11 the values run from 5 to 26).
   function automatic logic [4:0] pointer_first(input int depth);
     return 5'(16 - depth);
   endfunction
