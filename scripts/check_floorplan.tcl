@@ -393,8 +393,11 @@ judge [expr {[dict keys $supply_pins] eq [list [dict get $target supply]]}] "sup
 
 if {$level eq "kudu_quad"} {
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  judge [expr {$::env(CORE_UTILIZATION) == 58}] "utilization setting" \
-    "CORE_UTILIZATION $::env(CORE_UTILIZATION), target 58"
+  set die_box [$block getDieArea]
+  set die_area [expr {[um [$die_box dx]] * [um [$die_box dy]]}]
+  judge [expr {$die_area >= 7300.0 && $die_area <= 7550.0}] "quad outline" \
+    [format "die %.2f x %.2f um, %.0f um2, target 7,300 to 7,550" \
+      [um [$die_box dx]] [um [$die_box dy]] $die_area]
   # Repair buffers and resizing during placement may add up to 6 points.
   judge [expr {$utilization >= 56.0 && $utilization <= 64.0}] "placed utilization" \
     [format "%.1f%% of %.0f um2 (58%% at floorplan, 56 to 64 placed)" $utilization $core_area]

@@ -1,8 +1,60 @@
 # ============================================================================
-# clock_tree.tcl   clock wire estimate before the quad's trees
+# clock_tree.tcl   designed clock trees of the quad
 # ============================================================================
 
-# The platform estimates clock wires at 51 mohm/um, more than twice what M4
-# and M5 have, where the quad's clock nets are routed. The trees were then
-# built deeper than they need to be.
+# Every clock of the quad gets a fixed structure instead of the tree
+# builder's: a root buffer at the clock pin, branches and taps by location,
+# and below each tap the clock gates and one leaf buffer for each group of
+# registers. The builder made H-trees of four to six levels and then added
+# delay buffers to level them, 237 ps behind core_clk at SS.
+
+source [file join [file dirname [info script]] .. common clock_tree.tcl]
 set_wire_rc -clock -layer M5
+
+proc build_tree {port} {
+  global kudu_tree
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm $port] getNet]
+  $clock_net setSigType CLOCK
+
+  set gates {}
+  set sinks {}
+  foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      error "clock_tree: $port reaches [$inst getName]/[[$iterm getMTerm] getName], not a clock pin"
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    } else {
+      lappend sinks [list $iterm {*}[tree_centre $iterm]]
+    }
+  }
+
+  lassign [tree_centre [lindex [[$block findBTerm $port] getBPins] 0]] pin_x pin_y
+  set root [tree_buffer ${port}_tree_root $kudu_tree(root_cell) $clock_net $pin_x $pin_y]
+  lassign [hang_sinks $root ${port}_tree $sinks $gates] branches taps leaves
+  utl::info FLW 130 "clock_tree: $port, $branches branches, $taps taps, [llength $gates] gates and $leaves leaves"
+}
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+foreach port {core_clk tx_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4} {
+  build_tree $port
+}
+
+# Every clock pin now drives a root that this script placed, and the tree
+# builder would buffer each of them again. This version of the builder has
+# no way to skip a net, so the flow's call to it is answered here.
+if {[info commands kudu_tree_builder] eq ""} {
+  rename clock_tree_synthesis kudu_tree_builder
+  proc clock_tree_synthesis {args} {
+    utl::info FLW 131 "clock_tree: the designed trees stand, the tree builder is not run"
+  }
+}
+utl::info FLW 132 "clock_tree: $kudu_tree(cells) clock buffers placed"

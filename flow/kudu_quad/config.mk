@@ -66,11 +66,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline follows the scanned cell area: 58% utilization at a height to
-# width ratio of 42 to 150.
-export CORE_UTILIZATION  = 58
-export CORE_ASPECT_RATIO = 0.28
-export CORE_MARGIN       = 1.0
+# Outline of the floorplan section: a 176.04 x 42.66 um die with a core of
+# 3,222 sites by 150 rows, which holds the routed cells at about 58%.
+export DIE_AREA  = 0 0 176.04 42.66
+export CORE_AREA = 1.026 1.08 175.014 41.58
 
 export PRE_FLOORPLAN_TCL = $(KUDU_FLOW_DIR)/common/scan_swap.tcl
 
@@ -101,19 +100,16 @@ export POST_DETAIL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/place_repair.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Clock wires are estimated on M5 (clock_tree.tcl). Clusters of up to 16
-# flops within 20 um on buffers up to x12f gave 15 to 20 ps less insertion
-# than the stock settings. No dummy loads are added for balance.
+# Every clock gets a designed tree (clock_tree.tcl): a root at its pin, taps
+# by column, and clock gates and leaf buffers below them, with the clock
+# wires estimated on M5. The script hands the tree builder nothing to build.
 export PRE_CTS_TCL = $(KUDU_FLOW_DIR)/kudu_quad/clock_tree.tcl
-export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-                     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-                     -sink_clustering_size 16 -sink_clustering_max_diameter 20
 
 # Port budgets follow the tree: the SDC is read again after it is built. The
-# receive capture flops get their own branch first (lane_capture.tcl), then
-# the chains are laid again by leaf and the timing is repaired.
+# receive data inputs get their delay cells first (rx_delay.tcl), then the
+# chains are laid again by leaf and the timing is repaired.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(KUDU_FLOW_DIR)/kudu_quad/lane_capture.tcl
+export POST_CTS_TCL           = $(KUDU_FLOW_DIR)/kudu_quad/rx_delay.tcl
 export KUDU_SDC               = $(SDC_FILE)
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,213 @@
+# ============================================================================
+# clock_tree.tcl   root, taps, gates and leaves of a designed tree
+# ============================================================================
+
+# Sourced by the clock tree hooks of both levels. A clock gate drives its
+# registers itself, sized up for them, so gated and free registers are both
+# two cells below their tap. A gate with more registers than a leaf takes
+# leaves of its own and hangs one level higher.
+
+global kudu_tree
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# A leaf drives as many registers as a clock gate, so both take about the
+# same time. The DC clock gate is the kit's fastest for 32 registers.
+set kudu_tree(leaf_size) 32
+set kudu_tree(leaf_span) 30.0
+set kudu_tree(gate_size) 48
+set kudu_tree(tap_size)  10
+set kudu_tree(tap_span)  50.0
+set kudu_tree(branch_size) 4
+set kudu_tree(branch_span) 90.0
+set kudu_tree(leaf_cell) BUFx12f_ASAP7_75t_L
+set kudu_tree(tap_cell)  BUFx16f_ASAP7_75t_L
+set kudu_tree(root_cell) BUFx24_ASAP7_75t_L
+set kudu_tree(gate_cell) ICGx8DC_ASAP7_75t_L
+set kudu_tree(cells)     0
+set kudu_tree(gated)     0
+
+proc tree_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc tree_centre {object} {
+  set box [$object getBBox]
+  return [list [tree_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [tree_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# buffer at x, y (um) driven by net from, with a new clock net on its output
+proc tree_buffer {name master from x y} {
+  global kudu_tree
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set dbu   [$block getDbUnitsPerMicron]
+  set x [expr {min(max($x * $dbu, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max($y * $dbu, [$core yMin]), [$core yMax] - 300)}]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $from
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  incr kudu_tree(cells)
+  return $net
+}
+
+proc mean_point {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point end-1]}]
+    set y [expr {$y + [lindex $point end]}]
+  }
+  set count [llength $points]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Split {object x y} points along their longer side until each group holds
+# at most size points within span um (width plus height).
+proc tree_groups {points size span} {
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $points] <= $size && $width + $height <= $span} {
+    return [list $points]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [tree_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                 [tree_groups [lrange $sorted $half end] $size $span]]
+}
+
+# ----------------------------------------------------------------------------
+# One clock: root, taps, then gates and leaves
+# ----------------------------------------------------------------------------
+
+# Below net from, sinks are {iterm x y} clock pins of registers and gates are
+# clock gate instances. Returns the number of leaves.
+proc hang_sinks {from prefix sinks gates} {
+  global kudu_tree
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+
+  # Each gate moves to the middle of its registers and drives them itself,
+  # or through leaves of its own where they are more than a leaf holds.
+  set loads {}
+  set upper_gates {}
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set gated_sinks {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend gated_sinks [list $iterm {*}[tree_centre $iterm]]
+      }
+    }
+    lassign [mean_point $gated_sinks] x y
+    $gate swapMaster [[ord::get_db] findMaster $kudu_tree(gate_cell)]
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    $gated_net setSigType CLOCK
+    if {[llength $gated_sinks] <= $kudu_tree(gate_size)} {
+      lappend loads [list [list gate [$gate findITerm CLK]] $x $y]
+      continue
+    }
+    set gate_leaves 0
+    foreach group [tree_groups $gated_sinks $kudu_tree(leaf_size) $kudu_tree(leaf_span)] {
+      lassign [mean_point $group] leaf_x leaf_y
+      set leaf [tree_buffer ${prefix}_gated[incr kudu_tree(gated)] $kudu_tree(leaf_cell) \
+        $gated_net $leaf_x $leaf_y]
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $leaf
+      }
+    }
+    lappend upper_gates [list [$gate findITerm CLK] $x $y]
+  }
+
+  # leaf groups of registers
+  set leaves {}
+  if {[llength $sinks]} {
+    set leaves [tree_groups $sinks $kudu_tree(leaf_size) $kudu_tree(leaf_span)]
+  }
+  set index 0
+  foreach group $leaves {
+    lappend loads [list [list leaf $index] {*}[mean_point $group]]
+    incr index
+  }
+
+  # Taps over the gates and leaves, and branches over the taps where one
+  # net cannot reach all of them, each buffer in the middle of its loads. A
+  # single net over the whole quad took 110 ps in its wire.
+  set taps {}
+  if {[llength $loads]} {
+    set taps [tree_groups $loads $kudu_tree(tap_size) $kudu_tree(tap_span)]
+  }
+  set tap_points {}
+  set index 0
+  foreach tap_loads $taps {
+    lappend tap_points [list $index {*}[mean_point $tap_loads]]
+    incr index
+  }
+  set branches [list $tap_points]
+  if {[llength $tap_points] > $kudu_tree(branch_size)} {
+    set branches [tree_groups $tap_points $kudu_tree(branch_size) $kudu_tree(branch_span)]
+  }
+
+  set tap_count 0
+  set branch_count 0
+  set branch_points {}
+  foreach branch $branches {
+    set branch_net $from
+    if {[llength $branches] > 1} {
+      lassign [mean_point $branch] x y
+      set branch_net [tree_buffer ${prefix}_branch[incr branch_count] $kudu_tree(tap_cell) $from $x $y]
+      lappend branch_points [list $branch_net $x $y]
+    }
+    foreach tap_point $branch {
+      set tap_loads [lindex $taps [lindex $tap_point 0]]
+      set tap $branch_net
+      if {[llength $taps] > 1} {
+        lassign $tap_point index x y
+        set tap [tree_buffer ${prefix}_tap[incr tap_count] $kudu_tree(tap_cell) $branch_net $x $y]
+      }
+      foreach load $tap_loads {
+        lassign [lindex $load 0] kind item
+        if {$kind eq "gate"} {
+          $item disconnect
+          $item connect $tap
+          continue
+        }
+        set group [lindex $leaves $item]
+        lassign [mean_point $group] x y
+        set leaf [tree_buffer ${prefix}_leaf$item $kudu_tree(leaf_cell) $tap $x $y]
+        foreach sink $group {
+          [lindex $sink 0] disconnect
+          [lindex $sink 0] connect $leaf
+        }
+      }
+    }
+  }
+
+  # gates with leaves of their own, on the nearest net above the taps
+  foreach gate $upper_gates {
+    lassign $gate clock_pin x y
+    set parent $from
+    set best 1e9
+    foreach point $branch_points {
+      set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set parent [lindex $point 0]
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+  }
+  return [list $branch_count $tap_count [llength $leaves]]
+}
+
