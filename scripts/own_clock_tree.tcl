@@ -30,9 +30,12 @@ for {set quad 0} {$quad < 4} {incr quad} {
 # Clock pins
 # ----------------------------------------------------------------------------
 
-# Flops of every level, and the SRAM clock pins on core_clk. Clock gates and
-# lockup latches are left out. Each pin's latest rising arrival counts, so
-# OCV derates enter the insertion but not the skew.
+# Flops of every level, and for core_clk also the registers of reg_clk and
+# the SRAM clock pins, as the specification counts the core clock's skew.
+# The divider's own clock pin is the source of reg_clk and sits on an early
+# branch on purpose, so it is left out. Clock gates and lockup latches are
+# left out too. Each pin's latest rising arrival counts, so OCV derates
+# enter the insertion but not the skew.
 sta::find_timing 1
 
 set table [file join $out clock_tree_$corner.txt]
@@ -48,11 +51,21 @@ dict for {clock_name limit} $limits {
     continue
   }
   # Registers of reg_clk, which is divided from core_clk, come back from
-  # all_registers too and are left out.
+  # all_registers too and are counted with core_clk.
+  set members [list $clock_name]
+  if {$clock_name eq "core_clk"} {
+    lappend members reg_clk
+  }
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    if {[pin_has_clock $pin $clock_name]} {
-      lappend pins $pin
+    if {[string match *u_clock_reset.divider* [get_full_name $pin]]} {
+      continue
+    }
+    foreach member $members {
+      if {[pin_has_clock $pin $member]} {
+        lappend pins $pin
+        break
+      }
     }
   }
   if {$clock_name eq "core_clk"} {
@@ -66,8 +79,10 @@ dict for {clock_name limit} $limits {
   set missing {}
   foreach pin $pins {
     set arrival ""
-    if {[pin_has_clock $pin $clock_name]} {
-      set arrival [clock_arrival $pin]
+    foreach member $members {
+      if {[pin_has_clock $pin $member]} {
+        set arrival [clock_arrival $pin]
+      }
     }
     if {$arrival eq ""} {
       lappend missing [get_full_name $pin]

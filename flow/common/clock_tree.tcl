@@ -3,9 +3,8 @@
 # ============================================================================
 
 # Sourced by the clock tree hooks of both levels. A clock gate drives its
-# registers itself, sized up for them, so gated and free registers are both
-# two cells below their tap. A gate with more registers than a leaf takes
-# leaves of its own and hangs one level higher.
+# registers itself, sized up for them and cloned where they are many, so
+# gated and free registers are both two cells below their tap.
 
 global kudu_tree
 set block [ord::get_db_block]
@@ -25,7 +24,6 @@ set kudu_tree(tap_cell)  BUFx16f_ASAP7_75t_L
 set kudu_tree(root_cell) BUFx24_ASAP7_75t_L
 set kudu_tree(gate_cell) ICGx8DC_ASAP7_75t_L
 set kudu_tree(cells)     0
-set kudu_tree(gated)     0
 
 proc tree_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -95,10 +93,10 @@ proc hang_sinks {from prefix sinks gates} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
 
-  # Each gate moves to the middle of its registers and drives them itself,
-  # or through leaves of its own where they are more than a leaf holds.
+  # Each gate moves to the middle of its registers and drives them itself.
+  # A gate with more registers than a gate drives well is cloned, and each
+  # copy takes the registers of one group.
   set loads {}
-  set upper_gates {}
   foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set gated_sinks {}
@@ -107,26 +105,35 @@ proc hang_sinks {from prefix sinks gates} {
         lappend gated_sinks [list $iterm {*}[tree_centre $iterm]]
       }
     }
-    lassign [mean_point $gated_sinks] x y
     $gate swapMaster [[ord::get_db] findMaster $kudu_tree(gate_cell)]
-    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $gate setPlacementStatus PLACED
     $gated_net setSigType CLOCK
-    if {[llength $gated_sinks] <= $kudu_tree(gate_size)} {
-      lappend loads [list [list gate [$gate findITerm CLK]] $x $y]
-      continue
+    set groups [list $gated_sinks]
+    if {[llength $gated_sinks] > $kudu_tree(gate_size)} {
+      set groups [tree_groups $gated_sinks $kudu_tree(leaf_size) $kudu_tree(leaf_span)]
     }
-    set gate_leaves 0
-    foreach group [tree_groups $gated_sinks $kudu_tree(leaf_size) $kudu_tree(leaf_span)] {
-      lassign [mean_point $group] leaf_x leaf_y
-      set leaf [tree_buffer ${prefix}_gated[incr kudu_tree(gated)] $kudu_tree(leaf_cell) \
-        $gated_net $leaf_x $leaf_y]
-      foreach sink $group {
-        [lindex $sink 0] disconnect
-        [lindex $sink 0] connect $leaf
+    set copy 0
+    foreach group $groups {
+      set instance $gate
+      if {$copy > 0} {
+        set instance [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
+        foreach pin {ENA SE} {
+          [$instance findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$copy"]
+        $copy_net setSigType CLOCK
+        [$instance findITerm GCLK] connect $copy_net
+        foreach sink $group {
+          [lindex $sink 0] disconnect
+          [lindex $sink 0] connect $copy_net
+        }
+        incr kudu_tree(cells)
       }
+      lassign [mean_point $group] x y
+      $instance setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $instance setPlacementStatus PLACED
+      lappend loads [list [list gate [$instance findITerm CLK]] $x $y]
+      incr copy
     }
-    lappend upper_gates [list [$gate findITerm CLK] $x $y]
   }
 
   # leaf groups of registers
@@ -160,13 +167,11 @@ proc hang_sinks {from prefix sinks gates} {
 
   set tap_count 0
   set branch_count 0
-  set branch_points {}
   foreach branch $branches {
     set branch_net $from
     if {[llength $branches] > 1} {
       lassign [mean_point $branch] x y
       set branch_net [tree_buffer ${prefix}_branch[incr branch_count] $kudu_tree(tap_cell) $from $x $y]
-      lappend branch_points [list $branch_net $x $y]
     }
     foreach tap_point $branch {
       set tap_loads [lindex $taps [lindex $tap_point 0]]
@@ -193,21 +198,18 @@ proc hang_sinks {from prefix sinks gates} {
     }
   }
 
-  # gates with leaves of their own, on the nearest net above the taps
-  foreach gate $upper_gates {
-    lassign $gate clock_pin x y
-    set parent $from
-    set best 1e9
-    foreach point $branch_points {
-      set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
-      if {$distance < $best} {
-        set best $distance
-        set parent [lindex $point 0]
-      }
-    }
-    $clock_pin disconnect
-    $clock_pin connect $parent
-  }
   return [list $branch_count $tap_count [llength $leaves]]
 }
 
+
+# The designed trees stand, and the tree builder would buffer each root
+# again. This version of the builder has no way to skip a net, so the flow's
+# call to it is answered here.
+proc skip_tree_builder {} {
+  if {[info commands kudu_tree_builder] eq ""} {
+    rename ::clock_tree_synthesis ::kudu_tree_builder
+    proc ::clock_tree_synthesis {args} {
+      utl::info FLW 131 "clock_tree: the designed trees stand, the tree builder is not run"
+    }
+  }
+}

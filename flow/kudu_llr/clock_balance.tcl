@@ -1,9 +1,9 @@
 # ============================================================================
-# clock_balance.tcl   SRAM clocks and branch delays after the tree
+# clock_balance.tcl   branch delays across the levels after the trees
 # ============================================================================
 
-# Runs in the clock tree step after the builder, with the names that
-# clock_trunk.tcl left in kudu_clock.
+# Runs in the clock tree step after clock_trunk.tcl, with the names that it
+# left in kudu_clock.
 
 global kudu_clock kudu_leaf
 set block [ord::get_db_block]
@@ -71,61 +71,6 @@ proc clock_delay {inst_name count} {
     $input disconnect
     $input connect $net
   }
-}
-
-# ----------------------------------------------------------------------------
-# SRAM clocks
-# ----------------------------------------------------------------------------
-
-# Each SRAM clock pin hangs on the leaf net of the register tree whose driver
-# is nearest to it, so the macro is clocked with the registers around it.
-set leaf_drivers {}
-foreach net $kudu_clock(taps) {
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets current]
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set next [[$inst findITerm Y] getNet]
-      if {$next ne "NULL"} {
-        set registers 0
-        foreach load [$next getITerms] {
-          if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
-            incr registers
-          }
-        }
-        if {$registers} {
-          lappend leaf_drivers $inst
-        }
-        lappend nets $next
-      }
-    }
-  }
-}
-
-foreach entry $kudu_clock(sram_pins) {
-  lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set pin_box [$iterm getBBox]
-  set best ""
-  set best_distance 1e18
-  foreach driver $leaf_drivers {
-    set box [$driver getBBox]
-    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
-    if {$distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  $iterm connect [[$best findITerm Y] getNet]
-  utl::info FLW 121 [format "clock_balance: %s clock on %s, %.1f um away" \
-    $inst_name [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -198,12 +143,11 @@ utl::info FLW 122 [format "clock_balance: %d register groups from %.1f to %.1f p
 # Delay stages
 # ----------------------------------------------------------------------------
 
-# First each branch moves as a whole until its latest group comes within
-# 40 ps of the latest group of all, then every group is brought up on its
-# own. A stage adds more than its own cell delay on a long chain, so each
-# branch is measured after its first stages and topped up, and the groups use
-# the mean of those. The 40 ps cover the wire that legalisation adds to a long
-# chain, which no later pass could take back.
+# Each branch moves as a whole until its latest group comes within 40 ps of
+# the latest group of all. A stage adds more than its own cell delay on a
+# long chain, so each branch is measured after its first stages and topped
+# up. The 40 ps cover the wire that legalisation adds to a long chain, which
+# no later pass could take back.
 proc clock_branch_late {branch} {
   global kudu_leaf
   set late 0.0
@@ -243,22 +187,23 @@ if {[llength $measured]} {
   set stage_delay [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
 }
 
-# The stages of a chain are stacked at first and spread by legalisation,
-# which adds wire, so every pass measures a legal placement.
-foreach pass {1 2} {
-  detailed_placement
-  estimate_parasitics -placement
-  clock_survey $quad_tree
-  set added 0
-  foreach {leaf entry} [array get kudu_leaf] {
-    set count [expr {int(($target - [lindex $entry 1]) / $stage_delay + 0.5 * ($pass - 1))}]
-    if {$count > 0} {
-      clock_delay $leaf $count
-      incr added $count
-    }
+# The designed trees keep the groups of a branch within a few tens of ps, so
+# only a group more than 50 ps before the target gets stages of its own. The
+# stages are stacked at first and spread by legalisation, so the groups are
+# measured on a legal placement.
+detailed_placement
+estimate_parasitics -placement
+clock_survey $quad_tree
+set added 0
+foreach {leaf entry} [array get kudu_leaf] {
+  set early [expr {$target - [lindex $entry 1]}]
+  if {$early > 50.0} {
+    set count [expr {int(($early - 25.0) / $stage_delay + 0.5)}]
+    clock_delay $leaf $count
+    incr added $count
   }
-  utl::info FLW 124 "clock_balance: pass $pass, $added stages in front of leaf groups"
 }
+utl::info FLW 124 "clock_balance: $added stages in front of leaf groups"
 
 global_connect
 detailed_placement

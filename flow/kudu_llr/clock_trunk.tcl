@@ -6,16 +6,29 @@
 # the middle of the quad row. From there a binary tree reaches a point above
 # each quad's core_clk pin, so every quad and every register group sits at the
 # same trunk length. Each end point feeds the quad pin through its own buffer
-# and the top registers of that quarter through a tap buffer. The tree builder
-# then works only below the taps.
+# and the top registers, clock gates and SRAMs of that quarter through a
+# designed tree of the same depth as the quad's own (flow/common/clock_tree.tcl).
+# The tree builder is not run.
 
 global kudu_clock
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Wire estimate of the clock nets on M5, the layer they are routed on, in
-# place of the platform's far higher default.
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] .. common clock_tree.tcl]
+
+# The trunk is routed on M6 and M7 (pre_global_route.tcl), and the clock
+# wires are estimated there, in place of the platform's far higher default.
+set_wire_rc -clock -layer M6
+
+# Taps and branches are larger than in the quad, so that a quarter of the
+# band has one level of branches. A read buffer slot gates 64 or 65
+# registers, which one DC clock gate drives sooner than two clones on more
+# taps. Only the read tracker's head gate (202 registers) is cloned.
+set kudu_tree(gate_size)   72
+set kudu_tree(tap_size)    16
+set kudu_tree(tap_span)    60.0
+set kudu_tree(branch_size) 6
+set kudu_tree(branch_span) 120.0
 
 proc clock_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -59,8 +72,10 @@ proc clock_pin_centre {iterm} {
                [clock_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Trunk stages of BUFx16f every 150 um, the length of least delay per um on
+# M6 at SS (plan section 12). BUFx24 stages were 3 to 5 ps slower each.
 set kudu_clock(cell)   BUFx16f_ASAP7_75t_L
-set kudu_clock(repeat) 170.0
+set kudu_clock(repeat) 150.0
 set kudu_clock(trunk)  {}
 
 set clock_net [[$block findBTerm core_clk] getNet]
@@ -70,8 +85,8 @@ set clock_net [[$block findBTerm core_clk] getNet]
 # ----------------------------------------------------------------------------
 
 set quad_pins     {}
-set sram_pins     {}
 set divider_pin   NULL
+set mux_pins      {}
 set register_pins {}
 set gate_pins     {}
 foreach iterm [$clock_net getITerms] {
@@ -79,12 +94,12 @@ foreach iterm [$clock_net getITerms] {
   set master [[$inst getMaster] getName]
   if {$master eq "kudu_quad"} {
     lappend quad_pins $iterm
-  } elseif {[string match fakeram* $master]} {
-    lappend sram_pins $iterm
   } elseif {[string match u_clock_reset.divider* [$inst getName]]} {
     set divider_pin $iterm
   } elseif {[string match ICG* $master]} {
     lappend gate_pins $iterm
+  } elseif {[string match u_clock_reset.u_reg_clock_mux* [$inst getName]]} {
+    lappend mux_pins $iterm
   } elseif {[$iterm isInputSignal]} {
     lappend register_pins $iterm
   }
@@ -95,14 +110,6 @@ if {[llength $quad_pins] != 4 || $divider_pin eq "NULL"} {
 set quad_pins [lsort -command {apply {{a b} {
   expr {[lindex [clock_pin_centre $a] 0] < [lindex [clock_pin_centre $b] 0] ? -1 : 1}
 }}} $quad_pins]
-
-# SRAM clock pins wait outside the tree builder, which would give them a
-# macro tree of their own, and join the register tree afterwards.
-set kudu_clock(sram_pins) {}
-foreach iterm $sram_pins {
-  lappend kudu_clock(sram_pins) [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-  $iterm disconnect
-}
 
 # ----------------------------------------------------------------------------
 # Geometry
@@ -132,7 +139,7 @@ set root_y [clock_um [expr {([$root_box yMin] + [$root_box yMax]) / 2}]]
 # ----------------------------------------------------------------------------
 
 $clock_net setSigType CLOCK
-set root_net [clock_buffer core_clock_root $kudu_clock(cell) $clock_net $root_x $root_y]
+set root_net [clock_buffer core_clock_root BUFx24_ASAP7_75t_L $clock_net $root_x $root_y]
 lappend kudu_clock(trunk) $root_net
 set middle_net [clock_run core_clock_spine $root_net $root_x $middle_x $trunk_y]
 
@@ -148,14 +155,35 @@ foreach quad {0 1 2 3} {
 }
 
 # ----------------------------------------------------------------------------
-# Quad pins and register taps
+# Quad pins and register trees
 # ----------------------------------------------------------------------------
 
-# Clock gates hang on a tap of their own, one level above the registers,
-# because the tree below each gate is as deep as the register tree.
+# Each register, SRAM clock pin and gate joins the tree of its own quarter of
+# the strip, below a tap at the end point that stands for the quad's buffer.
+set bounds [list $west_x $middle_x $east_x]
+proc clock_quarter {iterm bounds} {
+  set x [lindex [clock_pin_centre $iterm] 0]
+  set quarter 0
+  foreach bound $bounds {
+    if {$x > $bound} {
+      incr quarter
+    }
+  }
+  return $quarter
+}
+set quarter_sinks [dict create 0 {} 1 {} 2 {} 3 {}]
+set quarter_gates [dict create 0 {} 1 {} 2 {} 3 {}]
+foreach iterm $register_pins {
+  dict lappend quarter_sinks [clock_quarter $iterm $bounds] [list $iterm {*}[clock_pin_centre $iterm]]
+  $iterm disconnect
+}
+foreach iterm $gate_pins {
+  dict lappend quarter_gates [clock_quarter $iterm $bounds] [$iterm getInst]
+  $iterm disconnect
+}
+
 set kudu_clock(quads) {}
 set kudu_clock(taps)  {}
-set gate_taps {}
 foreach quad {0 1 2 3} iterm $quad_pins end $end_nets x $quad_x {
   $iterm disconnect
   set quad_net [clock_buffer core_clock_quad$quad BUFx16f_ASAP7_75t_L $end $x [expr {$quad_top + 1.2}]]
@@ -163,26 +191,12 @@ foreach quad {0 1 2 3} iterm $quad_pins end $end_nets x $quad_x {
   lappend kudu_clock(quads) core_clock_quad$quad
   lappend kudu_clock(trunk) $quad_net
 
-  lappend kudu_clock(taps) [clock_buffer core_clock_tap$quad $kudu_clock(cell) $end $x $tap_y]
-  lappend gate_taps [clock_buffer core_clock_gate$quad $kudu_clock(cell) $end [expr {$x + 2.0}] $tap_y]
+  set tap [clock_buffer core_clock_tap$quad $kudu_clock(cell) $end $x $tap_y]
+  lappend kudu_clock(taps) $tap
+  lassign [hang_sinks $tap core_clock_q$quad [dict get $quarter_sinks $quad] \
+    [dict get $quarter_gates $quad]] branches taps leaves
+  utl::info FLW 135 "clock_trunk: quarter $quad, $branches branches, $taps taps and $leaves leaves"
 }
-
-# Each register and gate joins the tap of its own quarter of the strip.
-set bounds [list $west_x $middle_x $east_x]
-foreach pins [list $register_pins $gate_pins] taps [list $kudu_clock(taps) $gate_taps] {
-  foreach iterm $pins {
-    set x [lindex [clock_pin_centre $iterm] 0]
-    set quarter 0
-    foreach bound $bounds {
-      if {$x > $bound} {
-        incr quarter
-      }
-    }
-    $iterm disconnect
-    $iterm connect [lindex $taps $quarter]
-  }
-}
-lappend kudu_clock(taps) {*}$gate_taps
 
 # ----------------------------------------------------------------------------
 # Register clock divider
@@ -201,6 +215,12 @@ set divider_net [clock_buffer core_clock_divider BUFx4_ASAP7_75t_L $root_net \
   [clock_um [$divider_box xMin]] [clock_um [$divider_box yMin]]]
 $divider_pin connect $divider_net
 lappend kudu_clock(trunk) $divider_net
+
+# In test mode the register clock mux passes core_clk, from the same branch.
+foreach iterm $mux_pins {
+  $iterm disconnect
+  $iterm connect $divider_net
+}
 
 set divider_gate [[[$divider findITerm D] getNet] getFirstDriverInst]
 foreach iterm [$divider_gate getITerms] {
@@ -229,61 +249,22 @@ foreach iterm [$divider_gate getITerms] {
 }
 
 # ----------------------------------------------------------------------------
-# Gated branches
+# Register clock tree
 # ----------------------------------------------------------------------------
 
-# A clock gate is too weak for the wire to its registers, which the placer
-# spreads over up to 100 um. Each gate therefore drives one buffer beside it.
-# That buffer drives the registers itself when they are few and close, and
-# otherwise one leaf buffer for every 24 registers or 40 um of spread along
-# the strip, placed at their centre. The gated branch stays two levels deep,
-# because the gate's clock arrives that much before its registers' clock and
-# the enable paths into the gate lose the same time.
-set gated 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gated_net [[$inst findITerm GCLK] getNet]
-  if {$gated_net eq "NULL"} {
-    continue
-  }
-  set sinks {}
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks [list $iterm {*}[clock_pin_centre $iterm]]
-    }
-  }
-  set sinks [lsort -real -index 1 $sinks]
-  set span  [expr {[lindex $sinks end 1] - [lindex $sinks 0 1]}]
-  lassign [clock_pin_centre [$inst findITerm GCLK]] gate_x gate_y
-  set first [clock_buffer core_clock_gated[incr gated] BUFx16f_ASAP7_75t_L $gated_net $gate_x $gate_y]
-  if {[llength $sinks] <= 16 && $span <= 20.0} {
-    foreach member $sinks {
-      [lindex $member 0] disconnect
-      [lindex $member 0] connect $first
-    }
-    continue
-  }
-  set groups [expr {max(int(ceil([llength $sinks] / 24.0)), int(ceil($span / 40.0)))}]
-  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set x 0.0
-    set y 0.0
-    foreach member $members {
-      set x [expr {$x + [lindex $member 1]}]
-      set y [expr {$y + [lindex $member 2]}]
-    }
-    set count [llength $members]
-    set leaf [clock_buffer core_clock_gated[incr gated] BUFx12f_ASAP7_75t_L $first \
-      [expr {$x / $count}] [expr {$y / $count}]]
-    foreach member $members {
-      [lindex $member 0] disconnect
-      [lindex $member 0] connect $leaf
-    }
+set mux [$block findInst u_clock_reset.u_reg_clock_mux.u_mux]
+set register_clock [[$mux findITerm Y] getNet]
+set register_sinks {}
+foreach iterm [$register_clock getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_sinks [list $iterm {*}[clock_pin_centre $iterm]]
+    $iterm disconnect
   }
 }
+lassign [clock_pin_centre [$mux findITerm Y]] mux_x mux_y
+set register_root [clock_buffer reg_clock_root $kudu_clock(cell) $register_clock $mux_x $mux_y]
+lassign [hang_sinks $register_root reg_clock $register_sinks {}] branches taps leaves
+utl::info FLW 136 "clock_trunk: reg_clk, $branches branches, $taps taps and $leaves leaves"
 
 # ----------------------------------------------------------------------------
 # Trunk wires
@@ -297,21 +278,5 @@ foreach net $kudu_clock(trunk) {
   assign_ndr -ndr kudu_trunk -net [$net getName]
 }
 
-# ----------------------------------------------------------------------------
-# Tree builder below the taps
-# ----------------------------------------------------------------------------
-
-# The builder works on the register taps, the gate taps and the register
-# clock, and on nothing else.
-set leaf_nets {}
-foreach net $kudu_clock(taps) {
-  lappend leaf_nets [$net getName]
-}
-set register_clock [[[$block findInst u_clock_reset.u_reg_clock_mux.u_mux] findITerm Y] getNet]
-lappend leaf_nets [$register_clock getName]
-
-# The builder splits the list at blanks and takes each name as it stands.
-# Its clock net repair is left out, because it cuts the trunk's long stages
-# with buffers of its own.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $leaf_nets " "]]
-utl::info FLW 120 "clock_trunk: [llength $kudu_clock(trunk)] trunk buffers, $gated gated leaf buffers, [llength $leaf_nets] nets for the tree builder"
+skip_tree_builder
+utl::info FLW 120 "clock_trunk: [llength $kudu_clock(trunk)] trunk buffers, $kudu_tree(cells) tree cells"

@@ -140,7 +140,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(KUDU_FLOW_DIR)/kudu_llr/pre_global_route.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 
