@@ -129,9 +129,33 @@ own-clock-tree:
 	@mkdir -p $(OWN_OUT)
 	@$(call own_sta,own_clock_tree.tcl)
 
+# The Gray buses are read from the flow's final views, which sign-off reads
+# and the hand-off sets copy: one session for each corner, then one table of
+# both. OWN_GRAY_DELAY_LIMIT and OWN_GRAY_SPREAD_LIMIT can lower a limit.
+OWN_GRAY_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+OWN_GRAY_TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+OWN_GRAY_QUAD_NETLIST ?= $(QUAD_ECO)/6_final.v
+OWN_GRAY_QUAD_SPEF    ?= $(QUAD_ECO)/6_final.spef
+OWN_GRAY_TABLE        ?= $(OWN_OUT)/gray_skew.txt
+OWN_GRAY_DELAY_LIMIT  ?=
+OWN_GRAY_SPREAD_LIMIT ?=
+
+own_gray_env = KUDU_OWN_OUT=$(OWN_OUT) KUDU_GRAY_TABLE=$(OWN_GRAY_TABLE) \
+               KUDU_TOP_NETLIST=$(OWN_GRAY_TOP_NETLIST) KUDU_TOP_SPEF=$(OWN_GRAY_TOP_SPEF) \
+               KUDU_QUAD_NETLIST=$(OWN_GRAY_QUAD_NETLIST) KUDU_QUAD_SPEF=$(OWN_GRAY_QUAD_SPEF) \
+               KUDU_GRAY_DELAY_LIMIT=$(OWN_GRAY_DELAY_LIMIT) KUDU_GRAY_SPREAD_LIMIT=$(OWN_GRAY_SPREAD_LIMIT)
+
 own-gray-skew:
 	@mkdir -p $(OWN_OUT)
-	@$(call own_sta,own_gray_skew.tcl)
+	@rm -f $(OWN_GRAY_TABLE) $(OWN_OUT)/gray_skew_slow.txt $(OWN_OUT)/gray_skew_fast.txt
+	@status=0; \
+	for corner in slow fast; do \
+	  $(own_gray_env) KUDU_CORNER=$$corner \
+	    sta -no_init -no_splash -threads 2 -exit scripts/own_gray_skew.tcl > $(OWN_OUT)/own_gray_skew_$$corner.log 2>&1 || status=1; \
+	  grep "^own_" $(OWN_OUT)/own_gray_skew_$$corner.log; \
+	done; \
+	$(own_gray_env) KUDU_CORNER=both tclsh scripts/own_gray_skew.tcl || status=1; \
+	exit $$status
 
 own-area:
 	@mkdir -p $(OWN_OUT)

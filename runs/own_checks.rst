@@ -18,8 +18,9 @@ own-flat-timing    Setup and hold of both levels read flat in OpenSTA, the
                    corners in sessions of their own
 own-clock-tree     Insertion and skew of core_clk over every register of
                    both levels, and of every rx_clk and tx_clk
-own-gray-skew      Spread and delay to the first synchronizer flop of the
-                   80 Gray pointer buses, written as a table for hand-off
+own-gray-skew      Delay to the first synchronizer flop and bit-to-bit
+                   spread of the 80 Gray pointer buses at SS and FF, in
+                   one table of both corners for hand-off (section 5)
 own-area           SLVT share of each level, quad utilization, channels
                    between the quads
 own-scan-shift     A pattern shifted through every chain of
@@ -47,6 +48,17 @@ own-flat-timing   missing SPEF                         ``FAIL missing input .../
 own-flat-timing   quad SPEF without one Gray net       ``FAIL 4 loaded drivers without parasitics``
 own-gray-skew     2,000 kohm on one write_gray bit     ``FAIL 80 buses, worst delay 860.2 ps (limit 700),
                                                        worst spread 769.7 ps (limit 200)``
+own-gray-skew     the synchronizers of receive lane    ``FAIL 72 of 80 buses within both limits``, with
+                  2's read pointer and of bit 3 of     ``80 buses expected, 76 found`` and the rows
+                  transmit lane 0's write pointer      ``not found`` and ``width 4, not 5`` in each quad
+                  renamed (``g_read_sync``) in the
+                  quad's netlist and SPEF
+own-gray-skew     ``OWN_GRAY_SPREAD_LIMIT=50``         ``FAIL 60 of 80 buses within both limits``
+                                                       (20 buses over at SS, 4 at FF)
+own-gray-skew     ``OWN_GRAY_SPREAD_LIMIT=250``        ``FAIL KUDU_GRAY_SPREAD_LIMIT = 250 is not a limit
+                                                       above 0 and at most 200 ps``
+own-gray-skew     slow corner file cut after 23 buses  ``FAIL 23 of 80 buses ...; slow corner file ...
+                                                       incomplete``
 own-scan-shift    chain list one flop short            ``FAIL 8 of 20 chains wrong``
 own-reset-sim     mc0_cmd_valid cut off its driver     ``FAIL 7 control outputs unknown``
 own-clock-tree    top taken before the SRAM clock      ``FAIL core_clk: 6 of 21742 pins without its clock``
@@ -101,3 +113,86 @@ constraints without the flag that makes port budgets count from the mean
 clock arrival (-628 ps on every port); ``own_flat_read.tcl`` now sets it.
 The reset simulation ran on the netlists only, because Icarus does not take
 the RTL's packed array parameters.
+
+5. Gray pointer buses
+---------------------
+
+Every lane of a quad has a receive unit (``rx_lane``) and a transmit unit
+(``tx_lane``), and each unit passes a write and a read pointer to the other
+clock as a 5-bit Gray code, one ``kudu_sync`` per bit. The top's own logic
+has no lane clock. ``own-gray-skew`` counts from the flat netlist the
+``kudu_quad`` instances, the lane units in each and the first synchronizer
+stages (``g_write_gray_sync[b].u_sync.stage[0]`` and
+``g_read_gray_sync[b].u_sync.stage[0]``), and expects 4 quads x 10 units x
+2 pointers = 80 buses of 5 bits. It fails when either count is not 80, when
+a unit lacks a pointer, when a bus has another width, when a cell named as a
+Gray synchronizer does not fit that pattern, or when one appears in the
+top's own logic.
+
+The delay of a bit runs from the clock pin of its launching flop to the D
+pin of its first synchronizer flop, without clock latency, as the crossing
+bound is set. The spread of a bus is the range over its bits of launch clock
+arrival plus delay less capture clock arrival, so the skew of either tree
+counts. Both take each bit's latest arrival with the 5% late derate. The
+limits are the specification's 700 ps, read as ``max_delay_ns`` from the
+quad's limits, and 200 ps. ``OWN_GRAY_DELAY_LIMIT`` and
+``OWN_GRAY_SPREAD_LIMIT`` can lower them for a trial, and a higher value
+fails the check.
+
+The check reads the flow's final views, which sign-off reads and the
+hand-off sets copy: ``6_final.v`` and ``6_final.spef`` of the top (variant
+``base``) and of the quad (variant ``eco``). One OpenSTA session for each
+corner writes ``gray_skew_slow.txt`` or ``gray_skew_fast.txt``, and a tclsh
+step joins them into ``gray_skew.txt`` with one row per bus: width, clocks,
+source flops, first synchronizer flops, and delay and spread at SS and FF.
+A corner file without its closing line, a bus missing at one corner or a
+row that differs between the corners fails the check. Both corners read the
+same SPEF, since the kit has one extraction corner, and sign-off's
+``SS.spef`` and ``FF.spef`` differ from the flow's only in the date line.
+
+The table below compares the run on the quad before its ECO (section 4,
+run ``quad_final``) with the run on the released databases (runs
+``top_route (4)`` and ``quad_eco``). Both passed, 80 of 80 buses.
+
+=================  =========  =========  ==============================================
+Figure             Before     After      Bus after the ECO
+=================  =========  =========  ==============================================
+Worst delay, SS    193.9 ps   278.4 ps   ``u_quad_0/g_tx_lane[1].u_tx_lane.read_gray``
+Worst spread, SS   102.8 ps   102.9 ps   ``u_quad_0/g_tx_lane[3].u_tx_lane.write_gray``
+Worst delay, FF    103.7 ps   142.8 ps   ``u_quad_0/g_tx_lane[1].u_tx_lane.read_gray``
+Worst spread, FF   58.2 ps    58.3 ps    ``u_quad_0/g_tx_lane[3].u_tx_lane.write_gray``
+=================  =========  =========  ==============================================
+
+The run on the released databases printed these verdict lines.
+
+::
+
+   own_gray_skew slow: 4 kudu_quad x 10 units x 2 pointers = 80 buses expected, 80 found, 80 wanted
+   own_gray_skew slow: PASS 80 buses, worst delay 278.4 ps (limit 700), worst spread 102.9 ps (limit 200),
+                       0 over or unmeasured
+   own_gray_skew fast: PASS 80 buses, worst delay 142.8 ps (limit 700), worst spread 58.3 ps (limit 200),
+                       0 over or unmeasured
+   own_gray_skew table: PASS 80 of 80 buses within both limits at SS and FF, SS delay 278.4 ps,
+                        SS spread 102.9 ps, FF delay 142.8 ps, FF spread 58.3 ps
+
+The delay grew because the shift-mode hold ECO put delay cells on 50 of the
+100 first stages of each quad, every bit of the 10 pointers that cross into
+the core clock. Their delay rose by 90 to 140 ps at SS (receive write
+pointers from about 100 ps to at most 244 ps, transmit read pointers to at
+most 278 ps). The transmit read pointers' spread fell from up to 83.5 ps
+to at most 39.0 ps and the receive write pointers' rose to at most 21.0 ps.
+The worst spread is on a transmit write pointer that the ECO did not touch.
+
+The failing runs of ``own-gray-skew`` in section 2, other than the first,
+were made on the released databases or copies of them, through ``make
+own-gray-skew`` and its variables, and the last two through the tclsh step
+alone.
+
+Three points stay open. The table belongs in the top's hand-off set as
+``kudu_llr_gray_skew.txt``, written there by ``make own-gray-skew
+OWN_GRAY_TABLE=...``, but the ``top-handoff`` target does not run the check
+yet, so the set holds no table. The spread compares each bit's latest
+arrival only, because the crossings have no hold check from which an
+earliest arrival could be read, so the gap between the rise and the fall of
+one bit is not counted. The top was routed with the quad before the ECO,
+and the check links the ECO quad's netlist into it.

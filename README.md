@@ -51,7 +51,8 @@ a reason from a report, a review or a failing test, written in its commit.
 | Top detailed routing | no violations | 0 after seven rounds (58 min on 10 threads) | `top_route (4)` |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup -69.2 ps (func, SS), hold -199.2 ps (func), shift port hold, 136 slew misses, IR 8.42%, rtl, levels; 23 checks pass | `signoff run signoff/kudu_llr.toml` |
 | Flat timing of both levels | met | setup -303.7 ps at SS, hold -199.2 ps | `make own-flat-timing` |
-| Scan shift, reset simulation, Gray buses on final netlists | pass | pass (20 chains; 11 control outputs known; worst Gray delay 193.9 ps, spread 102.8 ps) | `make own-checks` |
+| Scan shift, reset simulation on final netlists | pass | pass (20 chains; 11 control outputs known) | `make own-checks` |
+| Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 278.4 ps (SS) and 142.8 ps (FF), spread 102.9 ps (SS) and 58.3 ps (FF) | `make own-gray-skew` on `top_route (4)` with `quad_eco` (runs/own_checks.rst) |
 | Core clock across levels | insertion <= 600 ps, skew <= 100 ps | 798.2 ps at SS; skew 685.3 ps counting the register clock divider's early branch, 26 ps over the levelled groups at the tree step | `make own-clock-tree` |
 | Strip outline | about 6 : 1 | 647.8 x 123.1 um, 5.3 : 1 (derived 722.8 x 120.5 um not built) | plan 11.2 |
 | Quad utilization | 58% | 58% placed, 61.1% routed | `quad_final`, `make own-area` |
