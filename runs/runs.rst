@@ -42,6 +42,7 @@ top_route (2)    top    detailed, stopped    -106.6        n/a        +10.0     
 top_route (3)    top    detailed, stopped    not read      n/a        n/a        0         76       n/a
 top_route (4)    top    GDS                  -213.9        -2,735.7   -7.0       0         0        7,848.0
 quad_eco         quad   GDS, variant eco     +6.8          0          +4.2       0         0        4,032.8
+top_fixes        top    placement, trial     +34.3         0          -33.9      not run   not run  7,247.1
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -61,7 +62,10 @@ where the worst setup paths are scan paths into the register clock's flops
 that exist only in the flow; sign-off's figures are in ``top_signoff.rst``.
 ``quad_eco`` is the third complete run of the shift-mode hold ECO, with
 sign-off's figures (setup at SS in func, hold at FF in shift); it passed the
-quad's whole sign-off run (``quad_eco.rst``).
+quad's whole sign-off run (``quad_eco.rst``). ``top_fixes`` repeats the repair and
+detailed placement of ``top_route (4)`` from its global placement, on 4
+threads, with the test_mode tree and the quad views with pin limits. Its
+figures come from ``report_place.tcl`` as for the earlier placement runs.
 
 2. Records
 ----------
@@ -77,9 +81,10 @@ along the tree), ``quad_route.rst`` (routing to GDS), ``quad_signoff.rst``
 trunk and levelling across the levels), ``top_route.rst`` (global routing
 congestion, band height, SRAM pin tracks and detailed routing of the top),
 ``quad_eco.rst`` (shift-mode hold ECO), ``mutants.rst`` (mutant survivors),
-``top_signoff.rst`` (whole sign-off run of the routed top) and
+``top_signoff.rst`` (whole sign-off run of the routed top),
 ``own_checks.rst`` (the project's own checks and their failing
-demonstrations).
+demonstrations) and ``top_fixes.rst`` (test_mode tree, quad pin limits and
+late slew repair, tried on copies of the placed and globally routed top).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``
