@@ -167,11 +167,13 @@ proc hang_sinks {from prefix sinks gates} {
 
   set tap_count 0
   set branch_count 0
+  set kudu_tree(children) {}
   foreach branch $branches {
     set branch_net $from
     if {[llength $branches] > 1} {
       lassign [mean_point $branch] x y
       set branch_net [tree_buffer ${prefix}_branch[incr branch_count] $kudu_tree(tap_cell) $from $x $y]
+      lappend kudu_tree(children) $branch_net
     }
     foreach tap_point $branch {
       set tap_loads [lindex $taps [lindex $tap_point 0]]
@@ -179,6 +181,9 @@ proc hang_sinks {from prefix sinks gates} {
       if {[llength $taps] > 1} {
         lassign $tap_point index x y
         set tap [tree_buffer ${prefix}_tap[incr tap_count] $kudu_tree(tap_cell) $branch_net $x $y]
+        if {$branch_net eq $from} {
+          lappend kudu_tree(children) $tap
+        }
       }
       foreach load $tap_loads {
         lassign [lindex $load 0] kind item

@@ -22,13 +22,13 @@ set_wire_rc -clock -layer M6
 
 # Taps and branches are larger than in the quad, so that a quarter of the
 # band has one level of branches. A read buffer slot gates 64 or 65
-# registers, which one DC clock gate drives sooner than two clones on more
-# taps. Only the read tracker's head gate (202 registers) is cloned.
-set kudu_tree(gate_size)   72
-set kudu_tree(tap_size)    16
-set kudu_tree(tap_span)    60.0
-set kudu_tree(branch_size) 6
-set kudu_tree(branch_span) 120.0
+# registers over up to 60 um, which one gate drove with 223 ps of slew, so
+# each such gate is cloned by groups of its registers.
+set kudu_tree(gate_size)   40
+set kudu_tree(tap_size)    24
+set kudu_tree(tap_span)    70.0
+set kudu_tree(branch_size) 8
+set kudu_tree(branch_span) 150.0
 
 proc clock_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -159,7 +159,8 @@ foreach quad {0 1 2 3} {
 # ----------------------------------------------------------------------------
 
 # Each register, SRAM clock pin and gate joins the tree of its own quarter of
-# the strip, below a tap at the end point that stands for the quad's buffer.
+# the strip, whose branches hang on the end point beside the quad's buffer.
+# The branches are what the balance step moves.
 set bounds [list $west_x $middle_x $east_x]
 proc clock_quarter {iterm bounds} {
   set x [lindex [clock_pin_centre $iterm] 0]
@@ -191,10 +192,9 @@ foreach quad {0 1 2 3} iterm $quad_pins end $end_nets x $quad_x {
   lappend kudu_clock(quads) core_clock_quad$quad
   lappend kudu_clock(trunk) $quad_net
 
-  set tap [clock_buffer core_clock_tap$quad $kudu_clock(cell) $end $x $tap_y]
-  lappend kudu_clock(taps) $tap
-  lassign [hang_sinks $tap core_clock_q$quad [dict get $quarter_sinks $quad] \
+  lassign [hang_sinks $end core_clock_q$quad [dict get $quarter_sinks $quad] \
     [dict get $quarter_gates $quad]] branches taps leaves
+  lappend kudu_clock(taps) {*}$kudu_tree(children)
   utl::info FLW 135 "clock_trunk: quarter $quad, $branches branches, $taps taps and $leaves leaves"
 }
 

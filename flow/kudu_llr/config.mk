@@ -112,6 +112,9 @@ export PLACE_DENSITY         = 0.60
 # quads' chains pass through the ports as the RTL connects them.
 export POST_GLOBAL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/scan_stitch.tcl
 # Cells that placement and repair add get their supplies at once.
+# test_mode is under case analysis, so port buffering and repair skip it,
+# and its tree is built by script ahead of repair.
+export PRE_RESIZE_TCL        = $(KUDU_FLOW_DIR)/kudu_llr/test_mode.tcl
 export POST_RESIZE_TCL       = $(KUDU_FLOW_DIR)/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/place_repair.tcl
 
@@ -136,7 +139,8 @@ export KUDU_SDC               = $(SDC_FILE)
 
 # Over the retry banks only M5 to M7 are free, and the outer banks' data
 # cross there, so the upper layers keep more of their tracks.
-export PRE_GLOBAL_ROUTE_TCL = $(KUDU_FLOW_DIR)/kudu_llr/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(KUDU_FLOW_DIR)/kudu_llr/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(KUDU_FLOW_DIR)/kudu_llr/post_global_route.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
