@@ -84,18 +84,21 @@ OWN_SIGNOFF := $(CURDIR)/build/signoff
 OWN_FLOW    := $(CURDIR)/build/flow
 OWN_CHECKS  := own-flat-timing own-clock-tree own-gray-skew own-area own-scan-shift own-reset-sim
 
-# Each level's layout as sign-off exports it after a whole run, otherwise the
-# flow's final views. CORNER in a parasitics path becomes slow or fast.
-own_view = $(if $(wildcard $(OWN_SIGNOFF)/$(1)/$(2)),$(OWN_SIGNOFF)/$(1)/$(3),$(OWN_FLOW)/$(1)/results/asap7/$(1)/base/$(4))
+# The databases that sign-off reads (the quad with its hold ECO), with
+# sign-off's own extraction after a whole run and the flow's otherwise. PVT
+# in a parasitics path becomes SS or FF, CORNER slow or fast.
+OWN_TOP_RESULTS  := $(OWN_FLOW)/kudu_llr/results/asap7/kudu_llr/base
+OWN_QUAD_RESULTS := $(OWN_FLOW)/kudu_quad/results/asap7/kudu_quad/eco
+own_spef = $(if $(wildcard $(OWN_SIGNOFF)/$(1)/parasitics/SS.spef),$(OWN_SIGNOFF)/$(1)/parasitics/PVT.spef,$(2)/6_final.spef)
 
-OWN_TOP_NETLIST  ?= $(call own_view,kudu_llr,layout/final.v,layout/final.v,6_final.v)
-OWN_QUAD_NETLIST ?= $(call own_view,kudu_quad,layout/final.v,layout/final.v,6_final.v)
-OWN_TOP_SPEF     ?= $(call own_view,kudu_llr,parasitics/slow.spef,parasitics/CORNER.spef,6_final.spef)
-OWN_QUAD_SPEF    ?= $(call own_view,kudu_quad,parasitics/slow.spef,parasitics/CORNER.spef,6_final.spef)
-OWN_TOP_DB       ?= $(call own_view,kudu_llr,layout/final.odb,layout/final.odb,6_final.odb)
-OWN_QUAD_DB      ?= $(call own_view,kudu_quad,layout/final.odb,layout/final.odb,6_final.odb)
-OWN_TOP_CHAINS   ?= $(OWN_FLOW)/kudu_llr/results/asap7/kudu_llr/base/scan_chains.txt
-OWN_QUAD_CHAINS  ?= $(OWN_FLOW)/kudu_quad/results/asap7/kudu_quad/base/scan_chains.txt
+OWN_TOP_NETLIST  ?= $(OWN_TOP_RESULTS)/6_final.v
+OWN_QUAD_NETLIST ?= $(OWN_QUAD_RESULTS)/6_final.v
+OWN_TOP_SPEF     ?= $(call own_spef,kudu_llr,$(OWN_TOP_RESULTS))
+OWN_QUAD_SPEF    ?= $(call own_spef,kudu_quad,$(OWN_QUAD_RESULTS))
+OWN_TOP_DB       ?= $(OWN_TOP_RESULTS)/6_final.odb
+OWN_QUAD_DB      ?= $(OWN_QUAD_RESULTS)/6_final.odb
+OWN_TOP_CHAINS   ?= $(OWN_TOP_RESULTS)/scan_chains.txt
+OWN_QUAD_CHAINS  ?= $(OWN_QUAD_RESULTS)/scan_chains.txt
 
 export FLOW_HOME
 own_env = KUDU_OWN_OUT=$(OWN_OUT) \

@@ -902,8 +902,9 @@ the grant also needs room for the two frames of the other slots. This keeps
 the FIFO about one word lower, and that word comes out of the loop above. At
 the worst phase of every step 10 words then serve 18.2 ns, 0.55 words per ns,
 10% above the need. With a depth of 10 words only 9 were left at that
-phase (0.49 words per ns), and the testbench runs resets_alone and
-resets_min with seed 13 saw one underflow on lane 0 of quad 0 at link-up.
+phase (0.49 words per ns), and in the testbench runs resets_alone and
+resets_min with seed 13 every lane of quads 0 and 1 counted gearbox
+underflows after the core reset.
 The grant counts in frames, so TX_SPACE_LEVEL stays at 8 and the FIFO holds
 22 frames.
 
@@ -1280,37 +1281,36 @@ For a quad die of width w and height h the strip is therefore 4w + 24 um long
 and h + 78 um high, and a 6:1 strip needs w = 1.5h + 111 um. The quad core
 must hold the quad's cell area A at 58%, so (w - 2.04)(h - 2.08) = A / 0.58.
 The area that counts is that of the routed quad, with its clock tree, repair
-buffers and tap cells and without fillers. The quad build on the frozen RTL
-(commit 1f0abfa, ELASTIC_DEPTH 10) has A = 4,044 um2 after global routing,
-so A / 0.58 = 6,972 um2. The two equations then give h = 42.5 um and
-w = 174.7 um, a core aspect ratio of 0.23, and a strip of 722.8 x 120.5 um.
+buffers and tap cells and without fillers. The first quad build on the
+frozen RTL had A = 4,044 um2 after global routing, which gave a quad of
+174.7 x 42.5 um and a strip of 722.8 x 120.5 um. The specification takes
+the quad die at 7,300 to 7,550 um2 (57% to 59%) and the strip at no more
+than 88,000 um2.
 
-The flow sets the quad core from the scanned cell area after synthesis at
-58% and an aspect ratio of 0.28. The clock tree and the timing repair then
-add 5.5% to the cells, which leaves the routed quad at 61% of its core. The
-quad was built before the band grew, so the built strip is shorter and
-relatively taller than the derived one. The table below compares them.
+The quad is built on rows and sites: 150 rows of 0.27 um and 3,222 sites of
+0.054 um give a core of 173.99 x 40.50 um (7,047 um2) and a die of
+176.04 x 42.66 um (7,510 um2). The strip is then 728.2 x 120.7 um
+(87,860 um2), 6.0 to 1. The rebuild with the eleventh gearbox word and the
+designed clock trees (run quad_rebuild) routed at A = 4,060 um2 before its
+hold ECO, 57.6% of the core. The table below compares the builds.
 
-====================  ===================  ===================
-Item                  Derived              Built
-====================  ===================  ===================
-Quad die (um)         174.7 x 42.5         155.9 x 45.1
-Quad core area (um2)  6,972                6,593
-Quad utilization      58.0%                61.1%
-Channels (um)         6.0                  6.05
-Band (um)             78.0                 78.0
-Strip die (um)        722.8 x 120.5        647.8 x 123.1
-Strip aspect ratio    6.0                  5.26
-====================  ===================  ===================
+====================  ===================  ===================  ===================
+Item                  Derived              First build          Rebuild
+====================  ===================  ===================  ===================
+Quad die (um)         174.7 x 42.5         155.9 x 45.1         176.04 x 42.66
+Quad die area (um2)   7,425                7,033                7,510
+Quad core area (um2)  6,972                6,593                7,047
+Quad utilization      58.0%                61.1%                57.6%
+Channels (um)         6.0                  6.05                 6.0
+Band (um)             78.0                 78.0                 78.0
+Strip die (um)        722.8 x 120.5        647.8 x 123.1        728.2 x 120.7
+Strip aspect ratio    6.0                  5.26                 6.03
+====================  ===================  ===================  ===================
 
-The outline for the limits is the derived one, a quad die of
-174.7 x 42.5 um and a strip of 722.8 x 120.5 um. The flow reaches it with a
-quad floorplan utilization of 55% of the synthesized area and an aspect
-ratio of 0.23, which has not been built yet. The top's own logic is about
-40,800 placed cells, well above the first estimate of 16,000, mostly in the
-write data buffers. It covers only about a quarter of the band beside the
-SRAMs, so the band height is set by the traffic across the retry banks and
-not by the logic.
+The top's own logic is about 40,800 placed cells, well above the first
+estimate of 16,000, mostly in the write data buffers. It covers only about
+a quarter of the band beside the SRAMs, so the band height is set by the
+traffic across the retry banks and not by the logic.
 
 11.3 Layers and power grid
 --------------------------
@@ -1323,29 +1323,127 @@ ring. The top adds M7 straps (0.544 um, 10.8 um) and M8 and M9 straps
 pins on M9. Static IR drop is at most 3% per rail, shared as 1% in each quad
 and 2% at the top.
 
+The supplies enter through bumps over the whole strip. Each bump sits on an
+M9 strap of its own rail, and each rail's straps are 21.6 um apart, so a
+rail's bump pitch is a multiple of 21.6 um. The two rails are staggered by
+half a pitch in both directions, which puts the half pitch on the strap grid
+as well, so the pitch is a multiple of 43.2 um. A bump feeds its strap along
+the 16 um under its pad, which the sign-off drop analysis models as nine
+points on the strap.
+
+On ASAP7's M9 a grid of this kind drops 1.3% at 1.6 W/mm2 with each rail's
+bumps 50 um apart and points under a 16 um pad (2.7% with one point a
+bump). The drop grows with the power density and about with the square of
+the pitch. The top averages 1.1 W/mm2 (87.4 mW on the built strip), but its
+cells and SRAMs reach about 2.5 W/mm2 over 40 x 20 um windows beside the
+retry banks. The 2% share then allows a pitch of
+50 x (2 / (1.3 x 2.5 / 1.6))^0.5 = 49.6 um, and the pitch is 43.2 um, for an
+expected drop of 1.5%. The next step, 86.4 um, would give about 6%.
+
+The rows alternate rails and span the strip's height, with the pads 2 um
+inside the die. Their count is even, so that each rail has a row near each
+edge, and their spacing is at most half the pitch. The table below gives
+the array for the derived strip. Nearest bumps of the two rails are 28 to
+31 um apart, which leaves at least 12 um between pads. The list of sources
+in the sign-off configuration is written by scripts/supply_bumps.py from
+the strip of section 11.2, and is written again whenever the outline
+changes.
+
+=================  ====================================================
+Item               Derived strip
+=================  ====================================================
+Strip (um)         722.8 x 120.5
+Rows               6, at y = 10.0 to 110.5 um, 20.1 um apart
+Bumps along a row  43.2 um apart, halfway between those of the next row
+Bumps              48 VDD and 48 VSS
+=================  ====================================================
+
+On the built strip (647.8 x 123.1 um, 42 VDD and 45 VSS bumps) the sign-off
+drop analysis read the figures below, against 8.42% (VSS) and 5.64% (VDD)
+with the two rows of single points of the 107 um strip. Most of what is left
+lies in one row of cells under each of the two inner retry banks. The core
+grid's M5 straps stop at the SRAM grid's 2 um halo, while the placement
+rows reach 1 um from the bank, so the rails of the last row are fed only
+about 43 um apart. The grid must reach that row (or the row must stay
+empty) before the top can meet 2%. The quads' power enters the analysis at
+one point at the middle of each quad, which gives the next worst figures.
+
+=================================  ========  ========
+Drop (% of 0.7 V)                  VSS       VDD
+=================================  ========  ========
+Worst                              4.54      5.23
+Outside the rows under the banks   1.78      1.95
+Top cells only, outside the rows   1.43      1.59
+Average                            0.40      0.39
+=================================  ========  ========
+
 ===============
 12. Clocking
 ===============
 
-The core clock enters at the west end and runs on a top-level trunk to taps at
-each quad's core_clk pin and at the top's register groups. The trunk runs
-along the channel under the retry banks and splits as a binary tree, so every
-tap lies at the same trunk length (563 um). Insertion delay is at most 600 ps
-and skew at most 100 ps across both levels, to balance with the controllers.
-Lane and transmit clocks enter at their lane's pins and stay within 350 ps of
-insertion and 80 ps of skew.
+12.1 Targets
+------------
 
-The 32 capture flops of each receive lane hang on a branch of their own, one
-buffer fed straight from the lane's rx_clk pin, so that they are clocked
-about 35 ps after the pin at FF. The PHY gives 0 ps of hold at the pin, and
-on the ordinary tree the capture flops missed hold by up to 172 ps. Setup uncertainty is 28 ps on
-core_clk and reg_clk and 60 ps on lane clocks, and hold uncertainty is 8 ps.
-The targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold is also met at FF.
+Insertion delay of the core clock is at most 600 ps and skew at most 100 ps
+across both levels at SS, 0.63 V, 100 C with 5% OCV, to balance with the
+controllers. The skew counts the clock pins of every core_clk and reg_clk
+register of both levels and the SRAM clock pins. The register clock
+divider's own clock pin is the source of reg_clk and sits on an early branch
+on purpose, so it is not counted. Lane and transmit clocks enter at their
+lane's pins and stay within 350 ps of insertion and 80 ps of skew over every
+register of the clock. Setup uncertainty is 28 ps on core_clk and reg_clk
+and 60 ps on lane clocks, hold uncertainty is 8 ps, and hold is also met at
+FF.
+
+12.2 Trees
+----------
+
+Every clock has a designed tree and no clock tree synthesis: a root buffer
+at the clock pin, taps over groups of up to 24 loads (10 to 16 at the top),
+and below each tap the clock gates and one leaf buffer (BUFx12f) for each
+group of up to 32 registers within 30 um. A clock gate is the DC gate
+ICGx8DC placed in the middle of its registers, which it drives itself, so
+gated and free registers sit at the same depth. It takes 32 registers in
+about 35 ps at SS, against 49 ps for ICGx5 and 131 ps for ICGx1. A gate
+with more than 72 registers is cloned. Where one net cannot reach all taps,
+a level of branches (up to four taps each) comes between root and taps,
+because a single net across the 176 um quad took about 110 ps in its wire.
+The quad's core_clk tree is root, branch, tap and leaf, and each lane clock
+is root, tap and leaf.
+
+The core clock enters the top at the west end. Its trunk runs east to the
+middle of the quad row and splits as a binary tree, so the end point above
+each quad's core_clk pin lies 637 um of trunk from the port. Only the trunk
+takes the clock routing layers M6 and M7, and the rest of every tree is
+routed as signals. On M6 (11.9 ohm and 0.176 fF per um) a BUFx16f stage of
+length L costs about 22 + 0.35(0.176L + 2.3) + 0.0119L(0.088L + 2.3) ps,
+which is least per um near L = 150 um at about 0.4 ps per um, so the trunk
+has a BUFx16f every 150 um. Each end point drives the quad's pin through a
+buffer of its own, and the top's registers, gates and SRAM clock pins of
+that quarter through a designed tree of the kind above. The top's trees
+then get whole-branch delay stages to meet the latest register group, in
+the top or in a quad (from the quad's view), and only a group more than
+50 ps early gets stages of its own.
+
+12.3 Receive inputs
+-------------------
+
+The PHY gives 0 ps of hold at the rx_clk pin, so each capture flop needs as
+much data delay as its clock insertion at FF, about 45 to 70 ps on the lane
+tree, plus the 8 ps uncertainty. Each rx_data input takes two HB4xp67 (RVT)
+delay cells beside its pin, about 70 ps at FF and 140 ps at SS, and hold
+repair adds what is left. At SS this leaves the capture flops inside the
+700 ps input budget, since the clock insertion also counts there. Repair
+alone stalled on these inputs, and an early branch for the capture flops,
+used before, put about 96 ps of skew into each lane.
+
+12.4 Clock gates and crossings
+------------------------------
 
 reg_clk is a generated clock, core_clk divided by 2, defined at the output of
 the register clock mux. The kit has no clock mux cell, so the mux is an AO22
 cell with an inverter on its static select. Clock gates map to the kit's
-integrated clock gate ICGx1, with the test enable on its SE pin. Paths between
+integrated clock gate, with the test enable on its SE pin. Paths between
 core_clk and reg_clk are single core-period paths, so the clock tree balances
 reg_clk sinks with core_clk sinks.
 

@@ -398,9 +398,10 @@ if {$level eq "kudu_quad"} {
   judge [expr {$die_area >= 7300.0 && $die_area <= 7550.0}] "quad outline" \
     [format "die %.2f x %.2f um, %.0f um2, target 7,300 to 7,550" \
       [um [$die_box dx]] [um [$die_box dy]] $die_area]
-  # Repair buffers and resizing during placement may add up to 6 points.
-  judge [expr {$utilization >= 56.0 && $utilization <= 64.0}] "placed utilization" \
-    [format "%.1f%% of %.0f um2 (58%% at floorplan, 56 to 64 placed)" $utilization $core_area]
+  # The outline holds the routed cells at 58%, and the clock trees, hold
+  # repair and the ECO add 2 to 4 points after placement.
+  judge [expr {$utilization >= 54.0 && $utilization <= 57.0}] "placed utilization" \
+    [format "%.1f%% of %.0f um2 (54 to 57 placed, 58 routed)" $utilization $core_area]
 
   judge [expr {[llength $macros] == 0}] "no macros" "[llength $macros] macros"
 

@@ -4,7 +4,8 @@
 
 # Sourced by the own flat checks after they set check_name. Inputs come from
 # the environment (see the own-checks section of the Makefile). A path that
-# holds the word CORNER gets the corner's name in its place.
+# holds the word CORNER gets the corner's name in its place, and PVT its
+# process corner (SS or FF).
 
 set root   [file normalize [file join [file dirname [info script]] ..]]
 set corner $::env(KUDU_CORNER)
@@ -55,7 +56,7 @@ foreach key {KUDU_TOP_NETLIST KUDU_QUAD_NETLIST KUDU_TOP_SPEF KUDU_QUAD_SPEF} {
   if {![info exists ::env($key)]} {
     verdict 0 "$key is not set"
   }
-  set path [string map [list CORNER $corner] $::env($key)]
+  set path [string map [list CORNER $corner PVT [dict get $corner_pvt $corner]] $::env($key)]
   if {![file readable $path]} {
     verdict 0 "missing input $path"
   }
