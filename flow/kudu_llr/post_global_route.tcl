@@ -7,6 +7,26 @@
 # times the global route's figure, and nets that repair had made took long
 # detours (read buffer 1, up to 561 ps). A last pass with margin on the
 # global routes catches them.
+# global_connect skips dont_touch cells, so their supply pins are joined
+# here one by one.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  foreach supply {VDD VSS} {
+    set iterm [$inst findITerm $supply]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      $iterm connect [$block findNet $supply]
+    }
+  }
+}
+
+# repair_design runs early in the global route step, and hold repair and the
+# incremental routes come after it. Routed slews then came out up to 1.5
+# times the global route's figure, and nets that repair had made took long
+# detours (read buffer 1, up to 561 ps). A last pass with margin on the
+# global routes catches them.
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 30
 global_route -start_incremental

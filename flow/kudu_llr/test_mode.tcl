@@ -116,7 +116,9 @@ for {set index [expr {[llength $quads] - 1}]} {$index >= 0} {incr index -1} {
 # ----------------------------------------------------------------------------
 
 # Later repair would leave the constant nets alone anyway, but the buffers
-# must neither be resized down nor removed by power recovery.
+# must neither be resized down nor removed by power recovery. global_connect
+# skips dont_touch cells, so the supplies are connected first.
+global_connect
 set tree_nets [get_nets test_mode]
 foreach cell $tree_cells {
   set_dont_touch $cell
