@@ -2,11 +2,6 @@
 # post_global_route.tcl   slew repair on the routed estimate
 # ============================================================================
 
-# repair_design runs early in the global route step, and hold repair and the
-# incremental routes come after it. Routed slews then came out up to 1.5
-# times the global route's figure, and nets that repair had made took long
-# detours (read buffer 1, up to 561 ps). A last pass with margin on the
-# global routes catches them.
 # global_connect skips dont_touch cells, so their supply pins are joined
 # here one by one.
 set block [ord::get_db_block]
