@@ -51,26 +51,46 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
-# Scan chains and other ports (scan_clk)
+# PHY lanes (scan_clk at rx_clk_* and tx_clk_*)
 # ----------------------------------------------------------------------------
 
 # The tester takes 65% of the period outside the block on every port.
 set tester_share [expr {0.65 * $scan_period}]
 
+# The lane ports count from their clock pin, as in func. The quads launch and
+# capture them on the short lane trees, which the mean arrival over every
+# tree does not describe.
+set lane_inputs  [get_ports rx_data_*]
+set lane_outputs [get_ports tx_data_*]
+
+set_input_delay  -clock scan_clk -max $tester_share $lane_inputs
+set_input_delay  -clock scan_clk -min 0             $lane_inputs
+set_output_delay -clock scan_clk -max $tester_share $lane_outputs
+set_output_delay -clock scan_clk -min 0             $lane_outputs
+
+# ----------------------------------------------------------------------------
+# Scan chains and other ports (scan_clk)
+# ----------------------------------------------------------------------------
+
 set resets [get_ports {core_rst_n reg_rst_n rx_rst_n_* tx_rst_n_*}]
 
-set held {scan_en test_mode}
-foreach port $resets {
-  lappend held [get_name $port]
+set apart {scan_en test_mode}
+foreach port [concat $resets $lane_inputs $lane_outputs] {
+  lappend apart [get_name $port]
 }
 
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_name $port] ni $held} {
+  if {[get_name $port] ni $apart} {
     lappend data_inputs $port
   }
 }
-set data_outputs [all_outputs]
+set data_outputs {}
+foreach port [all_outputs] {
+  if {[get_name $port] ni $apart} {
+    lappend data_outputs $port
+  }
+}
 
 set outside [at_mean_arrival scan_clk]
 set_input_delay  {*}$outside -max $tester_share $data_inputs
