@@ -189,7 +189,9 @@ level. A chain changes clock tree only through a lockup latch and never ends
 on the first stage of a synchronizer. In the RTL scan_out is low, and the
 hand-off netlist has the chains stitched. In ``func`` the scan ports carry
 the default budget of 65% of the core period. In ``shift`` every data port
-has 65% of the scan_clk period outside.
+has 65% of the scan_clk period outside. The lane ports (rx_data_L,
+tx_data_L) count that share from their clock pin, as in ``func``, and every
+other data port from the mean scan_clk arrival at the block's registers.
 
 ==================
 8. Hand-off Views
@@ -210,8 +212,7 @@ LEF                 kudu_llr.lef, supply pins on    kudu_quad.lef, supply
 Liberty             kudu_llr_CORNER.lib             kudu_quad_CORNER.lib
 Netlist             6_final.v                       kudu_quad.v
 SPEF                6_final.spef                    kudu_quad.spef
-SDC                 kudu_llr_func.sdc,              kudu_quad_func.sdc,
-                    kudu_llr_shift.sdc              kudu_quad_shift.sdc
+SDC                 kudu_llr_MODE_CORNER.sdc        kudu_quad_MODE_CORNER.sdc
 Scan chains         not collected yet               scan_chains.txt
 Gray skew report    gray_skew_CORNER.txt in         covered by the top's
                     ``build/own_checks/``           report
@@ -220,6 +221,35 @@ Gray skew report    gray_skew_CORNER.txt in         covered by the top's
 The netlists have the scan chains stitched. The scan chain list gives every
 chain in shift order, with its flops, its lockup latches and the inversions
 from scan_in to each element.
+
+Each level has one SDC for each mode (func, shift) and corner, because a
+port budget that counts from the mean clock arrival at the block's registers
+depends on the corner. The hand-off SDCs are written by
+``scripts/handoff_sdc.tcl`` from the committed constraints, on the netlist
+and SPEF of the same set, and read no other file and no environment
+variable. Where the committed constraints time a port from the mean arrival,
+the hand-off SDC names the register nearest that mean and gives its early
+and late arrival after the clock's source, in ps. The arrival is added to an
+input delay and subtracted from an output delay, which is how the timer
+treats a reference pin, so the external budgets of section 5 are unchanged.
+Each file ends by propagating the clocks and selecting OCV analysis, since
+its numbers belong to the routed tree and to its own 5% derates.
+
+The files are plain Tcl for OpenSTA and use its ``get_name`` and ``all_inputs
+-no_clocks``. OpenSTA passes no rising edge through an ICG whose test enable
+is held at 1, so a session in ``shift`` must read the kit's sequential
+libraries without the condition on the ICG clock arc (``make
+handoff-liberty`` writes such copies), or every gated register is
+unclocked. ``make handoff-sdc-check`` reads each hand-off SDC alone with its
+netlist and SPEF, the quad's Liberty views standing for the quads at the
+top, and fails unless check_setup is clean and the worst slack of each kind
+equals the sign-off run of that level within 0.01 ps. The resets, and
+quad_id of the quad, have no input delay and are bounded by a maximum delay
+alone, so check_setup lists them, and the check accepts such inputs only.
+At the top, the quads' lane reset pins are also listed as unconstrained
+endpoints, because the quad's Liberty view checks their rising edge only.
+The check accepts a macro pin whose other edge is bounded by a maximum
+delay.
 
 The SRAM views in the kit are typical only, so the timing of paths through
 the macros is an estimate, and the constraints give those cells a derate of

@@ -39,6 +39,41 @@ flow-libs:
 	tclsh $(KUDU_FLOW_DIR)/common/macro_libs.tcl $(FLOW_HOME)/platforms/asap7 $(KUDU_BUILD)/lib
 
 # ----------------------------------------------------------------------------
+# Hand-off SDCs
+# ----------------------------------------------------------------------------
+
+# Each mode's committed SDC is written out for each corner as a file that
+# stands alone, on the netlist and SPEF of the hand-off set:
+# $(call handoff_sdc,LEVEL,FOLDER,NETLIST,SPEF,MACRO LIBERTY with CORNER)
+HANDOFF_LOGS    := $(KUDU_ROOT)/build/handoff/logs
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow typical fast
+
+handoff_session = KUDU_LEVEL=$(1) KUDU_MODE=$$mode KUDU_CORNER=$$corner \
+                    KUDU_NETLIST=$(2)/$(3) KUDU_SPEF=$(2)/$(4) KUDU_LIBERTY="$(subst CORNER,$$corner,$(5))" \
+                    KUDU_SDC=$(2)/$(1)_$${mode}_$$corner.sdc KUDU_GATE_LIBERTY=$(HANDOFF_LIBERTY) FLOW_HOME=$(FLOW_HOME)
+handoff_sdc = mkdir -p $(HANDOFF_LOGS); \
+              for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+                $(handoff_session) sta -no_init -no_splash -exit $(KUDU_ROOT)/scripts/handoff_sdc.tcl \
+                  > $(HANDOFF_LOGS)/$(1)_$${mode}_$$corner.log 2>&1; \
+                result=$$?; grep "^handoff_sdc" $(HANDOFF_LOGS)/$(1)_$${mode}_$$corner.log; \
+                [ $$result -eq 0 ] || exit 1; \
+              done; done
+
+# OpenSTA passes no rising edge through an ICG whose test enable is held at
+# 1, so in shift every gated register would be unclocked. These copies of the
+# kit's sequential libraries drop the condition on the ICGs' clock arc; the
+# hand-off SDC sessions read them in place of the kit's.
+HANDOFF_LIBERTY := $(KUDU_ROOT)/build/handoff/liberty
+
+handoff-liberty:
+	mkdir -p $(HANDOFF_LIBERTY)
+	for library in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib; do \
+	  sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $$library \
+	    > $(HANDOFF_LIBERTY)/$$(basename $$library); \
+	done
+
+# ----------------------------------------------------------------------------
 # Quad
 # ----------------------------------------------------------------------------
 
@@ -119,7 +154,7 @@ quad-handoff:
 	cp $(QUAD_ABSTRACT)/kudu_quad.lef $(QUAD_ABSTRACT)/kudu_quad_slow.lib \
 	   $(QUAD_ABSTRACT)/kudu_quad_typical.lib $(QUAD_ABSTRACT)/kudu_quad_fast.lib \
 	   $(QUAD_ABSTRACT)/kudu_quad.v $(QUAD_ABSTRACT)/kudu_quad.spef $(QUAD_HANDOFF)/
-	cp $(KUDU_ROOT)/constraints/kudu_quad_func.sdc $(KUDU_ROOT)/constraints/kudu_quad_shift.sdc $(QUAD_HANDOFF)/
+	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) quad-handoff-sdc
 	cp $(QUAD_RESULTS)/scan_chains.txt $(QUAD_HANDOFF)/
 
 # Shift-mode hold ECO on the routed quad, in the variant eco: delay cells
@@ -209,8 +244,11 @@ top-final: top-route $(QUAD_ECO)/6_final.gds
 $(QUAD_RESULTS)/6_final.gds $(QUAD_ECO)/6_final.gds:
 	@echo "flow: $@ is missing; route the quad and run its ECO first" && exit 1
 
+TOP_HANDOFF_LIBERTY := $(KUDU_BUILD)/lib/fakeram7_64x256_CORNER.lib $(KUDU_BUILD)/lib/fakeram_256x64_CORNER.lib \
+                       $(QUAD_ABSTRACT)/kudu_quad_CORNER.lib
+
 # Hand-off views of the routed top: GDS, LEF, Liberty for each corner (one
-# session each), netlist, SPEF and both SDCs.
+# session each), netlist, SPEF and the SDCs of each mode and corner.
 TOP_HANDOFF := $(KUDU_ROOT)/build/handoff/kudu_llr
 
 top-handoff:
@@ -221,7 +259,44 @@ top-handoff:
 	    RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
 	done
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/
-	cp $(KUDU_ROOT)/constraints/kudu_llr_func.sdc $(KUDU_ROOT)/constraints/kudu_llr_shift.sdc $(TOP_HANDOFF)/
+	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) top-handoff-sdc
+
+# The SDCs alone, into hand-off sets that already hold their netlist and SPEF
+.PHONY: handoff-liberty quad-handoff-sdc top-handoff-sdc handoff-sdc-check handoff-sdc-check-quad handoff-sdc-check-top
+
+quad-handoff-sdc: handoff-liberty
+	@$(call handoff_sdc,kudu_quad,$(QUAD_HANDOFF),kudu_quad.v,kudu_quad.spef,)
+
+top-handoff-sdc: handoff-liberty
+	@$(call handoff_sdc,kudu_llr,$(TOP_HANDOFF),6_final.v,6_final.spef,$(TOP_HANDOFF_LIBERTY))
+
+# Each hand-off SDC read alone in OpenSTA with the hand-off netlist and SPEF:
+# check_setup must be clean, and the worst slack of each kind must equal the
+# figures of the sign-off run that read the same netlist, parasitics, macro
+# views and committed SDC.
+HANDOFF_QUAD_REPORT ?= $(KUDU_ROOT)/build/signoff/kudu_quad/report.json
+HANDOFF_TOP_REPORT  ?= $(KUDU_ROOT)/build/signoff/kudu_llr/report.json
+
+handoff_check = mkdir -p $(HANDOFF_LOGS); status=0; \
+                for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+                  $(handoff_session) KUDU_REPORT=$(6) sta -no_init -no_splash -exit $(KUDU_ROOT)/scripts/handoff_sdc_check.tcl \
+                    > $(HANDOFF_LOGS)/check_$(1)_$${mode}_$$corner.log 2>&1; \
+                  result=$$?; grep "^handoff_sdc_check" $(HANDOFF_LOGS)/check_$(1)_$${mode}_$$corner.log; \
+                  [ $$result -eq 0 ] || status=1; \
+                done; done; \
+                exit $$status
+
+handoff-sdc-check-quad: handoff-liberty
+	@$(call handoff_check,kudu_quad,$(QUAD_HANDOFF),kudu_quad.v,kudu_quad.spef,,$(HANDOFF_QUAD_REPORT))
+
+handoff-sdc-check-top: handoff-liberty
+	@$(call handoff_check,kudu_llr,$(TOP_HANDOFF),6_final.v,6_final.spef,$(TOP_HANDOFF_LIBERTY),$(HANDOFF_TOP_REPORT))
+
+handoff-sdc-check:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) handoff-sdc-check-quad || status=1; \
+	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) handoff-sdc-check-top || status=1; \
+	exit $$status
 
 top-final-image:
 	KUDU_IMAGE_DB=$(TOP_RESULTS)/6_final.odb KUDU_IMAGE_BOXES=$(KUDU_BUILD)/kudu_llr/final.boxes \

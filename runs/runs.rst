@@ -43,6 +43,7 @@ top_route (3)    top    detailed, stopped    not read      n/a        n/a       
 top_route (4)    top    GDS                  -213.9        -2,735.7   -7.0       0         0        7,848.0
 quad_eco         quad   GDS, variant eco     +6.8          0          +4.2       0         0        4,032.8
 top_fixes        top    placement, trial     +34.3         0          -33.9      not run   not run  7,247.1
+shift_lanes      top    sign-off timing      -69.2         -2,380     -199.2     n/a       n/a      n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -66,6 +67,10 @@ quad's whole sign-off run (``quad_eco.rst``). ``top_fixes`` repeats the repair a
 detailed placement of ``top_route (4)`` from its global placement, on 4
 threads, with the test_mode tree and the quad views with pin limits. Its
 figures come from ``report_place.tcl`` as for the earlier placement runs.
+``shift_lanes`` is the sign-off command's timing group on the routed top of
+``top_route (4)`` with the quad's ECO views, after the lane ports in shift
+were timed from their clock pin. Its setup (SS) and hold (FF) are both in
+func, and no lane port misses (``handoff_sdc.rst``).
 
 2. Records
 ----------
@@ -83,8 +88,10 @@ congestion, band height, SRAM pin tracks and detailed routing of the top),
 ``quad_eco.rst`` (shift-mode hold ECO), ``mutants.rst`` (mutant survivors),
 ``top_signoff.rst`` (whole sign-off run of the routed top),
 ``own_checks.rst`` (the project's own checks and their failing
-demonstrations) and ``top_fixes.rst`` (test_mode tree, quad pin limits and
-late slew repair, tried on copies of the placed and globally routed top).
+demonstrations), ``top_fixes.rst`` (test_mode tree, quad pin limits and
+late slew repair, tried on copies of the placed and globally routed top)
+and ``handoff_sdc.rst`` (lane ports in shift and the standalone hand-off
+SDCs).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``
