@@ -126,3 +126,62 @@ keep the clock gates fed by controller ready inputs at the mean clock (or
 register those enables), judge the lane ports against their clock pin in
 shift mode as in func, place the supply bumps for the 123 um strip, and
 merge the signed-off ECO quad into the top and run it again.
+
+6. RTL changes after the run
+----------------------------
+
+Two misses of this run led to changes in the top's RTL. Neither change has
+been through the flow or a sign-off run of the top yet. The figures after
+the change come from the ORFS synthesis target run on the changed RTL, the
+bench, lint and the sign-off command's function checks.
+
+6.1 Controller ready into a clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup miss at SS (-69.2 ps) ended on the ENA pin of the clock gate of
+channel 1's write data port register. The gate opened on
+``wd_out_open & (wd_skid_valid | wdata_push)``, and ``wd_out_open`` holds
+``mc1_wdata_ready``, so an input port reached a clock gate within the cycle,
+and that gate's clock arrives ahead of the mean register clock that the
+port budget counts from. The command port register of each channel was
+built the same way.
+
+The gates of the four port registers now open on the skid flag, the push
+and the reset alone, which all come from registers. The ready port selects
+between the new word and the held one at the register's D pins. The port
+outputs change in the same cycles as before, so the controller handshake
+of the Interface Specification (section 2.5) is unchanged. A walk of the
+synthesized netlist from each ready port through combinational cells,
+stopped at flops, clock gates and macros, found these loads.
+
+=================  ==================  ==================  ===================
+Port               ICG enables before  ICG enables after   Flop D pins after
+=================  ==================  ==================  ===================
+mc0_cmd_ready      1                   0                   42
+mc0_wdata_ready    1                   0                   67
+mc1_cmd_ready      1                   0                   42
+mc1_wdata_ready    1                   0                   67
+=================  ==================  ==================  ===================
+
+No input port of the changed netlist reaches an ICG enable, and the walk
+reported all four gates on the netlist synthesized before the change. The
+bench figures below are from the RTL of commit 1653d8c (gearbox FIFO of 11
+words), without and with the change. The deeper gearbox FIFO, not this
+change, moved the write rate from the 1.032 of the sign-off run.
+
+==============================  ==============  ==============
+Figure                          Before          After
+==============================  ==============  ==============
+SB write beats per cycle        1.011           1.011
+NB read beats per cycle         2.000           2.000
+SB and NB cycles per frame      1.0622          1.0622
+Largest nack-to-replay loop     11              11
+Synthesized cells (both items)  38,051          37,949
+==============================  ==============  ==============
+
+All 12 bench runs pass with the change, and lint is clean. The sign-off
+command's design, bench, coverage and mutant checks pass on the changed
+RTL: 27 of 30 and 16 of 20 mutants caught with the same draw as the
+sign-off run, and 525 of 527 branches covered. Timing was not run, so the
+slack of each ready into its 42 or 67 D pins at the 425 ps port budget is
+not known yet.

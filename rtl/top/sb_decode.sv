@@ -259,8 +259,10 @@ module sb_decode (
     // Command port register and skid register
     // ----------------------------------------------------------------------
     // mc_cmd_ready reaches only the two valid flops and the port register's
-    // clock gate. A command pushed while the port holds a refused one waits
-    // in the skid register, and the push stops until it has moved on.
+    // data select, never a clock gate, because the gate's clock arrives ahead
+    // of the register clock that the port budget counts from. A command
+    // pushed while the port holds a refused one waits in the skid register,
+    // and the push stops until it has moved on.
     logic cmd_out_clk;
     logic cmd_skid_clk;
 
@@ -292,7 +294,7 @@ module sb_decode (
     // the fields change only with a new command
     kudu_clock_gate u_cmd_out_gate (
       .clk         (clk),
-      .enable      ((cmd_out_open & (cmd_skid_valid | command_push)) | !rst_n),
+      .enable      (cmd_skid_valid | command_push | !rst_n),
       .test_enable (test_enable),
       .gated_clk   (cmd_out_clk)
     );
@@ -300,7 +302,7 @@ module sb_decode (
     always_ff @(posedge cmd_out_clk) begin
       if (!rst_n) begin
         cmd_out <= '0;
-      end else begin
+      end else if (cmd_out_open) begin
         cmd_out <= cmd_skid_valid ? cmd_skid : issue_command;
       end
     end
@@ -442,7 +444,8 @@ module sb_decode (
     // ----------------------------------------------------------------------
     // Write data port register and skid register
     // ----------------------------------------------------------------------
-    // Built as the command port, so that mc_wdata_ready stays off the buffer.
+    // Built as the command port, so that mc_wdata_ready stays off the buffer
+    // and off every clock gate.
     logic wd_out_clk;
     logic wd_skid_clk;
 
@@ -473,7 +476,7 @@ module sb_decode (
 
     kudu_clock_gate u_wd_out_gate (
       .clk         (clk),
-      .enable      ((wd_out_open & (wd_skid_valid | wdata_push)) | !rst_n),
+      .enable      (wd_skid_valid | wdata_push | !rst_n),
       .test_enable (test_enable),
       .gated_clk   (wd_out_clk)
     );
@@ -481,7 +484,7 @@ module sb_decode (
     always_ff @(posedge wd_out_clk) begin
       if (!rst_n) begin
         wd_out <= '0;
-      end else begin
+      end else if (wd_out_open) begin
         wd_out <= wd_skid_valid ? wd_skid : head_beat;
       end
     end
