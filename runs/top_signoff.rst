@@ -185,3 +185,53 @@ RTL: 27 of 30 and 16 of 20 mutants caught with the same draw as the
 sign-off run, and 525 of 527 branches covered. Timing was not run, so the
 slack of each ready into its 42 or 67 D pins at the 425 ps port budget is
 not known yet.
+
+6.2 Merged core reset pipes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five core reset pipes of ``clock_reset`` (the top's and one for each
+quad) are equal, and synthesis had merged all five, not only the top's and
+quad 0's. The netlist held two flops, ``top_pipe[0]`` and
+``g_quad_pipe[0].quad_pipe[1]``, and the second drove the top's synchronous
+resets and the core reset pins of all four quads through one buffer tree.
+The RTL comparison lists ``g_quad_pipe[0].quad_pipe`` as different and the
+first stage of the other three quad pipes as only in the RTL.
+
+The registers that its points file lists were sorted by what their next
+state reads in the RTL, one cycle of logic back to registers, ports and the
+quads' outputs.
+
+==========  =========  ===================================================
+Listed as   Registers  Next state reads
+==========  =========  ===================================================
+unmatched   1,175      ``top_rst_n``, the end flop of the top's pipe
+unmatched   18         an unmatched register (csr read data)
+differs     7,262      an unmatched register
+differs     397        a differing register only
+differs     14         no listed register (``g_quad_pipe[0].quad_pipe``,
+                       ``tracker_entry``, ``u_nb_crc.out_frame[21:19]``)
+undecided   123        120 of them read-tracker poison bits, which synthesis
+                       also merged
+==========  =========  ===================================================
+
+The reset end flop is therefore at the root of about 95% of the report, but
+not of all of it. 338 registers that read ``top_rst_n`` were proved, and
+the 14 registers without a listed register behind them include copies of
+proved registers (``tracker_entry`` takes ``read_entry``). Their cause and
+that of the undecided points were not found.
+
+A small design with the same ``clock_reset.sv`` and a few registers behind
+its resets was synthesized by the ORFS synthesis target with the top's
+settings and linked into a database, once as synthesized and once with the
+flow's scan swap and a stitched chain. The synthesis merged its pipes into
+the same two flops as in the top, and the RTL comparison passed in every
+case (32 of 32 registers). The command pairs the merged flops there, so no
+fault of the command was shown.
+
+Each pipe's ``always_ff`` now carries a keep attribute. The changed netlist
+holds the ten flops of the five pipes, and each quad's core reset comes
+from its own end flop. The quad needs no change, since the pipes are in
+the top and the synchronizers have nothing to merge. The RTL comparison
+was not run on the change, because the configuration names the flow's own
+netlist and database, which have not been rebuilt, so whether the report
+clears is not yet known.

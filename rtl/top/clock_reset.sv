@@ -26,9 +26,13 @@ module clock_reset (
     .rst_n_out (core_sync_rst_n)
   );
 
+  // The five pipes are equal, and synthesis would merge them into one whose
+  // end flop drives every quad and the top. Keep marks them to stay apart.
+
   // top pipe, same depth as the quad pipes
   logic [1:0] top_pipe;
 
+  (* keep *)
   always_ff @(posedge core_clk) begin
     top_pipe <= {top_pipe[0], core_sync_rst_n};
   end
@@ -39,6 +43,7 @@ module clock_reset (
   for (genvar q = 0; q < 4; q++) begin : g_quad_pipe
     logic [1:0] quad_pipe;
 
+    (* keep *)
     always_ff @(posedge core_clk) begin
       quad_pipe <= {quad_pipe[0], core_sync_rst_n};
     end
