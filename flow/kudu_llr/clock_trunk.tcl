@@ -275,7 +275,9 @@ utl::info FLW 136 "clock_trunk: reg_clk, $branches branches, $taps taps and $lea
 # the 76 violations left after five rounds of detailed routing).
 create_ndr -name kudu_trunk -spacing {M2:M7 *2}
 foreach net $kudu_clock(trunk) {
-  assign_ndr -ndr kudu_trunk -net [$net getName]
+  if {[regexp {^core_clock_(root|spine|west|east|end)} [$net getName]]} {
+    assign_ndr -ndr kudu_trunk -net [$net getName]
+  }
 }
 
 skip_tree_builder

@@ -25,4 +25,20 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 set_routing_layers -clock M6-M7
+
+# The quads' top edge (46.17 um) falls on a boundary of the 0.57 um routing
+# cells, so each north pin lay in a cell wholly inside the quad, which has no
+# horizontal capacity (GRT overflow at every quad's pins that never
+# cleared). Half a cell of offset puts the pins in cells that reach out of
+# the quad.
+grt::set_grid_origin 0 285
+
+# The short nets from the trunk's end points into the quad pins and the
+# divider keep no spacing rule: at the quad edge it counted 200 tracks.
+foreach name {core_clock_quad0_net core_clock_quad1_net core_clock_quad2_net core_clock_quad3_net core_clock_divider_net} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 utl::info FLW 137 "pre_global_route: $trunk_nets trunk nets on the clock layers"
