@@ -260,6 +260,8 @@ top-handoff:
 	done
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/
 	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) top-handoff-sdc
+	$(MAKE) --no-print-directory -C $(KUDU_ROOT) own-gray-skew OWN_GRAY_TABLE=$(TOP_HANDOFF)/kudu_llr_gray_skew.txt \
+	  || test -s $(TOP_HANDOFF)/kudu_llr_gray_skew.txt
 
 # The SDCs alone, into hand-off sets that already hold their netlist and SPEF
 .PHONY: handoff-liberty quad-handoff-sdc top-handoff-sdc handoff-sdc-check handoff-sdc-check-quad handoff-sdc-check-top
