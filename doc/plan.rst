@@ -1334,31 +1334,32 @@ points on the strap.
 On ASAP7's M9 a grid of this kind drops 1.3% at 1.6 W/mm2 with each rail's
 bumps 50 um apart and points under a 16 um pad (2.7% with one point a
 bump). The drop grows with the power density and about with the square of
-the pitch. The top averages 1.1 W/mm2 (87.4 mW on the built strip), but its
-cells and SRAMs reach about 2.5 W/mm2 over 40 x 20 um windows beside the
-retry banks. The 2% share then allows a pitch of
+the pitch. The top averages 1.1 W/mm2 (87.4 mW on the first build's
+strip), but its cells and SRAMs reach about 2.5 W/mm2 over 40 x 20 um
+windows beside the retry banks. The 2% share then allows a pitch of
 50 x (2 / (1.3 x 2.5 / 1.6))^0.5 = 49.6 um, and the pitch is 43.2 um, for an
 expected drop of 1.5%. The next step, 86.4 um, would give about 6%.
 
 The rows alternate rails and span the strip's height, with the pads 2 um
 inside the die. Their count is even, so that each rail has a row near each
 edge, and their spacing is at most half the pitch. The table below gives
-the array for the derived strip. Nearest bumps of the two rails are 28 to
-31 um apart, which leaves at least 12 um between pads. The list of sources
-in the sign-off configuration is written by scripts/supply_bumps.py from
-the strip of section 11.2, and is written again whenever the outline
-changes.
+the array for the strip of the rebuild. Nearest bumps of the two rails are
+28 to 31 um apart, which leaves at least 12 um between pads. The list of
+sources in the sign-off configuration is written by scripts/supply_bumps.py
+from the latest strip of section 11.2, and is written again whenever the
+outline changes.
 
 =================  ====================================================
-Item               Derived strip
+Item               Rebuild strip
 =================  ====================================================
-Strip (um)         722.8 x 120.5
-Rows               6, at y = 10.0 to 110.5 um, 20.1 um apart
+Strip (um)         728.2 x 120.7
+Rows               6, at y = 10.0 to 110.7 um, 20.14 um apart
 Bumps along a row  43.2 um apart, halfway between those of the next row
-Bumps              48 VDD and 48 VSS
+Bumps              48 VDD and 51 VSS
 =================  ====================================================
 
-On the built strip (647.8 x 123.1 um, 42 VDD and 45 VSS bumps) the sign-off
+On the first build's strip (647.8 x 123.1 um, 42 VDD and 45 VSS bumps) the
+sign-off
 drop analysis read the figures below, against 8.42% (VSS) and 5.64% (VDD)
 with the two rows of single points of the 107 um strip. Most of what is left
 lies in one row of cells under each of the two inner retry banks. The core
