@@ -10,8 +10,9 @@ The architecture was reviewed before design work by reviewers who had only
 the requirements and the plan. They worked concrete cases through it and
 reported only faults that they could show, each with its failing case. Cases
 1 to 14 come from that review and cases 15 to 19 from a second review of the
-changed architecture. Every fix is part of the Kudu-LLR Link Layer
-Specification.
+changed architecture. Cases 20 to 30 come from a review of the deeper
+gearbox FIFO, the rebuilt outline and the designed clock trees, and are not
+fixed yet. Every fix is part of the Kudu-LLR Link Layer Specification.
 
 A bench run is named by its test plusarg (``+test=NAME``). A model run is one
 of the Murphi configurations of the Link Layer Specification, section 13.1,
@@ -206,6 +207,161 @@ result of that run on the current design.
      - Four-state reset simulation, ``+test=resets_alone``,
        ``+test=resets_min``
      - Pass
+   * - 20
+     - The core clock misses its 600 ps of insertion at SS. In the top's
+       clock tree step on the rebuilt quad the trunk takes about 408 ps
+       from core_clk to an end point in six BUFx16f stages of 51 to 83 ps,
+       where the plan's 0.4 ps per um over 637 um gives 255 ps. The quads'
+       pins are reached at 429.8 to 443.3 ps and their latest registers,
+       171.2 ps inside the quad, at 601.0 to 614.5 ps. The balance step
+       then lifts the top's groups to the latest one, at 636.6 ps. The plan
+       never adds its segments up against 600 ps.
+     - High
+     - Not fixed. Section 12 needs an insertion budget by segment (trunk,
+       quad buffer, the quad's own tree, the top's tree), and the trunk
+       must fit in the 429 ps that the quad's 171 ps leave.
+     - ``make own-clock-tree`` on the routed top
+     - Miss
+   * - 21
+     - The top's tree is balanced on wires that it does not get. Every
+       clock net of the top is estimated on M6 while the balance step
+       measures it, but only the trunk is routed on M6 and M7, and the
+       branches, taps, leaves and delay stages are routed as signals on M2
+       to M7. At the tree step the registers of both levels lie between
+       547.5 and 636.7 ps, 89 ps of skew. Estimated on M4 (20.3 against
+       11.9 ohm per um) the top's registers fall about 50 ps further behind
+       the quads and the skew becomes 142 ps. Nothing balances the tree
+       again after routing.
+     - High
+     - Not fixed. The balance must use the layers on which the nets are
+       routed, or run again on the global routes.
+     - ``make own-clock-tree`` on the routed top
+     - Miss
+   * - 22
+     - GEARBOX_DEPTH 11 moved the reset failures to other seeds. With it
+       ``+test=resets_min`` seed 6 ends at its watchdog (38,001 ns), because
+       after case ``min_tx`` the host finds a bad first frame at every
+       alignment frame and NB traffic never resumes, and
+       ``+test=resets_alone`` seed 7 fails in case ``spare_restart`` with
+       SB_LANE_FAILED 00080080. Both pass at depth 10, where seed 13 fails.
+       ``+test=workload`` seed 10 falls from 0.980 to 0.818 write beats per
+       cycle (goal 0.9) and its write credit loop grows from 65.5 to 78.6
+       cycles. Section 7.3 explains the seed 13 failure by the steady-state
+       space loop, but those underflows were counted at link-up, before
+       traffic.
+     - High
+     - Not fixed. The depth needs a derivation that covers the restart
+       after a reset or a stop, and a check over many seeds.
+     - ``+test=resets_min`` seed 6, ``+test=resets_alone`` seed 7,
+       ``+test=workload`` seed 10
+     - Miss
+   * - 23
+     - Lockup latches break the clock slew limit. The chains are laid again
+       after the designed trees, and each lockup latch takes the clock net
+       of the last flop of its segment wherever the latch is placed. At the
+       top's tree step five of the eight latches see 281.6, 159.5, 103.0,
+       62.4 and 62.4 ps of clock slew at TT, against sign-off's 60 ps, on
+       nets stretched 64 to 199 um along the strip (scan_lockup_19_1 from
+       reg_clock_leaf0, scan_lockup_16_0 from a cloned read buffer entry
+       gate). The stubs also load the other registers of those nets.
+     - Medium
+     - Not fixed. Each latch must sit within its leaf's 30 um, or get a
+       leaf of its own.
+     - Sign-off clock slew check of the top
+     - Miss
+   * - 24
+     - The skew pin set leaves out a core clock register that the
+       specification's limit covers. The limit of 100 ps holds across all
+       levels, and section 12.1 drops the clock pin of the register clock
+       divider. At the top's tree step that pin is clocked at 290 ps (root,
+       ten delay stages and a BUFx4) while the other registers lie between
+       548 and 637 ps, so the skew over every core_clk register is about
+       346 ps.
+     - Medium
+     - Not fixed. The divider's pin must be balanced with the registers,
+       since no target may be relaxed.
+     - Open (``make own-clock-tree`` leaves the pin out)
+     - Miss
+   * - 25
+     - The budget of a core-domain quad port keeps nothing for OCV on the
+       trunk. Section 12.4 gives 640 ps to the top and 301 ps to the quad,
+       the whole period. A path from a port flop of quad 0 to a top
+       register east of the middle shares its clock only up to the end of
+       the spine (252 ps at SS). The other 362 ps to the quad's latest
+       register and about 385 ps to the top register take 5% OCV each, in
+       all about 36 ps, more than the 28 ps of setup uncertainty. A path
+       that meets both shares then fails flat timing.
+     - Medium
+     - Not fixed. The split must keep the OCV of the clock path that the
+       two ends do not share.
+     - ``make own-flat-timing`` on the routed levels
+     - Miss
+   * - 26
+     - Section 12.2 does not describe the built trees. It gives taps of up
+       to 24 loads (10 to 16 at the top), clock gates cloned above 72
+       registers and branches of up to four taps. The quad's taps take 10
+       loads and the top's 24, gates are cloned above 48 registers in the
+       quad and 40 at the top, and the top's branches take eight taps within
+       150 um. A read buffer gate of 64 registers over 60 um, which the
+       plan's 72 would leave whole, gave 223 ps of slew. Gates are cloned
+       by count only, so 69 of the quad's 105 gates drive 32 to 34
+       registers over 30 to 40 um, and the quad's slowest clock edge
+       (52.8 ps at TT against 60 ps) lies on one of them.
+     - Medium
+     - Not fixed. The section must give the built sizes and a span rule for
+       the gates.
+     - Sign-off clock slew check of both levels
+     - Miss
+   * - 27
+     - Electromigration on the trunk is not bounded. The trunk is at the
+       minimum M6 width of 32 nm, because double width broke the rectangle
+       rule at its bends. The end stage core_clock_end1_1 drives 68.1 fF
+       with 55 ps edges at 1.0625 GHz, about 48 fC per edge, 0.9 mA peak
+       and 0.3 mA RMS next to its driver. For a wire of 32 x 64 nm this is
+       about 15 MA/cm2 RMS. The kit has no EM rules, sign-off checks none,
+       and the plan gives no current limit or width for the trunk.
+     - Medium
+     - Not fixed. The plan needs a current density limit for clock nets and
+       a width of the trunk and its end nets that meets it.
+     - Open
+     - Miss
+   * - 28
+     - Figures that follow from the gearbox depth were not updated. With
+       22 frames and 8 owed, the grant keeps about 14 frames in each FIFO
+       (12 at a pacing slot), but section 5.3 still gives 10 to 12, and
+       sections 7.4 and 7.7 use 12. The block's share of the retry round
+       trip is then about 41 ns, and the host's share at most 214 ns instead
+       of 216 ns. ``+test=workload`` seed 1 measures a write credit loop of
+       63.6 cycles and 1.011 write beats per cycle, against 62.2 and 1.032
+       at depth 10.
+     - Low
+     - Not fixed. Sections 5.3, 7.4, 7.6 and 7.7 need the figures of depth
+       11.
+     - Open
+     - Miss
+   * - 29
+     - The delay cells on rx_data are slower at SS than stated. Section 12.3
+       gives the pair about 70 ps at FF and 140 ps at SS. On rx_data_0[16]
+       the quad's sign-off timing shows 72 ps at FF but 232 ps at SS, and
+       hold repair added a third HB4xp67 of 106 ps. Setup still meets the
+       700 ps budget with 343 ps of slack and hold at FF is met by 9.8 ps.
+       The top adds a port buffer on rx_data and none on rx_clk, which only
+       adds hold margin.
+     - Low
+     - Not fixed. Only the figure in section 12.3 is wrong.
+     - Sign-off timing of the quad
+     - Pass
+   * - 30
+     - The skew run fails at seeds outside the run list. ``+test=skew``
+       fails at seeds 1, 4 and 8 of the first twelve, at both gearbox
+       depths. In case ``skew_tolerance_plus_300ppm`` lane 0 of quad 0
+       counts a lock loss before traffic, and the link comes up after
+       4,617 ns instead of about 1,540 ns. Section 7.2 states that every
+       seed passes up to 4 ns of skew.
+     - Medium
+     - Not fixed.
+     - ``+test=skew`` seeds 1, 4 and 8
+     - Miss
 
 ==================
 3. Listed Misses
@@ -226,4 +382,20 @@ No.   State of the runs
       utilization against the 58% target, because the clock tree and repair
       add cells after the floorplan; the outline derived in plan 11.2 is not
       yet built.
+20    The top has not been routed with the designed trees. Its clock tree
+      step puts the latest register at 636.6 ps at SS.
+21    As for 20. The figures come from placement parasitics with the clock
+      nets estimated on M6 and on M4.
+22    The three runs fail or miss their goal at depth 11 and pass at depth
+      10. At depth 11, 78 of 80 runs of resets_alone and resets_min over
+      seeds 1 to 40 pass, and none counts an underflow before traffic.
+23    The top's sign-off has not run on the designed trees. The slews come
+      from its tree step with placement parasitics.
+24    No check counts the divider's clock pin.
+25    Flat timing has not run on the designed trees.
+26    The quad passes at 52.8 ps. The top's check has not run on the
+      designed trees.
+27    Nothing checks current density.
+28    No run checks the figures of the specification against the bench.
+30    The failing seeds are not in the run list.
 ====  =========================================================================
