@@ -9,12 +9,14 @@ foreach inst [$block getInsts] {
   if {![$inst isDoNotTouch]} {
     continue
   }
+  $inst setDoNotTouch 0
   foreach supply {VDD VSS} {
     set iterm [$inst findITerm $supply]
     if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
       $iterm connect [$block findNet $supply]
     }
   }
+  $inst setDoNotTouch 1
 }
 
 # repair_design runs early in the global route step, and hold repair and the
