@@ -42,3 +42,21 @@ foreach name {core_clock_quad0_net core_clock_quad1_net core_clock_quad2_net cor
   }
 }
 utl::info FLW 137 "pre_global_route: $trunk_nets trunk nets on the clock layers"
+
+# global_connect skips dont_touch cells, so their supply pins are joined
+# here one by one, ahead of any parasitics estimate.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  $inst setDoNotTouch 0
+  foreach supply {VDD VSS} {
+    set iterm [$inst findITerm $supply]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      $iterm connect [$block findNet $supply]
+    }
+  }
+  $inst setDoNotTouch 1
+}
+
