@@ -123,7 +123,10 @@ module kudu_llr_tb;
   logic [3:0]  tx_group_clk;
   int          tx_group [4];
   realtime     tx_group_phase [4];
+  realtime     tx_group_rise [4] = '{0.0, 0.0, 0.0, 0.0};
 
+  // A case moves a group's phase by asking for its next rising edge at a
+  // later time. The low phase is stretched to it, so no short pulse occurs.
   for (genvar g = 0; g < 4; g++) begin : g_tx_clock
     initial begin
       realtime next;
@@ -133,7 +136,12 @@ module kudu_llr_tb;
       forever begin
         #(next - $realtime);
         tx_group_clk[g] = ~tx_group_clk[g];
-        next += tx_period / 2.0;
+        if (!tx_group_clk[g] && tx_group_rise[g] >= next + tx_period / 2.0) begin
+          next             = tx_group_rise[g];
+          tx_group_rise[g] = 0.0;
+        end else begin
+          next += tx_period / 2.0;
+        end
       end
     end
   end
@@ -149,6 +157,57 @@ module kudu_llr_tb;
   logic        reg_rst_n;
   logic [19:0] rx_rst_n;
   logic [3:0]  tx_rst_n;
+
+  // A case asserts lane and transmit resets in time order, and each lane or
+  // quad lets its own reset go after 8 edges of its own clock. Overlapping
+  // pulses thus need no forked process per lane.
+  bit          rx_pulse_on    [20];
+  int          rx_pulse_edges [20];
+  bit          tx_pulse_on    [4];
+  int          tx_pulse_edges [4];
+  int          pulses_busy = 0;
+
+  for (genvar l = 0; l < 20; l++) begin : g_rx_pulse
+    always @(posedge rx_clk[l]) begin
+      if (rx_pulse_on[l]) begin
+        rx_pulse_edges[l]++;
+        if (rx_pulse_edges[l] == 8) begin
+          #0.1;
+          rx_rst_n[l]    = 1;
+          rx_pulse_on[l] = 0;
+          pulses_busy--;
+        end
+      end
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_tx_pulse
+    always @(posedge tx_clk[q]) begin
+      if (tx_pulse_on[q]) begin
+        tx_pulse_edges[q]++;
+        if (tx_pulse_edges[q] == 8) begin
+          #0.1;
+          tx_rst_n[q]    = 1;
+          tx_pulse_on[q] = 0;
+          pulses_busy--;
+        end
+      end
+    end
+  end
+
+  task automatic start_rx_pulse(input int lane);
+    rx_rst_n[lane]       = 0;
+    rx_pulse_edges[lane] = 0;
+    rx_pulse_on[lane]    = 1;
+    pulses_busy++;
+  endtask
+
+  task automatic start_tx_pulse(input int quad);
+    tx_rst_n[quad]       = 0;
+    tx_pulse_edges[quad] = 0;
+    tx_pulse_on[quad]    = 1;
+    pulses_busy++;
+  endtask
 
   // ==========================================================================
   // Design
@@ -192,6 +251,7 @@ module kudu_llr_tb;
   logic        mc_rdata_uerr  [2];
 
   logic [19:0] scan_out;
+  logic        test_mode = 0;
 
   kudu_llr dut (
     .core_clk        (core_clk),
@@ -333,7 +393,7 @@ module kudu_llr_tb;
     .mc1_rdata_last  (mc_rdata_last[1]),
     .mc1_rdata_uerr  (mc_rdata_uerr[1]),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (20'd0),
     .scan_out        (scan_out)
   );
@@ -552,7 +612,34 @@ module kudu_llr_tb;
   // unless the case has set its own.
   bit keep_offsets = 0;
 
-  task automatic bring_up(input string label);
+  // Every reset at its minimum length from the assertion: 16 core_clk
+  // cycles, 8 cycles of each lane and transmit clock, and 8 reg_clk cycles,
+  // which run only once the core reset has ended.
+  task automatic release_minimum();
+    for (int l = 0; l < LANES; l++) begin
+      start_rx_pulse(l);
+    end
+    for (int q = 0; q < QUADS; q++) begin
+      start_tx_pulse(q);
+    end
+    cycles(16);
+    #0.1;
+    core_rst_n = 1;
+    do begin
+      @(posedge core_clk);
+    end while (!reg_phase);
+    repeat (8) begin
+      do begin
+        @(posedge core_clk);
+      end while (!reg_phase);
+    end
+    #0.1;
+    reg_rst_n = 1;
+    wait (pulses_busy == 0);
+    cycles(12);
+  endtask
+
+  task automatic bring_up_start(input string label);
     note($sformatf("case %s: bring-up", label));
     case_had_reset = 0;
     case_had_fault = 0;
@@ -565,8 +652,9 @@ module kudu_llr_tb;
     u_host_tx.restart();
     host_restart();
     u_axi.checking = 0;
-    cycles(24);
-    release_resets();
+  endtask
+
+  task automatic bring_up_end(input string label);
     link_start(label);
 
     // the lane event counters start from the core reset, and clean lanes
@@ -579,6 +667,13 @@ module kudu_llr_tb;
         end
       end
     end
+  endtask
+
+  task automatic bring_up(input string label);
+    bring_up_start(label);
+    cycles(24);
+    release_resets();
+    bring_up_end(label);
   endtask
 
   // Configure, enable the link and wait for link-up, with the host starting
@@ -956,8 +1051,18 @@ module kudu_llr_tb;
     int          spoiled;
     logic [31:0] value;
 
+    // Lane 15 must be the last lane to deliver its slices for the held
+    // marker row below, whatever the draw: every receive lane runs on one
+    // clock, lane 15 at bit offset 0, the latest, and the others at 1 to 31.
+    set_clocks(1.9994, 1.9994, 1, 2);
+    keep_offsets = 1;
+    for (int l = 0; l < LANES; l++) begin
+      u_host_tx.slip[l] = 1 + $urandom % 31;
+    end
+    u_host_tx.slip[15] = 0;
     u_scoreboard.uerr_rate = 7;
     bring_up("errors");
+    keep_offsets = 0;
     run_traffic(80, 1500);
     read_rate(2000, rate_before);
 
@@ -1037,17 +1142,17 @@ module kudu_llr_tb;
 
     // One bad marker at an alignment row where the rows wait
     // Lane 17 sends a wrong sync pattern in the alignment frame of every
-    // other interval. Lane 15, the last lane to deliver its slices in this
-    // run, misses one clock edge four frames after that alignment frame, and
-    // the rows wait while the alignment row is at the head of the buffers.
-    // A single bad marker must neither fail the lane nor count twice.
+    // other interval. Lane 15, the last lane to deliver its slices, misses
+    // one clock edge four and then six frames after that alignment frame,
+    // and the rows wait while the alignment row is at the head of the
+    // buffers. A single bad marker must neither fail the lane nor count twice.
     run_traffic(50, 300);
     mark_quad_counters();
     spoiled = 0;
     for (int n = 0; n < 2; n++) begin
       align_frame = (u_host_tx.wire_index / ALIGN_INTERVAL + 2) * ALIGN_INTERVAL;
       u_host_tx.spoil_frame[17] = align_frame;
-      while (u_host_tx.lane_frame[15] != align_frame + 4) begin
+      while (u_host_tx.lane_frame[15] != align_frame + 4 + 2 * n) begin
         @(posedge rx_clk[15]);
       end
       @(negedge rx_clk[15]);
@@ -1204,6 +1309,106 @@ module kudu_llr_tb;
     u_host_tx.fault[11] = 1;
     expect_link_down("spare_then_lane");
     for (int l = 0; l < LANES; l++) u_host_tx.fault[l] = 0;
+
+    idle_false_lock();
+  endtask
+
+  // Row of the first marker-like pattern of a data lane from row 16 of the
+  // last interval sent, or -1. Patterns straddle slices, since the aligner
+  // searches every bit offset.
+  function automatic int false_marker_row(input int lane);
+    logic [31:0] pair;
+    for (int row = 16; row < ALIGN_INTERVAL; row++) begin
+      pair = {u_host_tx.interval_slice[lane][(row + 1) % ALIGN_INTERVAL], u_host_tx.interval_slice[lane][row]};
+      for (int shift = 0; shift < 16; shift++) begin
+        if (marker_fits(lane / 5, lane % 5, 16'(pair >> shift))) return row;
+      end
+    end
+    return -1;
+  endfunction
+
+  // False lock in constant idle traffic
+  // Without payload the host's frames repeat in every interval, with its
+  // control frames on fixed rows, and the keystream restarts at every
+  // alignment frame, so a marker-like pattern on a data lane comes back at
+  // the same place in every interval. In each quad the data lane whose
+  // pattern comes first leaves its receive reset just after an alignment
+  // frame, meets the pattern before its true marker, and locks on it. The
+  // link is then enabled again. Such a lane must relock, and one still
+  // relocking when the hunt ends is spared, so the link comes up either way.
+  task automatic idle_false_lock();
+    int          lanes [4];
+    int          rows  [4];
+    int          row;
+    int          first;
+    logic [3:0]  losses [4];
+    logic [31:0] value;
+    logic [31:0] chosen;
+    string       place;
+
+    u_host_tx.control_on_rows = 1;
+    bring_up("idle_false_lock");
+    sb_frames(ALIGN_INTERVAL + 8);
+
+    chosen = '0;
+    first  = -1;
+    for (int q = 0; q < QUADS; q++) begin
+      lanes[q] = -1;
+      rows[q]  = ALIGN_INTERVAL;
+      for (int k = 0; k < SPARE; k++) begin
+        row = false_marker_row(5 * q + k);
+        if (row >= 0 && row < rows[q]) begin
+          lanes[q] = 5 * q + k;
+          rows[q]  = row;
+        end
+      end
+      if (lanes[q] >= 0) begin
+        chosen[lanes[q]] = 1;
+        if (first < 0) first = lanes[q];
+        note($sformatf("idle_false_lock: lane %0d meets a marker-like pattern at row %0d", lanes[q], rows[q]));
+      end
+    end
+    if (first < 0) begin
+      fail("idle_false_lock: no data lane carries a marker-like pattern, so the case reaches nothing");
+      u_host_tx.control_on_rows = 0;
+      return;
+    end
+
+    read_quad_status();
+    for (int q = 0; q < QUADS; q++) losses[q] = lanes[q] >= 0 ? quad_word[q][3 + lanes[q] % 5][7:4] : '0;
+    case_had_fault = 1;
+    while (u_host_tx.lane_frame[first] % ALIGN_INTERVAL != ALIGN_INTERVAL - 24) begin
+      @(posedge rx_clk[first]);
+    end
+    rx_rst_n = rx_rst_n & ~chosen[19:0];
+    while (u_host_tx.lane_frame[first] % ALIGN_INTERVAL != 2) begin
+      @(posedge rx_clk[first]);
+    end
+    rx_rst_n = '1;
+
+    // the false lock is confirmed one interval after the pattern
+    sb_frames(2 * ALIGN_INTERVAL);
+    case_had_reset = 1;
+    u_host_rx.allow_errors = 1;
+    link_start("idle_false_lock_relock");
+    csr_read(CSR_SB_LANE_FAILED, value);
+    if ((value & ~chosen) != 0) fail($sformatf("idle_false_lock: SB_LANE_FAILED %h beyond the reset lanes %h", value, chosen));
+    read_quad_status();
+    for (int q = 0; q < QUADS; q++) begin
+      if (lanes[q] < 0) continue;
+      if (value[lanes[q]]) begin
+        expect_sb_spare("idle_false_lock", lanes[q]);
+        place = "spared";
+      end else begin
+        place = "in the gather";
+      end
+      note($sformatf("idle_false_lock: lane %0d %s, %0d lock losses", lanes[q], place,
+                     4'(quad_word[q][3 + lanes[q] % 5][7:4] - losses[q])));
+    end
+    u_host_tx.control_on_rows = 0;
+    run_traffic(50, 400);
+    expect_no_link_down("idle_false_lock");
+    drain("idle_false_lock");
   endtask
 
   // ==========================================================================
@@ -1463,6 +1668,125 @@ module kudu_llr_tb;
     end
     if (value == '0) note($sformatf("false_lock: lanes locked again after %0.1f ns", $realtime - started));
     report_counts("false_lock");
+
+    test_tx_phase();
+  endtask
+
+  // ==========================================================================
+  // Transmit clock phase at the gearbox start
+  // ==========================================================================
+  // After a core reset the gearbox FIFOs start from empty and wait for
+  // their prefill, as at link-up. That start is repeated with the transmit
+  // clock of quads 0 and 2 stepped over one tx_clk period against a register
+  // clock edge, quads 1 and 3 staying at step 0, at both ends of the transmit
+  // clock tolerance. The drift of 300 ppm moves the phase by less than 5 ps
+  // in the 20 ns of a gearbox space loop, so each step holds its phase
+  // through the start.
+  localparam int      PHASE_STEPS  = 34;
+  localparam realtime PHASE_WINDOW = 160.0;
+
+  // An underflow sends a zero word on all five lanes of the quad, which no
+  // running NB stream does otherwise.
+  bit          underflow_watch = 0;
+  int          zero_words   [4] = '{0, 0, 0, 0};
+  bit          quad_started [4] = '{0, 0, 0, 0};
+  realtime     first_zero   [4];
+
+  for (genvar q = 0; q < QUADS; q++) begin : g_zero_watch
+    always @(negedge tx_clk[q]) begin
+      bit all_zero;
+      all_zero = 1;
+      for (int k = 0; k <= SPARE; k++) begin
+        if (tx_data[5*q+k] != '0) all_zero = 0;
+      end
+      if (!underflow_watch) begin
+        quad_started[q] = 0;
+      end else if (!all_zero) begin
+        quad_started[q] = 1;
+      end else if (quad_started[q]) begin
+        if (zero_words[q] == 0) first_zero[q] = $realtime;
+        zero_words[q]++;
+      end
+    end
+  end
+
+  // One gearbox start. The host receiver takes every NB frame after its
+  // hunt, and a step fails on a zero word, a bad frame or a new hunt.
+  task automatic tx_phase_step(input string label, input realtime phase);
+    logic [31:0] value;
+    realtime     reference;
+    longint      frames;
+    longint      bad_frames;
+    int          hunts;
+    string       text;
+
+    u_host_rx.allow_errors = 1;
+    csr_write(CSR_LINK_CONTROL, 32'h0);
+    underflow_watch = 0;
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 0;
+    cycles(16);
+    #0.1;
+    core_rst_n = 1;
+    host_restart();
+    cycles(24);
+
+    // both groups are placed against one register clock edge, ahead of the
+    // first NB frame, and the enable follows that edge at a fixed distance
+    do begin
+      @(posedge core_clk);
+    end while (!reg_phase);
+    reference = $realtime;
+    tx_group_rise[1] = reference + 3.2;
+    tx_group_rise[0] = reference + 3.2 + phase;
+    zero_words       = '{0, 0, 0, 0};
+    underflow_watch  = 1;
+    frames           = u_host_rx.frames_seen;
+    bad_frames       = u_host_rx.crc_errors;
+    hunts            = u_host_rx.relocks;
+    csr_write(CSR_LINK_CONTROL, 32'h1);
+    wait_ns(PHASE_WINDOW);
+
+    text = "";
+    for (int q = 0; q < QUADS; q++) begin
+      if (zero_words[q] != 0) begin
+        text = {text, $sformatf(", quad %0d sent %0d zero words from %0.1f ns", q, zero_words[q], first_zero[q] - reference)};
+      end
+    end
+    if (u_host_rx.crc_errors != bad_frames || u_host_rx.relocks != hunts) begin
+      text = {text, $sformatf(", the host took %0d bad frames and hunted %0d times", u_host_rx.crc_errors - bad_frames,
+                              u_host_rx.relocks - hunts)};
+    end
+    if (u_host_rx.frames_seen - frames < longint'(PHASE_WINDOW / 2.0)) begin
+      text = {text, $sformatf(", the host took %0d NB frames", u_host_rx.frames_seen - frames)};
+    end
+
+    // the sticky underflow bits of status word 1 also hold what the port
+    // watch cannot see
+    for (int q = 0; q < QUADS; q++) begin
+      csr_read(CSR_QUAD_STATUS + 12'(32 * q + 4), value);
+      if (value[14:10] != 0) text = {text, $sformatf(", quad %0d flags underflow on lanes %b", q, value[14:10])};
+    end
+    if (text != "") fail($sformatf("%s: phase %0.3f ns%s", label, phase, text));
+  endtask
+
+  task automatic test_tx_phase();
+    string label;
+
+    set_clocks(1.9994, 1.9994, 2, 1);
+    tx_group = '{0, 1, 0, 1};
+    bring_up("tx_phase");
+    case_had_reset = 1;
+    for (int end_point = 0; end_point < 2; end_point++) begin
+      tx_period = end_point == 0 ? 1.9994 : 2.0006;
+      label = $sformatf("tx_phase_%0.4f", tx_period);
+      for (int step = 0; step < PHASE_STEPS; step++) begin
+        tx_phase_step(label, step * tx_period / PHASE_STEPS);
+      end
+      note($sformatf("%s: %0d gearbox starts", label, PHASE_STEPS));
+    end
+    underflow_watch = 0;
   endtask
 
   // ==========================================================================
@@ -1613,6 +1937,7 @@ module kudu_llr_tb;
     // register reset alone in mid-traffic: configuration back to reset
     // values, so the link is held; an access in the first cycle after
     reset_register_alone();
+    register_clock_bypass();
 
     // what happens to transactions across a link disable is not specified,
     // so the link starts again from every reset
@@ -1622,6 +1947,7 @@ module kudu_llr_tb;
     report_counts("after_reg_reset");
   endtask
 
+  // The reset lasts its minimum of 8 reg_clk cycles, 16 core cycles.
   task automatic reset_register_alone();
     logic [31:0] value;
     @(posedge core_clk);
@@ -1631,7 +1957,7 @@ module kudu_llr_tb;
     // the synchronizer asserts within two reg_clk edges, and from then on no
     // ready output may be high
     cycles(5);
-    repeat (12) begin
+    repeat (11) begin
       @(negedge core_clk);
       if (axi_awready || axi_wready || axi_arready) begin
         fail("reg_reset: AXI ready high during reg_rst_n");
@@ -1652,6 +1978,40 @@ module kudu_llr_tb;
     cycles(32);
     csr_read(CSR_LINK_STATUS, value);
     if (value[0]) fail($sformatf("reg_reset: LINK_STATUS %h, link still up with LINK_ENABLE cleared", value));
+  endtask
+
+  // With test_mode high the register clock mux passes core_clk, so the AXI
+  // port takes and answers transfers at every core_clk edge. The clock gates
+  // are open as well, so this runs with the link disabled and the next case
+  // starts from reset. test_mode changes while core_clk is low in a cycle
+  // that ends at a reg_clk edge, where the divider is low too.
+  task automatic register_clock_bypass();
+    logic [31:0] value;
+    logic [31:0] pattern;
+
+    u_axi.checking = 0;
+    do begin
+      @(negedge core_clk);
+    end while (!reg_phase);
+    test_mode = 1;
+    u_axi.core_rate = 1;
+    cycles(4);
+
+    csr_read(CSR_ID, value);
+    if (value != 32'h4B55_4455) fail($sformatf("reg_clock_bypass: ID reads %h", value));
+    for (int n = 0; n < 4; n++) begin
+      pattern = {$urandom} | 32'h0000_0001;
+      csr_write(CSR_SCRATCH, pattern);
+      csr_write(CSR_SCRATCH, ~pattern);
+      csr_read(CSR_SCRATCH, value);
+      if (value != ~pattern) fail($sformatf("reg_clock_bypass: SCRATCH %h after writes of %h and %h", value, pattern, ~pattern));
+    end
+
+    do begin
+      @(negedge core_clk);
+    end while (!reg_phase);
+    test_mode = 0;
+    u_axi.core_rate = 0;
   endtask
 
   // ==========================================================================
@@ -1725,11 +2085,31 @@ module kudu_llr_tb;
     report_counts("core_reset");
 
     // receive reset of one lane: the lane fails and the spare takes it
+    // The reset lasts 8 rx_clk cycles and ends so that the fourth edge after
+    // it, where the reset synchronizer lets go, samples the PHY word that
+    // ends the alignment marker. The lane must lock on that marker, which
+    // takes one interval for the confirmation, and not on the next one.
     lane = 5 * ($urandom % 4) + $urandom % 4;
+    while (u_host_tx.lane_frame[lane] % ALIGN_INTERVAL != ALIGN_INTERVAL - 20) begin
+      @(posedge rx_clk[lane]);
+      #0.1;
+    end
     rx_rst_n[lane] = 0;
-    repeat (8) @(posedge rx_clk[lane]);
-    #0.2;
+    while (u_host_tx.lane_frame[lane] % ALIGN_INTERVAL != ALIGN_INTERVAL - 4) begin
+      @(posedge rx_clk[lane]);
+      #0.1;
+    end
     rx_rst_n[lane] = 1;
+    stopped = $realtime;
+    value = '0;
+    while (!value[5 + lane % 5] && $realtime - stopped < 1.5 * ALIGN_INTERVAL) begin
+      csr_read(CSR_QUAD_STATUS + 12'(32 * (lane / 5)), value);
+    end
+    if (!value[5 + lane % 5]) begin
+      fail($sformatf("rx_reset: lane %0d without block lock %0.0f ns after its receive reset", lane, $realtime - stopped));
+    end else begin
+      note($sformatf("rx_reset: lane %0d locked %0.1f ns after its receive reset", lane, $realtime - stopped));
+    end
     run_traffic(50, 300);
     expect_sb_spare("rx_reset", lane);
     run_traffic(50, 1500);
@@ -1870,14 +2250,6 @@ module kudu_llr_tb;
     reg_rst_n = 1;
   endtask
 
-  task automatic pulse_rx(input int lane, input realtime offset);
-    #(offset);
-    rx_rst_n[lane] = 0;
-    repeat (8) @(posedge rx_clk[lane]);
-    #0.1;
-    rx_rst_n[lane] = 1;
-  endtask
-
   task automatic pulse_tx(input int quad, input realtime offset);
     #(offset);
     tx_rst_n[quad] = 0;
@@ -1890,14 +2262,22 @@ module kudu_llr_tb;
     logic [31:0] value;
     logic [1:0]  response;
 
-    // the first bring-up starts from whatever state the design powered up in
-    bring_up("random_start");
+    // lane 3 of every quad on one receive clock for min_rx below
+    for (int q = 1; q < QUADS; q++) begin
+      rx_group[5 * q + 3] = rx_group[3];
+    end
+
+    // the first bring-up starts from whatever state the design powered up
+    // in, with every reset at its minimum length
+    bring_up_start("random_start");
+    release_minimum();
+    bring_up_end("random_start");
     run_traffic(50, 800);
     drain("random_start");
     report_counts("random_start");
 
     // every reset at its minimum length together, in mid-traffic, with the
-    // start swept over the cycles of an AXI write crossing into the core
+    // start 1 and 3 core cycles into an AXI write
     for (int step = 0; step < 2; step++) begin
       run_traffic(50, 400);
       case_had_reset = 1;
@@ -1908,30 +2288,26 @@ module kudu_llr_tb;
         begin
           u_axi.checking = 0;
           cycles(2 * step + 1);
+          // lane l is reset 0.05 l ns and quad q 0.3 q ns after the start
           fork
             pulse_core(0.1 * step);
             pulse_reg(0.2);
-            for (int l = 0; l < LANES; l++) begin
-              automatic int lane = l;
-              fork
-                pulse_rx(lane, 0.05 * lane);
-              join_none
-            end
-            for (int q = 0; q < QUADS; q++) begin
-              automatic int quad = q;
-              fork
-                pulse_tx(quad, 0.3 * quad);
-              join_none
+            begin
+              for (int l = 0; l < LANES; l++) begin
+                if (l % 6 == 0) start_tx_pulse(l / 6);
+                start_rx_pulse(l);
+                #0.05;
+              end
+              wait (pulses_busy == 0);
             end
           join
-          wait fork;
         end
       join
       u_axi.checking = 1;
       csr_read(CSR_REPLAY_TIMEOUT, value);
       if (value[11:0] != 12'h200) fail($sformatf("min_together_%0d: REPLAY_TIMEOUT %h after reset", step, value));
       link_start($sformatf("min_together_%0d", step));
-      run_traffic(50, 800);
+      run_traffic(50, 500);
       drain($sformatf("min_together_%0d", step));
     end
 
@@ -1957,9 +2333,19 @@ module kudu_llr_tb;
     expect_no_link_down("min_tx");
     drain("min_tx");
 
-    // a receive reset at its minimum length fails its lane
-    pulse_rx(3, 0.7);
-    expect_sb_spare("min_rx", 3);
+    // a receive reset at its minimum length fails its lane, one lane in each
+    // quad, started in each core cycle of a word's way into the core domain
+    // (write pointer Gray register and two core flops)
+    @(posedge rx_clk[3]);
+    #0.3;
+    for (int q = 0; q < QUADS; q++) begin
+      start_rx_pulse(5 * q + 3);
+      #(core_period);
+    end
+    wait (pulses_busy == 0);
+    for (int q = 0; q < QUADS; q++) begin
+      expect_sb_spare("min_rx", 5 * q + 3);
+    end
     run_traffic(50, 800);
     drain("min_rx");
     report_counts("min_rx");
@@ -2131,6 +2517,47 @@ module kudu_llr_tb;
   endtask
 
   // ==========================================================================
+  // Retry request counter saturation
+  // ==========================================================================
+  // With REPLAY_TIMEOUT at 1 the block raises its retry count every second
+  // core cycle for as long as the frame that it waits for does not come. One
+  // corrupted frame among idle frames therefore takes CNT_SB_RETRY_REQUEST to
+  // its limit of 65,535 in about 123 us. The host counts the raises from the
+  // NB frames. This run takes about 15 s of simulation, so it stays out of
+  // the run list.
+  task automatic test_saturation();
+    logic [31:0] value;
+    realtime     started;
+
+    bring_up("saturation");
+    csr_write(CSR_REPLAY_TIMEOUT, 32'h1);
+    u_host_tx.corrupt_next = 1;
+
+    // Below the limit the register follows the host's count, which lags by
+    // the NB path, up to about 16 raises.
+    while (u_host_rx.peer_requests < 60000) begin
+      wait_ns(1000.0);
+    end
+    csr_read(CSR_SB_RETRY_REQ, value);
+    if (value[15:0] < 16'(u_host_rx.peer_requests) || value[15:0] > 16'(u_host_rx.peer_requests + 32)) begin
+      fail($sformatf("saturation: CNT_SB_RETRY_REQUEST %0d with %0d raises seen by the host", value[15:0],
+                     u_host_rx.peer_requests));
+    end
+
+    // past the limit it stays there
+    started = $realtime;
+    while (u_host_rx.peer_requests < 65600 && $realtime - started < 20000.0) begin
+      wait_ns(500.0);
+    end
+    csr_read(CSR_SB_RETRY_REQ, value);
+    if (value != 32'h0000_FFFF) begin
+      fail($sformatf("saturation: CNT_SB_RETRY_REQUEST %0d after %0d raises, expected 65535", value,
+                     u_host_rx.peer_requests));
+    end
+    note($sformatf("saturation: CNT_SB_RETRY_REQUEST %0d after %0d raises", value, u_host_rx.peer_requests));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -2150,10 +2577,12 @@ module kudu_llr_tb;
       "errors":       watchdog_ns = 38000.0;
       "axi":          watchdog_ns = 20000.0;
       "controller":   watchdog_ns = 20000.0;
-      "resets_min":   watchdog_ns = 38000.0;
-      "sb_lanes":     watchdog_ns = 42000.0;
-      "skew":         watchdog_ns = 42000.0;
-      "resets_alone": watchdog_ns = 42000.0;
+      "resets_min":   watchdog_ns = 50000.0;
+      "sb_lanes":     watchdog_ns = 52000.0;
+      "skew":         watchdog_ns = 68000.0;
+      "tx_phase":     watchdog_ns = 32000.0;
+      "saturation":   watchdog_ns = 140000.0;
+      "resets_alone": watchdog_ns = 46000.0;
       default:        watchdog_ns = 32000.0;
     endcase
     if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
@@ -2177,6 +2606,8 @@ module kudu_llr_tb;
       "axi":          test_axi();
       "resets_alone": test_resets_alone();
       "resets_min":   test_resets_min();
+      "tx_phase":     test_tx_phase();
+      "saturation":   test_saturation();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -36,6 +36,7 @@ module kudu_tb_axi_master (
   int      rready_delay  = 0;
   int      w_lead        = 0;
   int      timeout_ticks = 2000;
+  bit      core_rate     = 0;
 
   longint  ticks         = 0;
   longint  phase_errors  = 0;
@@ -62,10 +63,12 @@ module kudu_tb_axi_master (
   // the task right after the edge are those sampled by the block.
   // A reset of either side ends a transfer in flight without a response,
   // so the engines give it up (response 2'b11) and count it.
+  // With test_mode high reg_clk is core_clk, and core_rate makes every core
+  // edge a register edge.
   task automatic edge_tick();
     do begin
       @(posedge core_clk);
-    end while (!reg_phase && !in_reset);
+    end while (!reg_phase && !in_reset && !core_rate);
     ticks++;
   endtask
 

@@ -43,6 +43,7 @@ module kudu_tb_host_tx
   logic [7:0]  held_ack          = 0;
   int          reserved_next     = 0;
   bit          mask_in_control   = 1;
+  bit          control_on_rows   = 0;
   int          retry_bump        = 0;
   int          reference_lane    = 0;
   int          slip        [20];
@@ -151,6 +152,9 @@ module kudu_tb_host_tx
 
   // frame of the low slice last sent on each lane
   longint         lane_frame [20];
+
+  // slices of each lane at each row of the interval, as last sent
+  logic [15:0]    interval_slice [20][ALIGN_INTERVAL];
 
   // ==========================================================================
   // Restart
@@ -445,6 +449,7 @@ module kudu_tb_host_tx
     int           sent;
     int           beats;
     bit           rolled;
+    int           flip;
 
     sent = TX_NONE;
     absorb_peer();
@@ -470,7 +475,10 @@ module kudu_tb_host_tx
       scrambler = SCRAMBLER_SEED;
     end else begin
       ack = hold_ack ? held_ack : host_ack;
-      if (map_changed || host_failed != notice_sent || since_control >= 31) begin
+      // With control_on_rows the control frames keep to rows 1, 33 and so
+      // on, so that an idle stream repeats in every interval.
+      if (map_changed || host_failed != notice_sent
+          || (control_on_rows ? wire_index % 32 == 1 : since_control >= 31)) begin
         kind          = TYPE_CONTROL;
         payload       = control_payload();
         seq           = rule.next;
@@ -510,8 +518,11 @@ module kudu_tb_host_tx
       frame = make_frame(kind, seq, ack, host_retry + 3'(retry_bump), payload);
 
       // error injection after the CRC
+      // The bit is drawn first, because Verilator evaluates the index of a
+      // compound assignment twice, and two draws could leave the frame whole.
       if (corrupt_next > 0) begin
-        frame[40 + ($urandom % 150)] ^= 1'b1;
+        flip = 40 + $urandom % 150;
+        frame[flip] ^= 1'b1;
         corrupt_next--;
         corrupted_sent++;
       end else if (corrupt_seq_left > 0 && is_sequenced(kind) && seq == corrupt_seq_value) begin
@@ -553,6 +564,7 @@ module kudu_tb_host_tx
 
     for (int l = 0; l < LANES; l++) begin
       ring_push(l, {32'(wire_index), slices[l]});
+      interval_slice[l][wire_index % ALIGN_INTERVAL] = slices[l];
     end
     wire_index++;
     frames_sent++;

@@ -22,6 +22,8 @@ while IFS= read -r line; do
 done < tb/runs.txt
 
 # Build
+# A failed build must not leave an older binary to run.
+rm -f "$build/obj/Vkudu_llr_tb"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-ZERODLY \
   -Wno-MULTIDRIVEN -j "$threads" --timescale 1ns/1ps --top-module kudu_llr_tb -Irtl/common \
   rtl/common/kudu_pkg.sv rtl/quad/kudu_quad_pkg.sv rtl/common/*.sv rtl/quad/*.sv rtl/top/*.sv \
