@@ -14,10 +14,12 @@ changed architecture. Cases 20 to 30 come from a review of the deeper
 gearbox FIFO, the rebuilt outline and the designed clock trees, and are not
 fixed yet. Every fix is part of the Kudu-LLR Link Layer Specification.
 
-A bench run is named by its test plusarg (``+test=NAME``). A model run is one
-of the Murphi configurations of the Link Layer Specification, section 13.1,
-and a flow run is named as in the Flow Runs table, section 1. A row whose run
-fails or does not exist yet is a listed miss, and section 3 gives the reason.
+A bench run is named by its test plusarg (``+test=NAME``), and a case within
+a run by the label of its messages in the run's log (case ``rx_reset`` of
+``+test=resets_alone``). A model run is one of the Murphi configurations of
+the Link Layer Specification, section 13.1, and a flow run is named as in the
+Flow Runs table, section 1. A row whose run fails or does not exist yet is a
+listed miss, and section 3 gives the reason.
 
 =============
 2. Findings
@@ -93,7 +95,9 @@ result of that run on the current design.
        word lost to the pacing at the worst phase (10 words ran empty
        with seed 13). Reading starts at one word, and an empty lane holds
        the reads for one cycle only.
-     - ``+test=workload``, ``+test=skew``
+     - ``+test=workload``, ``+test=skew`` with case ``tx_phase`` (68
+       gearbox starts over one tx_clk period at +300 and -300 ppm),
+       ``+test=resets_alone`` and ``+test=resets_min`` at seed 13
      - Pass
    * - 7
      - Every slice of the alignment frame is a marker, so it cannot carry an
@@ -204,8 +208,15 @@ result of that run on the current design.
      - Medium
      - The reset synchronizer retimes the assertion through two flops, and
        the divider is reset from the retimed signal.
-     - Four-state reset simulation, ``+test=resets_alone``,
-       ``+test=resets_min``
+     - Four-state reset simulation. Each reset alone in traffic and an
+       access in its first cycle after: ``core_reset``, ``rx_reset``,
+       ``spare_reset`` and ``tx_reset`` of ``+test=resets_alone``,
+       ``reg_reset`` of ``+test=axi``. Every reset at its minimum length
+       in ``+test=resets_min``: from a random start (``random_start``),
+       together 1 and 3 core cycles into an AXI write
+       (``min_together_0`` and ``1``), and alone (``min_core``, ``min_tx``
+       over the tx_clk cycles of a gearbox transfer, ``min_rx`` over the
+       core cycles of an elastic buffer transfer, ``reg_reset``)
      - Pass
    * - 20
      - The core clock misses its 600 ps of insertion at SS. In the top's
