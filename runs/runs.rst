@@ -44,6 +44,12 @@ top_route (4)    top    GDS                  -213.9        -2,735.7   -7.0      
 quad_eco         quad   GDS, variant eco     +6.8          0          +4.2       0         0        4,032.8
 top_fixes        top    placement, trial     +34.3         0          -33.9      not run   not run  7,247.1
 shift_lanes      top    sign-off timing      -69.2         -2,380     -199.2     n/a       n/a      n/a
+quad_rebuild     quad   GDS (a78c181)        +41.1         0          +9.3       0         0        4,060.2
+quad_eco (2)     quad   GDS, variant eco     +35.9         0          +9.3       0         0        4,064.3
+top_rebuild      top    global route, stop   -95.9         n/a        +10.0      not read  not run  n/a
+top_rebuild (2)  top    global route, stop   -43.2         n/a        -4.9       cycling   not run  n/a
+top_rebuild (3)  top    global route, error  not read      n/a        not read   0         not run  n/a
+top_rebuild (4)  top    ROUTED_FIGURES
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -67,7 +73,15 @@ quad's whole sign-off run (``quad_eco.rst``). ``top_fixes`` repeats the repair a
 detailed placement of ``top_route (4)`` from its global placement, on 4
 threads, with the test_mode tree and the quad views with pin limits. Its
 figures come from ``report_place.tcl`` as for the earlier placement runs.
-``shift_lanes`` is the sign-off command's timing group on the routed top of
+``quad_rebuild`` is the quad on the eleven-word gearbox with the designed
+clock trees and the 176.04 x 42.66 um outline, from the flow's final report;
+``quad_eco (2)`` is its shift-mode hold ECO (52 delay cells) with sign-off's
+figures, SIGNOFF PASS (``clock_redesign.rst``). ``top_rebuild`` to ``(4)``
+are the top on that quad with the designed trees: the first was stopped in
+global routing to take the test_mode tree and the wide gate clones, the
+second cycled through overflow at the quads' top edge, and the third
+routed globally without overflow but stopped in its last hook (its slack
+figures are from the clock tree step). ``shift_lanes`` is the sign-off command's timing group on the routed top of
 ``top_route (4)`` with the quad's ECO views, after the lane ports in shift
 were timed from their clock pin. Its setup (SS) and hold (FF) are both in
 func, and no lane port misses (``handoff_sdc.rst``).

@@ -82,58 +82,58 @@ reason = "lockup latches where a scan chain passes from the core clock tree to t
 # strip of the outline (11.2): run scripts/supply_bumps.py --write after the
 # outline changes, or add --def to fit a routed top's DEF.
 [power]
-# Written by scripts/supply_bumps.py from the strip of the specification, 11.2, do not edit
-# Die 728.200 x 120.700 um, 6 rows from y = 10.000 um every 20.140 um,
+# Written by scripts/supply_bumps.py from build/flow/kudu_llr/results/asap7/kudu_llr/base/6_final.def, do not edit
+# Die 728.160 x 120.660 um, 6 rows from y = 10.000 um every 20.132 um,
 # each rail's bumps 43.2 um apart, 9 feed points along the strap under each 16 um pad.
 sources.VDD = [
-  ["M9", 50.226, 22.940], ["M9", 50.226, 24.740], ["M9", 50.226, 26.540], ["M9", 50.226, 28.340], ["M9", 50.226, 30.140], ["M9", 50.226, 31.940], ["M9", 50.226, 33.740], ["M9", 50.226, 35.540], ["M9", 50.226, 37.340],
-  ["M9", 93.426, 22.940], ["M9", 93.426, 24.740], ["M9", 93.426, 26.540], ["M9", 93.426, 28.340], ["M9", 93.426, 30.140], ["M9", 93.426, 31.940], ["M9", 93.426, 33.740], ["M9", 93.426, 35.540], ["M9", 93.426, 37.340],
-  ["M9", 136.626, 22.940], ["M9", 136.626, 24.740], ["M9", 136.626, 26.540], ["M9", 136.626, 28.340], ["M9", 136.626, 30.140], ["M9", 136.626, 31.940], ["M9", 136.626, 33.740], ["M9", 136.626, 35.540], ["M9", 136.626, 37.340],
-  ["M9", 179.826, 22.940], ["M9", 179.826, 24.740], ["M9", 179.826, 26.540], ["M9", 179.826, 28.340], ["M9", 179.826, 30.140], ["M9", 179.826, 31.940], ["M9", 179.826, 33.740], ["M9", 179.826, 35.540], ["M9", 179.826, 37.340],
-  ["M9", 223.026, 22.940], ["M9", 223.026, 24.740], ["M9", 223.026, 26.540], ["M9", 223.026, 28.340], ["M9", 223.026, 30.140], ["M9", 223.026, 31.940], ["M9", 223.026, 33.740], ["M9", 223.026, 35.540], ["M9", 223.026, 37.340],
-  ["M9", 266.226, 22.940], ["M9", 266.226, 24.740], ["M9", 266.226, 26.540], ["M9", 266.226, 28.340], ["M9", 266.226, 30.140], ["M9", 266.226, 31.940], ["M9", 266.226, 33.740], ["M9", 266.226, 35.540], ["M9", 266.226, 37.340],
-  ["M9", 309.426, 22.940], ["M9", 309.426, 24.740], ["M9", 309.426, 26.540], ["M9", 309.426, 28.340], ["M9", 309.426, 30.140], ["M9", 309.426, 31.940], ["M9", 309.426, 33.740], ["M9", 309.426, 35.540], ["M9", 309.426, 37.340],
-  ["M9", 352.626, 22.940], ["M9", 352.626, 24.740], ["M9", 352.626, 26.540], ["M9", 352.626, 28.340], ["M9", 352.626, 30.140], ["M9", 352.626, 31.940], ["M9", 352.626, 33.740], ["M9", 352.626, 35.540], ["M9", 352.626, 37.340],
-  ["M9", 395.826, 22.940], ["M9", 395.826, 24.740], ["M9", 395.826, 26.540], ["M9", 395.826, 28.340], ["M9", 395.826, 30.140], ["M9", 395.826, 31.940], ["M9", 395.826, 33.740], ["M9", 395.826, 35.540], ["M9", 395.826, 37.340],
-  ["M9", 439.026, 22.940], ["M9", 439.026, 24.740], ["M9", 439.026, 26.540], ["M9", 439.026, 28.340], ["M9", 439.026, 30.140], ["M9", 439.026, 31.940], ["M9", 439.026, 33.740], ["M9", 439.026, 35.540], ["M9", 439.026, 37.340],
-  ["M9", 482.226, 22.940], ["M9", 482.226, 24.740], ["M9", 482.226, 26.540], ["M9", 482.226, 28.340], ["M9", 482.226, 30.140], ["M9", 482.226, 31.940], ["M9", 482.226, 33.740], ["M9", 482.226, 35.540], ["M9", 482.226, 37.340],
-  ["M9", 525.426, 22.940], ["M9", 525.426, 24.740], ["M9", 525.426, 26.540], ["M9", 525.426, 28.340], ["M9", 525.426, 30.140], ["M9", 525.426, 31.940], ["M9", 525.426, 33.740], ["M9", 525.426, 35.540], ["M9", 525.426, 37.340],
-  ["M9", 568.626, 22.940], ["M9", 568.626, 24.740], ["M9", 568.626, 26.540], ["M9", 568.626, 28.340], ["M9", 568.626, 30.140], ["M9", 568.626, 31.940], ["M9", 568.626, 33.740], ["M9", 568.626, 35.540], ["M9", 568.626, 37.340],
-  ["M9", 611.826, 22.940], ["M9", 611.826, 24.740], ["M9", 611.826, 26.540], ["M9", 611.826, 28.340], ["M9", 611.826, 30.140], ["M9", 611.826, 31.940], ["M9", 611.826, 33.740], ["M9", 611.826, 35.540], ["M9", 611.826, 37.340],
-  ["M9", 655.026, 22.940], ["M9", 655.026, 24.740], ["M9", 655.026, 26.540], ["M9", 655.026, 28.340], ["M9", 655.026, 30.140], ["M9", 655.026, 31.940], ["M9", 655.026, 33.740], ["M9", 655.026, 35.540], ["M9", 655.026, 37.340],
-  ["M9", 698.226, 22.940], ["M9", 698.226, 24.740], ["M9", 698.226, 26.540], ["M9", 698.226, 28.340], ["M9", 698.226, 30.140], ["M9", 698.226, 31.940], ["M9", 698.226, 33.740], ["M9", 698.226, 35.540], ["M9", 698.226, 37.340],
-  ["M9", 50.226, 63.220], ["M9", 50.226, 65.020], ["M9", 50.226, 66.820], ["M9", 50.226, 68.620], ["M9", 50.226, 70.420], ["M9", 50.226, 72.220], ["M9", 50.226, 74.020], ["M9", 50.226, 75.820], ["M9", 50.226, 77.620],
-  ["M9", 93.426, 63.220], ["M9", 93.426, 65.020], ["M9", 93.426, 66.820], ["M9", 93.426, 68.620], ["M9", 93.426, 70.420], ["M9", 93.426, 72.220], ["M9", 93.426, 74.020], ["M9", 93.426, 75.820], ["M9", 93.426, 77.620],
-  ["M9", 136.626, 63.220], ["M9", 136.626, 65.020], ["M9", 136.626, 66.820], ["M9", 136.626, 68.620], ["M9", 136.626, 70.420], ["M9", 136.626, 72.220], ["M9", 136.626, 74.020], ["M9", 136.626, 75.820], ["M9", 136.626, 77.620],
-  ["M9", 179.826, 63.220], ["M9", 179.826, 65.020], ["M9", 179.826, 66.820], ["M9", 179.826, 68.620], ["M9", 179.826, 70.420], ["M9", 179.826, 72.220], ["M9", 179.826, 74.020], ["M9", 179.826, 75.820], ["M9", 179.826, 77.620],
-  ["M9", 223.026, 63.220], ["M9", 223.026, 65.020], ["M9", 223.026, 66.820], ["M9", 223.026, 68.620], ["M9", 223.026, 70.420], ["M9", 223.026, 72.220], ["M9", 223.026, 74.020], ["M9", 223.026, 75.820], ["M9", 223.026, 77.620],
-  ["M9", 266.226, 63.220], ["M9", 266.226, 65.020], ["M9", 266.226, 66.820], ["M9", 266.226, 68.620], ["M9", 266.226, 70.420], ["M9", 266.226, 72.220], ["M9", 266.226, 74.020], ["M9", 266.226, 75.820], ["M9", 266.226, 77.620],
-  ["M9", 309.426, 63.220], ["M9", 309.426, 65.020], ["M9", 309.426, 66.820], ["M9", 309.426, 68.620], ["M9", 309.426, 70.420], ["M9", 309.426, 72.220], ["M9", 309.426, 74.020], ["M9", 309.426, 75.820], ["M9", 309.426, 77.620],
-  ["M9", 352.626, 63.220], ["M9", 352.626, 65.020], ["M9", 352.626, 66.820], ["M9", 352.626, 68.620], ["M9", 352.626, 70.420], ["M9", 352.626, 72.220], ["M9", 352.626, 74.020], ["M9", 352.626, 75.820], ["M9", 352.626, 77.620],
-  ["M9", 395.826, 63.220], ["M9", 395.826, 65.020], ["M9", 395.826, 66.820], ["M9", 395.826, 68.620], ["M9", 395.826, 70.420], ["M9", 395.826, 72.220], ["M9", 395.826, 74.020], ["M9", 395.826, 75.820], ["M9", 395.826, 77.620],
-  ["M9", 439.026, 63.220], ["M9", 439.026, 65.020], ["M9", 439.026, 66.820], ["M9", 439.026, 68.620], ["M9", 439.026, 70.420], ["M9", 439.026, 72.220], ["M9", 439.026, 74.020], ["M9", 439.026, 75.820], ["M9", 439.026, 77.620],
-  ["M9", 482.226, 63.220], ["M9", 482.226, 65.020], ["M9", 482.226, 66.820], ["M9", 482.226, 68.620], ["M9", 482.226, 70.420], ["M9", 482.226, 72.220], ["M9", 482.226, 74.020], ["M9", 482.226, 75.820], ["M9", 482.226, 77.620],
-  ["M9", 525.426, 63.220], ["M9", 525.426, 65.020], ["M9", 525.426, 66.820], ["M9", 525.426, 68.620], ["M9", 525.426, 70.420], ["M9", 525.426, 72.220], ["M9", 525.426, 74.020], ["M9", 525.426, 75.820], ["M9", 525.426, 77.620],
-  ["M9", 568.626, 63.220], ["M9", 568.626, 65.020], ["M9", 568.626, 66.820], ["M9", 568.626, 68.620], ["M9", 568.626, 70.420], ["M9", 568.626, 72.220], ["M9", 568.626, 74.020], ["M9", 568.626, 75.820], ["M9", 568.626, 77.620],
-  ["M9", 611.826, 63.220], ["M9", 611.826, 65.020], ["M9", 611.826, 66.820], ["M9", 611.826, 68.620], ["M9", 611.826, 70.420], ["M9", 611.826, 72.220], ["M9", 611.826, 74.020], ["M9", 611.826, 75.820], ["M9", 611.826, 77.620],
-  ["M9", 655.026, 63.220], ["M9", 655.026, 65.020], ["M9", 655.026, 66.820], ["M9", 655.026, 68.620], ["M9", 655.026, 70.420], ["M9", 655.026, 72.220], ["M9", 655.026, 74.020], ["M9", 655.026, 75.820], ["M9", 655.026, 77.620],
-  ["M9", 698.226, 63.220], ["M9", 698.226, 65.020], ["M9", 698.226, 66.820], ["M9", 698.226, 68.620], ["M9", 698.226, 70.420], ["M9", 698.226, 72.220], ["M9", 698.226, 74.020], ["M9", 698.226, 75.820], ["M9", 698.226, 77.620],
-  ["M9", 50.226, 103.500], ["M9", 50.226, 105.300], ["M9", 50.226, 107.100], ["M9", 50.226, 108.900], ["M9", 50.226, 110.700], ["M9", 50.226, 112.500], ["M9", 50.226, 114.300], ["M9", 50.226, 116.100], ["M9", 50.226, 117.900],
-  ["M9", 93.426, 103.500], ["M9", 93.426, 105.300], ["M9", 93.426, 107.100], ["M9", 93.426, 108.900], ["M9", 93.426, 110.700], ["M9", 93.426, 112.500], ["M9", 93.426, 114.300], ["M9", 93.426, 116.100], ["M9", 93.426, 117.900],
-  ["M9", 136.626, 103.500], ["M9", 136.626, 105.300], ["M9", 136.626, 107.100], ["M9", 136.626, 108.900], ["M9", 136.626, 110.700], ["M9", 136.626, 112.500], ["M9", 136.626, 114.300], ["M9", 136.626, 116.100], ["M9", 136.626, 117.900],
-  ["M9", 179.826, 103.500], ["M9", 179.826, 105.300], ["M9", 179.826, 107.100], ["M9", 179.826, 108.900], ["M9", 179.826, 110.700], ["M9", 179.826, 112.500], ["M9", 179.826, 114.300], ["M9", 179.826, 116.100], ["M9", 179.826, 117.900],
-  ["M9", 223.026, 103.500], ["M9", 223.026, 105.300], ["M9", 223.026, 107.100], ["M9", 223.026, 108.900], ["M9", 223.026, 110.700], ["M9", 223.026, 112.500], ["M9", 223.026, 114.300], ["M9", 223.026, 116.100], ["M9", 223.026, 117.900],
-  ["M9", 266.226, 103.500], ["M9", 266.226, 105.300], ["M9", 266.226, 107.100], ["M9", 266.226, 108.900], ["M9", 266.226, 110.700], ["M9", 266.226, 112.500], ["M9", 266.226, 114.300], ["M9", 266.226, 116.100], ["M9", 266.226, 117.900],
-  ["M9", 309.426, 103.500], ["M9", 309.426, 105.300], ["M9", 309.426, 107.100], ["M9", 309.426, 108.900], ["M9", 309.426, 110.700], ["M9", 309.426, 112.500], ["M9", 309.426, 114.300], ["M9", 309.426, 116.100], ["M9", 309.426, 117.900],
-  ["M9", 352.626, 103.500], ["M9", 352.626, 105.300], ["M9", 352.626, 107.100], ["M9", 352.626, 108.900], ["M9", 352.626, 110.700], ["M9", 352.626, 112.500], ["M9", 352.626, 114.300], ["M9", 352.626, 116.100], ["M9", 352.626, 117.900],
-  ["M9", 395.826, 103.500], ["M9", 395.826, 105.300], ["M9", 395.826, 107.100], ["M9", 395.826, 108.900], ["M9", 395.826, 110.700], ["M9", 395.826, 112.500], ["M9", 395.826, 114.300], ["M9", 395.826, 116.100], ["M9", 395.826, 117.900],
-  ["M9", 439.026, 103.500], ["M9", 439.026, 105.300], ["M9", 439.026, 107.100], ["M9", 439.026, 108.900], ["M9", 439.026, 110.700], ["M9", 439.026, 112.500], ["M9", 439.026, 114.300], ["M9", 439.026, 116.100], ["M9", 439.026, 117.900],
-  ["M9", 482.226, 103.500], ["M9", 482.226, 105.300], ["M9", 482.226, 107.100], ["M9", 482.226, 108.900], ["M9", 482.226, 110.700], ["M9", 482.226, 112.500], ["M9", 482.226, 114.300], ["M9", 482.226, 116.100], ["M9", 482.226, 117.900],
-  ["M9", 525.426, 103.500], ["M9", 525.426, 105.300], ["M9", 525.426, 107.100], ["M9", 525.426, 108.900], ["M9", 525.426, 110.700], ["M9", 525.426, 112.500], ["M9", 525.426, 114.300], ["M9", 525.426, 116.100], ["M9", 525.426, 117.900],
-  ["M9", 568.626, 103.500], ["M9", 568.626, 105.300], ["M9", 568.626, 107.100], ["M9", 568.626, 108.900], ["M9", 568.626, 110.700], ["M9", 568.626, 112.500], ["M9", 568.626, 114.300], ["M9", 568.626, 116.100], ["M9", 568.626, 117.900],
-  ["M9", 611.826, 103.500], ["M9", 611.826, 105.300], ["M9", 611.826, 107.100], ["M9", 611.826, 108.900], ["M9", 611.826, 110.700], ["M9", 611.826, 112.500], ["M9", 611.826, 114.300], ["M9", 611.826, 116.100], ["M9", 611.826, 117.900],
-  ["M9", 655.026, 103.500], ["M9", 655.026, 105.300], ["M9", 655.026, 107.100], ["M9", 655.026, 108.900], ["M9", 655.026, 110.700], ["M9", 655.026, 112.500], ["M9", 655.026, 114.300], ["M9", 655.026, 116.100], ["M9", 655.026, 117.900],
-  ["M9", 698.226, 103.500], ["M9", 698.226, 105.300], ["M9", 698.226, 107.100], ["M9", 698.226, 108.900], ["M9", 698.226, 110.700], ["M9", 698.226, 112.500], ["M9", 698.226, 114.300], ["M9", 698.226, 116.100], ["M9", 698.226, 117.900],
+  ["M9", 50.226, 22.932], ["M9", 50.226, 24.732], ["M9", 50.226, 26.532], ["M9", 50.226, 28.332], ["M9", 50.226, 30.132], ["M9", 50.226, 31.932], ["M9", 50.226, 33.732], ["M9", 50.226, 35.532], ["M9", 50.226, 37.332],
+  ["M9", 93.426, 22.932], ["M9", 93.426, 24.732], ["M9", 93.426, 26.532], ["M9", 93.426, 28.332], ["M9", 93.426, 30.132], ["M9", 93.426, 31.932], ["M9", 93.426, 33.732], ["M9", 93.426, 35.532], ["M9", 93.426, 37.332],
+  ["M9", 136.626, 22.932], ["M9", 136.626, 24.732], ["M9", 136.626, 26.532], ["M9", 136.626, 28.332], ["M9", 136.626, 30.132], ["M9", 136.626, 31.932], ["M9", 136.626, 33.732], ["M9", 136.626, 35.532], ["M9", 136.626, 37.332],
+  ["M9", 179.826, 22.932], ["M9", 179.826, 24.732], ["M9", 179.826, 26.532], ["M9", 179.826, 28.332], ["M9", 179.826, 30.132], ["M9", 179.826, 31.932], ["M9", 179.826, 33.732], ["M9", 179.826, 35.532], ["M9", 179.826, 37.332],
+  ["M9", 223.026, 22.932], ["M9", 223.026, 24.732], ["M9", 223.026, 26.532], ["M9", 223.026, 28.332], ["M9", 223.026, 30.132], ["M9", 223.026, 31.932], ["M9", 223.026, 33.732], ["M9", 223.026, 35.532], ["M9", 223.026, 37.332],
+  ["M9", 266.226, 22.932], ["M9", 266.226, 24.732], ["M9", 266.226, 26.532], ["M9", 266.226, 28.332], ["M9", 266.226, 30.132], ["M9", 266.226, 31.932], ["M9", 266.226, 33.732], ["M9", 266.226, 35.532], ["M9", 266.226, 37.332],
+  ["M9", 309.426, 22.932], ["M9", 309.426, 24.732], ["M9", 309.426, 26.532], ["M9", 309.426, 28.332], ["M9", 309.426, 30.132], ["M9", 309.426, 31.932], ["M9", 309.426, 33.732], ["M9", 309.426, 35.532], ["M9", 309.426, 37.332],
+  ["M9", 352.626, 22.932], ["M9", 352.626, 24.732], ["M9", 352.626, 26.532], ["M9", 352.626, 28.332], ["M9", 352.626, 30.132], ["M9", 352.626, 31.932], ["M9", 352.626, 33.732], ["M9", 352.626, 35.532], ["M9", 352.626, 37.332],
+  ["M9", 395.826, 22.932], ["M9", 395.826, 24.732], ["M9", 395.826, 26.532], ["M9", 395.826, 28.332], ["M9", 395.826, 30.132], ["M9", 395.826, 31.932], ["M9", 395.826, 33.732], ["M9", 395.826, 35.532], ["M9", 395.826, 37.332],
+  ["M9", 439.026, 22.932], ["M9", 439.026, 24.732], ["M9", 439.026, 26.532], ["M9", 439.026, 28.332], ["M9", 439.026, 30.132], ["M9", 439.026, 31.932], ["M9", 439.026, 33.732], ["M9", 439.026, 35.532], ["M9", 439.026, 37.332],
+  ["M9", 482.226, 22.932], ["M9", 482.226, 24.732], ["M9", 482.226, 26.532], ["M9", 482.226, 28.332], ["M9", 482.226, 30.132], ["M9", 482.226, 31.932], ["M9", 482.226, 33.732], ["M9", 482.226, 35.532], ["M9", 482.226, 37.332],
+  ["M9", 525.426, 22.932], ["M9", 525.426, 24.732], ["M9", 525.426, 26.532], ["M9", 525.426, 28.332], ["M9", 525.426, 30.132], ["M9", 525.426, 31.932], ["M9", 525.426, 33.732], ["M9", 525.426, 35.532], ["M9", 525.426, 37.332],
+  ["M9", 568.626, 22.932], ["M9", 568.626, 24.732], ["M9", 568.626, 26.532], ["M9", 568.626, 28.332], ["M9", 568.626, 30.132], ["M9", 568.626, 31.932], ["M9", 568.626, 33.732], ["M9", 568.626, 35.532], ["M9", 568.626, 37.332],
+  ["M9", 611.826, 22.932], ["M9", 611.826, 24.732], ["M9", 611.826, 26.532], ["M9", 611.826, 28.332], ["M9", 611.826, 30.132], ["M9", 611.826, 31.932], ["M9", 611.826, 33.732], ["M9", 611.826, 35.532], ["M9", 611.826, 37.332],
+  ["M9", 655.026, 22.932], ["M9", 655.026, 24.732], ["M9", 655.026, 26.532], ["M9", 655.026, 28.332], ["M9", 655.026, 30.132], ["M9", 655.026, 31.932], ["M9", 655.026, 33.732], ["M9", 655.026, 35.532], ["M9", 655.026, 37.332],
+  ["M9", 698.226, 22.932], ["M9", 698.226, 24.732], ["M9", 698.226, 26.532], ["M9", 698.226, 28.332], ["M9", 698.226, 30.132], ["M9", 698.226, 31.932], ["M9", 698.226, 33.732], ["M9", 698.226, 35.532], ["M9", 698.226, 37.332],
+  ["M9", 50.226, 63.196], ["M9", 50.226, 64.996], ["M9", 50.226, 66.796], ["M9", 50.226, 68.596], ["M9", 50.226, 70.396], ["M9", 50.226, 72.196], ["M9", 50.226, 73.996], ["M9", 50.226, 75.796], ["M9", 50.226, 77.596],
+  ["M9", 93.426, 63.196], ["M9", 93.426, 64.996], ["M9", 93.426, 66.796], ["M9", 93.426, 68.596], ["M9", 93.426, 70.396], ["M9", 93.426, 72.196], ["M9", 93.426, 73.996], ["M9", 93.426, 75.796], ["M9", 93.426, 77.596],
+  ["M9", 136.626, 63.196], ["M9", 136.626, 64.996], ["M9", 136.626, 66.796], ["M9", 136.626, 68.596], ["M9", 136.626, 70.396], ["M9", 136.626, 72.196], ["M9", 136.626, 73.996], ["M9", 136.626, 75.796], ["M9", 136.626, 77.596],
+  ["M9", 179.826, 63.196], ["M9", 179.826, 64.996], ["M9", 179.826, 66.796], ["M9", 179.826, 68.596], ["M9", 179.826, 70.396], ["M9", 179.826, 72.196], ["M9", 179.826, 73.996], ["M9", 179.826, 75.796], ["M9", 179.826, 77.596],
+  ["M9", 223.026, 63.196], ["M9", 223.026, 64.996], ["M9", 223.026, 66.796], ["M9", 223.026, 68.596], ["M9", 223.026, 70.396], ["M9", 223.026, 72.196], ["M9", 223.026, 73.996], ["M9", 223.026, 75.796], ["M9", 223.026, 77.596],
+  ["M9", 266.226, 63.196], ["M9", 266.226, 64.996], ["M9", 266.226, 66.796], ["M9", 266.226, 68.596], ["M9", 266.226, 70.396], ["M9", 266.226, 72.196], ["M9", 266.226, 73.996], ["M9", 266.226, 75.796], ["M9", 266.226, 77.596],
+  ["M9", 309.426, 63.196], ["M9", 309.426, 64.996], ["M9", 309.426, 66.796], ["M9", 309.426, 68.596], ["M9", 309.426, 70.396], ["M9", 309.426, 72.196], ["M9", 309.426, 73.996], ["M9", 309.426, 75.796], ["M9", 309.426, 77.596],
+  ["M9", 352.626, 63.196], ["M9", 352.626, 64.996], ["M9", 352.626, 66.796], ["M9", 352.626, 68.596], ["M9", 352.626, 70.396], ["M9", 352.626, 72.196], ["M9", 352.626, 73.996], ["M9", 352.626, 75.796], ["M9", 352.626, 77.596],
+  ["M9", 395.826, 63.196], ["M9", 395.826, 64.996], ["M9", 395.826, 66.796], ["M9", 395.826, 68.596], ["M9", 395.826, 70.396], ["M9", 395.826, 72.196], ["M9", 395.826, 73.996], ["M9", 395.826, 75.796], ["M9", 395.826, 77.596],
+  ["M9", 439.026, 63.196], ["M9", 439.026, 64.996], ["M9", 439.026, 66.796], ["M9", 439.026, 68.596], ["M9", 439.026, 70.396], ["M9", 439.026, 72.196], ["M9", 439.026, 73.996], ["M9", 439.026, 75.796], ["M9", 439.026, 77.596],
+  ["M9", 482.226, 63.196], ["M9", 482.226, 64.996], ["M9", 482.226, 66.796], ["M9", 482.226, 68.596], ["M9", 482.226, 70.396], ["M9", 482.226, 72.196], ["M9", 482.226, 73.996], ["M9", 482.226, 75.796], ["M9", 482.226, 77.596],
+  ["M9", 525.426, 63.196], ["M9", 525.426, 64.996], ["M9", 525.426, 66.796], ["M9", 525.426, 68.596], ["M9", 525.426, 70.396], ["M9", 525.426, 72.196], ["M9", 525.426, 73.996], ["M9", 525.426, 75.796], ["M9", 525.426, 77.596],
+  ["M9", 568.626, 63.196], ["M9", 568.626, 64.996], ["M9", 568.626, 66.796], ["M9", 568.626, 68.596], ["M9", 568.626, 70.396], ["M9", 568.626, 72.196], ["M9", 568.626, 73.996], ["M9", 568.626, 75.796], ["M9", 568.626, 77.596],
+  ["M9", 611.826, 63.196], ["M9", 611.826, 64.996], ["M9", 611.826, 66.796], ["M9", 611.826, 68.596], ["M9", 611.826, 70.396], ["M9", 611.826, 72.196], ["M9", 611.826, 73.996], ["M9", 611.826, 75.796], ["M9", 611.826, 77.596],
+  ["M9", 655.026, 63.196], ["M9", 655.026, 64.996], ["M9", 655.026, 66.796], ["M9", 655.026, 68.596], ["M9", 655.026, 70.396], ["M9", 655.026, 72.196], ["M9", 655.026, 73.996], ["M9", 655.026, 75.796], ["M9", 655.026, 77.596],
+  ["M9", 698.226, 63.196], ["M9", 698.226, 64.996], ["M9", 698.226, 66.796], ["M9", 698.226, 68.596], ["M9", 698.226, 70.396], ["M9", 698.226, 72.196], ["M9", 698.226, 73.996], ["M9", 698.226, 75.796], ["M9", 698.226, 77.596],
+  ["M9", 50.226, 103.460], ["M9", 50.226, 105.260], ["M9", 50.226, 107.060], ["M9", 50.226, 108.860], ["M9", 50.226, 110.660], ["M9", 50.226, 112.460], ["M9", 50.226, 114.260], ["M9", 50.226, 116.060], ["M9", 50.226, 117.860],
+  ["M9", 93.426, 103.460], ["M9", 93.426, 105.260], ["M9", 93.426, 107.060], ["M9", 93.426, 108.860], ["M9", 93.426, 110.660], ["M9", 93.426, 112.460], ["M9", 93.426, 114.260], ["M9", 93.426, 116.060], ["M9", 93.426, 117.860],
+  ["M9", 136.626, 103.460], ["M9", 136.626, 105.260], ["M9", 136.626, 107.060], ["M9", 136.626, 108.860], ["M9", 136.626, 110.660], ["M9", 136.626, 112.460], ["M9", 136.626, 114.260], ["M9", 136.626, 116.060], ["M9", 136.626, 117.860],
+  ["M9", 179.826, 103.460], ["M9", 179.826, 105.260], ["M9", 179.826, 107.060], ["M9", 179.826, 108.860], ["M9", 179.826, 110.660], ["M9", 179.826, 112.460], ["M9", 179.826, 114.260], ["M9", 179.826, 116.060], ["M9", 179.826, 117.860],
+  ["M9", 223.026, 103.460], ["M9", 223.026, 105.260], ["M9", 223.026, 107.060], ["M9", 223.026, 108.860], ["M9", 223.026, 110.660], ["M9", 223.026, 112.460], ["M9", 223.026, 114.260], ["M9", 223.026, 116.060], ["M9", 223.026, 117.860],
+  ["M9", 266.226, 103.460], ["M9", 266.226, 105.260], ["M9", 266.226, 107.060], ["M9", 266.226, 108.860], ["M9", 266.226, 110.660], ["M9", 266.226, 112.460], ["M9", 266.226, 114.260], ["M9", 266.226, 116.060], ["M9", 266.226, 117.860],
+  ["M9", 309.426, 103.460], ["M9", 309.426, 105.260], ["M9", 309.426, 107.060], ["M9", 309.426, 108.860], ["M9", 309.426, 110.660], ["M9", 309.426, 112.460], ["M9", 309.426, 114.260], ["M9", 309.426, 116.060], ["M9", 309.426, 117.860],
+  ["M9", 352.626, 103.460], ["M9", 352.626, 105.260], ["M9", 352.626, 107.060], ["M9", 352.626, 108.860], ["M9", 352.626, 110.660], ["M9", 352.626, 112.460], ["M9", 352.626, 114.260], ["M9", 352.626, 116.060], ["M9", 352.626, 117.860],
+  ["M9", 395.826, 103.460], ["M9", 395.826, 105.260], ["M9", 395.826, 107.060], ["M9", 395.826, 108.860], ["M9", 395.826, 110.660], ["M9", 395.826, 112.460], ["M9", 395.826, 114.260], ["M9", 395.826, 116.060], ["M9", 395.826, 117.860],
+  ["M9", 439.026, 103.460], ["M9", 439.026, 105.260], ["M9", 439.026, 107.060], ["M9", 439.026, 108.860], ["M9", 439.026, 110.660], ["M9", 439.026, 112.460], ["M9", 439.026, 114.260], ["M9", 439.026, 116.060], ["M9", 439.026, 117.860],
+  ["M9", 482.226, 103.460], ["M9", 482.226, 105.260], ["M9", 482.226, 107.060], ["M9", 482.226, 108.860], ["M9", 482.226, 110.660], ["M9", 482.226, 112.460], ["M9", 482.226, 114.260], ["M9", 482.226, 116.060], ["M9", 482.226, 117.860],
+  ["M9", 525.426, 103.460], ["M9", 525.426, 105.260], ["M9", 525.426, 107.060], ["M9", 525.426, 108.860], ["M9", 525.426, 110.660], ["M9", 525.426, 112.460], ["M9", 525.426, 114.260], ["M9", 525.426, 116.060], ["M9", 525.426, 117.860],
+  ["M9", 568.626, 103.460], ["M9", 568.626, 105.260], ["M9", 568.626, 107.060], ["M9", 568.626, 108.860], ["M9", 568.626, 110.660], ["M9", 568.626, 112.460], ["M9", 568.626, 114.260], ["M9", 568.626, 116.060], ["M9", 568.626, 117.860],
+  ["M9", 611.826, 103.460], ["M9", 611.826, 105.260], ["M9", 611.826, 107.060], ["M9", 611.826, 108.860], ["M9", 611.826, 110.660], ["M9", 611.826, 112.460], ["M9", 611.826, 114.260], ["M9", 611.826, 116.060], ["M9", 611.826, 117.860],
+  ["M9", 655.026, 103.460], ["M9", 655.026, 105.260], ["M9", 655.026, 107.060], ["M9", 655.026, 108.860], ["M9", 655.026, 110.660], ["M9", 655.026, 112.460], ["M9", 655.026, 114.260], ["M9", 655.026, 116.060], ["M9", 655.026, 117.860],
+  ["M9", 698.226, 103.460], ["M9", 698.226, 105.260], ["M9", 698.226, 107.060], ["M9", 698.226, 108.860], ["M9", 698.226, 110.660], ["M9", 698.226, 112.460], ["M9", 698.226, 114.260], ["M9", 698.226, 116.060], ["M9", 698.226, 117.860],
 ]
 sources.VSS = [
   ["M9", 26.626, 2.800], ["M9", 26.626, 4.600], ["M9", 26.626, 6.400], ["M9", 26.626, 8.200], ["M9", 26.626, 10.000], ["M9", 26.626, 11.800], ["M9", 26.626, 13.600], ["M9", 26.626, 15.400], ["M9", 26.626, 17.200],
@@ -153,40 +153,40 @@ sources.VSS = [
   ["M9", 631.426, 2.800], ["M9", 631.426, 4.600], ["M9", 631.426, 6.400], ["M9", 631.426, 8.200], ["M9", 631.426, 10.000], ["M9", 631.426, 11.800], ["M9", 631.426, 13.600], ["M9", 631.426, 15.400], ["M9", 631.426, 17.200],
   ["M9", 674.626, 2.800], ["M9", 674.626, 4.600], ["M9", 674.626, 6.400], ["M9", 674.626, 8.200], ["M9", 674.626, 10.000], ["M9", 674.626, 11.800], ["M9", 674.626, 13.600], ["M9", 674.626, 15.400], ["M9", 674.626, 17.200],
   ["M9", 717.826, 2.800], ["M9", 717.826, 4.600], ["M9", 717.826, 6.400], ["M9", 717.826, 8.200], ["M9", 717.826, 10.000], ["M9", 717.826, 11.800], ["M9", 717.826, 13.600], ["M9", 717.826, 15.400], ["M9", 717.826, 17.200],
-  ["M9", 26.626, 43.080], ["M9", 26.626, 44.880], ["M9", 26.626, 46.680], ["M9", 26.626, 48.480], ["M9", 26.626, 50.280], ["M9", 26.626, 52.080], ["M9", 26.626, 53.880], ["M9", 26.626, 55.680], ["M9", 26.626, 57.480],
-  ["M9", 69.826, 43.080], ["M9", 69.826, 44.880], ["M9", 69.826, 46.680], ["M9", 69.826, 48.480], ["M9", 69.826, 50.280], ["M9", 69.826, 52.080], ["M9", 69.826, 53.880], ["M9", 69.826, 55.680], ["M9", 69.826, 57.480],
-  ["M9", 113.026, 43.080], ["M9", 113.026, 44.880], ["M9", 113.026, 46.680], ["M9", 113.026, 48.480], ["M9", 113.026, 50.280], ["M9", 113.026, 52.080], ["M9", 113.026, 53.880], ["M9", 113.026, 55.680], ["M9", 113.026, 57.480],
-  ["M9", 156.226, 43.080], ["M9", 156.226, 44.880], ["M9", 156.226, 46.680], ["M9", 156.226, 48.480], ["M9", 156.226, 50.280], ["M9", 156.226, 52.080], ["M9", 156.226, 53.880], ["M9", 156.226, 55.680], ["M9", 156.226, 57.480],
-  ["M9", 199.426, 43.080], ["M9", 199.426, 44.880], ["M9", 199.426, 46.680], ["M9", 199.426, 48.480], ["M9", 199.426, 50.280], ["M9", 199.426, 52.080], ["M9", 199.426, 53.880], ["M9", 199.426, 55.680], ["M9", 199.426, 57.480],
-  ["M9", 242.626, 43.080], ["M9", 242.626, 44.880], ["M9", 242.626, 46.680], ["M9", 242.626, 48.480], ["M9", 242.626, 50.280], ["M9", 242.626, 52.080], ["M9", 242.626, 53.880], ["M9", 242.626, 55.680], ["M9", 242.626, 57.480],
-  ["M9", 285.826, 43.080], ["M9", 285.826, 44.880], ["M9", 285.826, 46.680], ["M9", 285.826, 48.480], ["M9", 285.826, 50.280], ["M9", 285.826, 52.080], ["M9", 285.826, 53.880], ["M9", 285.826, 55.680], ["M9", 285.826, 57.480],
-  ["M9", 329.026, 43.080], ["M9", 329.026, 44.880], ["M9", 329.026, 46.680], ["M9", 329.026, 48.480], ["M9", 329.026, 50.280], ["M9", 329.026, 52.080], ["M9", 329.026, 53.880], ["M9", 329.026, 55.680], ["M9", 329.026, 57.480],
-  ["M9", 372.226, 43.080], ["M9", 372.226, 44.880], ["M9", 372.226, 46.680], ["M9", 372.226, 48.480], ["M9", 372.226, 50.280], ["M9", 372.226, 52.080], ["M9", 372.226, 53.880], ["M9", 372.226, 55.680], ["M9", 372.226, 57.480],
-  ["M9", 415.426, 43.080], ["M9", 415.426, 44.880], ["M9", 415.426, 46.680], ["M9", 415.426, 48.480], ["M9", 415.426, 50.280], ["M9", 415.426, 52.080], ["M9", 415.426, 53.880], ["M9", 415.426, 55.680], ["M9", 415.426, 57.480],
-  ["M9", 458.626, 43.080], ["M9", 458.626, 44.880], ["M9", 458.626, 46.680], ["M9", 458.626, 48.480], ["M9", 458.626, 50.280], ["M9", 458.626, 52.080], ["M9", 458.626, 53.880], ["M9", 458.626, 55.680], ["M9", 458.626, 57.480],
-  ["M9", 501.826, 43.080], ["M9", 501.826, 44.880], ["M9", 501.826, 46.680], ["M9", 501.826, 48.480], ["M9", 501.826, 50.280], ["M9", 501.826, 52.080], ["M9", 501.826, 53.880], ["M9", 501.826, 55.680], ["M9", 501.826, 57.480],
-  ["M9", 545.026, 43.080], ["M9", 545.026, 44.880], ["M9", 545.026, 46.680], ["M9", 545.026, 48.480], ["M9", 545.026, 50.280], ["M9", 545.026, 52.080], ["M9", 545.026, 53.880], ["M9", 545.026, 55.680], ["M9", 545.026, 57.480],
-  ["M9", 588.226, 43.080], ["M9", 588.226, 44.880], ["M9", 588.226, 46.680], ["M9", 588.226, 48.480], ["M9", 588.226, 50.280], ["M9", 588.226, 52.080], ["M9", 588.226, 53.880], ["M9", 588.226, 55.680], ["M9", 588.226, 57.480],
-  ["M9", 631.426, 43.080], ["M9", 631.426, 44.880], ["M9", 631.426, 46.680], ["M9", 631.426, 48.480], ["M9", 631.426, 50.280], ["M9", 631.426, 52.080], ["M9", 631.426, 53.880], ["M9", 631.426, 55.680], ["M9", 631.426, 57.480],
-  ["M9", 674.626, 43.080], ["M9", 674.626, 44.880], ["M9", 674.626, 46.680], ["M9", 674.626, 48.480], ["M9", 674.626, 50.280], ["M9", 674.626, 52.080], ["M9", 674.626, 53.880], ["M9", 674.626, 55.680], ["M9", 674.626, 57.480],
-  ["M9", 717.826, 43.080], ["M9", 717.826, 44.880], ["M9", 717.826, 46.680], ["M9", 717.826, 48.480], ["M9", 717.826, 50.280], ["M9", 717.826, 52.080], ["M9", 717.826, 53.880], ["M9", 717.826, 55.680], ["M9", 717.826, 57.480],
-  ["M9", 26.626, 83.360], ["M9", 26.626, 85.160], ["M9", 26.626, 86.960], ["M9", 26.626, 88.760], ["M9", 26.626, 90.560], ["M9", 26.626, 92.360], ["M9", 26.626, 94.160], ["M9", 26.626, 95.960], ["M9", 26.626, 97.760],
-  ["M9", 69.826, 83.360], ["M9", 69.826, 85.160], ["M9", 69.826, 86.960], ["M9", 69.826, 88.760], ["M9", 69.826, 90.560], ["M9", 69.826, 92.360], ["M9", 69.826, 94.160], ["M9", 69.826, 95.960], ["M9", 69.826, 97.760],
-  ["M9", 113.026, 83.360], ["M9", 113.026, 85.160], ["M9", 113.026, 86.960], ["M9", 113.026, 88.760], ["M9", 113.026, 90.560], ["M9", 113.026, 92.360], ["M9", 113.026, 94.160], ["M9", 113.026, 95.960], ["M9", 113.026, 97.760],
-  ["M9", 156.226, 83.360], ["M9", 156.226, 85.160], ["M9", 156.226, 86.960], ["M9", 156.226, 88.760], ["M9", 156.226, 90.560], ["M9", 156.226, 92.360], ["M9", 156.226, 94.160], ["M9", 156.226, 95.960], ["M9", 156.226, 97.760],
-  ["M9", 199.426, 83.360], ["M9", 199.426, 85.160], ["M9", 199.426, 86.960], ["M9", 199.426, 88.760], ["M9", 199.426, 90.560], ["M9", 199.426, 92.360], ["M9", 199.426, 94.160], ["M9", 199.426, 95.960], ["M9", 199.426, 97.760],
-  ["M9", 242.626, 83.360], ["M9", 242.626, 85.160], ["M9", 242.626, 86.960], ["M9", 242.626, 88.760], ["M9", 242.626, 90.560], ["M9", 242.626, 92.360], ["M9", 242.626, 94.160], ["M9", 242.626, 95.960], ["M9", 242.626, 97.760],
-  ["M9", 285.826, 83.360], ["M9", 285.826, 85.160], ["M9", 285.826, 86.960], ["M9", 285.826, 88.760], ["M9", 285.826, 90.560], ["M9", 285.826, 92.360], ["M9", 285.826, 94.160], ["M9", 285.826, 95.960], ["M9", 285.826, 97.760],
-  ["M9", 329.026, 83.360], ["M9", 329.026, 85.160], ["M9", 329.026, 86.960], ["M9", 329.026, 88.760], ["M9", 329.026, 90.560], ["M9", 329.026, 92.360], ["M9", 329.026, 94.160], ["M9", 329.026, 95.960], ["M9", 329.026, 97.760],
-  ["M9", 372.226, 83.360], ["M9", 372.226, 85.160], ["M9", 372.226, 86.960], ["M9", 372.226, 88.760], ["M9", 372.226, 90.560], ["M9", 372.226, 92.360], ["M9", 372.226, 94.160], ["M9", 372.226, 95.960], ["M9", 372.226, 97.760],
-  ["M9", 415.426, 83.360], ["M9", 415.426, 85.160], ["M9", 415.426, 86.960], ["M9", 415.426, 88.760], ["M9", 415.426, 90.560], ["M9", 415.426, 92.360], ["M9", 415.426, 94.160], ["M9", 415.426, 95.960], ["M9", 415.426, 97.760],
-  ["M9", 458.626, 83.360], ["M9", 458.626, 85.160], ["M9", 458.626, 86.960], ["M9", 458.626, 88.760], ["M9", 458.626, 90.560], ["M9", 458.626, 92.360], ["M9", 458.626, 94.160], ["M9", 458.626, 95.960], ["M9", 458.626, 97.760],
-  ["M9", 501.826, 83.360], ["M9", 501.826, 85.160], ["M9", 501.826, 86.960], ["M9", 501.826, 88.760], ["M9", 501.826, 90.560], ["M9", 501.826, 92.360], ["M9", 501.826, 94.160], ["M9", 501.826, 95.960], ["M9", 501.826, 97.760],
-  ["M9", 545.026, 83.360], ["M9", 545.026, 85.160], ["M9", 545.026, 86.960], ["M9", 545.026, 88.760], ["M9", 545.026, 90.560], ["M9", 545.026, 92.360], ["M9", 545.026, 94.160], ["M9", 545.026, 95.960], ["M9", 545.026, 97.760],
-  ["M9", 588.226, 83.360], ["M9", 588.226, 85.160], ["M9", 588.226, 86.960], ["M9", 588.226, 88.760], ["M9", 588.226, 90.560], ["M9", 588.226, 92.360], ["M9", 588.226, 94.160], ["M9", 588.226, 95.960], ["M9", 588.226, 97.760],
-  ["M9", 631.426, 83.360], ["M9", 631.426, 85.160], ["M9", 631.426, 86.960], ["M9", 631.426, 88.760], ["M9", 631.426, 90.560], ["M9", 631.426, 92.360], ["M9", 631.426, 94.160], ["M9", 631.426, 95.960], ["M9", 631.426, 97.760],
-  ["M9", 674.626, 83.360], ["M9", 674.626, 85.160], ["M9", 674.626, 86.960], ["M9", 674.626, 88.760], ["M9", 674.626, 90.560], ["M9", 674.626, 92.360], ["M9", 674.626, 94.160], ["M9", 674.626, 95.960], ["M9", 674.626, 97.760],
-  ["M9", 717.826, 83.360], ["M9", 717.826, 85.160], ["M9", 717.826, 86.960], ["M9", 717.826, 88.760], ["M9", 717.826, 90.560], ["M9", 717.826, 92.360], ["M9", 717.826, 94.160], ["M9", 717.826, 95.960], ["M9", 717.826, 97.760],
+  ["M9", 26.626, 43.064], ["M9", 26.626, 44.864], ["M9", 26.626, 46.664], ["M9", 26.626, 48.464], ["M9", 26.626, 50.264], ["M9", 26.626, 52.064], ["M9", 26.626, 53.864], ["M9", 26.626, 55.664], ["M9", 26.626, 57.464],
+  ["M9", 69.826, 43.064], ["M9", 69.826, 44.864], ["M9", 69.826, 46.664], ["M9", 69.826, 48.464], ["M9", 69.826, 50.264], ["M9", 69.826, 52.064], ["M9", 69.826, 53.864], ["M9", 69.826, 55.664], ["M9", 69.826, 57.464],
+  ["M9", 113.026, 43.064], ["M9", 113.026, 44.864], ["M9", 113.026, 46.664], ["M9", 113.026, 48.464], ["M9", 113.026, 50.264], ["M9", 113.026, 52.064], ["M9", 113.026, 53.864], ["M9", 113.026, 55.664], ["M9", 113.026, 57.464],
+  ["M9", 156.226, 43.064], ["M9", 156.226, 44.864], ["M9", 156.226, 46.664], ["M9", 156.226, 48.464], ["M9", 156.226, 50.264], ["M9", 156.226, 52.064], ["M9", 156.226, 53.864], ["M9", 156.226, 55.664], ["M9", 156.226, 57.464],
+  ["M9", 199.426, 43.064], ["M9", 199.426, 44.864], ["M9", 199.426, 46.664], ["M9", 199.426, 48.464], ["M9", 199.426, 50.264], ["M9", 199.426, 52.064], ["M9", 199.426, 53.864], ["M9", 199.426, 55.664], ["M9", 199.426, 57.464],
+  ["M9", 242.626, 43.064], ["M9", 242.626, 44.864], ["M9", 242.626, 46.664], ["M9", 242.626, 48.464], ["M9", 242.626, 50.264], ["M9", 242.626, 52.064], ["M9", 242.626, 53.864], ["M9", 242.626, 55.664], ["M9", 242.626, 57.464],
+  ["M9", 285.826, 43.064], ["M9", 285.826, 44.864], ["M9", 285.826, 46.664], ["M9", 285.826, 48.464], ["M9", 285.826, 50.264], ["M9", 285.826, 52.064], ["M9", 285.826, 53.864], ["M9", 285.826, 55.664], ["M9", 285.826, 57.464],
+  ["M9", 329.026, 43.064], ["M9", 329.026, 44.864], ["M9", 329.026, 46.664], ["M9", 329.026, 48.464], ["M9", 329.026, 50.264], ["M9", 329.026, 52.064], ["M9", 329.026, 53.864], ["M9", 329.026, 55.664], ["M9", 329.026, 57.464],
+  ["M9", 372.226, 43.064], ["M9", 372.226, 44.864], ["M9", 372.226, 46.664], ["M9", 372.226, 48.464], ["M9", 372.226, 50.264], ["M9", 372.226, 52.064], ["M9", 372.226, 53.864], ["M9", 372.226, 55.664], ["M9", 372.226, 57.464],
+  ["M9", 415.426, 43.064], ["M9", 415.426, 44.864], ["M9", 415.426, 46.664], ["M9", 415.426, 48.464], ["M9", 415.426, 50.264], ["M9", 415.426, 52.064], ["M9", 415.426, 53.864], ["M9", 415.426, 55.664], ["M9", 415.426, 57.464],
+  ["M9", 458.626, 43.064], ["M9", 458.626, 44.864], ["M9", 458.626, 46.664], ["M9", 458.626, 48.464], ["M9", 458.626, 50.264], ["M9", 458.626, 52.064], ["M9", 458.626, 53.864], ["M9", 458.626, 55.664], ["M9", 458.626, 57.464],
+  ["M9", 501.826, 43.064], ["M9", 501.826, 44.864], ["M9", 501.826, 46.664], ["M9", 501.826, 48.464], ["M9", 501.826, 50.264], ["M9", 501.826, 52.064], ["M9", 501.826, 53.864], ["M9", 501.826, 55.664], ["M9", 501.826, 57.464],
+  ["M9", 545.026, 43.064], ["M9", 545.026, 44.864], ["M9", 545.026, 46.664], ["M9", 545.026, 48.464], ["M9", 545.026, 50.264], ["M9", 545.026, 52.064], ["M9", 545.026, 53.864], ["M9", 545.026, 55.664], ["M9", 545.026, 57.464],
+  ["M9", 588.226, 43.064], ["M9", 588.226, 44.864], ["M9", 588.226, 46.664], ["M9", 588.226, 48.464], ["M9", 588.226, 50.264], ["M9", 588.226, 52.064], ["M9", 588.226, 53.864], ["M9", 588.226, 55.664], ["M9", 588.226, 57.464],
+  ["M9", 631.426, 43.064], ["M9", 631.426, 44.864], ["M9", 631.426, 46.664], ["M9", 631.426, 48.464], ["M9", 631.426, 50.264], ["M9", 631.426, 52.064], ["M9", 631.426, 53.864], ["M9", 631.426, 55.664], ["M9", 631.426, 57.464],
+  ["M9", 674.626, 43.064], ["M9", 674.626, 44.864], ["M9", 674.626, 46.664], ["M9", 674.626, 48.464], ["M9", 674.626, 50.264], ["M9", 674.626, 52.064], ["M9", 674.626, 53.864], ["M9", 674.626, 55.664], ["M9", 674.626, 57.464],
+  ["M9", 717.826, 43.064], ["M9", 717.826, 44.864], ["M9", 717.826, 46.664], ["M9", 717.826, 48.464], ["M9", 717.826, 50.264], ["M9", 717.826, 52.064], ["M9", 717.826, 53.864], ["M9", 717.826, 55.664], ["M9", 717.826, 57.464],
+  ["M9", 26.626, 83.328], ["M9", 26.626, 85.128], ["M9", 26.626, 86.928], ["M9", 26.626, 88.728], ["M9", 26.626, 90.528], ["M9", 26.626, 92.328], ["M9", 26.626, 94.128], ["M9", 26.626, 95.928], ["M9", 26.626, 97.728],
+  ["M9", 69.826, 83.328], ["M9", 69.826, 85.128], ["M9", 69.826, 86.928], ["M9", 69.826, 88.728], ["M9", 69.826, 90.528], ["M9", 69.826, 92.328], ["M9", 69.826, 94.128], ["M9", 69.826, 95.928], ["M9", 69.826, 97.728],
+  ["M9", 113.026, 83.328], ["M9", 113.026, 85.128], ["M9", 113.026, 86.928], ["M9", 113.026, 88.728], ["M9", 113.026, 90.528], ["M9", 113.026, 92.328], ["M9", 113.026, 94.128], ["M9", 113.026, 95.928], ["M9", 113.026, 97.728],
+  ["M9", 156.226, 83.328], ["M9", 156.226, 85.128], ["M9", 156.226, 86.928], ["M9", 156.226, 88.728], ["M9", 156.226, 90.528], ["M9", 156.226, 92.328], ["M9", 156.226, 94.128], ["M9", 156.226, 95.928], ["M9", 156.226, 97.728],
+  ["M9", 199.426, 83.328], ["M9", 199.426, 85.128], ["M9", 199.426, 86.928], ["M9", 199.426, 88.728], ["M9", 199.426, 90.528], ["M9", 199.426, 92.328], ["M9", 199.426, 94.128], ["M9", 199.426, 95.928], ["M9", 199.426, 97.728],
+  ["M9", 242.626, 83.328], ["M9", 242.626, 85.128], ["M9", 242.626, 86.928], ["M9", 242.626, 88.728], ["M9", 242.626, 90.528], ["M9", 242.626, 92.328], ["M9", 242.626, 94.128], ["M9", 242.626, 95.928], ["M9", 242.626, 97.728],
+  ["M9", 285.826, 83.328], ["M9", 285.826, 85.128], ["M9", 285.826, 86.928], ["M9", 285.826, 88.728], ["M9", 285.826, 90.528], ["M9", 285.826, 92.328], ["M9", 285.826, 94.128], ["M9", 285.826, 95.928], ["M9", 285.826, 97.728],
+  ["M9", 329.026, 83.328], ["M9", 329.026, 85.128], ["M9", 329.026, 86.928], ["M9", 329.026, 88.728], ["M9", 329.026, 90.528], ["M9", 329.026, 92.328], ["M9", 329.026, 94.128], ["M9", 329.026, 95.928], ["M9", 329.026, 97.728],
+  ["M9", 372.226, 83.328], ["M9", 372.226, 85.128], ["M9", 372.226, 86.928], ["M9", 372.226, 88.728], ["M9", 372.226, 90.528], ["M9", 372.226, 92.328], ["M9", 372.226, 94.128], ["M9", 372.226, 95.928], ["M9", 372.226, 97.728],
+  ["M9", 415.426, 83.328], ["M9", 415.426, 85.128], ["M9", 415.426, 86.928], ["M9", 415.426, 88.728], ["M9", 415.426, 90.528], ["M9", 415.426, 92.328], ["M9", 415.426, 94.128], ["M9", 415.426, 95.928], ["M9", 415.426, 97.728],
+  ["M9", 458.626, 83.328], ["M9", 458.626, 85.128], ["M9", 458.626, 86.928], ["M9", 458.626, 88.728], ["M9", 458.626, 90.528], ["M9", 458.626, 92.328], ["M9", 458.626, 94.128], ["M9", 458.626, 95.928], ["M9", 458.626, 97.728],
+  ["M9", 501.826, 83.328], ["M9", 501.826, 85.128], ["M9", 501.826, 86.928], ["M9", 501.826, 88.728], ["M9", 501.826, 90.528], ["M9", 501.826, 92.328], ["M9", 501.826, 94.128], ["M9", 501.826, 95.928], ["M9", 501.826, 97.728],
+  ["M9", 545.026, 83.328], ["M9", 545.026, 85.128], ["M9", 545.026, 86.928], ["M9", 545.026, 88.728], ["M9", 545.026, 90.528], ["M9", 545.026, 92.328], ["M9", 545.026, 94.128], ["M9", 545.026, 95.928], ["M9", 545.026, 97.728],
+  ["M9", 588.226, 83.328], ["M9", 588.226, 85.128], ["M9", 588.226, 86.928], ["M9", 588.226, 88.728], ["M9", 588.226, 90.528], ["M9", 588.226, 92.328], ["M9", 588.226, 94.128], ["M9", 588.226, 95.928], ["M9", 588.226, 97.728],
+  ["M9", 631.426, 83.328], ["M9", 631.426, 85.128], ["M9", 631.426, 86.928], ["M9", 631.426, 88.728], ["M9", 631.426, 90.528], ["M9", 631.426, 92.328], ["M9", 631.426, 94.128], ["M9", 631.426, 95.928], ["M9", 631.426, 97.728],
+  ["M9", 674.626, 83.328], ["M9", 674.626, 85.128], ["M9", 674.626, 86.928], ["M9", 674.626, 88.728], ["M9", 674.626, 90.528], ["M9", 674.626, 92.328], ["M9", 674.626, 94.128], ["M9", 674.626, 95.928], ["M9", 674.626, 97.728],
+  ["M9", 717.826, 83.328], ["M9", 717.826, 85.128], ["M9", 717.826, 86.928], ["M9", 717.826, 88.728], ["M9", 717.826, 90.528], ["M9", 717.826, 92.328], ["M9", 717.826, 94.128], ["M9", 717.826, 95.928], ["M9", 717.826, 97.728],
 ]
 # End of the written sources
 
