@@ -171,6 +171,62 @@ quad-eco: $(QUAD_RESULTS)/6_final.gds
 	$(quad_eco_run) || $(quad_eco_run)
 	$(call orfs,kudu_quad) FLOW_VARIANT=eco do-6_report do-gds
 
+# Hold ECO on the routed top, in the variant eco: the slack of every endpoint
+# in each mode and corner (one session each), delay cells after the
+# registers that launch hold misses and ahead of the endpoints, a new
+# detailed route and the flow's final report and GDS, then the same slack
+# sessions on the result. Sign-off's parasitics are read where they are
+# newer than the routed top. The base variant is only read, and the home
+# and base can be moved for a trial run.
+TOP_ECO_HOME  ?= $(KUDU_BUILD)/kudu_llr
+TOP_ECO_BASE  ?= $(TOP_RESULTS)
+TOP_ECO_SPEF  ?= $(KUDU_ROOT)/build/signoff/kudu_llr/parasitics
+TOP_ECO_SLACK := $(TOP_ECO_HOME)/objects/asap7/kudu_llr/eco/slack
+
+top_eco_orfs = $(call orfs,kudu_llr) WORK_HOME=$(TOP_ECO_HOME) FLOW_VARIANT=eco
+
+# $(call top_eco_slack,STAGE,RESULTS): each mode and corner of one database
+top_eco_slack = \
+  mkdir -p $(TOP_ECO_SLACK); \
+  for mode in func shift; do \
+    for corner in slow typical fast; do \
+      case $$corner in slow) name=SS;; typical) name=TT;; fast) name=FF;; esac; \
+      spef=$(TOP_ECO_SPEF)/$$name.spef; \
+      [ $(1) = base ] && [ $$spef -nt $(2)/6_final.odb ] || spef=$(2)/6_final.spef; \
+      KUDU_ECO_DB=$(2)/6_final.odb KUDU_ECO_SPEF=$$spef \
+      KUDU_ECO_SDC=$(KUDU_ROOT)/constraints/kudu_llr_$$mode.sdc \
+      KUDU_ECO_SLACK=$(TOP_ECO_SLACK)/$(1)_$${mode}_$$corner.tsv \
+        $(top_eco_orfs) CORNERS=$$corner RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/eco_slack.tcl \
+        RUN_LOG_NAME_STEM=6_0_slack_$(1)_$${mode}_$$corner run || exit 1; \
+    done; \
+  done
+
+top_eco_run = spef=$(TOP_ECO_SPEF)/FF.spef; \
+  [ $$spef -nt $(TOP_ECO_BASE)/6_final.odb ] || spef=$(TOP_ECO_BASE)/6_final.spef; \
+  KUDU_ECO_BASE=$(TOP_ECO_BASE) KUDU_ECO_SPEF=$$spef KUDU_ECO_SLACK_DIR=$(TOP_ECO_SLACK) \
+  KUDU_ECO_SDC=$(KUDU_ROOT)/constraints/kudu_llr_func.sdc \
+    $(top_eco_orfs) RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco run
+
+# The three steps can also run one at a time.
+.PHONY: top-eco top-eco-base top-eco-cells top-eco-slack
+top-eco: $(TOP_ECO_BASE)/6_final.odb
+	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) top-eco-base
+	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) top-eco-cells
+	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) top-eco-slack
+
+top-eco-base:
+	$(call top_eco_slack,base,$(TOP_ECO_BASE))
+
+top-eco-cells:
+	$(top_eco_run)
+	$(top_eco_orfs) do-6_report do-gds
+
+top-eco-slack:
+	$(call top_eco_slack,eco,$(TOP_ECO_HOME)/results/asap7/kudu_llr/eco)
+	report=$(TOP_ECO_HOME)/reports/asap7/kudu_llr/eco/eco_compare.rpt; \
+	python3 $(KUDU_FLOW_DIR)/kudu_llr/eco_compare.py $(TOP_ECO_SLACK) > $$report; \
+	status=$$?; cat $$report; exit $$status
+
 quad-report:
 	$(call orfs,kudu_quad) RUN_SCRIPT=$(KUDU_FLOW_DIR)/common/report_place.tcl \
 	  RUN_LOG_NAME_STEM=report_place run
