@@ -1358,25 +1358,32 @@ Bumps along a row  43.2 um apart, halfway between those of the next row
 Bumps              48 VDD and 51 VSS
 =================  ====================================================
 
-On the first build's strip (647.8 x 123.1 um, 42 VDD and 45 VSS bumps) the
-sign-off
-drop analysis read the figures below, against 8.42% (VSS) and 5.64% (VDD)
-with the two rows of single points of the 107 um strip. Most of what is left
-lies in one row of cells under each of the two inner retry banks. The core
-grid's M5 straps stop at the SRAM grid's 2 um halo, while the placement
-rows reach 1 um from the bank, so the rails of the last row are fed only
-about 43 um apart. The grid must reach that row (or the row must stay
-empty) before the top can meet 2%. The quads' power enters the analysis at
-one point at the middle of each quad, which gives the next worst figures.
+The table below gives the drop that the sign-off analysis read on the first
+build's strip (647.8 x 123.1 um, 42 VDD and 45 VSS bumps, from the
+configuration fitted to that build) and in the rebuild's whole sign-off run
+(728.2 x 120.7 um, 48 VDD and 51 VSS bumps, 93.8 mW). The two rows of single
+points of the 107 um strip had read 8.42% (VSS) and 5.64% (VDD) on the
+first build.
 
-=================================  ========  ========
-Drop (% of 0.7 V)                  VSS       VDD
-=================================  ========  ========
-Worst                              4.54      5.23
-Outside the rows under the banks   1.78      1.95
-Top cells only, outside the rows   1.43      1.59
-Average                            0.40      0.39
-=================================  ========  ========
+============================  ========  ========  ========  ========
+Drop (% of 0.7 V)             First build         Rebuild
+----------------------------  ------------------  ------------------
+Where                         VSS       VDD       VSS       VDD
+============================  ========  ========  ========  ========
+Worst                         4.54      5.23      3.99      3.34
+More than 5.5 um from SRAMs   1.78      1.95      1.89      2.14
+Top cells only, as above      1.25      1.28      1.89      1.65
+Average                       0.40      0.39      0.40      0.40
+============================  ========  ========  ========  ========
+
+The worst drop lies in the cells along the retry banks. The core grid's M5
+straps stop at the SRAM grid's 2 um halo, while the placement rows reach
+1 um from a bank, so the rails of a row along a bank are fed only beyond
+its ends, about 43 um apart under the first build's inner banks. The grid
+must reach those rows (or they must stay empty) before the top can meet 2%.
+Away from the SRAMs the worst points are the quads, whose power the
+analysis draws at one point in the middle of each quad, and on the rebuild
+a group of cells west of retry bank 2 (near x = 398 um, y = 100 um).
 
 ===============
 12. Clocking
