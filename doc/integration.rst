@@ -44,6 +44,21 @@ with the controllers' insertion delay less the block's. The lane and transmit
 clocks enter at the south edge and run straight into their quads, with a
 target of at most 350 ps of insertion and 80 ps of skew.
 
+The delivered database (run top_rebuild (4), measured by the project's own
+clock tree check on sign-off's extraction) has the insertion delays below,
+over the clock pins of every core_clk and reg_clk register of both levels
+and the SRAMs. The core clock still misses its targets.
+
+===========  ==================  ==================
+Clock        SS insertion, skew  FF insertion, skew
+===========  ==================  ==================
+core_clk     668.3 ps, 119.6 ps  477.1 ps, 136.4 ps
+rx_clk_L     at most 147.0 ps,   at most 87.9 ps
+             at most 41.6 ps     (lane 0), 22.2 ps
+tx_clk_Q     130.5 ps, 24.4 ps   83.7 ps, 19.4 ps
+===========  ==================  ==================
+
+
 ===========
 3. Resets
 ===========
@@ -147,10 +162,9 @@ ports carry no budget against a clock (section 3).
 The block is a strip about six times as long as it is high, placed between
 the SerDes row on the south edge and the DDR5 controllers on the north. Four
 quads stand along the south edge under a 78 um band of top logic and SRAMs.
-The outline derived for the limits is 722.8 x 120.5 um with quads of
-174.7 x 42.5 um (Link Layer Specification, section 11.2). The current build
-is 647.8 x 123.1 um (5.3 to 1) with quads of 155.9 x 45.1 um, and the
-hand-off LEF holds the outline of the delivered database. The pins are
+The delivered strip is 728.2 x 120.7 um (6.0 to 1) with quads of
+176.04 x 42.66 um and 6 um channels (Link Layer Specification, section
+11.2), and the hand-off LEF holds its outline. The pins are
 placed on the edges below.
 
 ==========  =========================================================
@@ -171,7 +185,11 @@ its read buffer. Pins on the north and south edges are on M5, pins on the
 west edge on M4, and the supply pins on M9. The block routes up to M7. M8
 and M9 carry its power grid, and the chip feeds the grid from M9. The block
 takes 2% of the 3% static IR drop per rail at its M9 feed points, and each
-quad 1% inside.
+quad 1% inside. Supply bumps stand in six rows over the whole strip, each
+rail's bumps 43.2 um apart on its own M9 straps (scripts/supply_bumps.py
+writes them into the sign-off configuration from the routed DEF). With them
+the top's drop is 3.99% on VSS and 3.34% on VDD, over its 2% share, and the
+quad's own drop is 0.35%.
 
 =========================
 7. Scan Ports and Modes

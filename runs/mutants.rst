@@ -58,3 +58,12 @@ The held-row check reaches mutant 3 only because lane 15 is the last lane
 to deliver its slices at seed 3 of the errors run. If the run's random draws
 change, the check still runs and passes but may stop reaching the mutant,
 and nothing flags that.
+
+Counts on the bench with the directed cases
+-------------------------------------------
+
+The function checks of a clean clone of a6d3639 (``make ci``) caught 27 of
+30 mutants and 19 of 20 control mutants in the quad, and 28 of 30 and 16
+of 20 at the top. Lines and branches were covered at 100% and 100% in the
+quad and 99.85% and 99.81% at the top. The survivors of this draw were not
+listed again.

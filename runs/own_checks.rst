@@ -196,3 +196,26 @@ arrival only, because the crossings have no hold check from which an
 earliest arrival could be read, so the gap between the rise and the fall of
 one bit is not counted. The top was routed with the quad before the ECO,
 and the check links the ECO quad's netlist into it.
+
+7. Results on the rebuilt levels
+--------------------------------
+
+``make own-checks`` ran on the top of run ``top_rebuild (4)`` and the quad
+with its ECO, with sign-off's SS and FF extraction of both whole runs.
+
+================  ======  ===========================================================
+Check             Result  Figures
+================  ======  ===========================================================
+own_flat_timing   FAIL    setup -83.9 ps at SS (127 endpoints), hold -75.7 ps at FF
+own_clock_tree    FAIL    core_clk 668.3 ps at SS, skew 119.6 ps (SS), 136.4 ps (FF);
+                          lane clocks at most 147.0 ps, skew at most 41.6 ps
+own_gray_skew     PASS    80 of 80 buses; 294.3 ps and 68.1 ps at SS, 140.3 ps and
+                          32.8 ps at FF
+own_area          PASS    quad 57.99% of 7,046.5 um2, SLVT 0.00%; top SLVT 0.34%,
+                          channels 6.26 um
+own_scan_shift    PASS    20 chains, 512 bits each, longest 2,731 flops
+own_reset_sim     PASS    11 control outputs and 20 transmit lanes known
+================  ======  ===========================================================
+
+The clock tree check now counts the core_clk and reg_clk registers and the
+SRAM clock pins, without the register clock divider's own pin.

@@ -49,7 +49,7 @@ quad_eco (2)     quad   GDS, variant eco     +35.9         0          +9.3      
 top_rebuild      top    global route, stop   -95.9         n/a        +10.0      not read  not run  n/a
 top_rebuild (2)  top    global route, stop   -43.2         n/a        -4.9       cycling   not run  n/a
 top_rebuild (3)  top    global route, error  not read      n/a        not read   0         not run  n/a
-top_rebuild (4)  top    ROUTED_FIGURES
+top_rebuild (4)  top    GDS                  -83.9         -2,231     -75.7      0         0        8,423.5
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -81,7 +81,9 @@ are the top on that quad with the designed trees: the first was stopped in
 global routing to take the test_mode tree and the wide gate clones, the
 second cycled through overflow at the quads' top edge, and the third
 routed globally without overflow but stopped in its last hook (its slack
-figures are from the clock tree step). ``shift_lanes`` is the sign-off command's timing group on the routed top of
+figures are from the clock tree step). ``top_rebuild (4)`` routed to GDS;
+its slack figures are sign-off's (setup at SS in func, hold at FF in func),
+and its DRC count is the detailed router's. ``shift_lanes`` is the sign-off command's timing group on the routed top of
 ``top_route (4)`` with the quad's ECO views, after the lane ports in shift
 were timed from their clock pin. Its setup (SS) and hold (FF) are both in
 func, and no lane port misses (``handoff_sdc.rst``).
@@ -100,7 +102,8 @@ along the tree), ``quad_route.rst`` (routing to GDS), ``quad_signoff.rst``
 trunk and levelling across the levels), ``top_route.rst`` (global routing
 congestion, band height, SRAM pin tracks and detailed routing of the top),
 ``quad_eco.rst`` (shift-mode hold ECO), ``mutants.rst`` (mutant survivors),
-``top_signoff.rst`` (whole sign-off run of the routed top),
+``top_signoff.rst`` (whole sign-off runs of the routed top), ``clock_redesign.rst``
+(designed clock trees of both levels, the rebuilt quad and top),
 ``own_checks.rst`` (the project's own checks and their failing
 demonstrations), ``top_fixes.rst`` (test_mode tree, quad pin limits and
 late slew repair, tried on copies of the placed and globally routed top)

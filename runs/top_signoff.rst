@@ -235,3 +235,56 @@ the top and the synchronizers have nothing to merge. The RTL comparison
 was not run on the change, because the configuration names the flow's own
 netlist and database, which have not been rebuilt, so whether the report
 clears is not yet known.
+
+7. Run on the rebuilt top
+-------------------------
+
+The top of run ``top_rebuild (4)`` (the rebuilt quad with its ECO, designed
+clock trees, test_mode tree, quad pin limits, the ready inputs off the clock
+gates and the reset pipes kept apart) went through a whole sign-off run at
+commit a6d3639 in a clean worktree: SIGNOFF FAIL, 22 checks pass, rtl, drc,
+slack and levels fail, and ir, clocks and electrical are open. levels and
+the RTL comparison of quad inputs failed only on pending rows that had
+nothing left under them. The command's lines for the rest:
+
+::
+
+   fail setup/func/SS | -0.083921 ns (at least 0), scan_lockup_19_0/Q to
+        u_csr.cfg_lane_disable[17]$_SDFFE_PN0P_/SI; 133 of 25094 endpoints miss
+   fail hold/func/FF | -0.075681 ns (at least 0), scan_lockup_17_1/Q to
+        stat_data[16]$_SDFF_PN0_/SI; 32 of 25090 endpoints miss
+   fail hold/shift/FF | -0.08566 ns (at least 0), u_csr.cfg_lane_disable[9]$_SDFFE_PN0P_/QN
+        to quad_lane_disable[9]$_SDFF_PN0_/D; 35 of 25090 endpoints miss
+   fail output_hold/shift/FF | -0.013188 ns, u_csr.axi_rdata[31]$_SDFFE_PN0P_/QN to axi_rdata[31]
+   fail registers | 8 of 11021 registers' next states differ from the RTL
+   fail rule/V1.S.2 | 3 of 'Min. corner-to-corner spacing between two V1 instances'
+   fail drop/VSS | 3.9856 % (at most 2), 27.9 mV at hold18191 (302.211, 71.28)
+   fail slew/func/TT | 297.64 ps (at most 60), scan_lockup_19_1/CLK; 9 of 10937 pins over
+
+The table compares the two whole runs of the top.
+
+=================================  =====================  =====================
+Figure                             top_route (4)          top_rebuild (4)
+=================================  =====================  =====================
+Checks passing                     23                     22
+Setup, func, SS (ps)               -69.2 (224 endpoints)  -83.9 (133 endpoints)
+Hold, func, FF (ps)                -199.2                 -75.7
+Hold, shift, FF (ps)               -85.0                  -85.7
+Output hold, shift, FF (ps)        -396.8                 -13.2
+Slew pins over, SS                 136 (worst 1.45 ns)    12 (worst 397 ps)
+Clock slew pins over 60 ps, TT     46 (worst 213.5 ps)    9 (worst 297.6 ps)
+IR drop VSS / VDD                  8.42% / 5.64%          3.99% / 3.34%
+RTL comparison, registers differ   8,877 of 10,710        8 of 11,021
+DRC                                pass                   3 (V1.S.2)
+Levels                             fail (base quad)       pass
+=================================  =====================  =====================
+
+The setup misses that are not scan paths lie on the read tracker's head
+frame from read buffer 1 (43 endpoints), on the controller ready inputs into
+the command and write-data port registers (26), which now meet the clock
+gates no more but still miss their port budget, and on the enables of the
+cloned row clock gates of sb_decode (about 50), whose clocks come one tap
+earlier than their registers'. The flow repaired setup with scan_en free,
+where the lockup latch paths came first. The routed top has no hold ECO,
+so the lockup latch and shift-mode hold misses stand as routed. The three
+V1.S.2 errors were not seen by the detailed router and need a routing ECO.

@@ -10,115 +10,109 @@ lane-quad partition (`kudu_quad`, placed four times) and a top level
 
 ![Routed top level](runs/img/kudu_llr_final.png)
 
-The picture is the routed top level (run `top_route (4)`): the four quads
+The picture is the routed top level (run `top_rebuild (4)`): the four quads
 along the south edge, the retry banks against the north edge of the band in
 its middle and the read buffers beside their controller pins, with filler
 cells in green. The routed quad is in `runs/img/kudu_quad_final.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and have been
-through a whole `signoff run`. **The quad partition is signed off**
-(SIGNOFF PASS on the routed quad with its shift-mode hold ECO). The top,
-whose runs used the quad before that ECO, passes DRC, LVS, routing,
-crossings, equivalence, gate-level simulation, coverage and mutants, and
-fails slack, slew, clock slew, IR drop, the RTL comparison and the levels
-check (runs/top_signoff.rst). Bench and function figures come from commit
-97c5f12, sign-off figures from runs/signoff.csv (quad recorded in efb3746, top in
-7f680aa), and flow figures from the runs named in runs/runs.rst, all on the
-frozen RTL.
+The design is **not signed off**. **The quad partition is signed off**:
+its whole sign-off run gives SIGNOFF PASS on the rebuilt quad (eleven-word
+gearbox FIFO, designed clock trees, 176.04 x 42.66 um outline) with its
+shift-mode hold ECO. The top is routed on that quad with designed clock
+trees and has had one whole sign-off run (SIGNOFF FAIL with 22 checks passing). Its misses
+stand in `signoff/pending` and in the open list below. Sign-off figures come
+from runs/signoff.csv (quad run at commit 1bf99e9, top run at commit
+a6d3639), bench and function figures from those runs, and flow figures from
+the runs named in runs/runs.rst.
 
-**RTL freeze** is declared at commit 6cd1b9b. The RTL first froze at
-1f0abfa; three changes followed, each for a failing bench run or the reset
-simulation and with its reason in the commit (2dcd972 and 95080bd in the
-receive aligner, 6cd1b9b in the register reset). Any later RTL change needs
-a reason from a report, a review or a failing test, written in its commit.
+**RTL freeze** is declared at commit 6cd1b9b. Each later RTL change names
+its reason in its commit: the gearbox FIFO went from 10 to 11 words for the
+failing bench seed 13 (2b81ef0), the controller ready inputs left the
+clock-gate enables for the setup miss of the top's sign-off run (9fa43f4),
+and the five reset pipes are kept apart for the RTL comparison (1bf99e9).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| SB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1` |
-| NB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1` |
-| Largest nack-to-replay loop | <= 12 cycles | 11 | bench `test=nack,seed=2` |
-| NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1` |
-| SB write beats per cycle (own goal) | >= 0.9 | 1.032 | bench `test=workload,seed=1` |
-| Bench runs passing | 10 of 10 | 10 of 10 (30.8 s) | `make signoff-function` |
-| Coverage, lines and branches | >= 90% | quad 99.2% / 98.4%, top 99.5% / 99.2% | `make signoff-function` |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 27 / 17, top 27 / 15 | `make signoff-function` |
-| Quad setup slack, slow corner, placed | >= -47 ps (5% of the period) | +77.4 ps | `quad_final` |
-| Quad after routing | no overflow, timing met | 0 overflow, 0 router violations; before the ECO shift hold -67.1 ps, after it every mode and corner met | `quad_final`, `quad_eco` |
-| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks, setup +6.8 ps at SS, hold +4.2 ps (shift, FF), IR 0.26%, 9.14 mW | `signoff run signoff/kudu_quad.toml` (variant eco, runs/quad_eco.rst) |
-| Top global routing | no overflow | 0 after the clock tree and repair (78 um band) | `top_route (4)` |
-| Top detailed routing | no violations | 0 after seven rounds (58 min on 10 threads) | `top_route (4)` |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup -69.2 ps (func, SS), hold -199.2 ps (func), shift port hold, 136 slew misses, IR 8.42%, rtl, levels; 23 checks pass | `signoff run signoff/kudu_llr.toml` |
-| Flat timing of both levels | met | setup -303.7 ps at SS, hold -199.2 ps | `make own-flat-timing` |
-| Scan shift, reset simulation on final netlists | pass | pass (20 chains; 11 control outputs known) | `make own-checks` |
-| Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 278.4 ps (SS) and 142.8 ps (FF), spread 102.9 ps (SS) and 58.3 ps (FF) | `make own-gray-skew` on `top_route (4)` with `quad_eco` (runs/own_checks.rst) |
-| Core clock across levels | insertion <= 600 ps, skew <= 100 ps | 798.2 ps at SS; skew 685.3 ps counting the register clock divider's early branch, 26 ps over the levelled groups at the tree step | `make own-clock-tree` |
-| Strip outline | about 6 : 1 | 647.8 x 123.1 um, 5.3 : 1 (derived 722.8 x 120.5 um not built) | plan 11.2 |
-| Quad utilization | 58% | 58% placed, 61.1% routed | `quad_final`, `make own-area` |
-| SLVT share | <= 25% per level | 0.00% quad, 0.82% top | `make own-area` |
-| Quad cells at first synthesis, ELASTIC_DEPTH 10 | nearest 24,000 | 24,560 | runs/elastic_depth.rst |
+| SB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1` (quad run) |
+| NB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1` (quad run) |
+| Largest nack-to-replay loop | <= 12 cycles | 11 | bench `test=nack,seed=2` (quad run) |
+| NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1` (quad run) |
+| SB write beats per cycle (own goal) | >= 0.9 | 1.011 | bench `test=workload,seed=1` (quad run) |
+| Bench runs passing | 12 of 12 | 12 of 12 at both levels | top run at a6d3639, CI |
+| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | top run at a6d3639, CI |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 27 / 19, top 28 / 16 | quad run at 1bf99e9, top run at a6d3639 |
+| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +35.9 ps at SS, hold +9.3 ps at FF, clock skew 86.6 ps, IR 0.35%, 9.60 mW | `signoff run signoff/kudu_quad.toml` at 1bf99e9 (runs/clock_redesign.rst) |
+| Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | quad run at 1bf99e9 |
+| Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 123 to 196 ps behind the pin; rx_clk_0 89 to 139 ps | `quad_rebuild` |
+| Top global routing | no overflow | 0 | `top_rebuild (4)` |
+| Top detailed routing | no violations | 0 (34 min on 10 threads) | `top_rebuild (4)` |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass (LVS, equivalence, crossings, gate-level simulation, coverage, mutants, power, routing, levels, goals among them); misses: setup -83.9 ps (func, SS), hold -75.7 ps (func, FF) and -85.7 ps (shift, FF), shift output hold -13.2 ps, 12 slew pins, 9 clock slew pins, IR 3.99%, 3 DRC (V1.S.2), RTL comparison 8 registers | `signoff run signoff/kudu_llr.toml` at a6d3639 |
+| Strip outline | <= 88,000 um2, about 6 : 1 | 728.2 x 120.7 um, 87,860 um2, 6.0 : 1 | `top_rebuild (4)` |
+| Core clock across levels | insertion <= 600 ps, skew <= 100 ps | core_clk 668.3 ps at SS (was 798.2), skew 119.6 ps at SS and 136.4 ps at FF; lane clocks at most 147.0 ps and 41.6 ps of skew | `make own-clock-tree` on `top_rebuild (4)` |
+| Flat timing of both levels | met | setup -83.9 ps at SS, hold -75.7 ps at FF (the sign-off slack paths) | `make own-flat-timing` |
+| Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,731 flops; 11 control outputs known) | `make own-checks` |
+| Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew` |
+| SLVT share | <= 25% per level | 0.00% quad, 0.34% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 18 min 32 s, exit 0 | `.ci/run` on a clean clone of efb3746 |
+| CI time | about 20 minutes | 20 min 29 s, exit 0 | `.ci/run` on a clean clone of a6d3639 |
 
 Closed:
-- Specification, interface, review table and integration notes (doc/), with
-  the quad and strip outlines derived from the measured cell area and the
-  routed band height (plan 11.2).
+- Specification, interface, review table and integration notes (doc/),
+  with the outline derived from the measured cell area and the band that
+  the top's routing needs (plan 11.2), and the clock targets, trees and
+  trunk stage derived in plan 12.
 - Reference model with its vectors and the two protocol models (model/).
-- Full RTL of every unit at full size, lint clean; RTL freeze declared above.
-- Testbench of ten runs from the specification, all passing, with mutants and
-  coverage at both levels in CI; both levels meet their mutant bars.
-- The quad partition: SIGNOFF PASS in every mode and corner, with a
-  scripted shift-mode hold ECO on its routed database (`make quad-eco`).
-- Constraints by mode (func, shift) for both levels; scan chains stitched by
-  the project's script (lockup latches between trees, none ending on a
-  synchronizer's first stage); a designed core clock trunk balanced across
-  the levels; both levels routed to GDS, the quad with its views written one
-  corner per session.
-- The project's own checks (flat timing, clock trees across levels, Gray bus
-  skew, SLVT share and utilization, scan shift and four-state reset
-  simulations), each seen failing on a bad input (runs/own_checks.rst), and
-  `make signoff`, which runs the whole chain.
+- Full RTL of every unit at full size, lint clean.
+- Testbench of twelve runs from the specification with directed cases for
+  the transmit clock phase, reset lengths and reachable mutant survivors,
+  all passing, with mutants and coverage at both levels in CI.
+- The quad partition: SIGNOFF PASS at the derived outline, with designed
+  clock trees (no clock tree synthesis), delay cells on the receive data
+  inputs in place of the early capture branch, and its scripted shift-mode
+  hold ECO (`make quad-eco`).
+- The top on the signed-off quad: designed register trees below a trunk on
+  M6 and M7, test_mode buffer tree, quad pin limits in the quad's views,
+  supply bumps over the whole strip (scripts/supply_bumps.py), no global
+  overflow and no detailed-routing violation.
+- Hand-off sets of both levels from make (GDS, LEF, Liberty per corner,
+  netlists, SPEF, standalone SDCs per mode and corner checked in OpenSTA
+  against sign-off's slack, and the per-bus Gray table).
+- The project's own checks, each seen failing on a bad input
+  (runs/own_checks.rst), and `make signoff`, which runs the whole chain.
 
 Open (each sign-off miss also stands in `signoff/pending`):
-- The top's sign-off runs used the quad before its shift-mode hold ECO;
-  the configuration now names the ECO quad, but the top has not been merged
-  with it and run again, so its levels check stays open.
-- The top's sign-off misses (runs/top_signoff.rst): setup on the enable of
-  a clock gate fed by a controller ready input (-69.2 ps), hold on lockup
-  latches into scan inputs (-199.2 ps), port hold in shift mode on the lane
-  outputs and the AXI inputs, slew on test_mode (never buffered, since it is
-  under case analysis) and high-fanout nets, IR drop of 8.42% with supply
-  bumps placed for the shorter strip, and the RTL comparison (8,877 of
-  10,710 registers reported as different while equivalence passes; cause
-  not found). Flat timing adds an unbuffered 300 um net into quad 0
-  (-303.7 ps).
-- The core clock's insertion across the levels is 798 ps at SS against the
-  600 ps target (trunk about 380 ps, quad tree about 235 ps).
-- The strip is 5.3 : 1, not about 6 : 1: the band had to grow from 62 to
-  78 um before global routing cleared (runs/top_route.rst), and the quad was
-  not rebuilt at the outline derived for that band (174.7 x 42.5 um).
-- The quad's routed utilization is 61.1% against the 58% target.
-- Mutant survivors that no short run reaches (a transmit write in the first
-  cycle after a reset, a 16-bit saturation constant, the test-mode clock
-  mux) and five control survivors are listed in runs/mutants.rst. One new
-  check (held marker row) reaches its mutant only because of the draw of
-  seed 3, and nothing flags it if that draw changes.
-- The lane clock skew counted over every register stays above 80 ps by
-  design, because the 32 capture flops of each lane sit on a short branch at
-  the lane pins to meet the PHY's 0 ps hold. Sign-off's clock and port skew
-  checks pass on the quad.
-- Bench seed 13 of resets_alone and resets_min (not in the run list) fails at
-  link-up with one gearbox underflow counted on lane 0 of quad 0: the
-  gearbox FIFO has no margin left at some transmit clock phases (plan 7.3).
+- The top's sign-off misses (runs/top_signoff.rst, section 7): setup
+  -83.9 ps at SS on 133 endpoints (a lockup latch into a scan input, the
+  read tracker's head frame from read buffer 1, the controller ready inputs
+  into the port registers and the enables of the cloned row clock gates of
+  sb_decode), hold -75.7 ps in func on lockup latches into scan inputs and
+  -85.7 ps in shift from u_csr into the quad control registers, output hold
+  -13.2 ps in shift on axi_rdata, 12 slew pins up to 397 ps, 9 lockup latch
+  clock pins up to 298 ps of slew, IR drop 3.99% (VSS) and 3.34% (VDD)
+  against 2%, three V1.S.2 DRC errors that the router did not see, and the
+  RTL comparison (8 of 11,021 registers, the read tracker's merged poison
+  bits, with 69 CRC registers undecided). The routed top has no hold ECO
+  yet.
+- The core clock's insertion is 668.3 ps at SS against 600 ps and its skew
+  119.6 ps against 100 ps, after the second design (trunk on M6 and M7,
+  designed trees, about 1,300 delay stages against 2,850). The trunk takes
+  about 340 ps to its end points and the quads' trees 123 to 196 ps. The
+  lane and transmit clocks meet their 350 ps and 80 ps.
+- Findings 20 to 30 of the plan's review stand open in
+  doc/design_review.rst. Among them: with the eleven-word gearbox FIFO, bench
+  seed 6 of resets_min hangs and seed 7 of resets_alone fails, and seed 10 of
+  the workload writes 0.818 beats per cycle (own goal 0.9); the skew run
+  fails at seeds 1, 4 and 8 at either depth. None of these seeds is in the
+  run list.
+- The quad's core-side inputs take a minimum input delay of 0, so each has
+  a hold buffer (about 160 ps at SS with the ECO's delay cell) that the
+  top's timing cannot see; the top delivers no such input before 37.6 ps at
+  FF (runs/top_fixes.rst).
 - A constant idle stream can show marker-like patterns that repeat every
   interval, because the scrambler is reseeded at every alignment frame; the
-  quads relock a lane that disagrees with the others, and an idle spare now
-  prefers its idle marker after a receive reset, which covers every case seen
-  so far.
-- Synthesis merges the top's last core reset flop with quad 0's, so quad 0
-  has no reset end flop of its own.
+  bench's idle false-lock case passes.
 
 ## Tools
 
@@ -135,7 +129,7 @@ Icarus Verilog, Python 3 and, for `make model` only, the Debian package
 | `make ci` | The test command: lint, reference model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the quad through placement with its gate and floorplan checks, and `signoff run --early` on both levels |
 | `make bench` | Builds the testbench in Verilator and runs every run |
 | `make model` | Runs the Murphi models with rumur (outside CI) |
-| `make quad-final`, `make quad-views` | The quad to GDS, then its views for the top |
+| `make quad-final`, `make quad-eco`, `make quad-views` | The quad to GDS, its shift-mode hold ECO, then its views for the top |
 | `make top-place`, `make top-cts`, `make top-final` | The top level through placement, the clock tree, GDS |
 | `make quad-handoff`, `make top-handoff` | The hand-off sets under `build/handoff/` |
 | `make own-checks` | The project's own checks on the final databases |
