@@ -50,6 +50,7 @@ top_rebuild      top    global route, stop   -95.9         n/a        +10.0     
 top_rebuild (2)  top    global route, stop   -43.2         n/a        -4.9       cycling   not run  n/a
 top_rebuild (3)  top    global route, error  not read      n/a        not read   0         not run  n/a
 top_rebuild (4)  top    GDS                  -83.9         -2,231     -75.7      0         0        8,423.5
+top_eco          top    GDS, variant eco     -61.6         -1,281     -3.8       n/a       0        7,886.2
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -86,7 +87,11 @@ its slack figures are sign-off's (setup at SS in func, hold at FF in func),
 and its DRC count is the detailed router's. ``shift_lanes`` is the sign-off command's timing group on the routed top of
 ``top_route (4)`` with the quad's ECO views, after the lane ports in shift
 were timed from their clock pin. Its setup (SS) and hold (FF) are both in
-func, and no lane port misses (``handoff_sdc.rst``).
+func, and no lane port misses (``handoff_sdc.rst``). ``top_eco`` is the hold
+ECO of the routed top of ``top_route (4)`` in every mode and corner (425
+delay cells and a new detailed route of the whole top), with sign-off's
+figures (setup at SS in func, hold at FF in func and shift); one hold
+endpoint that it did not target is left at -3.8 ps (``top_eco.rst``).
 
 2. Records
 ----------
@@ -106,9 +111,10 @@ congestion, band height, SRAM pin tracks and detailed routing of the top),
 (designed clock trees of both levels, the rebuilt quad and top),
 ``own_checks.rst`` (the project's own checks and their failing
 demonstrations), ``top_fixes.rst`` (test_mode tree, quad pin limits and
-late slew repair, tried on copies of the placed and globally routed top)
-and ``handoff_sdc.rst`` (lane ports in shift and the standalone hand-off
-SDCs).
+late slew repair, tried on copies of the placed and globally routed top),
+``handoff_sdc.rst`` (lane ports in shift and the standalone hand-off
+SDCs) and ``top_eco.rst`` (hold ECO of the routed top in both modes and
+the supply bump array).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``
