@@ -95,7 +95,8 @@ Open (each sign-off miss also stands in `signoff/pending`):
   RTL comparison (8 of 11,021 registers, the read tracker's merged poison
   bits, with 69 CRC registers undecided). The scripted hold ECO of the
   routed top (`make -f flow/flow.mk top-eco`) is in the flow but has not
-  been run on this top. The IR drop stays above 2% in the rows along the
+  been run on this top; on the earlier routed top it took hold from
+  -199.2 ps to -3.8 ps on one endpoint (runs/top_eco.rst). The IR drop stays above 2% in the rows along the
   retry banks, whose rails are fed only beyond the banks' ends (plan 11.3).
 - The core clock's insertion is 668.3 ps at SS against 600 ps and its skew
   119.6 ps against 100 ps, after the second design (trunk on M6 and M7,
