@@ -317,6 +317,49 @@ foreach chain $plan {
   }
 }
 
+# Leaf buffers of each tree, as {net x y}. Only nets driven by a buffer
+# count, so a latch never hangs behind a clock gate.
+set ::leaf_buffers [dict create]
+dict for {root flops} $domains {
+  set seen {}
+  foreach flop $flops {
+    set net [$block findNet [lindex $flop 3]]
+    set driver [net_driver $net]
+    if {$driver eq "" || [lsearch -exact $seen [$net getName]] >= 0} {
+      continue
+    }
+    lappend seen [$net getName]
+    if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend ::leaf_buffers $root [list $net {*}[centre [$driver getInst]]]
+    }
+  }
+}
+
+# leaf buffer of a tree nearest to x, y, or "" if the tree has none
+proc nearest_leaf {root x y} {
+  if {![dict exists $::leaf_buffers $root]} {
+    return ""
+  }
+  set best ""
+  set best_distance 1e9
+  foreach leaf [dict get $::leaf_buffers $root] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# With SCAN_LOCKUP_ON_LEAF set, a lockup latch sits beside the leaf buffer
+# of its tree nearest to the flop that it feeds, on that leaf's net. Placed
+# between the two flops on the first flop's own net, latches at the top lay
+# up to 250 um from their leaf, with 297 ps of clock slew and a data wire
+# that took the half period of a core to register clock hop.
+set lockup_on_leaf [expr {[info exists ::env(SCAN_LOCKUP_ON_LEAF)] && $::env(SCAN_LOCKUP_ON_LEAF)}]
+
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $report "# chain INDEX scan_in\[INDEX\] scan_out\[INDEX\] FLOPS LATCHES"
 puts $report "# then one line per element in shift order: POSITION KIND CLOCK INVERSIONS INSTANCE"
@@ -358,10 +401,17 @@ foreach index $chains chain $plan {
     # that it follows. Hung on the root instead, the latches spread the port
     # net over the whole quad and slowed the edge at the clock pin.
     if {$previous_root ne "" && $root ne $previous_root} {
-      lassign [centre $previous_inst] x_from y_from
-      set latch [new_cell DLLx1_ASAP7_75t_L "scan_lockup_${index}_$chain_latches" \
-        [expr {($x_from + $x) / 2}] [expr {($y_from + $y) / 2}]]
-      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set leaf [expr {$lockup_on_leaf ? [nearest_leaf $previous_root $x $y] : ""}]
+      if {$leaf ne ""} {
+        lassign $leaf clock_net latch_x latch_y
+      } else {
+        lassign [centre $previous_inst] x_from y_from
+        set latch_x [expr {($x_from + $x) / 2}]
+        set latch_y [expr {($y_from + $y) / 2}]
+        set clock_net [[$previous_inst findITerm CLK] getNet]
+      }
+      set latch [new_cell DLLx1_ASAP7_75t_L "scan_lockup_${index}_$chain_latches" $latch_x $latch_y]
+      [$latch findITerm CLK] connect $clock_net
       [$latch findITerm D] connect $previous_net
       set previous_net [new_net "scan_lockup_${index}_${chain_latches}_q"]
       [$latch findITerm Q] connect $previous_net

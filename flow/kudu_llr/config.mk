@@ -111,6 +111,8 @@ export PLACE_DENSITY         = 0.60
 # placed (the stitch also connects the supplies of the cells it adds). The
 # quads' chains pass through the ports as the RTL connects them.
 export POST_GLOBAL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/scan_stitch.tcl
+# Lockup latches hang on the leaf nearest to the flop that they feed.
+export SCAN_LOCKUP_ON_LEAF   = 1
 # Cells that placement and repair add get their supplies at once.
 # test_mode is under case analysis, so port buffering and repair skip it,
 # and its tree is built by script ahead of repair.
@@ -152,8 +154,11 @@ export IO_PLACER_V           = M5
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# The routed top read up to 51 ps less setup than its global route
+# (clock gate enables, SRAM inputs, controller ready paths), where setup
+# repair had left 3 endpoints short, so repair aims 40 ps above zero.
 export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 40
 
 # The stage report of the clock tree step ran for more than five minutes
 # without ending, so the stage reports are left out.

@@ -195,6 +195,14 @@ foreach name $targets {
 remove_fillers
 global_route -start_incremental
 
+# Cells as they are before the ECO, so that new and resized cells alone are
+# legalized.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # Where a register launches the hold misses and its own paths have setup to
 # spare, one chain after its output brings every endpoint it reaches to the
 # full 10 ps. This matters for the register clock's configuration flops: the
@@ -219,7 +227,6 @@ foreach name $targets {
   }
 }
 
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set start_chains [dict create]
 set start_gains [dict create]
@@ -284,7 +291,11 @@ foreach name $targets {
       lappend needs [expr {$margin - [dict get $hold $name $corner]}]
     }
   }
-  set chain [chain_for $needs [expr {[dict get $setup $name] - $margin}]]
+  # An output port takes its delay from the chain after its register only.
+  set chain {}
+  if {[string first / $name] >= 0} {
+    set chain [chain_for $needs [expr {[dict get $setup $name] - $margin}]]
+  }
   if {[llength $chain]} {
     set pin [get_pins $name]
     set owner [[sta::sta_to_db_pin $pin] getInst]
@@ -340,22 +351,39 @@ if {$short} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew repair on the extracted wires
+# ----------------------------------------------------------------------------
+
+# Nets that the detailed router took round detours broke the slew limit at
+# sign-off (up to 397 ps against 320 behind the read buffers), though the
+# last repair after global routing had passed them with 30% margin.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_design -slew_margin 10 -cap_margin 10
+
+# ----------------------------------------------------------------------------
 # Legalization of the new cells
 # ----------------------------------------------------------------------------
 
 # Every other cell is locked, so the detailed placer moves only the delay
-# cells into the gaps that the fillers left.
+# cells, repair buffers and resized cells into the gaps that the fillers left.
 set new_insts {}
 set locked {}
+set delay_cells 0
 foreach inst [$block getInsts] {
-  if {[string match eco_hold_delay* [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend new_insts $inst
+    if {[string match eco_hold_delay* $name]} {
+      incr delay_cells
+    }
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "eco_hold: [llength $new_insts] delay cells in all"
+puts "eco_hold: $delay_cells delay cells, [expr {[llength $new_insts] - $delay_cells}] new or resized by slew repair"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -29,9 +29,6 @@ foreach {kind delay} {hold min setup max} {
   set count 0
   foreach end [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1] {
     set pin [$end pin]
-    if {[$pin is_top_level_port]} {
-      continue
-    }
     set start [get_property $end startpoint]
     set slack [expr {[$end slack] * 1e12}]
     puts $file [format "%s\t%s\t%.2f\t%d\t%s" $kind [get_full_name $pin] $slack \

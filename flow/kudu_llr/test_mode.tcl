@@ -111,6 +111,18 @@ for {set index [expr {[llength $quads] - 1}]} {$index >= 0} {incr index -1} {
   }
 }
 
+# The quad's pin limit is 60 ps, and the shared net of each quad buffer
+# gave 65.7 ps at u_quad_1. Each pin therefore gets a buffer of its own
+# beside it.
+set quad_index 0
+foreach quad $quads x $pin_x {
+  set buffer [insert_buffer -load_pins [get_pins [[lindex $quad 1] getName]/test_mode] \
+    -buffer_cell BUFx4f_ASAP7_75t_R -location [list [expr {$x / double($dbu)}] $buffer_y] \
+    -buffer_name test_mode_pin${quad_index}_ -net_name test_mode_pin${quad_index}_]
+  lappend tree_cells $buffer
+  incr quad_index
+}
+
 # ----------------------------------------------------------------------------
 # Protection and report
 # ----------------------------------------------------------------------------
