@@ -84,10 +84,10 @@ OWN_SIGNOFF := $(CURDIR)/build/signoff
 OWN_FLOW    := $(CURDIR)/build/flow
 OWN_CHECKS  := own-flat-timing own-clock-tree own-gray-skew own-area own-scan-shift own-reset-sim
 
-# The databases that sign-off reads (the quad with its hold ECO), with
+# The databases that sign-off reads (both levels with their hold ECO), with
 # sign-off's own extraction after a whole run and the flow's otherwise. PVT
 # in a parasitics path becomes SS or FF, CORNER slow or fast.
-OWN_TOP_RESULTS  := $(OWN_FLOW)/kudu_llr/results/asap7/kudu_llr/base
+OWN_TOP_RESULTS  := $(OWN_FLOW)/kudu_llr/results/asap7/kudu_llr/eco
 OWN_QUAD_RESULTS := $(OWN_FLOW)/kudu_quad/results/asap7/kudu_quad/eco
 own_spef = $(if $(wildcard $(OWN_SIGNOFF)/$(1)/parasitics/SS.spef),$(OWN_SIGNOFF)/$(1)/parasitics/PVT.spef,$(2)/6_final.spef)
 
@@ -135,8 +135,8 @@ own-clock-tree:
 # The Gray buses are read from the flow's final views, which sign-off reads
 # and the hand-off sets copy: one session for each corner, then one table of
 # both. OWN_GRAY_DELAY_LIMIT and OWN_GRAY_SPREAD_LIMIT can lower a limit.
-OWN_GRAY_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
-OWN_GRAY_TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+OWN_GRAY_TOP_NETLIST  ?= $(TOP_FINAL)/6_final.v
+OWN_GRAY_TOP_SPEF     ?= $(TOP_FINAL)/6_final.spef
 OWN_GRAY_QUAD_NETLIST ?= $(QUAD_ECO)/6_final.v
 OWN_GRAY_QUAD_SPEF    ?= $(QUAD_ECO)/6_final.spef
 OWN_GRAY_TABLE        ?= $(OWN_OUT)/gray_skew.txt
@@ -195,7 +195,9 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory flow-libs quad-final quad-eco quad-views quad-handoff || exit 1; \
 	signoff run signoff/kudu_quad.toml --out build/signoff/kudu_quad || status=1; \
-	$(MAKE) --no-print-directory top-final top-handoff || exit 1; \
+	$(MAKE) --no-print-directory top-final || exit 1; \
+	$(MAKE) --no-print-directory top-eco || status=1; \
+	$(MAKE) --no-print-directory top-handoff || exit 1; \
 	signoff run signoff/kudu_llr.toml --out build/signoff/kudu_llr || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -26,6 +26,8 @@ QUAD_RESULTS  := $(KUDU_BUILD)/kudu_quad/results/asap7/kudu_quad/base
 QUAD_ECO      := $(KUDU_BUILD)/kudu_quad/results/asap7/kudu_quad/eco
 QUAD_ABSTRACT := $(KUDU_BUILD)/kudu_quad/abstract
 TOP_RESULTS   := $(KUDU_BUILD)/kudu_llr/results/asap7/kudu_llr/base
+# The signed-off top is the routed one with its hold ECO.
+TOP_FINAL     := $(KUDU_BUILD)/kudu_llr/results/asap7/kudu_llr/eco
 
 .PHONY: flow-libs quad-synth quad-floorplan quad-place quad-cts quad-abstract quad-depths \
         quad-report quad-check quad-image top-synth top-floorplan top-place top-report top-check top-image \
@@ -311,10 +313,10 @@ top-handoff:
 	mkdir -p $(TOP_HANDOFF)
 	for corner in slow typical fast; do \
 	  KUDU_HANDOFF_DIR=$(TOP_HANDOFF) KUDU_HANDOFF_SDC=$(KUDU_ROOT)/constraints/kudu_llr_func.sdc \
-	    $(call orfs,kudu_llr) CORNERS=$$corner RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/handoff.tcl \
+	    $(call orfs,kudu_llr) FLOW_VARIANT=eco CORNERS=$$corner RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/handoff.tcl \
 	    RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/
+	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_HANDOFF)/
 	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) top-handoff-sdc
 	$(MAKE) --no-print-directory -C $(KUDU_ROOT) own-gray-skew OWN_GRAY_TABLE=$(TOP_HANDOFF)/kudu_llr_gray_skew.txt \
 	  || test -s $(TOP_HANDOFF)/kudu_llr_gray_skew.txt
@@ -357,7 +359,7 @@ handoff-sdc-check:
 	exit $$status
 
 top-final-image:
-	KUDU_IMAGE_DB=$(TOP_RESULTS)/6_final.odb KUDU_IMAGE_BOXES=$(KUDU_BUILD)/kudu_llr/final.boxes \
+	KUDU_IMAGE_DB=$(TOP_FINAL)/6_final.odb KUDU_IMAGE_BOXES=$(KUDU_BUILD)/kudu_llr/final.boxes \
 	  openroad -no_splash -exit $(KUDU_FLOW_DIR)/common/layout_image.tcl && \
 	python3 $(KUDU_FLOW_DIR)/common/layout_image.py $(KUDU_BUILD)/kudu_llr/final.boxes \
 	  $(KUDU_ROOT)/runs/img/kudu_llr_final.png 1200
