@@ -1229,6 +1229,10 @@ clock while its test enable (scan_en or test_mode) is 1. There are 20 scan
 chains. Chains 4Q to 4Q+3 run through quad Q and chains 16 to 19 through the
 top's own logic. A chain stays within one clock tree or has a lockup latch
 where it changes tree, and never ends on the first stage of a synchronizer.
+At the top each lockup latch is placed beside the leaf buffer of its own
+tree that lies nearest to the flop it feeds, and is clocked from that leaf,
+so its clock pin sees a leaf's edge and the long wire of the hop lies on
+its data side.
 
 ================
 11. Floorplan
