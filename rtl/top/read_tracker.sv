@@ -90,6 +90,7 @@ module read_tracker (
       logic       return_here;
       logic       tag_clk;
       logic [5:0] tag;
+      logic [2:0] entry_poison;
 
       assign alloc_here  = alloc_valid[ch] & (alloc_entry[ch] == 5'(e));
       assign return_here = return_valid[ch] & return_uerr[ch] & (return_tag[ch] == 5'(e));
@@ -110,11 +111,16 @@ module read_tracker (
       // no reset, an entry is cleared when allocated and read only after
       always_ff @(posedge clk) begin
         if (alloc_here) begin
-          poison[e] <= '0;
+          entry_poison <= '0;
         end else if (return_here) begin
-          poison[e][return_group] <= 1'b1;
+          entry_poison[return_group] <= 1'b1;
         end
       end
+
+      // Each entry holds its own poison register, as it does its tag. Written
+      // as words of the array, the bits were reshaped by synthesis into two
+      // 48-bit words, whose flops then carry the names of other entries.
+      assign poison[e] = entry_poison;
     end
 
     always_ff @(posedge clk) begin
