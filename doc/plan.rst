@@ -1380,14 +1380,38 @@ Top cells only, as above      1.25      1.28      1.89      1.65
 Average                       0.40      0.39      0.40      0.40
 ============================  ========  ========  ========  ========
 
-The worst drop lies in the cells along the retry banks. The core grid's M5
-straps stop at the SRAM grid's 2 um halo, while the placement rows reach
-1 um from a bank, so the rails of a row along a bank are fed only beyond
-its ends, about 43 um apart under the first build's inner banks. The grid
-must reach those rows (or they must stay empty) before the top can meet 2%.
-Away from the SRAMs the worst points are the quads, whose power the
-analysis draws at one point in the middle of each quad, and on the rebuild
-a group of cells west of retry bank 2 (near x = 398 um, y = 100 um).
+The worst drop of both builds lay in the cells below and beside the retry
+banks. With a 2 um halo around each SRAM grid the core M5 straps stopped
+short of the top four rails under a bank, which were fed only beyond the
+bank's ends, 37 um apart, and the rails beside a bank ran up to 6.4 um past
+their last strap. The group west of retry bank 2 sat on such rail ends. The
+SRAM grid's halo is therefore 0.5 um, inside the 1 um row halo, so the core
+straps cross every rail that ends below or beside an SRAM, and their ends
+stay at least 1.05 um from the SRAM's own M5 straps. The floorplan check
+requires each M2 rail to meet a via up to the straps at least every 10.8 um
+and within 5.4 um of its ends.
+
+The table below gives the drop on the rebuild's routed top with only its
+grid built again by each halo, through the same configuration and workload
+(93.7 mW). The columns on the right leave out the one point at which the
+analysis draws each quad's power.
+
+=============================  ==========  ==========  ==========  ==========
+Drop (% of 0.7 V)              Worst                   Without quad points
+-----------------------------  ----------------------  ----------------------
+SRAM grid halo                 VSS         VDD         VSS         VDD
+=============================  ==========  ==========  ==========  ==========
+2 um (sign-off run)            3.99        3.34        3.99        3.34
+0.5 um below, 2 um beside      2.49        2.26        2.49        2.26
+0.5 um                         1.75        2.14        1.60        1.50
+=============================  ==========  ==========  ==========  ==========
+
+The worst VDD point left is the middle of quad 3 (2.14%, and 2.09% in quad
+2). The analysis draws each quad's 9.6 mW at one node of its M6 supply pin
+nearest the quad's middle, while the quad's own grid spreads that current
+over eight straps 176 um long, so the figure overstates the drop at the
+quad's pins. The sign-off configuration can set a macro's power but not
+where it is drawn.
 
 ===============
 12. Clocking

@@ -388,6 +388,83 @@ judge [expr {[dict keys $supply_pins] eq [list [dict get $target supply]]}] "sup
   "pins on [dict keys $supply_pins], target [dict get $target supply]"
 
 # ----------------------------------------------------------------------------
+# Rail feeds
+# ----------------------------------------------------------------------------
+
+# Every M2 rail needs a via up to the M5 straps at least every two strap
+# pitches, and no rail end may lie more than one pitch beyond its last via.
+# A rail that runs through a macro's grid halo without vias is fed only from
+# afar, and the drop check finds its worst cells there.
+set strap_pitch 5.4
+set most_gap    [expr {2 * $strap_pitch}]
+set most_end    $strap_pitch
+
+set rails {}
+set feeds [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+          set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+          dict lappend feeds "$name $y" [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        }
+      } elseif {[[$wire getTechLayer] getName] eq "M2" && [$wire getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails [list $name [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+
+set worst_gap 0
+set worst_end 0
+set starved {}
+foreach rail $rails {
+  lassign $rail name x_low y_low x_high y_high
+  set key "$name [expr {($y_low + $y_high) / 2}]"
+  set via_x {}
+  if {[dict exists $feeds $key]} {
+    foreach x [dict get $feeds $key] {
+      if {$x >= $x_low && $x <= $x_high} {
+        lappend via_x $x
+      }
+    }
+  }
+  if {![llength $via_x]} {
+    lappend starved [format "%s (%.2f, %.2f) no via" $name [um $x_low] [um $y_low]]
+    continue
+  }
+  set via_x [lsort -integer $via_x]
+  set end [um [expr {max([lindex $via_x 0] - $x_low, $x_high - [lindex $via_x end])}]]
+  set gap 0
+  foreach left [lrange $via_x 0 end-1] right [lrange $via_x 1 end] {
+    if {[um [expr {$right - $left}]] > $gap} {
+      set gap [um [expr {$right - $left}]]
+      set gap_x [um $left]
+    }
+  }
+  set worst_gap [expr {max($worst_gap, $gap)}]
+  set worst_end [expr {max($worst_end, $end)}]
+  if {$gap > $most_gap} {
+    lappend starved [format "%s (%.2f, %.2f) %.1f um" $name $gap_x [um $y_low] $gap]
+  } elseif {$end > $most_end} {
+    lappend starved [format "%s (%.2f, %.2f) end %.1f um" $name [um $x_low] [um $y_low] $end]
+  }
+}
+judge [expr {[llength $rails] > 0 && [llength $starved] == 0}] "rail feeds" \
+  [format "%d rails, widest gap %.1f um (at most %.1f), end %.1f um (at most %.1f); %d starved %s" \
+    [llength $rails] $worst_gap $most_gap $worst_end $most_end [llength $starved] \
+    [lrange $starved 0 3]]
+
+# ----------------------------------------------------------------------------
 # Quad
 # ----------------------------------------------------------------------------
 

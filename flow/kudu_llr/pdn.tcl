@@ -40,8 +40,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # The fakeram supplies are M4 rails across the macro, reached by M5 straps.
+# The SRAM grid's halo is 0.5 um, inside the 1 um row halo, so the core M5
+# straps still cross every rail that ends beside or below a macro. With 2 um
+# the four top rails under each SRAM were fed only beyond its ends, and the
+# rails beside it ran up to 6.4 um past their last strap.
 define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram_256x64} \
-  -halo {2 2 2 2} -voltage_domains CORE
+  -halo 0.5 -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
