@@ -1383,18 +1383,18 @@ Average                       0.40      0.39      0.40      0.40
 The worst drop of both builds lay in the cells below and beside the retry
 banks. With a 2 um halo around each SRAM grid the core M5 straps stopped
 short of the top four rails under a bank, which were fed only beyond the
-bank's ends, 37 um apart, and the rails beside a bank ran up to 6.4 um past
-their last strap. The group west of retry bank 2 sat on such rail ends. The
-SRAM grid's halo is therefore 0.5 um, inside the 1 um row halo, so the core
-straps cross every rail that ends below or beside an SRAM, and their ends
-stay at least 1.05 um from the SRAM's own M5 straps. The floorplan check
-requires each M2 rail to meet a via up to the straps at least every 10.8 um
-and within 5.4 um of its ends.
+bank's ends, up to 43 um apart, and the rails beside a bank ran up to
+6.4 um past their last strap. The group west of retry bank 2 sat on such
+rail ends. The SRAM grid's halo is therefore 0.5 um, inside the 1 um row
+halo, so the core straps cross every rail that ends below or beside an
+SRAM, and their ends stay at least 1.05 um from the SRAM's own M5 straps.
+The floorplan check requires each M2 rail to meet a via up to the straps
+at least every 10.8 um and within 5.4 um of its ends.
 
 The table below gives the drop on the rebuild's routed top with only its
 grid built again by each halo, through the same configuration and workload
-(93.7 mW). The columns on the right leave out the one point at which the
-analysis draws each quad's power.
+(93.7 to 93.8 mW). The columns on the right leave out the one point at
+which the analysis draws each quad's power.
 
 =============================  ==========  ==========  ==========  ==========
 Drop (% of 0.7 V)              Worst                   Without quad points
@@ -1409,7 +1409,7 @@ SRAM grid halo                 VSS         VDD         VSS         VDD
 The worst VDD point left is the middle of quad 3 (2.14%, and 2.09% in quad
 2). The analysis draws each quad's 9.6 mW at one node of its M6 supply pin
 nearest the quad's middle, while the quad's own grid spreads that current
-over eight straps 176 um long, so the figure overstates the drop at the
+over eight straps 174 um long, so the figure overstates the drop at the
 quad's pins. The sign-off configuration can set a macro's power but not
 where it is drawn.
 
