@@ -1448,18 +1448,57 @@ The quad's core_clk tree is root, branch, tap and leaf, and each lane clock
 is root, tap and leaf.
 
 The core clock enters the top at the west end. Its trunk runs east to the
-middle of the quad row and splits as a binary tree, so the end point above
-each quad's core_clk pin lies 637 um of trunk from the port. Only the trunk
-takes the clock routing layers M6 and M7, and the rest of every tree is
-routed as signals. On M6 (11.9 ohm and 0.176 fF per um) a BUFx16f stage of
-length L costs about 22 + 0.35(0.176L + 2.3) + 0.0119L(0.088L + 2.3) ps,
-which is least per um near L = 150 um at about 0.4 ps per um, so the trunk
-has a BUFx16f every 150 um. Each end point drives the quad's pin through a
-buffer of its own, and the top's registers, gates and SRAM clock pins of
-that quarter through a designed tree of the kind above. The top's trees
-then get whole-branch delay stages to meet the latest register group, in
-the top or in a quad (from the quad's view), and only a group more than
-50 ps early gets stages of its own.
+middle of the quad row and splits once, to the middle of each half. Each
+half net runs 91 um on to both quads of its half, so every quad lies 633 um
+of trunk from the port. At each quad the half net drives two buffers side
+by side: one for the quad's core_clk pin, and the root of the quarter tree,
+a designed tree of the kind above for the top's registers, gates and SRAM
+clock pins of that quarter. The register clock divider takes its clock
+from the first spine stage through a BUFx4 of its own. Only the trunk takes
+the clock routing layers M6 and M7, and the rest of every tree is routed as
+signals. The trunk buffers and the top's taps and leaves are SLVT (BUFx24
+at the root, BUFx16f in the trunk, branches and taps, BUFx12f in the
+leaves), which
+keeps the insertion within its target with the quad's LVT tree behind its
+pin. They are about 340 cells, under 1% of the top's.
+
+A trunk stage of length L, driven by a buffer of intrinsic delay t0 and
+drive resistance R into the next stage's input capacitance Cin, on a layer
+of r ohm and c fF per um, costs about
+
+   t(L) = t0 + R(cL + Cin) + rL(cL/2 + Cin)
+
+and its delay per um is least at L = sqrt(2(t0 + R Cin)/(rc)). The buffer
+figures below are read from the kit's SS tables at 20 ps input slew, and
+the layer figures are the platform's extraction values (M6 11.9 ohm and
+0.176 fF per um, M7 12.5 ohm and 0.147 fF per um). The trunk runs east and
+west, so its stages lie on M6. M7 is vertical and carries only the short
+drops.
+
+=====================  =====  =======  ========  ========  ===========  ========  ==========
+Buffer                 Layer  t0 (ps)  R (kohm)  Cin (fF)  Best L (um)  t(L) ps   ps per um
+=====================  =====  =======  ========  ========  ===========  ========  ==========
+BUFx16f, LVT           M6     22.4     0.35      2.26      149          59.5      0.40
+BUFx16f, SLVT          M6     18.7     0.30      2.34      136          49.7      0.37
+BUFx24, SLVT           M6     23.2     0.23      2.35      151          57.6      0.38
+BUFx16f, SLVT          M7     18.7     0.30      2.34      145          49.4      0.34
+=====================  =====  =======  ========  ========  ===========  ========  ==========
+
+The trunk's SLVT BUFx16f stages are therefore at most 136 um long: three
+spine stages of 120 um and two stages of 91 um in each half. The smaller intrinsic
+delay of the SLVT buffer also counts at every split and in every level of
+the quarter trees, where the loads are short. M6 also allows a 0.16 um wire,
+a fifth of the resistance, which would move the best stage to about 300 um,
+but the clock tree step estimates every clock wire with the layer's figures
+whatever its width, so that gain could only be judged on a detailed route.
+The trunk keeps the default width with double spacing.
+
+The top's trees then get whole-branch delay stages to meet the latest
+register group, in the top or in a quad (from the quad's view), and a group
+more than 50 ps early gets stages of its own. Stages are added in rounds
+on a legal placement until none is needed, at most five. A quad's registers spread over the view's shortest to longest
+tree path (118 to 171 ps at SS), so each quad pin is brought to within
+10 ps of the target rather than 50.
 
 12.3 Receive inputs
 -------------------

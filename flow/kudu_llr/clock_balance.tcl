@@ -190,20 +190,40 @@ if {[llength $measured]} {
 # The designed trees keep the groups of a branch within a few tens of ps, so
 # only a group more than 50 ps before the target gets stages of its own. The
 # stages are stacked at first and spread by legalisation, so the groups are
-# measured on a legal placement.
-detailed_placement
-estimate_parasitics -placement
-clock_survey $quad_tree
+# measured on a legal placement. Stages in front of some loads of a tap
+# lighten it, so its other loads come earlier (gate copies 80 ps before the
+# target after two rounds), and rounds repeat until none is needed.
+#
+# A quad's registers spread over 54 ps behind its pin (the view's shortest
+# and longest tree paths), so its pin is brought to within 10 ps of the
+# target. Left 50 ps early like a top group, the quad's earliest registers
+# would set the skew.
 set added 0
-foreach {leaf entry} [array get kudu_leaf] {
-  set early [expr {$target - [lindex $entry 1]}]
-  if {$early > 50.0} {
-    set count [expr {int(($early - 25.0) / $stage_delay + 0.5)}]
-    clock_delay $leaf $count
-    incr added $count
+for {set round 1} {$round <= 5} {incr round} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  clock_survey $quad_tree
+  set before $added
+  foreach {leaf entry} [array get kudu_leaf] {
+    set early [expr {$target - [lindex $entry 1]}]
+    if {[string match core_clock_quad* $leaf]} {
+      set count [expr {int(($early - 10.0) / $stage_delay + 0.5)}]
+    } elseif {$early > 50.0} {
+      set count [expr {int(($early - 25.0) / $stage_delay + 0.5)}]
+    } else {
+      continue
+    }
+    if {$count > 0} {
+      clock_delay $leaf $count
+      incr added $count
+    }
+  }
+  if {$added == $before} {
+    break
   }
 }
-utl::info FLW 124 "clock_balance: $added stages in front of leaf groups"
+utl::info FLW 124 "clock_balance: $added stages in front of leaf groups in [expr {min($round, 5)}] rounds"
 
 global_connect
 detailed_placement

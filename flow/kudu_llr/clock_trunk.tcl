@@ -3,12 +3,11 @@
 # ============================================================================
 
 # The core clock enters at the west end and runs east on a buffered spine to
-# the middle of the quad row. From there a binary tree reaches a point above
-# each quad's core_clk pin, so every quad and every register group sits at the
-# same trunk length. Each end point feeds the quad pin through its own buffer
-# and the top registers, clock gates and SRAMs of that quarter through a
-# designed tree of the same depth as the quad's own (flow/common/clock_tree.tcl).
-# The tree builder is not run.
+# the middle of the quad row, where it splits to the middle of each half.
+# Each half net runs on to the two quads of its half, and at each quad it
+# drives a buffer for the quad's core_clk pin and the root of a designed tree
+# for the top registers, clock gates and SRAMs of that quarter
+# (flow/common/clock_tree.tcl). The tree builder is not run.
 
 global kudu_clock
 set block [ord::get_db_block]
@@ -29,6 +28,12 @@ set kudu_tree(tap_size)    24
 set kudu_tree(tap_span)    70.0
 set kudu_tree(branch_size) 8
 set kudu_tree(branch_span) 150.0
+
+# The top's branches, taps and leaves are SLVT. With the LVT cells of the
+# quad the register groups of the middle quarters came 36 ps after the
+# quads' registers at SS.
+set kudu_tree(tap_cell)  BUFx16f_ASAP7_75t_SL
+set kudu_tree(leaf_cell) BUFx12f_ASAP7_75t_SL
 
 proc clock_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -72,11 +77,13 @@ proc clock_pin_centre {iterm} {
                [clock_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Trunk stages of BUFx16f every 150 um, the length of least delay per um on
-# M6 at SS (plan section 12). BUFx24 stages were 3 to 5 ps slower each.
-set kudu_clock(cell)   BUFx16f_ASAP7_75t_L
-set kudu_clock(repeat) 150.0
-set kudu_clock(trunk)  {}
+# Trunk stages of SLVT BUFx16f no longer than 136 um, the length of least
+# delay per um on M6 at SS (plan section 12). The LVT stages were 7 to 10 ps
+# slower each.
+set kudu_clock(cell)      BUFx16f_ASAP7_75t_SL
+set kudu_clock(root_cell) BUFx24_ASAP7_75t_SL
+set kudu_clock(repeat)    136.0
+set kudu_clock(trunk)     {}
 
 set clock_net [[$block findBTerm core_clk] getNet]
 
@@ -139,7 +146,7 @@ set root_y [clock_um [expr {([$root_box yMin] + [$root_box yMax]) / 2}]]
 # ----------------------------------------------------------------------------
 
 $clock_net setSigType CLOCK
-set root_net [clock_buffer core_clock_root BUFx24_ASAP7_75t_L $clock_net $root_x $root_y]
+set root_net [clock_buffer core_clock_root $kudu_clock(root_cell) $clock_net $root_x $root_y]
 lappend kudu_clock(trunk) $root_net
 set middle_net [clock_run core_clock_spine $root_net $root_x $middle_x $trunk_y]
 
@@ -147,20 +154,12 @@ set half_nets [list \
   [clock_run core_clock_west $middle_net $middle_x $west_x $trunk_y] \
   [clock_run core_clock_east $middle_net $middle_x $east_x $trunk_y]]
 
-set end_nets {}
-foreach quad {0 1 2 3} {
-  set half [lindex $half_nets [expr {$quad / 2}]]
-  set half_x [expr {$quad < 2 ? $west_x : $east_x}]
-  lappend end_nets [clock_run core_clock_end$quad $half $half_x [lindex $quad_x $quad] $trunk_y]
-}
-
 # ----------------------------------------------------------------------------
 # Quad pins and register trees
 # ----------------------------------------------------------------------------
 
 # Each register, SRAM clock pin and gate joins the tree of its own quarter of
-# the strip, whose branches hang on the end point beside the quad's buffer.
-# The branches are what the balance step moves.
+# the strip. The quarter tree's branches are what the balance step moves.
 set bounds [list $west_x $middle_x $east_x]
 proc clock_quarter {iterm bounds} {
   set x [lindex [clock_pin_centre $iterm] 0]
@@ -185,14 +184,20 @@ foreach iterm $gate_pins {
 
 set kudu_clock(quads) {}
 set kudu_clock(taps)  {}
-foreach quad {0 1 2 3} iterm $quad_pins end $end_nets x $quad_x {
+# The quad's buffer and the quarter's root hang side by side on the half
+# net. An end buffer shared by both cost the quad pins a cell delay and the
+# load of the quarter tree.
+foreach quad {0 1 2 3} iterm $quad_pins x $quad_x {
+  set half [lindex $half_nets [expr {$quad / 2}]]
   $iterm disconnect
-  set quad_net [clock_buffer core_clock_quad$quad BUFx16f_ASAP7_75t_L $end $x [expr {$quad_top + 1.2}]]
+  set quad_net [clock_buffer core_clock_quad$quad $kudu_clock(cell) $half $x [expr {$quad_top + 1.2}]]
   $iterm connect $quad_net
   lappend kudu_clock(quads) core_clock_quad$quad
   lappend kudu_clock(trunk) $quad_net
 
-  lassign [hang_sinks $end core_clock_q$quad [dict get $quarter_sinks $quad] \
+  set quarter_net [clock_buffer core_clock_end$quad $kudu_clock(cell) $half $x $trunk_y]
+  lappend kudu_clock(trunk) $quarter_net
+  lassign [hang_sinks $quarter_net core_clock_q$quad [dict get $quarter_sinks $quad] \
     [dict get $quarter_gates $quad]] branches taps leaves
   lappend kudu_clock(taps) {*}$kudu_tree(children)
   utl::info FLW 135 "clock_trunk: quarter $quad, $branches branches, $taps taps and $leaves leaves"
@@ -202,16 +207,17 @@ foreach quad {0 1 2 3} iterm $quad_pins end $end_nets x $quad_x {
 # Register clock divider
 # ----------------------------------------------------------------------------
 
-# The divider is clocked from a branch of its own off the root, so that the
-# register clock it makes can be brought level with the core registers
-# afterwards. The divider then runs ahead of the top reset that holds it,
+# The divider is clocked from a branch of its own off the first spine
+# stage, so that the register clock it makes can be brought level with the
+# core registers afterwards. On the root net its 200 um of wire slowed the
+# root by 38 ps. The divider then runs ahead of the top reset that holds it,
 # which arrives at the end of a fan-out tree over every top register: its
 # gate takes the reset from the tree's root flop through a buffer (or an
 # inverter, where the tree inverts) of its own.
 set divider [$divider_pin getInst]
 set divider_box [$divider getBBox]
 $divider_pin disconnect
-set divider_net [clock_buffer core_clock_divider BUFx4_ASAP7_75t_L $root_net \
+set divider_net [clock_buffer core_clock_divider BUFx4_ASAP7_75t_L [$block findNet core_clock_spine_1_net] \
   [clock_um [$divider_box xMin]] [clock_um [$divider_box yMin]]]
 $divider_pin connect $divider_net
 lappend kudu_clock(trunk) $divider_net

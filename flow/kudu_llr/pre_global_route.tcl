@@ -33,8 +33,8 @@ set_routing_layers -clock M6-M7
 # the quad.
 grt::set_grid_origin 0 285
 
-# The short nets from the trunk's end points into the quad pins and the
-# divider keep no spacing rule: at the quad edge it counted 200 tracks.
+# The short nets from the quad buffers into the quad pins and the divider
+# keep no spacing rule: at the quad edge it counted 200 tracks.
 foreach name {core_clock_quad0_net core_clock_quad1_net core_clock_quad2_net core_clock_quad3_net core_clock_divider_net} {
   set net [[ord::get_db_block] findNet $name]
   if {$net ne "NULL"} {
