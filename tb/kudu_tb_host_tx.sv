@@ -632,8 +632,11 @@ module kudu_tb_host_tx
       logic [63:0] window;
 
       if (!stream_on) begin
+        // A late lane repeats the zero words of the others until the stream
+        // starts. The draws are masked rather than removed, so that every
+        // seed keeps its random sequence.
         word = '0;
-        for (int i = 0; i < 16; i++) delay_line[i] = $urandom;
+        for (int i = 0; i < 16; i++) delay_line[i] = $urandom & {32{stream_on}};
       end else if (ring_count[l] < 2) begin
         underflows++;
         word = '0;
