@@ -229,6 +229,11 @@ module kudu_tb_host_rx
         end
       end
     end
+    for (int q = 0; q < QUADS; q++) begin
+      if (all_held && !quad_agrees(q)) begin
+        all_held = 0;
+      end
+    end
     if (all_held && gather != '0) begin
       hunting       = 0;
       row_index     = 0;
@@ -237,6 +242,53 @@ module kudu_tb_host_rx
         hunt_dropped[l] = 0;
       end
     end
+  endfunction
+
+  // The five lanes of a quad leave the transmitter in the same tx_clk cycle.
+  // A lane whose candidate arrived apart from most lanes of its quad holds a
+  // marker-like data slice, which an idle stream repeats in every interval,
+  // so the lane gives it up and takes its next candidate.
+  function automatic bit quad_agrees(input int q);
+    realtime held_time [5];
+    int      votes     [5];
+    int      lanes;
+    int      best;
+    bit      agrees;
+    lanes = 0;
+    for (int k = 0; k <= SPARE; k++) begin
+      if (gather[5*q+k]) begin
+        held_time[k] = ring_time[5*q+k][ring_head[5*q+k]];
+        lanes++;
+      end
+    end
+
+    best = -1;
+    for (int k = 0; k <= SPARE; k++) begin
+      votes[k] = 0;
+      if (gather[5*q+k]) begin
+        for (int other = 0; other <= SPARE; other++) begin
+          if (gather[5*q+other] && held_time[other] == held_time[k]) begin
+            votes[k]++;
+          end
+        end
+        if (best < 0 || votes[k] > votes[best]) begin
+          best = k;
+        end
+      end
+    end
+    if (best < 0 || 2 * votes[best] <= lanes) begin
+      return 1;
+    end
+
+    agrees = 1;
+    for (int k = 0; k <= SPARE; k++) begin
+      if (gather[5*q+k] && held_time[k] != held_time[best]) begin
+        kudu_llr_tb.note($sformatf("host receiver gives up a marker-like slice on NB lane %0d", 5*q+k));
+        ring_drop(5*q+k);
+        agrees = 0;
+      end
+    end
+    return agrees;
   endfunction
 
   // ==========================================================================
