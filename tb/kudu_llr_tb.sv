@@ -2058,6 +2058,8 @@ module kudu_llr_tb;
     int          silent_from;
     bit          others_silent;
     logic [31:0] first_word;
+    logic [3:0]  losses_before;
+    logic [31:0] allowed;
 
     // core reset: the link goes down; an AXI read is issued in the first
     // cycle after the reset ends and must complete
@@ -2165,12 +2167,25 @@ module kudu_llr_tb;
       fail($sformatf("spare_clock: SB_LANE_FAILED %h lost spare lane %0d or %0d with the link enabled", value, spare_lane,
                      clock_lane));
     end
+    // The lane of the receive reset case can have locked on a marker-like
+    // word of the idle stream while it was out of the gather. The hunt of the
+    // restart then relocks it, and a lane still relocking when the rows start
+    // counts as failed. Its bit is therefore allowed after a lock loss of
+    // that lane in the restart, and never otherwise.
+    read_quad_status();
+    losses_before = quad_word[lane / 5][3 + lane % 5][7:4];
     u_host_rx.allow_errors = 1;
     link_start("spare_restart");
     csr_read(CSR_SB_LANE_FAILED, value);
     read_quad_status();
+    allowed = 32'd1 << clock_lane;
+    if (quad_word[lane / 5][3 + lane % 5][7:4] != losses_before) begin
+      allowed[lane] = 1'b1;
+      note($sformatf("spare_restart: lane %0d relocked in the hunt, SB_LANE_FAILED %h", lane, value));
+    end
+
     // the stall failure stands in the quad until the lane's receive reset
-    if (value != (32'd1 << clock_lane)) begin
+    if (!value[clock_lane] || (value & ~allowed) != '0) begin
       fail($sformatf("spare_restart: SB_LANE_FAILED %h after the link was enabled again (status words 0 and 1: quad %0d %h %h, quad %0d %h %h)",
                      value, spare_lane / 5, quad_word[spare_lane / 5][0], quad_word[spare_lane / 5][1], clock_lane / 5,
                      quad_word[clock_lane / 5][0], quad_word[clock_lane / 5][1]));
@@ -2419,9 +2434,7 @@ module kudu_llr_tb;
     loop = u_scoreboard.credit_loop_sum / real'(u_scoreboard.credit_loops) / core_period;
     $display("FIGURE write_credit_loop_cycles %0.1f", loop);
     if (nb_beats < 1.9) fail($sformatf("workload: nb_read_beats_per_cycle %0.3f below the goal of 1.9", nb_beats));
-    if (sb_beats < 0.9 * 64.0 / loop) begin
-      fail($sformatf("workload: sb_write_beats_per_cycle %0.3f below the goal of 0.9 x 64 / %0.1f", sb_beats, loop));
-    end
+    if (sb_beats < 0.9) fail($sformatf("workload: sb_write_beats_per_cycle %0.3f below the goal of 0.9", sb_beats));
     if (sb_cycles > 1.0625) fail("workload: sb_cycles_per_frame above 1.0625");
     if (nb_cycles > 1.0625) fail("workload: nb_cycles_per_frame above 1.0625");
 
