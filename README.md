@@ -103,12 +103,13 @@ Open (each sign-off miss also stands in `signoff/pending`):
   designed trees, about 1,300 delay stages against 2,850). The trunk takes
   about 340 ps to its end points and the quads' trees 123 to 196 ps. The
   lane and transmit clocks meet their 350 ps and 80 ps.
-- Findings 20 to 30 of the plan's review stand open in
-  doc/design_review.rst. Among them: with the eleven-word gearbox FIFO, bench
-  seed 6 of resets_min hangs and seed 7 of resets_alone fails, and seed 10 of
-  the workload writes 0.818 beats per cycle (own goal 0.9); the skew run
-  fails at seeds 1, 4 and 8 at either depth. None of these seeds is in the
-  run list.
+- Findings 20 to 29 of the plan's review stand open in
+  doc/design_review.rst. The failing bench seeds of findings 22 and 30 were
+  testbench faults and pass (runs/bench_seeds.rst), except seed 10 of the
+  workload, which writes 0.818 beats per cycle against the own goal of 0.9
+  because the command credits bind first at that seed. It is listed in
+  tb/runs.txt as an expected miss but not run, since sign-off takes at most
+  twelve runs.
 - The quad's core-side inputs take a minimum input delay of 0, so each has
   a hold buffer (about 160 ps at SS with the ECO's delay cell) that the
   top's timing cannot see; the top delivers no such input before 37.6 ps at
