@@ -93,4 +93,13 @@ to 1.011.
 --------------
 
 The reset seeds were swept over 1 to 30 on the fixed testbench and the skew
-seeds over 1 to 24. The depth 10 comparison of case 22 was not repeated.
+seeds over 1 to 24. The depth 10 comparison of case 22 was not repeated, and
+mutants and coverage were not run again on the fixed testbench.
+
+The host's new deskew rule has a cost. A lane of the block that leaves a
+word apart from its quad no longer reaches the host's check of quad timing,
+because the host drops its marker and never deskews, so the run fails at the
+link-up time-out instead. A lane that locks on the idle stream after a
+receive reset in running traffic also remains a weakness of the block: it
+takes a relock and one to a few alignment intervals at the next hunt, and it
+fails if the hunt ends first.
