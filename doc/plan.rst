@@ -1389,9 +1389,9 @@ rail ends. The SRAM grid's halo is therefore 0.5 um, inside the 1 um row
 halo, so the core straps cross every rail that ends below or beside an
 SRAM, and their ends stay at least 1.05 um from the SRAM's own M5 straps.
 The floorplan check requires each M2 rail to meet a via up to the straps
-at least every 10.8 um and within 5.4 um of its ends. The straps beside
-an SRAM's pin edge take some of the vertical routing capacity there, which
-global routing of the rebuild's placed top cleared with 2.5% more wire.
+at least every 10.8 um and within 5.4 um of its ends. Global routing of
+the rebuild's placed top with the new grid ended without overflow, with
+2.5% more wire than with the old grid.
 
 The table below gives the drop on the rebuild's routed top with only its
 grid built again by each halo, through the same configuration and workload

@@ -60,28 +60,36 @@ reported no error and the same 24 PDN-0110 warnings as the flow's own grid
 step (M6 to M7 vias left out at the quads' pin ends, x = 3.49 and
 359.89 um), and check_power_grid found every shape of both nets connected.
 Each copy then went through ``signoff run ... --only ir`` with a copy of
-the configuration that names it, in 8.1 and 8.3 minutes at 93.8 and 93.7 mW.
+the configuration that names it, in 8.1 to 8.4 minutes at 93.7 to 93.8 mW.
+On the same run's floorplan database the new file gave the same grid
+(18,837 wires and 55,660 vias on VDD). There check_power_grid flags eight
+tie cells at the quads' top edges, not yet legalized, with the old file as
+well, and the flow's grid step does not run that check.
 
-The table below compares the whole sign-off run with the two trials. The
-top cells rows leave out the one node at which the analysis draws each
-quad's power.
+The table below compares the whole sign-off run with the trials. The
+second trial kept 2 um below the SRAMs and on their sides, the third cut
+the halo to 0.5 um except on the pin side (separate grids for the two
+orientations). The top cells rows leave out the one node at which the
+analysis draws each quad's power.
 
-=========================  ================  ================  ======================
-Figure                     2 um (sign-off)   0.5 um below      0.5 um (kept)
-=========================  ================  ================  ======================
-VSS drop (%)               3.99              2.49              1.75
-VDD drop (%)               3.34              2.26              2.14
-VSS drop, top cells (%)    3.99              2.49              1.60
-VDD drop, top cells (%)    3.34              2.26              1.50
-Worst VSS point (um)       (302.2, 71.3)     (402.3, 102.1)    u_quad_0 (90.6, 25.0)
-Worst VDD point (um)       (301.5, 71.0)     (402.4, 98.6)     u_quad_3 (637.5, 25.4)
-Widest rail gap (um)       43.2              5.4               5.4
-Longest rail end (um)      6.4               6.4               4.7
-=========================  ================  ================  ======================
+=======================  ===============  ==============  ==============  ======================
+Figure                   2 um (sign-off)  0.5 um below    2 um at pins    0.5 um (kept)
+=======================  ===============  ==============  ==============  ======================
+VSS drop (%)             3.99             2.49            2.49            1.75
+VDD drop (%)             3.34             2.26            2.26            2.14
+VSS drop, top cells (%)  3.99             2.49            2.49            1.60
+VDD drop, top cells (%)  3.34             2.26            2.26            1.50
+Worst VSS point (um)     (302.2, 71.3)    (402.3, 102.1)  (402.3, 102.1)  u_quad_0 (90.6, 25.0)
+Worst VDD point (um)     (301.5, 71.0)    (402.4, 98.6)   (402.4, 98.6)   u_quad_3 (637.5, 25.4)
+Widest rail gap (um)     43.2             5.4             5.4             5.4
+Longest rail end (um)    6.4              6.4             6.3             4.7
+=======================  ===============  ==============  ==============  ======================
 
-With the halo cut to 0.5 um below the SRAMs alone, the worst cells moved
-to the rail ends west of retry bank 2, so the side halos went to 0.5 um as
-well. The kept grid passes on VSS and misses on VDD only at a quad point:
+With either side halo at 2 um the worst cells sit on the rail ends at the
+pin side of retry bank 2, where a core clock branch buffer
+(core_clock_q2_branch6) and sb_decode registers are placed. Only the grid
+with 0.5 um on every side passes on VSS, and it misses on VDD only at a
+quad point:
 
 ::
 
@@ -111,13 +119,45 @@ for ``signoff/pending`` in place of the present ``drop/*`` row:
 
    kudu_llr:ir:drop/VDD   tool: the drop analysis draws each quad's 9.60 mW at one node in the middle of its M6 supply pin (u_quad_3 at (637.5, 25.4) reads 2.14%), while the quad's grid spreads it over eight straps 174 um long, and [power] sets a macro's power but not where it is drawn; the top's own cells read 1.50% (VDD) and 1.60% (VSS) with the grid rebuilt into the routed top of top_rebuild (4)
 
-5. Open
+5. Global routing
+-----------------
+
+The new straps take routing resources at the SRAM edges. The placed top of
+the same run after its clock tree (``4_cts.odb``) was therefore routed
+globally with each grid, in sessions of their own with the platform's layer
+settings and ``pre_global_route.tcl``, pin access, and ``global_route``
+with the flow's arguments (30 congestion iterations), without the repair
+steps. No macro or cell pin lacked an access point with any grid. The
+table below gives the results.
+
+=================================  ==========  ==========  ==========
+Figure                             2 um        2 um at     0.5 um
+                                               pins        (kept)
+=================================  ==========  ==========  ==========
+Macro access points                4,924       4,924       4,924
+M5 resource                        1,540,996   1,539,906   1,539,438
+Overflow at extra iteration 5      89          2,494       695
+Extra iterations to no overflow    17          27          22
+Wire length (um)                   892,419     924,396     914,802
+=================================  ==========  ==========  ==========
+
+Every grid routed without overflow in the end. Both new grids needed more extra iterations and more wire,
+but the one with fewer new straps did worse, so the difference is mostly
+the router's negotiation. The one change common to both lies under retry
+bank 1, where the new via stacks on the top rails take a track from each
+routing cell (capacity 8 to 7, 60 and 64 overflow at the fifth extra
+iteration against 5). The column of routing cells at x = 402.4 um beside
+the pins of retry bank 2 carried most of the vertical overflow at that
+iteration with either new grid (535 and 1,251), although only the kept
+grid has a strap pair beside it, in the next column.
+
+6. Open
 -------
 
-- No route has run with the new grid. Beside each SRAM a core strap pair
-  can now stand 0.5 to 2 um from the pin edge, and the straps under its
-  lower edge carry via stacks on the top rails. The next build's global and
-  detailed routing will show what this costs at the outer banks' pins.
+- No detailed route has run with the new grid, so its effect on the pins
+  of the inner retry banks is not known. Keeping 2 um on the pin side
+  instead leaves 2.49% (VSS) there, so the rows at that edge would then
+  have to end at the last strap.
 - The new grid has had no DRC deck run. Its spacing to the SRAM straps was
   measured in the database only, and the trial copies keep signal wires
   that the new straps cross, so they serve the drop analysis alone.

@@ -15,6 +15,9 @@ set block [ord::get_db_block]
 
 foreach name {VDD VSS} {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
   }

@@ -44,8 +44,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # straps still cross every rail that ends beside or below a macro. With 2 um
 # the four top rails under each SRAM were fed only beyond its ends, and the
 # rails beside it ran up to 6.4 um past their last strap. The pin side needs
-# the straps as well, although they take vertical routing capacity there:
-# with 2 um on that side alone the rail ends beside retry bank 2 read 2.49%.
+# the straps as well: with 2 um on that side alone the rail ends beside
+# retry bank 2 read 2.49%.
 define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram_256x64} \
   -halo 0.5 -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
