@@ -67,9 +67,8 @@ tie cells at the quads' top edges, not yet legalized, with the old file as
 well, and the flow's grid step does not run that check.
 
 The table below compares the whole sign-off run with the trials. The
-second trial kept 2 um below the SRAMs and on their sides, the third cut
-the halo to 0.5 um except on the pin side (separate grids for the two
-orientations). The top cells rows leave out the one node at which the
+first trial cut the halo to 0.5 um below the SRAMs only, the second on
+every side but the pin side (separate grids for the two orientations). The top cells rows leave out the one node at which the
 analysis draws each quad's power.
 
 =======================  ===============  ==============  ==============  ======================
