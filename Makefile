@@ -77,12 +77,12 @@ early:
 # Own sign-off checks
 # ----------------------------------------------------------------------------
 
-.PHONY: own-checks own-flat-timing own-clock-tree own-gray-skew own-area own-scan-shift own-reset-sim
+.PHONY: own-checks own-flat-timing own-clock-tree own-gray-skew own-area own-scan-shift own-reset-sim own-ir-cells
 
 OWN_OUT     := $(CURDIR)/build/own_checks
 OWN_SIGNOFF := $(CURDIR)/build/signoff
 OWN_FLOW    := $(CURDIR)/build/flow
-OWN_CHECKS  := own-flat-timing own-clock-tree own-gray-skew own-area own-scan-shift own-reset-sim
+OWN_CHECKS  := own-flat-timing own-clock-tree own-gray-skew own-area own-scan-shift own-reset-sim own-ir-cells
 
 # The databases that sign-off reads (both levels with their hold ECO), with
 # sign-off's own extraction after a whole run and the flow's otherwise. PVT
@@ -175,6 +175,15 @@ own-scan-shift:
 	@mkdir -p $(OWN_OUT)
 	@$(own_env) tclsh scripts/own_scan_shift.tcl > $(OWN_OUT)/own_scan_shift.log 2>&1; \
 	result=$$?; grep "^own_\|^kudu_scan_tb: chain" $(OWN_OUT)/own_scan_shift.log; exit $$result
+
+# The top's share of the static drop at its own cells, from the sign-off
+# run's voltage files, which draw each quad's power at one node of its pin.
+OWN_IR_FOLDER    ?= $(OWN_SIGNOFF)/kudu_llr/ir
+OWN_IR_HARDENED  ?= u_quad_0,u_quad_1,u_quad_2,u_quad_3
+OWN_IR_LIMIT     ?= 2.0
+
+own-ir-cells:
+	@python3 scripts/own_ir_cells.py $(OWN_IR_FOLDER) $(OWN_IR_LIMIT) $(OWN_IR_HARDENED)
 
 own-reset-sim:
 	@mkdir -p $(OWN_OUT)
