@@ -229,6 +229,41 @@ top-eco-slack:
 	python3 $(KUDU_FLOW_DIR)/kudu_llr/eco_compare.py $(TOP_ECO_SLACK) > $$report; \
 	status=$$?; cat $$report; exit $$status
 
+# V1 corner repair on the routed top, in the variant drc, after the hold
+# ECO: each V1 pair that breaks the deck's V1.S.2 is found from the
+# database, and one routed net of it is routed again alone, with every other
+# net held and its old cut blocked. The flow's final report and GDS follow.
+# The first count lists the pairs and fails on any, so its status is not
+# kept. Every other net must come out unchanged and no pair may be left.
+# The home and base can be moved for a trial run.
+TOP_DRC_HOME    ?= $(KUDU_BUILD)/kudu_llr
+TOP_DRC_BASE    ?= $(TOP_DRC_HOME)/results/asap7/kudu_llr/eco
+TOP_DRC_RESULTS := $(TOP_DRC_HOME)/results/asap7/kudu_llr/drc
+TOP_DRC_REPORTS := $(TOP_DRC_HOME)/reports/asap7/kudu_llr/drc
+
+top_drc_python = openroad -python -no_splash -exit -threads $(FLOW_THREADS) $(KUDU_FLOW_DIR)/kudu_llr/$(1)
+
+.PHONY: top-drc-repair top-drc-check
+top-drc-repair: $(TOP_DRC_BASE)/6_final.odb
+	mkdir -p $(TOP_DRC_RESULTS) $(TOP_DRC_REPORTS)
+	$(call top_drc_python,v1_corners.py) $(TOP_DRC_BASE)/6_final.odb \
+	  --list $(TOP_DRC_REPORTS)/v1_corners_before.tsv || true
+	$(call top_drc_python,drc_repair.py) $(TOP_DRC_BASE)/6_final.odb $(TOP_DRC_RESULTS)/6_1_fill.odb \
+	  --reports $(TOP_DRC_REPORTS) --threads $(FLOW_THREADS) > $(TOP_DRC_REPORTS)/drc_repair.log 2>&1; \
+	  status=$$?; grep "^drc_repair" $(TOP_DRC_REPORTS)/drc_repair.log; exit $$status
+	cp $(TOP_DRC_BASE)/6_1_fill.sdc $(TOP_DRC_RESULTS)/6_1_fill.sdc
+	cp $(TOP_DRC_BASE)/6_1_fill.sdc $(TOP_DRC_RESULTS)/6_final.sdc
+	cp $(TOP_DRC_BASE)/scan_chains.txt $(TOP_DRC_RESULTS)/scan_chains.txt
+	$(call orfs,kudu_llr) WORK_HOME=$(TOP_DRC_HOME) FLOW_VARIANT=drc do-6_report do-gds
+	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) top-drc-check TOP_DRC_CHECK=$(TOP_DRC_RESULTS)/6_final.odb
+
+# The count alone, on any database (fails on a pair)
+TOP_DRC_CHECK ?= $(TOP_DRC_RESULTS)/6_final.odb
+
+top-drc-check:
+	mkdir -p $(TOP_DRC_REPORTS)
+	$(call top_drc_python,v1_corners.py) $(TOP_DRC_CHECK) --list $(TOP_DRC_REPORTS)/v1_corners_$(notdir $(basename $(TOP_DRC_CHECK))).tsv
+
 quad-report:
 	$(call orfs,kudu_quad) RUN_SCRIPT=$(KUDU_FLOW_DIR)/common/report_place.tcl \
 	  RUN_LOG_NAME_STEM=report_place run
