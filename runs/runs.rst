@@ -114,8 +114,9 @@ demonstrations), ``top_fixes.rst`` (test_mode tree, quad pin limits and
 late slew repair, tried on copies of the placed and globally routed top),
 ``handoff_sdc.rst`` (lane ports in shift and the standalone hand-off
 SDCs), ``top_eco.rst`` (hold ECO of the routed top in both modes and
-the supply bump array) and ``top_ir.rst`` (SRAM grid halo and the quads'
-current point in the drop analysis).
+the supply bump array), ``top_ir.rst`` (SRAM grid halo and the quads'
+current point in the drop analysis) and ``top_drc.rst`` (V1 corner pairs
+at the clock gates' pins and their repair after routing).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``
