@@ -118,7 +118,7 @@ Database                       Own count        Sign-off V1.S.2
 =============================  ===============  ==========================
 Routed top, top_rebuild (4)    6                3 (in 190 sampled windows)
 Hold ECO, variant eco          6                not run
-Repaired, variant drc          0                not run (see below)
+Repaired, variant drc          0                not run (section 5)
 =============================  ===============  ==========================
 
 The flow's own final report hardly moved. The next table compares it on
@@ -136,13 +136,30 @@ core_clk latency, max (ps)   667.4        667.5
 5. Misses and open points
 -------------------------
 
+- The repaired top is not clean yet. Sign-off's routing check on the
+  variant drc (``signoff run <copy naming the variant drc> --only routing
+  -j 1``) fails on one new pair of nets, which the reroute made:
+
+  ::
+
+     FAIL  routing      5 of 6 items passed, 1299 s
+        fail rules/Lef58EolKeepOut/M5: 3 in .../routing/violations.txt:
+        core_clock_q2_tap28_net and net13503 at 400.128 93.345 um, ...
+
+  The scratch router reported 0 violations, so it does not apply the
+  end-of-line keep-out to held shapes in this form. Holding the other nets
+  as special wires of their own nets instead was tried on the same input
+  (not committed). The router then reached 0 violations as well, but its
+  checker on boxes around the six nets of the result still found the same
+  M5 marker at ``core_clock_q2_tap28_net`` and two new M3 corner spacing
+  markers at ``core_clock_q2_tap26_net``, none of which the unrepaired
+  database has. The stage must therefore gain a check with the router's
+  checker around the rerouted nets, and a second round that blocks the
+  marked places, before its result can replace the variant eco.
 - Sign-off's drc was not run on the repaired GDS. Its 190 windows took 29
   minutes on every core in the last whole run, which is about 3.5 hours
   on the 2 threads available here. Whether the deck finds no V1.S.2 marker
-  on the result is therefore open. Sign-off's routing check ran instead
-  (``signoff run <copy naming the variant drc> --only routing -j 1``):
-  ROUTINGRESULT.
-
+  on the result is therefore open.
 - The stage was not completed on the routed top of ``top_rebuild (4)``,
   whose three markers sign-off reported. Two earlier forms of the reroute
   failed there. A detailed route of the whole database with the six nets
@@ -151,9 +168,9 @@ core_clk latency, max (ps)   667.4        667.5
   ``u_sb_decode.g_channel[1].g_bank[2].g_row[7].stored[25]$_DFF_P_/D``.
   Unplugging the ports as well crashed the router in
   ``processBTermsAboveTopLayer``. Only the ports now stay connected.
-- Other nets are held as obstructions only within 3 um of the rerouted
-  nets' guides. The router's clean result covers that area, and the whole
-  die is left to sign-off's routing check.
+- Other nets are held only within 3 um of the rerouted nets' guides, and
+  the stage's own checks cover V1 pairs and unchanged wires, not the
+  router's rules.
 - The count covers V1.S.2 alone. V1.S.3 and V1.S.4 (corner spacing with one
   or no end cap) are not counted, and the deck's projection exclusion is
   approximated by dropping pairs of cuts that overlap in projection closer
