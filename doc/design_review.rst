@@ -229,11 +229,12 @@ result of that run on the current design.
        then lifts the top's groups to the latest one, at 636.6 ps. The plan
        never adds its segments up against 600 ps.
      - High
-     - Not fixed. Section 12 needs an insertion budget by segment (trunk,
-       quad buffer, the quad's own tree, the top's tree), and the trunk
-       must fit in the 429 ps that the quad's 171 ps leave.
+     - Fixed by the third trunk design of section 12.2 (SLVT stages of at
+       most 136 um, quad buffers and quarter roots on the half nets, the
+       divider off the first spine stage). The routed top with its ECO
+       reads 523.8 ps at SS.
      - ``make own-clock-tree`` on the routed top
-     - Miss
+     - Pass
    * - 21
      - The top's tree is balanced on wires that it does not get. Every
        clock net of the top is estimated on M6 while the balance step
@@ -292,10 +293,11 @@ result of that run on the current design.
        reg_clock_leaf0, scan_lockup_16_0 from a cloned read buffer entry
        gate). The stubs also load the other registers of those nets.
      - Medium
-     - Not fixed. Each latch must sit within its leaf's 30 um, or get a
-       leaf of its own.
+     - Fixed. Each latch sits beside the leaf buffer of its tree nearest
+       to the flop it feeds and is clocked from that leaf (section 10). The
+       latches see 6.0 to 15.7 ps at TT on the routed top.
      - Sign-off clock slew check of the top
-     - Miss
+     - Pass
    * - 24
      - The skew pin set leaves out a core clock register that the
        specification's limit covers. The limit of 100 ps holds across all
@@ -414,10 +416,10 @@ No.   State of the runs
       utilization against the 58% target, because the clock tree and repair
       add cells after the floorplan; the outline derived in plan 11.2 is not
       yet built.
-20    The top has not been routed with the designed trees. Its clock tree
-      step puts the latest register at 636.6 ps at SS.
-21    As for 20. The figures come from placement parasitics with the clock
-      nets estimated on M6 and on M4.
+21    The routed top with its ECO gives 79.6 ps of skew at SS but 115.8 ps
+      at FF, and retry bank 3's clock pin comes 78 ps after the register
+      that captures its read data, which costs that path's setup
+      (``runs/top_closure.rst``). The balance still runs on estimated wires.
 22    Seeds 6 and 7 pass on the current testbench, whose added cases draw
       their random values in another order. On the testbench of 4f5e6d6
       with the current RTL both failed as stated and pass with the two
@@ -426,12 +428,13 @@ No.   State of the runs
       because sign-off takes at most twelve runs and a failing run would
       also fail the gate-level and mutant checks. Over seeds 1 to 12 the
       workload gives 0.954 to 1.011 elsewhere.
-23    The top's sign-off has not run on the designed trees. The slews come
-      from its tree step with placement parasitics.
 24    No check counts the divider's clock pin.
-25    Flat timing has not run on the designed trees.
-26    The quad passes at 52.8 ps. The top's check has not run on the
-      designed trees.
+25    Flat timing on the routed top fails on sign-off's own slack paths
+      (setup -166.4 ps at SS), so the OCV split of this finding is not
+      visible yet.
+26    The quad passes at 52.8 ps. The top fails with 16 clock pins over
+      60 ps at TT (worst 78.7 ps), on taps that drive up to 16 ICGx8DC
+      clock pins.
 27    Nothing checks current density.
 28    No run checks the figures of the specification against the bench.
 ====  =========================================================================

@@ -51,6 +51,9 @@ top_rebuild (2)  top    global route, stop   -43.2         n/a        -4.9      
 top_rebuild (3)  top    global route, error  not read      n/a        not read   0         not run  n/a
 top_rebuild (4)  top    GDS                  -83.9         -2,231     -75.7      0         0        8,423.5
 top_eco          top    GDS, variant eco     -61.6         -1,281     -3.8       n/a       0        7,886.2
+top_eco (2)      top    GDS, variant eco     -83.7         n/a        -1.4       n/a       0        n/a
+top_rebuild (5)  top    GDS (2defb29)        -163.5        -419.3     -64.3      0         0        n/a
+top_eco (3)      top    GDS, variant eco     -166.4        -364.7     -8.4       n/a       0        8,252.4
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -92,6 +95,16 @@ ECO of the routed top of ``top_route (4)`` in every mode and corner (425
 delay cells and a new detailed route of the whole top), with sign-off's
 figures (setup at SS in func, hold at FF in func and shift); one hold
 endpoint that it did not target is left at -3.8 ps (``top_eco.rst``).
+``top_eco (2)`` is the same stage, unchanged, on the routed top of
+``top_rebuild (4)``, with the stage's own sessions on sign-off's
+parasitics: hold from -75.7 ps to -1.4 ps (2 endpoints), setup unchanged.
+``top_rebuild (5)`` is the top from synthesis with the third core clock
+design, the lockup latches on their nearest leaf, the SRAM grid halo of
+0.5 um, the read tracker's poison registers and a setup margin of 40 ps; its
+figures come from the hold ECO's own sessions with the flow's extraction
+(setup at SS in func, hold at FF in shift). ``top_eco (3)`` is its hold
+ECO, now with slew repair and output ports, with sign-off's figures and
+cell area from the whole run at 6f66550, SIGNOFF OPEN (``top_closure.rst``).
 
 2. Records
 ----------
@@ -115,8 +128,10 @@ late slew repair, tried on copies of the placed and globally routed top),
 ``handoff_sdc.rst`` (lane ports in shift and the standalone hand-off
 SDCs), ``top_eco.rst`` (hold ECO of the routed top in both modes and
 the supply bump array), ``top_ir.rst`` (SRAM grid halo and the quads'
-current point in the drop analysis) and ``top_drc.rst`` (V1 corner pairs
-at the clock gates' pins and their repair after routing).
+current point in the drop analysis), ``top_drc.rst`` (V1 corner pairs
+at the clock gates' pins and their repair after routing) and
+``top_closure.rst`` (the rebuilt top with its hold ECO and its whole
+sign-off run).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``
