@@ -44,17 +44,18 @@ with the controllers' insertion delay less the block's. The lane and transmit
 clocks enter at the south edge and run straight into their quads, with a
 target of at most 350 ps of insertion and 80 ps of skew.
 
-The delivered database (run top_rebuild (4), measured by the project's own
-clock tree check on sign-off's extraction) has the insertion delays below,
-over the clock pins of every core_clk and reg_clk register of both levels
-and the SRAMs. The core clock still misses its targets.
+The delivered database (run top_eco (3) at commit 6f66550, measured by the
+project's own clock tree check on sign-off's extraction) has the insertion
+delays below, over the clock pins of every core_clk and reg_clk register of
+both levels and the SRAMs. The core clock meets its targets at SS. At FF its
+skew is 115.8 ps, because the register clock tree is early there.
 
 ===========  ==================  ==================
 Clock        SS insertion, skew  FF insertion, skew
 ===========  ==================  ==================
-core_clk     668.3 ps, 119.6 ps  477.1 ps, 136.4 ps
-rx_clk_L     at most 147.0 ps,   at most 87.9 ps
-             at most 41.6 ps     (lane 0), 22.2 ps
+core_clk     523.8 ps, 79.6 ps   394.6 ps, 115.8 ps
+rx_clk_L     141.6 ps, 31.0 ps   87.9 ps, 22.2 ps
+             (lane 0)            (lane 0)
 tx_clk_Q     130.5 ps, 24.4 ps   83.7 ps, 19.4 ps
 ===========  ==================  ==================
 
@@ -188,8 +189,10 @@ takes 2% of the 3% static IR drop per rail at its M9 feed points, and each
 quad 1% inside. Supply bumps stand in six rows over the whole strip, each
 rail's bumps 43.2 um apart on its own M9 straps (scripts/supply_bumps.py
 writes them into the sign-off configuration from the routed DEF). With them
-the top's drop is 3.99% on VSS and 3.34% on VDD, over its 2% share, and the
-quad's own drop is 0.35%.
+the top's drop is 1.83% on VSS and 2.14% on VDD, and the quad's own drop is
+0.35%. The VDD figure lies at quad 3's supply pin, where the sign-off
+analysis draws the quad's 9.60 mW at one node. Over the top's own cells the
+drop is read by ``make own-ir-cells``.
 
 =========================
 7. Scan Ports and Modes
@@ -231,9 +234,9 @@ Liberty             kudu_llr_CORNER.lib             kudu_quad_CORNER.lib
 Netlist             6_final.v                       kudu_quad.v
 SPEF                6_final.spef                    kudu_quad.spef
 SDC                 kudu_llr_MODE_CORNER.sdc        kudu_quad_MODE_CORNER.sdc
-Scan chains         not collected yet               scan_chains.txt
-Gray skew report    gray_skew_CORNER.txt in         covered by the top's
-                    ``build/own_checks/``           report
+Scan chains         scan_chains.txt                 scan_chains.txt
+Gray skew report    kudu_llr_gray_skew.txt          covered by the top's
+                                                    report
 ==================  ==============================  ==========================
 
 The netlists have the scan chains stitched. The scan chain list gives every
@@ -306,24 +309,22 @@ bound the delay of every bus, and the report adds the spread.
 10. State of Delivery
 =======================
 
-The quad has been routed on the frozen RTL (commit 1f0abfa), and its views
-from that database are the ones the top reads. The top is being built again
-on those views, and the figures below for it are those of its last placed
-run, top_place (4), with ideal clocks. Setup is given at the slow corner and
-hold at the fast corner.
+Both levels are routed. The quad is signed off (SIGNOFF PASS at 1bf99e9,
+repeated at c9aea05) and the top is SIGNOFF OPEN at 6f66550 with every miss
+listed in ``signoff/pending``. The figures below come from those whole
+sign-off runs, setup at SS and hold at FF in the functional mode.
 
 ==========  ==============  ============  ==========  =========  ========
 Level       Outline (um)    Cells         Cell area   Setup WNS  Hold WNS
                                           (um2)       (ps)       (ps)
 ==========  ==============  ============  ==========  =========  ========
-kudu_quad   155.6 x 45.0    25,402        4,019.6     +16.6      +8.9
-kudu_llr    648.0 x 107.1   40,196        7,088.1     -6.5       -12.4
+kudu_quad   176.04 x 42.66  25,281        4,064.3     +35.9      +9.3
+kudu_llr    728.16 x 120.66 45,100        8,252.4     -166.4     -8.4
 ==========  ==============  ============  ==========  =========  ========
 
-The routed quad holds its cells at 61.3% of its core, above the 58% target,
-and its outline is therefore smaller than the one derived in the Link Layer
-Specification, section 11.2. The top's one failing endpoint in top_place (4)
-lay behind the controller ready inputs of channel 1, which now reach only
-the valid flops of the port and skid registers. The top's own views, the
-routed top, the sign-off runs and the Gray skew report of the routed design
-are not yet available, so the hand-off set of section 8 is not complete.
+The top's open items are the setup path from retry bank 3's read data into
+the northbound select register, one scan input 8.4 ps short of hold, one
+slew pin, 16 clock pins over 60 ps of slew at TT, the drop at a quad's
+supply pin that the analysis models as one node, and seven V1.S.2 DRC
+errors at clock gate pins. The power in the workload is 92.38 mW, of which
+each quad takes 9.60 mW.

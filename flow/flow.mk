@@ -351,7 +351,7 @@ top-handoff:
 	    $(call orfs,kudu_llr) FLOW_VARIANT=eco CORNERS=$$corner RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/handoff.tcl \
 	    RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
 	done
-	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_HANDOFF)/
+	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_FINAL)/scan_chains.txt $(TOP_HANDOFF)/
 	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) top-handoff-sdc
 	$(MAKE) --no-print-directory -C $(KUDU_ROOT) own-gray-skew OWN_GRAY_TABLE=$(TOP_HANDOFF)/kudu_llr_gray_skew.txt \
 	  || test -s $(TOP_HANDOFF)/kudu_llr_gray_skew.txt
