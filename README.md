@@ -131,8 +131,9 @@ Open (each sign-off miss also stands in `signoff/pending`):
 - Findings 20 to 29 of the plan's review stand open in
   doc/design_review.rst.
 - The quad's mutants fell from 27 / 19 to 26 / 18 with the testbench
-  changes, which is still within the bars; which mutant the changes lost was
-  not examined.
+  changes, still within the bars. Among the survivors is
+  `u_rx_steer.suspect[1]` inverted (rtl/quad/rx_steer.sv line 81), which an
+  earlier run with the older testbench caught; it needs a directed case.
 - The quad's core-side inputs take a minimum input delay of 0, so each has
   a hold buffer (about 160 ps at SS with the ECO's delay cell) that the
   top's timing cannot see; the top delivers no such input before 37.6 ps at
