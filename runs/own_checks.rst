@@ -27,6 +27,9 @@ own-scan-shift     A pattern shifted through every chain of
                    scan_chains.txt on the final netlists (Icarus)
 own-reset-sim      Four-state netlist simulation in which no control output
                    of kudu_llr may be unknown after reset (Icarus)
+own-ir-cells       Worst static drop of each rail at the top's own cell
+                   pins, from the sign-off run's voltage files without the
+                   quads' single current points, against the top's 2%
 =================  ========================================================
 
 No SDC sets ``set_max_transition -clock_path``, so no clock-pin slew script
@@ -63,6 +66,11 @@ own-scan-shift    chain list one flop short            ``FAIL 8 of 20 chains wro
 own-reset-sim     mc0_cmd_valid cut off its driver     ``FAIL 7 control outputs unknown``
 own-clock-tree    top taken before the SRAM clock      ``FAIL core_clk: 6 of 21742 pins without its clock``
                   pins are hung on the tree
+own-ir-cells      the voltage files of the whole run   ``VDD FAIL 3.34% (23.4 mV) at hold16919 (301.5, 71.0)``
+                  at a6d3639 (rows along the banks)    and ``VSS FAIL 3.99%``
+own-ir-cells      a hardened instance name that the    ``no pin of ['u_quad_9'] in .../VDD.voltage.csv``
+                  files do not hold
+own-ir-cells      a folder without the files           ``.../VDD.log is missing``
 ================  ===================================  ==========================================================
 
 3. Development results

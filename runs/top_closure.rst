@@ -166,6 +166,9 @@ own-clock-tree         core_clk 523.8 ps and 79.6 ps of skew at SS (passes);
                        394.6 ps and 115.8 ps at FF (fails on skew)
 own-gray-skew          passes, 80 of 80 buses
 own-area               passes, SLVT 2.03% of the top's cells
+own-scan-shift         passes, 20 chains of up to 2,731 flops, 512 bits each
+own-reset-sim          passes, 11 control outputs and 20 transmit lanes known
+own-ir-cells           passes, VDD 1.80% and VSS 1.83% at core_clock_q1_tap13
 =====================  =============================================================
 
 The lockup latches' clock pins see 6.0 to 15.7 ps of slew at TT on the

@@ -59,7 +59,8 @@ the RTL comparison, which had paired the widened array's registers by name
 | Strip outline | <= 88,000 um2, about 6 : 1 | 728.2 x 120.7 um, 87,860 um2, 6.0 : 1 | `top_rebuild (5)` |
 | Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 523.8 ps and 79.6 ps at SS (was 668.3 and 119.6); at FF 394.6 ps and 115.8 ps, over the own check's 100 ps; lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-clock-tree` on `top_eco (3)` at 6f66550 |
 | Flat timing of both levels | met | setup -166.4 ps at SS and -80.1 ps at FF, hold -8.4 ps at FF (the sign-off slack paths) | `make own-flat-timing` at 6f66550 |
-| Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,731 flops; 11 control outputs known) | `make own-checks` |
+| Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,731 flops; 11 control outputs known) | `make own-checks` at 6f66550 |
+| Static drop at the top's own cells (stands in for the tool row) | <= 2% per rail | VDD 1.80%, VSS 1.83% | `make own-ir-cells` at 6f66550 |
 | Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew` at 6f66550 |
 | SLVT share | <= 25% per level | 0.00% quad, 2.03% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area` at 6f66550 |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
