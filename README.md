@@ -50,7 +50,7 @@ the RTL comparison, which had paired the widened array's registers by name
 | Bench runs passing | 12 of 12 | 12 of 12 at both levels | quad run at c9aea05, top run at 6f66550 |
 | Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | quad run at c9aea05, top run at 6f66550 |
 | Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 26 / 18 (27 / 19 with the testbench of 1bf99e9), top 28 / 16 | quad run at c9aea05, top run at 6f66550 |
-| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +35.9 ps at SS, hold +9.3 ps at FF, clock skew 86.6 ps, IR 0.35%, 9.60 mW | `signoff run signoff/kudu_quad.toml` at 1bf99e9 (runs/clock_redesign.rst), repeated at c9aea05 |
+| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks at 1bf99e9 and 28 at c9aea05: setup +35.9 ps at SS, hold +9.3 ps at FF, clock skew 86.6 ps, IR 0.35%, 9.60 mW | `signoff run signoff/kudu_quad.toml` at 1bf99e9 (runs/clock_redesign.rst), repeated at c9aea05 |
 | Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | quad run at 1bf99e9 |
 | Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 123 to 196 ps behind the pin; rx_clk_0 89 to 139 ps | `quad_rebuild` |
 | Top global routing | no overflow | 0, after three rounds of overflow iterations | `top_rebuild (5)` |
@@ -64,7 +64,7 @@ the RTL comparison, which had paired the widened array's registers by name
 | Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew` at 6f66550 |
 | SLVT share | <= 25% per level | 0.00% quad, 2.03% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area` at 6f66550 |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 20 min 29 s, exit 0 | `.ci/run` on a clean clone of a6d3639 |
+| CI time | about 20 minutes | 18 min 34 s, exit 0 | `.ci/run` on a clean clone of 6f66550 |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/),
