@@ -52,7 +52,7 @@ top_rebuild (3)  top    global route, error  not read      n/a        not read  
 top_rebuild (4)  top    GDS                  -83.9         -2,231     -75.7      0         0        8,423.5
 top_eco          top    GDS, variant eco     -61.6         -1,281     -3.8       n/a       0        7,886.2
 top_eco (2)      top    GDS, variant eco     -83.7         n/a        -1.4       n/a       0        n/a
-top_rebuild (5)  top    GDS (2defb29)        -163.5        -419.3     -64.3      0         0        n/a
+top_rebuild (5)  top    GDS (2defb29)        -163.5        -419.3     -93.7      0         0        n/a
 top_eco (3)      top    GDS, variant eco     -166.4        -364.7     -8.4       n/a       0        8,252.4
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
