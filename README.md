@@ -133,8 +133,12 @@ Open (each sign-off miss also stands in `signoff/pending`):
   doc/design_review.rst.
 - The quad's mutants fell from 27 / 19 to 26 / 18 with the testbench
   changes, still within the bars. Among the survivors is
-  `u_rx_steer.suspect[1]` inverted (rtl/quad/rx_steer.sv line 81), which an
-  earlier run with the older testbench caught; it needs a directed case.
+  `u_rx_steer.suspect[1]` inverted (rtl/quad/rx_steer.sv line 81). In the
+  mutated netlist the bit flips on every cycle of the deskew hold, so lane
+  1 is relocked after a single give-up only when the decision falls on one
+  parity of the hold, and the skew run's single give-up case met the other
+  parity. It needs a case with several single give-ups at unrelated cycles;
+  one was written but not yet run.
 - The quad's core-side inputs take a minimum input delay of 0, so each has
   a hold buffer (about 160 ps at SS with the ECO's delay cell) that the
   top's timing cannot see; the top delivers no such input before 37.6 ps at
