@@ -176,11 +176,38 @@ flow's extraction. The clock pins over 60 ps sit on taps that drive up to
 16 ICGx8DC clock pins each (up to 116 fF). Continuous integration passed on
 a clean clone of 6f66550 in 18 min 34 s.
 
-6. Open
+6. Second ECO round (trial)
+---------------------------
+
+The stage ran a second time on its own result (``make -f flow/flow.mk
+top-eco`` with the home and base moved, 10 threads), with sign-off's
+parasitics of the whole run: 4 endpoints within 5 ps of a hold miss, 4
+delay cells, 3 cells from the slew repair, and a new route of the whole top
+without violation. Sign-off's slack, electrical and clock checks ran on the
+result through a copy of the configuration that names it (``--only``):
+
+=========================  ==============================  ==============================
+Item                       top_eco (3)                     Second round
+=========================  ==============================  ==============================
+Setup, func, SS            -166.4 ps (8)                   -167.8 ps (7)
+Hold, func and shift, FF   -8.4 ps (1)                     -3.8 ps (1), another scan input
+Slew pins, SS              1                               0
+=========================  ==============================  ==============================
+
+The one hold miss moved: the targeted scan input passed, and the new route
+took ``u_sb_decode.g_channel[1].g_bank[3].g_row[5].stored[55]`` from its
+margin to -3.8 ps. Each route of the whole top moves endpoints near the
+10 ps target by up to about 17 ps, so the stage's margin, not more rounds,
+decides whether hold closes. The result is not part of the build and has
+had no whole sign-off run.
+
+7. Open
 -------
 
 - Setup -166.4 ps at SS on the retry store's read data (section 4).
-- Hold -8.4 ps at FF on one scan input after the ECO's new route.
+- Hold -8.4 ps at FF on one scan input after the ECO's new route; a second
+  round moved the miss to another scan input at -3.8 ps (section 6). The
+  stage's hold margin must cover the new route's noise.
 - V1.S.2 at the ICGx8DC clock pins: 8 pairs in the ECO's database
   (``top_drc.rst``). The repair stage left a new end-of-line marker on M5
   and is not part of the build.
