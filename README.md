@@ -109,7 +109,10 @@ Open (each sign-off miss also stands in `signoff/pending`):
   build needs buffers beside the bank read pins, or the select logic beside
   the banks, and a balance read on routed wires.
 - Hold -8.4 ps at FF on one scan input, which the ECO's new route of the
-  whole top moved from +8.8 ps. A second ECO round was not run.
+  whole top moved from +8.8 ps. A second ECO round, tried on a copy, cleared
+  that input and the slew pin but left another scan input at -3.8 ps
+  (runs/top_closure.rst section 6), so the stage's margin must cover the
+  new route's noise.
 - One slew pin (324 ps against 320 at SS) and 16 clock pins over 60 ps at
   TT (worst 78.7 ps on a register): the third design's taps drive up to 16
   ICGx8DC clock pins, up to 116 fF.
