@@ -232,10 +232,13 @@ top-eco-slack:
 # V1 corner repair on the routed top, in the variant drc, after the hold
 # ECO: each V1 pair that breaks the deck's V1.S.2 is found from the
 # database, and one routed net of it is routed again alone, with every other
-# net held and its old cut blocked. The flow's final report and GDS follow.
-# The first count lists the pairs and fails on any, so its status is not
-# kept. Every other net must come out unchanged and no pair may be left.
-# The home and base can be moved for a trial run.
+# net held and its old cut and the positions beside the facing cut closed.
+# The router's checker then reads the whole database around each new route,
+# and a marker that the input did not have there closes its place for the
+# next round. The flow's final report and GDS follow. The first count lists
+# the pairs and fails on any, so its status is not kept. Every other net
+# must come out unchanged, and no pair and no new marker may be left. The
+# home and base can be moved for a trial run.
 TOP_DRC_HOME    ?= $(KUDU_BUILD)/kudu_llr
 TOP_DRC_BASE    ?= $(TOP_DRC_HOME)/results/asap7/kudu_llr/eco
 TOP_DRC_RESULTS := $(TOP_DRC_HOME)/results/asap7/kudu_llr/drc

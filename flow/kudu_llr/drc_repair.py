@@ -4,8 +4,10 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
+from collections import defaultdict
 
 import odb
 
@@ -15,6 +17,17 @@ import v1_corners  # noqa: E402
 # Other nets' shapes within this distance of a rerouted net (um) become
 # obstructions in the scratch database.
 NEAR_UM = 3.0
+
+# The scratch router stops after five passes. With seven clock taps in one
+# session its later stubborn tile passes grew to 18 to 24 GB, and one was
+# stopped by the kernel for want of memory. A violation that is left is the
+# checker's to find.
+ROUTE_ITERATIONS = 4
+
+# The router's checker reads this far around each rerouted net (um), and a
+# place that it marks is closed this far around for the next route (um).
+CHECK_MARGIN_UM = 2.0
+MARKER_GROWTH_UM = 0.05
 
 
 def wire_shapes(net):
@@ -46,26 +59,66 @@ def chosen_net(block, pair):
     return min(sides, key=lambda side: len(block.findNet(side[0]).getITerms()))
 
 
+def open_session(path):
+    """A design read in this session, with the tech that it needs kept alive."""
+    import openroad
+
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
+    design.readDb(path)
+    return tech, design
+
+
+def read_places(path):
+    """Nets and their closed places from a TSV: net, kind, layer, box."""
+    places = defaultdict(list)
+    for line in open(path):
+        name, kind, layer, *box = line.rstrip("\n").split("\t")
+        places[name].append((kind, layer, tuple(int(value) for value in box)))
+    return places
+
+
+class Area:
+    """Boxes on a grid of 2 um, for quick tests of nearness."""
+
+    def __init__(self, boxes, dbu):
+        self.step = 2 * dbu
+        self.cells = {(column, row) for x0, y0, x1, y1 in boxes
+                      for column in range(x0 // self.step, x1 // self.step + 1)
+                      for row in range(y0 // self.step, y1 // self.step + 1)}
+
+    def near(self, x0, y0, x1, y1):
+        return any((column, row) in self.cells
+                   for column in range(x0 // self.step, x1 // self.step + 1)
+                   for row in range(y0 // self.step, y1 // self.step + 1))
+
+
+def keep_cells_near(block, area):
+    """Remove every instance away from the area, to keep the router small."""
+    for net in block.getNets():
+        net.setDoNotTouch(False)
+    removed = 0
+    for instance in list(block.getInsts()):
+        instance.setDoNotTouch(False)
+        box = instance.getBBox()
+        if not area.near(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+            odb.dbInst_destroy(instance)
+            removed += 1
+    print(f"drc_repair: {removed} cells away from the work removed, {len(block.getInsts())} kept")
+
+
 # ----------------------------------------------------------------------------
 # Scratch routing, in a session of its own
 # ----------------------------------------------------------------------------
 
 def route_alone(arguments):
     """Route the listed nets with every other net held as obstructions."""
-    import openroad
-
-    tech = openroad.Tech()
-    design = openroad.Design(tech)
-    design.readDb(arguments.base)
+    tech, design = open_session(arguments.base)
     block = design.getBlock()
     layers = block.getDb().getTech()
     dbu = block.getDbUnitsPerMicron()
     near = int(NEAR_UM * dbu)
-
-    targets = {}
-    for line in open(arguments.route):
-        name, mode, *cut = line.split("\t")
-        targets.setdefault(name, []).append((mode, tuple(int(value) for value in cut)))
+    targets = read_places(arguments.route)
 
     # Only the rerouted nets keep their cell pins, so the router works on
     # them alone. Every other net loses its cell pins, guides and wires, and
@@ -81,14 +134,7 @@ def route_alone(arguments):
         if wire is not None:
             odb.dbWire_destroy(wire)
 
-    step = 2 * dbu
-    covered = {(column, row) for x0, y0, x1, y1 in areas
-               for column in range(x0 // step, x1 // step + 1) for row in range(y0 // step, y1 // step + 1)}
-
-    def is_near(x0, y0, x1, y1):
-        return any((column, row) in covered
-                   for column in range(x0 // step, x1 // step + 1) for row in range(y0 // step, y1 // step + 1))
-
+    area = Area(areas, dbu)
     for instance in block.getInsts():
         instance.setDoNotTouch(False)
     held = 0
@@ -98,7 +144,7 @@ def route_alone(arguments):
         wire = net.getWire()
         if wire is not None:
             for shape in v1_corners.wire_items(wire):
-                if not is_near(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
+                if not area.near(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
                     continue
                 if shape.isVia():
                     via = shape.getTechVia() or shape.getVia()
@@ -116,87 +162,218 @@ def route_alone(arguments):
         for term in list(net.getITerms()):
             term.disconnect()
     print(f"drc_repair: {held} shapes of other nets held as obstructions")
+    keep_cells_near(block, area)
 
-    # The router knows no V1 corner rule. The old routed cut is closed on
-    # V1, and so are the cut positions on the M2 tracks above and below the
-    # cut it faced, 32 nm either way.
-    v1 = layers.findLayer("V1")
+    # Closed places: an old routed cut and a checker's marker as they are,
+    # and the cut positions on the M2 tracks above and below a facing cut,
+    # 32 nm along the track either way.
     reach = int(0.032 * dbu)
-    for cuts in targets.values():
-        for mode, (x0, y0, x1, y1) in cuts:
-            if mode == "routed":
-                odb.dbObstruction_create(block, v1, x0, y0, x1, y1)
+    closed = 0
+    for places in targets.values():
+        for kind, layer, (x0, y0, x1, y1) in set(places):
+            if kind != "faced":
+                odb.dbObstruction_create(block, layers.findLayer(layer), x0, y0, x1, y1)
+                closed += 1
                 continue
             pitch = y1 - y0 + int(0.018 * dbu)
             for shift in (-pitch, pitch):
-                odb.dbObstruction_create(block, v1, x0 - reach, y0 + shift, x1 + reach, y1 + shift)
+                odb.dbObstruction_create(block, layers.findLayer(layer), x0 - reach, y0 + shift, x1 + reach, y1 + shift)
+                closed += 1
+    print(f"drc_repair: {closed} places closed for {len(targets)} nets")
 
     design.evalTclString(f"set_thread_count {arguments.threads}")
-    design.evalTclString(f"detailed_route -droute_end_iter 64 -verbose 1 -output_drc {arguments.drc}")
+    design.evalTclString(f"detailed_route -droute_end_iter {ROUTE_ITERATIONS} -verbose 1 -output_drc {arguments.drc}")
     design.writeDb(arguments.result)
     unrouted = [name for name in targets if block.findNet(name).getWire() is None]
     return 1 if unrouted else 0
 
 
 # ----------------------------------------------------------------------------
+# Router's checker around the rerouted nets, in a session of its own
+# ----------------------------------------------------------------------------
+
+def check_alone(arguments):
+    tech, design = open_session(arguments.base)
+    block = design.getBlock()
+    near = int(NEAR_UM * block.getDbUnitsPerMicron())
+    boxes = [tuple(int(value) for value in line.split()[1:]) for line in open(arguments.check)]
+    keep_cells_near(block, Area([(x0 - near, y0 - near, x1 + near, y1 + near) for x0, y0, x1, y1 in boxes],
+                                block.getDbUnitsPerMicron()))
+    design.evalTclString(f"set_thread_count {arguments.threads}")
+    for index, box in enumerate(boxes):
+        design.evalTclString(f"drt::check_drc -box {{{' '.join(map(str, box))}}} -output_file {arguments.drc}_{index}.rpt")
+    return 0
+
+
+def read_markers(path):
+    """Markers of a checker report: (type, layer, box in dbu, nets)."""
+    markers = []
+    kind = nets = None
+    for line in open(path):
+        line = line.strip()
+        if line.startswith("violation type:"):
+            kind = line.split(":", 1)[1].strip()
+        elif line.startswith("srcs:"):
+            nets = tuple(source[4:] for source in line.split()[1:] if source.startswith("net:"))
+        elif line.startswith("bbox"):
+            numbers = [float(value) for value in re.findall(r"-?\d+\.?\d*", line.split("on Layer")[0])]
+            layer = line.split("on Layer")[1].strip()
+            markers.append((kind, layer, tuple(round(value * 1000) for value in numbers), nets))
+    if len(markers) != sum(1 for line in open(path) if line.startswith("violation type:")):
+        raise RuntimeError(f"{path}: a marker could not be read")
+    return markers
+
+
+def write_boxes(block, names, path):
+    """A box around the wires of each net, for the checker."""
+    margin = int(CHECK_MARGIN_UM * block.getDbUnitsPerMicron())
+    with open(path, "w") as output:
+        for name in names:
+            shapes = [(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                      for shape in v1_corners.wire_items(block.findNet(name).getWire())]
+            area = (min(shape[0] for shape in shapes) - margin, min(shape[1] for shape in shapes) - margin,
+                    max(shape[2] for shape in shapes) + margin, max(shape[3] for shape in shapes) + margin)
+            output.write("\t".join([name, *map(str, area)]) + "\n")
+
+
+def check_nets(arguments, database_path, names, prefix):
+    """New markers of the router's checker that name one of the nets.
+
+    The input is read in the same boxes, around the new wires."""
+    for database, suffix in ((arguments.base, "before"), (database_path, "after")):
+        status = session(arguments, database, "-", "--check", f"{prefix}.tsv", "--drc", f"{prefix}_{suffix}")
+        if status:
+            print(f"drc_repair: the checker session on {database} failed ({status})")
+            return None
+    found = []
+    for index in range(len(names)):
+        before = set(read_markers(f"{prefix}_before_{index}.rpt"))
+        found += [marker for marker in read_markers(f"{prefix}_after_{index}.rpt")
+                  if marker not in before and set(marker[3]) & set(names)]
+    return sorted(set(found))
+
+
+def session(arguments, database, result, *options):
+    return subprocess.call(["openroad", "-python", "-no_splash", "-exit", "-threads", str(arguments.threads),
+                            os.path.abspath(__file__), database, result, "--reports", arguments.reports,
+                            "--threads", str(arguments.threads), *options])
+
+
+# ----------------------------------------------------------------------------
 # Rounds of finding and rerouting
 # ----------------------------------------------------------------------------
 
-def repair(arguments):
+def groups(block, names):
+    """The nets in groups whose areas do not meet, first fit."""
+    dbu = block.getDbUnitsPerMicron()
+    near = 2 * int(NEAR_UM * dbu)
+    areas = {name: Area([(box.xMin() - near, box.yMin() - near, box.xMax() + near, box.yMax() + near)
+                         for box in (guide.getBox() for guide in block.findNet(name).getGuides())], dbu)
+             for name in names}
+    result = []
+    for name in names:
+        for group in result:
+            if not any(areas[name].cells & areas[other].cells for other in group):
+                group.append(name)
+                break
+        else:
+            result.append([name])
+    return result
+
+
+def read_database(path):
     database = odb.dbDatabase.create()
-    odb.read_db(database, arguments.base)
-    block = database.getChip().getBlock()
-    v1_corners.set_units(block.getDbUnitsPerMicron())
+    odb.read_db(database, path)
+    return database, database.getChip().getBlock()
+
+
+def repair(arguments):
+    database, block = read_database(arguments.base)
+    dbu = block.getDbUnitsPerMicron()
+    v1_corners.set_units(dbu)
     before = signatures(block)
     scratch = os.path.join(arguments.reports, "drc_repair_scratch")
+    growth = int(MARKER_GROWTH_UM * dbu)
 
+    # Closed places stay closed for a net in every later round, so that a
+    # new route cannot go back to an old fault.
+    places = defaultdict(set)
     rerouted = set()
+    markers = []
     for round_number in range(1, arguments.rounds + 1):
         count, pairs = v1_corners.find_pairs(block)
-        print(f"drc_repair: round {round_number}, {len(pairs)} V1 corner pairs among {count} cuts")
-        if not pairs:
+        print(f"drc_repair: round {round_number}, {len(pairs)} V1 corner pairs among {count} cuts,"
+              f" {len(markers)} checker markers")
+        if not pairs and not markers:
             break
 
-        # The chosen net's cut that breaks the rule, and the pin cut beside
-        # it, are both blocked for the new route.
-        blocked = []
+        names = set()
         for pair in pairs:
             name, cut = chosen_net(block, pair)
             if name is None:
                 print(f"drc_repair: no routed cut in the pair of {pair[1]} and {pair[4]}")
                 continue
-            print(f"drc_repair: {name} rerouted, V1 at {cut} blocked")
-            blocked += [(name, "routed", cut), (name, "faced", pair[3] if cut == pair[6] else pair[6])]
-        if not blocked:
+            print(f"drc_repair: {name} rerouted, V1 at {cut} closed")
+            places[name] |= {("routed", "V1", cut), ("faced", "V1", pair[3] if cut == pair[6] else pair[6])}
+            names.add(name)
+        for kind, layer, (x0, y0, x1, y1), nets in markers:
+            for name in set(nets) & rerouted:
+                print(f"drc_repair: {name} rerouted, {kind} on {layer} at {(x0, y0, x1, y1)} closed")
+                places[name].add(("marker", layer, (x0 - growth, y0 - growth, x1 + growth, y1 + growth)))
+                names.add(name)
+        if not names:
             break
-        with open(f"{scratch}_{round_number}.tsv", "w") as output:
-            for name, mode, cut in blocked:
-                output.write("\t".join([name, mode, *map(str, cut)]) + "\n")
+        # Nets whose areas meet are routed in separate sessions. Seven clock
+        # taps routed together left 21 violations after five passes, and 8
+        # in three sessions.
+        for group_number, group in enumerate(groups(block, sorted(names)), 1):
+            stem = f"{scratch}_{round_number}_{group_number}"
+            with open(f"{stem}.tsv", "w") as output:
+                for name in group:
+                    for kind, layer, box in sorted(places[name]):
+                        output.write("\t".join([name, kind, layer, *map(str, box)]) + "\n")
 
-        odb.write_db(database, f"{scratch}_{round_number}_in.odb")
-        status = subprocess.call(["openroad", "-python", "-no_splash", "-exit", "-threads", str(arguments.threads),
-                                  os.path.abspath(__file__), f"{scratch}_{round_number}_in.odb",
-                                  f"{scratch}_{round_number}_out.odb", "--reports", arguments.reports,
-                                  "--threads", str(arguments.threads),
-                                  "--route", f"{scratch}_{round_number}.tsv",
-                                  "--drc", f"{scratch}_{round_number}.rpt"])
-        if status:
-            print(f"drc_repair: the scratch route of round {round_number} failed ({status})")
+            # The database is let go while a session runs, to save memory.
+            odb.write_db(database, f"{stem}_in.odb")
+            odb.dbDatabase.destroy(database)
+            status = session(arguments, f"{stem}_in.odb", f"{stem}_out.odb", "--route", f"{stem}.tsv",
+                             "--drc", f"{stem}.rpt")
+            database, block = read_database(f"{stem}_in.odb")
+            if status:
+                print(f"drc_repair: the scratch route {stem} failed ({status})")
+                return 1
+            left = len(read_markers(f"{stem}.rpt"))
+            print(f"drc_repair: {' '.join(group)} routed, {left} violations left in the scratch route")
+
+            # New wires go into the result, and nothing else is taken over.
+            routed = odb.dbDatabase.create()
+            odb.read_db(routed, f"{stem}_out.odb")
+            for name in group:
+                net = block.findNet(name)
+                if net.getWire() is not None:
+                    odb.dbWire_destroy(net.getWire())
+                wire = odb.dbWire_create(net)
+                wire.append(routed.getChip().getBlock().findNet(name).getWire())
+                rerouted.add(name)
+            odb.dbDatabase.destroy(routed)
+            for suffix in ("_in.odb", "_out.odb"):
+                os.remove(f"{stem}{suffix}")
+
+        # The scratch router holds the other nets as obstructions and does
+        # not apply the end-of-line keep-out to them, so each new route is
+        # read again by the router's checker in the whole database. A
+        # marker that the input already had at the same place is not new.
+        check = f"{scratch}_{round_number}_check"
+        write_boxes(block, sorted(names), f"{check}.tsv")
+        odb.write_db(database, f"{check}.odb")
+        odb.dbDatabase.destroy(database)
+        markers = check_nets(arguments, f"{check}.odb", sorted(names), check)
+        database, block = read_database(f"{check}.odb")
+        os.remove(f"{check}.odb")
+        if markers is None:
             return 1
-
-        # New wires go into the result, and nothing else is taken over.
-        routed = odb.dbDatabase.create()
-        odb.read_db(routed, f"{scratch}_{round_number}_out.odb")
-        for name in sorted({name for name, _, _ in blocked}):
-            net = block.findNet(name)
-            if net.getWire() is not None:
-                odb.dbWire_destroy(net.getWire())
-            wire = odb.dbWire_create(net)
-            wire.append(routed.getChip().getBlock().findNet(name).getWire())
-            rerouted.add(name)
-        odb.dbDatabase.destroy(routed)
-        for suffix in ("_in.odb", "_out.odb"):
-            os.remove(f"{scratch}_{round_number}{suffix}")
+        for kind, layer, box, nets in markers:
+            print(f"drc_repair: checker marker {kind} on {layer} at {box}: {' '.join(nets)}")
 
     # ------------------------------------------------------------------------
     # Result
@@ -208,8 +385,9 @@ def repair(arguments):
     print(f"drc_repair: {len(rerouted)} nets rerouted: {' '.join(sorted(rerouted))}")
     print(f"drc_repair: {len(touched)} other nets changed")
     print(f"drc_repair: {len(pairs)} V1 corner pairs left among {count} cuts")
+    print(f"drc_repair: {len(markers)} new checker markers left at the rerouted nets")
     odb.write_db(database, arguments.result)
-    return 1 if pairs or touched else 0
+    return 1 if pairs or touched or markers else 0
 
 
 def main():
@@ -218,12 +396,17 @@ def main():
     parser.add_argument("result")
     parser.add_argument("--reports", required=True)
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--rounds", type=int, default=3)
-    parser.add_argument("--route", help="scratch session: nets and cuts to block, as TSV")
-    parser.add_argument("--drc", help="scratch session: the router's violation report")
+    parser.add_argument("--rounds", type=int, default=6)
+    parser.add_argument("--route", help="scratch session: nets and places to close, as TSV")
+    parser.add_argument("--check", help="checker session: nets to check around, one a line")
+    parser.add_argument("--drc", help="scratch and checker sessions: the router's report")
     arguments = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
-    return route_alone(arguments) if arguments.route else repair(arguments)
+    if arguments.route:
+        return route_alone(arguments)
+    if arguments.check:
+        return check_alone(arguments)
+    return repair(arguments)
 
 
 if __name__ == "__main__":
