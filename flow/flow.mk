@@ -26,8 +26,9 @@ QUAD_RESULTS  := $(KUDU_BUILD)/kudu_quad/results/asap7/kudu_quad/base
 QUAD_ECO      := $(KUDU_BUILD)/kudu_quad/results/asap7/kudu_quad/eco
 QUAD_ABSTRACT := $(KUDU_BUILD)/kudu_quad/abstract
 TOP_RESULTS   := $(KUDU_BUILD)/kudu_llr/results/asap7/kudu_llr/base
-# The signed-off top is the routed one with its hold ECO.
-TOP_FINAL     := $(KUDU_BUILD)/kudu_llr/results/asap7/kudu_llr/eco
+# The signed-off top is the routed one with its hold ECO and V1 repair.
+TOP_FINAL_VARIANT := drc
+TOP_FINAL     := $(KUDU_BUILD)/kudu_llr/results/asap7/kudu_llr/$(TOP_FINAL_VARIANT)
 
 .PHONY: flow-libs quad-synth quad-floorplan quad-place quad-cts quad-abstract quad-depths \
         quad-report quad-check quad-image top-synth top-floorplan top-place top-report top-check top-image \
@@ -351,7 +352,7 @@ top-handoff:
 	mkdir -p $(TOP_HANDOFF)
 	for corner in slow typical fast; do \
 	  KUDU_HANDOFF_DIR=$(TOP_HANDOFF) KUDU_HANDOFF_SDC=$(KUDU_ROOT)/constraints/kudu_llr_func.sdc \
-	    $(call orfs,kudu_llr) FLOW_VARIANT=eco CORNERS=$$corner RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/handoff.tcl \
+	    $(call orfs,kudu_llr) FLOW_VARIANT=$(TOP_FINAL_VARIANT) CORNERS=$$corner RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/handoff.tcl \
 	    RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
 	done
 	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_FINAL)/scan_chains.txt $(TOP_HANDOFF)/
