@@ -54,6 +54,7 @@ top_eco          top    GDS, variant eco     -61.6         -1,281     -3.8      
 top_eco (2)      top    GDS, variant eco     -83.7         n/a        -1.4       n/a       0        n/a
 top_rebuild (5)  top    GDS (2defb29)        -163.5        -419.3     -93.7      0         0        n/a
 top_eco (3)      top    GDS, variant eco     -166.4        -364.7     -8.4       n/a       0        8,252.4
+top_drc          top    GDS, variant drc     -166.4        -364.9     -8.4       n/a       0        8,251.6
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -105,6 +106,9 @@ figures come from the hold ECO's own sessions with the flow's extraction
 (setup at SS in func, hold at FF in shift). ``top_eco (3)`` is its hold
 ECO, now with slew repair and output ports, with sign-off's figures and
 cell area from the whole run at 6f66550, SIGNOFF OPEN (``top_closure.rst``).
+``top_drc`` is the V1 corner repair of ``top_eco (3)`` in the variant drc,
+with the flow's final report and cell area. Sign-off's drc (190 windows)
+and routing checks pass on it (``top_drc.rst``).
 
 2. Records
 ----------

@@ -120,11 +120,13 @@ Open (each sign-off miss also stands in `signoff/pending`):
   each quad's power at one node of its pin, while the quad spreads it over
   eight straps (a tool row); the own check of the top's own cells stands in
   (`make own-ir-cells`).
-- Seven V1.S.2 DRC errors at ICGx8DC clock pins, where the router puts a
-  via beside the cell's own V1 on the pin's M2 strap; the kit's LEF has no
-  corner rule for V1. The repair stage `make -f flow/flow.mk
-  top-drc-repair` clears the pairs but left a new end-of-line marker on M5,
-  so it is not part of the build (runs/top_drc.rst).
+- Seven V1.S.2 DRC errors at ICGx8DC clock pins in the last whole run,
+  where the router puts a via beside the cell's own V1 on the pin's M2
+  strap, since the kit's LEF has no corner rule for V1. The repair stage
+  (`make top-drc-repair`) now runs after the hold ECO in `make signoff`.
+  On the ECO's top it left no pair and no new router marker, and sign-off's
+  drc and routing checks pass on its result (runs/top_drc.rst). No whole
+  sign-off run has read the repaired top yet.
 - The core clock's skew at FF is 115.8 ps against the own check's 100 ps,
   with the register clock tree early there.
 - Seed 10 of the workload writes 0.818 beats per cycle against the own goal
@@ -169,6 +171,7 @@ Icarus Verilog, Python 3 and, for `make model` only, the Debian package
 | `make model` | Runs the Murphi models with rumur (outside CI) |
 | `make quad-final`, `make quad-eco`, `make quad-views` | The quad to GDS, its shift-mode hold ECO, then its views for the top |
 | `make top-place`, `make top-cts`, `make top-final` | The top level through placement, the clock tree, GDS |
+| `make top-eco`, `make top-drc-repair` | The top's hold ECO, then its V1 corner repair into the variant drc, which sign-off and the hand-off set read |
 | `make quad-handoff`, `make top-handoff` | The hand-off sets under `build/handoff/` |
 | `make own-checks` | The project's own checks on the final databases |
 | `make signoff` | Both levels from synthesis to GDS, the sign-off command on each, and the own checks (hours) |
