@@ -1443,7 +1443,9 @@ group of up to 32 registers within 30 um. A clock gate is the DC gate
 ICGx8DC placed in the middle of its registers, which it drives itself, so
 gated and free registers sit at the same depth. It takes 32 registers in
 about 35 ps at SS, against 49 ps for ICGx5 and 131 ps for ICGx1. A gate
-with more than 72 registers is cloned. Where one net cannot reach all taps,
+with more than 48 registers (40 at the top) is cloned, and so is a top gate
+whose registers spread over more than 40 um (width plus height), because 40
+registers over 77 um gave 78.7 ps of clock slew at TT against 60 ps. Where one net cannot reach all taps,
 a level of branches (up to four taps each) comes between root and taps,
 because a single net across the 176 um quad took about 110 ps in its wire.
 The quad's core_clk tree is root, branch, tap and leaf, and each lane clock

@@ -15,6 +15,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set kudu_tree(leaf_size) 32
 set kudu_tree(leaf_span) 30.0
 set kudu_tree(gate_size) 48
+# A gate whose registers spread wider than this is cloned too (the quad's
+# gates stay within it).
+set kudu_tree(gate_span) 1e9
 set kudu_tree(tap_size)  10
 set kudu_tree(tap_span)  50.0
 set kudu_tree(branch_size) 4
@@ -108,7 +111,10 @@ proc hang_sinks {from prefix sinks gates} {
     $gate swapMaster [[ord::get_db] findMaster $kudu_tree(gate_cell)]
     $gated_net setSigType CLOCK
     set groups [list $gated_sinks]
-    if {[llength $gated_sinks] > $kudu_tree(gate_size)} {
+    set xs [lsort -real [lmap sink $gated_sinks {lindex $sink 1}]]
+    set ys [lsort -real [lmap sink $gated_sinks {lindex $sink 2}]]
+    set spread [expr {[llength $xs] ? [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] : 0}]
+    if {[llength $gated_sinks] > $kudu_tree(gate_size) || $spread > $kudu_tree(gate_span)} {
       set groups [tree_groups $gated_sinks $kudu_tree(leaf_size) $kudu_tree(leaf_span)]
     }
     set copy 0

@@ -24,6 +24,9 @@ set_wire_rc -clock -layer M6
 # registers over up to 60 um, which one gate drove with 223 ps of slew, so
 # each such gate is cloned by groups of its registers.
 set kudu_tree(gate_size)   40
+# A gate's registers within 40 um (width plus height): the skid gate of a
+# write channel drove its 40 registers over 77 um with 78.7 ps of slew at TT.
+set kudu_tree(gate_span)   40.0
 set kudu_tree(tap_size)    24
 set kudu_tree(tap_span)    70.0
 set kudu_tree(branch_size) 8
