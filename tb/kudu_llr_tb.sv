@@ -1510,11 +1510,52 @@ module kudu_llr_tb;
   endtask
 
   // ==========================================================================
+  // One give-up without a relock
+  // ==========================================================================
+  // Each lane listed carries a copy of its own marker in one data frame, which
+  // the hunt at the next link enable meets before the alignment frame. The
+  // lanes hold it, give it up once when their buffers overrun, and must then
+  // deskew on the true marker without a relock. The first lane takes its copy
+  // at the given row of the interval, each later one spacing frames after.
+  task automatic single_give_up(input string label, input int lanes[$], input int row = 700,
+                                input int spacing = 0);
+    logic [15:0] status_before [4][8];
+    logic [31:0] value;
+    int          q;
+    int          k;
+
+    while (u_host_tx.wire_index % ALIGN_INTERVAL < 100 || u_host_tx.wire_index % ALIGN_INTERVAL > 140) begin
+      @(posedge frame_clk);
+    end
+    foreach (lanes[i]) begin
+      u_host_tx.copy_frame[lanes[i]] = u_host_tx.wire_index - u_host_tx.wire_index % ALIGN_INTERVAL + row + i * spacing;
+    end
+    u_host_rx.allow_errors = 1;
+    read_quad_status();
+    status_before = quad_word;
+    link_start(label);
+
+    read_quad_status();
+    csr_read(CSR_SB_LANE_FAILED, value);
+    if (value != 0) fail($sformatf("%s: SB_LANE_FAILED %h", label, value));
+    foreach (lanes[i]) begin
+      q = lanes[i] / 5;
+      k = lanes[i] % 5;
+      if (quad_word[q][3+k][7:4] != status_before[q][3+k][7:4]) begin
+        fail($sformatf("%s: lane %0d relocked, lock loss count went from %h to %h",
+                       label, lanes[i], status_before[q][3+k][7:4], quad_word[q][3+k][7:4]));
+      end
+    end
+    foreach (lanes[i]) begin
+      u_host_tx.copy_frame[lanes[i]] = -1;
+    end
+  endtask
+
+  // ==========================================================================
   // Skew, bit slip and clock offset
   // ==========================================================================
   task automatic test_skew();
     int          false_lanes [3];
-    logic [7:0]  lock_losses;
     int          worst;
     longint      commands;
     logic [31:0] value;
@@ -1593,29 +1634,14 @@ module kudu_llr_tb;
     drain("false_lock_before");
 
     // Marker-like words on true lanes during a hunt
-    // Lanes 0 and 1 carry a copy of their own marker in one data frame, which
-    // the hunt at the next link enable meets before the alignment frame. The
-    // two lanes hold it, give it up once when their buffers overrun, and must
-    // then deskew on the true marker without a relock.
-    while (u_host_tx.wire_index % ALIGN_INTERVAL < 100 || u_host_tx.wire_index % ALIGN_INTERVAL > 140) begin
-      @(posedge frame_clk);
-    end
-    for (int l = 0; l < 2; l++) begin
-      u_host_tx.copy_frame[l] = u_host_tx.wire_index - u_host_tx.wire_index % ALIGN_INTERVAL + 700;
-    end
-    u_host_rx.allow_errors = 1;
-    read_quad_status();
-    lock_losses = {quad_word[0][4][7:4], quad_word[0][3][7:4]};
-    link_start("single_give_up");
-    read_quad_status();
-    csr_read(CSR_SB_LANE_FAILED, value);
-    if (value != 0 || {quad_word[0][4][7:4], quad_word[0][3][7:4]} != lock_losses) begin
-      fail($sformatf("single_give_up: SB_LANE_FAILED %h, lock loss counts of lanes 1 and 0 went from %h to %h",
-                     value, lock_losses, {quad_word[0][4][7:4], quad_word[0][3][7:4]}));
-    end
-    for (int l = 0; l < 2; l++) begin
-      u_host_tx.copy_frame[l] = -1;
-    end
+    // The second hunt gives lane 1 of every quad its own give-up, with the
+    // copies four lane words (8.5 core cycles) apart. The four decisions then
+    // fall on both parities of the hold cycle whatever the lane clock phase,
+    // so a relock that depends on that parity shows in one quad or another.
+    // The copies start at row 780 because the hunt begins only a few words
+    // before row 700, and a later link enable would miss them there.
+    single_give_up("single_give_up", '{0, 1});
+    single_give_up("single_give_up_lane_1", '{1, 6, 11, 16}, 780, 8);
     case_had_reset = 1;
     u_host_rx.allow_errors = 1;
     csr_write(CSR_LINK_CONTROL, 32'h0);
