@@ -20,7 +20,7 @@ pins, with filler cells in green. The routed quad is in
 
 The design is **not signed off**. **The quad partition is signed off**:
 its whole sign-off run gives SIGNOFF PASS (28 checks) on the rebuilt quad
-with its shift-mode hold ECO, also with the current testbench. **The top is
+with its shift-mode hold ECO, also with the testbench of c9aea05. **The top is
 SIGNOFF OPEN**: its whole sign-off run on the rebuilt top with its hold ECO
 passes 24 checks, among them the RTL comparison, LVS, equivalence,
 crossings, gate-level simulation, coverage, mutants, power, routing and
@@ -49,7 +49,7 @@ the RTL comparison, which had paired the widened array's registers by name
 | SB write beats per cycle (own goal) | >= 0.9 | 1.011 | bench `test=workload,seed=1` (quad run) |
 | Bench runs passing | 12 of 12 | 12 of 12 at both levels | quad run at c9aea05, top run at 6f66550 |
 | Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | quad run at c9aea05, top run at 6f66550 |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 26 / 18 (27 / 19 with the testbench of 1bf99e9), top 28 / 16 | quad run at c9aea05, top run at 6f66550 |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 27 / 19 with the testbench of d9f8940 (26 / 18 at c9aea05), top 28 / 16 | quad mutant check at d9f8940 (runs/mutants.rst section 4), top run at 6f66550 |
 | Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks at 1bf99e9 and 28 at c9aea05: setup +35.9 ps at SS, hold +9.3 ps at FF, clock skew 86.6 ps, IR 0.35%, 9.60 mW | `signoff run signoff/kudu_quad.toml` at 1bf99e9 (runs/clock_redesign.rst), repeated at c9aea05 |
 | Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | quad run at 1bf99e9 |
 | Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 123 to 196 ps behind the pin; rx_clk_0 89 to 139 ps | `quad_rebuild` |
@@ -134,14 +134,18 @@ Open (each sign-off miss also stands in `signoff/pending`):
   (CMD_DEPTH 12) reached 0.965 in a trial that was not merged.
 - Findings 20 to 29 of the plan's review stand open in
   doc/design_review.rst.
-- The quad's mutants fell from 27 / 19 to 26 / 18 with the testbench
-  changes, still within the bars. Among the survivors is
-  `u_rx_steer.suspect[1]` inverted (rtl/quad/rx_steer.sv line 81). In the
-  mutated netlist the bit flips on every cycle of the deskew hold, so lane
-  1 is relocked after a single give-up only when the decision falls on one
-  parity of the hold, and the skew run's single give-up case met the other
-  parity. It needs a case with several single give-ups at unrelated cycles;
-  one was written but not yet run.
+- The quad's mutants are at 27 / 19 with the testbench of d9f8940 (26 / 18
+  before). The survivor `u_rx_steer.suspect[1]` inverted
+  (rtl/quad/rx_steer.sv line 81) flips on every cycle of the deskew hold,
+  so it relocks lane 1 after a single give-up only on one parity of the
+  hold, which the skew run's single give-up case missed. The skew run now
+  also gives lane 1 of every quad its own give-up, four lane words apart,
+  so the decisions cover both parities, and the mutant fails that run. The
+  control figure of 19 holds only when the proof of mutant 93 ends within
+  its minute, which it did not in every run on the shared host. Survivors
+  4, 7, 23 and 94 remain (runs/mutants.rst section 4). The quad's coverage
+  stays at 100% / 100%. The top's draw, the gate-level check and the whole
+  quad sign-off were not rerun with this testbench.
 - The quad's core-side inputs take a minimum input delay of 0, so each has
   a hold buffer (about 160 ps at SS with the ECO's delay cell) that the
   top's timing cannot see; the top delivers no such input before 37.6 ps at
