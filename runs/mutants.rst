@@ -167,11 +167,11 @@ Number  Mutant                                      Reason
 ======  ==========================================  ==================================================
 
 The quad's coverage check on d9f8940 (``--only coverage``) passes with
-488 of 488 lines and 185 of 185 branches. The following were not checked.
-The top's draw was not run with this testbench, and the skew run's later
-cases (false lock, transmit phase) now start 4 us later, so the top's count
-may move. The quad's gate-level check and its whole sign-off were not run
-on d9f8940.
+488 of 488 lines and 185 of 185 branches. The top's draw on d9f8940
+(``--only mutants -j 2``) gives 28 of 30 and 16 of 20, with every verdict
+as in the clean clone of 01496cd, although the skew run's later cases now
+start 4 us later. The gate-level checks and the whole sign-off of either
+level were not run on d9f8940.
 
 The first call of the task (lanes 0 and 1 at row 700) keeps its small
 margin: at seed 6 a link enable four lane clock periods later leaves it

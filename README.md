@@ -49,7 +49,7 @@ the RTL comparison, which had paired the widened array's registers by name
 | SB write beats per cycle (own goal) | >= 0.9 | 1.011 | bench `test=workload,seed=1` (quad run) |
 | Bench runs passing | 12 of 12 | 12 of 12 at both levels | quad run at c9aea05, top run at 6f66550 |
 | Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | quad run at c9aea05, top run at 6f66550 |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 27 / 19 with the testbench of d9f8940 (26 / 18 at c9aea05), top 28 / 16 | quad mutant check at d9f8940 (runs/mutants.rst section 4), top run at 6f66550 |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 27 / 19 with the testbench of d9f8940 (26 / 18 at c9aea05), top 28 / 16 at both | mutant checks at d9f8940 (runs/mutants.rst section 4), top run at 6f66550 |
 | Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks at 1bf99e9 and 28 at c9aea05: setup +35.9 ps at SS, hold +9.3 ps at FF, clock skew 86.6 ps, IR 0.35%, 9.60 mW | `signoff run signoff/kudu_quad.toml` at 1bf99e9 (runs/clock_redesign.rst), repeated at c9aea05 |
 | Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | quad run at 1bf99e9 |
 | Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 123 to 196 ps behind the pin; rx_clk_0 89 to 139 ps | `quad_rebuild` |
@@ -144,8 +144,9 @@ Open (each sign-off miss also stands in `signoff/pending`):
   control figure of 19 holds only when the proof of mutant 93 ends within
   its minute, which it did not in every run on the shared host. Survivors
   4, 7, 23 and 94 remain (runs/mutants.rst section 4). The quad's coverage
-  stays at 100% / 100%. The top's draw, the gate-level check and the whole
-  quad sign-off were not rerun with this testbench.
+  stays at 100% / 100%, and the top's draw at 28 / 16 with the same
+  verdicts. The gate-level checks and the whole sign-off of either level
+  were not rerun with this testbench.
 - The quad's core-side inputs take a minimum input delay of 0, so each has
   a hold buffer (about 160 ps at SS with the ECO's delay cell) that the
   top's timing cannot see; the top delivers no such input before 37.6 ps at
