@@ -44,16 +44,16 @@ with the controllers' insertion delay less the block's. The lane and transmit
 clocks enter at the south edge and run straight into their quads, with a
 target of at most 350 ps of insertion and 80 ps of skew.
 
-The delivered database (run top_eco (3) at commit 6f66550, measured by the
-project's own clock tree check on sign-off's extraction) has the insertion
-delays below, over the clock pins of every core_clk and reg_clk register of
-both levels and the SRAMs. The core clock meets its targets at SS. At FF its
-skew is 115.8 ps, because the register clock tree is early there.
+The delivered database (the release run of release 1.0 at commit 01496cd,
+measured by the project's own clock tree check on sign-off's extraction)
+has the insertion delays below, over the clock pins of every core_clk and
+reg_clk register of both levels and the SRAMs. The core clock meets its
+targets at SS, and its skew at FF is 98.2 ps.
 
 ===========  ==================  ==================
 Clock        SS insertion, skew  FF insertion, skew
 ===========  ==================  ==================
-core_clk     523.8 ps, 79.6 ps   394.6 ps, 115.8 ps
+core_clk     522.1 ps, 78.9 ps   378.7 ps, 98.2 ps
 rx_clk_L     141.6 ps, 31.0 ps   87.9 ps, 22.2 ps
              (lane 0)            (lane 0)
 tx_clk_Q     130.5 ps, 24.4 ps   83.7 ps, 19.4 ps
@@ -189,8 +189,8 @@ takes 2% of the 3% static IR drop per rail at its M9 feed points, and each
 quad 1% inside. Supply bumps stand in six rows over the whole strip, each
 rail's bumps 43.2 um apart on its own M9 straps (scripts/supply_bumps.py
 writes them into the sign-off configuration from the routed DEF). With them
-the top's drop is 1.83% on VSS and 2.14% on VDD, and the quad's own drop is
-0.35%. The VDD figure lies at quad 3's supply pin, where the sign-off
+the top's drop is 1.86% on VSS and 2.14% on VDD, and the quad's own drop is
+0.35% (release run). The VDD figure lies at quad 3's supply pin, where the sign-off
 analysis draws the quad's 9.60 mW at one node. Over the top's own cells the
 drop is read by ``make own-ir-cells``.
 
@@ -221,7 +221,9 @@ other data port from the mean scan_clk arrival at the block's registers.
 Each level is handed over as the views below, collected by ``make
 top-handoff`` into ``build/handoff/kudu_llr/`` and by ``make quad-handoff``
 into ``build/handoff/kudu_quad/``. The views of a level come from one routed
-database. CORNER stands for slow, typical or fast.
+database. CORNER stands for slow, typical or fast. The views of release 1.0
+come from its release run (``runs/release.rst``): the quad's from its
+shift-mode ECO variant, the top's from its hold ECO variant.
 
 ==================  ==============================  ==========================
 View                Top level                       Quad
@@ -309,22 +311,23 @@ bound the delay of every bus, and the report adds the spread.
 10. State of Delivery
 =======================
 
-Both levels are routed. The quad is signed off (SIGNOFF PASS at 1bf99e9,
-repeated at c9aea05) and the top is SIGNOFF OPEN at 6f66550 with every miss
-listed in ``signoff/pending``. The figures below come from those whole
-sign-off runs, setup at SS and hold at FF in the functional mode.
+Both levels are routed. In the release run of release 1.0 (commit
+01496cd) the quad is signed off (SIGNOFF PASS) and the top is SIGNOFF OPEN
+with every miss listed in ``signoff/pending``. The figures below come from
+those whole sign-off runs, setup at SS and hold at FF in the functional
+mode.
 
 ==========  ==============  ============  ==========  =========  ========
 Level       Outline (um)    Cells         Cell area   Setup WNS  Hold WNS
                                           (um2)       (ps)       (ps)
 ==========  ==============  ============  ==========  =========  ========
 kudu_quad   176.04 x 42.66  25,281        4,064.3     +35.9      +9.3
-kudu_llr    728.16 x 120.66 45,100        8,252.4     -166.4     -8.4
+kudu_llr    728.2 x 120.7   45,021        8,219.2     -8.9       -1.4
 ==========  ==============  ============  ==========  =========  ========
 
-The top's open items are the setup path from retry bank 3's read data into
-the northbound select register, one scan input 8.4 ps short of hold, one
-slew pin, 16 clock pins over 60 ps of slew at TT, the drop at a quad's
-supply pin that the analysis models as one node, and seven V1.S.2 DRC
-errors at clock gate pins. The power in the workload is 92.38 mW, of which
-each quad takes 9.60 mW.
+The top's open items are one setup endpoint 8.9 ps short
+(``u_link.u_sb_frame.s2_crc_ok``), one scan input 1.4 ps short of hold, 16
+register clock pins over 60 ps of slew at TT, the drop at a quad's supply
+pin that the analysis models as one node, and four V1.S.2 DRC errors at
+clock gate pins. The power in the workload is 92.2 mW, of which each quad
+takes 9.60 mW.
