@@ -36,7 +36,7 @@ quad_route (2)   quad   GDS (b031ba0)        +32.5         0          +8.5      
 quad_final       quad   GDS (95080bd)        +46.2         0          +8.8       0         0        4,013.4
 top_cts          top    clock tree           -315.9        n/a        -3.9       n/a       n/a      n/a
 top_route        top    global route         -643.4        n/a        -155.4     53,199    not run  n/a
-top_final        top    clock tree (6cd1b9b) -259.6        n/a        -2.8       not run   not run  n/a
+top_final        top    tree (6cd1b9b)       -259.6        n/a        -2.8       not run   not run  n/a
 top_judge        top    global route trials  -138.0        n/a        n/a        256       n/a      n/a
 top_route (2)    top    detailed, stopped    -106.6        n/a        +10.0      0         stopped  n/a
 top_route (3)    top    detailed, stopped    not read      n/a        n/a        0         76       n/a
@@ -55,6 +55,12 @@ top_eco (2)      top    GDS, variant eco     -83.7         n/a        -1.4      
 top_rebuild (5)  top    GDS (2defb29)        -163.5        -419.3     -93.7      0         0        n/a
 top_eco (3)      top    GDS, variant eco     -166.4        -364.7     -8.4       n/a       0        8,252.4
 top_drc          top    GDS, variant drc     -166.4        -364.9     -8.4       n/a       0        8,251.6
+top_gate_span    top    clock tree, trial    +40.1         n/a        -9.2       n/a       n/a      n/a
+top_grt_trials   top    global route, trial  -304.2        -1,422.2   n/a        0 / stop  n/a      n/a
+top_eco (4)      top    GDS, variant eco     -165.4        n/a        -12.0      n/a       0        n/a
+top_eco2_trial   top    detailed, stopped    n/a           n/a        n/a        n/a       627      n/a
+release (quad)   quad   GDS, variant eco     +35.9         0          +9.3       0         0        4,064.3
+release (top)    top    GDS, variant eco     -8.9          -8.9       -1.4       0         0        8,219.2
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -109,6 +115,18 @@ cell area from the whole run at 6f66550, SIGNOFF OPEN (``top_closure.rst``).
 ``top_drc`` is the V1 corner repair of ``top_eco (3)`` in the variant drc,
 with the flow's final report and cell area. Sign-off's drc (190 windows)
 and routing checks pass on it (``top_drc.rst``).
+``top_gate_span`` is the clock tree step with the top's clock gates cloned
+by span, ``top_grt_trials`` its two global routing trials (the timing-driven
+one, and the one that held the rows under the quads, which stopped with
+overflow), ``top_eco (4)`` the ECO with wider targets on the routed top of
+``top_rebuild (5)`` (sign-off's slack and hold, and the V1 repair applied),
+and ``top_eco2_trial`` a second ECO round with a partial route, which ended
+with 627 router violations (``top_closure2.rst``). None of the three flow
+changes behind the last three is kept.
+``release (quad)`` and ``release (top)`` are the release run of release
+1.0 at 01496cd from an empty build folder, with sign-off's figures
+(``release.rst``). The top's sign-off drc read 4 V1.S.2 pairs in its 190
+windows.
 
 2. Records
 ----------
@@ -135,7 +153,9 @@ the supply bump array), ``top_ir.rst`` (SRAM grid halo and the quads'
 current point in the drop analysis), ``top_drc.rst`` (V1 corner pairs
 at the clock gates' pins and their repair after routing) and
 ``top_closure.rst`` (the rebuilt top with its hold ECO and its whole
-sign-off run).
+sign-off run), ``top_closure2.rst`` (causes read again, global routing
+trials, clock gates by span, ECO variants) and ``release.rst`` (the
+release run of release 1.0).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``

@@ -10,7 +10,7 @@ lane-quad partition (`kudu_quad`, placed four times) and a top level
 
 ![Routed top level](runs/img/kudu_llr_final.png)
 
-The picture is the routed top level with its hold ECO (run `top_eco (3)`):
+The picture is the routed top level of the release run with its hold ECO:
 the four quads along the south edge, the retry banks against the north edge
 of the band in its middle and the read buffers beside their controller
 pins, with filler cells in green. The routed quad is in
@@ -18,18 +18,29 @@ pins, with filler cells in green. The routed quad is in
 
 ## Status
 
-The design is **not signed off**. **The quad partition is signed off**:
-its whole sign-off run gives SIGNOFF PASS (28 checks) on the rebuilt quad
-with its shift-mode hold ECO, also with the testbench of c9aea05. **The top is
-SIGNOFF OPEN**: its whole sign-off run on the rebuilt top with its hold ECO
-passes 24 checks, among them the RTL comparison, LVS, equivalence,
-crossings, gate-level simulation, coverage, mutants, power, routing and
-levels, and every remaining miss stands in `signoff/pending` and in the open
-list below. Sign-off figures come from runs/signoff.csv (quad run at commit
-1bf99e9, repeated at c9aea05 with the same figures; top run at commit
-6f66550), bench and function figures from those runs, and flow figures from
-the runs named in runs/runs.rst. The layout of the top comes from commit
-2defb29, whose flow and RTL are those of 6f66550.
+The design is **not signed off**. **Release 1.0 is commit 01496cd.** Its
+release run (`make signoff FLOW_THREADS=8` in a fresh clone with an empty
+build folder, runs/release.rst) built both levels from the committed files:
+
+- **The quad partition is signed off**: SIGNOFF PASS, 28 checks.
+- **The top is SIGNOFF OPEN** in the sign-off run repeated on the release
+  build with `--record` and the pending rows renewed as committed after the
+  release (25 checks pass; open: ir, drc, slack, clocks). Setup misses by
+  8.9 ps at SS and hold by 1.4 ps at FF, each on one endpoint; 16 register
+  clock pins see up to 79.4 ps of slew at TT; sign-off's drc finds 4 V1.S.2
+  pairs; and the VDD drop reads 2.14% at a quad's supply pin (a tool row)
+  and 2.03% over the top's own cells. Every miss stands in
+  `signoff/pending` and in the open list below. The sign-off step inside
+  `make signoff` itself ended SIGNOFF FAIL, on the pending row of a slew
+  pin that now passes and on the record check, since setup moved from the
+  -166.4 ps recorded at 6f66550.
+
+Figures in the table come from the release run at 01496cd unless the row
+names another run. The commits after the release add the V1 repair stage to
+`make signoff` (96dc86a), clone the top's clock gates by span (fbe65e9) and
+catch a quad mutant survivor (d9f8940). No whole build has run with them
+yet, so the next one is expected to clear the V1.S.2 pairs and the clock
+slew pins (runs/top_drc.rst, runs/top_closure2.rst).
 
 **RTL freeze** is declared at commit 6cd1b9b. Each later RTL change names
 its reason in its commit: the gearbox FIFO went from 10 to 11 words for the
@@ -42,29 +53,29 @@ the RTL comparison, which had paired the widened array's registers by name
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| SB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1` (quad run) |
-| NB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1` (quad run) |
-| Largest nack-to-replay loop | <= 12 cycles | 11 | bench `test=nack,seed=2` (quad run) |
-| NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1` (quad run) |
-| SB write beats per cycle (own goal) | >= 0.9 | 1.011 | bench `test=workload,seed=1` (quad run) |
-| Bench runs passing | 12 of 12 | 12 of 12 at both levels | quad run at c9aea05, top run at 6f66550 |
-| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | quad run at c9aea05, top run at 6f66550 |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 27 / 19 with the testbench of d9f8940 (26 / 18 at c9aea05), top 28 / 16 at both | mutant checks at d9f8940 (runs/mutants.rst section 4), top run at 6f66550 |
-| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks at 1bf99e9 and 28 at c9aea05: setup +35.9 ps at SS, hold +9.3 ps at FF, clock skew 86.6 ps, IR 0.35%, 9.60 mW | `signoff run signoff/kudu_quad.toml` at 1bf99e9 (runs/clock_redesign.rst), repeated at c9aea05 |
-| Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | quad run at 1bf99e9 |
-| Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 123 to 196 ps behind the pin; rx_clk_0 89 to 139 ps | `quad_rebuild` |
-| Top global routing | no overflow | 0, after three rounds of overflow iterations | `top_rebuild (5)` |
-| Top detailed routing | no violations | 0 (42 min on 8 threads), and 0 after the hold ECO's new route | `top_rebuild (5)`, `top_eco (3)` |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks pass (RTL comparison, LVS, equivalence, crossings, gate-level simulation, coverage, mutants, power, routing, levels, goals among them); open: setup -166.4 ps at SS (8 endpoints), -109.0 ps at TT, -80.1 ps at FF; hold -8.4 ps at FF (1 endpoint) in both modes; 1 slew pin (324 ps against 320); 16 clock pins over 60 ps at TT (worst 78.7 ps); VDD drop 2.14% at a quad's current point (tool row), VSS 1.83%; 7 DRC (V1.S.2); 92.38 mW | `signoff run signoff/kudu_llr.toml` at 6f66550 (runs/top_closure.rst) |
-| Strip outline | <= 88,000 um2, about 6 : 1 | 728.2 x 120.7 um, 87,860 um2, 6.0 : 1 | `top_rebuild (5)` |
-| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 523.8 ps and 79.6 ps at SS (was 668.3 and 119.6); at FF 394.6 ps and 115.8 ps, over the own check's 100 ps; lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-clock-tree` on `top_eco (3)` at 6f66550 |
-| Flat timing of both levels | met | setup -166.4 ps at SS and -80.1 ps at FF, hold -8.4 ps at FF (the sign-off slack paths) | `make own-flat-timing` at 6f66550 |
-| Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,731 flops; 11 control outputs known) | `make own-checks` at 6f66550 |
-| Static drop at the top's own cells (stands in for the tool row) | <= 2% per rail | VDD 1.80%, VSS 1.83% | `make own-ir-cells` at 6f66550 |
-| Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew` at 6f66550 |
-| SLVT share | <= 25% per level | 0.00% quad, 2.03% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area` at 6f66550 |
+| SB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1`, release run |
+| NB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1`, release run |
+| Largest nack-to-replay loop | <= 12 cycles | 11 | bench `test=nack,seed=2`, release run |
+| NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1`, release run |
+| SB write beats per cycle (own goal) | >= 0.9 | 1.011 | bench `test=workload,seed=1`, release run |
+| Bench runs passing | 12 of 12 | 12 of 12 at both levels | release run |
+| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | release run |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 26 / 19 in the release run, 27 / 19 with the testbench of d9f8940; top 28 / 16 | release run; runs/mutants.rst section 4 |
+| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +35.9 ps at SS, hold +9.3 ps at FF, clock skew 86.6 ps, drop 0.35%, 9.60 mW | release run |
+| Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | release run |
+| Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 160 ps mean behind the pin; lane clocks 113 ps mean | release run |
+| Top global routing | no overflow | 0, after two rounds of overflow iterations | release run |
+| Top detailed routing | no violations | 0 (46 min on 8 threads), and 0 after the hold ECO's new route | release run |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass (RTL comparison, LVS, equivalence, crossings, gate-level simulation, coverage, mutants, power, routing, electrical, levels, goals among them): setup -8.9 ps at SS (1 endpoint), +89.0 ps at TT; hold -1.4 ps at FF (1 endpoint) in both modes; no slew or capacitance pin over; 16 clock pins over 60 ps at TT (worst 79.4 ps); VDD drop 2.14% at a quad's supply pin (tool row), VSS 1.86%; 4 DRC (V1.S.2); 92.2 mW | release run, sign-off repeated with `--record` |
+| Strip outline | <= 88,000 um2, about 6 : 1 | 728.16 x 120.66 um, 87,860 um2, 6.0 : 1 | release run |
+| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 522.1 ps and 78.9 ps at SS, 378.7 ps and 98.2 ps at FF; lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-clock-tree`, release run |
+| Flat timing of both levels | met | setup -8.9 ps at SS, hold -1.4 ps at FF (the sign-off slack paths) | `make own-flat-timing`, release run |
+| Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,731 flops, 512 bits each; 11 control outputs and 20 transmit lanes known) | `make own-checks`, release run |
+| Static drop at the top's own cells (stands in for the tool row) | <= 2% per rail | VDD 2.03% (fails), VSS 1.86%, both at core_clock_q1_tap13 between retry banks 0 and 1 | `make own-ir-cells`, release run |
+| Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew`, release run |
+| SLVT share | <= 25% per level | 0.00% quad, 1.74% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, release run |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 18 min 34 s, exit 0 | `.ci/run` on a clean clone of 6f66550 |
+| CI time | about 20 minutes | 25 min 34 s, exit 0, with the release's sign-off sharing the machine | `.ci/run` on a clean clone of c15a4b1 |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/),
@@ -79,56 +90,63 @@ Closed:
   seeds of review findings 22 and 30 were testbench faults (a late lane's
   random words before the host stream, the host receiver's marker
   candidates, a relocked lane after a receive reset) and pass
-  (runs/bench_seeds.rst).
-- The quad partition: SIGNOFF PASS at the derived outline, with designed
-  clock trees (no clock tree synthesis), delay cells on the receive data
-  inputs in place of the early capture branch, and its scripted shift-mode
-  hold ECO (`make quad-eco`).
+  (runs/bench_seeds.rst). The skew run gives lane 1 of every quad its own
+  give-up four lane words apart, which catches the quad mutant
+  `u_rx_steer.suspect[1]` (d9f8940, runs/mutants.rst section 4).
+- The quad partition: SIGNOFF PASS at the derived outline in the release
+  run, with designed clock trees (no clock tree synthesis), delay cells on
+  the receive data inputs in place of the early capture branch, and its
+  scripted shift-mode hold ECO (`make quad-eco`).
 - The top on the signed-off quad, SIGNOFF OPEN: third core clock design
   (trunk of SLVT stages on M6 and M7, quad buffers and quarter roots on the
-  half nets, 253 balance stages), lockup latches on the leaf nearest to the
-  flop they feed (6 to 16 ps of clock slew at TT, was up to 297.6 ps), a
+  half nets), lockup latches on the leaf nearest to the flop they feed, a
   buffer at each quad's test_mode pin, the SRAM grid halo that feeds the
-  rails along the banks (VSS drop 1.83%, was 3.99%), and the hold ECO as a
-  stage of the build with slew repair and output ports (hold from -93.7 ps
-  on 52 endpoints to -8.4 ps on one). The RTL comparison passes.
-- The core clock meets its targets at SS: insertion 523.8 ps and skew
-  79.6 ps across both levels (was 668.3 ps and 119.6 ps).
+  rails along the banks, and the hold ECO as a stage of the build (hold
+  from -105.5 ps on 51 endpoints to -1.4 ps on one in the release run). The
+  RTL comparison, LVS, equivalence, crossings, gate-level simulation,
+  routing, power and levels pass, and so do every slew and capacitance pin.
+- The core clock meets its targets at SS across both levels (522.1 ps and
+  78.9 ps), and the own check's 100 ps at FF (98.2 ps).
 - Hand-off sets of both levels from make (GDS, LEF, Liberty per corner,
   netlists, SPEF, standalone SDCs per mode and corner checked in OpenSTA
   against sign-off's slack, and the per-bus Gray table).
 - The project's own checks, each seen failing on a bad input
   (runs/own_checks.rst), and `make signoff`, which runs the whole chain.
+- The release run of release 1.0 (runs/release.rst).
 
 Open (each sign-off miss also stands in `signoff/pending`):
-- Setup -166.4 ps at SS (8 endpoints, -80.1 ps even at FF) from retry
-  bank 3's read data into u_nb_frame's select register: the net carries
-  75 fF of wire for an 82 um span past the bank's pin edge, where global
-  routing needed three rounds to clear, and the SRAM's clock comes 78 ps
-  after the capturing register's (runs/top_closure.rst section 4). The next
-  build needs buffers beside the bank read pins, or the select logic beside
-  the banks, and a balance read on routed wires.
-- Hold -8.4 ps at FF on one scan input, which the ECO's new route of the
-  whole top moved from +8.8 ps. A second ECO round, tried on a copy, cleared
-  that input and the slew pin but left another scan input at -3.8 ps
-  (runs/top_closure.rst section 6), so the stage's margin must cover the
-  new route's noise.
-- One slew pin (324 ps against 320 at SS) and 16 clock pins over 60 ps at
-  TT (worst 78.7 ps on a register): the third design's taps drive up to 16
-  ICGx8DC clock pins, up to 116 fF.
-- VDD drop 2.14% at quad 3's supply pin. The sign-off drop analysis draws
-  each quad's power at one node of its pin, while the quad spreads it over
-  eight straps (a tool row); the own check of the top's own cells stands in
-  (`make own-ir-cells`).
-- Seven V1.S.2 DRC errors at ICGx8DC clock pins in the last whole run,
-  where the router puts a via beside the cell's own V1 on the pin's M2
-  strap, since the kit's LEF has no corner rule for V1. The repair stage
-  (`make top-drc-repair`) now runs after the hold ECO in `make signoff`.
-  On the ECO's top it left no pair and no new router marker, and sign-off's
-  drc and routing checks pass on its result (runs/top_drc.rst). No whole
-  sign-off run has read the repaired top yet.
-- The core clock's skew at FF is 115.8 ps against the own check's 100 ps,
-  with the register clock tree early there.
+- Setup -8.9 ps at SS on one endpoint (`u_link.u_sb_frame.s2_crc_ok`). In
+  `top_rebuild (5)`, with the same flow and RTL, the global route took
+  three of retry bank 3's read data nets round quad 2 (about 410 um of wire
+  for an 80 um span) and setup missed by 166.4 ps; the release run's route
+  did not. The band between the quads and the banks is nearly full, so the
+  router's choices decide that path. Three attempts at it did not help: a
+  timing-driven global route, less routing room under the quads (overflow
+  that did not clear), and setup repair on the extracted wires inside the
+  ECO (runs/top_closure2.rst sections 2 and 4).
+- Hold -1.4 ps at FF on one scan input after the ECO's new route of the
+  whole top, which moves endpoints near the margin by up to 25 ps. Wider ECO
+  targets with 20 ps on scan inputs, and a second round that routes only
+  the touched nets, were tried: the first left -12.0 ps and a new slew miss,
+  the second 627 router violations (runs/top_closure2.rst sections 4 and 5).
+  A second round that swaps cells on the failing path for a slower
+  threshold flavour, which keeps every wire, has not been tried.
+- 16 register clock pins over 60 ps at TT (worst 79.4 ps): one clock gate
+  drives 40 registers spread over 77 um. Gates are cloned by span from
+  fbe65e9 (worst register clock pin 59.3 ps at SS on the placed tree, was
+  95.1 ps); not yet routed.
+- VDD drop 2.14% at quad 3's supply pin, where the sign-off drop analysis
+  draws each quad's power at one node of its pin while the quad spreads it
+  over eight straps (a tool row, tried again with signoff 1.6d). The own
+  check of the top's own cells, which stands in for it, reads 2.03% on VDD
+  and fails as well, at a clock tap between retry banks 0 and 1 (VSS
+  1.86%), so the grid beside the banks needs more VDD feed.
+- Four V1.S.2 DRC errors at ICGx8DC clock pins, where the router puts a via
+  beside the cell's own V1 on the pin's M2 strap, since the kit's LEF has
+  no corner rule for V1. The repair stage (`make top-drc-repair`) joined
+  `make signoff` after the release (96dc86a). On the routed top of 6f66550
+  it left no pair and no new router marker, and sign-off's drc and routing
+  checks pass on its result (runs/top_drc.rst).
 - Seed 10 of the workload writes 0.818 beats per cycle against the own goal
   of 0.9, because the ten command credits bind before the write credits at
   that seed. It is listed in tb/runs.txt as an expected miss but not run,
@@ -136,19 +154,10 @@ Open (each sign-off miss also stands in `signoff/pending`):
   (CMD_DEPTH 12) reached 0.965 in a trial that was not merged.
 - Findings 20 to 29 of the plan's review stand open in
   doc/design_review.rst.
-- The quad's mutants are at 27 / 19 with the testbench of d9f8940 (26 / 18
-  before). The survivor `u_rx_steer.suspect[1]` inverted
-  (rtl/quad/rx_steer.sv line 81) flips on every cycle of the deskew hold,
-  so it relocks lane 1 after a single give-up only on one parity of the
-  hold, which the skew run's single give-up case missed. The skew run now
-  also gives lane 1 of every quad its own give-up, four lane words apart,
-  so the decisions cover both parities, and the mutant fails that run. The
-  control figure of 19 holds only when the proof of mutant 93 ends within
-  its minute, which it did not in every run on the shared host. Survivors
-  4, 7, 23 and 94 remain (runs/mutants.rst section 4). The quad's coverage
-  stays at 100% / 100%, and the top's draw at 28 / 16 with the same
-  verdicts. The gate-level checks and the whole sign-off of either level
-  were not rerun with this testbench.
+- Quad mutant survivors 4, 7, 23 and 94 remain, and the control figure of
+  19 holds only when the proof of mutant 93 ends within its minute
+  (runs/mutants.rst section 4). The gate-level checks and the whole
+  sign-off of either level have not run with the testbench of d9f8940.
 - The quad's core-side inputs take a minimum input delay of 0, so each has
   a hold buffer (about 160 ps at SS with the ECO's delay cell) that the
   top's timing cannot see; the top delivers no such input before 37.6 ps at
@@ -156,8 +165,9 @@ Open (each sign-off miss also stands in `signoff/pending`):
 - A constant idle stream can show marker-like patterns that repeat every
   interval, because the scrambler is reseeded at every alignment frame; the
   bench's idle false-lock case passes.
-- The release run (`make signoff` from a clean checkout with an empty
-  build folder) has not been made.
+- The same flow and RTL gave two different routed tops in two checkouts
+  (runs/top_closure2.rst section 6), so a build's figures can differ from
+  the release run's.
 
 ## Tools
 
