@@ -26,8 +26,9 @@ QUAD_RESULTS  := $(KUDU_BUILD)/kudu_quad/results/asap7/kudu_quad/base
 QUAD_ECO      := $(KUDU_BUILD)/kudu_quad/results/asap7/kudu_quad/eco
 QUAD_ABSTRACT := $(KUDU_BUILD)/kudu_quad/abstract
 TOP_RESULTS   := $(KUDU_BUILD)/kudu_llr/results/asap7/kudu_llr/base
-# The signed-off top is the routed one with its hold ECO and V1 repair.
-TOP_FINAL_VARIANT := drc
+# The signed-off top is the routed one with its hold ECO, V1 repair and
+# threshold swaps.
+TOP_FINAL_VARIANT := vt
 TOP_FINAL     := $(KUDU_BUILD)/kudu_llr/results/asap7/kudu_llr/$(TOP_FINAL_VARIANT)
 
 .PHONY: flow-libs quad-synth quad-floorplan quad-place quad-cts quad-abstract quad-depths \
@@ -267,6 +268,60 @@ TOP_DRC_CHECK ?= $(TOP_DRC_RESULTS)/6_final.odb
 top-drc-check:
 	mkdir -p $(TOP_DRC_REPORTS)
 	$(call top_drc_python,v1_corners.py) $(TOP_DRC_CHECK) --list $(TOP_DRC_REPORTS)/v1_corners_$(notdir $(basename $(TOP_DRC_CHECK))).tsv
+
+# Threshold swaps on the routed top, in the variant vt, after the V1 repair:
+# faster flavours on the cells of paths that miss setup at the slow corner,
+# then slower ones on paths that miss hold at the fast corner, each mode in
+# a session of its own. A cell is swapped only where the other corner keeps
+# the guard through it (tables of the input, and of the setup result for
+# the hold pass). Wires do not change, so the flow's final report and GDS
+# follow at once, and the slack sessions read the result.
+TOP_VT_HOME    ?= $(KUDU_BUILD)/kudu_llr
+TOP_VT_BASE    ?= $(TOP_VT_HOME)/results/asap7/kudu_llr/drc
+TOP_VT_RESULTS := $(TOP_VT_HOME)/results/asap7/kudu_llr/vt
+TOP_VT_WORK    := $(TOP_VT_HOME)/objects/asap7/kudu_llr/vt/swap
+TOP_VT_TARGET  ?= 3
+TOP_VT_SETUP_GUARD ?= 30
+TOP_VT_HOLD_GUARD  ?= 15
+
+top_vt_orfs = $(call orfs,kudu_llr) WORK_HOME=$(TOP_VT_HOME) FLOW_VARIANT=vt
+
+# $(call top_vt_session,PASS,MODE,CORNER,DB,OUT,TABLE,GUARD,GUARD_TABLES)
+top_vt_session = \
+  KUDU_VT_PASS=$(1) KUDU_VT_DB=$(4) KUDU_VT_DB_OUT=$(5) KUDU_VT_TABLE=$(6) \
+  KUDU_VT_SPEF=$(TOP_VT_BASE)/6_final.spef KUDU_VT_SDC=$(KUDU_ROOT)/constraints/kudu_llr_$(2).sdc \
+  KUDU_VT_TARGET=$(TOP_VT_TARGET) KUDU_VT_GUARD=$(7) KUDU_VT_GUARD_TABLES="$(8)" \
+  KUDU_VT_LOG=$(TOP_VT_WORK)/swaps.tsv \
+    $(top_vt_orfs) CORNERS=$(3) RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/vt_swap.tcl \
+    RUN_LOG_NAME_STEM=6_0_vt_$(1)_$(2)_$(3) run
+
+.PHONY: top-vt
+top-vt: $(TOP_VT_BASE)/6_final.odb
+	rm -rf $(TOP_VT_WORK) && mkdir -p $(TOP_VT_WORK) $(TOP_VT_RESULTS)
+	: > $(TOP_VT_WORK)/swaps.tsv
+	cp $(TOP_VT_BASE)/6_final.odb $(TOP_VT_WORK)/step.odb
+	for mode in func shift; do \
+	  $(call top_vt_session,table,$${mode},fast,$(TOP_VT_WORK)/step.odb,,$(TOP_VT_WORK)/hold_$${mode}.tsv) || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(call top_vt_session,setup,$${mode},slow,$(TOP_VT_WORK)/step.odb,$(TOP_VT_WORK)/step.odb,,$(TOP_VT_HOLD_GUARD),$(TOP_VT_WORK)/hold_func.tsv $(TOP_VT_WORK)/hold_shift.tsv) || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(call top_vt_session,table,$${mode},slow,$(TOP_VT_WORK)/step.odb,,$(TOP_VT_WORK)/setup_$${mode}.tsv) || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(call top_vt_session,hold,$${mode},fast,$(TOP_VT_WORK)/step.odb,$(TOP_VT_WORK)/step.odb,,$(TOP_VT_SETUP_GUARD),$(TOP_VT_WORK)/setup_func.tsv $(TOP_VT_WORK)/setup_shift.tsv) || exit 1; \
+	done
+	cp $(TOP_VT_WORK)/step.odb $(TOP_VT_RESULTS)/6_1_fill.odb
+	cp $(TOP_VT_BASE)/6_1_fill.sdc $(TOP_VT_RESULTS)/6_1_fill.sdc
+	cp $(TOP_VT_BASE)/6_1_fill.sdc $(TOP_VT_RESULTS)/6_final.sdc
+	cp $(TOP_VT_BASE)/scan_chains.txt $(TOP_VT_RESULTS)/scan_chains.txt
+	$(top_vt_orfs) do-6_report do-gds
+	grep -h "^vt_swap" $(TOP_VT_HOME)/logs/asap7/kudu_llr/vt/6_0_vt_*.log
+	$(call top_eco_slack,vt,$(TOP_VT_RESULTS))
+	report=$(TOP_VT_HOME)/reports/asap7/kudu_llr/vt/vt_compare.rpt; mkdir -p $$(dirname $$report); \
+	python3 $(KUDU_FLOW_DIR)/kudu_llr/eco_compare.py $(TOP_ECO_SLACK) eco vt > $$report; \
+	status=$$?; cat $$report; exit $$status
 
 quad-report:
 	$(call orfs,kudu_quad) RUN_SCRIPT=$(KUDU_FLOW_DIR)/common/report_place.tcl \

@@ -27,6 +27,12 @@ set kudu_tree(tap_cell)  BUFx16f_ASAP7_75t_L
 set kudu_tree(root_cell) BUFx24_ASAP7_75t_L
 set kudu_tree(gate_cell) ICGx8DC_ASAP7_75t_L
 set kudu_tree(cells)     0
+# Rows beside a macro's side end in a rail fed from one side only, up to one
+# M5 strap pitch (5.4 um) past the row halo of 1 um. A big clock buffer there
+# read 14.2 mV of static drop against about 6 mV a few um further in, so
+# tree cells keep this far from a macro's side (legalization moved them by
+# up to 1.2 um).
+set kudu_tree(edge_clear) 8.0
 
 proc tree_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -38,15 +44,58 @@ proc tree_centre {object} {
                [tree_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# x (um) of a cell of this width at x, y, moved out of the rail ends
+# beside each macro's sides. In a gap too narrow for both clearances the
+# cell keeps its place.
+proc tree_clear {x y width} {
+  global kudu_tree
+  set start $x
+  set clear $kudu_tree(edge_clear)
+  if {![info exists kudu_tree(macros)]} {
+    set kudu_tree(macros) {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend kudu_tree(macros) [list [tree_um [$box xMin]] [tree_um [$box yMin]] \
+                                        [tree_um [$box xMax]] [tree_um [$box yMax]]]
+      }
+    }
+  }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set moved 0
+    foreach box $kudu_tree(macros) {
+      lassign $box left bottom right top
+      if {$y < $bottom - 0.3 || $y > $top} {
+        continue
+      }
+      if {$x + $width <= $left - $clear || $x >= $right + $clear} {
+        continue
+      }
+      if {$x + $width / 2 < ($left + $right) / 2} {
+        set x [expr {$left - $clear - $width}]
+      } else {
+        set x [expr {$right + $clear}]
+      }
+      set moved 1
+    }
+    if {!$moved} {
+      return $x
+    }
+  }
+  return $start
+}
+
 # buffer at x, y (um) driven by net from, with a new clock net on its output
 proc tree_buffer {name master from x y} {
   global kudu_tree
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
   set dbu   [$block getDbUnitsPerMicron]
+  set cell  [[ord::get_db] findMaster $master]
+  set x [tree_clear $x $y [tree_um [$cell getWidth]]]
   set x [expr {min(max($x * $dbu, [$core xMin]), [$core xMax] - 2000)}]
   set y [expr {min(max($y * $dbu, [$core yMin]), [$core yMax] - 300)}]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block $cell $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $from
@@ -135,6 +184,7 @@ proc hang_sinks {from prefix sinks gates} {
         incr kudu_tree(cells)
       }
       lassign [mean_point $group] x y
+      set x [tree_clear $x $y [tree_um [[$instance getMaster] getWidth]]]
       $instance setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $instance setPlacementStatus PLACED
       lappend loads [list [list gate [$instance findITerm CLK]] $x $y]

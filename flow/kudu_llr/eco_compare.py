@@ -27,11 +27,12 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: eco_compare.py SLACK_DIR")
+    if len(sys.argv) not in (2, 4):
+        sys.exit("usage: eco_compare.py SLACK_DIR [BEFORE AFTER]")
     folder = sys.argv[1]
+    first, second = sys.argv[2:4] if len(sys.argv) == 4 else ("base", "eco")
     tables = {}
-    for stage in ("base", "eco"):
+    for stage in (first, second):
         for mode in MODES:
             for corner in CORNERS:
                 path = os.path.join(folder, f"{stage}_{mode}_{corner}.tsv")
@@ -45,7 +46,7 @@ def main():
         for corner in CORNERS:
             for kind in ("hold", "setup"):
                 row = f"{mode:6} {corner:8} {kind:6}"
-                for stage in ("base", "eco"):
+                for stage in (first, second):
                     values = tables[stage, mode, corner][kind]
                     misses = sum(1 for value in values.values() if value < 0)
                     row += f" {min(values.values()):12.1f} {misses:7d}"
@@ -53,8 +54,8 @@ def main():
 
                 # A miss after the ECO fails, except a setup miss that the
                 # routed top had already and that the ECO left no worse.
-                before = tables["base", mode, corner][kind]
-                for name, value in tables["eco", mode, corner][kind].items():
+                before = tables[first, mode, corner][kind]
+                for name, value in tables[second, mode, corner][kind].items():
                     if value >= 0:
                         continue
                     if kind == "setup" and name in before and before[name] < 0 and value >= before[name] - 0.5:
@@ -62,7 +63,7 @@ def main():
                     failed.append((mode, corner, kind, name, before.get(name), value))
 
     if failed:
-        print(f"\n{len(failed)} endpoint misses after the ECO:")
+        print(f"\n{len(failed)} endpoint misses after {second}:")
         for mode, corner, kind, name, before, after in sorted(failed, key=lambda item: item[5]):
             shown = "none" if before is None else f"{before:.1f}"
             print(f"  {kind}/{mode}/{corner} {name}: {shown} -> {after:.1f} ps")
