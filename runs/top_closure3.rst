@@ -1,0 +1,96 @@
+Third top closure round
+=======================
+
+1. Threshold swaps on the routed top
+------------------------------------
+
+The release run's top (``release.rst``) missed setup by 8.9 ps at SS on
+one endpoint and hold by 1.4 ps at FF on one scan input. Both paths are
+short of a few ps, and each new route of the whole top moves endpoints
+near the margin by up to 25 ps, so a repair that adds cells and wires
+again trades one miss for another (``top_closure2.rst`` sections 4 and 5).
+
+The flavours of an ASAP7 cell (R, L, SL) share one layout apart from the
+threshold implant layers (the LEFs of all 212 common cells compare equal
+without those), so a swap changes no wire. ``make top-vt`` (variant vt,
+``flow/kudu_llr/vt_swap.tcl``) runs after the V1 repair:
+
+* the worst hold slack through each cell output at FF, one session for
+  each mode;
+* at SS, for each endpoint below the target of 3 ps, the cells of its
+  worst path (the launching register first, then by arc delay) are tried
+  one at a time in the next faster flavour, and a swap stays if the
+  endpoint gains and the cell's FF hold slack was at least 15 ps;
+* the worst setup slack through each cell output at SS;
+* at FF, the same for hold with the next slower flavour, where the cell's
+  SS setup slack is at least 30 ps;
+* the flow's final report and GDS, and the slack sessions of every mode
+  and corner on the result, compared with those of the hold ECO.
+
+Each session holds one mode and one corner, as the ECO's do. Run
+``top_vt_trial``: the stage on the release run's routed top (eco
+variant of 01496cd), 3 threads, 19 minutes.
+
+::
+
+   setup  slow  u_link.rx_sb_slice[186]  SDFHx1_ASAP7_75t_L -> SL  -8.94 -> 7.32 ps
+   hold   fast  u_sb_decode.g_channel[0].g_bank[0].g_row[2].stored[14]
+                                         SDFHx1_ASAP7_75t_L -> R   -1.40 -> 7.53 ps
+
+The table below gives the worst slack of the flow's slack sessions before
+and after the two swaps.
+
+=====  =======  =====  ===========  ==========
+Mode   Corner   Kind   Before (ps)  After (ps)
+=====  =======  =====  ===========  ==========
+func   SS       setup  -8.9         +4.8
+func   FF       hold   -1.4         +4.0
+func   TT       hold   +12.3        +15.2
+shift  FF       hold   -1.4         +4.0
+shift  SS       setup  +663.8       +663.8
+=====  =======  =====  ===========  ==========
+
+The sign-off command's parasitics, slack and electrical checks on that
+result (``--only``, same checkout and views) pass but for the three
+pending rows of setup and hold, which it reports as stale. The stage
+joined ``make signoff`` in 6a575f3, and sign-off and the own checks read
+its variant.
+
+2. Clock tree cells beside macros
+---------------------------------
+
+The own check of the top's cells read 2.03% of VDD drop in the release
+run, at ``core_clock_q1_tap13`` between retry banks 0 and 1. The voltage
+file of the sign-off run shows the drop local to one rail:
+
+::
+
+   y = 82.3 um, x = 251.9 to 256 um   14.2 14.2 14.2 14.2 12.8 9.0 8.1 7.9 mV
+   rows above and below                6.0 to 7.1 mV
+
+That rail starts at 251.86 um, 1.04 um right of bank 0 (250.82 um), and
+its first via up to the M5 straps is at 256.47 um. The strap that would
+lie at 251.06 um falls in the SRAM grid's halo. The tap, a BUFx16f of the
+core tree, sits 1.1 um from the bank on the 4.6 um of rail fed from one
+side. The next hot spots are alike: ``core_clock_q1_tap7`` 1.1 um left of
+bank 0 (10.5 mV) and the rail end at 251.9, 99.1 um (11.5 mV). Clock
+buffers switch every cycle and are the largest loads on a rail.
+
+``flow/common/clock_tree.tcl`` now keeps every tree buffer and clock gate
+8 um from a macro's side (the rail end lies up to 6.4 um from it). On the
+placed top of ``top_rebuild (5)``, the tree step with the change
+(``top_cts_edge``, 4 threads) put no tree cell closer than 5.8 um to a
+macro's side after legalization, where the release run had 148 within
+7 um, among them tap7 and tap13 at 1.1 um. The quad has no macro, so its
+tree is unchanged.
+
+3. Bump rows (not kept)
+-----------------------
+
+A second bump array with eight rows instead of six (64 VDD and 68 VSS
+bumps, rows 14.4 um apart) was read by the sign-off drop check on the
+release run's top (run ``top_ir_rows8``). VDD read 2.128% at
+``core_clock_q1_tap13`` (14.9 mV, was 14.2 mV with six rows), and the
+quads' pin nodes 2.10% (quad 3, was 2.14%) to 1.19%. Denser bumps hardly
+move a drop that lies in the last um of rail, so the array stays at six
+rows.

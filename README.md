@@ -186,7 +186,7 @@ Icarus Verilog, Python 3 and, for `make model` only, the Debian package
 | `make model` | Runs the Murphi models with rumur (outside CI) |
 | `make quad-final`, `make quad-eco`, `make quad-views` | The quad to GDS, its shift-mode hold ECO, then its views for the top |
 | `make top-place`, `make top-cts`, `make top-final` | The top level through placement, the clock tree, GDS |
-| `make top-eco`, `make top-drc-repair` | The top's hold ECO, then its V1 corner repair into the variant drc, which sign-off and the hand-off set read |
+| `make top-eco`, `make top-drc-repair`, `make top-vt` | The top's hold ECO, its V1 corner repair (variant drc), then threshold swaps on the paths that miss setup or hold (variant vt, which sign-off, the own checks and the hand-off set read) |
 | `make quad-handoff`, `make top-handoff` | The hand-off sets under `build/handoff/` |
 | `make own-checks` | The project's own checks on the final databases |
 | `make signoff` | Both levels from synthesis to GDS, the sign-off command on each, and the own checks (hours) |
