@@ -61,6 +61,9 @@ top_eco (4)      top    GDS, variant eco     -165.4        n/a        -12.0     
 top_eco2_trial   top    detailed, stopped    n/a           n/a        n/a        n/a       627      n/a
 release (quad)   quad   GDS, variant eco     +35.9         0          +9.3       0         0        4,064.3
 release (top)    top    GDS, variant eco     -8.9          -8.9       -1.4       0         0        8,219.2
+top_vt_trial     top    GDS, variant vt      +4.8          0          +4.0       n/a       n/a      n/a
+top_cts_edge     top    clock tree, trial    n/a           n/a        n/a        n/a       n/a      n/a
+top_ir_rows8     top    sign-off drop        n/a           n/a        n/a        n/a       n/a      n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -127,6 +130,13 @@ changes behind the last three is kept.
 1.0 at 01496cd from an empty build folder, with sign-off's figures
 (``release.rst``). The top's sign-off drc read 4 V1.S.2 pairs in its 190
 windows.
+``top_vt_trial`` is the threshold swap stage on the routed top of
+``release (top)`` (two swaps), with sign-off's slack from ``--only``
+(setup at SS in func, hold at FF in both modes). ``top_cts_edge`` is the
+tree step of ``top_rebuild (5)``'s placed top with the tree cells kept off
+macro sides, read only for their places, and ``top_ir_rows8`` the sign-off
+drop check of the release top with eight bump rows, not kept
+(``top_closure3.rst``).
 
 2. Records
 ----------
@@ -154,8 +164,9 @@ current point in the drop analysis), ``top_drc.rst`` (V1 corner pairs
 at the clock gates' pins and their repair after routing) and
 ``top_closure.rst`` (the rebuilt top with its hold ECO and its whole
 sign-off run), ``top_closure2.rst`` (causes read again, global routing
-trials, clock gates by span, ECO variants) and ``release.rst`` (the
-release run of release 1.0).
+trials, clock gates by span, ECO variants), ``release.rst`` (the
+release run of release 1.0) and ``top_closure3.rst`` (threshold swaps,
+tree cells at rail ends, bump rows).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``
