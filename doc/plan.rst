@@ -704,9 +704,11 @@ and steering, which load the stage 0 register directly. An rx_release at the
 quad port in cycle n gives sb_valid in cycle n+2. The time spent in the
 elastic buffer depends on the fill that deskew leaves in each lane. On the NB
 side an nb_valid at the quad port in cycle n is written into the gearbox FIFO
-at the end of cycle n+2. In steady state the FIFO holds about 10 to 12
-frames ahead of the output register, the lower figure where the pacing room of
-section 5.2 is taken. The delays of sections 7.4 and 7.7 use 12.
+at the end of cycle n+2. In steady state the FIFO holds about 12 to 14
+frames ahead of the output register. The grant of section 7.3 leaves up to
+8 of the FIFO's 22 frames owed, so about 14 are held, and 12 where the
+pacing room of section 5.2 is taken. The delays of sections 7.4 and 7.7 use
+14.
 
 =============
 6. Memories
@@ -932,24 +934,28 @@ buffer holds.
 A credit is used again only after a credit loop, from its use by the host
 through the SB frames, the block and a control frame back to the host. The
 loop of a command credit in the sustained workload of the testbench is listed
-below, as averages over about 6,700 commands.
+below in core cycles. The steps are averages over about 6,700 commands,
+measured with a gearbox FIFO of 10 words. The FIFO of 11 words holds two
+frames more (section 5.3), which adds about 2.1 cycles to the transmit step.
+The whole loop, counted at depth 11 in the same workload over 9,045
+commands, is 53.1 cycles.
 
-=================================================  ==============
-Step                                               Core cycles
-=================================================  ==============
-Host send, frames queued ahead of the SB lanes     6.4
-SB input, aligner, elastic buffer, deskew and      22.1
+=================================================  ===========  ===========
+Step                                               Depth 10     Depth 11
+=================================================  ===========  ===========
+Host send, frames queued ahead of the SB lanes     6.4          6.4
+SB input, aligner, elastic buffer, deskew and      22.1         22.1
 stages 0 to 3 up to the sb_decode inputs
-Command buffer to port register, credit count      2.2
-Wait for a control frame (at least 7 frames        3.4
+Command buffer to port register, credit count      2.2          2.2
+Wait for a control frame (at least 7 frames        3.4          3.4
 since the last one when only credits change)
-Select, stages 5 to 8, gearbox FIFO and output     13.1
+Select, stages 5 to 8, gearbox FIFO and output     13.1         15.2
 register up to the host's lanes
-Host receive, decode and next use                  3.8
-Total                                              51.0
-=================================================  ==============
+Host receive, decode and next use                  3.8          3.8
+Total                                              51.0         53.1
+=================================================  ===========  ===========
 
-The block's own share is about 41 cycles, and most of it lies in the SB
+The block's own share is about 43 cycles, and most of it lies in the SB
 receive path and the gearbox FIFO. The credit is counted in the cycle after
 the command is pushed to the port register, and the control frame compares
 and takes the counts without a staging register, so these two steps together
@@ -957,11 +963,12 @@ add 3 to 4 cycles beyond the wait for the control frame.
 
 A write credit returns when the write's eighth beat leaves the write data
 buffer. Its data frames follow the command by about 3 cycles, and the last
-beat waits about 6.5 cycles behind the beats ahead of it, so the write credit
-loop is about 61 cycles when the host uses every write credit at once. A read
-credit returns when the read's last frame is taken into an NB frame, after
-the controller's latency and the 24 cycles that a read needs at one beat per
-cycle, which is more than 100 cycles.
+beat waits about 6.5 cycles behind the beats ahead of it, so the write
+credit loop is about 63 cycles when the host uses every write credit at
+once. The workload run (seed 1) measures 63.6 cycles. A read credit returns
+when the read's last frame is taken into an NB frame, after the controller's
+latency and the 24 cycles that a read needs at one beat per cycle, which is
+more than 100 cycles.
 
 7.5 Write data buffer
 ---------------------
@@ -969,11 +976,11 @@ cycle, which is more than 100 cycles.
 The write data buffer holds 32 beats per channel in flops, four writes of 8
 beats. Write beats are written as they arrive and leave at up to one beat per
 cycle, so SB write data never wait on the controller and never back up into
-the link. A channel moves at most 32 beats per write credit loop, 0.52 beats
-per cycle at 61 cycles, and both channels together 1.04 beats per cycle. A
+the link. A channel moves at most 32 beats per write credit loop, 0.50 beats
+per cycle at 63.6 cycles, and both channels together 1.01 beats per cycle. A
 64-beat buffer would double that bound at a cost of about 4,100 flops and
-their multiplexers. It is not used, because the command credits of section 7.6
-bind before the write credits do.
+their multiplexers. It is not used, because the command credits of section
+7.6 bind at about the same rate.
 
 7.6 Read and write beats per cycle
 ----------------------------------
@@ -993,17 +1000,19 @@ NB link, a read in 3 frames, less alignment and     2.19 read
 control frames (1 in 8)
 Controllers, one read beat and one write beat per   2.0 read and 2.0 write
 cycle on each channel
-Command credits, 20 commands per 51-cycle loop      3.14 read and write
+Command credits, 20 commands per 53-cycle loop      3.01 read and write
                                                     together
-Write credits, 8 writes per 61-cycle loop           1.04 write
+Write credits, 8 writes per 63.6-cycle loop         1.01 write
 Read credits, 64 reads per loop of over 100 cycles  more than 2.0 read
 ==================================================  ==========================
 
 The reads run at the controllers' 2.0 beats per cycle, and the command
-credits leave 3.14 - 2.0 = 1.14 beats per cycle to the writes. The write
-credits therefore bind the writes at 1.04 beats per cycle. The goals below
-are the project's own. The write goal is 87% of the write credit bound, and
-the read goal lies below the controllers' rate.
+credits leave 3.01 - 2.0 = 1.01 beats per cycle to the writes. The write
+credits bind the writes at the same 1.01 beats per cycle, so either loop
+sets the write rate when it runs longer than here. The workload run (seed 1)
+measures 1.011 write beats per cycle. The goals below are the project's own.
+The write goal is 89% of the write credit bound, and the read goal lies
+below the controllers' rate.
 
 ===========================  ============
 Figure                       Goal
@@ -1013,9 +1022,10 @@ sb_write_beats_per_cycle     at least 0.9
 ===========================  ============
 
 Reads at 2.0 and writes at 0.9 beats per cycle need 0.36 commands per cycle,
-which is 18.5 command credits at the 51-cycle loop. CMD_DEPTH is therefore
-10 per channel. With 8, the writes stayed near 0.51 beats per cycle in the
-same workload.
+which is 19.2 command credits at the 53-cycle loop, 4% inside the 20 of both
+channels. A command credit loop longer than 55 cycles leaves less than 0.9
+beats per cycle to the writes. CMD_DEPTH is 10 per channel. With 8, the
+writes stayed near 0.51 beats per cycle in the same workload.
 
 7.7 Retry depth against the host round trip
 -------------------------------------------
@@ -1029,17 +1039,17 @@ that time is listed below.
 Step                                               Time
 =================================================  ==============
 Stages 5 to 8                                      4 cycles, 3.8 ns
-Gearbox FIFO, about 12 frames held                 12 ns
+Gearbox FIFO, about 14 frames held                 14 ns
 Output register                                    2 ns
 Input register, aligner window and match register  6 ns
 Elastic buffer of the latest lane                  up to 10 ns
 Deskew release and stages 0 to 3                   5 cycles, 4.7 ns
-Total                                              about 39 ns
+Total                                              about 41 ns
 =================================================  ==============
 
 The host's share (both PHYs, the channel and the host's own link layer,
 including the wait for an SB frame to carry the ack) must stay under
-255 - 39 = 216 ns for the NB link to run at line rate. A longer round trip
+255 - 41 = 214 ns for the NB link to run at line rate. A longer round trip
 only slows NB traffic, since a full store holds back new read data frames
 and the read returns then wait in the read buffers.
 
@@ -1424,47 +1434,71 @@ where it is drawn.
 
 Insertion delay of the core clock is at most 600 ps and skew at most 100 ps
 across both levels at SS, 0.63 V, 100 C with 5% OCV, to balance with the
-controllers. The skew counts the clock pins of every core_clk and reg_clk
-register of both levels and the SRAM clock pins. The register clock
-divider's own clock pin is the source of reg_clk and sits on an early branch
-on purpose, so it is not counted. Lane and transmit clocks enter at their
-lane's pins and stay within 350 ps of insertion and 80 ps of skew over every
-register of the clock. Setup uncertainty is 28 ps on core_clk and reg_clk
-and 60 ps on lane clocks, hold uncertainty is 8 ps, and hold is also met at
-FF.
+controllers. The core clock's skew counts the clock pins of every flip-flop
+on core_clk or reg_clk in both levels and the clock pins of the six SRAMs,
+and no other pin. Clock gates, lockup latches and the register clock divider
+are left out. The divider's flop is the source of reg_clk and is clocked
+from an early branch on purpose, so that the reg_clk registers, a
+clock-to-output delay and a tree behind it, arrive with the core_clk
+registers. Lane and transmit clocks enter at their lane's pins and stay
+within 350 ps of insertion and 80 ps of skew over every register of the
+clock. Setup uncertainty is 28 ps on core_clk and reg_clk and 60 ps on lane
+clocks, hold uncertainty is 8 ps, and hold is also met at FF.
 
 12.2 Trees
 ----------
 
-Every clock has a designed tree and no clock tree synthesis: a root buffer
-at the clock pin, taps over groups of up to 24 loads (10 to 16 at the top),
-and below each tap the clock gates and one leaf buffer (BUFx12f) for each
-group of up to 32 registers within 30 um. A clock gate is the DC gate
-ICGx8DC placed in the middle of its registers, which it drives itself, so
-gated and free registers sit at the same depth. It takes 32 registers in
-about 35 ps at SS, against 49 ps for ICGx5 and 131 ps for ICGx1. A gate
-with more than 48 registers (40 at the top) is cloned, and so is a top gate
-whose registers spread over more than 40 um (width plus height), because 40
-registers over 77 um gave 78.7 ps of clock slew at TT against 60 ps. Where one net cannot reach all taps,
-a level of branches (up to four taps each) comes between root and taps,
-because a single net across the 176 um quad took about 110 ps in its wire.
-The quad's core_clk tree is root, branch, tap and leaf, and each lane clock
-is root, tap and leaf.
+Every clock has a designed tree and no clock tree synthesis. A root buffer
+(BUFx24) sits at the clock pin. Below it the registers are split by place
+into leaf groups, each driven by one leaf buffer (BUFx12f), and the leaves
+and clock gates of one area hang on a tap (BUFx16f). Where there are more
+taps than one net can serve, a level of branches (BUFx16f) comes between
+root and taps, because a single net across the 176 um quad took about 110 ps
+in its wire. The quad's core_clk tree is therefore root, branch, tap and
+leaf (6 branches and 18 taps in the release build), and each lane clock and
+tx_clk is root, tap and leaf. The largest group that each level drives is
+listed below. The span of a group is the width plus the height of the box
+around its loads.
+
+===========  ===========================  ===========================
+Level        Quad                         Top
+===========  ===========================  ===========================
+Branch       4 taps within 90 um          8 taps within 150 um
+Tap          10 loads within 50 um        24 loads within 70 um
+Leaf         32 registers within 30 um    32 registers within 30 um
+Clock gate   48 registers                 40 registers within 40 um
+===========  ===========================  ===========================
+
+A clock gate is the DC gate ICGx8DC placed in the middle of its registers,
+which it drives itself, so gated and free registers sit at the same depth.
+It takes 32 registers in about 35 ps at SS, against 49 ps for ICGx5 and 131
+ps for ICGx1. A gate with more registers than the table allows is cloned,
+and at the top so is a gate whose registers spread over more than 40 um.
+Each copy takes one leaf group of the gate's registers and sits in its
+middle. At the top a read buffer slot gate of 64 registers over 60 um gave
+223 ps of clock slew, which set the count of 40. The command skid gate of
+mc0, 40 registers over 77 um, gave 78.7 ps at TT against 60 ps, which set
+the span. The quad has no span rule. In the release build its 105 gates
+drive at most 34 registers each over at most 39.7 um, so a 40 um span would
+clone none of them, and its slowest register clock edge is 52.8 ps at TT.
 
 The core clock enters the top at the west end. Its trunk runs east to the
 middle of the quad row and splits once, to the middle of each half. Each
 half net runs 91 um on to both quads of its half, so every quad lies 633 um
-of trunk from the port. At each quad the half net drives two buffers side
-by side: one for the quad's core_clk pin, and the root of the quarter tree,
-a designed tree of the kind above for the top's registers, gates and SRAM
-clock pins of that quarter. The register clock divider takes its clock
-from the first spine stage through a BUFx4 of its own. Only the trunk takes
-the clock routing layers M6 and M7, and the rest of every tree is routed as
-signals. The trunk buffers and the top's taps and leaves are SLVT (BUFx24
-at the root, BUFx16f in the trunk, branches and taps, BUFx12f in the
-leaves), which
-keeps the insertion within its target with the quad's LVT tree behind its
-pin. They are about 340 cells, under 1% of the top's.
+of trunk from the port. At each quad the half net drives two buffers side by
+side: one for the quad's core_clk pin, and the root of the quarter tree, a
+designed tree of the kind above for the top's registers, gates and SRAM
+clock pins of that quarter. The two middle quarters, which hold most of the
+top's registers, need branches (8 and 9 in the release build), and the outer
+two have taps only. The register clock divider takes its clock from the
+first spine stage through a BUFx4 of its own, and reg_clk has a tree of the
+same kind from a BUFx16f at the output of its clock mux. Only the trunk
+takes the clock routing layers M6 and M7, and the rest of every tree is
+routed as signals. The trunk buffers and the top's branches, taps and leaves
+are SLVT (BUFx24 at the root, BUFx16f in the trunk, branches and taps,
+BUFx12f in the leaves), which keeps the insertion within its target with the
+quad's LVT tree behind its pin. They are 366 cells in the release build,
+0.8% of the top's 45,021. The clock gates are LVT at both levels.
 
 A trunk stage of length L, driven by a buffer of intrinsic delay t0 and
 drive resistance R into the next stage's input capacitance Cin, on a layer
@@ -1510,11 +1544,16 @@ tree path (118 to 171 ps at SS), so each quad pin is brought to within
 The PHY gives 0 ps of hold at the rx_clk pin, so each capture flop needs as
 much data delay as its clock insertion at FF, about 45 to 70 ps on the lane
 tree, plus the 8 ps uncertainty. Each rx_data input takes two HB4xp67 (RVT)
-delay cells beside its pin, about 70 ps at FF and 140 ps at SS, and hold
-repair adds what is left. At SS this leaves the capture flops inside the
-700 ps input budget, since the clock insertion also counts there. Repair
-alone stalled on these inputs, and an early branch for the capture flops,
-used before, put about 96 ps of skew into each lane.
+delay cells beside its pin, and hold repair adds what is left. The cells are
+far slower at SS and on a falling edge. In the quad's sign-off timing of the
+release build the pair takes about 70 ps on the rising hold paths at FF and
+215 to 236 ps on the falling setup paths at SS (232 ps on rx_data_0[16]).
+Hold repair put a third cell ahead of the pair on 84 of the 160 inputs (81
+HB4xp67 and 3 BUFx2), which on rx_data_0[16] adds 106 ps at SS. At SS the
+delay cells still leave the capture flops inside the 700 ps input budget,
+since the clock insertion also counts there. Repair alone stalled on these
+inputs, and an early branch for the capture flops, used before, put about 96
+ps of skew into each lane.
 
 12.4 Clock gates and crossings
 ------------------------------
