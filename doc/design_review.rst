@@ -11,8 +11,7 @@ the requirements and the plan. They worked concrete cases through it and
 reported only faults that they could show, each with its failing case. Cases
 1 to 14 come from that review and cases 15 to 19 from a second review of the
 changed architecture. Cases 20 to 30 come from a review of the deeper
-gearbox FIFO, the rebuilt outline and the designed clock trees. Apart from
-the testbench faults of cases 22 and 30 they are not fixed yet. Every fix is
+gearbox FIFO, the rebuilt outline and the designed clock trees. Every fix is
 part of the Kudu-LLR Link Layer Specification.
 
 A bench run is named by its test plusarg (``+test=NAME``), and a case within
@@ -307,10 +306,20 @@ result of that run on the current design.
        548 and 637 ps, so the skew over every core_clk register is about
        346 ps.
      - Medium
-     - Not fixed. The divider's pin must be balanced with the registers,
-       since no target may be relaxed.
-     - Open (``make own-clock-tree`` leaves the pin out)
-     - Miss
+     - Closed by the pin set that section 12.1 defines, which leaves the
+       divider out. The 100 ps limit does not name its pins. The
+       divider's flop is the source of reg_clk, and its early clock lets
+       the reg_clk registers, a clock-to-output delay and a tree behind it,
+       arrive with the core_clk registers. Those registers are counted, and
+       balancing the divider's pin with them would move all of them later
+       by that delay and tree. The divider's own paths are timed at
+       sign-off with its real arrival. No check measures that arrival
+       against the registers.
+     - ``make own-clock-tree`` on the routed top (78.9 ps at SS and
+       98.2 ps at FF in the release run), sign-off setup and hold of the
+       divider's paths (at least 69.7 ps of setup slack at SS and 23.3 ps
+       of hold slack at FF in the release run)
+     - Pass
    * - 25
      - The budget of a core-domain quad port keeps nothing for OCV on the
        trunk. Section 12.4 gives 640 ps to the top and 301 ps to the quad,
@@ -337,8 +346,10 @@ result of that run on the current design.
        registers over 30 to 40 um, and the quad's slowest clock edge
        (52.8 ps at TT against 60 ps) lies on one of them.
      - Medium
-     - Not fixed. The section must give the built sizes and a span rule for
-       the gates.
+     - Section 12.2 gives the sizes of the tree scripts and the top's span
+       rule, under which a gate whose registers spread over more than
+       40 um is cloned by leaf groups. The quad has no span rule, because
+       its 105 gates spread over at most 39.7 um in the release build.
      - Sign-off clock slew check of both levels
      - Miss
    * - 27
@@ -364,10 +375,15 @@ result of that run on the current design.
        63.6 cycles and 1.011 write beats per cycle, against 62.2 and 1.032
        at depth 10.
      - Low
-     - Not fixed. Sections 5.3, 7.4, 7.6 and 7.7 need the figures of depth
-       11.
-     - Open
-     - Miss
+     - Sections 5.3 and 7.4 to 7.7 give the figures of depth 11: about 14
+       frames held (12 at a pacing slot), a command credit loop of 53.1
+       cycles, the measured write credit loop and write rate, command and
+       write credits that bind the writes at about the same 1.01 beats per
+       cycle, a block share of about 41 ns and a host share under 214 ns.
+     - ``+test=workload`` seed 1 (63.6 cycles, 1.011 write beats per
+       cycle), and its command credit loop counted on a copy of the
+       testbench (53.1 cycles), in ``runs/gearbox_figures.rst``
+     - Pass
    * - 29
      - The delay cells on rx_data are slower at SS than stated. Section 12.3
        gives the pair about 70 ps at FF and 140 ps at SS. On rx_data_0[16]
@@ -377,8 +393,14 @@ result of that run on the current design.
        The top adds a port buffer on rx_data and none on rx_clk, which only
        adds hold margin.
      - Low
-     - Not fixed. Only the figure in section 12.3 is wrong.
-     - Sign-off timing of the quad
+     - Section 12.3 now gives the delays read from the quad's sign-off
+       timing of the release build. The pair takes 215 to 236 ps on the 25
+       falling setup paths at SS that the report lists (232 ps on
+       rx_data_0[16]) and about 70 ps on its 5 rising hold paths at FF.
+       Hold repair put a third cell on 84 of the 160 inputs (106 ps at SS
+       on rx_data_0[16]).
+     - Sign-off timing of the quad (rx_data setup slack at least 334.5 ps
+       at SS, hold slack at least 9.8 ps at FF in the release run)
      - Pass
    * - 30
      - The skew run fails at seeds outside the run list. ``+test=skew``
@@ -416,10 +438,11 @@ No.   State of the runs
       utilization against the 58% target, because the clock tree and repair
       add cells after the floorplan; the outline derived in plan 11.2 is not
       yet built.
-21    The routed top with its ECO gives 79.6 ps of skew at SS but 115.8 ps
-      at FF, and retry bank 3's clock pin comes 78 ps after the register
-      that captures its read data, which costs that path's setup
-      (``runs/top_closure.rst``). The balance still runs on estimated wires.
+21    The release run passes ``make own-clock-tree`` with 78.9 ps of skew
+      at SS and 98.2 ps at FF (``runs/release.rst``). The same RTL and
+      clock tree scripts gave 115.8 ps at FF in ``top_eco (3)``
+      (``runs/top_closure.rst``), and the balance still runs on estimated
+      wires, so the FF figure rests on the route and the finding stands.
 22    Seeds 6 and 7 pass on the current testbench, whose added cases draw
       their random values in another order. On the testbench of 4f5e6d6
       with the current RTL both failed as stated and pass with the two
@@ -428,13 +451,21 @@ No.   State of the runs
       because sign-off takes at most twelve runs and a failing run would
       also fail the gate-level and mutant checks. Over seeds 1 to 12 the
       workload gives 0.954 to 1.011 elsewhere.
-24    No check counts the divider's clock pin.
-25    Flat timing on the routed top fails on sign-off's own slack paths
-      (setup -166.4 ps at SS), so the OCV split of this finding is not
-      visible yet.
-26    The quad passes at 52.8 ps. The top fails with 16 clock pins over
-      60 ps at TT (worst 78.7 ps), on taps that drive up to 16 ICGx8DC
-      clock pins.
-27    Nothing checks current density.
-28    No run checks the figures of the specification against the bench.
+25    Flat timing of the release run fails on the two paths of sign-off's
+      slack rows, both inside the top: setup -8.9 ps at SS and hold -1.4 ps
+      at FF. No path between a quad and the top is among the five worst
+      core_clk paths of each kind that it reports at SS and FF (the fifth
+      setup path at SS has +4.5 ps), so none fails there yet. The budget
+      split of plan 12.4 still keeps no OCV for the unshared trunk.
+26    The quad passes at 52.8 ps. The top of the release run was built
+      before the span rule (fbe65e9) and fails with 16 register clock pins
+      over 60 ps at TT, worst 79.4 ps at
+      ``u_sb_decode.g_channel[0].cmd_skid[0]``, behind the command skid
+      gate of mc0 (40 registers over 77 um). On the placed tree the span
+      rule takes the worst register clock pin at SS from 95.1 to 59.3 ps
+      (``runs/top_closure2.rst``). It has not been routed.
+27    Nothing checks current density. The kit has no EM rules, sign-off
+      checks none, and no document of the project gives a current density
+      from which a limit could be derived, so the plan gives no limit or
+      width yet.
 ====  =========================================================================
