@@ -165,8 +165,9 @@ at the clock gates' pins and their repair after routing) and
 ``top_closure.rst`` (the rebuilt top with its hold ECO and its whole
 sign-off run), ``top_closure2.rst`` (causes read again, global routing
 trials, clock gates by span, ECO variants), ``release.rst`` (the
-release run of release 1.0) and ``top_closure3.rst`` (threshold swaps,
-tree cells at rail ends, bump rows).
+release run of release 1.0), ``top_closure3.rst`` (threshold swaps,
+tree cells at rail ends, bump rows) and ``gearbox_figures.rst`` (credit
+loops and frames held at a gearbox depth of 11).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``
