@@ -94,3 +94,34 @@ release run's top (run ``top_ir_rows8``). VDD read 2.128% at
 quads' pin nodes 2.10% (quad 3, was 2.14%) to 1.19%. Denser bumps hardly
 move a drop that lies in the last um of rail, so the array stays at six
 rows.
+
+4. Read data of bank 0 under quad 1
+-----------------------------------
+
+The whole build at 138d368 (run ``top_rebuild (6)``, 8 threads, quad
+built at a5a1555 with the same quad inputs) placed the top exactly as the
+release run did: the two placed databases hold the same cells in the same
+places. Its clock tree differs by the cloned gates and the tree cells kept
+off macro sides, and from there the global route took nine read data nets
+of retry bank 0 round quad 1, where the release run took none:
+
+::
+
+   rd_out[187]  wire 460.2 um for a span of 76.0 um  (x 183.5 to 362.2, y 2.1 to 89.9)
+   rd_out[152]  wire 446.7 um for a span of 80.2 um
+   setup at SS before the hold ECO: -173.0 ps at sel_frame[126], 22 endpoints below 0
+
+Bank 0 faces east into the 40 um gap before bank 1, and the read mux of
+such a bit stands in the centre gap, 2.7 um from bank 1's pin edge. Over
+bank 1 only M6 runs east and west, and in the middle of the bank it
+carried 347 wires (58 of them bank 0's read data) of about 650 tracks, so
+the bank itself is not full. The pin edge is: about every other M4 track
+along it carries one of bank 1's 521 signal pins, whose escapes fill M4
+and M5 for some um, and the placer had put 944 cells (114.7 um2, 41% of the area) within
+6 um of that edge. The routes suggest that a net coming over the bank on
+M6 found no way down to a cell in that field: the router reached those
+cells from below, through the channels between the quads and the rows
+under quad 1. This reading has not been tested beyond the trial below. The guides of
+the global route show it before any wire is drawn: 78 macro nets have
+guides longer than twice their span plus 40 um (41 in the release run),
+and the longest is 898.9 um for 77.5 um.
