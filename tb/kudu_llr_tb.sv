@@ -678,6 +678,8 @@ module kudu_llr_tb;
 
   // Configure, enable the link and wait for link-up, with the host starting
   // its link layer afresh.
+  longint link_up_frame = -1;
+
   task automatic link_start(input string label);
     realtime     started;
     logic [31:0] status;
@@ -699,6 +701,7 @@ module kudu_llr_tb;
     while (!status[0] && $realtime - started < 12000.0) begin
       csr_read(CSR_LINK_STATUS, status);
     end
+    link_up_frame = u_host_tx.wire_index;
     while (!u_host_rx.peer_up && $realtime - started < 12000.0) begin
       @(posedge frame_clk);
     end
@@ -1146,12 +1149,19 @@ module kudu_llr_tb;
     // one clock edge four and then six frames after that alignment frame,
     // and the rows wait while the alignment row is at the head of the
     // buffers. A single bad marker must neither fail the lane nor count twice.
+    // Lanes 0, 5 and 10 each send one wrong marker, at the first, the next
+    // and the second of those alignment frames. The register clock samples
+    // the counters at one parity of the core cycle, and alignment rows come
+    // about 1,087.7 core cycles apart, so the three counts are seldom all
+    // updated at that parity.
     run_traffic(50, 300);
     mark_quad_counters();
     spoiled = 0;
     for (int n = 0; n < 2; n++) begin
       align_frame = (u_host_tx.wire_index / ALIGN_INTERVAL + 2) * ALIGN_INTERVAL;
-      u_host_tx.spoil_frame[17] = align_frame;
+      u_host_tx.spoil_frame[17]     = align_frame;
+      u_host_tx.spoil_frame[10 * n] = align_frame;
+      if (n == 0) u_host_tx.spoil_frame[5] = align_frame + ALIGN_INTERVAL;
       while (u_host_tx.lane_frame[15] != align_frame + 4 + 2 * n) begin
         @(posedge rx_clk[15]);
       end
@@ -1162,14 +1172,20 @@ module kudu_llr_tb;
       spoiled++;
       sb_frames(64);
     end
-    u_host_tx.spoil_frame[17] = -1;
+    for (int l = 0; l < LANES; l++) u_host_tx.spoil_frame[l] = -1;
     run_traffic(50, 1100);
     read_quad_status();
     csr_read(CSR_SB_LANE_FAILED, value);
-    if (value != 0) fail($sformatf("held_marker_row: SB_LANE_FAILED %h after single marker errors on lane 17", value));
+    if (value != 0) fail($sformatf("held_marker_row: SB_LANE_FAILED %h after single marker errors", value));
     if (lane_events(3, 2, 0) != spoiled || lane_events(3, 2, 1) != 0) begin
       fail($sformatf("held_marker_row: lane 2 of quad 3 counted %0d marker errors and %0d lock losses for %0d bad markers",
                      lane_events(3, 2, 0), lane_events(3, 2, 1), spoiled));
+    end
+    for (int q = 0; q < 3; q++) begin
+      if (lane_events(q, 0, 0) != 1 || lane_events(q, 0, 1) != 0) begin
+        fail($sformatf("held_marker_row: lane 0 of quad %0d counted %0d marker errors and %0d lock losses for one bad marker",
+                       q, lane_events(q, 0, 0), lane_events(q, 0, 1)));
+      end
     end
     expect_no_link_down("held_marker_row");
     mark_quad_counters();
@@ -1313,12 +1329,12 @@ module kudu_llr_tb;
     idle_false_lock();
   endtask
 
-  // Row of the first marker-like pattern of a data lane from row 16 of the
-  // last interval sent, or -1. Patterns straddle slices, since the aligner
-  // searches every bit offset.
-  function automatic int false_marker_row(input int lane);
+  // Row of the first marker-like pattern of a data lane from the given row
+  // of the last interval sent, or -1. Patterns straddle slices, since the
+  // aligner searches every bit offset.
+  function automatic int false_marker_row(input int lane, input int first = 16);
     logic [31:0] pair;
-    for (int row = 16; row < ALIGN_INTERVAL; row++) begin
+    for (int row = first; row < ALIGN_INTERVAL; row++) begin
       pair = {u_host_tx.interval_slice[lane][(row + 1) % ALIGN_INTERVAL], u_host_tx.interval_slice[lane][row]};
       for (int shift = 0; shift < 16; shift++) begin
         if (marker_fits(lane / 5, lane % 5, 16'(pair >> shift))) return row;
@@ -1555,7 +1571,9 @@ module kudu_llr_tb;
   // Skew, bit slip and clock offset
   // ==========================================================================
   task automatic test_skew();
-    int          false_lanes [3];
+    int          false_lanes [4];
+    longint      missed_interval;
+    logic [3:0]  losses_before;
     int          worst;
     longint      commands;
     logic [31:0] value;
@@ -1624,7 +1642,7 @@ module kudu_llr_tb;
     end
     keep_offsets = 0;
 
-    // False lock: three lanes in three quads leave receive reset in mid
+    // False lock: four lanes in four quads leave receive reset in mid
     // interval and lock on a marker that the host puts at row 300 of every
     // interval, at another bit offset. The hunt at the next link enable
     // relocks them. A lane still relocking when the hunt ends counts as
@@ -1647,7 +1665,7 @@ module kudu_llr_tb;
     csr_write(CSR_LINK_CONTROL, 32'h0);
     cycles(110);
     host_restart();
-    false_lanes = '{0, 6, 12};
+    false_lanes = '{0, 6, 12, 15};
     foreach (false_lanes[i]) begin
       u_host_tx.fake_row[false_lanes[i]] = 300;
     end
@@ -1661,13 +1679,49 @@ module kudu_llr_tb;
     foreach (false_lanes[i]) begin
       rx_rst_n[false_lanes[i]] = 1;
     end
-    sb_frames(2 * 1024 + 200);
+
+    // Lane 15 misses its false marker once just before the hunt, because
+    // its pattern moves to row 260 of the next interval and to row 280 of
+    // the intervals after. The relock then finds a missed marker, and the
+    // pattern at row 260 falls in the interval that the aligner lets run.
+    // The aligner must still run to row 300, the word it was locked on, and
+    // take the true marker next, not restart the interval at row 260 and
+    // then lock on row 280. Copies of the markers of lanes 16 to 18 at row
+    // 150 give quad 3 its second decision before row 260.
+    csr_read(CSR_QUAD_STATUS + 12'(32 * 3 + 4 * 3), value);
+    losses_before   = value[7:4];
+    missed_interval = u_host_tx.lane_frame[15] / ALIGN_INTERVAL + 2;
+    while (u_host_tx.lane_frame[15] < missed_interval * ALIGN_INTERVAL + 270) begin
+      @(posedge rx_clk[15]);
+    end
+    u_host_tx.fake_row[15] = 260;
+    for (int l = 16; l < 19; l++) begin
+      u_host_tx.copy_frame[l] = (missed_interval + 1) * ALIGN_INTERVAL + 150;
+    end
+    fork
+      begin
+        while (u_host_tx.lane_frame[15] < (missed_interval + 1) * ALIGN_INTERVAL + 400) begin
+          @(posedge rx_clk[15]);
+        end
+        u_host_tx.fake_row[15] = 280;
+        while (u_host_tx.lane_frame[15] < (missed_interval + 3) * ALIGN_INTERVAL + 400) begin
+          @(posedge rx_clk[15]);
+        end
+        u_host_tx.fake_row[15] = -1;
+      end
+    join_none
+
     link_start("false_lock");
-    foreach (false_lanes[i]) begin
+
+    // lane 15 keeps its pattern until the fork stops it
+    for (int i = 0; i < 3; i++) begin
       u_host_tx.fake_row[false_lanes[i]] = -1;
     end
+    for (int l = 16; l < 19; l++) begin
+      u_host_tx.copy_frame[l] = -1;
+    end
     csr_read(CSR_SB_LANE_FAILED, value);
-    if ((value & ~32'h0000_1041) != 0) fail($sformatf("false_lock: SB_LANE_FAILED %h after the relock", value));
+    if ((value & ~32'h0000_9041) != 0) fail($sformatf("false_lock: SB_LANE_FAILED %h after the relock", value));
     foreach (false_lanes[i]) begin
       if (value[false_lanes[i]]) expect_sb_spare("false_lock", false_lanes[i]);
     end
@@ -1693,9 +1747,79 @@ module kudu_llr_tb;
       end
     end
     if (value == '0) note($sformatf("false_lock: lanes locked again after %0.1f ns", $realtime - started));
+
+    // Lane 15 keeps its block lock after its pattern stops for good, so the
+    // relock stays its only lock loss.
+    while (u_host_tx.lane_frame[15] < (missed_interval + 5) * ALIGN_INTERVAL + 400) begin
+      @(posedge rx_clk[15]);
+    end
+    csr_read(CSR_QUAD_STATUS + 12'(32 * 3 + 4 * 3), value);
+    if (4'(value[7:4] - losses_before) != 4'd1) begin
+      fail($sformatf("false_lock: lane 15 counted %0d lock losses for one relock", 4'(value[7:4] - losses_before)));
+    end
     report_counts("false_lock");
 
     test_tx_phase();
+    hunt_old_offset();
+  endtask
+
+  // ==========================================================================
+  // Old offset while a lane hunts
+  // ==========================================================================
+  // Until the first hunt after the core reset ends, a lane without block
+  // lock stays in the gather. Lane 3 of one quad moves its bit slip after
+  // its first lock and loses the lock. Its marker at the new offset is then
+  // found at alignment frames 4 and 6, and frames 5 and 7 are spoiled, so
+  // each confirmation fails and the lane hunts through the intervals that
+  // follow. While it hunts it writes at its old offset, where its marker no
+  // longer is. The link is enabled after frame 7, so the first hunt cannot
+  // end at frame 8, and ends at frame 9 with the lane locked and gathered.
+  // The lane is one whose idle interval holds no marker-like pattern, so
+  // that only its own markers end its hunts.
+  task automatic hunt_old_offset();
+    int          lane;
+    logic [31:0] value;
+
+    set_clocks(1.9994, 1.9994, 2, 2);
+    u_host_tx.control_on_rows = 1;
+    bring_up_start("hunt_old_offset");
+    cycles(24);
+    release_resets();
+    u_host_tx.start_stream();
+    while (u_host_tx.wire_index < ALIGN_INTERVAL + 512) begin
+      @(posedge frame_clk);
+    end
+
+    lane = -1;
+    for (int q = QUADS - 1; q >= 0; q--) begin
+      if (false_marker_row(5 * q + 3, 1) < 0) lane = 5 * q + 3;
+    end
+    if (lane < 0) begin
+      fail("hunt_old_offset: every lane 3 carries a marker-like pattern, so the case reaches nothing");
+      u_host_tx.control_on_rows = 0;
+      return;
+    end
+
+    u_host_tx.slip[lane]        = (u_host_tx.slip[lane] + 8) % 32;
+    u_host_tx.spoil_frame[lane] = 5 * ALIGN_INTERVAL;
+    while (u_host_tx.lane_frame[lane] < 5 * ALIGN_INTERVAL + 16) begin
+      @(posedge rx_clk[lane]);
+    end
+    u_host_tx.spoil_frame[lane] = 7 * ALIGN_INTERVAL;
+    while (u_host_tx.lane_frame[lane] < 7 * ALIGN_INTERVAL + 100) begin
+      @(posedge rx_clk[lane]);
+    end
+
+    link_start("hunt_old_offset");
+    if (link_up_frame < 9 * ALIGN_INTERVAL) begin
+      fail($sformatf("hunt_old_offset: link up at frame %0d, before alignment frame 9 that lane %0d confirms",
+                     link_up_frame, lane));
+    end
+    csr_read(CSR_SB_LANE_FAILED, value);
+    if (value != 0) fail($sformatf("hunt_old_offset: SB_LANE_FAILED %h", value));
+    expect_no_link_down("hunt_old_offset");
+    u_host_tx.spoil_frame[lane] = -1;
+    u_host_tx.control_on_rows   = 0;
   endtask
 
   // ==========================================================================
@@ -2618,7 +2742,7 @@ module kudu_llr_tb;
       "controller":   watchdog_ns = 20000.0;
       "resets_min":   watchdog_ns = 50000.0;
       "sb_lanes":     watchdog_ns = 52000.0;
-      "skew":         watchdog_ns = 68000.0;
+      "skew":         watchdog_ns = 82000.0;
       "tx_phase":     watchdog_ns = 32000.0;
       "saturation":   watchdog_ns = 140000.0;
       "resets_alone": watchdog_ns = 46000.0;
