@@ -1570,6 +1570,22 @@ module kudu_llr_tb;
   // ==========================================================================
   // Skew, bit slip and clock offset
   // ==========================================================================
+  // Lane 15's false pattern in the false-lock case moves to row 280 once row
+  // 260 of the relock interval has passed, and stops two intervals later.
+  // A process of its own keeps the schedule while link_start waits.
+  longint relock_interval = -1;
+
+  always @(posedge rx_clk[15]) begin
+    if (relock_interval >= 0) begin
+      if (u_host_tx.lane_frame[15] >= (relock_interval + 2) * ALIGN_INTERVAL + 400) begin
+        u_host_tx.fake_row[15] = -1;
+        relock_interval        = -1;
+      end else if (u_host_tx.lane_frame[15] >= relock_interval * ALIGN_INTERVAL + 400) begin
+        u_host_tx.fake_row[15] = 280;
+      end
+    end
+  end
+
   task automatic test_skew();
     int          false_lanes [4];
     longint      missed_interval;
@@ -1698,22 +1714,11 @@ module kudu_llr_tb;
     for (int l = 16; l < 19; l++) begin
       u_host_tx.copy_frame[l] = (missed_interval + 1) * ALIGN_INTERVAL + 150;
     end
-    fork
-      begin
-        while (u_host_tx.lane_frame[15] < (missed_interval + 1) * ALIGN_INTERVAL + 400) begin
-          @(posedge rx_clk[15]);
-        end
-        u_host_tx.fake_row[15] = 280;
-        while (u_host_tx.lane_frame[15] < (missed_interval + 3) * ALIGN_INTERVAL + 400) begin
-          @(posedge rx_clk[15]);
-        end
-        u_host_tx.fake_row[15] = -1;
-      end
-    join_none
+    relock_interval = missed_interval + 1;
 
     link_start("false_lock");
 
-    // lane 15 keeps its pattern until the fork stops it
+    // lane 15 keeps its pattern until its own schedule ends
     for (int i = 0; i < 3; i++) begin
       u_host_tx.fake_row[false_lanes[i]] = -1;
     end
