@@ -138,7 +138,8 @@ for the testbench of 01496cd, measured in turn on the shared host at a load
 of about 15 on 15 cores. The script's total was over its 40 s before this
 change, which adds 0.2 to 0.7 s to it.
 
-The remaining survivors are listed below.
+The survivors left on d9f8940 are listed below. Section 5 treats 7, 23 and
+94.
 
 ======  ==========================================  ==================================================
 Number  Mutant                                      Reason
@@ -179,3 +180,179 @@ without any give-up, and it still passes. No port shows a give-up during a
 hunt, because the overflow counter counts only while rows run, so the
 testbench cannot tell that the case reached it. The parity spread of the
 second call holds for the skew run's lane and core periods.
+
+5. Survivors 7, 23 and 94
+-------------------------
+
+The draw on d9f8940 left mutants 4, 7, 23 and 94 in the quad. The text of a
+draw names the source line of the multiplexer that it changes, so each of
+them was first read in the mutated netlist of the sign-off check
+(``mutants/mutated.v``). Each new case checks a rule of the specification,
+and each was first run on a scratch copy of the RTL in which the mutant was
+applied by hand, like the draw, to every quad. The cases pass on the RTL
+and fail on their mutant, and the sign-off check then caught all three.
+
+5.1 Mutant 23
+~~~~~~~~~~~~~
+
+The draw turns off the match of the SKIP item in the multiplexer of
+``word_count`` of ``g_rx_lane[0]``, and in no other register. In SKIP the
+count then follows the LOCK item, so after one missed marker a match at the
+locked offset restarts the interval there. SKIP still ends, so the earlier
+reading (SKIP never ends) was wrong. The false-lock case relocked its lanes
+with no marker missed, which is why it passed.
+
+By the Link Layer Specification, section 3.5, a relocking aligner lets the
+interval run to the word it was locked on and takes the next match after
+it. The false-lock case of the skew run now takes lane 15
+(lane 0 of quad 3) as a fourth false lane. Just before the link enable its
+false marker moves from row 300 to row 260, so the aligner misses it once,
+and one interval later to row 280. It stops two intervals after that.
+Copies of the markers of lanes 16 to 18 at row 150 give quad 3 its second
+decision, so lane 15 relocks with the missed marker before row 260. Its
+lock loss count must then rise by exactly one.
+
+The probe on the scratch copy (seed 6) gave the steps below. Rows are those
+of lane 15's host frames, about ten frames ahead of the aligner.
+
+==========================  ===========================  ===========================
+Step                        RTL                          Mutant
+==========================  ===========================  ===========================
+Relock, marker missed       row 182                      row 182
+End of the skipped          row 310, the word it was     row 270 of the next
+interval                    locked on                    interval
+Next confirmation           true marker, offset 24       false marker at row 290,
+                                                         offset 0
+Lock losses in the case     1                            2, when the false marker
+                                                         stops
+==========================  ===========================  ===========================
+
+5.2 Mutant 94
+~~~~~~~~~~~~~
+
+The draw holds the match of the CONFIRM item at 1 in the multiplexer of
+``lock_offset`` of ``g_rx_lane[3]``. In every state the lock offset then
+takes the hunt offset when the word count is zero and the hunt offset
+matches. A data lane never sees an idle marker, so this differs from the RTL
+only in a hunt that follows a failed confirmation and meets its next match
+exactly one interval later at the failed offset. The lane then keeps the
+failed candidate as its old offset and writes there in its next hunt.
+
+By the Link Layer Specification, section 3.5, a lane that hunts after a
+loss keeps writing at its old offset, a lane without block lock stays in
+the gather until the first hunt after the core reset ends, and a hunt ends
+at the next alignment row that every gathered lane holds.
+The new bring-up ``hunt_old_offset`` at the end of the skew run starts the
+host stream with the link disabled and the control frames on fixed rows. It
+takes lane 3 of the first quad whose idle interval holds no marker-like
+pattern (lane 3 at seed 6) and moves its bit slip by 8 bits once it has
+locked at alignment frame 1. The lane misses frames 2 and 3 and hunts. It
+confirms at its new offset from frame 4, fails at frame 5, which is
+spoiled, starts again at frame 6 and fails at frame 7, also spoiled. The
+link is enabled after frame 7. The lane writes at its old offset until
+frame 8, so the first hunt may end only at frame 9, with no lane failed.
+
+On the RTL the lane kept its lock offset of 20 through both failures and
+locked at offset 12 at frame 9. With the mutant the lock offset became 12
+at frame 6, frame 8 carried the lane's marker, the hunt ended there while
+the lane was still confirming, and the lane failed once rows ran.
+
+5.3 Mutant 7
+~~~~~~~~~~~~
+
+The draw inverts bit 0 of the sum in the marker error counter of lane 0.
+Bit 0 then toggles in every core cycle and a marker error skips one toggle.
+The register clock samples the counters at one parity of the core cycle,
+where bit 0 reads right. The upper bits take a carry only when bit 0 is 1
+at the error, so an error at the other parity adds 2. Several errors on one
+lane can cancel, for example a sequence at the sampled, the other and the
+other parity. Such a sequence can explain the earlier attempt, which
+spoiled lanes 0, 5 and 10 together at three alignment frames, but the
+parities of that run were not recorded.
+
+By the Interface Specification, section 4.2, status words 3 to 7 count the
+marker errors of each lane, and by the Link Layer Specification, section
+3.7, a single bad marker does not fail a lane. The
+held-row case of the errors run now spoils one marker each on lanes 0, 5
+and 10, at the first alignment frame of the case, the next one and the
+second one of lane 17, and each lane must count exactly one marker error
+and no lock loss. At seed 3 the probe found the three errors in core cycles
+25,235, 26,322 and 27,410, with ``reg_phase`` at 0, 1 and 1. The mutant
+gave lanes 5 and 10 a count of 3.
+
+5.4 Result
+~~~~~~~~~~
+
+The sign-off mutant check (``--only mutants -j 3``) on d7c152e gave the
+figures below, against the run on d9f8940 from section 4.
+
+=======  ========  ========  ==========================  ======================
+Commit   All       Control   Survivors                   Source
+=======  ========  ========  ==========================  ======================
+d9f8940  27 of 30  19 of 20  4, 7, 23 / 94               ``--only mutants``
+d7c152e  29 of 30  20 of 20  4                           ``--only mutants``
+=======  ========  ========  ==========================  ======================
+
+The runs that caught the three mutants failed with::
+
+   BENCH ERROR held_marker_row: lane 0 of quad 1 counted 3 marker errors and 0 lock losses for one bad marker
+   BENCH ERROR held_marker_row: lane 0 of quad 2 counted 3 marker errors and 0 lock losses for one bad marker
+   BENCH ERROR false_lock: lane 15 counted 2 lock losses for one relock
+   BENCH ERROR hunt_old_offset: link up at frame 8230, before alignment frame 9 that lane 3 confirms
+   BENCH ERROR hunt_old_offset: SB_LANE_FAILED 00000008
+
+As on d9f8940, the proof found mutant 93 equivalent and its replacement
+110 is caught by the axi run. The top's draw on d7c152e (``--only mutants
+-j 3``) gives 28 of 30 and 16 of 20, with every verdict as in the release
+run of 01496cd.
+
+The first version of the cases (60e7f93) kept lane 15's schedule in a
+forked block. Verilator then moved the testbench's large task body from its
+root class into a class of the module, and the sign-off build spent over
+16 minutes at -O1 on that one file before the run was stopped. A process of
+the module keeps the schedule in d7c152e, and the file compiles as before.
+
+5.5 Bench time
+~~~~~~~~~~~~~~
+
+On d7c152e the sign-off bench check (``--only bench``) passes 12 of 12 runs
+with 32.74 s of RTL simulation, against 30.96 s on d9f8940. The skew run
+grows from about 58 to 67.5 us of simulated time and takes 5.9 s, almost
+all of it for the new bring-up, and its watchdog moves from 68 to 82 us.
+The errors run keeps its 21.8 us.
+
+5.6 Survivors and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One survivor is left in the quad.
+
+======  ==========================================  ==================================================
+Number  Mutant                                      Reason
+======  ==========================================  ==================================================
+4       kudu_clock_gate.sv:20, clock inverted in    The gate's latch is open while rx_clk is low, so
+        the gate of word 8 of lane 2                the inverted clock rises at the falling edge with
+                                                    the enable of the next rising edge, and word 8
+                                                    takes the same data half a period early. The core
+                                                    side reads a word only after the write pointer,
+                                                    which moves at the next rising edge, has passed
+                                                    its synchronizer. Only in an overrun does the
+                                                    reader meet a word being written, and there the
+                                                    earlier write moves a give-up by at most one core
+                                                    cycle. No zero-delay observable was found, and no
+                                                    case was built on that cycle.
+======  ==========================================  ==================================================
+
+The new cases depend on their seeds in different ways. Like the held-row
+check of section 3, the held-row case catches mutant 7
+only when one of its three alignment rows falls at the parity that the
+register clock does not sample. At seed 3 two of them do. Rows come about
+1,087.7 core cycles apart, so another draw could put all three at the
+sampled parity, and the case would then pass without reaching the mutant.
+The bring-up of ``hunt_old_offset`` needs a lane 3 without a marker-like
+pattern in its idle interval, and fails with a message when there is none.
+The false-lock case of lane 15 depends on the relock coming before row 260,
+but a later relock makes the RTL count two lock losses as well, so that
+change would show as a failure and not as a silent pass.
+
+The gate-level checks, the coverage check and the whole sign-off of the
+quad were not run on d7c152e.

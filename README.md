@@ -38,7 +38,7 @@ build folder, runs/release.rst) built both levels from the committed files:
 Figures in the table come from the release run at 01496cd unless the row
 names another run. The commits after the release add the V1 repair stage to
 `make signoff` (96dc86a), clone the top's clock gates by span (fbe65e9) and
-catch a quad mutant survivor (d9f8940). No whole build has run with them
+catch quad mutant survivors (d9f8940, d7c152e). No whole build has run with them
 yet, so the next one is expected to clear the V1.S.2 pairs and the clock
 slew pins (runs/top_drc.rst, runs/top_closure2.rst).
 
@@ -60,7 +60,7 @@ the RTL comparison, which had paired the widened array's registers by name
 | SB write beats per cycle (own goal) | >= 0.9 | 1.011 | bench `test=workload,seed=1`, release run |
 | Bench runs passing | 12 of 12 | 12 of 12 at both levels | release run |
 | Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | release run |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 26 / 19 in the release run, 27 / 19 with the testbench of d9f8940; top 28 / 16 | release run; runs/mutants.rst section 4 |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 26 / 19 in the release run, 27 / 19 with the testbench of d9f8940, 29 / 20 with that of d7c152e; top 28 / 16 | release run; runs/mutants.rst sections 4 and 5 |
 | Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +35.9 ps at SS, hold +9.3 ps at FF, clock skew 86.6 ps, drop 0.35%, 9.60 mW | release run |
 | Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | release run |
 | Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 160 ps mean behind the pin; lane clocks 113 ps mean | release run |
@@ -154,10 +154,11 @@ Open (each sign-off miss also stands in `signoff/pending`):
   (CMD_DEPTH 12) reached 0.965 in a trial that was not merged.
 - Findings 20 to 29 of the plan's review stand open in
   doc/design_review.rst.
-- Quad mutant survivors 4, 7, 23 and 94 remain, and the control figure of
-  19 holds only when the proof of mutant 93 ends within its minute
-  (runs/mutants.rst section 4). The gate-level checks and the whole
-  sign-off of either level have not run with the testbench of d9f8940.
+- Quad mutant survivor 4 remains, since no port shows it in simulation
+  without delays, and the control figure of 20 holds only when the proof
+  of mutant 93 ends within its minute (runs/mutants.rst sections 4 and 5).
+  The gate-level checks and the whole sign-off of either level have not run
+  with the testbench of d7c152e.
 - The quad's core-side inputs take a minimum input delay of 0, so each has
   a hold buffer (about 160 ps at SS with the ECO's delay cell) that the
   top's timing cannot see; the top delivers no such input before 37.6 ps at
