@@ -354,5 +354,6 @@ The false-lock case of lane 15 depends on the relock coming before row 260,
 but a later relock makes the RTL count two lock losses as well, so that
 change would show as a failure and not as a silent pass.
 
-The gate-level checks, the coverage check and the whole sign-off of the
-quad were not run on d7c152e.
+The quad's coverage check on d7c152e (``--only coverage``) passes with 488
+of 488 lines and 185 of 185 branches. The top's coverage, the gate-level
+checks and the whole sign-off of either level were not run on d7c152e.
