@@ -319,7 +319,10 @@ On d7c152e the sign-off bench check (``--only bench``) passes 12 of 12 runs
 with 32.74 s of RTL simulation, against 30.96 s on d9f8940. The skew run
 grows from about 58 to 67.5 us of simulated time and takes 5.9 s, almost
 all of it for the new bring-up, and its watchdog moves from 68 to 82 us.
-The errors run keeps its 21.8 us.
+The errors run keeps its 21.8 us. With the build of ``tb/run_bench.sh`` the
+twelve runs one after another took 45.3 s on the shared host, the skew run
+8.1 s of it, against 42.4 s and 46.4 s for d9f8940 in section 4. The
+script's total stays over its 40 s.
 
 5.6 Survivors and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
