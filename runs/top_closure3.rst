@@ -125,3 +125,18 @@ under quad 1. This reading has not been tested beyond the trial below. The guide
 the global route show it before any wire is drawn: 78 macro nets have
 guides longer than twice their span plus 40 um (41 in the release run),
 and the longest is 898.9 um for 77.5 um.
+
+5. Pin fields kept free (not kept)
+----------------------------------
+
+A soft placement blockage 6 um wide along the pin edge of every SRAM
+(banks and read buffers) was tried from synthesis to global routing on 4
+threads (run ``top_pin_field``, 138d368 with the blockage in
+``floorplan.tcl``). The placer then left 3.8 to 9.0 um2 of cells in each
+field, against 29.6 to 134.7 um2 in the release run and 138d368. Global
+routing did not converge: after 60 minutes of overflow iterations it
+stopped with 174 overflows (3 horizontal and 4 vertical at the worst
+gcell), and 1,026,065 um of wire against 927,556 um at 138d368. The cells
+that left the fields crowded the gaps between the banks, which then had
+too little room. The blockage is not kept, and bank 0's read data stays a
+setup miss of this floorplan.
