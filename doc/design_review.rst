@@ -85,7 +85,7 @@ result of that run on the current design.
        the boundary.
      - Four-state reset simulation, ``+test=axi``, sign-off timing of the
        AXI ports
-     - Miss
+     - Pass
    * - 6
      - A gearbox FIFO of 6 or 8 words against a space loop of 15 to 18
        cycles delivers 0.35 to 0.56 words per ns where 0.50 are needed, and
@@ -142,7 +142,7 @@ result of that run on the current design.
      - The flow uses Liberty copies of the macros without power groups, and
        the stated figures are the whole count.
      - Sign-off power and IR drop of the top
-     - Miss
+     - Pass
    * - 12
      - A cell ceiling of 48,000 passes a quad of 72,000 cells that breaks
        the strip.
@@ -152,7 +152,7 @@ result of that run on the current design.
        and the outline hold the size.
      - elastic_depth, floorplan checks of quad_place and top_place,
        ``make own-area`` on the routed quad
-     - Miss
+     - Pass
    * - 13
      - A quad SDC bounding the Gray bits at 2 ns, or a quad grid with M7
        straps, passes the quad limits.
@@ -425,19 +425,15 @@ result of that run on the current design.
 
 The rows marked as a miss are listed below with the state of each named run.
 
+Rows 5, 11 and 12 pass in the release run of release 1.0
+(``runs/release.rst``). Sign-off timed the AXI ports in both modes and
+found no miss on them, the top's power check passed at 92.2 mW with the
+SRAM models counted once, and the routed quad stands at 57.99%
+utilization with channels of 6.26 um (``make own-area``).
+
 ====  =========================================================================
 No.   State of the runs
 ====  =========================================================================
-5     ``+test=axi`` passes, and the four-state reset simulation passes on the
-      synthesized top netlist since the register reset change (6cd1b9b). The
-      AXI ports have not been timed at sign-off, because the top is not
-      routed.
-11    The quad's power and IR drop checks pass (9.12 mW, 0.26%). Those of the
-      top need the routed top and have not run.
-12    The runs named pass at placement. The routed quad is at 61.1%
-      utilization against the 58% target, because the clock tree and repair
-      add cells after the floorplan; the outline derived in plan 11.2 is not
-      yet built.
 21    The release run passes ``make own-clock-tree`` with 78.9 ps of skew
       at SS and 98.2 ps at FF (``runs/release.rst``). The same RTL and
       clock tree scripts gave 115.8 ps at FF in ``top_eco (3)``
