@@ -30,8 +30,10 @@ set kudu_tree(cells)     0
 # Rows beside a macro's side end in a rail fed from one side only, up to one
 # M5 strap pitch (5.4 um) past the row halo of 1 um. A big clock buffer there
 # read 14.2 mV of static drop against about 6 mV a few um further in, so
-# tree cells keep this far from a macro's side (legalization moved them by
-# up to 1.2 um).
+# root, branch and tap buffers keep this far from a macro's side
+# (legalization moved them by up to 1.2 um). Leaves and clock gates stay
+# among their registers: a leaf moved 7 um from its 28 registers beside a
+# read buffer gave them 81.7 ps of clock slew.
 set kudu_tree(edge_clear) 8.0
 
 proc tree_um {value} {
@@ -92,7 +94,9 @@ proc tree_buffer {name master from x y} {
   set core  [$block getCoreArea]
   set dbu   [$block getDbUnitsPerMicron]
   set cell  [[ord::get_db] findMaster $master]
-  set x [tree_clear $x $y [tree_um [$cell getWidth]]]
+  if {$master ne $kudu_tree(leaf_cell)} {
+    set x [tree_clear $x $y [tree_um [$cell getWidth]]]
+  }
   set x [expr {min(max($x * $dbu, [$core xMin]), [$core xMax] - 2000)}]
   set y [expr {min(max($y * $dbu, [$core yMin]), [$core yMax] - 300)}]
   set inst [odb::dbInst_create $block $cell $name]
@@ -184,7 +188,6 @@ proc hang_sinks {from prefix sinks gates} {
         incr kudu_tree(cells)
       }
       lassign [mean_point $group] x y
-      set x [tree_clear $x $y [tree_um [[$instance getMaster] getWidth]]]
       $instance setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $instance setPlacementStatus PLACED
       lappend loads [list [list gate [$instance findITerm CLK]] $x $y]
