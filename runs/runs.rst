@@ -64,6 +64,9 @@ release (top)    top    GDS, variant eco     -8.9          -8.9       -1.4      
 top_vt_trial     top    GDS, variant vt      +4.8          0          +4.0       n/a       n/a      n/a
 top_cts_edge     top    clock tree, trial    n/a           n/a        n/a        n/a       n/a      n/a
 top_ir_rows8     top    sign-off drop        n/a           n/a        n/a        n/a       n/a      n/a
+top_rebuild (6)  top    GDS, variant vt      -181.9        -1,218.4   +4.3       0         0        8,362.7
+top_pin_field    top    global route, stop   not read      n/a        n/a        174       not run  n/a
+top_cts_leaf     top    clock tree, trial    n/a           n/a        n/a        n/a       n/a      n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -136,7 +139,11 @@ windows.
 tree step of ``top_rebuild (5)``'s placed top with the tree cells kept off
 macro sides, read only for their places, and ``top_ir_rows8`` the sign-off
 drop check of the release top with eight bump rows, not kept
-(``top_closure3.rst``).
+(``top_closure3.rst``). ``top_rebuild (6)`` is the whole build of 138d368
+(quad at a5a1555) with sign-off's figures (setup at SS in func, hold at FF
+in shift) and cell area, ``top_pin_field`` the trial with the SRAM pin
+fields kept free, which stopped in global routing, and ``top_cts_leaf``
+the tree step of 2297cf6 on its placed top, read only for clock slew.
 
 2. Records
 ----------

@@ -140,3 +140,56 @@ gcell), and 1,026,065 um of wire against 927,556 um at 138d368. The cells
 that left the fields crowded the gaps between the banks, which then had
 too little room. The blockage is not kept, and bank 0's read data stays a
 setup miss of this floorplan.
+
+6. Whole build and sign-off
+---------------------------
+
+``top_rebuild (6)`` ran the steps of ``make signoff FLOW_THREADS=8`` in a
+fresh clone with an empty build folder. The quad was built and signed off
+at a5a1555, and the top at 138d368, whose changes since a5a1555 touch
+nothing that the quad reads (the tree rule acts only beside macros, and
+the quad has none). The quad repeated the release run exactly: SIGNOFF
+PASS with 28 checks, setup +35.9 ps, hold +9.3 ps, 9.60 mW. The top took
+3 h 50 min from synthesis to the sign-off verdict on a shared machine. Its
+routed picture is ``img/kudu_llr_rebuild6.png``.
+
+The table below gives the top's stages in the flow's slack sessions (SS
+setup and FF hold in func, with the flow's extraction).
+
+=============================  ============  ======  ===========  ======
+Stage                          Setup (ps)    Misses  Hold (ps)    Misses
+=============================  ============  ======  ===========  ======
+Routed (base)                  -173.0        22      -65.8        28
+Hold ECO (eco)                 -181.9        28      -0.5         1
+V1 repair and swaps (vt)       -181.9        23      +4.5         0
+=============================  ============  ======  ===========  ======
+
+The V1 repair rerouted two clock nets and left no pair among 5,055,785
+cuts. The swap stage changed 24 cells for setup and 7 for hold (mostly
+launching scan flops, L to SL or L to R) and cleared every miss but the 23
+behind bank 0's detour.
+
+The sign-off command gave SIGNOFF FAIL with 25 checks passing::
+
+   FAIL  slack        setup/func/SS: -0.18192 ns ... rd_out[152] to sel_frame[152]; 23 of 24965 endpoints miss
+   FAIL  clocks       slew/func/TT: 81.72 ps (at most 60), u_read_buffer_0.stage_data[33]/CLK; 18 of 10937 pins over
+   FAIL  electrical   slew/func/SS: 4 pins over; worst _47158_/B 0.3991 ns (at most 0.32)
+   OPEN  ir           drop/VDD: 2.1444 % (at most 2), 15 mV at u_quad_3 (637.524, 25.374)
+   FAIL  record       setup_slack_ns -0.18192, recorded as -0.008943; wire_length_um 8.0766e+05, recorded as 7.7231e+05
+   PASS  drc, lvs, routing, power (93.7 mW), rtl, equiv, gatesim, crossings, mutants (28 / 16), coverage
+
+The clock pins over the limit hang on ``core_clock_q0_leaf33``, which the
+tree rule of 6a575f3 put at 185.5 um, 8 um east of read buffer 0, where the
+release run had it at 178.7 um beside its 28 registers. 2297cf6 keeps
+leaves and gates among their registers and applies the rule to root,
+branch and tap buffers only. The tree step on this build's placed top
+with that change (run ``top_cts_leaf``) gives no register clock pin over
+60 ps at TT with placement parasitics (worst 48.7 ps, against 68.7 ps and
+13 pins for 138d368's tree read the same way), and no tap or branch within
+7 um of a macro side. It has not been routed.
+
+The own checks: flat timing fails on the setup paths (-181.9 ps at SS,
+-106.7 ps at FF; hold +18.6 and +4.5 ps), the clock tree check passes at
+SS (531.5 ps, 68.1 ps) and fails at FF (core_clk skew 113.7 ps against
+100 ps), and the Gray buses, area (SLVT 2.12% at the top) and the top's
+own drop (VDD 1.48%, VSS 1.61%) pass.

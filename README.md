@@ -18,29 +18,33 @@ pins, with filler cells in green. The routed quad is in
 
 ## Status
 
-The design is **not signed off**. **Release 1.0 is commit 01496cd.** Its
-release run (`make signoff FLOW_THREADS=8` in a fresh clone with an empty
-build folder, runs/release.rst) built both levels from the committed files:
+The design is **not signed off**. **Release 1.0 is commit 01496cd**
+(runs/release.rst): its quad passed sign-off and its top was SIGNOFF OPEN.
+
+The latest whole build, `top_rebuild (6)`, ran the steps of
+`make signoff FLOW_THREADS=8` in a fresh clone with an empty build folder:
+the quad at a5a1555 and the top at 138d368, which changes nothing that the
+quad reads (runs/top_closure3.rst section 6).
 
 - **The quad partition is signed off**: SIGNOFF PASS, 28 checks.
-- **The top is SIGNOFF OPEN** in the sign-off run repeated on the release
-  build with `--record` and the pending rows renewed as committed after the
-  release (25 checks pass; open: ir, drc, slack, clocks). Setup misses by
-  8.9 ps at SS and hold by 1.4 ps at FF, each on one endpoint; 16 register
-  clock pins see up to 79.4 ps of slew at TT; sign-off's drc finds 4 V1.S.2
-  pairs; and the VDD drop reads 2.14% at a quad's supply pin (a tool row)
-  and 2.03% over the top's own cells. Every miss stands in
-  `signoff/pending` and in the open list below. The sign-off step inside
-  `make signoff` itself ended SIGNOFF FAIL, on the pending row of a slew
-  pin that now passes and on the record check, since setup moved from the
-  -166.4 ps recorded at 6f66550.
+- **The top is SIGNOFF FAIL**, 25 checks passing (failed: slack, clocks,
+  electrical, record; open: ir). The new stages did their part: the V1
+  repair left no pair (drc passes), the threshold swaps cleared every hold
+  miss (+4.3 ps at FF) and the setup misses of up to about 50 ps, and the
+  top's own cells read 1.48% of VDD drop (was 2.03%). Setup misses by
+  181.9 ps at SS on 23 endpoints, because nine read data nets of retry
+  bank 0 were routed under quad 1, although the placement was the release
+  run's own. 18 register clock pins see up to 81.7 ps at TT behind a leaf
+  that the new tree rule had moved away from its registers, which
+  2297cf6 undoes for leaves and gates (not yet routed); 4 pins miss the
+  slew limit by up to 79 ps on two long nets; the VDD drop at a quad's
+  pin node stays a tool row; and the record check fails, since setup and
+  wire length moved from the release run's figures. Each miss stands in
+  `signoff/pending` and in the open list below.
 
-Figures in the table come from the release run at 01496cd unless the row
-names another run. The commits after the release add the V1 repair stage to
-`make signoff` (96dc86a), clone the top's clock gates by span (fbe65e9) and
-catch quad mutant survivors (d9f8940, d7c152e). No whole build has run with them
-yet, so the next one is expected to clear the V1.S.2 pairs and the clock
-slew pins (runs/top_drc.rst, runs/top_closure2.rst).
+Figures in the table come from `top_rebuild (6)` unless the row names the
+release run or another run. The testbench cases for three quad mutants
+(merged after 138d368) ran only in the sign-off command's `--only` checks.
 
 **RTL freeze** is declared at commit 6cd1b9b. Each later RTL change names
 its reason in its commit: the gearbox FIFO went from 10 to 11 words for the
@@ -58,24 +62,24 @@ the RTL comparison, which had paired the widened array's registers by name
 | Largest nack-to-replay loop | <= 12 cycles | 11 | bench `test=nack,seed=2`, release run |
 | NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1`, release run |
 | SB write beats per cycle (own goal) | >= 0.9 | 1.011 | bench `test=workload,seed=1`, release run |
-| Bench runs passing | 12 of 12 | 12 of 12 at both levels | release run |
-| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | release run |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 26 / 19 in the release run, 27 / 19 with the testbench of d9f8940, 29 / 20 with that of d7c152e; top 28 / 16 | release run; runs/mutants.rst sections 4 and 5 |
-| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +35.9 ps at SS, hold +9.3 ps at FF, clock skew 86.6 ps, drop 0.35%, 9.60 mW | release run |
+| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `top_rebuild (6)` |
+| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | `top_rebuild (6)` |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 27 / 18 in `top_rebuild (6)`'s sign-off (testbench of a5a1555; the proof of mutant 93 did not end in its minute), 29 / 20 with the testbench of d7c152e; top 28 / 16 | `top_rebuild (6)`; runs/mutants.rst section 5 (`--only mutants`) |
+| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +35.9 ps at SS, hold +9.3 ps at FF, 9.60 mW | `top_rebuild (6)` (quad at a5a1555), as in the release run |
 | Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | release run |
 | Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 160 ps mean behind the pin; lane clocks 113 ps mean | release run |
-| Top global routing | no overflow | 0, after two rounds of overflow iterations | release run |
-| Top detailed routing | no violations | 0 (46 min on 8 threads), and 0 after the hold ECO's new route | release run |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass (RTL comparison, LVS, equivalence, crossings, gate-level simulation, coverage, mutants, power, routing, electrical, levels, goals among them): setup -8.9 ps at SS (1 endpoint), +89.0 ps at TT; hold -1.4 ps at FF (1 endpoint) in both modes; no slew or capacitance pin over; 16 clock pins over 60 ps at TT (worst 79.4 ps); VDD drop 2.14% at a quad's supply pin (tool row), VSS 1.86%; 4 DRC (V1.S.2); 92.2 mW | release run, sign-off repeated with `--record` |
+| Top global routing | no overflow | 0, after two rounds of overflow iterations; 78 macro nets with guides over twice their span (41 in the release run) | `top_rebuild (6)` |
+| Top detailed routing | no violations | 0 (41 min on 8 threads), 0 after the hold ECO's new route, no V1 pair after the V1 repair | `top_rebuild (6)` |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (drc, LVS, RTL comparison, equivalence, crossings, gate-level simulation, routing, power, levels, goals among them): setup -181.9 ps at SS (23 endpoints, bank 0 read data under quad 1); hold +4.3 ps at FF; 18 clock pins over 60 ps at TT (worst 81.7 ps); 4 slew pins over 0.32 ns at SS (worst 0.399 ns); VDD drop 2.14% at a quad's pin node (tool row); record fails on setup and wire length; 93.7 mW | `top_rebuild (6)` |
 | Strip outline | <= 88,000 um2, about 6 : 1 | 728.16 x 120.66 um, 87,860 um2, 6.0 : 1 | release run |
-| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 522.1 ps and 78.9 ps at SS, 378.7 ps and 98.2 ps at FF; lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-clock-tree`, release run |
-| Flat timing of both levels | met | setup -8.9 ps at SS, hold -1.4 ps at FF (the sign-off slack paths) | `make own-flat-timing`, release run |
+| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 531.5 ps and 68.1 ps at SS; 398.6 ps and 113.7 ps at FF (the own check's 100 ps at FF fails); lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-clock-tree`, `top_rebuild (6)` |
+| Flat timing of both levels | met | setup -181.9 ps at SS and -106.7 ps at FF (the sign-off setup paths); hold +18.6 ps at SS, +4.5 ps at FF | `make own-flat-timing`, `top_rebuild (6)` |
 | Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,731 flops, 512 bits each; 11 control outputs and 20 transmit lanes known) | `make own-checks`, release run |
-| Static drop at the top's own cells (stands in for the tool row) | <= 2% per rail | VDD 2.03% (fails), VSS 1.86%, both at core_clock_q1_tap13 between retry banks 0 and 1 | `make own-ir-cells`, release run |
-| Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew`, release run |
-| SLVT share | <= 25% per level | 0.00% quad, 1.74% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, release run |
+| Static drop at the top's own cells (stands in for the tool row) | <= 2% per rail | VDD 1.48%, VSS 1.61% (pass; release run 2.03% and 1.86%) | `make own-ir-cells`, `top_rebuild (6)` |
+| Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew`, `top_rebuild (6)` |
+| SLVT share | <= 25% per level | 0.00% quad, 2.12% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `top_rebuild (6)` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 25 min 34 s, exit 0, with the release's sign-off sharing the machine | `.ci/run` on a clean clone of c15a4b1 |
+| CI time | about 20 minutes | 18 min 42 s, exit 0 | `.ci/run` on a clean clone of 46de148 |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/),
@@ -97,16 +101,19 @@ Closed:
   run, with designed clock trees (no clock tree synthesis), delay cells on
   the receive data inputs in place of the early capture branch, and its
   scripted shift-mode hold ECO (`make quad-eco`).
-- The top on the signed-off quad, SIGNOFF OPEN: third core clock design
-  (trunk of SLVT stages on M6 and M7, quad buffers and quarter roots on the
-  half nets), lockup latches on the leaf nearest to the flop they feed, a
-  buffer at each quad's test_mode pin, the SRAM grid halo that feeds the
-  rails along the banks, and the hold ECO as a stage of the build (hold
-  from -105.5 ps on 51 endpoints to -1.4 ps on one in the release run). The
-  RTL comparison, LVS, equivalence, crossings, gate-level simulation,
-  routing, power and levels pass, and so do every slew and capacitance pin.
-- The core clock meets its targets at SS across both levels (522.1 ps and
-  78.9 ps), and the own check's 100 ps at FF (98.2 ps).
+- The top on the signed-off quad: third core clock design (trunk of SLVT
+  stages on M6 and M7, quad buffers and quarter roots on the half nets),
+  lockup latches on the leaf nearest to the flop they feed, a buffer at
+  each quad's test_mode pin, the SRAM grid halo that feeds the rails along
+  the banks, and three scripted stages on the routed top: the hold ECO
+  (hold from -88.7 ps on 43 endpoints to -0.5 ps on one in
+  `top_rebuild (6)`), the V1 repair (no V1.S.2 pair left, sign-off drc
+  passes) and the threshold swaps (no hold miss left, setup misses of up
+  to about 50 ps cleared, no wire changed). The RTL comparison, LVS, drc,
+  equivalence, crossings, gate-level simulation, routing, power and levels
+  pass.
+- The core clock meets its targets at SS across both levels (531.5 ps and
+  68.1 ps in `top_rebuild (6)`).
 - Hand-off sets of both levels from make (GDS, LEF, Liberty per corner,
   netlists, SPEF, standalone SDCs per mode and corner checked in OpenSTA
   against sign-off's slack, and the per-bus Gray table).
@@ -115,45 +122,49 @@ Closed:
 - The release run of release 1.0 (runs/release.rst).
 
 Open (each sign-off miss also stands in `signoff/pending`):
-- Setup -8.9 ps at SS on one endpoint (`u_link.u_sb_frame.s2_crc_ok`). In
-  `top_rebuild (5)`, with the same flow and RTL, the global route took
-  three of retry bank 3's read data nets round quad 2 (about 410 um of wire
-  for an 80 um span) and setup missed by 166.4 ps; the release run's route
-  did not. The band between the quads and the banks is nearly full, so the
-  router's choices decide that path. Three attempts at it did not help: a
-  timing-driven global route, less routing room under the quads (overflow
-  that did not clear), and setup repair on the extracted wires inside the
-  ECO (runs/top_closure2.rst sections 2 and 4).
-- Hold -1.4 ps at FF on one scan input after the ECO's new route of the
-  whole top, which moves endpoints near the margin by up to 25 ps. Wider ECO
-  targets with 20 ps on scan inputs, and a second round that routes only
-  the touched nets, were tried: the first left -12.0 ps and a new slew miss,
-  the second 627 router violations (runs/top_closure2.rst sections 4 and 5).
-  A second round that swaps cells on the failing path for a slower
-  threshold flavour, which keeps every wire, has not been tried.
-- 16 register clock pins over 60 ps at TT (worst 79.4 ps): one clock gate
-  drives 40 registers spread over 77 um. Gates are cloned by span from
-  fbe65e9 (worst register clock pin 59.3 ps at SS on the placed tree, was
-  95.1 ps); not yet routed.
+- Setup -181.9 ps at SS on 23 endpoints in `top_rebuild (6)`: nine read
+  data nets of retry bank 0 were routed under quad 1 (about 450 um for an
+  80 um span) to muxes beside bank 1's pin edge. The placement was the
+  release run's, whose route took no such way (-8.9 ps, and +4.8 ps with
+  the threshold swaps of `make top-vt` on that database), so the clock
+  tree's changes alone tipped the route. Tried without success: a
+  timing-driven global route, the rows under the quads held, setup repair
+  inside the hold ECO, threshold swaps (they clear misses of up to about
+  50 ps only) and SRAM pin fields kept free of cells (global routing then
+  overflowed). The floorplan, in which the read data of banks 0 and 3 must
+  pass the inner banks, is the next thing to change
+  (runs/top_closure2.rst, runs/top_closure3.rst).
+- 18 register clock pins over 60 ps at TT (worst 81.7 ps): the rule that
+  keeps tree cells off macro sides moved a leaf 7 um from its registers
+  beside read buffer 0. From 2297cf6 only root, branch and tap buffers
+  keep off; on the placed tree no register clock pin is then over 60 ps
+  (worst 48.7 ps). Not yet routed, and the drop at the leaves and gates
+  that return beside the macros has not been measured.
+- 4 pins over the 0.32 ns slew limit at SS (worst 0.399 ns) on two nets of
+  about 173 um behind repair buffers. The release run had none; the cause
+  has not been read. The threshold swap stage does not check slew, which
+  a slower flavour can worsen.
 - VDD drop 2.14% at quad 3's supply pin, where the sign-off drop analysis
   draws each quad's power at one node of its pin while the quad spreads it
   over eight straps (a tool row, tried again with signoff 1.6d). The own
-  check of the top's own cells, which stands in for it, reads 2.03% on VDD
-  and fails as well, at a clock tap between retry banks 0 and 1 (VSS
-  1.86%), so the grid beside the banks needs more VDD feed.
-- Four V1.S.2 DRC errors at ICGx8DC clock pins, where the router puts a via
-  beside the cell's own V1 on the pin's M2 strap, since the kit's LEF has
-  no corner rule for V1. The repair stage (`make top-drc-repair`) joined
-  `make signoff` after the release (96dc86a). On the routed top of 6f66550
-  it left no pair and no new router marker, and sign-off's drc and routing
-  checks pass on its result (runs/top_drc.rst).
+  check of the top's own cells, which stands in for it, passes at 1.48%
+  (VDD) and 1.61% (VSS) since the taps keep off the rail ends beside the
+  banks (the release run read 2.03%).
+- Core clock skew 113.7 ps at FF against the own check's 100 ps (68.1 ps
+  at SS). The tree is balanced at SS on estimated wires, and the FF spread
+  follows the route (98.2 ps in the release run, review finding 21).
+- The record check fails because setup and wire length moved from the
+  figures recorded for the release run. runs/signoff.csv is renewed with
+  `--record` once a whole build passes the other checks.
 - Seed 10 of the workload writes 0.818 beats per cycle against the own goal
   of 0.9, because the ten command credits bind before the write credits at
   that seed. It is listed in tb/runs.txt as an expected miss but not run,
   since sign-off takes at most twelve runs. A deeper command queue
   (CMD_DEPTH 12) reached 0.965 in a trial that was not merged.
-- Findings 20 to 29 of the plan's review stand open in
-  doc/design_review.rst.
+- Findings 21, 22, 25, 26 and 27 of the plan's review stand as misses in
+  doc/design_review.rst (core clock skew at FF, workload seed 10, OCV in
+  the port budgets, clock slew of the built trees, current density on the
+  trunk).
 - Quad mutant survivor 4 remains, since no port shows it in simulation
   without delays, and the control figure of 20 holds only when the proof
   of mutant 93 ends within its minute (runs/mutants.rst sections 4 and 5).
@@ -167,8 +178,10 @@ Open (each sign-off miss also stands in `signoff/pending`):
   interval, because the scrambler is reseeded at every alignment frame; the
   bench's idle false-lock case passes.
 - The same flow and RTL gave two different routed tops in two checkouts
-  (runs/top_closure2.rst section 6), so a build's figures can differ from
-  the release run's.
+  (runs/top_closure2.rst section 6). Placement repeats exactly at a fixed
+  thread count (the release run and `top_rebuild (6)` placed every cell
+  alike), and the route of the band around the banks turns on small
+  changes of the clock tree (runs/top_closure3.rst section 4).
 
 ## Tools
 
