@@ -44,3 +44,13 @@ proc ungated_copy {library folder} {
   file rename -force $copy.part $copy
   return $copy
 }
+
+# One routed top in one corner, with its extracted wires and a mode's SDC
+proc read_routed_top {corner database parasitics constraints} {
+  read_eco_liberty $corner
+  read_db $database
+  read_spef $parasitics
+  set ::clock_tree_built 1
+  read_sdc $constraints
+  set_propagated_clock [all_clocks]
+}

@@ -11,13 +11,7 @@ unset -nocomplain ::env(KUDU_FLOW)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source [file dirname [info script]]/eco_liberty.tcl
-read_eco_liberty $corner
-
-read_db $::env(KUDU_ECO_DB)
-read_spef $::env(KUDU_ECO_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(KUDU_ECO_SDC)
-set_propagated_clock [all_clocks]
+read_routed_top $corner $::env(KUDU_ECO_DB) $::env(KUDU_ECO_SPEF) $::env(KUDU_ECO_SDC)
 
 # ----------------------------------------------------------------------------
 # Every endpoint

@@ -15,13 +15,7 @@ unset -nocomplain ::env(KUDU_FLOW)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source [file dirname [info script]]/eco_liberty.tcl
-read_eco_liberty $corner
-
-read_db $::env(KUDU_VT_DB)
-read_spef $::env(KUDU_VT_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(KUDU_VT_SDC)
-set_propagated_clock [all_clocks]
+read_routed_top $corner $::env(KUDU_VT_DB) $::env(KUDU_VT_SPEF) $::env(KUDU_VT_SDC)
 
 set delay [expr {$pass eq "hold" || ($pass eq "table" && $corner eq "fast") ? "min" : "max"}]
 
