@@ -191,5 +191,6 @@ with that change (run ``top_cts_leaf``) gives no register clock pin over
 The own checks: flat timing fails on the setup paths (-181.9 ps at SS,
 -106.7 ps at FF; hold +18.6 and +4.5 ps), the clock tree check passes at
 SS (531.5 ps, 68.1 ps) and fails at FF (core_clk skew 113.7 ps against
-100 ps), and the Gray buses, area (SLVT 2.12% at the top) and the top's
-own drop (VDD 1.48%, VSS 1.61%) pass.
+100 ps), and the Gray buses, area (SLVT 2.12% at the top), the top's own
+drop (VDD 1.48%, VSS 1.61%), the scan shift through all 20 chains and the
+four-state reset simulation pass.

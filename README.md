@@ -74,7 +74,7 @@ the RTL comparison, which had paired the widened array's registers by name
 | Strip outline | <= 88,000 um2, about 6 : 1 | 728.16 x 120.66 um, 87,860 um2, 6.0 : 1 | release run |
 | Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 531.5 ps and 68.1 ps at SS; 398.6 ps and 113.7 ps at FF (the own check's 100 ps at FF fails); lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-clock-tree`, `top_rebuild (6)` |
 | Flat timing of both levels | met | setup -181.9 ps at SS and -106.7 ps at FF (the sign-off setup paths); hold +18.6 ps at SS, +4.5 ps at FF | `make own-flat-timing`, `top_rebuild (6)` |
-| Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,731 flops, 512 bits each; 11 control outputs and 20 transmit lanes known) | `make own-checks`, release run |
+| Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,731 flops, 512 bits each; 11 control outputs and 20 transmit lanes known) | `make own-checks`, `top_rebuild (6)` |
 | Static drop at the top's own cells (stands in for the tool row) | <= 2% per rail | VDD 1.48%, VSS 1.61% (pass; release run 2.03% and 1.86%) | `make own-ir-cells`, `top_rebuild (6)` |
 | Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew`, `top_rebuild (6)` |
 | SLVT share | <= 25% per level | 0.00% quad, 2.12% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `top_rebuild (6)` |
