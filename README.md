@@ -41,6 +41,9 @@ quad reads (runs/top_closure3.rst section 6).
   pin node stays a tool row; and the record check fails, since setup and
   wire length moved from the release run's figures. Each miss stands in
   `signoff/pending` and in the open list below.
+- **Own checks**: flat timing fails on the same setup paths, and the core
+  clock skew at FF is 113.7 ps against 100 ps; the clock tree at SS, Gray
+  buses, area, scan shift, reset simulation and the top's own drop pass.
 
 Figures in the table come from `top_rebuild (6)` unless the row names the
 release run or another run. The testbench cases for three quad mutants
