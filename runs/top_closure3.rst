@@ -166,8 +166,11 @@ V1 repair and swaps (vt)       -181.9        23      +4.5         0
 
 The V1 repair rerouted two clock nets and left no pair among 5,055,785
 cuts. The swap stage changed 24 cells for setup and 7 for hold (mostly
-launching scan flops, L to SL or L to R) and cleared every miss but the 23
-behind bank 0's detour.
+launching scan flops, L to SL or L to R). It cleared every hold miss
+and the setup misses on paths through logic. The 23 setup misses left are
+the nine read nets of bank 0 (-38.4 to -181.9 ps) and 14 registers behind
+bits 4 and 15 of read buffer 1's read data (-5.9 to -31.3 ps), whose paths
+hold no cell between the SRAM and the register.
 
 The sign-off command gave SIGNOFF FAIL with 25 checks passing::
 

@@ -30,11 +30,12 @@ quad reads (runs/top_closure3.rst section 6).
 - **The top is SIGNOFF FAIL**, 25 checks passing (failed: slack, clocks,
   electrical, record; open: ir). The new stages did their part: the V1
   repair left no pair (drc passes), the threshold swaps cleared every hold
-  miss (+4.3 ps at FF) and the setup misses of up to about 50 ps, and the
-  top's own cells read 1.48% of VDD drop (was 2.03%). Setup misses by
-  181.9 ps at SS on 23 endpoints, because nine read data nets of retry
-  bank 0 were routed under quad 1, although the placement was the release
-  run's own. 18 register clock pins see up to 81.7 ps at TT behind a leaf
+  miss (+4.3 ps at FF) and the setup misses on paths through logic, and
+  the top's own cells read 1.48% of VDD drop (was 2.03%). Setup misses by
+  181.9 ps at SS on 23 endpoints: nine read data nets of retry bank 0 were
+  routed under quad 1, although the placement was the release run's own,
+  and 14 registers behind two read data bits of read buffer 1 miss by up
+  to 31.3 ps with no cell between the SRAM and the register. 18 register clock pins see up to 81.7 ps at TT behind a leaf
   that the new tree rule had moved away from its registers, which
   2297cf6 undoes for leaves and gates (not yet routed); 4 pins miss the
   slew limit by up to 79 ps on two long nets; the VDD drop at a quad's
@@ -127,13 +128,13 @@ Closed:
 Open (each sign-off miss also stands in `signoff/pending`):
 - Setup -181.9 ps at SS on 23 endpoints in `top_rebuild (6)`: nine read
   data nets of retry bank 0 were routed under quad 1 (about 450 um for an
-  80 um span) to muxes beside bank 1's pin edge. The placement was the
+  80 um span) to muxes beside bank 1's pin edge, and 14 registers behind
+  bits 4 and 15 of read buffer 1's read data miss by 5.9 to 31.3 ps. The placement was the
   release run's, whose route took no such way (-8.9 ps, and +4.8 ps with
   the threshold swaps of `make top-vt` on that database), so the clock
   tree's changes alone tipped the route. Tried without success: a
   timing-driven global route, the rows under the quads held, setup repair
-  inside the hold ECO, threshold swaps (they clear misses of up to about
-  50 ps only) and SRAM pin fields kept free of cells (global routing then
+  inside the hold ECO, threshold swaps (they need a cell on the path) and SRAM pin fields kept free of cells (global routing then
   overflowed). The floorplan, in which the read data of banks 0 and 3 must
   pass the inner banks, is the next thing to change
   (runs/top_closure2.rst, runs/top_closure3.rst).
