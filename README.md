@@ -134,7 +134,8 @@ Open (each sign-off miss also stands in `signoff/pending`):
   the threshold swaps of `make top-vt` on that database), so the clock
   tree's changes alone tipped the route. Tried without success: a
   timing-driven global route, the rows under the quads held, setup repair
-  inside the hold ECO, threshold swaps (they need a cell on the path) and SRAM pin fields kept free of cells (global routing then
+  inside the hold ECO, threshold swaps (they need a cell on the path)
+  and SRAM pin fields kept free of cells (global routing then
   overflowed). The floorplan, in which the read data of banks 0 and 3 must
   pass the inner banks, is the next thing to change
   (runs/top_closure2.rst, runs/top_closure3.rst).
