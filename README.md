@@ -129,8 +129,9 @@ Open (each sign-off miss also stands in `signoff/pending`):
 - Setup -181.9 ps at SS on 23 endpoints in `top_rebuild (6)`: nine read
   data nets of retry bank 0 were routed under quad 1 (about 450 um for an
   80 um span) to muxes beside bank 1's pin edge, and 14 registers behind
-  bits 4 and 15 of read buffer 1's read data miss by 5.9 to 31.3 ps. The placement was the
-  release run's, whose route took no such way (-8.9 ps, and +4.8 ps with
+  bits 4 and 15 of read buffer 1's read data miss by 5.9 to 31.3 ps.
+  The placement was the release run's, whose route took no such way
+  (-8.9 ps, and +4.8 ps with
   the threshold swaps of `make top-vt` on that database), so the clock
   tree's changes alone tipped the route. Tried without success: a
   timing-driven global route, the rows under the quads held, setup repair
