@@ -83,7 +83,7 @@ the RTL comparison, which had paired the widened array's registers by name
 | Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew`, `top_rebuild (6)` |
 | SLVT share | <= 25% per level | 0.00% quad, 2.12% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `top_rebuild (6)` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 18 min 42 s, exit 0 | `.ci/run` on a clean clone of 46de148 |
+| CI time | about 20 minutes | 19 min 49 s, exit 0 (18 min 42 s on 46de148) | `.ci/run` on a clean clone of 368af9d |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/),
