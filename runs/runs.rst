@@ -66,7 +66,7 @@ top_cts_edge     top    clock tree, trial    n/a           n/a        n/a       
 top_ir_rows8     top    sign-off drop        n/a           n/a        n/a        n/a       n/a      n/a
 top_rebuild (6)  top    GDS, variant vt      -181.9        -1,218.4   +4.3       0         0        8,362.7
 top_pin_field    top    global route, stop   not read      n/a        n/a        174       not run  n/a
-top_cts_leaf     top    clock tree, trial    n/a           n/a        n/a        n/a       n/a      n/a
+top_cts_leaf     top    global route, trial  -174.5        n/a        n/a        0         not run  n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -143,7 +143,8 @@ drop check of the release top with eight bump rows, not kept
 (quad at a5a1555) with sign-off's figures (setup at SS in func, hold at FF
 in shift) and cell area, ``top_pin_field`` the trial with the SRAM pin
 fields kept free, which stopped in global routing, and ``top_cts_leaf``
-the tree step of 2297cf6 on its placed top, read only for clock slew.
+the tree step of 2297cf6 on its placed top (clock slew read at the tree,
+setup from the global route's repair table).
 
 2. Records
 ----------

@@ -197,3 +197,15 @@ SS (531.5 ps, 68.1 ps) and fails at FF (core_clk skew 113.7 ps against
 100 ps), and the Gray buses, area (SLVT 2.12% at the top), the top's own
 drop (VDD 1.48%, VSS 1.61%), the scan shift through all 20 chains and the
 four-state reset simulation pass.
+
+7. Global route of the next tree
+--------------------------------
+
+The tree step of 2297cf6 (``top_cts_leaf``) was taken on through global
+routing on 8 threads (same placed top as ``top_rebuild (6)``). It ended
+without overflow and with 917,065 um of estimated wire, but three read
+data nets of bank 0 still have guides of 465 to 485 um for spans of 76 to
+88 um (nine in ``top_rebuild (6)``, none in the release run), and 82 macro
+nets have guides longer than twice their span plus 40 um. A whole build
+from 2297cf6 is therefore expected to miss setup on bank 0's read data as
+well, and the floorplan has to change before the next one.
