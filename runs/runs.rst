@@ -66,7 +66,7 @@ top_cts_edge     top    clock tree, trial    n/a           n/a        n/a       
 top_ir_rows8     top    sign-off drop        n/a           n/a        n/a        n/a       n/a      n/a
 top_rebuild (6)  top    GDS, variant vt      -181.9        -1,218.4   +4.3       0         0        8,362.7
 top_pin_field    top    global route, stop   not read      n/a        n/a        174       not run  n/a
-top_cts_leaf     top    global route, trial  -174.5        n/a        n/a        0         not run  n/a
+top_cts_leaf     top    global route, trial  -174.4        n/a        n/a        0         not run  n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
