@@ -18,7 +18,7 @@ package kudu_tb_pkg;
   localparam int HOST_TAGS      = 64;
   localparam int READ_BEATS     = 8;
 
-  localparam int CREDIT_COMMAND = 10;
+  localparam int CREDIT_COMMAND = 12;
   localparam int CREDIT_WRITE   = 4;
   localparam int CREDIT_READ    = 32;
 

@@ -41,7 +41,7 @@ module sb_decode (
   output logic             evt_wdata_overflow
 );
 
-  localparam int CMD_DEPTH   = 10;
+  localparam int CMD_DEPTH   = 12;
   localparam int WDATA_BEATS = 32;
   localparam int WDATA_ROWS  = 8;
 
