@@ -278,10 +278,11 @@ result of that run on the current design.
        credits, and the host holds a write credit for 13 cycles on average.
        Section 7.6 needs a margin for that, for example CMD_DEPTH 12. The
        testbench compared the writes with a goal that fell with the measured
-       loop and now checks 0.9.
+       loop and now checks 0.9. Fixed in db47171: CMD_DEPTH is 12, and seed
+       10 gives 0.965 write beats per cycle (sections 3.3, 7.4 and 7.6).
      - ``+test=resets_min`` seed 6, ``+test=resets_alone`` seed 7,
-       ``+test=workload`` seed 10
-     - Miss
+       ``+test=workload`` seed 10 (all three pass at db47171)
+     - Pass
    * - 23
      - Lockup latches break the clock slew limit. The chains are laid again
        after the designed trees, and each lockup latch takes the clock net

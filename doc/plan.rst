@@ -287,8 +287,8 @@ channel are listed below.
 =============  =======  ==================================================
 Credit         Count    Returned when
 =============  =======  ==================================================
-command        10       the command leaves its command buffer entry
-                        (CMD_DEPTH = 10) for the controller port stage
+command        12       the command leaves its command buffer entry
+                        (CMD_DEPTH = 12) for the controller port stage
 write          4        the last beat of the write leaves the write data
                         buffer (32 beats) for the controller port stage
 read           32       the last frame of the read is taken into an NB
@@ -925,7 +925,7 @@ fullest quad sets the top's rate.
 7.4 Credit counts and the credit loop
 -------------------------------------
 
-Command credits equal CMD_DEPTH, 10 per channel. Read credits are 32 per
+Command credits equal CMD_DEPTH, 12 per channel. Read credits are 32 per
 channel, one per tracker entry that the channel may hold, so that at most 256
 beats of a channel are in flight, which is the size of its read buffer. Write
 credits are 4 per channel, one per 8-beat write that the 32-beat write data
@@ -1000,17 +1000,17 @@ NB link, a read in 3 frames, less alignment and     2.19 read
 control frames (1 in 8)
 Controllers, one read beat and one write beat per   2.0 read and 2.0 write
 cycle on each channel
-Command credits, 20 commands per 53-cycle loop      3.01 read and write
+Command credits, 24 commands per 53-cycle loop      3.62 read and write
                                                     together
 Write credits, 8 writes per 63.6-cycle loop         1.01 write
 Read credits, 64 reads per loop of over 100 cycles  more than 2.0 read
 ==================================================  ==========================
 
 The reads run at the controllers' 2.0 beats per cycle, and the command
-credits leave 3.01 - 2.0 = 1.01 beats per cycle to the writes. The write
-credits bind the writes at the same 1.01 beats per cycle, so either loop
-sets the write rate when it runs longer than here. The workload run (seed 1)
-measures 1.011 write beats per cycle. The goals below are the project's own.
+credits leave 3.62 - 2.0 = 1.62 beats per cycle to the writes, so the write
+credits bind the writes at 1.01 beats per cycle. The workload run (seed 1)
+measures 1.061 write beats per cycle at db47171, with a write credit loop of
+60.5 cycles (64 beats per loop). The goals below are the project's own.
 The write goal is 89% of the write credit bound, and the read goal lies
 below the controllers' rate.
 
@@ -1022,9 +1022,13 @@ sb_write_beats_per_cycle     at least 0.9
 ===========================  ============
 
 Reads at 2.0 and writes at 0.9 beats per cycle need 0.36 commands per cycle,
-which is 19.2 command credits at the 53-cycle loop, 4% inside the 20 of both
-channels. A command credit loop longer than 55 cycles leaves less than 0.9
-beats per cycle to the writes. CMD_DEPTH is 10 per channel. With 8, the
+which is 19.2 command credits at the 53-cycle loop. CMD_DEPTH is 12 per
+channel, and the 24 credits of both channels hold that rate up to a command
+credit loop of 66 cycles. With 10 per channel the margin was 4% (a loop of
+55 cycles): at workload seed 10, whose SB and NB paths are each about 2.7 ns
+slower, the loop was about 56 cycles and the writes 0.818 beats per cycle
+(review case 22). With 12 that seed gives 0.965 beats per cycle and a write
+credit loop of 66.4 cycles (bench at db47171). With 8, the
 writes stayed near 0.51 beats per cycle in the same workload.
 
 7.7 Retry depth against the host round trip
