@@ -110,11 +110,18 @@ set band_low [expr {$core_y_low + $quad_lift + $quad_height}]
 # Retry banks
 # ----------------------------------------------------------------------------
 
-# Banks 0 and 1 lie west of the frame logic and face east (MY), banks 2 and 3
-# lie east and face west (R0). The fakeram pins are on one side edge, so each
-# bank then faces the logic. The outer bank of a pair opens into the gap to
-# the inner one, which must carry its 512 data pins: 15 um overflowed in
-# global routing, so the gap is 40 um. The banks stand flush with the north
+# The banks stand as two facing pairs: banks 0 and 1 west of the frame
+# logic, banks 2 and 3 east of it. The fakeram pins are on one side edge, and
+# the banks of a pair turn them to each other (0 and 2 mirrored, MY, pins
+# east; 1 and 3 in R0, pins west) across a 40 um gap. Synthesis pairs the
+# read mux by bank (0 with 1, 2 with 3), so the first mux gates of a bit sit
+# in the gap between the two read pins, which lie at the same height, and
+# one wire a bit crosses the inner bank to the frame logic; the write data
+# come the other way and feed both banks from the gap. The 80 um gap at the
+# middle of the strip has no pin edge on either side. With all four banks
+# facing the middle, the outer bank's data had to come down into the inner
+# bank's pin field, and the router took some of them round below the quads
+# (about 450 um of wire for 80 um). The banks stand flush with the north
 # edge, so that the traffic along the strip passes below them in one channel.
 set bank_gap    40.0
 set centre_gap  80.0
@@ -131,7 +138,7 @@ set bank_x [list \
   $east_edge \
   [expr {$east_edge + $bank_width + $bank_gap}]]
 
-foreach inst $banks x $bank_x orient {MY MY R0 R0} {
+foreach inst $banks x $bank_x orient {MY R0 MY R0} {
   place_fixed $inst [on_grid $x 0.054] [on_pin_track $inst $bank_y] $orient
 }
 
