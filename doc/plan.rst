@@ -1271,9 +1271,18 @@ resets and test ports enter at the west end, where the register block and the
 clock divider sit. The frame, CRC and retry logic and the four retry banks
 lie in the middle of the band. The banks are placed as two pairs with an
 80 um gap at the middle of the strip and 40 um between the banks of a pair,
-banks 0 and 1 to the west (mirrored, pins east) and banks 2 and 3 to the east
-(pins west), against the north edge. Traffic along the strip passes below
-them in one channel and over them on M6. Each read buffer sits against
+banks 0 and 1 to the west and banks 2 and 3 to the east, against the north
+edge. The banks of a pair face each other: banks 0 and 2 are mirrored (pins
+east), banks 1 and 3 are not (pins west). The read multiplexer pairs banks 0
+and 1 and banks 2 and 3, so the first gates of each bit stand in the gap
+between the two read pins of a pair, which lie at the same height, and one
+wire a bit crosses the inner bank to the frame logic in the middle; the
+write data cross the other way and feed both banks of a pair from the gap.
+The middle gap has no pin edge. With all four banks facing the middle (runs
+up to top_rebuild (6)), each outer bank's 256 read wires had to come down
+into the inner bank's pin field, and global routing took up to nine of them
+round under a quad, about 450 um for 80 um. Traffic along the strip passes
+below the banks in one channel and over them on M6. Each read buffer sits against
 the north edge 40 um beyond the outer bank, mc0 to the west (mirrored, pins
 east) and mc1 to the east (pins west), and its controller's pins spread over
 160 um of the north edge centred on it.
