@@ -11,8 +11,10 @@ the requirements and the plan. They worked concrete cases through it and
 reported only faults that they could show, each with its failing case. Cases
 1 to 14 come from that review and cases 15 to 19 from a second review of the
 changed architecture. Cases 20 to 30 come from a review of the deeper
-gearbox FIFO, the rebuilt outline and the designed clock trees. Every fix is
-part of the Kudu-LLR Link Layer Specification.
+gearbox FIFO, the rebuilt outline and the designed clock trees, and cases
+31 to 34 from a review of the retry banks as facing pairs and the command
+buffer of 12 entries. Every fix is part of the Kudu-LLR Link Layer
+Specification.
 
 A bench run is named by its test plusarg (``+test=NAME``), and a case within
 a run by the label of its messages in the run's log (case ``rx_reset`` of
@@ -419,6 +421,77 @@ result of that run on the current design.
        by its quad. A late lane now sends zero words like the others.
      - ``+test=skew`` seeds 1 to 12
      - Pass
+   * - 31
+     - The credit budget of sections 7.4 to 7.6 no longer adds up with
+       CMD_DEPTH 12. The bound table of section 7.6 still limits the writes
+       to 1.01 beats per cycle (8 writes per 63.6-cycle loop), and section
+       7.4 still gives 63.6 cycles for seed 1, while section 7.6 now states
+       1.061 beats per cycle and a loop of 60.5 cycles for the same run, 5%
+       above that bound. Section 7.5 keeps the 32-beat write buffer because
+       the command credits bind at about the same rate, but 24 command
+       credits leave 1.62 beats per cycle to the writes, so the write
+       credits now bind alone. The goal of 0.9 then needs a write credit
+       loop of at most 64 / 0.9 = 71.1 cycles, which no section states.
+       Over workload seeds 1 to 81 the loop runs from 56.3 to 66.4 cycles
+       (seed 10, 0.965 beats per cycle), 7% inside it. Case 28 still gives
+       63.6 cycles and 1.011 beats per cycle for seed 1.
+     - Low
+     - Not fixed. Sections 7.4 to 7.6 and case 28 need the loop and rate
+       of the current RTL, the limit of 71 cycles on the write credit loop,
+       and a reason for the 32-beat write buffer that holds with 24 command
+       credits.
+     - ``+test=workload`` seeds 1 to 81
+     - Miss
+   * - 32
+     - Other files still give 8 or 10 command credits. The reference model
+       starts the host with 8 command credits a channel (``CREDIT_FULL`` in
+       ``model/kudu_ref.py``), and the vectors written from it
+       (``tests/cases/credit_counts.hex``) start from 8, so a host built
+       from the model holds back 4 of the 12 commands that the block takes.
+       The README's status list says that the ten command credits make
+       workload seed 10 miss and that CMD_DEPTH 12 was not merged, and the
+       entry of case 22 in section 3 still lists seed 10 as an expected miss
+       at 0.818, while case 22 and ``tb/runs.txt`` give it as passing at
+       0.965.
+     - Low
+     - Not fixed. ``CREDIT_FULL`` must start at 12, 12, 4, 4, 32, 32 with
+       the vectors written again, and the README's status and the entry of
+       case 22 in section 3 must follow db47171.
+     - Open
+     - Miss
+   * - 33
+     - The gaps of the facing pairs in section 11.1 rest on one trial that
+       is not recorded. The 40 um inside a pair was set for one field of
+       512 data pins, where 15 um overflowed in global routing. Each pair's
+       gap now holds two facing fields of 521 signal pins, with the first
+       read multiplexer gates and the write fan-out of both banks, and the
+       section gives no new derivation. The global route of the arrangement
+       (no overflow, 854,337 um) has no run record and no row in the run
+       table. A trial with the same orientations, 56 um inside each pair
+       and 48 um in the middle, stopped with 253 overflows (192 on M7) and
+       975,278 um of wire, and is not recorded either. The 927,556 um that
+       the new route is compared with also comes from another clock tree
+       and RTL, since 2297cf6's tree on the old floorplan gave 917,065 um.
+     - Medium
+     - Not fixed. Both trials need a run record with the router's lines,
+       and section 11.1 must derive the pair and middle gaps from the two
+       pin fields and the middle logic, with the case of 56 and 48 um as
+       the failing bound.
+     - Open
+     - Miss
+   * - 34
+     - No run fills a command buffer. No testbench case sends a command
+       without a credit, and the testbench only checks that CMD_OVERFLOW
+       stays clear, so the drop of a thirteenth command and the flag of the
+       corner case in section 5.2 of the Kudu-LLR Interface Specification
+       are never exercised. A buffer of 13 entries or more, or room flags
+       that keep one entry too many, would pass every run.
+     - Low
+     - Not fixed. A case of ``+test=controller`` with mc_cmd_ready held low
+       must send a thirteenth command on one channel and expect it dropped
+       with CMD_OVERFLOW set, while the first twelve are issued in order.
+     - Open
+     - Miss
 
 ==================
 3. Listed Misses
@@ -465,4 +538,17 @@ No.   State of the runs
       checks none, and no document of the project gives a current density
       from which a limit could be derived, so the plan gives no limit or
       width yet.
+31    Workload seeds 1 to 81 pass at f9d12cc, with 0.965 to 1.066 write
+      beats per cycle and write credit loops of 56.3 to 66.4 cycles. The
+      sections and case 28 still give the figures of CMD_DEPTH 10.
+32    No check reads the credit counts of the reference model, and its
+      tests pass with 8 command credits.
+33    The placed top of f9d12cc repeats the trial's placement (legalized
+      HPWL 615,723 um). Its floorplan check passes 34 of 34, every bit of
+      the retry read multiplexer pairs banks 0 and 1 and banks 2 and 3
+      first, and the tree step keeps taps and branches 7.99 um from the
+      macro sides. Detailed routing, the routed timing and the drop over
+      the pair gaps have not been read on the new arrangement.
+34    The run list and ``+test=controller`` seeds 1 to 30 pass at f9d12cc,
+      and none of them sends a command beyond its credits.
 ====  =========================================================================
