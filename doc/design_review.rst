@@ -436,12 +436,13 @@ result of that run on the current design.
        (seed 10, 0.965 beats per cycle), 7% inside it. Case 28 still gives
        63.6 cycles and 1.011 beats per cycle for seed 1.
      - Low
-     - Not fixed. Sections 7.4 to 7.6 and case 28 need the loop and rate
-       of the current RTL, the limit of 71 cycles on the write credit loop,
-       and a reason for the 32-beat write buffer that holds with 24 command
-       credits.
+     - Fixed. Sections 7.4 to 7.6 give the loop and rate of CMD_DEPTH 12
+       (60.5 cycles and 1.06 beats per cycle for seed 1), the write credits
+       as the binding bound, and the limit of 71.1 cycles on the write
+       credit loop, which also keeps the 32-beat write buffer. Case 28
+       keeps the figures of its own time.
      - ``+test=workload`` seeds 1 to 81
-     - Miss
+     - Pass
    * - 32
      - Other files still give 8 or 10 command credits. The reference model
        starts the host with 8 command credits a channel (``CREDIT_FULL`` in
@@ -473,11 +474,12 @@ result of that run on the current design.
        the new route is compared with also comes from another clock tree
        and RTL, since 2297cf6's tree on the old floorplan gave 917,065 um.
      - Medium
-     - Not fixed. Both trials need a run record with the router's lines,
-       and section 11.1 must derive the pair and middle gaps from the two
-       pin fields and the middle logic, with the case of 56 and 48 um as
-       the failing bound.
-     - Open
+     - Partly fixed. Both trials are recorded (``top_pairs`` and
+       ``top_pairs_wide``, ``runs/top_closure4.rst`` section 1, and the run
+       table), and section 11.1 gives the 56 and 48 um case as the failing
+       bound. The gaps are still not derived from the pin fields and the
+       middle logic.
+     - Global route of ``top_pairs`` and ``top_pairs_wide``
      - Miss
    * - 34
      - No run fills a command buffer. No testbench case sends a command
@@ -516,11 +518,10 @@ No.   State of the runs
 22    Seeds 6 and 7 pass on the current testbench, whose added cases draw
       their random values in another order. On the testbench of 4f5e6d6
       with the current RTL both failed as stated and pass with the two
-      testbench fixes. Seed 10 of the workload misses the write goal at
-      0.818 and is listed in tb/runs.txt as an expected miss. It is not run,
-      because sign-off takes at most twelve runs and a failing run would
-      also fail the gate-level and mutant checks. Over seeds 1 to 12 the
-      workload gives 0.954 to 1.011 elsewhere.
+      testbench fixes. Seed 10 of the workload missed the write goal at
+      0.818 with 10 command credits a channel and gives 0.965 with 12
+      (db47171). It is not in tb/runs.txt, because sign-off takes at most
+      twelve runs. Workload seeds 1 to 81 give 0.965 to 1.066 at f9d12cc.
 25    Flat timing of the release run fails on the two paths of sign-off's
       slack rows, both inside the top: setup -8.9 ps at SS and hold -1.4 ps
       at FF. No path between a quad and the top is among the five worst

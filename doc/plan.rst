@@ -965,7 +965,9 @@ A write credit returns when the write's eighth beat leaves the write data
 buffer. Its data frames follow the command by about 3 cycles, and the last
 beat waits about 6.5 cycles behind the beats ahead of it, so the write
 credit loop is about 63 cycles when the host uses every write credit at
-once. The workload run (seed 1) measures 63.6 cycles. A read credit returns
+once. The workload run (seed 1) measures 60.5 cycles with CMD_DEPTH 12
+(63.6 cycles with 10, when the command credits also held the writes back),
+and workload seeds 1 to 81 run from 56.3 to 66.4 cycles. A read credit returns
 when the read's last frame is taken into an NB frame, after the controller's
 latency and the 24 cycles that a read needs at one beat per cycle, which is
 more than 100 cycles.
@@ -976,11 +978,13 @@ more than 100 cycles.
 The write data buffer holds 32 beats per channel in flops, four writes of 8
 beats. Write beats are written as they arrive and leave at up to one beat per
 cycle, so SB write data never wait on the controller and never back up into
-the link. A channel moves at most 32 beats per write credit loop, 0.50 beats
-per cycle at 63.6 cycles, and both channels together 1.01 beats per cycle. A
-64-beat buffer would double that bound at a cost of about 4,100 flops and
-their multiplexers. It is not used, because the command credits of section
-7.6 bind at about the same rate.
+the link. A channel moves at most 32 beats per write credit loop, 0.53 beats
+per cycle at 60.5 cycles, and both channels together 1.06 beats per cycle.
+The write goal of section 7.6 (0.9 beats per cycle) therefore holds while
+the write credit loop stays at or below 64 / 0.9 = 71.1 cycles, and the
+slowest workload seed (66.4 cycles) is 7% inside that. A 64-beat buffer
+would double the bound at a cost of about 4,100 flops and their
+multiplexers. It is not used, because the goal is met with that margin.
 
 7.6 Read and write beats per cycle
 ----------------------------------
@@ -1002,17 +1006,16 @@ Controllers, one read beat and one write beat per   2.0 read and 2.0 write
 cycle on each channel
 Command credits, 24 commands per 53-cycle loop      3.62 read and write
                                                     together
-Write credits, 8 writes per 63.6-cycle loop         1.01 write
+Write credits, 8 writes per 60.5-cycle loop         1.06 write
 Read credits, 64 reads per loop of over 100 cycles  more than 2.0 read
 ==================================================  ==========================
 
 The reads run at the controllers' 2.0 beats per cycle, and the command
 credits leave 3.62 - 2.0 = 1.62 beats per cycle to the writes, so the write
-credits bind the writes at 1.01 beats per cycle. The workload run (seed 1)
-measures 1.061 write beats per cycle at db47171, with a write credit loop of
-60.5 cycles (64 beats per loop). The goals below are the project's own.
-The write goal is 89% of the write credit bound, and the read goal lies
-below the controllers' rate.
+credits alone bind the writes, at 1.06 beats per cycle. The workload run
+(seed 1) measures 1.061 write beats per cycle at db47171. The goals below
+are the project's own. The write goal is 85% of the write credit bound,
+and the read goal lies below the controllers' rate.
 
 ===========================  ============
 Figure                       Goal
@@ -1282,7 +1285,11 @@ and 1 and banks 2 and 3, so the first gates of each bit stand in the gap
 between the two read pins of a pair, which lie at the same height, and one
 wire a bit crosses the inner bank to the frame logic in the middle; the
 write data cross the other way and feed both banks of a pair from the gap.
-The middle gap has no pin edge. With all four banks facing the middle (runs
+The middle gap has no pin edge. The gaps are those of the earlier
+arrangement. In global routing they gave no overflow with this turn (run
+top_pairs), while 56 um in a pair and 48 um in the middle left 253
+overflows, 192 of them on M7, and 14% more wire (top_pairs_wide).
+With all four banks facing the middle (runs
 up to top_rebuild (6)), each outer bank's 256 read wires had to come down
 into the inner bank's pin field, and global routing took up to nine of them
 round under a quad, about 450 um for 80 um. Traffic along the strip passes

@@ -67,6 +67,8 @@ top_ir_rows8     top    sign-off drop        n/a           n/a        n/a       
 top_rebuild (6)  top    GDS, variant vt      -181.9        -1,218.4   +4.3       0         0        8,362.7
 top_pin_field    top    global route, stop   not read      n/a        n/a        174       not run  n/a
 top_cts_leaf     top    global route, trial  -174.4        n/a        n/a        0         not run  n/a
+top_pairs        top    global route, trial  +37.6         n/a        -18.4      0         not run  n/a
+top_pairs_wide   top    global route, stop   not read      n/a        n/a        253       not run  n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -144,7 +146,11 @@ drop check of the release top with eight bump rows, not kept
 in shift) and cell area, ``top_pin_field`` the trial with the SRAM pin
 fields kept free, which stopped in global routing, and ``top_cts_leaf``
 the tree step of 2297cf6 on its placed top (clock slew read at the tree,
-setup from the global route's repair table).
+setup from the global route's repair table). ``top_pairs`` is the retry banks as facing
+pairs (7abf487, with db47171's command buffers) from synthesis to the global
+route, and ``top_pairs_wide`` the same with 56 um gaps in a pair and 48 um
+in the middle, which did not converge (``top_closure4.rst``); their slack
+is the global route's repair table (setup at SS after repair, hold at FF).
 
 2. Records
 ----------
@@ -174,8 +180,10 @@ at the clock gates' pins and their repair after routing) and
 sign-off run), ``top_closure2.rst`` (causes read again, global routing
 trials, clock gates by span, ECO variants), ``release.rst`` (the
 release run of release 1.0), ``top_closure3.rst`` (threshold swaps,
-tree cells at rail ends, bump rows) and ``gearbox_figures.rst`` (credit
-loops and frames held at a gearbox depth of 11).
+tree cells at rail ends, bump rows), ``top_closure4.rst`` (retry banks
+as facing pairs, command buffers of 12, slew on detoured wires, core
+clock skew at FF) and ``gearbox_figures.rst`` (credit loops and frames
+held at a gearbox depth of 11).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``
