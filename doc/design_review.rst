@@ -548,8 +548,10 @@ No.   State of the runs
       HPWL 615,723 um). Its floorplan check passes 34 of 34, every bit of
       the retry read multiplexer pairs banks 0 and 1 and banks 2 and 3
       first, and the tree step keeps taps and branches 7.99 um from the
-      macro sides. Detailed routing, the routed timing and the drop over
-      the pair gaps have not been read on the new arrangement.
+      macro sides. ``top_rebuild (7)`` routed the arrangement with no
+      violation (754,845 um), sign-off's setup and hold pass (+3.1 ps and
+      +2.5 ps), and the top's own drop reads VDD 1.54% and VSS 1.65%
+      (``runs/top_closure4.rst`` section 5).
 34    The run list and ``+test=controller`` seeds 1 to 30 pass at f9d12cc,
       and none of them sends a command beyond its credits.
 ====  =========================================================================

@@ -69,6 +69,7 @@ top_pin_field    top    global route, stop   not read      n/a        n/a       
 top_cts_leaf     top    global route, trial  -174.4        n/a        n/a        0         not run  n/a
 top_pairs        top    global route, trial  +37.6         n/a        -18.4      0         not run  n/a
 top_pairs_wide   top    global route, stop   not read      n/a        n/a        253       not run  n/a
+top_rebuild (7)  top    GDS, variant vt      +3.1          0          +2.5       0         0        8,312.6
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -150,7 +151,11 @@ setup from the global route's repair table). ``top_pairs`` is the retry banks as
 pairs (7abf487, with db47171's command buffers) from synthesis to the global
 route, and ``top_pairs_wide`` the same with 56 um gaps in a pair and 48 um
 in the middle, which did not converge (``top_closure4.rst``); their slack
-is the global route's repair table (setup at SS after repair, hold at FF).
+is the global route's repair table (setup at SS after repair, hold at FF). ``top_rebuild (7)`` is the top of 7abf487 from synthesis
+on the quad of ``top_rebuild (6)``, with sign-off's figures (setup at SS
+in func, hold at FF in shift) and cell area; its V1 repair left two pairs
+and the chain's later steps were run by hand (``top_closure4.rst``
+section 5).
 
 2. Records
 ----------

@@ -8,47 +8,50 @@ controller channels. It is built in ASAP7 at a 1.0625 GHz core clock as one
 lane-quad partition (`kudu_quad`, placed four times) and a top level
 (`kudu_llr`), on OpenROAD-flow-scripts with the project's own hook scripts.
 
-![Routed top level](runs/img/kudu_llr_final.png)
+![Routed top level](runs/img/kudu_llr_rebuild7.png)
 
-The picture is the routed top level of the release run with its hold ECO:
-the four quads along the south edge, the retry banks against the north edge
-of the band in its middle and the read buffers beside their controller
-pins, with filler cells in green. The routed quad is in
-`runs/img/kudu_quad_final.png`.
+The picture is the routed top level of `top_rebuild (7)` after its hold
+ECO, V1 repair and threshold swaps: the four quads along the south edge,
+the retry banks as two facing pairs against the north edge of the band in
+its middle, and the read buffers beside their controller pins, with filler
+cells in green. The routed quad is in `runs/img/kudu_quad_final.png`.
 
 ## Status
 
 The design is **not signed off**. **Release 1.0 is commit 01496cd**
 (runs/release.rst): its quad passed sign-off and its top was SIGNOFF OPEN.
 
-The latest whole build, `top_rebuild (6)`, ran the steps of
-`make signoff FLOW_THREADS=8` in a fresh clone with an empty build folder:
-the quad at a5a1555 and the top at 138d368, which changes nothing that the
-quad reads (runs/top_closure3.rst section 6).
+The latest whole build, `top_rebuild (7)`, ran the top's steps of
+`make signoff FLOW_THREADS=8` at 7abf487 from synthesis, on the quad of
+`top_rebuild (6)` (quad at a5a1555; no file that the quad reads changed
+since), and is recorded in runs/top_closure4.rst section 5. Its changes:
+the retry banks stand as two facing pairs (7abf487), each channel's command
+buffer holds 12 commands (db47171), and leaves and gates of the clock tree
+stay among their registers (2297cf6).
 
-- **The quad partition is signed off**: SIGNOFF PASS, 28 checks.
-- **The top is SIGNOFF FAIL**, 25 checks passing (failed: slack, clocks,
-  electrical, record; open: ir). The new stages did their part: the V1
-  repair left no pair (drc passes), the threshold swaps cleared every hold
-  miss (+4.3 ps at FF) and the setup misses on paths through logic, and
-  the top's own cells read 1.48% of VDD drop (was 2.03%). Setup misses by
-  181.9 ps at SS on 23 endpoints: nine read data nets of retry bank 0 were
-  routed under quad 1, although the placement was the release run's own,
-  and 14 registers behind two read data bits of read buffer 1 miss by up
-  to 31.3 ps with no cell between the SRAM and the register. 18 register clock pins see up to 81.7 ps at TT behind a leaf
-  that the new tree rule had moved away from its registers, which
-  2297cf6 undoes for leaves and gates (not yet routed); 4 pins miss the
-  slew limit by up to 79 ps on two long nets; the VDD drop at a quad's
-  pin node stays a tool row; and the record check fails, since setup and
-  wire length moved from the release run's figures. Each miss stands in
-  `signoff/pending` and in the open list below.
-- **Own checks**: flat timing fails on the same setup paths, and the core
-  clock skew at FF is 113.7 ps against 100 ps; the clock tree at SS, Gray
-  buses, area, scan shift, reset simulation and the top's own drop pass.
+- **The quad partition is signed off**: SIGNOFF PASS, 28 checks
+  (`top_rebuild (6)`, as in the release run).
+- **The top is SIGNOFF FAIL**, 23 checks passing. Setup (+3.1 ps at SS),
+  hold (+2.5 ps at FF), clock slew and flat timing now pass: the facing
+  pairs removed the read data detours (global route without overflow and
+  with 8% less wire, routed wire 754,845 um against 808,354 um), and the
+  ECO's four setup misses went to the threshold swaps. What fails: one
+  delay cell of the hold ECO drives a 104 um scan net (slew 0.411 ns
+  against 0.32 ns at 4 pins, 24.7 fF against 23.04 fF), one V1 corner pair
+  in the drc windows (the V1 repair left 2 of 14 and stopped
+  `make signoff`, whose later steps were run by hand), the record (figures
+  moved with the command buffers and the floorplan), levels (the quad's
+  sign-off folder was copied from `top_rebuild (6)` and is older than
+  sb_decode.sv) and the slack and clocks rows of `signoff/pending`, which
+  nothing fails any more. The VDD drop at a quad's pin node stays a tool
+  row (2.15%). `signoff/pending` now lists the misses of this build.
+- **Own checks**: flat timing passes at both corners (setup +3.1 ps, hold
+  +3.2 ps); the core clock skew fails at both corners (108.3 ps at SS,
+  144.6 ps at FF, against 100 ps); Gray buses, area, scan shift, reset
+  simulation and the top's own drop (VDD 1.54%, VSS 1.65%) pass.
 
-Figures in the table come from `top_rebuild (6)` unless the row names the
-release run or another run. The testbench cases for three quad mutants
-(merged after 138d368) ran only in the sign-off command's `--only` checks.
+Figures in the table come from `top_rebuild (7)` unless the row names the
+release run or another run.
 
 **RTL freeze** is declared at commit 6cd1b9b. Each later RTL change names
 its reason in its commit: the gearbox FIFO went from 10 to 11 words for the
@@ -57,33 +60,34 @@ clock-gate enables for the setup miss of the top's sign-off run (9fa43f4),
 the five reset pipes are kept apart for the RTL comparison (1bf99e9), and
 each read tracker entry keeps its poison bits as a register of its own for
 the RTL comparison, which had paired the widened array's registers by name
-(88b319e).
+(88b319e), and each channel's command buffer holds 12 commands for the
+failing workload seed 10 of review case 22 (db47171).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| SB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1`, release run |
-| NB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1`, release run |
-| Largest nack-to-replay loop | <= 12 cycles | 11 | bench `test=nack,seed=2`, release run |
-| NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1`, release run |
-| SB write beats per cycle (own goal) | >= 0.9 | 1.011 | bench `test=workload,seed=1`, release run |
-| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `top_rebuild (6)` |
-| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | `top_rebuild (6)` |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 27 / 18 in `top_rebuild (6)`'s sign-off (testbench of a5a1555; the proof of mutant 93 did not end in its minute), 29 / 20 with the testbench of d7c152e; top 28 / 16 | `top_rebuild (6)`; runs/mutants.rst section 5 (`--only mutants`) |
+| SB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1` at db47171 |
+| NB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1` at db47171 |
+| Largest nack-to-replay loop | <= 12 cycles | 10 | bench `test=nack,seed=2` at db47171 |
+| NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1` at db47171 |
+| SB write beats per cycle (own goal) | >= 0.9 | 1.061 (seed 10: 0.965) | bench `test=workload,seed=1` and `seed=10` at db47171 |
+| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `top_rebuild (7)` (quad: `top_rebuild (6)`) |
+| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | `top_rebuild (7)` (quad: `top_rebuild (6)`) |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 27 / 18 in `top_rebuild (6)`'s sign-off (testbench of a5a1555; the proof of mutant 93 did not end in its minute), 29 / 20 with the testbench of d7c152e; top 28 / 16 | `top_rebuild (7)` and `top_rebuild (6)`; runs/mutants.rst section 5 (`--only mutants`) |
 | Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +35.9 ps at SS, hold +9.3 ps at FF, 9.60 mW | `top_rebuild (6)` (quad at a5a1555), as in the release run |
 | Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | release run |
 | Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 160 ps mean behind the pin; lane clocks 113 ps mean | release run |
-| Top global routing | no overflow | 0, after two rounds of overflow iterations; 78 macro nets with guides over twice their span (41 in the release run) | `top_rebuild (6)` |
-| Top detailed routing | no violations | 0 (41 min on 8 threads), 0 after the hold ECO's new route, no V1 pair after the V1 repair | `top_rebuild (6)` |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (drc, LVS, RTL comparison, equivalence, crossings, gate-level simulation, routing, power, levels, goals among them): setup -181.9 ps at SS (23 endpoints, bank 0 read data under quad 1); hold +4.3 ps at FF; 18 clock pins over 60 ps at TT (worst 81.7 ps); 4 slew pins over 0.32 ns at SS (worst 0.399 ns); VDD drop 2.14% at a quad's pin node (tool row); record fails on setup and wire length; 93.7 mW | `top_rebuild (6)` |
+| Top global routing | no overflow | 0 after 12 overflow iterations, 854,337 um; no SRAM net with guides over twice its span plus 40 um (78 in `top_rebuild (6)`) | `top_rebuild (7)` (`top_pairs`) |
+| Top detailed routing | no violations | 0 (41 min on 8 threads, 754,845 um), 0 after the hold ECO's new route; the V1 repair closed 12 of 14 V1 corner pairs and left 2 | `top_rebuild (7)` |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass (slack timing itself, clock slew, LVS, RTL comparison, equivalence, crossings, gate-level simulation, routing, power, goals among them): setup +3.1 ps at SS, hold +2.5 ps at FF; 4 slew pins over 0.32 ns (worst 0.411 ns) and 1 pin over 23.04 fF behind one ECO delay cell; 1 V1.S.2 pair in the drc windows; VDD drop 2.15% at a quad's pin node (tool row); record (figures moved); levels (quad sign-off folder older than sb_decode.sv); stale slack and clocks rows of the old pending list; 92.5 mW | `top_rebuild (7)` |
 | Strip outline | <= 88,000 um2, about 6 : 1 | 728.16 x 120.66 um, 87,860 um2, 6.0 : 1 | release run |
-| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 531.5 ps and 68.1 ps at SS; 398.6 ps and 113.7 ps at FF (the own check's 100 ps at FF fails); lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-clock-tree`, `top_rebuild (6)` |
-| Flat timing of both levels | met | setup -181.9 ps at SS and -106.7 ps at FF (the sign-off setup paths); hold +18.6 ps at SS, +4.5 ps at FF | `make own-flat-timing`, `top_rebuild (6)` |
-| Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,731 flops, 512 bits each; 11 control outputs and 20 transmit lanes known) | `make own-checks`, `top_rebuild (6)` |
-| Static drop at the top's own cells (stands in for the tool row) | <= 2% per rail | VDD 1.48%, VSS 1.61% (pass; release run 2.03% and 1.86%) | `make own-ir-cells`, `top_rebuild (6)` |
-| Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew`, `top_rebuild (6)` |
-| SLVT share | <= 25% per level | 0.00% quad, 2.12% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `top_rebuild (6)` |
+| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 535.3 ps and 108.3 ps at SS, 406.3 ps and 144.6 ps at FF (the own check fails at both); lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-clock-tree`, `top_rebuild (7)` |
+| Flat timing of both levels | met | pass: setup +3.1 ps at SS and +159.1 ps at FF, hold +26.3 ps at SS and +3.2 ps at FF | `make own-flat-timing`, `top_rebuild (7)` |
+| Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,774 flops, 512 bits each; 11 control outputs and 20 transmit lanes known) | `make own-checks`, `top_rebuild (7)` |
+| Static drop at the top's own cells (stands in for the tool row) | <= 2% per rail | VDD 1.54%, VSS 1.65% (pass) | `make own-ir-cells`, `top_rebuild (7)` |
+| Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew`, `top_rebuild (7)` |
+| SLVT share | <= 25% per level | 0.00% quad, 1.81% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `top_rebuild (7)` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 19 min 49 s, exit 0 (18 min 42 s on 46de148) | `.ci/run` on a clean clone of 368af9d |
+| CI time | about 20 minutes | 25 min 58 s, exit 0, with 3 sign-off jobs a level beside a top build; 19 min 49 s on 368af9d with 7 | `.ci/run` on a clean clone of de04818 |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/),
@@ -116,8 +120,12 @@ Closed:
   to about 50 ps cleared, no wire changed). The RTL comparison, LVS, drc,
   equivalence, crossings, gate-level simulation, routing, power and levels
   pass.
-- The core clock meets its targets at SS across both levels (531.5 ps and
-  68.1 ps in `top_rebuild (6)`).
+- The retry banks stand as two facing pairs, so each pair's read
+  multiplexer sits between its two read pin edges (plan 11.1). Global
+  routing has no overflow and no long detour, and setup, hold, clock slew
+  and flat timing pass in `top_rebuild (7)` (runs/top_closure4.rst).
+- Each channel's command buffer holds 12 commands: workload seed 10 writes
+  0.965 beats per cycle (review cases 22 and 31 pass, plan 7.4 to 7.6).
 - Hand-off sets of both levels from make (GDS, LEF, Liberty per corner,
   netlists, SPEF, standalone SDCs per mode and corner checked in OpenSTA
   against sign-off's slack, and the per-bus Gray table).
@@ -126,51 +134,47 @@ Closed:
 - The release run of release 1.0 (runs/release.rst).
 
 Open (each sign-off miss also stands in `signoff/pending`):
-- Setup -181.9 ps at SS on 23 endpoints in `top_rebuild (6)`: nine read
-  data nets of retry bank 0 were routed under quad 1 (about 450 um for an
-  80 um span) to muxes beside bank 1's pin edge, and 14 registers behind
-  bits 4 and 15 of read buffer 1's read data miss by 5.9 to 31.3 ps.
-  The placement was the release run's, whose route took no such way
-  (-8.9 ps, and +4.8 ps with
-  the threshold swaps of `make top-vt` on that database), so the clock
-  tree's changes alone tipped the route. Tried without success: a
-  timing-driven global route, the rows under the quads held, setup repair
-  inside the hold ECO, threshold swaps (they need a cell on the path)
-  and SRAM pin fields kept free of cells (global routing then
-  overflowed). The floorplan, in which the read data of banks 0 and 3 must
-  pass the inner banks, is the next thing to change
-  (runs/top_closure2.rst, runs/top_closure3.rst).
-- 18 register clock pins over 60 ps at TT (worst 81.7 ps): the rule that
-  keeps tree cells off macro sides moved a leaf 7 um from its registers
-  beside read buffer 0. From 2297cf6 only root, branch and tap buffers
-  keep off; on the placed tree no register clock pin is then over 60 ps
-  (worst 48.7 ps). Not yet routed, and the drop at the leaves and gates
-  that return beside the macros has not been measured.
-- 4 pins over the 0.32 ns slew limit at SS (worst 0.399 ns) on two nets of
-  about 173 um behind repair buffers. The release run had none; the cause
-  has not been read. The threshold swap stage does not check slew, which
-  a slower flavour can worsen.
-- VDD drop 2.14% at quad 3's supply pin, where the sign-off drop analysis
+- Slew 0.411 ns at SS on 4 pins and 24.7 fF on one pin in
+  `top_rebuild (7)`: the hold ECO placed the delay cells of one lockup path
+  (scan_lockup_18_1 to rx_sb_slice[117]) at the latch, and the last one
+  drives the 104 um scan net. The ECO places delay cells beside the
+  driver, not the load, and its slew repair finds but cannot split a
+  routed wire (in `top_rebuild (6)` it reported 27 violations and changed
+  nothing; runs/top_closure4.rst sections 3 and 5).
+- One V1.S.2 pair in sign-off's drc windows: the V1 repair closed 12 of 14
+  pairs on core clock tap nets and left 2, where the pin's only access lies
+  on the closed place. Its target then fails and stops `make signoff`; in
+  `top_rebuild (7)` the rest of that target and the later steps were run
+  by hand (runs/top_closure4.rst section 5).
+- Core clock skew 108.3 ps at SS and 144.6 ps at FF against 100 ps in
+  `top_rebuild (7)` (68.1 ps and 113.7 ps in `top_rebuild (6)`): the
+  register clock's registers in u_csr and the core registers of
+  u_clock_reset at the west end arrive up to 21 ps (SS) and 56 ps (FF)
+  before the earliest of the rest, since
+  the balance step levels them with delay stages at SS on estimated wires
+  (review finding 21). Without those 219 pins the skew is 87.0 ps and
+  88.8 ps. A balance on both corners or on the routed wires is the fix.
+- VDD drop 2.15% at quad 3's supply pin, where the sign-off drop analysis
   draws each quad's power at one node of its pin while the quad spreads it
   over eight straps (a tool row, tried again with signoff 1.6d). The own
-  check of the top's own cells, which stands in for it, passes at 1.48%
-  (VDD) and 1.61% (VSS) since the taps keep off the rail ends beside the
-  banks (the release run read 2.03%).
-- Core clock skew 113.7 ps at FF against the own check's 100 ps (68.1 ps
-  at SS). The tree is balanced at SS on estimated wires, and the FF spread
-  follows the route (98.2 ps in the release run, review finding 21).
-- The record check fails because setup and wire length moved from the
-  figures recorded for the release run. runs/signoff.csv is renewed with
-  `--record` once a whole build passes the other checks.
-- Seed 10 of the workload writes 0.818 beats per cycle against the own goal
-  of 0.9, because the ten command credits bind before the write credits at
-  that seed. It is listed in tb/runs.txt as an expected miss but not run,
-  since sign-off takes at most twelve runs. A deeper command queue
-  (CMD_DEPTH 12) reached 0.965 in a trial that was not merged.
-- Findings 21, 22, 25, 26 and 27 of the plan's review stand as misses in
-  doc/design_review.rst (core clock skew at FF, workload seed 10, OCV in
-  the port budgets, clock slew of the built trees, current density on the
-  trunk).
+  check of the top's own cells stands in for it.
+- The record check fails because the command buffers and the floorplan
+  moved the bench figures, the cell count and the wire length.
+  runs/signoff.csv is renewed with `--record` once a whole build passes
+  the other checks.
+- `top_rebuild (7)` reused the quad's sign-off folder of `top_rebuild (6)`,
+  which is older than rtl/top/sb_decode.sv, so its levels check failed;
+  the quad's sign-off was run again on the same quad afterwards
+  (runs/top_closure4.rst section 5).
+- Findings 21, 25, 26, 27, 32, 33 and 34 of the plan's review stand as
+  misses in doc/design_review.rst (core clock skew, OCV in the port
+  budgets, clock slew of the built trees, current density on the trunk,
+  the reference model's 8 command credits, the gaps of the facing pairs
+  not derived, no case that overfills a command buffer).
+- The testbench host's serializer counts one underflow a lane (20) in the
+  workload runs. These are the host model's own, not the block's gearbox,
+  whose sticky underflow bits the testbench checks; they were not read
+  further.
 - Quad mutant survivor 4 remains, since no port shows it in simulation
   without delays, and the control figure of 20 holds only when the proof
   of mutant 93 ends within its minute (runs/mutants.rst sections 4 and 5).
