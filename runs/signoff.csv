@@ -21,11 +21,11 @@ kudu_llr,timed_endpoints,51762
 kudu_llr,wire_length_um,772310
 kudu_quad,bench_nb_cycles_per_frame,1.0622
 kudu_quad,bench_nb_read_beats_per_cycle,2
-kudu_quad,bench_replay_loop_cycles,11
+kudu_quad,bench_replay_loop_cycles,10
 kudu_quad,bench_replay_loop_port_cycles,40
 kudu_quad,bench_sb_cycles_per_frame,1.0622
-kudu_quad,bench_sb_write_beats_per_cycle,1.011
-kudu_quad,bench_write_credit_loop_cycles,63.6
+kudu_quad,bench_sb_write_beats_per_cycle,1.061
+kudu_quad,bench_write_credit_loop_cycles,60.5
 kudu_quad,cell_area_um2,4064.34
 kudu_quad,core_area_um2,7046.51
 kudu_quad,die_area_um2,7509.87
@@ -34,8 +34,8 @@ kudu_quad,exceptions,14
 kudu_quad,hold_slack_ns,0.009326
 kudu_quad,max_delays_ns,0.7
 kudu_quad,period_ns,0.941176
-kudu_quad,power_mw,9.5961
+kudu_quad,power_mw,9.59779
 kudu_quad,setup_slack_ns,0.035925
 kudu_quad,synth_cells,25279
 kudu_quad,timed_endpoints,24260
-kudu_quad,wire_length_um,122194
+kudu_quad,wire_length_um,122195

@@ -240,3 +240,22 @@ fails at both (section 4), and the Gray buses (80 of 80), area (SLVT 1.81%
 at the top, channels 6.26 um), the scan shift through all 20 chains, the
 four-state reset simulation and the top's own drop (VDD 1.54%, VSS 1.65%)
 pass.
+
+6. Quad sign-off again
+----------------------
+
+The quad's sign-off was run again in the same folder at 7abf487 on the
+quad of ``top_rebuild (6)``. The first run failed only its record: the
+quad's bench figures come from the whole testbench, and the command
+buffers of 12 moved them (write beats 1.011 to 1.061, write credit loop
+63.6 to 60.5 cycles, replay loop 11 to 10 cycles). The second run, with
+``--record``, gave SIGNOFF PASS with 27 checks, mutants 29 of 30 and 20 of
+20 with the testbench of d7c152e (survivor 4 stays), setup +35.9 ps, hold
++9.3 ps and 9.60 mW, and renewed the quad's rows of ``signoff.csv``. The
+top's rows were not recorded, since its build fails other checks.
+
+The top's checks that the pending list now covers were run again with
+``--only`` on the same result: slack and clocks pass, electrical and drc
+are open on their rows. The drop check of that run stopped, because it
+ran while the quad's sign-off folder was being rewritten (``error run:
+macro.report: there is no file build/signoff/kudu_quad/report.json``).

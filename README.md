@@ -29,8 +29,10 @@ the retry banks stand as two facing pairs (7abf487), each channel's command
 buffer holds 12 commands (db47171), and leaves and gates of the clock tree
 stay among their registers (2297cf6).
 
-- **The quad partition is signed off**: SIGNOFF PASS, 28 checks
-  (`top_rebuild (6)`, as in the release run).
+- **The quad partition is signed off**: SIGNOFF PASS with 27 checks,
+  run again at 7abf487 on the quad of `top_rebuild (6)` with `--record`,
+  because the command buffers moved its bench figures (28 checks in
+  `top_rebuild (6)` and the release run, where the record was compared).
 - **The top is SIGNOFF FAIL**, 23 checks passing. Setup (+3.1 ps at SS),
   hold (+2.5 ps at FF), clock slew and flat timing now pass: the facing
   pairs removed the read data detours (global route without overflow and
@@ -70,10 +72,10 @@ failing workload seed 10 of review case 22 (db47171).
 | Largest nack-to-replay loop | <= 12 cycles | 10 | bench `test=nack,seed=2` at db47171 |
 | NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1` at db47171 |
 | SB write beats per cycle (own goal) | >= 0.9 | 1.061 (seed 10: 0.965) | bench `test=workload,seed=1` and `seed=10` at db47171 |
-| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `top_rebuild (7)` (quad: `top_rebuild (6)`) |
-| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | `top_rebuild (7)` (quad: `top_rebuild (6)`) |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 27 / 18 in `top_rebuild (6)`'s sign-off (testbench of a5a1555; the proof of mutant 93 did not end in its minute), 29 / 20 with the testbench of d7c152e; top 28 / 16 | `top_rebuild (7)` and `top_rebuild (6)`; runs/mutants.rst section 5 (`--only mutants`) |
-| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +35.9 ps at SS, hold +9.3 ps at FF, 9.60 mW | `top_rebuild (6)` (quad at a5a1555), as in the release run |
+| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `top_rebuild (7)` and the quad's sign-off at 7abf487 |
+| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | `top_rebuild (7)` and the quad's sign-off at 7abf487 |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 29 / 20 (survivor 4), top 28 / 16 | quad: sign-off at 7abf487 (runs/top_closure4.rst section 6); top: `top_rebuild (7)` |
+| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record renewed): setup +35.9 ps at SS, hold +9.3 ps at FF, 9.60 mW | sign-off at 7abf487 on the quad of `top_rebuild (6)` (quad at a5a1555) |
 | Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | release run |
 | Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 160 ps mean behind the pin; lane clocks 113 ps mean | release run |
 | Top global routing | no overflow | 0 after 12 overflow iterations, 854,337 um; no SRAM net with guides over twice its span plus 40 um (78 in `top_rebuild (6)`) | `top_rebuild (7)` (`top_pairs`) |
@@ -178,8 +180,6 @@ Open (each sign-off miss also stands in `signoff/pending`):
 - Quad mutant survivor 4 remains, since no port shows it in simulation
   without delays, and the control figure of 20 holds only when the proof
   of mutant 93 ends within its minute (runs/mutants.rst sections 4 and 5).
-  The gate-level checks and the whole sign-off of either level have not run
-  with the testbench of d7c152e.
 - The quad's core-side inputs take a minimum input delay of 0, so each has
   a hold buffer (about 160 ps at SS with the ECO's delay cell) that the
   top's timing cannot see; the top delivers no such input before 37.6 ps at
