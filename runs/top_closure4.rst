@@ -259,3 +259,6 @@ The top's checks that the pending list now covers were run again with
 are open on their rows. The drop check of that run stopped, because it
 ran while the quad's sign-off folder was being rewritten (``error run:
 macro.report: there is no file build/signoff/kudu_quad/report.json``).
+Run again with ``levels`` once the quad's folder was complete, it is open
+on its tool row (VDD 2.1481% at u_quad_3's node), and levels passes. No
+whole run of the top's sign-off was made with the new pending list.

@@ -46,7 +46,12 @@ stay among their registers (2297cf6).
   sign-off folder was copied from `top_rebuild (6)` and is older than
   sb_decode.sv) and the slack and clocks rows of `signoff/pending`, which
   nothing fails any more. The VDD drop at a quad's pin node stays a tool
-  row (2.15%). `signoff/pending` now lists the misses of this build.
+  row (2.15%). `signoff/pending` now lists the misses of this build, and
+  the checks run again with `--only` on the same result give slack,
+  clocks and levels PASS (the last after the quad's sign-off was run
+  again) and electrical, drc and ir OPEN on their rows. No whole run has
+  been made with that list, and with open rows the top cannot read
+  SIGNOFF PASS.
 - **Own checks**: flat timing passes at both corners (setup +3.1 ps, hold
   +3.2 ps); the core clock skew fails at both corners (108.3 ps at SS,
   144.6 ps at FF, against 100 ps); Gray buses, area, scan shift, reset
@@ -166,8 +171,9 @@ Open (each sign-off miss also stands in `signoff/pending`):
   the other checks.
 - `top_rebuild (7)` reused the quad's sign-off folder of `top_rebuild (6)`,
   which is older than rtl/top/sb_decode.sv, so its levels check failed;
-  the quad's sign-off was run again on the same quad afterwards
-  (runs/top_closure4.rst section 5).
+  with the quad's sign-off run again on the same quad, `--only levels`
+  passes (runs/top_closure4.rst section 6). The V1 repair's failure also
+  stopped `make signoff`, so this build is not one unbroken run of it.
 - Findings 21, 25, 26, 27, 32, 33 and 34 of the plan's review stand as
   misses in doc/design_review.rst (core clock skew, OCV in the port
   budgets, clock slew of the built trees, current density on the trunk,
