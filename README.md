@@ -94,7 +94,7 @@ failing workload seed 10 of review case 22 (db47171).
 | Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew`, `top_rebuild (7)` |
 | SLVT share | <= 25% per level | 0.00% quad, 1.81% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `top_rebuild (7)` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 25 min 58 s, exit 0, with 3 sign-off jobs a level beside a top build; 19 min 49 s on 368af9d with 7 | `.ci/run` on a clean clone of de04818 |
+| CI time | about 20 minutes | 19 min 19 s, exit 0 (25 min 58 s on de04818 with 3 sign-off jobs a level beside a top build) | `.ci/run` on a clean clone of 2aedf6a |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/),
