@@ -207,7 +207,8 @@ signoff:
 	signoff run signoff/kudu_quad.toml --out build/signoff/kudu_quad || status=1; \
 	$(MAKE) --no-print-directory top-final || exit 1; \
 	$(MAKE) --no-print-directory top-eco || status=1; \
-	$(MAKE) --no-print-directory top-drc-repair || exit 1; \
+	$(MAKE) --no-print-directory top-drc-repair || status=1; \
+	test -s $(TOP_DRC_RESULTS)/6_final.odb || exit 1; \
 	$(MAKE) --no-print-directory top-vt || status=1; \
 	test -s $(TOP_FINAL)/6_final.odb || exit 1; \
 	$(MAKE) --no-print-directory top-handoff || exit 1; \

@@ -237,9 +237,12 @@ top-eco-slack:
 # net held and its old cut and the positions beside the facing cut closed.
 # The router's checker then reads the whole database around each new route,
 # and a marker that the input did not have there closes its place for the
-# next round. The flow's final report and GDS follow. The first count lists
-# the pairs and fails on any, so its status is not kept. Every other net
-# must come out unchanged, and no pair and no new marker may be left. The
+# next round. A pair that comes back on a cell pin of the same net gets its
+# cell mirrored in place and all of the cell's nets routed again. The flow's
+# final report and GDS follow. The first count lists the pairs and fails on
+# any, so its status is not kept. Every other net must come out unchanged,
+# and no pair and no new marker may be left; the target fails otherwise,
+# after the result has been written, so that sign-off still reads it. The
 # home and base can be moved for a trial run.
 TOP_DRC_HOME    ?= $(KUDU_BUILD)/kudu_llr
 TOP_DRC_BASE    ?= $(TOP_DRC_HOME)/results/asap7/kudu_llr/eco
@@ -253,14 +256,17 @@ top-drc-repair: $(TOP_DRC_BASE)/6_final.odb
 	mkdir -p $(TOP_DRC_RESULTS) $(TOP_DRC_REPORTS)
 	$(call top_drc_python,v1_corners.py) $(TOP_DRC_BASE)/6_final.odb \
 	  --list $(TOP_DRC_REPORTS)/v1_corners_before.tsv || true
+	rm -f $(TOP_DRC_RESULTS)/6_1_fill.odb $(TOP_DRC_RESULTS)/6_final.odb
 	$(call top_drc_python,drc_repair.py) $(TOP_DRC_BASE)/6_final.odb $(TOP_DRC_RESULTS)/6_1_fill.odb \
 	  --reports $(TOP_DRC_REPORTS) --threads $(FLOW_THREADS) > $(TOP_DRC_REPORTS)/drc_repair.log 2>&1; \
-	  status=$$?; grep "^drc_repair" $(TOP_DRC_REPORTS)/drc_repair.log; exit $$status
+	  echo $$? > $(TOP_DRC_REPORTS)/drc_repair.status; grep "^drc_repair" $(TOP_DRC_REPORTS)/drc_repair.log
+	test -s $(TOP_DRC_RESULTS)/6_1_fill.odb
 	cp $(TOP_DRC_BASE)/6_1_fill.sdc $(TOP_DRC_RESULTS)/6_1_fill.sdc
 	cp $(TOP_DRC_BASE)/6_1_fill.sdc $(TOP_DRC_RESULTS)/6_final.sdc
 	cp $(TOP_DRC_BASE)/scan_chains.txt $(TOP_DRC_RESULTS)/scan_chains.txt
 	$(call orfs,kudu_llr) WORK_HOME=$(TOP_DRC_HOME) FLOW_VARIANT=drc do-6_report do-gds
 	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) top-drc-check TOP_DRC_CHECK=$(TOP_DRC_RESULTS)/6_final.odb
+	exit $$(cat $(TOP_DRC_REPORTS)/drc_repair.status)
 
 # The count alone, on any database (fails on a pair)
 TOP_DRC_CHECK ?= $(TOP_DRC_RESULTS)/6_final.odb

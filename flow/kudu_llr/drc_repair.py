@@ -295,9 +295,11 @@ def repair(arguments):
     scratch = os.path.join(arguments.reports, "drc_repair_scratch")
     growth = int(MARKER_GROWTH_UM * dbu)
 
-    # Closed places stay closed for a net in every later round, so that a
-    # new route cannot go back to an old fault.
+    # Closed places stay closed for a net in later rounds, so that a new
+    # route cannot go back to an old fault, except where a pin pair keeps
+    # coming back (below).
     places = defaultdict(set)
+    stuck = defaultdict(int)
     rerouted = set()
     markers = []
     for round_number in range(1, arguments.rounds + 1):
@@ -307,7 +309,22 @@ def repair(arguments):
         if not pairs and not markers:
             break
 
+        # A pair between a routed cut and a cut inside a cell pin of the same
+        # net (the CLK strap of ICGx8DC) can come back after every reroute.
+        # With the places of all earlier rounds closed, the router's last
+        # access point to that pin lay on a closed place, and it ignores
+        # obstructions there. The net's closed places are then cut back to
+        # those of this pair.
         names = set()
+        for pair in pairs:
+            _, net_a, kind_a, cut_a, net_b, kind_b, cut_b = pair
+            if net_a != net_b or "pin" not in (kind_a, kind_b):
+                continue
+            pin_cut = cut_a if kind_a == "pin" else cut_b
+            stuck[pin_cut] += 1
+            if stuck[pin_cut] % 2 == 0:
+                print(f"drc_repair: {net_a} keeps the pair at {pin_cut}, its earlier closed places opened")
+                places[net_a].clear()
         for pair in pairs:
             name, cut = chosen_net(block, pair)
             if name is None:

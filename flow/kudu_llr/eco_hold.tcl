@@ -228,6 +228,40 @@ foreach name $targets {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+
+# A startpoint chain drives every load of the startpoint's net. Placed by
+# the driver, its last delay cell (a weak cell with slow edges by design)
+# drove the whole net: in top_rebuild (7) an HB4 behind a lockup latch drove
+# a 104 um scan net and broke the slew and capacitance limits at sign-off.
+# The chain therefore goes to the middle of the loads where they lie within
+# LOAD_SPREAD_UM of each other, so that the stronger driver keeps the long
+# wire; only a net with spread loads keeps its chain by the driver.
+set load_spread_um 20.0
+proc chain_place {pin} {
+  global dbu load_spread_um
+  set driver [sta::sta_to_db_pin $pin]
+  set loads {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {$iterm ne $driver} {
+      lappend loads [[$iterm getInst] getBBox]
+    }
+  }
+  lassign [[$driver getInst] getLocation] x y
+  if {![llength $loads] || [llength [[$driver getNet] getBTerms]]} {
+    return [list $x $y]
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap box $loads {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $loads {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $loads {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $loads {$box yMax}]]
+  if {($x1 - $x0) + ($y1 - $y0) > $load_spread_um * $dbu} {
+    puts [format "eco_hold: %s has loads over %.1f um, its chain stays by the driver" \
+      [get_full_name $pin] [expr {double(($x1 - $x0) + ($y1 - $y0)) / $dbu}]]
+    return [list $x $y]
+  }
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
 set start_chains [dict create]
 set start_gains [dict create]
 dict for {start names} $starts {
@@ -249,8 +283,7 @@ dict for {start names} $starts {
     continue
   }
 
-  set owner [[sta::sta_to_db_pin $pin] getInst]
-  lassign [$owner getLocation] x y
+  lassign [chain_place $pin] x y
   foreach cell $chain {
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -390,6 +423,27 @@ foreach inst $locked {
 }
 check_placement
 global_connect
+
+# Half perimeter of each delay cell's output net after legalization: a long
+# one is where sign-off's slew and capacitance limits can break.
+set longest 0.0
+set long_nets 0
+foreach inst $new_insts {
+  if {![string match eco_hold_delay* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+  set length [expr {double(
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] - [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] +
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] - [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]) / $dbu}]
+  set longest [expr {max($longest, $length)}]
+  if {$length > 40.0} {
+    incr long_nets
+    puts [format "eco_hold: %s drives %s over %.1f um" [$inst getName] [$net getName] $length]
+  }
+}
+puts [format "eco_hold: longest delay cell output net %.1f um, %d over 40 um" $longest $long_nets]
 
 # ----------------------------------------------------------------------------
 # Detailed routing from the guides
