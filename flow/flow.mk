@@ -237,17 +237,19 @@ top-eco-slack:
 # net held and its old cut and the positions beside the facing cut closed.
 # The router's checker then reads the whole database around each new route,
 # and a marker that the input did not have there closes its place for the
-# next round. A pair that comes back on a cell pin of the same net gets its
-# cell mirrored in place and all of the cell's nets routed again. The flow's
-# final report and GDS follow. The first count lists the pairs and fails on
-# any, so its status is not kept. Every other net must come out unchanged,
-# and no pair and no new marker may be left; the target fails otherwise,
-# after the result has been written, so that sign-off still reads it. The
-# home and base can be moved for a trial run.
+# next round. A pair that keeps coming back on a cell pin of the same net
+# opens that net's earlier places. Violations that the router left in the
+# ECO's route are taken as markers too. The flow's final report and GDS
+# follow. The first count lists the pairs and fails on any, so its status is
+# not kept. Every other net must come out unchanged, and no pair and no
+# marker may be left; the target fails otherwise, after the result has been
+# written, so that sign-off still reads it. The home and base can be moved
+# for a trial run.
 TOP_DRC_HOME    ?= $(KUDU_BUILD)/kudu_llr
 TOP_DRC_BASE    ?= $(TOP_DRC_HOME)/results/asap7/kudu_llr/eco
 TOP_DRC_RESULTS := $(TOP_DRC_HOME)/results/asap7/kudu_llr/drc
 TOP_DRC_REPORTS := $(TOP_DRC_HOME)/reports/asap7/kudu_llr/drc
+TOP_DRC_ROUTER  ?= $(TOP_DRC_HOME)/reports/asap7/kudu_llr/eco/eco_route_drc.rpt
 
 top_drc_python = openroad -python -no_splash -exit -threads $(FLOW_THREADS) $(KUDU_FLOW_DIR)/kudu_llr/$(1)
 
@@ -258,7 +260,8 @@ top-drc-repair: $(TOP_DRC_BASE)/6_final.odb
 	  --list $(TOP_DRC_REPORTS)/v1_corners_before.tsv || true
 	rm -f $(TOP_DRC_RESULTS)/6_1_fill.odb $(TOP_DRC_RESULTS)/6_final.odb
 	$(call top_drc_python,drc_repair.py) $(TOP_DRC_BASE)/6_final.odb $(TOP_DRC_RESULTS)/6_1_fill.odb \
-	  --reports $(TOP_DRC_REPORTS) --threads $(FLOW_THREADS) > $(TOP_DRC_REPORTS)/drc_repair.log 2>&1; \
+	  --router-drc $(TOP_DRC_ROUTER) --reports $(TOP_DRC_REPORTS) --threads $(FLOW_THREADS) \
+	  > $(TOP_DRC_REPORTS)/drc_repair.log 2>&1; \
 	  echo $$? > $(TOP_DRC_REPORTS)/drc_repair.status; grep "^drc_repair" $(TOP_DRC_REPORTS)/drc_repair.log
 	test -s $(TOP_DRC_RESULTS)/6_1_fill.odb
 	cp $(TOP_DRC_BASE)/6_1_fill.sdc $(TOP_DRC_RESULTS)/6_1_fill.sdc

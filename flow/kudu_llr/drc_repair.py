@@ -224,8 +224,8 @@ def read_markers(path):
     return markers
 
 
-def write_boxes(block, names, path):
-    """A box around the wires of each net, for the checker."""
+def write_boxes(block, names, path, places=()):
+    """A box around the wires of each net, and around each place, for the checker."""
     margin = int(CHECK_MARGIN_UM * block.getDbUnitsPerMicron())
     with open(path, "w") as output:
         for name in names:
@@ -234,10 +234,13 @@ def write_boxes(block, names, path):
             area = (min(shape[0] for shape in shapes) - margin, min(shape[1] for shape in shapes) - margin,
                     max(shape[2] for shape in shapes) + margin, max(shape[3] for shape in shapes) + margin)
             output.write("\t".join([name, *map(str, area)]) + "\n")
+        for x0, y0, x1, y1 in places:
+            output.write("\t".join(["place", *map(str, (x0 - margin, y0 - margin, x1 + margin, y1 + margin))]) + "\n")
 
 
 def check_nets(arguments, database_path, names, prefix):
-    """New markers of the router's checker that name one of the nets.
+    """New markers of the router's checker that name one of the nets, and
+    every marker of the result.
 
     The input is read in the same boxes, around the new wires."""
     for database, suffix in ((arguments.base, "before"), (database_path, "after")):
@@ -246,11 +249,13 @@ def check_nets(arguments, database_path, names, prefix):
             print(f"drc_repair: the checker session on {database} failed ({status})")
             return None
     found = []
-    for index in range(len(names)):
+    result = set()
+    for index in range(sum(1 for _ in open(f"{prefix}.tsv"))):
         before = set(read_markers(f"{prefix}_before_{index}.rpt"))
-        found += [marker for marker in read_markers(f"{prefix}_after_{index}.rpt")
-                  if marker not in before and set(marker[3]) & set(names)]
-    return sorted(set(found))
+        after = read_markers(f"{prefix}_after_{index}.rpt")
+        found += [marker for marker in after if marker not in before and set(marker[3]) & set(names)]
+        result |= {marker[:3] for marker in after}
+    return sorted(set(found)), result
 
 
 def session(arguments, database, result, *options):
@@ -302,6 +307,19 @@ def repair(arguments):
     stuck = defaultdict(int)
     rerouted = set()
     markers = []
+
+    # Violations that the router left in its own route of the input are
+    # taken as markers on the routed signal net with the fewest pins.
+    left = set()
+    for marker in read_markers(arguments.router_drc):
+        kind, layer, box, nets = marker
+        routed = [name for name in nets if block.findNet(name) is not None
+                  and not block.findNet(name).isSpecial() and block.findNet(name).getWire() is not None]
+        print(f"drc_repair: router marker {kind} on {layer} at {box}: {' '.join(nets)}")
+        left.add(marker[:3])
+        if routed:
+            rerouted.add(min(routed, key=lambda name: len(block.findNet(name).getITerms())))
+            markers.append(marker)
     for round_number in range(1, arguments.rounds + 1):
         count, pairs = v1_corners.find_pairs(block)
         print(f"drc_repair: round {round_number}, {len(pairs)} V1 corner pairs among {count} cuts,"
@@ -381,14 +399,17 @@ def repair(arguments):
         # read again by the router's checker in the whole database. A
         # marker that the input already had at the same place is not new.
         check = f"{scratch}_{round_number}_check"
-        write_boxes(block, sorted(names), f"{check}.tsv")
+        write_boxes(block, sorted(names), f"{check}.tsv", [box for _, _, box in left])
         odb.write_db(database, f"{check}.odb")
         odb.dbDatabase.destroy(database)
-        markers = check_nets(arguments, f"{check}.odb", sorted(names), check)
+        checked = check_nets(arguments, f"{check}.odb", sorted(names), check)
         database, block = read_database(f"{check}.odb")
         os.remove(f"{check}.odb")
-        if markers is None:
+        if checked is None:
             return 1
+        markers, found = checked
+        left &= found
+        markers += [marker for marker in read_markers(arguments.router_drc) if marker[:3] in left]
         for kind, layer, box, nets in markers:
             print(f"drc_repair: checker marker {kind} on {layer} at {box}: {' '.join(nets)}")
 
@@ -403,8 +424,9 @@ def repair(arguments):
     print(f"drc_repair: {len(touched)} other nets changed")
     print(f"drc_repair: {len(pairs)} V1 corner pairs left among {count} cuts")
     print(f"drc_repair: {len(markers)} new checker markers left at the rerouted nets")
+    print(f"drc_repair: {len(left)} of the router's own markers left")
     odb.write_db(database, arguments.result)
-    return 1 if pairs or touched or markers else 0
+    return 1 if pairs or touched or markers or left else 0
 
 
 def main():
@@ -414,6 +436,7 @@ def main():
     parser.add_argument("--reports", required=True)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--rounds", type=int, default=6)
+    parser.add_argument("--router-drc", help="the router's report of its route of the input")
     parser.add_argument("--route", help="scratch session: nets and places to close, as TSV")
     parser.add_argument("--check", help="checker session: nets to check around, one a line")
     parser.add_argument("--drc", help="scratch and checker sessions: the router's report")
@@ -423,6 +446,8 @@ def main():
         return route_alone(arguments)
     if arguments.check:
         return check_alone(arguments)
+    if not arguments.router_drc:
+        parser.error("the repair needs --router-drc")
     return repair(arguments)
 
 
