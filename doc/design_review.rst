@@ -349,12 +349,21 @@ result of that run on the current design.
        registers over 30 to 40 um, and the quad's slowest clock edge
        (52.8 ps at TT against 60 ps) lies on one of them.
      - Medium
-     - Section 12.2 gives the sizes of the tree scripts and the top's span
-       rule, under which a gate whose registers spread over more than
-       40 um is cloned by leaf groups. The quad has no span rule, because
-       its 105 gates spread over at most 39.7 um in the release build.
-     - Sign-off clock slew check of both levels
-     - Miss
+     - Fixed. Section 12.2 gives the sizes of the tree scripts with the
+       reason for each: leaves of 32 registers within 30 um at both levels,
+       taps of 10 loads within 50 um in the quad and 24 within 70 um at the
+       top, branches of 4 taps within 90 um and 8 within 150 um, and gates
+       cloned above 48 registers in the quad and above 40 registers or a
+       40 um spread at the top. It also gives the 8 um that root, branch
+       and tap buffers keep from a macro's side, and the largest groups of
+       the routed levels. The quad has no span rule, because its 105 gates
+       spread over at most 39.7 um. The top's tap rule counts loads and not
+       their capacitance, so 45 of its 91 taps give the clock pins of gates
+       and leaves edges slower than 60 ps at TT (176.1 ps at worst), which
+       no check limits. Section 12.2 lists this.
+     - Sign-off clock slew check of both levels (``top_rebuild (7)``: 51.9
+       ps at TT at the top, 52.8 ps in its quad)
+     - Pass
    * - 27
      - Electromigration on the trunk is not bounded. The trunk is at the
        minimum M6 width of 32 nm, because double width broke the rectangle
@@ -364,9 +373,20 @@ result of that run on the current design.
        about 15 MA/cm2 RMS. The kit has no EM rules, sign-off checks none,
        and the plan gives no current limit or width for the trunk.
      - Medium
-     - Not fixed. The plan needs a current density limit for clock nets and
-       a width of the trunk and its end nets that meets it.
-     - Open
+     - Partly fixed. Section 12.5 sets the plan's own limit from the
+       customary figure for copper, 1 MA/cm2 at 100 C, on the average
+       current of one direction (C V f at FF, 0.77 V), with M6 and M7 taken
+       64 nm thick, since the kit gives neither. On the routed top five
+       trunk nets exceed it at 32 nm, worst core_clock_end1_net with 68.0 fF,
+       55.6 uA and 2.72 MA/cm2 (552 uA RMS, 4.43 mA peak), and the quad's
+       core_clk root net carries 31.4 uA on minimum M4 and M5 (2.72
+       MA/cm2). The next top build must route the trunk 0.16 um wide on M6
+       and M7 and 0.12 um on M4 and M5 (0.54 MA/cm2 at worst), and the next
+       quad build its core_clk root and branch nets 0.12 um wide on M4 and
+       M5. The flow is unchanged, since the width needs a whole rebuild of
+       the top.
+     - Section 12.5 figures on the routed top of ``top_rebuild (7)``. No
+       check reads the current of the routed nets.
      - Miss
    * - 28
      - Figures that follow from the gearbox depth were not updated. With
@@ -474,13 +494,21 @@ result of that run on the current design.
        the new route is compared with also comes from another clock tree
        and RTL, since 2297cf6's tree on the old floorplan gave 917,065 um.
      - Medium
-     - Partly fixed. Both trials are recorded (``top_pairs`` and
-       ``top_pairs_wide``, ``runs/top_closure4.rst`` section 1, and the run
-       table), and section 11.1 gives the 56 and 48 um case as the failing
-       bound. The gaps are still not derived from the pin fields and the
-       middle logic.
-     - Global route of ``top_pairs`` and ``top_pairs_wide``
-     - Miss
+     - Fixed. Section 11.1 derives the gaps from the pin fields. Each pair
+       gap needs about 12 um: 5.8 um for the first read gates or write
+       drivers in the 12.3 um band of their pins at 0.60 density, and 5.7
+       um for the 290 vertical crossings of the field nets at 50.5 tracks
+       per um. The middle gap needs 60 um for the 1,242 M3 crossings of the
+       logic that stands in it, so a pair gap lies between 12 and 50 um of
+       the 160 um that the three gaps share. ``top_pairs`` (40 and 80 um)
+       lies inside and ended without overflow. ``top_pairs_wide`` (56 and
+       48 um) puts the middle below its bound (124% of its M3 tracks) and
+       stopped with 253 overflows. Both bounds rest on the placement of
+       ``top_rebuild (7)``, and where the wide trial overflowed is inferred,
+       since its congestion map was not read.
+     - Global route of ``top_pairs`` and ``top_pairs_wide``, the routed top
+       of ``top_rebuild (7)``
+     - Pass
    * - 34
      - No run fills a command buffer. No testbench case sends a command
        without a credit, and the testbench only checks that CMD_OVERFLOW
@@ -528,30 +556,19 @@ No.   State of the runs
       core_clk paths of each kind that it reports at SS and FF (the fifth
       setup path at SS has +4.5 ps), so none fails there yet. The budget
       split of plan 12.4 still keeps no OCV for the unshared trunk.
-26    The quad passes at 52.8 ps. The top of the release run was built
-      before the span rule (fbe65e9) and fails with 16 register clock pins
-      over 60 ps at TT, worst 79.4 ps at
-      ``u_sb_decode.g_channel[0].cmd_skid[0]``, behind the command skid
-      gate of mc0 (40 registers over 77 um). On the placed tree the span
-      rule takes the worst register clock pin at SS from 95.1 to 59.3 ps
-      (``runs/top_closure2.rst``). It has not been routed.
-27    Nothing checks current density. The kit has no EM rules, sign-off
-      checks none, and no document of the project gives a current density
-      from which a limit could be derived, so the plan gives no limit or
-      width yet.
+27    The routed top of ``top_rebuild (7)`` fails the limit of plan 12.5
+      on five trunk nets at 32 nm (core_clock_end1_net 2.72 MA/cm2 at FF),
+      and its quad on the core_clk root net and two branch nets on M4 and
+      M5 (2.72 and 1.35 MA/cm2). No build with the wider trunk exists.
+      Below the trunk, 58 of the top's 91 taps also carry more than a
+      minimum M6 wire could, and nothing there has been widened. The limit
+      rests on a customary figure and an assumed thickness, not on rules
+      of the kit.
 31    Workload seeds 1 to 81 pass at f9d12cc, with 0.965 to 1.066 write
       beats per cycle and write credit loops of 56.3 to 66.4 cycles. The
       sections and case 28 still give the figures of CMD_DEPTH 10.
 32    No check reads the credit counts of the reference model, and its
       tests pass with 8 command credits.
-33    The placed top of f9d12cc repeats the trial's placement (legalized
-      HPWL 615,723 um). Its floorplan check passes 34 of 34, every bit of
-      the retry read multiplexer pairs banks 0 and 1 and banks 2 and 3
-      first, and the tree step keeps taps and branches 7.99 um from the
-      macro sides. ``top_rebuild (7)`` routed the arrangement with no
-      violation (754,845 um), sign-off's setup and hold pass (+3.1 ps and
-      +2.5 ps), and the top's own drop reads VDD 1.54% and VSS 1.65%
-      (``runs/top_closure4.rst`` section 5).
 34    The run list and ``+test=controller`` seeds 1 to 30 pass at f9d12cc,
       and none of them sends a command beyond its credits.
 ====  =========================================================================

@@ -1285,18 +1285,85 @@ and 1 and banks 2 and 3, so the first gates of each bit stand in the gap
 between the two read pins of a pair, which lie at the same height, and one
 wire a bit crosses the inner bank to the frame logic in the middle; the
 write data cross the other way and feed both banks of a pair from the gap.
-The middle gap has no pin edge. The gaps are those of the earlier
-arrangement. In global routing they gave no overflow with this turn (run
-top_pairs), while 56 um in a pair and 48 um in the middle left 253
-overflows, 192 of them on M7, and 14% more wire (top_pairs_wide).
-With all four banks facing the middle (runs
+The middle gap has no pin edge. With all four banks facing the middle (runs
 up to top_rebuild (6)), each outer bank's 256 read wires had to come down
 into the inner bank's pin field, and global routing took up to nine of them
 round under a quad, about 450 um for 80 um. Traffic along the strip passes
-below the banks in one channel and over them on M6. Each read buffer sits against
-the north edge 40 um beyond the outer bank, mc0 to the west (mirrored, pins
-east) and mc1 to the east (pins west), and its controller's pins spread over
-160 um of the north edge centred on it.
+below the banks in one channel and over them on M6. Each read buffer sits
+against the north edge 40 um beyond the outer bank, mc0 to the west
+(mirrored, pins east) and mc1 to the east (pins west), and its controller's
+pins spread over 160 um of the north edge centred on it.
+
+With the outer banks and the read buffers where they stand, the two pair
+gaps and the middle gap share 160 um of the strip. Each gap is sized below
+by the wiring that must turn in it and the cells that must stand in it,
+with figures read on the routed top of top_rebuild (7).
+
+A bank has its 521 signal pins on one side edge, all on M4 at the M4 track
+pitch of 0.048 um, and M1 to M4 are blocked over the whole bank. The 256
+read pins fill 12.3 um at the bank's south end, the 256 write pins another
+12.3 um that begins 7.25 um above them, and the 6 address and 3 control pins
+lie above those. Every M4 track along a field therefore starts at a pin, and
+each pin leaves on its own track into the gap. In a facing pair, bit i of
+both banks lies on the same M4 track, so its two read pins meet at their
+first multiplexer gate and one write driver feeds both write pins along it.
+M4 carries nothing else in the two bands, and every other turn of the
+fields' wiring is made on the gap's vertical layers. The global router
+offers the vertical tracks per um of gap listed below, after its reserve
+(25% on M2 and M3, 10% above) and the tracks under the M5 and M7 straps.
+
+=====  =================  ===========  ===========  =================
+Layer  Pitch (um)         Reserve      Straps       Tracks per um
+=====  =================  ===========  ===========  =================
+M3     0.036              25%          none         20.8
+M5     0.048              10%          7.1%         17.4
+M7     0.064              10%          12.7%        12.3
+All                                                 50.5
+=====  =================  ===========  ===========  =================
+
+A pair gap holds the first read multiplexer gates of its two banks (509
+and 512 cells, 40.5 and 35.2 um2) and the write fan-out (430 and 311
+cells, 42.5 and 24.1 um2). Each group stands in the band of its pins,
+12.3 um high, which at the placement density of 0.60 takes at most
+42.5 / (12.3 x 0.60) = 5.8 um of the gap's width. The field nets and the
+nets one cell on (multiplexer outputs and write driver inputs) cross a
+horizontal line of the gap at most 290 times (banks 0 and 1) and 227 times
+(banks 2 and 3), which takes 290 / 50.5 = 5.7 um of vertical tracks. A pair
+gap therefore needs about 12 um for its fields. The wiring along the gap
+does not grow with its width.
+
+The middle gap holds logic between the inner banks, 10,281 cells of 2,551
+um2 in the built top (68% of the gap beside the banks). Nearly all of its
+registers (4,178 of 4,192) belong to the command and write data buffers of
+sb_decode. The fields cross it only 187 times, but its own nets cross a
+horizontal line up to 1,969 times, 1,242 of them on M3, where the cells'
+pins are reached. M3 alone then needs 1,242 / 20.8 = 60 um. The pair gaps
+can therefore take at most (160 - 60) / 2 = 50 um each, and the window for a
+pair gap is 12 to 50 um. The table below compares the two global routes of
+the facing pairs with these bounds. The use of tracks is the crossing count
+at the worst horizontal line of the built top over the tracks that the gap
+offers.
+
+======================  ==============  ==============  ====================
+Item                    top_pairs       top_pairs_wide  Bound
+======================  ==============  ==============  ====================
+Pair gap (um)           40              56              12 to 50
+Middle gap (um)         80              48              60 or more
+Middle, M3 tracks used  75%             124%            at most 100%
+Middle, vertical used   49%             81%
+Overflow                0               253 (192 M7)
+Wire (um)               854,337         975,278
+======================  ==============  ==============  ====================
+
+The built 40 and 80 um lie inside the window, and their global route ended
+without overflow. The wide trial put the middle gap below its bound, and
+its global route stopped with 253 overflows, 192 of them on M7, the
+vertical layer with the fewest tracks. That trial's congestion map was not
+read, so the place of its overflow is inferred and not recorded. Both
+bounds also rest on the placement of one build, because the placer fills
+whatever room a gap offers. The gap of banks 0 and 1 holds read buffer,
+read tracker, frame and CRC cells at 60% of its area, and that of banks 2
+and 3 holds cells at 23%.
 
 11.2 Outline
 ------------
@@ -1475,7 +1542,7 @@ and clock gates of one area hang on a tap (BUFx16f). Where there are more
 taps than one net can serve, a level of branches (BUFx16f) comes between
 root and taps, because a single net across the 176 um quad took about 110 ps
 in its wire. The quad's core_clk tree is therefore root, branch, tap and
-leaf (6 branches and 18 taps in the release build), and each lane clock and
+leaf (6 branches and 18 taps in the built quad), and each lane clock and
 tx_clk is root, tap and leaf. The largest group that each level drives is
 listed below. The span of a group is the width plus the height of the box
 around its loads.
@@ -1495,12 +1562,59 @@ It takes 32 registers in about 35 ps at SS, against 49 ps for ICGx5 and 131
 ps for ICGx1. A gate with more registers than the table allows is cloned,
 and at the top so is a gate whose registers spread over more than 40 um.
 Each copy takes one leaf group of the gate's registers and sits in its
-middle. At the top a read buffer slot gate of 64 registers over 60 um gave
-223 ps of clock slew, which set the count of 40. The command skid gate of
-mc0, 40 registers over 77 um, gave 78.7 ps at TT against 60 ps, which set
-the span. The quad has no span rule. In the release build its 105 gates
-drive at most 34 registers each over at most 39.7 um, so a 40 um span would
-clone none of them, and its slowest register clock edge is 52.8 ps at TT.
+middle. Root, branch and tap buffers keep 8 um from the side of a macro,
+where a big buffer on the rail ends beside the macro read 14.2 mV of static
+drop against about 6 mV a few um further in. Leaves and gates stay among
+their registers, because a leaf moved 7 um from its 28 registers beside a
+read buffer gave them 81.7 ps of clock slew.
+
+The sizes have these reasons:
+
+- Leaf. A leaf takes as many registers as a clock gate, so that gated and
+  free registers, which hang at the same depth, arrive together. 32 clock
+  pins of 0.49 fF and up to 30 um of wire are the load that the ICGx8DC
+  drives in about 35 ps at SS.
+- Clock gate, quad. Each gate of the quad clocks one word of a lane, 32 to
+  34 registers, so the count of 48 clones none of them. No span rule is
+  needed, because the 105 gates spread over at most 39.7 um and their
+  slowest register clock edge is 52.8 ps at TT, against sign-off's 60 ps.
+- Clock gate, top. A read buffer slot gate of 64 registers over 60 um gave
+  223 ps of clock slew when gates were cloned only above 72 registers, so
+  every gate above the 40 registers of a write channel's command gates is
+  cloned. The command skid gate of mc0, 40 registers over 77 um, then gave
+  78.7 ps at TT, which set the span of 40 um, about the largest spread that
+  the quad's gates show within the limit.
+- Tap, quad. A tap load is a leaf input (2.4 fF) or a gate's clock pin
+  (6.2 fF), and ten gate pins are 62 fF. Taps of 24 loads made each lane's
+  clock gates slower than its leaves.
+- Tap, top. The top's taps are larger so that one level of branches serves
+  a quarter of the band, and its taps and leaves are SLVT.
+- Branch. A single net across the 176 um quad took about 110 ps in its
+  wire, so the quad's 18 core_clk taps hang on branches of four within
+  90 um. At the top a quarter of the band, about 180 um, holds up to 37
+  taps, which branches of eight within 150 um cover in one level.
+
+The table below gives the largest groups of the routed quad and top of run
+top_rebuild (7) at TT with sign-off's parasitics: the largest load count,
+the largest net capacitance and the slowest edge at the level's loads.
+
+===========  ====================  =========  ====================  =========
+Level        Quad loads, fF        Edge (ps)  Top loads, fF         Edge (ps)
+===========  ====================  =========  ====================  =========
+Branch       4 taps, 17.9          20.5       5 taps, 29.0          42.4
+Tap          10 loads, 62.5        55.2       21 loads, 138.5       176.1
+Leaf         29 registers, 22.1    32.9       28 registers, 43.0    51.9
+Clock gate   34 registers, 34.5    52.8       40 registers, 26.0    42.3
+===========  ====================  =========  ====================  =========
+
+The quad's slowest tap edge is at the clock pins of ten lane gates and its
+slowest leaf edge at a lockup latch. The top's tap rule counts loads and not
+their capacitance. In the middle quarters most tap loads are clock pins of
+the gates of sb_decode and the read buffers, so 26 of the 91 taps drive more
+than 100 fF, and 45 give their loads edges slower than 60 ps at TT, up to
+176.1 ps at core_clock_q1_leaf69. Sign-off counts only register and SRAM
+clock pins, where the gates and leaves restore the edge (51.9 ps at worst),
+so nothing checks those inputs. A tap limit in fF would bound them.
 
 The core clock enters the top at the west end. Its trunk runs east to the
 middle of the quad row and splits once, to the middle of each half. Each
@@ -1508,17 +1622,18 @@ half net runs 91 um on to both quads of its half, so every quad lies 633 um
 of trunk from the port. At each quad the half net drives two buffers side by
 side: one for the quad's core_clk pin, and the root of the quarter tree, a
 designed tree of the kind above for the top's registers, gates and SRAM
-clock pins of that quarter. The two middle quarters, which hold most of the
-top's registers, need branches (8 and 9 in the release build), and the outer
-two have taps only. The register clock divider takes its clock from the
-first spine stage through a BUFx4 of its own, and reg_clk has a tree of the
-same kind from a BUFx16f at the output of its clock mux. Only the trunk
-takes the clock routing layers M6 and M7, and the rest of every tree is
-routed as signals. The trunk buffers and the top's branches, taps and leaves
-are SLVT (BUFx24 at the root, BUFx16f in the trunk, branches and taps,
-BUFx12f in the leaves), which keeps the insertion within its target with the
-quad's LVT tree behind its pin. They are 366 cells in the release build,
-0.8% of the top's 45,021. The clock gates are LVT at both levels.
+clock pins of that quarter. In top_rebuild (7) the quarters from west to
+east have 3, 8, 8 and 0 branches over 9, 36, 37 and 4 taps, since the two
+middle quarters hold most of the top's registers. The register clock divider
+takes its clock from the first spine stage through a BUFx4 of its own, and
+reg_clk has a tree of the same kind from a BUFx16f at the output of its
+clock mux. Only the trunk takes the clock routing layers M6 and M7, and the
+rest of every tree is routed as signals. The trunk buffers and the top's
+branches, taps and leaves are SLVT (BUFx24 at the root, BUFx16f in the
+trunk, branches and taps, BUFx12f in the leaves), which keeps the insertion
+within its target with the quad's LVT tree behind its pin. They are 383
+cells in top_rebuild (7), 0.8% of the top's 45,709. The clock gates are LVT
+at both levels.
 
 A trunk stage of length L, driven by a buffer of intrinsic delay t0 and
 drive resistance R into the next stage's input capacitance Cin, on a layer
@@ -1549,7 +1664,9 @@ the quarter trees, where the loads are short. M6 also allows a 0.16 um wire,
 a fifth of the resistance, which would move the best stage to about 300 um,
 but the clock tree step estimates every clock wire with the layer's figures
 whatever its width, so that gain could only be judged on a detailed route.
-The trunk keeps the default width with double spacing.
+The trunk of the built top has the minimum width with double spacing, which
+its current does not allow, and the next build must route it 0.16 um wide
+on M6 and M7 and 0.12 um wide on M4 and M5 (section 12.5).
 
 The top's trees then get whole-branch delay stages to meet the latest
 register group, in the top or in a quad (from the quad's view), and a group
@@ -1591,6 +1708,117 @@ exceptions. This bounds the Gray pointer bits and the FIFO word paths. The
 top has no logic in a lane clock domain, so it has no crossing exceptions.
 Between quad and top the budget of a core-domain quad port gives 640 ps to the
 top (its flop and up to 300 um of strip wire) and 301 ps to the quad.
+
+12.5 Current in the clock nets
+------------------------------
+
+The kit gives no electromigration rule and the sign-off checks none, so the
+plan sets a limit of its own for the clock nets. Copper interconnect is
+customarily held to an average current density of 1 MA/cm2 for ten years
+of life at 100 to 110 C, and the plan takes that figure at the 100 C of the
+requirements. A clock wire carries the charge of each rising edge from its
+driver to its loads and back on the falling edge. The reversal slows the
+wear, but the plan gives no credit for it: the average current of one
+direction, I = C V f, must stay within 1 MA/cm2 of the wire's cross
+section. C is the net's wire and pin capacitance from sign-off's parasitics
+at FF and V the FF supply of 0.77 V, so the largest charge that a part moves
+is taken at the highest temperature of the requirements.
+
+The kit gives widths but no thicknesses. The plan takes each layer twice as
+thick as its minimum width, 64 nm on M6 and M7, 48 nm on M4 and M5 and 36 nm
+on M2 and M3. The platform's resistance of 11.9 ohm per um on a 32 nm M6
+wire would need a resistivity below that of bulk copper (1.7 uohm cm) for a
+cross section under 1,430 nm2, so the true one is at least 70% of the
+assumed 2,048 nm2. The table below gives the widths used here, each one
+that the kit allows on its layer, and the current that each carries within
+the limit.
+
+=========  ===========  =======================  ==================
+Layer      Width (um)   Cross section (nm2)      Limit (uA)
+=========  ===========  =======================  ==================
+M2, M3     0.018        648                      6.5
+M4, M5     0.024        1,152                    11.5
+M4, M5     0.12         5,760                    57.6
+M6, M7     0.032        2,048                    20.5
+M6, M7     0.16         10,240                   102.4
+M6, M7     0.288        18,432                   184.3
+=========  ===========  =======================  ==================
+
+The table below gives the nets of the core clock trunk on the routed top of
+run top_rebuild (7) at FF. Edges are the driver's 10 to 90% transitions,
+rising and falling. For the RMS and peak currents each edge's current is
+taken as a triangle over the full swing t (the edge divided by 0.8), so
+I_rms = C V (4f/3 (1/t_rise + 1/t_fall))^0.5 and I_peak = 2 C V / t for
+the faster edge. The lumped triangle ignores the wire's own delay, which
+spreads the charge of the far loads, so both figures lean high. The
+density is that of the built minimum width.
+
+========================  ========  =======  ===========  =========  ========  =========  ==========
+Net                       Driver    C (fF)   Edges (ps)   I (uA)     MA/cm2    RMS (uA)   Peak (mA)
+========================  ========  =======  ===========  =========  ========  =========  ==========
+core_clock_root_net       BUFx24    17.7     11.1, 11.2   14.5       0.71      194        1.96
+core_clock_spine_1_net    BUFx16f   22.7     10.6, 11.0   18.6       0.91      254        2.65
+core_clock_spine_2_net    BUFx16f   23.9     11.6, 12.1   19.5       0.95      254        2.53
+core_clock_spine_3_net    BUFx16f   36.7     19.3, 18.9   30.0       1.46      307        2.39
+core_clock_west_1_net     BUFx16f   19.0     11.7, 12.2   15.6       0.76      202        2.00
+core_clock_west_2_net     BUFx16f   34.0     17.2, 16.4   27.8       1.36      304        2.55
+core_clock_east_1_net     BUFx16f   16.5     11.4, 12.0   13.5       0.66      177        1.78
+core_clock_east_2_net     BUFx16f   34.8     17.3, 16.4   28.5       1.39      311        2.61
+core_clock_end0_net       BUFx16f   16.4     12.0, 12.3   13.4       0.65      172        1.68
+core_clock_end1_net       BUFx16f   68.0     22.0, 18.9   55.6       2.72      552        4.43
+core_clock_end2_net       BUFx16f   57.3     14.2, 14.0   46.9       2.29      560        5.06
+core_clock_end3_net       BUFx16f   20.9     10.6, 11.0   17.1       0.84      234        2.45
+reg_clock_root_net        BUFx16f   44.5     19.2, 17.4   18.2       0.89      270        3.15
+========================  ========  =======  ===========  =========  ========  =========  ==========
+
+The register clock's root net switches at 531.25 MHz and runs on M6 and M7
+like the trunk. The four quad buffer nets (3.0 fF, 2.5 uA) and the divider's
+net (1.4 fF) are about 2 um long on M2 to M5 and stay far within the limit.
+
+Five nets exceed the limit at the built width of 32 nm: the two end nets of
+the middle quarters, which drive eight branches each over 275 and 335 um of
+wire (2.29 and 2.72 MA/cm2), the last spine stage (1.46) and the two half
+nets (1.36 and 1.39). The first spine stages run at 0.91 and 0.95. The trunk
+of the built top therefore does not meet the limit. The next build must
+route every net of the trunk's routing rule (root, spine, half and end nets)
+0.16 um wide on M6 and M7, where core_clock_end1_net runs at 0.54 MA/cm2 and
+the wire keeps 1.8 times its current in reserve (0.78 MA/cm2 on the smallest
+cross section that the resistance allows). The router also jogs the trunk on
+M4 and M5 at up to its full current, for 2.54 um of M4 on
+core_clock_spine_3_net (2.6 MA/cm2) and 1.35 um of M5 beside the driver of
+core_clock_east_1_net (1.17 MA/cm2), so the rule must give M4 and M5 0.12 um
+as well. Each width must be one that the kit allows on its layer: a doubled
+width on every layer broke the rectangle rule at the trunk's turns on M4 and
+M5, where 48 nm is not allowed. The other M2 to M5 pieces of the trunk lie
+at load pins, where they carry only that load's charge, or in the via stack
+between a driver's pin and M6, whose pieces are at most 0.25 um long. The
+kit gives no via rule, so the stacks are not judged.
+
+The quad is checked the same way. Its core_clk root net (BUFx24, LVT) drives
+the six branches over 160 um of minimum M4 and M5, 38.4 fF with edges of
+13.5 and 12.0 ps, so I = 31.4 uA, 2.72 MA/cm2, with 394 uA RMS and 3.94 mA
+peak. The two largest branch nets carry 15.5 and 15.4 uA (1.35 and 1.34
+MA/cm2), and the tx_clk root net at 500 MHz 10.8 uA (0.94). The quad's root
+and core_clk branch nets must be 0.12 um wide on M4 and M5 in its next
+build, where the root runs at 0.55 MA/cm2.
+
+At 0.16 um the trunk's end nets carry up to 5.5 MA/cm2 RMS and 49 MA/cm2 at
+their peak. Those figures set the wire's heating and the stress on vias and
+pins, for which the kit gives no data, and the plan takes no limit for
+them. A rule that held the RMS density to 1 MA/cm2 as well would need
+0.56 mA / (1 MA/cm2 x 64 nm) = 0.88 um on core_clock_end2_net, wider than
+the widest M6 wire (0.544 um), so each end net would have to be split
+between two drivers.
+
+The rule is strict below the trunk too, where the trees are routed as
+signals at the minimum width. At the top 6 of the 19 branch nets (up to
+25.0 uA) and 58 of the 91 taps carry more than a minimum M6 wire could, the
+largest tap 124 uA on core_clock_q1_tap31_net (151.8 fF of gate clock pins
+and wire at FF), and most leaves and taps exceed the 6.5 uA of a minimum M2
+or M3 wire. A gate's net switches only in the cycles that it is enabled, so
+its figure at the full clock rate is an upper bound. Nothing in the trees
+below the trunk has been widened, and the tap limit in fF that section 12.2
+asks for would also lower these currents.
 
 =====================
 13. Protocol Models
