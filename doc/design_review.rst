@@ -381,10 +381,10 @@ result of that run on the current design.
        55.6 uA and 2.72 MA/cm2 (552 uA RMS, 4.43 mA peak), and the quad's
        core_clk root net carries 31.4 uA on minimum M4 and M5 (2.72
        MA/cm2). The next top build must route the trunk 0.16 um wide on M6
-       and M7 and 0.12 um on M4 and M5 (0.54 MA/cm2 at worst), and the next
-       quad build its core_clk root and branch nets 0.12 um wide on M4 and
-       M5. The flow is unchanged, since the width needs a whole rebuild of
-       the top.
+       and M7 and 0.12 um on M4 and M5 (0.54 MA/cm2 at worst), with the
+       branch nets under the same rule, and the next quad build its
+       core_clk root and branch nets 0.12 um wide on M4 and M5. The flow is
+       unchanged, since the width needs a whole rebuild of the top.
      - Section 12.5 figures on the routed top of ``top_rebuild (7)``. No
        check reads the current of the routed nets.
      - Miss
@@ -495,7 +495,7 @@ result of that run on the current design.
        and RTL, since 2297cf6's tree on the old floorplan gave 917,065 um.
      - Medium
      - Fixed. Section 11.1 derives the gaps from the pin fields. Each pair
-       gap needs about 12 um: 5.8 um for the first read gates or write
+       gap needs about 12 um, 5.8 um for the first read gates or write
        drivers in the 12.3 um band of their pins at 0.60 density, and 5.7
        um for the 290 vertical crossings of the field nets at 50.5 tracks
        per um. The middle gap needs 60 um for the 1,242 M3 crossings of the

@@ -1321,16 +1321,19 @@ M7     0.064              10%          12.7%        12.3
 All                                                 50.5
 =====  =================  ===========  ===========  =================
 
-A pair gap holds the first read multiplexer gates of its two banks (509
-and 512 cells, 40.5 and 35.2 um2) and the write fan-out (430 and 311
-cells, 42.5 and 24.1 um2). Each group stands in the band of its pins,
-12.3 um high, which at the placement density of 0.60 takes at most
-42.5 / (12.3 x 0.60) = 5.8 um of the gap's width. The field nets and the
-nets one cell on (multiplexer outputs and write driver inputs) cross a
-horizontal line of the gap at most 290 times (banks 0 and 1) and 227 times
-(banks 2 and 3), which takes 290 / 50.5 = 5.7 um of vertical tracks. A pair
-gap therefore needs about 12 um for its fields. The wiring along the gap
-does not grow with its width.
+A pair gap holds the first read multiplexer gates of its two banks (509 and
+512 cells, 40.5 and 35.2 um2) and the write fan-out (430 and 311 cells, 42.5
+and 24.1 um2). Each group stands in the band of its pins, 12.3 um high,
+which at the placement density of 0.60 takes at most 42.5 / (12.3 x 0.60) =
+5.8 um of the gap's width. The field nets and the nets one cell on
+(multiplexer outputs and write driver inputs) cross a horizontal line of the
+gap at most 290 times (banks 0 and 1) and 227 times (banks 2 and 3), which
+takes 290 / 50.5 = 5.7 um of vertical tracks. A pair gap therefore needs
+about 12 um for its fields. The wires that run across the gap, from a pin to
+its gate, need the same tracks at any width. The 15 um gap of the first
+global route (run top_route) faced the back of the inner bank, so every wire
+of its field had to cross that bank, in a band then 62 um high that
+overflowed along its whole length. It does not bound the facing pairs.
 
 The middle gap holds logic between the inner banks, 10,281 cells of 2,551
 um2 in the built top (68% of the gap beside the banks). Nearly all of its
@@ -1340,9 +1343,9 @@ horizontal line up to 1,969 times, 1,242 of them on M3, where the cells'
 pins are reached. M3 alone then needs 1,242 / 20.8 = 60 um. The pair gaps
 can therefore take at most (160 - 60) / 2 = 50 um each, and the window for a
 pair gap is 12 to 50 um. The table below compares the two global routes of
-the facing pairs with these bounds. The use of tracks is the crossing count
-at the worst horizontal line of the built top over the tracks that the gap
-offers.
+the facing pairs with these bounds. The use of tracks sets the crossings at
+the worst horizontal line of the built top against the tracks of each middle
+gap.
 
 ======================  ==============  ==============  ====================
 Item                    top_pairs       top_pairs_wide  Bound
@@ -1589,10 +1592,10 @@ The sizes have these reasons:
   clock gates slower than its leaves.
 - Tap, top. The top's taps are larger so that one level of branches serves
   a quarter of the band, and its taps and leaves are SLVT.
-- Branch. A single net across the 176 um quad took about 110 ps in its
-  wire, so the quad's 18 core_clk taps hang on branches of four within
-  90 um. At the top a quarter of the band, about 180 um, holds up to 37
-  taps, which branches of eight within 150 um cover in one level.
+- Branch. Branches of four taps within 90 um split the quad's 18 core_clk
+  taps into six nets of at most 18 fF. At the top a quarter of the band,
+  about 180 um, holds up to 37 taps, which branches of eight within 150 um
+  cover in one level.
 
 The table below gives the largest groups of the routed quad and top of run
 top_rebuild (7) at TT with sign-off's parasitics: the largest load count,
@@ -1714,15 +1717,15 @@ top (its flop and up to 300 um of strip wire) and 301 ps to the quad.
 
 The kit gives no electromigration rule and the sign-off checks none, so the
 plan sets a limit of its own for the clock nets. Copper interconnect is
-customarily held to an average current density of 1 MA/cm2 for ten years
-of life at 100 to 110 C, and the plan takes that figure at the 100 C of the
+customarily held to an average current density of 1 MA/cm2 for ten years of
+life at 100 to 110 C, and the plan takes that figure at the 100 C of the
 requirements. A clock wire carries the charge of each rising edge from its
 driver to its loads and back on the falling edge. The reversal slows the
-wear, but the plan gives no credit for it: the average current of one
-direction, I = C V f, must stay within 1 MA/cm2 of the wire's cross
-section. C is the net's wire and pin capacitance from sign-off's parasitics
-at FF and V the FF supply of 0.77 V, so the largest charge that a part moves
-is taken at the highest temperature of the requirements.
+wear, but the plan gives no credit for it, so the average current of one
+direction, I = C V f, must stay within 1 MA/cm2 of the wire's cross section.
+C is the net's wire and pin capacitance from sign-off's parasitics at FF and
+V the FF supply of 0.77 V, so the largest charge that a part moves is taken
+at the highest temperature of the requirements.
 
 The kit gives widths but no thicknesses. The plan takes each layer twice as
 thick as its minimum width, 64 nm on M6 and M7, 48 nm on M4 and M5 and 36 nm
@@ -1787,7 +1790,7 @@ cross section that the resistance allows). The router also jogs the trunk on
 M4 and M5 at up to its full current, for 2.54 um of M4 on
 core_clock_spine_3_net (2.6 MA/cm2) and 1.35 um of M5 beside the driver of
 core_clock_east_1_net (1.17 MA/cm2), so the rule must give M4 and M5 0.12 um
-as well. Each width must be one that the kit allows on its layer: a doubled
+as well. Each width must be one that the kit allows on its layer. A doubled
 width on every layer broke the rectangle rule at the trunk's turns on M4 and
 M5, where 48 nm is not allowed. The other M2 to M5 pieces of the trunk lie
 at load pins, where they carry only that load's charge, or in the via stack
@@ -1810,15 +1813,21 @@ them. A rule that held the RMS density to 1 MA/cm2 as well would need
 the widest M6 wire (0.544 um), so each end net would have to be split
 between two drivers.
 
-The rule is strict below the trunk too, where the trees are routed as
-signals at the minimum width. At the top 6 of the 19 branch nets (up to
-25.0 uA) and 58 of the 91 taps carry more than a minimum M6 wire could, the
-largest tap 124 uA on core_clock_q1_tap31_net (151.8 fF of gate clock pins
-and wire at FF), and most leaves and taps exceed the 6.5 uA of a minimum M2
-or M3 wire. A gate's net switches only in the cycles that it is enabled, so
-its figure at the full clock rate is an upper bound. Nothing in the trees
-below the trunk has been widened, and the tap limit in fF that section 12.2
-asks for would also lower these currents.
+Below the trunk the trees are routed as signals at the minimum width, and
+the rule is strict there too. The top's 19 branch nets carry up to 25.0 uA,
+6 of them more than a minimum M6 wire and 18 more than a minimum M4 or M5
+wire, so in the next build they must join the trunk on M6 and M7 under its
+rule, as the quad's branches take 0.12 um. At the top 58 of the 91 taps
+carry more than a minimum M6 wire, the largest 124 uA on
+core_clock_q1_tap31_net (151.8 fF of gate clock pins and wire at FF), more
+than even a 0.16 um wire carries, and in the quad 26 of the 33 taps exceed
+a minimum M4 or M5 wire (up to 45.2 uA). Most leaves and taps of both
+levels exceed the 6.5 uA of a minimum M2 or M3 wire. A gate's net switches
+only in the cycles that it is enabled, so its figure at the full clock rate
+is an upper bound. The plan does not widen the taps, leaves and gates. The
+tap limit in fF that section 12.2 asks for would lower their currents, and
+whether they need wider wires turns on a credit for the reversal of their
+current, which the plan gives only with a rule of the kit.
 
 =====================
 13. Protocol Models
