@@ -174,11 +174,12 @@ Open (each sign-off miss also stands in `signoff/pending`):
   with the quad's sign-off run again on the same quad, `--only levels`
   passes (runs/top_closure4.rst section 6). The V1 repair's failure also
   stopped `make signoff`, so this build is not one unbroken run of it.
-- Findings 21, 25, 26, 27, 32, 33 and 34 of the plan's review stand as
-  misses in doc/design_review.rst (core clock skew, OCV in the port
-  budgets, clock slew of the built trees, current density on the trunk,
-  the reference model's 8 command credits, the gaps of the facing pairs
-  not derived, no case that overfills a command buffer).
+- Findings 21, 25, 27, 32 and 34 of the plan's review stand as misses in
+  doc/design_review.rst (core clock skew, OCV in the port budgets, current
+  density on the trunk, the reference model's 8 command credits, no case
+  that overfills a command buffer). Under the current limit of plan 12.5
+  the built trunk is too narrow, and the next build must route it 0.16 um
+  wide on M6 and M7.
 - The testbench host's serializer counts one underflow a lane (20) in the
   workload runs. These are the host model's own, not the block's gearbox,
   whose sticky underflow bits the testbench checks; they were not read
