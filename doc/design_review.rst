@@ -375,16 +375,17 @@ result of that run on the current design.
      - Medium
      - Partly fixed. Section 12.5 sets the plan's own limit from the
        customary figure for copper, 1 MA/cm2 at 100 C, on the average
-       current of one direction (C V f at FF, 0.77 V), with M6 and M7 taken
-       64 nm thick, since the kit gives neither. On the routed top five
-       trunk nets exceed it at 32 nm, worst core_clock_end1_net with 68.0 fF,
-       55.6 uA and 2.72 MA/cm2 (552 uA RMS, 4.43 mA peak), and the quad's
+       current of one direction (C V f at FF, 0.77 V), with M6 and M7
+       taken 64 nm thick, since the kit gives neither. On the routed top
+       five trunk nets exceed it at 32 nm, worst core_clock_end1_net
+       with 68.0 fF, 55.6 uA and 2.72 MA/cm2 (214 uA RMS and 0.95 mA
+       peak in a circuit simulation of its parasitics), and the quad's
        core_clk root net carries 31.4 uA on minimum M4 and M5 (2.72
-       MA/cm2). The next top build must route the trunk 0.16 um wide on M6
-       and M7 and 0.12 um on M4 and M5 (0.54 MA/cm2 at worst), with the
-       branch nets under the same rule, and the next quad build its
-       core_clk root and branch nets 0.12 um wide on M4 and M5. The flow is
-       unchanged, since the width needs a whole rebuild of the top.
+       MA/cm2). The next top build must route the trunk 0.16 um wide on
+       M6 and M7 and 0.12 um on M4 and M5 (0.54 MA/cm2 at worst), with
+       the branch nets under the same rule, and the next quad build its
+       core_clk root and branch nets 0.12 um wide on M4 and M5. The flow
+       is unchanged, since the width needs a whole rebuild of the top.
      - Section 12.5 figures on the routed top of ``top_rebuild (7)``. No
        check reads the current of the routed nets.
      - Miss

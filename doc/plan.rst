@@ -1805,13 +1805,18 @@ MA/cm2), and the tx_clk root net at 500 MHz 10.8 uA (0.94). The quad's root
 and core_clk branch nets must be 0.12 um wide on M4 and M5 in its next
 build, where the root runs at 0.55 MA/cm2.
 
-At 0.16 um the trunk's end nets carry up to 5.5 MA/cm2 RMS and 49 MA/cm2 at
-their peak. Those figures set the wire's heating and the stress on vias and
-pins, for which the kit gives no data, and the plan takes no limit for
-them. A rule that held the RMS density to 1 MA/cm2 as well would need
-0.56 mA / (1 MA/cm2 x 64 nm) = 0.88 um on core_clock_end2_net, wider than
-the widest M6 wire (0.544 um), so each end net would have to be split
-between two drivers.
+A circuit simulation (ngspice) of six trunk nets and the quad's root net,
+each from its sign-off parasitics at FF with its driver pin as an ideal ramp
+of the edges above, gives RMS currents 1.7 to 2.6 times and peaks 2.6 to 4.9
+times below the lumped figures, with 214 uA RMS and 0.95 mA peak on
+core_clock_end1_net, 221 uA and 1.08 mA on core_clock_end2_net, and 164 uA
+and 0.91 mA on the quad's root net. The average of one direction does not
+depend on the waveform. At 0.16 um the end nets then carry about 2.2 MA/cm2
+RMS and 10.5 MA/cm2 at their peak. Those figures set the wire's heating and
+the stress on vias and pins, for which the kit gives no data, and the plan
+takes no limit for them. A rule that held the RMS density to 1 MA/cm2 as
+well would need 221 uA / (1 MA/cm2 x 64 nm) = 0.35 um on the end nets, the
+0.416 um wire of the kit's table.
 
 Below the trunk the trees are routed as signals at the minimum width, and
 the rule is strict there too. The top's 19 branch nets carry up to 25.0 uA,
