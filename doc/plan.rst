@@ -1787,15 +1787,16 @@ route every net of the trunk's routing rule (root, spine, half and end nets)
 0.16 um wide on M6 and M7, where core_clock_end1_net runs at 0.54 MA/cm2 and
 the wire keeps 1.8 times its current in reserve (0.78 MA/cm2 on the smallest
 cross section that the resistance allows). The router also jogs the trunk on
-M4 and M5 at up to its full current, for 2.54 um of M4 on
-core_clock_spine_3_net (2.6 MA/cm2) and 1.35 um of M5 beside the driver of
-core_clock_east_1_net (1.17 MA/cm2), so the rule must give M4 and M5 0.12 um
-as well. Each width must be one that the kit allows on its layer. A doubled
-width on every layer broke the rectangle rule at the trunk's turns on M4 and
-M5, where 48 nm is not allowed. The other M2 to M5 pieces of the trunk lie
-at load pins, where they carry only that load's charge, or in the via stack
-between a driver's pin and M6, whose pieces are at most 0.25 um long. The
-kit gives no via rule, so the stacks are not judged.
+M4 and M5 at up to its full current, with 2.54 um of M4 on
+core_clock_spine_3_net (2.6 MA/cm2), 1.35 um of M5 beside the driver of
+core_clock_east_1_net (1.17 MA/cm2) and two pieces of M5 under 1 um on
+core_clock_west_2_net, so the rule must give M4 and M5 0.12 um as well. Each
+width must be one that the kit allows on its layer. A doubled width on every
+layer broke the rectangle rule at the trunk's turns on M4 and M5, where 48
+nm is not allowed. The other pieces on M2 to M5 longer than 0.5 um lie at
+load pins and carry only that load's charge, and the via stack between a
+driver's pin and M6 has pieces of at most 0.25 um. The kit gives no via
+rule, so the stacks are not judged.
 
 The quad is checked the same way. Its core_clk root net (BUFx24, LVT) drives
 the six branches over 160 um of minimum M4 and M5, 38.4 fF with edges of
