@@ -470,9 +470,13 @@ foreach net [$block getNets] {
 }
 puts "eco_hold: $destroyed wires destroyed"
 
+# The router's later passes grow long: on the rebuilt top one M4 short
+# stood from pass 17 to pass 43, while a stubborn pass went from 3 to 18
+# minutes. The route stops after 32 passes, and the V1 repair stage takes
+# what is left from the report.
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 32 -verbose 1
 
 if {![design_is_routed]} {
   error "eco_hold: the design has unrouted nets"
