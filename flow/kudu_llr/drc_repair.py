@@ -310,13 +310,13 @@ def repair(arguments):
 
     # Violations that the router left in its own route of the input are
     # taken as markers on the routed signal net with the fewest pins.
-    left = set()
+    router_left = set()
     for marker in read_markers(arguments.router_drc):
         kind, layer, box, nets = marker
         routed = [name for name in nets if block.findNet(name) is not None
                   and not block.findNet(name).isSpecial() and block.findNet(name).getWire() is not None]
         print(f"drc_repair: router marker {kind} on {layer} at {box}: {' '.join(nets)}")
-        left.add(marker[:3])
+        router_left.add(marker[:3])
         if routed:
             rerouted.add(min(routed, key=lambda name: len(block.findNet(name).getITerms())))
             markers.append(marker)
@@ -399,7 +399,7 @@ def repair(arguments):
         # read again by the router's checker in the whole database. A
         # marker that the input already had at the same place is not new.
         check = f"{scratch}_{round_number}_check"
-        write_boxes(block, sorted(names), f"{check}.tsv", [box for _, _, box in left])
+        write_boxes(block, sorted(names), f"{check}.tsv", [box for _, _, box in router_left])
         odb.write_db(database, f"{check}.odb")
         odb.dbDatabase.destroy(database)
         checked = check_nets(arguments, f"{check}.odb", sorted(names), check)
@@ -408,8 +408,8 @@ def repair(arguments):
         if checked is None:
             return 1
         markers, found = checked
-        left &= found
-        markers += [marker for marker in read_markers(arguments.router_drc) if marker[:3] in left]
+        router_left &= found
+        markers += [marker for marker in read_markers(arguments.router_drc) if marker[:3] in router_left]
         for kind, layer, box, nets in markers:
             print(f"drc_repair: checker marker {kind} on {layer} at {box}: {' '.join(nets)}")
 
@@ -424,9 +424,9 @@ def repair(arguments):
     print(f"drc_repair: {len(touched)} other nets changed")
     print(f"drc_repair: {len(pairs)} V1 corner pairs left among {count} cuts")
     print(f"drc_repair: {len(markers)} new checker markers left at the rerouted nets")
-    print(f"drc_repair: {len(left)} of the router's own markers left")
+    print(f"drc_repair: {len(router_left)} of the router's own markers left")
     odb.write_db(database, arguments.result)
-    return 1 if pairs or touched or markers or left else 0
+    return 1 if pairs or touched or markers or router_left else 0
 
 
 def main():
