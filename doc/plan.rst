@@ -1458,9 +1458,9 @@ controllers. The core clock's skew counts the clock pins of every flip-flop
 on core_clk or reg_clk in both levels and the clock pins of the six SRAMs,
 and no other pin. Clock gates, lockup latches and the register clock divider
 are left out. The divider's flop is the source of reg_clk and is clocked
-from an early branch on purpose, so that the reg_clk registers, a
-clock-to-output delay and a tree behind it, arrive with the core_clk
-registers. Lane and transmit clocks enter at their lane's pins and stay
+one trunk stage ahead of the quads on purpose, so that the reg_clk
+registers, a clock-to-output delay and a tree behind it, arrive with the
+core_clk registers. Lane and transmit clocks enter at their lane's pins and stay
 within 350 ps of insertion and 80 ps of skew over every register of the
 clock. Setup uncertainty is 28 ps on core_clk and reg_clk and 60 ps on lane
 clocks, hold uncertainty is 8 ps, and hold is also met at FF.
@@ -1511,8 +1511,15 @@ designed tree of the kind above for the top's registers, gates and SRAM
 clock pins of that quarter. The two middle quarters, which hold most of the
 top's registers, need branches (8 and 9 in the release build), and the outer
 two have taps only. The register clock divider takes its clock from the
-first spine stage through a BUFx4 of its own, and reg_clk has a tree of the
-same kind from a BUFx16f at the output of its clock mux. Only the trunk
+west half of the trunk, at the input of its last stage, through a BUFx16f of
+its own, and reg_clk has a tree of the same kind from a BUFx16f at the
+output of its clock mux. Most of the divider's insertion is therefore trunk
+wire and buffers, as for the quads and the quarter trees, and it follows
+them between the corners and after routing. The divider's clock-to-output
+delay and the clock mux are cell delay, which at FF shrinks to about half
+of its SS value against 0.72 on a trunk stage, so the reg_clk registers are
+fed late enough to sit among the later core_clk groups at SS and get no
+delay stages. Only the trunk
 takes the clock routing layers M6 and M7, and the rest of every tree is
 routed as signals. The trunk buffers and the top's branches, taps and leaves
 are SLVT (BUFx24 at the root, BUFx16f in the trunk, branches and taps,

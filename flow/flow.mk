@@ -33,7 +33,7 @@ TOP_FINAL     := $(KUDU_BUILD)/kudu_llr/results/asap7/kudu_llr/$(TOP_FINAL_VARIA
 
 .PHONY: flow-libs quad-synth quad-floorplan quad-place quad-cts quad-abstract quad-depths \
         quad-report quad-check quad-image top-synth top-floorplan top-place top-report top-check top-image \
-        top-cts top-judge top-route top-final top-handoff top-final-image flow-clean
+        top-cts top-judge top-tree-views top-route top-final top-handoff top-final-image flow-clean
 
 # ----------------------------------------------------------------------------
 # Macro views
@@ -380,6 +380,18 @@ top-judge:
 top-check:
 	$(call orfs,kudu_llr) RUN_SCRIPT=$(KUDU_ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan run
+
+# Netlist and estimated SPEF of the top after its tree (4_cts) or global
+# route (5_1_grt), which the own clock tree check reads in place of the
+# routed views: make own-clock-tree OWN_TOP_NETLIST=DIR/top.v
+# OWN_TOP_SPEF=DIR/top_CORNER.spef
+TOP_TREE_STAGE ?= 4_cts
+TOP_TREE_VIEWS ?= $(KUDU_BUILD)/kudu_llr/tree_views/$(TOP_TREE_STAGE)
+
+top-tree-views:
+	KUDU_TREE_STAGE=$(TOP_TREE_STAGE) KUDU_TREE_VIEWS=$(TOP_TREE_VIEWS) \
+	  $(call orfs,kudu_llr) RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/tree_views.tcl \
+	  RUN_LOG_NAME_STEM=tree_views_$(TOP_TREE_STAGE) run
 
 top-cts: flow-libs $(QUAD_VIEWS)
 	$(call orfs,kudu_llr) cts

@@ -210,17 +210,22 @@ foreach quad {0 1 2 3} iterm $quad_pins x $quad_x {
 # Register clock divider
 # ----------------------------------------------------------------------------
 
-# The divider is clocked from a branch of its own off the first spine
-# stage, so that the register clock it makes can be brought level with the
-# core registers afterwards. On the root net its 200 um of wire slowed the
-# root by 38 ps. The divider then runs ahead of the top reset that holds it,
-# which arrives at the end of a fan-out tree over every top register: its
-# gate takes the reset from the tree's root flop through a buffer (or an
-# inverter, where the tree inverts) of its own.
+# The divider takes its clock through a buffer of its own from the net into
+# the last stage of the west half, so that its insertion is mostly trunk
+# wire and buffers, as the quads' is. Fed from the first spine stage, the
+# register clock needed 34 delay stages to come level at SS, and those
+# shrink at FF as cells do: on the routed top its registers came up to
+# 56 ps before every other register at FF. The buffer is the trunk cell: with a BUFx4 the latest reg_clk group
+# set the balance target 19 ps later, and every other group took delay
+# stages to follow it. The divider then runs ahead of the top reset that
+# holds it, which arrives at the end of a fan-out tree over every top
+# register: its gate takes the reset from the tree's root flop through a
+# buffer (or an inverter, where the tree inverts) of its own.
 set divider [$divider_pin getInst]
 set divider_box [$divider getBBox]
 $divider_pin disconnect
-set divider_net [clock_buffer core_clock_divider BUFx4_ASAP7_75t_L [$block findNet core_clock_spine_1_net] \
+set west_last [[[lindex $half_nets 0] getFirstOutput] getInst]
+set divider_net [clock_buffer core_clock_divider $kudu_clock(cell) [[$west_last findITerm A] getNet] \
   [clock_um [$divider_box xMin]] [clock_um [$divider_box yMin]]]
 $divider_pin connect $divider_net
 lappend kudu_clock(trunk) $divider_net
