@@ -70,6 +70,9 @@ top_cts_leaf     top    global route, trial  -174.4        n/a        n/a       
 top_pairs        top    global route, trial  +37.6         n/a        -18.4      0         not run  n/a
 top_pairs_wide   top    global route, stop   not read      n/a        n/a        253       not run  n/a
 top_rebuild (7)  top    GDS, variant vt      +3.1          0          +2.5       0         0        8,312.6
+top_feed_end     top    global route, trial  +21.9         n/a        -3.4       0         not run  n/a
+top_feed_stage   top    global route, trial  +25.2         n/a        -9.1       0         not run  n/a
+top_feed_slvt    top    detailed, stopped    +37.9         n/a        -17.7      0         1        n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -156,6 +159,13 @@ on the quad of ``top_rebuild (6)``, with sign-off's figures (setup at SS
 in func, hold at FF in shift) and cell area; its V1 repair left two pairs
 and the chain's later steps were run by hand (``top_closure4.rst``
 section 5).
+``top_feed_end``, ``top_feed_stage`` and ``top_feed_slvt`` are the tree
+step and global route of the placed top of ``top_rebuild (7)`` with the
+register clock divider fed from later points of the trunk, on 4 threads.
+Their slack is the global route's repair table (setup at SS after repair,
+hold at FF), and the own clock tree check was read on each stage
+(``top_cts_corners.rst``). The detailed route of ``top_feed_slvt`` was
+stopped with one violation left, before it wrote its database.
 
 2. Records
 ----------
@@ -187,8 +197,10 @@ trials, clock gates by span, ECO variants), ``release.rst`` (the
 release run of release 1.0), ``top_closure3.rst`` (threshold swaps,
 tree cells at rail ends, bump rows), ``top_closure4.rst`` (retry banks
 as facing pairs, command buffers of 12, slew on detoured wires, core
-clock skew at FF) and ``gearbox_figures.rst`` (credit loops and frames
-held at a gearbox depth of 11).
+clock skew at FF), ``gearbox_figures.rst`` (credit loops and frames
+held at a gearbox depth of 11) and ``top_cts_corners.rst`` (the register
+clock divider fed from the west half of the trunk, core clock skew at both
+corners).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``
