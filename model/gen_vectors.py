@@ -342,35 +342,45 @@ SCENARIOS = [
 # ----------------------------------------------------------------------------
 # Credits
 # ----------------------------------------------------------------------------
+# enough frames for every cumulative count to wrap at least once
+CREDIT_FRAMES = 192
+
+
 def gen_credits():
     counter = ref.CreditCounter()
     rng = random.Random(7)
     counts = [0] * 6
     held = [0] * 6
     lines = []
-    for step in range(48):
+    for step in range(CREDIT_FRAMES):
+        spent = [0] * 6
         for i in range(6):
             for _ in range(rng.randrange(6)):
                 if counter.take(i):
                     held[i] += 1
+                    spent[i] += 1
             returned = rng.randrange(held[i] + 1)
             held[i] -= returned
             counts[i] = (counts[i] + returned) % 256
         counter.control_frame(counts)
-        word = 0
-        available = 0
-        for i in range(6):
-            word |= counts[i] << (8 * i)
-            available |= counter.available[i] << (8 * i)
-        lines += ["%012x" % word, "%012x" % available]
+        lines += [pack_credits(spent), pack_credits(counts), pack_credits(counter.available)]
     header = [
-        "Host credit accounting across the 8-bit wrap, two 48-bit items per control frame:",
+        "Host credit accounting across the 8-bit wrap, three 48-bit items per control frame:",
+        "  the credits that the host spent before the frame",
         "  the six cumulative counts of the frame (p[79:32], command mc0 in bits 7:0)",
-        "  the host's available credits after it, six 8-bit fields in the same order",
-        "Before each frame the host spends some credits and the block returns some of those",
-        "(random, seed 7). Start: available 8 8 4 4 32 32, counts zero.",
+        "  the host's available credits after it",
+        "Each item holds six 8-bit fields in the order of the counts. The block returns",
+        "some of the spent credits before each frame (random, seed 7).",
+        "Start: available %s, counts zero." % " ".join(str(full) for full in ref.CREDIT_FULL),
     ]
     return write_hex("credit_counts.hex", header, lines)
+
+
+def pack_credits(fields):
+    word = 0
+    for i in range(6):
+        word |= fields[i] << (8 * i)
+    return "%012x" % word
 
 
 def main(out_dir=None):

@@ -455,7 +455,12 @@ class RetryTransmitter:
 # ----------------------------------------------------------------------------
 # Credits (host side of the block's returns)
 # ----------------------------------------------------------------------------
-CREDIT_FULL = [8, 8, 4, 4, 32, 32]
+CMD_DEPTH     = 12
+WRITE_CREDITS = 4
+READ_CREDITS  = 32
+
+# cumulative count order of the control payload, mc0 before mc1
+CREDIT_FULL = [CMD_DEPTH, CMD_DEPTH, WRITE_CREDITS, WRITE_CREDITS, READ_CREDITS, READ_CREDITS]
 
 
 class CreditCounter:

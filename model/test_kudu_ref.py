@@ -198,7 +198,8 @@ def test_receiver_rules():
 
 def test_credits_wrap():
     counter = ref.CreditCounter()
-    for _ in range(8):
+    full = ref.CREDIT_FULL[0]
+    for _ in range(full):
         assert counter.take(0)
     assert not counter.take(0)
     count = 0
@@ -206,8 +207,39 @@ def test_credits_wrap():
         count = (count + 1) % 256
         counter.control_frame([count, 0, 0, 0, 0, 0])
         assert counter.take(0)
-    counter.control_frame([(count + 8) % 256, 0, 0, 0, 0, 0])
-    assert counter.available == [8, 8, 4, 4, 32, 32]
+    counter.control_frame([(count + full) % 256, 0, 0, 0, 0, 0])
+    assert counter.available == ref.CREDIT_FULL
+
+
+def test_credit_start_is_the_buffer_sizes():
+    # command buffer entries, 8-beat writes in 32 beats, tracker entries
+    assert ref.CREDIT_FULL == [12, 12, 32 // 8, 32 // 8, 32, 32]
+
+
+def replay_credits(items, start):
+    # Returns the index of the first frame whose available credits differ, or None
+    available = list(start)
+    last = [0] * 6
+    for frame in range(len(items) // 3):
+        spent, counts, expected = [[(items[3 * frame + k] >> (8 * i)) & 0xFF for i in range(6)]
+                                   for k in range(3)]
+        for i in range(6):
+            available[i] += (counts[i] - last[i]) % 256 - spent[i]
+            last[i] = counts[i]
+        if available != expected or any(a > f for a, f in zip(available, start)):
+            return frame
+    return None
+
+
+def test_credit_file_replays_from_full():
+    items = read_hex(os.path.join(CASES, "credit_counts.hex"))
+    assert len(items) == 3 * gen_vectors.CREDIT_FRAMES and replay_credits(items, ref.CREDIT_FULL) is None
+
+
+def test_credit_file_check_fails_on_wrong_start():
+    # A host that starts from 8 command credits must not match the file
+    items = read_hex(os.path.join(CASES, "credit_counts.hex"))
+    assert replay_credits(items, [8, 8, 4, 4, 32, 32]) == 0
 
 
 def test_lane_sparing_rules():

@@ -167,6 +167,35 @@ module kudu_tb_vectors
     end
   endtask
 
+  // ==========================================================================
+  // Host credit accounting
+  // ==========================================================================
+  // Three items a control frame: credits spent before it, its cumulative
+  // counts, and the credits available after it. The replay starts from the
+  // host's own full counts.
+  localparam int CREDIT_FRAMES = 192;
+
+  task automatic check_credits();
+    logic [47:0] items [3 * CREDIT_FRAMES];
+    int          available [6];
+    logic [7:0]  last [6];
+    logic [7:0]  count;
+    $readmemh("tests/cases/credit_counts.hex", items);
+    for (int i = 0; i < 6; i++) begin
+      available[i] = kudu_llr_tb.u_host_tx.full_credit(i);
+      last[i]      = '0;
+    end
+    for (int f = 0; f < CREDIT_FRAMES; f++) begin
+      for (int i = 0; i < 6; i++) begin
+        count        = items[3*f+1][8*i +: 8];
+        available[i] += int'(8'(count - last[i])) - int'(items[3*f][8*i +: 8]);
+        last[i]      = count;
+        expect_equal($sformatf("credits of kind %0d after control frame %0d", i, f), 256'(available[i]),
+                     256'(items[3*f+2][8*i +: 8]));
+      end
+    end
+  endtask
+
   function automatic string scenario(input int index);
     case (index)
       0:       return "single";
@@ -195,6 +224,7 @@ module kudu_tb_vectors
       check_retry_rx(scenario(c));
       check_retry_tx(scenario(c));
     end
+    check_credits();
     kudu_llr_tb.note($sformatf("vectors: %0d items checked, %0d wrong", checked, failed));
   endtask
 
