@@ -1945,8 +1945,109 @@ module kudu_llr_tb;
   endtask
 
   // ==========================================================================
-  // Controller back-pressure, held write data, one channel
+  // Controller back-pressure, held write data, one channel, command overflow
   // ==========================================================================
+  // Credited commands to mc0, every fourth a write, in frames of up to three
+  task automatic send_mc0_commands(input string label, input int count);
+    for (int n = 0; n < count; n++) begin
+      if (!u_host_tx.make_command(1'b0, n % 4 == 3)) begin
+        fail($sformatf("%s: no credit for command %0d of %0d", label, n + 1, count));
+      end
+      if (u_host_tx.pending_count == 6) begin
+        wait_commands_sent();
+      end
+    end
+    wait_commands_sent();
+  endtask
+
+  task automatic wait_commands_sent();
+    while (u_host_tx.pending_count > 0) begin
+      @(posedge frame_clk);
+    end
+  endtask
+
+  task automatic wait_command_credits(input string label, input int expected);
+    realtime started;
+    started = $realtime;
+    while (u_host_tx.credit[CR_COMMAND] != expected && $realtime - started < 3000.0) begin
+      @(posedge frame_clk);
+    end
+    if (u_host_tx.credit[CR_COMMAND] != expected) begin
+      fail($sformatf("%s: host holds %0d mc0 command credits, expected %0d", label,
+                     u_host_tx.credit[CR_COMMAND], expected));
+    end
+  endtask
+
+  // mc0 refuses commands. A command credit returns when its command leaves
+  // the buffer for the port stage (port and skid registers), so two reads
+  // there give their credits back, twelve credited commands then fill the
+  // buffer, and one more read has no credit. It must be dropped with
+  // CMD_OVERFLOW, and the fourteen taken must issue in order once ready rises.
+  task automatic command_overflow();
+    string       label;
+    longint      taken;
+    logic [31:0] counts_before;
+    logic [31:0] value;
+    logic [5:0]  tag;
+    realtime     started;
+
+    label = "cmd_overflow";
+    note($sformatf("case %s: mc0 command ready held low", label));
+    u_mc0.cmd_ready_percent = 0;
+    cycles(4);
+    taken = u_mc0.commands_taken;
+    csr_read(CSR_CREDIT_COUNT0, counts_before);
+
+    // port stage
+    send_mc0_commands(label, 2);
+    wait_command_credits(label, CREDIT_COMMAND);
+    if (!mc_cmd_valid[0]) fail($sformatf("%s: mc0_cmd_valid low with two commands sent", label));
+
+    // buffer full, no credit comes back
+    send_mc0_commands(label, CREDIT_COMMAND);
+    nb_frames(200);
+    wait_command_credits(label, 0);
+    csr_read(CSR_CREDIT_COUNT0, value);
+    if (value[7:0] != counts_before[7:0] + 8'd2) begin
+      fail($sformatf("%s: CMD_MC0 moved from %0d to %0d, expected 2 returns", label, counts_before[7:0],
+                     value[7:0]));
+    end
+    csr_read(CSR_IRQ_STATUS, value);
+    if (value[IRQ_CMD_OVERFLOW]) fail($sformatf("%s: CMD_OVERFLOW set by a credited command", label));
+
+    // the thirteenth into the buffer
+    tag = 6'(u_scoreboard.tag_next + HOST_TAGS / 2);
+    if (!u_scoreboard.tag_free[tag]) fail($sformatf("%s: host tag %0d of the dropped read is in use", label, tag));
+    u_host_tx.push_uncredited(1'b0, tag);
+    wait_commands_sent();
+    nb_frames(200);
+    csr_read(CSR_IRQ_STATUS, value);
+    if (!value[IRQ_CMD_OVERFLOW]) fail($sformatf("%s: IRQ_STATUS %h without CMD_OVERFLOW", label, value));
+    if (!reg_irq) fail($sformatf("%s: no interrupt for CMD_OVERFLOW", label));
+    csr_read(CSR_CREDIT_COUNT0, value);
+    if (value[7:0] != counts_before[7:0] + 8'd2) begin
+      fail($sformatf("%s: CMD_MC0 moved to %0d after the dropped read", label, value[7:0]));
+    end
+    if (u_mc0.commands_taken != taken) fail($sformatf("%s: mc0 took a command with ready low", label));
+    csr_write(CSR_IRQ_STATUS, 32'(1) << IRQ_CMD_OVERFLOW);
+    csr_read(CSR_IRQ_STATUS, value);
+    if (value[IRQ_CMD_OVERFLOW]) fail($sformatf("%s: CMD_OVERFLOW still set after its clear", label));
+
+    // release: the scoreboard checks the order, the drain the credits
+    u_mc0.cmd_ready_percent = 100;
+    started = $realtime;
+    while (u_mc0.commands_taken - taken < CREDIT_COMMAND + 2 && $realtime - started < 3000.0) begin
+      @(posedge core_clk);
+    end
+    cycles(200);
+    if (u_mc0.commands_taken - taken != CREDIT_COMMAND + 2) begin
+      fail($sformatf("%s: mc0 took %0d commands, expected %0d", label, u_mc0.commands_taken - taken,
+                     CREDIT_COMMAND + 2));
+    end
+    drain(label);
+    report_counts(label);
+  endtask
+
   task automatic test_controller();
     longint mc0_commands;
     bring_up("backpressure");
@@ -1980,6 +2081,8 @@ module kudu_llr_tb;
     report_counts("one_channel");
     u_host_tx.channel_mask = 2'b11;
     u_mc1.latency_min      = 16;
+
+    command_overflow();
   endtask
 
   // ==========================================================================

@@ -351,6 +351,19 @@ module kudu_tb_host_tx
     return 1;
   endfunction
 
+  // A read beyond the command credits. The scoreboard is not told, so a
+  // block that keeps it fails on a command that the host never sent.
+  function automatic void push_uncredited(input bit channel, input logic [5:0] tag);
+    command_t command;
+    command.channel = channel;
+    command.write   = 0;
+    command.tag     = tag;
+    command.address = {$urandom, $urandom} % (64'd1 << 34);
+    command.serial  = 0;
+    pending[(pending_head + pending_count) % 8] = command;
+    pending_count++;
+  endfunction
+
   function automatic void make_traffic();
     bit channel;
     bit write;
