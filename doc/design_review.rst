@@ -455,11 +455,17 @@ result of that run on the current design.
        at 0.818, while case 22 and ``tb/runs.txt`` give it as passing at
        0.965.
      - Low
-     - Not fixed. ``CREDIT_FULL`` must start at 12, 12, 4, 4, 32, 32 with
-       the vectors written again, and the README's status and the entry of
-       case 22 in section 3 must follow db47171.
-     - Open
-     - Miss
+     - Fixed. ``CREDIT_FULL`` starts at 12, 12, 4, 4, 32, 32, the sizes of
+       the command buffer, write data buffer and tracker in sections 3.3 and
+       7.4, which the RTL and the testbench's host also use. The vectors are
+       written again and give the credits spent before each control frame,
+       over 192 frames so that every count wraps. The model's tests and the
+       vector check of every bench run replay them from their own full
+       counts. The README's status and the entry of case 22 in section 3
+       follow db47171.
+     - ``make model-test``, the vector check at the start of every bench
+       run
+     - Pass
    * - 33
      - The gaps of the facing pairs in section 11.1 rest on one trial that
        is not recorded. The 40 um inside a pair was set for one field of
@@ -489,11 +495,16 @@ result of that run on the current design.
        are never exercised. A buffer of 13 entries or more, or room flags
        that keep one entry too many, would pass every run.
      - Low
-     - Not fixed. A case of ``+test=controller`` with mc_cmd_ready held low
-       must send a thirteenth command on one channel and expect it dropped
-       with CMD_OVERFLOW set, while the first twelve are issued in order.
-     - Open
-     - Miss
+     - Fixed. Case ``cmd_overflow`` of ``+test=controller`` holds
+       mc0_cmd_ready low. A command credit returns when its command leaves
+       the buffer for the port stage (section 3.3), so two reads move into
+       the port and skid registers and give their credits back, and twelve
+       credited commands then fill the buffer. A read without a credit, the
+       thirteenth into the buffer, must be dropped with CMD_OVERFLOW and
+       reg_irq and return no credit, and the fourteen commands taken must
+       reach mc0 in order once ready rises.
+     - ``+test=controller`` with case ``cmd_overflow``
+     - Pass
 
 ==================
 3. Listed Misses
@@ -542,8 +553,10 @@ No.   State of the runs
 31    Workload seeds 1 to 81 pass at f9d12cc, with 0.965 to 1.066 write
       beats per cycle and write credit loops of 56.3 to 66.4 cycles. The
       sections and case 28 still give the figures of CMD_DEPTH 10.
-32    No check reads the credit counts of the reference model, and its
-      tests pass with 8 command credits.
+32    At 28f5197 the model's tests pass 24 of 24 and every run of the run
+      list passes its vector check (4,717 items). A credit file written
+      from 8 command credits fails three model tests and 384 items of the
+      bench's vector check (``runs/credits_overflow.rst``).
 33    The placed top of f9d12cc repeats the trial's placement (legalized
       HPWL 615,723 um). Its floorplan check passes 34 of 34, every bit of
       the retry read multiplexer pairs banks 0 and 1 and banks 2 and 3
@@ -552,6 +565,10 @@ No.   State of the runs
       violation (754,845 um), sign-off's setup and hold pass (+3.1 ps and
       +2.5 ps), and the top's own drop reads VDD 1.54% and VSS 1.65%
       (``runs/top_closure4.rst`` section 5).
-34    The run list and ``+test=controller`` seeds 1 to 30 pass at f9d12cc,
-      and none of them sends a command beyond its credits.
+34    The run list passes 12 of 12 at 28f5197 in the sign-off bench check
+      of both levels, and the controller run with case ``cmd_overflow``
+      passes at seeds 1 to 20. The case fails with the flag expected clear, with
+      the dropped read expected kept (at the watchdog), and on a copy of
+      the RTL with CMD_DEPTH 13, where the read reaches mc0 and no flag is
+      set (``runs/credits_overflow.rst``).
 ====  =========================================================================

@@ -360,3 +360,28 @@ change would show as a failure and not as a silent pass.
 The quad's coverage check on d7c152e (``--only coverage``) passes with 488
 of 488 lines and 185 of 185 branches. The top's coverage, the gate-level
 checks and the whole sign-off of either level were not run on d7c152e.
+
+6. Survivor 4 at the ports
+--------------------------
+
+Survivor 4 inverts the clock inside the gate of word 8 of lane 2's elastic
+buffer (``rtl/common/kudu_clock_gate.sv:20`` in ``g_word[8]`` of
+``rtl/quad/rx_lane.sv``). The latch of the gate is open while rx_clk is low,
+so the mutated gate rises at the falling edge of rx_clk with the enable of
+the next rising edge and falls at that rising edge. The word is written half
+a lane period early and never at the rising edge itself.
+
+The word and its enable come only from flops on the rising edge of rx_clk:
+the input window and hit flags, the aligner state and offsets, the retimed
+receive reset, the core running synchronizer and the read pointer
+synchronizer behind ``lapped``. None of them changes in the low phase, so
+the early write stores the value and takes the decision of the RTL's write.
+The write pointer that shows the word to the core side still moves at the
+rising edge and passes two synchronizer flops before the word is read. A
+lane clock that stops in its low phase, as the testbench stops it, gives the
+mutant one write at the stop with the same data and no pointer move. In
+test mode every gate is open and the buffer has no specified function.
+
+No port-level case can therefore show the mutant in a simulation without
+delays, and none was added. Only a timing view of the word's flops, where
+the capture moves by half a lane period, tells it from the RTL.
