@@ -187,8 +187,9 @@ trials, clock gates by span, ECO variants), ``release.rst`` (the
 release run of release 1.0), ``top_closure3.rst`` (threshold swaps,
 tree cells at rail ends, bump rows), ``top_closure4.rst`` (retry banks
 as facing pairs, command buffers of 12, slew on detoured wires, core
-clock skew at FF) and ``gearbox_figures.rst`` (credit loops and frames
-held at a gearbox depth of 11).
+clock skew at FF), ``gearbox_figures.rst`` (credit loops and frames
+held at a gearbox depth of 11) and ``credits_overflow.rst`` (the
+reference model's credits and the command buffer overflow case).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``
