@@ -568,7 +568,7 @@ No.   State of the runs
 34    The run list passes 12 of 12 at 28f5197 in the sign-off bench check
       of both levels, and the controller run with case ``cmd_overflow``
       passes at seeds 1 to 20. The case fails with the flag expected clear, with
-      the dropped read expected kept (at the watchdog), and on a copy of
+      the dropped read expected kept, and on a copy of
       the RTL with CMD_DEPTH 13, where the read reaches mc0 and no flag is
       set (``runs/credits_overflow.rst``).
 ====  =========================================================================

@@ -76,13 +76,16 @@ Run list, 12 runs                    12 pass, figures unchanged (workload 1.061 
                                      cycle, credit loop 60.5 cycles, nack loop 10 cycles)
 Sign-off ``--only lock,design,       PASS at both levels (39 and 21 items), runs 47 s and 52 s in
 bench -j 2``                         all at a load of about 10 on 15 cores, against 37 s for the
-                                     top in CI on 2aedf6a
+                                     top in CI on 2aedf6a; top again with the short drain, 39 of
+                                     39, 45 s
 ``controller`` seeds 1 to 20         20 pass, the case ends between 16,823 and 16,856 ns
 Sign-off ``--only coverage,mutants   top: lines 99.85%, branches 99.81%, mutants 28 of 30 and
--j 2``                               16 of 20, every verdict as in CI on 2aedf6a
+-j 2``                               16 of 20; quad: 100% and 100%, 29 of 30 and 19 of 20
+                                     (survivors 4 and 93); every verdict as in CI on 2aedf6a
 Flag expected clear                  BENCH FAIL: ``IRQ_STATUS 00000000 without CMD_OVERFLOW``
-Drop expected kept (a credited read  BENCH FAIL at the watchdog, 20,001 ns, while the drain waits
-as the thirteenth)                   for the read that never reaches mc0
+Drop expected kept (a credited read  BENCH FAIL: ``1 mc0 commands never reached the controller``,
+as the thirteenth)                   ``1 mc0 reads never returned to the host`` (at the watchdog,
+                                     20,001 ns, before the drain of the case was shortened)
 RTL copy with CMD_DEPTH 13           BENCH FAIL with 9 errors: no CMD_OVERFLOW, the read reaches
                                      mc0 (``command ... that the host never sent``), mc0 takes 15
                                      commands, its data return for host tag 42, and the host's
@@ -99,10 +102,9 @@ credit is the fifteenth of the channel and the first twelve are not the
 buffer's contents. The case follows the specification.
 
 The case adds 1.8 us of simulated time to the controller run, which stays
-inside its 20 us watchdog with 3.2 us to spare. When the drop is expected
-kept, the drain waits up to its 20 us limit and the watchdog ends the run
-first, so that failure shows as a watchdog and not as the scoreboard's
-message. Only mc0 is tested, with reads and writes mixed but no write data
+inside its 20 us watchdog with 3.2 us to spare. The drain of the case
+waits at most 3 us, because with the usual 20 us a kept read would end the
+run at the watchdog before the scoreboard could name it. Only mc0 is tested, with reads and writes mixed but no write data
 held back. No case sends write beats beyond the write credits, so
 WDATA_OVERFLOW and the partial keep of a write data frame (Interface
 Specification, section 5.2) are still never exercised.

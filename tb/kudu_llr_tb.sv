@@ -2044,7 +2044,9 @@ module kudu_llr_tb;
       fail($sformatf("%s: mc0 took %0d commands, expected %0d", label, u_mc0.commands_taken - taken,
                      CREDIT_COMMAND + 2));
     end
-    drain(label);
+
+    // A short drain, so that a kept read is reported before the watchdog.
+    drain(label, 3000.0);
     report_counts(label);
   endtask
 
