@@ -111,5 +111,7 @@ Specification, section 5.2) are still never exercised.
 
 The build of ``tb/run_bench.sh`` took 25 to 30 minutes on the loaded host,
 almost all of it in one C++ file of about 25 MB, at -Os and also with the
-sign-off check's split and -O1. The sign-off bench check built the same
-testbench in about 1.5 minutes. The cause was not looked into.
+sign-off check's split and -O1. A copy of the tree built with the sign-off
+check's whole Verilator command line and make flags took 31 minutes, while
+the sign-off bench check itself built the testbench in about 1.5 minutes.
+The cause was not looked into.
