@@ -198,9 +198,10 @@ release run of release 1.0), ``top_closure3.rst`` (threshold swaps,
 tree cells at rail ends, bump rows), ``top_closure4.rst`` (retry banks
 as facing pairs, command buffers of 12, slew on detoured wires, core
 clock skew at FF), ``gearbox_figures.rst`` (credit loops and frames
-held at a gearbox depth of 11) and ``top_cts_corners.rst`` (the register
+held at a gearbox depth of 11), ``top_cts_corners.rst`` (the register
 clock divider fed from the west half of the trunk, core clock skew at both
-corners).
+corners) and ``credits_overflow.rst`` (the reference model's credits and
+the command buffer overflow case).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``
