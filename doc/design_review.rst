@@ -247,8 +247,10 @@ result of that run on the current design.
        the quads and the skew becomes 142 ps. Nothing balances the tree
        again after routing.
      - High
-     - Not fixed. The balance must use the layers on which the nets are
-       routed, or run again on the global routes.
+     - Partly fixed. The register clock divider is fed from the west
+       half's last trunk stage (eda43ae), so the reg_clk groups need no
+       delay stages and follow the trunk between the corners. The rest of
+       the tree is still balanced on wires estimated on M6.
      - ``make own-clock-tree`` on the routed top
      - Miss
    * - 22
@@ -555,6 +557,11 @@ No.   State of the runs
       clock tree scripts gave 115.8 ps at FF in ``top_eco (3)``
       (``runs/top_closure.rst``), and the balance still runs on estimated
       wires, so the FF figure rests on the route and the finding stands.
+      ``top_rebuild (7)`` fails the check at 108.3 ps (SS) and 144.6 ps
+      (FF). With the divider fed from the west half's last trunk stage its
+      placed top gives 68.3 ps and 79.4 ps over the same pins after global
+      routing, against 81.2 ps and 109.4 ps (``runs/top_cts_corners.rst``).
+      No routed build has the new feed.
 22    Seeds 6 and 7 pass on the current testbench, whose added cases draw
       their random values in another order. On the testbench of 4f5e6d6
       with the current RTL both failed as stated and pass with the two

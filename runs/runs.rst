@@ -73,6 +73,7 @@ top_rebuild (7)  top    GDS, variant vt      +3.1          0          +2.5      
 top_feed_end     top    global route, trial  +21.9         n/a        -3.4       0         not run  n/a
 top_feed_stage   top    global route, trial  +25.2         n/a        -9.1       0         not run  n/a
 top_feed_slvt    top    detailed, stopped    +37.9         n/a        -17.7      0         1        n/a
+top_eco_loads    top    V1 repair, stopped   -13.2         n/a        -8.8       n/a       1 + 24   n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -166,6 +167,11 @@ Their slack is the global route's repair table (setup at SS after repair,
 hold at FF), and the own clock tree check was read on each stage
 (``top_cts_corners.rst``). The detailed route of ``top_feed_slvt`` was
 stopped with one violation left, before it wrote its database.
+``top_eco_loads`` is the routed base of ``top_rebuild (7)`` through the
+hold ECO with chains placed by their loads and the V1 repair of 77d62cf, on
+8 threads. Its slack is the ECO's slack sessions (setup at SS, hold at FF),
+and its DRC figure counts the V1 pairs and router checker markers that the
+repair left (``top_closure5.rst``). The swaps and sign-off were not run.
 
 2. Records
 ----------
@@ -200,8 +206,9 @@ as facing pairs, command buffers of 12, slew on detoured wires, core
 clock skew at FF), ``gearbox_figures.rst`` (credit loops and frames
 held at a gearbox depth of 11), ``top_cts_corners.rst`` (the register
 clock divider fed from the west half of the trunk, core clock skew at both
-corners) and ``credits_overflow.rst`` (the reference model's credits and
-the command buffer overflow case).
+corners) ``credits_overflow.rst`` (the reference model's credits and the command
+buffer overflow case) and ``top_closure5.rst`` (delay chains by their
+loads, the V1 repair's stuck pins and the router's leftovers).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``

@@ -57,6 +57,33 @@ stay among their registers (2297cf6).
   144.6 ps at FF, against 100 ps); Gray buses, area, scan shift, reset
   simulation and the top's own drop (VDD 1.54%, VSS 1.65%) pass.
 
+Since that build the flow and the verification changed, and no later build
+has gone through sign-off, so `make signoff` at HEAD builds a different top
+from the one measured:
+
+- The hold ECO places a startpoint's delay chain among its loads, not at
+  the driver, its route stops after 32 passes, and the V1 repair opens a
+  stuck pin's closed places and reroutes the router's own leftovers
+  (8ca8e76 to 77d62cf). `make signoff` goes on past a failed V1 repair.
+  The run `top_eco_loads` took the routed base of `top_rebuild (7)`
+  through the ECO and the V1 repair again: no delay cell drives a net over
+  44.9 um (116.3 um before), the ECO leaves -13.2 ps of setup and -8.8 ps
+  of hold, and the V1 repair did not converge (one pair and 24 shorts of rerouted
+  clock nets left after six rounds, more after a second pass). The swaps and
+  sign-off were not run on it (runs/top_closure5.rst).
+- The register clock divider takes its clock from the west half's last
+  trunk stage (eda43ae). On the placed top of `top_rebuild (7)` the core
+  clock skew after global routing goes from 81.2 to 68.3 ps at SS and
+  from 109.4 to 79.4 ps at FF; no routed build has it yet
+  (runs/top_cts_corners.rst).
+- The reference model starts the host with 12 command credits a channel,
+  and `+test=controller` overfills a command buffer (case `cmd_overflow`),
+  so review findings 32 and 34 pass (runs/credits_overflow.rst).
+- Plan 11.1 derives the bank gaps from the pin fields, 12.2 gives the tree
+  scripts' sizes, and the new 12.5 sets a current limit for clock nets,
+  under which the built trunk at 32 nm fails and the next build needs
+  0.16 um on M6 and M7 (findings 26 and 33 pass, 27 stays a miss).
+
 Figures in the table come from `top_rebuild (7)` unless the row names the
 release run or another run.
 
@@ -79,7 +106,7 @@ failing workload seed 10 of review case 22 (db47171).
 | SB write beats per cycle (own goal) | >= 0.9 | 1.061 (seed 10: 0.965) | bench `test=workload,seed=1` and `seed=10` at db47171 |
 | Bench runs passing | 12 of 12 | 12 of 12 at both levels | `top_rebuild (7)` and the quad's sign-off at 7abf487 |
 | Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | `top_rebuild (7)` and the quad's sign-off at 7abf487 |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 29 / 20 (survivor 4), top 28 / 16 | quad: sign-off at 7abf487 (runs/top_closure4.rst section 6); top: `top_rebuild (7)` |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 29 / 20 (survivor 4), top 28 / 16; at 28f5197 quad 29 / 19 (survivors 4 and 93; the cause of 93 was not read, see the open list) and top 28 / 16 | quad: sign-off at 7abf487 (runs/top_closure4.rst section 6); top: `top_rebuild (7)`; 28f5197: `--only coverage,mutants` (runs/credits_overflow.rst) |
 | Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record renewed): setup +35.9 ps at SS, hold +9.3 ps at FF, 9.60 mW | sign-off at 7abf487 on the quad of `top_rebuild (6)` (quad at a5a1555) |
 | Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | release run |
 | Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 160 ps mean behind the pin; lane clocks 113 ps mean | release run |
@@ -87,14 +114,14 @@ failing workload seed 10 of review case 22 (db47171).
 | Top detailed routing | no violations | 0 (41 min on 8 threads, 754,845 um), 0 after the hold ECO's new route; the V1 repair closed 12 of 14 V1 corner pairs and left 2 | `top_rebuild (7)` |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass (slack timing itself, clock slew, LVS, RTL comparison, equivalence, crossings, gate-level simulation, routing, power, goals among them): setup +3.1 ps at SS, hold +2.5 ps at FF; 4 slew pins over 0.32 ns (worst 0.411 ns) and 1 pin over 23.04 fF behind one ECO delay cell; 1 V1.S.2 pair in the drc windows; VDD drop 2.15% at a quad's pin node (tool row); record (figures moved); levels (quad sign-off folder older than sb_decode.sv); stale slack and clocks rows of the old pending list; 92.5 mW | `top_rebuild (7)` |
 | Strip outline | <= 88,000 um2, about 6 : 1 | 728.16 x 120.66 um, 87,860 um2, 6.0 : 1 | release run |
-| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 535.3 ps and 108.3 ps at SS, 406.3 ps and 144.6 ps at FF (the own check fails at both); lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-clock-tree`, `top_rebuild (7)` |
+| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 535.3 ps and 108.3 ps at SS, 406.3 ps and 144.6 ps at FF (the own check fails at both); lane clocks at most 141.6 ps and 31.0 ps of skew. With the divider's new feed, after global routing only: 558.8 ps and 68.3 ps at SS, 79.4 ps at FF | `make own-clock-tree`, `top_rebuild (7)`; global route of `top_feed_slvt` (runs/top_cts_corners.rst) |
 | Flat timing of both levels | met | pass: setup +3.1 ps at SS and +159.1 ps at FF, hold +26.3 ps at SS and +3.2 ps at FF | `make own-flat-timing`, `top_rebuild (7)` |
 | Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,774 flops, 512 bits each; 11 control outputs and 20 transmit lanes known) | `make own-checks`, `top_rebuild (7)` |
 | Static drop at the top's own cells (stands in for the tool row) | <= 2% per rail | VDD 1.54%, VSS 1.65% (pass) | `make own-ir-cells`, `top_rebuild (7)` |
 | Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew`, `top_rebuild (7)` |
 | SLVT share | <= 25% per level | 0.00% quad, 1.81% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `top_rebuild (7)` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 19 min 19 s, exit 0 (25 min 58 s on de04818 with 3 sign-off jobs a level beside a top build) | `.ci/run` on a clean clone of 2aedf6a |
+| CI time | about 20 minutes | 29 min 32 s, exit 0, with 3 sign-off jobs a level beside a top run (19 min 19 s on 2aedf6a with the default 7) | `.ci/run` on a clean clone of 0bc692c |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/),
@@ -104,7 +131,8 @@ Closed:
 - Reference model with its vectors and the two protocol models (model/).
 - Full RTL of every unit at full size, lint clean.
 - Testbench of twelve runs from the specification with directed cases for
-  the transmit clock phase, reset lengths and reachable mutant survivors,
+  the transmit clock phase, reset lengths, command buffer overflow and
+  reachable mutant survivors,
   all passing, with mutants and coverage at both levels in CI. The failing
   seeds of review findings 22 and 30 were testbench faults (a late lane's
   random words before the host stream, the host receiver's marker
@@ -144,15 +172,17 @@ Open (each sign-off miss also stands in `signoff/pending`):
 - Slew 0.411 ns at SS on 4 pins and 24.7 fF on one pin in
   `top_rebuild (7)`: the hold ECO placed the delay cells of one lockup path
   (scan_lockup_18_1 to rx_sb_slice[117]) at the latch, and the last one
-  drives the 104 um scan net. The ECO places delay cells beside the
-  driver, not the load, and its slew repair finds but cannot split a
-  routed wire (in `top_rebuild (6)` it reported 27 violations and changed
-  nothing; runs/top_closure4.rst sections 3 and 5).
-- One V1.S.2 pair in sign-off's drc windows: the V1 repair closed 12 of 14
-  pairs on core clock tap nets and left 2, where the pin's only access lies
-  on the closed place. Its target then fails and stops `make signoff`; in
-  `top_rebuild (7)` the rest of that target and the later steps were run
-  by hand (runs/top_closure4.rst section 5).
+  drives the 104 um scan net. The ECO now places such chains among their
+  loads; sign-off has not read a result of it (runs/top_closure5.rst
+  section 1).
+- One V1.S.2 pair in sign-off's drc windows of `top_rebuild (7)`: the V1
+  repair closed 12 of 14 pairs on core clock tap nets and left 2. Run again
+  with fresh places it closed both, and it now opens a stuck pin's places
+  itself, but on the new ECO route of `top_eco_loads` it did not converge:
+  one pair and 24 shorts were left after six rounds and a second pass made
+  it worse, since each scratch route of four passes leaves violations in
+  the dense band of sb_decode's entry clock gates (runs/top_closure5.rst
+  section 4).
 - Core clock skew 108.3 ps at SS and 144.6 ps at FF against 100 ps in
   `top_rebuild (7)` (68.1 ps and 113.7 ps in `top_rebuild (6)`): the
   register clock's registers in u_csr and the core registers of
@@ -160,7 +190,10 @@ Open (each sign-off miss also stands in `signoff/pending`):
   before the earliest of the rest, since
   the balance step levels them with delay stages at SS on estimated wires
   (review finding 21). Without those 219 pins the skew is 87.0 ps and
-  88.8 ps. A balance on both corners or on the routed wires is the fix.
+  88.8 ps. The divider's feed from the west half's last trunk stage
+  (eda43ae) takes the stages off those groups and gives 68.3 ps and
+  79.4 ps after global routing; the routed figure is open, and the rest
+  of the tree is still balanced at SS on wires estimated on M6.
 - VDD drop 2.15% at quad 3's supply pin, where the sign-off drop analysis
   draws each quad's power at one node of its pin while the quad spreads it
   over eight straps (a tool row, tried again with signoff 1.6d). The own
@@ -174,19 +207,31 @@ Open (each sign-off miss also stands in `signoff/pending`):
   with the quad's sign-off run again on the same quad, `--only levels`
   passes (runs/top_closure4.rst section 6). The V1 repair's failure also
   stopped `make signoff`, so this build is not one unbroken run of it.
-- Findings 21, 25, 27, 32 and 34 of the plan's review stand as misses in
+- Findings 21, 25 and 27 of the plan's review stand as misses in
   doc/design_review.rst (core clock skew, OCV in the port budgets, current
-  density on the trunk, the reference model's 8 command credits, no case
-  that overfills a command buffer). Under the current limit of plan 12.5
-  the built trunk is too narrow, and the next build must route it 0.16 um
-  wide on M6 and M7.
+  density on the trunk). Under the current limit of plan 12.5 the built
+  trunk is too narrow, and the next build must route it 0.16 um wide on M6
+  and M7; 58 of the top's 91 taps also carry more than a minimum wire
+  could, and nothing below the trunk has been widened.
+- The top's taps are sized by load count, not capacitance: 26 of 91 drive
+  over 100 fF and 45 give edges slower than 60 ps at TT (up to 176.1 ps)
+  at gate and leaf inputs, which no check reads, since sign-off counts
+  register and SRAM clock pins only (plan 12.2).
+- No case sends write data beyond its credits, so WDATA_OVERFLOW and the
+  partial keep of a write data frame are never exercised, and the command
+  overflow case covers mc0 only.
+- The divider's new feed relies on the placer keeping the divider near the
+  west half's last trunk stage (10 um in the trial); placed far off, it
+  would hang a long stub on that stage.
 - The testbench host's serializer counts one underflow a lane (20) in the
   workload runs. These are the host model's own, not the block's gearbox,
   whose sticky underflow bits the testbench checks; they were not read
   further.
-- Quad mutant survivor 4 remains, since no port shows it in simulation
-  without delays, and the control figure of 20 holds only when the proof
-  of mutant 93 ends within its minute (runs/mutants.rst sections 4 and 5).
+- Quad mutant survivor 4 remains: it moves one elastic buffer word's
+  capture to the falling edge of rx_clk, which stores the same value, so
+  no port shows it in simulation without delays (runs/mutants.rst
+  section 6). The control figure of 20 holds only when the proof of
+  mutant 93 ends within its minute (sections 4 and 5).
 - The quad's core-side inputs take a minimum input delay of 0, so each has
   a hold buffer (about 160 ps at SS with the ECO's delay cell) that the
   top's timing cannot see; the top delivers no such input before 37.6 ps at
