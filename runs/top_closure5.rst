@@ -117,7 +117,29 @@ entry clock gates of sb_decode (x 352 to 360 um, y 75 to 92 um), where
 each scratch route of four passes left 0 to 33 violations (median 9 in the
 first pass) that the next round had to take up. The scratch router's pass
 count, the size of its sessions, or a fix of the pin pairs at placement
-(the ICGx8DC CLK strap) are the next steps; none was tried.
+(the ICGx8DC CLK strap) were the next steps. All 15 pairs are of this kind:
+a routed cut beside a cut of the CLK strap of an ICGx8DC on a core clock
+tap net.
+
+The repair was then run from the ECO's result again with the scratch
+router stopping after nine passes instead of five, for three rounds, on 8
+threads. It was stopped by its time limit during the third round's routes.
+Its sessions left far fewer violations, and both counts fell each round:
+
+=====  ====================  ====================
+Round  Five passes           Nine passes
+=====  ====================  ====================
+1      15 pairs, 1 marker    15 pairs, 1 marker
+2      3 pairs, 60 markers   3 pairs, 28 markers
+3      1 pair, 41 markers    0 pairs, 13 markers
+=====  ====================  ====================
+
+A round's markers are the new checker markers of the round before it (the
+router's short in round 1). The first round's sessions left 0, 0, 0, 16 and
+6 violations with nine passes, against 2, 9, 9, 17 and 33 with five, and no
+session took more than 13 GB. ``drc_repair.py`` now stops the scratch
+router after nine passes. Whether the repair closes every pair and marker
+on this route within its six rounds has not been run.
 
 Not run on this result: the threshold swaps, the hand-off set, sign-off
 and the own checks. The figures of ``top_rebuild (7)`` stand in the README.

@@ -18,11 +18,13 @@ import v1_corners  # noqa: E402
 # obstructions in the scratch database.
 NEAR_UM = 3.0
 
-# The scratch router stops after five passes. With seven clock taps in one
+# The scratch router stops after nine passes. With seven clock taps in one
 # session its later stubborn tile passes grew to 18 to 24 GB, and one was
-# stopped by the kernel for want of memory. A violation that is left is the
-# checker's to find.
-ROUTE_ITERATIONS = 4
+# stopped by the kernel for want of memory, but sessions are now split by
+# area. After five passes each session left up to 33 violations in the
+# entry clock gate band of sb_decode, and the rounds chased them without
+# converging. A violation that is left is the checker's to find.
+ROUTE_ITERATIONS = 8
 
 # The router's checker reads this far around each rerouted net (um), and a
 # place that it marks is closed this far around for the next route (um).

@@ -180,8 +180,11 @@ Open (each sign-off miss also stands in `signoff/pending`):
   with fresh places it closed both, and it now opens a stuck pin's places
   itself, but on the new ECO route of `top_eco_loads` it did not converge:
   one pair and 24 shorts were left after six rounds and a second pass made
-  it worse, since each scratch route of four passes leaves violations in
-  the dense band of sb_decode's entry clock gates (runs/top_closure5.rst
+  it worse, since each scratch route of five passes left violations in
+  the dense band of sb_decode's entry clock gates. With nine passes (now
+  the script's setting) a trial went from 15 pairs to none and from 28 to
+  13 markers in three rounds before its time limit stopped it; a whole
+  repair with nine passes has not been run (runs/top_closure5.rst
   section 4).
 - Core clock skew 108.3 ps at SS and 144.6 ps at FF against 100 ps in
   `top_rebuild (7)` (68.1 ps and 113.7 ps in `top_rebuild (6)`): the
