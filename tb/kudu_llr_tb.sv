@@ -1945,12 +1945,34 @@ module kudu_llr_tb;
   endtask
 
   // ==========================================================================
-  // Controller back-pressure, held write data, one channel, command overflow
+  // Controller back-pressure, held write data, one channel, overflows
   // ==========================================================================
-  // Credited commands to mc0, every fourth a write, in frames of up to three
-  task automatic send_mc0_commands(input string label, input int count);
+  // the port stage of either channel, a port register and a skid register
+  localparam int PORT_STAGE  = 2;
+  localparam int WDATA_BEATS = 32;
+
+  // commands, or write beats, that a controller has taken
+  function automatic longint taken_count(input bit channel, input bit beats);
+    if (beats) return channel ? u_mc1.beats_written : u_mc0.beats_written;
+    return channel ? u_mc1.commands_taken : u_mc0.commands_taken;
+  endfunction
+
+  function automatic void set_command_ready(input bit channel, input int percent);
+    if (channel) u_mc1.cmd_ready_percent = percent;
+    else         u_mc0.cmd_ready_percent = percent;
+  endfunction
+
+  function automatic void set_wdata_ready(input bit channel, input int percent);
+    if (channel) u_mc1.wdata_ready_percent = percent;
+    else         u_mc0.wdata_ready_percent = percent;
+  endfunction
+
+  // Credited commands to one channel in frames of up to three. Every fourth
+  // is a write unless only writes are asked for.
+  task automatic send_commands(input string label, input bit channel, input int count,
+                               input bit writes_only = 0);
     for (int n = 0; n < count; n++) begin
-      if (!u_host_tx.make_command(1'b0, n % 4 == 3)) begin
+      if (!u_host_tx.make_command(channel, writes_only || n % 4 == 3)) begin
         fail($sformatf("%s: no credit for command %0d of %0d", label, n + 1, count));
       end
       if (u_host_tx.pending_count == 6) begin
@@ -1966,86 +1988,181 @@ module kudu_llr_tb;
     end
   endtask
 
-  task automatic wait_command_credits(input string label, input int expected);
-    realtime started;
-    started = $realtime;
-    while (u_host_tx.credit[CR_COMMAND] != expected && $realtime - started < 3000.0) begin
+  task automatic wait_write_data_sent();
+    while (u_host_tx.pending_count > 0 || u_host_tx.write_data_ready()) begin
       @(posedge frame_clk);
-    end
-    if (u_host_tx.credit[CR_COMMAND] != expected) begin
-      fail($sformatf("%s: host holds %0d mc0 command credits, expected %0d", label,
-                     u_host_tx.credit[CR_COMMAND], expected));
     end
   endtask
 
-  // mc0 refuses commands. A command credit returns when its command leaves
-  // the buffer for the port stage (port and skid registers), so two reads
-  // there give their credits back, twelve credited commands then fill the
-  // buffer, and one more read has no credit. It must be dropped with
-  // CMD_OVERFLOW, and the fourteen taken must issue in order once ready rises.
-  task automatic command_overflow();
+  task automatic wait_credits(input string label, input int kind, input int expected);
+    realtime started;
+    started = $realtime;
+    while (u_host_tx.credit[kind] != expected && $realtime - started < 3000.0) begin
+      @(posedge frame_clk);
+    end
+    if (u_host_tx.credit[kind] != expected) begin
+      fail($sformatf("%s: host holds %0d credits of kind %0d, expected %0d", label,
+                     u_host_tx.credit[kind], kind, expected));
+    end
+  endtask
+
+  // CREDIT_COUNT0 field of a credit kind, CMD_MC0 to WRITE_MC1
+  function automatic logic [7:0] count_field(input logic [31:0] counts, input int kind);
+    return counts[8*kind +: 8];
+  endfunction
+
+  task automatic check_returns(input string label, input int kind, input logic [31:0] counts_before,
+                               input int returns);
+    logic [31:0] value;
+    csr_read(CSR_CREDIT_COUNT0, value);
+    if (count_field(value, kind) != count_field(counts_before, kind) + 8'(returns)) begin
+      fail($sformatf("%s: count of credit kind %0d moved from %0d to %0d, expected %0d returns", label, kind,
+                     count_field(counts_before, kind), count_field(value, kind), returns));
+    end
+  endtask
+
+  // The one overflow flag is set, raises reg_irq and clears on a write of 1.
+  task automatic expect_overflow(input string label, input int flag);
+    logic [31:0] value;
+    csr_read(CSR_IRQ_STATUS, value);
+    if (value[IRQ_WDATA_OVERFLOW:IRQ_CMD_OVERFLOW] != 2'(1 << (flag - IRQ_CMD_OVERFLOW))) begin
+      fail($sformatf("%s: IRQ_STATUS %h, expected bit %0d alone of the overflow flags", label, value, flag));
+    end
+    if (!reg_irq) fail($sformatf("%s: no interrupt for the overflow", label));
+    csr_write(CSR_IRQ_STATUS, 32'(1) << flag);
+    csr_read(CSR_IRQ_STATUS, value);
+    if (value[flag]) fail($sformatf("%s: IRQ_STATUS %h, overflow flag still set after its clear", label, value));
+  endtask
+
+  // Once ready rises, exactly the expected commands or write beats go out.
+  task automatic expect_taken(input string label, input bit channel, input bit beats, input longint taken_before,
+                              input longint expected);
+    realtime started;
+    string   what;
+    what    = "commands";
+    started = $realtime;
+    if (beats) what = "write beats";
+    while (taken_count(channel, beats) - taken_before < expected && $realtime - started < 3000.0) begin
+      @(posedge core_clk);
+    end
+    cycles(200);
+    if (taken_count(channel, beats) - taken_before != expected) begin
+      fail($sformatf("%s: %0d %s taken, expected %0d", label, taken_count(channel, beats) - taken_before, what,
+                     expected));
+    end
+  endtask
+
+  // The channel refuses commands. A command credit returns when its command
+  // leaves the buffer for the port stage, so two reads there give their
+  // credits back, twelve credited commands then fill the buffer, and one more
+  // read has no credit. It must be dropped with CMD_OVERFLOW, and the
+  // fourteen taken must issue in order once ready rises.
+  task automatic command_overflow(input bit channel);
     string       label;
+    int          kind;
     longint      taken;
     logic [31:0] counts_before;
     logic [31:0] value;
     logic [5:0]  tag;
-    realtime     started;
 
-    label = "cmd_overflow";
-    note($sformatf("case %s: mc0 command ready held low", label));
-    u_mc0.cmd_ready_percent = 0;
+    label = $sformatf("cmd_overflow mc%0d", channel);
+    kind  = CR_COMMAND + channel;
+    note($sformatf("case %s: command ready held low", label));
+    set_command_ready(channel, 0);
     cycles(4);
-    taken = u_mc0.commands_taken;
+    taken = taken_count(channel, 1'b0);
     csr_read(CSR_CREDIT_COUNT0, counts_before);
 
     // port stage
-    send_mc0_commands(label, 2);
-    wait_command_credits(label, CREDIT_COMMAND);
-    if (!mc_cmd_valid[0]) fail($sformatf("%s: mc0_cmd_valid low with two commands sent", label));
+    send_commands(label, channel, PORT_STAGE);
+    wait_credits(label, kind, CREDIT_COMMAND);
+    if (!mc_cmd_valid[channel]) fail($sformatf("%s: cmd_valid low with two commands sent", label));
 
     // buffer full, no credit comes back
-    send_mc0_commands(label, CREDIT_COMMAND);
+    send_commands(label, channel, CREDIT_COMMAND);
     nb_frames(200);
-    wait_command_credits(label, 0);
-    csr_read(CSR_CREDIT_COUNT0, value);
-    if (value[7:0] != counts_before[7:0] + 8'd2) begin
-      fail($sformatf("%s: CMD_MC0 moved from %0d to %0d, expected 2 returns", label, counts_before[7:0],
-                     value[7:0]));
-    end
+    wait_credits(label, kind, 0);
+    check_returns(label, kind, counts_before, PORT_STAGE);
     csr_read(CSR_IRQ_STATUS, value);
     if (value[IRQ_CMD_OVERFLOW]) fail($sformatf("%s: CMD_OVERFLOW set by a credited command", label));
 
     // the thirteenth into the buffer
     tag = 6'(u_scoreboard.tag_next + HOST_TAGS / 2);
     if (!u_scoreboard.tag_free[tag]) fail($sformatf("%s: host tag %0d of the dropped read is in use", label, tag));
-    u_host_tx.push_uncredited(1'b0, tag);
+    u_host_tx.push_uncredited(channel, tag);
     wait_commands_sent();
     nb_frames(200);
-    csr_read(CSR_IRQ_STATUS, value);
-    if (!value[IRQ_CMD_OVERFLOW]) fail($sformatf("%s: IRQ_STATUS %h without CMD_OVERFLOW", label, value));
-    if (!reg_irq) fail($sformatf("%s: no interrupt for CMD_OVERFLOW", label));
-    csr_read(CSR_CREDIT_COUNT0, value);
-    if (value[7:0] != counts_before[7:0] + 8'd2) begin
-      fail($sformatf("%s: CMD_MC0 moved to %0d after the dropped read", label, value[7:0]));
-    end
-    if (u_mc0.commands_taken != taken) fail($sformatf("%s: mc0 took a command with ready low", label));
-    csr_write(CSR_IRQ_STATUS, 32'(1) << IRQ_CMD_OVERFLOW);
-    csr_read(CSR_IRQ_STATUS, value);
-    if (value[IRQ_CMD_OVERFLOW]) fail($sformatf("%s: CMD_OVERFLOW still set after its clear", label));
+    expect_overflow(label, IRQ_CMD_OVERFLOW);
+    check_returns(label, kind, counts_before, PORT_STAGE);
+    if (taken_count(channel, 1'b0) != taken) fail($sformatf("%s: a command was taken with ready low", label));
 
     // release: the scoreboard checks the order, the drain the credits
-    u_mc0.cmd_ready_percent = 100;
-    started = $realtime;
-    while (u_mc0.commands_taken - taken < CREDIT_COMMAND + 2 && $realtime - started < 3000.0) begin
-      @(posedge core_clk);
-    end
-    cycles(200);
-    if (u_mc0.commands_taken - taken != CREDIT_COMMAND + 2) begin
-      fail($sformatf("%s: mc0 took %0d commands, expected %0d", label, u_mc0.commands_taken - taken,
-                     CREDIT_COMMAND + 2));
-    end
+    set_command_ready(channel, 100);
+    expect_taken(label, channel, 1'b0, taken, CREDIT_COMMAND + PORT_STAGE);
 
     // A short drain, so that a kept read is reported before the watchdog.
+    drain(label, 3000.0);
+    report_counts(label);
+  endtask
+
+  // The channel refuses write data. Four credited writes fill the port
+  // stage and leave 30 beats in the buffer, and none of their last beats
+  // leaves it, so no write credit returns. A fifth write without a write
+  // credit then sends three frames of 3, 3 and 2 beats into 2 free beats.
+  // The first two beats are kept and the other six dropped with
+  // WDATA_OVERFLOW, and the write's credit never returns, since its last
+  // beat was dropped. The kept beats must reach the controller in order.
+  // The controller is left with a write of two beats and no last, so the
+  // case comes last on its channel.
+  task automatic write_data_overflow(input bit channel);
+    string       label;
+    int          kind;
+    int          kept;
+    longint      written;
+    logic [31:0] counts_before;
+    logic [31:0] value;
+
+    label = $sformatf("wdata_overflow mc%0d", channel);
+    kind  = CR_WRITE + channel;
+    kept  = WDATA_BEATS + PORT_STAGE - CREDIT_WRITE * READ_BEATS;
+    note($sformatf("case %s: write data ready held low", label));
+    set_wdata_ready(channel, 0);
+    cycles(4);
+    written = taken_count(channel, 1'b1);
+    csr_read(CSR_CREDIT_COUNT0, counts_before);
+    if (u_host_tx.credit[kind] != CREDIT_WRITE) begin
+      fail($sformatf("%s: host holds %0d write credits at the start", label, u_host_tx.credit[kind]));
+    end
+
+    // every write credit spent, none returned
+    send_commands(label, channel, CREDIT_WRITE, 1'b1);
+    wait_write_data_sent();
+    nb_frames(200);
+    if (!mc_wdata_valid[channel]) fail($sformatf("%s: wdata_valid low with four writes sent", label));
+    if (u_host_tx.credit[kind] != 0) begin
+      fail($sformatf("%s: %0d write credits returned with ready low", label, u_host_tx.credit[kind]));
+    end
+    check_returns(label, kind, counts_before, 0);
+    csr_read(CSR_IRQ_STATUS, value);
+    if (value[IRQ_WDATA_OVERFLOW]) fail($sformatf("%s: WDATA_OVERFLOW set by credited writes", label));
+
+    // the write beyond the write credits
+    if (!u_host_tx.push_write_uncredited(channel, kept)) begin
+      fail($sformatf("%s: no command credit for the uncredited write", label));
+    end
+    wait_write_data_sent();
+    nb_frames(200);
+    expect_overflow(label, IRQ_WDATA_OVERFLOW);
+    check_returns(label, kind, counts_before, 0);
+    if (taken_count(channel, 1'b1) != written) fail($sformatf("%s: a write beat was taken with ready low", label));
+
+    // release: the scoreboard checks the beats, the drain the credits
+    set_wdata_ready(channel, 100);
+    expect_taken(label, channel, 1'b1, written, CREDIT_WRITE * READ_BEATS + kept);
+    wait_credits(label, kind, CREDIT_WRITE);
+    nb_frames(200);
+    check_returns(label, kind, counts_before, CREDIT_WRITE);
+
     drain(label, 3000.0);
     report_counts(label);
   endtask
@@ -2084,7 +2201,10 @@ module kudu_llr_tb;
     u_host_tx.channel_mask = 2'b11;
     u_mc1.latency_min      = 16;
 
-    command_overflow();
+    command_overflow(1'b0);
+    command_overflow(1'b1);
+    write_data_overflow(1'b0);
+    write_data_overflow(1'b1);
   endtask
 
   // ==========================================================================
@@ -2849,7 +2969,7 @@ module kudu_llr_tb;
       "nack":         watchdog_ns = 34000.0;
       "errors":       watchdog_ns = 38000.0;
       "axi":          watchdog_ns = 20000.0;
-      "controller":   watchdog_ns = 20000.0;
+      "controller":   watchdog_ns = 26000.0;
       "resets_min":   watchdog_ns = 50000.0;
       "sb_lanes":     watchdog_ns = 52000.0;
       "skew":         watchdog_ns = 82000.0;

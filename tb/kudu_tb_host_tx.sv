@@ -364,6 +364,26 @@ module kudu_tb_host_tx
     pending_count++;
   endfunction
 
+  // A write with a command credit but no write credit. Its eight beats are
+  // sent, and the scoreboard expects only the first kept_beats of them.
+  function automatic bit push_write_uncredited(input bit channel, input int kept_beats);
+    command_t command;
+    if (credit[CR_COMMAND + channel] == 0) begin
+      return 0;
+    end
+    command.channel = channel;
+    command.write   = 1;
+    command.tag     = '0;
+    command.address = {$urandom, $urandom} % (64'd1 << 34);
+    command.serial  = write_serial++;
+    kudu_llr_tb.u_scoreboard.expect_write(channel, command.address, command.serial, kept_beats);
+    writes_sent++;
+    credit[CR_COMMAND + channel]--;
+    pending[(pending_head + pending_count) % 8] = command;
+    pending_count++;
+    return 1;
+  endfunction
+
   function automatic void make_traffic();
     bit channel;
     bit write;

@@ -123,9 +123,17 @@ module kudu_tb_scoreboard
     return tag;
   endfunction
 
+  // A write cut short by an overflow expects only its first beats, none of
+  // them last, and takes no part in the credit loop.
   function automatic void expect_write(input bit channel, input logic [33:0] address,
-                                       input int serial);
+                                       input int serial, input int beats = READ_BEATS);
     push_command(channel, '{write: 1'b1, address: address});
+    if (beats < READ_BEATS) begin
+      for (int b = 0; b < beats; b++) begin
+        push_beat(channel, {1'b0, write_beat(serial, b, seed)});
+      end
+      return;
+    end
     if (credit_count[channel] > 0) begin
       credit_loop_sum += $realtime - credit_ring[channel][credit_head[channel]];
       credit_loops++;
@@ -137,14 +145,17 @@ module kudu_tb_scoreboard
       sent_count[channel]++;
     end
     for (int b = 0; b < READ_BEATS; b++) begin
-      if (beat_count[channel] == RING) begin
-        kudu_llr_tb.fail("scoreboard: write beat ring full");
-        return;
-      end
-      beat_ring[channel][(beat_head[channel] + beat_count[channel]) % RING] =
-        {b == READ_BEATS - 1, write_beat(serial, b, seed)};
-      beat_count[channel]++;
+      push_beat(channel, {b == READ_BEATS - 1, write_beat(serial, b, seed)});
     end
+  endfunction
+
+  function automatic void push_beat(input bit channel, input logic [64:0] beat);
+    if (beat_count[channel] == RING) begin
+      kudu_llr_tb.fail("scoreboard: write beat ring full");
+      return;
+    end
+    beat_ring[channel][(beat_head[channel] + beat_count[channel]) % RING] = beat;
+    beat_count[channel]++;
   endfunction
 
   // ==========================================================================
