@@ -192,7 +192,8 @@ result of that run on the current design.
      - High
      - Each channel has a 32-beat write data buffer and 4 write credits of
        one 8-beat write each.
-     - ``+test=controller``
+     - ``+test=controller`` with cases ``held_writes`` and
+       ``wdata_overflow``
      - Pass
    * - 18
      - A lane whose recovered clock stops writes nothing more. Its marker is
@@ -527,13 +528,13 @@ result of that run on the current design.
        that keep one entry too many, would pass every run.
      - Low
      - Fixed. Case ``cmd_overflow`` of ``+test=controller`` holds
-       mc0_cmd_ready low. A command credit returns when its command leaves
+       mc0_cmd_ready low, and then mc1_cmd_ready. A command credit returns when its command leaves
        the buffer for the port stage (section 3.3), so two reads move into
        the port and skid registers and give their credits back, and twelve
        credited commands then fill the buffer. A read without a credit, the
        thirteenth into the buffer, must be dropped with CMD_OVERFLOW and
        reg_irq and return no credit, and the fourteen commands taken must
-       reach mc0 in order once ready rises.
+       reach the channel in order once ready rises.
      - ``+test=controller`` with case ``cmd_overflow``
      - Pass
 
@@ -552,6 +553,13 @@ utilization with channels of 6.26 um (``make own-area``).
 ====  =========================================================================
 No.   State of the runs
 ====  =========================================================================
+17    Case ``wdata_overflow`` of ``+test=controller`` sends a write beyond
+      the write credits of each channel while its wdata ready is low. At
+      5149c0f it passes at seeds 1 to 20 and in the bench check of both
+      levels, and it fails on copies of the RTL with the write data room
+      one beat larger or smaller, with mc1's WDATA_OVERFLOW lost, or with a
+      write credit returned for a dropped last beat
+      (``runs/credits_overflow.rst`` section 5).
 21    The release run passes ``make own-clock-tree`` with 78.9 ps of skew
       at SS and 98.2 ps at FF (``runs/release.rst``). The same RTL and
       clock tree scripts gave 115.8 ps at FF in ``top_eco (3)``
@@ -595,5 +603,8 @@ No.   State of the runs
       passes at seeds 1 to 20. The case fails with the flag expected clear, with
       the dropped read expected kept, and on a copy of
       the RTL with CMD_DEPTH 13, where the read reaches mc0 and no flag is
-      set (``runs/credits_overflow.rst``).
+      set (``runs/credits_overflow.rst``). At 5149c0f the case runs on mc1
+      as well, passes at seeds 1 to 20 and in the bench check of both
+      levels, and fails on CMD_DEPTH 13 on both channels and on a copy
+      that loses mc1's CMD_OVERFLOW (section 5 of the same record).
 ====  =========================================================================

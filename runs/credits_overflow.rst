@@ -115,3 +115,100 @@ sign-off check's split and -O1. A copy of the tree built with the sign-off
 check's whole Verilator command line and make flags took 31 minutes, while
 the sign-off bench check itself built the testbench in about 1.5 minutes.
 The cause was not looked into.
+
+5. Write data overflow and the second channel
+---------------------------------------------
+
+``+test=controller`` now ends with four overflow cases: ``cmd_overflow`` on
+mc0 and then on mc1, and ``wdata_overflow`` on mc0 and then on mc1. The
+command case is the one of section 2 run on either channel, and its messages
+carry the channel (``cmd_overflow mc1``).
+
+Case ``wdata_overflow`` holds the channel's wdata_ready low on a quiet link.
+The write data buffer holds 32 beats, and a write credit returns when the
+write's last beat leaves the buffer for the port stage (Link Layer
+Specification, sections 3.3 and 7.5). The port stage holds two beats in its
+port and skid registers, as for commands (Link Layer Specification,
+section 4, and Integration Notes, section 5). Four credited writes therefore
+leave two beats in the port stage and 30 in the buffer. No last beat has
+left, so the host holds no write credit, and the buffer has room for 2
+beats. The host then sends a write that has a command credit but no write
+credit, in frames of 3, 3 and 2 beats. By the Interface Specification,
+sections 4.2 and 5.2, the beats that fit are kept and the rest are dropped
+with WDATA_OVERFLOW set, so 2 of the first frame's 3 beats are kept and the
+other two frames are dropped whole. The case checks the points below.
+
+* While the channel refuses, no write credit returns, WRITE_MC0 or
+  WRITE_MC1 of CREDIT_COUNT0 stays put, and WDATA_OVERFLOW stays clear
+  through the four credited writes.
+* After the fifth write, INT_STATUS shows WDATA_OVERFLOW and not
+  CMD_OVERFLOW, reg_irq is high, the write count has not moved, and a write
+  of 1 clears the bit.
+* Once ready rises, the channel takes exactly 34 beats in the order sent:
+  the 32 of the credited writes and the first two beats of the fifth,
+  which carry no last (the scoreboard).
+* The write count rises by 4 and no further, and the drain finds every
+  credit back with the host and no protocol error. A credit for the fifth
+  write would lift the host above its full count of 4.
+
+The command case now also checks that WDATA_OVERFLOW stays clear when
+CMD_OVERFLOW is set. The two kept beats leave the controller with a write
+of two beats and no last, which the specification leaves to the host that
+overran its credits, so the case comes last on its channel. mc1's case
+follows mc0's without a reset.
+
+The runs below used the testbench of 5149c0f. The RTL copies were made in
+the build folder, each with the one change to ``rtl/top/sb_decode.sv``
+named in the table, and each was run through the sign-off bench check of
+the top with ``-j 2``.
+
+========================================  ===================================================
+Run                                       Result
+========================================  ===================================================
+``controller`` seed 7                     BENCH PASS, ends at 22,527 ns (16,848 ns before),
+                                          2.1 s; watchdog now 26 us (20 us before)
+Sign-off ``--only bench -j 2``, top       PASS, 39 of 39 items, runs 45 s in all (48 s on
+                                          8530d79), figures unchanged
+Sign-off ``--only bench -j 2``, quad      PASS, 21 of 21 items, runs 44 s in all
+``controller`` seeds 1 to 20, top build   20 pass, the run ends between 22,492 and 22,550 ns
+``controller`` seeds 1 to 5, quad build   5 pass, the same end times
+Write data room one beat larger           FAIL, 6 errors (room flags of 33 beats):
+                                          ``mc0 write beat 3911a14011def350 that the host
+                                          never sent``, ``wdata_overflow mc0: 35 write beats
+                                          taken, expected 34``, and the same on mc1; the extra
+                                          beat also overwrote a held beat
+Write data room one beat smaller          FAIL: ``wdata_overflow mc0: 33 write beats taken,
+                                          expected 34``, ``1 mc0 write beats never reached
+                                          the controller``, then the watchdog at 26,001 ns
+WDATA_OVERFLOW of mc1 not raised          FAIL: ``wdata_overflow mc1: IRQ_STATUS 00000000,
+                                          expected bit 3 alone of the overflow flags``, no
+                                          interrupt
+Write credit for a dropped last beat      FAIL, 6 errors: ``count of credit kind 2 moved from
+                                          183 to 184, expected 0 returns``, ``credit 2 above
+                                          its full count (5 of 4)``, and the same on mc1
+CMD_OVERFLOW of mc1 not raised            FAIL: ``cmd_overflow mc1: IRQ_STATUS 00000000,
+                                          expected bit 2 alone of the overflow flags``, no
+                                          interrupt
+CMD_DEPTH 13                              FAIL, 18 errors, 9 on each channel: no flag, the
+                                          read reaches the controller, 15 commands taken,
+                                          data for a host tag without a read, credits above
+                                          12 and 32
+========================================  ===================================================
+
+In every RTL copy the other eleven runs of the run list passed, so only the
+new cases see the write data faults and those of mc1 alone. CMD_DEPTH 13
+was already caught on mc0 (section 3).
+
+The specification leaves three points that the case had to settle. No
+number gives the depth of the write data port stage. The case takes two
+beats from the port and skid registers of section 4 and the integration
+notes, and a design with one write data port register would fail it. The
+beats kept are read as the first beats of the frame, in order. What the
+controller receives after an overflow (a write with fewer than 8 beats and
+no last) and how the channel recovers are not specified, and no case checks
+them.
+
+Neither case runs on both channels at once or with ready high, where the
+room changes while beats arrive. The
+controller run now ends at 22.5 us. The run list took 45 s, over the 40 s
+that sign-off advises, and 48 s before this change on the same host.

@@ -206,8 +206,8 @@ as facing pairs, command buffers of 12, slew on detoured wires, core
 clock skew at FF), ``gearbox_figures.rst`` (credit loops and frames
 held at a gearbox depth of 11), ``top_cts_corners.rst`` (the register
 clock divider fed from the west half of the trunk, core clock skew at both
-corners) ``credits_overflow.rst`` (the reference model's credits and the command
-buffer overflow case) and ``top_closure5.rst`` (delay chains by their
+corners) ``credits_overflow.rst`` (the reference model's credits and the
+overflow cases of the command and write data buffers) and ``top_closure5.rst`` (delay chains by their
 loads, the V1 repair's stuck pins and the router's leftovers).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
