@@ -195,6 +195,25 @@ CMD_DEPTH 13                              FAIL, 18 errors, 9 on each channel: no
                                           12 and 32
 ========================================  ===================================================
 
+The coverage and mutant checks of the top were run on the same testbench
+with ``signoff run signoff/kudu_llr.toml --only coverage,mutants -j 2``
+(26 minutes). The table below compares them with the run of section 3.
+
+==============================  ==================  ==================
+Figure                          28f5197             5149c0f
+==============================  ==================  ==================
+Lines                           99.85%              99.85%
+Branches                        99.81%              99.81%
+Mutants caught, all             28 of 30            28 of 30
+Mutants caught, control         16 of 20            16 of 20
+==============================  ==================  ==================
+
+The overflow logic of sb_decode is written as continuous assignments, which
+ordinary write data frames already counted as covered, and the two drawn
+mutants in sb_decode lie in a command entry, so neither check moved. The survivors are 6 and 24 of the whole draw and
+94, 100, 105 and 106 of the control draw, all in the quads' lanes and a
+link counter.
+
 In every RTL copy the other eleven runs of the run list passed, so only the
 new cases see the write data faults and those of mc1 alone. CMD_DEPTH 13
 was already caught on mc0 (section 3).
