@@ -195,24 +195,27 @@ CMD_DEPTH 13                              FAIL, 18 errors, 9 on each channel: no
                                           12 and 32
 ========================================  ===================================================
 
-The coverage and mutant checks of the top were run on the same testbench
-with ``signoff run signoff/kudu_llr.toml --only coverage,mutants -j 2``
-(26 minutes). The table below compares them with the run of section 3.
+The coverage and mutant checks of both levels were run on the same
+testbench with ``signoff run ... --only coverage,mutants -j 2`` (26 minutes
+for the top, 13 for the quad). The table below compares them with the runs
+of section 3.
 
-==============================  ==================  ==================
-Figure                          28f5197             5149c0f
-==============================  ==================  ==================
-Lines                           99.85%              99.85%
-Branches                        99.81%              99.81%
-Mutants caught, all             28 of 30            28 of 30
-Mutants caught, control         16 of 20            16 of 20
-==============================  ==================  ==================
+==============================  ===========  ===========  ===========  ===========
+Figure                          Top at       Top at       Quad at      Quad at
+                                28f5197      5149c0f      28f5197      5149c0f
+==============================  ===========  ===========  ===========  ===========
+Lines                           99.85%       99.85%       100%         100%
+Branches                        99.81%       99.81%       100%         100%
+Mutants caught, all             28 of 30     28 of 30     29 of 30     29 of 30
+Mutants caught, control         16 of 20     16 of 20     19 of 20     19 of 20
+==============================  ===========  ===========  ===========  ===========
 
 The overflow logic of sb_decode is written as continuous assignments, which
 ordinary write data frames already counted as covered, and the two drawn
-mutants in sb_decode lie in a command entry, so neither check moved. The survivors are 6 and 24 of the whole draw and
-94, 100, 105 and 106 of the control draw, all in the quads' lanes and a
-link counter.
+mutants in sb_decode lie in a command entry, so neither check moved. The
+survivors are 6 and 24 of the whole draw and 94, 100, 105 and 106 of the
+control draw at the top, all in the quads' lanes and a link counter, and 4
+and 93 at the quad, as before.
 
 In every RTL copy the other eleven runs of the run list passed, so only the
 new cases see the write data faults and those of mc1 alone. CMD_DEPTH 13
