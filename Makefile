@@ -77,12 +77,12 @@ early:
 # Own sign-off checks
 # ----------------------------------------------------------------------------
 
-.PHONY: own-checks own-flat-timing own-clock-tree own-gray-skew own-area own-scan-shift own-reset-sim own-ir-cells
+.PHONY: own-checks own-flat-timing own-clock-tree own-clock-current own-gray-skew own-area own-scan-shift own-reset-sim own-ir-cells
 
 OWN_OUT     := $(CURDIR)/build/own_checks
 OWN_SIGNOFF := $(CURDIR)/build/signoff
 OWN_FLOW    := $(CURDIR)/build/flow
-OWN_CHECKS  := own-flat-timing own-clock-tree own-gray-skew own-area own-scan-shift own-reset-sim own-ir-cells
+OWN_CHECKS  := own-flat-timing own-clock-tree own-clock-current own-gray-skew own-area own-scan-shift own-reset-sim own-ir-cells
 
 # The databases that sign-off reads (both levels with their hold ECO, the
 # top also with its V1 repair and threshold swaps), with sign-off's own extraction after a whole
@@ -132,6 +132,19 @@ own-flat-timing:
 own-clock-tree:
 	@mkdir -p $(OWN_OUT)
 	@$(call own_sta,own_clock_tree.tcl)
+
+# Average current density on the top's clock trunk, branch and register
+# clock root nets, from the routed database and its parasitics at FF
+OWN_CURRENT_DB   ?= $(OWN_TOP_DB)
+OWN_CURRENT_SPEF ?= $(subst PVT,FF,$(OWN_TOP_SPEF))
+
+own-clock-current:
+	@mkdir -p $(OWN_OUT)
+	@openroad -python -no_splash -threads 2 -exit scripts/own_clock_current.py \
+	  --db $(OWN_CURRENT_DB) --spef $(OWN_CURRENT_SPEF) --sdc constraints/kudu_llr_func.sdc \
+	  --quad-lib $(QUAD_ABSTRACT)/kudu_quad_fast.lib --macro-libs $(OWN_FLOW)/lib \
+	  --table $(OWN_OUT)/clock_current.txt > $(OWN_OUT)/own_clock_current.log 2>&1; \
+	result=$$?; grep "^own_" $(OWN_OUT)/own_clock_current.log; exit $$result
 
 # The Gray buses are read from the flow's final views, which sign-off reads
 # and the hand-off sets copy: one session for each corner, then one table of

@@ -30,6 +30,10 @@ own-reset-sim      Four-state netlist simulation in which no control output
 own-ir-cells       Worst static drop of each rail at the top's own cell
                    pins, from the sign-off run's voltage files without the
                    quads' single current points, against the top's 2%
+own-clock-current  Average current density of each routed piece of the
+                   top's core clock trunk, quarter tree branches and
+                   register clock root at FF, against 1 MA/cm2
+                   (``top_trunk_width.rst`` section 4)
 =================  ========================================================
 
 No SDC sets ``set_max_transition -clock_path``, so no clock-pin slew script
@@ -41,37 +45,41 @@ is needed.
 Each check was run once on a doctored copy of a development database under
 ``build/own_checks/demo`` and failed as below.
 
-================  ===================================  ==========================================================
-Check             Bad input                            Result
-================  ===================================  ==========================================================
-own-area          a third of the quad's cells moved    ``FAIL SLVT 33.25% of 23692 cells (at most 25%)``
-                  to SLVT
-own-area          u_quad_1 moved 8 um east             ``channels 14.01 -1.99 6.01 um (at most 12)``
-own-flat-timing   missing SPEF                         ``FAIL missing input .../missing.spef``
-own-flat-timing   quad SPEF without one Gray net       ``FAIL 4 loaded drivers without parasitics``
-own-gray-skew     2,000 kohm on one write_gray bit     ``FAIL 80 buses, worst delay 860.2 ps (limit 700),
-                                                       worst spread 769.7 ps (limit 200)``
-own-gray-skew     the synchronizers of receive lane    ``FAIL 72 of 80 buses within both limits``, with
-                  2's read pointer and of bit 3 of     ``80 buses expected, 76 found`` and the rows
-                  transmit lane 0's write pointer      ``not found`` and ``width 4, not 5`` in each quad
-                  renamed (``g_read_sync``) in the
-                  quad's netlist and SPEF
-own-gray-skew     ``OWN_GRAY_SPREAD_LIMIT=50``         ``FAIL 60 of 80 buses within both limits``
-                                                       (20 buses over at SS, 4 at FF)
-own-gray-skew     ``OWN_GRAY_SPREAD_LIMIT=250``        ``FAIL KUDU_GRAY_SPREAD_LIMIT = 250 is not a limit
-                                                       above 0 and at most 200 ps``
-own-gray-skew     slow corner file cut after 23 buses  ``FAIL 23 of 80 buses ...; slow corner file ...
-                                                       incomplete``
-own-scan-shift    chain list one flop short            ``FAIL 8 of 20 chains wrong``
-own-reset-sim     mc0_cmd_valid cut off its driver     ``FAIL 7 control outputs unknown``
-own-clock-tree    top taken before the SRAM clock      ``FAIL core_clk: 6 of 21742 pins without its clock``
-                  pins are hung on the tree
-own-ir-cells      the voltage files of the whole run   ``VDD FAIL 3.34% (23.4 mV) at hold16919 (301.5, 71.0)``
-                  at a6d3639 (rows along the banks)    and ``VSS FAIL 3.99%``
-own-ir-cells      a hardened instance name that the    ``no pin of ['u_quad_9'] in .../VDD.voltage.csv``
-                  files do not hold
-own-ir-cells      a folder without the files           ``.../VDD.log is missing``
-================  ===================================  ==========================================================
+=================  ===================================  ==========================================================
+Check              Bad input                            Result
+=================  ===================================  ==========================================================
+own-area           a third of the quad's cells moved    ``FAIL SLVT 33.25% of 23692 cells (at most 25%)``
+                   to SLVT
+own-area           u_quad_1 moved 8 um east             ``channels 14.01 -1.99 6.01 um (at most 12)``
+own-flat-timing    missing SPEF                         ``FAIL missing input .../missing.spef``
+own-flat-timing    quad SPEF without one Gray net       ``FAIL 4 loaded drivers without parasitics``
+own-gray-skew      2,000 kohm on one write_gray bit     ``FAIL 80 buses, worst delay 860.2 ps (limit 700),
+                                                        worst spread 769.7 ps (limit 200)``
+own-gray-skew      the synchronizers of receive lane    ``FAIL 72 of 80 buses within both limits``, with
+                   2's read pointer and of bit 3 of     ``80 buses expected, 76 found`` and the rows
+                   transmit lane 0's write pointer      ``not found`` and ``width 4, not 5`` in each quad
+                   renamed (``g_read_sync``) in the
+                   quad's netlist and SPEF
+own-gray-skew      ``OWN_GRAY_SPREAD_LIMIT=50``         ``FAIL 60 of 80 buses within both limits``
+                                                        (20 buses over at SS, 4 at FF)
+own-gray-skew      ``OWN_GRAY_SPREAD_LIMIT=250``        ``FAIL KUDU_GRAY_SPREAD_LIMIT = 250 is not a limit
+                                                        above 0 and at most 200 ps``
+own-gray-skew      slow corner file cut after 23 buses  ``FAIL 23 of 80 buses ...; slow corner file ...
+                                                        incomplete``
+own-scan-shift     chain list one flop short            ``FAIL 8 of 20 chains wrong``
+own-reset-sim      mc0_cmd_valid cut off its driver     ``FAIL 7 control outputs unknown``
+own-clock-tree     top taken before the SRAM clock      ``FAIL core_clk: 6 of 21742 pins without its clock``
+                   pins are hung on the tree
+own-ir-cells       the voltage files of the whole run   ``VDD FAIL 3.34% (23.4 mV) at hold16919 (301.5, 71.0)``
+                   at a6d3639 (rows along the banks)    and ``VSS FAIL 3.99%``
+own-ir-cells       a hardened instance name that the    ``no pin of ['u_quad_9'] in .../VDD.voltage.csv``
+                   files do not hold
+own-ir-cells       a folder without the files           ``.../VDD.log is missing``
+own-clock-current  the routed top of ``top_rebuild      ``FAIL 13 of 32 nets over 1.0 MA/cm2: ...
+                   (7)``, trunk at the minimum width    core_clock_end1_net 2.71 MA/cm2 on 14.34 um of M7``
+own-clock-current  missing SPEF                         ``FAIL missing input .../missing.spef``
+own-clock-current  a tree step's database (no wires)    ``FAIL core_clock_east_1_net is not routed``
+=================  ===================================  ==========================================================
 
 3. Development results
 ----------------------
