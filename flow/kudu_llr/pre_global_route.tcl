@@ -9,16 +9,16 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 
 
-# Only the core clock trunk takes the clock layers, M6 and M7 (the
-# floorplan's clock layer range), where a 150 um stage costs about a third
-# less wire delay than on M4 and M5. The router takes every net of the
+# Only the nets of the trunk's routing rule take the clock layers, M6 and M7
+# (the floorplan's clock layer range), where a 150 um stage costs about a
+# third less wire delay than on M4 and M5. The router takes every net of the
 # CLOCK type as a clock net, so the rest of the tree routes as signals.
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  if {[regexp {^core_clock_(root|spine|west|east|end)[0-9_]*_net$} [$net getName]]} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     incr trunk_nets
   } else {
     $net setSigType SIGNAL
