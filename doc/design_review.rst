@@ -388,8 +388,8 @@ result of that run on the current design.
        the branch nets under the same rule, and the next quad build its
        core_clk root and branch nets 0.12 um wide on M4 and M5. The flow
        is unchanged, since the width needs a whole rebuild of the top.
-     - Section 12.5 figures on the routed top of ``top_rebuild (7)``. No
-       check reads the current of the routed nets.
+     - ``make own-clock-current`` on the routed top: 13 of 32 nets over
+       the limit in ``top_rebuild (7)``
      - Miss
    * - 28
      - Figures that follow from the gearbox depth were not updated. With
@@ -582,7 +582,11 @@ No.   State of the runs
       Below the trunk, 58 of the top's 91 taps also carry more than a
       minimum M6 wire could, and nothing there has been widened. The limit
       rests on a customary figure and an assumed thickness, not on rules
-      of the kit.
+      of the kit. The wide rule is in the flow as an option
+      (``KUDU_TRUNK_WIDE``). Its trial ``top_trunk_wide`` routed globally
+      without overflow, with the trunk and branches at most 0.62 MA/cm2 on
+      M6 and M7 in the estimate, but its detailed route stopped with one
+      spacing error and wrote no database (``runs/top_trunk_width.rst``).
 31    Workload seeds 1 to 81 pass at f9d12cc, with 0.965 to 1.066 write
       beats per cycle and write credit loops of 56.3 to 66.4 cycles. The
       sections and case 28 still give the figures of CMD_DEPTH 10.

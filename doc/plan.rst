@@ -1677,7 +1677,12 @@ but the clock tree step estimates every clock wire with the layer's figures
 whatever its width, so that gain could only be judged on a detailed route.
 The trunk of the built top has the minimum width with double spacing, which
 its current does not allow, and the next build must route it 0.16 um wide
-on M6 and M7 and 0.12 um wide on M4 and M5 (section 12.5).
+on M6 and M7 and 0.12 um wide on M4 and M5 (section 12.5). In the global
+route of run top_trunk_wide, with that rule on the trunk and the branches,
+the wide wires took 89 ps of insertion off at SS (469.8 against 558.8 ps),
+more from the top's register groups than from the quads, so the skew grew
+from 68.3 to 86.3 ps at SS and fell from 79.4 to 57.6 ps at FF. The balance
+step would need the wide wires' figures for its estimate.
 
 The top's trees then get whole-branch delay stages to meet the latest
 register group, in the top or in a quad (from the quad's view), and a group
@@ -1795,16 +1800,40 @@ route every net of the trunk's routing rule (root, spine, half and end nets)
 0.16 um wide on M6 and M7, where core_clock_end1_net runs at 0.54 MA/cm2 and
 the wire keeps 1.8 times its current in reserve (0.78 MA/cm2 on the smallest
 cross section that the resistance allows). The router also jogs the trunk on
-M4 and M5 at up to its full current, with 2.54 um of M4 on
-core_clock_spine_3_net (2.6 MA/cm2), 1.35 um of M5 beside the driver of
-core_clock_east_1_net (1.17 MA/cm2) and two pieces of M5 under 1 um on
-core_clock_west_2_net, so the rule must give M4 and M5 0.12 um as well. Each
+M4 and M5 at up to its full current: 1.35 um of M5 beside the driver of
+core_clock_east_1_net carries all of its 13.4 uA (1.17 MA/cm2), 0.70 um of
+M5 on the path of core_clock_spine_1_net 12.9 uA (1.12 MA/cm2) and 2.07 um
+of M5 on core_clock_end1_net 13.0 uA (1.13 MA/cm2), so the rule must give
+M4 and M5 0.12 um as well. The 2.54 um of M4 on core_clock_spine_3_net lies
+west of the split at its driver and carries 10.2 uA, the west half's charge
+less the wire before it (0.89 MA/cm2), and the two pieces of M5 under 1 um
+on core_clock_west_2_net carry 5.4 uA (0.47 MA/cm2). Each
 width must be one that the kit allows on its layer. A doubled width on every
 layer broke the rectangle rule at the trunk's turns on M4 and M5, where 48
-nm is not allowed. The other pieces on M2 to M5 longer than 0.5 um lie at
-load pins and carry only that load's charge, and the via stack between a
-driver's pin and M6 has pieces of at most 0.25 um. The kit gives no via
-rule, so the stacks are not judged.
+nm is not allowed. Pieces at load pins carry only that load's charge, and
+the via stack between a driver's pin and M6 has pieces of at most 0.25 um.
+The kit gives no via rule, so the stacks are not judged.
+
+These figures come from ``make own-clock-current``, which reads the routed
+top and its parasitics at FF. It takes each net's C, edges and clock as
+above, walks the routed wire from the driver, and gives each piece longer
+than 0.25 um the charge of the pins and wire beyond it, over its drawn width
+and the thickness above. On top_rebuild (7) it finds 13 of the 32 nets of
+the trunk, the branches and the register clock root over the limit
+(core_clock_end1_net 2.71 MA/cm2), six of them branch nets on pieces of
+M2 to M5.
+
+The flow gives the rule to the trunk and the branches when KUDU_TRUNK_WIDE
+is 1. In run top_trunk_wide its global route, estimated at FF with the wide
+wires, gives core_clock_end1_net 77.7 fF and 63.5 uA, 0.62 MA/cm2 in a
+0.16 um wire but 1.10 MA/cm2 in a 0.12 um M4 or M5 piece that carried all
+of it, and every other trunk and branch net at most 0.51 MA/cm2 on M6 and
+M7. Its detailed route stopped with one spacing error between a branch's
+0.12 um M4 drop to a tap and the grid's via stack beside it, and wrote no
+database, so the rule is not the default and no routed figure of it
+exists. The same estimate puts the register clock's root net, which is not
+under the rule, at 60.5 fF and 24.8 uA with the divider's new feed, 1.21
+MA/cm2 at the minimum M6 width.
 
 The quad is checked the same way. Its core_clk root net (BUFx24, LVT) drives
 the six branches over 160 um of minimum M4 and M5, 38.4 fF with edges of
@@ -1831,7 +1860,8 @@ Below the trunk the trees are routed as signals at the minimum width, and
 the rule is strict there too. The top's 19 branch nets carry up to 25.0 uA,
 6 of them more than a minimum M6 wire and 18 more than a minimum M4 or M5
 wire, so in the next build they must join the trunk on M6 and M7 under its
-rule, as the quad's branches take 0.12 um. At the top 58 of the 91 taps
+rule, as the quad's branches take 0.12 um. Their drops to the taps on M4 and
+M5 carry only a tap's charge, about 2 uA. At the top 58 of the 91 taps
 carry more than a minimum M6 wire, the largest 124 uA on
 core_clock_q1_tap31_net (151.8 fF of gate clock pins and wire at FF), more
 than even a 0.16 um wire carries, and in the quad 26 of the 33 taps exceed

@@ -74,6 +74,7 @@ top_feed_end     top    global route, trial  +21.9         n/a        -3.4      
 top_feed_stage   top    global route, trial  +25.2         n/a        -9.1       0         not run  n/a
 top_feed_slvt    top    detailed, stopped    +37.9         n/a        -17.7      0         1        n/a
 top_eco_loads    top    V1 repair, stopped   -13.2         n/a        -8.8       n/a       1 + 24   n/a
+top_trunk_wide   top    detailed, stopped    +37.1         n/a        +10.0      0         1        n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -172,6 +173,12 @@ hold ECO with chains placed by their loads and the V1 repair of 77d62cf, on
 8 threads. Its slack is the ECO's slack sessions (setup at SS, hold at FF),
 and its DRC figure counts the V1 pairs and router checker markers that the
 repair left (``top_closure5.rst``). The swaps and sign-off were not run.
+``top_trunk_wide`` is the tree step, global route and detailed route of the
+placed top of ``top_rebuild (7)`` with the trunk and branch nets 0.16 um
+wide on M6 and M7 and 0.12 um on M4 and M5, on 4 threads. Its slack is the
+global route's repair table (setup at SS after repair, hold at FF), and
+its DRC count is the detailed router's when the trial's memory guard
+stopped it, before it wrote its database (``top_trunk_width.rst``).
 
 2. Records
 ----------
@@ -207,8 +214,10 @@ clock skew at FF), ``gearbox_figures.rst`` (credit loops and frames
 held at a gearbox depth of 11), ``top_cts_corners.rst`` (the register
 clock divider fed from the west half of the trunk, core clock skew at both
 corners) ``credits_overflow.rst`` (the reference model's credits and the command
-buffer overflow case) and ``top_closure5.rst`` (delay chains by their
-loads, the V1 repair's stuck pins and the router's leftovers).
+buffer overflow case), ``top_closure5.rst`` (delay chains by their
+loads, the V1 repair's stuck pins and the router's leftovers) and
+``top_trunk_width.rst`` (the wide rule of the clock trunk and branches, and
+the current check).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``

@@ -1,0 +1,226 @@
+Clock trunk width
+=================
+
+The core clock trunk of the top (root, spine, half and end nets) is routed
+under the routing rule ``kudu_trunk`` of ``flow/kudu_llr/clock_trunk.tcl``.
+This record covers the trial ``top_trunk_wide``, in which that rule gave
+the trunk and the branch nets of the quarter trees the widths that the
+current limit of plan 12.5 asks for. Its detailed route did not finish, so
+the wide rule stays an option (``KUDU_TRUNK_WIDE=1``) and the default is
+unchanged.
+
+1. Cause
+--------
+
+Plan 12.5 holds the average current of one direction, I = C V f at FF, to
+1 MA/cm2 of a wire's cross section. In the routed top of ``top_rebuild
+(7)`` the trunk was built at the minimum width with double spacing, and
+the branch nets were routed as signals. ``make own-clock-current`` (section
+4) on that database and sign-off's FF parasitics finds 13 of its 32 nets
+over the limit:
+
+::
+
+   core_clock_end1_net        BUFx16f_ASAP7_75t_SL  68.0  22.0, 18.9  55.6  2.71  M7 0.032 x 14.34 um 55.6 uA
+   core_clock_end2_net        BUFx16f_ASAP7_75t_SL  57.3  14.2, 14.0  46.9  2.29  M7 0.032 x 13.31 um 46.9 uA
+   core_clock_q1_branch6_net  BUFx16f_ASAP7_75t_SL  27.9  21.1, 21.5  22.9  1.98  M5 0.024 x 0.39 um 22.8 uA
+   core_clock_q1_branch5_net  BUFx16f_ASAP7_75t_SL  22.3  18.1, 18.7  18.3  1.59  M5 0.024 x 3.31 um 18.3 uA
+   own_clock_current: FAIL 13 of 32 nets over 1.0 MA/cm2
+
+Five are trunk nets on M6 and M7 (the five of plan 12.5), two are trunk
+nets with M5 pieces on their path (1.35 um beside the driver of
+core_clock_east_1_net, 0.70 um on core_clock_spine_1_net), and six are
+branch nets, three on M4 or M5 pieces and three on M2 or M3 pieces of 0.45
+to 1.12 um.
+
+The kit allows only the widths of its width tables: 0.024, 0.12, 0.216 um
+and more on M4 and M5, and 0.032, 0.16, 0.288 um and more on M6 and M7.
+The trunk's first rule, twice the minimum width on every layer, asked for
+48 nm on M4 and M5, a width outside the kit's table, and the router left 72
+RECTONLY errors at the trunk's turns there (``top_route.rst`` section 7).
+A wide wire also needs 72 nm of space to any other wire on M4 to M7.
+
+The router draws a wire of a rule with its own width and ends it half that
+width past its last via, so a via's landing lies inside the wire. The vias
+on M1 and M2 at a pin and the patches there keep the default width (marked
+TAPER in the DEF). An eight-cell block was routed with the rule below, one
+net on M6 and M7 and one forced onto M4 and M5 by blockages on M2, M3, M6
+and M7: both routed with no violation, the second with 0.12 um runs of up
+to 15 um on M4 and its turns through M3.
+
+2. Rule
+-------
+
+With ``KUDU_TRUNK_WIDE=1`` (``flow/kudu_llr/config.mk``), ``kudu_trunk``
+gives 0.16 um on M6 and M7 and 0.12 um on M4 and M5, with double spacing on
+M2 to M7 as before, and is assigned to the 12 trunk nets and the 19 branch
+nets. ``pre_global_route.tcl`` keeps every net of the rule of the CLOCK
+type, so the branches route with the trunk on M6 and M7. The taps, leaves,
+gates and delay stages still route as signals at the minimum width. With
+the default of 0 the rule and the routing layers are those of
+``top_rebuild (7)``: the tree step of the same placed top with the default
+gave the rule to the 12 trunk nets alone, the same slack (+9.0 and -13.5
+ps), and ``pre_global_route.tcl`` kept those 12 nets on the clock layers.
+
+3. Trial
+--------
+
+The trial ran on 4 threads in its own worktree, on copies of the placed top
+of ``top_rebuild (7)`` (``3_place.odb``, the same database as
+``top_cts_corners.rst``), its quad views and macro libraries: the tree step
+(``do-cts``), the global route (``do-5_1_grt``) and the detailed route
+(``do-5_2_route``), each with the ORFS makefile of ``flow/flow.mk``. The
+views of the tree step and the global route came from ``make -f
+flow/flow.mk top-tree-views``, and ``make own-clock-tree`` read them with
+the routed quad and its sign-off parasitics, as in
+``top_cts_corners.rst``. The base figures are those of ``top_feed_slvt``,
+the same flow with the trunk at the minimum width.
+
+The detailed route was stopped after 2 h 16 min, at the start of the
+router's iteration 27 (counted from 0) with one violation left, by the
+trial's own memory guard: another run's detailed route on the machine took
+the free memory down to 1 GB. It had not written its database. The
+iterations went as below (violations at the end of each, and the last wire
+report).
+
+::
+
+   33366 9280 8309 1743 914 474 331 222 150 114 50 26 26 4 4 4 1 1 1 1 1 1 1 1 1 1
+   Total wire length = 757476 um.
+
+The router's reports of iterations 5 and 10 hold 13 and 12 RECTONLY errors
+on M4 and M7 of four wide nets (core_clock_end2_net,
+core_clock_q1_branch8_net, core_clock_q2_branch1_net and
+core_clock_q2_branch7_net), which were gone by iteration 15. One violation
+was left from iteration 16 on, and the reports of iterations 20 and 25 give
+the same one:
+
+::
+
+   violation type: Metal Spacing
+     srcs: net:core_clock_q1_branch8_net net:VDD
+     bbox = (353.6250, 93.1620) - (353.6660, 93.2160) on Layer M4
+
+A 0.12 um piece of a wide net on M4 needs 72 nm to any other shape. This
+one reaches the input of the tap core_clock_q1_tap33, which sits under an
+M5 VDD strap, beside the M4 landing of the grid's via stack from the M2
+rail to that strap (x = 353.718 um). Such a drop to a tap carries only the
+tap's own charge, about 2 uA, and would meet the limit at the minimum
+width. The route of ``top_feed_slvt`` with the minimum-width trunk also
+stalled on one violation (section 5).
+
+4. Current check
+----------------
+
+``scripts/own_clock_current.py`` (``make own-clock-current``) reads the
+routed top with its parasitics at FF and the kit's FF libraries. For each
+net of the trunk, of the branches and the register clock's root it takes
+the net's wire and pin capacitance C, the driver's edges and the period of
+its clock, and I = C V f with V = 0.77 V. It then walks the routed wire
+from the driver pin and gives each piece the charge of the pins and wire
+beyond it, with the wire's capacitance spread along its length, so a piece
+at a load pin carries only that load's share and a split trunk stage
+carries each half in its own branch. The density of a piece is its current
+over its drawn width times the layer thickness of plan 12.5 (twice the
+minimum width). Pieces of at most 0.25 um, the landings of the via stacks,
+are not judged, as in plan 12.5. The check fails on a net over 1 MA/cm2, a
+missing trunk net, an unrouted net, a net without wire capacitance, a load
+pin that the route does not reach from the driver, or a report that it
+cannot read.
+
+On ``top_rebuild (7)`` it gives the per-net capacitance, edges and current
+of plan 12.5 (core_clock_end1_net 68.0 fF, 55.6 uA, 2.71 MA/cm2). It fails
+there as in section 1, with a missing SPEF it fails with ``FAIL missing
+input .../missing.spef``, and on the trial's tree step database with
+``FAIL core_clock_east_1_net is not routed``.
+
+Without a routed database the check could not run on the trial. The
+table below gives instead the net currents of the global route with its
+own estimate at FF (``tree_views`` SPEF, the database's wide rule), and the
+density that each current would have in a 0.16 um M6 or M7 wire and in a
+0.12 um M4 or M5 wire. The estimate's capacitance runs 10 to 17% above the
+routed figures of ``top_rebuild (7)`` (core_clock_end1_net 77.7 against
+68.0 fF), and a wide wire also has more capacitance per um.
+
+=========================  =======  =======  ==============  ==============
+Net                        C (fF)   I (uA)   0.16 um MA/cm2  0.12 um MA/cm2
+=========================  =======  =======  ==============  ==============
+core_clock_end1_net        77.7     63.5     0.62            1.10
+core_clock_end2_net        63.6     52.1     0.51            0.90
+core_clock_spine_3_net     40.3     33.0     0.32            0.57
+core_clock_west_2_net      39.8     32.6     0.32            0.57
+core_clock_east_2_net      39.6     32.4     0.32            0.56
+core_clock_q2_branch8_net  36.4     29.8     0.29            0.52
+reg_clock_root_net         60.5     24.8     1.21 at 32 nm   2.15 at 24 nm
+=========================  =======  =======  ==============  ==============
+
+Every trunk and branch net stays within the limit on M6 and M7 at 0.16 um.
+On M4 and M5 a 0.12 um piece that carries the whole current of
+core_clock_end1_net would not (1.10 MA/cm2). In ``top_rebuild (7)`` that
+net's M4 and M5 pieces carry at most 13.0 uA, which a 0.12 um piece holds at
+0.23 MA/cm2. The register clock's root
+net is not under the rule and is estimated at 1.21 MA/cm2 at the minimum
+M6 width: with the divider's new feed it drives 60.5 fF at 531.25 MHz
+against 44.5 fF in ``top_rebuild (7)`` (0.89 MA/cm2).
+
+5. Results
+----------
+
+The table compares the trial with ``top_feed_slvt``, the same flow with the
+trunk at the minimum width (``top_cts_corners.rst``), and with the route of
+``top_rebuild (7)``. Skew and insertion are the own clock tree check's
+(22,888 pins), slack the step's own report at the tree step and the repair
+table's end after global routing (setup at SS after setup repair, hold at FF
+after hold repair).
+
+============================  ========================  ========================
+Figure                        Minimum width             Wide rule
+============================  ========================  ========================
+Tree step: skew SS / FF       57.8 / 62.2 ps            57.8 / 62.2 ps
+Tree step: insertion SS       526.4 ps                  526.4 ps
+Tree step: setup / hold       +9.0 / -13.5 ps           +9.0 / -13.5 ps
+Global route: overflow        0 after 12 rounds         0 after 33 rounds
+                                                        (rule softened on
+                                                        core_clock_q1_branch5)
+Global route: wire            856,881 um                862,733 um
+Global route: setup / hold    +37.9 / -17.7 ps          +37.1 / +10.0 ps
+Global route: skew SS / FF    68.3 / 79.4 ps            86.3 / 57.6 ps
+Global route: insertion SS    558.8 ps                  469.8 ps
+Global route: time            24 min 45 s               35 min 34 s
+Detailed route                ``top_feed_slvt``:        stopped at 1 after
+                              stopped at 1 after        2 h 16 min (4 threads)
+                              1 h 40 min (4 threads);
+                              ``top_rebuild (7)``: 0
+                              in 41 min (8 threads)
+Detailed route: wire          754,845 um                757,476 um (last report)
+                              (``top_rebuild (7)``)
+Worst current density         2.71 MA/cm2               0.62 MA/cm2 on M6 and
+                              (``top_rebuild (7)``,     M7, estimated
+                              routed)                   (section 4)
+============================  ========================  ========================
+
+The tree step does not change, since it estimates every clock wire at the
+minimum width of M6 whatever its rule. The global route's estimate takes
+the wide wires, so the trunk and the branches lose most of their wire
+resistance there: insertion falls by 89 ps at SS. The top's register groups
+below the branches gain more than the quads, which sit behind the trunk
+alone, so at SS the earliest pin is now a register of sb_decode
+(``cmd_out[23]``) and the skew grows to 86.3 ps, while at FF it falls to
+57.6 ps. The balance step levelled the groups on the narrow estimate; with
+the wide rule it would need the wide wires' figures to place its stages.
+
+6. Not run
+----------
+
+The detailed route did not finish, so the routed skew, the routed slack,
+the own current check on the routed trial and the router's final report are
+not known. The wide rule is therefore not the default, and
+``KUDU_TRUNK_WIDE=1`` needs a detailed route that ends with no violation
+before it can be. Two ways are open: the branches' rule without the M4 and
+M5 width, since their drops to the taps carry a tap's charge, or taps kept
+clear of the grid's via stacks under the M5 straps. The register
+clock's root net (section 4) and the end nets' pieces on M4 and M5 need the
+routed check to decide whether they fit the rule. The balance step still
+estimates the wide nets at the minimum width. The quad's core_clk root and
+branch nets (plan 12.5) were not rebuilt. Sign-off, the hold ECO, the
+V1 repair and the swaps were not run on the trial.
