@@ -235,6 +235,9 @@ top-eco-slack:
 # ECO: each V1 pair that breaks the deck's V1.S.2 is found from the
 # database, and one routed net of it is routed again alone, with every other
 # net held and its old cut and the positions beside the facing cut closed.
+# In that route the cells whose pins hold V1 cuts (the clock gates) are
+# reached on their M2 straps only, since a via on an M1 finger of such a pin
+# is what makes the pair.
 # The router's checker then reads the whole database around each new route,
 # and a marker that the input did not have there closes its place for the
 # next round. A pair that keeps coming back on a cell pin of the same net

@@ -74,6 +74,7 @@ top_feed_end     top    global route, trial  +21.9         n/a        -3.4      
 top_feed_stage   top    global route, trial  +25.2         n/a        -9.1       0         not run  n/a
 top_feed_slvt    top    detailed, stopped    +37.9         n/a        -17.7      0         1        n/a
 top_eco_loads    top    V1 repair, stopped   -13.2         n/a        -8.8       n/a       1 + 24   n/a
+top_v1_straps    top    V1 repair, failed    not read      n/a        not read   n/a       0 + 10   n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -172,6 +173,11 @@ hold ECO with chains placed by their loads and the V1 repair of 77d62cf, on
 8 threads. Its slack is the ECO's slack sessions (setup at SS, hold at FF),
 and its DRC figure counts the V1 pairs and router checker markers that the
 repair left (``top_closure5.rst``). The swaps and sign-off were not run.
+``top_v1_straps`` is the V1 repair of the ECO route of ``top_eco_loads``
+with the clock gates reached on their M2 straps in its scratch routes, on 3
+threads. It closed the 15 pairs in one round and left 10 checker markers at
+a flop clock pin beside the supply via stacks and at a leaf buffer's input
+(``v1_repair.rst``).
 
 2. Records
 ----------
@@ -207,8 +213,10 @@ clock skew at FF), ``gearbox_figures.rst`` (credit loops and frames
 held at a gearbox depth of 11), ``top_cts_corners.rst`` (the register
 clock divider fed from the west half of the trunk, core clock skew at both
 corners) ``credits_overflow.rst`` (the reference model's credits and the command
-buffer overflow case) and ``top_closure5.rst`` (delay chains by their
-loads, the V1 repair's stuck pins and the router's leftovers).
+buffer overflow case), ``top_closure5.rst`` (delay chains by their
+loads, the V1 repair's stuck pins and the router's leftovers) and
+``v1_repair.rst`` (the V1 pairs at the clock gates' M1 fingers, closed by
+routing to the M2 straps).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``

@@ -113,6 +113,78 @@ def keep_cells_near(block, area):
 # Scratch routing, in a session of its own
 # ----------------------------------------------------------------------------
 
+def pin_layers(pin):
+    layers = defaultdict(list)
+    for box in pin.getGeometry():
+        if box.getTechLayer() is not None:
+            layers[box.getTechLayer().getName()].append(box)
+    return layers
+
+
+def strap_lef(master, name, dbu):
+    """The master as LEF, with the M1 fingers of each pin that holds V1 cuts
+    written as obstructions."""
+    def rects(boxes):
+        return [f"        RECT {box.xMin() / dbu:.4f} {box.yMin() / dbu:.4f}"
+                f" {box.xMax() / dbu:.4f} {box.yMax() / dbu:.4f} ;" for box in boxes]
+
+    lines = [f"MACRO {name}", "  CLASS CORE ;", "  ORIGIN 0 0 ;",
+             f"  SIZE {master.getWidth() / dbu:.4f} BY {master.getHeight() / dbu:.4f} ;",
+             "  SYMMETRY X Y ;", f"  SITE {master.getSite().getName()} ;"]
+    fingers = []
+    for term in master.getMTerms():
+        lines += [f"  PIN {term.getName()}", f"    DIRECTION {term.getIoType()} ;", f"    USE {term.getSigType()} ;"]
+        for pin in term.getMPins():
+            layers = pin_layers(pin)
+            lines.append("    PORT")
+            for layer, boxes in layers.items():
+                if layer == "M1" and "V1" in layers and "M2" in layers:
+                    fingers += boxes
+                    continue
+                lines += [f"      LAYER {layer} ;", *rects(boxes)]
+            lines.append("    END")
+        lines.append(f"  END {term.getName()}")
+    obstructions = defaultdict(list)
+    for box in master.getObstructions():
+        if box.getTechLayer() is not None:
+            obstructions[box.getTechLayer().getName()].append(box)
+    obstructions["M1"] += fingers
+    lines.append("  OBS")
+    for layer, boxes in obstructions.items():
+        lines += [f"    LAYER {layer} ;", *rects(boxes)]
+    lines += ["  END", f"END {name}", ""]
+    return lines
+
+
+def strap_only(design, block, targets, path):
+    """Cells of the rerouted nets with V1 cuts in a pin get a copy of their
+    master in which those pins are their M2 straps alone."""
+    dbu = block.getDbUnitsPerMicron()
+    masters = {}
+    for name in targets:
+        for term in block.findNet(name).getITerms():
+            master = term.getInst().getMaster()
+            if "V1" in pin_layers(next(iter(term.getMTerm().getMPins()))):
+                masters.setdefault(master.getName(), (master, {}))[1][term.getInst().getName()] = term.getInst()
+    if not masters:
+        return
+    with open(path, "w") as output:
+        output.write("VERSION 5.8 ;\n")
+        for name, (master, _) in sorted(masters.items()):
+            output.write("\n".join(strap_lef(master, f"{name}_strap", dbu)))
+        output.write("END LIBRARY\n")
+    design.evalTclString(f"read_lef -library {path}")
+    database = block.getDb()
+    swapped = 0
+    for name, (_, instances) in masters.items():
+        strap = database.findMaster(f"{name}_strap")
+        for instance in instances.values():
+            if not instance.swapMaster(strap):
+                raise RuntimeError(f"{instance.getName()}: {name} could not be swapped")
+            swapped += 1
+    print(f"drc_repair: {swapped} cells of {' '.join(sorted(masters))} reached on their M2 straps only")
+
+
 def route_alone(arguments):
     """Route the listed nets with every other net held as obstructions."""
     tech, design = open_session(arguments.base)
@@ -182,6 +254,7 @@ def route_alone(arguments):
                 odb.dbObstruction_create(block, layers.findLayer(layer), x0 - reach, y0 + shift, x1 + reach, y1 + shift)
                 closed += 1
     print(f"drc_repair: {closed} places closed for {len(targets)} nets")
+    strap_only(design, block, targets, os.path.splitext(arguments.drc)[0] + "_strap.lef")
 
     design.evalTclString(f"set_thread_count {arguments.threads}")
     design.evalTclString(f"detailed_route -droute_end_iter {ROUTE_ITERATIONS} -verbose 1 -output_drc {arguments.drc}")
