@@ -240,7 +240,8 @@ top-eco-slack:
 # is what makes the pair.
 # The router's checker then reads the whole database around each new route,
 # and a marker that the input did not have there closes its place for the
-# next round. A pair that keeps coming back on a cell pin of the same net
+# next round, or, where it names a signal net of up to 4 pins, sends that
+# net to the same scratch route and leaves the place open. A pair that keeps coming back on a cell pin of the same net
 # opens that net's earlier places. Violations that the router left in the
 # ECO's route are taken as markers too. The flow's final report and GDS
 # follow. The first count lists the pairs and fails on any, so its status is

@@ -75,6 +75,7 @@ top_feed_stage   top    global route, trial  +25.2         n/a        -9.1      
 top_feed_slvt    top    detailed, stopped    +37.9         n/a        -17.7      0         1        n/a
 top_eco_loads    top    V1 repair, stopped   -13.2         n/a        -8.8       n/a       1 + 24   n/a
 top_v1_straps    top    V1 repair, failed    not read      n/a        not read   n/a       0 + 10   n/a
+top_v1_pairs     top    V1 repair, pairs     not read      n/a        not read   n/a       0 + 0    n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -177,7 +178,10 @@ repair left (``top_closure5.rst``). The swaps and sign-off were not run.
 with the clock gates reached on their M2 straps in its scratch routes, on 3
 threads. It closed the 15 pairs in one round and left 10 checker markers at
 a flop clock pin beside the supply via stacks and at a leaf buffer's input
-(``v1_repair.rst``).
+(``v1_repair.rst``). ``top_v1_pairs`` is the same repair with small
+neighbours of a marker routed beside the net, on the 15 pairs alone (an
+empty router report), which ended with no pair and no marker in four
+rounds.
 
 2. Records
 ----------

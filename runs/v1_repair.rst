@@ -64,7 +64,7 @@ the same session, and five passes left 17.
 3. Runs
 -------
 
-The repair with the strap rule ran as ``make top-drc-repair`` on the ECO's
+The repair with the strap rule alone ran as ``make top-drc-repair`` on the ECO's
 result and the router's report of its one short, as the run
 ``top_v1_straps``. The table below gives its rounds. A round's markers are the new checker markers of the round before
 it (in round 1 the router's own short), and each scratch session is listed
@@ -93,7 +93,9 @@ Its own lines at the end:
    v1_corners: 0 V1 pairs closer than 23.0 nm corner to corner among 5059010 V1 cuts in .../drc/6_final.odb
 
 Every pair closed in round 1 and none came back, and the router's own short
-was gone after round 1. Nine of the 10 markers left lie on
+was gone after round 1. In the result no rerouted net reaches a clock gate
+by a finger. The 14 finger vias left (34 before) lie on nets without a
+pair, far enough from the strap cuts. Nine of the 10 markers left lie on
 ``u_sb_decode.g_channel[0].g_bank[0].g_row[7].entry_clk_copy2`` and one on
 ``core_clock_q1_tap20_net`` (section 4), so the target failed after writing
 its result. The whole target took 1 h 44 min, with 7 min of final report.
@@ -158,14 +160,56 @@ place of the last marker on the pin's M2 tracks, and the next route took
 the track beside it: a corner spacing with ``net14921``, then end-of-line
 keep-outs with ``_22525_``, then a short with ``net11771``. The scratch
 router holds those nets as obstructions and does not apply the end-of-line
-keep-out to them.
+keep-out to them. After six rounds the closed places covered every M2 track
+of the pin (x 320.705 to 320.883 um, y 61.006 to 61.286 um), and the router
+put its access on one of them.
 
-5. Checks of the change
+The net was routed again in two scratch sessions of the repair's result,
+with the three neighbours routed beside it. With the six places closed the
+router left a short with one of them. With them open it left 0 violations
+after six passes. The repair therefore now routes a signal net of at most 4
+pins that a marker names beside the rerouted net, in the same session, and
+leaves that marker's place open. Markers with larger nets, supply nets and
+pins still close their places.
+
+5. Pairs alone
+--------------
+
+The repair with both rules ran on the ECO's database with an empty router
+report, so that only the 15 pairs were to be repaired, as the run
+``top_v1_pairs``. The next table gives its rounds, in the form of the
+first table of section 3.
+
+=====  =====  =======  ======================  =======
+Round  Pairs  Markers  Sessions (left)         Time
+=====  =====  =======  ======================  =======
+1      15     0        5 (0, 0, 0, 0, 0)       27 min
+2      0      10       2 (4, 0)                13 min
+3      0      4        1 (0)                   6 min
+4      0      0        none                    count
+=====  =====  =======  ======================  =======
+
+In round 2 ``net15365`` (with ``core_clock_q1_tap22_net``) and in round 3
+``_22525_`` (with ``core_clock_q1_tap20_net``) were routed beside the clock
+net. The script ran alone, without the final report and GDS of the
+target, in 54 min, and its largest process took 17.9 GB. Its own lines at
+the end:
+
+::
+
+   drc_repair: round 4, 0 V1 corner pairs among 5059010 cuts, 0 checker markers
+   drc_repair: 14 nets rerouted: _22525_ core_clock_q1_tap20_net ... net15365
+   drc_repair: 0 other nets changed
+   drc_repair: 0 V1 corner pairs left among 5059010 cuts
+   drc_repair: 0 new checker markers left at the rerouted nets
+   drc_repair: 0 of the router's own markers left
+
+6. Checks of the change
 -----------------------
 
 The repair's own check (no pair, no new checker marker, no router marker
 left and no other net changed) was seen both ways with the strap rule. It
-failed on the ECO's route with the router's short (run above, exit 1 after
+failed on the ECO's route with the router's short (section 3, exit 1 after
 writing its result, 10 markers). It passed on its own result read as input
 with an empty router report, in 8 min at 4.1 GB:
 
@@ -176,10 +220,14 @@ with an empty router report, in 8 min at 4.1 GB:
    drc_repair: 0 new checker markers left at the rerouted nets
    drc_repair: 0 of the router's own markers left
 
+With both rules the check passed on the pairs alone (section 5, exit 0)
+and failed on that run's result with a router report whose one marker
+names only VDD (``1 of the router's own markers left``, exit 1).
+
 The count ``v1_corners.py`` is unchanged. It found the 15 pairs in the
 ECO's database and none in the repair's ``6_final.odb``.
 
-6. Not run
+7. Not run
 ----------
 
 - The repair without the strap rule (as at 8530d79) was not run again in
@@ -195,8 +243,12 @@ ECO's database and none in the repair's ``6_final.odb``.
   repair must follow it.
 - Nothing keeps a flop's clock pin away from the via stacks under the M5
   supply straps at placement, so the router's short on
-  ``entry_clk_copy2`` stays, and the repair fails on this route for it and
-  for the marker at ``core_clock_q1_leaf120``.
-- The scratch sessions with the strap rule reached 17.8 GB, more than the
+  ``entry_clk_copy2`` stays, and the repair with both rules was not run on
+  the ECO's route with that short. It is expected to fail there on that
+  net as the strap rule alone did.
+- The repair with both rules was run as the script alone, not through
+  ``make top-drc-repair``, so its final report, GDS and count on
+  ``6_final.odb`` were not made.
+- The scratch sessions with the strap rule reached 17.9 GB, more than the
   13 GB of the trial. Sign-off's drc and routing checks, the threshold
   swaps, the hand-off set and sign-off were not run on the result.

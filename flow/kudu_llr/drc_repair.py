@@ -26,6 +26,10 @@ NEAR_UM = 3.0
 # converging. A violation that is left is the checker's to find.
 ROUTE_ITERATIONS = 8
 
+# A marker between a rerouted net and a signal net of at most this many pins
+# takes that net into the same scratch route.
+NEIGHBOUR_PINS = 4
+
 # The router's checker reads this far around each rerouted net (um), and a
 # place that it marks is closed this far around for the next route (um).
 CHECK_MARGIN_UM = 2.0
@@ -245,6 +249,8 @@ def route_alone(arguments):
     closed = 0
     for places in targets.values():
         for kind, layer, (x0, y0, x1, y1) in set(places):
+            if kind == "free":
+                continue
             if kind != "faced":
                 odb.dbObstruction_create(block, layers.findLayer(layer), x0, y0, x1, y1)
                 closed += 1
@@ -426,21 +432,39 @@ def repair(arguments):
             print(f"drc_repair: {name} rerouted, V1 at {cut} closed")
             places[name] |= {("routed", "V1", cut), ("faced", "V1", pair[3] if cut == pair[6] else pair[6])}
             names.add(name)
+        # The scratch router holds other nets as obstructions and does not
+        # apply the end-of-line keep-out to them, so it cannot settle a
+        # marker with a neighbour's line end alone, and the places that such
+        # markers closed round by round took every track of a leaf buffer's
+        # input (core_clock_q1_leaf120). A small neighbour is therefore
+        # routed again beside the net, and the place stays open.
+        neighbours = defaultdict(set)
         for kind, layer, (x0, y0, x1, y1), nets in markers:
             for name in set(nets) & rerouted:
+                names.add(name)
+                small = {other for other in set(nets) - rerouted if block.findNet(other) is not None
+                         and not block.findNet(other).isSpecial() and block.findNet(other).getWire() is not None
+                         and len(block.findNet(other).getITerms()) <= NEIGHBOUR_PINS}
+                if small:
+                    print(f"drc_repair: {name} rerouted with {' '.join(sorted(small))}, {kind} on {layer}"
+                          f" at {(x0, y0, x1, y1)}")
+                    neighbours[name] |= small
+                    continue
                 print(f"drc_repair: {name} rerouted, {kind} on {layer} at {(x0, y0, x1, y1)} closed")
                 places[name].add(("marker", layer, (x0 - growth, y0 - growth, x1 + growth, y1 + growth)))
-                names.add(name)
         if not names:
             break
         # Nets whose areas meet are routed in separate sessions. Seven clock
         # taps routed together left 21 violations after five passes, and 8
         # in three sessions.
+        joined = set()
         for group_number, group in enumerate(groups(block, sorted(names)), 1):
             stem = f"{scratch}_{round_number}_{group_number}"
+            group += sorted({other for name in group for other in neighbours[name]} - names - joined)
+            joined |= set(group)
             with open(f"{stem}.tsv", "w") as output:
                 for name in group:
-                    for kind, layer, box in sorted(places[name]):
+                    for kind, layer, box in sorted(places[name]) or [("free", "-", (0, 0, 0, 0))]:
                         output.write("\t".join([name, kind, layer, *map(str, box)]) + "\n")
 
             # The database is let go while a session runs, to save memory.
@@ -473,6 +497,7 @@ def repair(arguments):
         # not apply the end-of-line keep-out to them, so each new route is
         # read again by the router's checker in the whole database. A
         # marker that the input already had at the same place is not new.
+        names |= joined
         check = f"{scratch}_{round_number}_check"
         write_boxes(block, sorted(names), f"{check}.tsv", [box for _, _, box in router_left])
         odb.write_db(database, f"{check}.odb")
