@@ -26,6 +26,10 @@ NEAR_UM = 3.0
 # converging. A violation that is left is the checker's to find.
 ROUTE_ITERATIONS = 8
 
+# A marker between a rerouted net and a signal net of at most this many pins
+# takes that net into the same scratch route.
+NEIGHBOUR_PINS = 4
+
 # The router's checker reads this far around each rerouted net (um), and a
 # place that it marks is closed this far around for the next route (um).
 CHECK_MARGIN_UM = 2.0
@@ -113,6 +117,78 @@ def keep_cells_near(block, area):
 # Scratch routing, in a session of its own
 # ----------------------------------------------------------------------------
 
+def pin_layers(pin):
+    layers = defaultdict(list)
+    for box in pin.getGeometry():
+        if box.getTechLayer() is not None:
+            layers[box.getTechLayer().getName()].append(box)
+    return layers
+
+
+def strap_lef(master, name, dbu):
+    """The master as LEF, with the M1 fingers of each pin that holds V1 cuts
+    written as obstructions."""
+    def rects(boxes):
+        return [f"        RECT {box.xMin() / dbu:.4f} {box.yMin() / dbu:.4f}"
+                f" {box.xMax() / dbu:.4f} {box.yMax() / dbu:.4f} ;" for box in boxes]
+
+    lines = [f"MACRO {name}", "  CLASS CORE ;", "  ORIGIN 0 0 ;",
+             f"  SIZE {master.getWidth() / dbu:.4f} BY {master.getHeight() / dbu:.4f} ;",
+             "  SYMMETRY X Y ;", f"  SITE {master.getSite().getName()} ;"]
+    fingers = []
+    for term in master.getMTerms():
+        lines += [f"  PIN {term.getName()}", f"    DIRECTION {term.getIoType()} ;", f"    USE {term.getSigType()} ;"]
+        for pin in term.getMPins():
+            layers = pin_layers(pin)
+            lines.append("    PORT")
+            for layer, boxes in layers.items():
+                if layer == "M1" and "V1" in layers and "M2" in layers:
+                    fingers += boxes
+                    continue
+                lines += [f"      LAYER {layer} ;", *rects(boxes)]
+            lines.append("    END")
+        lines.append(f"  END {term.getName()}")
+    obstructions = defaultdict(list)
+    for box in master.getObstructions():
+        if box.getTechLayer() is not None:
+            obstructions[box.getTechLayer().getName()].append(box)
+    obstructions["M1"] += fingers
+    lines.append("  OBS")
+    for layer, boxes in obstructions.items():
+        lines += [f"    LAYER {layer} ;", *rects(boxes)]
+    lines += ["  END", f"END {name}", ""]
+    return lines
+
+
+def strap_only(design, block, targets, path):
+    """Cells of the rerouted nets with V1 cuts in a pin get a copy of their
+    master in which those pins are their M2 straps alone."""
+    dbu = block.getDbUnitsPerMicron()
+    masters = {}
+    for name in targets:
+        for term in block.findNet(name).getITerms():
+            master = term.getInst().getMaster()
+            if "V1" in pin_layers(next(iter(term.getMTerm().getMPins()))):
+                masters.setdefault(master.getName(), (master, {}))[1][term.getInst().getName()] = term.getInst()
+    if not masters:
+        return
+    with open(path, "w") as output:
+        output.write("VERSION 5.8 ;\n")
+        for name, (master, _) in sorted(masters.items()):
+            output.write("\n".join(strap_lef(master, f"{name}_strap", dbu)))
+        output.write("END LIBRARY\n")
+    design.evalTclString(f"read_lef -library {path}")
+    database = block.getDb()
+    swapped = 0
+    for name, (_, instances) in masters.items():
+        strap = database.findMaster(f"{name}_strap")
+        for instance in instances.values():
+            if not instance.swapMaster(strap):
+                raise RuntimeError(f"{instance.getName()}: {name} could not be swapped")
+            swapped += 1
+    print(f"drc_repair: {swapped} cells of {' '.join(sorted(masters))} reached on their M2 straps only")
+
+
 def route_alone(arguments):
     """Route the listed nets with every other net held as obstructions."""
     tech, design = open_session(arguments.base)
@@ -173,6 +249,8 @@ def route_alone(arguments):
     closed = 0
     for places in targets.values():
         for kind, layer, (x0, y0, x1, y1) in set(places):
+            if kind == "free":
+                continue
             if kind != "faced":
                 odb.dbObstruction_create(block, layers.findLayer(layer), x0, y0, x1, y1)
                 closed += 1
@@ -182,6 +260,7 @@ def route_alone(arguments):
                 odb.dbObstruction_create(block, layers.findLayer(layer), x0 - reach, y0 + shift, x1 + reach, y1 + shift)
                 closed += 1
     print(f"drc_repair: {closed} places closed for {len(targets)} nets")
+    strap_only(design, block, targets, os.path.splitext(arguments.drc)[0] + "_strap.lef")
 
     design.evalTclString(f"set_thread_count {arguments.threads}")
     design.evalTclString(f"detailed_route -droute_end_iter {ROUTE_ITERATIONS} -verbose 1 -output_drc {arguments.drc}")
@@ -353,21 +432,39 @@ def repair(arguments):
             print(f"drc_repair: {name} rerouted, V1 at {cut} closed")
             places[name] |= {("routed", "V1", cut), ("faced", "V1", pair[3] if cut == pair[6] else pair[6])}
             names.add(name)
+        # The scratch router holds other nets as obstructions and does not
+        # apply the end-of-line keep-out to them, so it cannot settle a
+        # marker with a neighbour's line end alone, and the places that such
+        # markers closed round by round took every track of a leaf buffer's
+        # input (core_clock_q1_leaf120). A small neighbour is therefore
+        # routed again beside the net, and the place stays open.
+        neighbours = defaultdict(set)
         for kind, layer, (x0, y0, x1, y1), nets in markers:
             for name in set(nets) & rerouted:
+                names.add(name)
+                small = {other for other in set(nets) - rerouted if block.findNet(other) is not None
+                         and not block.findNet(other).isSpecial() and block.findNet(other).getWire() is not None
+                         and len(block.findNet(other).getITerms()) <= NEIGHBOUR_PINS}
+                if small:
+                    print(f"drc_repair: {name} rerouted with {' '.join(sorted(small))}, {kind} on {layer}"
+                          f" at {(x0, y0, x1, y1)}")
+                    neighbours[name] |= small
+                    continue
                 print(f"drc_repair: {name} rerouted, {kind} on {layer} at {(x0, y0, x1, y1)} closed")
                 places[name].add(("marker", layer, (x0 - growth, y0 - growth, x1 + growth, y1 + growth)))
-                names.add(name)
         if not names:
             break
         # Nets whose areas meet are routed in separate sessions. Seven clock
         # taps routed together left 21 violations after five passes, and 8
         # in three sessions.
+        joined = set()
         for group_number, group in enumerate(groups(block, sorted(names)), 1):
             stem = f"{scratch}_{round_number}_{group_number}"
+            group += sorted({other for name in group for other in neighbours[name]} - names - joined)
+            joined |= set(group)
             with open(f"{stem}.tsv", "w") as output:
                 for name in group:
-                    for kind, layer, box in sorted(places[name]):
+                    for kind, layer, box in sorted(places[name]) or [("free", "-", (0, 0, 0, 0))]:
                         output.write("\t".join([name, kind, layer, *map(str, box)]) + "\n")
 
             # The database is let go while a session runs, to save memory.
@@ -400,6 +497,7 @@ def repair(arguments):
         # not apply the end-of-line keep-out to them, so each new route is
         # read again by the router's checker in the whole database. A
         # marker that the input already had at the same place is not new.
+        names |= joined
         check = f"{scratch}_{round_number}_check"
         write_boxes(block, sorted(names), f"{check}.tsv", [box for _, _, box in router_left])
         odb.write_db(database, f"{check}.odb")
