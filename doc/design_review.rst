@@ -569,7 +569,11 @@ No.   State of the runs
       (FF). With the divider fed from the west half's last trunk stage its
       placed top gives 68.3 ps and 79.4 ps over the same pins after global
       routing, against 81.2 ps and 109.4 ps (``runs/top_cts_corners.rst``).
-      No routed build has the new feed.
+      The routed top of ``rebuild (8)``, the first with the new feed,
+      passes with 78.2 ps of skew and 526.8 ps of insertion at SS and
+      81.9 ps at FF (``runs/rebuild8.rst``). The balance still runs on
+      estimated wires, so the finding stands until a check or a second
+      balance reads the routed tree.
 22    Seeds 6 and 7 pass on the current testbench, whose added cases draw
       their random values in another order. On the testbench of 4f5e6d6
       with the current RTL both failed as stated and pass with the two

@@ -75,6 +75,8 @@ top_feed_stage   top    global route, trial  +25.2         n/a        -9.1      
 top_feed_slvt    top    detailed, stopped    +37.9         n/a        -17.7      0         1        n/a
 top_eco_loads    top    V1 repair, stopped   -13.2         n/a        -8.8       n/a       1 + 24   n/a
 top_trunk_wide   top    detailed, stopped    +37.1         n/a        +10.0      0         1        n/a
+rebuild (8) q    quad   GDS, variant eco     +35.9         0          +9.3       0         0        4,064.3
+rebuild (8)      top    GDS, variant vt      +8.0          0          +3.0       0         0        8,329.8
 top_v1_straps    top    V1 repair, failed    not read      n/a        not read   n/a       0 + 10   n/a
 top_v1_pairs     top    V1 repair, pairs     not read      n/a        not read   n/a       0 + 0    n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
@@ -181,6 +183,13 @@ wide on M6 and M7 and 0.12 um on M4 and M5, on 4 threads. Its slack is the
 global route's repair table (setup at SS after repair, hold at FF), and
 its DRC count is the detailed router's when the trial's memory guard
 stopped it, before it wrote its database (``top_trunk_width.rst``).
+``rebuild (8) q`` and ``rebuild (8)`` are ``make signoff FLOW_THREADS=8``
+in a fresh clone of 8530d79 with an empty build folder, in one piece
+(``rebuild8.rst``). The quad's figures are sign-off's (setup at SS, hold
+at FF), the top's the flow's final report of the swap stage, which holds
+both corners in one session, and its DRC figure is the V1 pairs that the
+repair left.
+
 ``top_v1_straps`` is the V1 repair of the ECO route of ``top_eco_loads``
 with the clock gates reached on their M2 straps in its scratch routes, on 3
 threads. It closed the 15 pairs in one round and left 10 checker markers at
@@ -227,8 +236,9 @@ corners) ``credits_overflow.rst`` (the reference model's credits and the
 overflow cases of the command and write data buffers), ``top_closure5.rst``
 (delay chains by their loads, the V1 repair's stuck pins and the router's
 leftovers), ``top_trunk_width.rst`` (the wide rule of the clock trunk and
-branches, and the current check) and ``v1_repair.rst`` (the V1 pairs at the
-clock gates' M1 fingers, closed by routing to the M2 straps).
+branches, and the current check), ``v1_repair.rst`` (the V1 pairs at the
+clock gates' M1 fingers, closed by routing to the M2 straps) and
+``rebuild8.rst`` (the whole run at 8530d79).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``

@@ -8,9 +8,9 @@ controller channels. It is built in ASAP7 at a 1.0625 GHz core clock as one
 lane-quad partition (`kudu_quad`, placed four times) and a top level
 (`kudu_llr`), on OpenROAD-flow-scripts with the project's own hook scripts.
 
-![Routed top level](runs/img/kudu_llr_rebuild7.png)
+![Routed top level](runs/img/kudu_llr_rebuild8.png)
 
-The picture is the routed top level of `top_rebuild (7)` after its hold
+The picture is the routed top level of `rebuild (8)` after its hold
 ECO, V1 repair and threshold swaps: the four quads along the south edge,
 the retry banks as two facing pairs against the north edge of the band in
 its middle, and the read buffers beside their controller pins, with filler
@@ -21,71 +21,67 @@ cells in green. The routed quad is in `runs/img/kudu_quad_final.png`.
 The design is **not signed off**. **Release 1.0 is commit 01496cd**
 (runs/release.rst): its quad passed sign-off and its top was SIGNOFF OPEN.
 
-The latest whole build, `top_rebuild (7)`, ran the top's steps of
-`make signoff FLOW_THREADS=8` at 7abf487 from synthesis, on the quad of
-`top_rebuild (6)` (quad at a5a1555; no file that the quad reads changed
-since), and is recorded in runs/top_closure4.rst section 5. Its changes:
-the retry banks stand as two facing pairs (7abf487), each channel's command
-buffer holds 12 commands (db47171), and leaves and gates of the clock tree
-stay among their registers (2297cf6).
+The latest whole run, `rebuild (8)`, is `make signoff FLOW_THREADS=8` in a
+fresh clone of 8530d79 with an empty build folder, in one piece
+(runs/rebuild8.rst). It carries the register clock divider's feed from the
+west half's last trunk stage (eda43ae), the hold ECO's delay chains among
+their loads (8ca8e76) and the V1 repair of f9cc110.
 
-- **The quad partition is signed off**: SIGNOFF PASS with 27 checks,
-  run again at 7abf487 on the quad of `top_rebuild (6)` with `--record`,
-  because the command buffers moved its bench figures (28 checks in
-  `top_rebuild (6)` and the release run, where the record was compared).
-- **The top is SIGNOFF FAIL**, 23 checks passing. Setup (+3.1 ps at SS),
-  hold (+2.5 ps at FF), clock slew and flat timing now pass: the facing
-  pairs removed the read data detours (global route without overflow and
-  with 8% less wire, routed wire 754,845 um against 808,354 um), and the
-  ECO's four setup misses went to the threshold swaps. What fails: one
-  delay cell of the hold ECO drives a 104 um scan net (slew 0.411 ns
-  against 0.32 ns at 4 pins, 24.7 fF against 23.04 fF), one V1 corner pair
-  in the drc windows (the V1 repair left 2 of 14 and stopped
-  `make signoff`, whose later steps were run by hand), the record (figures
-  moved with the command buffers and the floorplan), levels (the quad's
-  sign-off folder was copied from `top_rebuild (6)` and is older than
-  sb_decode.sv) and the slack and clocks rows of `signoff/pending`, which
-  nothing fails any more. The VDD drop at a quad's pin node stays a tool
-  row (2.15%). `signoff/pending` now lists the misses of this build, and
-  the checks run again with `--only` on the same result give slack,
-  clocks and levels PASS (the last after the quad's sign-off was run
-  again) and electrical, drc and ir OPEN on their rows. No whole run has
-  been made with that list, and with open rows the top cannot read
-  SIGNOFF PASS.
-- **Own checks**: flat timing passes at both corners (setup +3.1 ps, hold
-  +3.2 ps); the core clock skew fails at both corners (108.3 ps at SS,
-  144.6 ps at FF, against 100 ps); Gray buses, area, scan shift, reset
-  simulation and the top's own drop (VDD 1.54%, VSS 1.65%) pass.
+- **The quad partition is signed off**: SIGNOFF PASS with 28 checks in
+  `rebuild (8)`, built again from synthesis, with the record of 7abf487
+  compared and passing (setup +35.9 ps at SS, hold +9.3 ps at FF,
+  9.60 mW, mutants 29 of 30 and 19 of 20).
+- **The top of `rebuild (8)`** routed with no violation (757,165 um). Its
+  hold ECO took hold from -54.3 ps (79 endpoints, shift, FF) to -5.9 ps
+  (4) with no delay cell driving a net over 35.7 um; the V1 repair closed
+  all 8 V1 corner pairs in three rounds, with no checker marker left, so
+  `make signoff` ran on without a stop; the threshold swaps took setup at
+  SS from -32.6 ps to +8.0 ps (9 swaps) and hold at FF from -5.9 ps to
+  +3.0 ps (7 swaps), in the flow's final report.
+  Its sign-off is **SIGNOFF FAIL with 26 checks passing**: slack,
+  clocks, routing, LVS, levels and the rest pass; electrical and drc
+  failed only on rows of the old pending list under which nothing failed
+  any more (no slew or capacitance pin over its limit, no V1.S.2 pair in
+  the 190 drc windows), and those rows are now removed; the drop check is
+  open on its tool row (VDD 2.15%) and the record on the figures that
+  moved with the command buffers. Sign-off has not run again with the new
+  list or with `--record`, which is what remains between this top and
+  SIGNOFF OPEN on the tool row alone.
+- **Own checks of `rebuild (8)`** (run by hand on the same result): flat
+  timing, the core clock tree (78.2 ps of skew at SS, 81.9 ps at FF,
+  insertion 526.8 ps), Gray buses, area, scan shift, reset simulation and
+  the top's own drop pass; `make own-clock-current`, which came after
+  8530d79, fails (16 of 32 clock nets over plan 12.5's limit).
 
-Since that build the flow and the verification changed, and no later build
-has gone through sign-off, so `make signoff` at HEAD builds a different top
-from the one measured:
+After 8530d79 the testbench, the flow and the own checks changed, and no
+build has all of them:
 
-- The hold ECO places a startpoint's delay chain among its loads, not at
-  the driver, its route stops after 32 passes, and the V1 repair opens a
-  stuck pin's closed places and reroutes the router's own leftovers
-  (8ca8e76 to 77d62cf). `make signoff` goes on past a failed V1 repair.
-  The run `top_eco_loads` took the routed base of `top_rebuild (7)`
-  through the ECO and the V1 repair again: no delay cell drives a net over
-  44.9 um (116.3 um before), the ECO leaves -13.2 ps of setup and -8.8 ps
-  of hold, and the V1 repair did not converge (one pair and 24 shorts of rerouted
-  clock nets left after six rounds, more after a second pass). The swaps and
-  sign-off were not run on it (runs/top_closure5.rst).
-- The register clock divider takes its clock from the west half's last
-  trunk stage (eda43ae). On the placed top of `top_rebuild (7)` the core
-  clock skew after global routing goes from 81.2 to 68.3 ps at SS and
-  from 109.4 to 79.4 ps at FF; no routed build has it yet
-  (runs/top_cts_corners.rst).
-- The reference model starts the host with 12 command credits a channel,
-  and `+test=controller` overfills a command buffer (case `cmd_overflow`),
-  so review findings 32 and 34 pass (runs/credits_overflow.rst).
-- Plan 11.1 derives the bank gaps from the pin fields, 12.2 gives the tree
-  scripts' sizes, and the new 12.5 sets a current limit for clock nets,
-  under which the built trunk at 32 nm fails and the next build needs
-  0.16 um on M6 and M7 (findings 26 and 33 pass, 27 stays a miss).
+- `+test=controller` overfills the write data buffer of each channel
+  (case `wdata_overflow`: the beats that fit are kept, the rest dropped
+  with WDATA_OVERFLOW and no credit returned) and the command buffer of
+  mc1 as well as mc0. Each case fails on RTL copies with the buffer one
+  beat larger or smaller, a lost flag or a credit for a dropped beat, and
+  the coverage and mutant figures are unchanged
+  (runs/credits_overflow.rst section 5).
+- The own check `make own-clock-current` reads the current density of the
+  routed trunk, branch and register clock root nets against the limit of
+  plan 12.5. It fails on `top_rebuild (7)` (13 of 32 nets, worst
+  core_clock_end1_net at 2.71 MA/cm2). The flow can build the trunk and
+  branches 0.16 um wide on M6/M7 and 0.12 um on M4/M5
+  (`KUDU_TRUNK_WIDE=1`, off by default): on the placed top of
+  `top_rebuild (7)` it routed globally without overflow, and its detailed
+  route was stopped at one M4 spacing error beside a via stack of the
+  grid (runs/top_trunk_width.rst).
+- The V1 repair routes clock gates to their M2 straps in its scratch
+  routes, since the pairs come from vias on the M1 fingers of ICGx8DC
+  pins, and routes a marker's small neighbour nets in the same session.
+  On the ECO route of `top_eco_loads` the 15 pairs closed in one round and
+  none came back; with the router's own short (a flop clock pin 27 nm from
+  the supply via stacks) the repair still fails, and that short needs a
+  placement rule (runs/v1_repair.rst).
 
-Figures in the table come from `top_rebuild (7)` unless the row names the
-release run or another run.
+Figures in the table come from `rebuild (8)` unless the row names
+another run.
 
 **RTL freeze** is declared at commit 6cd1b9b. Each later RTL change names
 its reason in its commit: the gearbox FIFO went from 10 to 11 words for the
@@ -104,22 +100,22 @@ failing workload seed 10 of review case 22 (db47171).
 | Largest nack-to-replay loop | <= 12 cycles | 10 | bench `test=nack,seed=2` at db47171 |
 | NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1` at db47171 |
 | SB write beats per cycle (own goal) | >= 0.9 | 1.061 (seed 10: 0.965) | bench `test=workload,seed=1` and `seed=10` at db47171 |
-| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `top_rebuild (7)` and the quad's sign-off at 7abf487 |
+| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `rebuild (8)` |
 | Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | `top_rebuild (7)` and the quad's sign-off at 7abf487 |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 29 / 20 (survivor 4), top 28 / 16; at 28f5197 quad 29 / 19 (survivors 4 and 93; the cause of 93 was not read, see the open list) and top 28 / 16 | quad: sign-off at 7abf487 (runs/top_closure4.rst section 6); top: `top_rebuild (7)`; 28f5197: `--only coverage,mutants` (runs/credits_overflow.rst) |
-| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record renewed): setup +35.9 ps at SS, hold +9.3 ps at FF, 9.60 mW | sign-off at 7abf487 on the quad of `top_rebuild (6)` (quad at a5a1555) |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 29 / 19 (survivors 4 and 93), top 28 / 16 (survivors 6, 24, 94, 100, 105, 106) | `rebuild (8)` |
+| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record of 7abf487 compared): setup +35.9 ps at SS, hold +9.3 ps at FF, 9.60 mW | `rebuild (8)` (8530d79) |
 | Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | release run |
 | Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 160 ps mean behind the pin; lane clocks 113 ps mean | release run |
-| Top global routing | no overflow | 0 after 12 overflow iterations, 854,337 um; no SRAM net with guides over twice its span plus 40 um (78 in `top_rebuild (6)`) | `top_rebuild (7)` (`top_pairs`) |
-| Top detailed routing | no violations | 0 (41 min on 8 threads, 754,845 um), 0 after the hold ECO's new route; the V1 repair closed 12 of 14 V1 corner pairs and left 2 | `top_rebuild (7)` |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass (slack timing itself, clock slew, LVS, RTL comparison, equivalence, crossings, gate-level simulation, routing, power, goals among them): setup +3.1 ps at SS, hold +2.5 ps at FF; 4 slew pins over 0.32 ns (worst 0.411 ns) and 1 pin over 23.04 fF behind one ECO delay cell; 1 V1.S.2 pair in the drc windows; VDD drop 2.15% at a quad's pin node (tool row); record (figures moved); levels (quad sign-off folder older than sb_decode.sv); stale slack and clocks rows of the old pending list; 92.5 mW | `top_rebuild (7)` |
+| Top global routing | no overflow | 0, 856,881 um | `rebuild (8)` |
+| Top detailed routing | no violations | 0 (55 min on 8 threads, 757,165 um), 0 after the hold ECO's new route; the V1 repair closed 8 of 8 V1 corner pairs in three rounds with no checker marker left | `rebuild (8)` |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass: setup +8.3 ps at SS, hold +3.0 ps at FF, no slew or capacitance pin over, no V1.S.2 pair in the drc windows, clock slew 48.4 ps at TT, 92.9 mW; failed only on three stale pending rows (now removed); open: VDD drop 2.15% at a quad's pin node (tool row), record (figures moved with the command buffers) | `rebuild (8)` |
 | Strip outline | <= 88,000 um2, about 6 : 1 | 728.16 x 120.66 um, 87,860 um2, 6.0 : 1 | release run |
-| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 535.3 ps and 108.3 ps at SS, 406.3 ps and 144.6 ps at FF (the own check fails at both); lane clocks at most 141.6 ps and 31.0 ps of skew. With the divider's new feed, after global routing only: 558.8 ps and 68.3 ps at SS, 79.4 ps at FF | `make own-clock-tree`, `top_rebuild (7)`; global route of `top_feed_slvt` (runs/top_cts_corners.rst) |
-| Flat timing of both levels | met | pass: setup +3.1 ps at SS and +159.1 ps at FF, hold +26.3 ps at SS and +3.2 ps at FF | `make own-flat-timing`, `top_rebuild (7)` |
-| Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,774 flops, 512 bits each; 11 control outputs and 20 transmit lanes known) | `make own-checks`, `top_rebuild (7)` |
-| Static drop at the top's own cells (stands in for the tool row) | <= 2% per rail | VDD 1.54%, VSS 1.65% (pass) | `make own-ir-cells`, `top_rebuild (7)` |
-| Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew`, `top_rebuild (7)` |
-| SLVT share | <= 25% per level | 0.00% quad, 1.81% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `top_rebuild (7)` |
+| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 526.8 ps and 78.2 ps at SS, 395.7 ps and 81.9 ps at FF (the own check passes at both); lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-clock-tree`, `rebuild (8)` (flow's parasitics) |
+| Flat timing of both levels | met | pass: setup +3.6 ps at SS and +153.5 ps at FF, hold +22.8 ps at SS and +3.0 ps at FF | `make own-flat-timing`, `rebuild (8)` (flow's parasitics) |
+| Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,774 flops, 512 bits each; 11 control outputs and 20 transmit lanes known) | `make own-scan-shift own-reset-sim`, `rebuild (8)` |
+| Static drop at the top's own cells (stands in for the tool row) | <= 2% per rail | VDD 1.54%, VSS 1.65% (pass) | `make own-ir-cells` on the sign-off drop files of `rebuild (8)` |
+| Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew` in the hand-off set, `rebuild (8)` |
+| SLVT share | <= 25% per level | 0.00% quad, 1.62% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `rebuild (8)` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
 | CI time | about 20 minutes | 23 min 38 s, exit 0 (29 min 32 s on 0bc692c with 3 sign-off jobs a level beside a top run) | `.ci/run` on a clean clone of f9cc110 |
 
@@ -169,67 +165,59 @@ Closed:
 - The release run of release 1.0 (runs/release.rst).
 
 Open (each sign-off miss also stands in `signoff/pending`):
-- Slew 0.411 ns at SS on 4 pins and 24.7 fF on one pin in
-  `top_rebuild (7)`: the hold ECO placed the delay cells of one lockup path
-  (scan_lockup_18_1 to rx_sb_slice[117]) at the latch, and the last one
-  drives the 104 um scan net. The ECO now places such chains among their
-  loads; sign-off has not read a result of it (runs/top_closure5.rst
-  section 1).
-- One V1.S.2 pair in sign-off's drc windows of `top_rebuild (7)`: the V1
-  repair closed 12 of 14 pairs on core clock tap nets and left 2. Run again
-  with fresh places it closed both, and it now opens a stuck pin's places
-  itself, but on the new ECO route of `top_eco_loads` it did not converge:
-  one pair and 24 shorts were left after six rounds and a second pass made
-  it worse, since each scratch route of five passes left violations in
-  the dense band of sb_decode's entry clock gates. With nine passes (now
-  the script's setting) a trial went from 15 pairs to none and from 28 to
-  13 markers in three rounds before its time limit stopped it; a whole
-  repair with nine passes has not been run (runs/top_closure5.rst
-  section 4).
-- Core clock skew 108.3 ps at SS and 144.6 ps at FF against 100 ps in
-  `top_rebuild (7)` (68.1 ps and 113.7 ps in `top_rebuild (6)`): the
-  register clock's registers in u_csr and the core registers of
-  u_clock_reset at the west end arrive up to 21 ps (SS) and 56 ps (FF)
-  before the earliest of the rest, since
-  the balance step levels them with delay stages at SS on estimated wires
-  (review finding 21). Without those 219 pins the skew is 87.0 ps and
-  88.8 ps. The divider's feed from the west half's last trunk stage
-  (eda43ae) takes the stages off those groups and gives 68.3 ps and
-  79.4 ps after global routing; the routed figure is open, and the rest
-  of the tree is still balanced at SS on wires estimated on M6.
-- VDD drop 2.15% at quad 3's supply pin, where the sign-off drop analysis
+- V1 corner pairs come from vias that the router drops on the M1 fingers
+  of an ICGx8DC pin, 18.4 or 20.6 nm from the strap's own cut, which the
+  technology LEF allows, so every route can make them again. In
+  `rebuild (8)` the repair closed all 8 and sign-off's drc windows held
+  none; on the ECO route of `top_eco_loads` the same repair did not
+  converge. Since 8530d79 the repair reaches clock gates on their M2
+  straps in its scratch routes and closed all 15 pairs there in one round,
+  but a router short at a flop clock pin 27 nm from the supply via stacks
+  under the M5 straps cannot be closed by rerouting; that needs a
+  placement rule (runs/v1_repair.rst).
+- The core clock tree is still balanced at SS on wires estimated on M6,
+  and nothing balances it again after routing (review finding 21). The
+  routed top of `rebuild (8)` passes the own check with 78.2 ps of skew at
+  SS and 81.9 ps at FF, and `top_rebuild (7)` failed it at 108.3 ps and
+  144.6 ps before the divider's new feed, so the margin rests on the
+  route.
+- VDD drop 2.15% at quad 3's supply pin in `rebuild (8)`, where the sign-off drop analysis
   draws each quad's power at one node of its pin while the quad spreads it
   over eight straps (a tool row, tried again with signoff 1.6d). The own
   check of the top's own cells stands in for it.
-- The record check fails because the command buffers and the floorplan
-  moved the bench figures, the cell count and the wire length.
+- The record check is open because the command buffers moved the bench
+  figures and the cell count.
   runs/signoff.csv is renewed with `--record` once a whole build passes
   the other checks.
-- `top_rebuild (7)` reused the quad's sign-off folder of `top_rebuild (6)`,
-  which is older than rtl/top/sb_decode.sv, so its levels check failed;
-  with the quad's sign-off run again on the same quad, `--only levels`
-  passes (runs/top_closure4.rst section 6). The V1 repair's failure also
-  stopped `make signoff`, so this build is not one unbroken run of it.
 - Findings 21, 25 and 27 of the plan's review stand as misses in
   doc/design_review.rst (core clock skew, OCV in the port budgets, current
-  density on the trunk). Under the current limit of plan 12.5 the built
-  trunk is too narrow, and the next build must route it 0.16 um wide on M6
-  and M7; 58 of the top's 91 taps also carry more than a minimum wire
-  could, and nothing below the trunk has been widened.
+  density on the trunk). `make own-clock-current` fails on the built trunk
+  and branches at 32 nm (16 of 32 nets over plan 12.5's limit in
+  `rebuild (8)`, worst core_clock_end2_net at 3.86 MA/cm2 on a 24 nm M5
+  piece). The wide rule (`KUDU_TRUNK_WIDE=1`) has not given a
+  clean detailed route, so it is off; the quad's core_clk root and branch
+  nets have not been widened, and 58 of the top's 91 taps also carry more
+  than a minimum wire could.
 - The top's taps are sized by load count, not capacitance: 26 of 91 drive
   over 100 fF and 45 give edges slower than 60 ps at TT (up to 176.1 ps)
   at gate and leaf inputs, which no check reads, since sign-off counts
   register and SRAM clock pins only (plan 12.2).
-- No case sends write data beyond its credits, so WDATA_OVERFLOW and the
-  partial keep of a write data frame are never exercised, and the command
-  overflow case covers mc0 only.
 - The divider's new feed relies on the placer keeping the divider near the
-  west half's last trunk stage (10 um in the trial); placed far off, it
-  would hang a long stub on that stage.
+  west half's last trunk stage (10 um in `rebuild (8)`); placed far off, it
+  would hang a long stub on that stage, and no check reads that distance.
 - The testbench host's serializer counts one underflow a lane (20) in the
   workload runs. These are the host model's own, not the block's gearbox,
   whose sticky underflow bits the testbench checks; they were not read
   further.
+- The write data overflow case assumes a port stage of 2 beats ahead of
+  the buffer and keeps the first beats of a frame, where the
+  specification gives no number and says only that the beats that fit are
+  kept. What the controller receives after an overflow, and how the
+  channel recovers, are not specified or tested, and no case overflows
+  both channels at once or with ready high. The overflow logic was already
+  counted as covered and no drawn mutant falls in it, so only the broken
+  RTL copies show that the cases catch faults (runs/credits_overflow.rst
+  section 5).
 - Quad mutant survivor 4 remains: it moves one elastic buffer word's
   capture to the falling edge of rx_clk, which stores the same value, so
   no port shows it in simulation without delays (runs/mutants.rst
