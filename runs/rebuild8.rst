@@ -215,3 +215,44 @@ run: the divider's feed from the west half's last trunk stage took the
 register clock's early groups away (108.3 ps and 144.6 ps in
 ``top_rebuild (7)``). The divider stands 10 um from the west half's last
 stage, as in the trial ``top_feed_slvt``.
+
+8. Sign-off with the record
+---------------------------
+
+The top's sign-off ran again on the same build with ``--record``, from a
+checkout of 8e933dc (the pending list without the electrical, drc and
+clock tree rows, and the testbench with the overflow cases of
+``credits_overflow.rst`` section 5). It gave the verdict below after about
+75 minutes, beside trial runs.
+
+::
+
+   fail pending/*: nothing fails under the pending row kudu_llr:record:*: remove the row
+   SIGNOFF FAIL kudu_llr (not signed off): 28 passed; failed: record; open: ir;
+     not applicable: frozen, antenna, rebuilt, faults
+
+Every check but the drop check passed, the bench with 39 items and the
+electrical, drc and clock checks without a pending row among them. The
+record check failed only because ``--record`` wrote the run's figures into
+``runs/signoff.csv``, so nothing failed under its pending row any more.
+That row is removed. The drop check was tried again with signoff 1.6d and
+read the same 2.1481% at u_quad_3's supply node. A record check alone
+cannot run, since it needs the figures of the other checks, so the verdict
+with the shorter list (SIGNOFF OPEN on the drop row) is inferred from this
+run and was not printed by a run. The table below gives the figures that
+the record now holds against the ones it replaced.
+
+=============================  ======================  ======================
+Figure                         Before (release run)    rebuild (8)
+=============================  ======================  ======================
+Replay loop (cycles)           11                      10
+SB write beats per cycle       1.011                   1.061
+Write credit loop (cycles)     63.6                    60.5
+Synthesized cells              37,861                  38,865
+Cell area (um2)                8,219.2                 8,330.6
+Wire length (um)               772,310                 757,332
+Power (mW)                     92.2                    92.9
+Setup slack at SS (ps)         -8.9                    +8.3
+Hold slack at FF (ps)          -1.4                    +3.0
+Timed endpoints                51,762                  52,428
+=============================  ======================  ======================

@@ -38,15 +38,15 @@ their loads (8ca8e76) and the V1 repair of f9cc110.
   `make signoff` ran on without a stop; the threshold swaps took setup at
   SS from -32.6 ps to +8.0 ps (9 swaps) and hold at FF from -5.9 ps to
   +3.0 ps (7 swaps), in the flow's final report.
-  Its sign-off is **SIGNOFF FAIL with 26 checks passing**: slack,
-  clocks, routing, LVS, levels and the rest pass; electrical and drc
-  failed only on rows of the old pending list under which nothing failed
-  any more (no slew or capacitance pin over its limit, no V1.S.2 pair in
-  the 190 drc windows), and those rows are now removed; the drop check is
-  open on its tool row (VDD 2.15%) and the record on the figures that
-  moved with the command buffers. Sign-off has not run again with the new
-  list or with `--record`, which is what remains between this top and
-  SIGNOFF OPEN on the tool row alone.
+  Its sign-off, run again with `--record` from a checkout of 8e933dc,
+  passes **28 checks**, with slack, clocks, electrical, drc, routing, LVS,
+  levels and the bench among them. The drop check is open on its tool row
+  (VDD 2.15% at a quad's supply node, tried again with signoff 1.6d), and
+  the record check failed only on its own pending row, since the run wrote
+  the new figures into `runs/signoff.csv`; that row is removed, which
+  leaves **SIGNOFF OPEN on the tool row alone** (the verdict is inferred
+  from this run, since a record check cannot run without the others;
+  runs/rebuild8.rst section 8).
 - **Own checks of `rebuild (8)`** (run by hand on the same result): flat
   timing, the core clock tree (78.2 ps of skew at SS, 81.9 ps at FF,
   insertion 526.8 ps), Gray buses, area, scan shift, reset simulation and
@@ -108,7 +108,7 @@ failing workload seed 10 of review case 22 (db47171).
 | Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 160 ps mean behind the pin; lane clocks 113 ps mean | release run |
 | Top global routing | no overflow | 0, 856,881 um | `rebuild (8)` |
 | Top detailed routing | no violations | 0 (55 min on 8 threads, 757,165 um), 0 after the hold ECO's new route; the V1 repair closed 8 of 8 V1 corner pairs in three rounds with no checker marker left | `rebuild (8)` |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass: setup +8.3 ps at SS, hold +3.0 ps at FF, no slew or capacitance pin over, no V1.S.2 pair in the drc windows, clock slew 48.4 ps at TT, 92.9 mW; failed only on three stale pending rows (now removed); open: VDD drop 2.15% at a quad's pin node (tool row), record (figures moved with the command buffers) | `rebuild (8)` |
+| Top whole sign-off | SIGNOFF PASS | 28 checks pass: setup +8.3 ps at SS, hold +3.0 ps at FF, no slew or capacitance pin over, no V1.S.2 pair in the drc windows, clock slew 48.4 ps at TT, 92.9 mW; open: VDD drop 2.15% at a quad's pin node (tool row); record renewed by the same run (its stale pending row then failed and is removed) | `rebuild (8)`, sign-off from 8e933dc with `--record` |
 | Strip outline | <= 88,000 um2, about 6 : 1 | 728.16 x 120.66 um, 87,860 um2, 6.0 : 1 | release run |
 | Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 526.8 ps and 78.2 ps at SS, 395.7 ps and 81.9 ps at FF (the own check passes at both); lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-clock-tree`, `rebuild (8)` (flow's parasitics) |
 | Flat timing of both levels | met | pass: setup +3.6 ps at SS and +153.5 ps at FF, hold +22.8 ps at SS and +3.0 ps at FF | `make own-flat-timing`, `rebuild (8)` (flow's parasitics) |
@@ -185,10 +185,6 @@ Open (each sign-off miss also stands in `signoff/pending`):
   draws each quad's power at one node of its pin while the quad spreads it
   over eight straps (a tool row, tried again with signoff 1.6d). The own
   check of the top's own cells stands in for it.
-- The record check is open because the command buffers moved the bench
-  figures and the cell count.
-  runs/signoff.csv is renewed with `--record` once a whole build passes
-  the other checks.
 - Findings 21, 25 and 27 of the plan's review stand as misses in
   doc/design_review.rst (core clock skew, OCV in the port budgets, current
   density on the trunk). `make own-clock-current` fails on the built trunk
