@@ -256,3 +256,10 @@ Setup slack at SS (ps)         -8.9                    +8.3
 Hold slack at FF (ps)          -1.4                    +3.0
 Timed endpoints                51,762                  52,428
 =============================  ======================  ======================
+
+``make own-checks`` ran in one piece from the same checkout after this
+sign-off, with sign-off's parasitics of both levels and its drop files. It
+gave the figures of section 7 for every check: flat timing, the clock
+trees, Gray buses, area, scan shift, reset simulation and the top's own
+drop pass, and own-clock-current fails on the same 16 of 32 nets, so the
+target failed on that check alone.

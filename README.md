@@ -47,11 +47,12 @@ their loads (8ca8e76) and the V1 repair of f9cc110.
   leaves **SIGNOFF OPEN on the tool row alone** (the verdict is inferred
   from this run, since a record check cannot run without the others;
   runs/rebuild8.rst section 8).
-- **Own checks of `rebuild (8)`** (run by hand on the same result): flat
-  timing, the core clock tree (78.2 ps of skew at SS, 81.9 ps at FF,
-  insertion 526.8 ps), Gray buses, area, scan shift, reset simulation and
-  the top's own drop pass; `make own-clock-current`, which came after
-  8530d79, fails (16 of 32 clock nets over plan 12.5's limit).
+- **Own checks of `rebuild (8)`**: `make own-checks` in one piece from
+  8e933dc, with sign-off's parasitics. Flat timing, the core clock tree
+  (78.2 ps of skew at SS, 81.9 ps at FF, insertion 526.8 ps), Gray buses,
+  area, scan shift, reset simulation and the top's own drop pass;
+  `make own-clock-current` fails (16 of 32 clock nets over plan 12.5's
+  limit).
 
 After 8530d79 the testbench, the flow and the own checks changed, and no
 build has all of them:
@@ -110,8 +111,8 @@ failing workload seed 10 of review case 22 (db47171).
 | Top detailed routing | no violations | 0 (55 min on 8 threads, 757,165 um), 0 after the hold ECO's new route; the V1 repair closed 8 of 8 V1 corner pairs in three rounds with no checker marker left | `rebuild (8)` |
 | Top whole sign-off | SIGNOFF PASS | 28 checks pass: setup +8.3 ps at SS, hold +3.0 ps at FF, no slew or capacitance pin over, no V1.S.2 pair in the drc windows, clock slew 48.4 ps at TT, 92.9 mW; open: VDD drop 2.15% at a quad's pin node (tool row); record renewed by the same run (its stale pending row then failed and is removed) | `rebuild (8)`, sign-off from 8e933dc with `--record` |
 | Strip outline | <= 88,000 um2, about 6 : 1 | 728.16 x 120.66 um, 87,860 um2, 6.0 : 1 | release run |
-| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 526.8 ps and 78.2 ps at SS, 395.7 ps and 81.9 ps at FF (the own check passes at both); lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-clock-tree`, `rebuild (8)` (flow's parasitics) |
-| Flat timing of both levels | met | pass: setup +3.6 ps at SS and +153.5 ps at FF, hold +22.8 ps at SS and +3.0 ps at FF | `make own-flat-timing`, `rebuild (8)` (flow's parasitics) |
+| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 526.8 ps and 78.2 ps at SS, 395.7 ps and 81.9 ps at FF (the own check passes at both); lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-checks` from 8e933dc on `rebuild (8)` (sign-off's parasitics) |
+| Flat timing of both levels | met | pass: setup +3.6 ps at SS and +153.5 ps at FF, hold +22.8 ps at SS and +3.0 ps at FF | `make own-checks` from 8e933dc on `rebuild (8)` (sign-off's parasitics) |
 | Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,774 flops, 512 bits each; 11 control outputs and 20 transmit lanes known) | `make own-scan-shift own-reset-sim`, `rebuild (8)` |
 | Static drop at the top's own cells (stands in for the tool row) | <= 2% per rail | VDD 1.54%, VSS 1.65% (pass) | `make own-ir-cells` on the sign-off drop files of `rebuild (8)` |
 | Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew` in the hand-off set, `rebuild (8)` |
