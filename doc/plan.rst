@@ -1823,17 +1823,25 @@ the trunk, the branches and the register clock root over the limit
 (core_clock_end1_net 2.71 MA/cm2), six of them branch nets on pieces of
 M2 to M5.
 
-The flow gives the rule to the trunk and the branches when KUDU_TRUNK_WIDE
-is 1. In run top_trunk_wide its global route, estimated at FF with the wide
-wires, gives core_clock_end1_net 77.7 fF and 63.5 uA, 0.62 MA/cm2 in a
-0.16 um wire but 1.10 MA/cm2 in a 0.12 um M4 or M5 piece that carried all
-of it, and every other trunk and branch net at most 0.51 MA/cm2 on M6 and
-M7. Its detailed route stopped with one spacing error between a branch's
-0.12 um M4 drop to a tap and the grid's via stack beside it, and wrote no
-database, so the rule is not the default and no routed figure of it
-exists. The same estimate puts the register clock's root net, which is not
-under the rule, at 60.5 fF and 24.8 uA with the divider's new feed, 1.21
-MA/cm2 at the minimum M6 width.
+The flow gives these widths when KUDU_TRUNK_WIDE is 1. The trunk nets take
+0.16 um on M6 and M7 and 0.12 um on M4 and M5. The branch nets and the
+register clock's root net take 0.16 um on M6 and M7 and 0.12 um on M5, but
+the minimum width on M4. On the routed top of top_rebuild (7) their M5
+pieces beside the drivers carried up to 22.8 uA, while no branch piece on
+M4 carried more than 9.9 uA (0.86 MA/cm2 at 24 nm), against 12.9 uA on 0.38
+um of M4 of core_clock_end1_net. A 0.12 um M4 drop to a tap under a VDD
+strap also cannot keep its 72 nm from the grid's via stack there, and such
+a drop carries one tap's charge. The register clock's root net is estimated
+at 60.5 fF and 24.8 uA with the divider's new feed, 1.21 MA/cm2 at the
+minimum M6 width, so it takes the branches' widths.
+
+In run top_trunk_wide, with 0.12 um on M4 for the branches as well, the
+global route estimated at FF gives core_clock_end1_net 77.7 fF and 63.5 uA,
+0.62 MA/cm2 in a 0.16 um wire but 1.10 MA/cm2 in a 0.12 um M4 or M5 piece
+that carried all of it, and every other trunk and branch net at most 0.51
+MA/cm2 on M6 and M7. Its detailed route stopped on one spacing error
+between a branch's M4 drop and the grid and wrote no database. No routed
+figure of the wide rule exists yet, so it is not the default.
 
 The quad is checked the same way. Its core_clk root net (BUFx24, LVT) drives
 the six branches over 160 um of minimum M4 and M5, 38.4 fF with edges of
@@ -1859,9 +1867,9 @@ well would need 221 uA / (1 MA/cm2 x 64 nm) = 0.35 um on the end nets, the
 Below the trunk the trees are routed as signals at the minimum width, and
 the rule is strict there too. The top's 19 branch nets carry up to 25.0 uA,
 6 of them more than a minimum M6 wire and 18 more than a minimum M4 or M5
-wire, so in the next build they must join the trunk on M6 and M7 under its
-rule, as the quad's branches take 0.12 um. Their drops to the taps on M4 and
-M5 carry only a tap's charge, about 2 uA. At the top 58 of the 91 taps
+wire, so in the next build they must join the trunk on M6 and M7 and take
+0.12 um on M5, as the quad's branches take 0.12 um (above). Their drops to
+the taps carry only a tap's charge, about 2 uA. At the top 58 of the 91 taps
 carry more than a minimum M6 wire, the largest 124 uA on
 core_clock_q1_tap31_net (151.8 fF of gate clock pins and wire at FF), more
 than even a 0.16 um wire carries, and in the quad 26 of the 33 taps exceed

@@ -75,6 +75,7 @@ top_feed_stage   top    global route, trial  +25.2         n/a        -9.1      
 top_feed_slvt    top    detailed, stopped    +37.9         n/a        -17.7      0         1        n/a
 top_eco_loads    top    V1 repair, stopped   -13.2         n/a        -8.8       n/a       1 + 24   n/a
 top_trunk_wide   top    detailed, stopped    +37.1         n/a        +10.0      0         1        n/a
+top_trunk_wide2  top    detailed, running    +38.1         n/a        +8.6       0         52       n/a
 top_v1_straps    top    V1 repair, failed    not read      n/a        not read   n/a       0 + 10   n/a
 top_v1_pairs     top    V1 repair, pairs     not read      n/a        not read   n/a       0 + 0    n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
@@ -181,6 +182,10 @@ wide on M6 and M7 and 0.12 um on M4 and M5, on 4 threads. Its slack is the
 global route's repair table (setup at SS after repair, hold at FF), and
 its DRC count is the detailed router's when the trial's memory guard
 stopped it, before it wrote its database (``top_trunk_width.rst``).
+``top_trunk_wide2`` is the same trial with the branch nets and the register
+clock's root at 0.16 um on M6 and M7, 0.12 um on M5 and the minimum width on
+M4. Its DRC count is the detailed router's at the end of iteration 8,
+while the route was still running.
 ``top_v1_straps`` is the V1 repair of the ECO route of ``top_eco_loads``
 with the clock gates reached on their M2 straps in its scratch routes, on 3
 threads. It closed the 15 pairs in one round and left 10 checker markers at

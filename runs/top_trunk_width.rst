@@ -5,9 +5,11 @@ The core clock trunk of the top (root, spine, half and end nets) is routed
 under the routing rule ``kudu_trunk`` of ``flow/kudu_llr/clock_trunk.tcl``.
 This record covers the trial ``top_trunk_wide``, in which that rule gave
 the trunk and the branch nets of the quarter trees the widths that the
-current limit of plan 12.5 asks for. Its detailed route did not finish, so
-the wide rule stays an option (``KUDU_TRUNK_WIDE=1``) and the default is
-unchanged.
+current limit of plan 12.5 asks for, and the trial ``top_trunk_wide2``, in
+which the branches and the register clock's root take the width on M5 to M7
+only (sections 7 and 8). Neither detailed route had ended with a database
+when this record was written, so the wide rule stays an option
+(``KUDU_TRUNK_WIDE=1``) and the default is unchanged.
 
 1. Cause
 --------
@@ -224,3 +226,100 @@ routed check to decide whether they fit the rule. The balance step still
 estimates the wide nets at the minimum width. The quad's core_clk root and
 branch nets (plan 12.5) were not rebuilt. Sign-off, the hold ECO, the
 V1 repair and the swaps were not run on the trial.
+
+7. Branch rule
+--------------
+
+The trial's last violation lay on a branch net's 0.12 um drop to a tap,
+and the check's pieces on ``top_rebuild (7)`` show that the branches do not
+need that width on M4. The table gives, for each layer, the largest current
+in a piece longer than 0.25 um on the 12 trunk nets, the 19 branch nets and
+the register clock's root, against the current that the minimum width of
+the layer holds (plan 12.5).
+
+=======  ===========  ==================  ==================  ==================
+Layer    Limit (uA)   Trunk               Branches            reg_clock_root_net
+=======  ===========  ==================  ==================  ==================
+M2       6.5          none                9.5 (q2_branch6)    none
+M3       6.5          2.5 (west_2)        9.7 (q2_branch6)    none
+M4       11.5         12.9 (end1)         9.9 (q1_branch5)    none
+M5       11.5         13.4 (east_1)       22.8 (q1_branch6)   1.2
+M6, M7   20.5         55.6 (end1)         16.8 (q1_branch3)   18.2
+=======  ===========  ==================  ==================  ==================
+
+The trunk needs the wide rule on M4 as well as on M5, because 0.38 um of M4
+on core_clock_end1_net carried 12.9 uA (1.12 MA/cm2). On
+the branches the M5 pieces beside their drivers carried up to 22.8 uA, but
+no M4 piece more than 9.9 uA (0.86 MA/cm2), and on 13 of the 19 branch
+nets no M4 piece carried more than one tap's 2.4 uA. With the divider's new feed the
+register clock's root is estimated at 24.8 uA, above the 20.5 uA of a
+minimum M6 wire, so it joins the branches.
+
+``clock_trunk.tcl`` therefore gives the branches and ``reg_clock_root_net``
+a rule of their own, ``kudu_branch``: 0.16 um on M6 and M7, 0.12 um on M5
+and the minimum width on M4, with double spacing on M2 to M7. The trunk
+keeps ``kudu_trunk`` (0.12 um on M4 and M5, 0.16 um on M6 and M7). The
+branch pieces over the limit on M2 and M3 lay on nets routed as signals in
+``top_rebuild (7)``, and no width of the rule covers them.
+
+8. Second trial
+---------------
+
+``top_trunk_wide2`` ran the tree step, global route and detailed route of
+section 3 again with the branch rule, on the same placed top, 4 threads and
+FLOW_VARIANT ``wide2``. The tree step's messages and slack were those of
+the first trial (582 delay stages, +9.0 and -13.5 ps), since it estimates
+every clock wire at the minimum width of M6. Global routing put 32 nets on
+the clock layers and again dropped the rule of core_clock_q1_branch5_net
+to clear its overflow:
+
+::
+
+   [INFO FLW-0137] pre_global_route: 32 trunk nets on the clock layers
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clock_q1_branch5_net
+   [INFO GRT-0018] Total wirelength: 884217 um
+
+The detailed route ended each of its iterations with fewer violations than
+the first trial's. After 1 h 47 min it was in its iteration
+9 and still running when this record was written. Violations at the
+end of each iteration (counted from 0):
+
+::
+
+   top_trunk_wide    33366 9280 8309 1743 914 474 331 222 150 114 50 26 26 4 4 4 1 ...
+   top_trunk_wide2   32024 7985 7193 1087 265 119 62 52 52 ...
+
+The table compares the two trials. Skew and insertion are the own clock tree
+check's, on the global route's estimate (``tree_views.tcl``) and on the
+routed views (the flow's extraction, ``extract_parasitics`` with the
+platform's rules, as for the routed row of ``top_cts_corners.rst``).
+
+============================  ========================  ========================
+Figure                        ``top_trunk_wide``        ``top_trunk_wide2``
+============================  ========================  ========================
+Global route: overflow        0 after 33 rounds         0 after 31 rounds
+Global route: wire            862,733 um                884,217 um
+Global route: setup / hold    +37.1 / +10.0 ps          +38.1 / +8.6 ps
+Global route: skew SS / FF    86.3 / 57.6 ps            86.4 / 57.8 ps
+Global route: insertion SS    469.8 ps                  469.9 ps
+Global route: time            35 min 34 s               37 min 5 s
+Detailed route                stopped at 1 after        running, 52 after
+                              2 h 16 min                iteration 8
+Routed skew, current check    not known                 not known
+============================  ========================  ========================
+
+9. Not checked
+--------------
+
+The second trial's route had not ended, so its violations, wire, routed
+skew and current check are not known, and the default stays 0. The branch
+rule's minimum M4 width rests on the pieces of ``top_rebuild (7)``, where
+the branches were routed as signals. The routed check must show that their
+M4 pieces stay within 11.5 uA now that they route on M6 and M7, and their
+pieces on M2 and M3, which carried up to 9.7 uA there, are outside every
+rule. Global routing
+dropped the rule of core_clock_q1_branch5_net in both trials, so that net
+is routed at the minimum width, and its 18.3 uA of ``top_rebuild (7)``
+would exceed a minimum M4 or M5 piece that carried all of it. The balance
+step still estimates the wide nets at the minimum width, and sign-off, the
+hold ECO, the V1 repair and the swaps were not run on either trial.

@@ -288,21 +288,27 @@ utl::info FLW 136 "clock_trunk: reg_clk, $branches branches, $taps taps and $lea
 # Double width broke RECTONLY on M4 and M5 at every turn of the trunk (72 of
 # the 76 violations left after five rounds of detailed routing).
 #
-# KUDU_TRUNK_WIDE gives the trunk and the quarter trees' branches the kit's
-# first wide widths, 0.16 um on M6 and M7 and 0.12 um on M4 and M5, which
-# hold their average current at FF within 1 MA/cm2. Its only detailed route
-# stalled on one M4 spacing error between a branch and VDD, so it is not
-# the default yet.
-set rule_nets {^core_clock_(root|spine|west|east|end)}
-if {[info exists ::env(KUDU_TRUNK_WIDE)] && $::env(KUDU_TRUNK_WIDE)} {
+# KUDU_TRUNK_WIDE gives the trunk the kit's first wide widths, 0.16 um on
+# M6 and M7 and 0.12 um on M4 and M5, which hold its average current at FF
+# within 1 MA/cm2. The quarter trees' branches and the register clock's root
+# take the width on M5 to M7 only: a 0.12 um M4 drop to a tap under a VDD
+# strap could not keep its 72 nm from the grid's via stack, and such a drop
+# carries only the tap's charge.
+set rule_nets   {^core_clock_(root|spine|west|east|end)}
+set branch_nets {^core_clock_q[0-9]+_branch}
+set wide [expr {[info exists ::env(KUDU_TRUNK_WIDE)] && $::env(KUDU_TRUNK_WIDE)}]
+if {$wide} {
   create_ndr -name kudu_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M2:M7 *2}
-  set rule_nets {^core_clock_(root|spine|west|east|end|q[0-9]+_branch)}
+  create_ndr -name kudu_branch -width {M5 0.12 M6:M7 0.16} -spacing {M2:M7 *2}
+  assign_ndr -ndr kudu_branch -net [$register_root getName]
 } else {
   create_ndr -name kudu_trunk -spacing {M2:M7 *2}
 }
 foreach net [concat $kudu_clock(trunk) $kudu_clock(taps)] {
   if {[regexp $rule_nets [$net getName]]} {
     assign_ndr -ndr kudu_trunk -net [$net getName]
+  } elseif {$wide && [regexp $branch_nets [$net getName]]} {
+    assign_ndr -ndr kudu_branch -net [$net getName]
   }
 }
 

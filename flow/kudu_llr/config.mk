@@ -128,8 +128,8 @@ export POST_DETAIL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/place_repair.tcl
 # builder works below the taps, and the branches are levelled afterwards
 # against the quads' own tree from their slow view.
 export PRE_CTS_TCL            = $(KUDU_FLOW_DIR)/kudu_llr/clock_trunk.tcl
-# 1 routes the trunk and branches at the kit's wide widths for their current;
-# its trial route stalled on one spacing error (runs/top_trunk_width.rst).
+# 1 routes the trunk, the branches and the register clock's root at the
+# kit's wide widths for their current (runs/top_trunk_width.rst).
 export KUDU_TRUNK_WIDE       ?= 0
 export POST_CTS_TCL           = $(KUDU_FLOW_DIR)/kudu_llr/post_cts.tcl
 export KUDU_QUAD_SLOW_LIB     = $(KUDU_QUAD_DIR)/kudu_quad_slow.lib
