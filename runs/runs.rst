@@ -77,6 +77,7 @@ top_eco_loads    top    V1 repair, stopped   -13.2         n/a        -8.8      
 top_trunk_wide   top    detailed, stopped    +37.1         n/a        +10.0      0         1        n/a
 rebuild (8) q    quad   GDS, variant eco     +35.9         0          +9.3       0         0        4,064.3
 rebuild (8)      top    GDS, variant vt      +8.0          0          +3.0       0         0        8,329.8
+top_trunk_wide2  top    detailed route       +38.1         n/a        +8.6       0         0        n/a
 top_v1_straps    top    V1 repair, failed    not read      n/a        not read   n/a       0 + 10   n/a
 top_v1_pairs     top    V1 repair, pairs     not read      n/a        not read   n/a       0 + 0    n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
@@ -189,6 +190,11 @@ in a fresh clone of 8530d79 with an empty build folder, in one piece
 at FF), the top's the flow's final report of the swap stage, which holds
 both corners in one session, and its DRC figure is the V1 pairs that the
 repair left.
+
+``top_trunk_wide2`` is the same trial with the branch nets and the register
+clock's root at 0.16 um on M6 and M7, 0.12 um on M5 and the minimum width on
+M4. Its slack is the global route's repair table, and its detailed route
+ended with no violation after 13 iterations.
 
 ``top_v1_straps`` is the V1 repair of the ECO route of ``top_eco_loads``
 with the clock gates reached on their M2 straps in its scratch routes, on 3
