@@ -595,10 +595,13 @@ No.   State of the runs
       minimum M6 wire could, and nothing there has been widened. The limit
       rests on a customary figure and an assumed thickness, not on rules
       of the kit. The wide rule is in the flow as an option
-      (``KUDU_TRUNK_WIDE``). Its trial ``top_trunk_wide`` routed globally
-      without overflow, with the trunk and branches at most 0.62 MA/cm2 on
-      M6 and M7 in the estimate, but its detailed route stopped with one
-      spacing error and wrote no database (``runs/top_trunk_width.rst``).
+      (``KUDU_TRUNK_WIDE``), on by default since the trial
+      ``top_trunk_wide2`` routed without violation. On that routed trial
+      the check fails on 7 of 32 nets (16 on ``rebuild (8)``), all on
+      minimum-width M2 to M4 pieces at driver pins and between a quad
+      buffer and the quarter root beside it, up to 4.49 MA/cm2
+      (``runs/top_trunk_width.rst`` section 9). No full build has the
+      rule yet.
 31    Workload seeds 1 to 81 pass at f9d12cc, with 0.965 to 1.066 write
       beats per cycle and write credit loops of 56.3 to 66.4 cycles. The
       sections and case 28 still give the figures of CMD_DEPTH 10.

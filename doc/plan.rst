@@ -1840,8 +1840,18 @@ global route estimated at FF gives core_clock_end1_net 77.7 fF and 63.5 uA,
 0.62 MA/cm2 in a 0.16 um wire but 1.10 MA/cm2 in a 0.12 um M4 or M5 piece
 that carried all of it, and every other trunk and branch net at most 0.51
 MA/cm2 on M6 and M7. Its detailed route stopped on one spacing error
-between a branch's M4 drop and the grid and wrote no database. No routed
-figure of the wide rule exists yet, so it is not the default.
+between a branch's M4 drop and the grid and wrote no database. With the
+branch rule above, run top_trunk_wide2 routed without violation, and on the
+routed trial every piece of 0.16 um on M6 and M7 and of 0.12 um on M4 and
+M5 keeps the limit (core_clock_end1_net 0.58 and core_clock_end2_net 0.78
+MA/cm2), so the flow builds the rule by default. Seven nets still exceed
+it on minimum-width pieces at pins: the router leaves a driver's M1 output
+pin on M2 or M3 and runs up to 2.3 um there before it climbs (4.49 MA/cm2
+on 0.40 um of M2 at core_clock_east_2's output), and it joins a quad
+buffer and the quarter root beside it on M2, where one piece carries the
+charge of both. The kit allows no wider M2 or M3, so these pieces need the
+stack from each driver's pin to the rule's layers fixed before detailed
+routing, and a drop of its own for each load of a half net.
 
 The quad is checked the same way. Its core_clk root net (BUFx24, LVT) drives
 the six branches over 160 um of minimum M4 and M5, 38.4 fF with edges of

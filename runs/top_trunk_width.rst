@@ -7,9 +7,9 @@ This record covers the trial ``top_trunk_wide``, in which that rule gave
 the trunk and the branch nets of the quarter trees the widths that the
 current limit of plan 12.5 asks for, and the trial ``top_trunk_wide2``, in
 which the branches and the register clock's root take the width on M5 to M7
-only (sections 7 and 8). Neither detailed route had ended with a database
-when this record was written, so the wide rule stays an option
-(``KUDU_TRUNK_WIDE=1``) and the default is unchanged.
+only (sections 7 and 8). The second trial's detailed route ended with no
+violation, and its current check fails only on minimum-width pieces at
+pins (section 9), so ``KUDU_TRUNK_WIDE`` is now 1 by default.
 
 1. Cause
 --------
@@ -279,20 +279,23 @@ to clear its overflow:
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clock_q1_branch5_net
    [INFO GRT-0018] Total wirelength: 884217 um
 
-The detailed route ended each of its iterations with fewer violations than
-the first trial's. After 1 h 47 min it was in its iteration
-9 and still running when this record was written. Violations at the
-end of each iteration (counted from 0):
+The detailed route was stopped in its iteration 9 and run again from the
+global route's database on 7 threads, where it gave the same count at
+every iteration and ended with no violation after 13 iterations, in 1 h
+55 min on a machine that other runs shared. Violations at the end of each
+iteration (counted from 0):
 
 ::
 
    top_trunk_wide    33366 9280 8309 1743 914 474 331 222 150 114 50 26 26 4 4 4 1 ...
-   top_trunk_wide2   32024 7985 7193 1087 265 119 62 52 52 ...
+   top_trunk_wide2   32024 7985 7193 1087 265 119 62 52 52 12 7 1 0
 
 The table compares the two trials. Skew and insertion are the own clock tree
 check's, on the global route's estimate (``tree_views.tcl``) and on the
 routed views (the flow's extraction, ``extract_parasitics`` with the
-platform's rules, as for the routed row of ``top_cts_corners.rst``).
+platform's rules, as for the routed row of ``top_cts_corners.rst``, with
+the quad's sign-off parasitics). The current check ran on the routed
+database with the same extraction at FF.
 
 ============================  ========================  ========================
 Figure                        ``top_trunk_wide``        ``top_trunk_wide2``
@@ -303,23 +306,66 @@ Global route: setup / hold    +37.1 / +10.0 ps          +38.1 / +8.6 ps
 Global route: skew SS / FF    86.3 / 57.6 ps            86.4 / 57.8 ps
 Global route: insertion SS    469.8 ps                  469.9 ps
 Global route: time            35 min 34 s               37 min 5 s
-Detailed route                stopped at 1 after        running, 52 after
-                              2 h 16 min                iteration 8
-Routed skew, current check    not known                 not known
+Detailed route                stopped at 1 after        0 after 13 iterations,
+                              2 h 16 min                772,713 um
+Routed skew SS / FF           not known                 76.9 / 79.5 ps
+Routed insertion SS / FF      not known                 535.7 / 403.6 ps
+Current check                 not known                 7 of 32 nets over
 ============================  ========================  ========================
 
-9. Not checked
---------------
+The routed insertion is 66 ps above the global route's estimate at SS,
+and the skew 9 ps below it, as design review case 21 expects of a balance
+on estimated wires. Both stay within the targets of plan 12.1.
 
-The second trial's route had not ended, so its violations, wire, routed
-skew and current check are not known, and the default stays 0. The branch
-rule's minimum M4 width rests on the pieces of ``top_rebuild (7)``, where
-the branches were routed as signals. The routed check must show that their
-M4 pieces stay within 11.5 uA now that they route on M6 and M7, and their
-pieces on M2 and M3, which carried up to 9.7 uA there, are outside every
-rule. Global routing
-dropped the rule of core_clock_q1_branch5_net in both trials, so that net
-is routed at the minimum width, and its 18.3 uA of ``top_rebuild (7)``
-would exceed a minimum M4 or M5 piece that carried all of it. The balance
-step still estimates the wide nets at the minimum width, and sign-off, the
-hold ECO, the V1 repair and the swaps were not run on either trial.
+9. Current check of the routed trial
+------------------------------------
+
+``make own-clock-current`` on the routed trial fails on 7 of 32 nets,
+against 16 of 32 on ``rebuild (8)`` and 13 on ``top_rebuild (7)``:
+
+::
+
+   own_clock_current: FAIL 7 of 32 nets over 1.0 MA/cm2: core_clock_east_2_net 4.49 MA/cm2 on 0.40 um of M2 at 0.018 um;
+     core_clock_q1_branch1_net 1.16 MA/cm2 on 0.58 um of M4 at 0.024 um; core_clock_q2_branch1_net 1.42 MA/cm2 on 0.65 um
+     of M3 at 0.018 um; core_clock_q2_branch3_net 1.88 MA/cm2 on 0.29 um of M2 at 0.018 um; core_clock_q2_branch6_net
+     1.42 MA/cm2 on 2.29 um of M3 at 0.018 um
+
+Every piece of M6 and M7 now keeps the limit (core_clock_end1_net 0.58
+MA/cm2 on 0.16 um of M7, 2.66 at 32 nm before), and so does every piece of
+0.12 um on M4 and M5 (core_clock_end2_net 0.78 on M5, 3.86 before). The
+pieces over the limit are all of minimum width and lie at pins, as the
+table below shows for each failing net.
+
+=========================  =====  ==========  =========  =========  ==============================
+Net                        Layer  Length um   Current    MA/cm2     Place
+=========================  =====  ==========  =========  =========  ==============================
+core_clock_east_2_net      M2     0.40        29.1 uA    4.49       driver's output pin
+core_clock_west_1_net      M2     0.79        18.8 uA    2.90       driver's output pin
+core_clock_west_1_net      M2     0.90        13.8 uA    2.13       between two side-by-side loads
+core_clock_west_2_net      M2     0.83        14.7 uA    2.27       driver's output pin
+core_clock_q2_branch3_net  M2     0.29        12.2 uA    1.88       driver's output pin
+core_clock_q2_branch1_net  M3     0.65        9.2 uA     1.42       driver's output pin
+core_clock_q2_branch6_net  M3     2.29        9.2 uA     1.42       driver's output pin
+core_clock_q1_branch1_net  M4     0.58        13.4 uA    1.16       driver's output pin
+=========================  =====  ==========  =========  =========  ==============================
+
+The router leaves a driver's M1 output pin on M2 or M3 and runs up to
+2.3 um there before it climbs, and it joins a quad buffer and the quarter
+root beside it through an M2 piece that carries the charge of both. The
+kit allows only the minimum width on M2 and M3, and the rule gives M4 the
+minimum width on branch nets, so the rule cannot reach these pieces. They
+need the stack from each driver's output pin to the rule's layers to be
+fixed before detailed routing, and each load of a half net to get a drop
+of its own. Neither is built.
+
+10. Not checked
+---------------
+
+Global routing dropped the rule of core_clock_q1_branch5_net in both
+trials, but the detailed router still built that net at the rule's widths
+(its widest piece is 0.16 um of M7). The balance step still estimates the
+wide nets at the minimum width. The hold ECO, the V1 repair, the swaps and
+sign-off were not run on either trial, so the wide rule's effect on the
+final timing, the V1 corner pairs and the drc windows is not known. The
+routed wire is 2% above that of ``rebuild (8)`` (757,165 um), on a placed
+top from an older commit.

@@ -128,9 +128,10 @@ export POST_DETAIL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/place_repair.tcl
 # builder works below the taps, and the branches are levelled afterwards
 # against the quads' own tree from their slow view.
 export PRE_CTS_TCL            = $(KUDU_FLOW_DIR)/kudu_llr/clock_trunk.tcl
-# 1 routes the trunk, the branches and the register clock's root at the
-# kit's wide widths for their current (runs/top_trunk_width.rst).
-export KUDU_TRUNK_WIDE       ?= 0
+# The trunk, the branches and the register clock's root take the kit's wide
+# widths for their current; 0 leaves them at the minimum width
+# (runs/top_trunk_width.rst).
+export KUDU_TRUNK_WIDE       ?= 1
 export POST_CTS_TCL           = $(KUDU_FLOW_DIR)/kudu_llr/post_cts.tcl
 export KUDU_QUAD_SLOW_LIB     = $(KUDU_QUAD_DIR)/kudu_quad_slow.lib
 

@@ -66,13 +66,13 @@ build has all of them:
   (runs/credits_overflow.rst section 5).
 - The own check `make own-clock-current` reads the current density of the
   routed trunk, branch and register clock root nets against the limit of
-  plan 12.5. It fails on `top_rebuild (7)` (13 of 32 nets, worst
-  core_clock_end1_net at 2.71 MA/cm2). The flow can build the trunk and
-  branches 0.16 um wide on M6/M7 and 0.12 um on M4/M5
-  (`KUDU_TRUNK_WIDE=1`, off by default): on the placed top of
-  `top_rebuild (7)` it routed globally without overflow, and its detailed
-  route was stopped at one M4 spacing error beside a via stack of the
-  grid (runs/top_trunk_width.rst).
+  plan 12.5. The flow now builds the trunk 0.16 um wide on M6/M7 and
+  0.12 um on M4/M5, and the branches and the register clock's root at
+  0.16 um on M6/M7 and 0.12 um on M5 (`KUDU_TRUNK_WIDE`, 1 by default).
+  On the placed top of `top_rebuild (7)` this routed with no violation
+  (trial `top_trunk_wide2`, 772,713 um), with routed core clock skew of
+  76.9 ps at SS and 79.5 ps at FF, and the check fails there on 7 of 32
+  nets, all on minimum-width pieces at pins (runs/top_trunk_width.rst).
 - The V1 repair routes clock gates to their M2 straps in its scratch
   routes, since the pairs come from vias on the M1 fingers of ICGx8DC
   pins, and routes a marker's small neighbour nets in the same session.
@@ -191,10 +191,13 @@ Open (each sign-off miss also stands in `signoff/pending`):
   density on the trunk). `make own-clock-current` fails on the built trunk
   and branches at 32 nm (16 of 32 nets over plan 12.5's limit in
   `rebuild (8)`, worst core_clock_end2_net at 3.86 MA/cm2 on a 24 nm M5
-  piece). The wide rule (`KUDU_TRUNK_WIDE=1`) has not given a
-  clean detailed route, so it is off; the quad's core_clk root and branch
-  nets have not been widened, and 58 of the top's 91 taps also carry more
-  than a minimum wire could.
+  piece). With the wide rule, which no full build has yet, the routed
+  trial `top_trunk_wide2` still has 7 of 32 nets over, on M2 to M4 pieces
+  of minimum width where the router leaves a driver's output pin or joins
+  two loads side by side (up to 4.49 MA/cm2); fixed via stacks at the
+  drivers' pins are not built. The quad's core_clk root and branch nets
+  have not been widened, and 58 of the top's 91 taps also carry more than
+  a minimum wire could.
 - The top's taps are sized by load count, not capacitance: 26 of 91 drive
   over 100 fF and 45 give edges slower than 60 ps at TT (up to 176.1 ps)
   at gate and leaf inputs, which no check reads, since sign-off counts
