@@ -1422,10 +1422,10 @@ traffic across the retry banks and not by the logic.
 Quads route signals up to M5 and the top up to M7. M8 and M9 carry only
 power. Each quad has M1 and M2 rails with M5 straps (0.12 um wide, 5.4 um
 pitch) and M6 straps (0.288 um, 5.4 um) and its supply pins on M6, with no
-ring. The top adds M7 straps (0.544 um, 10.8 um) and M8 and M9 straps
-(1.6 um, 21.6 um), joins the quads' grids from M6 to M7, and has its supply
-pins on M9. Static IR drop is at most 3% per rail, shared as 1% in each quad
-and 2% at the top.
+ring. The top adds M7 straps (0.544 um, 10.8 um), M8 straps (1.6 um,
+10.8 um) and M9 straps (1.6 um, 21.6 um), joins the quads' grids from M6 to
+M7, and has its supply pins on M9. Static IR drop is at most 3% per rail,
+shared as 1% in each quad and 2% at the top.
 
 The supplies enter through bumps over the whole strip. Each bump sits on an
 M9 strap of its own rail, and each rail's straps are 21.6 um apart, so a
@@ -1513,7 +1513,26 @@ The worst VDD point left is the middle of quad 3 (2.14%, and 2.09% in quad
 nearest the quad's middle, while the quad's own grid spreads that current
 over eight straps 174 um long, so the figure overstates the drop at the
 quad's pins. The sign-off configuration can set a macro's power but not
-where it is drawn.
+where it is drawn. Of the 15 mV at that node in rebuild (8), 6.6 mV lie in
+the 3.4 um of pin strap up to the first M7 crossing and 7.6 mV in the M8
+strap that carries the current sideways from the M9 strap of the nearest
+bump, 17 um away. An estimate with the current spread along the straps
+gives at most 0.9% from the top's grid at a quad's pins.
+
+Because M8 carries the current of every cell and quad sideways from the
+bump columns, its straps stand 10.8 um apart, half the M9 pitch. They take
+no routing track, since M8 carries no signals. The table below gives
+the drop on the routed top of rebuild (8) with its grid built again with
+each M8 pitch (92.9 and 93.0 mW). No full build has run with 10.8 um yet.
+
+=============================  ==========  ==========  ==========  ==========
+Drop (% of 0.7 V)              Worst                   Without quad points
+-----------------------------  ----------------------  ----------------------
+M8 pitch                       VSS         VDD         VSS         VDD
+=============================  ==========  ==========  ==========  ==========
+21.6 um (sign-off run)         1.75        2.15        1.65        1.54
+10.8 um                        1.40        1.70        1.40        1.22
+=============================  ==========  ==========  ==========  ==========
 
 ===============
 12. Clocking

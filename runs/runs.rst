@@ -79,6 +79,7 @@ rebuild (8) q    quad   GDS, variant eco     +35.9         0          +9.3      
 rebuild (8)      top    GDS, variant vt      +8.0          0          +3.0       0         0        8,329.8
 top_v1_straps    top    V1 repair, failed    not read      n/a        not read   n/a       0 + 10   n/a
 top_v1_pairs     top    V1 repair, pairs     not read      n/a        not read   n/a       0 + 0    n/a
+top_ir_quads     top    drop trial, GRT      n/a           n/a        n/a        0         n/a      n/a
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -197,7 +198,11 @@ a flop clock pin beside the supply via stacks and at a leaf buffer's input
 (``v1_repair.rst``). ``top_v1_pairs`` is the same repair with small
 neighbours of a marker routed beside the net, on the 15 pairs alone (an
 empty router report), which ended with no pair and no marker in four
-rounds.
+rounds. ``top_ir_quads`` is the sign-off drop check on copies of the routed
+top of ``rebuild (8)`` with its grid built again, M7 at 5.4 um over the
+quads (VDD 2.05%, VSS 1.94%) or M8 at 10.8 um (VDD 1.70%, VSS 1.40%, kept),
+and a global route of its placed top with the kept grid, single thread and
+without repair. No full build has run with the new grid.
 
 2. Records
 ----------
@@ -237,8 +242,9 @@ overflow cases of the command and write data buffers), ``top_closure5.rst``
 (delay chains by their loads, the V1 repair's stuck pins and the router's
 leftovers), ``top_trunk_width.rst`` (the wide rule of the clock trunk and
 branches, and the current check), ``v1_repair.rst`` (the V1 pairs at the
-clock gates' M1 fingers, closed by routing to the M2 straps) and
-``rebuild8.rst`` (the whole run at 8530d79).
+clock gates' M1 fingers, closed by routing to the M2 straps),
+``rebuild8.rst`` (the whole run at 8530d79) and ``top_ir_quads.rst`` (where
+the drop at a quad's current node arises, and M8 at 10.8 um).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``

@@ -23,7 +23,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 4.0
+# M8 carries every cell's and quad's current sideways from the bump
+# columns, 43.2 um apart in a row, so its pairs stand at half the M9 pitch.
+# At 21.6 um the top's own cells read 1.54% (VDD) and a quad's current node
+# 2.15%.
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.4   -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
