@@ -118,6 +118,9 @@ for ``signoff/pending`` in place of the present ``drop/*`` row:
 
    kudu_llr:ir:drop/VDD   tool: the drop analysis draws each quad's 9.60 mW at one node in the middle of its M6 supply pin (u_quad_3 at (637.5, 25.4) reads 2.14%), while the quad's grid spreads it over eight straps 174 um long, and [power] sets a macro's power but not where it is drawn; the top's own cells read 1.50% (VDD) and 1.60% (VSS) with the grid rebuilt into the routed top of top_rebuild (4)
 
+``top_ir_quads.rst`` takes the drop at the quad nodes of ``rebuild (8)``
+apart by layer, and M8 straps at 10.8 um bring it under 2% there.
+
 5. Global routing
 -----------------
 

@@ -16,8 +16,8 @@ The drop analysis joins each quad's pin node at (637.524, 25.374) through
 x = 637.524 um, and draws the quad's 13.71 mA (9.60 mW) there. The nearest
 VDD straps of the top's M7 cross the pin straps at x = 640.962 um (3.44 um
 east) and 630.162 um (7.36 um west). The nearest VDD bumps in that row are
-at x = 611.8 and 655.0 um, on the M9 straps at 611.0 and 654.2 um, and the
-M9 strap in between (632.6 um) has no bump.
+at x = 611.8 and 655.0 um, each on an M9 strap of its own, and the VDD
+strap of M9 between them (x = 632.6 um) has no bump.
 
 ``scripts/quad_drop.py path`` follows the largest current from the pin node
 up to a bump, with the resistors of the routed top's VDD network
@@ -31,7 +31,7 @@ Part of the path                                mA        Ohm        Drop (mV)
 M6 pin strap, 3.44 um (y = 28.074 um)           1.46      4.54       6.60
 V6 into the M7 strap at x = 640.962 um          1.04      0.29       0.31
 V7 up to the M8 strap at y = 27.9 um            0.89      0.27       0.24
-M8 strap, 13.5 um east to the M9 strap          2.1-3.4   3.28       7.63
+M8 strap, 13.1 um east to the M9 strap          2.1-3.4   3.28       7.63
 V8 and M9 to the bump's points                  0.47      0.53       0.25
 Total                                                                15.03
 ==============================================  ========  =========  =========
@@ -206,10 +206,11 @@ routes are compared here only in resources, access points and overflow.
   new grid.
 - The new M8 pairs have had no DRC deck run. They repeat the existing
   pairs' width, spacing and via arrays (V7 by default, V8 at -cut_pitch
-  0.114). The technology LEF asks 1.0 um between M8 shapes wider than
-  1.0 um over a parallel run of 1.8 um, while both the old and the new
-  pairs keep 0.4 um between VDD and VSS. Sign-off's deck has passed the old
-  pairs, and the rule was not looked up in the deck.
+  0.114). The deck asks 1.0 um beside an M8 or M9 edge of 1 um or more,
+  while every pair keeps 0.4 um between VDD and VSS. In the sign-off run of
+  ``rebuild (8)`` this gave 6 M8.S.8 and 24 M9.S.8 markers (190 of 949
+  windows), which sign-off counts among the rules that stock blocks break
+  and does not judge. The new pairs will add more of them.
 - The spread estimate is no sign-off figure. It keeps only M6 to M9, reads
   the top's load at the V5 vias of the sign-off run of ``rebuild (8)`` for
   every trial, and lumps the quad's current at the M7 crossings.
