@@ -201,8 +201,9 @@ empty router report), which ended with no pair and no marker in four
 rounds. ``top_ir_quads`` is the sign-off drop check on copies of the routed
 top of ``rebuild (8)`` with its grid built again, M7 at 5.4 um over the
 quads (VDD 2.05%, VSS 1.94%) or M8 at 10.8 um (VDD 1.70%, VSS 1.40%, kept),
-and a global route of its placed top with the kept grid, single thread and
-without repair. No full build has run with the new grid.
+and global routes of its placed top with the old and the kept grid, single
+thread and without repair, which ended alike. No full build has run with the
+new grid.
 
 2. Records
 ----------

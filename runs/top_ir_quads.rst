@@ -52,7 +52,7 @@ the VDD network from M6 to M9, loads every M6 node of the top with the
 current that the sign-off run sent down its V5 vias, holds the M9 nodes at
 the bumps' 432 points at 0.7 V, and draws each quad's current either at the
 analysis' own node (point) or at the nodes of its M6 straps in proportion
-to their length (spread). The point case reads 0.1 to 0.2 mV above the
+to their length (spread). The point case reads up to 0.2 mV above the
 analysis, because the V5 currents are read as magnitudes (80.6 mA in all,
 against 77.9 mA of the top's cells).
 
@@ -168,34 +168,36 @@ edge are the M7 stubs of the receive clock ports below the quads
 extra straps there would take room from any later route across a quad.
 
 The placed top of ``rebuild (8)`` after its clock tree (``base/4_cts.odb``)
-was routed globally with the kept grid (M8 at 10.8 um) built into a copy,
-in a session of its own on one thread: the platform's layer settings,
-``pre_global_route.tcl``, pin access, and ``global_route`` with the flow's
-arguments (30 congestion iterations), without the repair steps. The table
-below compares it with the first global route of the flow's own run of
-``rebuild (8)``, which used the same arguments on three threads. The
-trial's pin access shared its core with other work.
+was routed globally in sessions of their own on one thread, once as it is
+and once with the kept grid (M8 at 10.8 um) built into a copy: the
+platform's layer settings, ``pre_global_route.tcl``, pin access, and
+``global_route`` with the flow's arguments (30 congestion iterations),
+without the repair steps. The table below compares both with the first
+global route of the flow's own run of ``rebuild (8)``, which used the same
+arguments on three threads.
 
-=================================  ===============  ===============
-Figure                             rebuild (8)      M8 at 10.8 um
-                                   (flow)           (trial)
-=================================  ===============  ===============
-M6 resource (derated)              1,225,329        1,225,329
-M7 resource (derated)              1,236,388        1,236,388
-Macro access points, none missing  4,403            4,403
-Extra iterations to no overflow    12               12
-Overflow at the end                0                0
-M7 usage                           1.15%            0.88%
-Wire length (um)                   856,881          856,757
-Pin access and route (min)         5.4 and 3.5      54.7 and 1.5
-=================================  ===============  ===============
+=================================  =============  =============  =============
+Figure                             Flow's run     Trial,         Trial,
+                                                  21.6 um        10.8 um
+=================================  =============  =============  =============
+M6 resource (derated)              1,225,329      1,225,329      1,225,329
+M7 resource (derated)              1,236,388      1,236,388      1,236,388
+Macro access points, none missing  4,403          4,403          4,403
+Extra iterations to no overflow    12             12             12
+Overflow at the end                0              0              0
+M7 usage                           1.15%          0.88%          0.88%
+Wire length (um)                   856,881        856,757        856,757
+Pin access and route (min)         5.4 and 3.5    34.3 and 1.5   54.7 and 1.5
+=================================  =============  =============  =============
 
-Every layer from M2 to M7 keeps its resources to the last unit, since the
-new straps lie on M8 and their V7 cuts on the existing M7 straps. The trial
-session read no constraints, so the router found no clock net (GRT-0019,
-1,892 in the flow) and routed the 12 trunk nets as signals with their
-spacing rule. That most likely accounts for the lower M7 usage, so the two
-routes are compared here only in resources, access points and overflow.
+Both trial sessions end with the same demand on every layer and the same
+wire length, and every layer from M2 to M7 keeps its resources to the last
+unit, since the new straps lie on M8 and their V7 cuts on the existing M7
+straps. The M8 change therefore costs no routing. The trial sessions read
+no constraints, so the router found no clock net (GRT-0019, 1,892 in the
+flow) and routed the 12 trunk nets as signals with their spacing rule,
+which most likely accounts for their lower M7 usage. The pin access of the
+10.8 um session shared its core with other work.
 
 5. Open
 -------
