@@ -182,10 +182,17 @@ Open (each sign-off miss also stands in `signoff/pending`):
   SS and 81.9 ps at FF, and `top_rebuild (7)` failed it at 108.3 ps and
   144.6 ps before the divider's new feed, so the margin rests on the
   route.
-- VDD drop 2.15% at quad 3's supply pin in `rebuild (8)`, where the sign-off drop analysis
-  draws each quad's power at one node of its pin while the quad spreads it
-  over eight straps (a tool row, tried again with signoff 1.6d). The own
-  check of the top's own cells stands in for it.
+- VDD drop 2.15% at quad 3's supply pin in `rebuild (8)`, where the
+  sign-off drop analysis draws each quad's power at one node of its pin
+  while the quad spreads it over eight straps (a tool row, tried again
+  with signoff 1.6d). The own check of the top's own cells stands in for
+  it. Half of the 15 mV lay on the M8 straps between the bump columns,
+  so the grid now has M8 straps at 10.8 um: with only the grid rebuilt
+  into that routed top, sign-off's drop check reads VDD 1.70% and VSS
+  1.40%, and a global route of its placed top is unchanged
+  (runs/top_ir_quads.rst). No full build has this grid, and its added M8
+  pairs fall under the deck's M8 spacing rule, which sign-off does not
+  judge.
 - Findings 21, 25 and 27 of the plan's review stand as misses in
   doc/design_review.rst (core clock skew, OCV in the port budgets, current
   density on the trunk). `make own-clock-current` fails on the built trunk
