@@ -33,7 +33,7 @@ TOP_FINAL     := $(KUDU_BUILD)/kudu_llr/results/asap7/kudu_llr/$(TOP_FINAL_VARIA
 
 .PHONY: flow-libs quad-synth quad-floorplan quad-place quad-cts quad-abstract quad-depths \
         quad-report quad-check quad-image top-synth top-floorplan top-place top-report top-check top-image \
-        top-cts top-judge top-tree-views top-route top-final top-handoff top-final-image flow-clean
+        top-cts top-judge top-tree-views top-clock-groups top-route top-final top-handoff top-final-image flow-clean
 
 # ----------------------------------------------------------------------------
 # Macro views
@@ -405,6 +405,21 @@ top-tree-views:
 	KUDU_TREE_STAGE=$(TOP_TREE_STAGE) KUDU_TREE_VIEWS=$(TOP_TREE_VIEWS) \
 	  $(call orfs,kudu_llr) RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/tree_views.tcl \
 	  RUN_LOG_NAME_STEM=tree_views_$(TOP_TREE_STAGE) run
+
+# Mean clock arrival of every register group of the top and the stage of
+# every tree net, one session for each corner (scripts/clock_groups.tcl).
+# The source is placement (clock nets on M6, as the balance step's first
+# pass), classes, global or a SPEF file.
+TOP_GROUPS_STAGE  ?= 4_cts
+TOP_GROUPS_SOURCE ?= placement
+TOP_GROUPS_OUT    ?= $(KUDU_BUILD)/kudu_llr/clock_groups/$(TOP_GROUPS_STAGE)_$(notdir $(TOP_GROUPS_SOURCE))
+
+top-clock-groups:
+	for corner in slow fast; do \
+	  KUDU_GROUPS_STAGE=$(TOP_GROUPS_STAGE) KUDU_GROUPS_SOURCE=$(TOP_GROUPS_SOURCE) KUDU_GROUPS_OUT=$(TOP_GROUPS_OUT) \
+	    $(call orfs,kudu_llr) CORNERS=$$corner RUN_SCRIPT=$(KUDU_ROOT)/scripts/clock_groups.tcl \
+	    RUN_LOG_NAME_STEM=clock_groups_$$corner run || exit 1; \
+	done
 
 top-cts: flow-libs $(QUAD_VIEWS)
 	$(call orfs,kudu_llr) cts
