@@ -5,7 +5,7 @@
 # Runs in the clock tree step after clock_trunk.tcl, with the names that it
 # left in kudu_clock.
 
-global kudu_clock kudu_leaf
+global kudu_clock kudu_leaf kudu_stage_type kudu_stage_nets stage_delay
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -65,7 +65,8 @@ proc clock_delay {inst_name count} {
     $cell setLocation [$box xMin] [$box yMin]
     $cell setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
+    $net setSigType $::kudu_stage_type
+    lappend ::kudu_stage_nets $net
     [$cell findITerm A] connect $from
     [$cell findITerm Y] connect $net
     $input disconnect
@@ -79,6 +80,8 @@ proc clock_delay {inst_name count} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set kudu_stage_type CLOCK
+set kudu_stage_nets {}
 
 # The quad's own tree, from its clock pin to its latest register, comes from
 # the slow view of the quad. A view written before the quad's tree was built
@@ -198,13 +201,9 @@ if {[llength $measured]} {
 # and longest tree paths), so its pin is brought to within 10 ps of the
 # target. Left 50 ps early like a top group, the quad's earliest registers
 # would set the skew.
-set added 0
-for {set round 1} {$round <= 5} {incr round} {
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-  clock_survey $quad_tree
-  set before $added
+proc clock_level_round {target} {
+  global kudu_leaf stage_delay
+  set added 0
   foreach {leaf entry} [array get kudu_leaf] {
     set early [expr {$target - [lindex $entry 1]}]
     if {[string match core_clock_quad* $leaf]} {
@@ -219,7 +218,29 @@ for {set round 1} {$round <= 5} {incr round} {
       incr added $count
     }
   }
-  if {$added == $before} {
+  return $added
+}
+
+proc clock_report {code source} {
+  global kudu_leaf
+  lassign [clock_spread] early late
+  utl::info FLW $code [format "clock_balance: %d register groups from %.1f to %.1f ps on %s" \
+    [array size kudu_leaf] $early $late $source]
+  foreach quad {0 1 2 3} {
+    utl::info FLW [expr {$code + 1}] [format "clock_balance: quad %d registers at %.1f ps on %s" $quad \
+      [lindex $kudu_leaf(core_clock_quad$quad) 1] $source]
+  }
+}
+
+set added 0
+for {set round 1} {$round <= 5} {incr round} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  clock_survey $quad_tree
+  set count [clock_level_round $target]
+  incr added $count
+  if {$count == 0} {
     break
   }
 }
@@ -229,10 +250,61 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 clock_survey $quad_tree
-lassign [clock_spread] early late
-utl::info FLW 125 [format "clock_balance: %d register groups from %.1f to %.1f ps" \
-  [array size kudu_leaf] $early $late]
-foreach quad {0 1 2 3} {
-  utl::info FLW 126 [format "clock_balance: quad %d registers at %.1f ps" $quad \
-    [lindex $kudu_leaf(core_clock_quad$quad) 1]]
+clock_report 125 placement
+
+# ----------------------------------------------------------------------------
+# Second balance on global routes
+# ----------------------------------------------------------------------------
+
+# Only the trunk is routed on M6 and M7, and the rest of the tree as
+# signals on M2 to M7, where the placement estimate misses single nets by
+# up to 20 ps. The groups are therefore measured again on a trial global
+# route with the route step's settings, without pin access to save its
+# time, and early groups get stages there by the same rules. The trial
+# routes are dropped, and the route step routes the tree again after the
+# repairs of this step.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
 }
+source [file join [file dirname [info script]] pre_global_route.tcl]
+global_route -congestion_iterations 30 -allow_congestion
+set kudu_stage_type SIGNAL
+
+estimate_parasitics -global_routing
+clock_survey $quad_tree
+lassign [clock_spread] early target
+clock_report 140 "global routes"
+
+set added 0
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  set count [clock_level_round $target]
+  incr added $count
+  global_connect
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  clock_survey $quad_tree
+  if {$count == 0} {
+    break
+  }
+}
+utl::info FLW 142 "clock_balance: $added stages in front of leaf groups on global routes in [expr {min($round, 3)}] rounds"
+clock_report 143 "global routes"
+
+# Views of the balanced tree for the own clock tree check (TOP_CORNER.spef)
+if {[info exists ::env(KUDU_BALANCE_VIEWS)] && $::env(KUDU_BALANCE_VIEWS) ne ""} {
+  file mkdir $::env(KUDU_BALANCE_VIEWS)
+  estimate_parasitics -global_routing -spef_file $::env(KUDU_BALANCE_VIEWS)/top.spef
+  write_verilog $::env(KUDU_BALANCE_VIEWS)/top.v -remove_cells [find_physical_only_masters]
+}
+
+# The estimator takes every net of the CLOCK type as a clock wire, so the
+# types are given back for the repairs that follow.
+foreach net [concat $clock_nets $kudu_stage_nets] {
+  $net setSigType CLOCK
+}
+grt::clear_route_guides

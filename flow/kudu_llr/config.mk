@@ -132,6 +132,9 @@ export PRE_CTS_TCL            = $(KUDU_FLOW_DIR)/kudu_llr/clock_trunk.tcl
 # its trial route stalled on one spacing error (runs/top_trunk_width.rst).
 export KUDU_TRUNK_WIDE       ?= 0
 export POST_CTS_TCL           = $(KUDU_FLOW_DIR)/kudu_llr/post_cts.tcl
+# A folder in KUDU_BALANCE_VIEWS gets the netlist and parasitics of the
+# balanced tree on its trial global route.
+export KUDU_BALANCE_VIEWS    ?=
 export KUDU_QUAD_SLOW_LIB     = $(KUDU_QUAD_DIR)/kudu_quad_slow.lib
 
 # Port budgets follow the tree: the SDC is read again after it is built.

@@ -5,8 +5,9 @@
 # The own clock tree check reads a netlist and SPEF. Before detailed
 # routing the SPEF is the flow's own estimate: on the global routes where
 # the database holds them, so each net takes the layers it is routed on,
-# and otherwise on the placement, with the clock nets on M6 as the balance
-# step sees them. One file is written for each corner (TOP_CORNER.spef).
+# and otherwise on the placement, with the clock nets on M6 as the first
+# pass of the balance step sees them. One file is written for each corner
+# (TOP_CORNER.spef).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(KUDU_TREE_STAGE).odb $::env(KUDU_TREE_STAGE).sdc
 
