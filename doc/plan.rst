@@ -1673,23 +1673,26 @@ spine stages of 120 um and two stages of 91 um in each half. The smaller intrins
 delay of the SLVT buffer also counts at every split and in every level of
 the quarter trees, where the loads are short. M6 also allows a 0.16 um wire,
 a fifth of the resistance, which would move the best stage to about 300 um,
-but the clock tree step estimates every clock wire with the layer's figures
-whatever its width, so that gain could only be judged on a detailed route.
+but the placement estimate of the clock tree step gives every clock wire the
+layer's figures whatever its width.
 The trunk of the built top has the minimum width with double spacing, which
 its current does not allow, and the next build must route it 0.16 um wide
 on M6 and M7 and 0.12 um wide on M4 and M5 (section 12.5). In the global
 route of run top_trunk_wide, with that rule on the trunk and the branches,
 the wide wires took 89 ps of insertion off at SS (469.8 against 558.8 ps),
 more from the top's register groups than from the quads, so the skew grew
-from 68.3 to 86.3 ps at SS and fell from 79.4 to 57.6 ps at FF. The balance
-step would need the wide wires' figures for its estimate.
+from 68.3 to 86.3 ps at SS and fell from 79.4 to 57.6 ps at FF. The second
+pass of the balance step (section 12.6) measures on a global route, which
+carries the rule's widths, but it has not been run with the wide rule.
 
 The top's trees then get whole-branch delay stages to meet the latest
 register group, in the top or in a quad (from the quad's view), and a group
 more than 50 ps early gets stages of its own. Stages are added in rounds
-on a legal placement until none is needed, at most five. A quad's registers spread over the view's shortest to longest
-tree path (118 to 171 ps at SS), so each quad pin is brought to within
-10 ps of the target rather than 50.
+on a legal placement until none is needed, at most five. A quad's registers
+spread over the view's shortest to longest tree path (118 to 171 ps at SS),
+so each quad pin is brought to within 10 ps of the target rather than 50.
+The groups are then measured again on a trial global route, and early
+groups get stages by the same rules there (section 12.6).
 
 12.3 Receive inputs
 -------------------
@@ -1872,6 +1875,77 @@ is an upper bound. The plan does not widen the taps, leaves and gates. The
 tap limit in fF that section 12.2 asks for would lower their currents, and
 whether they need wider wires turns on a credit for the reversal of their
 current, which the plan gives only with a rule of the kit.
+
+12.6 Balance on routed wires
+----------------------------
+
+The balance step of section 12.2 reads the register groups on the flow's
+placement estimate, in which every clock net is a Steiner tree with the
+platform's M6 figures, 11.9 ohm and 0.176 fF per um. Only the trunk is
+routed on M6 and M7, and the rest of the tree is routed as signals. The
+table below gives what each class of clock net got in the routed top of
+run rebuild (8), from its database and sign-off's extraction: the share of
+routed length on each layer, the vias per net, and the resistance and the
+ground and coupling capacitance per um of routed wire and per um of the
+placement estimate's length.
+
+========  =====  =================================  ====  ==============  ==============
+Class     Nets   Layers M2/M3/M4/M5/M6/M7 (%)       Vias  Routed ohm, fF  Placed ohm, fF
+========  =====  =================================  ====  ==============  ==============
+Trunk     12     0 / 0 / 0 / 0 / 81 / 18            32    14.6, 0.134     15.2, 0.140
+Branch    20     0 / 1 / 5 / 9 / 54 / 32            37    19.9, 0.143     20.6, 0.148
+Tap       91     3 / 10 / 8 / 18 / 35 / 26          54    37.3, 0.170     37.0, 0.169
+Leaf      255    51 / 46 / 2 / 0 / 2 / 0            44    72.8, 0.165     75.2, 0.171
+Gate      865    19 / 52 / 27 / 2 / 1 / 0           39    48.4, 0.194     50.0, 0.201
+Delay     614    13 / 28 / 8 / 7 / 19 / 25          5     80.7, 0.195     63.0, 0.152
+========  =====  =================================  ====  ==============  ==============
+
+The classes differ by a factor of five in resistance, but in each class
+the higher resistance and the lower capacitance of the route largely
+cancel, so the estimate is right on average: the mean error that each
+class adds along a group's path lies between -0.8 and +1.3 ps at SS. The
+error lies in single nets. Over the 1,124 register groups (the mean
+arrival of the registers, latches and SRAMs on one cell, and each quad's
+pin), the routed arrival differs from the balance step's estimate by -1.5
+ps on average with a standard deviation of 7.3 ps at SS, and from -20.4 to
++20.6 ps about that mean. At FF it is 8.8 ps later on average and spreads
+from -17.2 to +26.6 ps. Most of the spread comes from the taps (standard
+deviation 3.9 ps, up to 18.8 ps), whose layers range from M2 to M7 by net,
+then from the trunk (3.2 ps, by the end net that a group hangs on) and the
+branches (2.2 ps).
+
+Estimating each class with its own figures (the last column, net by net)
+does not help. It moves every net
+of a class alike and not the nets that stray, and the spread about the mean
+grows to -37.2 to +22.4 ps at SS. A global route gives every net its own
+layers. The global route of rebuild (8) differs from its routed top by a
+standard deviation of 6.1 ps at SS and 5.6 ps at FF, from -18.8 to +13.4
+ps and from -19.0 to +15.5 ps about a mean that lies 32.4 and 22.1 ps
+late, because the router's estimate takes the platform's layer figures
+without the trunk's double spacing (0.180 fF per um on the trunk against
+0.140 routed). A tree levelled on the global route thus takes 32 ps of the
+route's spread at SS and 35 ps at FF, against 41 and 44 ps on the
+placement estimate.
+
+The balance step therefore has a second pass. After the stages of section
+12.2 it routes the top globally with the settings of the route step
+(pre_global_route.tcl, without pin access), estimates every net on its
+route, and gives early groups and quads stages by the rules of section
+12.2 against the latest group there, in at most three rounds with an
+incremental route after each. The trial routes are then dropped and the
+clock nets get back their type, so that the repairs of the tree step see
+the placement estimate as before, and the route step routes the tree
+again after those repairs.
+
+On the placed top of run rebuild (8) (run top_clock_balance) the second
+pass found the groups between 484.4 and 541.3 ps on its global route,
+against 469.8 to 519.7 ps on the placement estimate, and added 10 stages
+in front of nine leaves and one clock gate. The global route of the route
+step then gave 61.4 ps of skew at SS and 69.2 ps at FF, against 55.8 and
+71.7 ps in the balance step's own estimate, and its insertion lay 7.5 ps
+(SS) and 2.1 ps (FF) after that estimate, where the placement estimate of
+rebuild (8) had been 32.4 and 39.5 ps early. The figures after detailed
+routing are not known for this tree.
 
 =====================
 13. Protocol Models
