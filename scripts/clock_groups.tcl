@@ -18,8 +18,8 @@ file mkdir $out
 # Wire classes
 # ----------------------------------------------------------------------------
 
-# Ohm and fF per um of placement length, read from the routed top of
-# rebuild (8) with sign-off's extraction (plan section 12.2)
+# Ohm and fF per um of placement length of each class in the routed top of
+# rebuild (8) with sign-off's extraction
 set wire_class(trunk)  {15.2 0.140}
 set wire_class(branch) {20.6 0.148}
 set wire_class(tap)    {36.9 0.168}
