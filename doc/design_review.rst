@@ -250,9 +250,14 @@ result of that run on the current design.
      - High
      - Partly fixed. The register clock divider is fed from the west
        half's last trunk stage (eda43ae), so the reg_clk groups need no
-       delay stages and follow the trunk between the corners. The rest of
-       the tree is still balanced on wires estimated on M6.
-     - ``make own-clock-tree`` on the routed top
+       delay stages and follow the trunk between the corners. The balance
+       step measures the groups a second time on a trial global route,
+       where each net has its own layers, and gives early groups stages
+       there (section 12.6). Estimating each class of net with its routed
+       figures was measured and does not help, because the error lies in
+       single nets. Nothing reads the tree after detailed routing.
+     - ``make own-clock-tree`` on the routed top, run
+       ``top_clock_balance`` to the global route
      - Miss
    * - 22
      - GEARBOX_DEPTH 11 moved the reset failures to other seeds. With it
@@ -571,9 +576,16 @@ No.   State of the runs
       routing, against 81.2 ps and 109.4 ps (``runs/top_cts_corners.rst``).
       The routed top of ``rebuild (8)``, the first with the new feed,
       passes with 78.2 ps of skew and 526.8 ps of insertion at SS and
-      81.9 ps at FF (``runs/rebuild8.rst``). The balance still runs on
-      estimated wires, so the finding stands until a check or a second
-      balance reads the routed tree.
+      81.9 ps at FF (``runs/rebuild8.rst``). On that routed top the group
+      means differ from the balance step's placement estimate by -20.4 to
+      +20.6 ps about their mean at SS, and from its global route by -18.8
+      to +13.4 ps. With the second pass on a global route, run
+      ``top_clock_balance`` on the same placed top reads 61.4 ps of skew at
+      SS and 69.2 ps at FF after global routing (68.3 and 79.4 ps before),
+      within 5.6 ps of the balance step's own estimate, but its setup after
+      the global route's repair is +3.3 ps against +37.9 ps
+      (``runs/top_clock_balance.rst``). No build with the second pass is
+      routed, so the finding stands until one is and passes.
 22    Seeds 6 and 7 pass on the current testbench, whose added cases draw
       their random values in another order. On the testbench of 4f5e6d6
       with the current RTL both failed as stated and pass with the two

@@ -15,71 +15,72 @@ also the scan inputs tied to each flop's own QN, and (4) the supply
 connection after placement (``flow/common/connect_supplies.tcl``). The clock tree trial reports its
 worst hold slack when repair stalled.
 
-===============  =====  ===================  ============  =========  =========  ========  =======  ===========
-Run              Level  Stage reached        WNS (ps)      TNS (ps)   Hold (ps)  Overflow  DRC      Area (um2)
-===============  =====  ===================  ============  =========  =========  ========  =======  ===========
-elastic_depth    quad   synthesis (x4)       not timed     not timed  n/a        n/a       n/a      2,967-3,537
-synth_vt         quad   synthesis            not timed     not timed  n/a        n/a       n/a      3,119
-quad_place (fp)  quad   floorplan, stopped   -23,108       -1.2e8     n/a        n/a       n/a      3,723
-quad_place       quad   placement            +106.4        0          +0.7       not run   not run  3,676.5
-top_place        top    placement            -194.9        -3,047.9   -17.2      not run   not run  7,006.6
-quad_place (2)   quad   placement            +107.2        0          +0.7       not run   not run  3,758.1
-top_place (2)    top    placement            -16.0         -105.2     -15.0      not run   not run  7,016.0
-quad_cts_trial   quad   clock tree, stopped  no violation  n/a        -172.4     not run   not run  n/a
-quad_place (3)   quad   placement            +105.1        0          -0.4       not run   not run  3,746.9
-top_place (3)    top    placement            +2.8          0          -11.0      not run   not run  7,103.1
-quad_place (4)   quad   placement            +98.4         0          -0.4       not run   not run  3,783.6
-top_place (4)    top    placement            -6.5          -6.5       -12.4      not run   not run  7,088.1
-quad_clock_tree  quad   clock tree           +8.0          0          +10.0      n/a       n/a      n/a
-quad_route       quad   GDS (RTL of 01:50)   +16.6         0          +8.9       0         0        4,019.6
-quad_route (2)   quad   GDS (b031ba0)        +32.5         0          +8.5       0         0        4,006.7
-quad_final       quad   GDS (95080bd)        +46.2         0          +8.8       0         0        4,013.4
-top_cts          top    clock tree           -315.9        n/a        -3.9       n/a       n/a      n/a
-top_route        top    global route         -643.4        n/a        -155.4     53,199    not run  n/a
-top_final        top    tree (6cd1b9b)       -259.6        n/a        -2.8       not run   not run  n/a
-top_judge        top    global route trials  -138.0        n/a        n/a        256       n/a      n/a
-top_route (2)    top    detailed, stopped    -106.6        n/a        +10.0      0         stopped  n/a
-top_route (3)    top    detailed, stopped    not read      n/a        n/a        0         76       n/a
-top_route (4)    top    GDS                  -213.9        -2,735.7   -7.0       0         0        7,848.0
-quad_eco         quad   GDS, variant eco     +6.8          0          +4.2       0         0        4,032.8
-top_fixes        top    placement, trial     +34.3         0          -33.9      not run   not run  7,247.1
-shift_lanes      top    sign-off timing      -69.2         -2,380     -199.2     n/a       n/a      n/a
-quad_rebuild     quad   GDS (a78c181)        +41.1         0          +9.3       0         0        4,060.2
-quad_eco (2)     quad   GDS, variant eco     +35.9         0          +9.3       0         0        4,064.3
-top_rebuild      top    global route, stop   -95.9         n/a        +10.0      not read  not run  n/a
-top_rebuild (2)  top    global route, stop   -43.2         n/a        -4.9       cycling   not run  n/a
-top_rebuild (3)  top    global route, error  not read      n/a        not read   0         not run  n/a
-top_rebuild (4)  top    GDS                  -83.9         -2,231     -75.7      0         0        8,423.5
-top_eco          top    GDS, variant eco     -61.6         -1,281     -3.8       n/a       0        7,886.2
-top_eco (2)      top    GDS, variant eco     -83.7         n/a        -1.4       n/a       0        n/a
-top_rebuild (5)  top    GDS (2defb29)        -163.5        -419.3     -93.7      0         0        n/a
-top_eco (3)      top    GDS, variant eco     -166.4        -364.7     -8.4       n/a       0        8,252.4
-top_drc          top    GDS, variant drc     -166.4        -364.9     -8.4       n/a       0        8,251.6
-top_gate_span    top    clock tree, trial    +40.1         n/a        -9.2       n/a       n/a      n/a
-top_grt_trials   top    global route, trial  -304.2        -1,422.2   n/a        0 / stop  n/a      n/a
-top_eco (4)      top    GDS, variant eco     -165.4        n/a        -12.0      n/a       0        n/a
-top_eco2_trial   top    detailed, stopped    n/a           n/a        n/a        n/a       627      n/a
-release (quad)   quad   GDS, variant eco     +35.9         0          +9.3       0         0        4,064.3
-release (top)    top    GDS, variant eco     -8.9          -8.9       -1.4       0         0        8,219.2
-top_vt_trial     top    GDS, variant vt      +4.8          0          +4.0       n/a       n/a      n/a
-top_cts_edge     top    clock tree, trial    n/a           n/a        n/a        n/a       n/a      n/a
-top_ir_rows8     top    sign-off drop        n/a           n/a        n/a        n/a       n/a      n/a
-top_rebuild (6)  top    GDS, variant vt      -181.9        -1,218.4   +4.3       0         0        8,362.7
-top_pin_field    top    global route, stop   not read      n/a        n/a        174       not run  n/a
-top_cts_leaf     top    global route, trial  -174.4        n/a        n/a        0         not run  n/a
-top_pairs        top    global route, trial  +37.6         n/a        -18.4      0         not run  n/a
-top_pairs_wide   top    global route, stop   not read      n/a        n/a        253       not run  n/a
-top_rebuild (7)  top    GDS, variant vt      +3.1          0          +2.5       0         0        8,312.6
-top_feed_end     top    global route, trial  +21.9         n/a        -3.4       0         not run  n/a
-top_feed_stage   top    global route, trial  +25.2         n/a        -9.1       0         not run  n/a
-top_feed_slvt    top    detailed, stopped    +37.9         n/a        -17.7      0         1        n/a
-top_eco_loads    top    V1 repair, stopped   -13.2         n/a        -8.8       n/a       1 + 24   n/a
-top_trunk_wide   top    detailed, stopped    +37.1         n/a        +10.0      0         1        n/a
-rebuild (8) q    quad   GDS, variant eco     +35.9         0          +9.3       0         0        4,064.3
-rebuild (8)      top    GDS, variant vt      +8.0          0          +3.0       0         0        8,329.8
-top_v1_straps    top    V1 repair, failed    not read      n/a        not read   n/a       0 + 10   n/a
-top_v1_pairs     top    V1 repair, pairs     not read      n/a        not read   n/a       0 + 0    n/a
-===============  =====  ===================  ============  =========  =========  ========  =======  ===========
+=================  =====  ===================  ============  =========  =========  ========  =======  ===========
+Run                Level  Stage reached        WNS (ps)      TNS (ps)   Hold (ps)  Overflow  DRC      Area (um2)
+=================  =====  ===================  ============  =========  =========  ========  =======  ===========
+elastic_depth      quad   synthesis (x4)       not timed     not timed  n/a        n/a       n/a      2,967-3,537
+synth_vt           quad   synthesis            not timed     not timed  n/a        n/a       n/a      3,119
+quad_place (fp)    quad   floorplan, stopped   -23,108       -1.2e8     n/a        n/a       n/a      3,723
+quad_place         quad   placement            +106.4        0          +0.7       not run   not run  3,676.5
+top_place          top    placement            -194.9        -3,047.9   -17.2      not run   not run  7,006.6
+quad_place (2)     quad   placement            +107.2        0          +0.7       not run   not run  3,758.1
+top_place (2)      top    placement            -16.0         -105.2     -15.0      not run   not run  7,016.0
+quad_cts_trial     quad   clock tree, stopped  no violation  n/a        -172.4     not run   not run  n/a
+quad_place (3)     quad   placement            +105.1        0          -0.4       not run   not run  3,746.9
+top_place (3)      top    placement            +2.8          0          -11.0      not run   not run  7,103.1
+quad_place (4)     quad   placement            +98.4         0          -0.4       not run   not run  3,783.6
+top_place (4)      top    placement            -6.5          -6.5       -12.4      not run   not run  7,088.1
+quad_clock_tree    quad   clock tree           +8.0          0          +10.0      n/a       n/a      n/a
+quad_route         quad   GDS (RTL of 01:50)   +16.6         0          +8.9       0         0        4,019.6
+quad_route (2)     quad   GDS (b031ba0)        +32.5         0          +8.5       0         0        4,006.7
+quad_final         quad   GDS (95080bd)        +46.2         0          +8.8       0         0        4,013.4
+top_cts            top    clock tree           -315.9        n/a        -3.9       n/a       n/a      n/a
+top_route          top    global route         -643.4        n/a        -155.4     53,199    not run  n/a
+top_final          top    tree (6cd1b9b)       -259.6        n/a        -2.8       not run   not run  n/a
+top_judge          top    global route trials  -138.0        n/a        n/a        256       n/a      n/a
+top_route (2)      top    detailed, stopped    -106.6        n/a        +10.0      0         stopped  n/a
+top_route (3)      top    detailed, stopped    not read      n/a        n/a        0         76       n/a
+top_route (4)      top    GDS                  -213.9        -2,735.7   -7.0       0         0        7,848.0
+quad_eco           quad   GDS, variant eco     +6.8          0          +4.2       0         0        4,032.8
+top_fixes          top    placement, trial     +34.3         0          -33.9      not run   not run  7,247.1
+shift_lanes        top    sign-off timing      -69.2         -2,380     -199.2     n/a       n/a      n/a
+quad_rebuild       quad   GDS (a78c181)        +41.1         0          +9.3       0         0        4,060.2
+quad_eco (2)       quad   GDS, variant eco     +35.9         0          +9.3       0         0        4,064.3
+top_rebuild        top    global route, stop   -95.9         n/a        +10.0      not read  not run  n/a
+top_rebuild (2)    top    global route, stop   -43.2         n/a        -4.9       cycling   not run  n/a
+top_rebuild (3)    top    global route, error  not read      n/a        not read   0         not run  n/a
+top_rebuild (4)    top    GDS                  -83.9         -2,231     -75.7      0         0        8,423.5
+top_eco            top    GDS, variant eco     -61.6         -1,281     -3.8       n/a       0        7,886.2
+top_eco (2)        top    GDS, variant eco     -83.7         n/a        -1.4       n/a       0        n/a
+top_rebuild (5)    top    GDS (2defb29)        -163.5        -419.3     -93.7      0         0        n/a
+top_eco (3)        top    GDS, variant eco     -166.4        -364.7     -8.4       n/a       0        8,252.4
+top_drc            top    GDS, variant drc     -166.4        -364.9     -8.4       n/a       0        8,251.6
+top_gate_span      top    clock tree, trial    +40.1         n/a        -9.2       n/a       n/a      n/a
+top_grt_trials     top    global route, trial  -304.2        -1,422.2   n/a        0 / stop  n/a      n/a
+top_eco (4)        top    GDS, variant eco     -165.4        n/a        -12.0      n/a       0        n/a
+top_eco2_trial     top    detailed, stopped    n/a           n/a        n/a        n/a       627      n/a
+release (quad)     quad   GDS, variant eco     +35.9         0          +9.3       0         0        4,064.3
+release (top)      top    GDS, variant eco     -8.9          -8.9       -1.4       0         0        8,219.2
+top_vt_trial       top    GDS, variant vt      +4.8          0          +4.0       n/a       n/a      n/a
+top_cts_edge       top    clock tree, trial    n/a           n/a        n/a        n/a       n/a      n/a
+top_ir_rows8       top    sign-off drop        n/a           n/a        n/a        n/a       n/a      n/a
+top_rebuild (6)    top    GDS, variant vt      -181.9        -1,218.4   +4.3       0         0        8,362.7
+top_pin_field      top    global route, stop   not read      n/a        n/a        174       not run  n/a
+top_cts_leaf       top    global route, trial  -174.4        n/a        n/a        0         not run  n/a
+top_pairs          top    global route, trial  +37.6         n/a        -18.4      0         not run  n/a
+top_pairs_wide     top    global route, stop   not read      n/a        n/a        253       not run  n/a
+top_rebuild (7)    top    GDS, variant vt      +3.1          0          +2.5       0         0        8,312.6
+top_feed_end       top    global route, trial  +21.9         n/a        -3.4       0         not run  n/a
+top_feed_stage     top    global route, trial  +25.2         n/a        -9.1       0         not run  n/a
+top_feed_slvt      top    detailed, stopped    +37.9         n/a        -17.7      0         1        n/a
+top_eco_loads      top    V1 repair, stopped   -13.2         n/a        -8.8       n/a       1 + 24   n/a
+top_trunk_wide     top    detailed, stopped    +37.1         n/a        +10.0      0         1        n/a
+rebuild (8) q      quad   GDS, variant eco     +35.9         0          +9.3       0         0        4,064.3
+rebuild (8)        top    GDS, variant vt      +8.0          0          +3.0       0         0        8,329.8
+top_v1_straps      top    V1 repair, failed    not read      n/a        not read   n/a       0 + 10   n/a
+top_v1_pairs       top    V1 repair, pairs     not read      n/a        not read   n/a       0 + 0    n/a
+top_clock_balance  top    global route, trial  +3.3          n/a        -6.6       0         not run  n/a
+=================  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
 tree, with propagated clocks, or after global or detailed routing. The top's
@@ -199,6 +200,13 @@ neighbours of a marker routed beside the net, on the 15 pairs alone (an
 empty router report), which ended with no pair and no marker in four
 rounds.
 
+``top_clock_balance`` is the tree step and global route of the placed top
+of ``rebuild (8)`` with the balance step's second pass on a trial global
+route, on 3 threads. Its slack is the global
+route's repair table (setup at SS after repair, hold at FF), and the own
+clock tree check was read on the balance step's estimate, the tree step
+and the global route (``top_clock_balance.rst``).
+
 2. Records
 ----------
 
@@ -237,8 +245,10 @@ overflow cases of the command and write data buffers), ``top_closure5.rst``
 (delay chains by their loads, the V1 repair's stuck pins and the router's
 leftovers), ``top_trunk_width.rst`` (the wide rule of the clock trunk and
 branches, and the current check), ``v1_repair.rst`` (the V1 pairs at the
-clock gates' M1 fingers, closed by routing to the M2 straps) and
-``rebuild8.rst`` (the whole run at 8530d79).
+clock gates' M1 fingers, closed by routing to the M2 straps),
+``rebuild8.rst`` (the whole run at 8530d79) and ``top_clock_balance.rst``
+(the routed wires of each class of clock net, and the balance step's
+second pass on a global route).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``
