@@ -303,8 +303,11 @@ if {[info exists ::env(KUDU_BALANCE_VIEWS)] && $::env(KUDU_BALANCE_VIEWS) ne ""}
 }
 
 # The estimator takes every net of the CLOCK type as a clock wire, so the
-# types are given back for the repairs that follow.
+# types are given back for the repairs that follow. The port constraints
+# read next pick their reference register at the mean clock arrival of the
+# estimate in force, so the placement estimate is made again first.
 foreach net [concat $clock_nets $kudu_stage_nets] {
   $net setSigType CLOCK
 }
 grt::clear_route_guides
+estimate_parasitics -placement
