@@ -583,8 +583,9 @@ No.   State of the runs
       ``top_clock_balance`` on the same placed top reads 61.4 ps of skew at
       SS and 69.2 ps at FF after global routing (68.3 and 79.4 ps before),
       within 5.6 ps of the balance step's own estimate, but its setup after
-      the global route's repair is +3.3 ps against +37.9 ps
-      (``runs/top_clock_balance.rst``). No build with the second pass is
+      the global route's repair is +3.3 ps against +37.9 ps, through the
+      port constraints' reference register and the repairs that the 10 new
+      stages moved (``runs/top_clock_balance.rst``). No build with the second pass is
       routed, so the finding stands until one is and passes.
 22    Seeds 6 and 7 pass on the current testbench, whose added cases draw
       their random values in another order. On the testbench of 4f5e6d6

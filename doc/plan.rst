@@ -1944,8 +1944,11 @@ in front of nine leaves and one clock gate. The global route of the route
 step then gave 61.4 ps of skew at SS and 69.2 ps at FF, against 55.8 and
 71.7 ps in the balance step's own estimate, and its insertion lay 7.5 ps
 (SS) and 2.1 ps (FF) after that estimate, where the placement estimate of
-rebuild (8) had been 32.4 and 39.5 ps early. The figures after detailed
-routing are not known for this tree.
+rebuild (8) had been 32.4 and 39.5 ps early. Setup after the global
+route's repair fell from +37.9 to +3.3 ps in that run, through the port
+constraints' reference register and the repairs that the stages moved
+and not through the clock of the failing paths. The figures after
+detailed routing are not known for this tree.
 
 =====================
 13. Protocol Models

@@ -205,7 +205,9 @@ of ``rebuild (8)`` with the balance step's second pass on a trial global
 route, on 3 threads. Its slack is the global
 route's repair table (setup at SS after repair, hold at FF), and the own
 clock tree check was read on the balance step's estimate, the tree step
-and the global route (``top_clock_balance.rst``).
+and the global route. Section 5 of its record gives three more global
+routes of the same placed top that trace its lower setup
+(``top_clock_balance.rst``).
 
 2. Records
 ----------

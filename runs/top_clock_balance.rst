@@ -74,7 +74,10 @@ its CLOCK type back, because the estimator takes the wire of a clock net
 by that type: with the types left as the route step sets them, the tree
 step's repairs would have read every tree net below the trunk on the
 signal wire. ``KUDU_BALANCE_VIEWS`` writes the netlist and parasitics of
-the balanced tree for the own clock tree check. The measure is
+the balanced tree for the own clock tree check. After the trial, b0d311e
+makes the placement estimate again at the end of the pass, for the port
+constraints that the tree step reads next (section 5), and the trial
+repeated on it gave the same figures. The measure is
 ``make -f flow/flow.mk top-clock-groups`` with ``scripts/clock_groups.py``
 (59ceaee).
 
@@ -179,19 +182,43 @@ the mean clock arrival when the tree step reads the constraints, changed
 and arrives 6.1 ps later. The repair table at the global route starts at
 -109.0 ps (-59.2 ps before) on another endpoint.
 
-A control run of the global route on the tree step database of ``rebuild
-(8)`` itself, on the same 3 threads (variant ``r8g``), gave 856,881 um,
-+37.9 ps of setup and -17.7 ps of hold, its record's figures to the digit.
-The loss therefore comes with the changed tree step and not with the
-thread count. It does not come through the clock of the failing paths but
-through the repairs that follow the balance: the tree step's own report
-already read +4.2 ps against +9.0 ps, and its repairs and the route step's
-buffered the mc1_wdata_ready input differently. The 40 ps that the repair
-aims at were taken for the loss from the global route to the detailed
-route (up to 51 ps on the routed top), so a routed build of this tree
-would likely need the threshold swaps for setup. Whether the second pass
-costs setup in general, or only moved the repairs of this one placement,
-was not tried on a second placement.
+Three more runs of the same placed top on 3 threads separate the causes.
+The table gives the tree step's own report and the end of the global
+route's repair table, with the reference register of the core clock's port
+constraints, which the tree step picks at the mean clock arrival when it
+reads the constraints after the balance.
+
+==================  =====================  ===============================  ==============  ==============
+Run                 Second pass            core_clk reference register      Tree step (ps)  Global (ps)
+==================  =====================  ===============================  ==============  ==============
+rebuild (8)         none                   sb_pl_payload[160]               +9.0 / -13.5    +37.9 / -17.7
+r8g                 none (its own 4_cts)   sb_pl_payload[160]               not run         +37.9 / -17.7
+bal0                measure, no stage      g_command_entry[11].stored[12]   +5.9 / -17.4    +27.0 / -20.5
+top_clock_balance   10 stages              g_command_entry[11].stored[10]   +4.2 / -16.1    +3.3 / -6.6
+bal2 (b0d311e)      10 stages              g_command_entry[11].stored[10]   +4.2 / -16.1    +3.3 / -6.6
+==================  =====================  ===============================  ==============  ==============
+
+``r8g`` is the global route alone on the tree step database of ``rebuild
+(8)``. It gave 856,881 um and its record's slack to the digit, so the route
+step does not depend on the thread count. ``bal0`` ran the second pass
+with its stage rule turned off by a local edit that was not committed, so
+its tree is that of ``rebuild (8)``. Its constraints still changed, since
+the pass left the global route's estimate in force when the tree step read
+them, and that alone moved setup at the global route by 10.9 ps. b0d311e
+makes the placement estimate again after the pass, and ``bal2`` is the
+trial on it: the register clock's reference register came back to that of
+``rebuild (8)``, but the core clock's stays on the one that the 10 stages
+moved to the mean, and every figure of the trial repeats (858,290 um).
+
+The loss therefore comes with the 10 stages, but not through the clock of
+the failing paths. The stages move the mean arrival by a fraction of a ps,
+enough to give the port constraints another reference register, and the
+repairs of the tree step and the route step then buffer the mc1_wdata_ready
+input otherwise. The setup repair at the global route moves by tens of ps
+with such small changes upstream. Its 40 ps aim covers the loss from the
+global route to the detailed route (up to 51 ps on the routed top), so a
+routed build of this tree would likely need the threshold swaps for setup.
+Whether the second pass costs setup on another placement was not tried.
 
 6. Not checked
 --------------
