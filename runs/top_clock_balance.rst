@@ -204,7 +204,9 @@ step does not depend on the thread count. ``bal0`` ran the second pass
 with its stage rule turned off by a local edit that was not committed, so
 its tree is that of ``rebuild (8)``. Its constraints still changed, since
 the pass left the global route's estimate in force when the tree step read
-them, and that alone moved setup at the global route by 10.9 ps. b0d311e
+them, and setup at the global route fell by 10.9 ps. The pass's other
+traces (the route step's settings, one more legalization that moved no
+cell) were not taken apart from that. b0d311e
 makes the placement estimate again after the pass, and ``bal2`` is the
 trial on it: the register clock's reference register came back to that of
 ``rebuild (8)``, but the core clock's stays on the one that the 10 stages
