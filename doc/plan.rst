@@ -1985,7 +1985,9 @@ rebuild (8) had been 32.4 and 39.5 ps early. Setup after the global
 route's repair fell from +37.9 to +3.3 ps in that run, through the port
 constraints' reference register and the repairs that the stages moved
 and not through the clock of the failing paths. The figures after
-detailed routing are not known for this tree.
+detailed routing are not known for this tree. The flow runs the second
+pass only with KUDU_BALANCE_ROUTED set to 1, which is not the default
+until a routed build with the wide trunk rule shows the setup recovered.
 
 =====================
 13. Protocol Models

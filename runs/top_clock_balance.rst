@@ -236,3 +236,7 @@ and the tree step took 17 min 40 s on 3 threads. The wide trunk rule
 (``KUDU_TRUNK_WIDE=1``) was not tried with it. Sign-off, the hold ECO and
 the swaps were not run. Review case 21 stays a miss until a routed build
 with the second pass is measured.
+
+The flow keeps the second pass behind the option ``KUDU_BALANCE_ROUTED``
+(0 by default), since the trial lost 34.6 ps of setup at global route and
+no routed build has it.

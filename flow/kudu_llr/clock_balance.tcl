@@ -263,51 +263,57 @@ clock_report 125 placement
 # time, and early groups get stages there by the same rules. The trial
 # routes are dropped, and the route step routes the tree again after the
 # repairs of this step.
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_nets $net
+#
+# The pass is off by default: on the placed top of rebuild (8) it took
+# setup at global route from +37.9 to +3.3 ps through the port repair of
+# mc1_wdata_ready (runs/top_clock_balance.rst), and no routed build has it.
+if {$::env(KUDU_BALANCE_ROUTED)} {
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets $net
+    }
   }
-}
-source [file join [file dirname [info script]] pre_global_route.tcl]
-global_route -congestion_iterations 30 -allow_congestion
-set kudu_stage_type SIGNAL
+  source [file join [file dirname [info script]] pre_global_route.tcl]
+  global_route -congestion_iterations 30 -allow_congestion
+  set kudu_stage_type SIGNAL
 
-estimate_parasitics -global_routing
-clock_survey $quad_tree
-lassign [clock_spread] early target
-clock_report 140 "global routes"
-
-set added 0
-for {set round 1} {$round <= 3} {incr round} {
-  global_route -start_incremental
-  set count [clock_level_round $target]
-  incr added $count
-  global_connect
-  detailed_placement
-  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   clock_survey $quad_tree
-  if {$count == 0} {
-    break
+  lassign [clock_spread] early target
+  clock_report 140 "global routes"
+
+  set added 0
+  for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    set count [clock_level_round $target]
+    incr added $count
+    global_connect
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    clock_survey $quad_tree
+    if {$count == 0} {
+      break
+    }
   }
-}
-utl::info FLW 142 "clock_balance: $added stages in front of leaf groups on global routes in [expr {min($round, 3)}] rounds"
-clock_report 143 "global routes"
+  utl::info FLW 142 "clock_balance: $added stages in front of leaf groups on global routes in [expr {min($round, 3)}] rounds"
+  clock_report 143 "global routes"
 
-# Views of the balanced tree for the own clock tree check (TOP_CORNER.spef)
-if {[info exists ::env(KUDU_BALANCE_VIEWS)] && $::env(KUDU_BALANCE_VIEWS) ne ""} {
-  file mkdir $::env(KUDU_BALANCE_VIEWS)
-  estimate_parasitics -global_routing -spef_file $::env(KUDU_BALANCE_VIEWS)/top.spef
-  write_verilog $::env(KUDU_BALANCE_VIEWS)/top.v -remove_cells [find_physical_only_masters]
-}
+  # Views of the balanced tree for the own clock tree check (TOP_CORNER.spef)
+  if {[info exists ::env(KUDU_BALANCE_VIEWS)] && $::env(KUDU_BALANCE_VIEWS) ne ""} {
+    file mkdir $::env(KUDU_BALANCE_VIEWS)
+    estimate_parasitics -global_routing -spef_file $::env(KUDU_BALANCE_VIEWS)/top.spef
+    write_verilog $::env(KUDU_BALANCE_VIEWS)/top.v -remove_cells [find_physical_only_masters]
+  }
 
-# The estimator takes every net of the CLOCK type as a clock wire, so the
-# types are given back for the repairs that follow. The port constraints
-# read next pick their reference register at the mean clock arrival of the
-# estimate in force, so the placement estimate is made again first.
-foreach net [concat $clock_nets $kudu_stage_nets] {
-  $net setSigType CLOCK
+  # The estimator takes every net of the CLOCK type as a clock wire, so the
+  # types are given back for the repairs that follow. The port constraints
+  # read next pick their reference register at the mean clock arrival of the
+  # estimate in force, so the placement estimate is made again first.
+  foreach net [concat $clock_nets $kudu_stage_nets] {
+    $net setSigType CLOCK
+  }
+  grt::clear_route_guides
+  estimate_parasitics -placement
 }
-grt::clear_route_guides
-estimate_parasitics -placement

@@ -133,8 +133,10 @@ export PRE_CTS_TCL            = $(KUDU_FLOW_DIR)/kudu_llr/clock_trunk.tcl
 # (runs/top_trunk_width.rst).
 export KUDU_TRUNK_WIDE       ?= 1
 export POST_CTS_TCL           = $(KUDU_FLOW_DIR)/kudu_llr/post_cts.tcl
-# A folder in KUDU_BALANCE_VIEWS gets the netlist and parasitics of the
-# balanced tree on its trial global route.
+# 1 balances the tree a second time on a trial global route; a folder in
+# KUDU_BALANCE_VIEWS then gets the netlist and parasitics of the balanced
+# tree on that route (runs/top_clock_balance.rst).
+export KUDU_BALANCE_ROUTED   ?= 0
 export KUDU_BALANCE_VIEWS    ?=
 export KUDU_QUAD_SLOW_LIB     = $(KUDU_QUAD_DIR)/kudu_quad_slow.lib
 
