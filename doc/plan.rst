@@ -1775,6 +1775,8 @@ the limit.
 Layer      Width (um)   Cross section (nm2)      Limit (uA)
 =========  ===========  =======================  ==================
 M2, M3     0.018        648                      6.5
+M2, M3     0.09         3,240                    32.4
+M2, M3     0.162        5,832                    58.3
 M4, M5     0.024        1,152                    11.5
 M4, M5     0.12         5,760                    57.6
 M6, M7     0.032        2,048                    20.5
@@ -1871,9 +1873,15 @@ it on minimum-width pieces at pins: the router leaves a driver's M1 output
 pin on M2 or M3 and runs up to 2.3 um there before it climbs (4.49 MA/cm2
 on 0.40 um of M2 at core_clock_east_2's output), and it joins a quad
 buffer and the quarter root beside it on M2, where one piece carries the
-charge of both. The kit allows no wider M2 or M3, so these pieces need the
-stack from each driver's pin to the rule's layers fixed before detailed
-routing, and a drop of its own for each load of a half net.
+charge of both. The kit's width table also allows 0.09 and 0.162 um on M2
+and M3. With those widths on the trunk (0.162 um) and the branches (0.09
+um) in run top_trunk_wide3, four nets still exceed the limit, since the
+router draws a rule's wire at the minimum width where it meets a pin (up
+to 0.83 um of M2 at core_clock_west_1's output, 3.37 MA/cm2), the
+branches keep the minimum M4 at their drivers, and core_clock_end1_net
+carries its whole 59.9 uA on 1.60 um of 0.12 um M5 (1.04 MA/cm2). That
+route ended with one M3 spacing error against VDD, so the M2 and M3 widths
+are not in the flow.
 
 The quad is checked the same way. Its core_clk root net (BUFx24, LVT) drives
 the six branches over 160 um of minimum M4 and M5, 38.4 fF with edges of

@@ -78,6 +78,7 @@ top_trunk_wide     top    detailed, stopped    +37.1         n/a        +10.0   
 rebuild (8) q      quad   GDS, variant eco     +35.9         0          +9.3       0         0        4,064.3
 rebuild (8)        top    GDS, variant vt      +8.0          0          +3.0       0         0        8,329.8
 top_trunk_wide2    top    detailed route       +38.1         n/a        +8.6       0         0        n/a
+top_trunk_wide3    top    detailed route       +38.1         n/a        +8.6       0         1        n/a
 top_v1_straps      top    V1 repair, failed    not read      n/a        not read   n/a       0 + 10   n/a
 top_v1_pairs       top    V1 repair, pairs     not read      n/a        not read   n/a       0 + 0    n/a
 top_ir_quads       top    drop trial, GRT      n/a           n/a        n/a        0         n/a      n/a
@@ -197,6 +198,10 @@ repair left.
 clock's root at 0.16 um on M6 and M7, 0.12 um on M5 and the minimum width on
 M4. Its slack is the global route's repair table, and its detailed route
 ended with no violation after 13 iterations.
+``top_trunk_wide3`` is the detailed route of the same global route with
+the trunk also 0.162 um and the branches 0.09 um wide on M2 and M3, set
+ahead of the detailed route for the trial only; its DRC count is the
+router's at its end.
 
 ``top_v1_straps`` is the V1 repair of the ECO route of ``top_eco_loads``
 with the clock gates reached on their M2 straps in its scratch routes, on 3

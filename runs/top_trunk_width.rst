@@ -352,13 +352,54 @@ core_clock_q1_branch1_net  M4     0.58        13.4 uA    1.16       driver's out
 The router leaves a driver's M1 output pin on M2 or M3 and runs up to
 2.3 um there before it climbs, and it joins a quad buffer and the quarter
 root beside it through an M2 piece that carries the charge of both. The
-kit allows only the minimum width on M2 and M3, and the rule gives M4 the
-minimum width on branch nets, so the rule cannot reach these pieces. They
+rule gave M2 and M3 only the minimum width, and M4 the minimum width on
+branch nets, so it did not reach these pieces (section 10 tries wider M2
+and M3). They
 need the stack from each driver's output pin to the rule's layers to be
 fixed before detailed routing, and each load of a half net to get a drop
 of its own. Neither is built.
 
-10. Not checked
+10. Third trial, M2 and M3 widened
+----------------------------------
+
+The kit's width table allows 0.09, 0.162 um and wider on M2 and M3 (the
+LEF's WIDTHTABLE, which plan 12.5's table had left out). ``top_trunk_wide3``
+took the global route of the second trial and, ahead of its detailed
+route, gave the trunk nets 0.162 um on M2 and M3 and the branch nets and
+the register clock's root 0.09 um there, with the other widths unchanged.
+The rule was set in the route step's PRE_DETAIL_ROUTE_TCL for the trial
+only, so the global route did not see the M2 and M3 widths. The detailed
+route ran 52 iterations in 1 h 19 min on 7 threads and ended with one
+violation, an M3 spacing error between VDD and a 0.09 um M3 piece of
+core_clock_q2_branch1_net away from its driver:
+
+::
+
+   top_trunk_wide3   32105 8220 7383 1244 456 167 96 80 80 3 2 2 11 1 1 ... 1
+   violation type: Metal Spacing  srcs: net:VDD net:core_clock_q2_branch1_net  (375.273, 88.307) on M3
+
+The current check on that database fails on 4 of 32 nets (7 in the
+second trial), and the routed core clock skew is 76.3 ps at SS and 83.5 ps
+at FF (insertion 556.9 and 421.3 ps), within plan 12.1.
+
+=========================  =====  ==========  =========  =========  =================================
+Net                        Layer  Width um    Current    MA/cm2     Place
+=========================  =====  ==========  =========  =========  =================================
+core_clock_west_1_net      M2     0.018       21.8 uA    3.37       0.83 um at the driver's pin
+core_clock_q1_branch1_net  M4     0.024       13.6 uA    1.18       0.58 um at the driver's pin
+core_clock_q2_branch4_net  M2     0.018       7.5 uA     1.16       0.72 um at the driver's pin
+core_clock_end1_net        M5     0.120       59.9 uA    1.04       1.60 um, the net's whole current
+=========================  =====  ==========  =========  =========  =================================
+
+The wide M2 and M3 pieces keep the limit, but the router draws a rule's
+wire at the minimum width where it meets a pin (its tapered pieces), and
+those pieces reach 0.83 um. core_clock_end1_net needs more than 0.12 um
+on M5 where one piece carries all of it (0.216 um is the kit's next
+width). The trial is not taken into the flow: its route did not end
+clean, and the taper at the pins, the branches' minimum M4 at the
+drivers and the end net's M5 width are still open.
+
+11. Not checked
 ---------------
 
 Global routing dropped the rule of core_clock_q1_branch5_net in both

@@ -72,7 +72,10 @@ build has all of them:
   On the placed top of `top_rebuild (7)` this routed with no violation
   (trial `top_trunk_wide2`, 772,713 um), with routed core clock skew of
   76.9 ps at SS and 79.5 ps at FF, and the check fails there on 7 of 32
-  nets, all on minimum-width pieces at pins (runs/top_trunk_width.rst).
+  nets, all on minimum-width pieces at pins. A third trial that also
+  widened M2 and M3 left 4 of 32, since the router draws a rule's wire at
+  the minimum width where it meets a pin, and ended with one M3 spacing
+  error, so those widths are not in the flow (runs/top_trunk_width.rst).
 - The V1 repair routes clock gates to their M2 straps in its scratch
   routes, since the pairs come from vias on the M1 fingers of ICGx8DC
   pins, and routes a marker's small neighbour nets in the same session.
@@ -201,7 +204,9 @@ Open (each sign-off miss also stands in `signoff/pending`):
   piece). With the wide rule, which no full build has yet, the routed
   trial `top_trunk_wide2` still has 7 of 32 nets over, on M2 to M4 pieces
   of minimum width where the router leaves a driver's output pin or joins
-  two loads side by side (up to 4.49 MA/cm2); fixed via stacks at the
+  two loads side by side (up to 4.49 MA/cm2), and widening M2 and M3 as
+  well left 4 nets over on the router's minimum-width pieces at pins.
+  Three attempts stand in the pending row; fixed via stacks at the
   drivers' pins are not built. The quad's core_clk root and branch nets
   have not been widened, and 58 of the top's 91 taps also carry more than
   a minimum wire could.
