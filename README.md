@@ -210,6 +210,17 @@ Open (each sign-off miss also stands in `signoff/pending`):
   drivers' pins are not built. The quad's core_clk root and branch nets
   have not been widened, and 58 of the top's 91 taps also carry more than
   a minimum wire could.
+- The quad's core_clk root net fails the quad's part of
+  `make own-clock-current` (4.84 MA/cm2 on 0.30 um of minimum M3 at its
+  driver in `rebuild (8)`). A quad built with 0.12 um on M4/M5, wider M2
+  and M3 pieces and windows in its grid's via stacks passed that check at
+  0.57 MA/cm2, and its port share of 663 ps keeps the OCV of the unshared
+  clock paths (review case 25), but its sign-off failed the clock slew of
+  one lane gate (72.0 ps at TT), so those changes are held back
+  (runs/quad_clock_ndr.rst). That build also showed that a second route
+  of a read database loses the TAPER marks of rule wires, which drew a
+  wide piece over a signal wire in the GDS; the top's hold ECO route with
+  the wide trunk rule, now the default, has not been checked for it.
 - The top's taps are sized by load count, not capacitance: 26 of 91 drive
   over 100 fF and 45 give edges slower than 60 ps at TT (up to 176.1 ps)
   at gate and leaf inputs, which no check reads, since sign-off counts
