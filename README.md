@@ -76,6 +76,17 @@ build has all of them:
   widened M2 and M3 left 4 of 32, since the router draws a rule's wire at
   the minimum width where it meets a pin, and ended with one M3 spacing
   error, so those widths are not in the flow (runs/top_trunk_width.rst).
+- The top's grid has M8 straps at 10.8 um, half the M9 pitch. With only
+  the grid rebuilt into the routed top of `rebuild (8)`, sign-off's drop
+  check reads VDD 1.70% and VSS 1.40%, and a global route of the placed
+  top is unchanged (runs/top_ir_quads.rst).
+- The balance step can measure the register groups again on a trial
+  global route and add stages there (`KUDU_BALANCE_ROUTED=1`, off by
+  default). On the placed top of `rebuild (8)` this took the global
+  route's skew from 68.3/79.4 ps to 61.4/69.2 ps at SS/FF and brought the
+  balance step's estimate within 7.5 ps of its insertion, but setup at
+  global route fell from +37.9 to +3.3 ps through the port repair of one
+  input (runs/top_clock_balance.rst).
 - The V1 repair routes clock gates to their M2 straps in its scratch
   routes, since the pairs come from vias on the M1 fingers of ICGx8DC
   pins, and routes a marker's small neighbour nets in the same session.
