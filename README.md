@@ -132,7 +132,7 @@ failing workload seed 10 of review case 22 (db47171).
 | Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew` in the hand-off set, `rebuild (8)` |
 | SLVT share | <= 25% per level | 0.00% quad, 1.62% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `rebuild (8)` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 23 min 38 s, exit 0 (29 min 32 s on 0bc692c with 3 sign-off jobs a level beside a top run) | `.ci/run` on a clean clone of f9cc110 |
+| CI time | about 20 minutes | 18 min 32 s, exit 0, on 8 cores beside no other run | `.ci/run` with an empty HOME on a clean clone of 36d0b0a |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/),
