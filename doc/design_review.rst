@@ -608,7 +608,7 @@ No.   State of the runs
       minimum M6 wire could, and nothing there has been widened. The limit
       rests on a customary figure and an assumed thickness, not on rules
       of the kit. The wide rule is in the flow as an option
-      (``KUDU_TRUNK_WIDE``), on by default since the trial
+      (``KUDU_TRUNK_WIDE``), still off by default, and its trial
       ``top_trunk_wide2`` routed without violation. On that routed trial
       the check fails on 7 of 32 nets (16 on ``rebuild (8)``), all on
       minimum-width M2 to M4 pieces at driver pins and between a quad

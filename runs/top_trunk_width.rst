@@ -9,7 +9,9 @@ current limit of plan 12.5 asks for, and the trial ``top_trunk_wide2``, in
 which the branches and the register clock's root take the width on M5 to M7
 only (sections 7 and 8). The second trial's detailed route ended with no
 violation, and its current check fails only on minimum-width pieces at
-pins (section 9), so ``KUDU_TRUNK_WIDE`` is now 1 by default.
+pins (section 9). ``KUDU_TRUNK_WIDE`` stays 0 by default until the hold
+ECO's second route is shown to keep the rule wires' tapered pieces at pins,
+which a second route of the quad lost (``quad_clock_ndr.rst``).
 
 1. Cause
 --------

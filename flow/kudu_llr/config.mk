@@ -128,10 +128,11 @@ export POST_DETAIL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/place_repair.tcl
 # builder works below the taps, and the branches are levelled afterwards
 # against the quads' own tree from their slow view.
 export PRE_CTS_TCL            = $(KUDU_FLOW_DIR)/kudu_llr/clock_trunk.tcl
-# The trunk, the branches and the register clock's root take the kit's wide
-# widths for their current; 0 leaves them at the minimum width
-# (runs/top_trunk_width.rst).
-export KUDU_TRUNK_WIDE       ?= 1
+# 1 gives the trunk, the branches and the register clock's root the kit's
+# wide widths for their current (runs/top_trunk_width.rst). It stays 0
+# until the hold ECO's route is shown to keep the rule wires' tapered
+# pieces, which a second route of the quad lost (runs/quad_clock_ndr.rst).
+export KUDU_TRUNK_WIDE       ?= 0
 export POST_CTS_TCL           = $(KUDU_FLOW_DIR)/kudu_llr/post_cts.tcl
 # 1 balances the tree a second time on a trial global route; a folder in
 # KUDU_BALANCE_VIEWS then gets the netlist and parasitics of the balanced

@@ -66,9 +66,9 @@ build has all of them:
   (runs/credits_overflow.rst section 5).
 - The own check `make own-clock-current` reads the current density of the
   routed trunk, branch and register clock root nets against the limit of
-  plan 12.5. The flow now builds the trunk 0.16 um wide on M6/M7 and
+  plan 12.5. The flow can build the trunk 0.16 um wide on M6/M7 and
   0.12 um on M4/M5, and the branches and the register clock's root at
-  0.16 um on M6/M7 and 0.12 um on M5 (`KUDU_TRUNK_WIDE`, 1 by default).
+  0.16 um on M6/M7 and 0.12 um on M5 (`KUDU_TRUNK_WIDE=1`, off by default).
   On the placed top of `top_rebuild (7)` this routed with no violation
   (trial `top_trunk_wide2`, 772,713 um), with routed core clock skew of
   76.9 ps at SS and 79.5 ps at FF, and the check fails there on 7 of 32
@@ -231,7 +231,8 @@ Open (each sign-off miss also stands in `signoff/pending`):
   (runs/quad_clock_ndr.rst). That build also showed that a second route
   of a read database loses the TAPER marks of rule wires, which drew a
   wide piece over a signal wire in the GDS; the top's hold ECO route with
-  the wide trunk rule, now the default, has not been checked for it.
+  the wide trunk rule has not been checked for it, so that rule stays off
+  by default.
 - The top's taps are sized by load count, not capacitance: 26 of 91 drive
   over 100 fF and 45 give edges slower than 60 ps at TT (up to 176.1 ps)
   at gate and leaf inputs, which no check reads, since sign-off counts
