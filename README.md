@@ -52,7 +52,8 @@ their loads (8ca8e76) and the V1 repair of f9cc110.
   (78.2 ps of skew at SS, 81.9 ps at FF, insertion 526.8 ps), Gray buses,
   area, scan shift, reset simulation and the top's own drop pass;
   `make own-clock-current` fails (16 of 32 clock nets over plan 12.5's
-  limit).
+  limit), and its quad part, added after 8e933dc and run on the same
+  build, fails on the quad's core_clk root net (4.84 MA/cm2).
 
 After 8530d79 the testbench, the flow and the own checks changed, and no
 build has all of them:
