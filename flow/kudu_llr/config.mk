@@ -179,8 +179,9 @@ export SKIP_REPORT_METRICS = 1
 # ----------------------------------------------------------------------------
 
 # M8 and M9 carry only the grid, and the platform gives them no resistance.
+# The final report restores the TAPER marks of rule wires in the DEF.
 export PRE_FINAL_REPORT_TCL  = $(KUDU_FLOW_DIR)/kudu_llr/layer_rc.tcl
-export POST_FINAL_REPORT_TCL = $(KUDU_FLOW_DIR)/common/final_timing.tcl
+export POST_FINAL_REPORT_TCL = $(KUDU_FLOW_DIR)/common/final_report.tcl
 
 # The signed-off quad (routed, with its hold ECO) goes into the top's GDS.
 # The fakerams have none.
