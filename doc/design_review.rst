@@ -613,8 +613,12 @@ No.   State of the runs
       the check fails on 7 of 32 nets (16 on ``rebuild (8)``), all on
       minimum-width M2 to M4 pieces at driver pins and between a quad
       buffer and the quarter root beside it, up to 4.49 MA/cm2
-      (``runs/top_trunk_width.rst`` section 9). No full build has the
-      rule yet.
+      (``runs/top_trunk_width.rst`` section 9). Taken through the hold
+      ECO, the V1 repair and the swaps (``top_trunk_stages``, section
+      12), it kept its tapered pieces and passed LVS at every stage and
+      failed on 8 of 32 nets, but the ECO's route left two spacing errors
+      on rule nets that sign-off's routing check fails and the V1 repair
+      does not close. No full build has the rule yet.
 31    Workload seeds 1 to 81 pass at f9d12cc, with 0.965 to 1.066 write
       beats per cycle and write credit loops of 56.3 to 66.4 cycles. The
       sections and case 28 still give the figures of CMD_DEPTH 10.

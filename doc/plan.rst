@@ -1868,9 +1868,15 @@ between a branch's M4 drop and the grid and wrote no database. With the
 branch rule above, run top_trunk_wide2 routed without violation, and on the
 routed trial every piece of 0.16 um on M6 and M7 and of 0.12 um on M4 and
 M5 keeps the limit (core_clock_end1_net 0.58 and core_clock_end2_net 0.78
-MA/cm2). The rule stays an option until the hold ECO's route is shown
-to keep its tapered pieces at the pins, which a second route of the quad
-lost (runs/quad_clock_ndr.rst). Seven nets still exceed
+MA/cm2). Run top_trunk_stages took that routed trial through the hold
+ECO, the V1 repair and the swaps. Every stage kept the rule's tapered
+pieces at the pins, which a second route of the quad had lost
+(runs/quad_clock_ndr.rst), but the ECO's route of the whole top left two
+spacing errors on rule nets that sign-off's routing check fails: a 32 nm
+gap between two 0.16 um M6 pieces of core_clock_end2_net, and a 0.12 um M5
+piece of core_clock_q2_branch1_net beside a VDD strap. The V1 repair does
+not close them, so the rule stays an option. Seven nets (eight after the
+ECO's route) still exceed
 it on minimum-width pieces at pins: the router leaves a driver's M1 output
 pin on M2 or M3 and runs up to 2.3 um there before it climbs (4.49 MA/cm2
 on 0.40 um of M2 at core_clock_east_2's output), and it joins a quad

@@ -83,6 +83,7 @@ top_v1_straps      top    V1 repair, failed    not read      n/a        not read
 top_v1_pairs       top    V1 repair, pairs     not read      n/a        not read   n/a       0 + 0    n/a
 top_ir_quads       top    drop trial, GRT      n/a           n/a        n/a        0         n/a      n/a
 top_clock_balance  top    global route, trial  +3.3          n/a        -6.6       0         not run  n/a
+top_trunk_stages   top    GDS, variant vt      +3.7          0          -2.6       n/a       2        8,410.5
 =================  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -225,6 +226,14 @@ clock tree check was read on the balance step's estimate, the tree step
 and the global route. Section 5 of its record gives three more global
 routes of the same placed top that trace its lower setup
 (``top_clock_balance.rst``).
+
+``top_trunk_stages`` is the routed database of ``top_trunk_wide2`` taken
+through fill, the final report, the hold ECO, the V1 repair and the swaps
+with ``KUDU_TRUNK_WIDE=1``, on 4 threads. Its slack is the swap stage's
+slack sessions (setup at SS, hold at FF, worst of both modes), and its DRC
+figure is the two spacing errors on rule nets that the ECO's route left
+and sign-off's routing check finds after the V1 repair
+(``top_trunk_width.rst`` section 12).
 
 2. Records
 ----------

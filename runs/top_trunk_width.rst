@@ -9,9 +9,12 @@ current limit of plan 12.5 asks for, and the trial ``top_trunk_wide2``, in
 which the branches and the register clock's root take the width on M5 to M7
 only (sections 7 and 8). The second trial's detailed route ended with no
 violation, and its current check fails only on minimum-width pieces at
-pins (section 9). ``KUDU_TRUNK_WIDE`` stays 0 by default until the hold
-ECO's second route is shown to keep the rule wires' tapered pieces at pins,
-which a second route of the quad lost (``quad_clock_ndr.rst``).
+pins (section 9). Run ``top_trunk_stages`` took that routed trial through
+the hold ECO, the V1 repair and the swaps (section 12). Every stage kept
+the TAPER marks of the rule wires, which a second route of the quad had
+lost (``quad_clock_ndr.rst``), but the ECO's route of the whole top left
+two spacing errors on rule nets that sign-off's routing check fails and
+the V1 repair does not close, so ``KUDU_TRUNK_WIDE`` stays 0 by default.
 
 1. Cause
 --------
@@ -408,7 +411,180 @@ Global routing dropped the rule of core_clock_q1_branch5_net in both
 trials, but the detailed router still built that net at the rule's widths
 (its widest piece is 0.16 um of M7). The balance step still estimates the
 wide nets at the minimum width. The hold ECO, the V1 repair, the swaps and
-sign-off were not run on either trial, so the wide rule's effect on the
-final timing, the V1 corner pairs and the drc windows is not known. The
+sign-off were not run on either trial here; section 12 runs them on the
+second. The
 routed wire is 2% above that of ``rebuild (8)`` (757,165 um), on a placed
 top from an older commit.
+
+12. Stages after routing
+------------------------
+
+Run ``top_trunk_stages`` took the routed database of ``top_trunk_wide2``
+(``5_2_route.odb``) through the stages that ``make signoff`` runs after
+detailed routing, with ``KUDU_TRUNK_WIDE=1`` and 4 threads: fill cells,
+fill, the flow's final report and GDS, the hold ECO with its slack
+sessions (``make top-eco``), the V1 repair (``make top-drc-repair``) and
+the swaps (``make top-vt``). The slack sessions ran three at a time with
+the commands of ``flow/flow.mk``. After each stage the final report
+counted the TAPER marks of the 32 rule nets in ``6_final.def`` and the
+pieces on a widened layer that lacked one (``flow/common/final_report.tcl``),
+and ``make own-clock-current-top`` read the stage's database with its own
+extraction.
+
+The fixes of the quad's build in ``quad_clock_ndr.rst`` were checked
+against the top's stages. Its TAPER repair is now the final report of
+both levels. The top's hold ECO destroys every wire and routes the whole
+top again from its guides, so each rule net is routed whole there, as the
+quad's ECO had to route its rule nets, and which database it reads does
+not change its wires.
+The V1 repair also routes each chosen net whole. In this ORFS version
+``6_final.odb`` is written before extraction, and its wires equal those of
+``6_1_fill.odb`` on every net after each of the first three stages, so the
+later stages read no database that lost the router's patches.
+
+The table gives each stage. Slack is setup at SS and hold at FF in ps,
+from the flow's final report (functional SDC with scan_en free, both
+corners in one session) and from the stage's slack sessions (worst of
+both modes). LVS and routing are sign-off's checks on the stage's GDS and
+database, and the current check gives the nets of 32 over 1 MA/cm2.
+
+==========================  ===========  ===========  ===========  ===========
+Figure                      Routed       Hold ECO     V1 repair    Swaps
+==========================  ===========  ===========  ===========  ===========
+TAPER marks in the DEF      750          736          732          732
+Pieces without a mark       0            0            0            0
+Final report, setup / hold  -39.7/-24.6  -43.6/+1.6   -43.6/+1.2   +3.7/+2.1
+Sessions, setup / hold      -39.7/-53.2  -43.6/-3.7   not run      +3.7/-2.6
+Router's violations left    0            2            0 by check   n/a
+Sign-off LVS                pass         pass         pass         pass
+Sign-off routing            pass         fail (2)     fail (2)     fail (2)
+Current check (nets over)   7            8            8            8
+==========================  ===========  ===========  ===========  ===========
+
+No stage lost a TAPER mark, and no piece on a widened layer was drawn at
+the rule's width where the router had tapered it. The counts differ
+because the ECO and the repair route the nets again. The rule nets stayed
+whole through every stage (the current check reaches every load pin from
+its driver), and sign-off's LVS found no short or open at any stage.
+
+The hold ECO took 169 endpoints within 5 ps of a hold miss, with 98
+startpoint and 73 endpoint chains (199 delay cells), and brought hold at
+FF from -53.2 ps (89 misses) to -3.7 ps (3) in shift. Its route of the
+whole top stopped after its 32 passes, in 1 h 23 min on 4 threads, with
+two violations, both on rule nets:
+
+::
+
+   violation type: Metal Spacing  srcs: net:core_clock_end2_net  (375.232, 107.360) on M6
+   violation type: Metal Spacing  srcs: net:VDD net:core_clock_q2_branch1_net  (375.378, 75.600) on M5
+
+The first route of the same nets on the same placement had ended clean.
+Sign-off's routing check of the ECO's database fails on both, held to
+the LEF's spacing:
+
+::
+
+   Metal Spacing/M5: VDD and core_clock_q2_branch1_net at 375.393 75.662 um
+   Metal Spacing/M6: core_clock_end2_net at 375.312 107.376 um
+
+The M6 error lies between two 0.16 um pieces of core_clock_end2_net, one
+from x = 373.708 to 375.392 um and one from 375.232 um east, which overlap
+by 0.16 um along the trunk and stand 32 nm apart across it. The M5 error
+lies between a 0.12 um piece of core_clock_q2_branch1_net and a VDD
+strap.
+
+The V1 repair takes the router's violations as markers, so it routed both
+rule nets again in its scratch sessions along with the 7 V1 corner pairs
+of five tap nets and two clock gate delay nets. In round 1 the scratch
+route of core_clock_end2_net ran its 0.16 um M6 wire over two signal
+wires (two shorts on M6 in the checker's reading of the whole database),
+and the route of core_clock_q2_branch1_net left 6 violations in its
+scratch database. The repair closed those places and rerouted the nets
+with their small neighbours, and ended in round 5 with no pair, no
+marker and none of the router's markers left, 12 nets rerouted and no
+other net changed, so the target passed:
+
+::
+
+   drc_repair: round 1, 7 V1 corner pairs among 5060108 cuts, 2 checker markers
+   drc_repair: round 2, 0 V1 corner pairs among 5060100 cuts, 16 checker markers
+   drc_repair: round 3, 0 V1 corner pairs among 5060100 cuts, 9 checker markers
+   drc_repair: round 4, 0 V1 corner pairs among 5060100 cuts, 6 checker markers
+   drc_repair: round 5, 0 V1 corner pairs among 5060100 cuts, 0 checker markers
+
+Sign-off's routing check of the repaired database still fails on the
+same two errors. The scratch route of core_clock_end2_net drew the same
+two M6 pieces again, and that of core_clock_q2_branch1_net moved its M5
+piece by 60 nm (VDD error now at y = 75.630 um). The repair's checker
+reads each net's area with ``check_drc`` and found neither error in any
+round, although the router had reported both at the end of its route, so
+the repair counted the router's markers as closed. Its check therefore
+does not see these two errors of the rule nets, and a V1 repair that
+ends clean is no proof that the router's own violations are gone.
+
+The swaps took setup at SS from -43.6 to +3.7 ps with 14 swaps and the
+worst hold at FF from -3.7 to -2.6 ps with 4 swaps. The functional hold of
+``u_sb_decode.g_channel[0].wd_out[19]`` stays at -2.6 ps with no cell left
+to swap; the ECO's route had moved it from +0.7 to -2.9 ps. The swaps do
+not change wires, and the DEF kept its 732 marks.
+
+13. Sign-off of the final top
+-----------------------------
+
+Sign-off ran on the swap stage's database and GDS, the files of
+``signoff/kudu_llr.toml``, with ``--only routing,lvs,clocks,slack,electrical``
+and 4 cores. The table compares it with the same checks of ``rebuild (8)``,
+whose top has the trunk at the minimum width.
+
+=============  ==================================  ==================================
+Check          ``rebuild (8)``                     ``top_trunk_stages``
+=============  ==================================  ==================================
+routing        pass, 757,332 um                    fail: the two spacing errors of
+                                                   section 12, 773,359 um
+lvs            pass                                pass
+slack          pass: setup +8.3 ps at SS, hold     fail: setup +3.7 ps at SS, hold
+               +3.0 ps at FF                       -2.6 ps at FF in func
+                                                   (``wd_out[19]`` from
+                                                   ``mc0_wdata_ready``), 1 of 25,289
+                                                   endpoints
+electrical     pass                                pass, 13 of 13 items
+clocks         pass: slew 48.4 ps at TT, latency   pass: slew 58.8 ps at TT, latency
+               452.1 ps, port skew 90.5 ps         464.0 ps, port skew 91.7 ps
+=============  ==================================  ==================================
+
+::
+
+   FAIL  routing      5 of 7 items passed, 844 s
+           fail rules/Metal_Spacing/M5: 1 in .../routing/violations.txt: VDD and core_clock_q2_branch1_net at 375.393 75.630 um
+           fail rules/Metal_Spacing/M6: 1 in .../routing/violations.txt: core_clock_end2_net at 375.312 107.376 um
+   FAIL  slack        41 of 42 items passed, 366 s
+           fail hold/func/FF: -0.002565 ns (at least 0), mc0_wdata_ready to u_sb_decode.g_channel[0].wd_out[19]$_SDFFE_PN0P_/D
+
+Both are new misses against ``rebuild (8)``. The routing errors come from
+the rule's wide pieces, as section 12 shows. The hold miss is a path from
+an input port that the ECO's new route moved below zero and for which the
+swaps had no cell left. It is not tied to the rule's wires, but no build
+of the current flow has shown that it goes away. ``make
+own-clock-current-top`` on the same database with sign-off's FF
+parasitics fails on 8 of 32 nets, the same as with the flow's extraction.
+
+The rule therefore does not come through the stages after routing without
+a new sign-off miss, and ``KUDU_TRUNK_WIDE`` stays 0. Two changes are
+open. The ECO's route must end clean on the rule nets, for example with
+more passes, a check of the rule nets before the V1 repair, or a route of
+the rule nets alone first. The V1 repair must also judge a router marker
+on a rule net by the routing rules that sign-off holds, since its checker
+did not see these two errors.
+
+14. Not run
+-----------
+
+Sign-off's drc check (the deck on the GDS windows) was not run on any
+stage, for want of time, so the wide rule's effect on the deck's windows
+is not known. The quad's part of ``make own-clock-current`` was not run,
+since the build holds only the quad's GDS and views. The placed top is
+that of ``top_rebuild (7)``, from an older commit than ``rebuild (8)``,
+and it lacks the M8 grid of ``top_ir_quads.rst``. The ECO left six delay
+cells driving nets over 40 um (the longest 82.2 um, none in ``rebuild
+(8)``), which sign-off's electrical check passes. No stage ran the
+rule with the balance step's second pass.

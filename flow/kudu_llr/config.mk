@@ -129,9 +129,10 @@ export POST_DETAIL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/place_repair.tcl
 # against the quads' own tree from their slow view.
 export PRE_CTS_TCL            = $(KUDU_FLOW_DIR)/kudu_llr/clock_trunk.tcl
 # 1 gives the trunk, the branches and the register clock's root the kit's
-# wide widths for their current (runs/top_trunk_width.rst). It stays 0
-# until the hold ECO's route is shown to keep the rule wires' tapered
-# pieces, which a second route of the quad lost (runs/quad_clock_ndr.rst).
+# wide widths for their current (runs/top_trunk_width.rst). It stays 0,
+# since the hold ECO's route of the whole top left two spacing errors on
+# rule nets that sign-off's routing check fails and the V1 repair does not
+# close, though the rule's tapered pieces came through every stage.
 export KUDU_TRUNK_WIDE       ?= 0
 export POST_CTS_TCL           = $(KUDU_FLOW_DIR)/kudu_llr/post_cts.tcl
 # 1 balances the tree a second time on a trial global route; a folder in

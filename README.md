@@ -231,9 +231,12 @@ Open (each sign-off miss also stands in `signoff/pending`):
   one lane gate (72.0 ps at TT), so those changes are held back
   (runs/quad_clock_ndr.rst). That build also showed that a second route
   of a read database loses the TAPER marks of rule wires, which drew a
-  wide piece over a signal wire in the GDS; the top's hold ECO route with
-  the wide trunk rule has not been checked for it, so that rule stays off
-  by default.
+  wide piece over a signal wire in the GDS. With the top's wide trunk rule
+  every stage after routing kept those marks and passed LVS (run
+  `top_trunk_stages`), but the hold ECO's route left two spacing errors on
+  rule nets that sign-off's routing check fails and the V1 repair does not
+  close, so that rule stays off by default (runs/top_trunk_width.rst
+  section 12).
 - The top's taps are sized by load count, not capacitance: 26 of 91 drive
   over 100 fF and 45 give edges slower than 60 ps at TT (up to 176.1 ps)
   at gate and leaf inputs, which no check reads, since sign-off counts
