@@ -134,17 +134,37 @@ own-clock-tree:
 	@$(call own_sta,own_clock_tree.tcl)
 
 # Average current density on the top's clock trunk, branch and register
-# clock root nets, from the routed database and its parasitics at FF
-OWN_CURRENT_DB   ?= $(OWN_TOP_DB)
-OWN_CURRENT_SPEF ?= $(subst PVT,FF,$(OWN_TOP_SPEF))
+# clock root nets and on the quad's core_clk root and branch nets, from each
+# routed database and its parasitics at FF. Both levels run, and the target
+# fails if either fails.
+OWN_CURRENT_DB        ?= $(OWN_TOP_DB)
+OWN_CURRENT_SPEF      ?= $(subst PVT,FF,$(OWN_TOP_SPEF))
+OWN_CURRENT_QUAD_DB   ?= $(OWN_QUAD_DB)
+OWN_CURRENT_QUAD_SPEF ?= $(subst PVT,FF,$(OWN_QUAD_SPEF))
+
+.PHONY: own-clock-current-top own-clock-current-quad
 
 own-clock-current:
+	@status=0; \
+	for level in top quad; do \
+	  $(MAKE) --no-print-directory own-clock-current-$$level || status=1; \
+	done; \
+	exit $$status
+
+own-clock-current-top:
 	@mkdir -p $(OWN_OUT)
 	@openroad -python -no_splash -threads 2 -exit scripts/own_clock_current.py \
 	  --db $(OWN_CURRENT_DB) --spef $(OWN_CURRENT_SPEF) --sdc constraints/kudu_llr_func.sdc \
 	  --quad-lib $(QUAD_ABSTRACT)/kudu_quad_fast.lib --macro-libs $(OWN_FLOW)/lib \
 	  --table $(OWN_OUT)/clock_current.txt > $(OWN_OUT)/own_clock_current.log 2>&1; \
 	result=$$?; grep "^own_" $(OWN_OUT)/own_clock_current.log; exit $$result
+
+own-clock-current-quad:
+	@mkdir -p $(OWN_OUT)
+	@openroad -python -no_splash -threads 2 -exit scripts/own_clock_current.py --level quad \
+	  --db $(OWN_CURRENT_QUAD_DB) --spef $(OWN_CURRENT_QUAD_SPEF) --sdc constraints/kudu_quad_func.sdc \
+	  --table $(OWN_OUT)/clock_current_quad.txt > $(OWN_OUT)/own_clock_current_quad.log 2>&1; \
+	result=$$?; grep "^own_" $(OWN_OUT)/own_clock_current_quad.log; exit $$result
 
 # The Gray buses are read from the flow's final views, which sign-off reads
 # and the hand-off sets copy: one session for each corner, then one table of

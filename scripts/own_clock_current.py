@@ -13,13 +13,25 @@ import odb
 
 CHECK = "own_clock_current"
 
-# Trunk nets of every build
-TRUNK = ["core_clock_root_net", "core_clock_spine_1_net", "core_clock_spine_2_net",
-         "core_clock_spine_3_net", "core_clock_west_1_net", "core_clock_west_2_net",
-         "core_clock_east_1_net", "core_clock_east_2_net", "core_clock_end0_net",
-         "core_clock_end1_net", "core_clock_end2_net", "core_clock_end3_net"]
-# Nets read: the trunk, the quarter trees' branches and the register clock's root
-NETS = r"^(core_clock_(root|spine_\d+|west_\d+|east_\d+|end\d+|q\d+_branch\d+)|reg_clock_root)_net$"
+# Nets read at each level, the nets that every build has, and the fewest
+# nets that a build can have
+LEVELS = {
+    "top": {
+        "nets": r"^(core_clock_(root|spine_\d+|west_\d+|east_\d+|end\d+|q\d+_branch\d+)|reg_clock_root)_net$",
+        "required": ["core_clock_root_net", "core_clock_spine_1_net", "core_clock_spine_2_net",
+                     "core_clock_spine_3_net", "core_clock_west_1_net", "core_clock_west_2_net",
+                     "core_clock_east_1_net", "core_clock_east_2_net", "core_clock_end0_net",
+                     "core_clock_end1_net", "core_clock_end2_net", "core_clock_end3_net"],
+        "least": 12,
+        "kind": "trunk",
+    },
+    "quad": {
+        "nets": r"^core_clk_tree_(root|branch\d+)_net$",
+        "required": ["core_clk_tree_root_net"],
+        "least": 2,
+        "kind": "tree",
+    },
+}
 
 # Layer thickness taken as twice the minimum width, since the kit gives none
 THICKNESS_UM = {"M1": 0.036, "M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048,
@@ -31,21 +43,28 @@ LIMIT_MA_CM2 = 1.0
 # kit gives no rule.
 STACK_UM = 0.25
 
+LEVEL = "top"
+
 
 def verdict(passed, summary):
-    print(f"{CHECK}: {'PASS' if passed else 'FAIL'} {summary}")
+    label = CHECK if LEVEL == "top" else f"{CHECK} {LEVEL}"
+    print(f"{label}: {'PASS' if passed else 'FAIL'} {summary}")
     sys.exit(0 if passed else 1)
 
 
 def arguments():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=sorted(LEVELS), default="top")
     parser.add_argument("--db", required=True)
     parser.add_argument("--spef", required=True, help="parasitics at FF")
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--quad-lib", required=True, help="the quad's fast Liberty view")
-    parser.add_argument("--macro-libs", required=True, help="folder of the SRAMs' run-time views")
+    parser.add_argument("--quad-lib", help="the quad's fast Liberty view (top)")
+    parser.add_argument("--macro-libs", help="folder of the SRAMs' run-time views (top)")
     parser.add_argument("--table", required=True)
-    return parser.parse_args()
+    options = parser.parse_args()
+    if options.level == "top" and not (options.quad_lib and options.macro_libs):
+        parser.error("the top needs --quad-lib and --macro-libs")
+    return options
 
 
 # ----------------------------------------------------------------------------
@@ -63,10 +82,11 @@ def open_session(options):
         for group, release in (("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
                                ("SEQ", "220123.lib"), ("SIMPLE", "211120.lib.gz")):
             libraries.append(f"{kit}/asap7sc7p5t_{group}_{vt}_FF_nldm_{release}")
-    macros = sorted(glob.glob(os.path.join(options.macro_libs, "*_fast.lib")))
-    if len(macros) != 2:
-        verdict(False, f"expected 2 SRAM views in {options.macro_libs}, found {len(macros)}")
-    libraries += macros + [options.quad_lib]
+    if options.level == "top":
+        macros = sorted(glob.glob(os.path.join(options.macro_libs, "*_fast.lib")))
+        if len(macros) != 2:
+            verdict(False, f"expected 2 SRAM views in {options.macro_libs}, found {len(macros)}")
+        libraries += macros + [options.quad_lib]
     for path in libraries + [options.db, options.spef, options.sdc]:
         if not os.path.isfile(path):
             verdict(False, f"missing input {path}")
@@ -238,15 +258,18 @@ def density(layer, width, current_ua):
 # ----------------------------------------------------------------------------
 
 def main():
+    global LEVEL
     options = arguments()
+    LEVEL = options.level
+    level = LEVELS[LEVEL]
     tech, design = open_session(options)
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
-    pattern = re.compile(NETS)
+    pattern = re.compile(level["nets"])
     nets = sorted((net for net in block.getNets() if pattern.match(net.getName())), key=lambda net: net.getName())
-    missing = [name for name in TRUNK if block.findNet(name) is None]
+    missing = [name for name in level["required"] if block.findNet(name) is None]
     if missing:
-        verdict(False, f"trunk nets missing: {' '.join(missing)}")
+        verdict(False, f"{level['kind']} nets missing: {' '.join(missing)}")
 
     rows = []
     failures = []
@@ -288,7 +311,7 @@ def main():
             table.write(f"{name:28s} {cell:22s} {total_ff:6.1f} {edges[0]:5.1f},{edges[1]:5.1f} "
                         f"{current_ua:6.1f} {worst[0] if worst else 0.0:12.2f} {piece:28s} {layer_text}\n")
     print(open(options.table).read(), end="")
-    if len(rows) < len(TRUNK):
+    if len(rows) < level["least"]:
         verdict(False, f"only {len(rows)} nets read")
     if failures:
         verdict(False, f"{len(failures)} of {len(rows)} nets over {LIMIT_MA_CM2} MA/cm2: " + "; ".join(failures[:5]))
