@@ -48,6 +48,20 @@ foreach port {core_clk tx_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4} {
   build_tree $port
 }
 
+# ----------------------------------------------------------------------------
+# Routing rule
+# ----------------------------------------------------------------------------
+
+# The core_clk root and branch nets carry 15 to 31 uA at FF, more than a
+# minimum M4 or M5 wire holds within 1 MA/cm2, so they are drawn 0.12 um
+# wide there, the kit's first wide width on those layers.
+create_ndr -name kudu_quad_clock -width {M4:M5 0.12}
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^core_clk_tree_(root|branch[0-9]+)_net$} [$net getName]]} {
+    assign_ndr -ndr kudu_quad_clock -net [$net getName]
+  }
+}
+
 # Every clock pin now drives a root that this script placed, and the tree
 # builder would buffer each of them again. This version of the builder has
 # no way to skip a net, so the flow's call to it is answered here.

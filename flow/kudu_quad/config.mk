@@ -82,7 +82,8 @@ export REMOVE_ABC_BUFFERS = 1
 # placer.
 export FOOTPRINT_TCL = $(KUDU_FLOW_DIR)/kudu_quad/pins.tcl
 
-export PDN_TCL = $(KUDU_FLOW_DIR)/kudu_quad/pdn.tcl
+export PDN_TCL      = $(KUDU_FLOW_DIR)/kudu_quad/pdn.tcl
+export POST_PDN_TCL = $(KUDU_FLOW_DIR)/kudu_quad/pdn_windows.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -103,6 +104,8 @@ export POST_DETAIL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/place_repair.tcl
 # Every clock gets a designed tree (clock_tree.tcl): a root at its pin, taps
 # by column, and clock gates and leaf buffers below them, with the clock
 # wires estimated on M5. The script hands the tree builder nothing to build.
+# The core_clk root and branch nets are routed 0.12 um wide on M4 and M5,
+# through the windows that pdn_windows.tcl leaves in the strap columns.
 export PRE_CTS_TCL = $(KUDU_FLOW_DIR)/kudu_quad/clock_tree.tcl
 
 # Port budgets follow the tree: the SDC is read again after it is built. The
