@@ -86,10 +86,11 @@ set_output_delay -clock tx_clk -min 0    [get_ports tx_data_*]
 # Quad-top interface (core_clk)
 # ----------------------------------------------------------------------------
 
-# Every signal has a flop on both sides. The top gets 640 ps of the period
-# for its flop and up to 300 um of wire from the middle of the strip, and the
-# quad keeps 301 ps for its port flop and the wire to the north edge.
-set top_share 640
+# Every signal has a flop on both sides. Outside the quad are the top's flop
+# and up to 300 um of strip wire (640 ps) and the OCV of the clock paths
+# beyond the trunk's spine that the quad's own timing does not see (23 ps),
+# so the quad keeps 278 ps for its port flop and the wire to the north edge.
+set top_share 663
 
 set top_inputs [get_ports {core_rst_n rx_release rx_gather* rx_deskew_hold
                            nb_valid nb_align nb_slice* nb_spare_map* nb_notice*

@@ -40,12 +40,13 @@ modes     = ["func"]
 output_ns = [0.0, 1.3]
 against   = "pin"
 
-# Core interface: the top keeps 640 ps for its flop and the wire along the strip
+# Core interface: the top keeps 640 ps for its flop and the wire along the strip,
+# and 23 ps go to the OCV of the clock paths that the two flops do not share
 [[timing.port]]
 name      = ["rx_*", "sb_*", "nb_*", "tx_space", "cfg_*", "stat_*", "core_rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 0.64]
-output_ns = [0.0, 0.64]
+input_ns  = [0.0, 0.663]
+output_ns = [0.0, 0.663]
 
 [[timing.port]]
 name       = "*"
