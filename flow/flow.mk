@@ -162,16 +162,27 @@ quad-handoff:
 	cp $(QUAD_RESULTS)/scan_chains.txt $(QUAD_HANDOFF)/
 
 # Shift-mode hold ECO on the routed quad, in the variant eco: delay cells
-# ahead of the endpoints that miss hold in the shift mode, then the flow's
-# own final report and GDS from the patched database. The base variant is only read.
+# ahead of the endpoints that miss hold in the shift mode, each within the
+# functional setup slack of its endpoint at the slow corner (a session of
+# its own), then the flow's own final report and GDS from the patched
+# database. The base variant is only read.
 # A run whose detailed route meets a pin without access point lists that
 # net and stops, so a second run is made at once.
+QUAD_ECO_SETUP := $(KUDU_BUILD)/kudu_quad/objects/asap7/kudu_quad/eco/setup_slack.tsv
+
+quad_eco_setup = KUDU_ECO_BASE=$(QUAD_RESULTS) KUDU_FUNC_SDC=$(KUDU_ROOT)/constraints/kudu_quad_func.sdc \
+                   KUDU_ECO_SETUP=$(QUAD_ECO_SETUP) \
+                   $(call orfs,kudu_quad) FLOW_VARIANT=eco RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_quad/eco_setup.tcl \
+                   RUN_LOG_NAME_STEM=6_0_setup run
 quad_eco_run = KUDU_ECO_BASE=$(QUAD_RESULTS) KUDU_SHIFT_SDC=$(KUDU_ROOT)/constraints/kudu_quad_shift.sdc \
+                 KUDU_ECO_SETUP=$(QUAD_ECO_SETUP) \
                  $(call orfs,kudu_quad) FLOW_VARIANT=eco RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_quad/eco_hold.tcl \
                  RUN_LOG_NAME_STEM=6_0_eco run
 
 .PHONY: quad-eco
 quad-eco: $(QUAD_RESULTS)/6_final.gds
+	mkdir -p $(dir $(QUAD_ECO_SETUP))
+	$(quad_eco_setup)
 	$(quad_eco_run) || $(quad_eco_run)
 	$(call orfs,kudu_quad) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -22,8 +22,12 @@ foreach corner $corners {
   }
 }
 
+# The database before extraction: extraction writes the wires again
+# without the router's patches and TAPER marks, and on the wide clock nets
+# that brought back RECTONLY errors and drew tapered pieces at the rule's
+# width in the GDS (a short and an open in sign-off's LVS).
 set base $::env(KUDU_ECO_BASE)
-read_db $base/6_final.odb
+read_db $base/6_1_fill.odb
 
 # ASAP7 has one set of extraction rules, so every corner reads the same file.
 foreach corner $corners {
@@ -88,10 +92,9 @@ global_route -start_incremental
 
 # Each endpoint is brought to 15 ps of hold slack at every corner. An
 # endpoint fed from an input port gets 10 ps, because its delay comes out of
-# the functional input budget, where it had about 70 ps of setup slack at
-# the slow corner. The gains are what each cell added on a first stage of a
-# Gray synchronizer at slow, typical and fast, without wire. The fast corner
-# binds.
+# the functional input budget. The gains are what each cell added on a first
+# stage of a Gray synchronizer at slow, typical and fast, without wire. The
+# fast corner binds.
 set margins [dict create]
 foreach name $targets {
   set ends [find_timing_paths -path_delay min -to [get_pins $name]]
@@ -108,31 +111,101 @@ set delay_cells {
   HB4xp67_ASAP7_75t_L {67 48 34}
 }
 
+# Functional setup room
+#
+# Port-fed endpoints keep less setup slack since the port share keeps the
+# OCV of the unshared clock paths, and an HB3 took one 6.7 ps below zero at
+# the slow corner. A cell's setup cost is taken as 1.2 times its slow gain
+# (56.7 ps for that HB3), and each endpoint keeps 10 ps of its functional
+# setup slack (eco_setup.tcl), about what sign-off reads worse than the flow.
+# Where no cell both fits and gives the margin, the smallest one that fits
+# and leaves 3 ps of hold is used.
+set setup_room [dict create]
+set file [open $::env(KUDU_ECO_SETUP)]
+foreach line [split [string trim [read $file]] \n] {
+  lassign [split $line \t] name slack
+  dict set setup_room $name [expr {$slack - 10.0}]
+}
+close $file
+if {![dict size $setup_room]} {
+  error "eco_hold: no setup slack in $::env(KUDU_ECO_SETUP)"
+}
+
+proc setup_cost {gains} {
+  return [expr {1.2 * [lindex $gains 0]}]
+}
+
+# smallest cell within room that covers each need, or ""
+proc fitting_cell {needs room} {
+  global delay_cells
+  foreach {cell gains} $delay_cells {
+    if {[setup_cost $gains] > $room} {
+      break
+    }
+    set enough 1
+    foreach need $needs gain $gains {
+      if {$need > $gain} {
+        set enough 0
+      }
+    }
+    if {$enough} {
+      return $cell
+    }
+  }
+  return ""
+}
+
 set block [ord::get_db_block]
 set cells_of [dict create]
+set squeezed {}
 for {set round 1} {$round <= 4} {incr round} {
   set inserted 0
   foreach name $targets {
     set pin [get_pins $name]
     set needs {}
+    set bare {}
     foreach corner $corners {
-      lappend needs [expr {[dict get $margins $name] - [hold_slack $pin $corner]}]
+      set slack [hold_slack $pin $corner]
+      lappend needs [expr {[dict get $margins $name] - $slack}]
+      lappend bare [expr {3.0 - $slack}]
     }
     if {[tcl::mathfunc::max {*}$needs] <= 0} {
       continue
     }
+    set room 1e6
+    if {[dict exists $setup_room $name]} {
+      set room [dict get $setup_room $name]
+    }
 
-    # smallest cell that covers every corner, else the largest
-    foreach {cell gains} $delay_cells {
-      set enough 1
-      foreach need $needs gain $gains {
-        if {$need > $gain} {
-          set enough 0
+    # smallest cell that covers every corner within the setup room, then
+    # the same with 3 ps of margin, else the smallest that covers every
+    # corner and the largest where none does
+    set cell [fitting_cell $needs $room]
+    if {$cell eq "" && [tcl::mathfunc::max {*}$bare] <= 0} {
+      continue
+    }
+    if {$cell eq ""} {
+      set cell [fitting_cell $bare $room]
+      if {$cell ne ""} {
+        lappend squeezed $name
+      }
+    }
+    if {$cell eq ""} {
+      foreach {cell gains} $delay_cells {
+        set enough 1
+        foreach need $needs gain $gains {
+          if {$need > $gain} {
+            set enough 0
+          }
+        }
+        if {$enough} {
+          break
         }
       }
-      if {$enough} {
-        break
-      }
+      utl::warn FLW 135 "eco_hold: $cell on $name goes beyond its functional setup room"
+    }
+    if {[dict exists $setup_room $name]} {
+      dict set setup_room $name [expr {$room - [setup_cost [dict get $delay_cells $cell]]}]
     }
 
     set flop [[sta::sta_to_db_pin $pin] getInst]
@@ -149,6 +222,7 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+puts "eco_hold: [llength [lsort -unique $squeezed]] endpoints take a smaller cell for their setup room"
 
 # ----------------------------------------------------------------------------
 # Legalization of the new cells
