@@ -142,5 +142,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(KUDU_FLOW_DIR)/kudu_quad/global_route.tcl
 # Final report
 # ----------------------------------------------------------------------------
 
-# Slack at each corner on its own reading of the extracted wires
-export POST_FINAL_REPORT_TCL = $(KUDU_FLOW_DIR)/common/final_timing.tcl
+# Slack at each corner on its own reading of the extracted wires, and the
+# TAPER marks that the DEF of a rerouted database lacks
+export POST_FINAL_REPORT_TCL = $(KUDU_FLOW_DIR)/kudu_quad/final_report.tcl
