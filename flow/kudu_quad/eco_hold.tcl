@@ -274,6 +274,14 @@ if {[file exists $reroute_list]} {
   }
   close $file
 }
+# The wide clock nets are routed again whole. Left in place, the root net
+# came out of the ECO's route in two parts (branch1 and branch2 cut off),
+# which sign-off's LVS found as an open.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend touched $net
+  }
+}
 set touched [lsort -unique $touched]
 foreach net $touched {
   set wire [$net getWire]
