@@ -22,10 +22,7 @@ foreach corner $corners {
   }
 }
 
-# The database before extraction: extraction writes the wires again
-# without the router's patches and TAPER marks, and on the wide clock nets
-# that brought back RECTONLY errors and drew tapered pieces at the rule's
-# width in the GDS (a short and an open in sign-off's LVS).
+# The database before extraction, which holds the router's patches
 set base $::env(KUDU_ECO_BASE)
 read_db $base/6_1_fill.odb
 
