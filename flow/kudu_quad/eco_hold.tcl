@@ -188,16 +188,9 @@ for {set round 1} {$round <= 4} {incr round} {
       }
     }
     if {$cell eq ""} {
-      foreach {cell gains} $delay_cells {
-        set enough 1
-        foreach need $needs gain $gains {
-          if {$need > $gain} {
-            set enough 0
-          }
-        }
-        if {$enough} {
-          break
-        }
+      set cell [fitting_cell $needs 1e6]
+      if {$cell eq ""} {
+        set cell [lindex $delay_cells end-1]
       }
       utl::warn FLW 135 "eco_hold: $cell on $name goes beyond its functional setup room"
     }
