@@ -336,9 +336,18 @@ result of that run on the current design.
        all about 36 ps, more than the 28 ps of setup uncertainty. A path
        that meets both shares then fails flat timing.
      - Medium
-     - Not fixed. The split must keep the OCV of the clock path that the
-       two ends do not share.
-     - ``make own-flat-timing`` on the routed levels
+     - Fixed in the split. Section 12.4 takes the unshared clock paths of
+       ``rebuild (8)`` at SS: 300.6 ps from the end of the spine to the
+       latest top flop on a quad port path, 153.2 ps from there to a quad's
+       pin and up to 153.7 ps behind the pin. The top's flop and strip wire
+       keep 640 ps, 15 ps and 8 ps go to the OCV of the first two, and the
+       quad keeps 278 ps, within which its own timing derates its tree. The
+       quad's SDC sets its core port delays to 663 ps, and the quad of
+       ``quad_clock_ndr`` meets them (setup +7.2 ps at SS in sign-off).
+       Flat timing needs a top built on that quad, which does not exist
+       yet.
+     - ``make own-flat-timing`` on the routed levels (not yet run on the
+       new split)
      - Miss
    * - 26
      - Section 12.2 does not describe the built trees. It gives taps of up
@@ -386,11 +395,15 @@ result of that run on the current design.
        core_clk root net carries 31.4 uA on minimum M4 and M5 (2.72
        MA/cm2). The next top build must route the trunk 0.16 um wide on
        M6 and M7 and 0.12 um on M4 and M5 (0.54 MA/cm2 at worst), with
-       the branch nets under the same rule, and the next quad build its
-       core_clk root and branch nets 0.12 um wide on M4 and M5. The flow
-       is unchanged, since the width needs a whole rebuild of the top.
+       the branch nets under the same rule. The top's flow is unchanged,
+       since the width needs a whole rebuild of the top. The quad's
+       core_clk root and branch nets are 0.12 um wide on M4 and M5 since
+       ``quad_clock_ndr``, through windows left in the grid's via stacks,
+       with their pieces on M2 and M3 widened too.
      - ``make own-clock-current`` on the routed top: 13 of 32 nets over
-       the limit in ``top_rebuild (7)``
+       the limit in ``top_rebuild (7)``. Its quad part fails on the quad
+       of ``rebuild (8)`` (root 4.84 MA/cm2 on M3 at its driver) and
+       passes on the quad of ``quad_clock_ndr`` (root 0.57 MA/cm2)
      - Miss
    * - 28
      - Figures that follow from the gearbox depth were not updated. With
@@ -585,12 +598,21 @@ No.   State of the runs
       slack rows, both inside the top: setup -8.9 ps at SS and hold -1.4 ps
       at FF. No path between a quad and the top is among the five worst
       core_clk paths of each kind that it reports at SS and FF (the fifth
-      setup path at SS has +4.5 ps), so none fails there yet. The budget
-      split of plan 12.4 still keeps no OCV for the unshared trunk.
+      setup path at SS has +4.5 ps), so none fails there yet. Since
+      ``quad_clock_ndr`` the split of plan 12.4 keeps the OCV of the
+      unshared clock paths, and that quad meets its smaller share
+      (``runs/quad_clock_ndr.rst``). No top has been built on it, so
+      ``make own-flat-timing`` has not run on the new split and the row
+      stays a miss.
 27    The routed top of ``top_rebuild (7)`` fails the limit of plan 12.5
       on five trunk nets at 32 nm (core_clock_end1_net 2.72 MA/cm2 at FF),
       and its quad on the core_clk root net and two branch nets on M4 and
-      M5 (2.72 and 1.35 MA/cm2). No build with the wider trunk exists.
+      M5 (2.72 and 1.35 MA/cm2). No build with the wider trunk exists. The
+      quad of ``quad_clock_ndr`` has its root and branch nets 0.12 um wide
+      and passes the quad's part of the check, with the root net at 0.57
+      MA/cm2 on its 0.12 um M5. Its sign-off fails on the clock slew of one
+      lane clock gate (72.0 ps at TT), away from the wide nets
+      (``runs/quad_clock_ndr.rst``).
       Below the trunk, 58 of the top's 91 taps also carry more than a
       minimum M6 wire could, and nothing there has been widened. The limit
       rests on a customary figure and an assumed thickness, not on rules

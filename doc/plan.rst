@@ -1722,8 +1722,52 @@ Every crossing between asynchronous clocks in a quad is bounded by a maximum
 delay of 700 ps without clock latency, in both directions, with hold
 exceptions. This bounds the Gray pointer bits and the FIFO word paths. The
 top has no logic in a lane clock domain, so it has no crossing exceptions.
-Between quad and top the budget of a core-domain quad port gives 640 ps to the
-top (its flop and up to 300 um of strip wire) and 301 ps to the quad.
+A core-domain signal between quad and top has a flop on both sides, and the
+core period of 941 ps is split between them. Both sides are timed against
+the mean clock arrival of the quad's registers. In flat timing the two
+flops share their clock only up to the end of the trunk's spine (the output
+of core_clock_spine_3) when the top flop lies in the other half, and beyond
+that point sign-off's 5% derate, late on the launch and early on the
+capture, falls on each side's own clock path. The quad's own timing derates
+its tree behind its pin, but it sees neither the trunk from the spine to its
+pin nor the top register's clock path, so the split keeps 5% of both for
+OCV. The clock arrivals below are those of rebuild (8) at SS with sign-off's
+parasitics and no derate. The quad figures are the latest of the four
+quads, and the registers are the flops of the core-domain port paths.
+
+=========================================  ============  ====================
+Point                                      Arrival (ps)  Beyond the spine (ps)
+=========================================  ============  ====================
+End of the spine                           173.1         0
+Quad pin (input of core_clk_tree_root)     326.3         153.2
+Quad port flop                             477.0         303.9
+Top flop on a quad port path               473.7         300.6
+=========================================  ============  ====================
+
+The quad's port flops lie up to 153.7 ps behind its pin, which its own
+timing derates. The top's side needs 5% of 300.6 ps, 15 ps, and the trunk
+from the spine to the quad's pin 5% of 153.2 ps, 8 ps. The split is
+therefore:
+
+===================================================  =========
+Share                                                Time (ps)
+===================================================  =========
+Top: its flop and up to 300 um of strip wire         640
+OCV of the top flop's clock beyond the spine         15
+OCV of the trunk from the spine to the quad's pin    8
+Quad: its port flop and the wire to the north edge   278
+===================================================  =========
+
+The quad's functional SDC sets its core-domain input and output delays to
+663 ps, and its sign-off configuration holds them to at least 0.663 ns. The
+top is timed with the quad's views under its own derates and has no budget
+of its own, so its constraints do not change. The flat check (``make
+own-flat-timing``) derates the whole clock path of both flops. The quad
+of run quad_clock_ndr meets the smaller share with 7.2 ps of setup slack
+at SS in sign-off (nb_slice[53] into its port flop), against 35.9 ps with
+the old share in rebuild (8). Its shift-mode hold ECO fits each delay cell
+into the functional setup slack of its endpoint, since a cell sized for
+hold alone took a port flop 6.7 ps below zero.
 
 12.5 Current in the clock nets
 ------------------------------
@@ -1836,12 +1880,37 @@ under the rule, at 60.5 fF and 24.8 uA with the divider's new feed, 1.21
 MA/cm2 at the minimum M6 width.
 
 The quad is checked the same way. Its core_clk root net (BUFx24, LVT) drives
-the six branches over 160 um of minimum M4 and M5, 38.4 fF with edges of
-13.5 and 12.0 ps, so I = 31.4 uA, 2.72 MA/cm2, with 394 uA RMS and 3.94 mA
-peak. The two largest branch nets carry 15.5 and 15.4 uA (1.35 and 1.34
-MA/cm2), and the tx_clk root net at 500 MHz 10.8 uA (0.94). The quad's root
-and core_clk branch nets must be 0.12 um wide on M4 and M5 in its next
-build, where the root runs at 0.55 MA/cm2.
+the six branches over 160 um of M4 and M5, 38.4 fF in rebuild (8) with
+edges of 13.5 and 12.0 ps, so I = 31.4 uA, with 394 uA RMS and 3.94 mA
+peak. The two largest branch nets carry 15.5 and 15.4 uA, and the tx_clk
+root net at 500 MHz 10.8 uA (0.94 MA/cm2 on minimum M4), which may stay at
+the minimum width. At the minimum width the root and branches exceed the
+limit, so since run quad_clock_ndr their routing rules draw them 0.12 um
+wide on M4 and M5. The few pieces that they have on M2 and M3 at the pins
+are widened as well, to 0.09 um on the branches and 0.162 um on the root,
+because a 0.30 um piece of minimum M3 at the root's driver carried the
+whole current (4.72 MA/cm2). The table below adds the widths of M2 and M3.
+
+=========  ===========  =======================  ==================
+Layer      Width (um)   Cross section (nm2)      Limit (uA)
+=========  ===========  =======================  ==================
+M2, M3     0.09         3,240                    32.4
+M2, M3     0.162        5,832                    58.3
+=========  ===========  =======================  ==================
+
+A wide M4 wire needs 72 nm to any other shape, and the grid's stacks from
+the rails to each M5 strap pair land on M4 every 0.27 um, 0.224 um apart,
+so such a wire cannot cross a strap pair. In a trial reroute of rebuild
+(8)'s quad under the M4 and M5 rule the router crossed them on minimum M2
+and M3 instead (36 um of M2 on the root net). Every other VDD and VSS rail
+therefore ends its stack at M3 at each strap and is fed from the rail 0.54
+um below through an M3 link, which leaves a window of 0.76 um in every
+1.08 um for the wide wires. The root, branch and tap buffers keep 0.5 um
+from the strap columns, since a wide wire finds no room on M4 or M5 beside
+a strap pair. In the built quad ``make own-clock-current`` (its quad part)
+finds the root net, 39.9 fF and 32.7 uA, at 0.57 MA/cm2 on its 0.12 um
+M5, and no branch piece above 0.47 MA/cm2. The same check fails the quad
+of rebuild (8) at 4.84 MA/cm2 on the M3 piece at the root's driver.
 
 A circuit simulation (ngspice) of six trunk nets and the quad's root net,
 each from its sign-off parasitics at FF with its driver pin as an ideal ramp

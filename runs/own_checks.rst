@@ -33,7 +33,8 @@ own-ir-cells       Worst static drop of each rail at the top's own cell
 own-clock-current  Average current density of each routed piece of the
                    top's core clock trunk, quarter tree branches and
                    register clock root at FF, against 1 MA/cm2
-                   (``top_trunk_width.rst`` section 4)
+                   (``top_trunk_width.rst`` section 4), and of the quad's
+                   core_clk root and branch nets (``quad_clock_ndr.rst``)
 =================  ========================================================
 
 No SDC sets ``set_max_transition -clock_path``, so no clock-pin slew script
@@ -79,6 +80,9 @@ own-clock-current  the routed top of ``top_rebuild      ``FAIL 13 of 32 nets ove
                    (7)``, trunk at the minimum width    core_clock_end1_net 2.71 MA/cm2 on 14.34 um of M7``
 own-clock-current  missing SPEF                         ``FAIL missing input .../missing.spef``
 own-clock-current  a tree step's database (no wires)    ``FAIL core_clock_east_1_net is not routed``
+own-clock-current  the routed quad of ``rebuild (8)``   ``FAIL 1 of 7 nets over 1.0 MA/cm2: core_clk_tree_root_net
+                   (quad part), root and branches at    4.84 MA/cm2 on 0.30 um of M3 at 0.018 um``
+                   the minimum width
 =================  ===================================  ==========================================================
 
 3. Development results

@@ -79,6 +79,7 @@ rebuild (8) q    quad   GDS, variant eco     +35.9         0          +9.3      
 rebuild (8)      top    GDS, variant vt      +8.0          0          +3.0       0         0        8,329.8
 top_v1_straps    top    V1 repair, failed    not read      n/a        not read   n/a       0 + 10   n/a
 top_v1_pairs     top    V1 repair, pairs     not read      n/a        not read   n/a       0 + 0    n/a
+quad_clock_ndr   quad   GDS, variant eco     +7.2          0          +3.1       0         0        4,064.3
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -199,6 +200,16 @@ neighbours of a marker routed beside the net, on the 15 pairs alone (an
 empty router report), which ended with no pair and no marker in four
 rounds.
 
+``quad_clock_ndr`` is the quad's part of ``make signoff`` (``flow-libs
+quad-final quad-eco quad-views quad-handoff``) with ``FLOW_THREADS=4`` on
+the rule of 0.12 um for the core_clk root and branch nets, the windows in
+the grid's stacks and the port delays of 663 ps. The clock tree to the
+hand-off set ran a second time on the placement of the first run, after
+the first route left minimum M3 at two drivers, and the hold ECO to the
+hand-off set twice more, until its route kept the wide nets whole. Its
+figures are sign-off's (setup at SS, hold at FF), and its DRC figure the
+router's (``quad_clock_ndr.rst``).
+
 2. Records
 ----------
 
@@ -238,7 +249,9 @@ overflow cases of the command and write data buffers), ``top_closure5.rst``
 leftovers), ``top_trunk_width.rst`` (the wide rule of the clock trunk and
 branches, and the current check), ``v1_repair.rst`` (the V1 pairs at the
 clock gates' M1 fingers, closed by routing to the M2 straps) and
-``rebuild8.rst`` (the whole run at 8530d79).
+``rebuild8.rst`` (the whole run at 8530d79) and ``quad_clock_ndr.rst``
+(the quad's wide core_clk root and branch nets, the windows in its grid
+and the port share that keeps the OCV of the unshared clock paths).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``

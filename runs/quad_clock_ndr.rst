@@ -1,0 +1,221 @@
+Quad clock routing rule
+=======================
+
+The quad's core_clk tree is a root buffer (BUFx24) at the clock pin, six
+branch buffers and 18 taps (plan 12.2). Run ``quad_clock_ndr`` is the quad
+built again with its root and branch nets 0.12 um wide on M4 and M5, for the
+current limit of plan 12.5, and with the smaller port share of plan 12.4,
+which keeps the OCV of the clock paths that a quad flop and a top flop do
+not share (review cases 27 and 25).
+
+1. Cause
+--------
+
+On the quad of ``rebuild (8)`` the root net carries 31.4 uA at FF (38.4 fF,
+0.77 V, 1.0625 GHz) on minimum M4 and M5 wires, whose limit is 11.5 uA, and
+the two largest branch nets 15.5 and 15.4 uA. The quad's part of ``make
+own-clock-current`` (section 4) fails there on the piece of M3 at the root's
+driver, which carries the whole current:
+
+::
+
+   core_clk_tree_root_net  BUFx24_ASAP7_75t_L  38.4  13.5, 12.0  31.4  4.84  M3 0.018 x 0.30 um 31.4 uA
+   own_clock_current quad: FAIL 1 of 7 nets over 1.0 MA/cm2: core_clk_tree_root_net 4.84 MA/cm2 on 0.30 um of M3 at 0.018 um
+
+The port budget of a core-domain signal gave 640 ps to the top and 301 ps
+to the quad, the whole period, with no room for the OCV that flat timing
+puts on the two flops' clock paths beyond the end of the trunk's spine.
+
+2. Fix
+------
+
+The tree script gives the root and the six branch nets routing rules of
+0.12 um on M4 and M5, the kit's first wide width there, which in the end
+also widen their pieces on M2 and M3 (``kudu_quad_root`` and
+``kudu_quad_branch``, section 3). A wire of that width needs 72 nm to any other shape. The grid's
+stacks from the M2 rails to each M5 strap pair land on M4 at every rail,
+0.27 um apart and alternately VDD and VSS, which leaves 0.224 um between
+landings where 0.264 um are needed, so a wide M4 wire cannot cross a strap
+pair anywhere. A trial reroute of the seven nets of ``rebuild (8)``'s routed
+quad under the rule alone ended without violations in five rounds, but it
+crossed the strap pairs on minimum M2 and M3, and the check, with the
+parasitics of ``rebuild (8)``, failed it at 4.84 MA/cm2 on 3.57 um of M3:
+
+===========================  ====================  =================
+Net                          Minimum M2, M3 (um)   0.12 um M4, M5 (um)
+===========================  ====================  =================
+core_clk_tree_root_net       36.0, 21.4            83.8, 34.6
+core_clk_tree_branch4_net    17.4, 7.4             21.3, 19.2
+core_clk_tree_branch1_net    5.0, 21.7             20.6, 15.0
+===========================  ====================  =================
+
+``flow/kudu_quad/pdn_windows.tcl`` therefore runs after the grid is built.
+Every other VDD and VSS rail ends its stack at M3 at every strap, and takes
+its supply from the rail 0.54 um below through an M3 link in the strap's
+column (2,400 stacks of 4,832). The M4 landings that are left lie in pairs
+1.08 um apart, with a window of 0.76 um between pairs.
+
+The port delays of the quad's functional SDC go from 640 to 663 ps (plan
+12.4): 15 ps for 5% of the top flop's clock beyond the spine (300.6 ps at
+SS in ``rebuild (8)``) and 8 ps for 5% of the trunk from the spine to the
+quad's pin (153.2 ps). The quad's own timing derates its tree behind its
+pin. The quad's sign-off configuration holds the delays to at least 0.663 ns.
+The top's constraints do not encode the split, and its hand-off SDCs are
+written from the committed files.
+
+3. Run
+------
+
+The run used the quad's targets of ``make signoff`` (``flow-libs
+quad-final quad-eco quad-views quad-handoff``) with ``FLOW_THREADS=4`` on
+cores 0 to 3, in a build folder of its own, from synthesis on. It took
+four passes. The first built the quad to GDS with the M4 and M5 rule
+alone. Its tree step kept the structure of ``rebuild (8)`` (6 branches and 18
+taps, 75 leaves against 74) with setup at +15.1 ps after the tree, against +37.9 ps
+with the old share, and its global route ended without overflow at 170,562
+um (169,290 um in ``rebuild (8)``). The detailed route ended clean in five
+rounds, and every wide net ran on 0.12 um M4 and M5, but the current check
+on the routed base, with the flow's parasitics, still failed on pieces of
+minimum M2 and M3:
+
+::
+
+   core_clk_tree_branch4_net  BUFx16f_ASAP7_75t_L  18.5  15.2, 15.0  15.1  1.31  M3 0.018 x 7.29 um 8.5 uA
+   core_clk_tree_root_net     BUFx24_ASAP7_75t_L   37.4  12.1, 10.7  30.6  4.72  M3 0.018 x 0.30 um 30.6 uA
+
+Branch4's buffer stood under a strap pair, so its drop ran on 7.29 um of
+M3 beside the strap, and the root's driver reached its M4 landing through
+0.30 um of M3. The second pass started again from the clock tree on the
+same placement, with the root, branch and tap buffers moved 0.5 um clear of
+the strap columns (10 of them moved) and the rule widened to 0.09 um on M2
+and M3 for the branches and 0.162 um for the root. Setup after the tree was
++14.9 ps, the global route again had no overflow (170,585 um), and the
+detailed route ended clean in seven rounds after 24 min. Its rounds 4 and 5
+held one short of the root's 0.162 um M3 against an M3 link of the grid,
+which round 6 removed. The flow's final report of the routed base gave
+setup +19.3 ps at SS and hold +4.4 ps at FF.
+
+The hold ECO of that pass put HB2 and HB3 cells on 62 endpoints, and the
+flow's report of the result fell to setup -13.4 ps at SS (-6.7 ps in a
+session with sign-off's reading of the SDC, at
+``u_tx_steer.slice_q[12]``, behind 56.7 ps of a new HB3) and hold -10.8 ps
+at FF. Sign-off's LVS of that GDS found one short (VDD, VSS and two signal
+nets) and one open (``core_clk_tree_branch2/A`` cut off from the rest of
+the root net). The ECO's DEF had lost the TAPER marks of some pieces of
+the wide nets, so the GDS drew a tapered piece at a branch pin 0.09 um
+wide over a signal wire. The third pass ran the ECO again on the base's
+``6_1_fill.odb``, which holds the router's patches, and fitted each delay
+cell into its endpoint's functional setup slack (``eco_setup.tcl``). In
+that pass 15 of the 62 endpoints took a smaller cell for their setup room
+(57 HB2 and 5 HB1 in all), and the flow's report gave setup +3.4 ps at SS.
+The ECO's route went through the same rounds as before, its DEF still held
+63 TAPER marks against the base's 122, and the current check found the
+root net in two parts, with branch1 and branch2 cut off, which is the open
+that LVS had found. The marks are therefore lost in the ECO's own route
+and DEF, not in extraction, and its route had left the wide nets in place
+and rerouted them in part. The final report now gives the marks back to
+the pieces of rule nets that the DEF lists without extensions
+(``final_report.tcl``, 7 pieces), and the fourth pass ran the ECO again
+with the seven wide nets routed again whole.
+In the fourth pass the ECO's route ended clean after 15 rounds (222
+violations after the first), every wide net was whole, the DEF kept its
+124 marks (the final report added none), and the flow's report gave setup
++16.0 ps at SS and hold +3.1 ps at FF. That pass is the result below.
+
+4. Current check
+----------------
+
+``make own-clock-current-quad`` reads the routed quad of the ECO
+(``eco/6_final.odb``) with sign-off's FF parasitics and the kit's FF
+libraries, and judges the core_clk root and branch nets as the top's part
+judges the trunk (``top_trunk_width.rst`` section 4). ``make
+own-clock-current`` runs the top's part unchanged and then this one, and
+fails if either fails. The table gives the worst judged piece of each net
+before (``rebuild (8)``) and after.
+
+=========================  =============  ===============  ============  ============  ==============  ==================
+Net                        Before C (fF)  Before (MA/cm2)  After C (fF)  After I (uA)  After (MA/cm2)  Worst piece after
+=========================  =============  ===============  ============  ============  ==============  ==================
+core_clk_tree_root_net     38.4           4.84             39.9          32.7          0.57            M5 0.12 x 16.08 um
+core_clk_tree_branch1_net  19.0           0.72             19.1          15.6          0.14            M5 0.12 x 4.94 um
+core_clk_tree_branch2_net  9.9            0.37             8.6           7.1           0.07            M3 0.09 x 0.41 um
+core_clk_tree_branch3_net  12.0           0.53             12.2          10.0          0.12            M2 0.09 x 0.36 um
+core_clk_tree_branch4_net  18.8           0.95             18.4          15.1          0.15            M5 0.12 x 7.25 um
+core_clk_tree_branch5_net  10.3           0.65             7.6           6.2           0.47            M2 0.018 x 0.32 um
+core_clk_tree_branch6_net  10.4           0.52             13.8          11.3          0.13            M2 0.09 x 0.83 um
+=========================  =============  ===============  ============  ============  ==============  ==================
+
+In ``rebuild (8)`` the root net failed on the M3 piece at its driver, and
+the branch nets passed piece by piece, since no piece of them carries the
+whole of its 8 to 16 uA. On the new quad the worst piece of every net is
+one of its wide pieces or a short piece at a load, and the check passes:
+
+::
+
+   core_clk_tree_root_net     BUFx24_ASAP7_75t_L   39.9  12.1, 10.4  32.7  0.57  M5 0.120 x 16.08 um 32.6 uA
+   core_clk_tree_branch5_net  BUFx16f_ASAP7_75t_L   7.6  10.4, 10.8   6.2  0.47  M2 0.018 x 0.32 um 3.0 uA
+   own_clock_current quad: PASS 7 nets within 1.0 MA/cm2, worst 0.57 MA/cm2
+
+The check was seen to fail on ``rebuild (8)``'s quad (section 1), and on
+the first pass of this run with the flow's parasitics (3 of 7 nets).
+
+5. Sign-off
+-----------
+
+``signoff run signoff/kudu_quad.toml -j 4`` on the result of the fourth
+pass failed on one check besides the record:
+
+::
+
+   FAIL  clocks       26 of 28 items passed
+         fail slew/func/TT: 72.019 ps (at most 60), g_rx_lane[2].u_rx_lane.g_word[0].word_q[1]$_DFF_P_/CLK; 36 of 5887 pins over
+         fail slew/shift/TT: 72.019 ps (at most 60), g_rx_lane[2].u_rx_lane.g_word[0].word_q[1]$_DFF_P_/CLK; 36 of 5887 pins over
+
+The 33 registers of receive lane 2's word 0 clock gate see up to 72.0 ps
+at TT, against 45.8 ps at the same pin in ``rebuild (8)``, while the
+gate's own output edge is 36.1 ps (39.1 ps before). The gated net is
+83.9 um long, with 53.3 um on M3 and 14.7 um on M4, against 49.5 and
+32.3 um of its 97.0 um before, so its far registers see more wire
+resistance. The gate's registers spread over 32.0 um (31.5 um before).
+Which change moved this route onto M3 was not found. The net is not one
+of the wide nets and was not rerouted by the ECO (83.9 um in the base as
+well).
+
+LVS, the grid, routing, placement, electrical, the SDC checks and every
+slack item passed. Slack is the check that the new share binds. The
+figures below compare sign-off's runs.
+
+===================================  ====================  ====================
+Figure                               ``rebuild (8)``       ``quad_clock_ndr``
+===================================  ====================  ====================
+Setup at SS / hold at FF (ps)        +35.9 / +9.3          +7.2 / +3.1
+Worst setup path at SS, from         cfg_lane_disable[1]   nb_slice[53]
+Clock slew at TT (ps)                52.8                  72.0
+Cell area (um2), flow report         4,063.5               4,064.3
+===================================  ====================  ====================
+
+Since a check other than the record failed, sign-off was not run again
+with ``--record``, and ``runs/signoff.csv`` keeps the quad rows of
+``rebuild (8)``.
+
+6. Open
+-------
+
+- The clock slew miss of section 5 keeps the quad from SIGNOFF PASS. A
+  span rule for the quad's clock gates, as at the top (plan 12.2), or a
+  clone of that gate would meet it, and needs the tree step again.
+- No top has been built on this quad, so ``make own-flat-timing`` has not
+  run on the new split (review case 25). The top's balance must also read
+  the new views, since the quad's core_clk insertion after routing grew
+  from 195.8 to 204.4 ps in the flow's report (slowest register at SS).
+- The top's part of ``make own-clock-current`` is unchanged and still
+  fails on the trunk of ``rebuild (8)``. Only the quad's part was run on
+  this build.
+- The TAPER marks that write_def drops after a second route of a read
+  database would meet the top's wide trunk rule as well
+  (``KUDU_TRUNK_WIDE``); only the quad's final report restores them.
+- The ECO's setup cost of a delay cell (1.2 times its slow gain) and the
+  guard of 10 ps are taken from one path, and the ECO's own table of slack
+  is the flow's extraction, not sign-off's.
+- The tx_clk root (10.8 uA in ``rebuild (8)``) keeps the minimum width,
+  and the taps, leaves and gates are not judged (plan 12.5).

@@ -195,9 +195,13 @@ Open (each sign-off miss also stands in `signoff/pending`):
   and branches at 32 nm (16 of 32 nets over plan 12.5's limit in
   `rebuild (8)`, worst core_clock_end2_net at 3.86 MA/cm2 on a 24 nm M5
   piece). The wide rule (`KUDU_TRUNK_WIDE=1`) has not given a
-  clean detailed route, so it is off; the quad's core_clk root and branch
-  nets have not been widened, and 58 of the top's 91 taps also carry more
-  than a minimum wire could.
+  clean detailed route, so it is off. The quad's core_clk root and branch
+  nets are 0.12 um wide on M4 and M5 in `quad_clock_ndr`, whose quad also
+  takes the port share of 663 ps that keeps the OCV of the unshared clock
+  paths (runs/quad_clock_ndr.rst). Its sign-off fails on the clock slew
+  of one lane clock gate (72.0 ps at TT against 60 ps), and no top has been
+  built on it yet. 58 of
+  the top's 91 taps also carry more than a minimum wire could.
 - The top's taps are sized by load count, not capacitance: 26 of 91 drive
   over 100 fF and 45 give edges slower than 60 ps at TT (up to 176.1 ps)
   at gate and leaf inputs, which no check reads, since sign-off counts
