@@ -163,10 +163,12 @@ the first pass of this run with the flow's parasitics (3 of 7 nets).
 -----------
 
 ``signoff run signoff/kudu_quad.toml -j 4`` on the result of the fourth
-pass failed on one check besides the record:
+pass failed on one check besides the record, which failed only on the
+setup slack that the new share moved (0.007203 ns, recorded as 0.035925):
 
 ::
 
+   SIGNOFF FAIL kudu_quad (not signed off): 26 passed; failed: clocks, record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    FAIL  clocks       26 of 28 items passed
          fail slew/func/TT: 72.019 ps (at most 60), g_rx_lane[2].u_rx_lane.g_word[0].word_q[1]$_DFF_P_/CLK; 36 of 5887 pins over
          fail slew/shift/TT: 72.019 ps (at most 60), g_rx_lane[2].u_rx_lane.g_word[0].word_q[1]$_DFF_P_/CLK; 36 of 5887 pins over
@@ -181,9 +183,9 @@ Which change moved this route onto M3 was not found. The net is not one
 of the wide nets and was not rerouted by the ECO (83.9 um in the base as
 well).
 
-LVS, the grid, routing, placement, electrical, the SDC checks and every
-slack item passed. Slack is the check that the new share binds. The
-figures below compare sign-off's runs.
+LVS, DRC, the grid, the drop, routing, placement, electrical, the SDC
+checks, the bench, mutants and every slack item passed. Slack is the check
+that the new share binds. The figures below compare sign-off's runs.
 
 ===================================  ====================  ====================
 Figure                               ``rebuild (8)``       ``quad_clock_ndr``
@@ -191,7 +193,11 @@ Figure                               ``rebuild (8)``       ``quad_clock_ndr``
 Setup at SS / hold at FF (ps)        +35.9 / +9.3          +7.2 / +3.1
 Worst setup path at SS, from         cfg_lane_disable[1]   nb_slice[53]
 Clock slew at TT (ps)                52.8                  72.0
-Cell area (um2), flow report         4,063.5               4,064.3
+Clock skew (ps), mean insertion SS   86.6, 159.8           95.0, 165.2
+Drop VDD                             0.35%                 0.36%
+Power, workload (mW)                 9.60                  9.61
+Cell area (um2), wire (um)           4,064.3, 122,195      4,065.0, 123,075
+Mutants all / control                29 of 30 / 19 of 20   29 of 30 / 20 of 20
 ===================================  ====================  ====================
 
 Since a check other than the record failed, sign-off was not run again

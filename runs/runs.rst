@@ -79,7 +79,7 @@ rebuild (8) q    quad   GDS, variant eco     +35.9         0          +9.3      
 rebuild (8)      top    GDS, variant vt      +8.0          0          +3.0       0         0        8,329.8
 top_v1_straps    top    V1 repair, failed    not read      n/a        not read   n/a       0 + 10   n/a
 top_v1_pairs     top    V1 repair, pairs     not read      n/a        not read   n/a       0 + 0    n/a
-quad_clock_ndr   quad   GDS, variant eco     +7.2          0          +3.1       0         0        4,064.3
+quad_clock_ndr   quad   GDS, variant eco     +7.2          0          +3.1       0         0        4,065.0
 ===============  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
