@@ -250,9 +250,14 @@ result of that run on the current design.
      - High
      - Partly fixed. The register clock divider is fed from the west
        half's last trunk stage (eda43ae), so the reg_clk groups need no
-       delay stages and follow the trunk between the corners. The rest of
-       the tree is still balanced on wires estimated on M6.
-     - ``make own-clock-tree`` on the routed top
+       delay stages and follow the trunk between the corners. The balance
+       step measures the groups a second time on a trial global route,
+       where each net has its own layers, and gives early groups stages
+       there (section 12.6). Estimating each class of net with its routed
+       figures was measured and does not help, because the error lies in
+       single nets. Nothing reads the tree after detailed routing.
+     - ``make own-clock-tree`` on the routed top, run
+       ``top_clock_balance`` to the global route
      - Miss
    * - 22
      - GEARBOX_DEPTH 11 moved the reset failures to other seeds. With it
@@ -584,9 +589,17 @@ No.   State of the runs
       routing, against 81.2 ps and 109.4 ps (``runs/top_cts_corners.rst``).
       The routed top of ``rebuild (8)``, the first with the new feed,
       passes with 78.2 ps of skew and 526.8 ps of insertion at SS and
-      81.9 ps at FF (``runs/rebuild8.rst``). The balance still runs on
-      estimated wires, so the finding stands until a check or a second
-      balance reads the routed tree.
+      81.9 ps at FF (``runs/rebuild8.rst``). On that routed top the group
+      means differ from the balance step's placement estimate by -20.4 to
+      +20.6 ps about their mean at SS, and from its global route by -18.8
+      to +13.4 ps. With the second pass on a global route, run
+      ``top_clock_balance`` on the same placed top reads 61.4 ps of skew at
+      SS and 69.2 ps at FF after global routing (68.3 and 79.4 ps before),
+      within 5.6 ps of the balance step's own estimate, but its setup after
+      the global route's repair is +3.3 ps against +37.9 ps, through the
+      port constraints' reference register and the repairs that the 10 new
+      stages moved (``runs/top_clock_balance.rst``). No build with the second pass is
+      routed, so the finding stands until one is and passes.
 22    Seeds 6 and 7 pass on the current testbench, whose added cases draw
       their random values in another order. On the testbench of 4f5e6d6
       with the current RTL both failed as stated and pass with the two
@@ -617,10 +630,13 @@ No.   State of the runs
       minimum M6 wire could, and nothing there has been widened. The limit
       rests on a customary figure and an assumed thickness, not on rules
       of the kit. The wide rule is in the flow as an option
-      (``KUDU_TRUNK_WIDE``). Its trial ``top_trunk_wide`` routed globally
-      without overflow, with the trunk and branches at most 0.62 MA/cm2 on
-      M6 and M7 in the estimate, but its detailed route stopped with one
-      spacing error and wrote no database (``runs/top_trunk_width.rst``).
+      (``KUDU_TRUNK_WIDE``), still off by default, and its trial
+      ``top_trunk_wide2`` routed without violation. On that routed trial
+      the check fails on 7 of 32 nets (16 on ``rebuild (8)``), all on
+      minimum-width M2 to M4 pieces at driver pins and between a quad
+      buffer and the quarter root beside it, up to 4.49 MA/cm2
+      (``runs/top_trunk_width.rst`` section 9). No full build has the
+      rule yet.
 31    Workload seeds 1 to 81 pass at f9d12cc, with 0.965 to 1.066 write
       beats per cycle and write credit loops of 56.3 to 66.4 cycles. The
       sections and case 28 still give the figures of CMD_DEPTH 10.

@@ -1422,10 +1422,10 @@ traffic across the retry banks and not by the logic.
 Quads route signals up to M5 and the top up to M7. M8 and M9 carry only
 power. Each quad has M1 and M2 rails with M5 straps (0.12 um wide, 5.4 um
 pitch) and M6 straps (0.288 um, 5.4 um) and its supply pins on M6, with no
-ring. The top adds M7 straps (0.544 um, 10.8 um) and M8 and M9 straps
-(1.6 um, 21.6 um), joins the quads' grids from M6 to M7, and has its supply
-pins on M9. Static IR drop is at most 3% per rail, shared as 1% in each quad
-and 2% at the top.
+ring. The top adds M7 straps (0.544 um, 10.8 um), M8 straps (1.6 um,
+10.8 um) and M9 straps (1.6 um, 21.6 um), joins the quads' grids from M6 to
+M7, and has its supply pins on M9. Static IR drop is at most 3% per rail,
+shared as 1% in each quad and 2% at the top.
 
 The supplies enter through bumps over the whole strip. Each bump sits on an
 M9 strap of its own rail, and each rail's straps are 21.6 um apart, so a
@@ -1513,7 +1513,26 @@ The worst VDD point left is the middle of quad 3 (2.14%, and 2.09% in quad
 nearest the quad's middle, while the quad's own grid spreads that current
 over eight straps 174 um long, so the figure overstates the drop at the
 quad's pins. The sign-off configuration can set a macro's power but not
-where it is drawn.
+where it is drawn. Of the 15 mV at that node in rebuild (8), 6.6 mV lie in
+the 3.4 um of pin strap up to the first M7 crossing and 7.6 mV in the M8
+strap that carries the current sideways from the M9 strap of the nearest
+bump, 17 um away. An estimate with the current spread along the straps
+gives at most 0.9% from the top's grid at a quad's pins.
+
+Because M8 carries the current of every cell and quad sideways from the
+bump columns, its straps stand 10.8 um apart, half the M9 pitch. They take
+no routing track, since M8 carries no signals. The table below gives
+the drop on the routed top of rebuild (8) with its grid built again with
+each M8 pitch (92.9 and 93.0 mW). No full build has run with 10.8 um yet.
+
+=============================  ==========  ==========  ==========  ==========
+Drop (% of 0.7 V)              Worst                   Without quad points
+-----------------------------  ----------------------  ----------------------
+M8 pitch                       VSS         VDD         VSS         VDD
+=============================  ==========  ==========  ==========  ==========
+21.6 um (sign-off run)         1.75        2.15        1.65        1.54
+10.8 um                        1.40        1.70        1.40        1.22
+=============================  ==========  ==========  ==========  ==========
 
 ===============
 12. Clocking
@@ -1673,23 +1692,26 @@ spine stages of 120 um and two stages of 91 um in each half. The smaller intrins
 delay of the SLVT buffer also counts at every split and in every level of
 the quarter trees, where the loads are short. M6 also allows a 0.16 um wire,
 a fifth of the resistance, which would move the best stage to about 300 um,
-but the clock tree step estimates every clock wire with the layer's figures
-whatever its width, so that gain could only be judged on a detailed route.
+but the placement estimate of the clock tree step gives every clock wire the
+layer's figures whatever its width.
 The trunk of the built top has the minimum width with double spacing, which
 its current does not allow, and the next build must route it 0.16 um wide
 on M6 and M7 and 0.12 um wide on M4 and M5 (section 12.5). In the global
 route of run top_trunk_wide, with that rule on the trunk and the branches,
 the wide wires took 89 ps of insertion off at SS (469.8 against 558.8 ps),
 more from the top's register groups than from the quads, so the skew grew
-from 68.3 to 86.3 ps at SS and fell from 79.4 to 57.6 ps at FF. The balance
-step would need the wide wires' figures for its estimate.
+from 68.3 to 86.3 ps at SS and fell from 79.4 to 57.6 ps at FF. The second
+pass of the balance step (section 12.6) measures on a global route, which
+carries the rule's widths, but it has not been run with the wide rule.
 
 The top's trees then get whole-branch delay stages to meet the latest
 register group, in the top or in a quad (from the quad's view), and a group
 more than 50 ps early gets stages of its own. Stages are added in rounds
-on a legal placement until none is needed, at most five. A quad's registers spread over the view's shortest to longest
-tree path (118 to 171 ps at SS), so each quad pin is brought to within
-10 ps of the target rather than 50.
+on a legal placement until none is needed, at most five. A quad's registers
+spread over the view's shortest to longest tree path (118 to 171 ps at SS),
+so each quad pin is brought to within 10 ps of the target rather than 50.
+The groups are then measured again on a trial global route, and early
+groups get stages by the same rules there (section 12.6).
 
 12.3 Receive inputs
 -------------------
@@ -1797,6 +1819,8 @@ the limit.
 Layer      Width (um)   Cross section (nm2)      Limit (uA)
 =========  ===========  =======================  ==================
 M2, M3     0.018        648                      6.5
+M2, M3     0.09         3,240                    32.4
+M2, M3     0.162        5,832                    58.3
 M4, M5     0.024        1,152                    11.5
 M4, M5     0.12         5,760                    57.6
 M6, M7     0.032        2,048                    20.5
@@ -1867,17 +1891,43 @@ the trunk, the branches and the register clock root over the limit
 (core_clock_end1_net 2.71 MA/cm2), six of them branch nets on pieces of
 M2 to M5.
 
-The flow gives the rule to the trunk and the branches when KUDU_TRUNK_WIDE
-is 1. In run top_trunk_wide its global route, estimated at FF with the wide
-wires, gives core_clock_end1_net 77.7 fF and 63.5 uA, 0.62 MA/cm2 in a
-0.16 um wire but 1.10 MA/cm2 in a 0.12 um M4 or M5 piece that carried all
-of it, and every other trunk and branch net at most 0.51 MA/cm2 on M6 and
-M7. Its detailed route stopped with one spacing error between a branch's
-0.12 um M4 drop to a tap and the grid's via stack beside it, and wrote no
-database, so the rule is not the default and no routed figure of it
-exists. The same estimate puts the register clock's root net, which is not
-under the rule, at 60.5 fF and 24.8 uA with the divider's new feed, 1.21
-MA/cm2 at the minimum M6 width.
+The flow gives these widths when KUDU_TRUNK_WIDE is 1. The trunk nets take
+0.16 um on M6 and M7 and 0.12 um on M4 and M5. The branch nets and the
+register clock's root net take 0.16 um on M6 and M7 and 0.12 um on M5, but
+the minimum width on M4. On the routed top of top_rebuild (7) their M5
+pieces beside the drivers carried up to 22.8 uA, while no branch piece on
+M4 carried more than 9.9 uA (0.86 MA/cm2 at 24 nm), against 12.9 uA on 0.38
+um of M4 of core_clock_end1_net. A 0.12 um M4 drop to a tap under a VDD
+strap also cannot keep its 72 nm from the grid's via stack there, and such
+a drop carries one tap's charge. The register clock's root net is estimated
+at 60.5 fF and 24.8 uA with the divider's new feed, 1.21 MA/cm2 at the
+minimum M6 width, so it takes the branches' widths.
+
+In run top_trunk_wide, with 0.12 um on M4 for the branches as well, the
+global route estimated at FF gives core_clock_end1_net 77.7 fF and 63.5 uA,
+0.62 MA/cm2 in a 0.16 um wire but 1.10 MA/cm2 in a 0.12 um M4 or M5 piece
+that carried all of it, and every other trunk and branch net at most 0.51
+MA/cm2 on M6 and M7. Its detailed route stopped on one spacing error
+between a branch's M4 drop and the grid and wrote no database. With the
+branch rule above, run top_trunk_wide2 routed without violation, and on the
+routed trial every piece of 0.16 um on M6 and M7 and of 0.12 um on M4 and
+M5 keeps the limit (core_clock_end1_net 0.58 and core_clock_end2_net 0.78
+MA/cm2). The rule stays an option until the hold ECO's route is shown
+to keep its tapered pieces at the pins, which a second route of the quad
+lost (runs/quad_clock_ndr.rst). Seven nets still exceed
+it on minimum-width pieces at pins: the router leaves a driver's M1 output
+pin on M2 or M3 and runs up to 2.3 um there before it climbs (4.49 MA/cm2
+on 0.40 um of M2 at core_clock_east_2's output), and it joins a quad
+buffer and the quarter root beside it on M2, where one piece carries the
+charge of both. The kit's width table also allows 0.09 and 0.162 um on M2
+and M3. With those widths on the trunk (0.162 um) and the branches (0.09
+um) in run top_trunk_wide3, four nets still exceed the limit, since the
+router draws a rule's wire at the minimum width where it meets a pin (up
+to 0.83 um of M2 at core_clock_west_1's output, 3.37 MA/cm2), the
+branches keep the minimum M4 at their drivers, and core_clock_end1_net
+carries its whole 59.9 uA on 1.60 um of 0.12 um M5 (1.04 MA/cm2). That
+route ended with one M3 spacing error against VDD, so the M2 and M3 widths
+are not in the flow.
 
 The quad is checked the same way. Its core_clk root net (BUFx24, LVT) drives
 the six branches over 160 um of M4 and M5, 38.4 fF in rebuild (8) with
@@ -1928,9 +1978,9 @@ well would need 221 uA / (1 MA/cm2 x 64 nm) = 0.35 um on the end nets, the
 Below the trunk the trees are routed as signals at the minimum width, and
 the rule is strict there too. The top's 19 branch nets carry up to 25.0 uA,
 6 of them more than a minimum M6 wire and 18 more than a minimum M4 or M5
-wire, so in the next build they must join the trunk on M6 and M7 under its
-rule, as the quad's branches take 0.12 um. Their drops to the taps on M4 and
-M5 carry only a tap's charge, about 2 uA. At the top 58 of the 91 taps
+wire, so in the next build they must join the trunk on M6 and M7 and take
+0.12 um on M5, as the quad's branches take 0.12 um (above). Their drops to
+the taps carry only a tap's charge, about 2 uA. At the top 58 of the 91 taps
 carry more than a minimum M6 wire, the largest 124 uA on
 core_clock_q1_tap31_net (151.8 fF of gate clock pins and wire at FF), more
 than even a 0.16 um wire carries, and in the quad 26 of the 33 taps exceed
@@ -1941,6 +1991,82 @@ is an upper bound. The plan does not widen the taps, leaves and gates. The
 tap limit in fF that section 12.2 asks for would lower their currents, and
 whether they need wider wires turns on a credit for the reversal of their
 current, which the plan gives only with a rule of the kit.
+
+12.6 Balance on routed wires
+----------------------------
+
+The balance step of section 12.2 reads the register groups on the flow's
+placement estimate, in which every clock net is a Steiner tree with the
+platform's M6 figures, 11.9 ohm and 0.176 fF per um. Only the trunk is
+routed on M6 and M7, and the rest of the tree is routed as signals. The
+table below gives what each class of clock net got in the routed top of
+run rebuild (8), from its database and sign-off's extraction: the share of
+routed length on each layer, the vias per net, and the resistance and the
+ground and coupling capacitance per um of routed wire and per um of the
+placement estimate's length.
+
+========  =====  =================================  ====  ==============  ==============
+Class     Nets   Layers M2/M3/M4/M5/M6/M7 (%)       Vias  Routed ohm, fF  Placed ohm, fF
+========  =====  =================================  ====  ==============  ==============
+Trunk     12     0 / 0 / 0 / 0 / 81 / 18            32    14.6, 0.134     15.2, 0.140
+Branch    20     0 / 1 / 5 / 9 / 54 / 32            37    19.9, 0.143     20.6, 0.148
+Tap       91     3 / 10 / 8 / 18 / 35 / 26          54    37.3, 0.170     37.0, 0.169
+Leaf      255    51 / 46 / 2 / 0 / 2 / 0            44    72.8, 0.165     75.2, 0.171
+Gate      865    19 / 52 / 27 / 2 / 1 / 0           39    48.4, 0.194     50.0, 0.201
+Delay     614    13 / 28 / 8 / 7 / 19 / 25          5     80.7, 0.195     63.0, 0.152
+========  =====  =================================  ====  ==============  ==============
+
+The classes differ by a factor of five in resistance, but in each class
+the higher resistance and the lower capacitance of the route largely
+cancel, so the estimate is right on average: the mean error that each
+class adds along a group's path lies between -0.8 and +1.3 ps at SS. The
+error lies in single nets. Over the 1,124 register groups (the mean
+arrival of the registers, latches and SRAMs on one cell, and each quad's
+pin), the routed arrival differs from the balance step's estimate by -1.5
+ps on average with a standard deviation of 7.3 ps at SS, and from -20.4 to
++20.6 ps about that mean. At FF it is 8.8 ps later on average and spreads
+from -17.2 to +26.6 ps. Most of the spread comes from the taps (standard
+deviation 3.9 ps, up to 18.8 ps), whose layers range from M2 to M7 by net,
+then from the trunk (3.2 ps, by the end net that a group hangs on) and the
+branches (2.2 ps).
+
+Estimating each class with its own figures (the last column, net by net)
+does not help. It moves every net
+of a class alike and not the nets that stray, and the spread about the mean
+grows to -37.2 to +22.4 ps at SS. A global route gives every net its own
+layers. The global route of rebuild (8) differs from its routed top by a
+standard deviation of 6.1 ps at SS and 5.6 ps at FF, from -18.8 to +13.4
+ps and from -19.0 to +15.5 ps about a mean that lies 32.4 and 22.1 ps
+late, because the router's estimate takes the platform's layer figures
+without the trunk's double spacing (0.180 fF per um on the trunk against
+0.140 routed). A tree levelled on the global route thus takes 32 ps of the
+route's spread at SS and 35 ps at FF, against 41 and 44 ps on the
+placement estimate.
+
+The balance step therefore has a second pass. After the stages of section
+12.2 it routes the top globally with the settings of the route step
+(pre_global_route.tcl, without pin access), estimates every net on its
+route, and gives early groups and quads stages by the rules of section
+12.2 against the latest group there, in at most three rounds with an
+incremental route after each. The trial routes are then dropped and the
+clock nets get back their type, so that the repairs of the tree step see
+the placement estimate as before, and the route step routes the tree
+again after those repairs.
+
+On the placed top of run rebuild (8) (run top_clock_balance) the second
+pass found the groups between 484.4 and 541.3 ps on its global route,
+against 469.8 to 519.7 ps on the placement estimate, and added 10 stages
+in front of nine leaves and one clock gate. The global route of the route
+step then gave 61.4 ps of skew at SS and 69.2 ps at FF, against 55.8 and
+71.7 ps in the balance step's own estimate, and its insertion lay 7.5 ps
+(SS) and 2.1 ps (FF) after that estimate, where the placement estimate of
+rebuild (8) had been 32.4 and 39.5 ps early. Setup after the global
+route's repair fell from +37.9 to +3.3 ps in that run, through the port
+constraints' reference register and the repairs that the stages moved
+and not through the clock of the failing paths. The figures after
+detailed routing are not known for this tree. The flow runs the second
+pass only with KUDU_BALANCE_ROUTED set to 1, which is not the default
+until a routed build with the wide trunk rule shows the setup recovered.
 
 =====================
 13. Protocol Models

@@ -8,6 +8,12 @@ current limit of plan 12.5, and with the smaller port share of plan 12.4,
 which keeps the OCV of the clock paths that a quad flop and a top flop do
 not share (review cases 27 and 25).
 
+The quad's sign-off of this run failed on one clock gate's slew (section
+5), so its flow changes are held back on the branch quad11 (commits
+a2de7b9 to ff43e56) and the flow still builds the quad of ``rebuild (8)``.
+Only the quad's part of the current check (d3b9cf8) is in the flow, and
+the files named below are those of that branch.
+
 1. Cause
 --------
 

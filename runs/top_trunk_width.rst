@@ -5,9 +5,13 @@ The core clock trunk of the top (root, spine, half and end nets) is routed
 under the routing rule ``kudu_trunk`` of ``flow/kudu_llr/clock_trunk.tcl``.
 This record covers the trial ``top_trunk_wide``, in which that rule gave
 the trunk and the branch nets of the quarter trees the widths that the
-current limit of plan 12.5 asks for. Its detailed route did not finish, so
-the wide rule stays an option (``KUDU_TRUNK_WIDE=1``) and the default is
-unchanged.
+current limit of plan 12.5 asks for, and the trial ``top_trunk_wide2``, in
+which the branches and the register clock's root take the width on M5 to M7
+only (sections 7 and 8). The second trial's detailed route ended with no
+violation, and its current check fails only on minimum-width pieces at
+pins (section 9). ``KUDU_TRUNK_WIDE`` stays 0 by default until the hold
+ECO's second route is shown to keep the rule wires' tapered pieces at pins,
+which a second route of the quad lost (``quad_clock_ndr.rst``).
 
 1. Cause
 --------
@@ -224,3 +228,187 @@ routed check to decide whether they fit the rule. The balance step still
 estimates the wide nets at the minimum width. The quad's core_clk root and
 branch nets (plan 12.5) were not rebuilt. Sign-off, the hold ECO, the
 V1 repair and the swaps were not run on the trial.
+
+7. Branch rule
+--------------
+
+The trial's last violation lay on a branch net's 0.12 um drop to a tap,
+and the check's pieces on ``top_rebuild (7)`` show that the branches do not
+need that width on M4. The table gives, for each layer, the largest current
+in a piece longer than 0.25 um on the 12 trunk nets, the 19 branch nets and
+the register clock's root, against the current that the minimum width of
+the layer holds (plan 12.5).
+
+=======  ===========  ==================  ==================  ==================
+Layer    Limit (uA)   Trunk               Branches            reg_clock_root_net
+=======  ===========  ==================  ==================  ==================
+M2       6.5          none                9.5 (q2_branch6)    none
+M3       6.5          2.5 (west_2)        9.7 (q2_branch6)    none
+M4       11.5         12.9 (end1)         9.9 (q1_branch5)    none
+M5       11.5         13.4 (east_1)       22.8 (q1_branch6)   1.2
+M6, M7   20.5         55.6 (end1)         16.8 (q1_branch3)   18.2
+=======  ===========  ==================  ==================  ==================
+
+The trunk needs the wide rule on M4 as well as on M5, because 0.38 um of M4
+on core_clock_end1_net carried 12.9 uA (1.12 MA/cm2). On
+the branches the M5 pieces beside their drivers carried up to 22.8 uA, but
+no M4 piece more than 9.9 uA (0.86 MA/cm2), and on 13 of the 19 branch
+nets no M4 piece carried more than one tap's 2.4 uA. With the divider's new feed the
+register clock's root is estimated at 24.8 uA, above the 20.5 uA of a
+minimum M6 wire, so it joins the branches.
+
+``clock_trunk.tcl`` therefore gives the branches and ``reg_clock_root_net``
+a rule of their own, ``kudu_branch``: 0.16 um on M6 and M7, 0.12 um on M5
+and the minimum width on M4, with double spacing on M2 to M7. The trunk
+keeps ``kudu_trunk`` (0.12 um on M4 and M5, 0.16 um on M6 and M7). The
+branch pieces over the limit on M2 and M3 lay on nets routed as signals in
+``top_rebuild (7)``, and no width of the rule covers them.
+
+8. Second trial
+---------------
+
+``top_trunk_wide2`` ran the tree step, global route and detailed route of
+section 3 again with the branch rule, on the same placed top, 4 threads and
+FLOW_VARIANT ``wide2``. The tree step's messages and slack were those of
+the first trial (582 delay stages, +9.0 and -13.5 ps), since it estimates
+every clock wire at the minimum width of M6. Global routing put 32 nets on
+the clock layers and again dropped the rule of core_clock_q1_branch5_net
+to clear its overflow:
+
+::
+
+   [INFO FLW-0137] pre_global_route: 32 trunk nets on the clock layers
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clock_q1_branch5_net
+   [INFO GRT-0018] Total wirelength: 884217 um
+
+The detailed route was stopped in its iteration 9 and run again from the
+global route's database on 7 threads, where it gave the same count at
+every iteration and ended with no violation after 13 iterations, in 1 h
+55 min on a machine that other runs shared. Violations at the end of each
+iteration (counted from 0):
+
+::
+
+   top_trunk_wide    33366 9280 8309 1743 914 474 331 222 150 114 50 26 26 4 4 4 1 ...
+   top_trunk_wide2   32024 7985 7193 1087 265 119 62 52 52 12 7 1 0
+
+The table compares the two trials. Skew and insertion are the own clock tree
+check's, on the global route's estimate (``tree_views.tcl``) and on the
+routed views (the flow's extraction, ``extract_parasitics`` with the
+platform's rules, as for the routed row of ``top_cts_corners.rst``, with
+the quad's sign-off parasitics). The current check ran on the routed
+database with the same extraction at FF.
+
+============================  ========================  ========================
+Figure                        ``top_trunk_wide``        ``top_trunk_wide2``
+============================  ========================  ========================
+Global route: overflow        0 after 33 rounds         0 after 31 rounds
+Global route: wire            862,733 um                884,217 um
+Global route: setup / hold    +37.1 / +10.0 ps          +38.1 / +8.6 ps
+Global route: skew SS / FF    86.3 / 57.6 ps            86.4 / 57.8 ps
+Global route: insertion SS    469.8 ps                  469.9 ps
+Global route: time            35 min 34 s               37 min 5 s
+Detailed route                stopped at 1 after        0 after 13 iterations,
+                              2 h 16 min                772,713 um
+Routed skew SS / FF           not known                 76.9 / 79.5 ps
+Routed insertion SS / FF      not known                 535.7 / 403.6 ps
+Current check                 not known                 7 of 32 nets over
+============================  ========================  ========================
+
+The routed insertion is 66 ps above the global route's estimate at SS,
+and the skew 9 ps below it, as design review case 21 expects of a balance
+on estimated wires. Both stay within the targets of plan 12.1.
+
+9. Current check of the routed trial
+------------------------------------
+
+``make own-clock-current`` on the routed trial fails on 7 of 32 nets,
+against 16 of 32 on ``rebuild (8)`` and 13 on ``top_rebuild (7)``:
+
+::
+
+   own_clock_current: FAIL 7 of 32 nets over 1.0 MA/cm2: core_clock_east_2_net 4.49 MA/cm2 on 0.40 um of M2 at 0.018 um;
+     core_clock_q1_branch1_net 1.16 MA/cm2 on 0.58 um of M4 at 0.024 um; core_clock_q2_branch1_net 1.42 MA/cm2 on 0.65 um
+     of M3 at 0.018 um; core_clock_q2_branch3_net 1.88 MA/cm2 on 0.29 um of M2 at 0.018 um; core_clock_q2_branch6_net
+     1.42 MA/cm2 on 2.29 um of M3 at 0.018 um
+
+Every piece of M6 and M7 now keeps the limit (core_clock_end1_net 0.58
+MA/cm2 on 0.16 um of M7, 2.66 at 32 nm before), and so does every piece of
+0.12 um on M4 and M5 (core_clock_end2_net 0.78 on M5, 3.86 before). The
+pieces over the limit are all of minimum width and lie at pins, as the
+table below shows for each failing net.
+
+=========================  =====  ==========  =========  =========  ==============================
+Net                        Layer  Length um   Current    MA/cm2     Place
+=========================  =====  ==========  =========  =========  ==============================
+core_clock_east_2_net      M2     0.40        29.1 uA    4.49       driver's output pin
+core_clock_west_1_net      M2     0.79        18.8 uA    2.90       driver's output pin
+core_clock_west_1_net      M2     0.90        13.8 uA    2.13       between two side-by-side loads
+core_clock_west_2_net      M2     0.83        14.7 uA    2.27       driver's output pin
+core_clock_q2_branch3_net  M2     0.29        12.2 uA    1.88       driver's output pin
+core_clock_q2_branch1_net  M3     0.65        9.2 uA     1.42       driver's output pin
+core_clock_q2_branch6_net  M3     2.29        9.2 uA     1.42       driver's output pin
+core_clock_q1_branch1_net  M4     0.58        13.4 uA    1.16       driver's output pin
+=========================  =====  ==========  =========  =========  ==============================
+
+The router leaves a driver's M1 output pin on M2 or M3 and runs up to
+2.3 um there before it climbs, and it joins a quad buffer and the quarter
+root beside it through an M2 piece that carries the charge of both. The
+rule gave M2 and M3 only the minimum width, and M4 the minimum width on
+branch nets, so it did not reach these pieces (section 10 tries wider M2
+and M3). They
+need the stack from each driver's output pin to the rule's layers to be
+fixed before detailed routing, and each load of a half net to get a drop
+of its own. Neither is built.
+
+10. Third trial, M2 and M3 widened
+----------------------------------
+
+The kit's width table allows 0.09, 0.162 um and wider on M2 and M3 (the
+LEF's WIDTHTABLE, which plan 12.5's table had left out). ``top_trunk_wide3``
+took the global route of the second trial and, ahead of its detailed
+route, gave the trunk nets 0.162 um on M2 and M3 and the branch nets and
+the register clock's root 0.09 um there, with the other widths unchanged.
+The rule was set in the route step's PRE_DETAIL_ROUTE_TCL for the trial
+only, so the global route did not see the M2 and M3 widths. The detailed
+route ran 52 iterations in 1 h 19 min on 7 threads and ended with one
+violation, an M3 spacing error between VDD and a 0.09 um M3 piece of
+core_clock_q2_branch1_net away from its driver:
+
+::
+
+   top_trunk_wide3   32105 8220 7383 1244 456 167 96 80 80 3 2 2 11 1 1 ... 1
+   violation type: Metal Spacing  srcs: net:VDD net:core_clock_q2_branch1_net  (375.273, 88.307) on M3
+
+The current check on that database fails on 4 of 32 nets (7 in the
+second trial), and the routed core clock skew is 76.3 ps at SS and 83.5 ps
+at FF (insertion 556.9 and 421.3 ps), within plan 12.1.
+
+=========================  =====  ==========  =========  =========  =================================
+Net                        Layer  Width um    Current    MA/cm2     Place
+=========================  =====  ==========  =========  =========  =================================
+core_clock_west_1_net      M2     0.018       21.8 uA    3.37       0.83 um at the driver's pin
+core_clock_q1_branch1_net  M4     0.024       13.6 uA    1.18       0.58 um at the driver's pin
+core_clock_q2_branch4_net  M2     0.018       7.5 uA     1.16       0.72 um at the driver's pin
+core_clock_end1_net        M5     0.120       59.9 uA    1.04       1.60 um, the net's whole current
+=========================  =====  ==========  =========  =========  =================================
+
+The wide M2 and M3 pieces keep the limit, but the router draws a rule's
+wire at the minimum width where it meets a pin (its tapered pieces), and
+those pieces reach 0.83 um. core_clock_end1_net needs more than 0.12 um
+on M5 where one piece carries all of it (0.216 um is the kit's next
+width). The trial is not taken into the flow: its route did not end
+clean, and the taper at the pins, the branches' minimum M4 at the
+drivers and the end net's M5 width are still open.
+
+11. Not checked
+---------------
+
+Global routing dropped the rule of core_clock_q1_branch5_net in both
+trials, but the detailed router still built that net at the rule's widths
+(its widest piece is 0.16 um of M7). The balance step still estimates the
+wide nets at the minimum width. The hold ECO, the V1 repair, the swaps and
+sign-off were not run on either trial, so the wide rule's effect on the
+final timing, the V1 corner pairs and the drc windows is not known. The
+routed wire is 2% above that of ``rebuild (8)`` (757,165 um), on a placed
+top from an older commit.

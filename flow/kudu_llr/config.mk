@@ -128,10 +128,17 @@ export POST_DETAIL_PLACE_TCL = $(KUDU_FLOW_DIR)/common/place_repair.tcl
 # builder works below the taps, and the branches are levelled afterwards
 # against the quads' own tree from their slow view.
 export PRE_CTS_TCL            = $(KUDU_FLOW_DIR)/kudu_llr/clock_trunk.tcl
-# 1 routes the trunk and branches at the kit's wide widths for their current;
-# its trial route stalled on one spacing error (runs/top_trunk_width.rst).
+# 1 gives the trunk, the branches and the register clock's root the kit's
+# wide widths for their current (runs/top_trunk_width.rst). It stays 0
+# until the hold ECO's route is shown to keep the rule wires' tapered
+# pieces, which a second route of the quad lost (runs/quad_clock_ndr.rst).
 export KUDU_TRUNK_WIDE       ?= 0
 export POST_CTS_TCL           = $(KUDU_FLOW_DIR)/kudu_llr/post_cts.tcl
+# 1 balances the tree a second time on a trial global route; a folder in
+# KUDU_BALANCE_VIEWS then gets the netlist and parasitics of the balanced
+# tree on that route (runs/top_clock_balance.rst).
+export KUDU_BALANCE_ROUTED   ?= 0
+export KUDU_BALANCE_VIEWS    ?=
 export KUDU_QUAD_SLOW_LIB     = $(KUDU_QUAD_DIR)/kudu_quad_slow.lib
 
 # Port budgets follow the tree: the SDC is read again after it is built.

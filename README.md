@@ -38,20 +38,22 @@ their loads (8ca8e76) and the V1 repair of f9cc110.
   `make signoff` ran on without a stop; the threshold swaps took setup at
   SS from -32.6 ps to +8.0 ps (9 swaps) and hold at FF from -5.9 ps to
   +3.0 ps (7 swaps), in the flow's final report.
-  Its sign-off is **SIGNOFF FAIL with 26 checks passing**: slack,
-  clocks, routing, LVS, levels and the rest pass; electrical and drc
-  failed only on rows of the old pending list under which nothing failed
-  any more (no slew or capacitance pin over its limit, no V1.S.2 pair in
-  the 190 drc windows), and those rows are now removed; the drop check is
-  open on its tool row (VDD 2.15%) and the record on the figures that
-  moved with the command buffers. Sign-off has not run again with the new
-  list or with `--record`, which is what remains between this top and
-  SIGNOFF OPEN on the tool row alone.
-- **Own checks of `rebuild (8)`** (run by hand on the same result): flat
-  timing, the core clock tree (78.2 ps of skew at SS, 81.9 ps at FF,
-  insertion 526.8 ps), Gray buses, area, scan shift, reset simulation and
-  the top's own drop pass; `make own-clock-current`, which came after
-  8530d79, fails (16 of 32 clock nets over plan 12.5's limit).
+  Its sign-off, run again with `--record` from a checkout of 8e933dc,
+  passes **28 checks**, with slack, clocks, electrical, drc, routing, LVS,
+  levels and the bench among them. The drop check is open on its tool row
+  (VDD 2.15% at a quad's supply node, tried again with signoff 1.6d), and
+  the record check failed only on its own pending row, since the run wrote
+  the new figures into `runs/signoff.csv`; that row is removed, which
+  leaves **SIGNOFF OPEN on the tool row alone** (the verdict is inferred
+  from this run, since a record check cannot run without the others;
+  runs/rebuild8.rst section 8).
+- **Own checks of `rebuild (8)`**: `make own-checks` in one piece from
+  8e933dc, with sign-off's parasitics. Flat timing, the core clock tree
+  (78.2 ps of skew at SS, 81.9 ps at FF, insertion 526.8 ps), Gray buses,
+  area, scan shift, reset simulation and the top's own drop pass;
+  `make own-clock-current` fails (16 of 32 clock nets over plan 12.5's
+  limit), and its quad part, added after 8e933dc and run on the same
+  build, fails on the quad's core_clk root net (4.84 MA/cm2).
 
 After 8530d79 the testbench, the flow and the own checks changed, and no
 build has all of them:
@@ -65,13 +67,27 @@ build has all of them:
   (runs/credits_overflow.rst section 5).
 - The own check `make own-clock-current` reads the current density of the
   routed trunk, branch and register clock root nets against the limit of
-  plan 12.5. It fails on `top_rebuild (7)` (13 of 32 nets, worst
-  core_clock_end1_net at 2.71 MA/cm2). The flow can build the trunk and
-  branches 0.16 um wide on M6/M7 and 0.12 um on M4/M5
-  (`KUDU_TRUNK_WIDE=1`, off by default): on the placed top of
-  `top_rebuild (7)` it routed globally without overflow, and its detailed
-  route was stopped at one M4 spacing error beside a via stack of the
-  grid (runs/top_trunk_width.rst).
+  plan 12.5. The flow can build the trunk 0.16 um wide on M6/M7 and
+  0.12 um on M4/M5, and the branches and the register clock's root at
+  0.16 um on M6/M7 and 0.12 um on M5 (`KUDU_TRUNK_WIDE=1`, off by default).
+  On the placed top of `top_rebuild (7)` this routed with no violation
+  (trial `top_trunk_wide2`, 772,713 um), with routed core clock skew of
+  76.9 ps at SS and 79.5 ps at FF, and the check fails there on 7 of 32
+  nets, all on minimum-width pieces at pins. A third trial that also
+  widened M2 and M3 left 4 of 32, since the router draws a rule's wire at
+  the minimum width where it meets a pin, and ended with one M3 spacing
+  error, so those widths are not in the flow (runs/top_trunk_width.rst).
+- The top's grid has M8 straps at 10.8 um, half the M9 pitch. With only
+  the grid rebuilt into the routed top of `rebuild (8)`, sign-off's drop
+  check reads VDD 1.70% and VSS 1.40%, and a global route of the placed
+  top is unchanged (runs/top_ir_quads.rst).
+- The balance step can measure the register groups again on a trial
+  global route and add stages there (`KUDU_BALANCE_ROUTED=1`, off by
+  default). On the placed top of `rebuild (8)` this took the global
+  route's skew from 68.3/79.4 ps to 61.4/69.2 ps at SS/FF and brought the
+  balance step's estimate within 7.5 ps of its insertion, but setup at
+  global route fell from +37.9 to +3.3 ps through the port repair of one
+  input (runs/top_clock_balance.rst).
 - The V1 repair routes clock gates to their M2 straps in its scratch
   routes, since the pairs come from vias on the M1 fingers of ICGx8DC
   pins, and routes a marker's small neighbour nets in the same session.
@@ -108,16 +124,16 @@ failing workload seed 10 of review case 22 (db47171).
 | Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 160 ps mean behind the pin; lane clocks 113 ps mean | release run |
 | Top global routing | no overflow | 0, 856,881 um | `rebuild (8)` |
 | Top detailed routing | no violations | 0 (55 min on 8 threads, 757,165 um), 0 after the hold ECO's new route; the V1 repair closed 8 of 8 V1 corner pairs in three rounds with no checker marker left | `rebuild (8)` |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass: setup +8.3 ps at SS, hold +3.0 ps at FF, no slew or capacitance pin over, no V1.S.2 pair in the drc windows, clock slew 48.4 ps at TT, 92.9 mW; failed only on three stale pending rows (now removed); open: VDD drop 2.15% at a quad's pin node (tool row), record (figures moved with the command buffers) | `rebuild (8)` |
+| Top whole sign-off | SIGNOFF PASS | 28 checks pass: setup +8.3 ps at SS, hold +3.0 ps at FF, no slew or capacitance pin over, no V1.S.2 pair in the drc windows, clock slew 48.4 ps at TT, 92.9 mW; open: VDD drop 2.15% at a quad's pin node (tool row); record renewed by the same run (its stale pending row then failed and is removed) | `rebuild (8)`, sign-off from 8e933dc with `--record` |
 | Strip outline | <= 88,000 um2, about 6 : 1 | 728.16 x 120.66 um, 87,860 um2, 6.0 : 1 | release run |
-| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 526.8 ps and 78.2 ps at SS, 395.7 ps and 81.9 ps at FF (the own check passes at both); lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-clock-tree`, `rebuild (8)` (flow's parasitics) |
-| Flat timing of both levels | met | pass: setup +3.6 ps at SS and +153.5 ps at FF, hold +22.8 ps at SS and +3.0 ps at FF | `make own-flat-timing`, `rebuild (8)` (flow's parasitics) |
+| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 526.8 ps and 78.2 ps at SS, 395.7 ps and 81.9 ps at FF (the own check passes at both); lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-checks` from 8e933dc on `rebuild (8)` (sign-off's parasitics) |
+| Flat timing of both levels | met | pass: setup +3.6 ps at SS and +153.5 ps at FF, hold +22.8 ps at SS and +3.0 ps at FF | `make own-checks` from 8e933dc on `rebuild (8)` (sign-off's parasitics) |
 | Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,774 flops, 512 bits each; 11 control outputs and 20 transmit lanes known) | `make own-scan-shift own-reset-sim`, `rebuild (8)` |
 | Static drop at the top's own cells (stands in for the tool row) | <= 2% per rail | VDD 1.54%, VSS 1.65% (pass) | `make own-ir-cells` on the sign-off drop files of `rebuild (8)` |
 | Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew` in the hand-off set, `rebuild (8)` |
 | SLVT share | <= 25% per level | 0.00% quad, 1.62% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `rebuild (8)` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 23 min 38 s, exit 0 (29 min 32 s on 0bc692c with 3 sign-off jobs a level beside a top run) | `.ci/run` on a clean clone of f9cc110 |
+| CI time | about 20 minutes | 18 min 32 s, exit 0, on 8 cores beside no other run | `.ci/run` with an empty HOME on a clean clone of 36d0b0a |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/),
@@ -181,27 +197,43 @@ Open (each sign-off miss also stands in `signoff/pending`):
   SS and 81.9 ps at FF, and `top_rebuild (7)` failed it at 108.3 ps and
   144.6 ps before the divider's new feed, so the margin rests on the
   route.
-- VDD drop 2.15% at quad 3's supply pin in `rebuild (8)`, where the sign-off drop analysis
-  draws each quad's power at one node of its pin while the quad spreads it
-  over eight straps (a tool row, tried again with signoff 1.6d). The own
-  check of the top's own cells stands in for it.
-- The record check is open because the command buffers moved the bench
-  figures and the cell count.
-  runs/signoff.csv is renewed with `--record` once a whole build passes
-  the other checks.
+- VDD drop 2.15% at quad 3's supply pin in `rebuild (8)`, where the
+  sign-off drop analysis draws each quad's power at one node of its pin
+  while the quad spreads it over eight straps (a tool row, tried again
+  with signoff 1.6d). The own check of the top's own cells stands in for
+  it. Half of the 15 mV lay on the M8 straps between the bump columns,
+  so the grid now has M8 straps at 10.8 um: with only the grid rebuilt
+  into that routed top, sign-off's drop check reads VDD 1.70% and VSS
+  1.40%, and a global route of its placed top is unchanged
+  (runs/top_ir_quads.rst). No full build has this grid, and its added M8
+  pairs fall under the deck's M8 spacing rule, which sign-off does not
+  judge.
 - Findings 21, 25 and 27 of the plan's review stand as misses in
   doc/design_review.rst (core clock skew, OCV in the port budgets, current
   density on the trunk). `make own-clock-current` fails on the built trunk
   and branches at 32 nm (16 of 32 nets over plan 12.5's limit in
   `rebuild (8)`, worst core_clock_end2_net at 3.86 MA/cm2 on a 24 nm M5
-  piece). The wide rule (`KUDU_TRUNK_WIDE=1`) has not given a
-  clean detailed route, so it is off. The quad's core_clk root and branch
-  nets are 0.12 um wide on M4 and M5 in `quad_clock_ndr`, whose quad also
-  takes the port share of 663 ps that keeps the OCV of the unshared clock
-  paths (runs/quad_clock_ndr.rst). Its sign-off fails on the clock slew
-  of one lane clock gate (72.0 ps at TT against 60 ps), and no top has been
-  built on it yet. 58 of
-  the top's 91 taps also carry more than a minimum wire could.
+  piece). With the wide rule, which no full build has yet, the routed
+  trial `top_trunk_wide2` still has 7 of 32 nets over, on M2 to M4 pieces
+  of minimum width where the router leaves a driver's output pin or joins
+  two loads side by side (up to 4.49 MA/cm2), and widening M2 and M3 as
+  well left 4 nets over on the router's minimum-width pieces at pins.
+  Three attempts stand in the pending row; fixed via stacks at the
+  drivers' pins are not built. The quad's core_clk root and branch nets
+  have not been widened, and 58 of the top's 91 taps also carry more than
+  a minimum wire could.
+- The quad's core_clk root net fails the quad's part of
+  `make own-clock-current` (4.84 MA/cm2 on 0.30 um of minimum M3 at its
+  driver in `rebuild (8)`). A quad built with 0.12 um on M4/M5, wider M2
+  and M3 pieces and windows in its grid's via stacks passed that check at
+  0.57 MA/cm2, and its port share of 663 ps keeps the OCV of the unshared
+  clock paths (review case 25), but its sign-off failed the clock slew of
+  one lane gate (72.0 ps at TT), so those changes are held back
+  (runs/quad_clock_ndr.rst). That build also showed that a second route
+  of a read database loses the TAPER marks of rule wires, which drew a
+  wide piece over a signal wire in the GDS; the top's hold ECO route with
+  the wide trunk rule has not been checked for it, so that rule stays off
+  by default.
 - The top's taps are sized by load count, not capacitance: 26 of 91 drive
   over 100 fF and 45 give edges slower than 60 ps at TT (up to 176.1 ps)
   at gate and leaf inputs, which no check reads, since sign-off counts
