@@ -83,6 +83,8 @@ top_v1_straps      top    V1 repair, failed    not read      n/a        not read
 top_v1_pairs       top    V1 repair, pairs     not read      n/a        not read   n/a       0 + 0    n/a
 top_ir_quads       top    drop trial, GRT      n/a           n/a        n/a        0         n/a      n/a
 top_clock_balance  top    global route, trial  +3.3          n/a        -6.6       0         not run  n/a
+quad_clock_ndr     quad   GDS, variant eco     +7.2          0          +3.1       0         0        4,065.0
+quad_gate_trees    quad   GDS, variant eco     +8.1          0          +5.1       0         0        4,064.0
 =================  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -217,6 +219,18 @@ and global routes of its placed top with the old and the kept grid, single
 thread and without repair, which ended alike. No full build has run with the
 new grid.
 
+``quad_clock_ndr`` is the quad's part of ``make signoff`` (``flow-libs
+quad-final quad-eco quad-views quad-handoff``) with ``FLOW_THREADS=4`` on
+the rule of 0.12 um for the core_clk root and branch nets, the windows in
+the grid's stacks and the port delays of 663 ps. The clock tree to the
+hand-off set ran a second time on the placement of the first run, after
+the first route left minimum M3 at two drivers, and the hold ECO to the
+hand-off set twice more, until its route kept the wide nets whole.
+``quad_gate_trees`` is the same quad built again from its global route
+with the clock gates' nets drawn as shallow trees, on 3 threads. The
+figures of both are sign-off's (setup at SS, hold at FF), and their DRC
+figures the router's (``quad_clock_ndr.rst``).
+
 ``top_clock_balance`` is the tree step and global route of the placed top
 of ``rebuild (8)`` with the balance step's second pass on a trial global
 route, on 3 threads. Its slack is the global
@@ -266,9 +280,13 @@ leftovers), ``top_trunk_width.rst`` (the wide rule of the clock trunk and
 branches, and the current check), ``v1_repair.rst`` (the V1 pairs at the
 clock gates' M1 fingers, closed by routing to the M2 straps),
 ``rebuild8.rst`` (the whole run at 8530d79), ``top_ir_quads.rst`` (where
-the drop at a quad's current node arises, and M8 at 10.8 um) and
+the drop at a quad's current node arises, and M8 at 10.8 um),
 ``top_clock_balance.rst`` (the routed wires of each class of clock net, and
-the balance step's second pass on a global route).
+the balance step's second pass on a global route) and
+``quad_clock_ndr.rst`` (the quad's wide core_clk root and branch nets, the
+windows in its grid, the port share that keeps the OCV of the unshared
+clock paths, and run quad_gate_trees with its clock gates' nets as
+shallow trees).
 
 Pictures of the placed levels are ``img/kudu_quad_place.png`` and
 ``img/kudu_llr_place.png``, of the routed ones ``img/kudu_quad_final.png``
