@@ -348,7 +348,7 @@ result of that run on the current design.
        keep 640 ps, 15 ps and 8 ps go to the OCV of the first two, and the
        quad keeps 278 ps, within which its own timing derates its tree. The
        quad's SDC sets its core port delays to 663 ps, and the quad of
-       ``quad_clock_ndr`` meets them (setup +7.2 ps at SS in sign-off).
+       ``quad_gate_trees`` meets them (setup +8.1 ps at SS in sign-off).
        Flat timing needs a top built on that quad, which does not exist
        yet.
      - ``make own-flat-timing`` on the routed levels (not yet run on the
@@ -408,7 +408,7 @@ result of that run on the current design.
      - ``make own-clock-current`` on the routed top: 13 of 32 nets over
        the limit in ``top_rebuild (7)``. Its quad part fails on the quad
        of ``rebuild (8)`` (root 4.84 MA/cm2 on M3 at its driver) and
-       passes on the quad of ``quad_clock_ndr`` (root 0.57 MA/cm2)
+       passes on the quad of ``quad_gate_trees`` (root 0.53 MA/cm2)
      - Miss
    * - 28
      - Figures that follow from the gearbox depth were not updated. With
@@ -613,7 +613,8 @@ No.   State of the runs
       core_clk paths of each kind that it reports at SS and FF (the fifth
       setup path at SS has +4.5 ps), so none fails there yet. Since
       ``quad_clock_ndr`` the split of plan 12.4 keeps the OCV of the
-      unshared clock paths, and that quad meets its smaller share
+      unshared clock paths, and the quad of ``quad_gate_trees`` meets
+      its smaller share with +8.1 ps of setup at SS and passes sign-off
       (``runs/quad_clock_ndr.rst``). No top has been built on it, so
       ``make own-flat-timing`` has not run on the new split and the row
       stays a miss.
@@ -623,9 +624,11 @@ No.   State of the runs
       M5 (2.72 and 1.35 MA/cm2). No build with the wider trunk exists. The
       quad of ``quad_clock_ndr`` has its root and branch nets 0.12 um wide
       and passes the quad's part of the check, with the root net at 0.57
-      MA/cm2 on its 0.12 um M5. Its sign-off fails on the clock slew of one
-      lane clock gate (72.0 ps at TT), away from the wide nets
-      (``runs/quad_clock_ndr.rst``).
+      MA/cm2 on its 0.12 um M5. Its sign-off failed on the clock slew of
+      one lane clock gate (72.0 ps at TT), away from the wide nets. Built
+      again from its global route with the gates' nets as shallow trees
+      (``quad_gate_trees``), the quad passes sign-off and the check, with
+      the root net at 0.53 MA/cm2 (``runs/quad_clock_ndr.rst``).
       Below the trunk, 58 of the top's 91 taps also carry more than a
       minimum M6 wire could, and nothing there has been widened. The limit
       rests on a customary figure and an assumed thickness, not on rules

@@ -1597,9 +1597,18 @@ The sizes have these reasons:
   pins of 0.49 fF and up to 30 um of wire are the load that the ICGx8DC
   drives in about 35 ps at SS.
 - Clock gate, quad. Each gate of the quad clocks one word of a lane, 32 to
-  34 registers, so the count of 48 clones none of them. No span rule is
-  needed, because the 105 gates spread over at most 39.7 um and their
-  slowest register clock edge is 52.8 ps at TT, against sign-off's 60 ps.
+  34 registers over at most 39.7 um, so the count of 48 clones none of
+  them. A gate's net is a leaf clock net, which the global router keeps on
+  the signal layers, and its shortest Steiner tree can reach a register
+  through a long path of minimum M2 and M3. In run quad_clock_ndr a
+  register 12.1 um from its gate lay behind 1.71 kohm of wire and saw
+  72.0 ps at TT, against sign-off's 60 ps. The quad's global route
+  therefore draws every gate's net as a shallow tree (routing alpha 0.8),
+  which keeps the path to each register near its distance from the gate,
+  and the slowest register edge behind a gate is then 54.0 ps at TT. A
+  span rule of 30 um, tried instead, cloned 77 gates, gave core_clk 8
+  branches and 32 taps, and still left one copy at 70.6 ps in a trial
+  global route.
 - Clock gate, top. A read buffer slot gate of 64 registers over 60 um gave
   223 ps of clock slew when gates were cloned only above 72 registers, so
   every gate above the 40 registers of a write channel's command gates is
@@ -1785,7 +1794,7 @@ The quad's functional SDC sets its core-domain input and output delays to
 top is timed with the quad's views under its own derates and has no budget
 of its own, so its constraints do not change. The flat check (``make
 own-flat-timing``) derates the whole clock path of both flops. The quad
-of run quad_clock_ndr meets the smaller share with 7.2 ps of setup slack
+of run quad_gate_trees meets the smaller share with 8.1 ps of setup slack
 at SS in sign-off (nb_slice[53] into its port flop), against 35.9 ps with
 the old share in rebuild (8). Its shift-mode hold ECO fits each delay cell
 into the functional setup slack of its endpoint, since a cell sized for
@@ -1958,8 +1967,8 @@ um below through an M3 link, which leaves a window of 0.76 um in every
 1.08 um for the wide wires. The root, branch and tap buffers keep 0.5 um
 from the strap columns, since a wide wire finds no room on M4 or M5 beside
 a strap pair. In the built quad ``make own-clock-current`` (its quad part)
-finds the root net, 39.9 fF and 32.7 uA, at 0.57 MA/cm2 on its 0.12 um
-M5, and no branch piece above 0.47 MA/cm2. The same check fails the quad
+finds the root net, 37.7 fF and 30.9 uA, at 0.53 MA/cm2 on its 0.12 um
+M5, and no branch piece above 0.21 MA/cm2 (run quad_gate_trees). The same check fails the quad
 of rebuild (8) at 4.84 MA/cm2 on the M3 piece at the root's driver.
 
 A circuit simulation (ngspice) of six trunk nets and the quad's root net,
