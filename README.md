@@ -228,8 +228,11 @@ Open (each sign-off miss also stands in `signoff/pending`):
   and M3 pieces and windows in its grid's via stacks passed that check at
   0.57 MA/cm2, and its port share of 663 ps keeps the OCV of the unshared
   clock paths (review case 25), but its sign-off failed the clock slew of
-  one lane gate (72.0 ps at TT), so those changes are held back
-  (runs/quad_clock_ndr.rst). That build also showed that a second route
+  one lane gate (72.0 ps at TT). With the gates' nets routed as shallow
+  trees the same quad, built again from its global route
+  (`quad_gate_trees`), gives SIGNOFF PASS with the record renewed (54.0 ps
+  at TT, setup +8.1 ps) and passes the current check at 0.53 MA/cm2. No
+  top has been built on it (runs/quad_clock_ndr.rst). The first build also showed that a second route
   of a read database loses the TAPER marks of rule wires, which drew a
   wide piece over a signal wire in the GDS; the top's hold ECO route with
   the wide trunk rule has not been checked for it, so that rule stays off
