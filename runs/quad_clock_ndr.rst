@@ -243,7 +243,7 @@ part at global placement, after which 788 of the 25,183 cells stand where
 they stood, so every register group lies anew. The gate sits 2.9 um from
 the mean of its registers (2.4 um before), and its tap, rx_clk_2_tree_tap2,
 is not one of the core_clk buffers that keep clear of the straps. The wide
-nets run only 33 um within the box of its registers. Over all 105 gates the
+nets run only 33 um within 3 um of its registers' box. Over all 105 gates the
 slowest register edge at TT averages 41.4 ps, against 39.7 ps before, so
 the wide nets and the windows did not slow the gates' nets as a whole.
 
