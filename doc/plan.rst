@@ -1597,9 +1597,18 @@ The sizes have these reasons:
   pins of 0.49 fF and up to 30 um of wire are the load that the ICGx8DC
   drives in about 35 ps at SS.
 - Clock gate, quad. Each gate of the quad clocks one word of a lane, 32 to
-  34 registers, so the count of 48 clones none of them. No span rule is
-  needed, because the 105 gates spread over at most 39.7 um and their
-  slowest register clock edge is 52.8 ps at TT, against sign-off's 60 ps.
+  34 registers over at most 39.7 um, so the count of 48 clones none of
+  them. A gate's net is a leaf clock net, which the global router keeps on
+  the signal layers, and its shortest Steiner tree can reach a register
+  through a long path of minimum M2 and M3. In run quad_clock_ndr a
+  register 12.1 um from its gate lay behind 1.71 kohm of wire and saw
+  72.0 ps at TT, against sign-off's 60 ps. The quad's global route
+  therefore draws every gate's net as a shallow tree (routing alpha 0.8),
+  which keeps the path to each register near its distance from the gate,
+  and the slowest register edge behind a gate is then 54.0 ps at TT. A
+  span rule of 30 um, tried instead, cloned 77 gates, gave core_clk 8
+  branches and 32 taps, and still left one copy at 70.6 ps in a trial
+  global route.
 - Clock gate, top. A read buffer slot gate of 64 registers over 60 um gave
   223 ps of clock slew when gates were cloned only above 72 registers, so
   every gate above the 40 registers of a write channel's command gates is
@@ -1744,8 +1753,52 @@ Every crossing between asynchronous clocks in a quad is bounded by a maximum
 delay of 700 ps without clock latency, in both directions, with hold
 exceptions. This bounds the Gray pointer bits and the FIFO word paths. The
 top has no logic in a lane clock domain, so it has no crossing exceptions.
-Between quad and top the budget of a core-domain quad port gives 640 ps to the
-top (its flop and up to 300 um of strip wire) and 301 ps to the quad.
+A core-domain signal between quad and top has a flop on both sides, and the
+core period of 941 ps is split between them. Both sides are timed against
+the mean clock arrival of the quad's registers. In flat timing the two
+flops share their clock only up to the end of the trunk's spine (the output
+of core_clock_spine_3) when the top flop lies in the other half, and beyond
+that point sign-off's 5% derate, late on the launch and early on the
+capture, falls on each side's own clock path. The quad's own timing derates
+its tree behind its pin, but it sees neither the trunk from the spine to its
+pin nor the top register's clock path, so the split keeps 5% of both for
+OCV. The clock arrivals below are those of rebuild (8) at SS with sign-off's
+parasitics and no derate. The quad figures are the latest of the four
+quads, and the registers are the flops of the core-domain port paths.
+
+=========================================  ============  ====================
+Point                                      Arrival (ps)  Beyond the spine (ps)
+=========================================  ============  ====================
+End of the spine                           173.1         0
+Quad pin (input of core_clk_tree_root)     326.3         153.2
+Quad port flop                             477.0         303.9
+Top flop on a quad port path               473.7         300.6
+=========================================  ============  ====================
+
+The quad's port flops lie up to 153.7 ps behind its pin, which its own
+timing derates. The top's side needs 5% of 300.6 ps, 15 ps, and the trunk
+from the spine to the quad's pin 5% of 153.2 ps, 8 ps. The split is
+therefore:
+
+===================================================  =========
+Share                                                Time (ps)
+===================================================  =========
+Top: its flop and up to 300 um of strip wire         640
+OCV of the top flop's clock beyond the spine         15
+OCV of the trunk from the spine to the quad's pin    8
+Quad: its port flop and the wire to the north edge   278
+===================================================  =========
+
+The quad's functional SDC sets its core-domain input and output delays to
+663 ps, and its sign-off configuration holds them to at least 0.663 ns. The
+top is timed with the quad's views under its own derates and has no budget
+of its own, so its constraints do not change. The flat check (``make
+own-flat-timing``) derates the whole clock path of both flops. The quad
+of run quad_gate_trees meets the smaller share with 8.1 ps of setup slack
+at SS in sign-off (nb_slice[53] into its port flop), against 35.9 ps with
+the old share in rebuild (8). Its shift-mode hold ECO fits each delay cell
+into the functional setup slack of its endpoint, since a cell sized for
+hold alone took a port flop 6.7 ps below zero.
 
 12.5 Current in the clock nets
 ------------------------------
@@ -1886,12 +1939,37 @@ route ended with one M3 spacing error against VDD, so the M2 and M3 widths
 are not in the flow.
 
 The quad is checked the same way. Its core_clk root net (BUFx24, LVT) drives
-the six branches over 160 um of minimum M4 and M5, 38.4 fF with edges of
-13.5 and 12.0 ps, so I = 31.4 uA, 2.72 MA/cm2, with 394 uA RMS and 3.94 mA
-peak. The two largest branch nets carry 15.5 and 15.4 uA (1.35 and 1.34
-MA/cm2), and the tx_clk root net at 500 MHz 10.8 uA (0.94). The quad's root
-and core_clk branch nets must be 0.12 um wide on M4 and M5 in its next
-build, where the root runs at 0.55 MA/cm2.
+the six branches over 160 um of M4 and M5, 38.4 fF in rebuild (8) with
+edges of 13.5 and 12.0 ps, so I = 31.4 uA, with 394 uA RMS and 3.94 mA
+peak. The two largest branch nets carry 15.5 and 15.4 uA, and the tx_clk
+root net at 500 MHz 10.8 uA (0.94 MA/cm2 on minimum M4), which may stay at
+the minimum width. At the minimum width the root and branches exceed the
+limit, so since run quad_clock_ndr their routing rules draw them 0.12 um
+wide on M4 and M5. The few pieces that they have on M2 and M3 at the pins
+are widened as well, to 0.09 um on the branches and 0.162 um on the root,
+because a 0.30 um piece of minimum M3 at the root's driver carried the
+whole current (4.72 MA/cm2). The table below adds the widths of M2 and M3.
+
+=========  ===========  =======================  ==================
+Layer      Width (um)   Cross section (nm2)      Limit (uA)
+=========  ===========  =======================  ==================
+M2, M3     0.09         3,240                    32.4
+M2, M3     0.162        5,832                    58.3
+=========  ===========  =======================  ==================
+
+A wide M4 wire needs 72 nm to any other shape, and the grid's stacks from
+the rails to each M5 strap pair land on M4 every 0.27 um, 0.224 um apart,
+so such a wire cannot cross a strap pair. In a trial reroute of rebuild
+(8)'s quad under the M4 and M5 rule the router crossed them on minimum M2
+and M3 instead (36 um of M2 on the root net). Every other VDD and VSS rail
+therefore ends its stack at M3 at each strap and is fed from the rail 0.54
+um below through an M3 link, which leaves a window of 0.76 um in every
+1.08 um for the wide wires. The root, branch and tap buffers keep 0.5 um
+from the strap columns, since a wide wire finds no room on M4 or M5 beside
+a strap pair. In the built quad ``make own-clock-current`` (its quad part)
+finds the root net, 37.7 fF and 30.9 uA, at 0.53 MA/cm2 on its 0.12 um
+M5, and no branch piece above 0.21 MA/cm2 (run quad_gate_trees). The same check fails the quad
+of rebuild (8) at 4.84 MA/cm2 on the M3 piece at the root's driver.
 
 A circuit simulation (ngspice) of six trunk nets and the quad's root net,
 each from its sign-off parasitics at FF with its driver pin as an ideal ramp
