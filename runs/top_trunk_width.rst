@@ -517,8 +517,10 @@ same two errors. The scratch route of core_clock_end2_net drew the same
 two M6 pieces again, and that of core_clock_q2_branch1_net moved its M5
 piece by 60 nm (VDD error now at y = 75.630 um). The repair's checker
 reads each net's area with ``check_drc`` and found neither error in any
-round, although the router had reported both at the end of its route, so
-the repair counted the router's markers as closed. Its check therefore
+round. It did not report them even on the ECO's database, which holds
+both, in the boxes drawn around the router's two markers
+(``drc_repair_scratch_1_check_before_8.rpt`` and ``_9.rpt`` are empty),
+so the repair counted the router's markers as closed. Its check therefore
 does not see these two errors of the rule nets, and a V1 repair that
 ends clean is no proof that the router's own violations are gone.
 
