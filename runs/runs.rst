@@ -85,6 +85,7 @@ top_ir_quads       top    drop trial, GRT      n/a           n/a        n/a     
 top_clock_balance  top    global route, trial  +3.3          n/a        -6.6       0         not run  n/a
 quad_clock_ndr     quad   GDS, variant eco     +7.2          0          +3.1       0         0        4,065.0
 quad_gate_trees    quad   GDS, variant eco     +8.1          0          +5.1       0         0        4,064.0
+top_trunk_stages   top    GDS, variant vt      +3.7          0          -2.6       n/a       2        8,410.5
 =================  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -239,6 +240,14 @@ clock tree check was read on the balance step's estimate, the tree step
 and the global route. Section 5 of its record gives three more global
 routes of the same placed top that trace its lower setup
 (``top_clock_balance.rst``).
+
+``top_trunk_stages`` is the routed database of ``top_trunk_wide2`` taken
+through fill, the final report, the hold ECO, the V1 repair and the swaps
+with ``KUDU_TRUNK_WIDE=1``, on 4 threads. Its slack is the swap stage's
+slack sessions (setup at SS, hold at FF, worst of both modes), and its DRC
+figure is the two spacing errors on rule nets that the ECO's route left
+and sign-off's routing check finds after the V1 repair
+(``top_trunk_width.rst`` section 12).
 
 2. Records
 ----------
