@@ -268,6 +268,16 @@ TOP_DRC_ROUTER  ?= $(TOP_DRC_HOME)/reports/asap7/kudu_llr/eco/eco_route_drc.rpt
 
 top_drc_python = openroad -python -no_splash -exit -threads $(FLOW_THREADS) $(KUDU_FLOW_DIR)/kudu_llr/$(1)
 
+# Markers that the repair's scratch routes leave: their signal nets are
+# routed again in the whole top (drc_reroute.tcl), and once more with the net
+# of a pin that the router found without access point.
+top_drc_reroute = rm -f $(TOP_DRC_RESULTS)/6_1_fill.odb $(TOP_DRC_REPORTS)/drc_reroute.rpt; \
+  KUDU_REROUTE_IN=$(TOP_DRC_RESULTS)/6_1_fill_repair.odb KUDU_REROUTE_OUT=$(TOP_DRC_RESULTS)/6_1_fill.odb \
+  KUDU_REROUTE_NETS=$(TOP_DRC_REPORTS)/drc_repair_left.txt KUDU_REROUTE_PINS=$(TOP_DRC_REPORTS)/drc_reroute_pins.txt \
+  KUDU_REROUTE_DRC=$(TOP_DRC_REPORTS)/drc_reroute.rpt \
+    $(call orfs,kudu_llr) WORK_HOME=$(TOP_DRC_HOME) FLOW_VARIANT=drc RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/drc_reroute.tcl \
+    RUN_LOG_NAME_STEM=6_0_reroute run > $(TOP_DRC_REPORTS)/drc_reroute.log 2>&1
+
 .PHONY: top-drc-repair top-drc-check
 top-drc-repair: $(TOP_DRC_BASE)/6_final.odb
 	mkdir -p $(TOP_DRC_RESULTS) $(TOP_DRC_REPORTS)
@@ -279,6 +289,19 @@ top-drc-repair: $(TOP_DRC_BASE)/6_final.odb
 	  > $(TOP_DRC_REPORTS)/drc_repair.log 2>&1; \
 	  echo $$? > $(TOP_DRC_REPORTS)/drc_repair.status; grep "^drc_repair" $(TOP_DRC_REPORTS)/drc_repair.log
 	test -s $(TOP_DRC_RESULTS)/6_1_fill.odb
+	if [ "$$(cat $(TOP_DRC_REPORTS)/drc_repair.status)" != 0 ] && [ -s $(TOP_DRC_REPORTS)/drc_repair_left.txt ]; then \
+	  mv $(TOP_DRC_RESULTS)/6_1_fill.odb $(TOP_DRC_RESULTS)/6_1_fill_repair.odb; \
+	  : > $(TOP_DRC_REPORTS)/drc_reroute_pins.txt; \
+	  $(top_drc_reroute) || { \
+	    grep -o "Pin .* does not have access point" $(TOP_DRC_REPORTS)/drc_reroute.log \
+	      | sed 's/^Pin //; s/ does not have access point$$//' >> $(TOP_DRC_REPORTS)/drc_reroute_pins.txt; \
+	    $(top_drc_reroute); }; \
+	  if [ -s $(TOP_DRC_RESULTS)/6_1_fill.odb ] && [ ! -s $(TOP_DRC_REPORTS)/drc_reroute.rpt ]; then \
+	    echo 0 > $(TOP_DRC_REPORTS)/drc_repair.status; \
+	  else \
+	    cp $(TOP_DRC_RESULTS)/6_1_fill_repair.odb $(TOP_DRC_RESULTS)/6_1_fill.odb; \
+	  fi; \
+	fi
 	cp $(TOP_DRC_BASE)/6_1_fill.sdc $(TOP_DRC_RESULTS)/6_1_fill.sdc
 	cp $(TOP_DRC_BASE)/6_1_fill.sdc $(TOP_DRC_RESULTS)/6_final.sdc
 	cp $(TOP_DRC_BASE)/scan_chains.txt $(TOP_DRC_RESULTS)/scan_chains.txt

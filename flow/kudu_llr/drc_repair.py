@@ -526,6 +526,12 @@ def repair(arguments):
     print(f"drc_repair: {len(markers)} new checker markers left at the rerouted nets")
     print(f"drc_repair: {len(router_left)} of the router's own markers left")
     odb.write_db(database, arguments.result)
+
+    # Signal nets at the markers left, for drc_reroute.tcl
+    left = sorted({name for _, _, _, nets in markers for name in nets
+                   if block.findNet(name) is not None and not block.findNet(name).isSpecial()})
+    with open(os.path.join(arguments.reports, "drc_repair_left.txt"), "w") as output:
+        output.writelines(f"{name}\n" for name in left)
     return 1 if pairs or touched or markers or router_left else 0
 
 
