@@ -256,7 +256,8 @@ result of that run on the current design.
        there (section 12.6). Estimating each class of net with its routed
        figures was measured and does not help, because the error lies in
        single nets. Nothing reads the tree after detailed routing.
-     - ``make own-clock-tree`` on the routed top, run
+     - ``make own-clock-tree`` on the routed top (passes at 79.9 ps of
+       skew at SS and 79.3 ps at FF in ``rebuild (9)``), run
        ``top_clock_balance`` to the global route
      - Miss
    * - 22
@@ -406,7 +407,7 @@ result of that run on the current design.
        ``quad_clock_ndr``, through windows left in the grid's via stacks,
        with their pieces on M2 and M3 widened too.
      - ``make own-clock-current`` on the routed top: 13 of 32 nets over
-       the limit in ``top_rebuild (7)``. Its quad part fails on the quad
+       the limit in ``top_rebuild (7)``, 17 of 32 in ``rebuild (9)``. Its quad part fails on the quad
        of ``rebuild (8)`` (root 4.84 MA/cm2 on M3 at its driver) and
        passes on the quad of ``quad_gate_trees`` (root 0.53 MA/cm2)
      - Miss

@@ -85,6 +85,7 @@ top_ir_quads       top    drop trial, GRT      n/a           n/a        n/a     
 top_clock_balance  top    global route, trial  +3.3          n/a        -6.6       0         not run  n/a
 quad_clock_ndr     quad   GDS, variant eco     +7.2          0          +3.1       0         0        4,065.0
 quad_gate_trees    quad   GDS, variant eco     +8.1          0          +5.1       0         0        4,064.0
+rebuild (9)        top    GDS, variant vt      +4.3          0          +2.3       0         0        8,331.6
 top_trunk_stages   top    GDS, variant vt      +3.7          0          -2.6       n/a       2        8,410.5
 =================  =====  ===================  ============  =========  =========  ========  =======  ===========
 
@@ -232,6 +233,13 @@ with the clock gates' nets drawn as shallow trees, on 3 threads. The
 figures of both are sign-off's (setup at SS, hold at FF), and their DRC
 figures the router's (``quad_clock_ndr.rst``).
 
+``rebuild (9)`` is the top of ec5fb5a from synthesis to its hand-off set,
+with 8 threads, on the routed quad of ``rebuild (8)``, whose build was
+copied (``rebuild9.rst``). Its slack is that of the swap stage's slack
+sessions (setup at SS, hold at FF) after the whole-top route of the five
+markers that the V1 repair left, its DRC figure the V1 pairs and router
+markers after that route, and its area sign-off's.
+
 ``top_clock_balance`` is the tree step and global route of the placed top
 of ``rebuild (8)`` with the balance step's second pass on a trial global
 route, on 3 threads. Its slack is the global
@@ -263,7 +271,7 @@ along the tree), ``quad_route.rst`` (routing to GDS), ``quad_signoff.rst``
 trunk and levelling across the levels), ``top_route.rst`` (global routing
 congestion, band height, SRAM pin tracks and detailed routing of the top),
 ``quad_eco.rst`` (shift-mode hold ECO), ``mutants.rst`` (mutant survivors),
-``top_signoff.rst`` (whole sign-off runs of the routed top), ``clock_redesign.rst``
+``top_signoff.rst`` (whole sign-off runs of the routed top), ``rebuild9.rst`` (the top with the M8 grid), ``clock_redesign.rst``
 (designed clock trees of both levels, the rebuilt quad and top),
 ``own_checks.rst`` (the project's own checks and their failing
 demonstrations), ``top_fixes.rst`` (test_mode tree, quad pin limits and

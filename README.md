@@ -8,9 +8,9 @@ controller channels. It is built in ASAP7 at a 1.0625 GHz core clock as one
 lane-quad partition (`kudu_quad`, placed four times) and a top level
 (`kudu_llr`), on OpenROAD-flow-scripts with the project's own hook scripts.
 
-![Routed top level](runs/img/kudu_llr_rebuild8.png)
+![Routed top level](runs/img/kudu_llr_rebuild9.png)
 
-The picture is the routed top level of `rebuild (8)` after its hold
+The picture is the routed top level of `rebuild (9)` after its hold
 ECO, V1 repair and threshold swaps: the four quads along the south edge,
 the retry banks as two facing pairs against the north edge of the band in
 its middle, and the read buffers beside their controller pins, with filler
@@ -18,85 +18,77 @@ cells in green. The routed quad is in `runs/img/kudu_quad_final.png`.
 
 ## Status
 
-The design is **not signed off**. **Release 1.0 is commit 01496cd**
+**Both levels give SIGNOFF PASS in `rebuild (9)`**, but the design is not
+yet released: that build is not a `make signoff` from a clean checkout,
+the own current check fails, and the quad flow that the main branch now
+holds has not been built with a top. **Release 1.0 is commit 01496cd**
 (runs/release.rst): its quad passed sign-off and its top was SIGNOFF OPEN.
 
-The latest whole run, `rebuild (8)`, is `make signoff FLOW_THREADS=8` in a
-fresh clone of 8530d79 with an empty build folder, in one piece
-(runs/rebuild8.rst). It carries the register clock divider's feed from the
-west half's last trunk stage (eda43ae), the hold ECO's delay chains among
-their loads (8ca8e76) and the V1 repair of f9cc110.
+The latest build, `rebuild (9)`, is the top level of ec5fb5a built from
+synthesis to its hand-off set with `FLOW_THREADS=8`, on the routed quad of
+`rebuild (8)` (runs/rebuild9.rst). No input of the quad's build had changed
+since 8530d79, so the quad's results were copied from the build of
+`rebuild (8)`, and this is not a run of `make signoff` from a clean
+checkout. It is the first full build with the grid's M8 straps and the V1
+repair of 3eee0b4. `rebuild (8)`, the last run of `make signoff` in one
+piece on a fresh clone (8530d79), is in runs/rebuild8.rst.
 
-- **The quad partition is signed off**: SIGNOFF PASS with 28 checks in
-  `rebuild (8)`, built again from synthesis, with the record of 7abf487
-  compared and passing (setup +35.9 ps at SS, hold +9.3 ps at FF,
-  9.60 mW, mutants 29 of 30 and 19 of 20).
-- **The top of `rebuild (8)`** routed with no violation (757,165 um). Its
-  hold ECO took hold from -54.3 ps (79 endpoints, shift, FF) to -5.9 ps
-  (4) with no delay cell driving a net over 35.7 um; the V1 repair closed
-  all 8 V1 corner pairs in three rounds, with no checker marker left, so
-  `make signoff` ran on without a stop; the threshold swaps took setup at
-  SS from -32.6 ps to +8.0 ps (9 swaps) and hold at FF from -5.9 ps to
-  +3.0 ps (7 swaps), in the flow's final report.
-  Its sign-off, run again with `--record` from a checkout of 8e933dc,
-  passes **28 checks**, with slack, clocks, electrical, drc, routing, LVS,
-  levels and the bench among them. The drop check is open on its tool row
-  (VDD 2.15% at a quad's supply node, tried again with signoff 1.6d), and
-  the record check failed only on its own pending row, since the run wrote
-  the new figures into `runs/signoff.csv`; that row is removed, which
-  leaves **SIGNOFF OPEN on the tool row alone** (the verdict is inferred
-  from this run, since a record check cannot run without the others;
-  runs/rebuild8.rst section 8).
-- **Own checks of `rebuild (8)`**: `make own-checks` in one piece from
-  8e933dc, with sign-off's parasitics. Flat timing, the core clock tree
-  (78.2 ps of skew at SS, 81.9 ps at FF, insertion 526.8 ps), Gray buses,
-  area, scan shift, reset simulation and the top's own drop pass;
-  `make own-clock-current` fails (16 of 32 clock nets over plan 12.5's
-  limit), and its quad part, added after 8e933dc and run on the same
-  build, fails on the quad's core_clk root net (4.84 MA/cm2).
+- **The quad partition is signed off**: SIGNOFF PASS with 28 checks, run
+  again from ec5fb5a on the quad of `rebuild (8)` with the record compared
+  and passing (setup +35.9 ps at SS, hold +9.3 ps at FF, 9.60 mW, mutants
+  29 of 30 and 19 of 20, the bench with the overflow cases).
+- **The top of `rebuild (9)`** routed with no violation (757,099 um). Its
+  hold ECO took hold from -50.5 ps (68 endpoints, shift, FF) to +0.2 ps
+  with no delay cell driving a net over 35.7 um, and the threshold swaps
+  took setup at SS from -24.9 ps to +4.7 ps (8 swaps) and hold at FF to
+  +2.5 ps (12 swaps). The V1 repair closed all 8 V1 corner pairs, but its
+  rounds ended with five router markers on one clock tap net
+  (`core_clock_q1_tap34_net`, three M2 shorts with small nets beside it
+  and an M6 spacing to VDD), and the first sign-off failed routing, drc
+  and LVS at that one place, with 27 checks passed. The nets at those
+  markers were then routed again in the whole top, which ended with no
+  violation (a step that `make top-drc-repair` now takes, 1c1e24b), and
+  after the swaps again (setup +4.3 ps at SS, hold +2.3 ps at FF) the
+  top's sign-off gives **SIGNOFF PASS with 30 checks**, with the record
+  compared and passing. The **drop check passes** for the first time on a
+  whole top (VDD 1.70%, 11.9 mV), so its tool row is removed
+  (runs/rebuild9.rst sections 5 to 7).
+- **Own checks of `rebuild (9)`**, with sign-off's parasitics: flat timing
+  (setup +4.4 ps at SS, hold +0.9 ps at FF), the core clock tree (79.9 ps
+  of skew at SS and 79.3 ps at FF, insertion 531.4 ps), Gray buses, area,
+  scan shift, reset simulation and the top's own drop (VDD 1.22%, VSS
+  1.40%) pass. `make own-clock-current` fails on 17 of 32 top clock nets
+  (15 before the whole-top route, which moved two trunk nets onto minimum
+  M3) and on the quad's core_clk root net (4.84 MA/cm2).
 
-After 8530d79 the testbench, the flow and the own checks changed, and no
-build has all of them:
+After ec5fb5a the flow changed as below, and no top has been built with it
+(the whole-top route of the V1 repair's leftovers ran in `rebuild (9)`
+from a script of the same commands):
 
-- `+test=controller` overfills the write data buffer of each channel
-  (case `wdata_overflow`: the beats that fit are kept, the rest dropped
-  with WDATA_OVERFLOW and no credit returned) and the command buffer of
-  mc1 as well as mc0. Each case fails on RTL copies with the buffer one
-  beat larger or smaller, a lost flag or a credit for a dropped beat, and
-  the coverage and mutant figures are unchanged
-  (runs/credits_overflow.rst section 5).
-- The own check `make own-clock-current` reads the current density of the
-  routed trunk, branch and register clock root nets against the limit of
-  plan 12.5. The flow can build the trunk 0.16 um wide on M6/M7 and
-  0.12 um on M4/M5, and the branches and the register clock's root at
-  0.16 um on M6/M7 and 0.12 um on M5 (`KUDU_TRUNK_WIDE=1`, off by default).
-  On the placed top of `top_rebuild (7)` this routed with no violation
-  (trial `top_trunk_wide2`, 772,713 um), with routed core clock skew of
-  76.9 ps at SS and 79.5 ps at FF, and the check fails there on 7 of 32
-  nets, all on minimum-width pieces at pins. A third trial that also
-  widened M2 and M3 left 4 of 32, since the router draws a rule's wire at
-  the minimum width where it meets a pin, and ended with one M3 spacing
-  error, so those widths are not in the flow (runs/top_trunk_width.rst).
-- The top's grid has M8 straps at 10.8 um, half the M9 pitch. With only
-  the grid rebuilt into the routed top of `rebuild (8)`, sign-off's drop
-  check reads VDD 1.70% and VSS 1.40%, and a global route of the placed
-  top is unchanged (runs/top_ir_quads.rst).
+- The quad's core_clk root and branch nets are 0.12 um wide on M4 and M5
+  through windows in the grid's via stacks, its core-domain port delays
+  are 663 ps so that the OCV of the clock paths that the two levels do not
+  share stays in the budget (review case 25), and global routing draws
+  each clock gate's net as a shallow tree. That quad
+  (`quad_gate_trees`) gives SIGNOFF PASS with 28 checks (setup +8.1 ps at
+  SS, hold +5.1 ps at FF, clock slew 54.0 ps at TT) and passes the quad's
+  part of `make own-clock-current` at 0.53 MA/cm2
+  (runs/quad_clock_ndr.rst section 7).
+- One final report serves both levels and restores the TAPER marks that
+  write_def drops from a rule's tapered wire pieces after a second route.
+  The top's wide trunk rule (`KUDU_TRUNK_WIDE=1`, off by default) kept its
+  marks and passed LVS through the hold ECO, V1 repair and swaps of
+  `top_trunk_stages`, but the ECO's route left two spacing errors on rule
+  nets, so the rule stays off (runs/top_trunk_width.rst sections 12 to
+  14).
 - The balance step can measure the register groups again on a trial
   global route and add stages there (`KUDU_BALANCE_ROUTED=1`, off by
   default). On the placed top of `rebuild (8)` this took the global
-  route's skew from 68.3/79.4 ps to 61.4/69.2 ps at SS/FF and brought the
-  balance step's estimate within 7.5 ps of its insertion, but setup at
+  route's skew from 68.3/79.4 ps to 61.4/69.2 ps at SS/FF, but setup at
   global route fell from +37.9 to +3.3 ps through the port repair of one
-  input (runs/top_clock_balance.rst).
-- The V1 repair routes clock gates to their M2 straps in its scratch
-  routes, since the pairs come from vias on the M1 fingers of ICGx8DC
-  pins, and routes a marker's small neighbour nets in the same session.
-  On the ECO route of `top_eco_loads` the 15 pairs closed in one round and
-  none came back; with the router's own short (a flop clock pin 27 nm from
-  the supply via stacks) the repair still fails, and that short needs a
-  placement rule (runs/v1_repair.rst).
+  input (runs/top_clock_balance.rst). It was in ec5fb5a but off.
 
-Figures in the table come from `rebuild (8)` unless the row names
+Figures in the table come from `rebuild (9)` unless the row names
 another run.
 
 **RTL freeze** is declared at commit 6cd1b9b. Each later RTL change names
@@ -116,24 +108,24 @@ failing workload seed 10 of review case 22 (db47171).
 | Largest nack-to-replay loop | <= 12 cycles | 10 | bench `test=nack,seed=2` at db47171 |
 | NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1` at db47171 |
 | SB write beats per cycle (own goal) | >= 0.9 | 1.061 (seed 10: 0.965) | bench `test=workload,seed=1` and `seed=10` at db47171 |
-| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `rebuild (8)` |
+| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `rebuild (9)` (sign-off from ec5fb5a) |
 | Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | `top_rebuild (7)` and the quad's sign-off at 7abf487 |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 29 / 19 (survivors 4 and 93), top 28 / 16 (survivors 6, 24, 94, 100, 105, 106) | `rebuild (8)` |
-| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record of 7abf487 compared): setup +35.9 ps at SS, hold +9.3 ps at FF, 9.60 mW | `rebuild (8)` (8530d79) |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 29 / 19 (survivors 4 and 93), top 28 / 16 (survivors 6, 24, 94, 100, 105, 106) | `rebuild (9)` |
+| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record compared): setup +35.9 ps at SS, hold +9.3 ps at FF, 9.60 mW; with the quad flow after ec5fb5a, SIGNOFF PASS, 28 checks: setup +8.1 ps at SS, hold +5.1 ps at FF, clock slew 54.0 ps at TT | quad of `rebuild (8)` signed off from ec5fb5a in `rebuild (9)`; `quad_gate_trees` |
 | Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | release run |
 | Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 160 ps mean behind the pin; lane clocks 113 ps mean | release run |
-| Top global routing | no overflow | 0, 856,881 um | `rebuild (8)` |
-| Top detailed routing | no violations | 0 (55 min on 8 threads, 757,165 um), 0 after the hold ECO's new route; the V1 repair closed 8 of 8 V1 corner pairs in three rounds with no checker marker left | `rebuild (8)` |
-| Top whole sign-off | SIGNOFF PASS | 28 checks pass: setup +8.3 ps at SS, hold +3.0 ps at FF, no slew or capacitance pin over, no V1.S.2 pair in the drc windows, clock slew 48.4 ps at TT, 92.9 mW; open: VDD drop 2.15% at a quad's pin node (tool row); record renewed by the same run (its stale pending row then failed and is removed) | `rebuild (8)`, sign-off from 8e933dc with `--record` |
+| Top global routing | no overflow | 0, 856,881 um | `rebuild (9)` |
+| Top detailed routing | no violations | 0 (39 min on 8 threads, 757,099 um), 0 after the hold ECO's new route; the V1 repair closed 8 of 8 V1 corner pairs and left 5 router markers on one tap net, which a route of its nets in the whole top closed (0 violations, 757,255 um) | `rebuild (9)` |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (record compared): setup +4.4 ps at SS, hold +2.3 ps at FF, no slew or capacitance pin over, clock slew 48.5 ps at TT, VDD drop 1.70%, 93.0 mW | `rebuild (9)`, sign-off from ec5fb5a with a pending list holding only the own current check's row |
 | Strip outline | <= 88,000 um2, about 6 : 1 | 728.16 x 120.66 um, 87,860 um2, 6.0 : 1 | release run |
-| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 526.8 ps and 78.2 ps at SS, 395.7 ps and 81.9 ps at FF (the own check passes at both); lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-checks` from 8e933dc on `rebuild (8)` (sign-off's parasitics) |
-| Flat timing of both levels | met | pass: setup +3.6 ps at SS and +153.5 ps at FF, hold +22.8 ps at SS and +3.0 ps at FF | `make own-checks` from 8e933dc on `rebuild (8)` (sign-off's parasitics) |
-| Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,774 flops, 512 bits each; 11 control outputs and 20 transmit lanes known) | `make own-scan-shift own-reset-sim`, `rebuild (8)` |
-| Static drop at the top's own cells (stands in for the tool row) | <= 2% per rail | VDD 1.54%, VSS 1.65% (pass) | `make own-ir-cells` on the sign-off drop files of `rebuild (8)` |
-| Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew` in the hand-off set, `rebuild (8)` |
-| SLVT share | <= 25% per level | 0.00% quad, 1.62% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `rebuild (8)` |
+| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 531.4 ps and 79.9 ps at SS, 394.9 ps and 79.3 ps at FF (the own check passes at both); lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-checks` on `rebuild (9)` (sign-off's parasitics) |
+| Flat timing of both levels | met | pass: setup +4.4 ps at SS and +157.1 ps at FF, hold +22.9 ps at SS and +0.9 ps at FF | `make own-checks` on `rebuild (9)` (sign-off's parasitics) |
+| Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,774 flops, 512 bits each; 11 control outputs and 20 transmit lanes known) | `make own-scan-shift own-reset-sim`, `rebuild (9)` |
+| Static drop at the top's own cells | <= 2% per rail | VDD 1.22%, VSS 1.40% (pass) | `make own-ir-cells` on the sign-off drop files of `rebuild (9)` |
+| Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew` in the hand-off set, `rebuild (9)` |
+| SLVT share | <= 25% per level | 0.00% quad, 1.66% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `rebuild (9)` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 18 min 32 s, exit 0, on 8 cores beside no other run | `.ci/run` with an empty HOME on a clean clone of 36d0b0a |
+| CI time | about 20 minutes | 19 min 1 s, exit 0, on 8 cores, beside a sign-off run for its last 8 minutes | `.ci/run` with an empty HOME on a clean clone of 1c1e24b |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/),
@@ -173,6 +165,9 @@ Closed:
   and flat timing pass in `top_rebuild (7)` (runs/top_closure4.rst).
 - Each channel's command buffer holds 12 commands: workload seed 10 writes
   0.965 beats per cycle (review cases 22 and 31 pass, plan 7.4 to 7.6).
+- The top's static drop: with the grid's M8 straps at 10.8 um, half the
+  M9 pitch, sign-off's drop check passes on the whole top of `rebuild (9)`
+  at VDD 1.70% (runs/top_ir_quads.rst, runs/rebuild9.rst section 6).
 - Hand-off sets of both levels from make (GDS, LEF, Liberty per corner,
   netlists, SPEF, standalone SDCs per mode and corner checked in OpenSTA
   against sign-off's slack, and the per-bus Gray table).
@@ -183,37 +178,35 @@ Closed:
 Open (each sign-off miss also stands in `signoff/pending`):
 - V1 corner pairs come from vias that the router drops on the M1 fingers
   of an ICGx8DC pin, 18.4 or 20.6 nm from the strap's own cut, which the
-  technology LEF allows, so every route can make them again. In
-  `rebuild (8)` the repair closed all 8 and sign-off's drc windows held
-  none; on the ECO route of `top_eco_loads` the same repair did not
-  converge. Since 8530d79 the repair reaches clock gates on their M2
-  straps in its scratch routes and closed all 15 pairs there in one round,
-  but a router short at a flop clock pin 27 nm from the supply via stacks
-  under the M5 straps cannot be closed by rerouting; that needs a
-  placement rule (runs/v1_repair.rst).
+  technology LEF allows, so every route can make them again. The V1
+  repair's scratch routes close the pairs but can leave markers of their
+  own: in `rebuild (9)` five on `core_clock_q1_tap34_net`, which reaches
+  20 ICGx8DC gates in the sb_decode entry band, and on the ECO route of
+  `top_eco_loads` a short at a flop clock pin 27 nm from the supply via
+  stacks. The stage now routes the nets at such markers again in the
+  whole top, which closed the five in `rebuild (9)` but took up other
+  wires as well, two trunk nets among them (runs/rebuild9.rst section 8).
+  Its make lines ran only as `make -n`. A placement rule for the clock
+  gates' pins, which would keep the pairs from forming, is not built
+  (runs/v1_repair.rst).
 - The core clock tree is still balanced at SS on wires estimated on M6,
   and nothing balances it again after routing (review finding 21). The
-  routed top of `rebuild (8)` passes the own check with 78.2 ps of skew at
-  SS and 81.9 ps at FF, and `top_rebuild (7)` failed it at 108.3 ps and
+  routed top of `rebuild (9)` passes the own check with 79.9 ps of skew at
+  SS and 79.3 ps at FF, and `top_rebuild (7)` failed it at 108.3 ps and
   144.6 ps before the divider's new feed, so the margin rests on the
   route.
-- VDD drop 2.15% at quad 3's supply pin in `rebuild (8)`, where the
-  sign-off drop analysis draws each quad's power at one node of its pin
-  while the quad spreads it over eight straps (a tool row, tried again
-  with signoff 1.6d). The own check of the top's own cells stands in for
-  it. Half of the 15 mV lay on the M8 straps between the bump columns,
-  so the grid now has M8 straps at 10.8 um: with only the grid rebuilt
-  into that routed top, sign-off's drop check reads VDD 1.70% and VSS
-  1.40%, and a global route of its placed top is unchanged
-  (runs/top_ir_quads.rst). No full build has this grid, and its added M8
-  pairs fall under the deck's M8 spacing rule, which sign-off does not
-  judge.
+- The grid's added M8 pairs fall under the deck's M8 spacing rule, which
+  sign-off does not judge. The sign-off drop analysis still draws each
+  quad's power at one node of its pin while the quad spreads it over eight
+  straps; with the M8 straps that node reads 1.70%, within the limit
+  (runs/top_ir_quads.rst).
 - Findings 21, 25 and 27 of the plan's review stand as misses in
   doc/design_review.rst (core clock skew, OCV in the port budgets, current
   density on the trunk). `make own-clock-current` fails on the built trunk
-  and branches at 32 nm (16 of 32 nets over plan 12.5's limit in
-  `rebuild (8)`, worst core_clock_end2_net at 3.86 MA/cm2 on a 24 nm M5
-  piece). With the wide rule, which no full build has yet, the routed
+  and branches at 32 nm (17 of 32 nets over plan 12.5's limit in
+  `rebuild (9)`, worst core_clock_end2_net at 6.88 MA/cm2 on 13.17 um of
+  minimum M3 that the whole-top route of the V1 repair's leftovers left;
+  15 of 32 before it, worst 3.89 MA/cm2 on a 24 nm M5 piece). With the wide rule, which no full build has yet, the routed
   trial `top_trunk_wide2` still has 7 of 32 nets over, on M2 to M4 pieces
   of minimum width where the router leaves a driver's output pin or joins
   two loads side by side (up to 4.49 MA/cm2), and widening M2 and M3 as
@@ -224,7 +217,7 @@ Open (each sign-off miss also stands in `signoff/pending`):
   a minimum wire could.
 - The quad's core_clk root net fails the quad's part of
   `make own-clock-current` (4.84 MA/cm2 on 0.30 um of minimum M3 at its
-  driver in `rebuild (8)`). A quad built with 0.12 um on M4/M5, wider M2
+  driver in `rebuild (8)`, whose quad `rebuild (9)` also uses). A quad built with 0.12 um on M4/M5, wider M2
   and M3 pieces and windows in its grid's via stacks passed that check at
   0.57 MA/cm2, and its port share of 663 ps keeps the OCV of the unshared
   clock paths (review case 25), but its sign-off failed the clock slew of
@@ -245,8 +238,8 @@ Open (each sign-off miss also stands in `signoff/pending`):
   at gate and leaf inputs, which no check reads, since sign-off counts
   register and SRAM clock pins only (plan 12.2).
 - The divider's new feed relies on the placer keeping the divider near the
-  west half's last trunk stage (10 um in `rebuild (8)`); placed far off, it
-  would hang a long stub on that stage, and no check reads that distance.
+  west half's last trunk stage (10 um in `rebuild (8)`, not read in
+  `rebuild (9)`); placed far off, it would hang a long stub on that stage, and no check reads that distance.
 - The testbench host's serializer counts one underflow a lane (20) in the
   workload runs. These are the host model's own, not the block's gearbox,
   whose sticky underflow bits the testbench checks; they were not read
@@ -295,7 +288,7 @@ Icarus Verilog, Python 3 and, for `make model` only, the Debian package
 | `make model` | Runs the Murphi models with rumur (outside CI) |
 | `make quad-final`, `make quad-eco`, `make quad-views` | The quad to GDS, its shift-mode hold ECO, then its views for the top |
 | `make top-place`, `make top-cts`, `make top-final` | The top level through placement, the clock tree, GDS |
-| `make top-eco`, `make top-drc-repair`, `make top-vt` | The top's hold ECO, its V1 corner repair (variant drc), then threshold swaps on the paths that miss setup or hold (variant vt, which sign-off, the own checks and the hand-off set read) |
+| `make top-eco`, `make top-drc-repair`, `make top-vt` | The top's hold ECO, its V1 corner repair with a route in the whole top of the nets that the repair leaves at a marker (variant drc), then threshold swaps on the paths that miss setup or hold (variant vt, which sign-off, the own checks and the hand-off set read) |
 | `make quad-handoff`, `make top-handoff` | The hand-off sets under `build/handoff/` |
 | `make own-checks` | The project's own checks on the final databases |
 | `make signoff` | Both levels from synthesis to GDS, the sign-off command on each, and the own checks (hours) |
