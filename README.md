@@ -61,9 +61,9 @@ piece on a fresh clone (8530d79), is in runs/rebuild8.rst.
   (15 before the whole-top route, which moved two trunk nets onto minimum
   M3) and on the quad's core_clk root net (4.84 MA/cm2).
 
-After ec5fb5a the flow changed as below, and no top has been built with it
-(the whole-top route of the V1 repair's leftovers ran in `rebuild (9)`
-from a script of the same commands):
+No top build has used the flow changes below. The first two came after
+ec5fb5a; the whole-top route of the V1 repair's leftovers, also after
+ec5fb5a, ran in `rebuild (9)` from a script of the same commands.
 
 - The quad's core_clk root and branch nets are 0.12 um wide on M4 and M5
   through windows in the grid's via stacks, its core-domain port delays
@@ -86,7 +86,7 @@ from a script of the same commands):
   default). On the placed top of `rebuild (8)` this took the global
   route's skew from 68.3/79.4 ps to 61.4/69.2 ps at SS/FF, but setup at
   global route fell from +37.9 to +3.3 ps through the port repair of one
-  input (runs/top_clock_balance.rst). It was in ec5fb5a but off.
+  input (runs/top_clock_balance.rst).
 
 Figures in the table come from `rebuild (9)` unless the row names
 another run.
