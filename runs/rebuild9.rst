@@ -135,9 +135,9 @@ the first pass over the whole top. The wire came to 757,255 um. The step is
 now part of ``make top-drc-repair`` (``flow/kudu_llr/drc_reroute.tcl``,
 1c1e24b): the repair writes the signal nets at its last markers, and the
 stage routes them in the whole top, and once more with the net of a pin
-that the router reports without access point. Those make lines were
-checked with ``make -n`` only; the route above ran from a script of the
-same commands, with the nets and the pin given by hand. The stage's final report and
+that the router reports without access point. The route above ran from
+a script of the same commands, with the nets and the pin given by hand;
+section 9 runs the stage itself on the same input. The stage's final report and
 GDS, the swaps and sign-off then ran again on the rerouted database. The
 stage's V1 count on it reads no pair among 5,059,504 cuts, and the swaps
 took setup at SS to +4.3 ps (8 swaps) and hold at FF to +3.1 ps in the
@@ -229,3 +229,32 @@ stays within its target. On the first result the own checks gave setup
 +4.7 ps and hold +2.1 ps in flat timing, 527.7 ps and 78.2 ps for the core
 clock at SS, VDD 1.22% and VSS 1.40% at the top's own cells, and the same
 figures for the other checks.
+
+9. The scripted stage on the same input
+---------------------------------------
+
+``make top-drc-repair FLOW_THREADS=8`` of dc97ca8 ran on a copy of the
+ECO's result of this build (``eco/6_final.odb`` and the ECO route's
+marker report), in a build folder of its own, with nothing given by
+hand. The repair's rounds ended as in section 5, with five markers at
+``core_clock_q1_tap34_net``, and wrote its four signal nets to
+``drc_repair_left.txt``. The stage's first whole-top route stopped on
+DRT-1231 at the same SE pin, whose net it then added from the router's
+log, and its second route ended with no violation after the same six
+passes (175, 59, 51, 24, 5, 0) at 757,255 um:
+
+::
+
+   drc_repair: 0 V1 corner pairs left among 5059506 cuts
+   drc_repair: 5 new checker markers left at the rerouted nets
+   drc_reroute_pins.txt: u_sb_decode.g_channel\[1\].g_bank\[2\].g_row\[3\].stored\[50\]$_DFF_P_/SE
+   v1_corners: 0 V1 pairs closer than 23.0 nm corner to corner among 5059504 V1 cuts
+   EXIT 0
+
+The stage wrote status 0 and ended with exit status 0 after 1 h 19 min on
+8 threads: the repair's rounds took 36 min, the first route 15 min, the
+second 17 min and the final report and GDS 8 min.
+Its ``6_final.def`` is identical, line for line apart from the header
+comments, to the one that the route by hand gave in section 5, so the
+sign-off of section 7 also stands for the scripted stage on this input.
+
