@@ -107,6 +107,10 @@ export PDN_TCL = $(KUDU_FLOW_DIR)/kudu_llr/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
+# Buffer trees that placement's repair builds hold at most this many loads a
+# net (pre_global_place.tcl, runs/rebuild10.rst).
+export KUDU_MAX_FANOUT       ?= 64
+export PRE_GLOBAL_PLACE_TCL  = $(KUDU_FLOW_DIR)/kudu_llr/pre_global_place.tcl
 # Chains 16 to 19 of the top's own flops are stitched once the flops are
 # placed (the stitch also connects the supplies of the cells it adds). The
 # quads' chains pass through the ports as the RTL connects them.
