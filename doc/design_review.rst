@@ -350,11 +350,11 @@ result of that run on the current design.
        quad keeps 278 ps, within which its own timing derates its tree. The
        quad's SDC sets its core port delays to 663 ps, and the quad of
        ``quad_gate_trees`` meets them (setup +8.1 ps at SS in sign-off).
-       Flat timing needs a top built on that quad, which does not exist
-       yet.
-     - ``make own-flat-timing`` on the routed levels (not yet run on the
-       new split)
-     - Miss
+       ``rebuild (10)``, ``make signoff`` of dc97ca8, is the first top on
+       that quad, and its flat timing passes (setup +3.1 ps at SS, hold
+       +3.2 ps at FF).
+     - ``make own-flat-timing`` on the routed levels of ``rebuild (10)``
+     - Pass
    * - 26
      - Section 12.2 does not describe the built trees. It gives taps of up
        to 24 loads (10 to 16 at the top), clock gates cloned above 72
@@ -407,9 +407,11 @@ result of that run on the current design.
        ``quad_clock_ndr``, through windows left in the grid's via stacks,
        with their pieces on M2 and M3 widened too.
      - ``make own-clock-current`` on the routed top: 13 of 32 nets over
-       the limit in ``top_rebuild (7)``, 17 of 32 in ``rebuild (9)``. Its quad part fails on the quad
-       of ``rebuild (8)`` (root 4.84 MA/cm2 on M3 at its driver) and
-       passes on the quad of ``quad_gate_trees`` (root 0.53 MA/cm2)
+       the limit in ``top_rebuild (7)``, 17 of 32 in ``rebuild (9)``, 11
+       of 28 in ``rebuild (10)``. Its quad part fails on the quad of
+       ``rebuild (8)`` (root 4.84 MA/cm2 on M3 at its driver) and passes
+       on the quad of ``quad_gate_trees``, which ``rebuild (10)`` uses
+       (root 0.53 MA/cm2)
      - Miss
    * - 28
      - Figures that follow from the gearbox depth were not updated. With
@@ -601,6 +603,8 @@ No.   State of the runs
       port constraints' reference register and the repairs that the 10 new
       stages moved (``runs/top_clock_balance.rst``). No build with the second pass is
       routed, so the finding stands until one is and passes.
+      ``rebuild (10)``, on the new quad, passes the check with 76.8 ps at
+      SS and 70.4 ps at FF, without the second pass.
 22    Seeds 6 and 7 pass on the current testbench, whose added cases draw
       their random values in another order. On the testbench of 4f5e6d6
       with the current RTL both failed as stated and pass with the two
@@ -616,9 +620,11 @@ No.   State of the runs
       ``quad_clock_ndr`` the split of plan 12.4 keeps the OCV of the
       unshared clock paths, and the quad of ``quad_gate_trees`` meets
       its smaller share with +8.1 ps of setup at SS and passes sign-off
-      (``runs/quad_clock_ndr.rst``). No top has been built on it, so
-      ``make own-flat-timing`` has not run on the new split and the row
-      stays a miss.
+      (``runs/quad_clock_ndr.rst``). ``rebuild (10)``, the first top
+      on that quad (``make signoff`` of dc97ca8), passes ``make
+      own-flat-timing`` with setup +3.1 ps at SS and hold +3.2 ps at FF
+      (``runs/rebuild10.rst``), so the row passes.
+
 27    The routed top of ``top_rebuild (7)`` fails the limit of plan 12.5
       on five trunk nets at 32 nm (core_clock_end1_net 2.72 MA/cm2 at FF),
       and its quad on the core_clk root net and two branch nets on M4 and

@@ -87,6 +87,9 @@ quad_clock_ndr     quad   GDS, variant eco     +7.2          0          +3.1    
 quad_gate_trees    quad   GDS, variant eco     +8.1          0          +5.1       0         0        4,064.0
 rebuild (9)        top    GDS, variant vt      +4.3          0          +2.3       0         0        8,331.6
 top_trunk_stages   top    GDS, variant vt      +3.7          0          -2.6       n/a       2        8,410.5
+rebuild (10) q     quad   GDS, variant eco     +8.1          0          +5.1       0         0        4,064.0
+rebuild (10)       top    GDS, variant vt      +3.1          0          +3.2       0         0        8,378.1
+top_fanout_limit   top    detailed route       -24.1         n/a        -46.7      0         0        n/a
 =================  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -240,6 +243,17 @@ sessions (setup at SS, hold at FF) after the whole-top route of the five
 markers that the V1 repair left, its DRC figure the V1 pairs and router
 markers after that route, and its area sign-off's.
 
+``rebuild (10)`` is ``make signoff`` of dc97ca8 in one piece on a fresh
+clone, with 8 threads: both levels from synthesis, the first top on the
+quad of ``quad_gate_trees`` (``rebuild10.rst``). Its figures are
+sign-off's (setup at SS, hold at FF, area), its DRC figure the V1 pairs
+and router markers after the V1 repair. The top's sign-off failed on the
+slew limit alone. ``top_fanout_limit`` is its top again from global
+placement with a fanout limit of 64 in the flow's placement session, on 8
+threads, up to the routed base; its slack is the ECO stage's base slack
+sessions (setup at SS in func, hold at FF in shift) on the flow's own
+extraction (``rebuild10.rst`` section 6).
+
 ``top_clock_balance`` is the tree step and global route of the placed top
 of ``rebuild (8)`` with the balance step's second pass on a trial global
 route, on 3 threads. Its slack is the global
@@ -271,7 +285,8 @@ along the tree), ``quad_route.rst`` (routing to GDS), ``quad_signoff.rst``
 trunk and levelling across the levels), ``top_route.rst`` (global routing
 congestion, band height, SRAM pin tracks and detailed routing of the top),
 ``quad_eco.rst`` (shift-mode hold ECO), ``mutants.rst`` (mutant survivors),
-``top_signoff.rst`` (whole sign-off runs of the routed top), ``rebuild9.rst`` (the top with the M8 grid), ``clock_redesign.rst``
+``top_signoff.rst`` (whole sign-off runs of the routed top), ``rebuild9.rst`` (the top with the M8 grid), ``rebuild10.rst`` (the
+first whole build on the new quad, and the fanout limit), ``clock_redesign.rst``
 (designed clock trees of both levels, the rebuilt quad and top),
 ``own_checks.rst`` (the project's own checks and their failing
 demonstrations), ``top_fixes.rst`` (test_mode tree, quad pin limits and
