@@ -8,9 +8,9 @@ controller channels. It is built in ASAP7 at a 1.0625 GHz core clock as one
 lane-quad partition (`kudu_quad`, placed four times) and a top level
 (`kudu_llr`), on OpenROAD-flow-scripts with the project's own hook scripts.
 
-![Routed top level](runs/img/kudu_llr_rebuild9.png)
+![Routed top level](runs/img/kudu_llr_rebuild10.png)
 
-The picture is the routed top level of `rebuild (9)` after its hold
+The picture is the routed top level of `rebuild (10)` after its hold
 ECO, V1 repair and threshold swaps: the four quads along the south edge,
 the retry banks as two facing pairs against the north edge of the band in
 its middle, and the read buffers beside their controller pins, with filler
@@ -18,77 +18,75 @@ cells in green. The routed quad is in `runs/img/kudu_quad_final.png`.
 
 ## Status
 
-**Both levels give SIGNOFF PASS in `rebuild (9)`**, but the design is not
-yet released: that build is not a `make signoff` from a clean checkout,
-the own current check fails, and the quad flow that the main branch now
-holds has not been built with a top. **Release 1.0 is commit 01496cd**
-(runs/release.rst): its quad passed sign-off and its top was SIGNOFF OPEN.
+**The quad is signed off; the top is not.** `rebuild (10)` is
+`make signoff FLOW_THREADS=8` of dc97ca8 in one piece on a fresh clone
+with an empty build folder (4 h 36 min, runs/rebuild10.rst). Its quad
+gives **SIGNOFF PASS with 28 checks**; its top gives **SIGNOFF FAIL with 29
+checks passed and one failed, the slew limit**. Every own check passes
+but the current check on the top's clock nets. **Release 1.0 is commit
+01496cd** (runs/release.rst): its quad passed sign-off and its top was
+SIGNOFF OPEN. `rebuild (9)`, the top of ec5fb5a on the older quad, gave
+SIGNOFF PASS at both levels, but its quad build was copied and its last
+route ran by hand (runs/rebuild9.rst).
 
-The latest build, `rebuild (9)`, is the top level of ec5fb5a built from
-synthesis to its hand-off set with `FLOW_THREADS=8`, on the routed quad of
-`rebuild (8)` (runs/rebuild9.rst). No input of the quad's build had changed
-since 8530d79, so the quad's results were copied from the build of
-`rebuild (8)`, and this is not a run of `make signoff` from a clean
-checkout. It is the first full build with the grid's M8 straps and the V1
-repair of 3eee0b4. `rebuild (8)`, the last run of `make signoff` in one
-piece on a fresh clone (8530d79), is in runs/rebuild8.rst.
+- **Quad** (the flow of `quad_gate_trees`: core_clk root and branch nets
+  0.12 um wide, port share 663 ps, gate nets as shallow trees): setup
+  +8.1 ps at SS, hold +5.1 ps at FF, clock slew 54.0 ps at TT, 9.61 mW,
+  mutants 29 of 30 and 19 of 20, record compared. These are the figures
+  of `quad_gate_trees` to the last digit, so the quad's build repeats at
+  8 threads.
+- **Top**, the first on that quad: routed with no violation (761,404 um),
+  hold ECO from -40.8 ps (29 endpoints, shift, FF) to +3.2 ps, V1 repair
+  of 7 pairs with no marker left, and threshold swaps that took setup at
+  SS from -136.1 ps to +3.1 ps (95 swaps). Sign-off passes slack (setup
+  +3.1 ps at SS, hold +3.2 ps at FF), clocks (43.5 ps of slew at TT), drop
+  (VDD 1.70%), drc, LVS, routing, equivalence, the RTL comparison, power
+  (93.5 mW) and the record, and **fails on slew**: 36 pins over 320 ps at
+  SS and 46 at FF, worst 482.2 ps.
+- **Cause of the slew miss** (runs/rebuild10.rst section 5): global
+  placement's repair hung 166 inputs of the sel_frame mux, all within
+  11 x 12 um, on one BUFx10, and the detailed router strings them on M2
+  and M3, so the far pins see a long resistive chain (106 ps of wire
+  delay on the ECO's route, 27 ps on the base route, same length); two
+  single nets across the band beside the banks took detours of 234 um
+  and 207 um for half perimeters of 137 um and 102 um. The flow sets no
+  fanout limit, and the hold ECO repairs slew on the base's wires but
+  then routes every net again. The same nets carried the setup miss that
+  the swaps cleared.
+- **Fix under way**: the top's global placement now runs with a fanout
+  limit of 64 (`KUDU_MAX_FANOUT`, flow/kudu_llr/pre_global_place.tcl,
+  after dc97ca8). Trial `top_fanout_limit` repeated `rebuild (10)`'s top
+  from global placement to the routed base: 1 pin over the slew limit at
+  SS (a scan output port, 365.1 ps) instead of 13, none at FF instead of
+  3, and setup -24.1 ps instead of -91.6 ps before the ECO. Its ECO,
+  repair, swaps and sign-off have not run, and no full build has the
+  limit.
+- **Own checks of `rebuild (10)`**, run by `make signoff` with sign-off's
+  parasitics: flat timing passes for the first time on the 663 ps split
+  (setup +3.1 ps at SS, hold +3.2 ps at FF; review case 25 passes), the
+  core clock tree passes (536.9 ps of insertion and 76.8 ps of skew at
+  SS, 70.4 ps at FF), and Gray buses, area, scan shift, reset simulation
+  and the top's own drop (VDD 1.20%, VSS 1.32%) pass.
+  `make own-clock-current` fails on 11 of 28 top clock nets (worst
+  core_clock_q1_branch7_net 3.38 MA/cm2 on 0.52 um of minimum M3); its
+  quad part passes at 0.53 MA/cm2.
+- The V1 repair stage's whole-top route of the repair's leftovers did not
+  run in `rebuild (10)`, whose repair left no marker. Run by make on the
+  ECO result of `rebuild (9)`, the stage reproduced that build's route by
+  hand line for line and ended with exit status 0 (runs/rebuild9.rst
+  section 9).
 
-- **The quad partition is signed off**: SIGNOFF PASS with 28 checks, run
-  again from ec5fb5a on the quad of `rebuild (8)` with the record compared
-  and passing (setup +35.9 ps at SS, hold +9.3 ps at FF, 9.60 mW, mutants
-  29 of 30 and 19 of 20, the bench with the overflow cases).
-- **The top of `rebuild (9)`** routed with no violation (757,099 um). Its
-  hold ECO took hold from -50.5 ps (68 endpoints, shift, FF) to +0.2 ps
-  with no delay cell driving a net over 35.7 um, and the threshold swaps
-  took setup at SS from -24.9 ps to +4.7 ps (8 swaps) and hold at FF to
-  +2.5 ps (12 swaps). The V1 repair closed all 8 V1 corner pairs, but its
-  rounds ended with five router markers on one clock tap net
-  (`core_clock_q1_tap34_net`, three M2 shorts with small nets beside it
-  and an M6 spacing to VDD), and the first sign-off failed routing, drc
-  and LVS at that one place, with 27 checks passed. The nets at those
-  markers were then routed again in the whole top, which ended with no
-  violation (a step that `make top-drc-repair` now takes, 1c1e24b), and
-  after the swaps again (setup +4.3 ps at SS, hold +2.3 ps at FF) the
-  top's sign-off gives **SIGNOFF PASS with 30 checks**, with the record
-  compared and passing. The **drop check passes** for the first time on a
-  whole top (VDD 1.70%, 11.9 mV), so its tool row is removed
-  (runs/rebuild9.rst sections 5 to 7).
-- **Own checks of `rebuild (9)`**, with sign-off's parasitics: flat timing
-  (setup +4.4 ps at SS, hold +0.9 ps at FF), the core clock tree (79.9 ps
-  of skew at SS and 79.3 ps at FF, insertion 531.4 ps), Gray buses, area,
-  scan shift, reset simulation and the top's own drop (VDD 1.22%, VSS
-  1.40%) pass. `make own-clock-current` fails on 17 of 32 top clock nets
-  (15 before the whole-top route, which moved two trunk nets onto minimum
-  M3) and on the quad's core_clk root net (4.84 MA/cm2).
+Flow options that no full build has used: the top's wide trunk rule
+(`KUDU_TRUNK_WIDE=1`), which kept its marks and LVS through the hold ECO,
+V1 repair and swaps of `top_trunk_stages` but whose ECO route left two
+spacing errors on rule nets (runs/top_trunk_width.rst sections 12 to 14),
+and the balance step's second pass on a trial global route
+(`KUDU_BALANCE_ROUTED=1`), which took the skew of `rebuild (8)`'s placed
+top from 68.3/79.4 ps to 61.4/69.2 ps at SS/FF but setup at global route
+from +37.9 to +3.3 ps (runs/top_clock_balance.rst). Both are off by
+default.
 
-No top build has used the flow changes below. The first two came after
-ec5fb5a; the whole-top route of the V1 repair's leftovers, also after
-ec5fb5a, ran in `rebuild (9)` from a script of the same commands.
-
-- The quad's core_clk root and branch nets are 0.12 um wide on M4 and M5
-  through windows in the grid's via stacks, its core-domain port delays
-  are 663 ps so that the OCV of the clock paths that the two levels do not
-  share stays in the budget (review case 25), and global routing draws
-  each clock gate's net as a shallow tree. That quad
-  (`quad_gate_trees`) gives SIGNOFF PASS with 28 checks (setup +8.1 ps at
-  SS, hold +5.1 ps at FF, clock slew 54.0 ps at TT) and passes the quad's
-  part of `make own-clock-current` at 0.53 MA/cm2
-  (runs/quad_clock_ndr.rst section 7).
-- One final report serves both levels and restores the TAPER marks that
-  write_def drops from a rule's tapered wire pieces after a second route.
-  The top's wide trunk rule (`KUDU_TRUNK_WIDE=1`, off by default) kept its
-  marks and passed LVS through the hold ECO, V1 repair and swaps of
-  `top_trunk_stages`, but the ECO's route left two spacing errors on rule
-  nets, so the rule stays off (runs/top_trunk_width.rst sections 12 to
-  14).
-- The balance step can measure the register groups again on a trial
-  global route and add stages there (`KUDU_BALANCE_ROUTED=1`, off by
-  default). On the placed top of `rebuild (8)` this took the global
-  route's skew from 68.3/79.4 ps to 61.4/69.2 ps at SS/FF, but setup at
-  global route fell from +37.9 to +3.3 ps through the port repair of one
-  input (runs/top_clock_balance.rst).
-
-Figures in the table come from `rebuild (9)` unless the row names
+Figures in the table come from `rebuild (10)` unless the row names
 another run.
 
 **RTL freeze** is declared at commit 6cd1b9b. Each later RTL change names
@@ -108,22 +106,22 @@ failing workload seed 10 of review case 22 (db47171).
 | Largest nack-to-replay loop | <= 12 cycles | 10 | bench `test=nack,seed=2` at db47171 |
 | NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1` at db47171 |
 | SB write beats per cycle (own goal) | >= 0.9 | 1.061 (seed 10: 0.965) | bench `test=workload,seed=1` and `seed=10` at db47171 |
-| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `rebuild (9)` (sign-off from ec5fb5a) |
-| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | `top_rebuild (7)` and the quad's sign-off at 7abf487 |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 29 / 19 (survivors 4 and 93), top 28 / 16 (survivors 6, 24, 94, 100, 105, 106) | `rebuild (9)` |
-| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record compared): setup +35.9 ps at SS, hold +9.3 ps at FF, 9.60 mW; with the quad flow after ec5fb5a, SIGNOFF PASS, 28 checks: setup +8.1 ps at SS, hold +5.1 ps at FF, clock slew 54.0 ps at TT | quad of `rebuild (8)` signed off from ec5fb5a in `rebuild (9)`; `quad_gate_trees` |
+| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `rebuild (10)` |
+| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | `rebuild (10)` |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 29 / 19 (survivors 4 and 93), top 28 / 16 (survivors 6, 24, 94, 100, 105, 106) | `rebuild (10)` |
+| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record compared): setup +8.1 ps at SS, hold +5.1 ps at FF, clock slew 54.0 ps at TT, 9.61 mW | `rebuild (10)` |
 | Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | release run |
 | Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 160 ps mean behind the pin; lane clocks 113 ps mean | release run |
-| Top global routing | no overflow | 0, 856,881 um | `rebuild (9)` |
-| Top detailed routing | no violations | 0 (39 min on 8 threads, 757,099 um), 0 after the hold ECO's new route; the V1 repair closed 8 of 8 V1 corner pairs and left 5 router markers on one tap net, which a route of its nets in the whole top closed (0 violations, 757,255 um) | `rebuild (9)` |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (record compared): setup +4.4 ps at SS, hold +2.3 ps at FF, no slew or capacitance pin over, clock slew 48.5 ps at TT, VDD drop 1.70%, 93.0 mW | `rebuild (9)`, sign-off from ec5fb5a with a pending list holding only the own current check's row |
+| Top global routing | no overflow | 0, 870,523 um | `rebuild (10)` |
+| Top detailed routing | no violations | 0 (43 min on 8 threads, 761,404 um), 0 after the hold ECO's new route (761,470 um); the V1 repair closed 7 of 7 V1 corner pairs with no marker left | `rebuild (10)` |
+| Top whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 29 checks passed, failed: electrical (slew: 36 pins over 320 ps at SS, 46 at FF, worst place13937/A 482.2 ps); setup +3.1 ps at SS, hold +3.2 ps at FF, clock slew 43.5 ps at TT, VDD drop 1.70%, 93.5 mW, record compared. `rebuild (9)` on the older quad: SIGNOFF PASS, 30 checks | `rebuild (10)`; `rebuild (9)` |
 | Strip outline | <= 88,000 um2, about 6 : 1 | 728.16 x 120.66 um, 87,860 um2, 6.0 : 1 | release run |
-| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 531.4 ps and 79.9 ps at SS, 394.9 ps and 79.3 ps at FF (the own check passes at both); lane clocks at most 141.6 ps and 31.0 ps of skew | `make own-checks` on `rebuild (9)` (sign-off's parasitics) |
-| Flat timing of both levels | met | pass: setup +4.4 ps at SS and +157.1 ps at FF, hold +22.9 ps at SS and +0.9 ps at FF | `make own-checks` on `rebuild (9)` (sign-off's parasitics) |
-| Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,774 flops, 512 bits each; 11 control outputs and 20 transmit lanes known) | `make own-scan-shift own-reset-sim`, `rebuild (9)` |
-| Static drop at the top's own cells | <= 2% per rail | VDD 1.22%, VSS 1.40% (pass) | `make own-ir-cells` on the sign-off drop files of `rebuild (9)` |
-| Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 294.3 ps (SS) and 140.3 ps (FF), spread 68.1 ps (SS) and 32.8 ps (FF) | `make own-gray-skew` in the hand-off set, `rebuild (9)` |
-| SLVT share | <= 25% per level | 0.00% quad, 1.66% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `rebuild (9)` |
+| Core clock across levels | insertion <= 600 ps, skew <= 100 ps at SS | core_clk 536.9 ps and 76.8 ps at SS, 390.3 ps and 70.4 ps at FF (the own check passes at both); lane clocks at most 148.7 ps and 42.7 ps of skew | `make own-checks` in `rebuild (10)` (sign-off's parasitics) |
+| Flat timing of both levels | met | pass: setup +3.1 ps at SS and +147.4 ps at FF, hold +20.0 ps at SS and +3.2 ps at FF, with the quad's 663 ps port share | `make own-checks` in `rebuild (10)` (sign-off's parasitics) |
+| Scan shift, reset simulation on final netlists | pass | pass (20 chains of up to 2,774 flops, 512 bits each; 11 control outputs and 20 transmit lanes known) | `make own-scan-shift own-reset-sim`, `rebuild (10)` |
+| Static drop at the top's own cells | <= 2% per rail | VDD 1.20%, VSS 1.32% (pass) | `make own-ir-cells` on the sign-off drop files of `rebuild (10)` |
+| Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 296.7 ps (SS) and 142.1 ps (FF), spread 78.9 ps (SS) and 38.0 ps (FF) | `make own-gray-skew` in the hand-off set, `rebuild (10)` |
+| SLVT share | <= 25% per level | 0.00% quad, 1.31% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `rebuild (10)` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
 | CI time | about 20 minutes | 19 min 1 s, exit 0, on 8 cores, beside a sign-off run for its last 8 minutes | `.ci/run` with an empty HOME on a clean clone of 1c1e24b |
 
@@ -145,7 +143,8 @@ Closed:
   give-up four lane words apart, which catches the quad mutant
   `u_rx_steer.suspect[1]` (d9f8940, runs/mutants.rst section 4).
 - The quad partition: SIGNOFF PASS at the derived outline in the release
-  run, with designed clock trees (no clock tree synthesis), delay cells on
+  run and, with its core_clk nets widened and the 663 ps port share, in
+  `rebuild (10)` from a clean checkout, with designed clock trees (no clock tree synthesis), delay cells on
   the receive data inputs in place of the early capture branch, and its
   scripted shift-mode hold ECO (`make quad-eco`).
 - The top on the signed-off quad: third core clock design (trunk of SLVT
@@ -167,7 +166,8 @@ Closed:
   0.965 beats per cycle (review cases 22 and 31 pass, plan 7.4 to 7.6).
 - The top's static drop: with the grid's M8 straps at 10.8 um, half the
   M9 pitch, sign-off's drop check passes on the whole top of `rebuild (9)`
-  at VDD 1.70% (runs/top_ir_quads.rst, runs/rebuild9.rst section 6).
+  and `rebuild (10)` at VDD 1.70% (runs/top_ir_quads.rst,
+  runs/rebuild9.rst section 6).
 - Hand-off sets of both levels from make (GDS, LEF, Liberty per corner,
   netlists, SPEF, standalone SDCs per mode and corner checked in OpenSTA
   against sign-off's slack, and the per-bus Gray table).
@@ -175,7 +175,22 @@ Closed:
   (runs/own_checks.rst), and `make signoff`, which runs the whole chain.
 - The release run of release 1.0 (runs/release.rst).
 
-Open (each sign-off miss also stands in `signoff/pending`):
+Open (the current check's miss stands in `signoff/pending`; the top's slew
+miss of `rebuild (10)` does not, since it has had one fix and no full
+build of it):
+- **The top's slew limit** fails in `rebuild (10)`, the one whole
+  `make signoff` of the current flow: 36 pins over 320 ps at SS and 46 at
+  FF, worst place13937/A at 482.2 ps, on the 166-load select net of the
+  sel_frame mux and two detoured long nets (runs/rebuild10.rst section 5).
+  The fanout limit at the top's global placement (after dc97ca8) cut the
+  pins over at the routed base from 13 to 1 in trial `top_fanout_limit`
+  (a scan output port at 365.1 ps), but no full build has it. Nothing
+  keeps the router from detours like those of the two long nets, and the
+  hold ECO routes every net again after its slew repair, so a slew repair
+  on the final wires, with a route of the repaired nets alone, is not
+  built. The limit does not hold after placement either: the clock tree
+  step joins the scan enable pins of cloned clock gates on nets of up to
+  292 loads, which the repair after global routing splits by slew alone.
 - V1 corner pairs come from vias that the router drops on the M1 fingers
   of an ICGx8DC pin, 18.4 or 20.6 nm from the strap's own cut, which the
   technology LEF allows, so every route can make them again. The V1
@@ -183,52 +198,42 @@ Open (each sign-off miss also stands in `signoff/pending`):
   own: in `rebuild (9)` five on `core_clock_q1_tap34_net`, which reaches
   20 ICGx8DC gates in the sb_decode entry band, and on the ECO route of
   `top_eco_loads` a short at a flop clock pin 27 nm from the supply via
-  stacks. The stage now routes the nets at such markers again in the
-  whole top, which closed the five in `rebuild (9)` but took up other
-  wires as well, two trunk nets among them (runs/rebuild9.rst section 8).
-  Its make lines ran only as `make -n`. A placement rule for the clock
-  gates' pins, which would keep the pairs from forming, is not built
+  stacks. The stage routes the nets at such markers again in the whole
+  top; on the ECO result of `rebuild (9)` it closed the five (exit status
+  0, runs/rebuild9.rst section 9), but that route took up other wires as
+  well, two trunk nets among them (section 8). In `rebuild (10)` the
+  repair left no marker. A placement rule for the clock gates' pins,
+  which would keep the pairs from forming, is not built
   (runs/v1_repair.rst).
 - The core clock tree is still balanced at SS on wires estimated on M6,
   and nothing balances it again after routing (review finding 21). The
-  routed top of `rebuild (9)` passes the own check with 79.9 ps of skew at
-  SS and 79.3 ps at FF, and `top_rebuild (7)` failed it at 108.3 ps and
-  144.6 ps before the divider's new feed, so the margin rests on the
-  route.
+  routed tops of `rebuild (8)`, `(9)` and `(10)` pass the own check (76.8
+  ps of skew at SS and 70.4 ps at FF in `rebuild (10)`), and
+  `top_rebuild (7)` failed it at 108.3 ps and 144.6 ps before the
+  divider's new feed, so the margin rests on the route.
 - The grid's added M8 pairs fall under the deck's M8 spacing rule, which
   sign-off does not judge. The sign-off drop analysis still draws each
   quad's power at one node of its pin while the quad spreads it over eight
   straps; with the M8 straps that node reads 1.70%, within the limit
   (runs/top_ir_quads.rst).
-- Findings 21, 25 and 27 of the plan's review stand as misses in
-  doc/design_review.rst (core clock skew, OCV in the port budgets, current
-  density on the trunk). `make own-clock-current` fails on the built trunk
-  and branches at 32 nm (17 of 32 nets over plan 12.5's limit in
-  `rebuild (9)`, worst core_clock_end2_net at 6.88 MA/cm2 on 13.17 um of
-  minimum M3 that the whole-top route of the V1 repair's leftovers left;
-  15 of 32 before it, worst 3.89 MA/cm2 on a 24 nm M5 piece). With the wide rule, which no full build has yet, the routed
-  trial `top_trunk_wide2` still has 7 of 32 nets over, on M2 to M4 pieces
-  of minimum width where the router leaves a driver's output pin or joins
-  two loads side by side (up to 4.49 MA/cm2), and widening M2 and M3 as
-  well left 4 nets over on the router's minimum-width pieces at pins.
-  Three attempts stand in the pending row; fixed via stacks at the
-  drivers' pins are not built. The quad's core_clk root and branch nets
-  have not been widened, and 58 of the top's 91 taps also carry more than
-  a minimum wire could.
-- The quad's core_clk root net fails the quad's part of
-  `make own-clock-current` (4.84 MA/cm2 on 0.30 um of minimum M3 at its
-  driver in `rebuild (8)`, whose quad `rebuild (9)` also uses). A quad built with 0.12 um on M4/M5, wider M2
-  and M3 pieces and windows in its grid's via stacks passed that check at
-  0.57 MA/cm2, and its port share of 663 ps keeps the OCV of the unshared
-  clock paths (review case 25), but its sign-off failed the clock slew of
-  one lane gate (72.0 ps at TT). With the gates' nets routed as shallow
-  trees the same quad, built again from its global route
-  (`quad_gate_trees`), gives SIGNOFF PASS with the record renewed (54.0 ps
-  at TT, setup +8.1 ps) and passes the current check at 0.53 MA/cm2. No
-  top has been built on it (runs/quad_clock_ndr.rst). The first build also showed that a second route
-  of a read database loses the TAPER marks of rule wires, which drew a
-  wide piece over a signal wire in the GDS. With the top's wide trunk rule
-  every stage after routing kept those marks and passed LVS (run
+- Findings 21 and 27 of the plan's review stand as misses in
+  doc/design_review.rst (core clock skew, current density on the trunk);
+  finding 25 (OCV in the port budgets) passes in `rebuild (10)`.
+  `make own-clock-current` fails on the built trunk and branches at 32 nm
+  (11 of 28 nets over plan 12.5's limit in `rebuild (10)`, worst
+  core_clock_q1_branch7_net at 3.38 MA/cm2 on 0.52 um of minimum M3; 17 of
+  32 in `rebuild (9)`). With the wide rule, which no full build has yet,
+  the routed trial `top_trunk_wide2` still has 7 of 32 nets over, on M2 to
+  M4 pieces of minimum width where the router leaves a driver's output pin
+  or joins two loads side by side (up to 4.49 MA/cm2), and widening M2 and
+  M3 as well left 4 nets over on the router's minimum-width pieces at
+  pins. Three attempts stand in the pending row; fixed via stacks at the
+  drivers' pins are not built. 58 of the top's 91 taps also carry more
+  than a minimum wire could. The quad's part of the check passes in
+  `rebuild (10)` at 0.53 MA/cm2, with its core_clk root and branch nets
+  0.12 um wide (runs/quad_clock_ndr.rst). A second route of a read
+  database loses the TAPER marks of rule wires; with the top's wide trunk
+  rule every stage after routing kept those marks and passed LVS (run
   `top_trunk_stages`), but the hold ECO's route left two spacing errors on
   rule nets that sign-off's routing check fails and the V1 repair does not
   close, so that rule stays off by default (runs/top_trunk_width.rst
@@ -238,8 +243,11 @@ Open (each sign-off miss also stands in `signoff/pending`):
   at gate and leaf inputs, which no check reads, since sign-off counts
   register and SRAM clock pins only (plan 12.2).
 - The divider's new feed relies on the placer keeping the divider near the
-  west half's last trunk stage (10 um in `rebuild (8)`, not read in
-  `rebuild (9)`); placed far off, it would hang a long stub on that stage, and no check reads that distance.
+  west half's last trunk stage (10 um in `rebuild (8)`; 11.7 um and 11.3
+  um between the divider's buffer and `core_clock_west_2` in `rebuild (9)`
+  and `(10)`, read once by a script that is not part of the flow); placed
+  far off, it would hang a long stub on that net, and no check reads that
+  distance.
 - The testbench host's serializer counts one underflow a lane (20) in the
   workload runs. These are the host model's own, not the block's gearbox,
   whose sticky underflow bits the testbench checks; they were not read
