@@ -123,7 +123,7 @@ failing workload seed 10 of review case 22 (db47171).
 | Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 296.7 ps (SS) and 142.1 ps (FF), spread 78.9 ps (SS) and 38.0 ps (FF) | `make own-gray-skew` in the hand-off set, `rebuild (10)` |
 | SLVT share | <= 25% per level | 0.00% quad, 1.31% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `rebuild (10)` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 19 min 1 s, exit 0, on 8 cores, beside a sign-off run for its last 8 minutes | `.ci/run` with an empty HOME on a clean clone of 1c1e24b |
+| CI time | about 20 minutes | 18 min 9 s, exit 0, on 8 cores, beside a top ECO run on the other 7 | `.ci/run` with an empty HOME on a clean clone of 30e51c4 |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/),
