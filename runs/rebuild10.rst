@@ -179,9 +179,26 @@ The worst setup path still runs from the ``data_bank[1]`` select into
 the hold misses are the hold ECO's work. The long detoured nets of
 section 5 are not among the nets over the limit in the trial, since
 placement and the route differ; nothing in the trial keeps the router from
-such detours, so that part of the cause stands. The trial stops at the
-routed base: its hold ECO, V1 repair, swaps and sign-off have not run, and
-the hold ECO routes every net again.
+such detours, so that part of the cause stands.
+
+The trial's hold ECO (``make top-eco-cells`` and ``top-eco-slack`` on the
+same 8 threads) took 63 startpoint and 31 endpoint chains with 116 delay
+cells, two of whose output nets exceed 40 um (longest 60.2 um), and its
+route of the whole top ended with no violation:
+
+=====================================  ===================  ===================
+After the hold ECO, flow's extraction  rebuild (10)         top_fanout_limit
+=====================================  ===================  ===================
+Setup at SS, func (misses)             -136.1 ps (103)      -27.4 ps (10)
+Hold at FF, func and shift             +3.2 ps              +0.6 ps
+Pins over 320 ps of slew at SS / FF    36 / 46              1 / 0
+=====================================  ===================  ===================
+
+The one pin left is the output port ``scan_out[2]`` at 365.0 ps, driven by
+a BUFx2 port buffer that placement left 135 um from its port at the west
+edge; ``rebuild (10)`` had ``scan_out[3]`` just over the limit (321.6 ps)
+for the same kind of reason. The trial stops here: its V1 repair, swaps and
+sign-off have not run.
 
 7. Own checks
 -------------

@@ -89,7 +89,7 @@ rebuild (9)        top    GDS, variant vt      +4.3          0          +2.3    
 top_trunk_stages   top    GDS, variant vt      +3.7          0          -2.6       n/a       2        8,410.5
 rebuild (10) q     quad   GDS, variant eco     +8.1          0          +5.1       0         0        4,064.0
 rebuild (10)       top    GDS, variant vt      +3.1          0          +3.2       0         0        8,378.1
-top_fanout_limit   top    detailed route       -24.1         n/a        -46.7      0         0        n/a
+top_fanout_limit   top    GDS, variant eco     -27.4         n/a        +0.6       0         0        n/a
 =================  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -250,8 +250,8 @@ sign-off's (setup at SS, hold at FF, area), its DRC figure the V1 pairs
 and router markers after the V1 repair. The top's sign-off failed on the
 slew limit alone. ``top_fanout_limit`` is its top again from global
 placement with a fanout limit of 64 in the flow's placement session, on 8
-threads, up to the routed base; its slack is the ECO stage's base slack
-sessions (setup at SS in func, hold at FF in shift) on the flow's own
+threads, through the hold ECO; its slack is the ECO stage's slack
+sessions after the ECO (setup at SS, hold at FF) on the flow's own
 extraction (``rebuild10.rst`` section 6).
 
 ``top_clock_balance`` is the tree step and global route of the placed top

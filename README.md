@@ -56,11 +56,12 @@ route ran by hand (runs/rebuild9.rst).
 - **Fix under way**: the top's global placement now runs with a fanout
   limit of 64 (`KUDU_MAX_FANOUT`, flow/kudu_llr/pre_global_place.tcl,
   after dc97ca8). Trial `top_fanout_limit` repeated `rebuild (10)`'s top
-  from global placement to the routed base: 1 pin over the slew limit at
-  SS (a scan output port, 365.1 ps) instead of 13, none at FF instead of
-  3, and setup -24.1 ps instead of -91.6 ps before the ECO. Its ECO,
-  repair, swaps and sign-off have not run, and no full build has the
-  limit.
+  from global placement through the hold ECO: after the ECO 1 pin over
+  the slew limit at SS (the port `scan_out[2]`, 365.0 ps, whose BUFx2
+  port buffer stands 135 um from the port) instead of 36, none at FF
+  instead of 46, and setup -27.4 ps (10 endpoints) instead of -136.1 ps
+  (103) before the swaps. Its V1 repair, swaps and sign-off have not run,
+  and no full build has the limit.
 - **Own checks of `rebuild (10)`**, run by `make signoff` with sign-off's
   parasitics: flat timing passes for the first time on the 663 ps split
   (setup +3.1 ps at SS, hold +3.2 ps at FF; review case 25 passes), the
@@ -183,8 +184,10 @@ build of it):
   FF, worst place13937/A at 482.2 ps, on the 166-load select net of the
   sel_frame mux and two detoured long nets (runs/rebuild10.rst section 5).
   The fanout limit at the top's global placement (after dc97ca8) cut the
-  pins over at the routed base from 13 to 1 in trial `top_fanout_limit`
-  (a scan output port at 365.1 ps), but no full build has it. Nothing
+  pins over after the hold ECO from 36 to 1 in trial `top_fanout_limit`
+  (the scan output port `scan_out[2]` at 365.0 ps, whose port buffer
+  placement left 135 um away; nothing places port buffers by their
+  ports), but no full build has it. Nothing
   keeps the router from detours like those of the two long nets, and the
   hold ECO routes every net again after its slew repair, so a slew repair
   on the final wires, with a route of the repaired nets alone, is not
