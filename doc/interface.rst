@@ -140,8 +140,9 @@ with last on the eighth. Write data are presented as they arrive and do not
 wait for their command, so a beat can reach the controller before, with or
 after its write command. Commands of a channel are presented in the order of
 arrival, reads and writes alike. The controller must return each channel's
-reads in the order of issue, with the 8 beats of a read in consecutive cycles,
-tag equal to the command's tag, and last on the eighth beat. A return whose
+reads in the order of issue, with the 8 beats of a read in order, tag equal to
+the command's tag, and last on the eighth beat. A pause between beats only
+delays its frames. A return whose
 tag or last flag does not match that order is counted as a read data error and
 sets RDATA_ERROR in INT_STATUS. It is not repaired, and since the read queue
 holds whole frames of 8-beat reads, the frames of that channel are out of step
@@ -152,10 +153,10 @@ beats or its tracker has no free entry, and the commands behind it wait. A
 write command at the head goes regardless. The command and write data
 outputs come straight from registers, and a command reaches mcC_cmd_valid
 two core cycles after its frame is accepted. A write data frame with a beat
-count of 0 writes nothing. A read's first NB frame is offered 4 cycles after
+count of 0 writes nothing, and its last bit is ignored, so last goes on the
+frame with the eighth beat. A read's first NB frame is offered 4 cycles after
 the frame's last beat is at the mcC_rdata pins, and the second and third
-frames only when they are complete, so a controller that pauses inside a read
-delays its frames. cmd_valid and wdata_valid stay high until the transfer,
+frames only when they are complete. cmd_valid and wdata_valid stay high until the transfer,
 with address, data and tag stable. While valid is low the other outputs hold
 the last transfer, and they are 0 after the core reset.
 
@@ -310,7 +311,9 @@ PRIME_WORDS = 1 word, and then read one word each in every tx_clk cycle in
 which no FIFO is empty, so the transmitter adds no skew between them. An
 empty FIFO holds the reads of all five for that cycle only, counts an
 underflow on the empty lanes and sets their underflow status bits, and every
-lane of the quad sends a zero word in that cycle.
+lane of the quad sends a zero word in that cycle. While LINK_ENABLE is 0 the
+FIFOs stay empty after the start, so every lane counts underflows and sets its
+run-empty bit.
 
 =============
 4. Registers
@@ -421,12 +424,15 @@ reg_irq is high while any INT_STATUS bit is set with its enable, one reg_clk
 cycle after the bit. A read of QUAD_STATUS selects the word in every quad and
 waits 4 reg_clk cycles before it samples it. The status words are listed
 below. The event counters of words 3 to 7 have 4 bits and wrap, so software
-takes the difference of two reads.
+takes the difference of two reads. A lane that loses its lock at its second
+missed marker leaves the gather before that row is checked, so it counts one
+marker error and one lock loss.
 
 ====  ============  =========================================================
 S     Bits          Content
 ====  ============  =========================================================
-0     4:0           Receive lanes failed
+0     4:0           Receive lanes failed now (rx_lane_failed).
+                    SB_LANE_FAILED holds the failures of the link
 0     9:5           Receive lanes with block lock
 0     14:10         Receive lanes in reset
 0     15            Transmit side not running (in reset)
@@ -505,9 +511,11 @@ below.
        transfer is accepted at the eighth.
    * - AXI access during core_rst_n
      - The ready outputs fall at the first reg_clk edge after the core reset
-       has passed its synchronizer, and reg_clk then stops. They rise at the
-       third edge of the restarted clock, so the first transfer is accepted
-       at the fourth. A pending response stays valid across the stop.
+       has passed its synchronizer. reg_clk can make one more edge, at which
+       no transfer is accepted, before it stops. The ready outputs rise at
+       the third edge of the restarted clock, so the first transfer is
+       accepted at the fourth. A pending response stays valid across the
+       stop.
    * - reg_rst_n asserted while reg_clk is stopped by core_rst_n
      - The register reset is applied through core_clk before reg_clk
        restarts, so no transfer is accepted while the registers are in
@@ -518,8 +526,8 @@ below.
        core_clk edge of the reset, before reg_clk has run. axi_bresp,
        axi_rresp and axi_rdata are unknown until the first reg_clk edge after
        the core reset ends, and zero from then on.
-   * - A transfer accepted at the last reg_clk edge before the core reset
-       stops the clock
+   * - A transfer accepted at the edge where the ready outputs fall in a
+       core reset
      - It completes after the core reset ends.
    * - A response pending when reg_rst_n asserts
      - The response is lost. The master must be reset with the block.

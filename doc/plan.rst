@@ -130,7 +130,8 @@ Bits         Content
 ===========  =============================================================
 11:0         Transmit lane map, 3 bits per quad q at p[3q+2:3q], holding
              {carry, lane[1:0]}. When carry is 1 the spare of quad q carries
-             local lane ``lane``.
+             local lane ``lane``. The first control frame after the
+             alignment frame that moves a spare may still carry the old map.
 31:12        Failed-lane mask of the sender's receive direction. Bit 5q+k is
              physical lane k of quad q, k = 4 the spare.
 39:32        Returned command credits of mc0 (cumulative)
@@ -149,6 +150,9 @@ Credit counts are sent by the block only. The host sends zero in p[79:32].
 
 Each direction sends an alignment frame as its first frame after reset and
 then as every 1,024th frame, so 1,023 other frames lie between two of them.
+The host keeps at least 1,023 other frames, zero slices counted, between two
+of its alignment frames, also across a link restart or a restart of its
+transmitter.
 Because 1,024 is even, the alignment frame always sits in the low half of a
 lane word. Its slice on every lane, the spare included, is the unscrambled
 marker below. It has no type, sequence number, acknowledgment or CRC, and the
@@ -291,8 +295,8 @@ command        12       the command leaves its command buffer entry
                         (CMD_DEPTH = 12) for the controller port stage
 write          4        the last beat of the write leaves the write data
                         buffer (32 beats) for the controller port stage
-read           32       the last frame of the read is taken into an NB
-                        frame
+read           32       the last frame of the read enters the frame build
+                        register, which can be one frame before it is sent
 =============  =======  ==================================================
 
 A read uses one command and one read credit, and a write uses one command and
@@ -844,7 +848,9 @@ ELASTIC_DEPTH  Cycle count  Equal offsets     Random offsets and phases,
 =============  ===========  ================  ============================
 
 The specification's skew tolerance is 4 ns (2 words) between any two lanes, in
-addition to any bit offset and clock phase of each lane. It is the measured
+addition to any bit offset and clock phase of each lane. The 4 ns tolerance
+holds at 10 and 12 words. At 6 and 8 words the depth leaves no skew tolerance
+once lane clock phases differ, so those depths serve only the area trial. It is the measured
 figure, one word inside the derived 6 ns, and the testbench tests against it.
 Its skew run delays one lane by 2 words at bit offset 0 and every other lane
 by 0 or 1 word at a random bit offset, with the receive clocks 300 ppm fast
@@ -968,8 +974,8 @@ credit loop is about 63 cycles when the host uses every write credit at
 once. The workload run (seed 1) measures 60.5 cycles with CMD_DEPTH 12
 (63.6 cycles with 10, when the command credits also held the writes back),
 and workload seeds 1 to 81 run from 56.3 to 66.4 cycles. A read credit returns
-when the read's last frame is taken into an NB frame, after the controller's
-latency and the 24 cycles that a read needs at one beat per cycle, which is
+when the read's last frame enters the frame build register, after the
+controller's latency and the 24 cycles that a read needs at one beat per cycle, which is
 more than 100 cycles.
 
 7.5 Write data buffer
@@ -1164,10 +1170,12 @@ Reset        Effect alone                                   Minimum length
 core_rst_n   Whole core domain, the quads' core sides,      16 core_clk
              retry store pointers, tracker, command and     cycles
              write buffers, counters. The register clock
-             divider is held, so reg_clk stops, and the
-             AXI ready outputs drop at the last reg_clk
-             edge before it stops. Every lane FIFO is held
-             empty. The block aligners keep their lock.
+             divider is held, so reg_clk stops. The AXI
+             ready outputs fall at the first reg_clk edge
+             after the core reset has passed its
+             synchronizer. reg_clk can make one more edge,
+             at which no transfer is accepted, before it
+             stops. Every lane FIFO is held empty. The block aligners keep their lock.
              The link restarts with a new deskew when the
              reset ends, if LINK_ENABLE is set, and the NB
              lanes restart as described below.
@@ -1226,8 +1234,9 @@ which falls at the third core_clk edge after reg_rst_n falls (section 9.1).
 A transfer accepted at one of the first two reg_clk edges after the fall is
 lost like a pending response. The ready outputs stay low for as long as
 reg_rst_n or core_rst_n lasts, and rise at the seventh reg_clk edge after
-reg_rst_n rises. The core reset drops them at the last reg_clk edge before the
-clock stops. The controller valid outputs are low during core_rst_n, and read
+reg_rst_n rises. The ready outputs fall at the first reg_clk edge after the
+core reset has passed its synchronizer. reg_clk can make one more edge, at
+which no transfer is accepted, before it stops. The controller valid outputs are low during core_rst_n, and read
 returns during core_rst_n are dropped.
 
 At power-up, with both resets asserted from an unknown state, the AXI ready
