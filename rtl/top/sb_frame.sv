@@ -196,7 +196,11 @@ module sb_frame
       end else if (error) begin
         requesting <= 1'b1;
       end
-      if (!requesting || in_order || bump) begin
+      // The timer holds the cycles since the last increment, so it starts
+      // at 1 in the cycle after one.
+      if (bump) begin
+        timer <= 12'd1;
+      end else if (!requesting || in_order) begin
         timer <= '0;
       end else if (!drop) begin
         timer <= timer + 12'd1;
