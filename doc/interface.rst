@@ -296,7 +296,9 @@ counted from the core reset, and there it also needs room for the frames of
 the two cycles after it. The four quads leave the core reset on the same
 edge, so their slots coincide and the top never sees two low cycles closer
 than 3 cycles apart. The one exception is a quad whose transmit side is in
-reset, which holds tx_space low throughout.
+reset, which holds tx_space low throughout. The top takes two low cycles in a
+row as a stop of the NB stream and sends an alignment frame as the first
+frame after it, which the reset quad waits for.
 
 After any reset the quad waits for an alignment frame (nb_align) before it
 takes slices, so every alignment frame lands in the low half of a lane word.
@@ -305,12 +307,12 @@ nb_notice and carry and lane from the lane position and the spare map, and
 reseeds the scrambler. A spare map on nb_spare_map takes effect at the next
 alignment frame, whose spare marker already shows it.
 
-The five lanes of a quad start reading together when every FIFO holds
-PRIME_WORDS = 1 word, and then read one word each in every tx_clk cycle in
-which no FIFO is empty, so the transmitter adds no skew between them. An
-empty FIFO holds the reads of all five for that cycle only, counts an
-underflow on the empty lanes and sets their underflow status bits, and every
-lane of the quad sends a zero word in that cycle.
+The five lanes of a quad read one word each in every tx_clk cycle in which
+no FIFO is empty, from the first word after a reset on, so the transmitter
+adds no skew between them. An empty FIFO holds the reads of all five for
+that cycle only, counts an underflow on the empty lanes and sets their
+underflow status bits, and every lane of the quad sends a zero word in that
+cycle.
 
 =============
 4. Registers

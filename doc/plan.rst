@@ -326,8 +326,8 @@ The block chooses one NB frame in each cycle in which every quad reports
 tx_space and the link is enabled. The first rule that matches, in the order
 below, gives the frame.
 
-1. Alignment frame, when due (first frame after reset or link enable, then
-   every 1,024th frame).
+1. Alignment frame, when due (first frame after reset, link enable or a
+   stop of the NB stream, then every 1,024th frame).
 2. Control frame, when urgent, or at the bound while the replay data ready is
    not the first frame of a replay.
 3. Replayed frame, when the replay has its data ready.
@@ -861,8 +861,8 @@ come up.
 
 The top sends a frame only when tx_space is 1 in every quad, and each frame
 writes one slice into every lane's gearbox FIFO. The transmit side starts
-reading when every FIFO of the quad holds PRIME_WORDS = 1 word, while the top
-still sends, and then reads one word per tx_clk cycle, 0.5 words per ns. A
+reading as soon as every FIFO of the quad holds a word, while the top still
+sends, and then reads one word per tx_clk cycle, 0.5 words per ns. A
 FIFO can deliver at most GEARBOX_DEPTH words per space loop, the time from a
 word's read until the word that replaces it can be read. The loop is listed
 below.
@@ -1185,12 +1185,10 @@ rx_rst_n_L   Lane L's receive side. Its elastic buffer is   8 rx_clk_L
 tx_rst_n_Q   Quad Q's transmit side. Its five gearbox       8 tx_clk_Q
              FIFOs are held empty and its tx_data are       cycles
              zero. tx_space is low, so NB frames stop in
-             every quad. After the reset the quad takes
-             slices again from the next alignment frame.
-             Its lanes are out of step with the other
-             quads until the host deskews again, and the
-             frames of that time reach the host damaged
-             and are replayed.
+             every quad. The first NB frame after the
+             reset is an alignment frame, which every quad
+             takes, and the host deskews again on it. The
+             frames lost in the stop are replayed.
 ===========  =============================================  ===============
 
 Each minimum covers the handshake time of section 9.2 once the synchronizer
@@ -1208,17 +1206,18 @@ register reset asserted while reg_clk is stopped acts through its core_clk
 synchronizer before the clock restarts. The registers are then reset at the
 first restarted edge, and the ready outputs rise at the seventh.
 
-Whenever the NB stream stops, the gearbox FIFOs run empty. This happens in
-a core reset, in a transmit reset and while LINK_ENABLE is 0. Each quad
-starts again at the first tx_clk edge at which its FIFOs hold data, and the
-transmit clocks are asynchronous, so the four quads can start up to one word
-apart from where they stood before. The first NB frame after a restart is an
-alignment frame, and the host must deskew again on it, even where no
-alignment frame is due. The quads cannot keep their word positions across a
-stop, because the restart point of each depends on its own clock phase.
-Note that the frames already in the gearbox FIFOs when LINK_ENABLE is
-cleared still leave, up to GEARBOX_DEPTH (11) words per lane or about 22 ns
-of frames.
+Whenever the NB stream stops, the gearbox FIFOs run empty. This happens in a
+core reset, in a transmit reset and while LINK_ENABLE is 0. The top takes
+tx_space low in two cycles in a row as the stop of a transmit reset. Every
+quad, the one that leaves its transmit reset included, starts again at the
+first tx_clk edge at which its FIFOs hold data, and the transmit clocks are
+asynchronous, so the four quads can start up to one word apart from where
+they stood before. The first NB frame after a restart is an alignment frame,
+and the host must deskew again on it, even where no alignment frame is due.
+The quads cannot keep their word positions across a stop, because the restart
+point of each depends on its own clock phase. Note that the frames already in
+the gearbox FIFOs when LINK_ENABLE is cleared still leave, up to
+GEARBOX_DEPTH (11) words per lane or about 22 ns of frames.
 
 No port accepts a transfer while the logic behind it is in reset. Every AXI
 ready and valid output and reg_irq is gated by the register reset of the csr,

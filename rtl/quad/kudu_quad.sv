@@ -193,7 +193,6 @@ module kudu_quad
   logic             tx_reset_n;
   logic             transmitting;
   logic             read_word;
-  logic [4:0]       lane_primed;
   logic [4:0]       lane_empty;
   logic [4:0]       lane_tx_active;
   logic [4:0][31:0] tx_data_lane;
@@ -223,7 +222,6 @@ module kudu_quad
     .tx_reset_n      (tx_reset_n),
     .transmitting    (transmitting),
     .read_word       (read_word),
-    .lane_primed     (lane_primed),
     .lane_empty      (lane_empty),
     .lane_tx_active  (lane_tx_active)
   );
@@ -247,7 +245,6 @@ module kudu_quad
       .tx_reset_n    (tx_reset_n),
       .transmitting  (transmitting),
       .read_word     (read_word),
-      .primed        (lane_primed[k]),
       .empty         (lane_empty[k]),
       .active        (lane_tx_active[k]),
       .tx_data       (tx_data_lane[k])

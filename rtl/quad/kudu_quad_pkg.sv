@@ -8,7 +8,6 @@ package kudu_quad_pkg;
   // Sizes and levels
   // ------------------------------------------------------------------------
   localparam int GEARBOX_DEPTH  = 11;
-  localparam int PRIME_WORDS    = 1;
   localparam int READY_LEVEL    = 5;
   localparam int TX_SPACE_LEVEL = 8;
   localparam int STALL_LIMIT    = 64;

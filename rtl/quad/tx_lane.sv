@@ -24,7 +24,6 @@ module tx_lane
   input  logic        tx_reset_n,
   input  logic        transmitting,
   input  logic        read_word,
-  output logic        primed,
   output logic        empty,
   output logic        active,
   output logic [31:0] tx_data
@@ -241,18 +240,6 @@ module tx_lane
       tx_data <= storage[read_address];
     end else begin
       tx_data <= 32'd0;
-    end
-  end
-
-  // prefill
-  // Reading starts at PRIME_WORDS rather than half the depth, so that it
-  // starts while the top still sends. A later start finds the FIFO full and
-  // the top stopped, and the whole space loop then drains the FIFO.
-  always_ff @(posedge tx_clk) begin
-    if (!tx_active) begin
-      primed <= 1'b0;
-    end else begin
-      primed <= pointer_distance(binary_of(write_gray_tx), read_pointer, DEPTH) >= 5'(PRIME_WORDS);
     end
   end
 

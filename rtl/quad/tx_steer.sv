@@ -33,7 +33,6 @@ module tx_steer
   output logic             tx_reset_n,
   output logic             transmitting,
   output logic             read_word,
-  input  logic [4:0]       lane_primed,
   input  logic [4:0]       lane_empty,
   input  logic [4:0]       lane_tx_active
 );
@@ -240,22 +239,26 @@ module tx_steer
     .rst_n_out (tx_reset_n)
   );
 
-  // common read start
-  // All five lanes start together and read only when none is empty, so their
-  // words leave in the same tx_clk cycle and the transmitter adds no skew.
-  // An empty lane only holds the reads back for that cycle. A new prefill
-  // would put this quad words ahead of the other three, which share the top's
-  // frames, and the top would then run their FIFOs empty in turn.
+  // common read
+  // All five lanes read only when none is empty, so their words leave in the
+  // same tx_clk cycle and the transmitter adds no skew. An empty lane only
+  // holds the reads back for that cycle. The first word after any reset or
+  // stop is read by the same rule, with no prefill, so a quad leaving its
+  // transmit reset restarts at the same point as the quads whose FIFOs ran
+  // empty, and reading starts while the top still sends. A prefill would
+  // move the quad words away from the other three, which share the top's
+  // frames.
+  assign read_word = ~|lane_empty;
+
+  // Underflows count from the first read.
   always_ff @(posedge tx_clk) begin
     if (!tx_reset_n) begin
       transmitting <= 1'b0;
     end else if (!transmitting) begin
-      transmitting <= &lane_primed;
+      transmitting <= read_word;
     end else if (!(&lane_tx_active)) begin
       transmitting <= 1'b0;
     end
   end
-
-  assign read_word = transmitting & ~|lane_empty;
 
 endmodule

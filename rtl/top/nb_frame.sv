@@ -75,6 +75,8 @@ module nb_frame
 
   logic [9:0]   frame_count;
   logic         align_due;
+  logic         space_low;
+  logic         stream_stop;
   logic         send;
   logic         pick_align;
   logic         pick_replay;
@@ -226,9 +228,23 @@ module nb_frame
   // ------------------------------------------------------------------------
   // Alignment cadence
   // ------------------------------------------------------------------------
+  // tx_space is low in two cycles in a row only while a quad is in transmit
+  // reset. The NB stream has then stopped and the gearbox FIFOs run empty, so
+  // the cadence starts again and the first frame after the stop is an
+  // alignment frame, which the reset quad waits for.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      space_low <= 1'b0;
+    end else begin
+      space_low <= ~tx_space;
+    end
+  end
+
+  assign stream_stop = space_low & ~tx_space;
+
   // due flag kept in a flop, so that the frame choice starts from registers
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n || clear || stream_stop) begin
       frame_count <= '0;
       align_due   <= 1'b1;
     end else if (send) begin
