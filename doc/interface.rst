@@ -9,9 +9,10 @@ Kudu-LLR Interface Specification
 The block has two levels with ports of their own. ``kudu_llr`` is the block
 that the chip instantiates, and ``kudu_quad`` is the hardened lane-quad
 partition that it places four times. Frame format, link rules and the sizes
-named here (ELASTIC_DEPTH, GEARBOX_DEPTH, READY_LEVEL, TX_SPACE_LEVEL,
-STALL_LIMIT) are given in the link layer specification. Every data input is
-captured by a flop at the port and every data output comes from a flop.
+named here (ELASTIC_DEPTH, GEARBOX_DEPTH, READY_LEVEL, HOLD_MARGIN,
+TX_SPACE_LEVEL, STALL_LIMIT) are given in the link layer specification. Every
+data input is captured by a flop at the port and every data output comes from
+a flop.
 
 Lane L of the block (0 to 19) is local lane k of quad Q, with L = 5Q + k and
 k = 4 the spare. C is the controller channel, 0 or 1.
@@ -250,14 +251,18 @@ scan_out           out  4      scan_clk  Scan chain outputs
 ---------------------
 
 While rx_deskew_hold is 1 every gathered lane discards head slices until its
-head is a marker, then holds it and raises rx_lane_marker. A lane that holds
-its marker while its buffer overruns (more words written than the depth) gives
-the marker up and hunts for the next one. When every gathered lane shows
-marker and ready, the top drops rx_deskew_hold and releases rows. Each
-rx_release pops one slice from every gathered lane. The first row released is
-the alignment row. In steady state the top releases a row only in a cycle when
-every gathered lane that has not failed reports ready. The quad counts
-released rows modulo 1,024 and raises sb_align on row 0.
+head is a marker, then holds it and raises rx_lane_marker. A lane raises
+rx_lane_marker only while its fill is at most ELASTIC_DEPTH - HOLD_MARGIN
+words, so that the marker word is still intact when a release decided on the
+flag has read it. A lane whose fill passes that level lowers rx_lane_marker,
+keeps the marker for 3 more cycles, in case a release decided on the flag is
+on its way, and then gives the marker up and hunts for the next one. When
+every gathered lane shows marker and ready, the top drops rx_deskew_hold and
+releases rows. Each rx_release pops one slice from every gathered lane. The
+first row released is the alignment row. In steady state the top releases a
+row only in a cycle when every gathered lane that has not failed reports
+ready. The quad counts released rows modulo 1,024 and raises sb_align on
+row 0.
 
 An rx_release reaches the quad's port flop one cycle after the top's flop, and
 the row appears on sb_valid one cycle later. The release loop from the quad's

@@ -391,13 +391,18 @@ Deskew makes the 20 lanes release one slice each, in lockstep, from the same
 frame. While the deskew hold is on, every lane in the gather discards slices
 until its head slice is a marker, then holds it and reports it. When every
 gathered lane holds a marker and reports enough fill, the hold is dropped and
-rows are released. A lane that holds its marker while its buffer overruns
-gives the marker up and hunts for the next one, so a lane never offers a
-marker whose following words are lost. The first row released is the
-alignment row. In steady state a row is released only in a cycle when every
-gathered lane reports ready. The spare's marker also gives the SB steering
-(section 3.6). Each quad counts released rows modulo 1,024, row 0 being the
-alignment row, and checks the marker of every gathered lane there.
+rows are released. A lane offers its held marker only while its fill leaves
+room for the words that arrive before the first release takes the marker
+word (section 7.2). When its fill passes that level, the lane withdraws the
+offer, keeps the marker for 3 more cycles, which is the time that a release
+decided on its last offer takes to reach it, and then gives the marker up
+and hunts for the next one. A lane therefore never offers a marker whose
+following words can be lost, and no release starts on a marker that has
+been given up. The first row released is the alignment row. In steady state
+a row is released only in a cycle when every gathered lane reports ready.
+The spare's marker also gives the SB steering (section 3.6). Each quad
+counts released rows modulo 1,024, row 0 being the alignment row, and checks
+the marker of every gathered lane there.
 
 The gather holds the lanes that are not out. Until the first hunt after
 LINK_ENABLE is done, a lane is out while it reports failed. From then on a
@@ -784,8 +789,10 @@ ELASTIC_DEPTH is the depth of each receive lane's elastic buffer in 32-bit
 words. It may be 6 to 12 words, and the design uses 10. The depth was chosen
 at the first synthesis of the quad, as the one whose cell count came nearest
 to the estimate of 24,000 cells per quad. The counts, taken before the scan
-flops are swapped in, are listed below. Every two words of depth add 340 flops
-in the five lanes.
+flops are swapped in, are listed below. They leave out the lap bit that each
+buffer word carries, which adds one flop per word in each lane (50 flops per
+quad at 10 words). Every two words of depth add 340 flops in the five lanes
+(350 with the lap bit).
 
 =============  ========  =======  ==========
 ELASTIC_DEPTH  Cells     Flops    Area (um2)
@@ -796,65 +803,85 @@ ELASTIC_DEPTH  Cells     Flops    Area (um2)
 12             25,361    6,006    3,537
 =============  ========  =======  ==========
 
-Part of the depth is taken by synchronization and the release loop, and the
+Part of the depth is taken by the ready level and the release loop, and the
 rest holds lane-to-lane skew at 2 ns per word. The latest lane sets the
 release of rows, and every earlier lane holds its skew on top of the latest
-lane's fill. The words taken by the loop are listed below.
+lane's fill. The words taken are listed below.
 
 =====================================================  ===========
 Item                                                   Words
 =====================================================  ===========
-Ready level (3 whole words, the head possibly half     3
-read, at least READY_LEVEL = 5 slices)
-Arrivals during the release loop (quad ready flop,     1.9
-top flop, release flop, quad release flop, 3.8 ns)
-Write pointer Gray register and two core flops         up to 1.4
-(2.8 ns)
+Ready level of the latest lane (3 whole words, the     3
+head possibly half read, at least READY_LEVEL = 5
+slices)
+Arrivals from the fill seen by the core side to the    4
+take of the marker word's second slice (HOLD_MARGIN):
+two synchronizer flops, write_binary, quad marker
+flop, top receive flop, release flop, quad release
+flop and two takes, 8 core cycles or 7.5 ns
 =====================================================  ===========
 
 The write side does not wait for the read pointer to come back. It writes
 every word and stops only one step short of a full lap of the pointers, so
-the read pointer's crossing takes no depth. A word is lost only when the
-words truly held exceed the depth, which the core side detects from its own
-fill count as an elastic buffer overflow.
+the read pointer's crossing takes no depth. Each word is stored with its lap,
+bit 4 of its write pointer, which tells the half of the 2 x ELASTIC_DEPTH
+pointer range that it was written in. A slot whose lap differs from that of
+the read pointer has been overwritten by the word one lap later. While rows
+run, the core side samples the lap of the last cycle's head once more,
+through a synchronizer, one cycle after the head was taken. A word
+overwritten before it was read therefore always counts as an elastic buffer
+overflow, and so does a word overwritten in the cycle after its take.
 
-The peaks of the three items do not all meet. A cycle-by-cycle count of the
-loop, with the core clock and the lane clocks at their periods over all
-phases, gives 5.9 words. With equal bit offsets and clock phases on every
-lane the skew tolerance is therefore about (ELASTIC_DEPTH - 6) x 2 ns, and
-the count gives 8.5 ns at 10 words. Lanes also differ in bit offset and
-clock phase. A lane whose marker starts late in its PHY word, or whose clock
-samples late, shows its words up to about one word later, and that comes out
-of the same depth. About 6.5 ns is then left for delay between lanes, which
-is 6 ns in whole words. The limit falls at the end of the deskew hunt, where
-the earliest lane holds the latest lane's ready level, the words that arrive
-before the first release, and the skew.
+During the deskew hold the fill is checked before an overwrite can happen. A
+lane offers its marker only while its fill, taken from the synchronized write
+pointer, is at most ELASTIC_DEPTH - HOLD_MARGIN words (6 at a depth of 10).
+A release decided on an offer reaches the lane while it still keeps the
+marker (section 3.5), and at most HOLD_MARGIN words arrive before the marker
+word has been read in full, so an offered marker is intact when the rows
+start. A lane whose fill passes the level gives the marker up before it can
+be overwritten.
 
-The RTL simulation of one quad, with one lane delayed against the others,
-gives the figures below. The random runs set a random bit offset (0 to 31)
-and clock phase on every lane, and each was repeated with six seeds.
+The latest lane reports ready at a fill of 3 words, and every earlier lane
+must then hold at most ELASTIC_DEPTH - HOLD_MARGIN words. With equal bit
+offsets and clock phases on every lane the skew tolerance is therefore at
+least (ELASTIC_DEPTH - 7) x 2 ns, which is 6 ns at 10 words. A lane whose
+marker starts late in its PHY word, or whose clock samples late, shows its
+words up to about one word later, and that comes out of the same depth, so
+4 ns is left for delay between lanes at 10 words. Below 8 words nothing is
+left for skew. At 6 words most hunts end in a give-up unless the bit offsets
+and clock phases are equal, and the fill in running traffic then comes so
+close to the depth that overflows are counted.
+
+The table below sets the derived tolerance beside the RTL simulation of one
+quad with the top's release loop, with one lane delayed against the others.
+A skew passes when every
+seed deskews within 8 us, with no released row that holds a lost word and no
+overflow. The random runs put the delayed lane at bit offset 0 and every
+other lane 0 or 1 word late at a random bit offset (0 to 31), with every lane
+clock at its own phase. Each figure covers 12 seeds, with the lane clocks
+300 ppm fast in half of them and 300 ppm slow in the rest.
 
 =============  ===========  ================  ============================
-ELASTIC_DEPTH  Cycle count  Equal offsets     Random offsets and phases,
+ELASTIC_DEPTH  Derived      Equal offsets     Random offsets and phases,
                             and phases        every seed passes up to
 =============  ===========  ================  ============================
-8              4.25 ns      4 ns              none
-10             8.5 ns       9 ns              4 ns (6 ns fails one seed)
-12             12.25 ns     11 ns             8 ns (10 ns fails one seed)
+6              none         none              none
+8              2 ns         2 ns              none
+10             6 ns         6 ns              4 ns (6 ns fails 6 seeds)
+12             10 ns        10 ns             8 ns (10 ns fails 7 seeds)
 =============  ===========  ================  ============================
 
 The specification's skew tolerance is 4 ns (2 words) between any two lanes, in
-addition to any bit offset and clock phase of each lane. It is the measured
-figure, one word inside the derived 6 ns, and the testbench tests against it.
-Its skew run delays one lane by 2 words at bit offset 0 and every other lane
-by 0 or 1 word at a random bit offset, with the receive clocks 300 ppm fast
-and the transmit clocks 300 ppm slow, and expects traffic without loss. It
-then delays that lane by 5 words and expects the link to stay down.
+addition to any bit offset and clock phase of each lane. It is the figure
+derived for 10 words, and the testbench tests against it. Its skew run delays
+one lane by 2 words at bit offset 0 and every other lane by 0 or 1 word at a
+random bit offset, with the receive clocks 300 ppm fast and the transmit
+clocks 300 ppm slow, and expects traffic without loss. It then delays that
+lane by 5 words and expects the link to stay down.
 
-A lane later than the tolerance can make an earlier lane overrun while it
-holds its marker during the deskew hunt. That lane then gives the marker up
-and hunts for the next one, so deskew does not complete and the link does not
-come up.
+A lane later than the tolerance makes an earlier lane pass the level while it
+holds its marker. That lane then gives the marker up and hunts for the next
+one, so deskew does not complete and the link does not come up.
 
 7.3 Gearbox FIFO depth
 ----------------------

@@ -13,6 +13,11 @@ package kudu_quad_pkg;
   localparam int TX_SPACE_LEVEL = 8;
   localparam int STALL_LIMIT    = 64;
 
+  // Lane words that can arrive between the fill seen by the core side and
+  // the take of a held marker word by the first release. That span is 8
+  // core cycles (7.5 ns), and a fifth word would need 8 ns.
+  localparam int HOLD_MARGIN    = 4;
+
   // ------------------------------------------------------------------------
   // FIFO pointers
   // ------------------------------------------------------------------------

@@ -259,7 +259,9 @@ module rx_lane
   // The writer does not wait for the read pointer to come back. A word is
   // lost only when the words truly held exceed the depth, so the depth
   // covers no read pointer latency. Writes stop only one step short of a
-  // full lap of the pointers, which keeps both pointers meaningful.
+  // full lap of the pointers, which keeps both pointers meaningful. Each
+  // word keeps the lap of its pointer (bit 4, the half of the pointer
+  // range), so the reader can tell its own word from one a lap later.
   logic [4:0]              lap_pointer;
   logic [4:0]              lap_gray;
   logic [ADDRESS_BITS-1:0] write_address;
@@ -290,10 +292,11 @@ module rx_lane
 
   // elastic buffer words
   logic [32:0] storage [ELASTIC_DEPTH];
+  logic        storage_lap [ELASTIC_DEPTH];
 
   for (genvar i = 0; i < ELASTIC_DEPTH; i++) begin : g_word
     logic        word_clk;
-    logic [32:0] word_q;
+    logic [33:0] word_q;
 
     kudu_clock_gate u_word_gate (
       .clk         (rx_clk),
@@ -303,10 +306,11 @@ module rx_lane
     );
 
     always_ff @(posedge word_clk) begin
-      word_q <= {aligned_marker, aligned_word};
+      word_q <= {write_gray[4], aligned_marker, aligned_word};
     end
 
-    assign storage[i] = word_q;
+    assign storage[i]     = word_q[32:0];
+    assign storage_lap[i] = word_q[33];
   end
 
   // ==========================================================================
@@ -379,19 +383,45 @@ module rx_lane
   assign head_is_marker = head_word[32] & ~read_half & words_held[1];
   assign head_slice     = marker_row ? head_raw : head_raw ^ key;
 
+  // fill seen by the core side
+  // The synchronized write pointer runs up to 2 cycles behind the words
+  // written, and write_binary adds one more.
+  logic [4:0] write_binary;
+  logic [4:0] fill_words;
+  logic       crowded;
+
+  always_ff @(posedge core_clk) begin
+    write_binary <= binary_of(write_gray_core);
+  end
+
+  assign fill_words = pointer_distance(write_binary, read_pointer, ELASTIC_DEPTH);
+  assign crowded    = fill_words > 5'(ELASTIC_DEPTH - HOLD_MARGIN);
+
   // discard, hold and release
-  logic hunting;
-  logic running;
-  logic overrun;
-  logic discard_word;
-  logic take_half;
-  logic advance;
+  // A held marker is offered to the top only while the fill leaves room for
+  // the words that arrive before a release could take it. A crowded lane
+  // withdraws the offer, but keeps the marker for WITHDRAW_CYCLES, because a
+  // release decided on its last offer reaches the lane that much later. It
+  // then gives the marker up. A marker that reaches the head while the lane
+  // is crowded is never offered and is dropped at once.
+  localparam logic [1:0] WITHDRAW_CYCLES = 2'd3;
+
+  logic       hunting;
+  logic       running;
+  logic       offered;
+  logic       give_up;
+  logic [1:0] withdraw_count;
+  logic       discard_word;
+  logic       take_half;
+  logic       advance;
 
   assign member       = gathered & ~lane_disable;
   assign head_marker  = head_is_marker & member;
   assign hunting      = member & deskew_hold;
   assign running      = member & ~deskew_hold;
-  assign discard_word = words_held[1] & (~member | (hunting & (read_half | ~head_word[32] | overrun)));
+  assign offered      = head_marker & ~crowded;
+  assign give_up      = crowded & (~marker_held | (withdraw_count == WITHDRAW_CYCLES));
+  assign discard_word = words_held[1] & (~member | (hunting & (read_half | ~head_word[32] | give_up)));
   assign take_half    = running & release_row & words_held[1];
   assign gave_up      = hunting & marker_held & (discard_word | ~head_is_marker);
   assign advance      = discard_word | (take_half & read_half);
@@ -437,36 +467,62 @@ module rx_lane
     );
   end
 
-  // fill against the depth
-  // A fill above the depth means words were overwritten before they were
-  // read, and counts as an overflow. A lane that holds its marker then gives
-  // it up and hunts for the next one, so that a lane waiting for a late lane
-  // never keeps offering a marker whose following words are lost.
-  logic [4:0] write_binary;
-  logic [4:0] fill_words;
-  logic       overrun_seen;
-
+  // withdrawn marker
   always_ff @(posedge core_clk) begin
-    write_binary <= binary_of(write_gray_core);
+    if (!lane_active || !hunting || !head_is_marker || !crowded) begin
+      withdraw_count <= 2'd0;
+    end else if (withdraw_count != WITHDRAW_CYCLES) begin
+      withdraw_count <= withdraw_count + 2'd1;
+    end
   end
+
+  // overwrite check while rows run
+  // A slot that holds the other lap was overwritten before it was read. The
+  // write side changes the slot at any time, so the head of the last cycle
+  // is sampled once more, through a synchronizer, one edge after its take.
+  // A change that could have reached the taken word is then always seen,
+  // and one in the cycle after the take counts as well.
+  logic [ADDRESS_BITS-1:0] check_address;
+  logic                    check_lap;
+  logic                    check_enable;
+  logic                    lap_wrong;
+  logic                    lost;
+  logic                    overrun;
 
   always_ff @(posedge core_clk) begin
     if (!lane_active) begin
-      fill_words   <= 5'd0;
-      overrun      <= 1'b0;
-      overrun_seen <= 1'b0;
+      check_address <= '0;
+      check_lap     <= 1'b0;
+      check_enable  <= 1'b0;
     end else begin
-      fill_words   <= pointer_distance(write_binary, read_pointer, ELASTIC_DEPTH);
-      overrun      <= fill_words > 5'(ELASTIC_DEPTH);
-      overrun_seen <= overrun;
+      check_address <= read_address;
+      check_lap     <= read_pointer[4];
+      check_enable  <= running & words_held[1];
+    end
+  end
+
+  assign lap_wrong = check_enable & (storage_lap[check_address] != check_lap);
+
+  kudu_sync u_lap_sync (
+    .clk   (core_clk),
+    .rst_n (lane_active),
+    .d     (lap_wrong),
+    .q     (lost)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!lane_active) begin
+      overrun <= 1'b0;
+    end else begin
+      overrun <= lost;
     end
   end
 
   // loss of a held marker
-  // During the hold the head only leaves a marker when the lane gives it up
-  // or the marker is overwritten. A marker that passes the head while an
-  // overrun is drained (after a stall of the rows) was never held, and counts
-  // as no give-up, because the relock would take it for a lane out of step.
+  // During the hold the head only leaves a marker when the lane gives it up.
+  // A marker that reaches the head of a crowded lane (while a backlog from a
+  // stall of the rows is drained) was never held, and counts as no give-up,
+  // because the relock would take it for a lane out of step.
   always_ff @(posedge core_clk) begin
     if (!lane_active) begin
       marker_held <= 1'b0;
@@ -585,13 +641,13 @@ module rx_lane
       overflow     <= 1'b0;
     end else begin
       ready        <= lane_active & words_held[READY_WORDS];
-      marker       <= lane_active & head_marker;
+      marker       <= lane_active & offered;
       failed       <= lane_disable | ~rx_running | marker_failed | stall_failed | (rows_started & ~locked_core);
       locked       <= lane_active & locked_core;
       in_reset     <= ~rx_running;
       marker_error <= lane_active & marker_bad;
       lock_loss    <= lane_active & locked_seen & ~locked_core;
-      overflow     <= lane_active & running & overrun & ~overrun_seen;
+      overflow     <= lane_active & lost & ~overrun;
     end
   end
 

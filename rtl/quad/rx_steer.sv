@@ -47,7 +47,7 @@ module rx_steer
   end
 
   // relock of a lane out of step
-  // A lane gives up its held marker when its buffer overruns. At the first
+  // A lane gives up its held marker when its buffer fills up. At the first
   // give-up the lanes that disagree with the majority of the quad's gathered
   // lanes are odd: those without a marker when most hold one, or else those
   // holding one. The lanes of one alignment row give up within the skew of
