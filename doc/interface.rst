@@ -136,10 +136,11 @@ mcC_rdata_uerr       in   1      core_clk  Uncorrectable ECC error in this
 
 Every access is a 64-byte line of 8 beats. The block presents a channel's
 write data in the order of that channel's write commands, 8 beats per write
-with last on the eighth. Write data are presented as they arrive and do not
-wait for their command, so a beat can reach the controller before, with or
-after its write command. Commands of a channel are presented in the order of
-arrival, reads and writes alike. The controller must return each channel's
+with last on the eighth. Write data are presented as they arrive, but only
+once their write command has left the command buffer for the port stage, so
+a beat can reach the controller ahead of its command only while the command
+waits behind a refused one. Commands of a channel are presented in the order
+of arrival, reads and writes alike. The controller must return each channel's
 reads in the order of issue, with the 8 beats of a read in consecutive cycles,
 tag equal to the command's tag, and last on the eighth beat. A return whose
 tag or last flag does not match that order is counted as a read data error and
@@ -398,11 +399,13 @@ REPLAY_LOOP_MAX       7:0     CYCLES          0        Largest loop since core r
 CNT_*                 15:0    COUNT           0        Saturating at 0xFFFF, cleared only
                                                        by the core reset
 CREDIT_COUNT0         7:0     CMD_MC0         0        Returned command credits of mc0,
-                                                       cumulative, wrapping at 256
+                                                       cumulative, wrapping at 256, held
+                                                       at 0 while LINK_ENABLE is 0
 CREDIT_COUNT0         15:8    CMD_MC1         0        The same for mc1
 CREDIT_COUNT0         23:16   WRITE_MC0       0        Returned write credits of mc0
 CREDIT_COUNT0         31:24   WRITE_MC1       0        Returned write credits of mc1
-CREDIT_COUNT1         7:0     READ_MC0        0        Returned read credits of mc0
+CREDIT_COUNT1         7:0     READ_MC0        0        Returned read credits of mc0,
+                                                       counted as CMD_MC0
 CREDIT_COUNT1         15:8    READ_MC1        0        Returned read credits of mc1
 INT_STATUS            0       LINK_DOWN       0        The link went down
 INT_STATUS            1       LANE_FAIL       0        A lane failed in either direction
@@ -496,7 +499,20 @@ below.
        failed lanes of both directions are cleared, and the link starts with
        a new deskew. NB frames already in the gearbox FIFOs still leave, and
        the first NB frame after the restart is an alignment frame, on which
-       the host must deskew again.
+       the host must deskew again. Every credit count is held at 0 while
+       LINK_ENABLE is 0, and the new link starts with empty command and write
+       data buffers, so the host's full counts fit. Commands still in a
+       command buffer are dropped. A command in the port stage stays
+       presented until the controller takes it, and every write command that
+       has left its command buffer gets its 8 beats: held beats of the write
+       go out while LINK_ENABLE is 0, and those still missing when it is set
+       again, or never sent by the host, go out as zero beats with last on
+       the eighth. The channel's new write commands wait until these beats
+       are out. Other held beats are dropped. Reads of the old link that
+       reached the port stage are issued, and their returns, arriving before
+       or after LINK_ENABLE is set, are dropped in issue order without a read
+       credit. New reads take the tags that follow and leave north only
+       behind the old returns.
    * - AXI access during reg_rst_n
      - The ready and valid outputs and reg_irq are low from the third
        core_clk edge after reg_rst_n falls. A transfer accepted at one of the

@@ -299,7 +299,11 @@ A read uses one command and one read credit, and a write uses one command and
 one write credit. The block sends each count as a cumulative 8-bit number of
 returned credits in its control frames. The counts start at zero, and the
 host starts with the full counts at link-up. Because at most 32 credits of a
-kind are outstanding, the 8-bit counts wrap without ambiguity.
+kind are outstanding, the 8-bit counts wrap without ambiguity. While
+LINK_ENABLE is 0 the counts are held at zero and the command and write data
+buffers are emptied, and reads of the old link never return a credit, so the
+full counts hold again at the next link-up (Interface Specification, section
+5.1).
 
 A control frame falls due for one of the reasons below, and each reason
 gives it a rank in the frame choice of section 3.4.
@@ -538,7 +542,9 @@ Link down stops sequenced traffic in both directions. The block keeps sending
 alignment frames and control frames with the link down bit set. Link down is
 held until software clears LINK_ENABLE, and the link comes up again after
 LINK_ENABLE is set. A link that is disabled holds every link unit in its reset
-state and sends nothing, but keeps its counters.
+state and sends nothing, but keeps its counters. The transaction units finish
+or drop the old link's commands, write data and reads as given in the
+Interface Specification, section 5.1.
 
 The link is up when deskew is done and a good SB frame has been seen, and the
 link is not down.

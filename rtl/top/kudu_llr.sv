@@ -398,11 +398,27 @@ module kudu_llr (
   );
 
   // ------------------------------------------------------------------------
+  // Link clear of the transaction units
+  // ------------------------------------------------------------------------
+  // Registered from LINK_ENABLE as in the link, so that both sides clear and
+  // restart in the same cycle.
+  logic link_clear;
+
+  always_ff @(posedge core_clk) begin
+    if (!top_rst_n) begin
+      link_clear <= 1'b1;
+    end else begin
+      link_clear <= ~cfg_link_enable;
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Commands and write data
   // ------------------------------------------------------------------------
   sb_decode u_sb_decode (
     .clk                (core_clk),
     .rst_n              (top_rst_n),
+    .clear              (link_clear),
     .test_enable        (test_enable),
     .sb_pl_valid        (sb_pl_valid),
     .sb_pl_type         (sb_pl_type),
@@ -495,6 +511,7 @@ module kudu_llr (
   read_tracker u_read_tracker (
     .clk                (core_clk),
     .rst_n              (top_rst_n),
+    .clear              (link_clear),
     .test_enable        (test_enable),
     .alloc_valid        (tracker_alloc),
     .alloc_entry        (tracker_entry),

@@ -5,6 +5,7 @@
 module read_tracker (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              clear,
   input  logic              test_enable,
 
   // allocation at read issue
@@ -55,7 +56,11 @@ module read_tracker (
     logic [5:0] host_tag [ENTRIES];
     logic [2:0] poison [ENTRIES];
     logic [5:0] in_use;
+    logic [5:0] in_use_next;
     logic       free;
+    logic [5:0] stale;
+    logic       stale_any;
+    logic       discard;
 
     // the allocation arriving now is counted too
     assign tracker_full[ch] = (in_use + {5'd0, alloc_valid[ch]}) >= 6'(ENTRIES);
@@ -123,11 +128,13 @@ module read_tracker (
       assign poison[e] = entry_poison;
     end
 
+    assign in_use_next = in_use + {5'd0, alloc_valid[ch]} - {5'd0, free};
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         in_use <= '0;
       end else begin
-        in_use <= in_use + {5'd0, alloc_valid[ch]} - {5'd0, free};
+        in_use <= in_use_next;
       end
     end
 
@@ -146,10 +153,10 @@ module read_tracker (
 
     assign final_group = group == 2'd2;
     assign need        = final_group ? 2'd2 : 2'd3;
-    assign ready[ch]   = window_valid[ch];
-    assign free        = grant[ch] & final_group;
+    assign ready[ch]   = window_valid[ch] & !stale_any;
+    assign free        = window_pop[ch] & final_group;
 
-    assign window_pop[ch] = grant[ch];
+    assign window_pop[ch] = grant[ch] | discard;
 
     // third beat zero in a two-beat frame
     assign frame_data = {final_group ? 64'd0 : window_data[ch][191:128], window_data[ch][127:0]};
@@ -169,11 +176,32 @@ module read_tracker (
       if (!rst_n) begin
         head_select <= ENTRIES'(1);
         group       <= '0;
-      end else if (grant[ch]) begin
+      end else if (window_pop[ch]) begin
         if (final_group) begin
           head_select <= {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
         end
         group <= final_group ? 2'd0 : group + 2'd1;
+      end
+    end
+
+    // ----------------------------------------------------------------------
+    // Reads of an old link
+    // ----------------------------------------------------------------------
+    // Every read in use while the link is cleared belongs to the old link.
+    // Its frames are popped and dropped as they reach the head, in issue
+    // order, and its entry is freed without a read credit.
+    logic [5:0] stale_next;
+
+    assign stale_next = clear ? in_use_next : stale - {5'd0, discard & final_group};
+    assign discard    = window_valid[ch] & stale_any;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stale     <= '0;
+        stale_any <= 1'b0;
+      end else begin
+        stale     <= stale_next;
+        stale_any <= stale_next != 6'd0;
       end
     end
   end
@@ -204,7 +232,7 @@ module read_tracker (
   // ------------------------------------------------------------------------
   // rd_take only loads the head register. The arbiter fills from
   // registered state, and the skid register catches the frame pushed in a
-  // cycle without a take.
+  // cycle without a take. A cleared link empties both.
   logic                  head_valid;
   logic [FRAME_BITS-1:0] head_frame;
   logic [FRAME_BITS-1:0] skid_frame;
@@ -215,7 +243,7 @@ module read_tracker (
   assign head_load = !head_valid | rd_take;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin

@@ -5,6 +5,7 @@
 module sb_decode (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear,
   input  logic             test_enable,
 
   // accepted southbound frames
@@ -101,6 +102,22 @@ module sb_decode (
   end
 
   // ------------------------------------------------------------------------
+  // Link restart
+  // ------------------------------------------------------------------------
+  logic clear_seen;
+  logic restart;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_seen <= 1'b1;
+    end else begin
+      clear_seen <= clear;
+    end
+  end
+
+  assign restart = clear_seen & ~clear;
+
+  // ------------------------------------------------------------------------
   // Channels
   // ------------------------------------------------------------------------
   logic [1:0] command_overflow;
@@ -188,6 +205,7 @@ module sb_decode (
     logic [39:0]          cmd_skid;
     logic [39:0]          issue_command;
     logic [4:0]           read_entry;
+    logic                 filling;
 
     // one-hot head, AND-OR read
     always_comb begin
@@ -199,9 +217,10 @@ module sb_decode (
 
     assign head_write = head_command[40];
 
-    // A read waits while its read buffer holds beats or the tracker is full.
-    // The push looks only at the skid register, never at mc_cmd_ready.
-    assign command_push = !cmd_skid_valid & (command_count != 4'd0) & (head_write | !(read_hold[ch] | tracker_full[ch]));
+    // A read waits while its read buffer holds beats or the tracker is full,
+    // and a write while zero beats of the old link are still owed. The push
+    // looks only at the skid register, never at mc_cmd_ready.
+    assign command_push = !cmd_skid_valid & (command_count != 4'd0) & (head_write ? !filling : !(read_hold[ch] | tracker_full[ch]));
 
     // {write, address, controller tag}; a read's controller tag is its tracker entry
     assign issue_command = {head_write, head_command[33:0], head_write ? 5'd0 : read_entry};
@@ -218,13 +237,13 @@ module sb_decode (
       end
     end
 
+    // a cleared link drops the commands not yet pushed
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n || clear) begin
         head_select   <= CMD_DEPTH'(1);
         tail_select   <= CMD_DEPTH'(1);
         command_count <= '0;
         command_room  <= 3'b111;
-        read_entry    <= '0;
       end else begin
         if (command_push) begin
           head_select <= {head_select[CMD_DEPTH-2:0], head_select[CMD_DEPTH-1]};
@@ -237,6 +256,14 @@ module sb_decode (
           2'd3:    tail_select <= tail_next_three;
           default: tail_select <= tail_select;
         endcase
+      end
+    end
+
+    // controller tags run on across a restart, behind the old reads
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_entry <= '0;
+      end else begin
         read_entry <= read_entry + {4'd0, command_push & !head_write};
       end
     end
@@ -383,6 +410,11 @@ module sb_decode (
     // ----------------------------------------------------------------------
     logic [WDATA_BEATS-1:0] read_select;
     logic [64:0]            head_beat;
+    logic [64:0]            issue_beat;
+    logic [6:0]             owed;
+    logic [6:0]             owed_next;
+    logic                   flush;
+    logic                   buffer_pop;
     logic                   wdata_push;
     logic                   wd_out_valid;
     logic [64:0]            wd_out;
@@ -401,7 +433,30 @@ module sb_decode (
       end
     end
 
-    assign wdata_push = !wd_skid_valid & (wdata_count != 6'd0);
+    // owed counts the beats still due to write commands already pushed, so
+    // a beat never goes ahead of its command.
+    assign wdata_push = !wd_skid_valid & (owed != 7'd0) & (filling | (wdata_count != 6'd0));
+    assign buffer_pop = wdata_push & !filling;
+    assign owed_next  = owed + {3'd0, command_push & head_write, 3'd0} - {6'd0, wdata_push};
+
+    // Zero beats complete the writes of an old link that are owed beats the
+    // buffer cannot give, so every write command that reached the port gets
+    // its eight beats and last.
+    assign issue_beat = filling ? {owed[2:0] == 3'd1, 64'd0} : head_beat;
+
+    // Beats of dropped commands are flushed while the link is cleared, and
+    // every old beat still held at the restart is flushed and owed as zeros.
+    assign flush = (clear & (owed == 7'd0)) | restart;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owed    <= '0;
+        filling <= 1'b0;
+      end else begin
+        owed    <= owed_next;
+        filling <= (owed_next != 7'd0) & (filling | restart | (clear & (wdata_count == 6'd0)));
+      end
+    end
 
     // next fill and room flags, selected by the late accept
     for (genvar a = 0; a < 4; a++) begin : g_beat_option
@@ -412,29 +467,29 @@ module sb_decode (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n || flush) begin
         write_pointer <= '0;
         wdata_count   <= '0;
         wdata_room    <= 3'b111;
       end else begin
         write_pointer <= write_pointer + {3'd0, wdata_accepted};
-        wdata_count <= beat_option[wdata_accepted][wdata_push];
-        wdata_room  <= space_option[wdata_accepted][wdata_push];
+        wdata_count <= beat_option[wdata_accepted][buffer_pop];
+        wdata_room  <= space_option[wdata_accepted][buffer_pop];
       end
     end
 
-    // the head position moves only with a push
+    // the head position moves only with a pop or a flush
     logic read_select_clk;
 
     kudu_clock_gate u_read_select_gate (
       .clk         (clk),
-      .enable      (wdata_push | !rst_n),
+      .enable      (buffer_pop | flush | !rst_n),
       .test_enable (test_enable),
       .gated_clk   (read_select_clk)
     );
 
     always_ff @(posedge read_select_clk) begin
-      if (!rst_n) begin
+      if (!rst_n || flush) begin
         read_select <= WDATA_BEATS'(1);
       end else begin
         read_select <= {read_select[WDATA_BEATS-2:0], read_select[WDATA_BEATS-1]};
@@ -471,7 +526,7 @@ module sb_decode (
     );
 
     always_ff @(posedge wd_skid_clk) begin
-      wd_skid <= head_beat;
+      wd_skid <= issue_beat;
     end
 
     kudu_clock_gate u_wd_out_gate (
@@ -485,7 +540,7 @@ module sb_decode (
       if (!rst_n) begin
         wd_out <= '0;
       end else if (wd_out_open) begin
-        wd_out <= wd_skid_valid ? wd_skid : head_beat;
+        wd_out <= wd_skid_valid ? wd_skid : issue_beat;
       end
     end
 
@@ -496,21 +551,23 @@ module sb_decode (
     // ----------------------------------------------------------------------
     // Credit counts
     // ----------------------------------------------------------------------
-    // The write credit is counted one cycle after its push, because the
-    // last flag comes out of the 32-entry read multiplexer.
+    // The write credit is counted one cycle after its pop, because the last
+    // flag comes out of the 32-entry read multiplexer. The counts stay at
+    // zero while the link is cleared, and an old beat popped in the restart
+    // cycle returns no credit.
     logic [7:0] command_credit;
     logic [7:0] write_credit;
     logic [7:0] read_credit;
     logic       write_freed;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n || clear) begin
         write_freed    <= 1'b0;
         command_credit <= '0;
         write_credit   <= '0;
         read_credit    <= '0;
       end else begin
-        write_freed    <= wdata_push & head_beat[64];
+        write_freed    <= buffer_pop & head_beat[64] & !clear_seen;
         command_credit <= command_credit + {7'd0, command_push};
         write_credit   <= write_credit + {7'd0, write_freed};
         read_credit    <= read_credit + {7'd0, read_credit_return[ch]};
