@@ -971,9 +971,12 @@ A write credit returns when the write's eighth beat leaves the write data
 buffer. Its data frames follow the command by about 3 cycles, and the last
 beat waits about 6.5 cycles behind the beats ahead of it, so the write
 credit loop is about 63 cycles when the host uses every write credit at
-once. The workload run (seed 1) measures 60.5 cycles with CMD_DEPTH 12
+once. The workload run (seed 1) measures 60.7 cycles with CMD_DEPTH 12
 (63.6 cycles with 10, when the command credits also held the writes back),
-and workload seeds 1 to 81 run from 56.3 to 66.4 cycles. A read credit returns
+and workload seeds 1 to 81 run from 58.8 to 67.8 cycles. A beat leaves the
+buffer only once its write command has left the command buffer, so the beats
+of a write whose command waits behind a held read wait as well, which adds
+about 1.5 cycles to the slowest seeds. A read credit returns
 when the read's last frame is taken into an NB frame, after the controller's
 latency and the 24 cycles that a read needs at one beat per cycle, which is
 more than 100 cycles.
@@ -985,10 +988,10 @@ The write data buffer holds 32 beats per channel in flops, four writes of 8
 beats. Write beats are written as they arrive and leave at up to one beat per
 cycle, so SB write data never wait on the controller and never back up into
 the link. A channel moves at most 32 beats per write credit loop, 0.53 beats
-per cycle at 60.5 cycles, and both channels together 1.06 beats per cycle.
+per cycle at 60.7 cycles, and both channels together 1.05 beats per cycle.
 The write goal of section 7.6 (0.9 beats per cycle) therefore holds while
 the write credit loop stays at or below 64 / 0.9 = 71.1 cycles, and the
-slowest workload seed (66.4 cycles) is 7% inside that. A 64-beat buffer
+slowest workload seed (67.8 cycles) is 5% inside that. A 64-beat buffer
 would double the bound at a cost of about 4,100 flops and their
 multiplexers. It is not used, because the goal is met with that margin.
 
@@ -1012,14 +1015,14 @@ Controllers, one read beat and one write beat per   2.0 read and 2.0 write
 cycle on each channel
 Command credits, 24 commands per 53-cycle loop      3.62 read and write
                                                     together
-Write credits, 8 writes per 60.5-cycle loop         1.06 write
+Write credits, 8 writes per 60.7-cycle loop         1.05 write
 Read credits, 64 reads per loop of over 100 cycles  more than 2.0 read
 ==================================================  ==========================
 
 The reads run at the controllers' 2.0 beats per cycle, and the command
 credits leave 3.62 - 2.0 = 1.62 beats per cycle to the writes, so the write
-credits alone bind the writes, at 1.06 beats per cycle. The workload run
-(seed 1) measures 1.061 write beats per cycle at db47171. The goals below
+credits alone bind the writes, at 1.05 beats per cycle. The workload run
+(seed 1) measures 1.058 write beats per cycle. The goals below
 are the project's own. The write goal is 85% of the write credit bound,
 and the read goal lies below the controllers' rate.
 
@@ -1036,8 +1039,8 @@ channel, and the 24 credits of both channels hold that rate up to a command
 credit loop of 66 cycles. With 10 per channel the margin was 4% (a loop of
 55 cycles): at workload seed 10, whose SB and NB paths are each about 2.7 ns
 slower, the loop was about 56 cycles and the writes 0.818 beats per cycle
-(review case 22). With 12 that seed gives 0.965 beats per cycle and a write
-credit loop of 66.4 cycles (bench at db47171). With 8, the
+(review case 22). With 12 that seed gives 0.944 beats per cycle and a write
+credit loop of 67.8 cycles. With 8, the
 writes stayed near 0.51 beats per cycle in the same workload.
 
 7.7 Retry depth against the host round trip
