@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 NUM_CORES  ?= 6
 export TMPDIR := /tmp
 
-.PHONY: all ci bench model model-test lint signoff-function early quad-gate
+.PHONY: all ci bench bench-cases model model-test lint signoff-function early quad-gate
 
 all: ci
 
@@ -36,6 +36,10 @@ lint:
 
 bench:
 	tb/run_bench.sh
+
+# directed cases of tb/cases.txt, outside the sign-off runs
+bench-cases:
+	tb/run_bench.sh --cases
 
 model:
 	$(MAKE) -C model model

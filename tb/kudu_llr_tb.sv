@@ -2951,6 +2951,311 @@ module kudu_llr_tb;
   endtask
 
   // ==========================================================================
+  // Link restart
+  // ==========================================================================
+  // Traffic stops and the link is disabled. The controllers return every
+  // read that they hold before the case goes on.
+  task automatic disable_until_idle(input string label);
+    realtime started;
+    u_host_tx.traffic_on   = 0;
+    u_host_rx.allow_errors = 1;
+    u_scoreboard.ignore    = 1;
+    csr_write(CSR_LINK_CONTROL, 32'h0);
+    started = $realtime;
+    while ((u_mc0.read_count > 0 || u_mc1.read_count > 0) && $realtime - started < 5000.0) begin
+      @(posedge core_clk);
+    end
+    if (u_mc0.read_count > 0 || u_mc1.read_count > 0) begin
+      fail($sformatf("%s: mc0 and mc1 still hold %0d and %0d reads 5 us after the disable", label,
+                     u_mc0.read_count, u_mc1.read_count));
+    end
+    cycles(20);
+    clear_irq();
+  endtask
+
+  // Reads of the old link that the controllers return while the link is
+  // disabled. The host issues nothing on the new link at first, so every
+  // read data frame there belongs to the old link.
+  task automatic test_restart_reads();
+    string label;
+    label = "restart_reads";
+    bring_up(label);
+    case_had_reset       = 1;
+    u_mc0.latency_min    = 30;
+    u_mc0.latency_spread = 0;
+    u_mc1.latency_min    = 30;
+    u_mc1.latency_spread = 0;
+    run_traffic(100, 1500);
+    note($sformatf("%s: disable with %0d and %0d reads in mc0 and mc1, %0d reads unanswered", label,
+                   u_mc0.read_count, u_mc1.read_count, u_scoreboard.order_count[0] + u_scoreboard.order_count[1]));
+    if (u_mc0.read_count == 0 || u_mc1.read_count == 0) begin
+      fail($sformatf("%s: mc0 and mc1 hold %0d and %0d reads at the disable, expected both busy", label,
+                     u_mc0.read_count, u_mc1.read_count));
+    end
+    disable_until_idle(label);
+    link_start(label);
+    nb_frames(300);
+    if (u_host_rx.rdata_frames != 0) begin
+      fail($sformatf("%s: %0d read data frames on the new link, which issued no read (first: seq %0d, host tag %0d, %0d beats, last %0d)",
+                     label, u_host_rx.rdata_frames, u_host_rx.first_rdata_seq, u_host_rx.first_rdata_tag,
+                     u_host_rx.first_rdata_beats, u_host_rx.first_rdata_last));
+    end
+
+    // reads of the new link come back whole
+    run_traffic(100, 800);
+    drain(label);
+    report_counts(label);
+  endtask
+
+  // mc0 refuses commands and write data across the restart. The old link
+  // fills the write data buffer, and the new host then spends exactly the
+  // counts that it starts with.
+  task automatic test_restart_overflow();
+    string       label;
+    logic [31:0] value;
+    label = "restart_overflow";
+    bring_up(label);
+    case_had_reset = 1;
+    set_command_ready(1'b0, 0);
+    set_wdata_ready(1'b0, 0);
+    cycles(4);
+    send_commands(label, 1'b0, CREDIT_WRITE, 1'b1);
+    wait_write_data_sent();
+    nb_frames(200);
+    csr_read(CSR_IRQ_STATUS, value);
+    if (value[IRQ_WDATA_OVERFLOW:IRQ_CMD_OVERFLOW] != '0) begin
+      fail($sformatf("%s: IRQ_STATUS %h after the credited writes of the old link", label, value));
+    end
+
+    u_mc0.check_hold       = 0;
+    u_host_rx.allow_errors = 1;
+    link_start(label);
+    u_mc0.check_hold = 1;
+    clear_irq();
+
+    // twelve commands, every third a write
+    for (int n = 0; n < CREDIT_COMMAND; n++) begin
+      if (!u_host_tx.make_command(1'b0, n % 3 == 2)) begin
+        fail($sformatf("%s: no credit for command %0d of the new link", label, n + 1));
+      end
+      if (u_host_tx.pending_count == 6) begin
+        wait_commands_sent();
+      end
+    end
+    wait_write_data_sent();
+    nb_frames(200);
+    csr_read(CSR_IRQ_STATUS, value);
+    if (value[IRQ_WDATA_OVERFLOW:IRQ_CMD_OVERFLOW] != '0) begin
+      fail($sformatf("%s: IRQ_STATUS %h, overflow of a host within its starting counts (%0d commands, %0d writes)",
+                     label, value, CREDIT_COMMAND, CREDIT_WRITE));
+    end else begin
+      note($sformatf("%s: no overflow, IRQ_STATUS %h", label, value));
+    end
+  endtask
+
+  // The first NB control frame of the new link, before the host has spent
+  // any credit, returns none.
+  task automatic test_restart_credits();
+    string       label;
+    logic [47:0] counts;
+    label = "restart_credits";
+    bring_up(label);
+    case_had_reset = 1;
+    run_traffic(50, 1500);
+    disable_until_idle(label);
+    link_start(label);
+    counts = u_host_rx.first_credits;
+    if (!u_host_rx.control_seen) begin
+      fail($sformatf("%s: no NB control frame after the link start", label));
+    end else if (counts != '0) begin
+      fail($sformatf("%s: first NB control frame of the new link returns command %0d %0d, write %0d %0d, read %0d %0d; expected 0 in every count",
+                     label, counts[7:0], counts[15:8], counts[23:16], counts[31:24], counts[39:32], counts[47:40]));
+    end
+    nb_frames(200);
+    counts = u_host_rx.peer_credits;
+    if (counts != '0) begin
+      fail($sformatf("%s: NB control frame returns command %0d %0d, write %0d %0d, read %0d %0d before the host spent a credit",
+                     label, counts[7:0], counts[15:8], counts[23:16], counts[31:24], counts[39:32], counts[47:40]));
+    end
+    run_traffic(50, 800);
+    drain(label);
+    report_counts(label);
+  endtask
+
+  // ==========================================================================
+  // Transmit reset and the alignment frame after it
+  // ==========================================================================
+  // A 200 ns transmit reset of one quad stops the NB stream in every quad.
+  // The bound of 64 NB frames from the reset's end to the host's deskew
+  // covers the reset synchronizer, tx_space into the core domain, the NB
+  // pipeline, the gearbox FIFO and the host's capture, some 30 ns, and lies
+  // far below the alignment interval of 1,024 frames.
+  localparam int RESTART_FRAMES = 64;
+
+  task automatic test_tx_reset_align();
+    string       label;
+    int          quad;
+    longint      rows;
+    realtime     ended;
+    realtime     frame_ns;
+    real         frames;
+    logic [31:0] first_word [20];
+    realtime     first_time [20];
+    bit          seen       [20];
+    int          seen_count;
+
+    label = "tx_reset_align";
+    bring_up(label);
+    case_had_reset         = 1;
+    u_host_rx.hunt_on_stop = 1;
+    frame_ns               = tx_period / 2.0;
+    run_traffic(100, 1500);
+
+    // 40 NB frames after an alignment frame
+    rows = u_host_rx.alignment_rows;
+    while (u_host_rx.alignment_rows == rows) begin
+      @(negedge tx_clk[0]);
+    end
+    nb_frames(40);
+
+    quad = $urandom % QUADS;
+    u_host_rx.allow_errors = 1;
+    tx_rst_n[quad] = 0;
+    repeat (100) @(posedge tx_clk[quad]);
+    #0.1;
+    for (int l = 0; l < LANES; l++) begin
+      if (tx_data[l] != '0) begin
+        fail($sformatf("%s: tx_data_%0d is %h at the end of the transmit reset of quad %0d", label, l, tx_data[l], quad));
+      end
+      seen[l] = 0;
+    end
+    tx_rst_n[quad] = 1;
+    ended = $realtime;
+
+    // first word of every lane after the stop
+    seen_count = 0;
+    while (seen_count < LANES && $realtime - ended < 3000.0) begin
+      @(posedge tx_clk[0] or posedge tx_clk[1] or posedge tx_clk[2] or posedge tx_clk[3]);
+      #0.05;
+      for (int l = 0; l < LANES; l++) begin
+        if (!seen[l] && tx_data[l] != '0) begin
+          seen[l]       = 1;
+          first_word[l] = tx_data[l];
+          first_time[l] = $realtime;
+          seen_count++;
+        end
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (!seen[l]) begin
+        fail($sformatf("%s: tx_data_%0d sends nothing for 3 us after the transmit reset of quad %0d", label, l, quad));
+      end else if (!marker_fits(l / 5, l % 5, first_word[l][15:0])) begin
+        fail($sformatf("%s: first word %h of tx_data_%0d after the stop, %0.0f NB frames after the transmit reset of quad %0d ended, holds no marker in its low half",
+                       label, first_word[l], l, (first_time[l] - ended) / frame_ns, quad));
+      end
+    end
+    for (int q = 0; q < QUADS; q++) begin
+      note($sformatf("%s: quad %0d sends again %0.1f NB frames after the reset's end, first word %h", label, q,
+                     (first_time[5*q] - ended) / frame_ns, first_word[5*q]));
+    end
+
+    // the host deskews on that alignment frame
+    while (u_host_rx.alignment_time <= ended && $realtime - ended < 3000.0) begin
+      @(negedge tx_clk[0]);
+    end
+    frames = (u_host_rx.alignment_time - ended) / frame_ns;
+    if (u_host_rx.alignment_time <= ended) begin
+      fail($sformatf("%s: host not deskewed 3 us after the transmit reset of quad %0d", label, quad));
+    end else if (frames > RESTART_FRAMES) begin
+      fail($sformatf("%s: host deskewed %0.0f NB frames after the transmit reset of quad %0d ended, bound %0d",
+                     label, frames, quad, RESTART_FRAMES));
+    end else begin
+      note($sformatf("%s: host deskewed %0.1f NB frames after the transmit reset of quad %0d ended", label, frames, quad));
+    end
+
+    nb_frames(1500);
+    u_host_rx.allow_errors = 0;
+    run_traffic(50, 1000);
+    expect_no_link_down(label);
+    drain(label);
+    report_counts(label);
+  endtask
+
+  // ==========================================================================
+  // Replay timeout
+  // ==========================================================================
+  // One sequenced SB frame is damaged and never replayed, so the block
+  // raises its retry request count at every timeout. Both reads start at a
+  // register clock edge, and a count may land on either side of a read.
+  // The timeouts are set in rising order, because a timer already past a
+  // lowered timeout runs on until it wraps.
+  task automatic counter_at_edge(output logic [31:0] value, output realtime started);
+    do begin
+      @(posedge core_clk);
+    end while (!reg_phase);
+    started = $realtime;
+    csr_read(CSR_SB_RETRY_REQ, value);
+  endtask
+
+  task automatic test_replay_timeout();
+    string       label;
+    int          limits [3];
+    int          period;
+    int          span;
+    int          raised;
+    real         expected;
+    logic [31:0] first;
+    logic [31:0] second;
+    realtime     first_time;
+    realtime     second_time;
+    realtime     started;
+
+    label  = "replay_timeout";
+    limits = '{0, 1, 7};
+    bring_up(label);
+    case_had_reset = 1;
+    csr_write(CSR_REPLAY_TIMEOUT, 32'(limits[0]));
+
+    u_host_tx.corrupt_seq_value = u_host_tx.rule.next;
+    u_host_tx.corrupt_seq_left  = 1;
+    if (!u_host_tx.make_command(1'b0, 1'b0)) begin
+      fail($sformatf("%s: no credit for the read", label));
+    end
+    started = $realtime;
+    while (u_host_tx.corrupt_seq_left != 0 && $realtime - started < 2000.0) begin
+      @(posedge frame_clk);
+    end
+    if (u_host_tx.corrupt_seq_left != 0) begin
+      fail($sformatf("%s: the damaged frame was never sent", label));
+    end
+
+    // the host sends no sequenced frame from here on, so nothing is replayed
+    u_host_tx.allow_sequenced = 0;
+    u_host_tx.link_up         = 0;
+    cycles(200);
+
+    for (int i = 0; i < 3; i++) begin
+      csr_write(CSR_REPLAY_TIMEOUT, 32'(limits[i]));
+      cycles(100);
+      counter_at_edge(first, first_time);
+      cycles(3000);
+      counter_at_edge(second, second_time);
+      period   = limits[i] == 0 ? 1 : limits[i];
+      span     = int'((second_time - first_time) / core_period + 0.5);
+      raised   = int'(16'(second[15:0] - first[15:0]));
+      expected = real'(span) / real'(period);
+      if (real'(raised) < expected - 1.0 || real'(raised) > expected + 1.0) begin
+        fail($sformatf("%s: REPLAY_TIMEOUT %0d, CNT_SB_RETRY_REQUEST rose by %0d in %0d core cycles (one every %0.3f), expected %0.1f (one every %0d)",
+                       label, limits[i], raised, span, real'(span) / real'(raised > 0 ? raised : 1), expected, period));
+      end else begin
+        note($sformatf("%s: REPLAY_TIMEOUT %0d, CNT_SB_RETRY_REQUEST rose by %0d in %0d core cycles", label,
+                       limits[i], raised, span));
+      end
+    end
+    expect_no_link_down(label);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -3001,6 +3306,11 @@ module kudu_llr_tb;
       "resets_min":   test_resets_min();
       "tx_phase":     test_tx_phase();
       "saturation":   test_saturation();
+      "restart_reads":    test_restart_reads();
+      "restart_overflow": test_restart_overflow();
+      "restart_credits":  test_restart_credits();
+      "tx_reset_align":   test_tx_reset_align();
+      "replay_timeout":   test_replay_timeout();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -37,6 +37,10 @@ module kudu_tb_controller #(
   int          latency_spread      = 8;
   bit          return_in_reset     = 0;
 
+  // A link restart may drop a transfer held at the port, so a case clears
+  // this while the link is disabled.
+  bit          check_hold          = 1;
+
   // ==========================================================================
   // State
   // ==========================================================================
@@ -132,7 +136,7 @@ module kudu_tb_controller #(
     // ------------------------------------------------------------------------
     // Commands
     // ------------------------------------------------------------------------
-    if (cmd_held && !in_reset && (!cmd_valid || {cmd_write, cmd_tag, cmd_addr} != cmd_seen)) begin
+    if (cmd_held && check_hold && !in_reset && (!cmd_valid || {cmd_write, cmd_tag, cmd_addr} != cmd_seen)) begin
       kudu_llr_tb.fail($sformatf("mc%0d command changed before it was taken", CHANNEL));
     end
     cmd_held = cmd_valid && !cmd_ready && !in_reset;
@@ -164,7 +168,7 @@ module kudu_tb_controller #(
     // ------------------------------------------------------------------------
     // Write data
     // ------------------------------------------------------------------------
-    if (wdata_held && !in_reset && (!wdata_valid || {wdata_last, wdata_data} != wdata_seen)) begin
+    if (wdata_held && check_hold && !in_reset && (!wdata_valid || {wdata_last, wdata_data} != wdata_seen)) begin
       kudu_llr_tb.fail($sformatf("mc%0d write beat changed before it was taken", CHANNEL));
     end
     wdata_held = wdata_valid && !wdata_ready && !in_reset;

@@ -34,6 +34,7 @@ module kudu_tb_host_rx
   logic [7:0]  drop_seq_value = 0;
   int          fault [20];
   bit          allow_errors = 0;
+  bit          hunt_on_stop = 0;
 
   // ==========================================================================
   // Lane capture
@@ -47,6 +48,7 @@ module kudu_tb_host_rx
   int          ring_head  [20];
   int          ring_count [20];
   longint      nonzero_words = 0;
+  int          zero_run [20];
 
   function automatic void ring_push(input int l, input logic [15:0] value, input bit high);
     if (ring_count[l] == RING) begin
@@ -81,6 +83,9 @@ module kudu_tb_host_rx
       if (receiving) begin
         if (word != '0) begin
           nonzero_words++;
+          zero_run[l] = 0;
+        end else begin
+          zero_run[l]++;
         end
         ring_push(l, word[15:0], 1'b0);
         ring_push(l, word[31:16], 1'b1);
@@ -129,6 +134,18 @@ module kudu_tb_host_rx
   longint      requests_made    = 0;
   longint      peer_requests    = 0;
 
+  // since the last restart: read data frames with a good CRC, the first of
+  // them, and the credit counts of the first control frame
+  longint      rdata_frames     = 0;
+  logic [7:0]  first_rdata_seq  = 0;
+  logic [5:0]  first_rdata_tag  = 0;
+  logic [1:0]  first_rdata_beats = 0;
+  bit          first_rdata_last = 0;
+  logic [47:0] first_credits    = 0;
+
+  // time of the last alignment row taken with every marker in place
+  realtime     alignment_time   = 0;
+
   // measurement window
   longint      window_first      = -1;
   longint      window_last       = -1;
@@ -170,6 +187,8 @@ module kudu_tb_host_rx
     replay_watch   = 0;
     requests_made  = 0;
     peer_requests  = 0;
+    rdata_frames   = 0;
+    first_credits  = '0;
     window_first   = -1;
     window_last    = -1;
     replay_arrival.delete();
@@ -183,6 +202,7 @@ module kudu_tb_host_rx
       hunt_dropped[l] = 0;
       ring_head[l]    = 0;
       ring_count[l] = 0;
+      zero_run[l]     = 0;
     end
   endfunction
 
@@ -437,6 +457,7 @@ module kudu_tb_host_rx
     end
     scrambler = SCRAMBLER_SEED;
     alignment_rows++;
+    alignment_time = $realtime;
   endfunction
 
   function automatic void data_row(input logic [19:0][15:0] slices, output logic [255:0] frame);
@@ -448,6 +469,9 @@ module kudu_tb_host_rx
   // Frames
   // ==========================================================================
   function automatic void control_frame(input logic [201:0] payload);
+    if (!control_seen) begin
+      first_credits = payload[79:32];
+    end
     peer_map       = payload[11:0];
     control_failed = payload[31:12];
     peer_credits   = payload[79:32];
@@ -513,6 +537,15 @@ module kudu_tb_host_rx
       end
       if (kind == TYPE_IDLE && payload != '0) begin
         report("NB idle frame with nonzero payload");
+      end
+      if (kind == TYPE_RDATA) begin
+        if (rdata_frames == 0) begin
+          first_rdata_seq   = seq;
+          first_rdata_tag   = payload[197:192];
+          first_rdata_beats = payload[199:198];
+          first_rdata_last  = payload[201];
+        end
+        rdata_frames++;
       end
     end
 
@@ -627,8 +660,30 @@ module kudu_tb_host_rx
     end
   endfunction
 
+  // A quad whose every gathered lane sends zero words has stopped, and its
+  // stream starts again at an alignment frame, so the host hunts afresh.
+  function automatic void watch_stop();
+    bit stopped;
+    for (int q = 0; q < QUADS; q++) begin
+      stopped = gather[5*q +: 5] != '0;
+      for (int k = 0; k <= SPARE; k++) begin
+        if (gather[5*q+k] && zero_run[5*q+k] < 2) begin
+          stopped = 0;
+        end
+      end
+      if (stopped && !hunting) begin
+        kudu_llr_tb.note($sformatf("host receiver sees NB quad %0d stopped and hunts again", q));
+        hunting = 1;
+        relocks++;
+      end
+    end
+  endfunction
+
   always @(negedge lane_clk[0] or negedge lane_clk[1] or negedge lane_clk[2] or negedge lane_clk[3]) begin
     if (receiving) begin
+      if (hunt_on_stop) begin
+        watch_stop();
+      end
       release_rows();
       drain_failed();
       peer_up = !hunting && control_seen && !peer_link_down;
