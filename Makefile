@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 NUM_CORES  ?= 6
 export TMPDIR := /tmp
 
-.PHONY: all ci bench model model-test lint signoff-function early quad-gate
+.PHONY: all ci bench bench-cases model model-test lint signoff-function early quad-gate
 
 all: ci
 
@@ -37,11 +37,20 @@ lint:
 bench:
 	tb/run_bench.sh
 
+# directed cases of tb/cases.txt, outside the sign-off runs
+bench-cases:
+	tb/run_bench.sh --cases
+
 model:
 	$(MAKE) -C model model
 
 model-test:
 	python3 model/test_kudu_ref.py
+
+# kudu_quad alone at ELASTIC_DEPTH 6, its runs in tb/quad/cases.txt
+.PHONY: bench-quad
+bench-quad:
+	tb/run_quad_bench.sh
 
 # Mutants and coverage run at both levels since the RTL freeze. The two
 # levels run side by side, each on half the machine.

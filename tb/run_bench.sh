@@ -3,7 +3,8 @@
 # run_bench.sh   build the kudu_llr testbench and run every run
 # ============================================================================
 #
-# Usage: tb/run_bench.sh [test ...]     (from anywhere; runs from the root)
+# Usage: tb/run_bench.sh [--cases] [test ...]   (from anywhere; runs from the root)
+#        --cases runs the directed cases of tb/cases.txt instead of tb/runs.txt
 
 set -u
 cd "$(dirname "$0")/.."
@@ -13,13 +14,18 @@ threads=${BENCH_THREADS:-4}
 period=0.941176
 mkdir -p "$build/logs"
 
-# Runs, one plusargs entry per line of tb/runs.txt
+# Runs, one plusargs entry per line of the list
+list=tb/runs.txt
+if [ "${1:-}" = "--cases" ]; then
+  list=tb/cases.txt
+  shift
+fi
 runs=()
 while IFS= read -r line; do
   line=${line%%#*}
   line=$(echo "$line" | xargs)
   [ -n "$line" ] && runs+=("$line")
-done < tb/runs.txt
+done < "$list"
 
 # Build
 # A failed build must not leave an older binary to run.
