@@ -1828,6 +1828,93 @@ module kudu_llr_tb;
   endtask
 
   // ==========================================================================
+  // Skew beyond the tolerance and at it, lanes on their own clock phases
+  // ==========================================================================
+  // One lane 5 words late at bit offset 0, the others 0 or 1 word late at
+  // their own bit offsets and on four clock phases. The early lanes hold
+  // their markers while the late lane's marker is still on its way, and
+  // their buffers overrun. Each must give its marker up, so the hunt never
+  // ends, and no row is released. LINK_STATUS is read throughout, because a
+  // link that comes up on overwritten words can go down again by the marker
+  // rule before a single read at the end, and rows released with lost words
+  // show as SB frames that fail their CRC.
+  task automatic test_marker_overrun();
+    int          late;
+    int          reads;
+    logic [31:0] value;
+    longint      commands;
+    realtime     started;
+    realtime     first_up;
+
+    set_clocks(1.9994, 1.9994, 4, 2);
+    keep_offsets = 1;
+    late = $urandom % LANES;
+    for (int l = 0; l < LANES; l++) begin
+      u_host_tx.slip[l]       = $urandom % 32;
+      u_host_tx.skew_words[l] = $urandom % 2;
+    end
+    u_host_tx.skew_words[late] = SKEW_WORDS + 3;
+    u_host_tx.slip[late]       = 0;
+    commands = u_mc0.commands_taken + u_mc1.commands_taken;
+
+    // Bring-up from a stopped stream, as at power-up. The skew run's own
+    // stage beyond the tolerance restarts in running traffic instead.
+    bring_up_start("marker_overrun");
+    cycles(24);
+    release_resets();
+    u_axi.checking      = 1;
+    u_host_rx.receiving = 1;
+    csr_write(CSR_IRQ_ENABLE, 32'h1F);
+    csr_write(CSR_LINK_CONTROL, 32'h1);
+    u_host_tx.start_stream();
+    started  = $realtime;
+    first_up = -1.0;
+    reads    = 0;
+
+    // six alignment intervals
+    while ($realtime - started < 6000.0) begin
+      csr_read(CSR_LINK_STATUS, value);
+      reads++;
+      if (value[LINK_UP_BIT] && first_up < 0.0) begin
+        first_up = $realtime - started;
+        fail($sformatf("marker_overrun: LINK_STATUS %h, link up %0.1f ns after the enable with lane %0d late by %0d words",
+                       value, first_up, late, SKEW_WORDS + 3));
+      end
+    end
+    dump_status("marker_overrun");
+
+    csr_read(CSR_SB_CRC_ERRORS, value);
+    if (value != 0) fail($sformatf("marker_overrun: CNT_SB_CRC_ERROR %0d, rows were released with lost words", value));
+    if (u_mc0.commands_taken + u_mc1.commands_taken != commands) fail("marker_overrun: commands reached a controller");
+    note($sformatf("marker_overrun: lane %0d late by %0d words, LINK_STATUS read %0d times in 6 us, link up %s",
+                   late, SKEW_WORDS + 3, reads, first_up >= 0.0 ? "seen" : "never seen"));
+    keep_offsets = 0;
+  endtask
+
+  // One lane 2 words late at bit offset 0, the others 0 or 1 word late at
+  // their own bit offsets and on four clock phases, receive clocks 300 ppm
+  // fast and transmit clocks 300 ppm slow. Traffic passes without loss.
+  task automatic test_skew_phases();
+    int late;
+
+    set_clocks(1.9994, 2.0006, 4, 2);
+    keep_offsets = 1;
+    late = $urandom % LANES;
+    for (int l = 0; l < LANES; l++) begin
+      u_host_tx.slip[l]       = $urandom % 32;
+      u_host_tx.skew_words[l] = $urandom % 2;
+    end
+    u_host_tx.skew_words[late] = SKEW_WORDS;
+    u_host_tx.slip[late]       = 0;
+    note($sformatf("skew_phases: lane %0d late by %0d words", late, SKEW_WORDS));
+    bring_up("skew_phases");
+    run_traffic(50, 4000);
+    drain("skew_phases");
+    report_counts("skew_phases");
+    keep_offsets = 0;
+  endtask
+
+  // ==========================================================================
   // Transmit clock phase at the gearbox start
   // ==========================================================================
   // After a core reset the gearbox FIFOs start from empty and wait for
@@ -2973,6 +3060,8 @@ module kudu_llr_tb;
       "resets_min":   watchdog_ns = 50000.0;
       "sb_lanes":     watchdog_ns = 52000.0;
       "skew":         watchdog_ns = 82000.0;
+      "marker_overrun": watchdog_ns = 20000.0;
+      "skew_phases":  watchdog_ns = 40000.0;
       "tx_phase":     watchdog_ns = 32000.0;
       "saturation":   watchdog_ns = 140000.0;
       "resets_alone": watchdog_ns = 46000.0;
@@ -2995,6 +3084,8 @@ module kudu_llr_tb;
       "sb_lanes":     test_sb_lanes();
       "nb_lanes":     test_nb_lanes();
       "skew":         test_skew();
+      "marker_overrun": test_marker_overrun();
+      "skew_phases":  test_skew_phases();
       "controller":   test_controller();
       "axi":          test_axi();
       "resets_alone": test_resets_alone();
