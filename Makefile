@@ -47,6 +47,11 @@ model:
 model-test:
 	python3 model/test_kudu_ref.py
 
+# kudu_quad alone at ELASTIC_DEPTH 6, its runs in tb/quad/cases.txt
+.PHONY: bench-quad
+bench-quad:
+	tb/run_quad_bench.sh
+
 # Mutants and coverage run at both levels since the RTL freeze. The two
 # levels run side by side, each on half the machine.
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
