@@ -14,9 +14,9 @@ all: ci
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Function at both levels, the quad through placement with its gate and
-# floorplan checks, and each level's constraints judged early.
-ci: lint model-test signoff-function
+# Function at both levels with the directed cases, the quad through placement
+# with its gate and floorplan checks, and each level's constraints judged early.
+ci: lint model-test signoff-function bench-cases bench-quad
 	$(MAKE) quad-place
 	$(MAKE) quad-gate
 	$(MAKE) quad-check

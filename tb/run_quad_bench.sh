@@ -45,7 +45,7 @@ for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   timeout 120 "$build/obj/Vkudu_quad_tb" $run +period_ns=$period > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(grep -v '^$' "$log" | tail -1)
+  last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
   figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
   if [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
     verdict=PASS
