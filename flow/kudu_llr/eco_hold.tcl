@@ -393,6 +393,12 @@ if {$short} {
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# Sign-off holds the output ports to the library's 320 ps as well, but no
+# session of the flow gives them a limit, so the port buffers of scan_out[0]
+# to [3], 135 um from their ports, were never repaired (365 ps at SS after
+# this ECO's route in trial top_fanout_limit).
+set_max_transition 320 [all_outputs]
 repair_design -slew_margin 10 -cap_margin 10
 
 # ----------------------------------------------------------------------------
