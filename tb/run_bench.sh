@@ -30,7 +30,7 @@ done < "$list"
 # Build
 # A failed build must not leave an older binary to run.
 rm -f "$build/obj/Vkudu_llr_tb"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-ZERODLY \
+verilator --binary --timing --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-ZERODLY \
   -Wno-MULTIDRIVEN -j "$threads" --timescale 1ns/1ps --top-module kudu_llr_tb -Irtl/common \
   rtl/common/kudu_pkg.sv rtl/quad/kudu_quad_pkg.sv rtl/common/*.sv rtl/quad/*.sv rtl/top/*.sv \
   rtl/models/*.sv tb/kudu_tb_pkg.sv tb/*.sv --Mdir "$build/obj" > "$build/logs/build.log" 2>&1

@@ -23,7 +23,7 @@ done < tb/quad/cases.txt
 
 # Build
 rm -f "$build/obj/Vkudu_quad_tb"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j "$threads" \
+verilator --binary --timing --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j "$threads" \
   --timescale 1ns/1ps --top-module kudu_quad_tb -Irtl/common \
   rtl/common/kudu_pkg.sv rtl/quad/kudu_quad_pkg.sv rtl/common/kudu_clock_gate.sv \
   rtl/common/kudu_reset_sync.sv rtl/common/kudu_sync.sv rtl/quad/*.sv \
