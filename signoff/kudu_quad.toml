@@ -114,7 +114,7 @@ reason = "The PHY lane resets enter the quad raw and drive only the asynchronous
 [[crossing]]
 scheme = "qualified"
 from   = ["g_rx_lane[*].u_rx_lane.g_word[*].word_q"]
-reason = "Elastic buffer words are written on rx_clk and read at the head on core_clk. The head counts as held only once the write pointer through g_write_gray_sync has passed it, and the marker, notice, discard and release logic is gated by that. sb_slice has no enable, so it also samples heads that are not held. Such values leave only with sb_valid low or in the column of a lane outside the gather, whose frames the top drops. An overrun (fill above ELASTIC_DEPTH) can rewrite the head while it is read, and is counted as an overflow."
+reason = "Elastic buffer words are written on rx_clk and read at the head on core_clk. The head counts as held only once the write pointer through g_write_gray_sync has passed it, and the marker, notice, discard and release logic is gated by that. sb_slice has no enable, so it also samples heads that are not held. Such values leave only with sb_valid low or in the column of a lane outside the gather, whose frames the top drops. An overrun can rewrite the head while it is read. Each word carries the lap it was written in, and the lap bit of the slot taken is read once more a cycle later through u_lap_sync, so a rewritten head is always counted as an overflow."
 
 [[crossing]]
 scheme = "qualified"
