@@ -50,7 +50,7 @@ model-test:
 # kudu_quad alone at ELASTIC_DEPTH 6, its runs in tb/quad/cases.txt
 .PHONY: bench-quad
 bench-quad:
-	tb/run_quad_bench.sh
+	tb/run_bench.sh --quad
 
 # Mutants and coverage run at both levels since the RTL freeze. The two
 # levels run side by side, each on half the machine.
