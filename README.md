@@ -98,15 +98,24 @@ the five reset pipes are kept apart for the RTL comparison (1bf99e9), and
 each read tracker entry keeps its poison bits as a register of its own for
 the RTL comparison, which had paired the widened array's registers by name
 (88b319e), and each channel's command buffer holds 12 commands for the
-failing workload seed 10 of review case 22 (db47171).
+failing workload seed 10 of review case 22 (db47171). Four faults of the
+RTL at 7febccc were mended, each with a directed case in `tb/cases.txt` or
+the quad bench that fails on 7febccc and passes after the mend: a link
+restart now clears the command and write data buffers, the read tracker
+and the credit counts (98b7e13); the NB stream restarts with an alignment
+frame after a transmit reset, and every quad reads its gearbox FIFOs from
+the first word (2d32368); each elastic buffer word carries its lap, so an
+overwritten word is always counted, and a held marker is offered only
+while the release loop cannot outrun it (6980ae8); and repeated retry
+requests come every REPLAY_TIMEOUT cycles, not one more (6021e05).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| SB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1` at db47171 |
-| NB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1` at db47171 |
-| Largest nack-to-replay loop | <= 12 cycles | 10 | bench `test=nack,seed=2` at db47171 |
-| NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1` at db47171 |
-| SB write beats per cycle (own goal) | >= 0.9 | 1.061 (seed 10: 0.965) | bench `test=workload,seed=1` and `seed=10` at db47171 |
+| SB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1` at 2d3704e |
+| NB cycles per frame, workload | <= 1.0625 | 1.0622 | bench `test=workload,seed=1` at 2d3704e |
+| Largest nack-to-replay loop | <= 12 cycles | 11 (10 at db47171) | bench `test=nack,seed=2` at 2d3704e |
+| NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1` at 2d3704e |
+| SB write beats per cycle (own goal) | >= 0.9 | 1.060 (seed 10: 0.944) | bench `test=workload,seed=1` and `seed=10` at 2d3704e |
 | Bench runs passing | 12 of 12 | 12 of 12 at both levels | `rebuild (10)` |
 | Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | `rebuild (10)` |
 | Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 29 / 19 (survivors 4 and 93), top 28 / 16 (survivors 6, 24, 94, 100, 105, 106) | `rebuild (10)` |
@@ -143,6 +152,17 @@ Closed:
   (runs/bench_seeds.rst). The skew run gives lane 1 of every quad its own
   give-up four lane words apart, which catches the quad mutant
   `u_rx_steer.suspect[1]` (d9f8940, runs/mutants.rst section 4).
+- Directed cases outside the twelve sign-off runs (`make bench-cases`,
+  `tb/cases.txt`): a link restart with reads outstanding, with the
+  controller not ready and with credits returned (`restart_reads`,
+  `restart_overflow`, `restart_credits`), a transmit reset of one quad
+  (`tx_reset_align`), the replay timeout at 0, 1 and 7 (`replay_timeout`),
+  one lane 5 words late from a stopped stream (`marker_overrun`, three
+  seeds) and the 4 ns skew at random offsets and phases (`skew_phases`,
+  three seeds). A second testbench runs `kudu_quad` alone at ELASTIC_DEPTH
+  6 with the top's release loop and checks every released slice
+  (`make bench-quad`). Every case but `skew_phases` fails on 7febccc; all
+  pass on the current RTL, and CI runs both lists.
 - The quad partition: SIGNOFF PASS at the derived outline in the release
   run and, with its core_clk nets widened and the 663 ps port share, in
   `rebuild (10)` from a clean checkout, with designed clock trees (no clock tree synthesis), delay cells on
@@ -164,7 +184,8 @@ Closed:
   routing has no overflow and no long detour, and setup, hold, clock slew
   and flat timing pass in `top_rebuild (7)` (runs/top_closure4.rst).
 - Each channel's command buffer holds 12 commands: workload seed 10 writes
-  0.965 beats per cycle (review cases 22 and 31 pass, plan 7.4 to 7.6).
+  0.944 beats per cycle at 2d3704e, with write beats held behind their
+  command (review cases 22 and 31 pass, plan 7.4 to 7.6).
 - The top's static drop: with the grid's M8 straps at 10.8 um, half the
   M9 pitch, sign-off's drop check passes on the whole top of `rebuild (9)`
   and `rebuild (10)` at VDD 1.70% (runs/top_ir_quads.rst,
