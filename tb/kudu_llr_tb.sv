@@ -2511,6 +2511,73 @@ module kudu_llr_tb;
     rx_run[lane]               = 1;
   endtask
 
+  // Link enable just behind an SB alignment frame
+  // Every lane runs at bit offset 0 on one clock phase, so the frame reaches
+  // all lanes together. The enable is written 5 to 9 ns after the host has
+  // sent the frame, while its marker is still in the lanes' input registers,
+  // and the hunt must end at that row rather than one interval later. A lane
+  // that kept old words while the link was off drops that marker, and so
+  // does one that reads past its writes, but only at some write pointer
+  // positions, so the enable is repeated six times.
+  task automatic relink_at_marker();
+    realtime     sent;
+    realtime     written;
+    logic [31:0] status;
+
+    set_clocks(1.9994, 1.9994, 1, 1);
+    keep_offsets = 1;
+    for (int l = 0; l < LANES; l++) begin
+      u_host_tx.slip[l] = 0;
+    end
+    bring_up("relink_at_marker");
+    keep_offsets   = 0;
+    case_had_reset = 1;
+
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      u_host_rx.allow_errors = 1;
+      csr_write(CSR_LINK_CONTROL, 32'h0);
+      cycles(110);
+      host_restart();
+      u_host_rx.receiving = 1;
+
+      // the alignment frame leaves the host one lane word after this edge
+      do begin
+        @(negedge rx_group_clk[0]);
+      end while (u_host_tx.lane_frame[0] % ALIGN_INTERVAL != ALIGN_INTERVAL - 2);
+      sent = $realtime + rx_period;
+      #(0.5 * (attempt + 1));
+      csr_write(CSR_LINK_CONTROL, 32'h1);
+      written = $realtime;
+      if (written - sent < 4.5 || written - sent > 10.0) begin
+        fail($sformatf("relink_at_marker: enable written %0.1f ns after the alignment frame, outside 4.5 to 10 ns",
+                       written - sent));
+      end
+
+      status = '0;
+      while (!status[0] && $realtime - written < 3000.0) begin
+        csr_read(CSR_LINK_STATUS, status);
+      end
+      if (!status[0] || $realtime - sent > 500.0) begin
+        fail($sformatf("relink_at_marker: link up %0.1f ns after the alignment frame sent %0.1f ns before the enable, so the hunt missed its row",
+                       $realtime - sent, written - sent));
+      end else begin
+        note($sformatf("relink_at_marker: enable %0.1f ns after the alignment frame, link up %0.1f ns after it",
+                       written - sent, $realtime - sent));
+      end
+      while (!u_host_rx.peer_up && $realtime - written < 6000.0) begin
+        @(posedge frame_clk);
+      end
+    end
+
+    u_host_tx.allow_sequenced = 1;
+    u_host_rx.allow_errors    = 0;
+    u_scoreboard.ignore       = 0;
+    run_traffic(50, 300);
+    expect_no_link_down("relink_at_marker");
+    drain("relink_at_marker");
+    report_counts("relink_at_marker");
+  endtask
+
   task automatic test_resets_alone();
     logic [31:0] value;
     logic [31:0] credits;
@@ -2711,6 +2778,9 @@ module kudu_llr_tb;
     expect_no_link_down("tx_reset");
     drain("tx_reset");
     report_counts("tx_reset");
+
+    // link units' reset: LINK_ENABLE cleared and set again
+    relink_at_marker();
   endtask
 
   // ==========================================================================
@@ -3369,7 +3439,7 @@ module kudu_llr_tb;
       "skew_phases":  watchdog_ns = 40000.0;
       "tx_phase":     watchdog_ns = 32000.0;
       "saturation":   watchdog_ns = 140000.0;
-      "resets_alone": watchdog_ns = 46000.0;
+      "resets_alone": watchdog_ns = 58000.0;
       default:        watchdog_ns = 32000.0;
     endcase
     if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
