@@ -302,6 +302,34 @@ build of it):
   thread count (the release run and `top_rebuild (6)` placed every cell
   alike), and the route of the band around the banks turns on small
   changes of the clock tree (runs/top_closure3.rst section 4).
+- A REPLAY_TIMEOUT written below the retry timer's count while a request
+  is pending is not met until the 12-bit timer wraps (7 written after the
+  default 512 gave no repeated request for 3,000 cycles). The testbench's
+  probe found it; it is not mended, and the `replay_timeout` case writes
+  its values in rising order.
+- At a link restart, commands still in a command buffer are dropped, and
+  a write that has left the buffer gets its missing beats as zeros with
+  last on the eighth, so the controller writes zeros to that line. Write
+  beats now wait until their command has left the command buffer, which
+  takes workload seed 10 from 0.965 to 0.944 write beats per cycle
+  (Interface Specification 5.1, Link Layer Specification 7.4 to 7.6).
+- After a transmit reset every quad's first word is its marker, but a quad
+  on another tx_clk phase can restart one word off its old place, which
+  the Link Layer Specification 9.3 allows. A host that deskews only on a
+  row where every lane's marker lies then waits for the next regular
+  alignment frame (4 of 24 scratch seeds); the testbench's host hunts
+  again when a whole quad sends zero words.
+- At ELASTIC_DEPTH 6 the quad bench releases rows in one of its four
+  runs; in the others every hunt ends in a give-up, as Link Layer
+  Specification 7.2 states, and the check passes with no row released.
+- The `resets_alone` phase that kills quad mutants 95 and 105 places each
+  link enable within about 4 ns of an SB alignment frame, and mutant 95 is
+  caught only at some write pointer positions (2 and 3 of 6 attempts).
+  Quad mutant 15 (`&lane_tx_running` stuck at 1 in tx_steer) survives: it
+  keeps tx_space high one cycle longer at the start of a transmit reset and
+  takes a spare map that arrives during the reset one alignment frame
+  early, and no requirement that the top-level bench can check tells these
+  apart.
 
 ## Tools
 
