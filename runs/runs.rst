@@ -90,6 +90,8 @@ top_trunk_stages   top    GDS, variant vt      +3.7          0          -2.6    
 rebuild (10) q     quad   GDS, variant eco     +8.1          0          +5.1       0         0        4,064.0
 rebuild (10)       top    GDS, variant vt      +3.1          0          +3.2       0         0        8,378.1
 top_fanout_limit   top    GDS, variant eco     -27.4         n/a        +0.6       0         0        n/a
+rebuild (11) q     quad   GDS, variant eco     +8.6          0          +1.9       0         0        4,062.1
+rebuild (11)       top    detailed, stopped    +40.0         n/a        +6.5       0         2        n/a
 =================  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -254,6 +256,13 @@ threads, through the hold ECO; its slack is the ECO stage's slack
 sessions after the ECO (setup at SS, hold at FF) on the flow's own
 extraction (``rebuild10.rst`` section 6).
 
+``rebuild (11)`` lays out both levels on the mended RTL of 9a768eb from a
+fresh clone, the quad on 8 threads and the top on 10 (``rebuild11.rst``).
+The quad's figures are sign-off's. The top's slack is the global route's
+repair table (setup at SS after repair, hold at FF), and its DRC figure
+the two router markers against the supply nets that detailed routing
+still held in the 46th of its 64 iterations, when the run was stopped.
+
 ``top_clock_balance`` is the tree step and global route of the placed top
 of ``rebuild (8)`` with the balance step's second pass on a trial global
 route, on 3 threads. Its slack is the global
@@ -286,7 +295,8 @@ trunk and levelling across the levels), ``top_route.rst`` (global routing
 congestion, band height, SRAM pin tracks and detailed routing of the top),
 ``quad_eco.rst`` (shift-mode hold ECO), ``mutants.rst`` (mutant survivors),
 ``top_signoff.rst`` (whole sign-off runs of the routed top), ``rebuild9.rst`` (the top with the M8 grid), ``rebuild10.rst`` (the
-first whole build on the new quad, and the fanout limit), ``clock_redesign.rst``
+first whole build on the new quad, and the fanout limit), ``rebuild11.rst``
+(both levels on the mended RTL), ``clock_redesign.rst``
 (designed clock trees of both levels, the rebuilt quad and top),
 ``own_checks.rst`` (the project's own checks and their failing
 demonstrations), ``top_fixes.rst`` (test_mode tree, quad pin limits and

@@ -18,24 +18,39 @@ cells in green. The routed quad is in `runs/img/kudu_quad_final.png`.
 
 ## Status
 
-**The quad is signed off; the top is not.** `rebuild (10)` is
-`make signoff FLOW_THREADS=8` of dc97ca8 in one piece on a fresh clone
-with an empty build folder (4 h 36 min, runs/rebuild10.rst). Its quad
-gives **SIGNOFF PASS with 28 checks**; its top gives **SIGNOFF FAIL with 29
-checks passed and one failed, the slew limit**. Every own check passes
-but the current check on the top's clock nets. **Release 1.0 is commit
-01496cd** (runs/release.rst): its quad passed sign-off and its top was
-SIGNOFF OPEN. `rebuild (9)`, the top of ec5fb5a on the older quad, gave
-SIGNOFF PASS at both levels, but its quad build was copied and its last
-route ran by hand (runs/rebuild9.rst).
+**The quad of the current RTL is signed off; no top of it is.** The RTL
+was mended after `rebuild (10)` (link restart, alignment frame after a
+transmit reset, elastic buffer overwrites, replay timeout; see RTL freeze
+below). `rebuild (11)` laid out both levels of it from a fresh clone
+(runs/rebuild11.rst): its quad gives **SIGNOFF PASS with 27 checks**
+(setup +8.6 ps at SS, hold +1.9 ps at FF, clock slew 51.8 ps at TT,
+9.54 mW, record renewed with `--record` because the mends move the replay
+loop to 11 cycles and the excepted endpoints to 1,860). Its top was
+globally routed without overflow (877,829 um, setup +40.0 ps and hold
++6.5 ps after repair) but **detailed routing did not converge**: two
+markers against the supply nets near (375, 94) um stayed from the 32nd
+iteration on, each late pass took 17 minutes, and the run was stopped in
+the 46th of 64 iterations. So the top of the current RTL has no routed
+database, ECO or sign-off yet.
 
-- **Quad** (the flow of `quad_gate_trees`: core_clk root and branch nets
+The figures below for the top are those of `rebuild (10)`,
+`make signoff FLOW_THREADS=8` of dc97ca8, the RTL before the mends, in one
+piece on a fresh clone (4 h 36 min, runs/rebuild10.rst): quad SIGNOFF
+PASS with 28 checks, top **SIGNOFF FAIL with 29 checks passed and one
+failed, the slew limit**, every own check passing but the current check
+on the top's clock nets. **Release 1.0 is commit 01496cd**
+(runs/release.rst): its quad passed sign-off and its top was SIGNOFF
+OPEN. `rebuild (9)`, the top of ec5fb5a on the older quad, gave SIGNOFF
+PASS at both levels, but its quad build was copied and its last route ran
+by hand (runs/rebuild9.rst).
+
+- **Quad of `rebuild (10)`** (the flow of `quad_gate_trees`: core_clk root and branch nets
   0.12 um wide, port share 663 ps, gate nets as shallow trees): setup
   +8.1 ps at SS, hold +5.1 ps at FF, clock slew 54.0 ps at TT, 9.61 mW,
   mutants 29 of 30 and 19 of 20, record compared. These are the figures
   of `quad_gate_trees` to the last digit, so the quad's build repeats at
   8 threads.
-- **Top**, the first on that quad: routed with no violation (761,404 um),
+- **Top of `rebuild (10)`**, the first on that quad: routed with no violation (761,404 um),
   hold ECO from -40.8 ps (29 endpoints, shift, FF) to +3.2 ps, V1 repair
   of 7 pairs with no marker left, and threshold swaps that took setup at
   SS from -136.1 ps to +3.1 ps (95 swaps). Sign-off passes slack (setup
@@ -60,8 +75,11 @@ route ran by hand (runs/rebuild9.rst).
   the slew limit at SS (the port `scan_out[2]`, 365.0 ps, whose BUFx2
   port buffer stands 135 um from the port) instead of 36, none at FF
   instead of 46, and setup -27.4 ps (10 endpoints) instead of -136.1 ps
-  (103) before the swaps. Its V1 repair, swaps and sign-off have not run,
-  and no full build has the limit.
+  (103) before the swaps. Its V1 repair, swaps and sign-off have not run.
+  The hold ECO now gives the output ports the library's 320 ps limit
+  before its slew repair (b9c83d1), since no flow session limited them.
+  `rebuild (11)` placed its top with the fanout limit but did not finish
+  routing it, so no routed top has either change.
 - **Own checks of `rebuild (10)`**, run by `make signoff` with sign-off's
   parasitics: flat timing passes for the first time on the 663 ps split
   (setup +3.1 ps at SS, hold +3.2 ps at FF; review case 25 passes), the
@@ -87,8 +105,8 @@ top from 68.3/79.4 ps to 61.4/69.2 ps at SS/FF but setup at global route
 from +37.9 to +3.3 ps (runs/top_clock_balance.rst). Both are off by
 default.
 
-Figures in the table come from `rebuild (10)` unless the row names
-another run.
+Figures in the table come from `rebuild (10)`, on the RTL before the
+mends, unless the row names another run.
 
 **RTL freeze** is declared at commit 6cd1b9b. Each later RTL change names
 its reason in its commit: the gearbox FIFO went from 10 to 11 words for the
@@ -116,10 +134,10 @@ requests come every REPLAY_TIMEOUT cycles, not one more (6021e05).
 | Largest nack-to-replay loop | <= 12 cycles | 11 (10 at db47171) | bench `test=nack,seed=2` at 2d3704e |
 | NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1` at 2d3704e |
 | SB write beats per cycle (own goal) | >= 0.9 | 1.060 (seed 10: 0.944) | bench `test=workload,seed=1` and `seed=10` at 2d3704e |
-| Bench runs passing | 12 of 12 | 12 of 12 at both levels | `rebuild (10)` |
-| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.81% | `rebuild (10)` |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 29 / 19 (survivors 4 and 93), top 28 / 16 (survivors 6, 24, 94, 100, 105, 106) | `rebuild (10)` |
-| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record compared): setup +8.1 ps at SS, hold +5.1 ps at FF, clock slew 54.0 ps at TT, 9.61 mW | `rebuild (10)` |
+| Bench runs passing | 12 of 12 | 12 of 12 at both levels; the 11 directed cases and 4 quad runs pass | `rebuild (11)` and CI on 2d3704e |
+| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.82% | CI on 2d3704e |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 28 / 19 (survivors 4, 15 and 93), top 28 / 15 (survivors 6, 24, 95, 100, 101, 106, 107) | `signoff run --only mutants` at 7a4010b |
+| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record renewed): setup +8.6 ps at SS, hold +1.9 ps at FF, clock slew 51.8 ps at TT, 9.54 mW | `rebuild (11)` |
 | Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | release run |
 | Quad clock trees, routed, SS | core_clk part of 600 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 160 ps mean behind the pin; lane clocks 113 ps mean | release run |
 | Top global routing | no overflow | 0, 870,523 um | `rebuild (10)` |
@@ -133,7 +151,7 @@ requests come every REPLAY_TIMEOUT cycles, not one more (6021e05).
 | Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 296.7 ps (SS) and 142.1 ps (FF), spread 78.9 ps (SS) and 38.0 ps (FF) | `make own-gray-skew` in the hand-off set, `rebuild (10)` |
 | SLVT share | <= 25% per level | 0.00% quad, 1.31% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `rebuild (10)` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 18 min 9 s, exit 0, on 8 cores, beside a top ECO run on the other 7 | `.ci/run` with an empty HOME on a clean clone of 30e51c4 |
+| CI time | about 20 minutes | 37 min 19 s, exit 0, on 5 cores beside the top's routing on 10 (18 min 9 s on 8 cores for 30e51c4) | `.ci/run` with an empty HOME on a clean clone of 2d3704e |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/),
