@@ -218,6 +218,16 @@ Closed:
 Open (the current check's miss stands in `signoff/pending`; the top's slew
 miss of `rebuild (10)` does not, since it has had one fix and no full
 build of it):
+- **No top of the current RTL is routed or signed off.** In `rebuild (11)`
+  detailed routing held two markers against the supply nets near
+  (375, 94) um (a short of `_07365_` to VDD on M4 and a spacing of
+  `net15886` to VSS on M3) from its 32nd iteration, and each late pass
+  took 17 minutes, so the run was stopped in its 46th iteration
+  (runs/rebuild11.rst section 3). The markers were not traced to their
+  cells. The top's hold ECO, V1 repair, swaps, hand-off, sign-off and own
+  checks have not run on the mended RTL, and the new paths of the link
+  restart in `read_tracker` and `sb_decode` have been timed only at
+  global route (+40.0 ps of setup after repair).
 - **The top's slew limit** fails in `rebuild (10)`, the one whole
   `make signoff` of the current flow: 36 pins over 320 ps at SS and 46 at
   FF, worst place13937/A at 482.2 ps, on the 166-load select net of the
