@@ -151,7 +151,7 @@ requests come every REPLAY_TIMEOUT cycles, not one more (6021e05).
 | Gray pointer buses (80), per bus at SS and FF | delay <= 700 ps, spread <= 200 ps | 80 of 80 within; worst delay 296.7 ps (SS) and 142.1 ps (FF), spread 78.9 ps (SS) and 38.0 ps (FF) | `make own-gray-skew` in the hand-off set, `rebuild (10)` |
 | SLVT share | <= 25% per level | 0.00% quad, 1.31% top; quad routed utilization 57.99%, channels 6.26 um | `make own-area`, `rebuild (10)` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 37 min 19 s, exit 0, on 5 cores beside the top's routing on 10 (18 min 9 s on 8 cores for 30e51c4) | `.ci/run` with an empty HOME on a clean clone of 2d3704e |
+| CI time | about 20 minutes | 30 min 28 s, exit 0, on 14 cores; the top's mutants took 14 min of it (18 min 9 s on 8 cores for 30e51c4) | `.ci/run` with an empty HOME on a clean clone of 42ef642 |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/),
