@@ -167,8 +167,8 @@ export IO_PLACER_V           = M5
 # Detailed routing stops after 32 passes, as the hold ECO's route does.
 # Markers that it leaves pass through the hold ECO's route of the whole top
 # and then to the V1 repair stage, which routes their nets again (flow.mk).
-# Later passes took up to 30 minutes each on two markers beside a supply
-# via stack without a change (runs/rebuild12.rst).
+# Later passes took about 17 minutes each on two markers beside a supply
+# via stack without a change (runs/rebuild11.rst).
 export DETAILED_ROUTE_END_ITERATION = 32
 
 # ----------------------------------------------------------------------------
