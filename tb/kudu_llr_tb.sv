@@ -999,6 +999,19 @@ module kudu_llr_tb;
     csr_write(CSR_IRQ_STATUS, 32'h1F);
   endtask
 
+  // With LINK_ENABLE at 0 the gearbox FIFOs of a started transmit side stay
+  // empty, so every lane counts underflows and sets its run-empty bit.
+  task automatic expect_run_empty(input string label);
+    logic [31:0] value;
+    for (int q = 0; q < QUADS; q++) begin
+      csr_read(CSR_QUAD_STATUS + 12'(32 * q + 4), value);
+      if (value[14:10] != 5'h1F) begin
+        fail($sformatf("%s: quad %0d status word 1 %h, lanes %b without a gearbox underflow while the link is disabled",
+                       label, q, value[15:0], ~value[14:10]));
+      end
+    end
+  endtask
+
   // Wait until the host has moved every failed SB lane and the block shows
   // the steering in force.
   task automatic expect_sb_spare(input string label, input int lane);
@@ -1680,6 +1693,7 @@ module kudu_llr_tb;
     u_host_rx.allow_errors = 1;
     csr_write(CSR_LINK_CONTROL, 32'h0);
     cycles(110);
+    expect_run_empty("false_lock");
     host_restart();
     false_lanes = '{0, 6, 12, 15};
     foreach (false_lanes[i]) begin
