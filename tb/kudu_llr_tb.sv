@@ -101,7 +101,9 @@ module kudu_llr_tb;
   logic [3:0]  rx_group_clk;
   int          rx_group [20];
   realtime     rx_group_phase [4];
+  realtime     rx_group_rise [4] = '{0.0, 0.0, 0.0, 0.0};
 
+  // A case moves a group's phase as for the transmit clocks below.
   for (genvar g = 0; g < 4; g++) begin : g_rx_clock
     initial begin
       realtime next;
@@ -111,7 +113,12 @@ module kudu_llr_tb;
       forever begin
         #(next - $realtime);
         rx_group_clk[g] = ~rx_group_clk[g];
-        next += rx_period / 2.0;
+        if (!rx_group_clk[g] && rx_group_rise[g] >= next + rx_period / 2.0) begin
+          next             = rx_group_rise[g];
+          rx_group_rise[g] = 0.0;
+        end else begin
+          next += rx_period / 2.0;
+        end
       end
     end
   end
@@ -3144,6 +3151,149 @@ module kudu_llr_tb;
     clear_irq();
   endtask
 
+  // ==========================================================================
+  // New hunt at the overrun of held rows
+  // ==========================================================================
+  // The recovered clock of the idle spare of quad 3 stops, so the rows stop
+  // and the other lanes fill up until their head words are overwritten. A
+  // receive reset of the idle spare of quad 2 then makes a lane leave after
+  // the rows have been held for HOLD_LIMIT cycles, which starts a new hunt
+  // (Link Layer Specification, section 3.5). A head word overwritten while
+  // rows run counts as an elastic buffer overflow (section 7.2), and the
+  // hold of the new hunt reaches every quad in the same cycle (section 5.1).
+  // Every lane runs at bit offset 0 on one clock phase, so the data lanes of
+  // all quads write in lockstep and must count the same overflows, whether
+  // the overwrite falls before the hold, after it or in its first cycles.
+  // The leave is stepped in half core cycles across the overwrite, by moving
+  // the clock phase of the leaving spare alone, and the steps must reach
+  // both sides of it.
+  // With the fill that deskew leaves in this setup, a leave about 15.5 ns
+  // after the stall brings the hold just ahead of the overwrite, so the steps
+  // span 14.8 to 16.7 ns. After the bring-up's hunt the overwrite can come
+  // one lane word earlier, so the first step may count as well.
+  localparam int      OVERRUN_STEPS = 5;
+  localparam realtime OVERRUN_FIRST = 14.8;
+  localparam realtime OVERRUN_STEP  = 0.47;
+
+  task automatic test_hunt_overrun();
+    string       label;
+    int          stalled;
+    int          leaver;
+    realtime     delay;
+    realtime     edge_time;
+    realtime     rise;
+    realtime     restarted;
+    logic [31:0] value;
+    logic [31:0] locks;
+    logic [3:0]  overflows_start [4][4];
+    logic [3:0]  overflows_end   [4][4];
+    int          counted;
+    int          steps_counted;
+    string       text;
+
+    label   = "hunt_overrun";
+    stalled = 5 * 3 + SPARE;
+    leaver  = 5 * 2 + SPARE;
+    set_clocks(2.0, 2.0, 1, 1);
+
+    // the leaving spare alone on a clock phase of its own
+    rx_group[leaver] = 1;
+    keep_offsets     = 1;
+    for (int l = 0; l < LANES; l++) begin
+      u_host_tx.slip[l]       = 0;
+      u_host_tx.skew_words[l] = 0;
+    end
+    bring_up(label);
+    keep_offsets   = 0;
+    case_had_reset = 1;
+    case_had_fault = 1;
+    steps_counted  = 0;
+    for (int q = 0; q < QUADS; q++) begin
+      for (int k = 0; k < SPARE; k++) begin
+        csr_read(CSR_QUAD_STATUS + 12'(32 * q + 4 * (3 + k)), value);
+        overflows_end[q][k] = value[11:8];
+      end
+    end
+
+    for (int step = 0; step < OVERRUN_STEPS; step++) begin
+      overflows_start = overflows_end;
+
+      // The leaver's edges follow those of the other lanes by the delay of
+      // the step. Its low phase grows by less than one period, so it loses
+      // no word.
+      delay = OVERRUN_FIRST + step * OVERRUN_STEP;
+      @(posedge rx_group_clk[0]);
+      edge_time = $realtime;
+      @(negedge rx_group_clk[1]);
+      rise = $realtime + 1.5 * rx_period;
+      rise += (edge_time + delay + 0.1 - rise) - rx_period * $floor((edge_time + delay + 0.1 - rise) / rx_period);
+      rx_group_rise[1] = rise;
+
+      // stall at the same row of an interval in every step
+      do begin
+        @(posedge rx_group_clk[0]);
+      end while (u_host_tx.lane_frame[0] % ALIGN_INTERVAL != 400);
+      #0.1;
+      rx_run[stalled] = 0;
+
+      // The leaver's reset synchronizer drops its output one period after the
+      // first edge that follows the assertion.
+      wait_ns(delay - 1.2 * rx_period);
+      start_rx_pulse(leaver);
+      cycles(200);
+
+      // the data lanes agree on the overflows of the step
+      for (int q = 0; q < QUADS; q++) begin
+        for (int k = 0; k < SPARE; k++) begin
+          csr_read(CSR_QUAD_STATUS + 12'(32 * q + 4 * (3 + k)), value);
+          overflows_end[q][k] = value[11:8];
+        end
+      end
+      counted = int'(4'(overflows_end[0][0] - overflows_start[0][0]));
+      text    = "";
+      for (int q = 0; q < QUADS; q++) begin
+        for (int k = 0; k < SPARE; k++) begin
+          if (4'(overflows_end[q][k] - overflows_start[q][k]) != 4'(counted)) begin
+            text = {text, $sformatf(", lane %0d of quad %0d %0d", k, q,
+                                    4'(overflows_end[q][k] - overflows_start[q][k]))};
+          end
+        end
+      end
+      if (text != "") begin
+        fail($sformatf("%s: leave %0.2f ns after the stall, lane 0 of quad 0 counted %0d overflows%s", label, delay,
+                       counted, text));
+      end else begin
+        note($sformatf("%s: leave %0.2f ns after the stall, %0d overflows on every data lane", label, delay, counted));
+      end
+      if (counted != 0) steps_counted++;
+
+      // both spares come back through a receive reset, lock and a new link
+      restart_lane_clock(stalled);
+      start_rx_pulse(stalled);
+      wait (pulses_busy == 0);
+      restarted = $realtime;
+      do begin
+        csr_read(CSR_QUAD_STATUS + 12'(32 * 2), value);
+        csr_read(CSR_QUAD_STATUS + 12'(32 * 3), locks);
+      end while ((!value[5 + SPARE] || !locks[5 + SPARE]) && $realtime - restarted < 6000.0);
+      if (!value[5 + SPARE] || !locks[5 + SPARE]) begin
+        fail($sformatf("%s: spares of quads 2 and 3 locked %0d and %0d 6 us after their receive resets", label,
+                       value[5 + SPARE], locks[5 + SPARE]));
+      end
+
+      // the disable stops the NB stream in mid-frame
+      u_host_rx.allow_errors = 1;
+      link_start(label);
+    end
+
+    // the steps reach both sides of the overwrite
+    if (steps_counted == 0 || steps_counted == OVERRUN_STEPS) begin
+      fail($sformatf("%s: %0d of %0d steps counted overflows, so the leave never met the overwrite", label,
+                     steps_counted, OVERRUN_STEPS));
+    end
+    expect_no_link_down(label);
+  endtask
+
   // Reads of the old link that the controllers return while the link is
   // disabled. The host issues nothing on the new link at first, so every
   // read data frame there belongs to the old link.
@@ -3450,6 +3600,7 @@ module kudu_llr_tb;
       "sb_lanes":     watchdog_ns = 52000.0;
       "skew":         watchdog_ns = 82000.0;
       "marker_overrun": watchdog_ns = 20000.0;
+      "hunt_overrun": watchdog_ns = 34000.0;
       "skew_phases":  watchdog_ns = 40000.0;
       "tx_phase":     watchdog_ns = 32000.0;
       "saturation":   watchdog_ns = 140000.0;
@@ -3486,6 +3637,7 @@ module kudu_llr_tb;
       "restart_credits":  test_restart_credits();
       "tx_reset_align":   test_tx_reset_align();
       "replay_timeout":   test_replay_timeout();
+      "hunt_overrun":     test_hunt_overrun();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
