@@ -385,3 +385,55 @@ test mode every gate is open and the buffer has no specified function.
 No port-level case can therefore show the mutant in a simulation without
 delays, and none was added. Only a timing view of the word's flops, where
 the capture moves by half a lane period, tells it from the RTL.
+
+7. Survivors 101 and 107 of the mended RTL
+------------------------------------------
+
+The top's draw after the mends of the RTL left two survivors in the new
+lane logic.
+
+Mutant 107 advances ``write_gray`` of transmit lane 2 of quad 2 on the
+inverted ``write_word`` condition (``rtl/quad/tx_lane.sv:126``). That write
+pointer runs one word ahead whenever no word is written, so the lane never
+shows its gearbox FIFO empty once the NB stream stops. The skew run now
+disables a running link in its false-lock stage and requires every lane of
+every quad to set its run-empty bit (Interface Specification, section 3.3).
+At seed 6 the RTL passes and the mutant fails with lane 2 of quad 2 without
+an underflow (quad 2 status word 1 reads 0x6c00). The skew run is one of
+sign-off's runs, so the draw counts this kill.
+
+Mutant 101 holds ``deskew_hold`` at 0 in ``~deskew_hold`` in the one
+instance ``u_quad_0.g_rx_lane[1]`` (``rtl/quad/rx_lane.sv:421``), which
+keeps that lane's overwrite check on during the deskew hold. The lane then
+counts one more overflow only when its head word is overwritten in the
+cycle after the hold discards it, a window of about one core cycle. The
+directed case ``hunt_overrun`` stops the clock of quad 3's idle spare, so
+the rows stop and the other lanes fill, and then lets quad 2's idle spare
+leave through a receive reset, which starts a new hunt. The leave is
+stepped from 14.80 to 16.68 ns after the stall in five steps of 0.47 ns,
+by moving that spare's clock phase alone. All lanes run at bit offset 0 on
+one clock phase and the hold reaches every quad in the same cycle (Link
+Layer Specification, section 5.1), so each step requires the same change of
+the overflow count on all 16 data lanes (Interface Specification, section
+4.2). The steps must reach both sides of the overwrite and the link must
+stay up. The check holds whether an overwrite found during the hold counts
+or not, which the specification leaves open.
+
+The mutant was applied by hand to a scratch copy of the RTL in that one
+instance and run on the same seeds:
+
+=========  ==========================  ========================================
+Seed       RTL (overflows per step)    Mutant
+=========  ==========================  ========================================
+41         0 0 0 1 1, pass             fail at 15.27 and 15.74 ns
+42         1 0 1 1 1, pass             fail at 15.27 ns
+=========  ==========================  ========================================
+
+The mutant's message reads ``hunt_overrun: leave 15.27 ns after the stall,
+lane 0 of quad 0 counted 0 overflows, lane 1 of quad 0 1``. Seeds 43 to 48
+also pass on the RTL and fail on the mutant; they are not in the list. The
+case is one of the directed cases (``tb/cases.txt``), not one of sign-off's
+twelve runs, which are at the command's run limit, so sign-off's draw still
+lists 101 as a survivor. The case rests on the overwrite falling about
+15.5 ns after the stall; an RTL change that moves it makes the case fail
+with too few steps on one side, not pass unseen.
