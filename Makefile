@@ -94,10 +94,10 @@ OWN_FLOW    := $(CURDIR)/build/flow
 OWN_CHECKS  := own-flat-timing own-clock-tree own-clock-current own-gray-skew own-area own-scan-shift own-reset-sim own-ir-cells
 
 # The databases that sign-off reads (both levels with their hold ECO, the
-# top also with its V1 repair and threshold swaps), with sign-off's own extraction after a whole
+# top also with its V1 repair, threshold swaps and slew repair), with sign-off's own extraction after a whole
 # run and the flow's otherwise. PVT in a parasitics path becomes SS or FF,
 # CORNER slow or fast.
-OWN_TOP_RESULTS  := $(OWN_FLOW)/kudu_llr/results/asap7/kudu_llr/vt
+OWN_TOP_RESULTS  := $(OWN_FLOW)/kudu_llr/results/asap7/kudu_llr/slew
 OWN_QUAD_RESULTS := $(OWN_FLOW)/kudu_quad/results/asap7/kudu_quad/eco
 own_spef = $(if $(wildcard $(OWN_SIGNOFF)/$(1)/parasitics/SS.spef),$(OWN_SIGNOFF)/$(1)/parasitics/PVT.spef,$(2)/6_final.spef)
 
@@ -252,6 +252,8 @@ signoff:
 	$(MAKE) --no-print-directory top-drc-repair || status=1; \
 	test -s $(TOP_DRC_RESULTS)/6_final.odb || exit 1; \
 	$(MAKE) --no-print-directory top-vt || status=1; \
+	test -s $(TOP_VT_RESULTS)/6_final.odb || exit 1; \
+	$(MAKE) --no-print-directory top-slew || status=1; \
 	test -s $(TOP_FINAL)/6_final.odb || exit 1; \
 	$(MAKE) --no-print-directory top-handoff || exit 1; \
 	signoff run signoff/kudu_llr.toml --out build/signoff/kudu_llr || status=1; \

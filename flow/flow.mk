@@ -26,9 +26,9 @@ QUAD_RESULTS  := $(KUDU_BUILD)/kudu_quad/results/asap7/kudu_quad/base
 QUAD_ECO      := $(KUDU_BUILD)/kudu_quad/results/asap7/kudu_quad/eco
 QUAD_ABSTRACT := $(KUDU_BUILD)/kudu_quad/abstract
 TOP_RESULTS   := $(KUDU_BUILD)/kudu_llr/results/asap7/kudu_llr/base
-# The signed-off top is the routed one with its hold ECO, V1 repair and
-# threshold swaps.
-TOP_FINAL_VARIANT := vt
+# The signed-off top is the routed one with its hold ECO, V1 repair,
+# threshold swaps and slew repair.
+TOP_FINAL_VARIANT := slew
 TOP_FINAL     := $(KUDU_BUILD)/kudu_llr/results/asap7/kudu_llr/$(TOP_FINAL_VARIANT)
 
 .PHONY: flow-libs quad-synth quad-floorplan quad-place quad-cts quad-abstract quad-depths \
@@ -369,6 +369,82 @@ top-vt: $(TOP_VT_BASE)/6_final.odb
 	report=$(TOP_VT_HOME)/reports/asap7/kudu_llr/vt/vt_compare.rpt; mkdir -p $$(dirname $$report); \
 	python3 $(KUDU_FLOW_DIR)/kudu_llr/eco_compare.py $(TOP_ECO_SLACK) eco vt > $$report; \
 	status=$$?; cat $$report; exit $$status
+
+# Slew repair on the swapped top, in the variant slew: the hold ECO repairs
+# slew on the base's wires and then routes every net again, and the new
+# route's detours broke sign-off's 320 ps limit on four long single nets in
+# rebuild (14) (runs/rebuild14.rst). The driver of each net with a load
+# within the margin of the limit, on the swapped top's own extraction at the
+# slow corner, gets the smallest larger size of its family that brings the
+# net within the margin; only those cells move and only their nets are
+# routed again. The flow's final report and GDS follow, then the slack
+# sessions, a check of the result at every corner in func and at the slow
+# corner in shift, which fails on any pin over the limit, and the V1 pair
+# count, since the new routes can make pairs again.
+TOP_SLEW_HOME    ?= $(KUDU_BUILD)/kudu_llr
+TOP_SLEW_BASE    ?= $(TOP_SLEW_HOME)/results/asap7/kudu_llr/vt
+TOP_SLEW_RESULTS := $(TOP_SLEW_HOME)/results/asap7/kudu_llr/slew
+TOP_SLEW_MARGIN  ?= 15
+# A route that stops on a pin without access point (DRT-1231), on a net
+# that was not touched, is tried again with that pin's net routed too, up to
+# four attempts; after that every net is routed again from the guides, as in
+# the hold ECO (three such pins in a row in rebuild (14)). The list of those
+# pins stays in the build folder for the next run of the stage; a pin of
+# another database is passed over.
+TOP_SLEW_LOG     := $(TOP_SLEW_HOME)/logs/asap7/kudu_llr/slew/6_0_slew_repair_func_slow.log
+TOP_SLEW_PINS    := $(TOP_SLEW_HOME)/objects/asap7/kudu_llr/slew/access_pins.txt
+# Clock nets: sign-off holds register and SRAM clock pins to 60 ps at TT; the
+# clock pass sizes the driver of a net with such a pin over 57 ps (5%), as
+# the leaf net core_clock_q2_leaf41_net at 68.3 ps in rebuild (14).
+TOP_SLEW_CLOCK_SIZES := $(TOP_SLEW_HOME)/objects/asap7/kudu_llr/slew/clock_sizes.txt
+TOP_SLEW_CLOCK_LIMIT ?= 60
+TOP_SLEW_CLOCK_MARGIN ?= 5
+
+top_slew_orfs = $(call orfs,kudu_llr) WORK_HOME=$(TOP_SLEW_HOME) FLOW_VARIANT=slew
+
+# $(call top_slew_session,PASS,MODE,CORNER,DB,SPEF)
+top_slew_session = \
+  KUDU_SLEW_PASS=$(1) KUDU_SLEW_DB=$(4) KUDU_SLEW_SPEF=$(5) \
+  KUDU_SLEW_SDC=$(KUDU_ROOT)/constraints/kudu_llr_$(2).sdc KUDU_SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
+  KUDU_SLEW_PINS=$(TOP_SLEW_PINS) KUDU_SLEW_CLOCK_SIZES=$(TOP_SLEW_CLOCK_SIZES) KUDU_SLEW_CLOCK_CORNER=typical \
+  KUDU_SLEW_CLOCK_LIMIT=$(TOP_SLEW_CLOCK_LIMIT) KUDU_SLEW_CLOCK_MARGIN=$(TOP_SLEW_CLOCK_MARGIN) \
+    $(top_slew_orfs) CORNERS=$(3) RUN_SCRIPT=$(KUDU_FLOW_DIR)/kudu_llr/slew_repair.tcl \
+    RUN_LOG_NAME_STEM=6_0_slew_$(1)_$(2)_$(3) run
+
+# The check alone, on any routed top: $(TOP_SLEW_CHECK)/6_final.odb and .spef
+TOP_SLEW_CHECK ?= $(TOP_SLEW_RESULTS)
+
+.PHONY: top-slew top-slew-check
+top-slew: $(TOP_SLEW_BASE)/6_final.odb
+	mkdir -p $(TOP_SLEW_RESULTS) $(dir $(TOP_SLEW_PINS))
+	rm -f $(TOP_SLEW_RESULTS)/6_1_fill.odb $(TOP_SLEW_RESULTS)/6_final.odb
+	touch $(TOP_SLEW_PINS)
+	$(call top_slew_session,clock,func,typical,$(TOP_SLEW_BASE)/6_final.odb,$(TOP_SLEW_BASE)/6_final.spef)
+	cat $(TOP_SLEW_CLOCK_SIZES)
+	for attempt in 1 2 3 4 all; do \
+	  [ $$attempt = all ] && route=all || route=nets; \
+	  KUDU_SLEW_ROUTE=$$route $(call top_slew_session,repair,func,slow,$(TOP_SLEW_BASE)/6_final.odb,$(TOP_SLEW_BASE)/6_final.spef) && break; \
+	  grep -q "does not have access point" $(TOP_SLEW_LOG) && [ $$attempt != all ] || exit 1; \
+	  grep -o "Pin .* does not have access point" $(TOP_SLEW_LOG) \
+	    | sed 's/^Pin //; s/ does not have access point$$//' >> $(TOP_SLEW_PINS); \
+	done
+	cp $(TOP_SLEW_BASE)/6_1_fill.sdc $(TOP_SLEW_RESULTS)/6_1_fill.sdc
+	cp $(TOP_SLEW_BASE)/6_1_fill.sdc $(TOP_SLEW_RESULTS)/6_final.sdc
+	cp $(TOP_SLEW_BASE)/scan_chains.txt $(TOP_SLEW_RESULTS)/scan_chains.txt
+	$(top_slew_orfs) do-6_report do-gds
+	$(call top_eco_slack,slew,$(TOP_SLEW_RESULTS))
+	report=$(TOP_SLEW_HOME)/reports/asap7/kudu_llr/slew/slew_compare.rpt; mkdir -p $$(dirname $$report); \
+	python3 $(KUDU_FLOW_DIR)/kudu_llr/eco_compare.py $(TOP_ECO_SLACK) vt slew > $$report; \
+	status=$$?; cat $$report; \
+	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) top-slew-check || status=1; \
+	$(MAKE) --no-print-directory -f $(KUDU_FLOW_MK) top-drc-check TOP_DRC_CHECK=$(TOP_SLEW_RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+top-slew-check:
+	$(call top_slew_session,check,func,slow,$(TOP_SLEW_CHECK)/6_final.odb,$(TOP_SLEW_CHECK)/6_final.spef)
+	$(call top_slew_session,check,func,typical,$(TOP_SLEW_CHECK)/6_final.odb,$(TOP_SLEW_CHECK)/6_final.spef)
+	$(call top_slew_session,check,func,fast,$(TOP_SLEW_CHECK)/6_final.odb,$(TOP_SLEW_CHECK)/6_final.spef)
+	$(call top_slew_session,check,shift,slow,$(TOP_SLEW_CHECK)/6_final.odb,$(TOP_SLEW_CHECK)/6_final.spef)
 
 quad-report:
 	$(call orfs,kudu_quad) RUN_SCRIPT=$(KUDU_FLOW_DIR)/common/report_place.tcl \

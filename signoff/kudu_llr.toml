@@ -8,8 +8,8 @@ patience = 6
 
 [files]
 synth = "build/flow/kudu_llr/results/asap7/kudu_llr/base/1_2_yosys.v"
-odb   = "build/flow/kudu_llr/results/asap7/kudu_llr/vt/6_final.odb"
-gds   = "build/flow/kudu_llr/results/asap7/kudu_llr/vt/6_final.gds"
+odb   = "build/flow/kudu_llr/results/asap7/kudu_llr/slew/6_final.odb"
+gds   = "build/flow/kudu_llr/results/asap7/kudu_llr/slew/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
