@@ -376,7 +376,7 @@ top-vt: $(TOP_VT_BASE)/6_final.odb
 # rebuild (14) (runs/rebuild14.rst). The driver of each net with a load
 # within the margin of the limit, on the swapped top's own extraction at the
 # slow corner, gets the smallest larger size of its family that brings the
-# net within the margin; only those cells move and only their nets are
+# net within the margin (5%); only those cells move and only their nets are
 # routed again. The flow's final report and GDS follow, then the slack
 # sessions, a check of the result at every corner in func and at the slow
 # corner in shift, which fails on any pin over the limit, and the V1 pair
@@ -384,7 +384,11 @@ top-vt: $(TOP_VT_BASE)/6_final.odb
 TOP_SLEW_HOME    ?= $(KUDU_BUILD)/kudu_llr
 TOP_SLEW_BASE    ?= $(TOP_SLEW_HOME)/results/asap7/kudu_llr/vt
 TOP_SLEW_RESULTS := $(TOP_SLEW_HOME)/results/asap7/kudu_llr/slew
-TOP_SLEW_MARGIN  ?= 15
+# A margin of 15% resized 24 drivers in rebuild (14), and the new routes of
+# five of their nets took detours of 30 to 63 um across the band and ended
+# over the limit (up to 534.3 ps), with setup at -81.8 ps on the sel_frame
+# paths: only nets within 5% of the limit are repaired.
+TOP_SLEW_MARGIN  ?= 5
 # A route that stops on a pin without access point (DRT-1231), on a net
 # that was not touched, is tried again with that pin's net routed too, up to
 # four attempts; after that every net is routed again from the guides, as in
