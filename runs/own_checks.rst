@@ -239,3 +239,32 @@ own_reset_sim     PASS    11 control outputs and 20 transmit lanes known
 
 The clock tree check now counts the core_clk and reg_clk registers and the
 SRAM clock pins, without the register clock divider's own pin.
+
+8. Slew check of the flow
+-------------------------
+
+``make top-slew-check`` (``flow/kudu_llr/slew_repair.tcl``, pass
+``check``) is the last step of ``make top-slew``, not one of
+``make own-checks``. It reads the final top with the flow's own
+extraction, one mode and corner a session (func at SS, TT and FF, shift at
+SS), and fails on any pin or output port over the library's 320 ps limit
+and, at TT, on any register or SRAM clock pin over 60 ps; a report line
+that it cannot parse stops it. It was run on two databases of
+``rebuild (14)`` that sign-off had failed:
+
+======================  ==========================================================
+Input                   Result
+======================  ==========================================================
+the hold ECO's result   func at SS: ``4 pins over the slew limit at slow``
+(variant eco)           (place13501/A 385.6 ps, place13333/A 360.0 ps,
+                        place13217/A 353.7 ps, place13463/A 345.3 ps)
+the swapped top         func at TT: ``1 pins over the slew limit and 17 register
+(variant vt)            clock pins over the clock slew limit at typical``, worst
+                        u_sb_decode.g_channel[1].wd_skid_valid$_SDFF_PN0_/CLK
+                        68.3 ps
+======================  ==========================================================
+
+Sign-off's own run on the swapped top gave the same pins and figures
+(electrical: 4 pins over at SS, worst place13501/A 0.3856 ns; clocks: 17 of
+11,142 pins over at TT, worst 68.332 ps at the same pin), so the flow's
+extraction with via resistance reads these nets as sign-off does.

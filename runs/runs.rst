@@ -92,6 +92,13 @@ rebuild (10)       top    GDS, variant vt      +3.1          0          +3.2    
 top_fanout_limit   top    GDS, variant eco     -27.4         n/a        +0.6       0         0        n/a
 rebuild (11) q     quad   GDS, variant eco     +8.6          0          +1.9       0         0        4,062.1
 rebuild (11)       top    detailed, stopped    +40.0         n/a        +6.5       0         2        n/a
+rebuild (12)       top    detailed, ECO cut    -63.9         -507.8     -1.8       0         2        8,461.5
+rebuild (13) q     quad   GDS, variant eco     +8.6          0          +1.9       0         0        4,062.1
+rebuild (13)       top    GDS, variant vt      +3.6          n/a        +3.3       0         0        8,466.2
+rebuild (14) q     quad   GDS, variant eco     +8.6          0          +1.9       0         0        4,062.1
+rebuild (14)       top    GDS, variant vt      +4.9          0          +3.1       0         0        8,466.6
+top_slew_margin15  top    GDS, variant slew    -81.8         -182.7     +4.4       n/a       0        8,467.7
+rebuild (14)       top    GDS, variant slew    +4.9          0          +5.3       0         0        8,467.8
 =================  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -263,6 +270,28 @@ repair table (setup at SS after repair, hold at FF), and its DRC figure
 the two router markers against the supply nets that detailed routing
 still held in the 46th of its 64 iterations, when the run was stopped.
 
+``rebuild (12)`` is the top of ``rebuild (11)`` from its global route
+on with detailed routing ended after 32 passes (ac067b0), on 10 threads;
+its slack is the flow's final report on the routed base (setup at SS,
+hold at FF), its DRC figure the two router markers that stayed, and its
+area the flow's. A machine restart during the hold ECO's route ended it.
+``rebuild (13)`` is the whole build again from a fresh clone at ac067b0
+and 3df81b9 on 10 threads (``rebuild12.rst``): the quad's figures are
+sign-off's; the top's slack and area are the flow's final report of the
+swapped top, its DRC figure the V1 pairs and router markers after the V1
+repair. Its top sign-off failed on slew (two pins) and did not end before
+the next machine restart.
+
+``rebuild (14)`` is the whole build again from a fresh clone on 10 threads
+with via resistance in the top's final extraction (40f0c84;
+``rebuild14.rst``): the quad's figures are sign-off's; the first top row
+is the flow's final report of the swapped top (variant vt). ``top_slew_margin15`` is the
+second run of the slew repair on that top with a 15% margin, whose new
+routes of five nets detoured and broke setup and slew (flow's final
+report; its DRC figure the router's markers).
+The last ``rebuild (14)`` row is the slew-repaired top at bd08f00, whose
+figures are sign-off's (SIGNOFF PASS, 29 checks).
+
 ``top_clock_balance`` is the tree step and global route of the placed top
 of ``rebuild (8)`` with the balance step's second pass on a trial global
 route, on 3 threads. Its slack is the global
@@ -296,7 +325,10 @@ congestion, band height, SRAM pin tracks and detailed routing of the top),
 ``quad_eco.rst`` (shift-mode hold ECO), ``mutants.rst`` (mutant survivors),
 ``top_signoff.rst`` (whole sign-off runs of the routed top), ``rebuild9.rst`` (the top with the M8 grid), ``rebuild10.rst`` (the
 first whole build on the new quad, and the fanout limit), ``rebuild11.rst``
-(both levels on the mended RTL), ``clock_redesign.rst``
+(both levels on the mended RTL), ``rebuild12.rst`` (the first routed
+and swapped top of the mended RTL, and its slew misses), ``rebuild14.rst``
+(both levels with via resistance in the flow's extraction),
+``clock_redesign.rst``
 (designed clock trees of both levels, the rebuilt quad and top),
 ``own_checks.rst`` (the project's own checks and their failing
 demonstrations), ``top_fixes.rst`` (test_mode tree, quad pin limits and

@@ -6,19 +6,19 @@ kudu_llr,bench_replay_loop_port_cycles,40
 kudu_llr,bench_sb_cycles_per_frame,1.0622
 kudu_llr,bench_sb_write_beats_per_cycle,1.06
 kudu_llr,bench_write_credit_loop_cycles,60.5
-kudu_llr,cell_area_um2,8330.62
+kudu_llr,cell_area_um2,8467.82
 kudu_llr,core_area_um2,86062.7
 kudu_llr,die_area_um2,87859.8
 kudu_llr,excepted_endpoints,166
 kudu_llr,exceptions,11
-kudu_llr,hold_slack_ns,0.002963
+kudu_llr,hold_slack_ns,0.005324
 kudu_llr,max_delays_ns,0.7
 kudu_llr,period_ns,0.941176
-kudu_llr,power_mw,92.9492
-kudu_llr,setup_slack_ns,0.008252
-kudu_llr,synth_cells,38865
-kudu_llr,timed_endpoints,52428
-kudu_llr,wire_length_um,757332
+kudu_llr,power_mw,94.33
+kudu_llr,setup_slack_ns,0.004886
+kudu_llr,synth_cells,38855
+kudu_llr,timed_endpoints,52588
+kudu_llr,wire_length_um,764633
 kudu_quad,bench_nb_cycles_per_frame,1.0622
 kudu_quad,bench_nb_read_beats_per_cycle,2
 kudu_quad,bench_replay_loop_cycles,11
