@@ -179,7 +179,10 @@ module sb_frame
   // Retry requests
   // ------------------------------------------------------------------------
   assign timeout_limit = (cfg_replay_timeout == '0) ? 12'd1 : cfg_replay_timeout;
-  assign timeout_hit   = requesting & ~drop & (timer == timeout_limit);
+  // The limit is met once the timer reaches it, not only when it equals it:
+  // software may write REPLAY_TIMEOUT below the running timer, and the
+  // expected frame has then not arrived within the replay timeout.
+  assign timeout_hit   = requesting & ~drop & (timer >= timeout_limit);
   assign bump          = (error & ~requesting) | timeout_hit;
 
   always_ff @(posedge clk) begin
