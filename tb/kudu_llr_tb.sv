@@ -3508,8 +3508,6 @@ module kudu_llr_tb;
   // One sequenced SB frame is damaged and never replayed, so the block
   // raises its retry request count at every timeout. Both reads start at a
   // register clock edge, and a count may land on either side of a read.
-  // The timeouts are set in rising order, because a timer already past a
-  // lowered timeout runs on until it wraps.
   task automatic counter_at_edge(output logic [31:0] value, output realtime started);
     do begin
       @(posedge core_clk);
@@ -3576,6 +3574,119 @@ module kudu_llr_tb;
     expect_no_link_down(label);
   endtask
 
+  // REPLAY_TIMEOUT is lowered from 512 to 7 at three offsets after a
+  // repeated request, so the running timer already lies above the new
+  // timeout. The next request may come at once, or where the old timeout
+  // would have put it, but no later, and then one every 7 cycles.
+  localparam int TIMEOUT_RESET   = 512;
+  localparam int TIMEOUT_LOWERED = 7;
+
+  // A request is seen at the first read that returns it, up to one read of
+  // about 10 core cycles late, so gaps between requests carry that margin.
+  localparam int READ_MARGIN = 24;
+
+  task automatic wait_request(input logic [31:0] last, input realtime last_time, input int limit,
+                              output logic [31:0] value, output realtime seen);
+    do begin
+      counter_at_edge(value, seen);
+    end while (value == last && (seen - last_time) / core_period < real'(limit));
+  endtask
+
+  task automatic test_replay_timeout_lowered();
+    string       label;
+    int          offsets [3];
+    int          gap;
+    int          span;
+    int          raised;
+    real         expected;
+    logic [31:0] value;
+    logic [31:0] last;
+    logic [31:0] first;
+    logic [31:0] second;
+    realtime     last_time;
+    realtime     seen;
+    realtime     first_time;
+    realtime     second_time;
+    realtime     started;
+
+    label   = "replay_timeout_lowered";
+    offsets = '{100, 250, 400};
+    bring_up(label);
+    csr_read(CSR_REPLAY_TIMEOUT, value);
+    if (value != 32'(TIMEOUT_RESET)) begin
+      fail($sformatf("%s: REPLAY_TIMEOUT %0d after reset, expected %0d", label, value, TIMEOUT_RESET));
+    end
+    run_traffic(50, 800);
+    drain(label);
+
+    // one damaged read, never replayed
+    u_host_tx.corrupt_seq_value = u_host_tx.rule.next;
+    u_host_tx.corrupt_seq_left  = 1;
+    if (!u_host_tx.make_command(1'b0, 1'b0)) begin
+      fail($sformatf("%s: no credit for the read", label));
+    end
+    started = $realtime;
+    while (u_host_tx.corrupt_seq_left != 0 && $realtime - started < 2000.0) begin
+      @(posedge frame_clk);
+    end
+    if (u_host_tx.corrupt_seq_left != 0) begin
+      fail($sformatf("%s: the damaged frame was never sent", label));
+    end
+
+    // no replay from the host
+    u_host_tx.allow_sequenced = 0;
+    u_host_tx.link_up         = 0;
+    cycles(200);
+
+    for (int i = 0; i < 3; i++) begin
+      // two requests 512 cycles apart
+      csr_write(CSR_REPLAY_TIMEOUT, 32'(TIMEOUT_RESET));
+      counter_at_edge(last, last_time);
+      wait_request(last, last_time, TIMEOUT_RESET + READ_MARGIN, value, seen);
+      last      = value;
+      last_time = seen;
+      wait_request(last, last_time, TIMEOUT_RESET + READ_MARGIN, value, seen);
+      gap = int'((seen - last_time) / core_period + 0.5);
+      if (value == last || gap < TIMEOUT_RESET - READ_MARGIN) begin
+        fail($sformatf("%s: REPLAY_TIMEOUT %0d, CNT_SB_RETRY_REQUEST went from %0d to %0d in %0d core cycles, expected one request after %0d",
+                       label, TIMEOUT_RESET, last, value, gap, TIMEOUT_RESET));
+        return;
+      end
+      last      = value;
+      last_time = seen;
+
+      // lowered after the second
+      cycles(offsets[i]);
+      csr_write(CSR_REPLAY_TIMEOUT, 32'(TIMEOUT_LOWERED));
+      wait_request(last, last_time, TIMEOUT_RESET + READ_MARGIN, value, seen);
+      gap = int'((seen - last_time) / core_period + 0.5);
+      if (value == last) begin
+        fail($sformatf("%s: REPLAY_TIMEOUT %0d written %0d core cycles after a request, CNT_SB_RETRY_REQUEST still at %0d after %0d cycles, expected a request within %0d",
+                       label, TIMEOUT_LOWERED, offsets[i], value, gap, TIMEOUT_RESET));
+        return;
+      end else if (gap < offsets[i]) begin
+        fail($sformatf("%s: CNT_SB_RETRY_REQUEST rose %0d core cycles after a request, before REPLAY_TIMEOUT %0d was written at %0d",
+                       label, gap, TIMEOUT_LOWERED, offsets[i]));
+      end else begin
+        note($sformatf("%s: REPLAY_TIMEOUT %0d written %0d core cycles after a request, next request seen after %0d",
+                       label, TIMEOUT_LOWERED, offsets[i], gap));
+      end
+
+      // then one every 7 cycles
+      counter_at_edge(first, first_time);
+      cycles(1000);
+      counter_at_edge(second, second_time);
+      span     = int'((second_time - first_time) / core_period + 0.5);
+      raised   = int'(16'(second[15:0] - first[15:0]));
+      expected = real'(span) / real'(TIMEOUT_LOWERED);
+      if (real'(raised) < expected - 1.0 || real'(raised) > expected + 1.0) begin
+        fail($sformatf("%s: REPLAY_TIMEOUT %0d, CNT_SB_RETRY_REQUEST rose by %0d in %0d core cycles, expected %0.1f",
+                       label, TIMEOUT_LOWERED, raised, span, expected));
+      end
+    end
+    expect_no_link_down(label);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -3605,6 +3716,7 @@ module kudu_llr_tb;
       "tx_phase":     watchdog_ns = 32000.0;
       "saturation":   watchdog_ns = 140000.0;
       "resets_alone": watchdog_ns = 58000.0;
+      "replay_timeout_lowered": watchdog_ns = 16000.0;
       default:        watchdog_ns = 32000.0;
     endcase
     if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
@@ -3637,6 +3749,7 @@ module kudu_llr_tb;
       "restart_credits":  test_restart_credits();
       "tx_reset_align":   test_tx_reset_align();
       "replay_timeout":   test_replay_timeout();
+      "replay_timeout_lowered": test_replay_timeout_lowered();
       "hunt_overrun":     test_hunt_overrun();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
