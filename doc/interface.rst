@@ -381,7 +381,10 @@ LINK_CTRL             0       LINK_ENABLE     0        1 runs the link. 0 holds 
                                                        unit in reset, sends nothing and
                                                        clears link down
 REPLAY_TIMEOUT        11:0    TIMEOUT         0x200    Core cycles before a repeated retry
-                                                       request, 0 acting as 1
+                                                       request, 0 acting as 1. A value
+                                                       written at or below the cycles
+                                                       since the last request raises the
+                                                       next one at once
 LANE_DISABLE          19:0    DISABLE         0        Bit L forces lane L out of the
                                                        gather and marks it failed. After
                                                        the first deskew a cleared bit
