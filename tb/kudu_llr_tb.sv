@@ -3516,24 +3516,10 @@ module kudu_llr_tb;
     csr_read(CSR_SB_RETRY_REQ, value);
   endtask
 
-  task automatic test_replay_timeout();
-    string       label;
-    int          limits [3];
-    int          period;
-    int          span;
-    int          raised;
-    real         expected;
-    logic [31:0] first;
-    logic [31:0] second;
-    realtime     first_time;
-    realtime     second_time;
-    realtime     started;
-
-    label  = "replay_timeout";
-    limits = '{0, 1, 7};
-    bring_up(label);
-    case_had_reset = 1;
-    csr_write(CSR_REPLAY_TIMEOUT, 32'(limits[0]));
+  // One read with a damaged sequence number, after which the host sends no
+  // sequenced frame, so nothing is replayed and the block stays requesting.
+  task automatic send_unreplayed_read(input string label);
+    realtime started;
 
     u_host_tx.corrupt_seq_value = u_host_tx.rule.next;
     u_host_tx.corrupt_seq_left  = 1;
@@ -3548,10 +3534,30 @@ module kudu_llr_tb;
       fail($sformatf("%s: the damaged frame was never sent", label));
     end
 
-    // the host sends no sequenced frame from here on, so nothing is replayed
     u_host_tx.allow_sequenced = 0;
     u_host_tx.link_up         = 0;
     cycles(200);
+  endtask
+
+  task automatic test_replay_timeout();
+    string       label;
+    int          limits [3];
+    int          period;
+    int          span;
+    int          raised;
+    real         expected;
+    logic [31:0] first;
+    logic [31:0] second;
+    realtime     first_time;
+    realtime     second_time;
+
+    label  = "replay_timeout";
+    limits = '{0, 1, 7};
+    bring_up(label);
+    case_had_reset = 1;
+    csr_write(CSR_REPLAY_TIMEOUT, 32'(limits[0]));
+
+    send_unreplayed_read(label);
 
     for (int i = 0; i < 3; i++) begin
       csr_write(CSR_REPLAY_TIMEOUT, 32'(limits[i]));
@@ -3607,7 +3613,6 @@ module kudu_llr_tb;
     realtime     seen;
     realtime     first_time;
     realtime     second_time;
-    realtime     started;
 
     label   = "replay_timeout_lowered";
     offsets = '{100, 250, 400};
@@ -3619,24 +3624,7 @@ module kudu_llr_tb;
     run_traffic(50, 800);
     drain(label);
 
-    // one damaged read, never replayed
-    u_host_tx.corrupt_seq_value = u_host_tx.rule.next;
-    u_host_tx.corrupt_seq_left  = 1;
-    if (!u_host_tx.make_command(1'b0, 1'b0)) begin
-      fail($sformatf("%s: no credit for the read", label));
-    end
-    started = $realtime;
-    while (u_host_tx.corrupt_seq_left != 0 && $realtime - started < 2000.0) begin
-      @(posedge frame_clk);
-    end
-    if (u_host_tx.corrupt_seq_left != 0) begin
-      fail($sformatf("%s: the damaged frame was never sent", label));
-    end
-
-    // no replay from the host
-    u_host_tx.allow_sequenced = 0;
-    u_host_tx.link_up         = 0;
-    cycles(200);
+    send_unreplayed_read(label);
 
     for (int i = 0; i < 3; i++) begin
       // two requests 512 cycles apart
