@@ -99,6 +99,8 @@ rebuild (14) q     quad   GDS, variant eco     +8.6          0          +1.9    
 rebuild (14)       top    GDS, variant vt      +4.9          0          +3.1       0         0        8,466.6
 top_slew_margin15  top    GDS, variant slew    -81.8         -182.7     +4.4       n/a       0        8,467.7
 rebuild (14)       top    GDS, variant slew    +4.9          0          +5.3       0         0        8,467.8
+rebuild (15)       top    GDS, variant vt      +4.2          0          +3.6       0         0        8,451.9
+rebuild (15)       top    GDS, variant slew    +0.3          0          +3.6       0         0        8,452.1
 =================  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -292,6 +294,12 @@ report; its DRC figure the router's markers).
 The last ``rebuild (14)`` row is the slew-repaired top at bd08f00, whose
 figures are sign-off's (SIGNOFF PASS, 29 checks).
 
+``rebuild (15)`` is the top alone on the RTL of 531e83d (the replay
+timeout comparator), from an empty top build folder on 10 threads with
+the quad of ``rebuild (14)`` (``rebuild15.rst``). Both rows are the flow's
+final report, of the swapped top and of the slew-repaired top; the DRC
+figure is the V1 pairs and router markers.
+
 ``top_clock_balance`` is the tree step and global route of the placed top
 of ``rebuild (8)`` with the balance step's second pass on a trial global
 route, on 3 threads. Its slack is the global
@@ -327,7 +335,8 @@ congestion, band height, SRAM pin tracks and detailed routing of the top),
 first whole build on the new quad, and the fanout limit), ``rebuild11.rst``
 (both levels on the mended RTL), ``rebuild12.rst`` (the first routed
 and swapped top of the mended RTL, and its slew misses), ``rebuild14.rst``
-(both levels with via resistance in the flow's extraction),
+(both levels with via resistance in the flow's extraction), ``rebuild15.rst``
+(the top on the RTL with the lowered replay timeout mended),
 ``clock_redesign.rst``
 (designed clock trees of both levels, the rebuilt quad and top),
 ``own_checks.rst`` (the project's own checks and their failing

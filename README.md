@@ -20,17 +20,26 @@ with filler cells in green. The routed quad is in
 ## Status
 
 Figures below come from `rebuild (14)` (runs/rebuild14.rst), the whole
-build of the current RTL from a fresh clone in the steps of
-`make signoff` on 10 threads, with the slew repair added as a stage
-during it (runs/rebuild14.rst section 1), unless a row names another run; the README
-and the run record were written at the commit that adds runs/rebuild14.rst, on
-the flow of bd08f00.
+build from a fresh clone in the steps of `make signoff` on 10 threads on
+the RTL before 531e83d (the quad's RTL is unchanged since), unless a row
+names another run. `rebuild (15)` (runs/rebuild15.rst) is the top of the
+current RTL on the flow of bd08f00. The README and both run records were
+written at the commit that adds runs/rebuild15.rst.
 
 **Quad: SIGNOFF PASS with 28 checks** (setup +8.6 ps at SS, hold +1.9 ps
 at FF, clock slew 51.8 ps at TT, 9.54 mW, record compared, 22 of 22),
 equal to the last digit to `rebuild (11)` and `(13)`.
 
-**Top: SIGNOFF PASS with 29 checks** on the swapped and slew-repaired top
+The top of the current RTL, with the replay timeout comparator of 531e83d,
+is laid out in `rebuild (15)` (runs/rebuild15.rst) from an empty top build
+folder through the hold ECO, V1 repair, swaps and slew repair with no
+router violation and no V1 pair: the flow's final report reads setup
++0.3 ps at SS and hold +3.6 ps at FF, 46,760 cells, 8,452.1 um2 and
+764,856 um of wire. **Its sign-off had not ended at this commit, so the
+top of the current RTL is not signed off.** The figures of the top below
+are those of `rebuild (14)`, on the RTL before 531e83d.
+
+**Top of `rebuild (14)`: SIGNOFF PASS with 29 checks** on the swapped and slew-repaired top
 (variant slew): setup +4.9 ps at SS, hold +5.3 ps at FF, clock slew
 55.3 ps, VDD drop 1.69%, 94.3 mW, drc, LVS, routing, equivalence, the RTL
 comparison, gate-level simulation, mutants and coverage passing; its record
@@ -39,9 +48,10 @@ compared. Before the slew repair, which this build added as a flow stage,
 the same top failed sign-off on slew (4 pins, up to 385.6 ps at SS) and
 clock slew (17 register clock pins over 60 ps at TT, up to 68.3 ps).
 
-The four RTL faults found at 7febccc are mended (link restart, alignment
-frame after a transmit reset, elastic buffer overwrites, replay timeout;
-see RTL freeze below). `rebuild (10)`, on the RTL before the mends, gave
+The four RTL faults found at 7febccc and the one found at d018fd5 are
+mended (link restart, alignment frame after a transmit reset, elastic
+buffer overwrites, replay timeout, and a replay timeout lowered while a
+request is pending; see RTL freeze below). `rebuild (10)`, on the RTL before the mends, gave
 quad SIGNOFF PASS and top SIGNOFF FAIL on slew; **release 1.0 is commit
 01496cd** (runs/release.rst), whose top was SIGNOFF OPEN.
 
@@ -62,7 +72,12 @@ frame after a transmit reset, and every quad reads its gearbox FIFOs from
 the first word (2d32368); each elastic buffer word carries its lap, so an
 overwritten word is always counted, and a held marker is offered only
 while the release loop cannot outrun it (6980ae8); and repeated retry
-requests come every REPLAY_TIMEOUT cycles, not one more (6021e05).
+requests come every REPLAY_TIMEOUT cycles, not one more (6021e05). A fifth
+fault, found at d018fd5 in the same comparator, is mended too: a
+REPLAY_TIMEOUT written below the cycles since the last request now raises
+the next request at once, where the retry timer had to wrap first
+(531e83d). Its directed case `replay_timeout_lowered` fails on d018fd5 and
+passes on 531e83d.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -72,6 +87,7 @@ requests come every REPLAY_TIMEOUT cycles, not one more (6021e05).
 | NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1` at 2d3704e |
 | SB write beats per cycle (own goal) | >= 0.9 | 1.060 (seed 10: 0.944) | bench `test=workload,seed=1` and `seed=10` at 2d3704e |
 | Bench runs passing | 12 of 12 | 12 of 12 at both levels; the 13 directed cases and 4 quad runs pass | sign-off of `rebuild (14)`; CI on 41f3fe2 |
+| Bench on the current RTL | 12 of 12 | 12 of 12 at the top (sign-off's function checks on 6e64085, mutants 28 / 16 with the same survivors); the 14 directed cases pass | `signoff run --only lock,design,bench,mutants,coverage` on 6e64085; `make bench-cases` |
 | Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.82% | CI on 41f3fe2 |
 | Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 28 / 19 (survivors 4, 15 and 93), top 28 / 16 (survivors 6, 24, 95, 100, 101, 106) | CI on 41f3fe2; sign-off of `rebuild (14)` |
 | Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record 22 of 22: setup +8.6 ps at SS, hold +1.9 ps at FF, clock slew 51.8 ps at TT, 9.54 mW | `rebuild (14)` |
@@ -79,6 +95,7 @@ requests come every REPLAY_TIMEOUT cycles, not one more (6021e05).
 | Top global routing | no overflow | 0, 877,829 um | `rebuild (14)` |
 | Top detailed routing | no violations | 0 after 15 passes (45 min, 764,462 um); 0 after the hold ECO's new route (764,611 um); V1 repair closed 6 of 6 pairs with no marker left; the slew repair's route of 20 nets again: 0 (764,633 um), no V1 pair | `rebuild (14)` |
 | Top slack after swaps (flow's extraction) | met | setup +4.9 ps at SS, hold +3.1 ps at FF, 47,075 cells, 8,466.6 um2, SLVT 1.3% | `rebuild (14)`, variant vt |
+| Top of the current RTL | SIGNOFF PASS | not signed off: routed, ECO'd, swapped and slew-repaired with no violation, setup +0.3 ps at SS and hold +3.6 ps at FF (flow's extraction); sign-off not ended | `rebuild (15)` |
 | Top whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (record written anew): setup +4.9 ps at SS, hold +5.3 ps at FF, clock slew 55.3 ps, no pin over the 320 ps slew limit, VDD drop 1.69%, 94.3 mW, 47,095 cells, 8,467.8 um2, 764,633 um, drc 0 | `rebuild (14)` |
 | Strip outline | <= 88,000 um2, about 6 : 1 | 728.16 x 120.66 um, 87,860 um2, 6.0 : 1 | release run |
 | Own checks | pass | 7 of 8 pass: flat timing (setup +4.9 ps at SS, hold +1.8 ps at FF), core clock tree (570.0 ps of insertion and 77.3 ps of skew at SS, 67.8 ps at FF), Gray buses (80 of 80), area (SLVT 1.28% top, 0.00% quad), scan shift, reset simulation, drop at the top's cells (VDD 1.16%, VSS 1.20%); **clock current fails** (20 of 26 top clock nets over 1 MA/cm2, pending) | `make own-checks` in `rebuild (14)` |
@@ -91,7 +108,7 @@ Closed:
   the top's routing needs (plan 11.2), and the clock targets, trees and
   trunk stage derived in plan 12.
 - Reference model with its vectors and the two protocol models (model/).
-- Full RTL of every unit at full size, lint clean, with the four faults
+- Full RTL of every unit at full size, lint clean, with the five faults
   above mended.
 - Testbench of twelve runs from the specification with directed cases for
   the transmit clock phase, reset lengths, command buffer overflow and
@@ -104,6 +121,8 @@ Closed:
   controller not ready and with credits returned (`restart_reads`,
   `restart_overflow`, `restart_credits`), a transmit reset of one quad
   (`tx_reset_align`), the replay timeout at 0, 1 and 7 (`replay_timeout`),
+  a replay timeout lowered from 512 to 7 while a request is pending
+  (`replay_timeout_lowered`),
   one lane 5 words late from a stopped stream (`marker_overrun`, three
   seeds), the 4 ns skew at random offsets and phases (`skew_phases`,
   three seeds) and lanes in lockstep that must count the same overflows
@@ -115,7 +134,7 @@ Closed:
 - The quad partition: SIGNOFF PASS in `rebuild (14)` from a clean
   checkout, with designed clock trees, delay cells on the receive data
   inputs and its scripted shift-mode hold ECO (`make quad-eco`).
-- The top: SIGNOFF PASS in `rebuild (14)` on the mended RTL, with the
+- The top: SIGNOFF PASS in `rebuild (14)` on the RTL before 531e83d, with the
   fanout limit at global placement, via resistance in the flow's
   extraction and the slew repair.
 - The top's flow, in scripted stages after routing: the hold ECO, the V1
@@ -145,6 +164,10 @@ Closed:
   (runs/own_checks.rst), and `make signoff`, which runs the whole chain.
 
 Open (the current check's miss stands in `signoff/pending`):
+- **The top of the current RTL is not signed off.** `rebuild (15)` laid
+  it out to the slew repair's GDS, and its sign-off and own checks did not
+  end before this commit (runs/rebuild15.rst). Its setup at SS after the
+  slew repair is +0.3 ps on the flow's extraction.
 - **The core clock's current density** (`make own-clock-current`, plan
   12.5) fails on the top's trunk and branches at the minimum width: 20 of
   26 nets over in `rebuild (14)` (worst core_clock_end1_net 6.85 MA/cm2 on
@@ -199,10 +222,6 @@ Open (the current check's miss stands in `signoff/pending`):
   106 remain, and 101 is caught only by the directed case `hunt_overrun`,
   which is not one of sign-off's twelve runs, so sign-off's draw still
   lists it.
-- A REPLAY_TIMEOUT written below the retry timer's count while a request
-  is pending is not met until the 12-bit timer wraps (7 written after the
-  default 512 gave no repeated request for 3,000 cycles); the
-  `replay_timeout` case writes its values in rising order.
 - At a link restart, commands still in a command buffer are dropped, and
   a write that has left the buffer gets its missing beats as zeros with
   last on the eighth, so the controller writes zeros to that line
