@@ -22,8 +22,8 @@ Top hold ECO                           64
 Top V1 repair                          60
 Top threshold swaps                    18
 Top slew repair, to its GDS           60
-Top sign-off                           not ended (section 5)
-Own checks                             not run (section 6)
+Top sign-off                           27
+Own checks                             not ended (section 6)
 =====================================  ============
 
 2. Top route
@@ -89,18 +89,32 @@ three times on scan enable pins without access point (DRT-1231), as in
 attempt routed to no violation in ten passes (415, 92, 99, 38, 38, 13, 3,
 6, 3, 0) at 764,856 um. The flow's final report reads setup +0.3 ps at SS
 and hold +3.6 ps at FF, with 46,760 cells and 8,452.1 um2 (SLVT 1.6%).
-The stage's slack sessions and checks were still running when this record
-was written.
+The stage's checks passed: no pin over 320 ps in func at SS, TT and FF
+and in shift at SS, no register clock pin over 60 ps at TT, and no V1
+pair among 5,062,933 cuts.
 
 5. Top sign-off
 ---------------
 
-``signoff run signoff/kudu_llr.toml --out build/signoff/kudu_llr`` started
-on the slew-repaired top at 01:43 UTC on cores 0 to 14, from the clone of
-531e83d, whose RTL and flow equal those of the commit of this record. It
-had not ended when this record was written, so the top of 531e83d has no
-sign-off result here. Its first checks passed (lock, design, size,
-placement, structure).
+``signoff run signoff/kudu_llr.toml --out build/signoff/kudu_llr`` ran on
+the slew-repaired top from 01:43 to 02:10 UTC on cores 0 to 14, from the
+clone of 531e83d, whose RTL and flow equal those of the commit of this
+record, and compared the record of ``rebuild (14)``:
+
+::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail kudu_quad: build/signoff/kudu_quad/report.json says PASS, but changed since: rtl/top/sb_frame.sv
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL kudu_llr (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of the top itself passed, slack (42 of 42), electrical,
+clocks, drc, LVS, routing, equivalence, the RTL comparison, gate-level
+simulation, mutants and coverage among them. The levels check failed
+because the quad's sign-off report of ``rebuild (14)`` lists
+``rtl/top/sb_frame.sv`` among the files it read, and that file changed.
+The quad's own RTL did not change, but its sign-off must run again on the
+current tree, and the top's after it.
 
 The routed top of this build after the slew repair is in
 ``runs/img/kudu_llr_rebuild15.png`` (``make top-final-image``).
@@ -108,8 +122,8 @@ The routed top of this build after the slew repair is in
 6. Own checks
 -------------
 
-``make own-checks`` waits for the slew repair's checks in the run script
-and had not started when this record was written.
+``make own-checks`` started after the slew repair's checks and did not end
+before the session stopped; it has no result here.
 
 7. Function of the mend
 -----------------------
@@ -140,8 +154,10 @@ INT_ENABLE). REPLAY_TIMEOUT is the only one that limits a count, and
 8. What this build leaves open
 ------------------------------
 
-* The top of the current RTL is not signed off: its sign-off and own
-  checks did not end in this build's session.
+* The top of the current RTL is not signed off: its sign-off failed only
+  on the levels check, which needs the quad's sign-off to run again on the
+  current tree, and then the top's. The own checks were stopped with the
+  session.
 * The slew repair's first route attempts stopped three times on pins
   without access point, about 10 minutes each; a build from an empty
   folder keeps paying for them.

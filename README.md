@@ -35,8 +35,11 @@ is laid out in `rebuild (15)` (runs/rebuild15.rst) from an empty top build
 folder through the hold ECO, V1 repair, swaps and slew repair with no
 router violation and no V1 pair: the flow's final report reads setup
 +0.3 ps at SS and hold +3.6 ps at FF, 46,760 cells, 8,452.1 um2 and
-764,856 um of wire. **Its sign-off had not ended at this commit, so the
-top of the current RTL is not signed off.** The figures of the top below
+764,856 um of wire. **Its sign-off gave SIGNOFF FAIL with 29 checks
+passing and the record compared (22 of 22): only the levels check failed,
+because the quad's sign-off report lists rtl/top/sb_frame.sv among the
+files it read.** The quad's sign-off must run again on the current tree,
+and the top's after it, so the top of the current RTL is not signed off. The figures of the top below
 are those of `rebuild (14)`, on the RTL before 531e83d.
 
 **Top of `rebuild (14)`: SIGNOFF PASS with 29 checks** on the swapped and slew-repaired top
@@ -95,7 +98,7 @@ passes on 531e83d.
 | Top global routing | no overflow | 0, 877,829 um | `rebuild (14)` |
 | Top detailed routing | no violations | 0 after 15 passes (45 min, 764,462 um); 0 after the hold ECO's new route (764,611 um); V1 repair closed 6 of 6 pairs with no marker left; the slew repair's route of 20 nets again: 0 (764,633 um), no V1 pair | `rebuild (14)` |
 | Top slack after swaps (flow's extraction) | met | setup +4.9 ps at SS, hold +3.1 ps at FF, 47,075 cells, 8,466.6 um2, SLVT 1.3% | `rebuild (14)`, variant vt |
-| Top of the current RTL | SIGNOFF PASS | not signed off: routed, ECO'd, swapped and slew-repaired with no violation, setup +0.3 ps at SS and hold +3.6 ps at FF (flow's extraction); sign-off not ended | `rebuild (15)` |
+| Top of the current RTL | SIGNOFF PASS | SIGNOFF FAIL on levels only (29 passed, record 22 of 22): the quad's report is stale after the change of rtl/top/sb_frame.sv; setup +0.3 ps at SS and hold +3.6 ps at FF on the flow's extraction | `rebuild (15)` |
 | Top whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (record written anew): setup +4.9 ps at SS, hold +5.3 ps at FF, clock slew 55.3 ps, no pin over the 320 ps slew limit, VDD drop 1.69%, 94.3 mW, 47,095 cells, 8,467.8 um2, 764,633 um, drc 0 | `rebuild (14)` |
 | Strip outline | <= 88,000 um2, about 6 : 1 | 728.16 x 120.66 um, 87,860 um2, 6.0 : 1 | release run |
 | Own checks | pass | 7 of 8 pass: flat timing (setup +4.9 ps at SS, hold +1.8 ps at FF), core clock tree (570.0 ps of insertion and 77.3 ps of skew at SS, 67.8 ps at FF), Gray buses (80 of 80), area (SLVT 1.28% top, 0.00% quad), scan shift, reset simulation, drop at the top's cells (VDD 1.16%, VSS 1.20%); **clock current fails** (20 of 26 top clock nets over 1 MA/cm2, pending) | `make own-checks` in `rebuild (14)` |
@@ -164,10 +167,11 @@ Closed:
   (runs/own_checks.rst), and `make signoff`, which runs the whole chain.
 
 Open (the current check's miss stands in `signoff/pending`):
-- **The top of the current RTL is not signed off.** `rebuild (15)` laid
-  it out to the slew repair's GDS, and its sign-off and own checks did not
-  end before this commit (runs/rebuild15.rst). Its setup at SS after the
-  slew repair is +0.3 ps on the flow's extraction.
+- **The top of the current RTL is not signed off.** Its sign-off in
+  `rebuild (15)` failed only on the levels check: the quad's sign-off must
+  run again on the current tree, then the top's. Its own checks did not
+  end (runs/rebuild15.rst). Its setup at SS after the slew repair is
+  +0.3 ps on the flow's extraction.
 - **The core clock's current density** (`make own-clock-current`, plan
   12.5) fails on the top's trunk and branches at the minimum width: 20 of
   26 nets over in `rebuild (14)` (worst core_clock_end1_net 6.85 MA/cm2 on
