@@ -101,6 +101,7 @@ top_slew_margin15  top    GDS, variant slew    -81.8         -182.7     +4.4    
 rebuild (14)       top    GDS, variant slew    +4.9          0          +5.3       0         0        8,467.8
 rebuild (15)       top    GDS, variant vt      +4.2          0          +3.6       0         0        8,451.9
 rebuild (15)       top    GDS, variant slew    +0.3          0          +3.6       0         0        8,452.1
+rebuild (15)       top    sign-off, slew       +0.3          0          +3.6       0         0        8,452.9
 =================  =====  ===================  ============  =========  =========  ========  =======  ===========
 
 From ``quad_clock_tree`` on, slack is the flow's own report after the clock
@@ -296,9 +297,11 @@ figures are sign-off's (SIGNOFF PASS, 29 checks).
 
 ``rebuild (15)`` is the top alone on the RTL of 531e83d (the replay
 timeout comparator), from an empty top build folder on 10 threads with
-the quad of ``rebuild (14)`` (``rebuild15.rst``). Both rows are the flow's
-final report, of the swapped top and of the slew-repaired top; the DRC
-figure is the V1 pairs and router markers.
+the quad of ``rebuild (14)`` (``rebuild15.rst``). The first two rows are
+the flow's final report, of the swapped top and of the slew-repaired top;
+the DRC figure is the V1 pairs and router markers. The last row is the
+slew-repaired top's second sign-off run (SIGNOFF PASS, 30 checks), after
+the quad's sign-off ran again on the current tree.
 
 ``top_clock_balance`` is the tree step and global route of the placed top
 of ``rebuild (8)`` with the balance step's second pass on a trial global

@@ -8,9 +8,9 @@ controller channels. It is built in ASAP7 at a 1.0625 GHz core clock as one
 lane-quad partition (`kudu_quad`, placed four times) and a top level
 (`kudu_llr`), on OpenROAD-flow-scripts with the project's own hook scripts.
 
-![Routed top level](runs/img/kudu_llr_rebuild14.png)
+![Routed top level](runs/img/kudu_llr_rebuild15.png)
 
-The picture is the routed top level of `rebuild (14)` after its hold
+The picture is the routed top level of `rebuild (15)` after its hold
 ECO, V1 repair, threshold swaps and slew repair: the four quads along the
 south edge, the retry banks as two facing pairs against the north edge of
 the band in its middle, and the read buffers beside their controller pins,
@@ -19,37 +19,33 @@ with filler cells in green. The routed quad is in
 
 ## Status
 
-Figures below come from `rebuild (14)` (runs/rebuild14.rst), the whole
-build from a fresh clone in the steps of `make signoff` on 10 threads on
-the RTL before 531e83d (the quad's RTL is unchanged since), unless a row
-names another run. `rebuild (15)` (runs/rebuild15.rst) is the top of the
-current RTL on the flow of bd08f00. The README and both run records were
-written at the commit that adds runs/rebuild15.rst.
+**Both levels of the current RTL are signed off.** Figures below come from
+`rebuild (15)` (runs/rebuild15.rst) for the top and from `rebuild (14)`
+(runs/rebuild14.rst) for the quad, unless a row names another run.
+`rebuild (14)` is the whole build from a fresh clone in the steps of
+`make signoff` on 10 threads, on the RTL before 531e83d; the quad's RTL
+has not changed since. `rebuild (15)` is the top of the current RTL, from
+an empty top build folder on the flow of bd08f00 and the quad of
+`rebuild (14)`. The quad's and the top's sign-off of the current tree ran
+from a checkout of 8eba7f5, whose RTL and flow are those of the current
+commit. The README and both run records were written at the commit that
+completes runs/rebuild15.rst.
 
 **Quad: SIGNOFF PASS with 28 checks** (setup +8.6 ps at SS, hold +1.9 ps
-at FF, clock slew 51.8 ps at TT, 9.54 mW, record compared, 22 of 22),
-equal to the last digit to `rebuild (11)` and `(13)`.
+at FF, clock slew 51.8 ps at TT, 9.54 mW, record compared, 22 of 22), run
+again on the current tree with the figures of `rebuild (14)` to the last
+digit.
 
-The top of the current RTL, with the replay timeout comparator of 531e83d,
-is laid out in `rebuild (15)` (runs/rebuild15.rst) from an empty top build
-folder through the hold ECO, V1 repair, swaps and slew repair with no
-router violation and no V1 pair: the flow's final report reads setup
-+0.3 ps at SS and hold +3.6 ps at FF, 46,760 cells, 8,452.1 um2 and
-764,856 um of wire. **Its sign-off gave SIGNOFF FAIL with 29 checks
-passing and the record compared (22 of 22): only the levels check failed,
-because the quad's sign-off report lists rtl/top/sb_frame.sv among the
-files it read.** The quad's sign-off must run again on the current tree,
-and the top's after it, so the top of the current RTL is not signed off. The figures of the top below
-are those of `rebuild (14)`, on the RTL before 531e83d.
-
-**Top of `rebuild (14)`: SIGNOFF PASS with 29 checks** on the swapped and slew-repaired top
-(variant slew): setup +4.9 ps at SS, hold +5.3 ps at FF, clock slew
-55.3 ps, VDD drop 1.69%, 94.3 mW, drc, LVS, routing, equivalence, the RTL
-comparison, gate-level simulation, mutants and coverage passing; its record
-was written anew with `--record` (runs/signoff.csv), so it was not
-compared. Before the slew repair, which this build added as a flow stage,
-the same top failed sign-off on slew (4 pins, up to 385.6 ps at SS) and
-clock slew (17 register clock pins over 60 ps at TT, up to 68.3 ps).
+**Top: SIGNOFF PASS with 30 checks** on the swapped and slew-repaired top
+of `rebuild (15)` (variant slew), levels and record (22 of 22) among them:
+setup +0.3 ps at SS, hold +3.6 ps at FF, clock slew 55.1 ps at TT, worst
+data slew 306.6 ps at SS (limit 320), VDD drop 1.69%, 93.9 mW, 46,779
+cells, 8,452.9 um2, 764,856 um, drc, LVS, routing, equivalence, the RTL
+comparison, gate-level simulation, mutants and coverage passing. Its setup
+slack at SS leaves almost no margin (open items). Its first sign-off run
+failed only on the levels check, because the quad's report of
+`rebuild (14)` lists rtl/top/sb_frame.sv among the files it read; the
+quad's sign-off then ran again on the current tree, and the top's passed.
 
 The four RTL faults found at 7febccc and the one found at d018fd5 are
 mended (link restart, alignment frame after a transmit reset, elastic
@@ -89,21 +85,19 @@ passes on 531e83d.
 | Largest nack-to-replay loop | <= 12 cycles | 11 | bench `test=nack,seed=2` at 2d3704e |
 | NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1` at 2d3704e |
 | SB write beats per cycle (own goal) | >= 0.9 | 1.060 (seed 10: 0.944) | bench `test=workload,seed=1` and `seed=10` at 2d3704e |
-| Bench runs passing | 12 of 12 | 12 of 12 at both levels; the 13 directed cases and 4 quad runs pass | sign-off of `rebuild (14)`; CI on 41f3fe2 |
-| Bench on the current RTL | 12 of 12 | 12 of 12 at the top (sign-off's function checks on 6e64085, mutants 28 / 16 with the same survivors); the 14 directed cases pass | `signoff run --only lock,design,bench,mutants,coverage` on 6e64085; `make bench-cases` |
-| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.82% | CI on 41f3fe2 |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 28 / 19 (survivors 4, 15 and 93), top 28 / 16 (survivors 6, 24, 95, 100, 101, 106) | CI on 41f3fe2; sign-off of `rebuild (14)` |
-| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record 22 of 22: setup +8.6 ps at SS, hold +1.9 ps at FF, clock slew 51.8 ps at TT, 9.54 mW | `rebuild (14)` |
+| Bench runs passing | 12 of 12 | 12 of 12 at both levels; the 14 directed cases and 4 quad runs pass | sign-off of both levels of the current RTL (`rebuild (15)` top); CI on 8eba7f5 |
+| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.82% | sign-off of both levels of the current RTL (`rebuild (15)` top) |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 28 / 19 (survivors 4, 15 and 93), top 28 / 16 (survivors 6, 24, 95, 100, 101, 106) | sign-off of both levels of the current RTL (`rebuild (15)` top) |
+| Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record 22 of 22: setup +8.6 ps at SS, hold +1.9 ps at FF, clock slew 51.8 ps at TT, 9.54 mW | quad of `rebuild (14)`, signed off again on the current tree |
 | Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | release run |
-| Top global routing | no overflow | 0, 877,829 um | `rebuild (14)` |
-| Top detailed routing | no violations | 0 after 15 passes (45 min, 764,462 um); 0 after the hold ECO's new route (764,611 um); V1 repair closed 6 of 6 pairs with no marker left; the slew repair's route of 20 nets again: 0 (764,633 um), no V1 pair | `rebuild (14)` |
-| Top slack after swaps (flow's extraction) | met | setup +4.9 ps at SS, hold +3.1 ps at FF, 47,075 cells, 8,466.6 um2, SLVT 1.3% | `rebuild (14)`, variant vt |
-| Top of the current RTL | SIGNOFF PASS | SIGNOFF FAIL on levels only (29 passed, record 22 of 22): the quad's report is stale after the change of rtl/top/sb_frame.sv; setup +0.3 ps at SS and hold +3.6 ps at FF on the flow's extraction | `rebuild (15)` |
-| Top whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (record written anew): setup +4.9 ps at SS, hold +5.3 ps at FF, clock slew 55.3 ps, no pin over the 320 ps slew limit, VDD drop 1.69%, 94.3 mW, 47,095 cells, 8,467.8 um2, 764,633 um, drc 0 | `rebuild (14)` |
+| Top global routing | no overflow | 0, 871,935 um | `rebuild (15)` |
+| Top detailed routing | no violations | 0 after 15 passes (45.7 min, 764,583 um); 0 after the hold ECO's new route (764,818 um); V1 repair closed 6 of 6 pairs in six rounds with no marker left; the slew repair's route of its 10 resized drivers' nets: 0 after three stops on pins without access point (764,856 um), no V1 pair | `rebuild (15)` |
+| Top slack after swaps (flow's extraction) | met | setup +4.2 ps at SS, hold +3.6 ps at FF, 46,760 cells, 8,451.9 um2, SLVT 1.6% | `rebuild (15)`, variant vt |
+| Top whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, levels passing, record 22 of 22: setup +0.3 ps at SS, hold +3.6 ps at FF, clock slew 55.1 ps at TT, worst data slew 306.6 ps at SS (limit 320), VDD drop 1.69%, 93.9 mW, 46,779 cells, 8,452.9 um2, 764,856 um, drc 0 | `rebuild (15)`, second sign-off run |
 | Strip outline | <= 88,000 um2, about 6 : 1 | 728.16 x 120.66 um, 87,860 um2, 6.0 : 1 | release run |
-| Own checks | pass | 7 of 8 pass: flat timing (setup +4.9 ps at SS, hold +1.8 ps at FF), core clock tree (570.0 ps of insertion and 77.3 ps of skew at SS, 67.8 ps at FF), Gray buses (80 of 80), area (SLVT 1.28% top, 0.00% quad), scan shift, reset simulation, drop at the top's cells (VDD 1.16%, VSS 1.20%); **clock current fails** (20 of 26 top clock nets over 1 MA/cm2, pending) | `make own-checks` in `rebuild (14)` |
+| Own checks | pass | 7 of 8 pass: flat timing (setup +0.3 ps at SS, hold +1.8 ps at FF), core clock tree (557.8 ps of insertion and 86.8 ps of skew at SS, 69.1 ps at FF), Gray buses (80 of 80), area (SLVT 1.59% top, 0.00% quad), scan shift, reset simulation, drop at the top's cells (VDD 1.24%, VSS 1.31%); **clock current fails** (13 of 29 top clock nets over 1 MA/cm2, pending) | `make own-checks` in `rebuild (15)` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 35 min 0 s, exit 0, on 5 cores beside a top run (33 min 37 s for d018fd5) | `.ci/run` with an empty HOME on a clean clone of 41f3fe2 |
+| CI time | about 20 minutes | 27 min 53 s, exit 0 | `.ci/run` with an empty HOME on a clean clone of 8eba7f5 |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/),
@@ -135,9 +129,9 @@ Closed:
   mend case fails on 7febccc; all pass on the current RTL, and CI runs
   both lists.
 - The quad partition: SIGNOFF PASS in `rebuild (14)` from a clean
-  checkout, with designed clock trees, delay cells on the receive data
+  checkout, and again on the current tree, with designed clock trees, delay cells on the receive data
   inputs and its scripted shift-mode hold ECO (`make quad-eco`).
-- The top: SIGNOFF PASS in `rebuild (14)` on the RTL before 531e83d, with the
+- The top: SIGNOFF PASS in `rebuild (15)` on the current RTL, with the
   fanout limit at global placement, via resistance in the flow's
   extraction and the slew repair.
 - The top's flow, in scripted stages after routing: the hold ECO, the V1
@@ -167,15 +161,15 @@ Closed:
   (runs/own_checks.rst), and `make signoff`, which runs the whole chain.
 
 Open (the current check's miss stands in `signoff/pending`):
-- **The top of the current RTL is not signed off.** Its sign-off in
-  `rebuild (15)` failed only on the levels check: the quad's sign-off must
-  run again on the current tree, then the top's. Its own checks did not
-  end (runs/rebuild15.rst). Its setup at SS after the slew repair is
-  +0.3 ps on the flow's extraction.
+- **The top's setup slack at SS is +0.3 ps** at sign-off in
+  `rebuild (15)` (from `u_read_tracker.skid_valid` to a head select bit of
+  channel 1), so any later change of the top's layout has
+  almost no margin (runs/rebuild15.rst).
 - **The core clock's current density** (`make own-clock-current`, plan
-  12.5) fails on the top's trunk and branches at the minimum width: 20 of
-  26 nets over in `rebuild (14)` (worst core_clock_end1_net 6.85 MA/cm2 on
-  0.85 um of minimum M3; 11 of 28 in `rebuild (10)`). A wide trunk rule exists
+  12.5) fails on the top's trunk and branches at the minimum width: 13 of
+  29 nets over in `rebuild (15)` (worst core_clock_end1_net 8.55 MA/cm2 on
+  0.33 um of minimum M3; 20 of 26 in `rebuild (14)`, 11 of 28 in
+  `rebuild (10)`). A wide trunk rule exists
   (`KUDU_TRUNK_WIDE=1`, off by default) but still left 4 to 8 nets over
   on the router's minimum-width pieces at pins, and its ECO route left two
   spacing errors on rule nets (runs/top_trunk_width.rst). Fixed via stacks
@@ -207,8 +201,8 @@ Open (the current check's miss stands in `signoff/pending`):
   count, but where the difference arises was not found. The quad step took
   49 minutes in `rebuild (14)` against 38 in `rebuild (13)` with the same
   figures; the cause was not looked into.
-- CI takes 35 min on 5 cores (41f3fe2), over the 20-minute aim; the
-  top's mutants are most of it.
+- CI takes 27 min 53 s (8eba7f5), over the 20-minute aim; the top's
+  mutants are most of it.
 - The grid's added M8 pairs fall under the deck's M8 spacing rule, which
   sign-off does not judge, and the sign-off drop analysis draws each
   quad's power at one node of its pin while the quad spreads it over eight
