@@ -437,3 +437,56 @@ twelve runs, which are at the command's run limit, so sign-off's draw still
 lists 101 as a survivor. The case rests on the overwrite falling about
 15.5 ns after the stall; an RTL change that moves it makes the case fail
 with too few steps on one side, not pass unseen.
+
+8. Reset value of the SB spare map
+----------------------------------
+
+A fault that writes 1 in place of 0 as the reset value of ``rx_spare_map``
+in ``rtl/quad/rx_steer.sv`` gives each quad the map ``{carry 0, lane 1}``
+after a core reset. The carry bit stays 0, so no lane is steered and no
+released row changes. The map reaches SPARE_MAP bits 11:0 through one
+register of the link unit and stands there until the first alignment row
+whose spare holds a marker, which writes the map that the marker carries.
+Before the check below, every run read SPARE_MAP only after link-up, when
+that row had come, so all runs passed with the fault.
+
+The Interface Specification gives SPARE_MAP a reset value of 0 (register
+fields). The testbench now reads SPARE_MAP after every bring-up, once the
+resets have ended and before the link is enabled, and after the core and
+register resets of the resets_min run's ``min_together`` steps; it requires
+0 each time (``expect_spare_map_reset``). The read runs inside the wait of
+110 core cycles that ``link_start`` keeps for the gearbox FIFOs after the
+disable, so the link comes up at the same time as before; a read longer
+than 100 core cycles fails the run. The quad bench
+(``tb/quad/kudu_quad_tb.sv``) requires ``rx_spare_map`` at 0 after the
+core reset of each bring-up, before its stream starts.
+
+The directed case ``hunt_overrun`` depends on the phase of the core clock
+to the lane clocks at link-up, which the length of the bring-up sets. With
+the same read placed before ``link_start``, which moves every later event
+by the read's cycles, seed 41 fails with all five steps counting overflows:
+its steps at 14.80 to 16.68 ns after the stall no longer reach the side of
+the overwrite without one (section 7). Any change of the bring-up's length
+can do the same.
+
+The fault was applied by hand to a scratch copy of the RTL of the commit
+that adds these checks, and both benches were run with the new checks:
+
+==========================  ==================  ========================
+Bench                       RTL                 Fault
+==========================  ==================  ========================
+Sign-off's twelve runs      12 of 12 pass       12 of 12 fail
+Quad bench, four seeds      4 of 4 pass         4 of 4 fail
+==========================  ==================  ========================
+
+The workload run fails at 78.1 ns with ``case workload: SPARE_MAP
+00000249 after the core reset, before any alignment row``; the quad bench
+fails at each bring-up with ``rx_spare_map 001``. The twelve runs are
+those of sign-off's bench at both levels.
+
+On the RTL the logs of the workload run and both resets_min runs equal
+those of the bench before the checks, but for the line number of
+``$finish`` and the wall time, so the link comes up at the same times. The
+read takes 7.5 ns. With its limit set to one core cycle on a scratch copy,
+the axi run fails with ``case axi: the SPARE_MAP read took 7.5 ns, over the
+wait for the gearbox FIFOs``.

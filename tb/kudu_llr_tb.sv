@@ -662,7 +662,7 @@ module kudu_llr_tb;
   endtask
 
   task automatic bring_up_end(input string label);
-    link_start(label);
+    link_start(label, 1);
 
     // the lane event counters start from the core reset, and clean lanes
     // count nothing on the way up
@@ -683,20 +683,46 @@ module kudu_llr_tb;
     bring_up_end(label);
   endtask
 
+  // SPARE_MAP resets to 0 (Interface Specification, register fields) and
+  // changes only at an alignment row, so it reads 0 after a core reset until
+  // the link is enabled. Each quad's rx_spare_map reaches it through one
+  // register.
+  task automatic expect_spare_map_reset(input string label);
+    logic [31:0] value;
+    csr_read(CSR_SPARE_MAP, value);
+    if (value != 0) fail($sformatf("case %s: SPARE_MAP %h after the core reset, before any alignment row", label, value));
+  endtask
+
   // Configure, enable the link and wait for link-up, with the host starting
-  // its link layer afresh.
+  // its link layer afresh. after_reset: the core reset has ended since the
+  // link was last enabled, and SPARE_MAP is checked at its reset value.
   longint link_up_frame = -1;
 
-  task automatic link_start(input string label);
+  task automatic link_start(input string label, input bit after_reset = 0);
     realtime     started;
+    realtime     read_start;
     logic [31:0] status;
     u_axi.checking = 1;
     csr_write(CSR_IRQ_ENABLE, 32'h1F);
     csr_write(CSR_LINK_CONTROL, 32'h0);
 
     // Frames already in the gearbox FIFOs still leave for up to 20 ns after
-    // the disable, so the host starts afresh only once they are out.
-    cycles(110);
+    // the disable, so the host starts afresh only once they are out. The
+    // reset check reads in that wait, which it does not lengthen, so that
+    // the link comes up at the same time as without it.
+    fork
+      cycles(110);
+      begin
+        if (after_reset) begin
+          read_start = $realtime;
+          expect_spare_map_reset(label);
+          if ($realtime - read_start > 100.0 * core_period) begin
+            fail($sformatf("case %s: the SPARE_MAP read took %0.1f ns, over the wait for the gearbox FIFOs", label,
+                           $realtime - read_start));
+          end
+        end
+      end
+    join
     host_restart();
     u_host_rx.receiving = 1;
     csr_write(CSR_LINK_CONTROL, 32'h1);
@@ -2879,7 +2905,7 @@ module kudu_llr_tb;
       u_axi.checking = 1;
       csr_read(CSR_REPLAY_TIMEOUT, value);
       if (value[11:0] != 12'h200) fail($sformatf("min_together_%0d: REPLAY_TIMEOUT %h after reset", step, value));
-      link_start($sformatf("min_together_%0d", step));
+      link_start($sformatf("min_together_%0d", step), 1);
       run_traffic(50, 500);
       drain($sformatf("min_together_%0d", step));
     end

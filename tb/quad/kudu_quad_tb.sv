@@ -441,6 +441,10 @@ module kudu_quad_tb #(
     @(posedge core_clk);
     core_rst_n <= 1;
     repeat (40) @(posedge core_clk);
+    // the spare map resets to 0 and changes only at an alignment row
+    if (rx_spare_map != 3'd0) begin
+      fail($sformatf("bring-up %0d: rx_spare_map %b after the core reset, before any alignment row", number, rx_spare_map));
+    end
 
     rows_before     = rows_whole;
     lost_before_run = rows_lost;
