@@ -28,8 +28,20 @@ has not changed since. `rebuild (15)` is the top of the current RTL, from
 an empty top build folder on the flow of bd08f00 and the quad of
 `rebuild (14)`. The quad's and the top's sign-off of the current tree ran
 from a checkout of 8eba7f5, whose RTL and flow are those of the current
-commit. The README and both run records were written at the commit that
-completes runs/rebuild15.rst.
+commit. Both run records were written at the commit that completes
+runs/rebuild15.rst (0291aae).
+
+The testbench now also requires SPARE_MAP at its reset value of 0 after
+every core reset, before the link is enabled (46085a4, runs/mutants.rst
+section 8). No RTL, constraint or flow file changed, and the logs of the
+workload run and both resets_min runs equal those of the bench before it
+but for a line number and the wall time, but both sign-off runs below
+read the bench before that check. The bench, coverage and
+mutant checks of both levels ran on the current bench in CI on a clean
+clone of 46085a4 (`make signoff-function`, SIGNOFF PARTIAL as `--only`
+gives) with the figures of the sign-off runs; gate-level simulation of
+the synthesized and final netlists has not run on the current bench,
+since it needs the layouts of a new build.
 
 **Quad: SIGNOFF PASS with 28 checks** (setup +8.6 ps at SS, hold +1.9 ps
 at FF, clock slew 51.8 ps at TT, 9.54 mW, record compared, 22 of 22), run
@@ -85,9 +97,9 @@ passes on 531e83d.
 | Largest nack-to-replay loop | <= 12 cycles | 11 | bench `test=nack,seed=2` at 2d3704e |
 | NB read beats per cycle (own goal) | >= 1.0 | 2.000 | bench `test=workload,seed=1` at 2d3704e |
 | SB write beats per cycle (own goal) | >= 0.9 | 1.060 (seed 10: 0.944) | bench `test=workload,seed=1` and `seed=10` at 2d3704e |
-| Bench runs passing | 12 of 12 | 12 of 12 at both levels; the 14 directed cases and 4 quad runs pass | sign-off of both levels of the current RTL (`rebuild (15)` top); CI on 8eba7f5 |
-| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.82% | sign-off of both levels of the current RTL (`rebuild (15)` top) |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 28 / 19 (survivors 4, 15 and 93), top 28 / 16 (survivors 6, 24, 95, 100, 101, 106) | sign-off of both levels of the current RTL (`rebuild (15)` top) |
+| Bench runs passing | 12 of 12 | 12 of 12 at both levels; the 14 directed cases and 4 quad runs pass | CI on 46085a4 (current bench); sign-off of both levels of the current RTL (`rebuild (15)` top) on the bench before it |
+| Coverage, lines and branches | >= 90% | quad 100% / 100%, top 99.85% / 99.82% | CI on 46085a4 (current bench); the same in sign-off of both levels (`rebuild (15)` top) |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | quad 28 / 19 (survivors 4, 15 and 93), top 28 / 16 (survivors 6, 24, 95, 100, 101, 106) | CI on 46085a4 (current bench); the same in sign-off of both levels (`rebuild (15)` top) |
 | Quad whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record 22 of 22: setup +8.6 ps at SS, hold +1.9 ps at FF, clock slew 51.8 ps at TT, 9.54 mW | quad of `rebuild (14)`, signed off again on the current tree |
 | Quad outline | die 7,300 to 7,550 um2 | 176.04 x 42.66 um, 7,509.9 um2, routed utilization 58.0% | release run |
 | Top global routing | no overflow | 0, 871,935 um | `rebuild (15)` |
@@ -97,7 +109,7 @@ passes on 531e83d.
 | Strip outline | <= 88,000 um2, about 6 : 1 | 728.16 x 120.66 um, 87,860 um2, 6.0 : 1 | release run |
 | Own checks | pass | 7 of 8 pass: flat timing (setup +0.3 ps at SS, hold +1.8 ps at FF), core clock tree (557.8 ps of insertion and 86.8 ps of skew at SS, 69.1 ps at FF), Gray buses (80 of 80), area (SLVT 1.59% top, 0.00% quad), scan shift, reset simulation, drop at the top's cells (VDD 1.24%, VSS 1.31%); **clock current fails** (13 of 29 top clock nets over 1 MA/cm2, pending) | `make own-checks` in `rebuild (15)` |
 | Protocol models (Murphi) | no error, under 5 min each | pass, 2 min 40 s in all | `make model` |
-| CI time | about 20 minutes | 27 min 53 s, exit 0 | `.ci/run` with an empty HOME on a clean clone of 8eba7f5 |
+| CI time | about 20 minutes | 25 min 11 s, exit 0 | `.ci/run` with an empty HOME on a clean clone of 46085a4 |
 
 Closed:
 - Specification, interface, review table and integration notes (doc/),
@@ -112,7 +124,9 @@ Closed:
   reachable mutant survivors, all passing, with mutants and coverage at
   both levels in CI. The failing seeds of review findings 22 and 30 were
   testbench faults and pass (runs/bench_seeds.rst). The skew run requires
-  every lane to flag a gearbox underflow once the link is disabled.
+  every lane to flag a gearbox underflow once the link is disabled. Every
+  run requires SPARE_MAP at 0 after each core reset, and the quad bench
+  requires the same of `rx_spare_map` (runs/mutants.rst section 8).
 - Directed cases outside the twelve sign-off runs (`make bench-cases`,
   `tb/cases.txt`): a link restart with reads outstanding, with the
   controller not ready and with credits returned (`restart_reads`,
@@ -201,8 +215,11 @@ Open (the current check's miss stands in `signoff/pending`):
   count, but where the difference arises was not found. The quad step took
   49 minutes in `rebuild (14)` against 38 in `rebuild (13)` with the same
   figures; the cause was not looked into.
-- CI takes 27 min 53 s (8eba7f5), over the 20-minute aim; the top's
+- CI takes 25 min 11 s (46085a4), over the 20-minute aim; the top's
   mutants are most of it.
+- The sign-off runs of both levels read the bench before the SPARE_MAP
+  reset check; gate-level simulation on the current bench waits for the
+  next build (Status).
 - The grid's added M8 pairs fall under the deck's M8 spacing rule, which
   sign-off does not judge, and the sign-off drop analysis draws each
   quad's power at one node of its pin while the quad spreads it over eight
@@ -219,7 +236,10 @@ Open (the current check's miss stands in `signoff/pending`):
   within its minute (runs/mutants.rst). Top survivors 6, 24, 95, 100 and
   106 remain, and 101 is caught only by the directed case `hunt_overrun`,
   which is not one of sign-off's twelve runs, so sign-off's draw still
-  lists it.
+  lists it. That case depends on the phase of the core clock to the lane
+  clocks at link-up: one more register read before the link is enabled
+  makes its seed 41 fail with every step counting overflows
+  (runs/mutants.rst section 8).
 - At a link restart, commands still in a command buffer are dropped, and
   a write that has left the buffer gets its missing beats as zeros with
   last on the eighth, so the controller writes zeros to that line
